@@ -2,7 +2,7 @@
 module track_fit (
     input  wire         clk,
     input  wire         core_reset,
-    input  wire         stage_strobe,       // first tick of the P6 inputs
+    input  wire         stage_strobe,       // P5 tick
     input  wire         pick_valid,
     input  wire [3:0]   pick_mode,
     input  wire         pick_anchor,        // 0 station 2, 1 station 3
@@ -12,22 +12,22 @@ module track_fit (
     input  wire         fit_write_enable,
     input  wire [3:0]   fit_write_mode,
     input  wire [143:0] fit_write_data,
-    output reg          fit_valid,          // P8
+    output reg          fit_valid,          // P7
     output reg  [11:0]  phi_fit,
     output reg  [9:0]   eta_fit
 );
 
     // STAGE ENABLE
-    reg enable_p8;
+    reg enable_p7;
 
     always @(posedge clk)
         if (core_reset)
-            enable_p8 <= 1'b0;
+            enable_p7 <= 1'b0;
         else
-            enable_p8 <= stage_strobe;
+            enable_p7 <= stage_strobe;
 
     // CONSTANTS
-    // The set is read without a clock in the P6 strobe tick and kept only by the P7
+    // The set is read without a clock in the P5 strobe tick and kept only by the P6
     // registers, so a write at any edge changes the set of a whole pass, and the first pass
     // to see it is the one whose strobe tick starts after the write edge. The table commit
     // writes at the edge that ends the strobe tick of the last pass with the old set, which
@@ -105,8 +105,8 @@ module track_fit (
                            | ({16{span_2_3}} & phi_3_2) | ({16{span_3_4}} & phi_4_3);
 
     // PRODUCTS
-    // The multipliers register their products at P7 inside the DSP block, which saves the
-    // route from the multiplier to fabric flip-flops in the P6 tick.
+    // The multipliers register their products at P6 inside the DSP block, which saves the
+    // route from the multiplier to fabric flip-flops in the P5 tick.
     wire signed [35:0] multiply_a_1, multiply_a_2, multiply_a_3, multiply_a_4;
     wire signed [35:0] multiply_b_1, multiply_b_2, multiply_b_3, multiply_b_4;
     wire signed [35:0] multiply_e_0, multiply_e_1;
@@ -133,15 +133,15 @@ module track_fit (
     wire signed [16:0] product_e_0 = multiply_e_0[16:0];
     wire signed [27:0] product_e_1 = multiply_e_1[27:0];
 
-    reg                valid_p7;
+    reg                valid_p6;
     reg signed [15:0]  offset_phi;
     reg signed [11:0]  offset_eta;
 
     always @(posedge clk) begin
         if (core_reset)
-            valid_p7 <= 1'b0;
+            valid_p6 <= 1'b0;
         else if (stage_strobe)
-            valid_p7 <= pick_valid;
+            valid_p6 <= pick_valid;
 
         if (stage_strobe) begin
             offset_phi <= {phi_anchor[14], phi_anchor} + {{4{c_phi[11]}}, c_phi};
@@ -196,7 +196,7 @@ module track_fit (
     wire [8:0]  zero_step = (phi_x[29:21] ^ phi_y[29:21]) ~^ (phi_x[28:20] | phi_y[28:20]);
 
     // The step test is kept as one net, so that the chain's late bits enter only the last
-    // logic level before the P8 register.
+    // logic level before the P7 register.
     (* keep *)
     wire        phi_steps_zero = &zero_step;
     wire        phi_in_range   = !sum_phi[20] && phi_steps_zero;
@@ -204,14 +204,14 @@ module track_fit (
     wire [9:0]  eta_clamped    = sum_eta[29]       ? 10'd0    :
                                  (|sum_eta[28:18]) ? 10'd1023 : sum_eta[17:8];
 
-    // An invalid pick clears the results through the synchronous reset of the P8 register,
+    // An invalid pick clears the results through the synchronous reset of the P7 register,
     // which keeps the valid bit out of the clamp logic.
     always @(posedge clk)
-        if (core_reset || (enable_p8 && !valid_p7)) begin
+        if (core_reset || (enable_p7 && !valid_p6)) begin
             fit_valid <= 1'b0;
             phi_fit   <= 12'd0;
             eta_fit   <= 10'd0;
-        end else if (enable_p8) begin
+        end else if (enable_p7) begin
             fit_valid <= 1'b1;
             phi_fit   <= phi_clamped;
             eta_fit   <= eta_clamped;
