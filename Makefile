@@ -32,7 +32,7 @@ model:
 
 # FLOW CHECKS
 flow-checks:
-	$(MAKE) -f flow/flow.mk pin-check pin-test xclock-test
+	$(MAKE) -f flow/flow.mk pin-check pin-test xclock-test hold-test
 	python3 flow/pll_check.py rtl/shell/mtf_clocks.v flow/pll_references.csv
 	@mkdir -p $(TOP_BUILD)/flow
 	sed 's/\.CLKFB_DIV        (2)/.CLKFB_DIV        (3)/' rtl/shell/mtf_clocks.v > $(TOP_BUILD)/flow/planted_clocks.v
@@ -76,7 +76,7 @@ sim-models:
 	$(MAKE) -C sim/tests
 
 pnr:
-	$(MAKE) -f flow/flow.mk bit xclock-check VARIANT=$(VARIANT)
+	$(MAKE) -f flow/flow.mk bit xclock-check hold-check VARIANT=$(VARIANT)
 
 release:
 	$(MAKE) -f flow/flow.mk flow-all

@@ -11,7 +11,7 @@ PNR_FLAGS      = --placer static --seed $(SEED)
 FLOW_SOURCES  = $(shell sed -e 's/#.*//' $(FILE_LIST))
 export TMPDIR ?= /tmp
 
-.PHONY: synth pack pnr bit flow-all pin-check pin-test xclock-check xclock-test flow-test FORCE
+.PHONY: synth pack pnr bit flow-all pin-check pin-test xclock-check xclock-test hold-check hold-test flow-test FORCE
 
 synth: $(BUILD)/synth.json
 pack: $(BUILD)/packed.json
@@ -92,11 +92,19 @@ xclock-check: $(BUILD)/routed.json
 xclock-test:
 	sh flow/test_xclock.sh
 
-flow-test: pin-check pin-test xclock-test
+# nextpnr prints hold violations only when it finds some, so the check also
+# requires the timing analysis that follows routing.
+hold-check: $(BUILD)/routed.json
+	python3 flow/hold_check.py $(BUILD)/pnr.log
+
+hold-test: xclock-test
+	sh flow/test_hold.sh
+
+flow-test: pin-check pin-test xclock-test hold-test
 	$(MAKE) -f flow/flow.mk pack bit VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=build/flow/flowtest/A
-	$(MAKE) -f flow/flow.mk xclock-check VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=build/flow/flowtest/A
+	$(MAKE) -f flow/flow.mk xclock-check hold-check VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=build/flow/flowtest/A
 
 # FULL BUILD
-flow-all: pin-check pin-test xclock-test
-	$(MAKE) -f flow/flow.mk bit xclock-check VARIANT=A
-	$(MAKE) -f flow/flow.mk bit xclock-check VARIANT=B
+flow-all: pin-check pin-test xclock-test hold-test
+	$(MAKE) -f flow/flow.mk bit xclock-check hold-check VARIANT=A
+	$(MAKE) -f flow/flow.mk bit xclock-check hold-check VARIANT=B
