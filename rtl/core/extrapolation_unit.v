@@ -9,7 +9,7 @@ module extrapolation_unit #(
     input  wire                       stage_strobe,         // first tick of inner and outer
     input  wire [25*N_INNER-1:0]      inner,
     input  wire [25*N_OUTER-1:0]      outer,
-    input  wire                       table_write_enable,   // never in a stage_strobe tick
+    input  wire                       table_write_enable,   // one tick before the write, never in the tick before a stage_strobe tick
     input  wire [7:0]                 table_write_address,  // {bend, quality}
     input  wire [17:0]                table_write_data,     // {hi, lo}
     output wire [MATCHES-1:0]         match                 // bit i*N_OUTER + o, or o; two ticks after the inputs
@@ -35,12 +35,25 @@ module extrapolation_unit #(
     genvar copy;
     generate
         for (copy = 0; copy < COPIES; copy = copy + 1) begin : table_copy
+            // Every copy registers the write for itself a tick ahead. One enable shared by
+            // the copies spread over the device could not reach them in the half tick
+            // before the falling edge, so these registers are kept apart from each other.
+            reg        write_enable = 1'b0;
+            reg [7:0]  write_address;
+            reg [17:0] write_data;
+
+            (* keep *)
+            always @(posedge clk) begin
+                write_enable  <= table_write_enable;
+                write_address <= table_write_address;
+                write_data    <= table_write_data;
+            end
+
             (* no_rw_check *)
             reg  [17:0] entries [0:255];
             reg  [17:0] read_a;
             reg  [17:0] road_a;
-            wire [7:0]  address_a = table_write_enable ? table_write_address
-                                                       : inner[`CAND_ROAD(2*copy)];
+            wire [7:0]  address_a = write_enable ? write_address : inner[`CAND_ROAD(2*copy)];
             integer entry;
 
             initial
@@ -48,9 +61,9 @@ module extrapolation_unit #(
                     entries[entry] = 18'h00001;     // lo = 1, hi = 0 matches nothing
 
             always @(negedge clk) begin
-                if (table_write_enable)
-                    entries[address_a] <= table_write_data;
-                if (stage_strobe && !table_write_enable)
+                if (write_enable)
+                    entries[address_a] <= write_data;
+                if (stage_strobe && !write_enable)
                     read_a <= entries[address_a];
             end
 

@@ -236,7 +236,7 @@ module mtf_core #(
     wire [143:0] fit_write_data;
 
     table_commit #(
-        .ROAD_WRITE_DELAY (0),
+        .ROAD_WRITE_DELAY (-1),
         .OWN_WRITE_DELAY  (2),
         .FIT_WRITE_DELAY  (4)
     ) commit (

@@ -1,6 +1,6 @@
 // Core side of the table commit: applies a staged road entry or fit set between two passes.
 module table_commit #(
-    parameter ROAD_WRITE_DELAY = 0,    // enable in the tick after the P0 of the last pass with the old entry
+    parameter ROAD_WRITE_DELAY = -1,   // enable in the P0 tick of the last pass with the old entry, written a tick later
     parameter OWN_WRITE_DELAY  = 2,    // the same for the ownership copy, which looks up at P2
     parameter FIT_WRITE_DELAY  = 4     // enable in the P5 strobe tick of the last pass with the old set
 ) (
@@ -55,6 +55,18 @@ module table_commit #(
 
     wire is_fit = select == SELECT_FIT;
 
+    function [5:0] road_enable;
+        input [2:0] target;
+        case (target)
+            3'd0:    road_enable = 6'b000001;
+            3'd1:    road_enable = 6'b000010;
+            3'd2:    road_enable = 6'b000100;
+            3'd3:    road_enable = 6'b010000;
+            3'd4:    road_enable = 6'b100000;
+            default: road_enable = 6'b000000;
+        endcase
+    endfunction
+
     always @(posedge clk_core)
         if (core_reset) begin
             state              <= STATE_IDLE;
@@ -82,20 +94,15 @@ module table_commit #(
                     if (pass_start) begin
                         tick_count <= 6'd1;
                         state      <= STATE_WRITING;
+                        if (ROAD_TICK == 1)
+                            road_write_enable <= road_enable(select);
                     end
 
                 STATE_WRITING: begin
                     tick_count <= tick_count + 6'd1;
 
                     if (tick_count == ROAD_TICK - 1)
-                        case (select)
-                            3'd0:    road_write_enable <= 6'b000001;
-                            3'd1:    road_write_enable <= 6'b000010;
-                            3'd2:    road_write_enable <= 6'b000100;
-                            3'd3:    road_write_enable <= 6'b010000;
-                            3'd4:    road_write_enable <= 6'b100000;
-                            default: road_write_enable <= 6'b000000;
-                        endcase
+                        road_write_enable <= road_enable(select);
                     if (tick_count == OWN_TICK - 1 && select == SELECT_ROAD_23)
                         road_write_enable[3] <= 1'b1;
                     if (tick_count == FIT_TICK - 1 && is_fit)

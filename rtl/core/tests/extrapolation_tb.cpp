@@ -98,11 +98,8 @@ int main(int argc, char** argv) {
         for (int o = 0; o < kOuter; ++o) set_bits(dut.outer, 25 * o, 25, outer[o].bits());
         dut.stage_strobe = 1;
         dut.table_write_enable = 0;
-        tick();
 
-        // Other tick: a table write, seen from the next round on
-        dut.stage_strobe = 0;
-        for (int i = 0; i < kInner; ++i) set_bits(dut.inner, 25 * i, 25, 0);
+        // A write presented in the strobe tick lands in the other tick, seen from the next round on
         if (round >= 50) {
             const unsigned address = uniform(0, 9) < 7 ? inner[uniform(0, kInner - 1)].address() : unsigned(uniform(0, 255));
             int lo = uniform(-256, 255), hi = uniform(-256, 255);
@@ -114,7 +111,12 @@ int main(int argc, char** argv) {
             table[address] = value;
         }
         tick();
+
+        // Other tick
+        dut.stage_strobe = 0;
         dut.table_write_enable = 0;
+        for (int i = 0; i < kInner; ++i) set_bits(dut.inner, 25 * i, 25, 0);
+        tick();
 
         // Match of this round is registered now
         std::vector<bool> any(kOuter, false);

@@ -430,8 +430,9 @@ int run(const Scenario& scenario, Statistics& stats, int corrupt_pass, Expectati
             }
         }
 
-        // Commits go in the tick after a strobe and count from the next pass on
-        if (!strobe_tick && !resetting) {
+        // Commits are presented in a strobe tick, written in the tick after it, and count
+        // from the next pass on
+        if (strobe_tick && !resetting) {
             std::vector<bool> used(mtf::kPairs, false);
             for (const auto& write : scenario.writes)
                 if (write.from_pass == pass + 1 && !used[write.pair]) {
