@@ -29,7 +29,9 @@ module extrapolation_unit #(
     // falling edge in the middle of the strobe tick and registered at its end, so the
     // slow RAM output takes half a tick and the compare tick starts from flip-flops.
     // Port A also takes the writes, so a write in a lookup tick would replace that
-    // lookup; the core only commits tables in the other tick of the crossing.
+    // lookup; the core only commits tables in the other tick of the crossing. The RAM
+    // reads at every falling edge and only the strobed result is kept, which leaves
+    // the strobe off the RAM's clock enable and its half tick.
     wire [18*N_INNER-1:0] road;
 
     genvar copy;
@@ -63,7 +65,7 @@ module extrapolation_unit #(
             always @(negedge clk) begin
                 if (write_enable)
                     entries[address_a] <= write_data;
-                if (stage_strobe && !write_enable)
+                if (!write_enable)
                     read_a <= entries[address_a];
             end
 
@@ -78,8 +80,7 @@ module extrapolation_unit #(
                 reg [17:0] road_b;
 
                 always @(negedge clk)
-                    if (stage_strobe)
-                        read_b <= entries[inner[`CAND_ROAD(2*copy + 1)]];
+                    read_b <= entries[inner[`CAND_ROAD(2*copy + 1)]];
 
                 always @(posedge clk)
                     if (stage_strobe)
