@@ -33,6 +33,7 @@ model:
 # FLOW CHECKS
 flow-checks:
 	$(MAKE) -f flow/flow.mk pin-check pin-test xclock-test hold-test
+	sh tools/test_placement_paths.sh
 	python3 flow/pll_check.py rtl/shell/mtf_clocks.v flow/pll_references.csv
 	@mkdir -p $(TOP_BUILD)/flow
 	sed 's/\.CLKFB_DIV        (2)/.CLKFB_DIV        (3)/' rtl/shell/mtf_clocks.v > $(TOP_BUILD)/flow/planted_clocks.v
