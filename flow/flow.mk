@@ -7,11 +7,18 @@ SEED       ?= 1
 BUILD      ?= build/$(VARIANT)
 
 DEVICE_FLAGS  := --85k --package CABGA554 --speed 8
-PNR_FLAGS      = --placer static --seed $(SEED)
+PNR_FLAGS      = --placer static --seed $(SEED) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
 FLOW_SOURCES  = $(shell sed -e 's/#.*//' $(FILE_LIST))
 export TMPDIR ?= /tmp
 
-.PHONY: synth pack pnr bit flow-all pin-check pin-test xclock-check xclock-test hold-check hold-test flow-test FORCE
+# The shell floorplan is applied on request (FLOORPLAN=flow/floorplan.py). It names
+# the cells of the full design, and its placements so far time worse than the free
+# placement (runs/floorplan.md).
+FLOORPLAN ?=
+FLOORPLAN_FILES = $(if $(FLOORPLAN),$(FLOORPLAN) flow/floorplan_regions.csv)
+
+.PHONY: synth pack pnr bit flow-all pin-check pin-test xclock-check xclock-test hold-check hold-test \
+        floorplan-check floorplan-test flow-test FORCE
 
 synth: $(BUILD)/synth.json
 pack: $(BUILD)/packed.json
@@ -41,7 +48,7 @@ $(BUILD)/pack.key: $(BUILD)/synth.json FORCE
 	@$(update_key)
 
 $(BUILD)/pnr.key: $(BUILD)/synth.json FORCE
-	@{ sha256sum $(BUILD)/synth.json $(LPF) && \
+	@{ sha256sum $(BUILD)/synth.json $(LPF) $(FLOORPLAN_FILES) && \
 	   echo "$(DEVICE_FLAGS) $(PNR_FLAGS)" && nextpnr-ecp5 --version 2>&1; } > $@.new
 	@$(update_key)
 
@@ -87,6 +94,12 @@ pin-test:
 xclock-check: $(BUILD)/routed.json
 	python3 flow/xclock_check.py $(BUILD)/report.json --log $(BUILD)/pnr.log
 
+floorplan-check: $(BUILD)/routed.json
+	python3 flow/floorplan.py $(BUILD)/routed.json
+
+floorplan-test:
+	sh flow/test_floorplan.sh
+
 # The stand-in top runs the whole flow, and the same top with a planted long
 # word-to-core path must fail the crossing check.
 xclock-test:
@@ -100,11 +113,11 @@ hold-check: $(BUILD)/routed.json
 hold-test: xclock-test
 	sh flow/test_hold.sh
 
-flow-test: pin-check pin-test xclock-test hold-test
+flow-test: pin-check pin-test xclock-test hold-test floorplan-test
 	$(MAKE) -f flow/flow.mk pack bit VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=build/flow/flowtest/A
 	$(MAKE) -f flow/flow.mk xclock-check hold-check VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=build/flow/flowtest/A
 
 # FULL BUILD
-flow-all: pin-check pin-test xclock-test hold-test
+flow-all: pin-check pin-test xclock-test hold-test floorplan-test
 	$(MAKE) -f flow/flow.mk bit xclock-check hold-check VARIANT=A
 	$(MAKE) -f flow/flow.mk bit xclock-check hold-check VARIANT=B
