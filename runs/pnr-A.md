@@ -65,8 +65,11 @@ X1/Y4 (`EHXPLL_UL`).
   only the ownership bits remain late (`runs/core-units.md`).
 * Left word clock: the forwarder's decision logic, including the multiplier
   that Yosys inferred, and its half-word launch to the right side.
-* The control-to-left-word crossing (8.5 ns against 7.3 ns) goes through a
-  register-bus synchronizer input and needs its source register placed near
-  the forwarder or a longer window with its proof.
+* The control-to-left-word crossing (8.5 ns against 7.3 ns) runs from a
+  register-bus configuration register (`registers.edge_right_value`) through
+  a receiver's alignment compare into the forwarder's decision register, with
+  no synchronizer. The value is static in operation, but the path needs a
+  synchronized copy in the word domain, or a rule that the value changes only
+  while the link is held in reset, with a testbench assertion of that rule.
 
 ![placement of variant A](placement-A.png)
