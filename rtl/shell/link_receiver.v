@@ -125,9 +125,9 @@ module link_receiver #(
             );
 
             // ELASTIC BUFFER
-            // The forwarder takes next_pair unregistered, so it is assembled a cycle ahead from
-            // the history, and only the bits that rotations 9 to 11 take from the newest nibble
-            // come straight from the deserializer.
+            // The frame check and the forwarder take the word unregistered, so it is assembled a
+            // cycle ahead from the history, and only the bits that rotations 9 to 11 take from
+            // the newest nibble come straight from the deserializer.
             reg  [15:0] history;        // last four nibbles, oldest on top
             reg  [3:0]  rotation_pair;
             reg  [3:0]  aligned_pair;
@@ -242,21 +242,22 @@ module link_receiver #(
             // TAPS
             // MOVE is registered because DELAYF steps on its falling edge. The tap count
             // follows one cycle after that edge.
+            // The tap is compared with the target as it is loaded, so PLACE sees a registered
+            // match. The target changes only in CHOOSE, and LOAD follows for six cycles.
             reg  [6:0] tap_pair;
             reg  [6:0] target_pair;
             reg        move_pair;
+            reg        at_target;
             wire [4:0] centre = longest_start + longest_length[5:1] - {4'd0, ~longest_length[0]};
-            wire       pair_moves = state == STEP || !pair_at_target[p];
+            wire       pair_moves = state == STEP || !at_target;
+            wire [6:0] next_tap = state == LOAD ? 7'd0 : moving && pulse_end && pair_moves ? tap_pair + 7'd1 : tap_pair;
 
-            assign pair_at_target[p] = tap_pair == target_pair;
+            assign pair_at_target[p] = at_target;
 
             always @(posedge clk_word) begin
                 move_pair <= moving && !pulse_count[1] && pair_moves;
-
-                if (state == LOAD)
-                    tap_pair <= 7'd0;
-                else if (moving && pulse_end && pair_moves)
-                    tap_pair <= tap_pair + 7'd1;
+                tap_pair  <= next_tap;
+                at_target <= next_tap == target_pair;
 
                 if (link_reset) begin
                     target_pair   <= 7'd0;
@@ -308,7 +309,8 @@ module link_receiver #(
         end
 
     // CONTROL
-    // Restarts are registered and act one cycle late, which no state minds.
+    // Restarts are registered and act one cycle late, which no state minds. A restart only
+    // sets the state, and LOAD clears the rest, so the restart stays out of the other enables.
     reg  restart;
     wire realign_request = realign && !realign_last;
 
@@ -325,106 +327,103 @@ module link_receiver #(
         delay_load_n <= !(state == LOAD && load_count < 3'd4);
         pulse_count  <= moving ? pulse_count + 2'd1 : 2'd0;
 
-        if (link_reset) begin
-            state           <= LOAD;
-            placing         <= 1'b0;
-            load_count      <= 3'd0;
-            count_enable    <= 1'b0;
-            realign_last    <= 1'b0;
-            realign_count   <= 16'd0;
-        end else if (restart) begin
+        // crossings of SETTLE and DWELL, from zero
+        if (state != SETTLE && state != DWELL)
+            crossing_count <= 7'd0;
+        else if (crossing_end)
+            crossing_count <= state == SETTLE && crossing_count == SETTLE_CROSSINGS - 1 ? 7'd0 : crossing_count + 7'd1;
+
+        case (state)
+            LOAD: begin
+                load_count <= load_count + 3'd1;
+                step_count <= 2'd0;
+                if (!placing)
+                    setting <= 5'd0;
+                if (load_count == 3'd5)
+                    state <= placing ? PLACE : SETTLE;
+            end
+
+            SETTLE:
+                if (crossing_end && crossing_count == SETTLE_CROSSINGS - 1) begin
+                    good_run <= 3'd0;
+                    bad_run  <= 2'd0;
+                    state    <= placing ? DELINEATE : DWELL;
+                end
+
+            DWELL:
+                if (crossing_end) begin
+                    evaluate_count <= 5'd31;
+                    if (crossing_count == DWELL_CROSSINGS - 1)
+                        state <= EVALUATE;
+                end
+
+            // The count starts at 31, the cycle in which the last crossing of the dwell is
+            // counted. Counts 0 to 11 read the rotations, 13 judges, 14 and 15 update the runs.
+            EVALUATE: begin
+                evaluate_count <= evaluate_count + 5'd1;
+                load_count     <= 3'd0;
+                if (evaluate_count == 5'd15)
+                    state <= setting == 5'd31 ? CHOOSE : STEP;
+            end
+
+            STEP:
+                if (pulse_end) begin
+                    step_count <= step_count + 2'd1;
+                    if (step_count == 2'd3) begin
+                        setting <= setting + 5'd1;
+                        state   <= SETTLE;
+                    end
+                end
+
+            // The first cycle lets the last run settle, the second takes the taps. A
+            // short run restarts the scan instead, one cycle later.
+            CHOOSE: begin
+                load_count <= load_count + 3'd1;
+                if (load_count == 3'd2) begin
+                    placing    <= 1'b1;
+                    load_count <= 3'd0;
+                    state      <= LOAD;
+                end
+            end
+
+            PLACE:
+                if (pulse_count == 2'd0 && pair_at_target == 3'b111)
+                    state <= SETTLE;
+
+            DELINEATE:
+                if (checked) begin
+                    if (frame_crc_ok) begin
+                        good_run <= good_run + 3'd1;
+                        bad_run  <= 2'd0;
+                        if (good_run == 3'd7)
+                            state <= LOCKED;
+                    end else begin
+                        good_run <= 3'd0;
+                        bad_run  <= bad_run + 2'd1;
+                    end
+                end
+
+            LOCKED:
+                if (checked)
+                    bad_run <= frame_crc_ok ? 2'd0 : bad_run + 2'd1;
+
+            default:
+                state <= LOAD;
+        endcase
+
+        if (restart && realign_count != 16'hFFFF)
+            realign_count <= realign_count + 16'd1;
+
+        if (link_reset || restart) begin
             state      <= LOAD;
             placing    <= 1'b0;
             load_count <= 3'd0;
-            if (realign_count != 16'hFFFF)
-                realign_count <= realign_count + 16'd1;
-        end else begin
-            case (state)
-                LOAD: begin
-                    load_count     <= load_count + 3'd1;
-                    crossing_count <= 7'd0;
-                    step_count     <= 2'd0;
-                    if (!placing)
-                        setting <= 5'd0;
-                    if (load_count == 3'd5)
-                        state <= placing ? PLACE : SETTLE;
-                end
+        end
 
-                SETTLE:
-                    if (crossing_end) begin
-                        crossing_count <= crossing_count + 7'd1;
-                        if (crossing_count == SETTLE_CROSSINGS - 1) begin
-                            crossing_count <= 7'd0;
-                            good_run       <= 3'd0;
-                            bad_run        <= 2'd0;
-                            state          <= placing ? DELINEATE : DWELL;
-                        end
-                    end
-
-                DWELL:
-                    if (crossing_end) begin
-                        crossing_count <= crossing_count + 7'd1;
-                        evaluate_count <= 5'd31;
-                        if (crossing_count == DWELL_CROSSINGS - 1)
-                            state <= EVALUATE;
-                    end
-
-                // The count starts at 31, the cycle in which the last crossing of the dwell is
-                // counted. Counts 0 to 11 read the rotations, 13 judges, 14 and 15 update the runs.
-                EVALUATE: begin
-                    evaluate_count <= evaluate_count + 5'd1;
-                    load_count     <= 3'd0;
-                    if (evaluate_count == 5'd15)
-                        state <= setting == 5'd31 ? CHOOSE : STEP;
-                end
-
-                STEP:
-                    if (pulse_end) begin
-                        step_count <= step_count + 2'd1;
-                        if (step_count == 2'd3) begin
-                            setting        <= setting + 5'd1;
-                            crossing_count <= 7'd0;
-                            state          <= SETTLE;
-                        end
-                    end
-
-                // The first cycle lets the last run settle, the second takes the taps. A
-                // short run restarts the scan instead, one cycle later.
-                CHOOSE: begin
-                    load_count <= load_count + 3'd1;
-                    if (load_count == 3'd2) begin
-                        placing    <= 1'b1;
-                        load_count <= 3'd0;
-                        state      <= LOAD;
-                    end
-                end
-
-                PLACE:
-                    if (pulse_count == 2'd0 && pair_at_target == 3'b111) begin
-                        crossing_count <= 7'd0;
-                        state          <= SETTLE;
-                    end
-
-                DELINEATE:
-                    if (checked) begin
-                        if (frame_crc_ok) begin
-                            good_run <= good_run + 3'd1;
-                            bad_run  <= 2'd0;
-                            if (good_run == 3'd7)
-                                state <= LOCKED;
-                        end else begin
-                            good_run <= 3'd0;
-                            bad_run  <= bad_run + 2'd1;
-                        end
-                    end
-
-                LOCKED:
-                    if (checked)
-                        bad_run <= frame_crc_ok ? 2'd0 : bad_run + 2'd1;
-
-                default:
-                    state <= LOAD;
-            endcase
+        if (link_reset) begin
+            count_enable  <= 1'b0;
+            realign_last  <= 1'b0;
+            realign_count <= 16'd0;
         end
     end
 

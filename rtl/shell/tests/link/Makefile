@@ -25,7 +25,7 @@ FORWARDER_B    := $(BUILD)/forwarder_w3/Vtb_forwarder
 FORWARDER_LONG := $(BUILD)/forwarder_cable20/Vtb_forwarder
 CHAIN          := $(BUILD)/chain/Vtb_chain
 
-.PHONY: all build test planted xcheck model-library timing lint clean
+.PHONY: all build test planted xcheck model-library timing timing-planted lint clean
 all: test planted xcheck
 
 # BUILDS
@@ -177,8 +177,25 @@ xcheck: $(FORWARDER_A) $(FORWARDER_B) $(XCHECK)
 	echo "$$pass comparisons and planted faults as expected, $$fail not"; \
 	[ $$fail = 0 ]
 
+# Seeds 1 and 2 side by side, each on its own core.
 timing:
-	BUILD=$(abspath $(BUILD)) sh timing.sh
+	@mkdir -p $(BUILD); status=0; \
+	BUILD=$(abspath $(BUILD)) SEED=1 sh timing.sh > $(BUILD)/timing_seed1.log 2>&1 & first=$$!; \
+	BUILD=$(abspath $(BUILD)) SEED=2 sh timing.sh > $(BUILD)/timing_seed2.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat $(BUILD)/timing_seed1.log $(BUILD)/timing_seed2.log; exit $$status
+
+# Every planted fault must make the timing script fail: stand-ins that cannot be pinned, a path
+# register that does not exist and a unit that is not known.
+timing-planted:
+	@mkdir -p $(BUILD)/timing_planted; missed=0; \
+	for plant in pins path unit; do \
+	    units=neighbor_transmitter; [ $$plant = unit ] && units=no_such_unit; \
+	    if BUILD=$(abspath $(BUILD))/timing_planted PLANT=$$plant UNITS=$$units sh timing.sh \
+	        > $(BUILD)/timing_planted/$$plant.log 2>&1; \
+	    then missed=$$((missed+1)); echo "MISSED  $$plant"; else echo "caught  $$plant"; fi; \
+	done; \
+	[ $$missed = 0 ]
 
 lint:
 	verilator --lint-only -Wall $(RTL)/boundary_forwarder.v --top-module boundary_forwarder
@@ -189,4 +206,5 @@ lint:
 
 clean:
 	rm -rf $(BUILD)/receiver $(BUILD)/receiver_any $(BUILD)/receiver_idle $(BUILD)/forwarder_w2 $(BUILD)/forwarder_w3 \
-	    $(BUILD)/forwarder_cable20 $(BUILD)/chain $(BUILD)/logs $(BUILD)/timing $(BUILD)/xcheck $(BUILD)/model $(XCHECK)
+	    $(BUILD)/forwarder_cable20 $(BUILD)/chain $(BUILD)/logs $(BUILD)/timing $(BUILD)/timing_planted \
+	    $(BUILD)/timing_seed1.log $(BUILD)/timing_seed2.log $(BUILD)/xcheck $(BUILD)/model $(XCHECK)

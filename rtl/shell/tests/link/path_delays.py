@@ -1,9 +1,12 @@
 # nextpnr post-route script: latest arrival at the data input of chosen registers.
-# nextpnr prints only the worst path per clock, so the receiver's CRC and hand-over paths are
-# summed here from the routed net delays, 0.18 ns per LUT and 0.40 ns clock to output, without setup.
+# nextpnr prints only the worst path per clock, so chosen paths are summed here from the routed net
+# delays, 0.18 ns per LUT and 0.40 ns clock to output, without setup. PATH_GROUPS names the
+# registers, by default the receiver's CRC and hand-over registers.
+import os
+
 LUT_NS = 0.18
 CLOCK_TO_OUTPUT_NS = 0.40
-WATCHED = ("handover_crc_ok", "word0_crc", "handover_frame", "handover_present")
+WATCHED = tuple(os.environ.get("PATH_GROUPS", "handover_crc_ok word0_crc handover_frame handover_present").split())
 
 arrivals = {}
 
@@ -44,4 +47,4 @@ for name, cell in ctx.cells:
 for group in WATCHED:
     if group not in worst:
         raise RuntimeError("no register of %s found" % group)
-    print("PATH %-16s %.2f ns" % (group, worst[group]))
+    print("PATH %-40s %.2f ns" % (group, worst[group]))

@@ -1,8 +1,11 @@
 #!/bin/sh
 set -e
 HERE=$(cd "$(dirname "$0")" && pwd)
-RTL=$HERE/../..
-OUT=${BUILD:-$HERE/../../../../build/link}/timing
+RTL=${RTL:-$HERE/../..}
+SEED=${SEED:-1}
+UNITS=${UNITS:-"link_receiver neighbor_receiver boundary_forwarder neighbor_transmitter timing_forward_path timing_station_path
+    timing_station_edges"}
+OUT=${BUILD:-$HERE/../../../../build/link}/timing/seed$SEED
 mkdir -p "$OUT"
 export TMPDIR=/tmp
 
@@ -13,24 +16,71 @@ for name, mhz in (("clk_word", 181.8), ("clk_word_left", 181.8), ("clk_word_righ
         ctx.addClock(name, mhz)
 PY
 
+# A run that does not route, or whose log lacks a clock figure, fails the target.
 run() {
-    unit=$1
-    shift
-    yosys -q -l "$OUT/$unit.yosys.log" -p "read_verilog $*; synth_ecp5 -nowidelut -top $unit -json $OUT/$unit.json; tee -q -o $OUT/$unit.stat stat"
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1 \
-        --json "$OUT/$unit.json" --pre-pack "$OUT/clocks.py" --report "$OUT/$unit.report.json" $POST_ROUTE \
-        --log "$OUT/$unit.pnr.log" -q > "$OUT/$unit.pnr.out" 2>&1 || echo "$unit: nextpnr reported a failure, see $OUT/$unit.pnr.log"
-    grep "Max frequency" "$OUT/$unit.pnr.log" | tail -4
-    grep "Max delay" "$OUT/$unit.pnr.log" | tail -2
-    grep "^PATH" "$OUT/$unit.pnr.out" || true
+    name=$1
+    top=$2
+    shift 2
+    # faults planted by the timing-planted target
+    case $PLANT in
+        pins) PRE_PLACE="--pre-place $HERE/edges.py" ;;
+        path) POST_ROUTE="--post-route $HERE/path_delays.py"
+              export PATH_GROUPS=no_such_register ;;
+    esac
+    yosys -q -l "$OUT/$name.yosys.log" \
+        -p "read_verilog $*; $PARAMETERS synth_ecp5 -nowidelut -top $top -json $OUT/$name.json; tee -q -o $OUT/$name.stat stat"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed "$SEED" \
+        --json "$OUT/$name.json" --pre-pack "$OUT/clocks.py" $PRE_PLACE --report "$OUT/$name.report.json" $POST_ROUTE \
+        --log "$OUT/$name.pnr.log" -q > "$OUT/$name.pnr.out" 2>&1 || true
+    if ! grep -q "Max frequency" "$OUT/$name.pnr.log" || grep -q "Error occurred while executing Python" "$OUT/$name.pnr.log"; then
+        echo "$name: no timing figures or a script failed, see $OUT/$name.pnr.log"
+        exit 1
+    fi
+    grep "Max frequency" "$OUT/$name.pnr.log" | tail -4 | sed "s/^/$name seed $SEED: /"
+    grep "Max delay" "$OUT/$name.pnr.log" | grep "clk_word" | sed "s/^/$name seed $SEED: /" || true
+    grep "^PATH" "$OUT/$name.pnr.out" | sed "s/^/$name seed $SEED: /" || true
 }
 
-# The receiver's CRC and hand-over paths are reported on their own.
-POST_ROUTE="--post-route $HERE/path_delays.py"
-
-run link_receiver "$RTL/link_receiver.v $RTL/crc7.v $HERE/timing_io_stubs.v"
-POST_ROUTE=
-run boundary_forwarder "$RTL/boundary_forwarder.v"
-run neighbor_transmitter "$RTL/neighbor_transmitter.v $RTL/crc7.v $HERE/timing_io_stubs.v"
-run timing_forward_path "$RTL/boundary_forwarder.v $RTL/neighbor_transmitter.v $RTL/crc7.v $HERE/timing_io_stubs.v $HERE/timing_forward_path.v"
-run timing_station_path "$RTL/link_receiver.v $RTL/boundary_forwarder.v $RTL/neighbor_transmitter.v $RTL/crc7.v $HERE/timing_io_stubs.v $HERE/timing_station_path.v"
+for unit in $UNITS; do
+    PARAMETERS=
+    PRE_PLACE=
+    POST_ROUTE=
+    unset PATH_GROUPS
+    case $unit in
+        link_receiver)
+            # The receiver's CRC and hand-over paths are reported on their own.
+            POST_ROUTE="--post-route $HERE/path_delays.py"
+            run link_receiver link_receiver "$RTL/link_receiver.v $RTL/crc7.v $HERE/timing_io_stubs.v" ;;
+        neighbor_receiver)
+            PARAMETERS="chparam -set EMPTY_STATIONS 0 link_receiver;"
+            run neighbor_receiver link_receiver "$RTL/link_receiver.v $RTL/crc7.v $HERE/timing_io_stubs.v" ;;
+        boundary_forwarder)
+            run boundary_forwarder boundary_forwarder "$RTL/boundary_forwarder.v" ;;
+        neighbor_transmitter)
+            run neighbor_transmitter neighbor_transmitter \
+                "$RTL/neighbor_transmitter.v $RTL/crc7.v $HERE/timing_io_stubs.v" ;;
+        timing_forward_path)
+            run timing_forward_path timing_forward_path "$RTL/boundary_forwarder.v $RTL/neighbor_transmitter.v \
+                $RTL/crc7.v $HERE/timing_io_stubs.v $HERE/timing_forward_path.v" ;;
+        timing_station_path)
+            run timing_station_path timing_station_path "$RTL/link_receiver.v $RTL/boundary_forwarder.v \
+                $RTL/neighbor_transmitter.v $RTL/crc7.v $HERE/timing_io_stubs.v $HERE/timing_station_path.v" ;;
+        timing_station_edges)
+            # The half-word launch, first into the launch register and then into the serializer's
+            # stand-in, and the forwarder's decision and trim registers.
+            PRE_PLACE="--pre-place $HERE/edges.py"
+            POST_ROUTE="--post-route $HERE/path_delays.py"
+            export PATH_GROUPS="path.transmit_left.launch path.transmit_right.launch
+                path.transmit_left.pair[0].transmitter.captured path.transmit_left.pair[1].transmitter.captured
+                path.transmit_left.pair[2].transmitter.captured path.transmit_right.pair[0].transmitter.captured
+                path.transmit_right.pair[1].transmitter.captured path.transmit_right.pair[2].transmitter.captured
+                path.forwarder.side[0].select_arrival path.forwarder.side[1].select_arrival
+                path.forwarder.side[0].ahead path.forwarder.side[1].ahead"
+            run timing_station_edges timing_station_edges "$RTL/link_receiver.v $RTL/boundary_forwarder.v \
+                $RTL/neighbor_transmitter.v $RTL/crc7.v $HERE/timing_io_stubs.v $HERE/timing_station_path.v \
+                $HERE/timing_station_edges.v" ;;
+        *)
+            echo "unknown unit $unit"
+            exit 1 ;;
+    esac
+done

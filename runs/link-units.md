@@ -80,3 +80,40 @@ The window is 4.17 ns less the 1.0 ns of skew that `flow/xclock_windows.csv` ass
 - The I/O cells were not timed, the single units other than the receiver ran with one placer seed, and hold was not reported. The stubs register the newest nibble in the fabric, while the IDDRX2F holds it at the pin, so the receiver's path into the forwarder is longer on the device.
 - The receiver uses about 1,511 LUTs against the plan's 950 for a receiver and a transmitter together. The forwarder's 3,400 LUTs appear in no budget line.
 - The word to core transfer was timed only with the receiver alone, where the core registers sit beside the hand-over register. In the full design they feed the core, and only `flow/xclock_check.py` bounds the transfer, since nextpnr does not time paths between the clocks. The check bounds the worst path of a pair, so the divider phase detector's samples of the word clocks must also meet 3.17 ns.
+
+## Decision and restart paths, second pass
+
+The forwarder now compares every entry with each arrival class in the trim
+cycle, a word earlier, so the decision only looks up the class of each
+arrival. Adders and carry chains left the decision, the compaction plan and
+the queue enables come from registers, and the loop that made Yosys infer
+latches is gone. A sent entry keeps its queue place marked invalid, and
+entries are ordered by the sign of their label difference, which holds while
+both are inside their age limits. These rules are checked by simulation
+against the two reference models only. The receiver registers its at-target
+compare from the next tap value, clears the crossing counter from the state
+alone, and the restart only sets the state, so it no longer appears among the
+receiver's worst paths.
+
+Out of context with `make -C rtl/shell/tests/link timing` (static placer,
+181.8 MHz constraint, seeds 1 and 2), before and after:
+
+| Unit | Before (MHz) | After (MHz) |
+|---|---|---|
+| link_receiver | 196.8 / 196.9 | 199.0 / 194.1 |
+| neighbor receiver | 193.8 / 201.3 | 186.1 / 189.2 |
+| boundary_forwarder | 159.9 / 163.9 | 158.4 / 159.4 |
+| forward path, half-word launch | 137.0 / 142.6 (launch 3.65 ns) | 160.9 / 160.2 (launch 3.11 ns of 4.17) |
+| station path | 117.9 / 120.0 | 130.4 / 135.0 |
+| station path, pins at the device edges | 98.5 / 94.5 | 104.5 / 107.6 |
+
+The forwarder is 3,158 LUTs (3,409 before) and 1,032 flip-flops (834). Its
+latency stays 66,967 ps. The half-word launch is not fixed: with the station
+pins on the left and the neighbor transmit pins on the right, the decided word
+has about 7.3 ns to cross the device in two half-word steps, and with the
+pins placed the half after the launch register takes 4.65 to 4.79 ns against
+its 3.17 ns window. Moving the forwarder toward the right lengthens the
+deserializer paths to 10.3 to 10.9 ns. The ways out are a left-side bank for
+the neighbor transmit pairs (bank 7 has about 11 spare pairs), one more word
+cycle of forwarder latency, or a rising-edge launch into the right clock with
+a specification change.
