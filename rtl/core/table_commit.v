@@ -35,10 +35,11 @@ module table_commit #(
     // The write ticks count from the pass_start that arms the commit, one tick ahead of the
     // last pass with the old entry. The pass after that one is the first to see the new entry,
     // and its label and count are taken two ticks after the arming.
-    localparam ROAD_TICK = 2 + ROAD_WRITE_DELAY;
-    localparam OWN_TICK  = 2 + OWN_WRITE_DELAY;
-    localparam FIT_TICK  = 2 + FIT_WRITE_DELAY;
-    localparam LAST_TICK = FIT_TICK + 1;
+    localparam integer ROAD_SUM = 2 + ROAD_WRITE_DELAY;
+    localparam [5:0] ROAD_TICK = ROAD_SUM[5:0];
+    localparam [5:0] OWN_TICK  = 2 + OWN_WRITE_DELAY;
+    localparam [5:0] FIT_TICK  = 2 + FIT_WRITE_DELAY;
+    localparam [5:0] LAST_TICK = FIT_TICK + 6'd1;
 
     localparam STATE_IDLE    = 2'd0;
     localparam STATE_ARMED   = 2'd1;
@@ -101,11 +102,11 @@ module table_commit #(
                 STATE_WRITING: begin
                     tick_count <= tick_count + 6'd1;
 
-                    if (tick_count == ROAD_TICK - 1)
+                    if (tick_count == ROAD_TICK - 6'd1)
                         road_write_enable <= road_enable(select);
-                    if (tick_count == OWN_TICK - 1 && select == SELECT_ROAD_23)
+                    if (tick_count == OWN_TICK - 6'd1 && select == SELECT_ROAD_23)
                         road_write_enable[3] <= 1'b1;
-                    if (tick_count == FIT_TICK - 1 && is_fit)
+                    if (tick_count == FIT_TICK - 6'd1 && is_fit)
                         fit_write_enable <= 1'b1;
 
                     // first pass with the new entry
