@@ -25,40 +25,62 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Specification, interface, review table | written | `doc/` |
 | Bit-exact model, both variants | done | `make -C model test`, 58 tests pass |
 | Event builder model check (Murphi) | passes | 4 runs, 7 s at most, 17 planted faults caught (`runs/murphi.md`) |
-| Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit 3d66461 |
-| Pin-to-pin latency, A (limit 275 ns) | met | 270.8 ns = 10.83 crossings, identical on every frame and after resets, commit 3d66461 |
-| Pin-to-pin latency, B (limit 300 ns) | met | 295.8 ns = 11.83 crossings, commit 3d66461 |
+| Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit 43a0b6a |
+| Pin-to-pin latency, A (limit 275 ns) | met | 270.834 ns = 10.83 crossings, identical on every frame and after resets, commit 43a0b6a |
+| Pin-to-pin latency, B (limit 300 ns) | met | 295.834 ns = 11.83 crossings, commit 43a0b6a |
 | Latency figures rest on assumed cell and SRAM delays | open | serializer 4 to 5 edge periods, deserializer 2.5 to 3.5, SRAM clock-to-output 3.0 ns |
 | Crossing assignment efficiency (model) | measured | A 99.66 %, B 98.92 % in the true crossing with 10 % late segments (`runs/model-stats.md`) |
 | Edge muon reported by exactly one board | not met | 0.83 to 0.89 % reported by two sectors, up to 1.14 % by none in edge-heavy traffic (`runs/model-stats.md`) |
-| Place and route, A | routed, timing not met | core 86.0 MHz (80 needed), word left 73.0 MHz and word right 110.8 MHz (120 needed), commit 782cc71 (`runs/pnr-first.md`) |
-| Place and route, B | placed, not routed, timing not met | 64,306 LUT4 (76.9 %), 87.5 % of slices, 69 EBR, 31 multipliers; placement estimates core 33.6 MHz, word 55.7 and 76.0 MHz; routing did not finish in the session (`runs/pnr-B.md`), commit 3d66461 |
-| Cross-clock paths bounded on the routed design | not met | A: core to left word 18.2 ns against 3.17 ns, three pairs not listed (`runs/pnr-first.md`) |
-| Hold timing | not checked | nextpnr-ecp5 does not report hold |
-| Line coverage of the full test set | 91.5 % (A), 91.7 % (B) | measured on the core of about 15:40, before the back end was shortened; not rerun |
-| Four-state run (Icarus) | not met | SRAM address unknown while the SRAM is selected |
-| Netlist smoke test | not met | 2 frames differ (road table reset values), on the earlier core |
-| Full top-level set (drift, clock loss, divider parity, SPI rewrite and others) | not rerun | passed in part on earlier snapshots (`doc/verification.rst`) |
-| CI (`make -j4 test` on a clean clone, empty HOME) | passes | about 18 minutes at commit 3d66461 |
-| Shell placement locked, floorplan | not started | |
+| Place and route, A | routed, timing not met | core 75.7 MHz (80 needed), word left 76.0 MHz (120 needed), word right 123.0 MHz and ctrl 93.6 MHz met, commit 559cf8c (`runs/pnr-A.md`) |
+| Place and route, B | placed, not routed, timing not met | 87.5 % of the slices; placement estimates at commit 4becc74 core 39.9 MHz, word left 57.5, word right 73.2 MHz; router1 had 168,573 of 261,218 arcs left after 3,296 s when the session ended (`runs/pnr-B.md`) |
+| Hold timing | no violation reported, A | `flow/hold_check.py` on the routed A log, commit 559cf8c; B not routed |
+| Cross-clock paths bounded on the routed design | not met | A: 3 of 16 pairs over their windows (core to left word 7.7 ns against 3.17 ns), every pair listed (`runs/pnr-A.md`) |
+| Line coverage of the full test set | 91.5 % (A), 91.7 % (B) | measured on an earlier core, before the back end was shortened; not rerun |
+| Four-state run (Icarus) | not met | SRAM address unknown while the SRAM is selected, on an earlier core |
+| Netlist smoke test | not met | 2 frames differ (road table reset values), on an earlier core |
+| Full top-level set, A | 12 pass, 4 fail, 1 not applicable | run on the shell of commit 43a0b6a with the core of dec2adf, and the same four fail on dec2adf itself (see known issues); B not rerun |
+| CI (`make -j4 test` on a clean clone, empty HOME) | passes | see the last line of this table's commit; about 20 minutes |
+| Shell floorplan | written, off by default | edge regions hold every shell cell, but the left word clock falls to 34.4 MHz (`runs/floorplan.md`) |
+| Shell placement locked between variants | not started | LUT names are not stable between netlists (`runs/floorplan.md`) |
 
 
 ## Known issues
 
 Each item gives its figure and what limits it.
 
-* **Timing closure.** Variant A routes, but the left word clock reaches only
-  73.0 MHz (the forwarder's early decision path from the station
-  deserializers, 8 ns of it routing) and the right word clock 110.8 MHz (the
-  tap-scan restart logic of a neighbor receiver). The core met 86.0 MHz in
-  that run, before the back end was changed. Variant B did not place at its
-  first attempt (101 % of the slices); the smaller B places (see below).
-* **Cross-clock windows.** The routed check fails the core-to-left-word pair
-  (18.2 ns against 3.17 ns, the fit multiplexer of the first core mapped onto
-  multipliers and packed straight into the serializer) and lists three pairs
-  that have no row yet: the clock monitor's synchronizer, the strobe sample on
-  the falling core edge, and the forwarder's half-word launch to the right side
-  (5.8 ns against a 3.17 ns window).
+* **Variant B not routed.** B fills 87.5 % of the slices. Router1 on three B
+  placements (static placer, and the heap placer at density 0.75) left 168,000
+  to 225,000 of about 261,000 arcs after 20 to 75 minutes and slowed as it
+  went, and router2 still had 50,000 overused wires after five iterations
+  (`runs/pnr-B.md`). Variant A, at 51.9 % of the slices, routes in 27 minutes.
+  B has to shrink: the six link receivers take 8,600 LUT sites (their
+  tap-scan hit counters most of it) against about 950 per receiver and
+  transmitter in the plan, the track builder 10,300 and the selection 10,900.
+  The track records feeding the pick multiplexers carry a quarter of the
+  builder's wire length.
+* **Core timing.** The cancellation and selection share one tick for the
+  latency, and that tick sets the core clock: 13.2 ns in the routed A
+  (75.7 MHz), from an ownership bit through the kept set and slot select into
+  the pick register, 11.0 ns of it routing. In B's placement the worst paths
+  are the same tick (22 to 23 ns estimated, a 132-tile ownership net) and the
+  crossing-counter learning path through all six builders' label stores
+  (21.7 ns estimated, `tools/placement_paths.py`). Moving the tick back to two
+  stages puts the latency over the limit (279.2 ns in A, 304.2 ns in B).
+* **Left word clock.** 76.0 MHz in the routed A: the forwarder's decision
+  logic, part of which Yosys mapped onto a multiplier. The second pass on the
+  forwarder (`runs/link-units.md`) raised the station path out of context from
+  118 to 130 MHz; it has not been routed in the full design.
+* **Cross-clock windows.** In the routed A three pairs exceed their windows:
+  core to left word 7.7 ns against 3.17 ns, the forwarder's half-word launch
+  to the right side 6.4 ns against 3.17 ns, and control to left word 8.5 ns
+  against 7.33 ns. The last runs from a register-bus configuration register
+  into a receiver's alignment compare with no synchronizer. The half-word
+  launch crosses the device because the station pins are on the left and the
+  neighbor transmit pins on the right.
+* **Floorplan.** The edge regions of `flow/floorplan.py` hold every shell cell,
+  but the SRAM B input path to the sorter transmitter then crosses the device
+  and the left word clock falls from 55.7 to 34.4 MHz, so the floorplan is off
+  by default. The shell is not locked between the variants.
 * **Neighbor timing.** The forwarded frame leaves 67.0 ns after the station
   frame's first bit, so the neighbor receives it in slot `r+3` rather than the
   plan's `r+2`. A station-2 segment that arrives at the last station slot of a
@@ -73,6 +95,13 @@ Each item gives its figure and what limits it.
 * **A muon with second segments in two stations** can be reported twice
   (0.02 to 0.3 % of generated muons). No rule on shared segments separates it
   from a genuine second muon.
+* **Full top-level set.** Four tests of `make -C tb full VARIANT=A` fail:
+  clock_loss_stopped_low and clock_loss_stopped_high (no neighbor frames seen
+  while the machine clock is stopped), forwarder_lag (1.833 crossings measured
+  against 1.05 to 1.55 expected) and resync_edge_traffic (a neighbor frame
+  differs one slot before the resync). They fail the same way with and
+  without the second forwarder pass. The B set was not rerun on the current
+  design.
 * **Assumed delays.** The latency figures depend on the serializer,
   deserializer and SRAM delays of the simulation models, which are assumptions
   (`doc/simulation_models.rst`). The margin is 4.2 ns in both variants.
@@ -87,33 +116,26 @@ Each item gives its figure and what limits it.
   difference is in the SRAM ports (specification, Pins and banks).
 * **Event builder timing aim.** The crossing-counter learning logic in front
   of the builders gives 9.1 to 9.7 ns alone against the 9 ns aim.
-* **Core timing.** The merged cancellation and selection stage (P5) takes
-  14.2 ns in the whole variant-A track finder, 12 ns of it routing from an
-  ownership bit through the kept set and rank count into the pick
-  multiplexer; B's selection alone reaches 90 to 93 MHz. Moving it back to
-  two stages puts the latency over the limit (279.2 ns in A, 304.2 ns in B).
+* **Hold.** nextpnr 0.11.1 reports hold violations only when it finds some,
+  and `flow/hold_check.py` also requires its post-route analysis. A 64-stage
+  shift register with its clock on fabric routing gave no violation, so the
+  check was not seen to fire on a real netlist, only on planted logs.
 * **Output unit tests.** `rtl/shell/tests/output` still expects the sorter
   frame's earlier word phases and reports 1,761 mismatches; the top-level
   tests, which check the frames at the pins, pass.
-* **Tests not rerun on the final core.** The full top-level set, the coverage
-  run, the netlist smoke test and the four-state run were last run on earlier
-  snapshots, with the results in the status table. The unit tests of the
-  track finder in `rtl/core/tests` were rewritten with the back end and their
-  last results are in `runs/core-units.md`.
+* **Tests not rerun on the current core.** The coverage run, the netlist smoke
+  test and the four-state run were last run on earlier snapshots, with the
+  results in the status table.
 * **Four-state run.** The SRAM address is unknown while the SRAM is selected
   after reset.
 * **Netlist smoke test.** Two frames differ because the road tables' reset
   values do not survive synthesis.
-* **Latches.** Yosys infers latches for a loop variable in
-  `rtl/shell/boundary_forwarder.v`.
+* **Link unit test.** `receiver_any_station_busy` stays a known miss of
+  `rtl/shell/tests/link`.
 * **Configuration changes** (`CONFIG`) are not aligned to a crossing, so the
   model defines frames only while they are unchanged.
 * **Planted faults.** One of the drawn faults is equivalent (the default of a
   parameter every instance sets) and stays listed in `tests/faults.csv`.
-* **Variant B not routed.** B places at 87.5 % of the slices, but its
-  placement estimates miss every link PLL clock (core 33.6 MHz after the
-  cancellation and selection were merged into one stage for the latency) and
-  router1 needs hours at this density; the routing did not finish.
 
 
 ## Building and testing
@@ -141,7 +163,9 @@ Runs outside CI:
 | `make -C tb coverage` | line coverage of the full test set |
 | `make -C tb netlist-smoke`, `make -C tb x-check` | the synthesized-netlist smoke test, the four-state run |
 | `make sim-models` | the unit tests of the simulation models |
-| `make pnr VARIANT=B` | synthesis, place and route, bitstream and the cross-clock check |
+| `make pnr VARIANT=B` | synthesis, place and route, bitstream, the cross-clock and hold checks |
+| `make pnr VARIANT=B FLOORPLAN=flow/floorplan.py` | the same with the shell held in its edge regions |
+| `python3 tools/placement_paths.py placed.json --log place.log` | critical paths of a placement that `nextpnr-ecp5 --no-route --write placed.json` left, from nextpnr's own delay estimate |
 | `make release` | the full flow of both variants from a clean checkout |
 
 Tools: Yosys 0.69 with its built-in Slang front end, nextpnr-ecp5 0.11.1,

@@ -1,5 +1,60 @@
 # Variant B place and route
 
+## Third attempt, current core
+
+Synthesized from commit 4becc74 (the road-table write registers and the
+free-running road RAM read included) with
+`make -f flow/flow.mk synth pnr VARIANT=B BUILD=build/runB1`, static placer,
+seed 1. It places at the same density as before: 41,234 LUT4, 10,523 CCU2C,
+330 DPR16X4, 20,878 flip-flops, 69 DP16KD and 31 MULT18X18D in synthesis;
+73,174 of 83,640 TRELLIS_COMB sites (87.5 %) after packing. Placement took
+909 s of annealing. Its estimates:
+
+```
+Info: Max frequency for clock      '$glbnet$clk_word_right': 73.24 MHz (FAIL at 120.02 MHz)
+Info: Max frequency for clock       '$glbnet$clk_word_left': 57.54 MHz (FAIL at 120.02 MHz)
+Info: Max frequency for clock            '$glbnet$clk_core': 39.86 MHz (FAIL at 80.00 MHz)
+Info: Max frequency for clock            '$glbnet$clk_ctrl': 57.00 MHz (PASS at 50.00 MHz)
+```
+
+Router1 started on 261,975 arcs and had 167,832 left after 3,476 s, the rate
+falling from about 10,000 arcs per 100 s at the start to about 1,700. It was
+stopped when the session ended, so B is still not routed. Two other routes of
+this session ended the same way:
+
+| Placement | Router | Arcs left | After |
+|---|---|---:|---:|
+| commit 3d66461 netlist, static placer (`finalB`) | router1 | 170,141 of 261,218 | 4,431 s |
+| netlist of 413c5fc, static placer | router2, 6 threads | 50,000 overused wires at iteration 5 | about 40 min |
+| netlist of 413c5fc, heap placer, density 0.75 | router1 | 225,741 of 261,975 | 1,755 s |
+
+## What the placement shows
+
+`tools/placement_paths.py` rebuilds nextpnr's post-placement estimate path
+by path (its Fmax per clock equals nextpnr's figure on every B and A
+placement it was run on). On the B placements it found:
+
+* The estimate of 33.6 MHz came from half-tick paths into the falling-edge
+  road RAMs: a single commit register drove the write enable, address and
+  data of all 33 RAM copies (up to 119 tiles), and the pass strobe drove their
+  clock enables (101 and 59 tiles). Both were removed (commits 413c5fc and
+  559cf8c).
+* The worst full-tick core paths are the cancellation and selection tick
+  (22 to 23 ns, a 132-tile net from an ownership bit) and the
+  crossing-counter learning path through all six builders' label stores
+  (21.7 ns).
+* The left word clock is set by the forwarder's decision path from the station
+  deserializers (18.6 ns, 13 LUT levels), the right one by a neighbor
+  deserializer into the receiver's hand-over CRC register (10.1 ns).
+
+By wire length the track builder carries 23 % of the placed design's
+half-perimeter, a quarter of it on the track records that feed the pick
+multiplexers, followed by the receivers (9 %) and the selection (8 %).
+Routing B needs a smaller design: the receivers' tap-scan hit counters (about
+6,000 LUT sites for the six links), the selection's multiplexers and the
+builder's record fan-out are the candidates.
+
+
 ## Second attempt, smaller back end
 
 Synthesized from commit 3d66461 with `make -f flow/flow.mk synth VARIANT=B`
