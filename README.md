@@ -39,7 +39,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Four-state run (Icarus) | not met | SRAM address unknown while the SRAM is selected, on an earlier core |
 | Netlist smoke test | not met | 2 frames differ (road table reset values), on an earlier core |
 | Full top-level set, A | 12 pass, 4 fail, 1 not applicable | run on the shell of commit 43a0b6a with the core of dec2adf, and the same four fail on dec2adf itself (see known issues); B not rerun |
-| CI (`make -j4 test` on a clean clone, empty HOME) | passes | see the last line of this table's commit; about 20 minutes |
+| CI (`make -j4 test` on a clean clone, empty HOME) | passes | 19 minutes at commit 5cca64a |
 | Shell floorplan | written, off by default | edge regions hold every shell cell, but the left word clock falls to 34.4 MHz (`runs/floorplan.md`) |
 | Shell placement locked between variants | not started | LUT names are not stable between netlists (`runs/floorplan.md`) |
 
