@@ -32,7 +32,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Crossing assignment efficiency (model) | measured | A 99.66 %, B 98.92 % in the true crossing with 10 % late segments (`runs/model-stats.md`) |
 | Edge muon reported by exactly one board | not met | 0.83 to 0.89 % reported by two sectors, up to 1.14 % by none in edge-heavy traffic (`runs/model-stats.md`) |
 | Place and route, A | routed, timing not met | core 75.7 MHz (80 needed), word left 76.0 MHz (120 needed), word right 123.0 MHz and ctrl 93.6 MHz met, commit 559cf8c (`runs/pnr-A.md`) |
-| Place and route, B | placed, not routed, timing not met | 87.5 % of the slices; placement estimates at commit 4becc74 core 39.9 MHz, word left 57.5, word right 73.2 MHz; router1 had 168,573 of 261,218 arcs left after 3,296 s when the session ended (`runs/pnr-B.md`) |
+| Place and route, B | placed, not routed, timing not met | 87.5 % of the slices; placement estimates at commit 4becc74 core 39.9 MHz, word left 57.5, word right 73.2 MHz; router1 had 167,832 of 261,975 arcs left after 3,476 s when it was stopped (`runs/pnr-B.md`) |
 | Hold timing | no violation reported, A | `flow/hold_check.py` on the routed A log, commit 559cf8c; B not routed |
 | Cross-clock paths bounded on the routed design | not met | A: 3 of 16 pairs over their windows (core to left word 7.7 ns against 3.17 ns), every pair listed (`runs/pnr-A.md`) |
 | Line coverage of the full test set | 91.5 % (A), 91.7 % (B) | measured on an earlier core, before the back end was shortened; not rerun |
