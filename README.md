@@ -35,10 +35,10 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Place and route, B | placed, not routed, timing not met | 87.5 % of the slices; placement estimates at commit 4becc74 core 39.9 MHz, word left 57.5, word right 73.2 MHz; router1 had 167,832 of 261,975 arcs left after 3,476 s when it was stopped (`runs/pnr-B.md`) |
 | Hold timing | no violation reported, A | `flow/hold_check.py` on the routed A log, commit 559cf8c; B not routed |
 | Cross-clock paths bounded on the routed design | not met | A: 3 of 16 pairs over their windows (core to left word 7.7 ns against 3.17 ns), every pair listed (`runs/pnr-A.md`) |
-| Line coverage of the full test set | 91.5 % (A), 91.7 % (B) | measured on an earlier core, before the back end was shortened; not rerun |
-| Four-state run (Icarus) | not met | SRAM address unknown while the SRAM is selected, on an earlier core |
-| Netlist smoke test | not met | 2 frames differ (road table reset values), on an earlier core |
-| Full top-level set, A | 12 pass, 4 fail, 1 not applicable | run on the shell of commit 43a0b6a with the core of dec2adf, and the same four fail on dec2adf itself (see known issues); B not rerun |
+| Line coverage of the full test set | 91.4 % (A), 92.0 % (B) | commit dec2adf with the SRAM deselect change described under known issues; most uncovered lines are in the spy buffer, the clock sequencer's time-outs and register reads |
+| Four-state run (Icarus) | not met | commit dec2adf: SRAM address unknown while selected; the run also never brings the links up (see known issues) |
+| Netlist smoke test | not met | 2 frames differ at commit dec2adf; the cause is the DP16KD simulation model, not synthesis (see known issues) |
+| Full top-level set | A: 12 pass, 4 fail, 1 not applicable; B: 13 pass, 4 fail | commit dec2adf, and A also on the shell of 43a0b6a, with the same four failures (see known issues); latency identical on every frame |
 | CI (`make -j4 test` on a clean clone, empty HOME) | passes | 19 minutes at commit 5cca64a |
 | Shell floorplan | written, off by default | edge regions hold every shell cell, but the left word clock falls to 34.4 MHz (`runs/floorplan.md`) |
 | Shell placement locked between variants | not started | LUT names are not stable between netlists (`runs/floorplan.md`) |
@@ -95,13 +95,43 @@ Each item gives its figure and what limits it.
 * **A muon with second segments in two stations** can be reported twice
   (0.02 to 0.3 % of generated muons). No rule on shared segments separates it
   from a genuine second muon.
-* **Full top-level set.** Four tests of `make -C tb full VARIANT=A` fail:
-  clock_loss_stopped_low and clock_loss_stopped_high (no neighbor frames seen
-  while the machine clock is stopped), forwarder_lag (1.833 crossings measured
-  against 1.05 to 1.55 expected) and resync_edge_traffic (a neighbor frame
-  differs one slot before the resync). They fail the same way with and
-  without the second forwarder pass. The B set was not rerun on the current
-  design.
+* **Full top-level set.** Four tests fail in both variants.
+  clock_loss_stopped_low and clock_loss_stopped_high: while the station links
+  are unaligned the neighbor idle label is frozen, every flagged IDLE frame is
+  the same, and for labels 0, 2, 4 and 6 that frame also shows a valid CRC-7
+  seven bits further on, so the testbench monitor, which delineates on the CRC
+  alone, locks only 63 to 65 us after relock, after the 60 us stop. The fix
+  belongs in the neighbor transmitter (its own running label) or in the monitor
+  (alignment on the fixed payload). resync_edge_traffic is a testbench fault:
+  the board sends the expected frame in the first pause crossing, but the
+  comparison drops frames that start in a crossing without a case slot and
+  takes the idle frame before slot 400 as slot 399. forwarder_lag measures
+  1.833 crossings (70.8 ns pin to pin) against 1.05 to 1.55; the specification's
+  67.0 ns assumes 16.7 ns in the serializer where the cell model takes 20.8 ns.
+* **Four-state run.** The SRAM ports select the SRAMs in every slot, and the
+  rank addresses have no reset, so the address is unknown while the SRAM is
+  selected after reset. Leaving the SRAM deselected in a slot whose record is
+  not valid removes this in both variants, but it is not in the repository yet.
+  The run itself is weak: `tb/tb_xcheck.sv` spends 26 ns per 25 ns crossing,
+  so the links never align; with that corrected, the candidate valid bits and
+  rank addresses stay unknown for about 16 crossings after the crossing label
+  is learned, from the event builders.
+* **Netlist smoke test.** The road tables keep their initial value 0x00001 in
+  the synthesized netlist. The Yosys DP16KD simulation model declares only
+  ports and parameters, so every block RAM reads 0 in the netlist run, and a
+  road of 0 to 0 matches an exactly zero difference in φ. A DP16KD model in
+  `sim/ecp5` that honours the initial values gave 231 of 233 equal frames in a
+  B run; it is not in the repository yet.
+* **Documents behind the RTL.** The specification's SRAM slot table (slot s is
+  presented in word phase (s+2) mod 3, slots 1 and 2 in the next crossing), the
+  "word slot 2" of the table commit (word phase 1) in the specification, the
+  interface document and review row 7, and the 21.0 ticks of the latency
+  figures (21.67 in the RTL) disagree with the RTL. The sorter frame's word
+  phases are not stated, and `doc/verification.rst` gives a 500 us return
+  bound where `tb/run_test.py` checks 50,000 us.
+* **Coverage and netlist runs on a fresh build folder.** `make -C tb
+  netlist-smoke` and `make -C tb coverage` fail when their `BUILD` folder does
+  not exist yet, because the model target does not create it.
 * **Assumed delays.** The latency figures depend on the serializer,
   deserializer and SRAM delays of the simulation models, which are assumptions
   (`doc/simulation_models.rst`). The margin is 4.2 ns in both variants.
@@ -123,13 +153,6 @@ Each item gives its figure and what limits it.
 * **Output unit tests.** `rtl/shell/tests/output` still expects the sorter
   frame's earlier word phases and reports 1,761 mismatches; the top-level
   tests, which check the frames at the pins, pass.
-* **Tests not rerun on the current core.** The coverage run, the netlist smoke
-  test and the four-state run were last run on earlier snapshots, with the
-  results in the status table.
-* **Four-state run.** The SRAM address is unknown while the SRAM is selected
-  after reset.
-* **Netlist smoke test.** Two frames differ because the road tables' reset
-  values do not survive synthesis.
 * **Link unit test.** `receiver_any_station_busy` stays a known miss of
   `rtl/shell/tests/link`.
 * **Configuration changes** (`CONFIG`) are not aligned to a crossing, so the
