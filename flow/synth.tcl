@@ -20,5 +20,11 @@ foreach {name value} $::env(TOP_PARAMS) {
 }
 
 # SYNTHESIS
-synth_ecp5 -top mtf_top -nowidelut -json $::env(SYNTH_JSON)
+# Adders and compares with a constant carry in go onto the carry chain with the
+# carry made inside the chain's first cell (flow/ccu2c_alu.v), before the stock
+# mapping takes the rest. flow/carry_clean.py then removes the carry ports that
+# would make the placer add feed cells.
+synth_ecp5 -top mtf_top -nowidelut -run :map_gates
+techmap -map flow/ccu2c_alu.v
+synth_ecp5 -top mtf_top -nowidelut -run map_gates: -json $::env(SYNTH_JSON)
 tee -o $::env(SYNTH_STAT) stat
