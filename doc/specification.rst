@@ -710,7 +710,9 @@ SRAM ports
 Each SRAM is a 4M x 18 NoBL pipelined part clocked by ``clk_word_left``. Address
 and control leave on the word clock, write data goes out two cycles after its
 address, and read data is captured two cycles after its address plus the
-I/O delays. Each crossing has three slots per SRAM.
+I/O delays. A read slot of a crossing without a pass result at P5, as before
+the first pass after a reset, leaves the SRAM deselected (CE high), because no
+rank address has been formed for it. Each crossing has three slots per SRAM.
 
 =======  ====================  ====================
 Slot     SRAM A                SRAM B

@@ -135,9 +135,9 @@ module sram_port #(
     end
 
     // REQUEST TO THE PADS
-    // Reads run in their slots whether or not the record is valid, and the valid flag
-    // travels with the data.
-    wire        read_present = phase_slot0 || (SECOND_READ && phase_slot1);
+    // A read slot whose record is not valid leaves the SRAM deselected, because the core
+    // loads the rank addresses only in its passes and they are unknown until the first one.
+    wire        read_present = (phase_slot0 && out_rank_valid) || (SECOND_READ && phase_slot1 && record_valid);
     wire [21:0] read_address = phase_slot0 ? slot0_address : slot1_address;
 
     wire [21:0] pad_address = slot_write ? slot_write_address : read_address;
@@ -156,8 +156,6 @@ module sram_port #(
     reg [2:0] pipe_hit;
     reg [2:0] pipe_slot1;
 
-    wire present_valid = phase_slot0 ? out_rank_valid : record_valid;
-
     always @(posedge clk_word) begin
         if (link_reset) begin
             pipe_valid       <= 3'd0;
@@ -166,7 +164,7 @@ module sram_port #(
             rank_valid_slot0 <= 1'b0;
             rank_valid_slot1 <= 1'b0;
         end else begin
-            pipe_valid <= {pipe_valid[1:0], read_present && present_valid};
+            pipe_valid <= {pipe_valid[1:0], read_present};
             pipe_hit   <= {pipe_hit[1:0],   read_hit};
             pipe_slot1 <= {pipe_slot1[1:0], phase_slot1};
             rank_valid_slot0 <= pipe_valid[2] && !pipe_slot1[2];

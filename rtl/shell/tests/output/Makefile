@@ -60,7 +60,9 @@ tx: tb_output_transmitter.v tb_clocks.vh tx_reference.py $(SHELL_RTL) $(MODEL_FI
 	    -o $(RUN)/tx_$(VARIANT)/tb.vvp tb_output_transmitter.v $(SHELL_RTL) $(MODEL_FILES)
 	$(call run_and_check,$(RUN)/tx_$(VARIANT),output_transmitter,)
 
-# The frame check must reject one flipped bit in one expected frame.
+# The frame check must reject one flipped bit in one expected frame and a transmitter that
+# starts its frames in word phase 0, and the latency check a first bit one word later than
+# expected.
 tx-bad: tb_output_transmitter.v tb_clocks.vh tx_reference.py $(SHELL_RTL) $(MODEL_FILES)
 	mkdir -p $(RUN)/tx_bad
 	python3 tx_reference.py --seed $(SEED) --variant B --corrupt --out $(RUN)/tx_bad/tx
@@ -70,6 +72,24 @@ tx-bad: tb_output_transmitter.v tb_clocks.vh tx_reference.py $(SHELL_RTL) $(MODE
 	cd $(RUN)/tx_bad && ! vvp -n tb.vvp > run.log
 	grep -q 'FAIL output_transmitter' $(RUN)/tx_bad/run.log
 	@echo "PASS frame check rejects a corrupted frame"
+	python3 tx_reference.py --seed $(SEED) --variant B --out $(RUN)/tx_bad/tx
+	sed -e "s/word_0 = (word_phase == 2'd2)/word_0 = (word_phase == 2'd0)/" \
+	    -e "s/word_1 = (word_phase == 2'd0)/word_1 = (word_phase == 2'd1)/" \
+	    -e "s/word_2 = (word_phase == 2'd1)/word_2 = (word_phase == 2'd2)/" \
+	    ../../output_transmitter.v > $(RUN)/tx_bad/output_transmitter.v
+	grep -q "word_0 = (word_phase == 2'd0)" $(RUN)/tx_bad/output_transmitter.v
+	iverilog $(MODEL_FLAGS) -I . -I $(RUN)/tx_bad -P tb_output_transmitter.VARIANT='"B"' \
+	    -P tb_output_transmitter.SERIALIZER_DELAY=$(DELAY) -o $(RUN)/tx_bad/phase.vvp tb_output_transmitter.v \
+	    $(RUN)/tx_bad/output_transmitter.v $(filter-out ../../output_transmitter.v,$(SHELL_RTL)) $(MODEL_FILES)
+	cd $(RUN)/tx_bad && ! vvp -n phase.vvp > phase.log
+	grep -q 'FAIL output_transmitter' $(RUN)/tx_bad/phase.log
+	@echo "PASS frame check rejects frames that start in word phase 0"
+	iverilog $(MODEL_FLAGS) -I . -I $(RUN)/tx_bad -P tb_output_transmitter.VARIANT='"B"' \
+	    -P tb_output_transmitter.SERIALIZER_DELAY=$(DELAY) -P tb_output_transmitter.LATENCY=$$((37800 + $(DELAY) - 8333)) \
+	    -o $(RUN)/tx_bad/latency.vvp tb_output_transmitter.v $(SHELL_RTL) $(MODEL_FILES)
+	cd $(RUN)/tx_bad && ! vvp -n latency.vvp > latency.log
+	grep -q 'MISMATCH latency' $(RUN)/tx_bad/latency.log
+	@echo "PASS latency check rejects a first bit one word period later than expected"
 
 # SRAM PORTS
 sram: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
@@ -77,7 +97,9 @@ sram: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FI
 	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram/tb.vvp tb_sram_port.v ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
 	$(call run_and_check,$(RUN)/sram,sram_port,)
 
-# Each planted fault must make the SRAM testbench fail.
+# Each planted fault must make the SRAM testbench fail, and so must a port that presents its
+# reads in word phases 0 and 1 and its write in phase 2, and one that selects the SRAM for the
+# reads of a record that is not valid.
 sram-bad: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
 	mkdir -p $(RUN)/sram_bad
 	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram_bad/tb.vvp tb_sram_port.v ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
@@ -86,6 +108,23 @@ sram-bad: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODE
 	    grep -q 'FAIL sram_port' $(RUN)/sram_bad/$$fault.log || exit 1; \
 	    echo "PASS SRAM testbench rejects planted fault $$fault"; \
 	done
+	sed -e "s/phase_slot0 = (word_phase == 2'd2)/phase_slot0 = (word_phase == 2'd0)/" \
+	    -e "s/phase_slot1 = (word_phase == 2'd0)/phase_slot1 = (word_phase == 2'd1)/" \
+	    ../../sram_port.v > $(RUN)/sram_bad/sram_port.v
+	grep -q "phase_slot0 = (word_phase == 2'd0)" $(RUN)/sram_bad/sram_port.v
+	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram_bad/slots.vvp tb_sram_port.v $(RUN)/sram_bad/sram_port.v ../../sram_pads.v \
+	    $(MODEL_FILES)
+	cd $(RUN)/sram_bad && ! vvp -n slots.vvp > slots.log
+	grep -q 'MISMATCH SRAM A word phase' $(RUN)/sram_bad/slots.log
+	@echo "PASS SRAM testbench rejects reads in word phases 0 and 1"
+	sed -e "s/(phase_slot0 && out_rank_valid) || (SECOND_READ && phase_slot1 && record_valid)/phase_slot0 || (SECOND_READ \&\& phase_slot1)/" \
+	    ../../sram_port.v > $(RUN)/sram_bad/sram_port_invalid.v
+	grep -q "read_present = phase_slot0 || (SECOND_READ && phase_slot1);" $(RUN)/sram_bad/sram_port_invalid.v
+	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram_bad/invalid.vvp tb_sram_port.v $(RUN)/sram_bad/sram_port_invalid.v \
+	    ../../sram_pads.v $(MODEL_FILES)
+	cd $(RUN)/sram_bad && ! vvp -n invalid.vvp > invalid.log
+	grep -q 'MISMATCH SRAM [AB] word phase [20] of crossing [0-9]*: ce_n 0 .*expected no read' $(RUN)/sram_bad/invalid.log
+	@echo "PASS SRAM testbench rejects reads selected for a record that is not valid"
 
 # SYNTHESIZED TRANSMITTER
 # The SRAM ports stay RTL. Yosys's own cell models cover the LUTs, flip-flops and carries.

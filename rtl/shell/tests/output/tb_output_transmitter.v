@@ -16,6 +16,10 @@ module tb_output_transmitter;
     // Time from the serializer's word load to its first bit at the pin
     parameter SERIALIZER_DELAY = 0;
 
+    // The latency budget has the record at tick 17.0 and the first bit at tick 21.67, of
+    // which 20.83 ns are the serializer's, so word 0 is loaded three ticks after the record.
+    parameter integer LATENCY = 3 * CROSSING_PS / 2 + WORD_SKEW + SERIALIZER_DELAY;
+
     reg [163:0] stimulus [0:CROSSINGS-1];
     reg [139:0] expected [0:CROSSINGS-1];
 
@@ -37,20 +41,22 @@ module tb_output_transmitter;
 
     time        rank_time [0:CROSSINGS];
 
-    // The rank part of record c and the fit part of record c-1 change at the core edge
-    // that starts crossing c, and both hold for two ticks.
-    always @(posedge clk_core) begin
-        if (core_crossing_start && core_crossing < CROSSINGS) begin
-            {out_rank_valid, out_cc, out_label, out_error, cand_valid, sign, rank_address}
-                <= stimulus[core_crossing][160:67];
-            rank_time[core_crossing] <= $time;
-            if (core_crossing > 0)
+    // The rank part of record c (P5) and the fit part of record c-1 (P7) change at the core
+    // edge that starts tick 1 of crossing c, and both hold for two ticks.
+    always @(posedge clk_core)
+        if (!core_crossing_start && core_crossing >= 0) begin
+            if (core_crossing < CROSSINGS) begin
+                {out_rank_valid, out_cc, out_label, out_error, cand_valid, sign, rank_address}
+                    <= stimulus[core_crossing][160:67];
+                rank_time[core_crossing] <= $time;
+            end else begin
+                out_rank_valid <= 1'b0;
+            end
+            if (core_crossing > 0 && core_crossing <= CROSSINGS)
                 {out_fit_valid, phi5, eta5, phi_fine7, eta_fine5} <= stimulus[core_crossing - 1][66:0];
-        end else begin
-            out_rank_valid <= 1'b0;
-            out_fit_valid  <= 1'b0;
+            else
+                out_fit_valid <= 1'b0;
         end
-    end
 
     always @(posedge clk_core)
         if (core_crossing_start && core_crossing < CROSSINGS)
@@ -138,8 +144,10 @@ module tb_output_transmitter;
     );
 
     // DESERIALIZER
-    // Each word edge sends a marker with the word's crossing and phase, delayed by the
-    // serializer latency; the four bits that follow the marker are sampled in their middle.
+    // Each word edge sends a marker with the crossing and phase of the word cycle it ends,
+    // delayed by the serializer latency, and the four bits that follow the marker are
+    // sampled in their middle. The frame of record c is taken from word phase 2 of crossing
+    // c+1 and word phases 0 and 1 of crossing c+2.
     reg  [23:0] sorter_word;
     reg  [15:0] match_word;
     reg  [71:0] sorter_frame;
@@ -150,6 +158,7 @@ module tb_output_transmitter;
     integer     loaded_crossing;
     reg  [1:0]  loaded_phase;
     integer     bit_index = -1;
+    integer     frame_record = -1;
     time        word_start_time;
     time        first_bit_time;
     time        latency = 0;
@@ -188,53 +197,55 @@ module tb_output_transmitter;
     task word_done;
         begin
             case (loaded_phase)
-                2'd0: begin
+                2'd2: begin
                     sorter_frame[71:48] = sorter_word;
                     match_frame[47:32]  = match_word;
                     first_bit_time      = word_start_time;
+                    frame_record        = loaded_crossing - 1;
                 end
-                2'd1: begin
+                2'd0: begin
                     sorter_frame[47:24] = sorter_word;
                     match_frame[31:16]  = match_word;
                 end
                 default: begin
                     sorter_frame[23:0] = sorter_word;
                     match_frame[15:0]  = match_word;
-                    if (loaded_crossing >= 0 && loaded_crossing < CROSSINGS)
-                        check_frame(loaded_crossing);
+                    if (frame_record == loaded_crossing - 2 && frame_record >= 0 && frame_record < CROSSINGS)
+                        check_frame(frame_record);
                 end
             endcase
         end
     endtask
 
     task check_frame;
-        input integer crossing;
+        input integer record;
         reg [139:0] entry;
         begin
-            entry = expected[crossing];
+            entry = expected[record];
             if (entry[136]) begin
                 frames_checked = frames_checked + 1;
                 if (sorter_frame !== entry[119:48]) begin
                     errors = errors + 1;
                     if (errors < 10)
-                        $display("MISMATCH sorter frame of crossing %0d: got %018h, expected %018h",
-                                 crossing, sorter_frame, entry[119:48]);
+                        $display("MISMATCH sorter frame of record %0d: got %018h, expected %018h",
+                                 record, sorter_frame, entry[119:48]);
                 end
                 if (match_frame !== entry[47:0]) begin
                     errors = errors + 1;
                     if (errors < 10)
-                        $display("MISMATCH match frame of crossing %0d: got %012h, expected %012h",
-                                 crossing, match_frame, entry[47:0]);
+                        $display("MISMATCH match frame of record %0d: got %012h, expected %012h",
+                                 record, match_frame, entry[47:0]);
                 end
-                // Data frames have spare bits 000; their first bit is timed from the record.
-                if (sorter_frame[14:12] == 3'b000 && crossing > 0) begin
+
+                // Data frames have spare bits 000, and their first bit is timed from the record.
+                if (sorter_frame[14:12] == 3'b000) begin
                     data_frames = data_frames + 1;
-                    if (latency == 0)
-                        latency = first_bit_time - rank_time[crossing - 1];
-                    else if (first_bit_time - rank_time[crossing - 1] != latency) begin
+                    latency = first_bit_time - rank_time[record];
+                    if (latency != LATENCY) begin
                         errors = errors + 1;
-                        $display("MISMATCH latency of crossing %0d: %0t, earlier %0t",
-                                 crossing, first_bit_time - rank_time[crossing - 1], latency);
+                        if (errors < 10)
+                            $display("MISMATCH latency of record %0d: %0d ps from the record to the first bit, expected %0d",
+                                     record, latency, LATENCY);
                     end
                 end
             end
@@ -242,18 +253,19 @@ module tb_output_transmitter;
     endtask
 
     // SPY OUTPUT
+    // The spy strobe of record c's frame is high in word phase 2 of crossing c+2.
     reg [139:0] spy_entry;
 
     always @(posedge clk_word)
-        if (spy_strobe && word_crossing >= 1 && word_crossing <= CROSSINGS) begin
-            spy_entry = expected[word_crossing - 1];
+        if (spy_strobe && word_crossing >= 2 && word_crossing < CROSSINGS + 2) begin
+            spy_entry = expected[word_crossing - 2];
             if (spy_entry[136] && !link_reset) begin
                 spy_checked = spy_checked + 1;
                 if ({spy_cc, spy_sorter_frame, spy_match_frame} !== spy_entry[135:0]
-                    || spy_label !== spy_entry[59:56]) begin
+                    || spy_label !== spy_entry[59:56] || word_phase !== 2'd2) begin
                     errors = errors + 1;
                     if (errors < 10)
-                        $display("MISMATCH spy frame of crossing %0d", word_crossing - 1);
+                        $display("MISMATCH spy frame of record %0d", word_crossing - 2);
                 end
             end
         end
@@ -279,7 +291,7 @@ module tb_output_transmitter;
             sram_b.memory.load_word(stimulus[record][110:89], tx_content(stimulus[record][110:89]));
             sram_a.memory.load_word(stimulus[record][132:111], tx_content(stimulus[record][132:111]));
         end
-        wait (core_crossing == CROSSINGS + 2);
+        wait (core_crossing == CROSSINGS + 4);
         if (sram_a.memory.contention_count + sram_b.memory.contention_count != 0) begin
             errors = errors + 1;
             $display("MISMATCH SRAM bus contention");
@@ -291,8 +303,8 @@ module tb_output_transmitter;
         end
         if (errors != 0)
             $fatal(1, "FAIL output_transmitter %s: %0d mismatches", VARIANT, errors);
-        $display("PASS output_transmitter %s: %0d frames (%0d data), %0d spy frames, latency %0d ps from P7 to first bit",
-                 VARIANT, frames_checked, data_frames, spy_checked, latency);
+        $display("PASS output_transmitter %s: %0d frames (%0d data), %0d spy frames, latency %0d ps from P5 to the first bit",
+                 VARIANT, frames_checked, data_frames, spy_checked, LATENCY);
         $finish;
     end
 

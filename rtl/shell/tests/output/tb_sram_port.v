@@ -53,31 +53,33 @@ module tb_sram_port;
         end
     endfunction
 
+    // Record c (P5) changes at the core edge that starts tick 1 of crossing c and holds for
+    // two ticks.
     always @(posedge clk_core) begin : record_driver
         reg [21:0] picked_0, picked_1, picked_2;
-        if (core_crossing_start && core_crossing < CROSSINGS) begin
-            picked_0 = pick_address($random(seed));
-            picked_1 = pick_address($random(seed));
-            picked_2 = pick_address($random(seed));
-            out_rank_valid <= ($random(seed) & 15) != 0;
-            out_cc    <= cc_count;
-            address_0 <= picked_0;
-            address_1 <= picked_1;
-            address_2 <= picked_2;
-            record_cc[core_crossing] = cc_count;
-            record_address[3 * core_crossing]     = picked_0;
-            record_address[3 * core_crossing + 1] = picked_1;
-            record_address[3 * core_crossing + 2] = picked_2;
-            cc_count = cc_count + 16'd1;
-        end else begin
-            out_rank_valid <= 1'b0;
+        reg        valid;
+        if (!core_crossing_start && core_crossing >= 0) begin
+            if (core_crossing < CROSSINGS) begin
+                picked_0 = pick_address($random(seed));
+                picked_1 = pick_address($random(seed));
+                picked_2 = pick_address($random(seed));
+                valid    = ($random(seed) & 15) != 0;
+                out_rank_valid <= valid;
+                out_cc    <= cc_count;
+                address_0 <= picked_0;
+                address_1 <= picked_1;
+                address_2 <= picked_2;
+                record_valid[core_crossing] = valid;
+                record_cc[core_crossing] = cc_count;
+                record_address[3 * core_crossing]     = picked_0;
+                record_address[3 * core_crossing + 1] = picked_1;
+                record_address[3 * core_crossing + 2] = picked_2;
+                cc_count = cc_count + 16'd1;
+            end else begin
+                out_rank_valid <= 1'b0;
+            end
         end
     end
-
-    // The record's valid is known once the strobe is out.
-    always @(negedge clk_core)
-        if (tick0 && core_crossing < CROSSINGS)
-            record_valid[core_crossing] = out_rank_valid;
 
     // UNITS
     reg         link_reset = 1'b1;
@@ -289,10 +291,10 @@ module tb_sram_port;
         end
         if (acknowledge_a && !acknowledge_previous) begin
             acknowledge_count = acknowledge_count + 1;
-            if (write_cc_a !== record_cc[slot_crossing + 1]) begin
+            if (write_cc_a !== record_cc[slot_crossing]) begin
                 errors = errors + 1;
                 $display("MISMATCH write_cc %h, first record after the slot has %h", write_cc_a,
-                         record_cc[slot_crossing + 1]);
+                         record_cc[slot_crossing]);
             end
             shadow_address[shadow_count] = write_address;
             shadow_data[shadow_count]    = write_data;
@@ -302,8 +304,75 @@ module tb_sram_port;
         acknowledge_previous = acknowledge_a;
     end
 
+    // SLOTS AT THE PINS
+    // The pads show at the falling edge what was presented in the cycle before. Record c
+    // has its slot-0 reads (A candidate 0, B candidate 1) in word phase 2 of crossing c and
+    // its slot-1 read (A candidate 2) in word phase 0 of crossing c+1. Table writes take
+    // word phase 1 on both SRAMs. A record that is not valid leaves its slots deselected.
+    reg [1:0] reset_history = 2'b11;            // link_reset in the last two cycles, newest in bit 0
+    integer   slot_reads_a = 0, slot_reads_b = 0, slot_writes = 0;
+
+    always @(posedge clk_word)
+        reset_history <= {reset_history[0], link_reset};
+
+    task check_slot;
+        input [8*8-1:0] name;
+        input [1:0]     phase;
+        input integer   crossing;
+        input           read_valid;
+        input [21:0]    read_address;
+        input           ce_n;
+        input           we_n;
+        input [21:0]    address;
+        reg             wanted_read;
+        begin
+            wanted_read = read_valid === 1'b1;
+            if (we_n === 1'b0) begin
+                slot_writes = slot_writes + 1;
+                if (phase != 2'd1 || ce_n !== 1'b0 || address !== slot_address_a) begin
+                    errors = errors + 1;
+                    $display("MISMATCH %0s write presented in word phase %0d of crossing %0d to %h, table write address %h",
+                             name, phase, crossing, address, slot_address_a);
+                end
+            end else if (ce_n !== (wanted_read ? 1'b0 : 1'b1) || (wanted_read && address !== read_address)) begin
+                errors = errors + 1;
+                if (errors < 10)
+                    $display("MISMATCH %0s word phase %0d of crossing %0d: ce_n %b address %h, expected %0s %h",
+                             name, phase, crossing, ce_n, address, wanted_read ? "a read of" : "no read", read_address);
+            end else if (wanted_read) begin
+                if (name == "SRAM A")
+                    slot_reads_a = slot_reads_a + 1;
+                else
+                    slot_reads_b = slot_reads_b + 1;
+            end
+        end
+    endtask
+
+    always @(negedge clk_word) begin : slot_monitor
+        reg [1:0] phase;
+        integer   crossing, record;
+        reg       valid_0, valid_2;
+        phase    = (word_phase + 2'd2) % 3;
+        crossing = (phase == 2'd2) ? word_crossing - 1 : word_crossing;
+        record   = (phase == 2'd0) ? crossing - 1 : crossing;
+        if (reset_history == 2'b00 && record >= 0 && record < CROSSINGS) begin
+            valid_0 = record_valid[record] && phase == 2'd2;
+            valid_2 = record_valid[record] && phase == 2'd0;
+            check_slot("SRAM A", phase, crossing, valid_0 || valid_2,
+                       valid_0 ? record_address[3 * record] : record_address[3 * record + 2],
+                       sram_a.sram_ce_n, sram_a.sram_we_n, sram_a.sram_addr);
+            check_slot("SRAM B", phase, crossing, valid_0, record_address[3 * record + 1],
+                       sram_b.sram_ce_n, sram_b.sram_we_n, sram_b.sram_addr);
+            if (sram_a.sram_we_n !== sram_b.sram_we_n) begin
+                errors = errors + 1;
+                $display("MISMATCH write enables differ in word phase %0d of crossing %0d", phase, crossing);
+            end
+        end
+    end
+
     // READ CHECK
-    // The reads of the record captured in crossing n return in word phases 1 and 2 of n+1.
+    // The slot-0 reads of record c return in word phase 0 of crossing c+2 and its slot-1
+    // read in word phase 1, in time for sorter words 1 and 2.
     integer reads_checked = 0;
     integer bypass_a_0 = 0, bypass_a_1 = 0, bypass_b_0 = 0;
 
@@ -316,7 +385,8 @@ module tb_sram_port;
         reg   [21:0]    address;
         reg   [17:0]    wanted;
         begin
-            if (crossing >= 0 && crossing < CROSSINGS && !reset_seen[crossing] && !reset_seen[crossing + 1]) begin
+            if (crossing >= 0 && crossing < CROSSINGS && !reset_seen[crossing] && !reset_seen[crossing + 1]
+                && !reset_seen[crossing + 2]) begin
                 address = record_address[3 * crossing + slot];
                 wanted  = shadow_content(address, record_cc[crossing]);
                 if (valid !== record_valid[crossing]) begin
@@ -337,17 +407,17 @@ module tb_sram_port;
     endtask
 
     always @(posedge clk_word) begin
-        if (word_phase == 2'd1) begin
-            check_read("A slot 0", word_crossing - 1, 0, valid_a_0, rank_data_a);
-            check_read("B slot 0", word_crossing - 1, 1, valid_b_0, rank_data_b);
+        if (word_phase == 2'd0) begin
+            check_read("A slot 0", word_crossing - 2, 0, valid_a_0, rank_data_a);
+            check_read("B slot 0", word_crossing - 2, 1, valid_b_0, rank_data_b);
             bypass_a_0 = bypass_a_0 + ((valid_a_0 && sram_a.port.bypass_selected) === 1'b1);
             bypass_b_0 = bypass_b_0 + ((valid_b_0 && sram_b.port.bypass_selected) === 1'b1);
         end
-        if (word_phase == 2'd2) begin
-            check_read("A slot 1", word_crossing - 1, 2, valid_a_1, rank_data_a);
+        if (word_phase == 2'd1) begin
+            check_read("A slot 1", word_crossing - 2, 2, valid_a_1, rank_data_a);
             bypass_a_1 = bypass_a_1 + ((valid_a_1 && sram_a.port.bypass_selected) === 1'b1);
         end
-        if ((word_phase != 2'd1 && (valid_a_0 || valid_b_0)) || (word_phase != 2'd2 && valid_a_1)
+        if ((word_phase != 2'd0 && (valid_a_0 || valid_b_0)) || (word_phase != 2'd1 && valid_a_1)
             || valid_b_1 || slot_b) begin
             errors = errors + 1;
             $display("MISMATCH valid flag or B write slot outside its word phase at %0t", $time);
@@ -426,9 +496,11 @@ module tb_sram_port;
 
         // The forced drive request is released after the falling edge, so that the pad
         // registers take it at the rising edge whatever the order of events in that step.
+        // The drivers then turn on in word phase 2 of the next cycle, against the slot-0 read
+        // data of a valid record.
         if (plant == "contention") begin
             @(posedge clk_word);
-            while (word_phase != 2'd2) @(posedge clk_word);
+            while (word_phase != 2'd0 || !record_valid[word_crossing - 1]) @(posedge clk_word);
             force sram_a.port.pads.write_drive = 1'b1;
             @(posedge clk_word);
             @(negedge clk_word);
@@ -489,15 +561,17 @@ module tb_sram_port;
                      sram_a.memory.contention_count, sram_b.memory.contention_count);
         end
         if (acknowledge_count != 17 || bypass_a_0 == 0 || bypass_a_1 == 0 || bypass_b_0 == 0
-            || reads_checked < CROSSINGS || setup_checks < 2 * acknowledge_count) begin
+            || reads_checked < CROSSINGS || setup_checks < 2 * acknowledge_count
+            || slot_reads_a < CROSSINGS || slot_reads_b < CROSSINGS / 2 || slot_writes < 2 * acknowledge_count) begin
             errors = errors + 1;
-            $display("MISMATCH coverage: %0d acknowledges, bypassed reads %0d %0d %0d, %0d reads checked, %0d setup checks",
-                     acknowledge_count, bypass_a_0, bypass_a_1, bypass_b_0, reads_checked, setup_checks);
+            $display("MISMATCH coverage: %0d acknowledges, bypassed reads %0d %0d %0d, %0d reads checked, %0d setup checks, slots seen %0d %0d reads %0d writes",
+                     acknowledge_count, bypass_a_0, bypass_a_1, bypass_b_0, reads_checked, setup_checks,
+                     slot_reads_a, slot_reads_b, slot_writes);
         end
         if (errors != 0)
             $fatal(1, "FAIL sram_port: %0d mismatches", errors);
-        $display("PASS sram_port: %0d reads, %0d writes, bypassed reads %0d %0d %0d, resend %0d crossings after reset, contention %0d on A and %0d on B, %0d deselect checks in reset, write data setup at least %0d ps in %0d writes",
-                 reads_checked, acknowledge_count, bypass_a_0, bypass_a_1, bypass_b_0,
+        $display("PASS sram_port: %0d reads, %0d writes, %0d and %0d reads and %0d writes in their slots, bypassed reads %0d %0d %0d, resend %0d crossings after reset, contention %0d on A and %0d on B, %0d deselect checks in reset, write data setup at least %0d ps in %0d writes",
+                 reads_checked, acknowledge_count, slot_reads_a, slot_reads_b, slot_writes, bypass_a_0, bypass_a_1, bypass_b_0,
                  resend_crossing - release_crossing, sram_a.memory.contention_count,
                  sram_b.memory.contention_count, deselect_checks, setup_min_ps, setup_checks);
         $finish;

@@ -96,50 +96,46 @@ def main():
         })
 
     # EXPECTED FRAMES
-    # The frame sent in crossing m carries the record captured in crossing m-1.
+    # Entry c is the frame of record c. The record is captured at the end of word phase 2 of
+    # crossing c, word 0 goes out in word phase 2 of crossing c+1 and words 1 and 2 in word
+    # phases 0 and 1 of crossing c+2.
     expected = []
+    record_valid = False
     record_label = 0
     record_cc = 0
     for crossing in range(count):
-        # A reset also cuts the frames of the two crossings before it, whose last bits are
-        # still in the serializer when the reset arrives.
-        check = not any(reset[crossing:crossing + 3])
-        if crossing == 0 or reset[crossing - 1]:
-            frame_label, frame_cc, kind = 0, 0, "flagged"
-            sorter = sorter_frame(kind, 0, 0, None)
-            fine = None
-        else:
-            record = records[crossing - 1]
-            frame_label, frame_cc = record_label, record_cc
-            if not running[crossing - 1]:
-                kind = "flagged"
-            elif record["valid"] and record["fit_valid"]:
-                kind = "data"
-            else:
-                kind = "idle"
-            candidates = []
-            fine = []
-            for index in range(3):
-                if kind == "data" and record["present"][index]:
-                    phi5, eta5, phi7, eta5_fine = record["fit"][index]
-                    rank = sram_content(record["address"][index]) & 0x7F
-                    candidates.append((phi5, eta5, record["sign"][index], rank))
-                    fine.append((phi7 << 5) | eta5_fine)
-                else:
-                    candidates.append((0, 0, 0, 0))
-                    fine.append(0)
-            sorter = sorter_frame(kind, frame_label, int(record["error"]), candidates)
-        match_kind = kind if arguments.variant == "B" else ("flagged" if kind == "flagged" else "idle")
-        match = match_frame(match_kind, frame_label, fine)
-        expected.append((check, frame_cc, sorter, match))
-
-        # Capture at the end of word phase 0 of this crossing
+        record = records[crossing]
         if reset[crossing]:
-            record_label, record_cc = 0, 0
-        elif records[crossing]["valid"]:
-            record_label, record_cc = records[crossing]["label"], records[crossing]["cc"]
+            record_valid, record_label, record_cc = False, 0, 0
+        elif record["valid"]:
+            record_valid, record_label, record_cc = True, record["label"], record["cc"]
         else:
-            record_label, record_cc = (record_label + 1) % 16, (record_cc + 1) & 0xFFFF
+            record_valid, record_label, record_cc = False, (record_label + 1) % 16, (record_cc + 1) & 0xFFFF
+
+        # A reset in the three crossings that follow cuts the frame, whose last bits are still
+        # in the serializer in the third one.
+        check = not any(reset[crossing + 1:crossing + 4])
+        if reset[crossing] or not running[crossing]:
+            kind = "flagged"
+        elif record_valid and record["fit_valid"]:
+            kind = "data"
+        else:
+            kind = "idle"
+        candidates = []
+        fine = []
+        for index in range(3):
+            if kind == "data" and record["present"][index]:
+                phi5, eta5, phi7, eta5_fine = record["fit"][index]
+                rank = sram_content(record["address"][index]) & 0x7F
+                candidates.append((phi5, eta5, record["sign"][index], rank))
+                fine.append((phi7 << 5) | eta5_fine)
+            else:
+                candidates.append((0, 0, 0, 0))
+                fine.append(0)
+        sorter = sorter_frame(kind, record_label, int(record["error"]), candidates)
+        match_kind = kind if arguments.variant == "B" else ("flagged" if kind == "flagged" else "idle")
+        match = match_frame(match_kind, record_label, fine)
+        expected.append((check, record_cc, sorter, match))
 
     if arguments.corrupt:
         checked = [index for index, entry in enumerate(expected) if entry[0]]
