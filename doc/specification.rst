@@ -314,10 +314,24 @@ Tick      Action
           registers, with the incoming segment taken straight into the window
           when it is accepted under one of the pass labels (newest-label
           bypass), because the store is written only in tick 1
-1         slot write into the label-indexed store and valid bit set; the
-          timeout clears the valid bits of the expiring label, whose number
-          is computed one tick ahead from ``LC``
+0         ``LC`` and the read labels of the next crossing registered
+1         slot write into the label-indexed store and valid bit set
+1         timeout clear of the expiring label's valid bits, whose label is
+          computed one tick ahead from ``LC``
+1         valid bits of the next crossing's read labels registered as they
+          stand after the write and the clear
 ========  ===================================================================
+
+Each builder counts ``LC`` in a register of its own. The read labels of a
+crossing are registered with the count a crossing ahead, and their valid bits
+at the end of the tick 1 before, so the window read in tick 0 starts from
+registers. The registered valid bits are the ones that the slot choice of a
+segment filed under that label sees. The incoming segment therefore enters
+read ``r`` when its label equals that read's label and its age is accepted,
+in slot 0 when the registered slot-0 bit is clear and in slot 1 when only
+slot 0 is taken. The bypass ignores tick 1 and the core reset, which the
+window registers apply themselves, to keep both nets off the path from the
+received frame to the window.
 
 The station builder reads the window of pass ``LC-W`` and the neighbor builder
 the main window of pass ``LC-W-1`` and the ownership window of pass
@@ -328,12 +342,19 @@ store is read in tick 0 and written in tick 1, so what it returns for an
 address written in the same cycle never matters. The label being cleared is
 never the label being written, because every segment of the cleared label is
 already late. A core reset in either tick drops a segment that waits in the
-write registers and clears the valid bits. The store itself is not cleared.
+write registers and clears the valid bits and their registered copies. The
+store itself is not cleared.
 
 The frames of the crossing that teaches ``LC`` are filed under it, and passes
-run from that crossing on. The receiver loads ``LC`` with the teaching frame's
-label at the hand-over edge, so the label compare of that crossing already
-uses it. Frames handed over before ``LC`` is learned are dropped and not
+run from that crossing on. In that tick 0 the core hands every builder the
+teaching frame's label together with a learn strobe, and the builder computes
+the age from both this label and its own count and selects the taught one
+last, which keeps the learning decision behind the subtraction. The count and
+the read labels are loaded at the end of that tick. Their registered values
+are stale in the teaching crossing, but ``LC`` is taught only after a core
+reset, when the store holds nothing, so that crossing's window takes only the
+bypass, which compares the frame's label with the taught label less the
+read's age. Frames handed over before ``LC`` is learned are dropped and not
 counted.
 
 Model checks

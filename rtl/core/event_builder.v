@@ -7,7 +7,8 @@ module event_builder #(
     input  wire                clk,
     input  wire                core_reset,
     input  wire                tick0,
-    input  wire [3:0]          lc,
+    input  wire                learn,            // LC is taught by the frames of this crossing
+    input  wire [3:0]          learn_label,
     input  wire                lc_valid,
     input  wire                frame_valid,
     input  wire [35:0]         frame,
@@ -36,18 +37,39 @@ module event_builder #(
     wire [3:0]  frame_label   = frame[11:8];
     wire [21:0] payload       = frame[33:12];     // {station, phi, bend, quality}
 
+    // CROSSING LABEL
+    // Every builder counts LC on in its own register, so that the store reads of a
+    // crossing are addressed a tick before its frames arrive. The store is still empty
+    // in the crossing that teaches LC, so the reads of that crossing need no label.
+    reg  [3:0] count_label;                       // label filed in this crossing once learned
+    wire [3:0] next_label = (learn ? learn_label : count_label) + 4'd1;
+
+    always @(posedge clk)
+        if (tick0 && lc_valid)
+            count_label <= next_label;
+
     // LABEL COMPARE
+    // The age is taken against both labels and the taught one is chosen last, so the
+    // learning logic stays out of the subtraction.
     reg  [15:0] valid0;                           // slot 0 of each label
     reg  [15:0] valid1;
 
-    wire [3:0] age = lc - frame_label;
+    function timely;
+        input [3:0] label_age;
+        input [1:0] station;
+        timely = label_age <= (NEIGHBOR ? MAIN_AGE : LAST_AGE)
+                 || (NEIGHBOR && label_age == LAST_AGE && station == 2'd1);
+    endfunction
 
-    wire segment       = tick0 && lc_valid && frame_valid && !core_reset
-                         && (frame_type == 2'd1 || frame_type == 2'd2);
+    wire [3:0] count_age = count_label - frame_label;
+    wire [3:0] learn_age = learn_label - frame_label;
+    wire [3:0] age       = learn ? learn_age : count_age;
+
+    wire arrival       = lc_valid && frame_valid && (frame_type == 2'd1 || frame_type == 2'd2);
+    wire segment       = tick0 && arrival && !core_reset;
     wire wrong_station = !NEIGHBOR && frame_station != OWN_STATION;
     wire too_early     = age >= EARLY_AGE;
-    wire in_time       = age <= (NEIGHBOR ? MAIN_AGE : LAST_AGE)
-                         || (NEIGHBOR && age == LAST_AGE && frame_station == 2'd1);
+    wire in_time       = timely(age, frame_station);
     wire accepted      = segment && !wrong_station && in_time;
 
     // slot choice
@@ -70,7 +92,7 @@ module event_builder #(
         write_enable1 <= file && file_slot;
         write_label   <= frame_label;
         write_data    <= payload;
-        expire_label  <= lc - EXPIRE_AGE;
+        expire_label  <= count_label - EXPIRE_AGE;
     end
 
     // LABEL STORE
@@ -88,18 +110,27 @@ module event_builder #(
 
     // VALID BITS AND TIMEOUT
     // The clear and the set act on the same edge, and the set wins. They never meet
-    // on one label, because a segment of the expiring label is already late.
+    // on one label, because a segment of the expiring label is already late. In the
+    // crossing that teaches LC the expiring label is stale, but every bit is clear then.
+    wire [15:0] next_valid0 = (valid0 & ~(16'd1 << expire_label)) | ({15'd0, write_enable0} << write_label);
+    wire [15:0] next_valid1 = (valid1 & ~(16'd1 << expire_label)) | ({15'd0, write_enable1} << write_label);
+
     always @(posedge clk)
         if (core_reset) begin
             valid0 <= 16'd0;
             valid1 <= 16'd0;
         end else if (!tick0) begin
-            valid0 <= (valid0 & ~(16'd1 << expire_label)) | ({15'd0, write_enable0} << write_label);
-            valid1 <= (valid1 & ~(16'd1 << expire_label)) | ({15'd0, write_enable1} << write_label);
+            valid0 <= next_valid0;
+            valid1 <= next_valid1;
         end
 
     // WINDOW READ
-    // Read r covers the label of age LAST_AGE - r. An entry that the incoming segment
+    // Read r covers the label of age LAST_AGE - r. The label is registered with the
+    // count, and its valid bits are taken at the end of tick 1 as they stand in tick 0.
+    // A segment filed under that label finds the same bits in its slot choice, so the
+    // bypass needs no lookup by the frame's label. The bypass also leaves out tick0 and
+    // the core reset, which the window registers apply on their own, to keep both
+    // high-fanout nets off the frame-to-window path. An entry that the incoming segment
     // is filed into was free in the store, so the stored valid bit alone picks the
     // data source.
     wire [2*READS*EW-1:0] read_entries;
@@ -109,12 +140,28 @@ module event_builder #(
         for (r = 0; r < READS; r = r + 1) begin : read
             localparam [3:0] READ_AGE = LAST_AGE - r;
 
-            wire [3:0]  label   = lc - READ_AGE;
-            wire        stored0 = valid0[label];
-            wire        stored1 = valid1[label];
-            wire        here    = file && age == READ_AGE;
-            wire        bypass0 = here && !file_slot;
-            wire        bypass1 = here && file_slot;
+            reg  [3:0]  label;
+            reg         stored0;
+            reg         stored1;
+
+            always @(posedge clk)
+                if (tick0 && lc_valid)
+                    label <= next_label - READ_AGE;
+
+            always @(posedge clk)
+                if (core_reset) begin
+                    stored0 <= 1'b0;
+                    stored1 <= 1'b0;
+                end else if (!tick0) begin
+                    stored0 <= next_valid0[label];
+                    stored1 <= next_valid1[label];
+                end
+
+            wire [3:0]  taught  = learn_label - READ_AGE;
+            wire        hit     = frame_label == (learn ? taught : label);
+            wire        here    = arrival && !wrong_station && timely(READ_AGE, frame_station) && hit;
+            wire        bypass0 = here && !stored0;
+            wire        bypass1 = here && stored0 && !stored1;
             wire [21:0] data0   = store0[label];
             wire [21:0] data1   = store1[label];
 

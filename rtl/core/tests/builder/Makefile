@@ -80,11 +80,15 @@ planted: $(PLANTS:%=$(BUILD)/planted/%/builder_tb) $(BUILD)/A_neighbor/builder_t
 	@grep -q "^FAIL random coverage:" $(BUILD)/short.log && echo "short run: caught by random coverage"
 
 # OUT-OF-CONTEXT TIMING
+# The crossing counter with the builder of station link 4 or of the left neighbor link,
+# two placer seeds side by side. An aim of 500 MHz must be reported as missed.
 timing:
-	./timing.sh neighbor_B W=3 NEIGHBOR=1
-	./timing.sh station_B W=3 NEIGHBOR=0
-	./timing.sh neighbor_A W=2 NEIGHBOR=1
-	./timing.sh station_A W=2 NEIGHBOR=0
+	BUILD=$(BUILD) ./timing.sh neighbor_B W=3 LINK=4
+	BUILD=$(BUILD) ./timing.sh station_B W=3 LINK=3
+	BUILD=$(BUILD) ./timing.sh neighbor_A W=2 LINK=4
+	BUILD=$(BUILD) ./timing.sh station_A W=2 LINK=3
+	! BUILD=$(BUILD) AIM_MHZ=500 SEEDS=1 ./timing.sh missed_aim W=2 LINK=3 > $(BUILD)/timing/missed_aim.log 2>&1
+	grep -q "500 MHz missed with seed 1" $(BUILD)/timing/missed_aim.log
 
 clean:
 	rm -rf $(BUILD)

@@ -77,10 +77,19 @@ public:
     }
     ~Bench() { dut_->final(); }
 
+    // LC is taught by the first tick 0 with lc_valid after a reset and counts on from
+    // there, so a later lc must follow the count. In tick 1 learn is held high, so that
+    // every noise label reaches the label compare.
     Outputs cycle(const Inputs& in) {
+        if (in.tick0 && !in.reset && learned_ && (!in.lc_valid || (in.lc & 15) != count_)) {
+            std::printf("FAIL testbench: lc %u (valid %d) out of step with the count %u\n", in.lc & 15, in.lc_valid,
+                        count_);
+            std::exit(1);
+        }
         dut_->tick0 = in.tick0;
         dut_->core_reset = in.reset;
-        dut_->lc = in.lc & 15;
+        dut_->learn = in.tick0 ? in.lc_valid && !learned_ : 1;
+        dut_->learn_label = in.lc & 15;
         dut_->lc_valid = in.lc_valid;
         dut_->frame_valid = in.frame_valid;
         dut_->frame = in.frame & 0xFFFFFFFFFull;
@@ -88,6 +97,12 @@ public:
         dut_->eval();
         dut_->clk = 1;
         dut_->eval();
+        if (in.reset) {
+            learned_ = false;
+        } else if (in.tick0 && in.lc_valid) {
+            count_ = ((learned_ ? count_ : in.lc) + 1) & 15;
+            learned_ = true;
+        }
         Outputs out;
         for (int k = 0; k < ENTRIES; ++k) {
             out.window.push_back(field(dut_->window, ENTRY_BITS * k, ENTRY_BITS));
@@ -117,6 +132,8 @@ public:
 private:
     std::unique_ptr<Vevent_builder> dut_;
     std::mt19937 noise_{12345};
+    bool learned_ = false;
+    unsigned count_ = 0;
 };
 
 std::string describe(const Window& window) {
@@ -587,6 +604,29 @@ bool t13(Bench& bench) {
     return c.report();
 }
 
+// T14: a segment bypassed in the crossing that relearns LC after a reset, at a new offset
+bool t14(Bench& bench) {
+    Case c(bench, "T14");
+    const unsigned age = NEIGHBOR ? 2 : 1;  // newest label of the main window
+    const unsigned station = NEIGHBOR ? 3 : own();
+    for (long n = 40; n <= 45; ++n) {
+        const uint64_t frame = make_frame(FrameType::Seg1, station, (n - age) & 15, 0xE00 + n);
+        c.crossing(n, frame, 0, true, n == 45);
+    }
+    const uint64_t first = make_frame(FrameType::Seg1, station, (103 - age) & 15, 0xE67);
+    const uint64_t second = make_frame(FrameType::Seg1, station, (104 - age) & 15, 0xE68);
+    for (long n = 103; n <= 104; ++n) {
+        const Outputs out = c.crossing(n, n == 103 ? first : second);
+        if (n == 103) {
+            c.expect_window(n, out.window, "window of the teaching crossing", {{2 * (W - 1), first}});
+            c.expect_label(n, (103 - age) & 15, true, false);
+        } else {
+            c.expect_window(n, out.window, "window after the teaching crossing", {{2 * (W - 2), first}, {2 * (W - 1), second}});
+        }
+    }
+    return c.report();
+}
+
 // RANDOM TRAFFIC AGAINST THE MODEL
 struct Coverage {
     long filed = 0, filed_at[8] = {}, late = 0, early = 0, overflow = 0, station_error = 0;
@@ -848,6 +888,7 @@ int main(int argc, char** argv) {
         if (W == 3 && NEIGHBOR) ok = t11(bench) && ok;
         if (W == 2 && (station1 || NEIGHBOR)) ok = t12(bench) && ok;
         if (W == 2 && (station1 || NEIGHBOR)) ok = t13(bench) && ok;
+        ok = t14(bench) && ok;
     }
     {
         Bench bench;
