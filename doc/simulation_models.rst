@@ -131,7 +131,8 @@ Edge clocks
   restarts with a full high phase. It starts stopped until the first falling edge.
 * ECLKBRIDGECS passes the selected input late by an assumed delay, so the right-side
   edge clock lags the left. SEL switches as a multiplexer.
-* DCCA takes CE at each falling edge of CLKI.
+* DCCA takes CE at each falling edge of CLKI and starts enabled, so a DCCA with CE
+  tied high, as on the core's strobe and reset lines, passes CLKI from time zero.
 * CLKDIVF (DIV "2.0" only) holds CDIVX low during RST. At every release it draws
   whether the first rising output edge comes on the first or the second CLKI rising
   edge after RST falls, so both edge-clock parities occur. Each rising edge of

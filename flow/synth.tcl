@@ -24,7 +24,10 @@ foreach {name value} $::env(TOP_PARAMS) {
 # carry made inside the chain's first cell (flow/ccu2c_alu.v), before the stock
 # mapping takes the rest. flow/carry_clean.py then removes the carry ports that
 # would make the placer add feed cells.
-synth_ecp5 -top mtf_top -nowidelut -run :map_gates
+# The fit instantiates its multipliers. Inference stays off, because it put a
+# 12 x 2 constant product of the left word clock's spy collection on a
+# MULT18X18D, far from its registers.
+synth_ecp5 -top mtf_top -nowidelut -nodsp -run :map_gates
 techmap -map flow/ccu2c_alu.v
-synth_ecp5 -top mtf_top -nowidelut -run map_gates: -json $::env(SYNTH_JSON)
+synth_ecp5 -top mtf_top -nowidelut -nodsp -run map_gates: -json $::env(SYNTH_JSON)
 tee -o $::env(SYNTH_STAT) stat

@@ -73,7 +73,13 @@ module mtf_core #(
     always @(posedge clk_core)
         tick1 <= tick0;
 
-    wire filing = tick1;
+    // The filing tick and the core reset reach registers all over the core, so both run
+    // on global lines.
+    wire filing;
+    wire reset;
+
+    global_net filing_buffer (.source(tick1), .line(filing));
+    global_net reset_buffer (.source(core_reset), .line(reset));
 
     always @* begin
         learn_now   = 1'b0;
@@ -91,7 +97,7 @@ module mtf_core #(
     assign lc_valid = learned || learn_now;
 
     always @(posedge clk_core)
-        if (core_reset) begin
+        if (reset) begin
             learned  <= 1'b0;
             lc_count <= 4'd0;
         end else if (filing) begin
@@ -101,7 +107,7 @@ module mtf_core #(
         end
 
     always @(posedge clk_core)
-        if (core_reset)
+        if (reset)
             cc <= 16'd0;
         else if (tick0)
             cc <= cc + 16'd1;
@@ -132,7 +138,7 @@ module mtf_core #(
                 .STATION  (k < 4 ? k : 0)
             ) unit (
                 .clk                (clk_core),
-                .core_reset         (core_reset),
+                .core_reset         (reset),
                 .tick0              (filing),
                 .learn              (learn_now),
                 .learn_label        (learn_label),
@@ -172,7 +178,7 @@ module mtf_core #(
         end
 
     always @(posedge clk_core)
-        if (core_reset) begin
+        if (reset) begin
             learned_history <= {(W+2){1'b0}};
             bad_history     <= {(W+2){1'b0}};
         end else if (filing) begin
@@ -242,7 +248,7 @@ module mtf_core #(
         .FIT_WRITE_DELAY  (4)
     ) commit (
         .clk_core            (clk_core),
-        .core_reset          (core_reset),
+        .core_reset          (reset),
         .pass_start          (filing && lc_valid),
         .pass_label          (lc_count - W[3:0]),
         .pass_count          (pass_cc),
@@ -272,7 +278,7 @@ module mtf_core #(
 
     track_finder #(.VARIANT(VARIANT), .W(W)) finder (
         .clk                   (clk_core),
-        .core_reset            (core_reset),
+        .core_reset            (reset),
         .pass_strobe           (pass_strobe),
         .pass_label            (pass_label),
         .pass_cc               (pass_cc),
@@ -321,7 +327,7 @@ module mtf_core #(
     wire [8:0] strobe = {strobe_line, pass_strobe};
 
     always @(posedge clk_core)
-        if (core_reset) begin
+        if (reset) begin
             strobe_line   <= 8'd0;
             complete_line <= 8'd0;
         end else begin
@@ -332,7 +338,7 @@ module mtf_core #(
     reg complete_p5;
 
     always @(posedge clk_core)
-        if (core_reset)
+        if (reset)
             complete_p5 <= 1'b0;
         else if (strobe[4])
             complete_p5 <= complete_line[4];
@@ -351,7 +357,7 @@ module mtf_core #(
         for (k = 0; k < 3; k = k + 1) begin : fit
             track_fit unit (
                 .clk               (clk_core),
-                .core_reset        (core_reset),
+                .core_reset        (reset),
                 .stage_strobe      (strobe[5]),
                 .pick_valid        (fit_valid[k]),
                 .pick_mode         (fit_mode[4*k +: 4]),

@@ -60,14 +60,24 @@ module track_finder #(
     genvar k, s;
 
     // STAGE STROBES
-    reg [5:1] stage;
-    wire [5:0] strobe = {stage, pass_strobe};
+    // Each strobe enables a few thousand registers across the core, so it runs on a
+    // global line rather than on general routing.
+    reg  [5:1] stage;
+    wire [5:0] strobe;
 
     always @(posedge clk)
         if (core_reset)
             stage <= 5'd0;
         else
             stage <= strobe[4:0];
+
+    global_net pass_buffer (.source(pass_strobe), .line(strobe[0]));
+
+    generate
+        for (k = 1; k < 6; k = k + 1) begin : strobe_line
+            global_net buffer (.source(stage[k]), .line(strobe[k]));
+        end
+    endgenerate
 
     // CANDIDATE ORIGINS
     // The origin bits of each entry follow from its position, so they are forced to
@@ -290,5 +300,20 @@ module track_finder #(
         .fit_phi          (fit_phi),
         .fit_bend         (fit_bend)
     );
+
+endmodule
+
+// Global clock line used for a high-fanout control signal in synthesis, a plain wire in
+// simulation.
+module global_net (
+    input  wire source,
+    output wire line
+);
+
+`ifdef SYNTHESIS
+    DCCA buffer (.CLKI(source), .CE(1'b1), .CLKO(line));
+`else
+    assign line = source;
+`endif
 
 endmodule

@@ -7,7 +7,7 @@ module DCCA (
     output wire CLKO
 );
 
-    reg enable = 1'b0;
+    reg enable = 1'b1;
 
     always @(negedge CLKI)
         enable <= CE !== 1'b0;
