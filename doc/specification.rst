@@ -566,6 +566,12 @@ constants of a mode (``A_1..A_4``, ``B_1..B_4``, ``E_0``, ``E_1``, ``C_phi``,
 ``A_1`` in the least significant bits. The ten products use ten multipliers per
 fit. The sets reset to zero.
 
+The fit requires every partner to meet a road of its anchor (φ of the outer
+station minus φ of the inner one in [-256, 255]), so ``u_s`` and ``w1`` lie in
+[-512, 511] and are formed exactly from φ[9:0] of each station. A track
+therefore carries only the low ten bits of a partner's φ, and the anchor's φ
+in full for ``φ_a``.
+
 The sorter fields are φ = ``phi_fit[11:7]`` and η = ``eta_fit[9:5]``. The match
 fields are φ fine = ``phi_fit[6:0]`` and η fine = ``eta_fit[4:0]``. The sign is
 the sign bit of the anchor's bend.

@@ -284,20 +284,20 @@ module track_builder #(
     // Every partner of every track is read out in the P3 tick from the registered choice,
     // because the selection needs complete records at P4. Lanes shared between two ticks
     // would put the P2 choice logic in front of the P4 registers as a false path.
-    wire [19:0] partner_data [0:4*NT-1];     // index 4t + s - 1
+    wire [14:0] partner_data [0:4*NT-1];     // index 4t + s - 1, {phi[9:0], bend}
 
     generate
         for (t = 0; t < NT; t = t + 1) begin : lane
             for (s = 1; s <= 4; s = s + 1) begin : station
                 if (s == 1 || s == 4 || (s == 3 && t < NL)) begin : partner
                     wire [NC-1:0] select = choice[(4*t + s - 1)*NC +: NC];
-                    reg  [19:0]   data;
+                    reg  [14:0]   data;
                     integer       index;
 
                     always @(*) begin
-                        data = 20'd0;
+                        data = 15'd0;
                         for (index = 0; index < NC; index = index + 1)
-                            data = data | ({20{select[index]}} & data_p2[s][20*index +: 20]);
+                            data = data | ({15{select[index]}} & data_p2[s][20*index +: 15]);
                     end
 
                     assign partner_data[4*t + s - 1] = data;
@@ -353,13 +353,17 @@ module track_builder #(
             wire [19:0] station_data [1:4];
             wire [3:0]  present;
 
+            // A partner meets a road of its anchor, so its φ is within 256 of the anchor's and
+            // every station difference lies in [-512, 511]. The record carries φ[9:0] of a
+            // partner with zeros above and keeps its field width, so the zero bits fold away
+            // in synthesis here and in the pick multiplexers of the selection.
             for (s = 1; s <= 4; s = s + 1) begin : station
                 if ((s == 2 && !TYPE3) || (s == 3 && TYPE3))
                     assign station_data[s] = anchor_data;
                 else if (s == 2)
                     assign station_data[s] = 20'd0;
                 else
-                    assign station_data[s] = partner_data[4*t + s - 1];
+                    assign station_data[s] = {5'd0, partner_data[4*t + s - 1]};
 
                 assign present[s-1] = |choice[(4*t + s - 1)*NC +: NC];
             end

@@ -63,22 +63,35 @@ module track_fit (
     // STATION TERMS
     // Every difference that a φ term can take is formed straight from the inputs, and the
     // anchor and the present stations only select among them. This keeps the selection
-    // behind the carry chains, one logic level ahead of the multipliers.
-    wire signed [14:0] phi_1 = pick_phi[14:0];
-    wire signed [14:0] phi_2 = pick_phi[29:15];
-    wire signed [14:0] phi_3 = pick_phi[44:30];
-    wire signed [14:0] phi_4 = pick_phi[59:45];
-    wire signed [14:0] phi_anchor = pick_anchor ? phi_3 : phi_2;
+    // behind the carry chains, one logic level ahead of the multipliers. Each partner meets
+    // a road of its anchor, so every station difference lies in [-512, 511] and is taken in
+    // ten bits, then sign-extended. A partner's φ above bit 9 is ignored, and only the
+    // anchor's φ is used in full.
+    function signed [15:0] difference;
+        input [9:0] minuend;
+        input [9:0] subtrahend;
+        reg   [9:0] low;
+        begin
+            low        = minuend - subtrahend;
+            difference = {{6{low[9]}}, low};
+        end
+    endfunction
 
-    wire signed [15:0] phi_1_2 = phi_1 - phi_2;
-    wire signed [15:0] phi_1_3 = phi_1 - phi_3;
-    wire signed [15:0] phi_2_1 = phi_2 - phi_1;
-    wire signed [15:0] phi_2_3 = phi_2 - phi_3;
-    wire signed [15:0] phi_3_1 = phi_3 - phi_1;
-    wire signed [15:0] phi_3_2 = phi_3 - phi_2;
-    wire signed [15:0] phi_4_1 = phi_4 - phi_1;
-    wire signed [15:0] phi_4_2 = phi_4 - phi_2;
-    wire signed [15:0] phi_4_3 = phi_4 - phi_3;
+    wire [9:0] phi_1 = pick_phi[9:0];
+    wire [9:0] phi_2 = pick_phi[24:15];
+    wire [9:0] phi_3 = pick_phi[39:30];
+    wire [9:0] phi_4 = pick_phi[54:45];
+    wire signed [14:0] phi_anchor = pick_anchor ? pick_phi[44:30] : pick_phi[29:15];
+
+    wire signed [15:0] phi_1_2 = difference(phi_1, phi_2);
+    wire signed [15:0] phi_1_3 = difference(phi_1, phi_3);
+    wire signed [15:0] phi_2_1 = difference(phi_2, phi_1);
+    wire signed [15:0] phi_2_3 = difference(phi_2, phi_3);
+    wire signed [15:0] phi_3_1 = difference(phi_3, phi_1);
+    wire signed [15:0] phi_3_2 = difference(phi_3, phi_2);
+    wire signed [15:0] phi_4_1 = difference(phi_4, phi_1);
+    wire signed [15:0] phi_4_2 = difference(phi_4, phi_2);
+    wire signed [15:0] phi_4_3 = difference(phi_4, phi_3);
 
     wire [3:0] present = pick_present;
 

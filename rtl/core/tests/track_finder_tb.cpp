@@ -477,8 +477,12 @@ int run(const Scenario& scenario, Statistics& stats, int corrupt_pass, Expectati
                     checker.expect(c, "fit_mode", r, get_bits(dut.fit_mode, 4 * r, 4), valid ? track->mode : 0);
                     checker.expect(c, "fit_anchor", r, get_bits(dut.fit_anchor, r, 1), valid && track->type == 3);
                     for (int s = 1; s <= 4; ++s) {
+                        // A partner's φ goes out as its low ten bits, the anchor's in full
                         const bool present = valid && track->station[s].has_value();
-                        const uint64_t phi = present ? static_cast<uint64_t>(track->station[s]->extended_phi()) & 0x7FFF : 0;
+                        const bool anchor = valid && s == (track->type == 3 ? 3 : 2);
+                        const uint64_t phi = present ? static_cast<uint64_t>(track->station[s]->extended_phi())
+                                                           & (anchor ? 0x7FFF : 0x3FF)
+                                                     : 0;
                         const uint64_t bend = present ? static_cast<uint64_t>(track->station[s]->bend) & 31 : 0;
                         checker.expect(c, "fit_present", 4 * r + s - 1, get_bits(dut.fit_present, 4 * r + s - 1, 1),
                                        present);

@@ -3,15 +3,18 @@ RTL    := ../../track_fit.v
 COMMIT := ../../table_commit.v
 SEED   ?= 1
 
-.PHONY: test test-bad write-delay-bad lint netlist dsp dsp-bad timing timing-aim fit-timing clean
+.PHONY: test test-bad write-delay-bad contract-bad difference-bad lint netlist dsp dsp-bad timing timing-aim \
+        fit-timing clean
 
 # RTL SIMULATION
 # The unit runs with the table commit in front of it and the generated MULT18X18D model.
+# A fourth argument replaces the unit's source.
 define simulate
 	mkdir -p $(1)
 	python3 fit_reference.py --seed $(SEED) $(2) --out $(1)/fit
 	python3 ../../../../sim/ecp5/mult18x18d_model.py $(1)/mult18x18d_model.v
-	iverilog -g2005 -Wall -Wno-portbind -Wno-timescale -I $(1) $(3) -o $(1)/tb_track_fit.vvp tb_track_fit.v $(RTL) $(COMMIT) $(1)/mult18x18d_model.v
+	iverilog -g2005 -Wall -Wno-portbind -Wno-timescale -I $(1) $(3) -o $(1)/tb_track_fit.vvp tb_track_fit.v \
+	    $(or $(4),$(RTL)) $(COMMIT) $(1)/mult18x18d_model.v
 endef
 
 test: lint $(BUILD)/pass.log
@@ -39,12 +42,33 @@ test-bad: $(RTL) $(COMMIT) tb_track_fit.v fit_reference.py ../../../../sim/ecp5/
 	for delay in 3 5 6; do \
 	    $(MAKE) --no-print-directory write-delay-bad DELAY=$$delay || exit 1; \
 	done
+	$(MAKE) --no-print-directory contract-bad difference-bad
 
 write-delay-bad:
 	$(call simulate,$(BUILD)/delay_$(DELAY),,-P tb_track_fit.FIT_WRITE_DELAY=$(DELAY))
 	cd $(BUILD)/delay_$(DELAY) && ! vvp -n tb_track_fit.vvp > run.log
 	grep -q 'FAIL track_fit' $(BUILD)/delay_$(DELAY)/run.log
 	@echo "PASS track_fit rejects FIT_WRITE_DELAY = $(DELAY)"
+
+# Picks whose partners lie past a road bound are outside the fit's input contract, so the
+# reference must refuse to give a result for one.
+contract-bad: fit_reference.py
+	mkdir -p $(BUILD)/contract
+	! python3 fit_reference.py --seed $(SEED) --outside-contract --out $(BUILD)/contract/fit \
+	    2> $(BUILD)/contract/reference.log
+	grep -q "outside the fit's input contract" $(BUILD)/contract/reference.log
+	@echo "PASS fit_reference.py refuses a pick outside the input contract"
+
+# Station differences kept to nine bits must fail on picks at the road bounds.
+difference-bad: $(RTL) $(COMMIT) tb_track_fit.v fit_reference.py ../../../../sim/ecp5/mult18x18d_model.py
+	mkdir -p $(BUILD)/nine_bits
+	sed 's/difference = {{6{low\[9\]}}, low};/difference = {{7{low[8]}}, low[8:0]};/' $(RTL) \
+	    > $(BUILD)/nine_bits/track_fit.v
+	! cmp -s $(RTL) $(BUILD)/nine_bits/track_fit.v
+	$(call simulate,$(BUILD)/nine_bits,,,$(BUILD)/nine_bits/track_fit.v)
+	cd $(BUILD)/nine_bits && ! vvp -n tb_track_fit.vvp > run.log
+	grep -q 'FAIL track_fit' $(BUILD)/nine_bits/run.log
+	@echo "PASS track_fit rejects nine-bit station differences"
 
 # SYNTHESIZED NETLIST
 CELLS := /usr/local/share/yosys/ecp5

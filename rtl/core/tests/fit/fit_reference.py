@@ -60,37 +60,73 @@ def draw_phi(rng, local_only):
     return phi
 
 
-def draw_pick(rng):
-    mode = rng.randint(1, 10)
+# Road bounds are 9-bit signed and hold phi(outer) - phi(inner) of a station pair.
+ROAD_LOW, ROAD_HIGH = -256, 255
+
+
+def draw_offset(rng, inner):
+    # phi(partner) - phi(anchor) of a partner that meets its road, the ends often
+    offset = rng.choice([ROAD_LOW, ROAD_HIGH]) if rng.random() < 0.2 else rng.randint(ROAD_LOW, ROAD_HIGH)
+    return -offset if inner else offset
+
+
+def draw_pick(rng, mode=None, valid=None):
+    mode = mode or rng.randint(1, 10)
     stations = MODE_STATIONS[mode]
     anchor = 2 if 2 in stations else 3
     present = [s in stations for s in range(1, 5)]
-    base = rng.randint(0, 4095)
+    if valid is None:
+        valid = rng.random() < 0.9
+
+    # Anchors near the sector edges give neighbor partners (extended phi below 0 or above 4095).
+    if rng.random() < 0.3:
+        anchor_phi = rng.choice([rng.randint(0, 255), rng.randint(3840, 4095)])
+    else:
+        anchor_phi = draw_phi(rng, True)
+
+    # An invalid pick is cleared whatever it carries, so its partners may lie anywhere.
     phi = []
     for station in range(1, 5):
-        if rng.random() < 0.6:
-            value = clamp(base + rng.randint(-300, 300), 0, 4095)
-            if station != anchor and rng.random() < 0.2:
-                value += rng.choice([-4096, 4096])
+        if station == anchor:
+            value = anchor_phi
+        elif valid:
+            value = anchor_phi + draw_offset(rng, station < anchor)
         else:
-            value = draw_phi(rng, station == anchor)
+            value = draw_phi(rng, False)
         if not present[station - 1] and rng.random() < 0.5:
             value = rng.randint(-16384, 16383)
         phi.append(value)
+
+    # The track builder sends a partner's phi[9:0] with zeros above, and the full extended
+    # phi must give the same result.
+    short = [station != anchor and rng.random() < 0.5 for station in range(1, 5)]
     bend = [rng.randint(-16, 15) for _ in range(4)]
-    valid = rng.random() < 0.9
-    return {"valid": valid, "mode": mode, "anchor": anchor, "present": present, "phi": phi, "bend": bend}
+    return {"valid": valid, "mode": mode, "anchor": anchor, "present": present, "phi": phi, "short": short,
+            "bend": bend}
 
 
 def draw_pick_of_mode(rng, mode):
-    while True:
-        pick = draw_pick(rng)
-        if pick["mode"] == mode:
-            pick["valid"] = True
-            return pick
+    return draw_pick(rng, mode, True)
+
+
+def contract_violation(pick):
+    # The fit handles a valid pick only when every present partner meets a road of its
+    # anchor. A pick outside that bound has no defined result, and none is claimed here.
+    anchor = pick["anchor"]
+    for station in range(1, 5):
+        if station == anchor or not pick["present"][station - 1]:
+            continue
+        inner, outer = min(station, anchor), max(station, anchor)
+        offset = pick["phi"][outer - 1] - pick["phi"][inner - 1]
+        if not ROAD_LOW <= offset <= ROAD_HIGH:
+            return f"station {inner} to {outer} phi difference {offset} lies outside [{ROAD_LOW}, {ROAD_HIGH}]"
+    return None
 
 
 def fit(pick, constants):
+    violation = contract_violation(pick)
+    if violation:
+        raise ValueError(f"pick outside the fit's input contract: {violation}")
     a = constants[0:4]
     b = constants[4:8]
     e0, e1, c_phi, c_eta = constants[8:12]
@@ -116,7 +152,8 @@ def pick_fields(pick):
     phi = 0
     bend = 0
     for station in range(1, 5):
-        phi |= (pick["phi"][station - 1] & 0x7FFF) << (15 * (station - 1))
+        mask = 0x3FF if pick["short"][station - 1] else 0x7FFF
+        phi |= (pick["phi"][station - 1] & mask) << (15 * (station - 1))
         bend |= (pick["bend"][station - 1] & 0x1F) << (5 * (station - 1))
     return present, phi, bend
 
@@ -136,6 +173,8 @@ def main():
     parser.add_argument("--cases", type=int, default=4000)
     parser.add_argument("--commit-spacing", type=int, default=50, help="passes between commit requests")
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit")
+    parser.add_argument("--outside-contract", action="store_true",
+                        help="move one partner of the first valid pick past its road bound")
     parser.add_argument("--out", required=True, help="prefix of the vector files")
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
@@ -176,8 +215,16 @@ def main():
             pick = draw_pick(rng)
             if in_window:
                 pick = draw_pick_of_mode(rng, commit["mode"])
-            old = fit(pick, table[pick["mode"]]) if pick["valid"] else (0, 0)
-            new = fit(pick, new_table[pick["mode"]]) if pick["valid"] else (0, 0)
+            if arguments.outside_contract and pick["valid"]:
+                partner = next(s for s in range(1, 5) if s != pick["anchor"] and pick["present"][s - 1])
+                step = -1 if partner < pick["anchor"] else 1
+                pick["phi"][partner - 1] = pick["phi"][pick["anchor"] - 1] + step * (ROAD_HIGH + 1)
+                arguments.outside_contract = False
+            try:
+                old = fit(pick, table[pick["mode"]]) if pick["valid"] else (0, 0)
+                new = fit(pick, new_table[pick["mode"]]) if pick["valid"] else (0, 0)
+            except ValueError as error:
+                raise SystemExit(f"fit_reference.py: case {index}: {error}")
             if not in_window or old != new:
                 break
         distinct += old != new
