@@ -48,7 +48,8 @@ VERILATOR_FLAGS := --binary --timing -j 0 --top-module tb_top -GVARIANT='"$(VARI
 BACKDOOR  ?= 1
 ifeq ($(TOP)$(BACKDOOR),rtl1)
 VERILATOR_FLAGS += +define+TB_TABLE_BACKDOOR +define+TB_PROBE_WORD_RESET=dut.link_reset_left \
-    +define+TB_PROBE_DIVIDER_LEFT=dut.clocks.word_divider_left +define+TB_PROBE_DIVIDER_RIGHT=dut.clocks.word_divider_right
+    +define+TB_PROBE_DIVIDER_LEFT=dut.clocks.word_divider_left +define+TB_PROBE_DIVIDER_RIGHT=dut.clocks.word_divider_right \
+    +define+TB_PROBE_SELECTION=dut.core.finder.selection
 endif
 
 # TESTS

@@ -706,6 +706,15 @@ module tb_top #(
         spi_read_raw(REG_RANK_STATUS, result);
     endtask
 
+    // SHARED SELECTION MULTIPLEXERS
+    // The selection takes a slot's track in the P4 tick and a class-1 pick's track in the P5
+    // tick through one multiplexer, so the two ticks must never coincide.
+`ifdef TB_PROBE_SELECTION
+    always @(posedge `TB_PROBE_SELECTION.clk)
+        if (`TB_PROBE_SELECTION.stage_p4 && `TB_PROBE_SELECTION.stage_p5)
+            fail("P4 and P5 ticks coincide in the selection");
+`endif
+
     // Initial road and fit contents are written through hierarchical paths when the include file
     // for the board is present, because over the register bus they take about 20 ms.
 `ifdef TB_TABLE_BACKDOOR

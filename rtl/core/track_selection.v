@@ -51,6 +51,8 @@ module track_selection #(
     // which is the P3 tick of the next pass, so their keys enter that pass's order
     // compares straight from the records. Class-2 picks wait one pass more.
     wire [3*NT-1:0]    trim_select1;         // slot k at [k*NT +: NT], P4 tick
+    wire [3*NT-1:0]    held1_select;         // P5 tick
+    wire [3*PW-1:0]    track_value;          // slot k at [PW*k +: PW]: P4 tick pick, P5 tick class-1 pick
     wire [3*NT-1:0]    trim_select2;
     wire [2:0]         held1_valid;          // P3 tick of the pass that uses them
     wire [23:0]        held1_key;
@@ -74,19 +76,16 @@ module track_selection #(
                 reg [PW-1:0] pick2_late;
                 reg [7:0]    key2;
 
-                reg [PW-1:0] value1;
                 reg [PW-1:0] value2;
                 reg [7:0]    key1;
                 reg [7:0]    key2_next;
                 integer      index;
 
                 always @(*) begin
-                    value1    = {PW{1'b0}};
                     value2    = {PW{1'b0}};
                     key1      = 8'd0;
                     key2_next = 8'd0;
                     for (index = 0; index < NT; index = index + 1) begin
-                        value1    = value1 | ({PW{select1_p5[index]}} & tracks[`TRACK_PICK(index)]);
                         value2    = value2 | ({PW{select2_p5[index]}} & tracks[`TRACK_PICK(index)]);
                         key1      = key1 | ({8{select1_p5[index]}} & tracks[`TRACK_KEY(index)]);
                         key2_next = key2_next | ({8{select2_p5[index]}} & tracks[`TRACK_KEY(index)]);
@@ -113,13 +112,14 @@ module track_selection #(
                     end
 
                     if (stage_p5) begin
-                        pick1      <= value1;
+                        pick1      <= track_value[PW*k +: PW];
                         pick2      <= value2;
                         key2       <= key2_next;
                         pick2_late <= pick2;
                     end
                 end
 
+                assign held1_select[k*NT +: NT] = select1_p5;
                 assign held1_valid[k]         = |select1_p5;
                 assign held1_key[8*k +: 8]    = key1;
                 assign held1_valid_p4[k]      = valid1;
@@ -130,6 +130,7 @@ module track_selection #(
                 assign held2_pick[PW*k +: PW] = pick2_late;
             end
         end else begin : none
+            assign held1_select   = {3*NT{1'b0}};
             assign held1_valid    = 3'd0;
             assign held1_key      = 24'd0;
             assign held1_valid_p4 = 3'd0;
@@ -292,6 +293,27 @@ module track_selection #(
         end
     endgenerate
 
+    // SHARED TRACK MULTIPLEXERS
+    // Slot k takes its track from the records in the P4 tick, and class-1 pick k takes its
+    // track from the same records in the P5 tick, so one multiplexer per slot serves both
+    // and the tick chooses the select. P4 and P5 ticks never coincide, since passes start
+    // every second tick (the top-level testbench asserts it).
+    generate
+        for (r = 0; r < 3; r = r + 1) begin : slot_tracks
+            wire [NT-1:0] slot_select = (HELD > 0 && stage_p5) ? held1_select[r*NT +: NT] : select[r*NS +: NT];
+            reg  [PW-1:0] value;
+            integer       index;
+
+            always @(*) begin
+                value = {PW{1'b0}};
+                for (index = 0; index < NT; index = index + 1)
+                    value = value | ({PW{slot_select[index]}} & tracks[`TRACK_PICK(index)]);
+            end
+
+            assign track_value[PW*r +: PW] = value;
+        end
+    endgenerate
+
     // OUTPUT REGISTERS
     reg [1:0] rank_ticks;
 
@@ -317,9 +339,7 @@ module track_selection #(
             integer       index;
 
             always @(*) begin
-                value = {PW{1'b0}};
-                for (index = 0; index < NT; index = index + 1)
-                    value = value | ({PW{slot_select[index]}} & tracks[`TRACK_PICK(index)]);
+                value = track_value[PW*r +: PW];
                 for (index = 0; index < HELD / 2; index = index + 1) begin
                     value = value | ({PW{slot_select[NT + index]}} & held1_pick[PW*index +: PW]);
                     value = value | ({PW{slot_select[NT + 3 + index]}} & held2_pick[PW*index +: PW]);
