@@ -1,5 +1,59 @@
 # Variant A place and route
 
+## Run at commit a60d319
+
+Synthesized and routed with
+`make -f flow/flow.mk synth pnr VARIANT=A BUILD=build/r4A` (static placer,
+seed 1, router1, `--timing-allow-fail`), after the carry-chain mapping, the
+global lines for the core strobes and reset, the registered read labels of the
+event builders, the ten-bit partner φ and the shared selection multiplexers.
+Routing took 1,292 s for 147,360 arcs.
+
+| Resource | Synthesis | Placed | Device | Use |
+|---|---:|---:|---:|---:|
+| LUT4 | 24,081 + 5,813 CCU2C | | | |
+| TRELLIS_COMB (LUT sites incl. carry and RAM) | | 37,643 | 83,640 | 45.0 % |
+| FF | 15,947 | 15,839 | 83,640 | 18.9 % |
+| DP16KD | 58 | 58 | 208 | 27.9 % |
+| MULT18X18D | 30 | 30 | 156 | 19.2 % |
+| DCCA | 8 (plus 4 for the clocks) | 12 | 56 | 21.4 % |
+| package pins | | 172 | 259 | 66.4 % |
+
+```
+Warning: Max frequency for clock      '$glbnet$clk_word_right': 105.22 MHz (FAIL at 120.02 MHz)
+Warning: Max frequency for clock       '$glbnet$clk_word_left': 75.08 MHz (FAIL at 120.02 MHz)
+Warning: Max frequency for clock            '$glbnet$clk_core': 73.91 MHz (FAIL at 80.00 MHz)
+Info: Max frequency for clock            '$glbnet$clk_ctrl': 96.92 MHz (PASS at 50.00 MHz)
+```
+
+| Clock | Worst path | Delay |
+|---|---|---:|
+| clk_core | ownership bit of the 2-3 ownership pair to the slot-2 pick register, the cancellation and selection tick | 13.53 ns |
+| clk_word_left | SRAM A read data to the sorter transmitter's output register | 13.32 ns |
+| clk_word_right | neighbor deserializer to the receiver's hand-over CRC register | 9.50 ns |
+| clk_ctrl | sequencer state to its retry counter | 10.32 ns |
+
+The right word clock lost the margin it had at 559cf8c (123.0 MHz) on the
+same path, so placement noise decides it. The left word clock no longer runs
+through the forwarder's multiplier, which synthesis no longer infers; its
+worst path is now the rank data on its way to the sorter pins.
+
+`python3 flow/hold_check.py build/r4A/pnr.log`: 0 hold violations.
+`python3 flow/xclock_check.py build/r4A/report.json --log build/r4A/pnr.log`:
+2 of 16 pairs over their windows.
+
+```
+FAIL clk_core         -> clk_word_left      6.883 ns of   3.170 ns
+FAIL clk_word_left (negedge) -> clk_word_right     6.196 ns of   3.170 ns
+```
+
+The core-to-left-word path now starts at the P5 strobe register, whose global
+line is modelled with no delay, and ends in SRAM port A's read pipeline; the
+control-to-left-word pair is inside its window at this placement (6.4 ns of
+7.33 ns) but still has no synchronizer.
+
+![placement of variant A](placement-A.png)
+
 Synthesized and routed from commit 559cf8c (the RTL of the current core with
 the road-table write and clock-enable changes) with
 `make -f flow/flow.mk synth pnr VARIANT=A BUILD=build/runA1`: Yosys 0.69
@@ -72,4 +126,4 @@ X1/Y4 (`EHXPLL_UL`).
   synchronized copy in the word domain, or a rule that the value changes only
   while the link is held in reset, with a testbench assertion of that rule.
 
-![placement of variant A](placement-A.png)
+(The placement picture of this run was replaced by that of a60d319.)
