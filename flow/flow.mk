@@ -5,9 +5,10 @@ TOP_PARAMS ?=
 LPF        ?= flow/mtf.lpf
 SEED       ?= 1
 BUILD      ?= build/$(VARIANT)
+PNR_EXTRA  ?=
 
 DEVICE_FLAGS  := --85k --package CABGA554 --speed 8
-PNR_FLAGS      = --placer static --seed $(SEED) --timing-allow-fail $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
+PNR_FLAGS      = --placer static --seed $(SEED) --timing-allow-fail $(PNR_EXTRA) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
 FLOW_SOURCES  = $(shell sed -e 's/#.*//' $(FILE_LIST))
 export TMPDIR ?= /tmp
 
