@@ -25,21 +25,22 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Specification, interface, review table | written | `doc/` |
 | Bit-exact model, both variants | done | `make -C model test`, 58 tests pass |
 | Event builder model check (Murphi) | passes | 4 runs, 7 s at most, 17 planted faults caught (`runs/murphi.md`) |
-| Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit 43a0b6a |
-| Pin-to-pin latency, A (limit 275 ns) | met | 270.834 ns = 10.83 crossings, identical on every frame and after resets, commit 43a0b6a |
-| Pin-to-pin latency, B (limit 300 ns) | met | 295.834 ns = 11.83 crossings, commit 43a0b6a |
+| Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit a60d319 |
+| Pin-to-pin latency, A (limit 275 ns) | met | 270.834 ns = 10.83 crossings, identical on every frame and after resets, commit a60d319 |
+| Pin-to-pin latency, B (limit 300 ns) | met | 295.834 ns = 11.83 crossings, commit a60d319 |
 | Latency figures rest on assumed cell and SRAM delays | open | serializer 4 to 5 edge periods, deserializer 2.5 to 3.5, SRAM clock-to-output 3.0 ns |
 | Crossing assignment efficiency (model) | measured | A 99.66 %, B 98.92 % in the true crossing with 10 % late segments (`runs/model-stats.md`) |
 | Edge muon reported by exactly one board | not met | 0.83 to 0.89 % reported by two sectors, up to 1.14 % by none in edge-heavy traffic (`runs/model-stats.md`) |
-| Place and route, A | routed, timing not met | core 75.7 MHz (80 needed), word left 76.0 MHz (120 needed), word right 123.0 MHz and ctrl 93.6 MHz met, commit 559cf8c (`runs/pnr-A.md`) |
-| Place and route, B | placed, not routed, timing not met | 87.5 % of the slices; placement estimates at commit 4becc74 core 39.9 MHz, word left 57.5, word right 73.2 MHz; router1 had 167,832 of 261,975 arcs left after 3,476 s when it was stopped (`runs/pnr-B.md`) |
-| Hold timing | no violation reported, A | `flow/hold_check.py` on the routed A log, commit 559cf8c; B not routed |
-| Cross-clock paths bounded on the routed design | not met | A: 3 of 16 pairs over their windows (core to left word 7.7 ns against 3.17 ns), every pair listed (`runs/pnr-A.md`) |
+| Place and route, A | routed, timing not met | core 73.9 MHz (80 needed), word left 75.1 MHz and word right 105.2 MHz (120 needed), ctrl 96.9 MHz met; 45.0 % of the LUT sites; commit a60d319 (`runs/pnr-A.md`) |
+| Place and route, B | placed, not routed, timing not met | 74.2 % of the LUT sites at commit a60d319 (87.5 % at 4becc74); the best router1 run, on the netlist of 96996d8, had 113,608 of 245,349 arcs left after 5,520 s when it was stopped (`runs/pnr-B.md`) |
+| Hold timing | no violation reported, A | `flow/hold_check.py` on the routed A log, commit a60d319; B not routed |
+| Cross-clock paths bounded on the routed design | not met | A: 2 of 16 pairs over their windows (core to left word 6.9 ns against 3.17 ns), every pair listed, commit a60d319 (`runs/pnr-A.md`) |
 | Line coverage of the full test set | 91.4 % (A), 92.0 % (B) | commit dec2adf with the SRAM deselect change described under known issues; most uncovered lines are in the spy buffer, the clock sequencer's time-outs and register reads |
-| Four-state run (Icarus) | not met | commit dec2adf: SRAM address unknown while selected; the run also never brings the links up (see known issues) |
+| Four-state run (Icarus) | passes, but weak | A at commit 0d74cc0 and B at 96996d8: no unknown control output and no unknown SRAM address while selected; the run never brings the links up (see known issues) |
 | Netlist smoke test | not met | 2 frames differ at commit dec2adf; the cause is the DP16KD simulation model, not synthesis (see known issues) |
 | Full top-level set | A: 12 pass, 4 fail, 1 not applicable; B: 13 pass, 4 fail | commit dec2adf, and A also on the shell of 43a0b6a, with the same four failures (see known issues); latency identical on every frame |
-| CI (`make -j4 test` on a clean clone, empty HOME) | passes | 19 minutes at commit 5cca64a |
+| CI (`make -j4 test` on a clean clone, empty HOME) | CI_ROW |
+| Carry mapping and rewrite | proved | SAT equivalence of `flow/ccu2c_alu.v` plus `flow/carry_clean.py` with the source on adders and compares of 5 to 16 bits, and planted faults caught (`flow/test_carry.sh`, in CI) |
 | Shell floorplan | written, off by default | edge regions hold every shell cell, but the left word clock falls to 34.4 MHz (`runs/floorplan.md`) |
 | Shell placement locked between variants | not started | LUT names are not stable between netlists (`runs/floorplan.md`) |
 
@@ -48,35 +49,44 @@ Figures come from the commit named in each line; `runs/` holds the records.
 
 Each item gives its figure and what limits it.
 
-* **Variant B not routed.** B fills 87.5 % of the slices. Router1 on three B
-  placements (static placer, and the heap placer at density 0.75) left 168,000
-  to 225,000 of about 261,000 arcs after 20 to 75 minutes and slowed as it
-  went, and router2 still had 50,000 overused wires after five iterations
-  (`runs/pnr-B.md`). Variant A, at 51.9 % of the slices, routes in 27 minutes.
-  B has to shrink: the six link receivers take 8,600 LUT sites (their
-  tap-scan hit counters most of it) against about 950 per receiver and
-  transmitter in the plan, the track builder 10,300 and the selection 10,900.
-  The track records feeding the pick multiplexers carry a quarter of the
-  builder's wire length.
+* **Variant B not routed.** B fills 74.2 % of the LUT sites at a60d319
+  (87.5 % before the carry mapping, the global strobe lines, the ten-bit partner
+  φ and the shared selection multiplexers of this round). Router1 still clears
+  about 11 arcs a second after the first hour and slows as it goes: the best run
+  had 113,608 of 245,349 arcs left after 5,520 s, and no run finished in the
+  session. Router2 stalls at about 34,000 overused wires. A router2 congestion
+  map puts the overuse in the track finder's selection, builder, the builder's
+  one-hot choice vectors to the filter and the track records, 42 % together, over
+  the whole lower half of the core (`runs/pnr-B.md`). A, at 45.0 %, routes in
+  22 minutes. Next: the filter's history and screen on reference codes instead of
+  one-hot choices, the builder's partner gathers, and a run of several hours.
 * **Core timing.** The cancellation and selection share one tick for the
-  latency, and that tick sets the core clock: 13.2 ns in the routed A
-  (75.7 MHz), from an ownership bit through the kept set and slot select into
-  the pick register, 11.0 ns of it routing. In B's placement the worst paths
-  are the same tick (22 to 23 ns estimated, a 132-tile ownership net) and the
-  crossing-counter learning path through all six builders' label stores
-  (21.7 ns estimated, `tools/placement_paths.py`). Moving the tick back to two
-  stages puts the latency over the limit (279.2 ns in A, 304.2 ns in B).
-* **Left word clock.** 76.0 MHz in the routed A: the forwarder's decision
-  logic, part of which Yosys mapped onto a multiplier. The second pass on the
-  forwarder (`runs/link-units.md`) raised the station path out of context from
-  118 to 130 MHz; it has not been routed in the full design.
-* **Cross-clock windows.** In the routed A three pairs exceed their windows:
-  core to left word 7.7 ns against 3.17 ns, the forwarder's half-word launch
-  to the right side 6.4 ns against 3.17 ns, and control to left word 8.5 ns
-  against 7.33 ns. The last runs from a register-bus configuration register
-  into a receiver's alignment compare with no synchronizer. The half-word
-  launch crosses the device because the station pins are on the left and the
-  neighbor transmit pins on the right.
+  latency, and that tick sets the core clock: 13.5 ns in the routed A at a60d319
+  (73.9 MHz), from an ownership bit through the kept set and slot select into
+  the pick register, 11.5 ns of it routing. A hand-built late cone for this tick
+  brought it to 8.7 to 9.3 ns out of context with unchanged latency; it was
+  made against an older selection and is not in the repository, since the shared
+  selection multiplexers change the same code. Moving the tick back to two stages
+  puts the latency over the limit (279.2 ns in A, 304.2 ns in B).
+* **Word clocks.** In the routed A at a60d319 the left word clock reaches
+  75.1 MHz, limited by the SRAM A read data on its way to the sorter
+  transmitter's output register (13.3 ns); the forwarder path that Yosys had put
+  on a multiplier is gone now that inference is off. The right word clock
+  reaches 105.2 MHz on the neighbor deserializer to the receiver's hand-over CRC
+  register (9.5 ns), where the run at 559cf8c met 120 MHz with the same path.
+* **Cross-clock windows.** In the routed A two pairs exceed their windows:
+  core to left word 6.9 ns against 3.17 ns (the P5 strobe into SRAM port A's read
+  pipeline) and the forwarder's half-word launch to the right side 6.2 ns
+  against 3.17 ns. The control-to-left-word pair is inside its window at this
+  placement (6.4 ns of 7.33 ns) but runs from a register-bus configuration
+  register into a receiver's alignment compare with no synchronizer. The
+  half-word launch crosses the device because the station pins are on the left
+  and the neighbor transmit pins on the right.
+* **Global lines are not timed.** nextpnr gives the global lines of the stage
+  strobes, the filing tick and the core reset no delay, as it does the clock
+  lines, so only the route from each source register to its DCCA is timed. The
+  real insertion delays of the two kinds of line are alike, but their difference
+  is not checked.
 * **Floorplan.** The edge regions of `flow/floorplan.py` hold every shell cell,
   but the SRAM B input path to the sorter transmitter then crosses the device
   and the left word clock falls from 55.7 to 34.4 MHz, so the floorplan is off
@@ -108,14 +118,13 @@ Each item gives its figure and what limits it.
   takes the idle frame before slot 400 as slot 399. forwarder_lag measures
   1.833 crossings (70.8 ns pin to pin) against 1.05 to 1.55; the specification's
   67.0 ns assumes 16.7 ns in the serializer where the cell model takes 20.8 ns.
-* **Four-state run.** The SRAM ports select the SRAMs in every slot, and the
-  rank addresses have no reset, so the address is unknown while the SRAM is
-  selected after reset. Leaving the SRAM deselected in a slot whose record is
-  not valid removes this in both variants, but it is not in the repository yet.
-  The run itself is weak: `tb/tb_xcheck.sv` spends 26 ns per 25 ns crossing,
-  so the links never align; with that corrected, the candidate valid bits and
-  rank addresses stay unknown for about 16 crossings after the crossing label
-  is learned, from the event builders.
+* **Four-state run.** It passes for A and B now that a read slot without a
+  valid rank record leaves the SRAM deselected, but it is weak:
+  `tb/tb_xcheck.sv` spends 26 ns per 25 ns crossing, so the links never align;
+  with that corrected, the candidate valid bits and rank addresses stay unknown
+  for about 16 crossings after the crossing label is learned. The event
+  builders' registered read labels have no reset, which adds unknowns of the
+  same kind until the crossing counter is taught.
 * **Netlist smoke test.** The road tables keep their initial value 0x00001 in
   the synthesized netlist. The Yosys DP16KD simulation model declares only
   ports and parameters, so every block RAM reads 0 in the netlist run, and a
@@ -144,22 +153,25 @@ Each item gives its figure and what limits it.
   and 7, so the inputs use C/D pairs; outputs are on A pins.
 * **Pins.** The design uses 172 pins against the requirement's "about 185"; the
   difference is in the SRAM ports (specification, Pins and banks).
-* **Event builder timing aim.** The crossing-counter learning logic in front
-  of the builders gives 9.1 to 9.7 ns alone against the 9 ns aim.
+* **Event builder timing aim.** Out of context the builders now meet 9 ns in
+  all eight runs (worst 7.50 ns, `runs/event-builder.md`); in the full design
+  the learned label fans out to six builders, which no routed B has timed yet.
 * **Hold.** nextpnr 0.11.1 reports hold violations only when it finds some,
   and `flow/hold_check.py` also requires its post-route analysis. A 64-stage
   shift register with its clock on fabric routing gave no violation, so the
   check was not seen to fire on a real netlist, only on planted logs.
-* **Output unit tests.** `rtl/shell/tests/output` still expects the sorter
-  frame's earlier word phases and reports 1,761 mismatches; the top-level
-  tests, which check the frames at the pins, pass.
+* **Output unit tests.** `rtl/shell/tests/output` passes and its planted
+  faults fail, but it runs only by hand, not in CI.
 * **Link unit test.** `receiver_any_station_busy` stays a known miss of
   `rtl/shell/tests/link`.
 * **Configuration changes** (`CONFIG`) are not aligned to a crossing, so the
   model defines frames only while they are unchanged.
 * **Planted faults.** One of the drawn faults is equivalent (the default of a
-  parameter every instance sets) and stays listed in `tests/faults.csv`.
-
+  parameter every instance sets) and one was removed because its line no longer
+  exists; both stay listed in `tests/faults.csv`, and a fifth was drawn on the
+  reworked event builder.
+* **DCCA model.** The DCCA simulation model starts enabled; how the cell
+  starts after configuration is assumed, not taken from a data sheet.
 
 ## Building and testing
 
@@ -170,7 +182,8 @@ make -j4 test
 ```
 
 It lints both variants, runs the model's unit tests and format checks, the
-pin and cross-clock checks with their planted faults, the short top-level
+pin, cross-clock and hold checks with their planted faults, the placement-path
+and PLL checks, the proof of the carry mapping, the short top-level
 testbench of both variants against the model, synthesizes and packs both
 variants for the device, and runs the planted-fault table
 `tests/faults.csv`. The build folder is `build/`.
@@ -189,6 +202,7 @@ Runs outside CI:
 | `make pnr VARIANT=B` | synthesis, place and route, bitstream, the cross-clock and hold checks |
 | `make pnr VARIANT=B FLOORPLAN=flow/floorplan.py` | the same with the shell held in its edge regions |
 | `python3 tools/placement_paths.py placed.json --log place.log` | critical paths of a placement that `nextpnr-ecp5 --no-route --write placed.json` left, from nextpnr's own delay estimate |
+| `python3 tools/congestion_units.py PREFIX_congestion_by_net_1.csv` | overuse per design unit from a `nextpnr-ecp5 --router router2 --router2-heatmap PREFIX` run |
 | `make release` | the full flow of both variants from a clean checkout |
 
 Tools: Yosys 0.69 with its built-in Slang front end, nextpnr-ecp5 0.11.1,

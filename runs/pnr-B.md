@@ -1,5 +1,85 @@
 # Variant B place and route
 
+## Fourth attempt, smaller netlists
+
+B was reduced in four steps this time, each synthesized with
+`make -f flow/flow.mk synth VARIANT=B` and packed with `nextpnr-ecp5
+--pack-only`:
+
+| Commit | Change | LUT4 | CCU2C | LUT sites after packing |
+|---|---|---:|---:|---:|
+| 4becc74 | third attempt | 41,234 | 10,523 | 73,174 (87.5 %) |
+| 6c33b70 | carry chains without feed cells (`flow/ccu2c_alu.v`, `flow/carry_clean.py`) | 42,104 | 10,185 | 65,046 (77.8 %) |
+| 96996d8 | stage strobes, filing tick and core reset on eight global lines; no multiplier inference | 42,237 | 10,165 | 65,141 (77.9 %) |
+| fe9b28c | ten bits of a partner's φ in the records and the fit | 40,457 | 10,081 | 63,193 (75.6 %) |
+| a60d319 | one track multiplexer per selection slot for the P4 and P5 picks | 39,293 | 10,081 | 62,029 (74.2 %) |
+
+Of the 8,128 sites that the carry change saved, 8,912 had been CCU2C cells
+that nextpnr adds in front of every chain with a net on its carry input and
+behind every chain with a net on its carry output, read or not; 590 such cells
+remain, on chains whose carry in or out is a real signal. At a60d319 B has
+39,293 LUT4, 10,081 CCU2C, 330 DPR16X4, 20,931 flip-flops, 69 DP16KD, 30
+MULT18X18D and 8 DCCA in synthesis.
+
+Every router1 run of this attempt was stopped unfinished. The arcs left fall
+at about the same rate whatever the netlist (static placer, all runs side by
+side on one machine):
+
+| Netlist | Seed | Arcs | Left after 600 s | Left when stopped |
+|---|---:|---:|---:|---:|
+| 6c33b70 | 1 | 253,007 | 213,287 | 144,317 after 7,580 s |
+| 6c33b70 | 2 | 252,995 | 214,091 | 164,245 after 5,265 s |
+| 6c33b70, `--no-tmdriv` | 4 | 252,456 | 209,437 | 169,167 after 2,326 s |
+| 6c33b70, spy RAMs and one fit held to other rows | 1 | 252,581 | 230,188 | 230,188 after 604 s |
+| 96996d8 | 3 | 245,349 | 198,145 | 87,341 after 7,925 s, still running |
+| fe9b28c | 1 | 237,646 | 202,082 | 185,398 after 1,226 s |
+| a60d319 | 5 | 232,531 | 199,866 | 162,913 after 2,149 s |
+| a60d319, `--no-tmdriv` | 2 | 232,269 | 179,209 | 115,897 after 2,312 s, still running |
+| a60d319, `--no-tmdriv` | 4 | 232,243 | 181,470 | 124,307 after 2,360 s, still running |
+
+The timing-driven runs clear about 11 to 13 arcs a second after the first
+hour. Placed without timing weights (`--no-tmdriv`, which
+`make -f flow/flow.mk pnr VARIANT=B PNR_EXTRA=--no-tmdriv` passes on), the
+same netlist starts 20,000 arcs ahead after ten minutes and then clears about
+30 to 40 arcs a second; the timing report of such a run still uses the clock
+constraints of `flow/mtf.lpf`. Router2 with four threads stalled as before: 34,191 overused wires
+at its seventh iteration on 6c33b70 and 34,670 at its eighth, 34,437 at the
+fifth on 96996d8.
+
+Holding the spy buffer's 35 block RAMs to the top block-RAM row and one fit's
+multipliers to the lower multiplier row (a pre-place script, not kept) evened
+out the estimated wire demand per row, the peak falling from 27,600 to 19,200
+in a RUDY sum over the placement, but router1 then ran slower, so the rows
+were not the limit.
+
+A router2 congestion map of 96996d8 after its first iteration
+(`nextpnr-ecp5 --router router2 --router2-heatmap`, summed per unit by
+`tools/congestion_units.py`) puts the overuse in the track finder's selection
+(13.6 %), track builder (13.1 %), the builder's choice vectors to the filter
+(8.1 %) and the track records (6.7 %), followed by the link receivers and the
+fits (4.4 % each) and the extrapolation pairs; it covers the lower half of the
+core nearly uniformly. The selection change of a60d319 came from this map.
+What remains is the builder's partner gathers and the choice vectors to the
+filter, which would need a reference code instead of a one-hot choice per
+station.
+
+The placement of a60d319, seed 5, gives these estimates before routing:
+
+```
+Info: Max frequency for clock      '$glbnet$clk_word_right': 86.49 MHz (FAIL at 120.02 MHz)
+Info: Max frequency for clock       '$glbnet$clk_word_left': 55.73 MHz (FAIL at 120.02 MHz)
+Info: Max frequency for clock            '$glbnet$clk_core': 48.67 MHz (FAIL at 80.00 MHz)
+Info: Max frequency for clock            '$glbnet$clk_ctrl': 56.81 MHz (PASS at 50.00 MHz)
+```
+
+`tools/placement_paths.py` on this placement: the core's worst path is the
+same tick as in A, from an ownership bit of the 2-3 ownership pair (a 44-tile
+net) through the kept set into the held picks and the slot registers, 20.6 ns
+with 18.4 ns of it routing; the left word clock's is SRAM A data through the
+sorter transmitter's word logic, 17.9 ns over two nets of 84 and 65 tiles.
+
+![placement of variant B, commit a60d319](placement-B.png)
+
 ## Third attempt, current core
 
 Synthesized from commit 4becc74 (the road-table write registers and the
@@ -105,4 +185,4 @@ routing took 5,394 s for 192,799 arcs.
 * Routing B needs a run of several hours with router1 at this density, or a
   design that router2 can converge on.
 
-![placement of variant B](placement-B.png)
+(The placement picture of this attempt was replaced by that of a60d319.)
