@@ -39,7 +39,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Four-state run (Icarus) | passes, but weak | A at commit 0d74cc0 and B at 96996d8: no unknown control output and no unknown SRAM address while selected; the run never brings the links up (see known issues) |
 | Netlist smoke test | not met | 2 frames differ at commit dec2adf; the cause is the DP16KD simulation model, not synthesis (see known issues) |
 | Full top-level set | A: 12 pass, 4 fail, 1 not applicable; B: 13 pass, 4 fail | commit dec2adf, and A also on the shell of 43a0b6a, with the same four failures (see known issues); latency identical on every frame |
-| CI (`make -j4 test` on a clean clone, empty HOME) | CI_ROW |
+| CI (`make -j4 test` on a clean clone, empty HOME) | passes | 22 minutes at commit 19e981c, on a machine busy with place-and-route runs; later commits change only the routed flow's options and the documents |
 | Carry mapping and rewrite | proved | SAT equivalence of `flow/ccu2c_alu.v` plus `flow/carry_clean.py` with the source on adders and compares of 5 to 16 bits, and planted faults caught (`flow/test_carry.sh`, in CI) |
 | Shell floorplan | written, off by default | edge regions hold every shell cell, but the left word clock falls to 34.4 MHz (`runs/floorplan.md`) |
 | Shell placement locked between variants | not started | LUT names are not stable between netlists (`runs/floorplan.md`) |
