@@ -64,10 +64,12 @@ Each item gives its figure and what limits it.
   latency, and that tick sets the core clock: 13.5 ns in the routed A at a60d319
   (73.9 MHz), from an ownership bit through the kept set and slot select into
   the pick register, 11.5 ns of it routing. A hand-built late cone for this tick
-  brought it to 8.7 to 9.3 ns out of context with unchanged latency; it was
-  made against an older selection and is not in the repository, since the shared
-  selection multiplexers change the same code. Moving the tick back to two stages
-  puts the latency over the limit (279.2 ns in A, 304.2 ns in B).
+  (unchanged latency, proved equivalent for the assembler) moved A's tick out of
+  context only from 9.8 to 11.1 ns to 9.4 to 9.9 ns over three seeds, and B's
+  whole finder with it reached 64.3 MHz out of context, for 575 more LUT4 in B;
+  it is not in the repository, and it was made against the selection before the
+  shared multiplexers. Moving the tick back to two stages puts the latency over
+  the limit (279.2 ns in A, 304.2 ns in B).
 * **Word clocks.** In the routed A at a60d319 the left word clock reaches
   75.1 MHz, limited by the SRAM A read data on its way to the sorter
   transmitter's output register (13.3 ns); the forwarder path that Yosys had put
