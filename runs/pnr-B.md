@@ -21,9 +21,9 @@ remain, on chains whose carry in or out is a real signal. At a60d319 B has
 39,293 LUT4, 10,081 CCU2C, 330 DPR16X4, 20,931 flip-flops, 69 DP16KD, 30
 MULT18X18D and 8 DCCA in synthesis.
 
-Every router1 run of this attempt was stopped unfinished. The arcs left fall
-at about the same rate whatever the netlist (static placer, all runs side by
-side on one machine):
+Every router1 run of this attempt was stopped unfinished; the two longest were
+within 14,000 and 22,000 arcs of the end (static placer, all runs side by side
+on one machine):
 
 | Netlist | Seed | Arcs | Left after 600 s | Left when stopped |
 |---|---:|---:|---:|---:|
@@ -31,17 +31,17 @@ side on one machine):
 | 6c33b70 | 2 | 252,995 | 214,091 | 164,245 after 5,265 s |
 | 6c33b70, `--no-tmdriv` | 4 | 252,456 | 209,437 | 169,167 after 2,326 s |
 | 6c33b70, spy RAMs and one fit held to other rows | 1 | 252,581 | 230,188 | 230,188 after 604 s |
-| 96996d8 | 3 | 245,349 | 198,145 | 87,341 after 7,925 s, still running |
+| 96996d8 | 3 | 245,349 | 198,145 | 13,591 after 12,786 s |
 | fe9b28c | 1 | 237,646 | 202,082 | 185,398 after 1,226 s |
 | a60d319 | 5 | 232,531 | 199,866 | 162,913 after 2,149 s |
-| a60d319, `--no-tmdriv` | 2 | 232,269 | 179,209 | 115,897 after 2,312 s, still running |
-| a60d319, `--no-tmdriv` | 4 | 232,243 | 181,470 | 124,307 after 2,360 s, still running |
+| a60d319, `--no-tmdriv` | 2 | 232,269 | 179,209 | 21,662 after 7,189 s |
+| a60d319, `--no-tmdriv` | 4 | 232,243 | 181,470 | 114,306 after 2,849 s |
 
-The timing-driven runs clear about 11 to 13 arcs a second after the first
-hour. Placed without timing weights (`--no-tmdriv`, which
+The timing-driven runs clear about 11 to 14 arcs a second after the first
+hour, about the same for every netlist. Placed without timing weights (`--no-tmdriv`, which
 `make -f flow/flow.mk pnr VARIANT=B PNR_EXTRA=--no-tmdriv` passes on), the
-same netlist starts 20,000 arcs ahead after ten minutes and then clears about
-30 to 40 arcs a second; the timing report of such a run still uses the clock
+same netlist starts 20,000 arcs ahead after ten minutes and then clears 40
+arcs a second at first and 15 after two hours; the timing report of such a run still uses the clock
 constraints of `flow/mtf.lpf`. Router2 with four threads stalled as before: 34,191 overused wires
 at its seventh iteration on 6c33b70 and 34,670 at its eighth, 34,437 at the
 fifth on 96996d8.
