@@ -32,8 +32,8 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Crossing assignment efficiency (model) | measured | A 99.66 %, B 98.92 % in the true crossing with 10 % late segments (`runs/model-stats.md`) |
 | Edge muon reported by exactly one board | not met | 0.83 to 0.89 % reported by two sectors, up to 1.14 % by none in edge-heavy traffic (`runs/model-stats.md`) |
 | Place and route, A | routed, timing not met | core 73.9 MHz (80 needed), word left 75.1 MHz and word right 105.2 MHz (120 needed), ctrl 96.9 MHz met; 45.0 % of the LUT sites; commit a60d319 (`runs/pnr-A.md`) |
-| Place and route, B | placed, not routed, timing not met | 74.2 % of the LUT sites at commit a60d319 (87.5 % at 4becc74); when the runs were stopped, router1 had 13,591 of 245,349 arcs left after 12,786 s on the netlist of 96996d8 and 21,662 of 232,269 after 7,189 s on a60d319 placed with `--no-tmdriv` (`runs/pnr-B.md`) |
-| Hold timing | no violation reported, A | `flow/hold_check.py` on the routed A log, commit a60d319; B not routed |
+| Place and route, B | routed, timing not met | core 54.30 MHz (80 needed), word left 78.04 MHz and word right 109.78 MHz (120 needed), ctrl 83.42 MHz; 77.9 % of the LUT sites; commit 96996d8, seed 3, router1 13,539 s; 2 of 16 crossing pairs over their windows (`runs/pnr-B.md`) |
+| Hold timing | no violation reported, A and B | `flow/hold_check.py` on the routed logs, A at commit a60d319, B at 96996d8 |
 | Cross-clock paths bounded on the routed design | not met | A: 2 of 16 pairs over their windows (core to left word 6.9 ns against 3.17 ns), every pair listed, commit a60d319 (`runs/pnr-A.md`) |
 | Line coverage of the full test set | 91.4 % (A), 92.0 % (B) | commit dec2adf with the SRAM deselect change described under known issues; most uncovered lines are in the spy buffer, the clock sequencer's time-outs and register reads |
 | Four-state run (Icarus) | passes, but weak | A at commit 0d74cc0 and B at 96996d8: no unknown control output and no unknown SRAM address while selected; the run never brings the links up (see known issues) |
@@ -49,18 +49,14 @@ Figures come from the commit named in each line; `runs/` holds the records.
 
 Each item gives its figure and what limits it.
 
-* **Variant B not routed.** B fills 74.2 % of the LUT sites at a60d319
-  (87.5 % before the carry mapping, the global strobe lines, the ten-bit partner
-  φ and the shared selection multiplexers of this round). Router1 still clears
-  10 to 25 arcs a second after the first hour: when they were stopped the best
-  runs had 13,591 of 245,349 arcs left after 12,786 s (96996d8) and 21,662 of
-  232,269 after 7,189 s (a60d319, placed with `--no-tmdriv`), so a run of
-  about four hours should finish. Router2 stalls at about 34,000 overused
-  wires. A router2 congestion map puts the overuse in the track finder's selection, builder, the builder's
-  one-hot choice vectors to the filter and the track records, 42 % together, over
-  the whole lower half of the core (`runs/pnr-B.md`). A, at 45.0 %, routes in
-  22 minutes. Next: the filter's history and screen on reference codes instead of
-  one-hot choices, the builder's partner gathers, and a run of several hours.
+* **Variant B routing time and timing.** B, at 77.9 % of the LUT sites on the
+  netlist of 96996d8, routed in 13,539 s of router1 (seed 3); its clocks fail
+  (core 54.3 MHz, left word 78.0, right word 109.8) and two crossing pairs exceed
+  their windows (core to left word 10.1 ns, the half-word launch 7.2 ns). The
+  later netlist a60d319 (74.2 %) was not routed to the end: 21,662 of 232,269
+  arcs were left after 7,189 s when its run was stopped. A router2 congestion map
+  puts the overuse in the track finder's selection, builder, the builder's
+  one-hot choice vectors to the filter and the track records (`runs/pnr-B.md`).
 * **Core timing.** The cancellation and selection share one tick for the
   latency, and that tick sets the core clock: 13.5 ns in the routed A at a60d319
   (73.9 MHz), from an ownership bit through the kept set and slot select into

@@ -1,5 +1,45 @@
 # Variant B place and route
 
+## Routed, commit 96996d8
+
+Placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8
+--lpf flow/mtf.lpf --placer static --seed 3  --timing-allow-fail`
+on the netlist of `make -f flow/flow.mk synth VARIANT=B` at 96996d8
+(`make -f flow/flow.mk pnr VARIANT=B SEED=3 PNR_EXTRA=` runs the
+same). Router1 took 13,539 s for 245,349 arcs.
+
+| Resource | Used | Device | Use | Estimate (requirements) |
+|---|---:|---:|---:|---:|
+| TRELLIS_COMB (LUT sites incl. carry and RAM) | 65,141 | 83,640 | 77.9 % | 51,200 LUTs |
+| FF | 21,111 | 83,640 | 25.2 % | |
+| DP16KD | 69 | 208 | 33.2 % | 126 |
+| MULT18X18D | 30 | 156 | 19.2 % | 90 |
+| DCCA | 12 | 56 | 21.4 % | |
+| package pins | 172 | 259 | 66.4 % | about 185 |
+
+```
+Warning: Max frequency for clock      '$glbnet$clk_word_right': 109.78 MHz (FAIL at 120.02 MHz)
+Warning: Max frequency for clock       '$glbnet$clk_word_left': 78.04 MHz (FAIL at 120.02 MHz)
+Warning: Max frequency for clock            '$glbnet$clk_core': 54.30 MHz (FAIL at 80.00 MHz)
+Info: Max frequency for clock            '$glbnet$clk_ctrl': 83.42 MHz (PASS at 50.00 MHz)
+```
+
+`python3 flow/hold_check.py build/r2B_s3/pnr.log`: 0 hold violations.
+`python3 flow/xclock_check.py build/r2B_s3/report.json --log build/r2B_s3/pnr.log`:
+16 crossing pairs, 2 faults.
+
+```
+FAIL clk_core         -> clk_word_left     10.086 ns of   3.170 ns
+FAIL clk_word_left (negedge) -> clk_word_right     7.158 ns of   3.170 ns
+```
+
+The reference selector stays in the fabric: its LUT sits at X21/Y6 and the
+routed net `clocks.clk_reference` runs over fabric wires to the link PLL
+(X1/Y4/EHXPLL_UL); nextpnr does not route a DCSC into the PLL reference
+(`runs/flow-bringup.md`).
+
+![placement of variant B, routed](placement-B.png)
+
 ## Fourth attempt, smaller netlists
 
 B was reduced in four steps this time, each synthesized with
@@ -21,8 +61,8 @@ remain, on chains whose carry in or out is a real signal. At a60d319 B has
 39,293 LUT4, 10,081 CCU2C, 330 DPR16X4, 20,931 flip-flops, 69 DP16KD, 30
 MULT18X18D and 8 DCCA in synthesis.
 
-Every router1 run of this attempt was stopped unfinished; the two longest were
-within 14,000 and 22,000 arcs of the end (static placer, all runs side by side
+One router1 run of this attempt finished (96996d8, seed 3, the first section);
+every other was stopped unfinished (static placer, all runs side by side
 on one machine):
 
 | Netlist | Seed | Arcs | Left after 600 s | Left when stopped |
@@ -31,7 +71,7 @@ on one machine):
 | 6c33b70 | 2 | 252,995 | 214,091 | 164,245 after 5,265 s |
 | 6c33b70, `--no-tmdriv` | 4 | 252,456 | 209,437 | 169,167 after 2,326 s |
 | 6c33b70, spy RAMs and one fit held to other rows | 1 | 252,581 | 230,188 | 230,188 after 604 s |
-| 96996d8 | 3 | 245,349 | 198,145 | 13,591 after 12,786 s |
+| 96996d8 | 3 | 245,349 | 198,145 | routed after 13,539 s (first section) |
 | fe9b28c | 1 | 237,646 | 202,082 | 185,398 after 1,226 s |
 | a60d319 | 5 | 232,531 | 199,866 | 162,913 after 2,149 s |
 | a60d319, `--no-tmdriv` | 2 | 232,269 | 179,209 | 21,662 after 7,189 s |
@@ -78,7 +118,7 @@ net) through the kept set into the held picks and the slot registers, 20.6 ns
 with 18.4 ns of it routing; the left word clock's is SRAM A data through the
 sorter transmitter's word logic, 17.9 ns over two nets of 84 and 65 tiles.
 
-![placement of variant B, commit a60d319](placement-B.png)
+(The placement picture of this section was replaced by that of the routed run.)
 
 ## Third attempt, current core
 
