@@ -5,11 +5,8 @@
 `ifndef TB_CORE
 `define TB_CORE dut.core
 `endif
-`ifndef TB_FIT_UNITS
-`define TB_FIT_UNITS 3
-`endif
-
 localparam int TB_WINDOW    = VARIANT == "A" ? 2 : 3;
+localparam int FIT_UNITS    = 4 * TB_WINDOW;                // one per track of a pass
 localparam int COPIES_WIDE  = (6 * TB_WINDOW + 1) / 2;     // inner side holds every candidate
 localparam int COPIES_LOCAL = (2 * TB_WINDOW + 1) / 2;     // inner side holds local candidates
 localparam int COPIES_OWN   = (4 * TB_WINDOW + 1) / 2;     // neighbor station-2 candidates
@@ -35,10 +32,10 @@ bit backdoor_go = 1'b0;
 `TB_ROAD_COPIES(pair24, 3, COPIES_LOCAL)
 `TB_ROAD_COPIES(pair34, 4, COPIES_LOCAL)
 
-for (genvar index = 0; index < `TB_FIT_UNITS; index++) begin : fit_backdoor
+for (genvar index = 0; index < FIT_UNITS; index++) begin : fit_backdoor
     initial begin
         wait (backdoor_go);
         foreach (fit_mode[entry])
-            `TB_CORE.fit[index].unit.constants[fit_mode[entry]] = fit_value[entry];
+            `TB_CORE.finder.fit[index].unit.constants[fit_mode[entry]] = fit_value[entry];
     end
 end

@@ -706,9 +706,11 @@ module tb_top #(
         spi_read_raw(REG_RANK_STATUS, result);
     endtask
 
-    // SHARED SELECTION MULTIPLEXERS
-    // The selection takes a slot's track in the P4 tick and a class-1 pick's track in the P5
-    // tick through one multiplexer, so the two ticks must never coincide.
+    // SELECTION TICKS
+    // The selection and the fits hold every stage register for two ticks, and the held picks
+    // take their rank fields in the P5 tick and their fitted values in the P4 tick from
+    // registers of the previous passes. Passes must therefore start two ticks apart, and the
+    // P4 and P5 ticks must never coincide.
 `ifdef TB_PROBE_SELECTION
     always @(posedge `TB_PROBE_SELECTION.clk)
         if (`TB_PROBE_SELECTION.stage_p4 && `TB_PROBE_SELECTION.stage_p5)

@@ -245,7 +245,7 @@ module mtf_core #(
     table_commit #(
         .ROAD_WRITE_DELAY (-1),
         .OWN_WRITE_DELAY  (2),
-        .FIT_WRITE_DELAY  (4)
+        .FIT_WRITE_DELAY  (3)
     ) commit (
         .clk_core            (clk_core),
         .core_reset          (reset),
@@ -268,12 +268,8 @@ module mtf_core #(
     );
 
     // TRACK FINDING
-    wire [2:0]   fit_valid;
-    wire [11:0]  fit_mode;
-    wire [2:0]   fit_anchor;
-    wire [11:0]  fit_present;
-    wire [179:0] fit_phi;
-    wire [59:0]  fit_bend;
+    wire [35:0]  phi_fit;
+    wire [29:0]  eta_fit;
     wire         rank_error;
 
     track_finder #(.VARIANT(VARIANT), .W(W)) finder (
@@ -305,6 +301,9 @@ module mtf_core #(
         .road34_write_enable   (road_write_enable[5]),
         .road34_write_address  (road_write_address),
         .road34_write_data     (road_write_data),
+        .fit_write_enable      (fit_write_enable),
+        .fit_write_mode        (fit_write_mode),
+        .fit_write_data        (fit_write_data),
         .out_rank_valid        (out_rank_valid),
         .out_label             (out_label),
         .out_cc                (out_cc),
@@ -312,12 +311,8 @@ module mtf_core #(
         .out_cand_valid        (out_cand_valid),
         .out_rank_address      (out_rank_address),
         .out_sign              (out_sign),
-        .fit_valid             (fit_valid),
-        .fit_mode              (fit_mode),
-        .fit_anchor            (fit_anchor),
-        .fit_present           (fit_present),
-        .fit_phi               (fit_phi),
-        .fit_bend              (fit_bend)
+        .out_phi_fit           (phi_fit),
+        .out_eta_fit           (eta_fit)
     );
 
     // STAGE STROBES
@@ -346,33 +341,12 @@ module mtf_core #(
     assign out_complete = complete_p5;
     assign out_error    = rank_error;
 
-    // FITS
-    // One fit per sent candidate, from the selection's P5 registers to P7. The results
-    // hold through P8, and so does the valid level, so that the transmitter can take
-    // them at a word edge that falls between two core edges.
-    wire [35:0] phi_fit;
-    wire [29:0] eta_fit;
-
+    // FIT PART
+    // The fitted values of the sent candidates are registered at P7 and hold through P8,
+    // and so does the valid level, so that the transmitter can take them at a word edge
+    // that falls between two core edges.
     generate
-        for (k = 0; k < 3; k = k + 1) begin : fit
-            track_fit unit (
-                .clk               (clk_core),
-                .core_reset        (reset),
-                .stage_strobe      (strobe[5]),
-                .pick_valid        (fit_valid[k]),
-                .pick_mode         (fit_mode[4*k +: 4]),
-                .pick_anchor       (fit_anchor[k]),
-                .pick_present      (fit_present[4*k +: 4]),
-                .pick_phi          (fit_phi[60*k +: 60]),
-                .pick_bend         (fit_bend[20*k +: 20]),
-                .fit_write_enable  (fit_write_enable),
-                .fit_write_mode    (fit_write_mode),
-                .fit_write_data    (fit_write_data),
-                .fit_valid         (),
-                .phi_fit           (phi_fit[12*k +: 12]),
-                .eta_fit           (eta_fit[10*k +: 10])
-            );
-
+        for (k = 0; k < 3; k = k + 1) begin : fit_part
             assign out_phi5[5*k +: 5]      = phi_fit[12*k + 7 +: 5];
             assign out_eta5[5*k +: 5]      = eta_fit[10*k + 5 +: 5];
             assign out_phi_fine7[7*k +: 7] = phi_fit[12*k +: 7];

@@ -1,4 +1,4 @@
-// Field offsets of the CANDIDATE, PICK and TRACK records of the track finder.
+// Field offsets of the CANDIDATE and TRACK records of the track finder.
 `ifndef MTF_TRACK_VH
 `define MTF_TRACK_VH
 
@@ -13,24 +13,10 @@
 `define CAND_QUALITY(k)  ((k)*25 + 2) -: 3
 `define CAND_ROAD(k)     ((k)*25 + 7) -: 8
 
-// PICK, what the selection passes on for one track: rank fields and fit inputs.
-// Station s = 1..4.
-`define PICK_WIDTH 102
-`define PICK_MODE(p)         ((p)*102 + 3) -: 4
-`define PICK_SIGN(p)         ((p)*102 + 4)
-`define PICK_DELTA12(p)      ((p)*102 + 12) -: 8
-`define PICK_DELTA23(p)      ((p)*102 + 16) -: 4
-`define PICK_ANCHOR(p)       ((p)*102 + 17)
-`define PICK_PRESENT(p, s)   ((p)*102 + 17 + (s))
-`define PICK_PHI(p, s)       ((p)*102 + 21 + 15*(s)) -: 15
-`define PICK_BEND(p, s)      ((p)*102 + 81 + 5*(s)) -: 5
-`define PICK_PHI_ALL(p)      ((p)*102 + 81) -: 60
-`define PICK_BEND_ALL(p)     ((p)*102 + 101) -: 20
-`define PICK_PRESENT_ALL(p)  ((p)*102 + 21) -: 4
-
-// TRACK, record t of a pass: its pick with the key, the crossing offset and the valid bit
+// TRACK, record t of a pass: rank fields, fit inputs, key, crossing offset and valid bit.
+// Station s = 1..4. Bits 16 to 0 are the rank fields.
 `define TRACK_WIDTH 113
-`define TRACK_PICK(t)        ((t)*113 + 101) -: 102
+`define TRACK_RANK_WIDTH 17
 `define TRACK_MODE(t)        ((t)*113 + 3) -: 4
 `define TRACK_SIGN(t)        ((t)*113 + 4)
 `define TRACK_DELTA12(t)     ((t)*113 + 12) -: 8
@@ -39,6 +25,9 @@
 `define TRACK_PRESENT(t, s)  ((t)*113 + 17 + (s))
 `define TRACK_PHI(t, s)      ((t)*113 + 21 + 15*(s)) -: 15
 `define TRACK_BEND(t, s)     ((t)*113 + 81 + 5*(s)) -: 5
+`define TRACK_PRESENT_ALL(t) ((t)*113 + 21) -: 4
+`define TRACK_PHI_ALL(t)     ((t)*113 + 81) -: 60
+`define TRACK_BEND_ALL(t)    ((t)*113 + 101) -: 20
 `define TRACK_KEY(t)         ((t)*113 + 109) -: 8
 `define TRACK_STATIONS(t)    ((t)*113 + 109) -: 3
 `define TRACK_D(t)           ((t)*113 + 111) -: 2

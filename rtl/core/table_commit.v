@@ -2,7 +2,7 @@
 module table_commit #(
     parameter ROAD_WRITE_DELAY = -1,   // enable in the P0 tick of the last pass with the old entry, written a tick later
     parameter OWN_WRITE_DELAY  = 2,    // the same for the ownership copy, which looks up at P2
-    parameter FIT_WRITE_DELAY  = 4     // enable in the P5 strobe tick of the last pass with the old set
+    parameter FIT_WRITE_DELAY  = 3     // enable in the P4 tick of the last pass with the old set
 ) (
     input  wire         clk_core,
     input  wire         core_reset,

@@ -26,6 +26,7 @@ module track_builder #(
     output wire [32*W-1:0]         choice_key,    // P3 tick, sum formed after the register
     output wire [4*W-1:0]          label_x,       // P3 tick, a segment of the pass label
     output wire [8*W-1:0]          offset,        // P3 tick, crossing offset d of track t at [2t +: 2]
+    output wire [16*W-1:0]         track_mode,    // P3 tick, mode of track t at [4t +: 4]
     output wire [452*W-1:0]        tracks         // P4 records
 );
 
@@ -244,6 +245,7 @@ module track_builder #(
 
             assign choice_key[8*t +: 8]       = {stations_copy, quality_sum};
             assign mode_p3[t]                 = mode_copy;
+            assign track_mode[4*t +: 4]       = mode_copy;
             assign stations_p3[t]             = stations_copy;
         end
     endgenerate

@@ -1,4 +1,4 @@
-// Track finding of one pass from the candidate window to the fit inputs and rank addresses.
+// Track finding of one pass from the candidate window to the rank addresses and fitted values.
 module track_finder #(
     parameter VARIANT = "B",
     parameter W       = (VARIANT == "B") ? 3 : 2
@@ -33,6 +33,9 @@ module track_finder #(
     input  wire               road34_write_enable,
     input  wire [7:0]         road34_write_address,
     input  wire [17:0]        road34_write_data,
+    input  wire               fit_write_enable,       // only at the end of a P4 tick
+    input  wire [3:0]         fit_write_mode,
+    input  wire [143:0]       fit_write_data,
 
     output wire               out_rank_valid,         // high in both ticks of P5
     output wire [3:0]         out_label,              // P5
@@ -42,12 +45,8 @@ module track_finder #(
     output wire [65:0]        out_rank_address,       // candidate r at [22r +: 22]
     output wire [2:0]         out_sign,
 
-    output wire [2:0]         fit_valid,              // P5, candidate r in field r
-    output wire [11:0]        fit_mode,
-    output wire [2:0]         fit_anchor,
-    output wire [11:0]        fit_present,
-    output wire [179:0]       fit_phi,
-    output wire [59:0]        fit_bend
+    output wire [35:0]        out_phi_fit,            // P7, candidate r at [12r +: 12], held through P8
+    output wire [29:0]        out_eta_fit             // at [10r +: 10]
 );
 
 `include "mtf_track.vh"
@@ -62,19 +61,19 @@ module track_finder #(
     // STAGE STROBES
     // Each strobe enables a few thousand registers across the core, so it runs on a
     // global line rather than on general routing.
-    reg  [5:1] stage;
-    wire [5:0] strobe;
+    reg  [6:1] stage;
+    wire [6:0] strobe;
 
     always @(posedge clk)
         if (core_reset)
-            stage <= 5'd0;
+            stage <= 6'd0;
         else
-            stage <= strobe[4:0];
+            stage <= strobe[5:0];
 
     global_net pass_buffer (.source(pass_strobe), .line(strobe[0]));
 
     generate
-        for (k = 1; k < 6; k = k + 1) begin : strobe_line
+        for (k = 1; k < 7; k = k + 1) begin : strobe_line
             global_net buffer (.source(stage[k]), .line(strobe[k]));
         end
     endgenerate
@@ -212,6 +211,7 @@ module track_finder #(
     wire [8*NT-1:0]            choice_key;
     wire [NT-1:0]              label_x;
     wire [2*NT-1:0]            offset;
+    wire [4*NT-1:0]            mode;
     wire [`TRACK_WIDTH*NT-1:0] tracks;
 
     track_builder #(.W(W)) builder (
@@ -236,6 +236,7 @@ module track_finder #(
         .choice_key   (choice_key),
         .label_x      (label_x),
         .offset       (offset),
+        .track_mode   (mode),
         .tracks       (tracks)
     );
 
@@ -269,6 +270,34 @@ module track_finder #(
             crossing_p3 <= crossing_p1;
     end
 
+    // FITS
+    // Every track of the pass is fitted while the cancellation and the choice run. The
+    // constant set is read at the end of the P3 tick with the builder's mode, the products
+    // are registered at P5 and the results at P6.
+    wire [12*NT-1:0] fit_phi;
+    wire [10*NT-1:0] fit_eta;
+
+    generate
+        for (k = 0; k < NT; k = k + 1) begin : fit
+            track_fit unit (
+                .clk               (clk),
+                .stage_p3          (strobe[3]),
+                .stage_p4          (strobe[4]),
+                .stage_p5          (strobe[5]),
+                .track_mode        (mode[4*k +: 4]),
+                .track_anchor      (tracks[`TRACK_TYPE(k)]),
+                .track_present     (tracks[`TRACK_PRESENT_ALL(k)]),
+                .track_phi         (tracks[`TRACK_PHI_ALL(k)]),
+                .track_bend        (tracks[`TRACK_BEND_ALL(k)]),
+                .fit_write_enable  (fit_write_enable),
+                .fit_write_mode    (fit_write_mode),
+                .fit_write_data    (fit_write_data),
+                .phi_fit           (fit_phi[12*k +: 12]),
+                .eta_fit           (fit_eta[10*k +: 10])
+            );
+        end
+    endgenerate
+
     // SELECTION
     track_selection #(.VARIANT(VARIANT), .W(W)) selection (
         .clk              (clk),
@@ -276,6 +305,7 @@ module track_finder #(
         .stage_p3         (strobe[3]),
         .stage_p4         (strobe[4]),
         .stage_p5         (strobe[5]),
+        .stage_p6         (strobe[6]),
         .pass_label       (crossing_p3[20:17]),
         .pass_cc          (crossing_p3[16:1]),
         .pass_error       (crossing_p3[0]),
@@ -286,6 +316,8 @@ module track_finder #(
         .precedes         (precedes),
         .tracks           (tracks),
         .kept             (kept),
+        .fit_phi          (fit_phi),
+        .fit_eta          (fit_eta),
         .out_rank_valid   (out_rank_valid),
         .out_label        (out_label),
         .out_cc           (out_cc),
@@ -293,12 +325,8 @@ module track_finder #(
         .out_cand_valid   (out_cand_valid),
         .out_rank_address (out_rank_address),
         .out_sign         (out_sign),
-        .fit_valid        (fit_valid),
-        .fit_mode         (fit_mode),
-        .fit_anchor       (fit_anchor),
-        .fit_present      (fit_present),
-        .fit_phi          (fit_phi),
-        .fit_bend         (fit_bend)
+        .out_phi_fit      (out_phi_fit),
+        .out_eta_fit      (out_eta_fit)
     );
 
 endmodule

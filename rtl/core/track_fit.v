@@ -1,51 +1,41 @@
-// Linearized φ and η fit of one selected track, constants per mode in distributed RAM.
+// Linearized φ and η fit of one track of a pass, constants per mode in block RAM.
 module track_fit (
     input  wire         clk,
-    input  wire         core_reset,
-    input  wire         stage_strobe,       // P5 tick
-    input  wire         pick_valid,
-    input  wire [3:0]   pick_mode,
-    input  wire         pick_anchor,        // 0 station 2, 1 station 3
-    input  wire [3:0]   pick_present,       // bit s-1 for station s
-    input  wire [59:0]  pick_phi,           // station s at [15s-1 -: 15], extended φ
-    input  wire [19:0]  pick_bend,          // station s at [5s-1 -: 5]
+    input  wire         stage_p3,           // first tick of each stage
+    input  wire         stage_p4,
+    input  wire         stage_p5,
+    input  wire [3:0]   track_mode,         // P3 tick
+    input  wire         track_anchor,       // P4 tick, 0 station 2, 1 station 3
+    input  wire [3:0]   track_present,      // bit s-1 for station s
+    input  wire [59:0]  track_phi,          // station s at [15s-1 -: 15], extended φ
+    input  wire [19:0]  track_bend,         // station s at [5s-1 -: 5]
     input  wire         fit_write_enable,
     input  wire [3:0]   fit_write_mode,
     input  wire [143:0] fit_write_data,
-    output reg          fit_valid,          // P7
-    output reg  [11:0]  phi_fit,
+    output reg  [11:0]  phi_fit,            // P6, held through P7
     output reg  [9:0]   eta_fit
 );
 
-    // STAGE ENABLE
-    reg enable_p7;
-
-    always @(posedge clk)
-        if (core_reset)
-            enable_p7 <= 1'b0;
-        else
-            enable_p7 <= stage_strobe;
-
     // CONSTANTS
-    // The set is read without a clock in the P5 strobe tick and kept only by the P6
-    // registers, so a write at any edge changes the set of a whole pass, and the first pass
-    // to see it is the one whose strobe tick starts after the write edge. The table commit
-    // writes at the edge that ends the strobe tick of the last pass with the old set, which
-    // leaves the next pass a tick in hand, because nextpnr does not time the path from the
-    // write clock through the RAM to the products.
-    (* ram_style = "distributed" *)
+    // The set of a pass is read once, at the edge that ends its P3 tick, and the block RAM
+    // output holds it through the P4 tick. A write must therefore fall on an edge that is
+    // not such a read edge, which the table commit keeps to the end of a P4 tick. Reads and
+    // writes never meet on one edge, so no collision logic is generated.
+    (* ram_style = "block", no_rw_check *)
     reg [143:0] constants [0:15];
+    reg [143:0] constant_set;
 
     integer mode;
     initial
         for (mode = 0; mode < 16; mode = mode + 1)
             constants[mode] = 144'd0;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (fit_write_enable)
             constants[fit_write_mode] <= fit_write_data;
-
-    wire [143:0] constant_set = constants[pick_mode];
+        if (stage_p3)
+            constant_set <= constants[track_mode];
+    end
 
     wire signed [11:0] a_1   = constant_set[11:0];
     wire signed [11:0] a_2   = constant_set[23:12];
@@ -77,11 +67,11 @@ module track_fit (
         end
     endfunction
 
-    wire [9:0] phi_1 = pick_phi[9:0];
-    wire [9:0] phi_2 = pick_phi[24:15];
-    wire [9:0] phi_3 = pick_phi[39:30];
-    wire [9:0] phi_4 = pick_phi[54:45];
-    wire signed [14:0] phi_anchor = pick_anchor ? pick_phi[44:30] : pick_phi[29:15];
+    wire [9:0] phi_1 = track_phi[9:0];
+    wire [9:0] phi_2 = track_phi[24:15];
+    wire [9:0] phi_3 = track_phi[39:30];
+    wire [9:0] phi_4 = track_phi[54:45];
+    wire signed [14:0] phi_anchor = track_anchor ? track_phi[44:30] : track_phi[29:15];
 
     wire signed [15:0] phi_1_2 = difference(phi_1, phi_2);
     wire signed [15:0] phi_1_3 = difference(phi_1, phi_3);
@@ -93,17 +83,17 @@ module track_fit (
     wire signed [15:0] phi_4_2 = difference(phi_4, phi_2);
     wire signed [15:0] phi_4_3 = difference(phi_4, phi_3);
 
-    wire [3:0] present = pick_present;
+    wire [3:0] present = track_present;
 
-    wire signed [15:0] u_1 = !present[0] ? 16'sd0 : pick_anchor ? phi_1_3 : phi_1_2;
-    wire signed [15:0] u_2 = !present[1] ? 16'sd0 : pick_anchor ? phi_2_3 : 16'sd0;
-    wire signed [15:0] u_3 = !present[2] ? 16'sd0 : pick_anchor ? 16'sd0  : phi_3_2;
-    wire signed [15:0] u_4 = !present[3] ? 16'sd0 : pick_anchor ? phi_4_3 : phi_4_2;
-    wire signed [4:0]  v_1 = present[0] ? pick_bend[4:0]   : 5'sd0;
-    wire signed [4:0]  v_2 = present[1] ? pick_bend[9:5]   : 5'sd0;
-    wire signed [4:0]  v_3 = present[2] ? pick_bend[14:10] : 5'sd0;
-    wire signed [4:0]  v_4 = present[3] ? pick_bend[19:15] : 5'sd0;
-    wire signed [4:0]  w_0 = pick_anchor ? pick_bend[14:10] : pick_bend[9:5];
+    wire signed [15:0] u_1 = !present[0] ? 16'sd0 : track_anchor ? phi_1_3 : phi_1_2;
+    wire signed [15:0] u_2 = !present[1] ? 16'sd0 : track_anchor ? phi_2_3 : 16'sd0;
+    wire signed [15:0] u_3 = !present[2] ? 16'sd0 : track_anchor ? 16'sd0  : phi_3_2;
+    wire signed [15:0] u_4 = !present[3] ? 16'sd0 : track_anchor ? phi_4_3 : phi_4_2;
+    wire signed [4:0]  v_1 = present[0] ? track_bend[4:0]   : 5'sd0;
+    wire signed [4:0]  v_2 = present[1] ? track_bend[9:5]   : 5'sd0;
+    wire signed [4:0]  v_3 = present[2] ? track_bend[14:10] : 5'sd0;
+    wire signed [4:0]  v_4 = present[3] ? track_bend[19:15] : 5'sd0;
+    wire signed [4:0]  w_0 = track_anchor ? track_bend[14:10] : track_bend[9:5];
 
     // outermost minus innermost present station, zero with fewer than two
     wire span_1_4 = present[0] && present[3];
@@ -118,22 +108,22 @@ module track_fit (
                            | ({16{span_2_3}} & phi_3_2) | ({16{span_3_4}} & phi_4_3);
 
     // PRODUCTS
-    // The multipliers register their products at P6 inside the DSP block, which saves the
-    // route from the multiplier to fabric flip-flops in the P5 tick.
+    // The multipliers register their products at P5 inside the DSP block, which saves the
+    // route from the multiplier to fabric flip-flops in the P4 tick.
     wire signed [35:0] multiply_a_1, multiply_a_2, multiply_a_3, multiply_a_4;
     wire signed [35:0] multiply_b_1, multiply_b_2, multiply_b_3, multiply_b_4;
     wire signed [35:0] multiply_e_0, multiply_e_1;
 
-    track_fit_multiplier multiplier_a_1 (.clk(clk), .enable(stage_strobe), .a(a_1), .b({{2{u_1[15]}}, u_1}), .p(multiply_a_1));
-    track_fit_multiplier multiplier_a_2 (.clk(clk), .enable(stage_strobe), .a(a_2), .b({{2{u_2[15]}}, u_2}), .p(multiply_a_2));
-    track_fit_multiplier multiplier_a_3 (.clk(clk), .enable(stage_strobe), .a(a_3), .b({{2{u_3[15]}}, u_3}), .p(multiply_a_3));
-    track_fit_multiplier multiplier_a_4 (.clk(clk), .enable(stage_strobe), .a(a_4), .b({{2{u_4[15]}}, u_4}), .p(multiply_a_4));
-    track_fit_multiplier multiplier_b_1 (.clk(clk), .enable(stage_strobe), .a(b_1), .b({{13{v_1[4]}}, v_1}), .p(multiply_b_1));
-    track_fit_multiplier multiplier_b_2 (.clk(clk), .enable(stage_strobe), .a(b_2), .b({{13{v_2[4]}}, v_2}), .p(multiply_b_2));
-    track_fit_multiplier multiplier_b_3 (.clk(clk), .enable(stage_strobe), .a(b_3), .b({{13{v_3[4]}}, v_3}), .p(multiply_b_3));
-    track_fit_multiplier multiplier_b_4 (.clk(clk), .enable(stage_strobe), .a(b_4), .b({{13{v_4[4]}}, v_4}), .p(multiply_b_4));
-    track_fit_multiplier multiplier_e_0 (.clk(clk), .enable(stage_strobe), .a(e_0), .b({{13{w_0[4]}}, w_0}), .p(multiply_e_0));
-    track_fit_multiplier multiplier_e_1 (.clk(clk), .enable(stage_strobe), .a(e_1), .b({{2{w_1[15]}}, w_1}), .p(multiply_e_1));
+    track_fit_multiplier multiplier_a_1 (.clk(clk), .enable(stage_p4), .a(a_1), .b({{2{u_1[15]}}, u_1}), .p(multiply_a_1));
+    track_fit_multiplier multiplier_a_2 (.clk(clk), .enable(stage_p4), .a(a_2), .b({{2{u_2[15]}}, u_2}), .p(multiply_a_2));
+    track_fit_multiplier multiplier_a_3 (.clk(clk), .enable(stage_p4), .a(a_3), .b({{2{u_3[15]}}, u_3}), .p(multiply_a_3));
+    track_fit_multiplier multiplier_a_4 (.clk(clk), .enable(stage_p4), .a(a_4), .b({{2{u_4[15]}}, u_4}), .p(multiply_a_4));
+    track_fit_multiplier multiplier_b_1 (.clk(clk), .enable(stage_p4), .a(b_1), .b({{13{v_1[4]}}, v_1}), .p(multiply_b_1));
+    track_fit_multiplier multiplier_b_2 (.clk(clk), .enable(stage_p4), .a(b_2), .b({{13{v_2[4]}}, v_2}), .p(multiply_b_2));
+    track_fit_multiplier multiplier_b_3 (.clk(clk), .enable(stage_p4), .a(b_3), .b({{13{v_3[4]}}, v_3}), .p(multiply_b_3));
+    track_fit_multiplier multiplier_b_4 (.clk(clk), .enable(stage_p4), .a(b_4), .b({{13{v_4[4]}}, v_4}), .p(multiply_b_4));
+    track_fit_multiplier multiplier_e_0 (.clk(clk), .enable(stage_p4), .a(e_0), .b({{13{w_0[4]}}, w_0}), .p(multiply_e_0));
+    track_fit_multiplier multiplier_e_1 (.clk(clk), .enable(stage_p4), .a(e_1), .b({{2{w_1[15]}}, w_1}), .p(multiply_e_1));
 
     wire signed [27:0] product_a_1 = multiply_a_1[27:0];
     wire signed [27:0] product_a_2 = multiply_a_2[27:0];
@@ -146,21 +136,14 @@ module track_fit (
     wire signed [16:0] product_e_0 = multiply_e_0[16:0];
     wire signed [27:0] product_e_1 = multiply_e_1[27:0];
 
-    reg                valid_p6;
     reg signed [15:0]  offset_phi;
     reg signed [11:0]  offset_eta;
 
-    always @(posedge clk) begin
-        if (core_reset)
-            valid_p6 <= 1'b0;
-        else if (stage_strobe)
-            valid_p6 <= pick_valid;
-
-        if (stage_strobe) begin
+    always @(posedge clk)
+        if (stage_p4) begin
             offset_phi <= {phi_anchor[14], phi_anchor} + {{4{c_phi[11]}}, c_phi};
             offset_eta <= c_eta;
         end
-    end
 
     // SUM, SHIFT AND CLAMP
     // The nine φ terms pass four levels of carry-save adders before the one carry chain.
@@ -209,7 +192,7 @@ module track_fit (
     wire [8:0]  zero_step = (phi_x[29:21] ^ phi_y[29:21]) ~^ (phi_x[28:20] | phi_y[28:20]);
 
     // The step test is kept as one net, so that the chain's late bits enter only the last
-    // logic level before the P7 register.
+    // logic level before the P6 register.
     (* keep *)
     wire        phi_steps_zero = &zero_step;
     wire        phi_in_range   = !sum_phi[20] && phi_steps_zero;
@@ -217,17 +200,10 @@ module track_fit (
     wire [9:0]  eta_clamped    = sum_eta[29]       ? 10'd0    :
                                  (|sum_eta[28:18]) ? 10'd1023 : sum_eta[17:8];
 
-    // An invalid pick clears the results through the synchronous reset of the P7 register,
-    // which keeps the valid bit out of the clamp logic.
     always @(posedge clk)
-        if (core_reset || (enable_p7 && !valid_p6)) begin
-            fit_valid <= 1'b0;
-            phi_fit   <= 12'd0;
-            eta_fit   <= 10'd0;
-        end else if (enable_p7) begin
-            fit_valid <= 1'b1;
-            phi_fit   <= phi_clamped;
-            eta_fit   <= eta_clamped;
+        if (stage_p5) begin
+            phi_fit <= phi_clamped;
+            eta_fit <= eta_clamped;
         end
 
 endmodule

@@ -3,12 +3,13 @@ RTL   := $(ROOT)/rtl/core
 MODEL := $(ROOT)/model
 BUILD ?= $(ROOT)/build/core_track
 
-SOURCES := $(RTL)/track_finder.v $(RTL)/extrapolation_unit.v $(RTL)/track_builder.v \
+SOURCES := $(RTL)/track_finder.v $(RTL)/extrapolation_unit.v $(RTL)/track_builder.v $(RTL)/track_fit.v \
            $(RTL)/track_filter.v $(RTL)/track_assembler.v $(RTL)/track_selection.v
 HEADERS := $(RTL)/mtf_track.vh $(wildcard $(MODEL)/include/mtf/*.h) bits.h
+CELL_MODELS := $(ROOT)/sim/ecp5/MULT18X18D.v
 MODEL_SOURCES := $(MODEL)/src/track_finder.cpp $(MODEL)/src/tables.cpp $(MODEL)/src/frames.cpp
 
-VERILATOR := verilator --cc --exe --build -j 8 -O2 -I$(RTL)
+VERILATOR := verilator --cc --exe --build -j 8 -O2 -Wno-PINMISSING -I$(RTL)
 CFLAGS    := -std=c++17 -O1 -I$(MODEL)/include -I$(CURDIR)
 
 SEEDS  ?= 24
@@ -31,22 +32,22 @@ test: lint xcheck $(BUILD)/extrapolation/extrapolation_tb $(BUILD)/ownership/ext
 	$(BUILD)/B/track_finder_tb --empty-expectations
 
 lint:
-	verilator --lint-only -I$(RTL) -GVARIANT='"A"' --top-module track_finder $(SOURCES)
-	verilator --lint-only -I$(RTL) -GVARIANT='"B"' --top-module track_finder $(SOURCES)
-	yosys -q -p "read_verilog -I$(RTL) $(SOURCES); chparam -set VARIANT \"A\" track_finder; hierarchy -top track_finder"
-	yosys -q -p "read_verilog -I$(RTL) $(SOURCES); chparam -set VARIANT \"B\" track_finder; hierarchy -top track_finder"
+	verilator --lint-only -Wno-PINMISSING -I$(RTL) -GVARIANT='"A"' --top-module track_finder $(SOURCES) $(CELL_MODELS)
+	verilator --lint-only -Wno-PINMISSING -I$(RTL) -GVARIANT='"B"' --top-module track_finder $(SOURCES) $(CELL_MODELS)
+	yosys -q -p "read_verilog -I$(RTL) $(SOURCES) $(CELL_MODELS); chparam -set VARIANT \"A\" track_finder; hierarchy -top track_finder"
+	yosys -q -p "read_verilog -I$(RTL) $(SOURCES) $(CELL_MODELS); chparam -set VARIANT \"B\" track_finder; hierarchy -top track_finder"
 
 # Four-state run after reset, and once without the reset, which must fail
 xcheck:
 	mkdir -p $(BUILD)
 	for v in A B; do \
 	    iverilog -g2005 -I$(RTL) -P track_finder_xcheck.VARIANT=\"$$v\" -s track_finder_xcheck \
-	        -o $(BUILD)/xcheck_$$v.vvp track_finder_xcheck.v $(SOURCES) || exit 1; \
+	        -o $(BUILD)/xcheck_$$v.vvp track_finder_xcheck.v $(SOURCES) $(CELL_MODELS) || exit 1; \
 	    vvp -n $(BUILD)/xcheck_$$v.vvp > $(BUILD)/xcheck_$$v.log; \
 	    grep -qx PASS $(BUILD)/xcheck_$$v.log || { cat $(BUILD)/xcheck_$$v.log; exit 1; }; \
 	done
 	iverilog -g2005 -I$(RTL) -P track_finder_xcheck.RESET=0 -s track_finder_xcheck \
-	    -o $(BUILD)/xcheck_noreset.vvp track_finder_xcheck.v $(SOURCES)
+	    -o $(BUILD)/xcheck_noreset.vvp track_finder_xcheck.v $(SOURCES) $(CELL_MODELS)
 	vvp -n $(BUILD)/xcheck_noreset.vvp > $(BUILD)/xcheck_noreset.log
 	grep -qx FAIL $(BUILD)/xcheck_noreset.log
 
@@ -60,9 +61,9 @@ $(BUILD)/ownership/extrapolation_tb: $(RTL)/extrapolation_unit.v extrapolation_t
 	    -CFLAGS "$(CFLAGS) -DINNER=12 -DOUTER=6 -DANY_INNER=1" $(RTL)/extrapolation_unit.v \
 	    $(CURDIR)/extrapolation_tb.cpp -o $(notdir $@)
 
-$(BUILD)/%/track_finder_tb: $(SOURCES) track_finder_tb.cpp $(HEADERS) $(MODEL_SOURCES)
+$(BUILD)/%/track_finder_tb: $(SOURCES) $(CELL_MODELS) track_finder_tb.cpp $(HEADERS) $(MODEL_SOURCES)
 	$(VERILATOR) -GVARIANT='"$*"' --top-module track_finder -Mdir $(dir $@) \
-	    -CFLAGS "$(CFLAGS) -DVARIANT_$*" $(SOURCES) $(CURDIR)/track_finder_tb.cpp $(MODEL_SOURCES) -o $(notdir $@)
+	    -CFLAGS "$(CFLAGS) -DVARIANT_$*" $(SOURCES) $(CELL_MODELS) $(CURDIR)/track_finder_tb.cpp $(MODEL_SOURCES) -o $(notdir $@)
 
 # OUT-OF-CONTEXT TIMING
 # The seeds of SEEDS run in parallel, the units of one seed one after the other.

@@ -1,3 +1,4 @@
+#include <array>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -54,6 +55,7 @@ struct TableWrite {
 struct Scenario {
     std::string name;
     std::map<SegmentKey, StreamSegment> segments;
+    std::array<mtf::FitSet, 16> fit{};  // by mode, loaded before the first pass
     std::vector<TableWrite> writes;  // from_pass < 0: before the first pass
     int passes = 0;
     int reset_pass = -1;  // core reset in the two ticks of this pass, which is not run
@@ -153,6 +155,15 @@ Scenario random_scenario(uint32_t seed, int passes, double density) {
     for (int pass = 0; pass < passes; ++pass)
         if (chance(0.1)) scenario.error_bits[pass] = 1;
     if (seed % 3 == 0) scenario.reset_pass = uniform(5, passes - 5);
+
+    // Fit constants over the whole 12-bit range, a third of them small, from a stream of
+    // their own so that the segments stay as they were
+    std::mt19937 constants(seed ^ 0x5F17u);
+    for (auto& set : scenario.fit)
+        for (auto& value : set.value)
+            value = std::uniform_int_distribution<int>(0, 2)(constants) == 0
+                        ? std::uniform_int_distribution<int>(-8, 8)(constants)
+                        : std::uniform_int_distribution<int>(-2048, 2047)(constants);
     return scenario;
 }
 
@@ -221,7 +232,7 @@ public:
                 continue;
             }
             track.offset = mtf::crossing_offset(track, kVariant);
-            mtf::fit_track(track, mtf::FitSet(), config_);
+            mtf::fit_track(track, track.mode < tables.fit.size() ? tables.fit[track.mode] : mtf::FitSet(), config_);
             result.kept.push_back(track);
         }
         history_[pass] = result.kept;
@@ -367,6 +378,19 @@ int run(const Scenario& scenario, Statistics& stats, int corrupt_pass, Expectati
     for (int pair = 0; pair < mtf::kPairs; ++pair) write_road(dut, pair, false, 0, 0);
     bench.step();
 
+    // Fit constants before the first pass, one mode a tick
+    for (unsigned mode = 0; mode < 16; ++mode) {
+        const mtf::FitSet& set = scenario.fit[mode];
+        dut.fit_write_enable = 1;
+        dut.fit_write_mode = mode;
+        for (int index = 0; index < 12; ++index)
+            set_bits(dut.fit_write_data, 12 * index, 12, static_cast<uint64_t>(set.value[index]) & 0xFFF);
+        if (mode >= 1 && mode < tables.fit.size()) tables.fit[mode] = set;
+        bench.step();
+    }
+    dut.fit_write_enable = 0;
+    bench.step();
+
     const int total = scenario.passes + 12;
     Results results;
     std::map<int64_t, mtf::Window> windows;
@@ -381,6 +405,18 @@ int run(const Scenario& scenario, Statistics& stats, int corrupt_pass, Expectati
     // Picks of an earlier pass reach the selection of this crossing unless a reset lies between
     auto source_live = [&](int64_t source, int64_t crossing) {
         return strobed(source) && (reset < 0 || source > reset || crossing <= reset - 3);
+    };
+
+    // The sent set is the best three of the crossing's kept tracks in track order
+    auto sent = [&](int64_t crossing) {
+        std::vector<mtf::Track> all;
+        for (int offset = 0; offset < (kVariant == mtf::Variant::B ? 3 : 1); ++offset) {
+            if (!source_live(crossing - offset, crossing)) continue;
+            for (const auto& track : results[crossing - offset].kept)
+                if (kVariant == mtf::Variant::A || track.offset == offset) all.push_back(track);
+        }
+        std::stable_sort(all.begin(), all.end(), mtf::track_before);
+        return all;
     };
 
     for (int64_t tick_index = 0; tick_index < 2 * total; ++tick_index) {
@@ -445,7 +481,8 @@ int run(const Scenario& scenario, Statistics& stats, int corrupt_pass, Expectati
         dut.clk = 0;
         dut.eval();
 
-        // Outputs: rank part and fit inputs in P5, the valid level through both of its ticks
+        // Outputs: rank part in P5, the valid level through both of its ticks, and the fitted
+        // values in P7, held through P8
         const int64_t since = tick_index;
         if (since >= 5) {
             const int stage = (since - 5) % 2 == 0 ? 5 : 6;
@@ -455,14 +492,7 @@ int run(const Scenario& scenario, Statistics& stats, int corrupt_pass, Expectati
         if (since >= 5 && (since - 5) % 2 == 0) {
             const int64_t crossing = (since - 5) / 2;
             if (survives(crossing, 5)) {
-                // The sent set is the best three of the crossing's kept tracks in track order
-                std::vector<mtf::Track> all;
-                for (int offset = 0; offset < (kVariant == mtf::Variant::B ? 3 : 1); ++offset) {
-                    if (!source_live(crossing - offset, crossing)) continue;
-                    for (const auto& track : results[crossing - offset].kept)
-                        if (kVariant == mtf::Variant::A || track.offset == offset) all.push_back(track);
-                }
-                std::stable_sort(all.begin(), all.end(), mtf::track_before);
+                const std::vector<mtf::Track> all = sent(crossing);
                 stats.candidates += all.size();
                 stats.crowded += all.size() > 3;
                 const int c = static_cast<int>(crossing);
@@ -473,26 +503,25 @@ int run(const Scenario& scenario, Statistics& stats, int corrupt_pass, Expectati
                     checker.expect(c, "rank_address", r, get_bits(dut.out_rank_address, 22 * r, 22),
                                    valid ? track->rank_address : 0);
                     checker.expect(c, "sign", r, get_bits(dut.out_sign, r, 1), valid && track->sign);
-                    checker.expect(c, "fit_valid", r, get_bits(dut.fit_valid, r, 1), valid);
-                    checker.expect(c, "fit_mode", r, get_bits(dut.fit_mode, 4 * r, 4), valid ? track->mode : 0);
-                    checker.expect(c, "fit_anchor", r, get_bits(dut.fit_anchor, r, 1), valid && track->type == 3);
-                    for (int s = 1; s <= 4; ++s) {
-                        // A partner's φ goes out as its low ten bits, the anchor's in full
-                        const bool present = valid && track->station[s].has_value();
-                        const bool anchor = valid && s == (track->type == 3 ? 3 : 2);
-                        const uint64_t phi = present ? static_cast<uint64_t>(track->station[s]->extended_phi())
-                                                           & (anchor ? 0x7FFF : 0x3FF)
-                                                     : 0;
-                        const uint64_t bend = present ? static_cast<uint64_t>(track->station[s]->bend) & 31 : 0;
-                        checker.expect(c, "fit_present", 4 * r + s - 1, get_bits(dut.fit_present, 4 * r + s - 1, 1),
-                                       present);
-                        checker.expect(c, "fit_phi", 4 * r + s - 1, get_bits(dut.fit_phi, 60 * r + 15 * (s - 1), 15), phi);
-                        checker.expect(c, "fit_bend", 4 * r + s - 1, get_bits(dut.fit_bend, 20 * r + 5 * (s - 1), 5), bend);
-                    }
                 }
                 checker.expect(c, "out_label", 0, dut.out_label, crossing & 15);
                 checker.expect(c, "out_cc", 0, dut.out_cc, (crossing + 0x1230) & 0xFFFF);
                 checker.expect(c, "out_error", 0, dut.out_error, scenario.error_bits.count(c) ? 1 : 0);
+            }
+        }
+        if (since >= 7) {
+            const int stage = (since - 7) % 2 == 0 ? 7 : 8;
+            const int64_t crossing = (since - stage) / 2;
+            if (survives(crossing, stage)) {
+                const std::vector<mtf::Track> all = sent(crossing);
+                const int c = static_cast<int>(crossing);
+                for (int r = 0; r < 3; ++r) {
+                    const bool valid = r < static_cast<int>(all.size());
+                    checker.expect(c, stage == 7 ? "phi_fit" : "phi_fit P8", r, get_bits(dut.out_phi_fit, 12 * r, 12),
+                                   valid ? all[r].phi_fit : 0);
+                    checker.expect(c, stage == 7 ? "eta_fit" : "eta_fit P8", r, get_bits(dut.out_eta_fit, 10 * r, 10),
+                                   valid ? all[r].eta_fit : 0);
+                }
             }
         }
 

@@ -17,7 +17,8 @@ module track_finder_xcheck;
     integer          unknown = 0;
     integer          k;
 
-    wire [2:0]  fit_valid;
+    wire [35:0] out_phi_fit;
+    wire [29:0] out_eta_fit;
     wire        out_rank_valid;
     wire [2:0]  out_cand_valid;
 
@@ -40,6 +41,7 @@ module track_finder_xcheck;
         .road23_write_enable  (1'b0), .road23_write_address (8'd0), .road23_write_data (18'd0),
         .road24_write_enable  (1'b0), .road24_write_address (8'd0), .road24_write_data (18'd0),
         .road34_write_enable  (1'b0), .road34_write_address (8'd0), .road34_write_data (18'd0),
+        .fit_write_enable     (1'b0), .fit_write_mode (4'd0), .fit_write_data (144'd0),
         .out_rank_valid       (out_rank_valid),
         .out_label            (),
         .out_cc               (),
@@ -47,12 +49,8 @@ module track_finder_xcheck;
         .out_cand_valid       (out_cand_valid),
         .out_rank_address     (),
         .out_sign             (),
-        .fit_valid            (fit_valid),
-        .fit_mode             (),
-        .fit_anchor           (),
-        .fit_present          (),
-        .fit_phi              (),
-        .fit_bend             ()
+        .out_phi_fit          (out_phi_fit),
+        .out_eta_fit          (out_eta_fit)
     );
 
     always #6.25 clk = !clk;
@@ -77,7 +75,7 @@ module track_finder_xcheck;
         for (tick = 0; tick < 60; tick = tick + 1) begin
             pass_strobe = tick >= 4 && tick % 2 == 0;
             pass_label  = tick / 2;
-            if (^{fit_valid, out_rank_valid, out_cand_valid} === 1'bx) begin
+            if (^{out_phi_fit, out_eta_fit, out_rank_valid, out_cand_valid} === 1'bx) begin
                 $display("unknown control output in tick %0d after reset", tick);
                 unknown = unknown + 1;
             end

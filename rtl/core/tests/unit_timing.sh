@@ -9,7 +9,7 @@ HERE=$(cd "$(dirname "$0")" && pwd)
 RTL=$(dirname "$HERE")
 SEED=${SEED:-1}
 OUT=${BUILD:-$RTL/../../build/core_track}/timing/$NAME/seed$SEED
-SOURCES="$RTL/track_finder.v $RTL/extrapolation_unit.v $RTL/track_builder.v $RTL/track_filter.v $RTL/track_assembler.v $RTL/track_selection.v"
+SOURCES="$RTL/track_finder.v $RTL/extrapolation_unit.v $RTL/track_builder.v $RTL/track_fit.v $RTL/track_filter.v $RTL/track_assembler.v $RTL/track_selection.v"
 export TMPDIR=/tmp
 mkdir -p "$OUT"
 

@@ -39,7 +39,7 @@ test-bad: $(RTL) $(COMMIT) tb_track_fit.v fit_reference.py ../../../../sim/ecp5/
 	cd $(BUILD)/bad && ! vvp -n tb_track_fit.vvp > run.log
 	grep -q 'FAIL track_fit' $(BUILD)/bad/run.log
 	@echo "PASS track_fit rejects a corrupted vector"
-	for delay in 3 5 6; do \
+	for delay in 2 4 5; do \
 	    $(MAKE) --no-print-directory write-delay-bad DELAY=$$delay || exit 1; \
 	done
 	$(MAKE) --no-print-directory contract-bad difference-bad
@@ -73,39 +73,44 @@ difference-bad: $(RTL) $(COMMIT) tb_track_fit.v fit_reference.py ../../../../sim
 # SYNTHESIZED NETLIST
 CELLS := /usr/local/share/yosys/ecp5
 
-netlist: $(RTL) $(COMMIT) tb_track_fit.v fit_reference.py ../../../../sim/ecp5/mult18x18d_model.py
+# yosys's DP16KD is a black box, so the netlist run takes dp16kd_pdp36.v in its place.
+netlist: $(RTL) $(COMMIT) tb_track_fit.v fit_reference.py ../../../../sim/ecp5/mult18x18d_model.py dp16kd_pdp36.v
 	mkdir -p $(BUILD)/netlist
 	python3 fit_reference.py --seed $(SEED) --out $(BUILD)/netlist/fit
 	TMPDIR=/tmp yosys -q -p "read_verilog $(RTL); synth_ecp5 -top track_fit -nowidelut; \
 	    write_verilog -noattr $(BUILD)/netlist/track_fit_netlist.v"
 	python3 ../../../../sim/ecp5/mult18x18d_model.py $(BUILD)/netlist/mult18x18d_model.v
+	awk '/^module DP16KD/ {skip = 1} !skip {print} /^endmodule/ {skip = 0}' $(CELLS)/cells_sim.v \
+	    > $(BUILD)/netlist/cells_sim.v
+	! grep -q "module DP16KD" $(BUILD)/netlist/cells_sim.v
 	iverilog -g2005 -DNO_INCLUDES -I $(BUILD)/netlist -I $(CELLS) -o $(BUILD)/netlist/tb.vvp tb_track_fit.v \
-	    $(BUILD)/netlist/track_fit_netlist.v $(COMMIT) $(BUILD)/netlist/mult18x18d_model.v $(CELLS)/cells_sim.v
+	    $(BUILD)/netlist/track_fit_netlist.v $(COMMIT) $(BUILD)/netlist/mult18x18d_model.v \
+	    $(BUILD)/netlist/cells_sim.v dp16kd_pdp36.v
 	cd $(BUILD)/netlist && vvp -n tb.vvp | tee run.log
 	grep -q '^PASS track_fit' $(BUILD)/netlist/run.log
 
-# Ten MULT18X18D and 36 TRELLIS_DPR16X4 per fit after synth_ecp5, and no block RAM.
-CELL_COUNTS := MULT18X18D=10 TRELLIS_DPR16X4=36 DP16KD=0
+# Ten MULT18X18D and four DP16KD per fit after synth_ecp5, and no distributed RAM.
+CELL_COUNTS := MULT18X18D=10 DP16KD=4 TRELLIS_DPR16X4=0
 
 dsp: $(RTL) count_cells.py
 	mkdir -p $(BUILD)
 	TMPDIR=/tmp yosys -q -p "read_verilog $(RTL); synth_ecp5 -top track_fit -nowidelut; tee -q -o $(BUILD)/synth_stat.txt stat"
 	python3 count_cells.py $(BUILD)/synth_stat.txt $(CELL_COUNTS)
 
-# The count check must reject a netlist whose constants went to flip-flops.
+# The count check must reject a netlist whose constants went to distributed RAM.
 dsp-bad: $(RTL) count_cells.py
 	mkdir -p $(BUILD)/bad
-	sed 's/(\* ram_style = "distributed" \*)//' $(RTL) > $(BUILD)/bad/track_fit_no_lutram.v
-	! grep -q ram_style $(BUILD)/bad/track_fit_no_lutram.v
-	TMPDIR=/tmp yosys -q -p "read_verilog $(BUILD)/bad/track_fit_no_lutram.v; synth_ecp5 -top track_fit -nowidelut -nolutram; \
+	sed 's/(\* ram_style = "block", no_rw_check \*)/(* ram_style = "distributed" *)/' $(RTL) > $(BUILD)/bad/track_fit_lutram.v
+	! grep -q '"block"' $(BUILD)/bad/track_fit_lutram.v
+	TMPDIR=/tmp yosys -q -p "read_verilog $(BUILD)/bad/track_fit_lutram.v; synth_ecp5 -top track_fit -nowidelut; \
 	    tee -q -o $(BUILD)/bad/synth_stat.txt stat"
 	! python3 count_cells.py $(BUILD)/bad/synth_stat.txt $(CELL_COUNTS)
-	@echo "PASS count check rejects a netlist without distributed RAM"
+	@echo "PASS count check rejects a netlist with the constants in distributed RAM"
 
 # OUT-OF-CONTEXT TIMING
-# The unit sits between registered ports (timing_harness.py), so that the P6 inputs and
-# the P8 results are timed as in the core. timing holds it to the 80 MHz core clock,
-# timing-aim to 9 ns, each on seeds 1 to 3.
+# The unit sits between registered ports (timing_harness.py), so that the P3 mode, the P4
+# record and the P6 results are timed as in the core. timing holds it to the 80 MHz core
+# clock, timing-aim to 9.3 ns, each on seeds 1 to 3.
 HARNESS := ../timing_harness.py
 SEEDS   := 1 2 3
 
@@ -113,7 +118,7 @@ timing:
 	$(MAKE) fit-timing MHZ=80 NAME=core
 
 timing-aim:
-	$(MAKE) fit-timing MHZ=111.1 NAME=aim
+	$(MAKE) fit-timing MHZ=107.5 NAME=aim
 
 fit-timing: $(RTL) $(HARNESS)
 	mkdir -p $(BUILD)/timing

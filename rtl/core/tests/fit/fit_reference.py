@@ -236,7 +236,7 @@ def main():
         lines.append([stimulus, expected_old, expected_new, commit_index + 1 if in_window else 0])
 
     if arguments.corrupt:
-        index = rng.randrange(len(lines))
+        index = rng.choice([number for number, line in enumerate(lines) if line[0] >> 100 & 1])
         lines[index][1] ^= 1 << 12
         lines[index][2] ^= 1 << 12
 

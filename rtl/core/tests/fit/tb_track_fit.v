@@ -16,8 +16,8 @@ module tb_track_fit;
     reg core_reset = 1'b1;
 
     // PASS TIMING
-    // pass_start is high in the P0 tick of a pass, one pass per two ticks, and
-    // strobe_line[n] is high in the first tick of Pn, as in the core.
+    // pass_start is high in the tick before P0 of a pass, one pass per two ticks, as the
+    // filing tick of the core, and strobe_line[n + 1] is high in the first tick of Pn.
     reg         running = 1'b0;
     reg         tick_phase = 1'b0;
     reg  [15:0] pass_count = 16'd0;
@@ -27,8 +27,10 @@ module tb_track_fit;
     integer     line_of [0:CASES+TAIL-1];  // stimulus line of each run index
     reg  [15:0] count_of [0:CASES+TAIL-1]; // pass count of each run index
 
-    wire pass_start   = running && tick_phase;
-    wire stage_strobe = strobe_line[6];
+    wire pass_start = running && tick_phase;
+    wire stage_p3   = strobe_line[4];
+    wire stage_p4   = strobe_line[5];
+    wire stage_p5   = strobe_line[6];
 
     integer stage;
 
@@ -63,34 +65,34 @@ module tb_track_fit;
         end
     endfunction
 
-    // P6 INPUTS
-    reg          pick_valid = 1'b0;
-    reg  [3:0]   pick_mode = 4'd0;
-    reg          pick_anchor = 1'b0;
-    reg  [3:0]   pick_present = 4'd0;
-    reg  [59:0]  pick_phi = 60'd0;
-    reg  [19:0]  pick_bend = 20'd0;
+    // INPUTS
+    // The mode is presented in the P3 tick and the record in the P4 tick, as the builder
+    // does. Idle passes carry random records.
+    reg  [3:0]   track_mode = 4'd0;
+    reg          track_anchor = 1'b0;
+    reg  [3:0]   track_present = 4'd0;
+    reg  [59:0]  track_phi = 60'd0;
+    reg  [19:0]  track_bend = 20'd0;
     reg  [175:0] line;
 
-    always @(posedge clk)
-        if (strobe_line[5]) begin
-            if (case_line[5] >= 0) begin
-                line = vector(case_line[5]);
-                pick_valid   <= line[172];
-                pick_mode    <= line[171:168];
-                pick_anchor  <= line[164];
-                pick_present <= line[163:160];
-                pick_phi     <= line[151:92];
-                pick_bend    <= line[91:72];
+    always @(posedge clk) begin
+        if (strobe_line[3])
+            track_mode <= case_line[3] >= 0 ? cases[line_of[case_line[3]]][171:168] : $random;
+        if (strobe_line[4]) begin
+            if (case_line[4] >= 0) begin
+                line = vector(case_line[4]);
+                track_anchor  <= line[164];
+                track_present <= line[163:160];
+                track_phi     <= line[151:92];
+                track_bend    <= line[91:72];
             end else begin
-                pick_valid   <= 1'b0;
-                pick_mode    <= $random;
-                pick_anchor  <= $random;
-                pick_present <= $random;
-                pick_phi     <= {$random, $random};
-                pick_bend    <= $random;
+                track_anchor  <= $random;
+                track_present <= $random;
+                track_phi     <= {$random, $random};
+                track_bend    <= $random;
             end
         end
+    end
 
     // UNITS
     reg          commit_request = 1'b0;
@@ -102,7 +104,6 @@ module tb_track_fit;
     wire         fit_write_enable;
     wire [3:0]   fit_write_mode;
     wire [143:0] fit_write_data;
-    wire         fit_valid;
     wire [11:0]  phi_fit;
     wire [9:0]   eta_fit;
 
@@ -154,18 +155,17 @@ module tb_track_fit;
 
     track_fit dut (
         .clk              (clk),
-        .core_reset       (core_reset),
-        .stage_strobe     (stage_strobe),
-        .pick_valid       (pick_valid),
-        .pick_mode        (pick_mode),
-        .pick_anchor      (pick_anchor),
-        .pick_present     (pick_present),
-        .pick_phi         (pick_phi),
-        .pick_bend        (pick_bend),
+        .stage_p3         (stage_p3),
+        .stage_p4         (stage_p4),
+        .stage_p5         (stage_p5),
+        .track_mode       (track_mode),
+        .track_anchor     (track_anchor),
+        .track_present    (track_present),
+        .track_phi        (track_phi),
+        .track_bend       (track_bend),
         .fit_write_enable (fit_write_enable),
         .fit_write_mode   (fit_write_mode),
         .fit_write_data   (fit_write_data),
-        .fit_valid        (fit_valid),
         .phi_fit          (phi_fit),
         .eta_fit          (eta_fit)
     );
@@ -173,24 +173,26 @@ module tb_track_fit;
     integer errors = 0;
 
     // WRITE TICK
-    // The set is written at the edge that ends the P6 strobe tick of the last pass with the
-    // old set, so the write enable is high only in a P6 strobe tick.
+    // The set is written at the edge that ends the P4 tick of the last pass with the old
+    // set, between the constant reads of two passes, so the write enable is high only in a
+    // P4 tick. A write at a read edge would collide in the block RAM, which the simulation
+    // model does not show.
     integer writes = 0;
 
     always @(posedge clk)
         if (fit_write_enable === 1'b1) begin
             writes = writes + 1;
-            if (stage_strobe !== 1'b1) begin
+            if (stage_p4 !== 1'b1) begin
                 errors = errors + 1;
-                $display("MISMATCH fit write at %0t outside a P6 strobe tick", $time);
+                $display("MISMATCH fit write at %0t outside a P4 tick", $time);
             end
         end
 
     // RESULTS
-    // A pass's results are taken in the first tick of P8 and must hold in the second.
-    reg  [22:0] result [0:CASES+TAIL-1];
+    // A pass's results are taken in the P6 tick and must hold in the P7 tick.
+    reg  [21:0] result [0:CASES+TAIL-1];
     integer     results_of [0:CASES+TAIL-1];
-    reg  [22:0] held;
+    reg  [21:0] held;
     integer     held_case = -1;
     integer     idle_passes = 0;
     integer     index;
@@ -200,23 +202,19 @@ module tb_track_fit;
             results_of[index] = 0;
 
     always @(negedge clk) begin
-        if (held_case != -1 && {fit_valid, phi_fit, eta_fit} !== held) begin
+        if (held_case != -1 && {phi_fit, eta_fit} !== held) begin
             errors = errors + 1;
-            $display("MISMATCH results of run %0d changed in the second P8 tick", held_case);
+            $display("MISMATCH results of run %0d changed in the P7 tick", held_case);
         end
         held_case = -1;
-        if (strobe_line[8]) begin
-            held = {fit_valid, phi_fit, eta_fit};
-            held_case = case_line[8];
-            if (case_line[8] >= 0) begin
-                result[case_line[8]]     = held;
-                results_of[case_line[8]] = results_of[case_line[8]] + 1;
+        if (strobe_line[7]) begin
+            held = {phi_fit, eta_fit};
+            held_case = case_line[7];
+            if (case_line[7] >= 0) begin
+                result[case_line[7]]     = held;
+                results_of[case_line[7]] = results_of[case_line[7]] + 1;
             end else begin
                 idle_passes = idle_passes + 1;
-                if (held !== 23'd0) begin
-                    errors = errors + 1;
-                    $display("MISMATCH idle pass at %0t gave %h", $time, held);
-                end
             end
         end
     end
@@ -273,13 +271,8 @@ module tb_track_fit;
         for (index = 0; index < TAIL; index = index + 1)
             line_of[CASES + index] = CASES - TAIL + index;
 
-        // Outputs are cleared by reset.
         repeat (4) @(posedge clk);
         #1;
-        if ({fit_valid, phi_fit, eta_fit} !== 23'd0) begin
-            errors = errors + 1;
-            $display("MISMATCH outputs not cleared by core_reset");
-        end
         core_reset = 1'b0;
 
         // Initial sets, committed while idle passes run
@@ -337,10 +330,6 @@ module tb_track_fit;
                 @(negedge clk);
                 core_reset = 1'b1;
                 @(negedge clk);
-                if ({fit_valid, phi_fit, eta_fit} !== 23'd0) begin
-                    errors = errors + 1;
-                    $display("MISMATCH outputs not cleared by core_reset in traffic");
-                end
                 @(negedge clk);
                 core_reset = 1'b0;
             end
@@ -401,16 +390,15 @@ module tb_track_fit;
                     $display("MISMATCH run %0d gave %0d results", run_index, results_of[run_index]);
                 end
 
-                if (results_of[run_index] != 0 && result[run_index] !== {wanted[24], wanted[21:0]}) begin
+                // An invalid pick has no defined result
+                if (results_of[run_index] != 0 && wanted[24] && result[run_index] !== wanted[21:0]) begin
                     errors = errors + 1;
                     if (errors < 12)
-                        $display("MISMATCH run %0d (pass %0d, %0s set%0s): got valid %b phi %0d eta %0d, expected valid %b phi %0d eta %0d",
+                        $display("MISMATCH run %0d (pass %0d, %0s set%0s): got phi %0d eta %0d, expected phi %0d eta %0d",
                                  run_index, count_of[run_index], use_new ? "new" : "old",
                                  window != 0 ? ", commit window" : "",
-                                 result[run_index][22], result[run_index][21:10], result[run_index][9:0],
-                                 wanted[24], wanted[21:10], wanted[9:0]);
-                    if (window != 0 && result[run_index] === (use_new ? {old_result[24], old_result[21:0]}
-                                                                       : {new_result[24], new_result[21:0]}))
+                                 result[run_index][21:10], result[run_index][9:0], wanted[21:10], wanted[9:0]);
+                    if (window != 0 && result[run_index] === (use_new ? old_result[21:0] : new_result[21:0]))
                         $display("MISMATCH run %0d used the %0s set", run_index, use_new ? "old" : "new");
                 end
             end
