@@ -543,12 +543,77 @@ The core applies the cancellations and chooses the three best in one stage
 (P5). In variant B the same stage also keeps the best three tracks of offsets
 1 and 2, which are held one and two passes and join the selection of their
 crossing. The result equals the three best of the candidate set, because the
-cancellations act first. Only the three sent candidates are fitted.
+cancellations act first. Every track of a pass is fitted while the
+cancellations run, so no track is trimmed before them.
+
+Stages of a pass
+----------------
+
+A pass starts every second core tick, and each stage register holds for two
+ticks. The registers loaded at the start of each stage are:
+
+=====  ========================================================================
+Stage  Registered at the start of the stage
+=====  ========================================================================
+P0     candidate lists, held through P1
+P1     road entries, read at the falling edge in the middle of the P0 tick
+P2     match matrices, ownership window
+P3     partner choices, segment references, qualities, track modes
+P4     complete track records; class-folded order matrices, held-pick
+       positions; ownership bits; fit constant sets, read from block RAM with
+       the P3 mode
+P5     kept set; rank part of the core output (rank addresses, signs) and the
+       slot selects; products of every fit; class-1 and class-2 picks of
+       variant B
+P6     fit results of every track
+P7     fitted φ and η of the three sent candidates, held through P8
+=====  ========================================================================
+
+The choice in the P4 tick moves only one-hot slot selects and the 17 rank
+fields of the record (Δφ12, Δφ23, mode, sign), to which the η region and the
+parity are added. The registered slot selects pick the fitted values of the
+chosen tracks in the P6 tick.
+
+Fits and their resources
+------------------------
+
+A pass holds ``2W`` type-2 and ``2W`` type-3 tracks, so there are 12 fits in
+variant B and 8 in A, one per track record. Each fit uses ten MULT18X18D and
+keeps its sixteen 144-bit constant sets in four block RAMs, because one block
+RAM reads at most 36 bits a tick. The fit reads its set at the end of the P3
+tick, with the mode that the track builder registers at P3, registers its
+products inside the multipliers at P5 and its results at P6.
+
+========================  ===========  ===========  ==================
+Resource                  Variant A    Variant B    Core region
+========================  ===========  ===========  ==================
+MULT18X18D in fits        80           120          about 138
+block RAM in fits         32           48           about 140
+block RAM, road tables    22           33
+========================  ===========  ===========  ==================
+
+The core region (columns 10 to 116, rows 6 to 79) holds the three multiplier
+rows, so B leaves about 18 multiplier sites free. The block RAM of the spy
+buffer lies in the bottom strip, outside the region.
+
+Held picks
+----------
+
+In variant B the best three tracks of offset 1 of pass ``X-1`` and of offset 2
+of pass ``X-2`` join the choice of crossing ``X``. A held pick keeps its key,
+its rank fields and its fitted values, which are taken from the fit results of
+its own pass before the next pass overwrites them. The held picks are compared
+with the tracks of pass ``X`` and with each other in the P3 tick. Because
+their mutual order is then known, only the three best of them can take a slot,
+and they are merged into three candidates before the P4 tick. The choice of
+crossing ``X`` therefore ranks the ``4W`` tracks of the pass and three held
+picks. At equal key a track of pass ``X`` comes before a held pick, and a
+class-1 pick before a class-2 pick.
 
 Fit
 ---
 
-Each selected track is fitted with constants chosen by its mode. The anchor
+Each track is fitted with constants chosen by its mode. The anchor
 station is ``s_a`` (2 or 3) with extended φ ``φ_a``. For each station ``s``
 present, ``u_s = φ_s - φ_a`` and ``v_s = bend_s`` (signed), and both are zero for
 an absent station or the anchor's own ``u``. Let ``w0 = v_{s_a}`` and ``w1`` be
@@ -728,6 +793,14 @@ table directly.
   because the word domain was reset is sent again once the domain runs,
   before the sorter output resumes.
 
+A fit set is written at the core edge that ends the P4 tick of the last pass
+with the old set. Every fit reads its set only at the edge that ends a P3 tick,
+so that pass has read the old set one tick before the write, and the next pass
+reads the new set one tick after it, at the end of its own P3 tick. The write
+never falls on a read edge, which would be a collision in the block RAM, and
+all fits of a pass read one version. ``COMMIT_STATUS`` names the next pass, as
+for a road entry.
+
 The rank table, the road tables and the fit constants survive every reset
 except power-up.
 
@@ -892,9 +965,10 @@ road lookup (P1)                                               13.0    15.0
 extrapolation compare, ownership window loaded (P2)            14.0    16.0
 partners chosen (P3)                                           15.0    17.0
 keys, share and order matrices, ownership compare (P4)         16.0    18.0
-cancellation and selection, rank addresses and fit inputs      17.0    19.0
-ready (P5)
-fits of the three sent candidates (P7)                         19.0    21.0
+cancellation and selection, rank addresses ready, fit          17.0    19.0
+products of every track (P5)
+fit results of every track (P6)                                18.0    20.0
+fitted values of the three sent candidates (P7)                19.0    21.0
 slot-0 rank reads presented to the SRAM ports (word phase 2)   17.3    19.3
 first bit at the sorter pins, measured in simulation with the  21.67   23.67
 assumed serializer (4 to 5 edge periods), deserializer and
@@ -934,6 +1008,11 @@ Figures that disagree
 * The requirements give 126 block RAMs and about 51,200 LUTs for variant B.
   These are estimates. Units are sized by their function and the achieved
   figures are reported in ``runs/``.
+* The unit list has nine fits of 600 LUTs, 2 block RAMs and 10 multipliers
+  each, 90 multipliers in all. One fit per track gives 12 fits in variant B,
+  120 multipliers. A constant set of 144 bits read in one tick needs four
+  block RAMs of 36-bit read width, so the fits of B take 48 block RAMs
+  instead of 18 (or the 24 of two per fit).
 * The plan's latency table reaches the first sorter bit at 20.4 ticks in
   variant A. The ownership window adds one crossing for station-2 neighbor
   segments, and the cancellation then needs one tick of its own, so the first

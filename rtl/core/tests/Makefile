@@ -15,7 +15,7 @@ CFLAGS    := -std=c++17 -O1 -I$(MODEL)/include -I$(CURDIR)
 SEEDS  ?= 24
 PASSES ?= 500
 
-.PHONY: test lint xcheck timing timing-whole clean
+.PHONY: test lint xcheck timing timing-choice timing-whole clean
 
 # TESTS
 test: lint xcheck $(BUILD)/extrapolation/extrapolation_tb $(BUILD)/ownership/extrapolation_tb \
@@ -66,9 +66,13 @@ $(BUILD)/%/track_finder_tb: $(SOURCES) $(CELL_MODELS) track_finder_tb.cpp $(HEAD
 	    -CFLAGS "$(CFLAGS) -DVARIANT_$*" $(SOURCES) $(CELL_MODELS) $(CURDIR)/track_finder_tb.cpp $(MODEL_SOURCES) -o $(notdir $@)
 
 # OUT-OF-CONTEXT TIMING
-# The seeds of SEEDS run in parallel, the units of one seed one after the other.
+# The seeds of SEEDS run in parallel, the units of one seed one after the other, each
+# placed and routed against FREQ (MHz). timing-choice runs the fit and the selection
+# alone at the aim of 9.3 ns.
 TIMING := ./unit_timing.sh
 SEEDS  ?= 1 2 3
+FREQ   ?= 80
+export FREQ
 
 timing:
 	status=0; pids=""; \
@@ -85,7 +89,19 @@ timing:
 	      $(TIMING) filter_B track_filter W=3; \
 	      $(TIMING) filter_A track_filter W=2; \
 	      $(TIMING) selection_B track_selection 'VARIANT="B"'; \
-	      $(TIMING) selection_A track_selection 'VARIANT="A"' ) & \
+	      $(TIMING) selection_A track_selection 'VARIANT="A"'; \
+	      $(TIMING) fit track_fit ) & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+
+timing-choice:
+	status=0; pids=""; \
+	for seed in $(SEEDS); do \
+	    ( set -e; export SEED=$$seed BUILD=$(BUILD) FREQ=107.5; \
+	      $(TIMING) fit track_fit; \
+	      $(TIMING) selection_A track_selection 'VARIANT="A"'; \
+	      $(TIMING) selection_B track_selection 'VARIANT="B"' ) & \
 	    pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; exit $$status

@@ -8,6 +8,7 @@ shift 2
 HERE=$(cd "$(dirname "$0")" && pwd)
 RTL=$(dirname "$HERE")
 SEED=${SEED:-1}
+FREQ=${FREQ:-80}
 OUT=${BUILD:-$RTL/../../build/core_track}/timing/$NAME/seed$SEED
 SOURCES="$RTL/track_finder.v $RTL/extrapolation_unit.v $RTL/track_builder.v $RTL/track_fit.v $RTL/track_filter.v $RTL/track_assembler.v $RTL/track_selection.v"
 export TMPDIR=/tmp
@@ -26,7 +27,7 @@ yosys -q -l "$OUT/unit.log" -p "read_verilog -I$RTL $SOURCES; $CHPARAM synth_ecp
 # Registered ports: timing
 python3 "$HERE/timing_harness.py" --top "$TOP" --include "$RTL" $HARNESS_PARAMS --output "$OUT/harness.v" $SOURCES
 yosys -q -l "$OUT/harness.log" -p "read_verilog -I$RTL $SOURCES $OUT/harness.v; synth_ecp5 -nowidelut -top ${TOP}_timing -json $OUT/harness.json"
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 80 --seed "$SEED" \
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq "$FREQ" --seed "$SEED" \
     --json "$OUT/harness.json" --report "$OUT/report.json" > "$OUT/nextpnr.log" 2>&1
 
 LUT=$(awk '$2 == "LUT4" {print $1}' "$OUT/unit.stat")
