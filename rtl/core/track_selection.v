@@ -85,11 +85,11 @@ module track_selection #(
     endfunction
 
     // HELD PICKS
-    // The class-1 picks of a pass are chosen in its P4 tick and read out in its P5 tick,
-    // which is the P3 tick of the next pass, so their keys enter that pass's order
-    // compares straight from the records. Class-2 picks wait one pass more. A held pick
-    // keeps its key, its rank fields and its fitted values, which are taken from the fit
-    // results in the P6 tick of its own pass, before the next pass overwrites them.
+    // The class-1 picks of a pass are chosen in its P4 tick, and their keys and rank fields
+    // are registered at its P5 along with the selects, so the keys enter the order compares
+    // of the next pass, whose P3 tick that is, from registers. Class-2 picks wait one pass
+    // more. A held pick also keeps its fitted values, which are taken from the fit results
+    // in the P6 tick of its own pass, before the next pass overwrites them.
     wire [3*NT-1:0]    trim_select1;         // slot k at [k*NT +: NT], P4 tick
     wire [3*NT-1:0]    trim_select2;
     wire [2:0]         held1_valid;          // P3 tick of the pass that uses them
@@ -97,7 +97,7 @@ module track_selection #(
     wire [2:0]         held2_valid;
     wire [23:0]        held2_key;
     wire [3*NT-1:0]    held1_select;         // P3 and P4 ticks
-    wire [3*RW-1:0]    held1_rank;           // P4
+    wire [3*RW-1:0]    held1_rank;           // P3 and P4 ticks
     wire [3*RW-1:0]    held2_rank;
     wire [3*FW-1:0]    held2_fit;            // P3 and P4 ticks
 
@@ -106,14 +106,13 @@ module track_selection #(
             for (k = 0; k < 3; k = k + 1) begin : position
                 reg  [NT-1:0]   select1_p5;
                 reg  [NT-1:0]   select2_p5;
+                reg  [RW+7:0]   pick1;          // {key, rank fields}
                 reg             valid2;
                 reg  [7:0]      key2;
-                reg  [RW-1:0]   rank1;
                 reg  [RW-1:0]   rank2;
                 reg  [RW-1:0]   rank2_late;
                 reg  [FW-1:0]   fit2;
 
-                wire [RW+7:0]   value1 = select_track(select1_p5, track_rank, track_key);
                 wire [RW+7:0]   value2 = select_track(select2_p5, track_rank, track_key);
 
                 always @(posedge clk) begin
@@ -130,8 +129,10 @@ module track_selection #(
                             valid2 <= |select2_p5;
                     end
 
+                    if (stage_p4)
+                        pick1 <= select_track(trim_select1[k*NT +: NT], track_rank, track_key);
+
                     if (stage_p5) begin
-                        rank1      <= value1[RW-1:0];
                         key2       <= value2[RW+7:RW];
                         rank2      <= value2[RW-1:0];
                         rank2_late <= rank2;
@@ -143,8 +144,8 @@ module track_selection #(
 
                 assign held1_select[k*NT +: NT] = select1_p5;
                 assign held1_valid[k]           = |select1_p5;
-                assign held1_key[8*k +: 8]      = value1[RW+7:RW];
-                assign held1_rank[RW*k +: RW]   = rank1;
+                assign held1_key[8*k +: 8]      = pick1[RW+7:RW];
+                assign held1_rank[RW*k +: RW]   = pick1[RW-1:0];
                 assign held2_valid[k]           = valid2;
                 assign held2_key[8*k +: 8]      = key2;
                 assign held2_rank[RW*k +: RW]   = rank2_late;

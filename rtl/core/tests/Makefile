@@ -66,17 +66,17 @@ $(BUILD)/%/track_finder_tb: $(SOURCES) $(CELL_MODELS) track_finder_tb.cpp $(HEAD
 	    -CFLAGS "$(CFLAGS) -DVARIANT_$*" $(SOURCES) $(CELL_MODELS) $(CURDIR)/track_finder_tb.cpp $(MODEL_SOURCES) -o $(notdir $@)
 
 # OUT-OF-CONTEXT TIMING
-# The seeds of SEEDS run in parallel, the units of one seed one after the other, each
+# The seeds of PLACE_SEEDS run in parallel, the units of one seed one after the other, each
 # placed and routed against FREQ (MHz). timing-choice runs the fit and the selection
 # alone at the aim of 9.3 ns.
 TIMING := ./unit_timing.sh
-SEEDS  ?= 1 2 3
+PLACE_SEEDS ?= 1 2 3
 FREQ   ?= 80
 export FREQ
 
 timing:
 	status=0; pids=""; \
-	for seed in $(SEEDS); do \
+	for seed in $(PLACE_SEEDS); do \
 	    ( set -e; export SEED=$$seed BUILD=$(BUILD); \
 	      $(TIMING) extrapolation_B_18x6 extrapolation_unit N_INNER=18 N_OUTER=6; \
 	      $(TIMING) extrapolation_B_6x18 extrapolation_unit N_INNER=6 N_OUTER=18; \
@@ -97,7 +97,7 @@ timing:
 
 timing-choice:
 	status=0; pids=""; \
-	for seed in $(SEEDS); do \
+	for seed in $(PLACE_SEEDS); do \
 	    ( set -e; export SEED=$$seed BUILD=$(BUILD) FREQ=107.5; \
 	      $(TIMING) fit track_fit; \
 	      $(TIMING) selection_A track_selection 'VARIANT="A"'; \
@@ -108,7 +108,7 @@ timing-choice:
 
 timing-whole:
 	status=0; pids=""; \
-	for seed in $(SEEDS); do \
+	for seed in $(PLACE_SEEDS); do \
 	    ( set -e; export SEED=$$seed BUILD=$(BUILD); \
 	      $(TIMING) track_finder_A track_finder 'VARIANT="A"'; \
 	      $(TIMING) track_finder_B track_finder 'VARIANT="B"' ) & \
