@@ -4,7 +4,8 @@ Each unit of `rtl/core` was synthesized alone with `synth_ecp5 -nowidelut` for i
 
 ```
 cd rtl/core/tests
-make timing          # every unit, both variants, seeds 1 to 3
+make timing          # every unit, both variants, seeds 1 to 3, --freq 80
+make timing-choice   # track_fit and track_selection A and B at --freq 107.5 (9.3 ns)
 make timing-whole    # track_finder A and B
 ```
 
@@ -12,18 +13,18 @@ Each run leaves `timing/<name>/seed<n>/summary.txt` in the build folder with the
 
 ## Stage plan
 
-The back end was shortened by two stages. Cancellation and the choice of the three sent candidates now share the P4 tick, so the rank addresses are registered at P5, and only the three sent candidates are fitted.
+Cancellation and the choice of the three sent candidates share the P4 tick, so the rank addresses are registered at P5. Every track of a pass is fitted ahead of the choice, and the chosen candidates take their fitted values in the P6 tick.
 
 | Stage | Registered at the start of the stage |
 |---|---|
 | P0 | candidate lists (window registers), held through P1 |
 | P1 | road entries, read at the falling edge in the middle of the P0 tick; block relations of every pair |
 | P2 | match matrices; ownership window loaded |
-| P3 | partner choices, segment references, qualities; ownership road entries |
-| P4 | complete track records with rank fields and keys; dead bits, type-3 shadows, class-folded order matrices, held-pick counts; ownership bits |
-| P5 | kept set S(X); rank part of the core output, fit inputs of the three candidates; class-1 and class-2 picks of variant B |
-| P6 | held picks of variant B (class 2 one pass more) |
-| P7 | fit results, held through P8 |
+| P3 | partner choices, segment references, qualities, modes; ownership road entries |
+| P4 | complete track records with rank fields and keys; dead bits, type-3 shadows, class-folded order matrices, held-pick positions; ownership bits; fit constant sets (block RAM read with the P3 mode) |
+| P5 | kept set S(X); rank part of the core output and slot selects; products of every fit (DSP output registers); class-1 picks with key and rank fields, class-2 picks of variant B |
+| P6 | fit results of every track |
+| P7 | fitted values of the three sent candidates, held through P8 |
 
 With the receiver handing over in tick 1, P0 is tick 12 of the A timeline and tick 14 of the B timeline, and P5 starts in tick 1 of a crossing. The SRAM port presents the slot-0 read in word phase 2 of that crossing and the transmitter starts the sorter frame in word phase 2 of the next one, so the core-to-word transfers keep 12.5 ns windows. The top-level testbench measures 270.8 ns in A (limit 275 ns) and 295.8 ns in B (limit 300 ns), against 304.2 ns and 329.2 ns before.
 
@@ -41,8 +42,11 @@ With the receiver handing over in tick 1, P0 is tick 12 of the A timeline and ti
 | `track_builder` | A | W = 2 | 4,981 | 264 | 5,509 | 2,168 | 0 | 116.4 / 116.4 / 116.4 |
 | `track_filter` | B | W = 3 | 2,643 | 264 | 3,171 | 690 | 0 | 125.6 / 123.7 / 122.4 |
 | `track_filter` | A | W = 2 | 1,086 | 112 | 1,310 | 236 | 0 | 144.8 / 150.6 / 149.4 |
-| `track_selection` | B | 18 candidates | 12,086 | 324 | 12,734 | 1,862 | 0 | 93.4 / 90.6 / 90.4 |
-| `track_selection` | A | 8 candidates | 2,199 | 0 | 2,199 | 419 | 0 | 131.4 / 126.0 / 128.6 |
+| `track_selection` | B | 15 candidates | 6,166 | 324 | 6,814 | 1,109 | 0 | 119.0 / 114.1 / 118.2 |
+| `track_selection` | A | 8 candidates | 1,001 | 0 | 1,001 | 254 | 0 | 146.2 / 147.4 / 141.2 |
+| `track_fit` | A, B | one track | 598 | 81 | 760 | 50 | 4 | 109.5 / 110.9 / 111.5 |
+
+The selection and fit rows were routed at `--freq 107.5` (`make timing-choice`), the others at `--freq 80`. The fit also uses ten MULT18X18D, whose product registers are not among its flip-flops.
 
 Every extrapolation unit is limited by the road lookup. The RAM is read at the falling edge and its output registered at the next rising edge, half a tick later, and nextpnr reports that path as the worst, 5.2 to 5.4 ns of its 6.25 ns:
 
@@ -52,7 +56,50 @@ Info:   clk-to-q  4.26  4.26 Source unit.table_copy[0].entries.0.0.DOB0
 Info:    routing  0.95  5.21 Net unit.road[...]
 ```
 
-nextpnr prints only the worst path of a clock, scaled to a full period, so the compare paths of the P1 tick lie below it. The builder of B misses the aim by up to 0.9 ns in the P3 tick, through a partner multiplexer and a magnitude into the rank fields. The selection of B misses it by up to 2.1 ns, and its kept bits come from a register here, so the whole finder adds the two LUT levels of the cancellation (see below). Out of context the units see no constant origin bits, so their counts are higher than their share of the whole finder.
+nextpnr prints only the worst path of a clock, scaled to a full period, so the compare paths of the P1 tick lie below it. The builder of B misses the aim by up to 0.9 ns in the P3 tick, through a partner multiplexer and a magnitude into the rank fields. The kept bits of the selection come from a register here, so the whole finder adds the two LUT levels of the cancellation (see below). Out of context the units see no constant origin bits, so their counts are higher than their share of the whole finder.
+
+## Fits ahead of the choice
+
+The choice of three carried a 102-bit pick multiplexer per slot in the P4 tick, and three fits worked on the picks from P5 to P7. Now one fit per track (8 in A, 12 in B) takes its inputs from the P4 records while the cancellation runs. Its constant set is read from four DP16KD at the end of the P3 tick with the builder's mode, its products are registered in the MULT18X18D at P5 and its results at P6. The choice moves only one-hot slot selects and 17 rank bits per slot, and the P5 slot selects take the fitted φ and η of the chosen tracks into the P7 registers in the P6 tick. In B the held picks keep key, rank fields and fitted values instead of a pick, and the best three of the six are merged from registers in the P4 tick, because their mutual order is known in the P3 tick. The crossing choice of B therefore ranks 15 candidates instead of 18.
+
+Sizes, each unit synthesized alone (before: `c70217d`, after: this change):
+
+| Unit | LUT4 | CCU2C | LUT4 equivalent | DPR16X4 | FF | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| `track_selection` B, before | 9,949 | 324 | 10,597 | 0 | 1,862 | 0 | 0 |
+| `track_selection` B, after | 6,166 | 324 | 6,814 | 0 | 1,109 | 0 | 0 |
+| `track_selection` A, before | 2,115 | 0 | 2,115 | 0 | 419 | 0 | 0 |
+| `track_selection` A, after | 1,001 | 0 | 1,001 | 0 | 254 | 0 | 0 |
+| `track_fit`, before | 602 | 81 | 764 | 36 | 53 | 0 | 10 |
+| `track_fit`, after | 598 | 81 | 760 | 0 | 50 | 4 | 10 |
+| `track_finder` B, before, and three fits | 24,340 | 8,175 | 40,690 | 108 | 9,852 | 33 | 30 |
+| `track_finder` B, after, twelve fits | 27,864 | 8,652 | 45,168 | 0 | 9,709 | 81 | 120 |
+| `track_finder` A, before, and three fits | 9,998 | 3,891 | 17,780 | 108 | 5,196 | 22 | 30 |
+| `track_finder` A, after, eight fits | 11,965 | 4,128 | 20,221 | 0 | 5,305 | 54 | 80 |
+
+The finder held no fits before, so its rows add three fits of the "before" row to its own counts (B 22,534 LUT4, 7,932 CCU2C, 9,693 FF; A 8,192 LUT4, 3,648 CCU2C, 5,037 FF). B grows by 4,478 LUT4 sites with nine more fits, while its selection shrinks by 3,783. The 36 DPR16X4 of a fit each took part of a slice's LUT sites, which the block RAM frees.
+
+Worst path of each out-of-context run at 107.5 MHz:
+
+| Unit | Seed | Period (ns) | Worst path |
+|---|---|---|---|
+| `track_fit` | 1 | 9.14 | P5 tick, product a1 through the carry-save tree and chain to `phi_fit` |
+| `track_fit` | 2 | 9.02 | P5 tick, product b1 to `phi_fit` |
+| `track_fit` | 3 | 8.97 | P4 tick, constant RAM (4.26 ns clock to output) to the A input of multiplier a3 (2.63 ns setup) |
+| `track_selection` A | 1, 2, 3 | 6.84, 6.79, 7.08 | P4 tick, kept bit through the rank count and slot select into `rank_p5` |
+| `track_selection` B | 1, 3 | 8.41, 8.46 | P4 tick, held-pick position through the merged order, the rank count and slot select into `rank_p5` |
+| `track_selection` B | 2 | 8.77 | P4 tick, kept bit through the class-1 rank count into the held key and rank fields |
+
+```
+Info:   clk-to-q  4.26  4.26 Source unit.constants.0.0.DOB9
+Info:    routing  2.07  6.33 Net unit.a_3[3] (69,46) -> (63,58)
+Info:      setup  2.63  8.97 Source unit.multiplier_a_3.block.A3
+Info: 6.90 ns logic, 2.07 ns routing
+```
+
+The first version of the selection took the keys of the class-1 picks through a twelve-way multiplexer from the previous pass's records in the P3 tick, ahead of the compares with the tracks of the pass. B then reached only 101.8, 94.8 and 94.2 MHz on that path. The keys and rank fields of the class-1 picks are now registered with their selects at the end of the P4 tick, which moved the worst path back into the P4 tick.
+
+The fit set is written at the edge that ends the P4 tick of the last pass with the old set (`FIT_WRITE_DELAY` 3), between the constant reads of that pass and the next, so a write never meets a read. The testbench in `rtl/core/tests/fit` checks that every write falls in a P4 tick and that every pass around 78 commits takes the old or the new set as `commit_count` says, on the RTL and on the synthesized netlist (4064 passes). It fails with the write one tick early, one tick late and two ticks late. yosys's DP16KD is a black box in simulation, so the netlist run uses `dp16kd_pdp36.v`, a model of the 36-bit pseudo dual-port form that yosys maps the constants to.
 
 ## Whole finder
 
