@@ -277,13 +277,24 @@ module track_finder #(
     wire [12*NT-1:0] fit_phi;
     wire [10*NT-1:0] fit_eta;
 
+    // The fits take the P3 to P5 strobes from fabric registers that repeat the stage
+    // registers, because these strobes reach the clock enables of block RAMs and
+    // multipliers, and nextpnr's router aborted with global lines on those pins.
+    reg [5:3] fit_stage;
+
+    always @(posedge clk)
+        if (core_reset)
+            fit_stage <= 3'd0;
+        else
+            fit_stage <= strobe[4:2];
+
     generate
         for (k = 0; k < NT; k = k + 1) begin : fit
             track_fit unit (
                 .clk               (clk),
-                .stage_p3          (strobe[3]),
-                .stage_p4          (strobe[4]),
-                .stage_p5          (strobe[5]),
+                .stage_p3          (fit_stage[3]),
+                .stage_p4          (fit_stage[4]),
+                .stage_p5          (fit_stage[5]),
                 .track_mode        (mode[4*k +: 4]),
                 .track_anchor      (tracks[`TRACK_TYPE(k)]),
                 .track_present     (tracks[`TRACK_PRESENT_ALL(k)]),
