@@ -1,4 +1,4 @@
-// Anchors, best partners, keys, rank fields and records of the type-2 and type-3 tracks of a pass.
+// Anchors, best partners, keys, rank fields, records and segment history of the type-2 and type-3 tracks of a pass.
 module track_builder #(
     parameter W = 3
 ) (
@@ -8,6 +8,8 @@ module track_builder #(
     input  wire                    stage_p1,
     input  wire                    stage_p2,
     input  wire                    stage_p3,
+    input  wire                    stage_p4,
+    input  wire                    stage_p5,
 
     input  wire [150*W-1:0]        station1,      // candidate lists, P0 and P1
     input  wire [150*W-1:0]        station2,
@@ -20,13 +22,15 @@ module track_builder #(
     input  wire [12*W*W-1:0]       match24,
     input  wire [12*W*W-1:0]       match34,
 
-    output wire [96*W*W-1:0]       choice,        // P3, station s of track t at ((4t + s - 1) * 6W) +: 6W
     output wire [4*W-1:0]          choice_valid,  // P3, before the ownership check
-    output wire [80*W-1:0]         reference,     // P3, station s of track t at [5(4t + s - 1) +: 5]
+    output wire [80*W-1:0]         reference,     // P3, segment code of station s of track t at [5(4t + s - 1) +: 5]
     output wire [32*W-1:0]         choice_key,    // P3 tick, sum formed after the register
     output wire [4*W-1:0]          label_x,       // P3 tick, a segment of the pass label
     output wire [8*W-1:0]          offset,        // P3 tick, crossing offset d of track t at [2t +: 2]
-    output wire [452*W-1:0]        tracks         // P4 records
+    output wire [4*W-1:0]          repeated,      // P3 tick, a segment of a kept track of the previous W-1 passes
+    output wire [452*W-1:0]        tracks,        // P4 records
+
+    input  wire [4*W-1:0]          kept           // P4 tick, the kept set S(X)
 );
 
 `include "mtf_track.vh"
@@ -35,10 +39,39 @@ module track_builder #(
     localparam NL = 2*W;    // local candidates
     localparam NT = 4*W;    // tracks
 
+    // SEGMENT CODES
+    // A segment is named by {origin, label offset, slot} of its candidate position. A
+    // missing segment takes a code of its own track that no position uses, so two codes
+    // are equal exactly when both tracks hold the same segment.
+    function [4:0] code_of;
+        input integer position;
+        integer       value;
+        begin
+            value   = (position / NL) * 8 + ((position % NL) / 2) * 2 + position % 2;
+            code_of = value[4:0];
+        end
+    endfunction
+
+    function [4:0] absent_code;
+        input integer track;
+        integer value;
+        integer count;
+        begin
+            absent_code = 5'd0;
+            count       = 0;
+            for (value = 31; value >= 0; value = value - 1)
+                if (value / 8 > 2 || (value / 2) % 4 >= W) begin
+                    if (count == track)
+                        absent_code = value[4:0];
+                    count = count + 1;
+                end
+        end
+    endfunction
+
     // CANDIDATE COPIES
-    // The P1 quality copy feeds the partner choice in the P2 tick. The data copy is
-    // loaded at the end of the P1 tick, while the lists still hold, and serves the
-    // partner data and the anchors in the P3 tick.
+    // The quality copy is loaded at the end of the P0 tick and feeds the partner choice
+    // in the P2 tick. The data copy is loaded at the end of the P1 tick, while the lists
+    // still hold, and serves the partner data and the anchors in the P3 tick.
     wire [150*W-1:0] station_list [1:4];
     assign station_list[1] = station1;
     assign station_list[2] = station2;
@@ -68,20 +101,10 @@ module track_builder #(
         end
     endgenerate
 
-    function [4:0] index_of;
-        input [NC-1:0] one_hot;
-        integer        position;
-        begin
-            index_of = 5'd0;
-            for (position = 0; position < NC; position = position + 1)
-                if (one_hot[position])
-                    index_of = index_of | position[4:0];
-        end
-    endfunction
-
     // PARTNER CHOICE
     wire [NC-1:0] partner_choice  [0:3*NT-1];    // index 3t + slot, slot 0 st1, 1 st3, 2 st4
     wire          partner_found   [0:3*NT-1];
+    wire [4:0]    partner_code    [0:3*NT-1];
     wire [2:0]    partner_quality [0:3*NT-1];
     wire [NL-1:0] claimed;                        // type-3 anchor matched by a local station 2
 
@@ -100,33 +123,37 @@ module track_builder #(
             if (t < NL) begin : type2
                 assign match_outer = match24[t*NC +: NC];
 
-                track_partner #(.N(NC)) station3_partner (
+                track_partner #(.N(NC), .NL(NL)) station3_partner (
                     .match            (match23[t*NC +: NC]),
                     .quality          (quality_p1[3]),
                     .choice           (partner_choice[3*t + 1]),
                     .found            (partner_found[3*t + 1]),
+                    .code             (partner_code[3*t + 1]),
                     .partner_quality  (partner_quality[3*t + 1])
                 );
             end else begin : type3
                 assign match_outer = match34[(t - NL)*NC +: NC];
                 assign partner_choice[3*t + 1]  = {NC{1'b0}};
                 assign partner_found[3*t + 1]   = 1'b0;
+                assign partner_code[3*t + 1]    = 5'd0;
                 assign partner_quality[3*t + 1] = 3'd0;
             end
 
-            track_partner #(.N(NC)) station1_partner (
+            track_partner #(.N(NC), .NL(NL)) station1_partner (
                 .match            (match_inner),
                 .quality          (quality_p1[1]),
                 .choice           (partner_choice[3*t]),
                 .found            (partner_found[3*t]),
+                .code             (partner_code[3*t]),
                 .partner_quality  (partner_quality[3*t])
             );
 
-            track_partner #(.N(NC)) station4_partner (
+            track_partner #(.N(NC), .NL(NL)) station4_partner (
                 .match            (match_outer),
                 .quality          (quality_p1[4]),
                 .choice           (partner_choice[3*t + 2]),
                 .found            (partner_found[3*t + 2]),
+                .code             (partner_code[3*t + 2]),
                 .partner_quality  (partner_quality[3*t + 2])
             );
         end
@@ -141,13 +168,17 @@ module track_builder #(
     endgenerate
 
     // P3 REGISTERS
-    wire [3:0] mode_p3    [0:NT-1];
-    wire [2:0] stations_p3 [0:NT-1];
+    wire [3:0]    mode_p3     [0:NT-1];
+    wire [2:0]    stations_p3 [0:NT-1];
+    wire [3:0]    present_p3  [0:NT-1];
+    wire [NC-1:0] choice_p3   [0:3*NT-1];
 
     generate
         for (t = 0; t < NT; t = t + 1) begin : built
             localparam TYPE3  = t >= NL;
             localparam ANCHOR = TYPE3 ? t - NL : t;
+            localparam [4:0] ABSENT = absent_code(t);
+            localparam [4:0] ANCHOR_CODE = code_of(ANCHOR);
 
             wire       found1 = partner_found[3*t];
             wire       found3 = partner_found[3*t + 1];
@@ -178,35 +209,21 @@ module track_builder #(
             end
 
             reg          valid;
-            reg [NC-1:0] choice1;
-            reg [NC-1:0] choice3;
-            reg [NC-1:0] choice4;
-            reg [2:0]    stations_copy;
-            reg [3:0]    mode_copy;
-            reg [2:0]    quality1;
-            reg [2:0]    quality3;
-            reg [2:0]    quality4;
-            reg [2:0]    anchor_quality_p3;
+            reg          present1;
+            reg          present3;
+            reg          present4;
             reg [4:0]    reference1;
             reg [4:0]    reference3;
             reg [4:0]    reference4;
-
-            // Segment references for the share compares. A missing partner takes a code
-            // of its own track above the candidate range, so two references are equal
-            // exactly when both tracks hold the same segment.
-            localparam [4:0] ABSENT = NC + t;
-
-            always @(posedge clk)
-                if (stage_p2) begin
-                    reference1 <= found1 ? index_of(partner_choice[3*t]) : ABSENT;
-                    reference3 <= found3 ? index_of(partner_choice[3*t + 1]) : ABSENT;
-                    reference4 <= found4 ? index_of(partner_choice[3*t + 2]) : ABSENT;
-                end
-
-            assign reference[5*(4*t + 0) +: 5] = reference1;
-            assign reference[5*(4*t + 1) +: 5] = TYPE3 ? ABSENT : ANCHOR;
-            assign reference[5*(4*t + 2) +: 5] = TYPE3 ? ANCHOR : reference3;
-            assign reference[5*(4*t + 3) +: 5] = reference4;
+            reg [NC-1:0] choice1;
+            reg [NC-1:0] choice3;
+            reg [NC-1:0] choice4;
+            reg [2:0]    quality1;
+            reg [2:0]    quality3;
+            reg [2:0]    quality4;
+            reg [2:0]    stations_copy;
+            reg [3:0]    mode_copy;
+            reg [2:0]    anchor_quality_p3;
 
             always @(posedge clk) begin
                 if (core_reset)
@@ -215,36 +232,43 @@ module track_builder #(
                     valid <= exists;
 
                 if (stage_p2) begin
+                    present1          <= found1;
+                    present3          <= found3;
+                    present4          <= found4;
+                    reference1        <= found1 ? partner_code[3*t] : ABSENT;
+                    reference3        <= found3 ? partner_code[3*t + 1] : ABSENT;
+                    reference4        <= found4 ? partner_code[3*t + 2] : ABSENT;
                     choice1           <= partner_choice[3*t];
                     choice3           <= partner_choice[3*t + 1];
                     choice4           <= partner_choice[3*t + 2];
-                    stations_copy     <= stations;
-                    mode_copy         <= mode;
                     quality1          <= partner_quality[3*t];
                     quality3          <= partner_quality[3*t + 1];
                     quality4          <= partner_quality[3*t + 2];
+                    stations_copy     <= stations;
+                    mode_copy         <= mode;
                     anchor_quality_p3 <= anchor_quality;
                 end
             end
 
-            // The anchor choice is a constant bit, so the filter treats anchors and
-            // partners alike and synthesis folds the constant terms.
-            wire [NC-1:0] anchor_bit = {{NC-1{1'b0}}, 1'b1} << ANCHOR;
+            assign reference[5*(4*t + 0) +: 5] = reference1;
+            assign reference[5*(4*t + 1) +: 5] = TYPE3 ? ABSENT : ANCHOR_CODE;
+            assign reference[5*(4*t + 2) +: 5] = TYPE3 ? ANCHOR_CODE : reference3;
+            assign reference[5*(4*t + 3) +: 5] = reference4;
+            assign choice_valid[t]             = valid;
 
-            assign choice[(4*t + 0)*NC +: NC] = choice1;
-            assign choice[(4*t + 1)*NC +: NC] = TYPE3 ? {NC{1'b0}} : anchor_bit;
-            assign choice[(4*t + 2)*NC +: NC] = TYPE3 ? anchor_bit : choice3;
-            assign choice[(4*t + 3)*NC +: NC] = choice4;
-            assign choice_valid[t]            = valid;
+            assign present_p3[t]      = {present4, TYPE3 ? 1'b1 : present3, !TYPE3, present1};
+            assign choice_p3[3*t]     = choice1;
+            assign choice_p3[3*t + 1] = choice3;
+            assign choice_p3[3*t + 2] = choice4;
 
             // The quality sum is formed after the P3 register, where the order
             // compares have time for it.
             wire [4:0] quality_sum = {2'd0, anchor_quality_p3} + {2'd0, quality1} + {2'd0, quality3}
                                    + {2'd0, quality4};
 
-            assign choice_key[8*t +: 8]       = {stations_copy, quality_sum};
-            assign mode_p3[t]                 = mode_copy;
-            assign stations_p3[t]             = stations_copy;
+            assign choice_key[8*t +: 8] = {stations_copy, quality_sum};
+            assign mode_p3[t]           = mode_copy;
+            assign stations_p3[t]       = stations_copy;
         end
     endgenerate
 
@@ -255,17 +279,10 @@ module track_builder #(
             wire [3:0] at_offset1;
 
             for (s = 1; s <= 4; s = s + 1) begin : station
-                wire [NC-1:0] station_choice = choice[(4*t + s - 1)*NC +: NC];
-                wire [NC-1:0] offset0;
-                wire [NC-1:0] offset1;
+                wire [4:0] code = reference[5*(4*t + s - 1) +: 5];
 
-                for (c = 0; c < NC; c = c + 1) begin : position
-                    assign offset0[c] = station_choice[c] && (c % NL) / 2 == 0;
-                    assign offset1[c] = station_choice[c] && (c % NL) / 2 == 1;
-                end
-
-                assign at_offset0[s-1] = |offset0;
-                assign at_offset1[s-1] = |offset1;
+                assign at_offset0[s-1] = present_p3[t][s-1] && code[2:1] == 2'd0;
+                assign at_offset1[s-1] = present_p3[t][s-1] && code[2:1] == 2'd1;
             end
 
             // Crossing offset of variant B: the second-lowest label offset of a track
@@ -281,67 +298,128 @@ module track_builder #(
     endgenerate
 
     // PARTNER DATA
-    // Every partner of every track is read out in the P3 tick from the registered choice,
-    // because the selection needs complete records at P4. Lanes shared between two ticks
-    // would put the P2 choice logic in front of the P4 registers as a false path.
-    wire [14:0] partner_data [0:4*NT-1];     // index 4t + s - 1, {phi[9:0], bend}
+    // Every partner of every track is read out in the P3 tick from its registered
+    // one-hot choice, because the selection needs complete records at P4.
+    wire [14:0] partner_data [0:3*NT-1];     // index 3t + slot, {phi[9:0], bend}
 
     generate
         for (t = 0; t < NT; t = t + 1) begin : lane
-            for (s = 1; s <= 4; s = s + 1) begin : station
-                if (s == 1 || s == 4 || (s == 3 && t < NL)) begin : partner
-                    wire [NC-1:0] select = choice[(4*t + s - 1)*NC +: NC];
-                    reg  [14:0]   data;
-                    integer       index;
+            for (k = 0; k < 3; k = k + 1) begin : slot
+                localparam S = (k == 0) ? 1 : (k == 1) ? 3 : 4;
+
+                if (k != 1 || t < NL) begin : partner
+                    reg     [14:0] data;
+                    integer        index;
 
                     always @(*) begin
                         data = 15'd0;
                         for (index = 0; index < NC; index = index + 1)
-                            data = data | ({15{select[index]}} & data_p2[s][20*index +: 15]);
+                            data = data | ({15{choice_p3[3*t + k][index]}} & data_p2[S][20*index +: 15]);
                     end
 
-                    assign partner_data[4*t + s - 1] = data;
+                    assign partner_data[3*t + k] = data;
+                end else begin : none
+                    assign partner_data[3*t + k] = 15'd0;
                 end
             end
         end
     endgenerate
 
-    // RANK FIELDS AND RECORDS
-    // Every partner lies within the 9-bit road of its anchor, so the anchor-to-partner
-    // differences are exact in nine bits and the partner-to-partner difference of mode
-    // 5 in ten. Each magnitude takes both subtraction orders side by side.
-    function [8:0] magnitude9;
-        input [8:0] minuend;
-        input [8:0] subtrahend;
-        reg   [8:0] forward;
-        reg   [8:0] backward;
-        begin
-            forward    = minuend - subtrahend;
-            backward   = subtrahend - minuend;
-            magnitude9 = forward[8] ? backward : forward;
-        end
+    // SEGMENT HISTORY
+    // used holds every segment of a kept track of the previous W-1 passes, by candidate
+    // position as seen in the pass that is in its P3 tick. It is rebuilt in that tick
+    // from its shifted copy and the kept set of the pass before, which is in its P5 tick
+    // exactly when stage_p5 is high. A pass that does not follow its predecessor by one
+    // crossing therefore starts with an empty history. The check runs here on the
+    // one-hot choices, so only the codes and one bit per track go to the filter.
+    function integer label_offset;
+        input integer position;
+        label_offset = (position % NL) / 2;
     endfunction
 
-    function [8:0] magnitude10;
-        input [9:0] minuend;
-        input [9:0] subtrahend;
+    wire [4*NC-1:0] segment_choice [0:NT-1];    // P3, station s at [(s-1)*NC +: NC]
+    reg  [4*NC-1:0] segment_p4     [0:NT-1];
+    reg  [NT-1:0]   kept_p5;
+    reg  [4*NC-1:0] used;                        // bit (s-1)*NC + c, as seen by the previous pass
+    wire [4*NC-1:0] used_next;
+
+    generate
+        for (t = 0; t < NT; t = t + 1) begin : segment
+            localparam TYPE3  = t >= NL;
+            localparam ANCHOR = TYPE3 ? t - NL : t;
+
+            wire [NC-1:0] anchor_bit = {{NC-1{1'b0}}, 1'b1} << ANCHOR;
+
+            assign segment_choice[t] = {choice_p3[3*t + 2],
+                                        TYPE3 ? anchor_bit : choice_p3[3*t + 1],
+                                        TYPE3 ? {NC{1'b0}} : anchor_bit,
+                                        choice_p3[3*t]};
+
+            always @(posedge clk)
+                if (stage_p3)
+                    segment_p4[t] <= segment_choice[t];
+
+            assign repeated[t] = |(segment_choice[t] & used_next);
+        end
+
+        for (s = 1; s <= 4; s = s + 1) begin : history_station
+            for (c = 0; c < NC; c = c + 1) begin : history_position
+                // segment of the previous pass at the same origin and slot, one label later
+                localparam SOURCE = c + 2;
+
+                if (label_offset(c) <= W - 2) begin : live
+                    wire [NT-1:0] taken;
+                    for (t = 0; t < NT; t = t + 1) begin : track
+                        assign taken[t] = kept_p5[t] && segment_p4[t][(s-1)*NC + SOURCE];
+                    end
+
+                    wire older = (label_offset(SOURCE) <= W - 2) ? used[(s-1)*NC + SOURCE] : 1'b0;
+
+                    assign used_next[(s-1)*NC + c] = stage_p5 && (older || |taken);
+                end else begin : empty
+                    assign used_next[(s-1)*NC + c] = 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clk)
+        if (core_reset) begin
+            kept_p5 <= {NT{1'b0}};
+            used    <= {4*NC{1'b0}};
+        end else begin
+            if (stage_p4)
+                kept_p5 <= kept;
+            if (stage_p3)
+                used <= used_next;
+        end
+
+    // RANK FIELDS AND RECORDS
+    // A partner meets a road of its anchor, so the anchor-to-partner differences lie in
+    // [-256, 256] and the partner-to-partner difference of mode 5 in [-511, 511], all
+    // exact in ten bits. The operands of the two rank differences are chosen from the
+    // registered partner flags ahead of the subtraction, so each difference is formed
+    // once, and its magnitude takes both subtraction orders side by side.
+    function [9:0] magnitude;
+        input [9:0] outer;
+        input [9:0] inner;
         reg   [9:0] forward;
         reg   [9:0] backward;
         begin
-            forward     = minuend - subtrahend;
-            backward    = subtrahend - minuend;
-            magnitude10 = forward[9] ? backward[8:0] : forward[8:0];
+            forward   = outer - inner;
+            backward  = inner - outer;
+            magnitude = forward[9] ? backward : forward;
         end
     endfunction
 
     function [7:0] limit255;
-        input [8:0] size;
-        limit255 = size[8] ? 8'hFF : size[7:0];
+        input [9:0] size;
+        limit255 = (|size[9:8]) ? 8'hFF : size[7:0];
     endfunction
 
     function [3:0] limit15;
-        input [8:0] size;
-        limit15 = size[8] ? 4'hF : size[7:4];
+        input [9:0] size;
+        limit15 = (|size[9:8]) ? 4'hF : size[7:4];
     endfunction
 
     generate
@@ -351,46 +429,48 @@ module track_builder #(
 
             wire [19:0] anchor_data = TYPE3 ? data_p2[3][20*ANCHOR +: 20] : data_p2[2][20*ANCHOR +: 20];
             wire [19:0] station_data [1:4];
-            wire [3:0]  present;
+            wire [3:0]  present = present_p3[t];
 
-            // A partner meets a road of its anchor, so its φ is within 256 of the anchor's and
-            // every station difference lies in [-512, 511]. The record carries φ[9:0] of a
-            // partner with zeros above and keeps its field width, so the zero bits fold away
-            // in synthesis here and in the pick multiplexers of the selection.
-            for (s = 1; s <= 4; s = s + 1) begin : station
-                if ((s == 2 && !TYPE3) || (s == 3 && TYPE3))
-                    assign station_data[s] = anchor_data;
-                else if (s == 2)
-                    assign station_data[s] = 20'd0;
-                else
-                    assign station_data[s] = {5'd0, partner_data[4*t + s - 1]};
-
-                assign present[s-1] = |choice[(4*t + s - 1)*NC +: NC];
-            end
+            // The record carries φ[9:0] of a partner with zeros above and keeps its field
+            // width, so the zero bits fold away in synthesis here and in the pick
+            // multiplexers of the selection.
+            assign station_data[1] = {5'd0, partner_data[3*t]};
+            assign station_data[2] = TYPE3 ? 20'd0 : anchor_data;
+            assign station_data[3] = TYPE3 ? anchor_data : {5'd0, partner_data[3*t + 1]};
+            assign station_data[4] = {5'd0, partner_data[3*t + 2]};
 
             wire [9:0] anchor_phi = anchor_data[14:5];
-            wire [9:0] phi1       = station_data[1][14:5];
-            wire [9:0] phi3       = station_data[3][14:5];
-            wire [9:0] phi4       = station_data[4][14:5];
+            wire [9:0] phi1       = partner_data[3*t][14:5];
+            wire [9:0] phi3       = partner_data[3*t + 1][14:5];
+            wire [9:0] phi4       = partner_data[3*t + 2][14:5];
 
-            wire [8:0] size1  = magnitude9(anchor_phi[8:0], phi1[8:0]);
-            wire [8:0] size3  = magnitude9(phi3[8:0], anchor_phi[8:0]);
-            wire [8:0] size4  = magnitude9(phi4[8:0], anchor_phi[8:0]);
-            wire [8:0] size43 = magnitude10(phi4, phi3);
+            // Innermost three stations: delta12 from the first two, delta23 from the
+            // second and third
+            wire [9:0] inner12;
+            wire [9:0] outer12;
+            wire [9:0] inner23;
+            wire [9:0] outer23;
+            wire       third;
 
-            reg [7:0] delta12;
-            reg [3:0] delta23;
-
-            always @(*) begin
-                if (TYPE3) begin
-                    delta12 = present[0] ? limit255(size1) : limit255(size4);
-                    delta23 = present[0] && present[3] ? limit15(size4) : 4'd0;
-                end else begin
-                    delta12 = present[0] ? limit255(size1) : present[2] ? limit255(size3) : limit255(size4);
-                    delta23 = present[0] ? (present[2] ? limit15(size3) : present[3] ? limit15(size4) : 4'd0)
-                                         : (present[2] && present[3] ? limit15(size43) : 4'd0);
-                end
+            if (TYPE3) begin : type3
+                assign inner12 = present[0] ? phi1 : anchor_phi;
+                assign outer12 = present[0] ? anchor_phi : phi4;
+                assign inner23 = anchor_phi;
+                assign outer23 = phi4;
+                assign third   = present[0] && present[3];
+            end else begin : type2
+                assign inner12 = present[0] ? phi1 : anchor_phi;
+                assign outer12 = present[0] ? anchor_phi : present[2] ? phi3 : phi4;
+                assign inner23 = present[0] ? anchor_phi : phi3;
+                assign outer23 = present[0] && present[2] ? phi3 : phi4;
+                assign third   = present[0] ? present[2] || present[3] : present[2] && present[3];
             end
+
+            wire [9:0] size12 = magnitude(outer12, inner12);
+            wire [9:0] size23 = magnitude(outer23, inner23);
+
+            wire [7:0] delta12 = limit255(size12);
+            wire [3:0] delta23 = third ? limit15(size23) : 4'd0;
 
             reg                       valid_p4;
             reg [`TRACK_WIDTH-2:0]    fields_p4;
@@ -426,23 +506,36 @@ module track_builder #(
 
 endmodule
 
-// Best partner of one anchor: the matching candidate with the lowest index.
+// Best partner of one anchor: the matching candidate with the lowest index, its segment
+// code and its quality.
 module track_partner #(
-    parameter N = 18
+    parameter N  = 18,
+    parameter NL = 6
 ) (
     input  wire [N-1:0]   match,
     input  wire [3*N-1:0] quality,
     output wire [N-1:0]   choice,
     output wire           found,
+    output wire [4:0]     code,            // zero when nothing matches
     output wire [2:0]     partner_quality
 );
 
     localparam GROUPS = (N + 3) / 4;
 
+    function [4:0] code_of;
+        input integer position;
+        integer       value;
+        begin
+            value   = (position / NL) * 8 + ((position % NL) / 2) * 2 + position % 2;
+            code_of = value[4:0];
+        end
+    endfunction
+
     // The lowest index is found in groups of four, so the priority is two LUT levels
     // deep instead of a chain through all candidates.
     wire [4*GROUPS-1:0] padded = {{4*GROUPS-N{1'b0}}, match};
     wire [GROUPS-1:0]   group_any;
+    wire [5*N-1:0]      position_code;
 
     genvar c, k;
     generate
@@ -464,7 +557,16 @@ module track_partner #(
             else
                 assign earlier_inside = |padded[c - 1:4*(c/4)];
 
-            assign choice[c] = match[c] && !earlier_group && !earlier_inside;
+            assign choice[c]               = match[c] && !earlier_group && !earlier_inside;
+            assign position_code[5*c +: 5] = code_of(c);
+        end
+
+        for (k = 0; k < 5; k = k + 1) begin : code_bit
+            wire [N-1:0] term;
+            for (c = 0; c < N; c = c + 1) begin : candidate
+                assign term[c] = choice[c] && position_code[5*c + k];
+            end
+            assign code[k] = |term;
         end
 
         for (k = 0; k < 3; k = k + 1) begin : quality_select

@@ -206,13 +206,15 @@ module track_finder #(
     );
 
     // TRACKS
-    wire [NT*NC*4-1:0]         choice;
     wire [20*NT-1:0]           reference;
     wire [NT-1:0]              choice_valid;
     wire [8*NT-1:0]            choice_key;
     wire [NT-1:0]              label_x;
     wire [2*NT-1:0]            offset;
+    wire [NT-1:0]              repeated;
     wire [`TRACK_WIDTH*NT-1:0] tracks;
+    wire [NT*NT-1:0]           precedes;
+    wire [NT-1:0]              kept;
 
     track_builder #(.W(W)) builder (
         .clk          (clk),
@@ -221,6 +223,8 @@ module track_finder #(
         .stage_p1     (strobe[1]),
         .stage_p2     (strobe[2]),
         .stage_p3     (strobe[3]),
+        .stage_p4     (strobe[4]),
+        .stage_p5     (strobe[5]),
         .station1     (station[1]),
         .station2     (station[2]),
         .station3     (station[3]),
@@ -230,29 +234,25 @@ module track_finder #(
         .match23      (match23),
         .match24      (match24),
         .match34      (match34),
-        .choice       (choice),
         .choice_valid (choice_valid),
         .reference    (reference),
         .choice_key   (choice_key),
         .label_x      (label_x),
         .offset       (offset),
-        .tracks       (tracks)
+        .repeated     (repeated),
+        .tracks       (tracks),
+        .kept         (kept)
     );
-
-    wire [NT*NT-1:0] precedes;
-    wire [NT-1:0]    kept;
 
     track_filter #(.W(W)) filter (
         .clk          (clk),
         .core_reset   (core_reset),
         .stage_p3     (strobe[3]),
-        .stage_p4     (strobe[4]),
-        .stage_p5     (strobe[5]),
-        .choice       (choice),
         .reference    (reference),
         .choice_valid (choice_valid),
         .choice_key   (choice_key),
         .label_x      (label_x),
+        .repeated     (repeated),
         .owned        (owned),
         .precedes     (precedes),
         .kept         (kept)
