@@ -452,25 +452,28 @@ module track_builder #(
             wire [9:0] outer23;
             wire       third;
 
+            // A two-station track zeroes both operands of delta23 rather than its result,
+            // so the only step after the subtraction is the limit, which synthesis puts
+            // on the synchronous set of the record register.
             if (TYPE3) begin : type3
+                assign third   = present[0] && present[3];
                 assign inner12 = present[0] ? phi1 : anchor_phi;
                 assign outer12 = present[0] ? anchor_phi : phi4;
-                assign inner23 = anchor_phi;
-                assign outer23 = phi4;
-                assign third   = present[0] && present[3];
+                assign inner23 = third ? anchor_phi : 10'd0;
+                assign outer23 = third ? phi4 : 10'd0;
             end else begin : type2
+                assign third   = present[0] ? present[2] || present[3] : present[2] && present[3];
                 assign inner12 = present[0] ? phi1 : anchor_phi;
                 assign outer12 = present[0] ? anchor_phi : present[2] ? phi3 : phi4;
-                assign inner23 = present[0] ? anchor_phi : phi3;
-                assign outer23 = present[0] && present[2] ? phi3 : phi4;
-                assign third   = present[0] ? present[2] || present[3] : present[2] && present[3];
+                assign inner23 = !third ? 10'd0 : present[0] ? anchor_phi : phi3;
+                assign outer23 = !third ? 10'd0 : present[0] && present[2] ? phi3 : phi4;
             end
 
             wire [9:0] size12 = magnitude(outer12, inner12);
             wire [9:0] size23 = magnitude(outer23, inner23);
 
             wire [7:0] delta12 = limit255(size12);
-            wire [3:0] delta23 = third ? limit15(size23) : 4'd0;
+            wire [3:0] delta23 = limit15(size23);
 
             reg                       valid_p4;
             reg [`TRACK_WIDTH-2:0]    fields_p4;
