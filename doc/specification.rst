@@ -527,6 +527,16 @@ The kept set of pass ``X`` is ``S(X)``. All three rules act before any track is
 trimmed, so the best tracks of a crossing are never lost to a track that is
 cancelled later.
 
+In the core a track names its segment at each station by a 5-bit code
+``{origin, label offset, slot}`` of the candidate, with origin 0 local, 1 left
+and 2 right. A station without a segment takes a code of its own track that no
+candidate has, so two tracks share a segment exactly when the codes of one
+station are equal, and rule 2 compares codes only. Rule 3 is checked where the
+partners are chosen. A bitmap by station and candidate position holds the
+segments of ``S(X-1)`` to ``S(X-W+1)``, and a segment at label offset ``k`` in
+pass ``X-1`` is the candidate at offset ``k-1`` in pass ``X``. The filter gets
+the codes and one history bit per track.
+
 Crossing assignment
 -------------------
 

@@ -37,10 +37,10 @@ With the receiver handing over in tick 1, P0 is tick 12 of the A timeline and ti
 | `extrapolation_unit` 1-2, 1-3 | A | 12 x 4 | 741 | 664 | 2,069 | 517 | 6 | 94.3 / 94.6 / 94.5 |
 | `extrapolation_unit` 2-3, 2-4, 3-4 | A | 4 x 12 | 746 | 584 | 1,914 | 365 | 2 | 97.9 / 97.6 / 97.5 |
 | `extrapolation_unit` 2-3 own | A | 8 x 4 | 534 | 448 | 1,430 | 329 | 4 | 93.2 / 94.5 / 94.8 |
-| `track_builder` | B | W = 3 | 10,644 | 396 | 11,436 | 3,474 | 0 | 100.7 / 104.6 / 102.1 |
-| `track_builder` | A | W = 2 | 4,981 | 264 | 5,509 | 2,168 | 0 | 116.4 / 116.4 / 116.4 |
-| `track_filter` | B | W = 3 | 2,643 | 264 | 3,171 | 690 | 0 | 125.6 / 123.7 / 122.4 |
-| `track_filter` | A | W = 2 | 1,086 | 112 | 1,310 | 236 | 0 | 144.8 / 150.6 / 149.4 |
+| `track_builder` | B | W = 3 | 9,726 | 276 | 10,278 | 3,506 | 0 | 104.1 / 103.9 / 101.8 |
+| `track_builder` | A | W = 2 | 4,515 | 184 | 4,883 | 2,060 | 0 | 114.0 / 106.0 / 110.8 |
+| `track_filter` | B | W = 3 | 1,842 | 264 | 2,370 | 78 | 0 | 153.0 / 148.9 / 150.5 |
+| `track_filter` | A | W = 2 | 798 | 112 | 1,022 | 36 | 0 | 171.1 / 176.6 / 179.0 |
 | `track_selection` | B | 18 candidates | 12,086 | 324 | 12,734 | 1,862 | 0 | 93.4 / 90.6 / 90.4 |
 | `track_selection` | A | 8 candidates | 2,199 | 0 | 2,199 | 419 | 0 | 131.4 / 126.0 / 128.6 |
 
@@ -116,3 +116,69 @@ The lane sharing of the previous builder served a type-2 track in the P2 tick st
 - The P4 tick does not close at 80 MHz in the whole A run (14.2 ns). The fits need their inputs at P5 so that word 0 of the sorter frame, sampled at the end of word phase 2 one crossing after P5, gets their results from P7. With the rank part at P6 instead, the first sorter bit lands at 279.2 ns in A and 304.2 ns in B, above both limits, so the P6 fallback does not meet the latency either.
 - B has no whole-finder timing, and A and B were routed on seed 1 only as whole finders.
 - The fit units, the event builders and the shell were not rerouted with the new core.
+
+## Segment codes between builder and filter
+
+The builder used to hand the filter a one-hot choice of 6W bits per station and track (864 bits in B, 384 in A) next to the 5-bit segment references, and the filter kept the cross-pass history on them. A router2 congestion map of the routed B put 8.1 % of the overuse in that bus (`runs/pnr-B.md`). The builder and filter rows of the results above are those of dde3d4e.
+
+What changed:
+
+- Each station of a track is named by a 5-bit code `{origin, label offset, slot}`, with a code of its own track for a missing station, and the filter compares codes only. A segment of the previous pass is then the code plus two.
+- The cross-pass history moved into the builder, which registers the one-hot partner choices for its data fetch anyway. The builder takes the kept set back and sends one history bit per track, so 24 wires (B) replace the one-hot bus. Decoding the codes in the filter instead cost about 700 LUT4 more in B (filter B 3,338 LUT4 against 2,643), so that form was dropped.
+- Partner flags are registered in the P2 tick instead of OR-reduced from the choices, and the label offsets come from the codes.
+- The rank differences take their operands ahead of the subtraction, two magnitudes per track instead of four, and a two-station track zeroes the delta23 operands. The limit is then the only step after the subtraction, and synthesis puts it on the synchronous set of the record register.
+- Fetching each partner in the P2 tick straight from the priority choice was tried first. ABC duplicates the priority logic into every field bit (17 LUT4 per bit against 13 from a registered one-hot choice), and builder B grew to 10,534 LUT4, so the fetch stays in the P3 tick.
+
+Out of context, before at c70217d and after at dde3d4e, both with `rtl/core/tests/unit_timing.sh` (`SEED=n ./unit_timing.sh builder_B track_builder W=3` and so on). The script places at 80 MHz, and the Fmax it reports is held against the aim of 9.3 ns:
+
+| Unit | Variant | LUT4 | CCU2C | LUT4 equivalent | FF | Fmax, seeds 1/2/3 (MHz) |
+|---|---|---|---|---|---|---|
+| `track_builder`, before | B | 8,850 | 396 | 9,642 | 3,084 | 102.6 / 99.5 / 103.6 |
+| `track_builder`, after | B | 9,726 | 276 | 10,278 | 3,506 | 104.1 / 103.9 / 101.8 |
+| `track_filter`, before | B | 2,643 | 264 | 3,171 | 690 | 125.6 / 123.7 / 122.4 |
+| `track_filter`, after | B | 1,842 | 264 | 2,370 | 78 | 153.0 / 148.9 / 150.5 |
+| both, before | B | 11,493 | 660 | 12,813 | 3,774 | |
+| both, after | B | 11,568 | 540 | 12,648 | 3,584 | |
+| `track_builder`, before | A | 4,118 | 264 | 4,646 | 1,908 | 116.8 / 111.9 / 115.2 |
+| `track_builder`, after | A | 4,515 | 184 | 4,883 | 2,060 | 114.0 / 106.0 / 110.8 |
+| `track_filter`, before | A | 1,086 | 112 | 1,310 | 236 | 144.8 / 150.6 / 149.4 |
+| `track_filter`, after | A | 798 | 112 | 1,022 | 36 | 171.1 / 176.6 / 179.0 |
+| both, before | A | 5,204 | 376 | 5,956 | 2,144 | |
+| both, after | A | 5,313 | 296 | 5,905 | 2,096 | |
+
+The whole track finder, `yosys -p "read_verilog -Irtl/core <the six track finder files>; chparam -set VARIANT \"B\" track_finder; synth_ecp5 -nowidelut -top track_finder; stat"` (the cell counts of `make timing-whole`):
+
+| Design | LUT4 | CCU2C | LUT4 equivalent | FF | EBR |
+|---|---|---|---|---|---|
+| `track_finder` B, c70217d | 22,534 | 7,932 | 38,398 | 9,693 | 33 |
+| `track_finder` B, dde3d4e | 22,956 | 7,812 | 38,580 | 9,723 | 33 |
+| `track_finder` A, c70217d | 8,192 | 3,648 | 15,488 | 5,037 | 22 |
+| `track_finder` A, dde3d4e | 8,493 | 3,568 | 15,629 | 5,061 | 22 |
+
+In the whole finder the change is close to neutral in LUT sites. The anchor codes and the anchor bits of the one-hot choices are constants there, which probably leaves the filter less to gain than out of context, and out of context the operand multiplexers of the rank differences cost 324 LUT4 in B against the 120 CCU2C they save. What the change buys is in the wiring, which no run here measures: the 864-bit bus between the two units is gone, and the history sits beside the choice registers it reads. The partner fetch itself (30 partners of 15 bits in B, each bit an 18-way one-hot multiplexer of about 13 LUT4, so about 5,900 LUT4) is what keeps the builder far above the requirements' estimate, and this change does not reduce it.
+
+Worst paths after the change:
+
+| Unit | Variant | Seed 1 / 2 / 3 (ns) | Path |
+|---|---|---|---|
+| `track_builder` | B | 9.60 / 9.62 / 9.82 | partner choice register, 18-way fetch (4 LUT levels), operand multiplexer, delta12 subtraction, limit into the set input of the record register |
+| `track_builder` | A | 8.77 / 9.43 / 9.02 | the same tick, the 12-way fetch and the two-level operand multiplexer of a type-2 delta12 |
+| `track_filter` | B | 6.54 / 6.72 / 6.64 | code compare, share and order into the dead register |
+| `track_filter` | A | 5.84 / 5.66 / 5.59 | code compare into a type-3 shadow register |
+
+```
+Info:   clk-to-q  0.40  0.40 Source unit.built[1].choice1_TRELLIS_FF_Q_13.Q
+Info:    routing  2.56  2.96 Net unit.choice_p3[3][13] (22,42) -> (38,57)
+Info:    routing  1.23  6.47 Net unit.partner_data[3][13] (41,56) -> (55,52)
+Info:      setup  0.29  9.60 Source unit.record[1].fields_p4_TRELLIS_FF_Q_91.LSR
+Info: 2.41 ns logic, 7.20 ns routing
+```
+
+Before the change the builder's worst path was the same tick with three LUT levels after the subtraction (9.75 ns in B, seed 1), and the filter's ran from the registered kept set through the history into the dead register (7.96 ns in B, seed 1).
+
+Not met and not checked:
+
+- The builder misses the 9.3 ns aim in B on all three seeds (9.60 to 9.82 ns) and in A on seed 2 (9.43 ns), in the P3 tick. Before the change B missed it on all three seeds as well (9.65 to 10.05 ns). About 7.2 ns of the 9.6 ns are routing, from a choice register to its fetch and from the fetch to the subtraction.
+- A track's key is summed in the builder after the P3 register and compared in the filter in the same tick. Each unit times only its own half of that path, and the whole finder was not placed and routed for this change.
+- B was not placed and routed as a whole design with this change, so its effect on the congestion is not measured.
+
