@@ -178,7 +178,7 @@ Before the change the builder's worst path was the same tick with three LUT leve
 
 Not met and not checked:
 
-- The builder misses the 9.3 ns aim in B on all three seeds (9.60 to 9.82 ns) and in A on seed 2 (9.43 ns), in the P3 tick. Before the change B missed it on all three seeds as well (9.65 to 10.05 ns). About 7.2 ns of the 9.6 ns are routing, from a choice register to its fetch and from the fetch to the subtraction.
+- The builder misses the 9.3 ns aim in B on all three seeds (9.60 to 9.82 ns) and in A on seed 2 (9.43 ns), in the P3 tick. Before the change B missed it on all three seeds as well (9.65 to 10.05 ns). About 7.2 ns of the 9.6 ns are routing, from a choice register to its fetch and from the fetch to the subtraction. The fetch takes four LUT levels in the builder, although the same 18-way one-hot multiplexer synthesized alone maps to three (`ltp -noff` after `synth_ecp5 -nowidelut`). A separate copy of the choice registers for the history, tried to let the fetch copy sit beside its multiplexers, gave 100.7 MHz on seed 1 and was dropped.
 - A track's key is summed in the builder after the P3 register and compared in the filter in the same tick. Each unit times only its own half of that path, and the whole finder was not placed and routed for this change.
 - B was not placed and routed as a whole design with this change, so its effect on the congestion is not measured.
 
