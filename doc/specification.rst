@@ -198,16 +198,19 @@ Each of the six receivers aligns its three pairs independently and then
 delineates frames.
 
 1. Tap scan. For each DELAYF setting from 0 to 124 in steps of 4 the receiver
-   dwells 64 crossings and counts, at each of the 12 rotations of the pair's
-   bit stream, the crossings in which the 12 bits match the fixed bits of an
-   ``EMPTY``, ``IDLE`` or flagged ``IDLE`` frame. A setting is good when the
-   rotation with the most matches has at least 16, and at least four times as
-   many as any other rotation. Segment frames, and a wrong rotation that
-   straddles two frames of different types, give occasional matches at other
-   rotations, so a strict rule would reject good settings in traffic. The pair
-   takes the centre of the longest run of good settings and that run's
-   rotation. A pair without a run of at least three good settings starts the
-   scan again. A scan takes about 2,500 crossings.
+   takes the 12 rotations of the pair's bit stream in turn. At each rotation
+   it dwells 64 crossings and counts the crossings in which the 12 bits match
+   the fixed bits of an ``EMPTY``, ``IDLE`` or flagged ``IDLE`` frame. A
+   setting is good when the rotation with the most matches has at least 16,
+   and at least four times as many as any other rotation. Segment frames, and
+   a wrong rotation that straddles two frames of different types, give
+   occasional matches at other rotations, so a strict rule would reject good
+   settings in traffic. The pair takes the centre of the longest run of good
+   settings and that run's rotation. A pair without a run of at least three
+   good settings starts the scan again. Taking one rotation at a time needs
+   one counter per pair. A rotation takes 65 crossings with its change, a
+   setting about 788 with the tap step and its settling time, and a scan about
+   25,200 crossings (0.63 ms).
 2. Delineation. With the three rotations applied, the link is aligned after 8
    consecutive frames with a good CRC-7. It is declared lost after 4
    consecutive frames with a bad CRC-7, and the scan restarts.
@@ -863,10 +866,10 @@ Step                                   Time          Source
 good-edge qualification                1.0 ms        design
 PLL lock, including one retry          up to 4.0 ms  assumed
 divider release and check              < 0.01 ms     design
-tap scan, 32 settings x 64 crossings   0.05 ms       design
+tap scan, 32 x 12 x 65 crossings       0.63 ms       design
 delineation and ``LC`` learning        < 0.01 ms     design
 pipeline fill                          < 0.01 ms     design
-total                                  about 5.1 ms  against 50 ms
+total                                  about 5.7 ms  against 50 ms
 =====================================  ============  ==========
 
 The PLL lock time is an assumed figure. Two failed locks still leave the total
@@ -1125,8 +1128,8 @@ resets and resyncs, and ``--commits`` adds road, fit and rank commits where the
 case's own tracks use them.
 
 The default preamble of 400 ``EMPTY`` slots is shorter than a full tap scan of
-32 settings by 64 crossings. A testbench that runs the full scan needs a
-preamble of at least 2,100 slots, and a resync in a case leaves every link
+32 settings by 12 rotations by 65 crossings. A testbench that runs the full
+scan needs a preamble of at least 25,300 slots, and a resync in a case leaves every link
 present, so a testbench whose receivers realign after a resync must mark
 those slots as not aligned.
 

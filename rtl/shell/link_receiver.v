@@ -2,6 +2,7 @@
 module link_receiver #(
     parameter [3:0] EMPTY_STATIONS   = 4'b0001,    // station fields whose EMPTY frames align the link
     parameter       DWELL_CROSSINGS  = 64,
+    parameter       MIN_MATCHES      = 16,
     parameter       SETTLE_CROSSINGS = 2
 ) (
     input  wire         clk_edge,
@@ -31,7 +32,6 @@ module link_receiver #(
 );
 
     localparam       COUNT_BITS  = $clog2(DWELL_CROSSINGS + 1);
-    localparam       MIN_MATCHES = 16;
 
     localparam [3:0] LOAD      = 4'd0,
                      SETTLE    = 4'd1,
@@ -41,17 +41,18 @@ module link_receiver #(
                      CHOOSE    = 4'd5,
                      PLACE     = 4'd6,
                      DELINEATE = 4'd7,
-                     LOCKED    = 4'd8;
+                     LOCKED    = 4'd8,
+                     ROTATE    = 4'd9;
 
     reg  [3:0] state;
     reg        placing;         // LOAD and SETTLE lead to the final taps, not to a dwell
     reg  [4:0] setting;         // scan setting, tap = 4 x setting
+    reg  [3:0] scan_rotation;   // rotation that every pair counts in this dwell
     reg  [6:0] crossing_count;
     reg  [2:0] load_count;
     reg  [1:0] pulse_count;
     reg  [1:0] step_count;
-    reg  [4:0] evaluate_count;
-    reg        picked_valid;
+    reg  [2:0] evaluate_count;
     reg  [2:0] good_run;
     reg  [1:0] bad_run;
     reg        realign_last;
@@ -61,7 +62,8 @@ module link_receiver #(
     wire checked      = word_phase == 2'd2;    // frame_crc_ok holds the verdict of the last frame
     wire moving       = state == STEP || state == PLACE;
     wire pulse_end    = pulse_count == 2'd3;
-    wire judge        = state == EVALUATE && evaluate_count == 5'd13;
+    wire last_counted = state == EVALUATE && evaluate_count == 3'd1;
+    wire judge        = state == EVALUATE && evaluate_count == 3'd2;
 
     // PAIRS
     wire [11:0] nibbles;
@@ -76,6 +78,7 @@ module link_receiver #(
     wire [11:0] next_nibbles;
     wire [20:0] tap;
     wire [11:0] rotation;
+    reg  [11:0] frame_word0;
 
     // Nibble r of the 16-bit view starts r bits after the oldest bit.
     function [3:0] select_nibble(input [15:1] view, input [3:0] shift);
@@ -128,18 +131,18 @@ module link_receiver #(
             // The frame check and the forwarder take the word unregistered, so it is assembled a
             // cycle ahead from the history, and only the bits that rotations 9 to 11 take from
             // the newest nibble come straight from the deserializer.
-            reg  [15:0] history;        // last four nibbles, oldest on top
+            reg  [7:0]  history;        // last two nibbles, oldest on top
             reg  [3:0]  rotation_pair;
             reg  [3:0]  aligned_pair;
             reg  [3:0]  ahead_pair;
             reg  [2:0]  late;           // rotation 9, 10 or 11, one-hot
             wire [3:0]  nibble = nibbles[4*p +: 4];
-            wire [19:0] view = {history, nibble};
+            wire [11:0] view = {history, nibble};
             wire [3:0]  next_pair;
 
             always @(posedge clk_word) begin
-                history      <= view[15:0];
-                ahead_pair   <= select_nibble({view[11:0], 3'b000}, rotation_pair);
+                history      <= view[7:0];
+                ahead_pair   <= select_nibble({view, 3'b000}, rotation_pair);
                 late         <= {rotation_pair == 4'd11, rotation_pair == 4'd10, rotation_pair == 4'd9};
                 aligned_pair <= next_pair;
             end
@@ -154,50 +157,36 @@ module link_receiver #(
             assign rotation[4*p +: 4]        = rotation_pair;
 
             // ROTATION SEARCH
-            // In the last word of a crossing, rotation r puts the first bit of word 0 at bit
-            // 19-r of the view, so the nibble shown in word phase 2 is that of frame word 0.
-            reg  [11:0]              match;
-            reg  [12*COUNT_BITS-1:0] hits;      // rotation r in [COUNT_BITS*r +: COUNT_BITS]
-            wire [16*COUNT_BITS-1:0] counts = {{4*COUNT_BITS{1'b0}}, hits};
-            integer                  r;
+            // Every pair counts the rotation of the dwell through its own elastic buffer. At the
+            // end of word phase 0 the frame check holds words 0 and 1 of that rotation.
+            reg  [COUNT_BITS-1:0] hits;
 
-            always @(posedge clk_word) begin
-                if (crossing_end)
-                    for (r = 0; r < 12; r = r + 1)
-                        match[r] <= pattern_hit(p, view[19-r -: 8]);
-
-                for (r = 0; r < 12; r = r + 1)
-                    if (state == LOAD || state == SETTLE)
-                        hits[COUNT_BITS*r +: COUNT_BITS] <= {COUNT_BITS{1'b0}};
-                    else if (count_enable && word_phase == 2'd0 && match[r])
-                        hits[COUNT_BITS*r +: COUNT_BITS] <= hits[COUNT_BITS*r +: COUNT_BITS] + 1'b1;
-            end
+            always @(posedge clk_word)
+                if (state == SETTLE || state == ROTATE)
+                    hits <= {COUNT_BITS{1'b0}};
+                else if (count_enable && word_phase == 2'd0 && pattern_hit(p, {frame_word0[4*p +: 4], aligned_pair}))
+                    hits <= hits + 1'b1;
 
             // VERDICT
-            // The counts are read one rotation per cycle after the dwell, keeping the largest and
-            // the largest of the others. The setting is good when the largest is at least
-            // MIN_MATCHES and four times any other.
-            reg  [COUNT_BITS-1:0] picked;
+            // After each dwell the count is compared with the largest and the largest of the
+            // others. The setting is good when the largest is at least MIN_MATCHES and four
+            // times any other.
             reg  [COUNT_BITS-1:0] best;
             reg  [COUNT_BITS-1:0] second;
-            reg  [3:0]            picked_rotation;
             reg  [3:0]            found;
             reg                   good;
 
             always @(posedge clk_word) begin
-                picked          <= counts[COUNT_BITS*evaluate_count[3:0] +: COUNT_BITS];
-                picked_rotation <= evaluate_count[3:0];
-
-                if (state != EVALUATE) begin
+                if (state == SETTLE) begin
                     best   <= {COUNT_BITS{1'b0}};
                     second <= {COUNT_BITS{1'b0}};
-                end else if (picked_valid) begin
-                    if (picked > best) begin
-                        best   <= picked;
+                end else if (last_counted) begin
+                    if (hits > best) begin
+                        best   <= hits;
                         second <= best;
-                        found  <= picked_rotation;
-                    end else if (picked > second)
-                        second <= picked;
+                        found  <= scan_rotation;
+                    end else if (hits > second)
+                        second <= hits;
                 end
 
                 if (judge)
@@ -222,11 +211,11 @@ module link_receiver #(
                 if (state == LOAD && !placing) begin
                     run_length     <= 6'd0;
                     longest_length <= 6'd0;
-                end else if (state == EVALUATE && evaluate_count == 5'd14) begin
+                end else if (state == EVALUATE && evaluate_count == 3'd3) begin
                     run_length   <= new_length;
                     run_start    <= new_start;
                     run_rotation <= found;
-                end else if (state == EVALUATE && evaluate_count == 5'd15 && run_length > longest_length) begin
+                end else if (state == EVALUATE && evaluate_count == 3'd4 && run_length > longest_length) begin
                     longest_length   <= run_length;
                     longest_start    <= run_start;
                     longest_rotation <= run_rotation;
@@ -265,6 +254,8 @@ module link_receiver #(
                 end else if (state == CHOOSE && load_count == 3'd1) begin
                     target_pair   <= {centre[4:0], 2'b00};
                     rotation_pair <= longest_rotation;
+                end else if (!placing && state != CHOOSE) begin
+                    rotation_pair <= scan_rotation;
                 end
             end
 
@@ -281,7 +272,6 @@ module link_receiver #(
     // its verdict are complete at the end of word phase 0. The CRC is affine, so the CRCs of the
     // three words, each padded with zeros, add up to that of the frame. Word 0 takes its part a
     // cycle ahead, and word 1 is taken from the register to keep the forwarder's word lightly loaded.
-    reg  [11:0] frame_word0;
     reg  [6:0]  word0_crc;
     wire [6:0]  word0_part, word1_part, word2_part;
 
@@ -322,7 +312,6 @@ module link_receiver #(
 
     always @(posedge clk_word) begin
         realign_last <= realign;
-        picked_valid <= state == EVALUATE && evaluate_count < 5'd12;
         count_enable <= crossing_end ? state == DWELL : count_enable;
         delay_load_n <= !(state == LOAD && load_count < 3'd4);
         pulse_count  <= moving ? pulse_count + 2'd1 : 2'd0;
@@ -335,8 +324,9 @@ module link_receiver #(
 
         case (state)
             LOAD: begin
-                load_count <= load_count + 3'd1;
-                step_count <= 2'd0;
+                load_count    <= load_count + 3'd1;
+                step_count    <= 2'd0;
+                scan_rotation <= 4'd0;
                 if (!placing)
                     setting <= 5'd0;
                 if (load_count == 3'd5)
@@ -351,20 +341,31 @@ module link_receiver #(
                 end
 
             DWELL:
-                if (crossing_end) begin
-                    evaluate_count <= 5'd31;
-                    if (crossing_count == DWELL_CROSSINGS - 1)
-                        state <= EVALUATE;
+                if (crossing_end && crossing_count == DWELL_CROSSINGS - 1) begin
+                    evaluate_count <= 3'd0;
+                    state          <= EVALUATE;
                 end
 
-            // The count starts at 31, the cycle in which the last crossing of the dwell is
-            // counted. Counts 0 to 11 read the rotations, 13 judges, 14 and 15 update the runs.
+            // The dwell's last crossing is counted at the end of the first cycle and compared
+            // in the second. After rotation 11 the third judges the setting, and the fourth and
+            // fifth update the runs.
             EVALUATE: begin
-                evaluate_count <= evaluate_count + 5'd1;
+                evaluate_count <= evaluate_count + 3'd1;
                 load_count     <= 3'd0;
-                if (evaluate_count == 5'd15)
-                    state <= setting == 5'd31 ? CHOOSE : STEP;
+                if (last_counted && scan_rotation != 4'd11) begin
+                    scan_rotation <= scan_rotation + 4'd1;
+                    state         <= ROTATE;
+                end
+                if (evaluate_count == 3'd4) begin
+                    scan_rotation <= 4'd0;
+                    state         <= setting == 5'd31 ? CHOOSE : STEP;
+                end
             end
+
+            // The new rotation reaches the frame check registers within the crossing.
+            ROTATE:
+                if (crossing_end)
+                    state <= DWELL;
 
             STEP:
                 if (pulse_end) begin

@@ -12,6 +12,10 @@ module tb_forwarder #(
 
     localparam integer SLOTS = 9000;
 
+    // The receivers here only decode the serial output, which carries IDLE frames alone until
+    // slot 3100, so they scan with a short dwell, and a full scan would not end in time.
+    localparam integer DWELL = 4;
+
     // CLOCKS
     wire       clk_cross, clk_core, clk_edge_left, clk_word_left, clk_edge_right, clk_word_right, tick0;
     wire [1:0] word_phase_left, word_phase_right;
@@ -143,7 +147,7 @@ module tb_forwarder #(
     wire [35:0] decoded_frame [0:1];
     wire [1:0]  decoded_present, decoded_crc_ok, decoded_aligned;
 
-    link_receiver #(.EMPTY_STATIONS(4'b0000)) receive_left (
+    link_receiver #(.EMPTY_STATIONS(4'b0000), .DWELL_CROSSINGS(DWELL), .MIN_MATCHES(DWELL)) receive_left (
         .clk_edge (clk_edge_right), .clk_word (clk_word_right), .link_reset (link_reset_right),
         .word_phase (word_phase_right), .pad (rx_left), .realign (1'b0),
         .word_data (), .frame_data (), .frame_present (), .frame_crc_ok (),
@@ -152,7 +156,7 @@ module tb_forwarder #(
         .rx_frame (decoded_frame[0]), .rx_present (decoded_present[0]), .rx_crc_ok (decoded_crc_ok[0])
     );
 
-    link_receiver #(.EMPTY_STATIONS(4'b0000)) receive_right (
+    link_receiver #(.EMPTY_STATIONS(4'b0000), .DWELL_CROSSINGS(DWELL), .MIN_MATCHES(DWELL)) receive_right (
         .clk_edge (clk_edge_right), .clk_word (clk_word_right), .link_reset (link_reset_right),
         .word_phase (word_phase_right), .pad (rx_right), .realign (1'b0),
         .word_data (), .frame_data (), .frame_present (), .frame_crc_ok (),

@@ -8,7 +8,8 @@ module tb_link_receiver #(
 
     `include "tb_frames.svh"
 
-    localparam integer FRAMES = 12000;
+    localparam integer SCAN   = 25600;        // crossings of a full tap scan and delineation, rounded up
+    localparam integer FRAMES = 3 * SCAN + 5000;
 
     // CLOCKS AND DUT
     wire       clk_cross, clk_core, clk_edge, clk_word, clk_edge_right, clk_word_right, tick0;
@@ -108,11 +109,12 @@ module tb_link_receiver #(
 
         // Planted faults in the expectation, each of which one check must catch.
         if (plant == "content")
-            expected[3300] = make_frame(expected[3300][35:34], expected[3300][33:32], expected[3300][31:20] ^ 12'h010,
-                                        expected[3300][19:15], expected[3300][14:12], expected[3300][11:8],
-                                        expected[3300][7]);
+            expected[SCAN + 700] = make_frame(expected[SCAN + 700][35:34], expected[SCAN + 700][33:32],
+                                              expected[SCAN + 700][31:20] ^ 12'h010, expected[SCAN + 700][19:15],
+                                              expected[SCAN + 700][14:12], expected[SCAN + 700][11:8],
+                                              expected[SCAN + 700][7]);
         if (plant == "crc")
-            expected[3300][1] = ~expected[3300][1];
+            expected[SCAN + 700][1] = ~expected[SCAN + 700][1];
     endtask
 
     // DELIVERY CHECK
@@ -138,7 +140,7 @@ module tb_link_receiver #(
             // The crossing count has already moved on at the edge that ends tick 1.
             crossing       = tick1_crossing;
             taken_in_tick1 = {rx_present, rx_crc_ok, rx_frame};
-            if (plant == "hold" && crossing == 3000)
+            if (plant == "hold" && crossing == SCAN + 400)
                 taken_in_tick1[0] = ~taken_in_tick1[0];
             if (checking && rx_present) begin
                 if (latency < 0) begin
@@ -191,7 +193,7 @@ module tb_link_receiver #(
             early_head[11:0] = word_data;
         if (word_phase == 2'd0) begin
             early_frame = {early_head, word_data};
-            if (plant == "early" && clocks.crossing == 3000)
+            if (plant == "early" && clocks.crossing == SCAN + 400)
                 early_frame[30] = ~early_frame[30];
         end
         if (word_phase == 2'd2 && checking && aligned) begin
@@ -210,7 +212,7 @@ module tb_link_receiver #(
     initial trace = $test$plusargs("trace");
 
     always @(posedge clk_word)
-        if (trace && dut.state == 4'd3 && dut.evaluate_count == 5'd15)
+        if (trace && dut.state == 4'd3 && dut.evaluate_count == 3'd4)
             $display("SCAN setting %2d tap %3d: good %b%b%b rotation %2d %2d %2d best %2d %2d %2d other %2d %2d %2d",
                      dut.setting, taps[6:0], dut.pair_good[2], dut.pair_good[1], dut.pair_good[0],
                      dut.pair[0].found, dut.pair[1].found, dut.pair[2].found,
@@ -308,21 +310,21 @@ module tb_link_receiver #(
             jitter = 250;
         driver.jitter_ps = jitter;
         driver.seed      = seed;
-        traffic_from     = plant == "lock" ? 1500 : 2700;
+        traffic_from     = plant == "lock" ? SCAN * 3 / 5 : SCAN + 100;
         for (c = 0; c < FRAMES; c = c + 1)
             corrupt[c] = -1;
 
         // Isolated CRC errors in words 0, 1 and 2 and in the CRC, then four in a row to lose the lock.
         if (test == "crc" || test == "loss")
             for (c = 0; c < 5; c = c + 1)
-                corrupt[3200 + 37 * c] = c == 0 ? 35 : c == 1 ? 26 : c == 2 ? 13 : c == 3 ? 8 : 0;
+                corrupt[SCAN + 600 + 37 * c] = c == 0 ? 35 : c == 1 ? 26 : c == 2 ? 13 : c == 3 ? 8 : 0;
         if (test == "loss")
             for (c = 0; c < 4; c = c + 1)
-                corrupt[3600 + c] = 0;
+                corrupt[SCAN + 1000 + c] = 0;
 
         // Drift: 600 ps over 3000 crossings stays inside the eye, the second run leaves it.
         if (test == "drift" || test == "drift_out") begin
-            driver.drift_from  = 3000;
+            driver.drift_from  = SCAN + 400;
             driver.drift_rate  = test == "drift" ? 0.2 : 1.0;
             driver.drift_limit = test == "drift" ? 600.0 : 2500.0;
         end
@@ -344,50 +346,50 @@ module tb_link_receiver #(
         checking = 1;
 
         if (test == "basic" || test == "crc") begin
-            wait_crossing(3500);
+            wait_crossing(SCAN + 900);
             expect_true(aligned, "lock lost");
             expect_true(crc_error_count == (test == "crc" ? 5 : 0) + (plant == "count" ? 1 : 0), "CRC error count");
             expect_true(bad_delivered == (test == "crc" ? 5 : 0), "frames delivered with a bad CRC");
         end
 
         if (test == "loss") begin
-            wait_crossing(3590);
+            wait_crossing(SCAN + 990);
             expect_true(aligned && crc_error_count == 5 && bad_delivered == 5, "five isolated errors counted");
-            wait_crossing(3615);
+            wait_crossing(SCAN + 1015);
             expect_true(!aligned, "still aligned after four bad frames in a row");
             expect_true(realign_count == 1, "realignment not counted");
             expect_true(crc_error_count == 9, "the four losing frames not all counted");
-            wait_aligned(7000, "after the loss, with traffic");
+            wait_aligned(2 * SCAN + 1900, "after the loss, with traffic");
             wait_crossing(clocks.crossing + 400);
             expect_true(aligned && realign_count == 1, "lock lost again");
         end
 
         if (test == "realign") begin
-            wait_crossing(3200);
+            wait_crossing(SCAN + 600);
             @(posedge clk_word) realign <= 1'b1;
             @(posedge clk_word) realign <= 1'b0;
-            wait_crossing(3205);
+            wait_crossing(SCAN + 605);
             expect_true(!aligned && realign_count == 1, "realign request ignored");
-            wait_aligned(6500, "after the request, with traffic");
+            wait_aligned(2 * SCAN + 1400, "after the request, with traffic");
             wait_crossing(clocks.crossing + 400);
         end
 
         if (test == "drift") begin
-            wait_crossing(6500);
+            wait_crossing(SCAN + 3900);
             expect_true(aligned && crc_error_count == 0 && realign_count == 0, "errors while drifting inside the eye");
-            $display("DRIFT %0.0f ps reached, %0d CRC errors, %0d realignments", driver.drift_at(6500),
+            $display("DRIFT %0.0f ps reached, %0d CRC errors, %0d realignments", driver.drift_at(SCAN + 3900),
                      crc_error_count, realign_count);
         end
 
         if (test == "drift_out") begin
             first_error = -1;
-            while (clocks.crossing < 9000) begin
+            while (clocks.crossing < 3 * SCAN + 4400) begin
                 @(posedge clk_cross);
                 if (first_error < 0 && crc_error_count != 0)
                     first_error = clocks.crossing;
             end
             $display("DRIFT %0.0f ps reached: first CRC error in crossing %0d at %0.0f ps, %0d CRC errors, %0d realignments, aligned %b",
-                     driver.drift_at(9000), first_error, driver.drift_at(first_error), crc_error_count,
+                     driver.drift_at(3 * SCAN + 4400), first_error, driver.drift_at(first_error), crc_error_count,
                      realign_count, aligned);
             expect_true(crc_error_count != 0 && realign_count != 0, "leaving the eye gave no errors or no realignment");
             expect_true(aligned, "not aligned again after the drift stopped");
