@@ -622,7 +622,12 @@ copied too.
 
 Each side sends one frame per slot, the first of its candidates in the send
 order below, or ``IDLE`` with the label of the send slot when it has none. The
-``IDLE`` frame is flagged while the board's output is not running.
+``IDLE`` frame is flagged while the board's output is not running. Until
+``LC`` is learned after a reset the label of the send slot stands still, and
+the transmitter counts the ``IDLE`` label on by one per crossing from the last
+label it sent. Identical ``IDLE`` frames in every crossing would show a valid
+CRC-7 at a wrong rotation for some labels (0, 2, 4 and 6 of flagged ``IDLE``),
+which a receiver at the neighbor can take.
 
 Decision
 --------

@@ -23,23 +23,38 @@ module neighbor_transmitter (
     wire [1:0]  next_phase = word_phase_left == 2'd2 ? 2'd0 : word_phase_left + 2'd1;
     wire [6:0]  idle_crc;
 
+    // IDLE LABEL
+    // The send label stands still until the crossing label is learned after a reset. The
+    // label then counts on from the last one sent, because identical IDLE frames in every
+    // crossing show a valid CRC-7 at a wrong rotation for some labels, and a receiver at the
+    // neighbor could take that rotation.
+    reg  [3:0]  label_last;             // send label of the last frame
+    reg  [3:0]  idle_label;             // label of the last IDLE frame
+    wire [3:0]  frame_label = send_label != label_last ? send_label : idle_label + 4'd1;
+
     crc7 idle_check (
-        .data ({running ? 24'hCED99E : 24'hCDADC8, send_label, 1'b0}),
+        .data ({running ? 24'hCED99E : 24'hCDADC8, frame_label, 1'b0}),
         .crc  (idle_crc)
     );
 
     // The output stays flagged for the whole frame when output_running changes.
     always @(posedge clk_word_left)
         if (link_reset_left) begin
-            running   <= 1'b0;
-            idle_word <= 12'hCDA;
+            running    <= 1'b0;
+            idle_word  <= 12'hCDA;
+            label_last <= 4'd0;
+            idle_label <= 4'd0;
         end else begin
             if (word_phase_left == 2'd1)
                 running <= output_running;
+            if (next_phase == 2'd1) begin
+                label_last <= send_label;
+                idle_label <= frame_label;
+            end
             case (next_phase)
                 2'd2:    idle_word <= output_running ? 12'hCED : 12'hCDA;
                 2'd0:    idle_word <= running ? 12'h99E : 12'hDC8;
-                default: idle_word <= {send_label, 1'b0, idle_crc};
+                default: idle_word <= {frame_label, 1'b0, idle_crc};
             endcase
         end
 
