@@ -815,7 +815,11 @@ before it is captured. Each such path is listed with its window in
 routed design. ``clk_ctrl`` is asynchronous to the link PLL. Every crossing
 into or out of it uses a two-flop synchronizer, a request/acknowledge
 handshake, or the spy buffer's dual-clock EBR, which is read only while capture
-is stopped.
+is stopped. The ``CONFIG`` fields reach their units through copies in the left
+word domain (``EDGE_LEFT``, ``EDGE_RIGHT``) and the core domain
+(``ETA_REGION``, ``SECTOR_PARITY``). Each write and the end of a control reset
+flip a toggle, and a copy loads all of its fields together once the toggle has
+passed its two-flop synchronizer, while the fields stand unchanged.
 
 Reset domains
 -------------

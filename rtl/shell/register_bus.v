@@ -4,6 +4,8 @@ module register_bus #(
 ) (
     input  wire          clk_ctrl,
     input  wire          ctrl_reset,
+    input  wire          clk_word_left,
+    input  wire          clk_core,
 
     // SPI, mode 0
     input  wire          spi_sclk,
@@ -30,11 +32,11 @@ module register_bus #(
     input  wire [15:0]   lock_retries,
     input  wire [15:0]   divider_retries,
 
-    // configuration
-    output wire [7:0]    edge_left,
-    output wire [7:0]    edge_right,
-    output wire [3:0]    eta_region,
-    output wire          sector_parity,
+    // configuration, copied into the domain of its unit
+    output reg  [7:0]    edge_left,                // clk_word_left
+    output reg  [7:0]    edge_right,               // clk_word_left
+    output reg  [3:0]    eta_region,               // clk_core
+    output reg           sector_parity,            // clk_core
 
     // table commit to the core, stable while the request is high
     output reg           table_commit_request,
@@ -282,10 +284,6 @@ module register_bus #(
 
     assign reset_request        = reset_request_bits;
     assign force_local          = force_local_bit;
-    assign edge_left            = edge_left_value;
-    assign edge_right           = edge_right_value;
-    assign eta_region           = eta_region_value;
-    assign sector_parity        = sector_parity_value;
     assign table_commit_select  = table_select;
     assign table_commit_address = table_address;
     assign table_commit_data    = table_data[143:0];
@@ -459,6 +457,41 @@ module register_bus #(
                 counter_read_value <= counter_data;
         end
 
+    // CONFIGURATION COPIES
+    // Every CONFIG write, and the end of a control reset, flips a toggle. Each domain loads the
+    // held fields once the toggle has passed its two-flop synchronizer, so a copy never mixes
+    // old and new bits. The fields stand for a whole SPI write before they can change again.
+    reg       config_toggle = 1'b0;
+    reg       reset_last    = 1'b1;
+    reg [2:0] config_word   = 3'b000;
+    reg [2:0] config_core   = 3'b000;
+
+    always @(posedge clk_ctrl)
+        reset_last <= ctrl_reset;
+
+    initial begin
+        edge_left     = 8'h10;
+        edge_right    = 8'hF0;
+        eta_region    = 4'd0;
+        sector_parity = 1'b0;
+    end
+
+    always @(posedge clk_word_left) begin
+        config_word <= {config_word[1:0], config_toggle};
+        if (config_word[2] != config_word[1]) begin
+            edge_left  <= edge_left_value;
+            edge_right <= edge_right_value;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        config_core <= {config_core[1:0], config_toggle};
+        if (config_core[2] != config_core[1]) begin
+            eta_region    <= eta_region_value;
+            sector_parity <= sector_parity_value;
+        end
+    end
+
     // REGISTER ACCESS
     always @(posedge clk_ctrl)
         if (ctrl_reset) begin
@@ -498,6 +531,9 @@ module register_bus #(
             spy_arm     <= 1'b0;
             spy_trigger <= 1'b0;
 
+            if (reset_last)
+                config_toggle <= ~config_toggle;
+
             // writes
             if (write_strobe) begin
                 if (write_refused)
@@ -524,6 +560,7 @@ module register_bus #(
                                 blocked <= 1'b0;
                         end
                         ADDRESS_CONFIG: begin
+                            config_toggle       <= ~config_toggle;
                             edge_left_value     <= write_data[7:0];
                             edge_right_value    <= write_data[15:8];
                             eta_region_value    <= write_data[19:16];

@@ -210,6 +210,8 @@ module tb_bus;
     register_bus bus (
         .clk_ctrl                 (clk_ctrl),
         .ctrl_reset               (ctrl_reset),
+        .clk_word_left            (clk_word_left),
+        .clk_core                 (clk_core),
         .spi_sclk                 (spi_sclk),
         .spi_cs_n                 (spi_cs_n),
         .spi_mosi                 (spi_mosi),
@@ -390,6 +392,24 @@ module tb_bus;
         if (resync)
             resync_pulses = resync_pulses + 1;
 
+    // The configuration copies must change on an edge of their own clock only.
+    integer config_domain_faults = 0;
+    time    word_edge_time = 0, core_edge_time = 0;
+
+    always @(posedge clk_word_left)
+        word_edge_time = $time;
+
+    always @(posedge clk_core)
+        core_edge_time = $time;
+
+    always @(edge_left or edge_right)
+        if ($time > 0 && ($time != word_edge_time || clk_word_left !== 1'b1))
+            config_domain_faults = config_domain_faults + 1;
+
+    always @(eta_region or sector_parity)
+        if ($time > 0 && ($time != core_edge_time || clk_core !== 1'b1))
+            config_domain_faults = config_domain_faults + 1;
+
     task check_rw(input [15:0] address, input [31:0] mask, input [8*40-1:0] name);
         begin
             spi_write(address, 32'hFFFF_FFFF);
@@ -426,6 +446,7 @@ module tb_bus;
             spi_read(ADDRESS_CONFIG, value);
             expect_pass(value == 32'h001A_5533 && edge_left == 8'h33 && edge_right == 8'h55 &&
                         eta_region == 4'hA && sector_parity, "CONFIG fields");
+            expect_pass(config_domain_faults == 0, "CONFIG copies change on their own clock edges");
             check_rw(ADDRESS_TABLE_SELECT, 32'h0000_0007, "TABLE_SELECT");
             check_rw(ADDRESS_TABLE_ADDRESS, 32'h0000_00FF, "TABLE_ADDRESS");
             check_rw(ADDRESS_TABLE_DATA0, 32'hFFFF_FFFF, "TABLE_DATA0");

@@ -210,6 +210,8 @@ module tb_clocks;
     register_bus bus (
         .clk_ctrl                 (clk_ctrl),
         .ctrl_reset               (ctrl_reset),
+        .clk_word_left            (clk_word_left),
+        .clk_core                 (clk_core),
         .spi_sclk                 (spi_sclk),
         .spi_cs_n                 (spi_cs_n),
         .spi_mosi                 (spi_mosi),
