@@ -240,10 +240,12 @@ module register_bus #(
         end
 
     // STATUS INPUTS
-    reg [5:0]   aligned_meta,   aligned_sync;
-    reg [125:0] taps_meta,      taps_sync;
-    reg [71:0]  rotations_meta, rotations_sync;
-    reg [383:0] counters_meta,  counters_sync;
+    // Taps and rotations have one synchronizer stage here. The fetch loads read_value, the
+    // second stage, five cycles after it sets the address, so only the read multiplexer lies
+    // between the two.
+    reg [5:0]   aligned_meta, aligned_sync;
+    reg [125:0] taps_meta;
+    reg [71:0]  rotations_meta;
     reg [1:0]   table_ack_sync;
     reg [1:0]   rank_ack_sync;
 
@@ -251,10 +253,7 @@ module register_bus #(
         aligned_meta   <= link_aligned;
         aligned_sync   <= aligned_meta;
         taps_meta      <= link_taps;
-        taps_sync      <= taps_meta;
         rotations_meta <= link_rotations;
-        rotations_sync <= rotations_meta;
-        counters_meta  <= link_counters;
         table_ack_sync <= {table_ack_sync[0], table_commit_acknowledge};
         rank_ack_sync  <= {rank_ack_sync[0], rank_write_acknowledge};
     end
@@ -356,8 +355,8 @@ module register_bus #(
                     read_mux = table_data[fetch_table_word * 32 +: 32];
                 else if (fetch_address >= ADDRESS_LINK_FIRST && fetch_address <= ADDRESS_LINK_LAST)
                     read_mux = fetch_address[0] ?
-                        {aligned_sync[link_index], 19'd0, rotations_sync[link_index * 12 +: 12]} :
-                        {11'd0, taps_sync[link_index * 21 +: 21]};
+                        {aligned_sync[link_index], 19'd0, rotations_meta[link_index * 12 +: 12]} :
+                        {11'd0, taps_meta[link_index * 21 +: 21]};
                 else if (fetch_address >= ADDRESS_COUNTER_FIRST && fetch_address <= ADDRESS_COUNTER_LAST)
                     read_mux = counter_read_value;
                 else if (fetch_address >= ADDRESS_WINDOW_FIRST && fetch_address <= ADDRESS_WINDOW_LAST)
@@ -369,22 +368,27 @@ module register_bus #(
     // COUNTERS
     // One pass over the 48 counters takes about a microsecond and adds the change of each
     // synchronized Gray count, which stays below 256 at one count per crossing. A source
-    // restarts from zero in its domain reset. Its synchronized value is frozen from the
-    // cycle after the reset is requested until the reset is no longer seen, so the counts
+    // restarts from zero in its domain reset. Its first synchronizer stage is held from the
+    // cycle in which the reset is requested until the reset is no longer seen, so the counts
     // made before the reset are still added, and the first pass after it counts from zero.
-    reg [31:0] counter_memory [0:63];
-    reg [7:0]  counter_last   [0:47];
-    reg [47:0] restart;
-    reg [2:0]  held_last;
-    reg [2:0]  frozen_last;
-    reg [31:0] counter_data;
-    reg [5:0]  scan_index;
-    reg        clearing;
-    reg        write_back;
-    reg        clear_back;
-    reg        spi_back;
-    reg [5:0]  back_index;
-    reg [7:0]  back_delta;
+    // The second stage follows the counter multiplexer and takes only the counter that the
+    // scan reads next, with a flag that says whether its first stage was live.
+    reg [31:0]  counter_memory [0:63];
+    reg [7:0]   counter_last   [0:47];
+    reg [383:0] counters_held;
+    reg [7:0]   counter_sample;
+    reg         sample_live;
+    reg [47:0]  restart;
+    reg [2:0]   held_last;
+    reg [2:0]   frozen_last;
+    reg [31:0]  counter_data;
+    reg [5:0]   scan_index;
+    reg         clearing;
+    reg         write_back;
+    reg         clear_back;
+    reg         spi_back;
+    reg [5:0]   back_index;
+    reg [7:0]   back_delta;
 
     wire [2:0] frozen = held_last | reset_seen;
 
@@ -398,18 +402,24 @@ module register_bus #(
         for (counter = 0; counter < 48; counter = counter + 1) begin : counter_sync
             localparam [2:0] DOMAIN = counter_domain(counter);
             always @(posedge clk_ctrl)
-                if (!(|(frozen & DOMAIN)))
-                    counters_sync[8 * counter +: 8] <= counters_meta[8 * counter +: 8];
+                if (!(|((reset_held | reset_seen) & DOMAIN)))
+                    counters_held[8 * counter +: 8] <= link_counters[8 * counter +: 8];
         end
     endgenerate
 
     wire [5:0] counter_index   = fetch_address[5:0];
     wire       counter_granted = counter_pending && !(write_back && back_index == counter_index);
     wire [5:0] memory_index    = counter_granted ? counter_index : scan_index;
-    wire [7:0] binary_now      = gray_to_binary(counters_sync[scan_index * 8 +: 8]);
-    // The synchronized value turns live one cycle after the freeze ends.
+    wire [5:0] sample_index    = ctrl_reset || scan_index == 6'd47 ? 6'd0 : scan_index + 6'd1;
+    wire [7:0] binary_now      = gray_to_binary(counter_sample);
     wire       source_frozen   = |((frozen | frozen_last) & counter_domain(scan_index));
-    wire       from_zero       = restart[scan_index] && !source_frozen;
+    wire       from_zero       = restart[scan_index] && sample_live && !source_frozen;
+
+    always @(posedge clk_ctrl)
+        if (ctrl_reset || !counter_granted) begin
+            counter_sample <= counters_held[sample_index * 8 +: 8];
+            sample_live    <= !(|((frozen | frozen_last) & counter_domain(sample_index)));
+        end
 
     always @(posedge clk_ctrl)
         counter_data <= counter_memory[memory_index];
