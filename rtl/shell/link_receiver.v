@@ -412,7 +412,7 @@ module link_receiver #(
                 state <= LOAD;
         endcase
 
-        if (restart && realign_count != 16'hFFFF)
+        if (restart)
             realign_count <= realign_count + 16'd1;
 
         if (link_reset || restart) begin
@@ -431,10 +431,11 @@ module link_receiver #(
     // The frame that loses the lock is delivered and counted like the three before it.
     // The verdict is taken from the launch register in word phase 2, a cycle after the check,
     // and a frame launched while LOCKED is always judged while still LOCKED.
+    // Both counts wrap, because the register bus keeps the 32-bit counts from their low bytes.
     always @(posedge clk_word)
         if (link_reset)
             crc_error_count <= 16'd0;
-        else if (state == LOCKED && checked && !frame_crc_ok && crc_error_count != 16'hFFFF)
+        else if (state == LOCKED && checked && !frame_crc_ok)
             crc_error_count <= crc_error_count + 16'd1;
 
     assign aligned   = state == LOCKED;
