@@ -3,7 +3,7 @@ module neighbor_transmitter (
     input  wire        clk_word_left,
     input  wire        link_reset_left,
     input  wire [1:0]  word_phase_left,
-    input  wire        output_running,      // clk_word_left
+    input  wire        output_running,      // clk_ctrl, synchronized here
     input  wire [3:0]  send_label,
     input  wire        send,
     input  wire [11:0] send_word,           // frame word 0 during word phase 2, zero unless send
@@ -37,6 +37,13 @@ module neighbor_transmitter (
         .crc  (idle_crc)
     );
 
+    // The sequencer's flag is taken once, so word 0 and the CRC of a frame agree on it.
+    reg  [1:0]  running_sync;
+    wire        running_now = running_sync[1];
+
+    always @(posedge clk_word_left)
+        running_sync <= {running_sync[0], output_running};
+
     // The output stays flagged for the whole frame when output_running changes.
     always @(posedge clk_word_left)
         if (link_reset_left) begin
@@ -46,13 +53,13 @@ module neighbor_transmitter (
             idle_label <= 4'd0;
         end else begin
             if (word_phase_left == 2'd1)
-                running <= output_running;
+                running <= running_now;
             if (next_phase == 2'd1) begin
                 label_last <= send_label;
                 idle_label <= frame_label;
             end
             case (next_phase)
-                2'd2:    idle_word <= output_running ? 12'hCED : 12'hCDA;
+                2'd2:    idle_word <= running_now ? 12'hCED : 12'hCDA;
                 2'd0:    idle_word <= running ? 12'h99E : 12'hDC8;
                 default: idle_word <= {frame_label, 1'b0, idle_crc};
             endcase
