@@ -37,7 +37,8 @@ module neighbor_transmitter (
         .crc  (idle_crc)
     );
 
-    // The sequencer's flag is taken once, so word 0 and the CRC of a frame agree on it.
+    // The sequencer's flag comes from clk_ctrl. It is synchronized once, so that word 0 and
+    // the rest of a frame agree on it.
     reg  [1:0]  running_sync;
     wire        running_now = running_sync[1];
 

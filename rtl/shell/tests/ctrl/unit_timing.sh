@@ -8,15 +8,16 @@ export TMPDIR=/tmp
 mkdir -p "$BUILD"
 
 # UNITS
-# unit, source, then clock:MHz pairs at 4/3 of the design frequency. The spy buffer's
-# clk_word_right only launches into clk_word_left, so it has no path of its own to report.
-UNITS="
-register_bus     rtl/shell/register_bus.v     clk_ctrl:66.67
+# unit, source, then clock:MHz pairs at 4/3 of the design frequency, or the lines given in
+# UNITS. The spy buffer's clk_word_right only launches into clk_word_left, so it has no path
+# of its own to report.
+UNITS=${UNITS:-"
+register_bus     rtl/shell/register_bus.v     clk_ctrl:66.67 clk_word_left:160 clk_core:106.67
 clock_sequencer  rtl/shell/clock_sequencer.v  clk_ctrl:66.67 clk_core:106.67 clk_word_left:160 clk_word_right:160 clk_machine:53.33
 crossing_strobes rtl/shell/crossing_strobes.v clk_cross:53.33 clk_core:106.67 clk_word_left:160 clk_word_right:160
 spy_buffer       rtl/shell/spy_buffer.v       clk_ctrl:66.67 clk_word_left:160
 table_commit     rtl/core/table_commit.v      clk_core:106.67
-"
+"}
 
 run_unit() {
     unit=$1; source=$2; shift 2

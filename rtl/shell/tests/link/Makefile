@@ -177,13 +177,14 @@ xcheck: $(FORWARDER_A) $(FORWARDER_B) $(XCHECK)
 	echo "$$pass comparisons and planted faults as expected, $$fail not"; \
 	[ $$fail = 0 ]
 
-# Seeds 1 and 2 side by side, each on its own core.
+# Seeds 1 to 3 side by side, each on its own core.
 timing:
 	@mkdir -p $(BUILD); status=0; \
 	BUILD=$(abspath $(BUILD)) SEED=1 sh timing.sh > $(BUILD)/timing_seed1.log 2>&1 & first=$$!; \
 	BUILD=$(abspath $(BUILD)) SEED=2 sh timing.sh > $(BUILD)/timing_seed2.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	cat $(BUILD)/timing_seed1.log $(BUILD)/timing_seed2.log; exit $$status
+	BUILD=$(abspath $(BUILD)) SEED=3 sh timing.sh > $(BUILD)/timing_seed3.log 2>&1 & third=$$!; \
+	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
+	cat $(BUILD)/timing_seed1.log $(BUILD)/timing_seed2.log $(BUILD)/timing_seed3.log; exit $$status
 
 # Every planted fault must make the timing script fail: stand-ins that cannot be pinned, a path
 # register that does not exist and a unit that is not known.
@@ -207,4 +208,4 @@ lint:
 clean:
 	rm -rf $(BUILD)/receiver $(BUILD)/receiver_any $(BUILD)/receiver_idle $(BUILD)/forwarder_w2 $(BUILD)/forwarder_w3 \
 	    $(BUILD)/forwarder_cable20 $(BUILD)/chain $(BUILD)/logs $(BUILD)/timing $(BUILD)/timing_planted \
-	    $(BUILD)/timing_seed1.log $(BUILD)/timing_seed2.log $(BUILD)/xcheck $(BUILD)/model $(XCHECK)
+	    $(BUILD)/timing_seed1.log $(BUILD)/timing_seed2.log $(BUILD)/timing_seed3.log $(BUILD)/xcheck $(BUILD)/model $(XCHECK)

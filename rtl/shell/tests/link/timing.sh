@@ -3,14 +3,16 @@ set -e
 HERE=$(cd "$(dirname "$0")" && pwd)
 RTL=${RTL:-$HERE/../..}
 SEED=${SEED:-1}
-UNITS=${UNITS:-"link_receiver neighbor_receiver boundary_forwarder neighbor_transmitter timing_forward_path timing_station_path
-    timing_station_edges"}
+UNITS=${UNITS:-"link_receiver neighbor_receiver receiver_at_pins boundary_forwarder neighbor_transmitter timing_forward_path
+    timing_station_path timing_station_edges"}
+# word clocks a third faster than their 120 MHz
+WORD_MHZ=${WORD_MHZ:-160.0}
 OUT=${BUILD:-$HERE/../../../../build/link}/timing/seed$SEED
 mkdir -p "$OUT"
 export TMPDIR=/tmp
 
-cat > "$OUT/clocks.py" <<'PY'
-for name, mhz in (("clk_word", 181.8), ("clk_word_left", 181.8), ("clk_word_right", 181.8),
+cat > "$OUT/clocks.py" <<PY
+for name, mhz in (("clk_word", $WORD_MHZ), ("clk_word_left", $WORD_MHZ), ("clk_word_right", $WORD_MHZ),
                   ("clk_edge", 240.0), ("clk_edge_right", 240.0), ("clk_core", 111.1)):
     if name in ctx.nets:
         ctx.addClock(name, mhz)
@@ -54,6 +56,12 @@ for unit in $UNITS; do
         neighbor_receiver)
             PARAMETERS="chparam -set EMPTY_STATIONS 0 link_receiver;"
             run neighbor_receiver link_receiver "$RTL/link_receiver.v $RTL/crc7.v $HERE/timing_io_stubs.v" ;;
+        receiver_at_pins)
+            # The neighbor receiver with its deserializers at their pins.
+            PARAMETERS="chparam -set EMPTY_STATIONS 0 link_receiver;"
+            PRE_PLACE="--pre-place $HERE/receiver_pins.py"
+            POST_ROUTE="--post-route $HERE/path_delays.py"
+            run receiver_at_pins link_receiver "$RTL/link_receiver.v $RTL/crc7.v $HERE/timing_io_stubs.v" ;;
         boundary_forwarder)
             run boundary_forwarder boundary_forwarder "$RTL/boundary_forwarder.v" ;;
         neighbor_transmitter)
