@@ -82,3 +82,79 @@ Hold and minimum delays of the cross-clock paths are not reported. The placement
 context, so the routed design will differ, and the runs say nothing about skew between the
 link PLL clock nets. The asynchronous paths from the control domain into the core (the staged
 table entry, 160 bits held by the handshake) are not bounded by any window.
+
+## Register bus: configuration copies and status synchronizers
+
+The routed A showed a control-to-left-word path from the register bus's
+`edge_right_value` into the forwarder's edge compare, with no synchronizer.
+The four `CONFIG` fields now reach their units through copies in the unit's
+domain: `EDGE_LEFT` and `EDGE_RIGHT` in `clk_word_left`, `ETA_REGION` and
+`SECTOR_PARITY` in `clk_core`. Every `CONFIG` write, and the end of a control
+reset, flips a toggle. Each domain passes the toggle through two flip-flops
+and loads all of its fields at the edge after it sees the change, three to
+four cycles of its clock after the write. The bus unit test checks that the
+copies change only on edges of their own clock; a copy of `EDGE_LEFT` clocked
+by `clk_ctrl` fails it (`FAIL ... CONFIG copies change on their own clock
+edges`, tried once and removed).
+
+Other control-domain values that reach another domain without a synchronizer:
+
+- `spy_post_trigger` (`SPY_CONTROL`) is read by the spy buffer in
+  `clk_word_left` when a `SPY_STOP` command is applied. The command passes a
+  synchronized toggle, so the value is stable only if `SPY_CONTROL` is written
+  before `SPY_STOP` and not while a stop is pending. The interface document
+  does not state that order.
+- `output_running` from the clock sequencer was sampled directly by both
+  neighbor transmitters in `clk_word_left`, by two registers at once. It now
+  passes a two-flop synchronizer in the transmitter, as in the output
+  transmitter.
+
+The table commit and the rank write are held by their request and
+acknowledge handshakes, the resync is stretched and synchronized in the top
+level, and the spy buffer's read side runs on `clk_ctrl`.
+
+### Status synchronizers
+
+The 48 Gray counters, the taps and the rotations had two flip-flops per bit in
+the control domain (1,164 flip-flops), although the bus reads one counter per
+cycle and one link per register read. The first stage stays per bit. The
+counters' first stage is held while their domain is frozen, from the cycle of
+the reset request on, because its input is one cycle younger than that of the
+old second stage. The second stage now sits behind the multiplexers: one 8-bit
+register and a live flag for the counter that the scan reads next, and the
+fetch's `read_value` register for the taps and rotations, which is loaded
+five cycles after the fetch sets the address. The counters test, with link and
+core resets during counting, passes with six simulator seeds.
+
+`synth_ecp5 -nowidelut` of `register_bus` alone, with `nextpnr-ecp5
+--out-of-context --pack-only` for the LUT sites:
+
+| Register bus | LUT4 | CCU2C | FF | DPR16X4 | EBR | LUT sites after packing |
+|---|---:|---:|---:|---:|---:|---:|
+| main (c70217d) | 1,516 | 126 | 1,862 | 6 | 1 | 1,882 |
+| with the `CONFIG` copies (ff62bbe) | 1,535 | 126 | 1,891 | 6 | 1 | 1,901 |
+| one stage per bit (3bad9a3) | 1,648 | 126 | 1,318 | 6 | 1 | 2,014 |
+
+The flip-flops fall by 544, but the LUT count rose by about 110. Variants of
+the same logic (the next counter index from a register, the old two-stage taps)
+gave 1,586 to 1,648 LUT4, so most of the rise is in how ABC maps the read and
+counter multiplexers, not in added function. The rest of the bus is its
+function: the SPI framing, a 32-bit read multiplexer over about 600 bits of
+registers and status, the counter scan and the table staging.
+
+Out of context with `UNITS="register_bus rtl/shell/register_bus.v clk_ctrl:66.67
+clk_word_left:160 clk_core:106.67" rtl/shell/tests/ctrl/unit_timing.sh DIR SEED`
+at 3bad9a3 the bus meets every clock with all three seeds. The worst
+`clk_ctrl` path runs from the address register through the write decode into
+a staging register's enable (seed 1), or through the read multiplexer into
+`read_value` (seeds 2 and 3).
+
+| Register bus | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| `clk_ctrl` (target 66.67 MHz), before | 113.0 | 113.6 | 116.1 |
+| `clk_ctrl`, after | 127.8 | 127.6 | 127.6 |
+| `clk_word_left` copies (target 160 MHz) | 422.8 | 474.8 | 534.2 |
+| `clk_core` copies (target 106.67 MHz) | 660.1 | 591.4 | 698.3 |
+| `clk_ctrl` to the copies, longest | 1.26 ns | 1.45 ns | 1.39 ns |
+
+Hold and the routed copies in the full design were not checked.

@@ -117,3 +117,123 @@ deserializer paths to 10.3 to 10.9 ns. The ways out are a left-side bank for
 the neighbor transmit pairs (bank 7 has about 11 spare pairs), one more word
 cycle of forwarder latency, or a rising-edge launch into the right clock with
 a specification change.
+
+## Sequential tap scan and the hand-over at 160 MHz
+
+The receiver counted matches for all twelve rotations of every pair in
+parallel: twelve 7-bit hit counters, twelve pattern compares of a 20-bit view
+and a 12-to-1 count multiplexer per pair, 36 counters per receiver. The scan
+now sets all three pairs to one rotation at a time (`scan_rotation`) and
+counts through the pair's own elastic buffer, whose frame-check registers
+hold words 0 and 1 of that rotation at the end of word phase 0. Each pair keeps
+one hit counter and compares it with the largest and second-largest counts
+after each dwell, so the four-to-one rule and the run tracking are unchanged.
+The history register shrinks from four nibbles to two, because only the
+elastic buffer reads it now.
+
+Sizes with `yosys synth_ecp5 -nowidelut` of each unit alone and
+`nextpnr-ecp5 --out-of-context --pack-only`, before (main at c70217d) and
+after (845395e):
+
+| Unit | LUT4 | CCU2C | FF | LUT sites after packing |
+|---|---:|---:|---:|---:|
+| station receiver, before | 1,026 | 245 | 819 | 1,778 |
+| station receiver, after | 563 | 110 | 505 | 909 |
+| neighbor receiver, before | 943 | 245 | 819 | 1,695 |
+| neighbor receiver, after | 549 | 110 | 505 | 895 |
+| neighbor transmitter, before | 32 | 0 | 40 | 33 |
+| neighbor transmitter, after (running IDLE label) | 40 | 0 | 48 | 41 |
+
+A neighbor receiver with its transmitter takes 936 LUT sites against the
+estimate of 950, and the six receivers save about 5,100 sites out of context.
+The receiver's CRC-error and realignment counts also wrap now instead of
+saturating, since the register bus builds its 32-bit counts from their low
+bytes.
+
+The scan takes 65 crossings per rotation (64 counted and one for the change
+of rotation), 788 per setting with the tap step and its two settling
+crossings, and aligns a receiver 25,282 crossings after its reset in
+`receiver_nominal` (2,530 before), with the same taps (40, 40, 40 against an
+eye centre of 41.7) and the same delivery latency. Against the relock limit
+of 50 ms this is 0.63 ms, and the specification's relock budget becomes about
+5.7 ms. The top-level clock-loss tests measure the return (1 ms of good-edge
+qualification, a PLL model that locks in 20 us, then divider check, scan,
+delineation and pipeline fill):
+
+```
+PASS clock loss 0: output L flagged idle within 50 us: 696 frames while stopped, 696 flagged, first after 42.6 us
+PASS clock loss 0: output running again within 50000 us: 1705.2 us after the clock returned
+```
+
+(`make -C tb test-clock_loss_stopped_low VARIANT=B` at 3bad9a3 with the
+counter change of 845395e; `clock_loss_stopped_high` gives the same figures.)
+The unit testbench's timeline now follows a named scan length (`SCAN`,
+25,600 crossings). The forwarder and chain testbenches use their receivers
+only to decode IDLE and EMPTY frames before any traffic, so they scan with a
+dwell of four crossings (`DWELL_CROSSINGS`, and `MIN_MATCHES` of four).
+Top-level tests take longer for the longer scan: `make -C tb ci VARIANT=A
+JOBS=3` ran in 17.6 minutes against 11.2 on main.
+
+### Hand-over path
+
+In the routed A (a60d319) the right word clock, 105.2 MHz, is set by the path
+from a neighbor deserializer to the receiver's hand-over CRC register (9.5 ns),
+and B's reaches 109.8 MHz. That path has no spare word cycle at the late end
+of the receive range. A first bit 13.0 ns late puts the
+last bit of word 2 at the pins at 38.0 ns, and for rotations 9 to 11 its last
+one to three bits per pair reach the IDDRX2F output only at the word edge at
+50.0 ns (start of word phase 0 of crossing `r+2`). The hand-over register is
+loaded at 58.3 ns and the core takes it at 62.5 ns. A register between the
+deserializer and the hand-over would load it at 66.7 ns, after that core edge,
+and the next core edge that could take it (75.0 ns) adds a tick, 12.5 ns,
+against the 4.2 ns of margin that variant A has to its latency limit. Giving
+the late bits a register stage of their own would instead shift the receive
+range three bits earlier, to 18.1 ns early and 6.75 ns late, and the neighbor
+link would then keep slot `r+3` only through 14.75 ns of cable instead of
+21.0 ns. Neither was done, and the latency is unchanged.
+
+Restructuring the check within the cycle gains nothing. The syndrome bits that
+the late bits touch still need the rotation select, an XOR of up to five
+inputs and the seven-bit zero test, four to five LUT levels as now. The route
+from the pins is what sets the routed figure. Out of context with the
+deserializer stand-ins held at the pins of the left neighbor link (rows 11, 14
+and 17 of the right edge, `receiver_pins.py`) the hand-over registers are
+reached as follows.
+
+`UNITS="link_receiver neighbor_receiver receiver_at_pins neighbor_transmitter"
+make -C rtl/shell/tests/link timing` at bf944cc, word clocks constrained at
+160 MHz, routed figures and the worst routed path of each run:
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|
+| station receiver | 205.6 MHz | 208.2 MHz | 216.9 MHz | rotation register into the elastic buffer's `ahead_pair` (seeds 1, 2), run length into the longest-run enables (seed 3) |
+| neighbor receiver | 216.7 MHz | 199.0 MHz | 218.5 MHz | `ahead_pair` into `handover_crc_ok` (seed 1), rotation into `ahead_pair` (seed 2), hit count into the second-largest count (seed 3) |
+| neighbor receiver, deserializers at the pins | 202.1 MHz | 199.2 MHz | 194.6 MHz | rotation into `ahead_pair` (seed 1), largest count into the found rotation's enable (seed 2), hit count into the second-largest count (seed 3) |
+| neighbor transmitter | 259.2 MHz | 271.2 MHz | 274.3 MHz | `label_last` into the IDLE word |
+
+```
+receiver_at_pins seed 1: PATH handover_crc_ok                          4.92 ns
+receiver_at_pins seed 2: PATH handover_crc_ok                          4.98 ns
+receiver_at_pins seed 3: PATH handover_crc_ok                          5.03 ns
+link_receiver seed 1: PATH handover_crc_ok                          4.66 ns
+```
+
+With the deserializers at their pins, the path into the hand-over CRC register
+takes 4.92 to 5.03 ns against 6.25 ns, and 4.41 to 4.66 ns in the unpinned
+station receiver. The routed 9.5 ns on this path therefore comes from a
+receiver placed away from its pins, which the shell floorplan has to prevent.
+The word-to-core transfers take 1.11 to 1.39 ns against their 3.17 ns window.
+The neighbor transmitter's falling-edge launch into the right word clock takes
+0.97 to 1.14 ns of 4.17 ns.
+
+### Not checked
+
+- The deserializer stand-ins are fabric registers. The IDDRX2F output timing
+  and the I/O cells were not timed, and hold was not reported.
+- The receiver at its pins was timed alone. In the design its `rx_*` registers
+  feed the core, and only `flow/xclock_check.py` bounds that transfer on a
+  routed design. No full place and route was run.
+- The top-level `divider_random_parity` test was stopped before its first seed
+  ended, for time; every other test of `make -C tb full VARIANT=A` ran at
+  271ccd8. `resync_edge_traffic` and `forwarder_lag` fail as listed in the
+  known issues; the two clock-loss tests pass.
