@@ -206,10 +206,10 @@ Bits     Field                Reset    Meaning
 =======  ===================  =======  =============================================
 
 A write reaches the forwarder's copy of the edges in the left word domain
-three to four word cycles after its last bit is sampled, and the core's copy of
-``ETA_REGION`` and ``SECTOR_PARITY`` three to four core cycles after it. Each
-copy takes all of its fields at one edge. The copies are not aligned to a
-crossing. The model defines the frames only for crossings in which they did
+within two control cycles and four word cycles after its last bit is sampled,
+and the core's copy of ``ETA_REGION`` and ``SECTOR_PARITY`` within two control
+cycles and four core cycles. Each copy takes all of its fields at one edge.
+The copies are not aligned to a crossing. The model defines the frames only for crossings in which they did
 not change, so they are written while the output is not running.
 
 Table commits

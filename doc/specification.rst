@@ -1138,9 +1138,9 @@ case's own tracks use them.
 
 The default preamble of 400 ``EMPTY`` slots is shorter than a full tap scan of
 32 settings by 12 rotations by 65 crossings. A testbench that runs the full
-scan needs a preamble of at least 25,300 slots, and a resync in a case leaves every link
-present, so a testbench whose receivers realign after a resync must mark
-those slots as not aligned.
+scan needs a preamble of at least 25,300 slots, and a resync in a case leaves
+every link present, so a testbench whose receivers realign after a resync
+must mark those slots as not aligned.
 
 ``runs/model-stats.md`` holds the efficiencies from seven runs of 200,000
 crossings. With the default timing spread, A reports 99.7 % of muons in their
