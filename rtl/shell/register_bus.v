@@ -4,6 +4,8 @@ module register_bus #(
 ) (
     input  wire          clk_ctrl,
     input  wire          ctrl_reset,
+    input  wire          clk_word_left,
+    input  wire          clk_core,
 
     // SPI, mode 0
     input  wire          spi_sclk,
@@ -30,11 +32,11 @@ module register_bus #(
     input  wire [15:0]   lock_retries,
     input  wire [15:0]   divider_retries,
 
-    // configuration
-    output wire [7:0]    edge_left,
-    output wire [7:0]    edge_right,
-    output wire [3:0]    eta_region,
-    output wire          sector_parity,
+    // configuration, copied into the domain of its unit
+    output reg  [7:0]    edge_left,                // clk_word_left
+    output reg  [7:0]    edge_right,               // clk_word_left
+    output reg  [3:0]    eta_region,               // clk_core
+    output reg           sector_parity,            // clk_core
 
     // table commit to the core, stable while the request is high
     output reg           table_commit_request,
@@ -238,10 +240,12 @@ module register_bus #(
         end
 
     // STATUS INPUTS
-    reg [5:0]   aligned_meta,   aligned_sync;
-    reg [125:0] taps_meta,      taps_sync;
-    reg [71:0]  rotations_meta, rotations_sync;
-    reg [383:0] counters_meta,  counters_sync;
+    // Taps and rotations have one synchronizer stage here. The fetch loads read_value, the
+    // second stage, five cycles after it sets the address, so only the read multiplexer lies
+    // between the two.
+    reg [5:0]   aligned_meta, aligned_sync;
+    reg [125:0] taps_meta;
+    reg [71:0]  rotations_meta;
     reg [1:0]   table_ack_sync;
     reg [1:0]   rank_ack_sync;
 
@@ -249,10 +253,7 @@ module register_bus #(
         aligned_meta   <= link_aligned;
         aligned_sync   <= aligned_meta;
         taps_meta      <= link_taps;
-        taps_sync      <= taps_meta;
         rotations_meta <= link_rotations;
-        rotations_sync <= rotations_meta;
-        counters_meta  <= link_counters;
         table_ack_sync <= {table_ack_sync[0], table_commit_acknowledge};
         rank_ack_sync  <= {rank_ack_sync[0], rank_write_acknowledge};
     end
@@ -282,10 +283,6 @@ module register_bus #(
 
     assign reset_request        = reset_request_bits;
     assign force_local          = force_local_bit;
-    assign edge_left            = edge_left_value;
-    assign edge_right           = edge_right_value;
-    assign eta_region           = eta_region_value;
-    assign sector_parity        = sector_parity_value;
     assign table_commit_select  = table_select;
     assign table_commit_address = table_address;
     assign table_commit_data    = table_data[143:0];
@@ -358,8 +355,8 @@ module register_bus #(
                     read_mux = table_data[fetch_table_word * 32 +: 32];
                 else if (fetch_address >= ADDRESS_LINK_FIRST && fetch_address <= ADDRESS_LINK_LAST)
                     read_mux = fetch_address[0] ?
-                        {aligned_sync[link_index], 19'd0, rotations_sync[link_index * 12 +: 12]} :
-                        {11'd0, taps_sync[link_index * 21 +: 21]};
+                        {aligned_sync[link_index], 19'd0, rotations_meta[link_index * 12 +: 12]} :
+                        {11'd0, taps_meta[link_index * 21 +: 21]};
                 else if (fetch_address >= ADDRESS_COUNTER_FIRST && fetch_address <= ADDRESS_COUNTER_LAST)
                     read_mux = counter_read_value;
                 else if (fetch_address >= ADDRESS_WINDOW_FIRST && fetch_address <= ADDRESS_WINDOW_LAST)
@@ -371,22 +368,27 @@ module register_bus #(
     // COUNTERS
     // One pass over the 48 counters takes about a microsecond and adds the change of each
     // synchronized Gray count, which stays below 256 at one count per crossing. A source
-    // restarts from zero in its domain reset. Its synchronized value is frozen from the
-    // cycle after the reset is requested until the reset is no longer seen, so the counts
+    // restarts from zero in its domain reset. Its first synchronizer stage is held from the
+    // cycle in which the reset is requested until the reset is no longer seen, so the counts
     // made before the reset are still added, and the first pass after it counts from zero.
-    reg [31:0] counter_memory [0:63];
-    reg [7:0]  counter_last   [0:47];
-    reg [47:0] restart;
-    reg [2:0]  held_last;
-    reg [2:0]  frozen_last;
-    reg [31:0] counter_data;
-    reg [5:0]  scan_index;
-    reg        clearing;
-    reg        write_back;
-    reg        clear_back;
-    reg        spi_back;
-    reg [5:0]  back_index;
-    reg [7:0]  back_delta;
+    // The second stage follows the counter multiplexer and takes only the counter that the
+    // scan reads next, with a flag that says whether its first stage was live.
+    reg [31:0]  counter_memory [0:63];
+    reg [7:0]   counter_last   [0:47];
+    reg [383:0] counters_held;
+    reg [7:0]   counter_sample;
+    reg         sample_live;
+    reg [47:0]  restart;
+    reg [2:0]   held_last;
+    reg [2:0]   frozen_last;
+    reg [31:0]  counter_data;
+    reg [5:0]   scan_index;
+    reg         clearing;
+    reg         write_back;
+    reg         clear_back;
+    reg         spi_back;
+    reg [5:0]   back_index;
+    reg [7:0]   back_delta;
 
     wire [2:0] frozen = held_last | reset_seen;
 
@@ -400,18 +402,24 @@ module register_bus #(
         for (counter = 0; counter < 48; counter = counter + 1) begin : counter_sync
             localparam [2:0] DOMAIN = counter_domain(counter);
             always @(posedge clk_ctrl)
-                if (!(|(frozen & DOMAIN)))
-                    counters_sync[8 * counter +: 8] <= counters_meta[8 * counter +: 8];
+                if (!(|((reset_held | reset_seen) & DOMAIN)))
+                    counters_held[8 * counter +: 8] <= link_counters[8 * counter +: 8];
         end
     endgenerate
 
     wire [5:0] counter_index   = fetch_address[5:0];
     wire       counter_granted = counter_pending && !(write_back && back_index == counter_index);
     wire [5:0] memory_index    = counter_granted ? counter_index : scan_index;
-    wire [7:0] binary_now      = gray_to_binary(counters_sync[scan_index * 8 +: 8]);
-    // The synchronized value turns live one cycle after the freeze ends.
+    wire [5:0] sample_index    = ctrl_reset || scan_index == 6'd47 ? 6'd0 : scan_index + 6'd1;
+    wire [7:0] binary_now      = gray_to_binary(counter_sample);
     wire       source_frozen   = |((frozen | frozen_last) & counter_domain(scan_index));
-    wire       from_zero       = restart[scan_index] && !source_frozen;
+    wire       from_zero       = restart[scan_index] && sample_live && !source_frozen;
+
+    always @(posedge clk_ctrl)
+        if (ctrl_reset || !counter_granted) begin
+            counter_sample <= counters_held[sample_index * 8 +: 8];
+            sample_live    <= !(|((frozen | frozen_last) & counter_domain(sample_index)));
+        end
 
     always @(posedge clk_ctrl)
         counter_data <= counter_memory[memory_index];
@@ -459,6 +467,41 @@ module register_bus #(
                 counter_read_value <= counter_data;
         end
 
+    // CONFIGURATION COPIES
+    // Every CONFIG write, and the end of a control reset, flips a toggle. Each domain loads the
+    // held fields once the toggle has passed its two-flop synchronizer, so a copy never mixes
+    // old and new bits. The fields stand for a whole SPI write before they can change again.
+    reg       config_toggle = 1'b0;
+    reg       reset_last    = 1'b1;
+    reg [2:0] config_word   = 3'b000;
+    reg [2:0] config_core   = 3'b000;
+
+    always @(posedge clk_ctrl)
+        reset_last <= ctrl_reset;
+
+    initial begin
+        edge_left     = 8'h10;
+        edge_right    = 8'hF0;
+        eta_region    = 4'd0;
+        sector_parity = 1'b0;
+    end
+
+    always @(posedge clk_word_left) begin
+        config_word <= {config_word[1:0], config_toggle};
+        if (config_word[2] != config_word[1]) begin
+            edge_left  <= edge_left_value;
+            edge_right <= edge_right_value;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        config_core <= {config_core[1:0], config_toggle};
+        if (config_core[2] != config_core[1]) begin
+            eta_region    <= eta_region_value;
+            sector_parity <= sector_parity_value;
+        end
+    end
+
     // REGISTER ACCESS
     always @(posedge clk_ctrl)
         if (ctrl_reset) begin
@@ -498,6 +541,9 @@ module register_bus #(
             spy_arm     <= 1'b0;
             spy_trigger <= 1'b0;
 
+            if (reset_last)
+                config_toggle <= ~config_toggle;
+
             // writes
             if (write_strobe) begin
                 if (write_refused)
@@ -524,6 +570,7 @@ module register_bus #(
                                 blocked <= 1'b0;
                         end
                         ADDRESS_CONFIG: begin
+                            config_toggle       <= ~config_toggle;
                             edge_left_value     <= write_data[7:0];
                             edge_right_value    <= write_data[15:8];
                             eta_region_value    <= write_data[19:16];
