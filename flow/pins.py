@@ -30,8 +30,8 @@ PORTS = [
     ("board_reset_n", 1, "in", "LVCMOS33", {3}),
     ("station_rx_p", 12, "in", "LVDS25", {6}),
     ("neighbor_rx_p", 6, "in", "LVDS25", {2}),
-    ("neighbor_tx_p", 6, "out", "LVDS25", {2}),
-    ("sorter_tx_p", 6, "out", "LVDS25", {6}),
+    ("neighbor_tx_p", 6, "out", "LVDS25", {6}),
+    ("sorter_tx_p", 6, "out", "LVDS25", {2}),
     ("match_tx_p", 4, "out", "LVDS25", {7}),
 ]
 PORTS += [("sram_a_" + name, width, direction, "LVCMOS33", {0, 1})
@@ -54,6 +54,18 @@ CLOCK_FUNCTION = re.compile(r"PCLK|GPLL")
 
 # nextpnr derives no clock through the fabric reference selector of mtf_clocks (instance clocks)
 CLOCK_NETS = {"clocks.clk_reference": 40.0}
+
+# RANK PATH
+# The rank bits and the clock of each SRAM sit at the end of its bank nearest the sorter
+# link, on the first pins of that bank in the order given, clock-function pins left out.
+RANK_BITS = ["clk"] + ["dq[%d]" % index for index in range(7)]
+RANK_ENDS = {
+    "sram_a_": (1, "right end of bank 1", lambda p: (-p["col"], p["pio"])),
+    "sram_b_": (3, "upper end of bank 3", lambda p: (p["row"], p["pio"])),
+}
+# Every rank data pin must lie this many tiles or fewer (rows plus columns) from every
+# sorter pin, so that the rank path stays on one side of the device.
+RANK_REACH_TILES = 55
 
 
 def database_root():
@@ -162,36 +174,40 @@ def assign(pins):
     plan["clk_machine_p"] = function_ball("ULC_GPLL0T_IN")
     plan["clk_osc"] = function_ball("PCLKT0_0")
 
-    # Station links and sorter link, bank 6
+    # Station links and neighbor outputs, bank 6
     rows = group_rows(6)
     for index in range(12):
         plan["station_rx_p[%d]" % index] = site(6, rows[index], "C")
     for index in range(6):
-        plan["sorter_tx_p[%d]" % index] = site(6, rows[4 + index], "A")
+        plan["neighbor_tx_p[%d]" % index] = site(6, rows[4 + index], "A")
 
-    # Neighbor links, bank 2
+    # Sorter link and neighbor inputs, bank 2
     rows = group_rows(2)
     for index in range(6):
+        plan["sorter_tx_p[%d]" % index] = site(2, rows[index], "A")
         plan["neighbor_rx_p[%d]" % index] = site(2, rows[index], "C")
-        plan["neighbor_tx_p[%d]" % index] = site(2, rows[index], "A")
 
     # Match link, bank 7
     rows = group_rows(7)
     for index in range(4):
         plan["match_tx_p[%d]" % index] = site(7, rows[1 + index], "A")
 
-    # SRAM A, top banks from the middle outwards
-    top = plain(1, lambda p: p["col"]) + plain(0, lambda p: -p["col"])
     sram_bits = [bit for name, width, _ in SRAM_SIGNALS for bit in port_bits(name, width)]
-    for bit, ball in zip(sram_bits, top):
+    other_bits = [bit for bit in sram_bits if bit not in RANK_BITS]
+
+    # SRAM A, rank bits and clock at the right end of bank 1, the rest leftwards into bank 0
+    top = plain(1, RANK_ENDS["sram_a_"][2]) + plain(0, lambda p: -p["col"])
+    for bit, ball in zip(RANK_BITS + other_bits, top):
         plan["sram_a_" + bit] = ball
 
-    # SRAM B fills bank 4 and continues up bank 3, then SPI and reset
+    # SRAM B, rank bits and clock at the upper end of bank 3, then down bank 3 and into
+    # bank 4, which it fills. SPI and reset take the lower end of bank 3.
+    right = plain(3, RANK_ENDS["sram_b_"][2])
     bottom = plain(4, lambda p: (p["col"], p["pio"]))
-    bottom += plain(3, lambda p: (-p["row"], p["pio"]))
-    for bit, ball in zip(sram_bits, bottom):
+    in_bank3 = len(sram_bits) - len(bottom)
+    for bit, ball in zip(RANK_BITS + other_bits, right[:in_bank3] + bottom):
         plan["sram_b_" + bit] = ball
-    rest = bottom[len(sram_bits):]
+    rest = right[in_bank3:]
     for name, ball in zip(["spi_sclk", "spi_cs_n", "spi_mosi", "spi_miso", "board_reset_n"], rest):
         plan[name] = ball
 
@@ -352,6 +368,39 @@ def check(pins, path):
     for name in net_frequency:
         if name not in CLOCK_NETS:
             faults.append("FREQUENCY on unknown net %s" % name)
+
+    # LVDS data inputs leave the A/B pairs to the outputs
+    for name, width, direction, standard, _ in PORTS:
+        if standard != "LVDS25" or direction != "in" or name in CLOCK_PORTS:
+            continue
+        for bit in port_bits(name, width):
+            ball = locate.get(bit)
+            if ball in by_ball and by_ball[ball]["pio"] != "C":
+                faults.append("%s: ball %s (%s) is not the C pin of a C/D pair" % (bit, ball, by_ball[ball]["pad"]))
+
+    # Rank bits and clock at the end of their bank
+    for prefix, (bank, where, key) in RANK_ENDS.items():
+        chosen = [p for p in pins if p["bank"] == bank and not CLOCK_FUNCTION.search(p["function"])]
+        end = {p["ball"] for p in sorted(chosen, key=key)[:len(RANK_BITS)]}
+        for bit in RANK_BITS:
+            ball = locate.get(prefix + bit)
+            if ball in by_ball and ball not in end:
+                faults.append("%s%s: ball %s (%s) is not among the %d pins at the %s"
+                              % (prefix, bit, ball, by_ball[ball]["pad"], len(RANK_BITS), where))
+
+    # Rank path within reach of the sorter pins
+    sorter = [by_ball[locate[bit]] for bit in port_bits("sorter_tx_p", 6) if locate.get(bit) in by_ball]
+    for prefix in RANK_ENDS:
+        for bit in RANK_BITS[1:]:
+            ball = locate.get(prefix + bit)
+            if ball not in by_ball:
+                continue
+            pin = by_ball[ball]
+            for target in sorter:
+                tiles = abs(pin["row"] - target["row"]) + abs(pin["col"] - target["col"])
+                if tiles > RANK_REACH_TILES:
+                    faults.append("%s%s: ball %s is %d tiles from sorter pin %s, more than %d"
+                                  % (prefix, bit, ball, tiles, target["ball"], RANK_REACH_TILES))
 
     # SRAM B fills bank 4 before it may use bank 3
     bank4_free = [p["ball"] for p in pins if p["bank"] == 4 and p["ball"] not in owner]

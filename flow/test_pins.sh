@@ -30,9 +30,37 @@ ball=$(sed -n 's/^LOCATE COMP "sram_a_addr\[1\]" SITE "\([A-Z0-9]*\)";/\1/p' $go
 sed "s/^LOCATE COMP \"sram_a_addr\[0\]\" SITE \"[A-Z0-9]*\";/LOCATE COMP \"sram_a_addr[0]\" SITE \"$ball\";/" $good > $work/ball_twice.lpf
 expect $work/ball_twice.lpf 1 "ball $ball used by"
 
-# Sorter output on the free complement pin J3 of bank 6
-sed 's/^LOCATE COMP "sorter_tx_p\[0\]" SITE "[A-Z0-9]*";/LOCATE COMP "sorter_tx_p[0]" SITE "J3";/' $good > $work/lvds_not_a.lpf
-expect $work/lvds_not_a.lpf 1 "sorter_tx_p\[0\]: ball J3 (PL47B) has no true LVDS output"
+# Neighbor output on the free complement pin J3 of bank 6
+sed 's/^LOCATE COMP "neighbor_tx_p\[0\]" SITE "[A-Z0-9]*";/LOCATE COMP "neighbor_tx_p[0]" SITE "J3";/' $good > $work/lvds_not_a.lpf
+expect $work/lvds_not_a.lpf 1 "neighbor_tx_p\[0\]: ball J3 (PL47B) has no true LVDS output"
+
+# Sorter output back on the left side, on the free A pin H3 of bank 6
+sed 's/^LOCATE COMP "sorter_tx_p\[0\]" SITE "[A-Z0-9]*";/LOCATE COMP "sorter_tx_p[0]" SITE "H3";/' $good > $work/sorter_left.lpf
+expect $work/sorter_left.lpf 1 "sorter_tx_p\[0\]: ball H3 is in bank 6, the plan allows bank 2"
+
+# Neighbor input on the free A pin K22 of bank 2
+sed 's/^LOCATE COMP "neighbor_rx_p\[0\]" SITE "[A-Z0-9]*";/LOCATE COMP "neighbor_rx_p[0]" SITE "K22";/' $good > $work/input_on_a.lpf
+expect $work/input_on_a.lpf 1 "neighbor_rx_p\[0\]: ball K22 (PR41A) is not the C pin"
+
+# swap LPF FIRST SECOND: the two ports trade balls
+swap() {
+    first=$(sed -n "s/^LOCATE COMP \"$2\" SITE \"\([A-Z0-9]*\)\";/\1/p" $1)
+    second=$(sed -n "s/^LOCATE COMP \"$3\" SITE \"\([A-Z0-9]*\)\";/\1/p" $1)
+    sed -e "s/^\(LOCATE COMP \"$2\" SITE \)\"[A-Z0-9]*\";/\1\"$second\";/" \
+        -e "s/^\(LOCATE COMP \"$3\" SITE \)\"[A-Z0-9]*\";/\1\"$first\";/" $1
+}
+
+# A rank bit of SRAM A away from the right end of bank 1
+swap $good 'sram_a_dq\[3\]' 'sram_a_addr\[5\]' > $work/rank_a_moved.lpf
+expect $work/rank_a_moved.lpf 1 "sram_a_dq\[3\]: ball [A-Z0-9]* ([A-Z0-9]*) is not among the 8 pins at the right end of bank 1"
+
+# The clock of SRAM B away from the upper end of bank 3
+swap $good 'sram_b_clk' 'sram_b_addr\[10\]' > $work/clock_b_moved.lpf
+expect $work/clock_b_moved.lpf 1 "sram_b_clk: ball [A-Z0-9]* ([A-Z0-9]*) is not among the 8 pins at the upper end of bank 3"
+
+# A sorter pair on the free A pin K23 of group 7, out of reach of SRAM A's rank bits
+sed 's/^LOCATE COMP "sorter_tx_p\[5\]" SITE "[A-Z0-9]*";/LOCATE COMP "sorter_tx_p[5]" SITE "K23";/' $good > $work/out_of_reach.lpf
+expect $work/out_of_reach.lpf 1 "sram_a_dq\[6\]: ball [A-Z0-9]* is 58 tiles from sorter pin K23, more than 55"
 
 # LVCMOS33 on a 2.5 V bank
 sed 's/^IOBUF PORT "match_tx_p\[0\]" IO_TYPE=LVDS;/IOBUF PORT "match_tx_p[0]" IO_TYPE=LVCMOS33;/' $good > $work/wrong_standard.lpf
