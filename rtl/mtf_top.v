@@ -298,20 +298,25 @@ module mtf_top #(
 
     // CROSSING LABEL IN THE WORD DOMAIN
     // The core's label changes at crossing boundaries and names the frame received
-    // HANDOVER_CROSSINGS slots before, so the left word domain samples it in word phase 1
-    // and loads the label of the next crossing at its start.
+    // HANDOVER_CROSSINGS slots before. The falling left word edge in the middle of word
+    // phase 1 takes it 12.5 ns after it changes, and the label of the next crossing is
+    // loaded at the start of that crossing.
     localparam HANDOVER_CROSSINGS = 3;
 
     reg [3:0]  lc_word, crossing_label_left;
 
-    always @(posedge clk_word_left) begin
+    always @(negedge clk_word_left)
         if (word_phase_left == 2'd1)
             lc_word <= lc;
+
+    always @(posedge clk_word_left)
         if (word_phase_left == 2'd2)
             crossing_label_left <= lc_word + HANDOVER_CROSSINGS + 1;
-    end
 
     // BOUNDARY FORWARDER AND NEIGHBOR TRANSMITTERS
+    // The neighbor outputs share bank 6 with the station inputs, so both transmitters
+    // serialize on the left clocks. Their half-word launch on the falling edge is then a
+    // half-cycle path of the left word clock.
     wire        left_send, right_send;
     wire [11:0] left_word, right_word;
     wire [3:0]  send_label;
@@ -349,9 +354,9 @@ module mtf_top #(
         .send_label        (send_label),
         .send              (left_send),
         .send_word         (left_word),
-        .clk_edge_right    (clk_edge_right),
-        .clk_word_right    (clk_word_right),
-        .link_reset_right  (link_reset_right),
+        .clk_edge_right    (clk_edge_left),
+        .clk_word_right    (clk_word_left),
+        .link_reset_right  (link_reset_left),
         .pad               (neighbor_tx_p[2:0])
     );
 
@@ -363,9 +368,9 @@ module mtf_top #(
         .send_label        (send_label),
         .send              (right_send),
         .send_word         (right_word),
-        .clk_edge_right    (clk_edge_right),
-        .clk_word_right    (clk_word_right),
-        .link_reset_right  (link_reset_right),
+        .clk_edge_right    (clk_edge_left),
+        .clk_word_right    (clk_word_left),
+        .link_reset_right  (link_reset_left),
         .pad               (neighbor_tx_p[5:3])
     );
 
@@ -380,8 +385,10 @@ module mtf_top #(
     end
 
     // SRAM PORTS
+    // Both ports and the sorter transmitter run on the right word clock, because the rank
+    // bits of both SRAMs and the sorter link sit on the right side of the device.
     wire [17:0] rank_data_a, rank_data_b;
-    wire        rank_valid_a_slot0, rank_valid_a_slot1, rank_valid_b_slot0, rank_valid_b_slot1;
+    wire        rank_next_a_slot0, rank_next_a_slot1, rank_next_b_slot0;
     wire        rank_write_request, rank_write_acknowledge, write_outstanding;
     wire [21:0] rank_write_address;
     wire [17:0] rank_write_data;
@@ -391,16 +398,18 @@ module mtf_top #(
     wire [17:0] write_slot_data;
 
     sram_port #(.ROLE("A")) sram_a (
-        .clk_word              (clk_word_left),
-        .link_reset            (link_reset_left),
-        .word_phase            (word_phase_left),
+        .clk_word              (clk_word_right),
+        .link_reset            (link_reset_right),
+        .word_phase            (word_phase_right),
         .out_rank_valid        (out_rank_valid),
         .out_cc                (out_cc),
         .slot0_address         (out_rank_address[21:0]),
         .slot1_address         (out_rank_address[65:44]),
         .rank_data             (rank_data_a),
-        .rank_valid_slot0      (rank_valid_a_slot0),
-        .rank_valid_slot1      (rank_valid_a_slot1),
+        .rank_valid_slot0      (),
+        .rank_valid_slot1      (),
+        .rank_next_slot0       (rank_next_a_slot0),
+        .rank_next_slot1       (rank_next_a_slot1),
         .write_request         (rank_write_request),
         .write_address         (rank_write_address),
         .write_data            (rank_write_data),
@@ -425,16 +434,18 @@ module mtf_top #(
     );
 
     sram_port #(.ROLE("B")) sram_b (
-        .clk_word              (clk_word_left),
-        .link_reset            (link_reset_left),
-        .word_phase            (word_phase_left),
+        .clk_word              (clk_word_right),
+        .link_reset            (link_reset_right),
+        .word_phase            (word_phase_right),
         .out_rank_valid        (out_rank_valid),
         .out_cc                (out_cc),
         .slot0_address         (out_rank_address[43:22]),
         .slot1_address         (22'd0),
         .rank_data             (rank_data_b),
-        .rank_valid_slot0      (rank_valid_b_slot0),
-        .rank_valid_slot1      (rank_valid_b_slot1),
+        .rank_valid_slot0      (),
+        .rank_valid_slot1      (),
+        .rank_next_slot0       (rank_next_b_slot0),
+        .rank_next_slot1       (),
         .write_request         (1'b0),
         .write_address         (22'd0),
         .write_data            (18'd0),
@@ -458,16 +469,46 @@ module mtf_top #(
         .sram_dq               (sram_b_dq)
     );
 
-    // SORTER AND MATCH TRANSMITTER
+    // SORTER AND MATCH TRANSMITTERS
     // A frame of an incomplete pass goes out as flagged idle, like every frame before the
-    // output runs.
-    wire        spy_strobe;
-    wire [3:0]  spy_label;
-    wire [15:0] spy_cc;
+    // output runs. The sorter link is on the right side with the rank reads, the match link
+    // on the left. Each side takes its own copy of the core record.
     wire [71:0] spy_sorter_frame;
+    wire [15:0] spy_cc;
     wire [47:0] spy_match_frame;
 
-    output_transmitter #(.VARIANT(VARIANT)) transmitter (
+    output_transmitter #(.VARIANT(VARIANT), .SORTER_LINK(1), .MATCH_LINK(0)) sorter_transmitter (
+        .clk_word            (clk_word_right),
+        .clk_edge            (clk_edge_right),
+        .link_reset          (link_reset_right),
+        .word_phase          (word_phase_right),
+        .output_running      (output_running),
+        .out_rank_valid      (out_rank_valid && out_complete),
+        .out_label           (out_label),
+        .out_cc              (out_cc),
+        .out_error           (out_error),
+        .cand_valid          (out_cand_valid),
+        .sign                (out_sign),
+        .out_fit_valid       (out_fit_valid),
+        .phi5                (out_phi5),
+        .eta5                (out_eta5),
+        .phi_fine7           (out_phi_fine7),
+        .eta_fine5           (out_eta_fine5),
+        .rank_data_a         (rank_data_a),
+        .rank_next_a_slot0   (rank_next_a_slot0),
+        .rank_next_a_slot1   (rank_next_a_slot1),
+        .rank_data_b         (rank_data_b),
+        .rank_next_b_slot0   (rank_next_b_slot0),
+        .sorter_tx_p         (sorter_tx_p),
+        .match_tx_p          (),
+        .spy_strobe          (),
+        .spy_label           (),
+        .spy_cc              (),
+        .spy_sorter_frame    (spy_sorter_frame),
+        .spy_match_frame     ()
+    );
+
+    output_transmitter #(.VARIANT(VARIANT), .SORTER_LINK(0), .MATCH_LINK(1)) match_transmitter (
         .clk_word            (clk_word_left),
         .clk_edge            (clk_edge_left),
         .link_reset          (link_reset_left),
@@ -484,17 +525,17 @@ module mtf_top #(
         .eta5                (out_eta5),
         .phi_fine7           (out_phi_fine7),
         .eta_fine5           (out_eta_fine5),
-        .rank_data_a         (rank_data_a),
-        .rank_valid_a_slot0  (rank_valid_a_slot0),
-        .rank_valid_a_slot1  (rank_valid_a_slot1),
-        .rank_data_b         (rank_data_b),
-        .rank_valid_b_slot0  (rank_valid_b_slot0),
-        .sorter_tx_p         (sorter_tx_p),
+        .rank_data_a         (18'd0),
+        .rank_next_a_slot0   (1'b0),
+        .rank_next_a_slot1   (1'b0),
+        .rank_data_b         (18'd0),
+        .rank_next_b_slot0   (1'b0),
+        .sorter_tx_p         (),
         .match_tx_p          (match_tx_p),
-        .spy_strobe          (spy_strobe),
-        .spy_label           (spy_label),
+        .spy_strobe          (),
+        .spy_label           (),
         .spy_cc              (spy_cc),
-        .spy_sorter_frame    (spy_sorter_frame),
+        .spy_sorter_frame    (),
         .spy_match_frame     (spy_match_frame)
     );
 

@@ -47,7 +47,7 @@ VERILATOR_FLAGS := --binary --timing -j 0 --top-module tb_top -GVARIANT='"$(VARI
     -Wno-UNUSED -Wno-PINCONNECTEMPTY -Wno-SPECIFYIGN +define+TB_VARIANT_$(VARIANT) $(EXTRA_VERILATOR_FLAGS)
 BACKDOOR  ?= 1
 ifeq ($(TOP)$(BACKDOOR),rtl1)
-VERILATOR_FLAGS += +define+TB_TABLE_BACKDOOR +define+TB_PROBE_WORD_RESET=dut.link_reset_left \
+VERILATOR_FLAGS += +define+TB_TABLE_BACKDOOR +define+TB_PROBE_WORD_RESET=dut.link_reset_right \
     +define+TB_PROBE_DIVIDER_LEFT=dut.clocks.word_divider_left +define+TB_PROBE_DIVIDER_RIGHT=dut.clocks.word_divider_right \
     +define+TB_PROBE_SELECTION=dut.core.finder.selection
 endif

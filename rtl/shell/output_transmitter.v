@@ -1,9 +1,11 @@
 // Sorter and match link transmitters: frame packing, CRC-8 and the serializers.
 module output_transmitter #(
-    parameter VARIANT = "B"
+    parameter VARIANT     = "B",
+    parameter SORTER_LINK = 1,              // drive sorter_tx_p
+    parameter MATCH_LINK  = 1               // drive match_tx_p
 ) (
-    input  wire         clk_word,           // clk_word_left
-    input  wire         clk_edge,           // left edge clock
+    input  wire         clk_word,           // word clock of the side that holds the link pins
+    input  wire         clk_edge,           // edge clock of the same side
     input  wire         link_reset,
     input  wire [1:0]   word_phase,
     input  wire         output_running,     // any domain, synchronized here
@@ -23,14 +25,14 @@ module output_transmitter #(
     input  wire [20:0]  phi_fine7,
     input  wire [14:0]  eta_fine5,
 
-    // Rank reads from the SRAM ports
+    // Rank reads from the SRAM ports, each valid level a cycle ahead of its data
     input  wire [17:0]  rank_data_a,
-    input  wire         rank_valid_a_slot0,
-    input  wire         rank_valid_a_slot1,
+    input  wire         rank_next_a_slot0,
+    input  wire         rank_next_a_slot1,
     input  wire [17:0]  rank_data_b,
-    input  wire         rank_valid_b_slot0,
+    input  wire         rank_next_b_slot0,
 
-    // Link pins
+    // Link pins, unused when the link is not built here
     output wire [5:0]   sorter_tx_p,
     output wire [3:0]   match_tx_p,
 
@@ -113,10 +115,33 @@ module output_transmitter #(
         end
     end
 
+    // CORE CAPTURE
+    // The core's record and fit registers change at the start of tick 1 and hold for two
+    // ticks. The falling word edge in the middle of word phase 2 takes them 8.33 ns after
+    // that core edge, so every core-to-word path of this unit is one listed falling-edge
+    // crossing, and the rising edges below see only word-domain registers. A capture in
+    // phase 2 of crossing c holds the rank part of the record sent from c+1 and the fits
+    // of the frame whose word 0 leaves at the end of that phase.
+    reg        core_rank_valid = 1'b0;
+    reg [3:0]  core_label      = 4'd0;
+    reg [15:0] core_cc         = 16'd0;
+    reg        core_error      = 1'b0;
+    reg [2:0]  core_present    = 3'd0;
+    reg [2:0]  core_sign       = 3'd0;
+
+    always @(negedge clk_word)
+        if (word_phase == 2'd2) begin
+            core_rank_valid <= out_rank_valid;
+            core_label      <= out_label;
+            core_cc         <= out_cc;
+            core_error      <= out_error;
+            core_present    <= cand_valid;
+            core_sign       <= sign;
+        end
+
     // RECORD CAPTURE
-    // The rank part is taken at the end of word phase 2, half way through the two ticks for
-    // which it is held. The label and crossing count run on by one when no record comes, so
-    // idle frames carry the label of their crossing.
+    // The label and crossing count run on by one when no record comes, so idle frames carry
+    // the label of their crossing.
     reg        record_valid;
     reg [3:0]  record_label;
     reg [15:0] record_cc;
@@ -133,12 +158,12 @@ module output_transmitter #(
             record_present <= 3'd0;
             record_sign    <= 3'd0;
         end else if (word_0) begin
-            record_valid   <= out_rank_valid;
-            record_label   <= out_rank_valid ? out_label : record_label + 4'd1;
-            record_cc      <= out_rank_valid ? out_cc : record_cc + 16'd1;
-            record_error   <= out_rank_valid & out_error;
-            record_present <= out_rank_valid ? cand_valid : 3'd0;
-            record_sign    <= out_rank_valid ? sign : 3'd0;
+            record_valid   <= core_rank_valid;
+            record_label   <= core_rank_valid ? core_label : record_label + 4'd1;
+            record_cc      <= core_rank_valid ? core_cc : record_cc + 16'd1;
+            record_error   <= core_rank_valid & core_error;
+            record_present <= core_rank_valid ? core_present : 3'd0;
+            record_sign    <= core_rank_valid ? core_sign : 3'd0;
         end
     end
 
@@ -173,10 +198,10 @@ module output_transmitter #(
     end
 
     // FRAME KIND
-    // Word 0 is built straight from the fit registers and their valid level, which change at
-    // the start of tick 1, and is sampled by the serializers at the end of word phase 2,
-    // 12.5 ns later, as the capture below is. Words 1 and 2 use what the capture holds, so
-    // only the ranks from the SRAM come through logic in their cycles.
+    // Word 0 depends on the fit registers and their valid level. It is formed in full at the
+    // falling-edge capture, so the serializers take it at the end of word phase 2 through the
+    // word multiplexer alone. Words 1 and 2 use what the capture holds, so only the ranks
+    // from the SRAM come through logic in their cycles.
     wire flagged       = ~frame_running;
     wire data_frame    = frame_running & frame_record & out_fit_valid;
     wire [2:0] present = frame_present & {3{data_frame}};
@@ -190,27 +215,7 @@ module output_transmitter #(
 
     wire [2:0]  spare = flagged ? 3'b111 : (data_frame ? 3'b000 : 3'b101);
 
-    // CAPTURE
-    reg [2:0]  late_present;
-    reg [9:0]  late_fit;                // candidate 2 φ and η of the sorter
-    reg [15:0] late_tail;               // sorter word 2 bits 23:8 with a zero rank
-    reg [19:0] late_match;              // match fields after word 0
-
-    always @(posedge clk_word) begin
-        if (link_reset)
-            late_present <= 3'd0;
-        else if (word_0)
-            late_present <= present;
-
-        if (word_0) begin
-            late_fit   <= {phi5[14:10], eta5[14:10]} & {10{present[2]}};
-            late_tail  <= {7'd0, frame_label[1:0], spare, frame_label};
-            late_match <= match_fields[19:0];
-        end
-    end
-
-    // SORTER WORDS
-    wire [23:0] sorter_word_0 = {
+    wire [23:0] word_0_fields = {
         phi5[4:0] & {5{present[0]}},
         eta5[4:0] & {5{present[0]}},
         phi5[9:5] & {5{present[1]}},
@@ -221,32 +226,90 @@ module output_transmitter #(
         flagged | (data_frame & frame_error)
     };
 
-    wire [6:0] rank_0 = rank_data_a[6:0] & {7{late_present[0] & rank_valid_a_slot0}};
-    wire [6:0] rank_1 = rank_data_b[6:0] & {7{late_present[1] & rank_valid_b_slot0}};
-    wire [6:0] rank_2 = rank_data_a[6:0] & {7{late_present[2] & rank_valid_a_slot1}};
+    reg [23:0] fit_word_0  = 24'd0;
+    reg [2:0]  fit_present = 3'd0;
+    reg [9:0]  fit_late    = 10'd0;     // candidate 2 φ and η of the sorter
+    reg [35:0] fit_match   = 36'd0;
+    reg [2:0]  fit_spare   = 3'd0;
 
-    wire [23:0] sorter_word_1 = {late_fit, rank_0, rank_1};
+    always @(negedge clk_word)
+        if (word_phase == 2'd2) begin
+            fit_word_0  <= word_0_fields;
+            fit_present <= present;
+            fit_late    <= {phi5[14:10], eta5[14:10]} & {10{present[2]}};
+            fit_match   <= match_fields;
+            fit_spare   <= spare;
+        end
 
-    // The CRC of everything but the last rank is registered at the end of word 1. The last
-    // rank comes from the SRAM in the cycle of word 2 and is added through its own columns of
-    // the matrix, which is the CRC of the rank and the nine bits after it from a zero seed.
-    reg  [47:0] sorter_sent;        // words of the last two cycles, older on top
-    reg  [7:0]  sorter_crc_early;
+    // CAPTURE
+    reg [2:0]  late_present;
+    reg [15:0] late_tail;               // sorter word 2 bits 23:8 with a zero rank
+    reg [19:0] late_match;              // match fields after word 0
 
-    always @(posedge clk_word)
-        if (word_1)
-            sorter_crc_early <= SORTER_SEED ^ crc8_parity({sorter_sent[23:0], sorter_word_1, late_tail}, SORTER_MATRIX);
+    always @(posedge clk_word) begin
+        if (link_reset)
+            late_present <= 3'd0;
+        else if (word_0)
+            late_present <= fit_present;
 
-    wire [7:0]  sorter_crc    = sorter_crc_early ^ crc8_parity({48'd0, rank_2, 9'd0}, SORTER_MATRIX);
-    wire [23:0] sorter_word_2 = {rank_2, late_tail[8:0], sorter_crc};
+        if (word_0) begin
+            late_tail  <= {7'd0, frame_label[1:0], fit_spare, frame_label};
+            late_match <= fit_match[19:0];
+        end
+    end
 
-    wire [23:0] sorter_word = word_0 ? sorter_word_0 : (word_1 ? sorter_word_1 : sorter_word_2);
+    // SORTER WORDS
+    // Each word is a registered base, or the captured word 0, with the ranks added by XOR
+    // under registered enables, so a rank bit passes one or two LUTs between the SRAM input
+    // register and the serializer. The base of word 1 holds the fits, and the base of word 2
+    // the tail and the CRC of everything before the last rank. The last rank adds its own
+    // columns of the CRC matrix, which is the CRC of the rank and the nine bits after it
+    // from a zero seed.
+    reg  [23:0] sorter_base;
+    reg         select_word_0;
+    reg         enable_rank_0;          // SRAM A slot 0 in word 1
+    reg         enable_rank_1;          // SRAM B slot 0 in word 1
+    reg         enable_rank_2;          // SRAM A slot 1 in word 2
+    reg  [47:0] sorter_sent;            // words of the last two cycles, older on top
+
+    wire [6:0]  rank_a = rank_data_a[6:0];
+    wire [6:0]  rank_b = rank_data_b[6:0];
+
+    wire [23:0] sorter_ranks = {rank_a & {7{enable_rank_2}}, 3'd0, rank_a & {7{enable_rank_0}},
+                                rank_b & {7{enable_rank_1}}}
+                             ^ {16'd0, crc8_parity({48'd0, rank_a & {7{enable_rank_2}}, 9'd0}, SORTER_MATRIX)};
+
+    wire [23:0] sorter_word = (select_word_0 ? fit_word_0 : sorter_base) ^ sorter_ranks;
+
+    wire [7:0]  sorter_crc_early = SORTER_SEED ^ crc8_parity({sorter_sent[23:0], sorter_word, late_tail},
+                                                             SORTER_MATRIX);
+
+    always @(posedge clk_word) begin
+        if (link_reset) begin
+            select_word_0 <= 1'b0;
+            enable_rank_0 <= 1'b0;
+            enable_rank_1 <= 1'b0;
+            enable_rank_2 <= 1'b0;
+        end else begin
+            select_word_0 <= word_2;
+            enable_rank_0 <= word_0 & fit_present[0] & rank_next_a_slot0;
+            enable_rank_1 <= word_0 & fit_present[1] & rank_next_b_slot0;
+            enable_rank_2 <= word_1 & late_present[2] & rank_next_a_slot1;
+        end
+
+        if (word_0)
+            sorter_base <= {fit_late, 14'd0};
+        else if (word_1)
+            sorter_base <= {7'd0, late_tail[8:0], sorter_crc_early};
+        else
+            sorter_base <= 24'd0;
+    end
 
     // MATCH WORDS
     reg  [31:0] match_sent;
     reg  [7:0]  match_crc;
 
-    wire [15:0] match_word_0 = match_fields[35:20];
+    wire [15:0] match_word_0 = fit_match[35:20];
     wire [15:0] match_word_1 = late_match[19:4];
 
     always @(posedge clk_word)
@@ -282,23 +345,32 @@ module output_transmitter #(
     // Word bits [4p+3:4p] go to pair p, most significant bit first.
     genvar pair;
     generate
-        for (pair = 0; pair < 6; pair = pair + 1) begin : sorter_pair
-            lvds_tx_pair serializer (
-                .clk_edge (clk_edge),
-                .clk_word (clk_word),
-                .reset    (link_reset),
-                .nibble   (sorter_word[4*pair+3 -: 4]),
-                .pad      (sorter_tx_p[pair])
-            );
+        if (SORTER_LINK) begin : sorter_link
+            for (pair = 0; pair < 6; pair = pair + 1) begin : sorter_pair
+                lvds_tx_pair serializer (
+                    .clk_edge (clk_edge),
+                    .clk_word (clk_word),
+                    .reset    (link_reset),
+                    .nibble   (sorter_word[4*pair+3 -: 4]),
+                    .pad      (sorter_tx_p[pair])
+                );
+            end
+        end else begin : no_sorter_link
+            assign sorter_tx_p = 6'd0;
         end
-        for (pair = 0; pair < 4; pair = pair + 1) begin : match_pair
-            lvds_tx_pair serializer (
-                .clk_edge (clk_edge),
-                .clk_word (clk_word),
-                .reset    (link_reset),
-                .nibble   (match_word[4*pair+3 -: 4]),
-                .pad      (match_tx_p[pair])
-            );
+
+        if (MATCH_LINK) begin : match_link
+            for (pair = 0; pair < 4; pair = pair + 1) begin : match_pair
+                lvds_tx_pair serializer (
+                    .clk_edge (clk_edge),
+                    .clk_word (clk_word),
+                    .reset    (link_reset),
+                    .nibble   (match_word[4*pair+3 -: 4]),
+                    .pad      (match_tx_p[pair])
+                );
+            end
+        end else begin : no_match_link
+            assign match_tx_p = 4'd0;
         end
     endgenerate
 

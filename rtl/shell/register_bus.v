@@ -132,7 +132,9 @@ module register_bus #(
             address_domain = 3'b000;
             if (address == ADDRESS_TABLE_COMMIT)
                 address_domain = DOMAIN_CORE;
-            else if (address == ADDRESS_RANK_COMMIT || address == ADDRESS_SPY_STATUS ||
+            else if (address == ADDRESS_RANK_COMMIT)
+                address_domain = DOMAIN_RIGHT;
+            else if (address == ADDRESS_SPY_STATUS ||
                      address == ADDRESS_SPY_LAST_COUNT ||
                      (address >= ADDRESS_WINDOW_FIRST && address <= ADDRESS_WINDOW_LAST))
                 address_domain = DOMAIN_LEFT;

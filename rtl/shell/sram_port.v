@@ -2,7 +2,7 @@
 module sram_port #(
     parameter ROLE = "A"                    // "A" reads candidates 0 and 2 and owns the write handshake, "B" reads candidate 1
 ) (
-    input  wire        clk_word,            // clk_word_left
+    input  wire        clk_word,            // clk_word_right
     input  wire        link_reset,
     input  wire [1:0]  word_phase,
 
@@ -16,6 +16,8 @@ module sram_port #(
     output wire [17:0] rank_data,
     output reg         rank_valid_slot0,    // word phase 0 of the crossing after next
     output reg         rank_valid_slot1,    // word phase 1 of the crossing after next, A only
+    output wire        rank_next_slot0,     // rank_valid_slot0 of the next cycle
+    output wire        rank_next_slot1,     // rank_valid_slot1 of the next cycle
 
     // Table write handshake from clk_ctrl, A only
     input  wire        write_request,       // level, held with address and data until acknowledged
@@ -51,11 +53,26 @@ module sram_port #(
     // WORD PHASES
     // A request is presented in one word cycle and leaves the pad register at the edge that
     // ends it. The core record changes at the start of tick 1 and holds for two ticks. The
-    // slot-0 read is presented in phase 2 straight from it and leaves at the crossing
-    // boundary, 12.5 ns after the core edge, which is a listed core-to-word crossing. The
-    // slot-1 read follows in phase 0 of the next crossing and the write takes phase 1.
+    // falling word edge in the middle of word phase 2 takes it 8.33 ns after that core edge,
+    // which is the port's only core-to-word crossing. The slot-0 read is presented in the
+    // rest of phase 2 and leaves at the crossing boundary, the slot-1 read follows in phase 0
+    // of the next crossing and the write takes phase 1.
     wire phase_slot0 = (word_phase == 2'd2);
     wire phase_slot1 = (word_phase == 2'd0);
+
+    // CORE CAPTURE
+    reg        core_valid   = 1'b0;
+    reg [15:0] core_cc      = 16'd0;
+    reg [21:0] core_address = 22'd0;
+    reg [21:0] next_address = 22'd0;
+
+    always @(negedge clk_word)
+        if (phase_slot0) begin
+            core_valid   <= out_rank_valid;
+            core_cc      <= out_cc;
+            core_address <= slot0_address;
+            next_address <= slot1_address;
+        end
 
     // RECORD CAPTURE
     reg        record_valid;
@@ -66,8 +83,8 @@ module sram_port #(
             record_valid <= 1'b0;
             record_cc    <= 16'd0;
         end else if (phase_slot0) begin
-            record_valid <= out_rank_valid;
-            record_cc    <= out_rank_valid ? out_cc : record_cc + 16'd1;
+            record_valid <= core_valid;
+            record_cc    <= core_valid ? core_cc : record_cc + 16'd1;
         end
     end
 
@@ -137,8 +154,8 @@ module sram_port #(
     // REQUEST TO THE PADS
     // A read slot whose record is not valid leaves the SRAM deselected, because the core
     // loads the rank addresses only in its passes and they are unknown until the first one.
-    wire        read_present = (phase_slot0 && out_rank_valid) || (SECOND_READ && phase_slot1 && record_valid);
-    wire [21:0] read_address = phase_slot0 ? slot0_address : slot1_address;
+    wire        read_present = (phase_slot0 && core_valid) || (SECOND_READ && phase_slot1 && record_valid);
+    wire [21:0] read_address = phase_slot0 ? core_address : next_address;
 
     wire [21:0] pad_address = slot_write ? slot_write_address : read_address;
     wire        pad_ce_n    = !(read_present || slot_write);
@@ -171,6 +188,9 @@ module sram_port #(
             rank_valid_slot1 <= pipe_valid[2] && pipe_slot1[2];
         end
     end
+
+    assign rank_next_slot0 = !link_reset && pipe_valid[2] && !pipe_slot1[2];
+    assign rank_next_slot1 = !link_reset && pipe_valid[2] && pipe_slot1[2];
 
     reg bypass_selected;
 

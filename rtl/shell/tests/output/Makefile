@@ -35,7 +35,7 @@ define run_and_check
 	! grep -q '^ERROR' $(1)/run.log
 endef
 
-.PHONY: test test-bad tx tx-bad sram sram-bad netlist tx-netlist timing timing-aim unit-timing placement placement-bad clean
+.PHONY: test test-bad tx tx-bad sram sram-bad netlist tx-netlist timing timing-aim unit-timing seeds placement placement-bad clean
 
 test:
 	$(MAKE) tx VARIANT=A MODELS=project
@@ -117,7 +117,7 @@ sram-bad: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODE
 	cd $(RUN)/sram_bad && ! vvp -n slots.vvp > slots.log
 	grep -q 'MISMATCH SRAM A word phase' $(RUN)/sram_bad/slots.log
 	@echo "PASS SRAM testbench rejects reads in word phases 0 and 1"
-	sed -e "s/(phase_slot0 && out_rank_valid) || (SECOND_READ && phase_slot1 && record_valid)/phase_slot0 || (SECOND_READ \&\& phase_slot1)/" \
+	sed -e "s/(phase_slot0 && core_valid) || (SECOND_READ && phase_slot1 && record_valid)/phase_slot0 || (SECOND_READ \&\& phase_slot1)/" \
 	    ../../sram_port.v > $(RUN)/sram_bad/sram_port_invalid.v
 	grep -q "read_present = phase_slot0 || (SECOND_READ && phase_slot1);" $(RUN)/sram_bad/sram_port_invalid.v
 	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram_bad/invalid.vvp tb_sram_port.v $(RUN)/sram_bad/sram_port_invalid.v \
@@ -177,6 +177,33 @@ unit-timing: ../../output_transmitter.v ../../sram_port.v timing_stubs.v
 	        --log $(BUILD)/timing/sram_port_$${role}_$(NAME).log --quiet || exit 1; \
 	    grep 'Max frequency' $(BUILD)/timing/sram_port_$${role}_$(NAME).log | tail -1; \
 	done
+
+# SEEDS
+# Each unit at 160 MHz, a third faster than the word clock, on seeds 1 to 3, three runs at a
+# time. The rank path unit is the sorter transmitter with both SRAM ports, so the path from
+# the SRAM input registers to the serializers is timed. A run passes only with its clock met.
+SEED_MHZ  := 160
+SEED_RUNS := $(BUILD)/seeds
+
+seeds: ../../output_transmitter.v ../../sram_port.v timing_stubs.v timing_rank_path.v
+	mkdir -p $(SEED_RUNS)
+	echo 'ctx.addClock("clk_word", $(SEED_MHZ))' > $(SEED_RUNS)/clock.py
+	TMPDIR=/tmp yosys -q -p "read_verilog ../../output_transmitter.v ../../sram_port.v timing_stubs.v timing_rank_path.v; \
+	    synth_ecp5 -top timing_rank_path -nowidelut -json $(SEED_RUNS)/rank_path.json"
+	for variant in A B; do \
+	    TMPDIR=/tmp yosys -q -p "read_verilog ../../output_transmitter.v timing_stubs.v; \
+	        chparam -set VARIANT \"$$variant\" -set SORTER_LINK 0 output_transmitter; \
+	        synth_ecp5 -top output_transmitter -nowidelut -json $(SEED_RUNS)/match_$$variant.json" || exit 1; \
+	done
+	for role in A B; do \
+	    TMPDIR=/tmp yosys -q -p "read_verilog ../../sram_port.v timing_stubs.v; chparam -set ROLE \"$$role\" sram_port; \
+	        synth_ecp5 -top sram_port -nowidelut -json $(SEED_RUNS)/sram_port_$$role.json" || exit 1; \
+	done
+	for unit in rank_path match_A match_B sram_port_A sram_port_B; do for seed in 1 2 3; do echo $$unit $$seed; done; done | \
+	    xargs -P 3 -n 2 sh -c 'nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --timing-allow-fail \
+	        --seed $$1 --json $(SEED_RUNS)/$$0.json --pre-pack $(SEED_RUNS)/clock.py \
+	        --log $(SEED_RUNS)/$$0_s$$1.log --quiet'
+	python3 seed_summary.py $(SEED_MHZ) $(SEED_RUNS)/*_s[123].log
 
 # PAD PLACEMENT
 # SRAM A's pads on their pins from flow/mtf.lpf, placed and routed in context, with each

@@ -69,6 +69,7 @@ module tb_output_transmitter;
     // UNITS
     wire [17:0] rank_data_a, rank_data_b;
     wire        rank_valid_a_slot0, rank_valid_a_slot1, rank_valid_b_slot0, rank_valid_b_slot1;
+    wire        rank_next_a_slot0, rank_next_a_slot1, rank_next_b_slot0, rank_next_b_slot1;
     wire        write_slot;
     wire [21:0] write_slot_address;
     wire [17:0] write_slot_data;
@@ -103,10 +104,10 @@ module tb_output_transmitter;
         .phi_fine7          (phi_fine7),
         .eta_fine5          (eta_fine5),
         .rank_data_a        (rank_data_a),
-        .rank_valid_a_slot0 (rank_valid_a_slot0),
-        .rank_valid_a_slot1 (rank_valid_a_slot1),
+        .rank_next_a_slot0  (rank_next_a_slot0),
+        .rank_next_a_slot1  (rank_next_a_slot1),
         .rank_data_b        (rank_data_b),
-        .rank_valid_b_slot0 (rank_valid_b_slot0),
+        .rank_next_b_slot0  (rank_next_b_slot0),
         .sorter_tx_p        (sorter_tx_p),
         .match_tx_p         (match_tx_p),
         .spy_strobe         (spy_strobe),
@@ -126,6 +127,7 @@ module tb_output_transmitter;
         .out_rank_valid (out_rank_valid), .out_cc (out_cc),
         .slot0_address (rank_address[21:0]), .slot1_address (rank_address[65:44]),
         .rank_data (rank_data_a), .rank_valid_slot0 (rank_valid_a_slot0), .rank_valid_slot1 (rank_valid_a_slot1),
+        .rank_next_slot0 (rank_next_a_slot0), .rank_next_slot1 (rank_next_a_slot1),
         .write_request (1'b0), .write_address (22'd0), .write_data (18'd0),
         .write_acknowledge (acknowledge_a), .write_cc (write_cc_a), .write_outstanding (outstanding_a),
         .write_slot (write_slot), .write_slot_address (write_slot_address), .write_slot_data (write_slot_data),
@@ -137,6 +139,7 @@ module tb_output_transmitter;
         .out_rank_valid (out_rank_valid), .out_cc (out_cc),
         .slot0_address (rank_address[43:22]), .slot1_address (22'd0),
         .rank_data (rank_data_b), .rank_valid_slot0 (rank_valid_b_slot0), .rank_valid_slot1 (rank_valid_b_slot1),
+        .rank_next_slot0 (rank_next_b_slot0), .rank_next_slot1 (rank_next_b_slot1),
         .write_request (1'b0), .write_address (22'd0), .write_data (18'd0),
         .write_acknowledge (acknowledge_b), .write_cc (write_cc_b), .write_outstanding (outstanding_b),
         .write_slot (slot_b), .write_slot_address (slot_address_b), .write_slot_data (slot_data_b),
