@@ -1,19 +1,19 @@
 // Spy buffer of every input and output frame for 1,536 crossings.
 module spy_buffer (
-    // word domain, left side
+    // word domain, left side, each input held from the end of word phase 1 or 2 for a crossing
     input  wire         clk_word_left,
     input  wire         link_reset_left,
     input  wire [1:0]   word_phase_left,
-    input  wire [143:0] station_frames,         // link s at [36s+35:36s], held in word phase 0
-    input  wire [71:0]  sorter_frame,
+    input  wire [143:0] station_frames,         // link s at [36s+35:36s]
     input  wire [47:0]  match_frame,
+    input  wire [71:0]  neighbor_tx_frames,
     input  wire [15:0]  crossing_count,
 
-    // word domain, right side
+    // word domain, right side, each input held from the end of word phase 1 for a crossing
     input  wire         clk_word_right,
     input  wire [1:0]   word_phase_right,
     input  wire [71:0]  neighbor_rx_frames,     // left neighbor at [35:0], right at [71:36]
-    input  wire [71:0]  neighbor_tx_frames,
+    input  wire [71:0]  sorter_frame,
 
     // control domain
     input  wire         clk_ctrl,
@@ -74,31 +74,17 @@ module spy_buffer (
     wire trigger_event = trigger_sync[1] ^ trigger_follow;
 
     // RIGHT SIDE FRAMES
-    // Held from the end of right word phase 0 for a crossing and taken at the end of left
-    // phase 2, two word cycles later.
+    // Held from the end of right word phase 2 for a crossing and written at the end of left
+    // phase 0, one word cycle later. The left inputs are written straight from their own
+    // registers, which hold through that edge.
     reg [143:0] right_hold;
 
     always @(posedge clk_word_right)
-        if (word_phase_right == 2'd0)
-            right_hold <= {neighbor_tx_frames, neighbor_rx_frames};
-
-    // ENTRY
-    reg [263:0] entry_left;
-    reg [143:0] entry_right;
-    reg [15:0]  entry_count;
-
-    always @(posedge clk_word_left) begin
-        if (word_phase_left == 2'd0) begin
-            entry_left  <= {match_frame, sorter_frame, station_frames};
-            entry_count <= crossing_count;
-        end
-        if (word_phase_left == 2'd2)
-            entry_right <= right_hold;
-    end
+        if (word_phase_right == 2'd2)
+            right_hold <= {sorter_frame, neighbor_rx_frames};
 
     // entry layout: station 0..3, neighbor rx, sorter, match, neighbor tx
-    wire [WIDTH-1:0] entry = {entry_right[143:72], entry_left[263:144], entry_right[71:0],
-                              entry_left[143:0]};
+    wire [WIDTH-1:0] entry = {neighbor_tx_frames, match_frame, right_hold, station_frames};
 
     // CAPTURE
     // Commands are applied at the end of word phase 2, where the write of the next phase 0
@@ -113,8 +99,7 @@ module spy_buffer (
     reg [15:0] write_last_count = 16'd0;
     reg        arm_pending      = 1'b0;
     reg        trigger_pending  = 1'b0;
-    reg        write_low        = 1'b0;
-    reg        write_high       = 1'b0;
+    reg        write_entry      = 1'b0;
 
     wire decide     = word_phase_left == 2'd2;
     wire arm_now    = arm_pending | arm_event;
@@ -126,14 +111,12 @@ module spy_buffer (
                 state <= STATE_STOPPED;
             arm_pending     <= 1'b0;
             trigger_pending <= 1'b0;
-            write_low       <= 1'b0;
-            write_high      <= 1'b0;
+            write_entry     <= 1'b0;
         end else begin
             // the slot decided one cycle earlier
-            write_low  <= 1'b0;
-            write_high <= 1'b0;
-            if (write_low | write_high) begin
-                write_last_count <= entry_count;
+            write_entry <= 1'b0;
+            if (write_entry) begin
+                write_last_count <= crossing_count;
                 if (write_pointer == ENTRIES - 1) begin
                     write_pointer <= 11'd0;
                     write_wrapped <= 1'b1;
@@ -155,19 +138,17 @@ module spy_buffer (
                     write_pointer   <= 11'd0;
                     write_wrapped   <= 1'b0;
                     write_triggered <= 1'b0;
-                    write_low       <= 1'b1;
+                    write_entry     <= 1'b1;
                 end else if (state == STATE_RUN && !trigger_now) begin
-                    write_low  <= !write_pointer[10];
-                    write_high <= write_pointer[10];
+                    write_entry <= 1'b1;
                 end else if (state == STATE_RUN || state == STATE_POST) begin
                     // post_trigger crossings follow the trigger
                     if ((trigger_now ? post_trigger : remaining) == 11'd0) begin
                         state <= STATE_STOPPED;
                     end else begin
                         state      <= STATE_POST;
-                        remaining  <= (trigger_now ? post_trigger : remaining) - 11'd1;
-                        write_low  <= !write_pointer[10];
-                        write_high <= write_pointer[10];
+                        remaining   <= (trigger_now ? post_trigger : remaining) - 11'd1;
+                        write_entry <= 1'b1;
                     end
                     if (trigger_now)
                         write_triggered <= 1'b1;
@@ -176,30 +157,23 @@ module spy_buffer (
         end
 
     // MEMORY
-    // Two banks, 1024 and 512 entries deep, so the 408-bit entries fill 35 EBR.
-    reg [WIDTH-1:0] bank_low  [0:1023];
-    reg [WIDTH-1:0] bank_high [0:511];
+    // One bank of 2048 entries, 1,536 of them used. In 2048 x 9 blocks it takes 46 EBR,
+    // 11 more than banks of 1024 and 512 entries, and it needs one word multiplexer of
+    // 32 bits by 13 words instead of one per bank, about 400 LUTs less.
+    reg [WIDTH-1:0] entries [0:2047];
 
-    always @(posedge clk_word_left) begin
-        if (write_low)
-            bank_low[write_pointer[9:0]] <= entry;
-        if (write_high)
-            bank_high[write_pointer[8:0]] <= entry;
-    end
+    always @(posedge clk_word_left)
+        if (write_entry)
+            entries[write_pointer] <= entry;
 
-    reg [WIDTH-1:0] low_data;
-    reg [WIDTH-1:0] high_data;
-    reg             read_high;
+    reg [WIDTH-1:0] entry_data;
     reg [3:0]       read_word_held;
 
     always @(posedge clk_ctrl) begin
-        low_data       <= bank_low[read_entry[9:0]];
-        high_data      <= bank_high[read_entry[8:0]];
-        read_high      <= read_entry[10];
+        entry_data     <= entries[read_entry];
         read_word_held <= read_word;
     end
 
-    // The word is picked in each bank before the bank, which keeps the multiplexer at 32 bits.
     function [31:0] entry_word(input [WIDTH-1:0] data, input [3:0] word);
         case (word)
             4'd0:    entry_word = data[31:0];
@@ -219,11 +193,8 @@ module spy_buffer (
         endcase
     endfunction
 
-    wire [31:0] low_word  = entry_word(low_data, read_word_held);
-    wire [31:0] high_word = entry_word(high_data, read_word_held);
-
     always @(posedge clk_ctrl)
-        read_data <= read_high ? high_word : low_word;
+        read_data <= entry_word(entry_data, read_word_held);
 
     // STATUS
     // Quasi-static values, consistent while the capture is stopped.
