@@ -50,13 +50,18 @@ tb-ci-B:
 	$(MAKE) -C tb ci VARIANT=B JOBS=4 BUILD=$(abspath $(TOP_BUILD))/tb_B
 
 # SYNTHESIS AND PACKING
+# Every SRAM pin must have its register in its I/O cell in the packed netlist, and the
+# check must fail on planted faults in a copy of B's.
 pack-both: pack-A pack-B
 
 pack-A:
 	$(MAKE) -f flow/flow.mk pack VARIANT=A
+	python3 flow/iologic_check.py build/A/packed.json
 
 pack-B:
 	$(MAKE) -f flow/flow.mk pack VARIANT=B
+	python3 flow/iologic_check.py build/B/packed.json
+	sh flow/test_iologic.sh build/B/packed.json
 
 # PLANTED FAULTS
 faults:
