@@ -21,12 +21,14 @@ Port                Dir    Width  Standard    Bank  Meaning
 ``board_reset_n``   in     1      LVCMOS33    3     power-up reset, active low
 ``station_rx_p``    in     12     LVDS        6     station link s (0 to 3) pair p at 3s+p
 ``neighbor_rx_p``   in     6      LVDS        2     0 to 2 left neighbor, 3 to 5 right
-``neighbor_tx_p``   out    6      LVDS        2     same indexing
-``sorter_tx_p``     out    6      LVDS        6     sorter link
+``neighbor_tx_p``   out    6      LVDS        6     same indexing
+``sorter_tx_p``     out    6      LVDS        2     sorter link
 ``match_tx_p``      out    4      LVDS        7     match link, idle frames in variant A
 ``sram_a_*``        mixed  48     LVCMOS33    0, 1  NoBL SRAM A: clock, address 22, data 18,
-                                                    ADV/LD, WE, CE, OE, CKE, byte writes 2
-``sram_b_*``        mixed  48     LVCMOS33    3, 4  NoBL SRAM B, same set
+                                                    ADV/LD, WE, CE, OE, CKE, byte writes 2;
+                                                    clock and data 6 to 0 at the right end of bank 1
+``sram_b_*``        mixed  48     LVCMOS33    3, 4  NoBL SRAM B, same set; clock and data 6 to 0
+                                                    at the upper end of bank 3
 ``spi_sclk``        in     1      LVCMOS33    3     register bus clock, mode 0
 ``spi_cs_n``        in     1      LVCMOS33    3     register bus select
 ``spi_mosi``        in     1      LVCMOS33    3     register bus data in
@@ -35,7 +37,7 @@ Port                Dir    Width  Standard    Bank  Meaning
 
 Links carry one frame per crossing, three words of 4 bits per pair, most
 significant bit first. The forwarded neighbor frame of a station frame leaves
-67.0 ns after the station frame's first bit (specification, Boundary
+66.7 ns after the station frame's first bit (specification, Boundary
 forwarder). The sorter and match frames of crossing ``X`` leave at a fixed time
 after the station frames of slot ``X``, measured by the testbench on every
 frame (see the README for the figure).
@@ -111,42 +113,42 @@ window while the spy buffer captures or a spy command is in flight.
 Register list
 -------------
 
-=============  ===================  ======  ============  =========  ===========================================
-Address        Name                 Kind    Reset         Domain     Content
-=============  ===================  ======  ============  =========  ===========================================
-0x0000         ``ID``               RO      0x4D54010A/B  control    [31:16] 0x4D54, [15:8] version 1,
-                                                                     [7:0] 0x0A variant A, 0x0B variant B
-0x0001         ``CONTROL``          RW/WP   0             control    see below
-0x0002         ``STATUS``           RO/W1C  see below     control    see below
-0x0003         ``CONFIG``           RW      0x0000F010    control    see below
-0x0004         ``COMMIT_STATUS``    RO      0             control    [31:16] CC, [8] valid, [3:0] label of the
-                                                                     first pass using the last table commit
-0x0005         ``RANK_STATUS``      RO      0             control    [31:16] CC of the first sorter frame whose
-                                                                     reads see the last rank write, [8] valid
-0x0008         ``CLOCK_LOSSES``     RO      0             control    [15:0] machine clock losses
-0x0009         ``CLOCK_RELOCKS``    RO      0             control    [15:0] completed lock sequences
-0x000A         ``LOCK_RETRIES``     RO      0             control    [15:0] lock timeouts, failed crossing
-                                                                     strobe checks and lock losses while running
-0x000B         ``DIVIDER_RETRIES``  RO      0             control    [15:0] divider releases found on the wrong
-                                                                     parity
-0x0010         ``TABLE_SELECT``     RW      0             control    [2:0] table, see below
-0x0011         ``TABLE_ADDRESS``    RW      0             control    [7:0] road entry, or [3:0] fit mode
-0x0012-0x0016  ``TABLE_DATA0-4``    RW      0             control    staged entry bits [32n+31:32n], the
-                                                                     upper half of ``TABLE_DATA4`` is unused
-0x0017         ``TABLE_COMMIT``     WP      none          core       commits the staged entry
-0x0018         ``RANK_ADDRESS``     RW      0             control    [21:0] rank table address
-0x0019         ``RANK_DATA``        RW      0             control    [17:0] rank table word
-0x001A         ``RANK_COMMIT``      WP      none          link left  writes the staged word to both SRAMs
-0x0020         ``SPY_CONTROL``      RW      0             control    [10:0] crossings recorded after the trigger
-0x0021         ``SPY_STATUS``       RO      0             link left  see below
-0x0022         ``SPY_ADDRESS``      RW      0             control    [10:0] entry shown in the spy window
-0x0023         ``SPY_LAST_COUNT``   RO      0             link left  [15:0] CC of the newest entry
-0x0040+2k      ``LINK_TAPS``        RO      0             link       link k, pair p tap at [7p+6:7p]
-0x0041+2k      ``LINK_ALIGN``       RO      0             link       link k: [31] aligned, pair p rotation at
-                                                                     [4p+3:4p]
-0x0100+8k+j    counters             RO      0             control    see below
-0x0200-0x020C  ``SPY_WINDOW``       RO      none          link left  words 0 to 12 of the selected entry
-=============  ===================  ======  ============  =========  ===========================================
+=============  ===================  ======  ============  ==========  ===========================================
+Address        Name                 Kind    Reset         Domain      Content
+=============  ===================  ======  ============  ==========  ===========================================
+0x0000         ``ID``               RO      0x4D54010A/B  control     [31:16] 0x4D54, [15:8] version 1,
+                                                                      [7:0] 0x0A variant A, 0x0B variant B
+0x0001         ``CONTROL``          RW/WP   0             control     see below
+0x0002         ``STATUS``           RO/W1C  see below     control     see below
+0x0003         ``CONFIG``           RW      0x0000F010    control     see below
+0x0004         ``COMMIT_STATUS``    RO      0             control     [31:16] CC, [8] valid, [3:0] label of the
+                                                                      first pass using the last table commit
+0x0005         ``RANK_STATUS``      RO      0             control     [31:16] CC of the first sorter frame whose
+                                                                      reads see the last rank write, [8] valid
+0x0008         ``CLOCK_LOSSES``     RO      0             control     [15:0] machine clock losses
+0x0009         ``CLOCK_RELOCKS``    RO      0             control     [15:0] completed lock sequences
+0x000A         ``LOCK_RETRIES``     RO      0             control     [15:0] lock timeouts, failed crossing
+                                                                      strobe checks and lock losses while running
+0x000B         ``DIVIDER_RETRIES``  RO      0             control     [15:0] divider releases found on the wrong
+                                                                      parity
+0x0010         ``TABLE_SELECT``     RW      0             control     [2:0] table, see below
+0x0011         ``TABLE_ADDRESS``    RW      0             control     [7:0] road entry, or [3:0] fit mode
+0x0012-0x0016  ``TABLE_DATA0-4``    RW      0             control     staged entry bits [32n+31:32n], the
+                                                                      upper half of ``TABLE_DATA4`` is unused
+0x0017         ``TABLE_COMMIT``     WP      none          core        commits the staged entry
+0x0018         ``RANK_ADDRESS``     RW      0             control     [21:0] rank table address
+0x0019         ``RANK_DATA``        RW      0             control     [17:0] rank table word
+0x001A         ``RANK_COMMIT``      WP      none          link right  writes the staged word to both SRAMs
+0x0020         ``SPY_CONTROL``      RW      0             control     [10:0] crossings recorded after the trigger
+0x0021         ``SPY_STATUS``       RO      0             link left   see below
+0x0022         ``SPY_ADDRESS``      RW      0             control     [10:0] entry shown in the spy window
+0x0023         ``SPY_LAST_COUNT``   RO      0             link left   [15:0] CC of the newest entry
+0x0040+2k      ``LINK_TAPS``        RO      0             link        link k, pair p tap at [7p+6:7p]
+0x0041+2k      ``LINK_ALIGN``       RO      0             link        link k: [31] aligned, pair p rotation at
+                                                                      [4p+3:4p]
+0x0100+8k+j    counters             RO      0             control     see below
+0x0200-0x020C  ``SPY_WINDOW``       RO      none          link left   words 0 to 12 of the selected entry
+=============  ===================  ======  ============  ==========  ===========================================
 
 Links 0 to 3 are the station links 1 to 4 and belong to link left. Links 4 and
 5 are the left and right neighbor links and belong to link right.
@@ -231,8 +233,8 @@ stays set until the core has acknowledged and the handshake has closed, and
 a core reset in between makes the core apply the entry again after the reset,
 at a later pass that ``COMMIT_STATUS`` then reports.
 
-``RANK_COMMIT`` hands the staged word to the left word domain, which writes
-both SRAMs in slot 2 of one crossing. A left link reset before the
+``RANK_COMMIT`` hands the staged word to the right word domain, which writes
+both SRAMs in slot 2 of one crossing. A right link reset before the
 acknowledge makes the word domain send the write again after the reset, and
 the sorter output does not resume while the write is pending.
 
@@ -299,7 +301,7 @@ Requests that meet
 * A core reset requested in the cycle that decides a ``TABLE_COMMIT`` refuses
   it. A core reset requested later leaves the commit pending, and the core
   applies it after the reset.
-* A left link reset that starts in the cycle that decides a ``RANK_COMMIT``
+* A right link reset that starts in the cycle that decides a ``RANK_COMMIT``
   refuses it. One that starts later leaves the write pending, and the word
   domain sends it again after the reset.
 * A rank write and a table commit use separate handshakes, and their order is

@@ -157,7 +157,8 @@ Word    Bits         Field
 Word 0 holds no rank and no word holds more than 24 bits. The two ranks read
 from SRAM A slot 0 and SRAM B slot 0 travel in word 1. The rank read from SRAM A
 slot 1 travels in word 2 with the CRC, so the SRAM round trip overlaps the first
-two words.
+two words. Word 0 leaves in word phase 2 of one crossing and words 1 and 2 in
+phases 0 and 1 of the next, and the match frame keeps the same phases.
 
 The CRC-8 has the polynomial x^8 + x^2 + x + 1, initial value 0xFF, no
 reflection and no final inversion. It covers the 64 bits before it, most
@@ -690,15 +691,17 @@ first bit of the station frame at the nominal phase           0
 word 0 at the receiver's register input                      33.3
 decision registered                                          41.7
 word 0 launched on the falling edge                          45.8
-word 0 taken by the serializer on the right word clock       50.3
-first bit at the neighbor link output pins                   67.0
+word 0 taken by the serializer on the left word clock        50.0
+first bit at the neighbor link output pins                   66.7
 ===========================================================  ==========
 
-The 67.0 ns include 0.3 ns of assumed delay between the left and right word
-clocks and 16.7 ns in the serializer. The first bit thus leaves 8.0 ns before
+The neighbor outputs are in bank 6 with the station inputs, so the serializer
+runs on the left clocks and the launch on the falling edge is a half-cycle path
+of the left word clock. The 66.7 ns include 16.7 ns in the serializer. The
+first bit thus leaves 8.3 ns before
 the nominal phase of slot ``r+3``, and with the neighbor receiver's range of
 11.9 ns early to 13.0 ns late the neighbor receives the frame in slot ``r+3``
-through up to 21.0 ns of cable, and in slot ``r+4`` through a longer one. In
+through up to 21.3 ns of cable, and in slot ``r+4`` through a longer one. In
 terms of send slots, the frame decided in send slot ``d`` leaves the pins
 17 ns into slot ``d+1``, and the neighbor receives it in slot ``d+2``, which ``mtf_generate --cable-lag 1`` reproduces.
 
@@ -722,8 +725,8 @@ table directly.
   new value. The model switches at that pass.
 * A rank entry is staged (22-bit address, 18-bit data) and ``RANK_COMMIT`` is
   written. The control domain keeps the staged write until the word domain
-  acknowledges it. The write goes to both SRAMs in word slot 2 of one crossing,
-  which no read uses, and ``RANK_STATUS`` records the crossing count of the
+  acknowledges it. The write goes to both SRAMs in slot 2 of one crossing (word
+  phase 1 of the crossing after), which no read uses, and ``RANK_STATUS`` records the crossing count of the
   first sorter frame whose reads see it. A write that is not acknowledged
   because the word domain was reset is sent again once the domain runs,
   before the sorter output resumes.
@@ -734,24 +737,48 @@ except power-up.
 SRAM ports
 ==========
 
-Each SRAM is a 4M x 18 NoBL pipelined part clocked by ``clk_word_left``. Address
-and control leave on the word clock, write data goes out two cycles after its
-address, and read data is captured two cycles after its address plus the
-I/O delays. A read slot of a crossing without a pass result at P5, as before
-the first pass after a reset, leaves the SRAM deselected (CE high), because no
-rank address has been formed for it. Each crossing has three slots per SRAM.
+Each SRAM is a 4M x 18 NoBL pipelined part clocked by ``clk_word_right``, the
+word clock of the side that holds the sorter link. Address and control leave on
+the word clock, write data goes out two cycles after its address, and read data
+is captured two cycles after its address plus the I/O delays. A read slot of a
+crossing without a pass result at P5, as before the first pass after a reset,
+leaves the SRAM deselected (CE high), because no rank address has been formed
+for it.
 
-=======  ====================  ====================
-Slot     SRAM A                SRAM B
-=======  ====================  ====================
-0        rank read, cand. 0    rank read, cand. 1
-1        rank read, cand. 2    idle
-2        table write           table write
-=======  ====================  ====================
+Each crossing has three slots per SRAM. Slot ``s`` of crossing ``X`` is
+presented in word phase ``(s+2) mod 3``, so slot 0 is presented in phase 2 of
+``X`` and slots 1 and 2 in phases 0 and 1 of ``X+1``. A request leaves the pad
+registers at the edge that ends its phase.
+
+=======  ===========  ====================  ====================
+Slot     Word phase   SRAM A                SRAM B
+=======  ===========  ====================  ====================
+0        2            rank read, cand. 0    rank read, cand. 1
+1        0 (next)     rank read, cand. 2    idle
+2        1 (next)     table write           table write
+=======  ===========  ====================  ====================
 
 A write never drives the bus while read data is on it, because NoBL parts take
 write data two cycles after the address and return read data at the same
-distance.
+distance. The data drivers turn on half a word period into the write data cycle,
+because the SRAM may still drive the read data of the slot before.
+
+The core's rank record changes at the start of tick 1 and holds for two ticks.
+The falling edge of ``clk_word_right`` in the middle of word phase 2 takes it
+8.33 ns later, and the slot-0 read leaves the pad registers at the end of that
+phase. The rank data of slot 0 reaches the sorter transmitter's input register
+at the start of phase 0 of the crossing after next, which is word 1 of the
+frame, and that of slot 1 one word later, for word 2.
+
+Every address, control and data pin of both SRAMs is registered in its I/O
+cell on ``clk_word_right``, and the SRAM clock leaves through an ODDRX1F in its
+I/O cell. The data output enable is the one signal that reaches a pad from the
+fabric: the I/O cell has a single tristate register, and the half-period turn-on
+needs a rising-edge and a falling-edge register, which are placed next to the
+pad. The read registers of data bits 7 to 17 are removed by synthesis, because
+only the 7-bit rank is read. ``flow/iologic_check.py`` checks the packed
+netlist of both variants and fails when a pin's register is in the fabric, a
+pad is read by a fabric cell, or a pad register runs on another clock.
 
 Register bus
 ============
@@ -804,7 +831,17 @@ Transfers between the edge, word and core domains are strobed. The data is
 launched on a fixed phase and held for at least one period of the slower clock
 before it is captured. Each such path is listed with its window in
 ``flow/xclock_windows.csv``, and ``flow/xclock_check.py`` bounds it on the
-routed design. ``clk_ctrl`` is asynchronous to the link PLL. Every crossing
+routed design. The check bounds the worst path of each pair of launching and
+capturing clock edges, so transfers with different windows use different
+edges. Every record and fit of the core that enters a word domain is held for
+two ticks from the start of tick 1 and taken by the falling word edge in the
+middle of word phase 2, 8.33 ns later (7.33 ns window). The crossing label
+enters the left word domain on the falling edge in the middle of phase 1,
+12.5 ns after it changes. The only core-to-word path that ends on a rising word
+edge is the word phase toggle, with its 4.17 ns (3.17 ns window). No word-clock
+path runs between the two sides of the device in one cycle: each side's
+receivers, transmitters and SRAM ports run on that side's clocks, and the spy
+buffer takes the right side's frames one word cycle after they are held. ``clk_ctrl`` is asynchronous to the link PLL. Every crossing
 into or out of it uses a two-flop synchronizer, a request/acknowledge
 handshake, or the spy buffer's dual-clock EBR, which is read only while capture
 is stopped.
@@ -909,10 +946,36 @@ variant A and 295.8 ns in B, 4.2 ns inside each limit.
 Pins and banks
 ==============
 
-The package's bottom side has only bank 4 (14 pins) outside the configuration
-bank, and a 4M x 18 SRAM port needs 48 pins. SRAM B therefore takes bank 4 and
-bank 3. The plan's bank 3 count of 48 pins with bank 4 gives the 62 pins that
-the plan lists. The design uses 172 pins.
+The pins are grouped so that each link and its logic stay on one side of the
+device and the rank path to the sorter link stays short. The pin table and the
+LPF are generated by ``flow/pins.py`` from the Trellis database, which also
+checks any LPF against the rules below.
+
+=====  ============  =====  ====  ===================================================
+Bank   Side          VCCIO  Used  Use
+=====  ============  =====  ====  ===================================================
+0      top           3.3    17    SRAM A (address 17 to 21, data 7 to 17), oscillator
+1      top           3.3    32    SRAM A, its clock and rank bits at the right end
+2      right, upper  2.5    24    sorter link out (A/B pairs), neighbor links in (C/D)
+3      right, lower  3.3    39    SRAM B, its clock and rank bits at the upper end;
+                                  SPI, board reset
+4      bottom        3.3    14    SRAM B
+6      left, lower   2.5    36    station links in (C/D), neighbor links out (A/B)
+7      left, upper   2.5    10    machine clock in, match link out (A/B)
+=====  ============  =====  ====  ===================================================
+
+* The neighbor outputs share bank 6 with the station inputs, so the boundary
+  forwarder and both neighbor transmitters run on the left clocks.
+* The rank bits are SRAM data bits 6 to 0. With the SRAM clock they take the
+  eight pins at the right end of bank 1 (SRAM A) and at the upper end of bank 3
+  (SRAM B), clock-function pins left out. The sorter link sits between them on
+  bank 2, and every rank pin lies within 55 tiles (rows plus columns) of every
+  sorter pin. The committed LPF reaches 52.
+* LVDS outputs need the A pin of an A/B pair, so the 35 pairs put the 16
+  outputs on A/B pairs and the data inputs on C/D pairs.
+* The package's bottom side has only bank 4 (14 pins) outside the configuration
+  bank, and a 4M x 18 SRAM port needs 48 pins. SRAM B therefore fills bank 4 and
+  takes 34 pins of bank 3.
 
 =========  ==============================================================
 Group      Pins
@@ -924,9 +987,9 @@ SRAM       2 x 48: address 22, data 18, clock, ADV/LD, WE, CE, OE, CKE,
 other      oscillator 1, reset 1, SPI 4
 =========  ==============================================================
 
-The requirements give about 185 of 259 pins. The difference of 13 pins is in
-the SRAM ports, which here need no sleep, mode or second chip-enable pins. The
-pin table and the LPF are generated by ``flow/pins.py``.
+The design uses 172 pins. The requirements give about 185 of 259, and the
+difference of 13 pins is in the SRAM ports, which here need no sleep, mode or
+second chip-enable pins.
 
 Figures that disagree
 =====================
