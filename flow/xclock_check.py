@@ -64,6 +64,10 @@ def read_clocks(path):
     return clocks
 
 
+def base_clock(name):
+    return name[:-len(" (negedge)")] if name.endswith(" (negedge)") else name
+
+
 def read_report(path):
     with open(path) as handle:
         report = json.load(handle)
@@ -125,7 +129,7 @@ def check(report_path, log_path, windows_path, clocks_path):
 
     if log_path:
         logged = read_log(log_path)
-        crossing = {key: delay for key, delay in paths.items() if key[0] != key[1]}
+        crossing = {key: delay for key, delay in paths.items() if base_clock(key[0]) != base_clock(key[1])}
         for key in sorted(set(logged) | set(crossing)):
             if key not in logged or key not in crossing:
                 faults.append("pair %s -> %s is in only one of the report and the log" % key)
@@ -134,7 +138,8 @@ def check(report_path, log_path, windows_path, clocks_path):
 
     lines = []
     for (source, target), delay in sorted(paths.items()):
-        if source == target or PORT in (source, target):
+        # Paths between the two edges of one clock are timed by that clock's own constraint.
+        if base_clock(source) == base_clock(target) or PORT in (source, target):
             continue
         window = windows.get((source, target))
         if window is None:

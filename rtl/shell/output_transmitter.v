@@ -170,30 +170,30 @@ module output_transmitter #(
     // FRAME STATE
     // Fixed ahead of word 0, so a frame is data or idle in all three words.
     reg        frame_running;
-    reg        frame_record;
+    reg        frame_live;              // running with a record, a data frame once the fits are valid
     reg [3:0]  frame_label;
     reg [15:0] frame_cc;
     reg        frame_error;
     reg [2:0]  frame_present;
-    reg [2:0]  frame_sign;
+    reg [2:0]  frame_signs;             // signs of the present candidates
 
     always @(posedge clk_word) begin
         if (link_reset) begin
             frame_running <= 1'b0;
-            frame_record  <= 1'b0;
+            frame_live    <= 1'b0;
             frame_label   <= 4'd0;
             frame_cc      <= 16'd0;
             frame_error   <= 1'b0;
             frame_present <= 3'd0;
-            frame_sign    <= 3'd0;
+            frame_signs   <= 3'd0;
         end else if (word_2) begin
             frame_running <= running_sync;
-            frame_record  <= record_valid;
+            frame_live    <= running_sync & record_valid;
             frame_label   <= record_label;
             frame_cc      <= record_cc;
             frame_error   <= record_error;
             frame_present <= record_present;
-            frame_sign    <= record_sign;
+            frame_signs   <= record_sign & record_present;
         end
     end
 
@@ -203,7 +203,7 @@ module output_transmitter #(
     // word multiplexer alone. Words 1 and 2 use what the capture holds, so only the ranks
     // from the SRAM come through logic in their cycles.
     wire flagged       = ~frame_running;
-    wire data_frame    = frame_running & frame_record & out_fit_valid;
+    wire data_frame    = frame_live & out_fit_valid;
     wire [2:0] present = frame_present & {3{data_frame}};
 
     wire [11:0] fine_0 = {phi_fine7[6:0],   eta_fine5[4:0]}   & {12{present[0]}};
@@ -220,9 +220,9 @@ module output_transmitter #(
         eta5[4:0] & {5{present[0]}},
         phi5[9:5] & {5{present[1]}},
         eta5[9:5] & {5{present[1]}},
-        frame_sign[0] & present[0],
-        frame_sign[1] & present[1],
-        frame_sign[2] & present[2],
+        frame_signs[0] & data_frame,
+        frame_signs[1] & data_frame,
+        frame_signs[2] & data_frame,
         flagged | (data_frame & frame_error)
     };
 
@@ -279,9 +279,12 @@ module output_transmitter #(
                                 rank_b & {7{enable_rank_1}}}
                              ^ {16'd0, crc8_parity({48'd0, rank_a & {7{enable_rank_2}}, 9'd0}, SORTER_MATRIX)};
 
-    wire [23:0] sorter_word = (select_word_0 ? fit_word_0 : sorter_base) ^ sorter_ranks;
+    // Word 0 comes from the falling-edge capture half a cycle before the serializer takes
+    // it, so it is chosen last. The early CRC reads word 1 without that choice.
+    wire [23:0] sorter_later = sorter_base ^ sorter_ranks;
+    wire [23:0] sorter_word  = select_word_0 ? fit_word_0 : sorter_later;
 
-    wire [7:0]  sorter_crc_early = SORTER_SEED ^ crc8_parity({sorter_sent[23:0], sorter_word, late_tail},
+    wire [7:0]  sorter_crc_early = SORTER_SEED ^ crc8_parity({sorter_sent[23:0], sorter_later, late_tail},
                                                              SORTER_MATRIX);
 
     always @(posedge clk_word) begin
@@ -336,8 +339,8 @@ module output_transmitter #(
         if (word_2) begin
             spy_label        <= frame_label;
             spy_cc           <= frame_cc;
-            spy_sorter_frame <= {sorter_sent, sorter_word};
-            spy_match_frame  <= {match_sent, match_word};
+            spy_sorter_frame <= SORTER_LINK ? {sorter_sent, sorter_word} : 72'd0;
+            spy_match_frame  <= MATCH_LINK ? {match_sent, match_word} : 48'd0;
         end
     end
 

@@ -154,18 +154,35 @@ module sram_port #(
     // REQUEST TO THE PADS
     // A read slot whose record is not valid leaves the SRAM deselected, because the core
     // loads the rank addresses only in its passes and they are unknown until the first one.
-    wire        read_present = (phase_slot0 && core_valid) || (SECOND_READ && phase_slot1 && record_valid);
-    wire [21:0] read_address = phase_slot0 ? core_address : next_address;
+    // The falling-edge captures reach the pad registers through one LUT in half a word cycle.
+    // A write never takes phase 2, so the slot-0 request is chosen last, under a registered
+    // phase flag.
+    reg slot0_cycle;
 
-    wire [21:0] pad_address = slot_write ? slot_write_address : read_address;
-    wire        pad_ce_n    = !(read_present || slot_write);
+    always @(posedge clk_word)
+        slot0_cycle <= (word_phase == 2'd1);
+
+    wire        other_read    = SECOND_READ && phase_slot1 && record_valid;
+    wire        read_present  = (slot0_cycle && core_valid) || other_read;
+    wire [21:0] other_address = slot_write ? slot_write_address : next_address;
+
+    wire [21:0] pad_address = slot0_cycle ? core_address : other_address;
+    wire        pad_ce_n    = !((slot0_cycle && core_valid) || (other_read || slot_write));
     wire        pad_we_n    = !slot_write;
 
     // BYPASS
     // The two reads that follow a write reach the SRAM before its data phase, so their data
-    // is taken from the write itself. Later reads see the written entry in the array.
-    wire read_hit = read_present && (write_stage[0] || write_stage[1])
-                    && (read_address == slot_write_address);
+    // is taken from the write itself. Later reads see the written entry in the array. The
+    // address is compared a cycle after the request, which the held write address allows.
+    reg        hit_candidate;
+    reg [21:0] hit_address;
+
+    always @(posedge clk_word) begin
+        hit_candidate <= !link_reset && read_present && (write_stage[0] || write_stage[1]);
+        hit_address   <= pad_address;
+    end
+
+    wire read_hit = hit_candidate && (hit_address == slot_write_address);
 
     // READ PIPELINE
     // Presented, out of the pad register, sampled by the SRAM, captured by the input register.
@@ -182,7 +199,7 @@ module sram_port #(
             rank_valid_slot1 <= 1'b0;
         end else begin
             pipe_valid <= {pipe_valid[1:0], read_present};
-            pipe_hit   <= {pipe_hit[1:0],   read_hit};
+            pipe_hit   <= {pipe_hit[1], read_hit, 1'b0};
             pipe_slot1 <= {pipe_slot1[1:0], phase_slot1};
             rank_valid_slot0 <= pipe_valid[2] && !pipe_slot1[2];
             rank_valid_slot1 <= pipe_valid[2] && pipe_slot1[2];

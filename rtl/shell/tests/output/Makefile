@@ -179,11 +179,12 @@ unit-timing: ../../output_transmitter.v ../../sram_port.v timing_stubs.v
 	done
 
 # SEEDS
-# Each unit at 160 MHz, a third faster than the word clock, on seeds 1 to 3, three runs at a
+# Each unit at 160 MHz, a third faster than the word clock, on seeds 1 to 3, SEED_JOBS runs at a
 # time. The rank path unit is the sorter transmitter with both SRAM ports, so the path from
 # the SRAM input registers to the serializers is timed. A run passes only with its clock met.
 SEED_MHZ  := 160
 SEED_RUNS := $(BUILD)/seeds
+SEED_JOBS ?= 3
 
 seeds: ../../output_transmitter.v ../../sram_port.v timing_stubs.v timing_rank_path.v
 	mkdir -p $(SEED_RUNS)
@@ -200,7 +201,7 @@ seeds: ../../output_transmitter.v ../../sram_port.v timing_stubs.v timing_rank_p
 	        synth_ecp5 -top sram_port -nowidelut -json $(SEED_RUNS)/sram_port_$$role.json" || exit 1; \
 	done
 	for unit in rank_path match_A match_B sram_port_A sram_port_B; do for seed in 1 2 3; do echo $$unit $$seed; done; done | \
-	    xargs -P 3 -n 2 sh -c 'nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --timing-allow-fail \
+	    xargs -P $(SEED_JOBS) -n 2 sh -c 'nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --timing-allow-fail \
 	        --seed $$1 --json $(SEED_RUNS)/$$0.json --pre-pack $(SEED_RUNS)/clock.py \
 	        --log $(SEED_RUNS)/$$0_s$$1.log --quiet'
 	python3 seed_summary.py $(SEED_MHZ) $(SEED_RUNS)/*_s[123].log
