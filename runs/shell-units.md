@@ -1,0 +1,140 @@
+# Shell after the pin regrouping: SRAM ports, sorter and match transmitters, spy buffer
+
+The sorter link moved to the A/B pairs of bank 2, between the rank bits of SRAM A (right
+end of bank 1) and SRAM B (upper end of bank 3), and the neighbor outputs moved to bank 6
+beside the station inputs (`flow/pin_plan.md`). The sorter transmitter and both SRAM ports
+now run on the right word clock, the match transmitter and the neighbor transmitters on the
+left one. Every record and fit of the core enters a word domain on the falling word edge in
+the middle of word phase 2, 8.33 ns after the core edge that launched it, so the only
+core-to-word path that ends on a rising edge is the word phase toggle.
+
+## Out of context at 160 MHz
+
+`make seeds SEED_JOBS=2` in `rtl/shell/tests/output`, at commit 73720c9: each unit
+synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5
+--out-of-context --placer static` on seeds 1 to 3, at 160 MHz, a third faster than the word
+clock. `timing_stubs.v` stands in fabric registers for the serializer and pad registers.
+The rank path unit (`timing_rank_path.v`) is the sorter transmitter with both SRAM ports,
+so the path from the SRAM input registers into the serializers is timed. The runs use
+`--timing-allow-fail`, and `seed_summary.py` fails the target when a clock misses 160 MHz
+or has no figure.
+
+| Unit | Seed | Fmax (MHz) | Worst path | Delay (ns) | Logic levels |
+|---|---|---|---|---|---|
+| rank path (sorter and both SRAM ports) | 1 | 191.2 | `enable_rank_1` to the early CRC in `sorter_base` | 5.23 | 6 |
+| rank path | 2 | 203.3 | `sram_a.write_slot_data` (bypass) to `sorter_base` | 4.92 | 5 |
+| rank path | 3 | 202.1 | `frame_live` to `fit_word_0` (rising to falling edge) | 2.47 | 2 |
+| match transmitter, A | 1 | 212.5 | `fit_match` to `spy_match_frame` (falling to rising edge) | 2.35 | 2 |
+| match transmitter, A | 2 | 188.3 | `fit_match` to `match_sent` (falling to rising edge) | 2.65 | 2 |
+| match transmitter, A | 3 | 207.0 | `fit_match` to `spy_match_frame` (falling to rising edge) | 2.41 | 2 |
+| match transmitter, B | 1 | 193.5 | `fit_match` to the pair 2 serializer (falling to rising edge) | 2.58 | 2 |
+| match transmitter, B | 2 | 183.3 | `fit_match` to `match_sent` (falling to rising edge) | 2.73 | 2 |
+| match transmitter, B | 3 | 182.8 | `fit_match` to the pair 2 serializer (falling to rising edge) | 2.73 | 2 |
+| SRAM port A | 1 | 242.9 | `next_address` to the address pad register (falling to rising edge) | 2.06 | 2 |
+| SRAM port A | 2 | 249.2 | `next_address` to the address pad register (falling to rising edge) | 2.01 | 2 |
+| SRAM port A | 3 | 248.3 | `core_valid` to the chip-enable pad register (falling to rising edge) | 2.01 | 2 |
+| SRAM port B | 1 | 255.4 | `core_valid` to `hit_candidate` (falling to rising edge) | 1.96 | 2 |
+| SRAM port B | 2 | 241.2 | `core_valid` to `hit_candidate` (falling to rising edge) | 2.07 | 2 |
+| SRAM port B | 3 | 261.2 | `next_address` to the address pad register (falling to rising edge) | 1.91 | 2 |
+
+A falling-to-rising path has half a word period, so its delay counts twice in the Fmax.
+The logic levels count LUTs and carry cells.
+
+The first version of these units missed 160 MHz in every run (110.0 to 130.2 MHz). Three
+half-cycle paths set them: the captured slot-0 address through the 22-bit bypass compare
+into `pipe_hit` (4.4 ns, five levels), the captured word 0 through the word multiplexer
+into the early CRC (4.5 ns), and the frame state through the word 0 masks into the capture
+(3.2 ns). The bypass compare now takes the registered pad address a cycle later, which the
+held write address allows; the early CRC reads word 1 without the word 0 choice; and
+`frame_live` and the present signs are registered with the frame state.
+
+## Rank path
+
+The words of the sorter frame are a registered base, or word 0 from the falling-edge
+capture, with the ranks added by XOR under registered enables. The base of word 1 holds the
+fits and that of word 2 the tail and the CRC of everything before the last rank. The enables
+are formed a cycle ahead from `rank_next_slot0` and `rank_next_slot1` of the SRAM ports,
+which are the valid bits of the next cycle. A rank bit therefore passes one LUT into
+words 1 and 2 and two for the CRC bits of word 2, between the SRAM input register and the
+serializer. The first sorter bit stays where it was: `make -C tb ci` measures 270.834 ns
+in A and 295.834 ns in B on every frame, and the output unit testbench 37.8 ns from P5 to
+the first bit with the strict models and 58.6 ns with the project's.
+
+## I/O cell registers
+
+nextpnr-ecp5 packs a `TRELLIS_FF` with the `syn_useioff` attribute, which Yosys's
+`OFS1P3DX`, `OFS1P3BX` and `IFS1P3DX` mappings set, into the IOLOGIC of the pin it drives
+or is driven by, and stops with an error when it cannot. `flow/iologic_check.py` checks
+the packed netlist: every SRAM pin's pad takes its output from its own I/O logic with an
+output register (the forwarded clock from the ODDRX1F), every load of a data pad is a used
+input register in its I/O cell, every such register runs on `clk_word_right`, and only the
+data pins' output enable comes from the fabric. `make pack-A pack-B` runs it, and
+`flow/test_iologic.sh` plants four faults in a copy of B's netlist (an address register
+taken out of its I/O cell, a rank bit read by a fabric flip-flop, a bypassed input register,
+a chip enable driven from the fabric), each of which must fail.
+
+```
+96 SRAM pins, 22 read bits unused and without an input register
+build/B/packed.json: 0 faults
+```
+
+The 22 unused read bits are data bits 7 to 17 of both SRAMs, which only table writes use.
+
+## Spy buffer
+
+The entry is 408 bits per crossing, and the register bus reads it 32 bits at a time, so
+the function needs the memory, one 13-way word multiplexer of 32 bits and the capture
+control. The buffer had two banks (1,024 and 512 entries), each with its own word
+multiplexer, and staged every entry in 552 flip-flops before writing it. It now has one
+bank of 2,048 entries in 2048 x 9 blocks, and the left-side frames are written straight
+from the registers that hold them for a crossing. The right-side frames (sorter and
+neighbor inputs) are held on the right word clock from the end of word phase 2 and written
+one word cycle later.
+
+| Spy buffer | LUT4 | FF | CCU2C | EBR |
+|---|---:|---:|---:|---:|
+| before, alone (`synth_ecp5 -nowidelut`) | 716 | 727 | 12 | 35 |
+| after, alone | 382 | 301 | 12 | 46 |
+| before, packed B (TRELLIS_COMB, TRELLIS_FF under `spy.`) | 721 | 723 | | 35 |
+| after, packed A | 414 | 297 | | 46 |
+
+The before figures in the design come from a packed B whose `spy_buffer.v` and
+`mtf_top.v` equal those of c70217d. The 11 more block RAMs are the price of one bank,
+because 1,536 entries do not fill 2048 x 9 blocks.
+
+## Place and route of A
+
+`make pack-A` and `make -f flow/flow.mk pnr VARIANT=A` at e3b6797 (the first version of
+these units, before the half-cycle paths were cut), static placer, seed 1, router1 in
+1,009 s:
+
+```
+Warning: Max frequency for clock       '$glbnet$clk_word_left': 103.08 MHz (FAIL at 120.02 MHz)
+Warning: Max frequency for clock      '$glbnet$clk_word_right': 68.29 MHz (FAIL at 120.02 MHz)
+Warning: Max frequency for clock            '$glbnet$clk_core': 70.48 MHz (FAIL at 80.00 MHz)
+Info: Max frequency for clock            '$glbnet$clk_ctrl': 95.85 MHz (PASS at 50.00 MHz)
+```
+
+| Clock | a60d319 (`runs/pnr-A.md`) | e3b6797 | Worst path at e3b6797 |
+|---|---:|---:|---|
+| clk_word_left | 75.1 MHz | 103.1 MHz | station deserializer through the forwarder's arrival and eligibility logic into `select_arrival`, 9.70 ns |
+| clk_word_right | 105.2 MHz | 68.3 MHz | captured record valid (placed at X69/Y55) through three LUTs to SRAM A's chip enable at X110/Y0, 7.32 ns in half a word period |
+| clk_core | 73.9 MHz | 70.5 MHz | ownership bit to the slot-0 pick register, 14.19 ns |
+
+The SRAM A read data no longer crosses the device: the left word clock lost its worst path
+and is now set by the forwarder. The right word clock was set by a half-cycle path that
+the following commit cuts to one LUT. With `flow/xclock_check.py` (which now leaves the two
+edges of one clock to that clock's own constraint) every one of the 16 crossing pairs is
+inside its window, among them core to left word 0.92 ns of 3.17 ns, core to the falling
+left word edge 2.48 ns of 7.33 ns and core to the falling right word edge 3.30 ns of
+7.33 ns. `flow/hold_check.py`: 0 hold violations. The design used 37,284 LUT sites (44.6 %)
+and 69 block RAMs.
+
+## Not checked
+
+* The SRAM interface timing (clock-to-output, board delays) is still the assumed set of
+  the simulation models. Moving the SRAM ports to the right word clock does not change it.
+* The data output enable of each DQ pin comes from two fabric registers next to the pad.
+  The I/O cell has one tristate register and the half-period turn-on needs two, so this is
+  the one pad signal that `flow/iologic_check.py` allows from the fabric.
+* Variant B was packed and checked, not placed.
