@@ -37,6 +37,8 @@ The complement pin of every LVDS pair is counted as used. nextpnr names the 2.5 
 
 `clk_osc` is on A12 (PCLKT0_0, bank 0). The LPF gives 40 MHz for `clk_machine_p`, 25 MHz for `clk_osc` and 40 MHz for the net `clocks.clk_reference`, the output of the fabric reference selector in `mtf_clocks`, through which nextpnr derives no clock. The top must therefore name its `mtf_clocks` instance `clocks`. SRAM outputs are `DRIVE=8 SLEWRATE=FAST`, an assumed setting until the board's signal integrity is known.
 
+Every SRAM pin is registered in its I/O cell on `clk_word_right`, and the SRAM clock leaves through an ODDRX1F. The data output enable is the exception: it comes from a rising-edge and a falling-edge register in the fabric next to the pad, because the I/O cell has one tristate register. `flow/iologic_check.py` checks this on the packed netlist of each variant.
+
 ## Check
 
 The check fails on any of these faults. `flow/test_pins.sh` plants one fault of every kind but the first in a copy of the LPF and requires the check to fail on each and to pass the committed LPF.
