@@ -61,7 +61,10 @@ module sram_port #(
     wire phase_slot1 = (word_phase == 2'd0);
 
     // CORE CAPTURE
-    reg        core_valid   = 1'b0;
+    // The two ports' valid copies start from different values, which only keeps synthesis
+    // from merging them into one register far from both sets of pads. The link reset holds
+    // the port until the first capture.
+    reg        core_valid   = (ROLE == "B");
     reg [15:0] core_cc      = 16'd0;
     reg [21:0] core_address = 22'd0;
     reg [21:0] next_address = 22'd0;
