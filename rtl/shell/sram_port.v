@@ -2,7 +2,7 @@
 module sram_port #(
     parameter ROLE = "A"                    // "A" reads candidates 0 and 2 and owns the write handshake, "B" reads candidate 1
 ) (
-    input  wire        clk_word,            // clk_word_left
+    input  wire        clk_word,            // clk_word_right
     input  wire        link_reset,
     input  wire [1:0]  word_phase,
 
@@ -16,6 +16,8 @@ module sram_port #(
     output wire [17:0] rank_data,
     output reg         rank_valid_slot0,    // word phase 0 of the crossing after next
     output reg         rank_valid_slot1,    // word phase 1 of the crossing after next, A only
+    output wire        rank_next_slot0,     // rank_valid_slot0 of the next cycle
+    output wire        rank_next_slot1,     // rank_valid_slot1 of the next cycle
 
     // Table write handshake from clk_ctrl, A only
     input  wire        write_request,       // level, held with address and data until acknowledged
@@ -51,11 +53,29 @@ module sram_port #(
     // WORD PHASES
     // A request is presented in one word cycle and leaves the pad register at the edge that
     // ends it. The core record changes at the start of tick 1 and holds for two ticks. The
-    // slot-0 read is presented in phase 2 straight from it and leaves at the crossing
-    // boundary, 12.5 ns after the core edge, which is a listed core-to-word crossing. The
-    // slot-1 read follows in phase 0 of the next crossing and the write takes phase 1.
+    // falling word edge in the middle of word phase 2 takes it 8.33 ns after that core edge,
+    // which is the port's only core-to-word crossing. The slot-0 read is presented in the
+    // rest of phase 2 and leaves at the crossing boundary, the slot-1 read follows in phase 0
+    // of the next crossing and the write takes phase 1.
     wire phase_slot0 = (word_phase == 2'd2);
     wire phase_slot1 = (word_phase == 2'd0);
+
+    // CORE CAPTURE
+    // The two ports' valid copies start from different values, which only keeps synthesis
+    // from merging them into one register far from both sets of pads. The link reset holds
+    // the port until the first capture.
+    reg        core_valid   = (ROLE == "B");
+    reg [15:0] core_cc      = 16'd0;
+    reg [21:0] core_address = 22'd0;
+    reg [21:0] next_address = 22'd0;
+
+    always @(negedge clk_word)
+        if (phase_slot0) begin
+            core_valid   <= out_rank_valid;
+            core_cc      <= out_cc;
+            core_address <= slot0_address;
+            next_address <= slot1_address;
+        end
 
     // RECORD CAPTURE
     reg        record_valid;
@@ -66,8 +86,8 @@ module sram_port #(
             record_valid <= 1'b0;
             record_cc    <= 16'd0;
         end else if (phase_slot0) begin
-            record_valid <= out_rank_valid;
-            record_cc    <= out_rank_valid ? out_cc : record_cc + 16'd1;
+            record_valid <= core_valid;
+            record_cc    <= core_valid ? core_cc : record_cc + 16'd1;
         end
     end
 
@@ -137,18 +157,35 @@ module sram_port #(
     // REQUEST TO THE PADS
     // A read slot whose record is not valid leaves the SRAM deselected, because the core
     // loads the rank addresses only in its passes and they are unknown until the first one.
-    wire        read_present = (phase_slot0 && out_rank_valid) || (SECOND_READ && phase_slot1 && record_valid);
-    wire [21:0] read_address = phase_slot0 ? slot0_address : slot1_address;
+    // The falling-edge captures reach the pad registers through one LUT in half a word cycle.
+    // A write never takes phase 2, so the slot-0 request is chosen last, under a registered
+    // phase flag.
+    reg slot0_cycle;
 
-    wire [21:0] pad_address = slot_write ? slot_write_address : read_address;
-    wire        pad_ce_n    = !(read_present || slot_write);
+    always @(posedge clk_word)
+        slot0_cycle <= (word_phase == 2'd1);
+
+    wire        other_read    = SECOND_READ && phase_slot1 && record_valid;
+    wire        read_present  = (slot0_cycle && core_valid) || other_read;
+    wire [21:0] other_address = slot_write ? slot_write_address : next_address;
+
+    wire [21:0] pad_address = slot0_cycle ? core_address : other_address;
+    wire        pad_ce_n    = !((slot0_cycle && core_valid) || (other_read || slot_write));
     wire        pad_we_n    = !slot_write;
 
     // BYPASS
     // The two reads that follow a write reach the SRAM before its data phase, so their data
-    // is taken from the write itself. Later reads see the written entry in the array.
-    wire read_hit = read_present && (write_stage[0] || write_stage[1])
-                    && (read_address == slot_write_address);
+    // is taken from the write itself. Later reads see the written entry in the array. The
+    // address is compared a cycle after the request, which the held write address allows.
+    reg        hit_candidate;
+    reg [21:0] hit_address;
+
+    always @(posedge clk_word) begin
+        hit_candidate <= !link_reset && read_present && (write_stage[0] || write_stage[1]);
+        hit_address   <= pad_address;
+    end
+
+    wire read_hit = hit_candidate && (hit_address == slot_write_address);
 
     // READ PIPELINE
     // Presented, out of the pad register, sampled by the SRAM, captured by the input register.
@@ -165,12 +202,15 @@ module sram_port #(
             rank_valid_slot1 <= 1'b0;
         end else begin
             pipe_valid <= {pipe_valid[1:0], read_present};
-            pipe_hit   <= {pipe_hit[1:0],   read_hit};
+            pipe_hit   <= {pipe_hit[1], read_hit, 1'b0};
             pipe_slot1 <= {pipe_slot1[1:0], phase_slot1};
             rank_valid_slot0 <= pipe_valid[2] && !pipe_slot1[2];
             rank_valid_slot1 <= pipe_valid[2] && pipe_slot1[2];
         end
     end
+
+    assign rank_next_slot0 = !link_reset && pipe_valid[2] && !pipe_slot1[2];
+    assign rank_next_slot1 = !link_reset && pipe_valid[2] && pipe_slot1[2];
 
     reg bypass_selected;
 
