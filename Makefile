@@ -32,7 +32,7 @@ model:
 
 # FLOW CHECKS
 flow-checks:
-	$(MAKE) -f flow/flow.mk pin-check pin-test xclock-test hold-test carry-test
+	$(MAKE) -f flow/flow.mk pin-check pin-test xclock-test hold-test carry-test shell-lock-test
 	sh tools/test_placement_paths.sh
 	python3 flow/pll_check.py rtl/shell/mtf_clocks.v flow/pll_references.csv
 	@mkdir -p $(TOP_BUILD)/flow

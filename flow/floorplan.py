@@ -86,9 +86,12 @@ def find(parent, name):
     return name
 
 
-def assign(cells, nets, regions):
+def assign(cells, nets, regions, held=()):
     rules = sorted(((prefix, region[0]) for region in regions for prefix in region[2]),
                    key=lambda rule: len(rule[0]), reverse=True)
+    # The group "*" takes every named cell that no other group matches.
+    rest = dict(rules).pop("*", None)
+    rules = [rule for rule in rules if rule[0] != "*"]
     hits = collections.Counter()
     named = {}
     unmatched = []
@@ -99,10 +102,25 @@ def assign(cells, nets, regions):
                 hits[prefix] += 1
                 break
         else:
-            if not name.startswith("$"):
+            if name.startswith("$"):
+                continue
+            if rest is not None:
+                named[name] = rest
+                hits["*"] += 1
+            else:
                 unmatched.append(name)
 
+    # A group whose cells are all held at fixed sites matches none of the free cells.
+    for name in held:
+        for prefix, region in rules:
+            if name.startswith(prefix):
+                hits[prefix] += 1
+                break
+        else:
+            hits["*"] += 1
     empty = [prefix for prefix, region in rules if hits[prefix] == 0]
+    if rest is not None and hits["*"] == 0:
+        empty.append("*")
     if empty:
         raise FloorplanError("group %s matches no cell" % ", ".join(sorted(empty)))
     if unmatched:
@@ -190,7 +208,7 @@ def nextpnr_nets(context):
     return nets
 
 
-def constrain(context, table_path):
+def constrain(context, table_path, held=frozenset()):
     regions = read_table(table_path)
 
     width = height = 0
@@ -218,12 +236,12 @@ def constrain(context, table_path):
     cells = {}
     for name, cell in context.cells:
         cell_type = str(cell.type)
-        if cell_type not in LOGIC_TYPES or name in CONSTANT_DRIVERS:
+        if cell_type not in LOGIC_TYPES or name in CONSTANT_DRIVERS or name in held:
             continue
         if cell.bel is not None:
             raise FloorplanError("cell %s is already placed, so its region cannot be applied" % name)
         cells[name] = cell_type
-    assignment, moved = assign(cells, nextpnr_nets(context), regions)
+    assignment, moved = assign(cells, nextpnr_nets(context), regions, held)
 
     demand = {region[0]: collections.Counter() for region in regions}
     for name, region in assignment.items():
@@ -247,8 +265,8 @@ def constrain(context, table_path):
             context.addBelToRegion(name, bel)
     for name, region in assignment.items():
         context.constrainCellToRegion(name, region)
-    print("floorplan: %d cells constrained, %d of them in the region of their cluster rather than their group"
-          % (len(assignment), len(moved)))
+    print("floorplan: %d cells constrained, %d of them in the region of their cluster rather than their group, "
+          "%d held at fixed sites" % (len(assignment), len(moved), len(held)))
     for name in moved[:10]:
         print("floorplan: %s placed with its cluster in %s" % (name, assignment[name]))
 

@@ -19,7 +19,8 @@ FLOORPLAN ?=
 FLOORPLAN_FILES = $(if $(FLOORPLAN),$(FLOORPLAN) flow/floorplan_regions.csv)
 
 .PHONY: synth pack pnr bit flow-all pin-check pin-test xclock-check xclock-test hold-check hold-test \
-        floorplan-check floorplan-test carry-test flow-test FORCE
+        floorplan-check floorplan-test carry-test flow-test FORCE \
+        split-synth shell-place place-locked pnr-locked shell-lock-check shell-lock-test
 
 synth: $(BUILD)/synth.json
 pack: $(BUILD)/packed.json
@@ -64,6 +65,119 @@ $(BUILD)/synth.json: $(BUILD)/synth.key
 	yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
 	python3 flow/carry_clean.py $(BUILD)/synth_raw.json $@.tmp | tee $(BUILD)/carry_clean.txt
 	mv -f $@.tmp $@
+
+# SPLIT SYNTHESIS
+# The shell (mtf_top with the core as a black box) and the core are synthesized on
+# their own and joined, so no shell cell name depends on the core. A variant's parts
+# live in $(LOCK_BUILD)/A or $(LOCK_BUILD)/B, and the shell lock in $(LOCK_BUILD).
+LOCK_BUILD ?= build/lock
+CORE_MATCH ?= rtl/core/
+SPLIT       = $(LOCK_BUILD)/$(VARIANT)
+CORE_SOURCES = $(filter $(CORE_MATCH)%,$(FLOW_SOURCES))
+
+# The keys and netlists of the pattern rules below must survive the run.
+.SECONDARY:
+
+$(LOCK_BUILD)/%/shell.key: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(FILE_LIST) $(FLOW_SOURCES) flow/synth_shell.tcl flow/ccu2c_alu.v flow/carry_clean.py && \
+	   echo "VARIANT=$* TOP_PARAMS=$(TOP_PARAMS) CORE_MATCH=$(CORE_MATCH)" && yosys -V; } > $@.new
+	@$(update_key)
+
+$(LOCK_BUILD)/%/core.key: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(FILE_LIST) $(CORE_SOURCES) flow/synth_core.tcl flow/ccu2c_alu.v flow/carry_clean.py && \
+	   echo "VARIANT=$* CORE_MATCH=$(CORE_MATCH)" && yosys -V; } > $@.new
+	@$(update_key)
+
+$(LOCK_BUILD)/%/shell.json: $(LOCK_BUILD)/%/shell.key
+	VARIANT=$* FILE_LIST=$(FILE_LIST) TOP_PARAMS="$(TOP_PARAMS)" CORE_MATCH=$(CORE_MATCH) \
+	SYNTH_JSON=$(@D)/shell_raw.json SYNTH_STAT=$(@D)/shell_stat.txt \
+	yosys -q -l $(@D)/shell.log -c flow/synth_shell.tcl
+	python3 flow/carry_clean.py $(@D)/shell_raw.json $@.tmp | tee $(@D)/shell_carry_clean.txt
+	mv -f $@.tmp $@
+
+$(LOCK_BUILD)/%/core.json: $(LOCK_BUILD)/%/core.key
+	VARIANT=$* FILE_LIST=$(FILE_LIST) CORE_MATCH=$(CORE_MATCH) \
+	SYNTH_JSON=$(@D)/core_raw.json SYNTH_STAT=$(@D)/core_stat.txt \
+	yosys -q -l $(@D)/core.log -c flow/synth_core.tcl
+	python3 flow/carry_clean.py $(@D)/core_raw.json $@.tmp | tee $(@D)/core_carry_clean.txt
+	mv -f $@.tmp $@
+
+
+$(LOCK_BUILD)/%/joined.json: $(LOCK_BUILD)/%/shell.json $(LOCK_BUILD)/%/core.json flow/join_netlists.py
+	python3 flow/join_netlists.py $(@D)/shell.json $(@D)/core.json $@.tmp
+	mv -f $@.tmp $@
+
+split-synth: $(SPLIT)/joined.json
+
+# SHELL PLACEMENT AND LOCK
+# B is placed once with the shell in its edge regions and the core in its rectangle.
+# Every shell cell's site goes into the lock record, and each variant's shell netlist
+# gets it back as fixed placements. The lock script also applies the regions.
+LOCK_REGIONS ?= flow/lock_regions.csv
+LOCK_FLAGS     = --placer static --seed $(SEED) --timing-allow-fail $(PNR_EXTRA)
+LOCK_FILES     = flow/shell_lock_place.py flow/floorplan.py $(LOCK_REGIONS)
+
+$(LOCK_BUILD)/B/place.key: $(LOCK_BUILD)/B/joined.json FORCE
+	@{ sha256sum $(LOCK_BUILD)/B/joined.json $(LPF) $(LOCK_FILES) && \
+	   echo "$(DEVICE_FLAGS) $(LOCK_FLAGS)" && nextpnr-ecp5 --version 2>&1; } > $@.new
+	@$(update_key)
+
+$(LOCK_BUILD)/B/placed.json: $(LOCK_BUILD)/B/place.key
+	FLOORPLAN_TABLE=$(LOCK_REGIONS) \
+	nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(LOCK_BUILD)/B/joined.json $(LOCK_FLAGS) \
+	    --pre-place flow/shell_lock_place.py --no-route --write $@.tmp -l $(@D)/place.log -q
+	mv -f $@.tmp $@
+
+$(LOCK_BUILD)/shell_lock.json: $(LOCK_BUILD)/B/placed.json $(LOCK_BUILD)/B/shell.json flow/shell_lock.py
+	python3 flow/shell_lock.py record $(LOCK_BUILD)/B/placed.json $(LOCK_BUILD)/B/shell.json \
+	    --output $@.tmp > $(LOCK_BUILD)/shell_lock.txt || { cat $(LOCK_BUILD)/shell_lock.txt; exit 1; }
+	cat $(LOCK_BUILD)/shell_lock.txt
+	mv -f $@.tmp $@
+
+shell-place: $(LOCK_BUILD)/shell_lock.json
+
+# LOCKED BUILDS
+$(LOCK_BUILD)/%/shell_locked.json: $(LOCK_BUILD)/%/shell.json $(LOCK_BUILD)/shell_lock.json flow/shell_lock.py
+	python3 flow/shell_lock.py apply $(LOCK_BUILD)/shell_lock.json $(@D)/shell.json \
+	    --output $@.tmp > $(@D)/shell_locked.txt || { cat $(@D)/shell_locked.txt; exit 1; }
+	cat $(@D)/shell_locked.txt
+	mv -f $@.tmp $@
+
+$(LOCK_BUILD)/%/joined_locked.json: $(LOCK_BUILD)/%/shell_locked.json $(LOCK_BUILD)/%/core.json flow/join_netlists.py
+	python3 flow/join_netlists.py $(@D)/shell_locked.json $(@D)/core.json $@.tmp
+	mv -f $@.tmp $@
+
+$(LOCK_BUILD)/%/locked.key: $(LOCK_BUILD)/%/joined_locked.json FORCE
+	@{ sha256sum $(@D)/joined_locked.json $(LOCK_BUILD)/shell_lock.json $(LPF) $(LOCK_FILES) && \
+	   echo "$(DEVICE_FLAGS) $(LOCK_FLAGS)" && nextpnr-ecp5 --version 2>&1; } > $@.new
+	@$(update_key)
+
+$(LOCK_BUILD)/%/locked_placed.json: $(LOCK_BUILD)/%/locked.key
+	SHELL_LOCK=$(LOCK_BUILD)/shell_lock.json FLOORPLAN_TABLE=$(LOCK_REGIONS) \
+	nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(@D)/joined_locked.json $(LOCK_FLAGS) \
+	    --pre-place flow/shell_lock_place.py --no-route --write $@.tmp -l $(@D)/locked_place.log -q
+	mv -f $@.tmp $@
+
+$(LOCK_BUILD)/%/locked_routed.json: $(LOCK_BUILD)/%/locked.key
+	SHELL_LOCK=$(LOCK_BUILD)/shell_lock.json FLOORPLAN_TABLE=$(LOCK_REGIONS) \
+	nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(@D)/joined_locked.json $(LOCK_FLAGS) \
+	    --pre-place flow/shell_lock_place.py --report $(@D)/report.json --textcfg $(@D)/mtf.config \
+	    --write $@.tmp -l $(@D)/pnr.log -q
+	mv -f $@.tmp $@
+
+place-locked: $(SPLIT)/locked_placed.json
+pnr-locked: $(SPLIT)/locked_routed.json
+
+# LOCK_STAGE=placed checks the placement alone.
+LOCK_STAGE ?= routed
+
+shell-lock-check: $(SPLIT)/locked_$(LOCK_STAGE).json
+	python3 flow/shell_lock.py check $(LOCK_BUILD)/shell_lock.json $(SPLIT)/locked_$(LOCK_STAGE).json
+
+shell-lock-test:
+	sh flow/test_shell_lock.sh
 
 # PACKING
 $(BUILD)/packed.json: $(BUILD)/pack.key
@@ -119,7 +233,7 @@ hold-test: xclock-test
 carry-test:
 	sh flow/test_carry.sh
 
-flow-test: pin-check pin-test xclock-test hold-test floorplan-test carry-test
+flow-test: pin-check pin-test xclock-test hold-test floorplan-test carry-test shell-lock-test
 	$(MAKE) -f flow/flow.mk pack bit VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=build/flow/flowtest/A
 	$(MAKE) -f flow/flow.mk xclock-check hold-check VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=build/flow/flowtest/A
 

@@ -1,0 +1,3 @@
+rtl/shell/sram_pads.v
+rtl/flowtest/lock_top.v
+rtl/flowtest/lock_core.v

@@ -1,0 +1,91 @@
+#!/bin/sh
+# Run from the checkout root.
+set -u
+work=build/flow/test_shell_lock
+lock=$work/lock
+settings="FILE_LIST=flow/files_locktest.f CORE_MATCH=rtl/flowtest/lock_core LOCK_BUILD=$lock LOCK_REGIONS=$work/regions.csv"
+mkdir -p $work
+misses=0
+
+# REGIONS OF THE STAND-IN TOP
+# The SRAM pins are on the top side, and EBR row 22 holds the spy memory.
+cat > $work/regions.csv <<'EOF'
+region,x0,y0,x1,y1,groups
+top,2,2,124,24,pll board_ queue reset_ sclk_ settings spi_ spy sram_
+centre,2,25,124,93,core.
+EOF
+
+# SHELL PLACEMENT AND LOCKED BUILDS
+make -f flow/flow.mk shell-place $settings || exit 1
+make -f flow/flow.mk pnr-locked VARIANT=A $settings || exit 1
+make -f flow/flow.mk place-locked VARIANT=B $settings || exit 1
+
+# expect EXIT TEXT ARGUMENTS...: the lock script must exit with EXIT and print TEXT
+expect() {
+    status_wanted=$1
+    text=$2
+    shift 2
+    python3 flow/shell_lock.py "$@" > $work/out.txt 2>&1
+    status=$?
+    if [ $status -ne "$status_wanted" ] || ! grep -q -- "$text" $work/out.txt; then
+        echo "MISS $*: exit $status, expected $status_wanted with '$text'"
+        cat $work/out.txt
+        misses=$((misses + 1))
+    else
+        echo "ok   $1 exit $status, '$text'"
+    fi
+}
+
+expect 0 "^0 shell cells moved, [1-9][0-9]* held, 0 recorded cells absent, 0 shell cells not in the record" \
+    check $lock/shell_lock.json $lock/A/locked_routed.json
+expect 0 "^0 shell cells moved, [1-9][0-9]* held, 0 recorded cells absent, 0 shell cells not in the record" \
+    check $lock/shell_lock.json $lock/B/locked_placed.json
+
+# PLANTED MOVE
+# One LUT of A's locked shell is given a free site away from its own, which nextpnr
+# takes, so the check must report exactly that cell as moved.
+mkdir -p $work/planted
+python3 - $lock/shell_lock.json $lock/A/shell_locked.json $lock/A/locked_routed.json \
+    $work/planted/shell_locked.json > $work/planted/cell.txt <<'EOF' || exit 1
+import json, sys
+lock = json.load(open(sys.argv[1]))["cells"]
+design = json.load(open(sys.argv[2]))
+placed = list(json.load(open(sys.argv[3]))["modules"].values())[0]["cells"]
+used = set(entry["bel"] for entry in lock.values())
+used.update(cell["attributes"].get("NEXTPNR_BEL") for cell in placed.values())
+cells = design["modules"]["mtf_top"]["cells"]
+name = sorted(name for name, cell in cells.items() if cell["type"] == "LUT4" and "BEL" in cell["attributes"]
+              and name.replace("_", "").replace(".", "").isalnum())[0]
+for y in range(88, 30, -1):
+    bel = "X120/Y%d/SLICEA.K0" % y
+    if bel not in used:
+        break
+cells[name]["attributes"]["BEL"] = bel
+json.dump(design, open(sys.argv[4], "w"))
+print(name)
+EOF
+python3 flow/join_netlists.py $work/planted/shell_locked.json $lock/A/core.json $work/planted/joined.json || exit 1
+SHELL_LOCK=$lock/shell_lock.json FLOORPLAN_TABLE=$work/regions.csv \
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf flow/mtf.lpf --json $work/planted/joined.json \
+    --placer static --seed 1 --timing-allow-fail --pre-place flow/shell_lock_place.py --no-route \
+    --write $work/planted/placed.json -l $work/planted/place.log -q > $work/planted/place.out 2>&1 || exit 1
+expect 1 "^moved: $(cat $work/planted/cell.txt) (TRELLIS_COMB, bel) at X120/" \
+    check $lock/shell_lock.json $work/planted/placed.json
+expect 1 "^1 shell cells moved" check $lock/shell_lock.json $work/planted/placed.json
+
+# BAD INPUTS
+expect 2 "cannot read" check $work/missing.json $lock/A/locked_routed.json
+expect 2 "holds no lock record" check $lock/A/locked_routed.json $lock/A/locked_routed.json
+expect 2 "no mtf_core black box" apply $lock/shell_lock.json $lock/A/core.json --output $work/bad.json
+python3 -c "
+import json
+design = json.load(open('$lock/A/locked_routed.json'))
+cells = list(design['modules'].values())[0]['cells']
+name = sorted(name for name, cell in cells.items() if cell['type'] == 'TRELLIS_FF' and not name.startswith('core.'))[0]
+del cells[name]['attributes']['NEXTPNR_BEL']
+json.dump(design, open('$work/unplaced.json', 'w'))
+"
+expect 2 "has no placed site" check $lock/shell_lock.json $work/unplaced.json
+
+echo "$misses misses"
+[ $misses -eq 0 ]
