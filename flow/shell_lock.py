@@ -282,6 +282,7 @@ def check(lock_path, placed_path):
 
     table = collections.defaultdict(collections.Counter)
     moved = []
+    inputs = 0
     for name, entry in sorted(entries.items()):
         kind = entry["type"]
         table[kind]["recorded"] += 1
@@ -292,6 +293,8 @@ def check(lock_path, placed_path):
         if cell["type"] != kind:
             raise LockError("cell %s is a %s, recorded as a %s" % (name, cell["type"], kind))
         bel = bel_of(cell, name)
+        if "input" in entry and entry["input"] not in cell["connections"]:
+            inputs += 1
         if bel == entry["bel"]:
             table[kind]["held"] += 1
         else:
@@ -312,6 +315,8 @@ def check(lock_path, placed_path):
         print("moved: %s" % line)
     for line in sorted(unlocked)[:10]:
         print("not in the record: %s" % line)
+    if inputs:
+        print("%d recorded flip-flops take their data on the other input (DI or M)" % inputs)
     held = sum(counts["held"] for counts in table.values())
     print("%d shell cells moved, %d held, %d recorded cells absent, %d shell cells not in the record"
           % (len(moved), held, sum(counts["absent"] for counts in table.values()),

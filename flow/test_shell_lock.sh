@@ -20,6 +20,58 @@ make -f flow/flow.mk shell-place $settings || exit 1
 make -f flow/flow.mk pnr-locked VARIANT=A $settings || exit 1
 make -f flow/flow.mk place-locked VARIANT=B $settings || exit 1
 
+# JOIN AGAINST A YOSYS FLATTEN
+# yosys rejects the carry clean-up's unconnected outputs, so the netlists before it are
+# compared. Every cell pin must sit on the same net in both.
+python3 -c "
+import json
+design = json.load(open('$lock/B/core_raw.json'))
+design['modules'] = {name: module for name, module in design['modules'].items()
+                     if not module.get('attributes', {}).get('blackbox')}
+json.dump(design, open('$work/core_alone.json', 'w'))
+" || exit 1
+yosys -q -p "read_json $lock/B/shell_raw.json; delete =mtf_core; read_json $work/core_alone.json;
+             hierarchy -top mtf_top; flatten; write_json $work/flattened.json" || exit 1
+python3 flow/join_netlists.py $lock/B/shell_raw.json $lock/B/core_raw.json $work/joined_raw.json || exit 1
+cat > $work/compare.py <<'EOF'
+import collections, json, sys
+def nets(path):
+    module = json.load(open(path))["modules"]["mtf_top"]
+    pins = [(name.replace("$flatten\\", ""), port, bits) for name, cell in module["cells"].items()
+            if cell["type"] != "$scopeinfo" for port, bits in cell["connections"].items()]
+    pins += [("", port, item["bits"]) for port, item in module["ports"].items()]
+    groups = collections.defaultdict(set)
+    for name, port, bits in pins:
+        for index, bit in enumerate(bits):
+            groups[bit if isinstance(bit, int) else (bit, name, port, index)].add((name, port, index))
+    return set(frozenset(group) for group in groups.values())
+flattened, joined = nets(sys.argv[1]), nets(sys.argv[2])
+print("%d nets, %d differ" % (len(joined), len(flattened ^ joined)))
+EOF
+python3 $work/compare.py $work/flattened.json $work/joined_raw.json > $work/join.txt
+if grep -q "^[1-9][0-9]* nets, 0 differ" $work/join.txt; then
+    echo "ok   join equals the yosys flatten: $(cat $work/join.txt)"
+else
+    echo "MISS join differs from the yosys flatten: $(cat $work/join.txt)"
+    misses=$((misses + 1))
+fi
+
+# Two core pins swapped in the joined netlist must show.
+python3 -c "
+import json
+design = json.load(open('$work/joined_raw.json'))
+cell = design['modules']['mtf_top']['cells']['core.count_TRELLIS_FF_Q']
+cell['connections']['DI'], cell['connections']['Q'] = cell['connections']['Q'], cell['connections']['DI']
+json.dump(design, open('$work/joined_swapped.json', 'w'))
+" || exit 1
+python3 $work/compare.py $work/flattened.json $work/joined_swapped.json > $work/join.txt
+if grep -q "^[1-9][0-9]* nets, [1-9][0-9]* differ" $work/join.txt; then
+    echo "ok   swapped pins differ from the yosys flatten: $(cat $work/join.txt)"
+else
+    echo "MISS swapped pins not seen: $(cat $work/join.txt)"
+    misses=$((misses + 1))
+fi
+
 # expect EXIT TEXT ARGUMENTS...: the lock script must exit with EXIT and print TEXT
 expect() {
     status_wanted=$1
