@@ -39,10 +39,15 @@ def main():
 
     shell = load(args.shell)
     core = load(args.core)
+    # The core's top keeps its name, or carries its parameters in it when yosys derived it.
     top = shell.get("modules", {}).get(args.top)
-    inner = core.get("modules", {}).get(args.core_module)
-    if top is None or inner is None:
-        fail("%s needs module %s and %s module %s" % (args.shell, args.top, args.core, args.core_module))
+    tops = [name for name, module in core.get("modules", {}).items()
+            if name == args.core_module or (name.startswith("$paramod\\%s\\" % args.core_module)
+                                            and not module.get("attributes", {}).get("blackbox"))]
+    if top is None or len(tops) != 1:
+        fail("%s needs module %s and %s one module %s" % (args.shell, args.top, args.core, args.core_module))
+    core_name = tops[0]
+    inner = core["modules"][core_name]
     instances = [name for name, cell in top["cells"].items() if cell["type"] == args.core_module]
     if len(instances) != 1:
         fail("%s holds %d %s cells, not one" % (args.shell, len(instances), args.core_module))
@@ -140,7 +145,7 @@ def main():
     modules = {args.top: top}
     for design in (shell, core):
         for name, module in design["modules"].items():
-            if name in (args.top, args.core_module):
+            if name in (args.top, args.core_module, core_name):
                 continue
             if not module.get("attributes", {}).get("blackbox"):
                 fail("module %s is not a black box, so it would be lost in the join" % name)

@@ -1,5 +1,6 @@
 import argparse
 import collections
+import hashlib
 import json
 import os
 import sys
@@ -110,10 +111,38 @@ def bel_of(cell, name):
     return bel
 
 
+# CELL SIGNATURES
+# A cell is the recorded one only if its type, parameters and the names of the nets on
+# its pins are unchanged. The units that take the variant keep many names while their
+# logic changes, and a flip-flop held at a recorded site with other control nets could
+# share a slice illegally.
+def signatures(module):
+    names = {}
+    for net, item in module.get("netnames", {}).items():
+        for bit in item["bits"]:
+            if isinstance(bit, int) and (bit not in names or net < names[bit]):
+                names[bit] = net
+    result = {}
+    for name, cell in module["cells"].items():
+        pins = sorted((port, [names.get(bit, "?") if isinstance(bit, int) else bit for bit in bits])
+                      for port, bits in cell["connections"].items())
+        text = json.dumps([cell["type"], sorted(cell.get("parameters", {}).items()), pins])
+        result[name] = hashlib.sha1(text.encode()).hexdigest()
+    return result
+
+
+def shell_module(design, path):
+    module = design.get("modules", {}).get("mtf_top")
+    if module is None:
+        raise LockError("%s has no mtf_top module" % path)
+    return module
+
+
 # RECORD
 def record(placed_path, shell_path, output):
     placed = top_cells(load(placed_path), placed_path)
     netlist, shell = shell_cells(shell_path)
+    signature = signatures(shell_module(load(shell_path), shell_path))
 
     entries = {}
     pieces = collections.defaultdict(list)
@@ -138,6 +167,7 @@ def record(placed_path, shell_path, output):
         if kind == "TRELLIS_FF":
             entries[name]["input"] = "DI" if "DI" in cell["connections"] else "M"
         if source is not None:
+            entries[name]["signature"] = signature[source]
             pieces[source].append(name)
 
     # A cell that became one of several placed cells is held by the script.
@@ -185,22 +215,34 @@ def apply(lock_path, shell_path, output):
         if entry["origin"] is not None:
             by_origin[entry["origin"]].append(name)
 
+    signature = signatures(shell_module(design, shell_path))
     counts = collections.Counter()
     unlocked = collections.Counter()
+    lockable = {}
     for source, cell in sorted(cells.items()):
         if cell["type"] in ("$scopeinfo", "mtf_core"):
             continue
         names = by_origin.pop(source, [])
-        if not names:
-            unlocked[cell["type"]] += 1
-            continue
-        if any(entries[name]["origin_type"] != cell["type"] for name in names):
-            unlocked[cell["type"] + " (type differs from the record)"] += 1
-            continue
+        if not names and (cell["type"] in PIN_ORIGINS or "ioff_dir" in cell.get("attributes", {})):
+            unlocked[(cell["type"], "merged into the I/O logic")] += 1
+        elif not names:
+            unlocked[(cell["type"], "not in the record")] += 1
+        elif any(entries[name].get("signature") != signature[source] for name in names):
+            unlocked[(cell["type"], "connections differ from the record")] += 1
+        else:
+            lockable[source] = names
+
+    # A carry chain is placed as one piece, so it is held whole or not at all.
+    for chain in carry_chains(cells):
+        if not all(name in lockable for name in chain):
+            for name in chain:
+                if lockable.pop(name, None) is not None:
+                    unlocked[("CCU2C", "in a carry chain that differs from the record")] += 1
+
+    for source, names in sorted(lockable.items()):
+        cell = cells[source]
         holds = set(entries[name]["hold"] for name in names)
         attributes = cell.setdefault("attributes", {})
-
-
         attributes.pop("BEL", None)
         attributes.pop(LOCK_ATTRIBUTE, None)
         if holds == {"bel"}:
@@ -213,13 +255,13 @@ def apply(lock_path, shell_path, output):
         else:
             counts["held by the pin constraints"] += 1
 
-    counts.update(pair_flip_flops(cells, entries))
+    counts.update(pair_flip_flops(cells, entries, set(lockable)))
     with open(output, "w") as handle:
         json.dump(design, handle)
     for how, count in sorted(counts.items()):
         print("lock: %d netlist cells, %s" % (count, how))
-    for kind, count in sorted(unlocked.items()):
-        print("lock: %d netlist cells of type %s not in the record" % (count, kind))
+    for (kind, reason), count in sorted(unlocked.items()):
+        print("lock: %d netlist cells left free, %s, %s" % (count, kind, reason))
     missing = sum(len(names) for names in by_origin.values())
     print("lock: %d recorded cells from %d netlist cells that this netlist lacks" % (missing, len(by_origin)))
     return 0
@@ -238,7 +280,33 @@ def partner_site(bel):
     return "%s/%s.K%s" % (tile, slice_name, position[-1])
 
 
-def pair_flip_flops(cells, entries):
+def carry_chains(cells):
+    parent = {}
+
+    def find(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    carry_in = {}
+    for name, cell in cells.items():
+        if cell["type"] == "CCU2C":
+            parent[name] = name
+            bit = cell["connections"].get("CIN", ["x"])[0]
+            if isinstance(bit, int):
+                carry_in[bit] = name
+    for name, cell in cells.items():
+        if cell["type"] == "CCU2C":
+            bit = cell["connections"].get("COUT", ["x"])[0]
+            if bit in carry_in:
+                parent[find(carry_in[bit])] = find(name)
+    chains = collections.defaultdict(list)
+    for name in parent:
+        chains[find(name)].append(name)
+    return list(chains.values())
+
+
+def pair_flip_flops(cells, entries, locked):
     drivers = {}
     for name, cell in cells.items():
         for port, bits in cell["connections"].items():
@@ -258,12 +326,12 @@ def pair_flip_flops(cells, entries):
         driver = drivers.get(bit)
         if driver is None:
             continue
+        if name not in locked and driver[0] not in locked:
+            continue
         suffix = packed.get((driver[1], driver[2]))
         driver_entry = entries.get(driver[0] + suffix) if suffix is not None else None
         entry = entries.get(name)
-        if entry is None and driver_entry is None:
-            continue
-        if (entry is not None and driver_entry is not None and entry.get("input") == "DI"
+        if (name in locked and driver[0] in locked and driver_entry is not None and entry.get("input") == "DI"
                 and driver_entry["bel"] == partner_site(entry["bel"])):
             continue
         if cell["connections"].get("M", ["x"]) not in (["x"], ["0"], ["1"]):

@@ -11,7 +11,7 @@ misses=0
 # The SRAM pins are on the top side, and EBR row 22 holds the spy memory.
 cat > $work/regions.csv <<'EOF'
 region,x0,y0,x1,y1,groups
-top,2,2,124,24,pll board_ queue reset_ sclk_ settings spi_ spy sram_
+top,2,2,124,24,*
 centre,2,25,124,93,core.
 EOF
 

@@ -103,6 +103,16 @@ module mtf_top #(
         .result  (result)
     );
 
+    // VARIANT CODE
+    // The one shell unit that differs between the variants.
+    wire [7:0] code;
+
+    lock_code #(.VARIANT(VARIANT)) coder (
+        .clk   (clk_word),
+        .data  (queue_data),
+        .code  (code)
+    );
+
     // SRAM PORT
     reg  [21:0] sram_address;
     wire [17:0] sram_read;
@@ -123,7 +133,7 @@ module mtf_top #(
         .oe_n         (settings[14]),
         .cke_n        (1'b0),
         .bw_n         (2'b00),
-        .write_data   ({spy_data[9:0], queue_data}),
+        .write_data   ({spy_data[9:0], code}),
         .write_drive  (settings[14]),
         .read_data    (sram_read),
         .sram_clk     (sram_a_clk),
@@ -138,5 +148,24 @@ module mtf_top #(
     );
 
     assign spi_miso = settings[31] ^ (^sram_read) ^ (^spy_data[15:10]);
+
+endmodule
+
+module lock_code #(
+    parameter VARIANT = "B"
+) (
+    input  wire       clk,
+    input  wire [7:0] data,
+    output reg  [7:0] code
+);
+
+    localparam [7:0] STEP = (VARIANT == "A") ? 8'd3 : 8'd5;
+
+    reg [7:0] count = 8'd0;
+
+    always @(posedge clk) begin
+        count <= count + STEP;
+        code  <= data ^ count;
+    end
 
 endmodule
