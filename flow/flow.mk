@@ -104,7 +104,6 @@ $(LOCK_BUILD)/%/core.json: $(LOCK_BUILD)/%/core.key
 	python3 flow/carry_clean.py $(@D)/core_raw.json $@.tmp | tee $(@D)/core_carry_clean.txt
 	mv -f $@.tmp $@
 
-
 $(LOCK_BUILD)/%/joined.json: $(LOCK_BUILD)/%/shell.json $(LOCK_BUILD)/%/core.json flow/join_netlists.py
 	python3 flow/join_netlists.py $(@D)/shell.json $(@D)/core.json $@.tmp
 	mv -f $@.tmp $@
@@ -114,7 +113,8 @@ split-synth: $(SPLIT)/joined.json
 # SHELL PLACEMENT AND LOCK
 # B is placed once with the shell in its edge regions and the core in its rectangle.
 # Every shell cell's site goes into the lock record, and each variant's shell netlist
-# gets it back as fixed placements. The lock script also applies the regions.
+# gets it back as fixed placements. flow/shell_lock_place.py binds what nextpnr does
+# not bind itself and puts the free cells in their regions.
 LOCK_REGIONS ?= flow/lock_regions.csv
 LOCK_FLAGS     = --placer static --seed $(SEED) --timing-allow-fail $(PNR_EXTRA)
 LOCK_FILES     = flow/shell_lock_place.py flow/floorplan.py $(LOCK_REGIONS)
@@ -173,8 +173,9 @@ pnr-locked: $(SPLIT)/locked_routed.json
 # LOCK_STAGE=placed checks the placement alone.
 LOCK_STAGE ?= routed
 
-shell-lock-check: $(SPLIT)/locked_$(LOCK_STAGE).json
-	python3 flow/shell_lock.py check $(LOCK_BUILD)/shell_lock.json $(SPLIT)/locked_$(LOCK_STAGE).json
+shell-lock-check: $(LOCK_BUILD)/shell_lock.json $(SPLIT)/locked_$(LOCK_STAGE).json
+	python3 flow/shell_lock.py check $(LOCK_BUILD)/shell_lock.json $(SPLIT)/locked_$(LOCK_STAGE).json \
+	    --shell $(SPLIT)/shell.json
 
 shell-lock-test:
 	sh flow/test_shell_lock.sh

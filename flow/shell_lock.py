@@ -104,6 +104,44 @@ def core_cells(placed):
     return core
 
 
+# A carry feed cell is keyed by the chain cell that it feeds or follows, because its
+# number changes with the core ($feed$NEIGHBOUR$FCI$CCU2_COMB1).
+FEED = "$nextpnr_CCU2C_"
+
+
+def feed_key(group, neighbours):
+    outside = sorted(neighbours)
+    if len(outside) != 1:
+        raise LockError("carry feed %s has %d carry neighbours, not one" % (group, len(outside)))
+    return "$feed$%s$%s$" % outside[0]
+
+
+def stable_names(placed):
+    carry = collections.defaultdict(list)
+    for name, cell in placed.items():
+        for port in ("FCI", "FCO"):
+            for bit in cell.get("connections", {}).get(port, []):
+                if isinstance(bit, int):
+                    carry[bit].append((name, port))
+    groups = collections.defaultdict(list)
+    for name in placed:
+        if name.startswith(FEED):
+            groups[name.split("$")[1]].append(name)
+    keys = {name: name for name in placed}
+    for group, members in groups.items():
+        neighbours = set()
+        for name in members:
+            for port in ("FCI", "FCO"):
+                for bit in placed[name]["connections"].get(port, []):
+                    if isinstance(bit, int):
+                        neighbours.update((other, other_port) for other, other_port in carry[bit]
+                                          if other.split("$")[1:2] != [group])
+        key = feed_key(group, neighbours)
+        for name in members:
+            keys[name] = key + name.rsplit("$", 1)[1]
+    return keys
+
+
 def bel_of(cell, name):
     bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
     if not bel:
@@ -112,20 +150,26 @@ def bel_of(cell, name):
 
 
 # CELL SIGNATURES
-# A cell is the recorded one only if its type, parameters and the names of the nets on
-# its pins are unchanged. The units that take the variant keep many names while their
+# A cell is the recorded one only if its type, its parameters and the cells that drive
+# its inputs are unchanged. The units that take the variant keep many names while their
 # logic changes, and a flip-flop held at a recorded site with other control nets could
 # share a slice illegally.
 def signatures(module):
-    names = {}
-    for net, item in module.get("netnames", {}).items():
-        for bit in item["bits"]:
-            if isinstance(bit, int) and (bit not in names or net < names[bit]):
-                names[bit] = net
+    drivers = {}
+    for port, item in module.get("ports", {}).items():
+        if item.get("direction") != "output":
+            for index, bit in enumerate(item["bits"]):
+                drivers[bit] = "port %s[%d]" % (port, index)
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for index, bit in enumerate(bits):
+                    drivers[bit] = "%s %s[%d]" % (name, port, index)
     result = {}
     for name, cell in module["cells"].items():
-        pins = sorted((port, [names.get(bit, "?") if isinstance(bit, int) else bit for bit in bits])
-                      for port, bits in cell["connections"].items())
+        directions = cell.get("port_directions", {})
+        pins = sorted((port, [drivers.get(bit, "?") if isinstance(bit, int) else bit for bit in bits])
+                      for port, bits in cell["connections"].items() if directions.get(port) != "output")
         text = json.dumps([cell["type"], sorted(cell.get("parameters", {}).items()), pins])
         result[name] = hashlib.sha1(text.encode()).hexdigest()
     return result
@@ -147,15 +191,18 @@ def record(placed_path, shell_path, output):
     entries = {}
     pieces = collections.defaultdict(list)
     core = core_cells(placed)
+    keys = stable_names(placed)
     for name, cell in sorted(placed.items()):
         if name in core:
             continue
         source = origin(name, shell)
         kind = cell["type"]
+        if keys[name] != name:
+            name = keys[name]
         if kind in PIN_TYPES:
             hold = "pins"
         elif source is None:
-            hold = "script" if name in GENERATED_LOGIC else "none"
+            hold = "script" if name in GENERATED_LOGIC or name.startswith("$feed$") else "none"
         elif shell[source] in PIN_ORIGINS:
             hold = "pins"
         elif shell[source] not in BEL_TYPES:
@@ -344,9 +391,30 @@ def pair_flip_flops(cells, entries, locked):
 
 
 # CHECK
-def check(lock_path, placed_path):
+# With the variant's shell netlist, a recorded cell whose logic differs in this variant
+# is counted as changed, since the write-back leaves it free.
+def changed_cells(entries, shell_path):
+    signature = signatures(shell_module(load(shell_path), shell_path))
+    changed = set()
+    for name, entry in entries.items():
+        source = entry["origin"]
+        if source is None and name.startswith("$feed$"):
+            neighbour = entries.get(name[len("$feed$"):].rsplit("$", 2)[0], {})
+            source = neighbour.get("origin")
+            if source is None:
+                continue
+            entry = neighbour
+        if source is not None and signature.get(source, entry.get("signature")) != entry.get("signature"):
+            changed.add(name)
+    return changed
+
+
+def check(lock_path, placed_path, shell_path=None):
     entries = read_lock(lock_path)
-    placed = top_cells(load(placed_path), placed_path)
+    cells = top_cells(load(placed_path), placed_path)
+    keys = stable_names(cells)
+    placed = dict((keys[name], cell) for name, cell in cells.items())
+    changed = changed_cells(entries, shell_path) if shell_path else set()
 
     table = collections.defaultdict(collections.Counter)
     moved = []
@@ -358,6 +426,9 @@ def check(lock_path, placed_path):
         if cell is None:
             table[kind]["absent"] += 1
             continue
+        if name in changed:
+            table[kind]["changed"] += 1
+            continue
         if cell["type"] != kind:
             raise LockError("cell %s is a %s, recorded as a %s" % (name, cell["type"], kind))
         bel = bel_of(cell, name)
@@ -368,14 +439,14 @@ def check(lock_path, placed_path):
         else:
             table[kind]["moved"] += 1
             moved.append("%s (%s, %s) at %s, locked at %s" % (name, kind, entry["hold"], bel, entry["bel"]))
-    core = core_cells(placed)
+    core = set(keys[name] for name in core_cells(cells))
     unlocked = []
     for name, cell in placed.items():
         if name not in entries and name not in core:
             table[cell["type"]]["unlocked"] += 1
             unlocked.append("%s (%s)" % (name, cell["type"]))
 
-    columns = ("recorded", "held", "moved", "absent", "unlocked")
+    columns = ("recorded", "held", "moved", "changed", "absent", "unlocked")
     print("%-16s" % "type" + "".join("%10s" % column for column in columns))
     for kind in sorted(table):
         print("%-16s" % kind + "".join("%10d" % table[kind][column] for column in columns))
@@ -389,6 +460,9 @@ def check(lock_path, placed_path):
     print("%d shell cells moved, %d held, %d recorded cells absent, %d shell cells not in the record"
           % (len(moved), held, sum(counts["absent"] for counts in table.values()),
              sum(counts["unlocked"] for counts in table.values())))
+    if shell_path:
+        print("%d recorded cells changed in this variant and were placed free"
+              % sum(counts["changed"] for counts in table.values()))
     if held == 0:
         raise LockError("no recorded cell is in %s" % placed_path)
     return 1 if moved else 0
@@ -408,13 +482,14 @@ def main():
     command = commands.add_parser("check", help="compare a placed or routed design with the record")
     command.add_argument("lock")
     command.add_argument("placed")
+    command.add_argument("--shell", help="the variant's shell netlist, to tell changed cells from moved ones")
     args = parser.parse_args()
     try:
         if args.command == "record":
             return record(args.placed, args.shell, args.output)
         if args.command == "apply":
             return apply(args.lock, args.shell, args.output)
-        return check(args.lock, args.placed)
+        return check(args.lock, args.placed, args.shell)
     except (LockError, KeyError) as error:
         print("shell lock: %s" % error, file=sys.stderr)
         return 2

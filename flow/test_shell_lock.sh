@@ -22,11 +22,12 @@ make -f flow/flow.mk place-locked VARIANT=B $settings || exit 1
 
 # JOIN AGAINST A YOSYS FLATTEN
 # yosys rejects the carry clean-up's unconnected outputs, so the netlists before it are
-# compared. Every cell pin must sit on the same net in both.
+# compared. Every cell pin must sit on the same net in both. The core module may carry
+# its parameters in its name.
 python3 -c "
 import json
 design = json.load(open('$lock/B/core_raw.json'))
-design['modules'] = {name: module for name, module in design['modules'].items()
+design['modules'] = {'mtf_core': module for module in design['modules'].values()
                      if not module.get('attributes', {}).get('blackbox')}
 json.dump(design, open('$work/core_alone.json', 'w'))
 " || exit 1

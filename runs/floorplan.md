@@ -46,3 +46,13 @@ flip-flop names stayed the same but only 42 % of its LUT names, so a lock by
 name could pin flip-flops, block RAMs and multipliers but not LUTs.
 
 ![floorplanned placement of variant B, seed 1](placement-B-floorplan.png)
+
+## Regions of the shell lock
+
+The shell lock (`runs/shell-lock.md`) uses its own table,
+`flow/lock_regions.csv`: the core rectangle of the plan (X 10-116, Y 6-79)
+and one shell region made of the four strips around it. `flow/floorplan.py`
+now takes the group `*` for every named cell that no other group matches, so
+the shell region needs no list of unit prefixes, and it leaves out the cells
+that the lock already holds at fixed sites. The table above stays for
+`FLOORPLAN=flow/floorplan.py`.
