@@ -90,9 +90,17 @@ expect() {
 }
 
 expect 0 "^0 shell cells moved, [1-9][0-9]* held, 0 recorded cells absent, 0 shell cells not in the record" \
-    check $lock/shell_lock.json $lock/A/locked_routed.json
-expect 0 "^0 shell cells moved, [1-9][0-9]* held, 0 recorded cells absent, 0 shell cells not in the record" \
     check $lock/shell_lock.json $lock/B/locked_placed.json
+expect 0 "^0 recorded cells changed in this variant" \
+    check $lock/shell_lock.json $lock/B/locked_placed.json --shell $lock/B/shell.json
+
+# The coder's counter differs in A, so its cells are left free. With A's shell netlist
+# they count as changed, and without it as moved.
+expect 0 "^0 shell cells moved, [1-9][0-9]* held, 0 recorded cells absent, 0 shell cells not in the record" \
+    check $lock/shell_lock.json $lock/A/locked_routed.json --shell $lock/A/shell.json
+expect 0 "^[1-9][0-9]* recorded cells changed in this variant and were placed free" \
+    check $lock/shell_lock.json $lock/A/locked_routed.json --shell $lock/A/shell.json
+expect 1 "^moved: coder\\." check $lock/shell_lock.json $lock/A/locked_routed.json
 
 # PLANTED MOVE
 # One LUT of A's locked shell is given a free site away from its own, which nextpnr
@@ -123,8 +131,8 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf flow/mtf.lpf --json $work/
     --placer static --seed 1 --timing-allow-fail --pre-place flow/shell_lock_place.py --no-route \
     --write $work/planted/placed.json -l $work/planted/place.log -q > $work/planted/place.out 2>&1 || exit 1
 expect 1 "^moved: $(cat $work/planted/cell.txt) (TRELLIS_COMB, bel) at X120/" \
-    check $lock/shell_lock.json $work/planted/placed.json
-expect 1 "^1 shell cells moved" check $lock/shell_lock.json $work/planted/placed.json
+    check $lock/shell_lock.json $work/planted/placed.json --shell $lock/A/shell.json
+expect 1 "^1 shell cells moved" check $lock/shell_lock.json $work/planted/placed.json --shell $lock/A/shell.json
 
 # BAD INPUTS
 expect 2 "cannot read" check $work/missing.json $lock/A/locked_routed.json
