@@ -1087,6 +1087,50 @@ The design uses 172 pins. The requirements give about 185 of 259, and the
 difference of 13 pins is in the SRAM ports, which here need no sleep, mode or
 second chip-enable pins.
 
+Floorplan
+=========
+
+The core is placed inside one rectangle, columns 10 to 116 and rows 6 to 79 of
+the device grid, and the shell in the ring of tiles around it
+(``flow/lock_regions.csv``). The shell is placed once, with the core of variant
+B, and every build of either variant keeps each shell cell on that site.
+
+The shell is synthesized as its own netlist, ``mtf_top`` with ``mtf_core`` as a
+black box behind the core interface, and each shell unit is mapped on its own.
+No shell cell name therefore depends on the core. The core is synthesized per
+variant, and ``flow/join_netlists.py`` joins the two netlists for nextpnr.
+``make -f flow/flow.mk shell-place`` places B and writes the lock record, which
+holds the site of every shell cell. ``pnr-locked`` and ``place-locked`` write
+the record back into a variant's shell netlist and build on it. The cells are
+held as follows.
+
+=============================================  ==================================
+Cells                                          Held by
+=============================================  ==================================
+LUT, flip-flop, block RAM, PLL, clock divider  ``BEL`` attribute, which nextpnr
+and edge clock cells                           binds before placement
+carry cells, distributed RAM, constant         ``SHELL_LOCK`` attribute or the
+drivers                                        record, bound by
+                                               ``flow/shell_lock_place.py``
+I/O buffers and I/O logic                      the LPF
+global buffers (DCCA), edge clock buffers      not held, compared only
+=============================================  ==================================
+
+A ``BEL`` attribute on a carry cell or a distributed RAM cannot be used,
+because nextpnr copies it onto every cell that the packer splits it into and
+then stops on the second binding. nextpnr pairs each LUT with whichever of its
+flip-flops it meets first, so a flip-flop keeps the direct input from its LUT
+only where the record has that pair, and every other flip-flop next to a locked
+cell takes its data through general routing.
+
+``make -f flow/flow.mk shell-lock-check VARIANT=A`` compares the routed site of
+every recorded cell with the record and fails on any move. It also counts the
+recorded cells that the variant lacks and the shell cells that the record lacks.
+The register bus, the boundary forwarder and the output transmitter take the
+variant as a parameter, so their netlists differ between A and B, and only
+their cells whose names match are held. ``flow/test_shell_lock.sh`` runs the
+whole flow on a stand-in top in CI and must see a planted move fail.
+
 Figures that disagree
 =====================
 
