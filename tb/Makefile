@@ -73,6 +73,7 @@ $(CELLS): cells.py $(wildcard $(ROOT)/sim/ecp5/*.v)
 	$(PYTHON) cells.py "$$(yosys-config --datdir)/ecp5/cells_sim.v" $(ROOT)/sim/ecp5 $@
 
 model:
+	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory -C $(ROOT)/model BUILD=$(MODEL) $(MODEL)/mtf_model $(MODEL)/mtf_generate > $(BUILD)/model.log 2>&1 \
 	    || (tail -20 $(BUILD)/model.log; exit 1)
 
