@@ -103,11 +103,11 @@ def map_by_label(capture, time, label, phase):
 
 
 def map_by_time(capture, time, phase):
-    """Crossing in which a forwarded frame started, taken as 1 to 2 crossings after its arrival slot."""
+    """Index of the crossing in which a forwarded frame started."""
     index = bisect.bisect_right(capture.times, time - phase - CROSSING) - 1
     if index < 0 or index + 1 >= len(capture.crossings):
         return None
-    return capture.crossings[index + 1]
+    return index + 1
 
 
 def frame_diff(expected, captured, bits):
@@ -248,18 +248,22 @@ def main():
     checks.add("match frames equal the model", complete_match and not wrong, detail)
 
     # NEIGHBOR OUTPUTS
-    # The forwarder decides in send slot d and the frame's first bit leaves 17 ns into slot d+1,
-    # so a frame captured in slot d+1 is the model's frame of send slot d.
-    pin_slots = 1
+    # The forwarder decides in send slot d and the frame's first bit leaves 17 ns into the next
+    # crossing, so a frame belongs to the crossing before the one it started in. That crossing,
+    # not the slot number less one, names the send slot: the frame of the last slot before a
+    # pause starts in a filler crossing, and the frame before a resumed slot was decided in one.
     lags = []
     for side in ("L", "R"):
         sent = {}
         for time, frame in capture.frames[side]:
-            found = map_by_time(capture, time, phase)
-            if found and found[2] - pin_slots >= 0:
-                sent[found[2] - pin_slots] = frame
-                arrival = capture.crossings[bisect.bisect_right(capture.times, found[1]) - 2]
-                lags.append(time - arrival[1] - phase)
+            index = map_by_time(capture, time, phase)
+            if index is None:
+                continue
+            slot = capture.crossings[index - 1][2]
+            if slot >= 0:
+                sent[slot] = frame
+                if index >= 2:
+                    lags.append(time - capture.crossings[index - 2][1] - phase)
         # The frame of the last send slot leaves after the capture ends.
         last_sent = max(sent) if sent else -1
         wanted = {slot: frame for slot, frame in expected["ntx"][side].items() if slot <= last_sent}
