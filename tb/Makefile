@@ -49,14 +49,15 @@ BACKDOOR  ?= 1
 ifeq ($(TOP)$(BACKDOOR),rtl1)
 VERILATOR_FLAGS += +define+TB_TABLE_BACKDOOR +define+TB_PROBE_WORD_RESET=dut.link_reset_left \
     +define+TB_PROBE_DIVIDER_LEFT=dut.clocks.word_divider_left +define+TB_PROBE_DIVIDER_RIGHT=dut.clocks.word_divider_right \
-    +define+TB_PROBE_SELECTION=dut.core.finder.selection
+    +define+TB_PROBE_SELECTION=dut.core.finder.selection +define+TB_PROBE_CORE=dut.core
 endif
 
 # TESTS
 CI_TESTS   := basic errors reset_link reset_core reset_control sorter_packing_all_ranks b_two_station_mix
 FULL_TESTS := $(CI_TESTS) drift divider_random_parity table_rewrite_spi clock_loss_stopped_low \
               clock_loss_stopped_high align_empty_frames rank_write_reset sram_write_under_traffic \
-              resync_edge_traffic forwarder_lag
+              resync_edge_traffic forwarder_lag b_held_picks cancelled_best crc_newest_label \
+              crc_after_resync latency_all_ranks_resets
 
 .PHONY: build ci full summary clean selftest netlist-smoke x-check coverage model $(addprefix test-,$(FULL_TESTS))
 
@@ -76,6 +77,10 @@ model:
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory -C $(ROOT)/model BUILD=$(MODEL) $(MODEL)/mtf_model $(MODEL)/mtf_generate > $(BUILD)/model.log 2>&1 \
 	    || (tail -20 $(BUILD)/model.log; exit 1)
+	@$(MAKE) --no-print-directory $(MODEL)/case_probe
+
+$(MODEL)/case_probe: case_probe.cpp $(MODEL)/libmtfmodel.a $(wildcard $(ROOT)/model/include/mtf/*.h)
+	$(CXX) -std=c++17 -O2 -Wall -Wextra -Werror -I$(ROOT)/model/include case_probe.cpp $(MODEL)/libmtfmodel.a -o $@
 
 $(addprefix test-,$(FULL_TESTS)): test-%: build model
 	@mkdir -p $(BUILD)

@@ -5,7 +5,7 @@ import json
 import sys
 
 from frames import (Case, CaseError, match_crc_ok, read_expected, sorter_crc_ok, sorter_flagged, sorter_label,
-                    sorter_present, sorter_ranks, station_crc_ok, station_label, match_label)
+                    sorter_present, sorter_ranks, station_crc_ok, station_label, station_type, match_label)
 
 CROSSING = 25000
 LATENCY_LIMIT = {"A": 11, "B": 12}     # crossings
@@ -61,13 +61,43 @@ class Capture:
             self.counters[(int(item[1]), int(item[2]))] = int(item[3])
         elif key in ("SKEW", "RANKS", "ID", "CONFIG", "TABLES", "STATUS", "LOCK", "UNLOCK", "START", "COMMIT",
                      "COMMITS", "PAUSE", "STRIKE", "RELEASE", "ACCESS", "ACCESSRESULT", "IDREAD", "READY",
-                     "RESUME", "RANKRESET", "RANKCHECK", "DIAG", "DIVIDER"):
+                     "RESUME", "RANKRESET", "RANKCHECK", "DIAG", "DIVIDER", "FIRSTFRAME"):
             self.events.append((key, item[1:]))
         else:
             raise KeyError(key)
 
     def event_list(self, kind):
         return [fields for key, fields in self.events if key == kind]
+
+
+class Probe:
+    """The model's account of a case from tb/case_probe: filings, tracks with their verdicts, sent tracks."""
+
+    def __init__(self, path):
+        self.filings = []            # (slot, link, outcome, label)
+        self.tracks = {}             # pass -> [(d, verdict, segments)] in track order
+        self.sent = {}               # crossing -> [(pass, d, segments)] best first
+        self.counters = {}           # link -> {name: value}
+        with open(path) as handle:
+            for number, raw in enumerate(handle, 1):
+                item = raw.split()
+                try:
+                    if item[0] == "filing":
+                        self.filings.append((int(item[1]), int(item[2]), item[3], int(item[5])))
+                    elif item[0] == "track":
+                        self.tracks.setdefault(int(item[1]), []).append(
+                            (int(item[11]), item[15], item[13]))
+                    elif item[0] == "sent":
+                        self.sent.setdefault(int(item[1]), []).append((int(item[4]), int(item[6]), item[-1]))
+                    elif item[0] == "counters":
+                        self.counters[int(item[1])] = {item[i]: int(item[i + 1]) for i in range(2, len(item), 2)}
+                    elif item[0] not in ("crossing", "rules"):
+                        raise ValueError(item[0])
+                except (ValueError, IndexError):
+                    raise CaseError(f"{path}:{number}: unparsed probe line '{raw.strip()}'")
+
+
+COUNTER_INDEX = {"crc_errors": 0, "late": 1, "early": 2, "overflow": 3, "station_errors": 4, "label_errors": 5}
 
 
 class Checks:
@@ -140,6 +170,7 @@ def main():
     parser.add_argument("--latency-file", help="append the measured latency here")
     parser.add_argument("--sim-errors", help="error lines taken from the simulator log")
     parser.add_argument("--case", help="the realized case, to check the testbench's own inputs")
+    parser.add_argument("--probe", help="tb/case_probe report of the realized case")
     arguments = parser.parse_args()
     options = json.loads(arguments.options)
     checks = Checks(arguments.name)
@@ -231,6 +262,22 @@ def main():
                 handle.write(f"{arguments.name} {low} {high}\n")
     else:
         checks.add("latency identical for every frame", False, "no running sorter frame on a case slot")
+
+    # Frames with three nonzero ranks carry the slot-1 rank in word 2 at the last moment, so every
+    # stretch of the case between disturbances must hold some, measured and equal to the model.
+    if options.get("all_ranks_per_epoch"):
+        boundaries = sorted(int(fields[2]) for fields in capture.event_list("PAUSE"))
+        measured = {slot for _, slot in latencies}
+        epochs = [0] + boundaries
+        for index, first in enumerate(epochs):
+            last = epochs[index + 1] if index + 1 < len(epochs) else float("inf")
+            full = [x for x in complete if first <= x < last and all(sorter_present(expected["sorter"][x]))
+                    and all(sorter_ranks(expected["sorter"][x])) and x in measured
+                    and sorter.get(x) == expected["sorter"][x]]
+            name = "before the first disturbance" if index == 0 else f"after the disturbance at slot {first}"
+            checks.add(f"latency measured on frames with three nonzero ranks {name}",
+                       len(full) >= options["all_ranks_per_epoch"],
+                       f"{len(full)} frames, {options['all_ranks_per_epoch']} needed")
 
     # MATCH FRAMES
     match = {}
@@ -408,6 +455,114 @@ def main():
         flagged = [x for x in complete if (sorter.get(x, 0) >> 48) & 1]
         checks.add("no error bit in the captured data frames", not flagged,
                    f"{len(flagged)} frames, first crossing {flagged[0]}" if flagged else "")
+
+    # SITUATIONS
+    # A directed case must reach the situation it is named for, as the model's probe shows it,
+    # and the frames of those crossings must equal the model.
+    situations = [key for key in ("held_picks", "cancelled_best", "crc_newest", "edge_station2", "counters")
+                  if key in options]
+    probe = None
+    if situations:
+        try:
+            probe = Probe(arguments.probe) if arguments.probe else None
+        except (CaseError, OSError) as error:
+            checks.add("model probe readable", False, str(error))
+        if probe is None and arguments.probe is None:
+            checks.add("model probe readable", False, "no probe report")
+
+    def frames_equal(crossing):
+        return sorter.get(crossing) == expected["sorter"].get(crossing) and \
+            match.get(crossing) == expected["match"].get(crossing)
+
+    if probe and "held_picks" in options:
+        for offset, needed in sorted(options["held_picks"].items()):
+            reached = [x for x in complete if probe.sent.get(x) and probe.sent[x][0][:2] == (x - int(offset), int(offset))]
+            equal = [x for x in reached if frames_equal(x)]
+            checks.add(f"best candidate held from pass X-{offset}, frames equal the model",
+                       len(reached) >= needed and len(equal) == len(reached),
+                       f"{len(reached)} crossings reach it, {needed} needed, {len(equal)} equal"
+                       + (f", first {reached[0]}" if reached else ""))
+
+    if probe and "cancelled_best" in options:
+        reached = []
+        for pass_, tracks in probe.tracks.items():
+            for offset in (0, 1, 2):
+                standing = [track for track in tracks if track[0] == offset and track[1] in ("kept", "history")]
+                crossing = pass_ + offset
+                if len(standing) >= 4 and standing[0][1] == "history" and crossing in complete and \
+                        any(segments == standing[3][2] for _, _, segments in probe.sent.get(crossing, [])):
+                    reached.append(crossing)
+        equal = [x for x in reached if frames_equal(x)]
+        checks.add("best track of a class cancelled by the pass before, fourth sent, frames equal the model",
+                   len(reached) >= options["cancelled_best"] and len(equal) == len(reached),
+                   f"{len(reached)} crossings reach it, {options['cancelled_best']} needed, {len(equal)} equal")
+
+    if probe and "crc_newest" in options:
+        window = 3 if arguments.variant == "B" else 2
+        reached = {}
+        for slot, link, outcome, label in probe.filings:
+            if outcome != "crc_error" or link > 3:
+                continue
+            age = (slot - label) % 16
+            crossing = slot - age
+            good = [s for s, l, o, b in probe.filings if l == link and b == label and o == "filed"
+                    and crossing <= s <= crossing + window]
+            later = [s for s in good if s > slot]
+            affected = [x for x in range(crossing - window + 1, crossing + 1) if x in complete]
+            if len(good) == 2 and later and affected and all(frames_equal(x) for x in affected):
+                reached.setdefault(str(age), []).append(slot)
+        for age, needed in sorted(options["crc_newest"].items()):
+            found = reached.get(age, [])
+            checks.add(f"bad CRC-7 at age {age} before a good segment of its label, frames equal the model",
+                       len(found) >= needed, f"{len(found)} frames, {needed} needed")
+
+    if options.get("first_frame_bad"):
+        strikes = {int(fields[0]): int(fields[1]) for fields in capture.event_list("STRIKE")}
+        firsts = [(int(fields[1]), int(fields[2], 16), int(fields[3], 16), fields[4:8])
+                  for fields in capture.event_list("FIRSTFRAME")]
+        for fields in capture.event_list("PAUSE"):
+            if fields[1] != "resync_bad":
+                continue
+            identifier = int(fields[0])
+            after = [first for first in firsts if identifier in strikes and first[0] > strikes[identifier]]
+            if not after:
+                checks.add(f"pause {identifier}: first frame after the resync has a bad CRC-7", False,
+                           "no FIRSTFRAME line after the strike")
+                continue
+            _, present, good, labels = after[0]
+            checks.add(f"pause {identifier}: first frame after the resync has a bad CRC-7",
+                       present and not present & good,
+                       f"links present {present:04b}, CRC good {good:04b}, labels {' '.join(labels)}")
+
+    if probe and "edge_station2" in options:
+        window = 3 if arguments.variant == "B" else 2
+        case = Case(arguments.case)
+        left, right = case.config.get("EDGE_LEFT", 16), case.config.get("EDGE_RIGHT", 240)
+        outcome = {(slot, link): result for slot, link, result, _ in probe.filings}
+        seen = {"W-1": [], "W": []}
+        wrong = []
+        for slot, frames in sorted(case.slots.items()):
+            frame = frames[1]
+            if frame is None or station_type(frame) != 2 or not station_crc_ok(frame):
+                continue
+            high = (frame >> 24) & 0xFF
+            age = (slot - station_label(frame)) % 16
+            if not (high < left or high >= right) or age not in (window - 1, window):
+                continue
+            name, wanted = ("W", "late") if age == window else ("W-1", "filed")
+            (seen[name] if outcome.get((slot, 1)) == wanted else wrong).append(slot)
+        for name, needed in sorted(options["edge_station2"].items()):
+            checks.add(f"edge station-2 segment at age {name} {'dropped as late' if name == 'W' else 'filed'} "
+                       f"by the model", len(seen[name]) >= needed and not wrong,
+                       f"{len(seen[name])} segments, {needed} needed"
+                       + (f", {len(wrong)} otherwise, first slot {wrong[0]}" if wrong else ""))
+
+    if probe and "counters" in options:
+        for name in options["counters"]:
+            board = [capture.counters.get((link, COUNTER_INDEX[name])) for link in range(4)]
+            model = [probe.counters.get(link, {}).get(name) for link in range(4)]
+            checks.add(f"station link {name.replace('_', ' ')} counters equal the model",
+                       None not in board and board == model, f"board {board}, model {model}")
 
     return checks.verdict()
 

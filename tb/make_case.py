@@ -95,9 +95,205 @@ def packing(variant, count, spacing, seed):
     return lines, instances
 
 
+# DIRECTED CASES
+# Roads of +-8 for every inner {bend, quality} that the directed cases use, and fit sets that
+# differ by mode, so that fitted values, sign and rank address all depend on the track.
+DIRECTED_BENDS = (-4, -1, 0, 3)
+
+
+def fit_set(mode):
+    constants = [10 * mode + 3 * s for s in range(1, 5)] + [s + mode - 5 for s in range(1, 5)] \
+        + [40 + mode, 300 + 17 * mode, 50 - 9 * mode, 90 + 60 * mode]
+    value = 0
+    for index, constant in enumerate(constants):
+        value |= (constant & 0xFFF) << (12 * index)
+    return value
+
+
+class Directed:
+    """Segments placed by crossing and station, sent by the station link rules: the first segment
+    of a label as SEG1 in its own slot, later ones as SEG2 in the next free slot."""
+
+    def __init__(self, variant, title):
+        self.variant = variant
+        self.window = 3 if variant == "B" else 2
+        self.title = title
+        self.segments = []      # (station, crossing, phi, bend, quality, sent slot or None)
+        self.bad = []           # (slot, station, kind, crossing, phi, bend, quality)
+
+    def segment(self, station, crossing, phi, bend=0, quality=5, sent=None):
+        self.segments.append((station, crossing, phi, bend, quality, sent))
+
+    def bad_crc(self, slot, station, kind, crossing, phi, bend=0, quality=5):
+        self.bad.append((slot, station, kind, crossing, phi, bend, quality))
+
+    def frames(self):
+        frames = {}
+        for slot, station, kind, crossing, phi, bend, quality in self.bad:
+            frame = station_frame(kind, station, phi, bend, quality, crossing & 15)
+            frames[(slot, station)] = frame ^ 0x5
+        pending = []
+        labels = set()
+        for station, crossing, phi, bend, quality, sent in self.segments:
+            if (station, crossing) not in labels and sent is None:
+                labels.add((station, crossing))
+                if (crossing, station) in frames:
+                    raise ValueError(f"slot {crossing} of station {station} taken twice")
+                frames[(crossing, station)] = station_frame(SEG1, station, phi, bend, quality, crossing & 15)
+            else:
+                pending.append((station, crossing, phi, bend, quality, sent))
+        for station, crossing, phi, bend, quality, sent in pending:
+            slot = sent if sent is not None else crossing + 1
+            while sent is None and (slot, station) in frames:
+                slot += 1
+            if (slot, station) in frames or slot - crossing > self.window or slot < crossing:
+                raise ValueError(f"station {station} segment of crossing {crossing} cannot go in slot {slot}")
+            kind = SEG1 if slot == crossing else SEG2
+            frames[(slot, station)] = station_frame(kind, station, phi, bend, quality, crossing & 15)
+        return frames
+
+    def lines(self, last, comments):
+        frames = self.frames()
+        if max(slot for slot, _ in frames) > last - 24:
+            raise ValueError("the case ends too soon after its last segment")
+        lines = [f"# {self.title}", "# Written by tb/make_case.py.", *[f"# {text}" for text in comments],
+                 f"variant {self.variant}", "config ETA_REGION 6", "config SECTOR_PARITY 1",
+                 "config EDGE_LEFT 16", "config EDGE_RIGHT 240"]
+        for pair in (12, 13, 23, 24, 34):
+            for bend in DIRECTED_BENDS:
+                for quality in range(8):
+                    lines.append(f"road {pair} {((bend & 0x1F) << 3) | quality} {ROAD_WINDOW:05x}")
+        for mode in range(1, 11):
+            lines.append(f"fit {mode} {fit_set(mode):036x}")
+        for slot in range(last + 1):
+            station = [frames.get((slot, s), empty_frame(s, slot & 15)) for s in range(1, 5)]
+            neighbor = [idle_frame((slot - 1) & 15, slot < 16)] * 2
+            lines.append(f"slot {slot} " + " ".join(f"{frame:09x}" for frame in station + neighbor))
+        return lines
+
+
+def held_picks(variant):
+    """Variant B: frames whose best candidate is a class-1 pick of the pass before or a class-2
+    pick of the pass two before. Tracks of the frame's own pass sit on the anchor positions that
+    the held picks had in their passes, with other fitted values, modes and signs."""
+    case = Directed(variant, "Best candidates of a crossing taken from held picks of earlier passes.")
+    instances = []
+    y = 40
+    for kind in ("class1", "class2", "both", "class1_three", "class2_three", "both"):
+        base = 400 + 420 * (len(instances) % 8)
+        if kind in ("class1", "both"):
+            # four stations, labels Y-1, Y, Y, Y: offset 1 in pass Y-1
+            case.segment(1, y - 1, base + 3, bend=-1, quality=6)
+            case.segment(2, y, base, bend=-1, quality=7)
+            case.segment(3, y, base + 5, bend=0, quality=6)
+            case.segment(4, y, base - 4, bend=3, quality=5)
+        if kind == "class1_three":
+            case.segment(1, y - 1, base + 6, bend=3, quality=7)
+            case.segment(2, y, base, bend=3, quality=7)
+            case.segment(3, y, base - 7, bend=-4, quality=7)
+        if kind in ("class2", "both"):
+            # labels Y-2, Y, Y, Y: offset 2 in pass Y-2
+            second = base + 120 if kind == "both" else base
+            case.segment(1, y - 2, second - 2, bend=0, quality=5)
+            case.segment(2, y, second, bend=-4, quality=5)
+            case.segment(3, y, second + 6, bend=-1, quality=7)
+            case.segment(4, y, second + 1, bend=0, quality=7)
+        if kind == "class2_three":
+            case.segment(1, y - 2, base - 5, bend=0, quality=6)
+            case.segment(2, y, base, bend=-1, quality=6)
+            case.segment(4, y, base + 4, bend=3, quality=6)
+        # own pass: two-station tracks on anchors 2@Y+1 and 2@Y+2 and a type-3 track
+        own = base + 240
+        case.segment(1, y, own + 2, bend=0, quality=4)
+        case.segment(2, y + 1, own, bend=3, quality=3)
+        if kind != "both":
+            case.segment(3, y, own + 60, bend=-1, quality=4)
+            case.segment(4, y, own + 66, bend=0, quality=3)
+            case.segment(1, y, own + 122, bend=-4, quality=3)
+            case.segment(2, y + 2, own + 120, bend=-1, quality=3)
+        instances.append(y)
+        y += 32
+    return case.lines(y + 8, [f"Y = {' '.join(str(value) for value in instances)}"]), instances
+
+
+def cancelled_best(variant):
+    """The best track of crossing Y in pass Y shares its station-2 segment with the track that
+    pass Y-1 kept for crossing Y-1, so the frame of Y carries the second to fourth tracks."""
+    case = Directed(variant, "Best track of a pass cancelled by the previous pass; the fourth is sent.")
+    instances = []
+    y = 40
+    for index in range(6):
+        base = 500 + 400 * (index % 7)
+        case.segment(1, y - 1, base - 3, bend=0, quality=5)           # K = {1@Y-1, 2@Y.0}
+        case.segment(2, y, base, bend=0, quality=7)                   # T1 = {1@Y.0, 2@Y.0}
+        case.segment(1, y, base + 4, bend=-1, quality=7)
+        case.segment(2, y, base + 100, bend=3, quality=7)             # T2 = {1@Y.1, 2@Y.1}
+        case.segment(1, y, base + 96, bend=0, quality=6)
+        case.segment(3, y, base + 200, bend=-4, quality=6)            # T3 = {3@Y.0, 4@Y.0}
+        case.segment(4, y, base + 207, bend=0, quality=6)
+        case.segment(3, y, base + 300, bend=-1, quality=5 + index % 2)  # T4 = {3@Y.1, 4@Y.1}
+        case.segment(4, y, base + 294, bend=3, quality=5)
+        instances.append(y)
+        y += 24
+    return case.lines(y + 8, [f"Y = {' '.join(str(value) for value in instances)}"]), instances
+
+
+def crc_newest(variant):
+    """Frames with a bad CRC-7 among the segments of one label: a SEG2 for the newest label of
+    the pass being read, and a SEG1 in the label's own slot. Each is followed by good segments
+    of the same label that need both store slots, and each would form a track if it were used."""
+    case = Directed(variant, "Bad CRC-7 on frames for the newest label of a pass.")
+    instances = []
+    y = 40
+    for index in range(8):
+        base = 600 + 350 * (index % 8)
+        if index % 2 == 0:
+            case.segment(2, y, base, bend=0, quality=6)                       # slot 0
+            case.bad_crc(y + 1, 2, SEG2, y, base + 150, bend=0, quality=7)    # age 1
+            case.segment(2, y, base + 250, bend=-1, quality=5, sent=y + 2)    # slot 1
+        else:
+            case.bad_crc(y, 2, SEG1, y, base + 150, bend=3, quality=7)        # age 0
+            case.segment(2, y, base, bend=0, quality=6, sent=y + 1)
+            case.segment(2, y, base + 250, bend=-1, quality=5, sent=y + 2)
+        case.segment(4, y, base + 5, bend=0, quality=5)                       # partner of slot 0
+        case.segment(1, y, base + 146, bend=0, quality=6)                     # partner of the bad frame
+        case.segment(3, y, base + 256, bend=0, quality=4)                     # partner of slot 1
+        instances.append(y)
+        y += 20
+    return case.lines(y + 8, [f"Y = {' '.join(str(value) for value in instances)}"]), instances
+
+
+def edge_station2(variant):
+    """Station-2 second segments near either sector edge, at age W-1 and at age W, each with local
+    station-1 and station-3 partners. The station-2 segment of its own label's first slot is a
+    track of its own away from the edges."""
+    case = Directed(variant, "Edge station-2 segments at age W-1 and at age W.")
+    window = case.window
+    instances = []
+    y = 40
+    for index in range(8):
+        edge = 60 + 9 * index if index % 2 == 0 else 4030 - 9 * index
+        age = window if index % 4 < 2 else window - 1
+        middle = 1200 + 300 * index
+        case.segment(2, y, middle, bend=0, quality=6)
+        case.segment(3, y, middle + 4, bend=0, quality=5)
+        case.segment(2, y, edge, bend=-1, quality=7, sent=y + age)
+        case.segment(1, y, edge - 5, bend=0, quality=6)
+        case.segment(3, y, edge + 6, bend=0, quality=6)
+        instances.append((y, age))
+        y += 20
+    lines = case.lines(y + 8, ["Y and age: " + " ".join(f"{value}:{age}" for value, age in instances)])
+    return lines, [value for value, _ in instances]
+
+
+DIRECTED = {"held_picks": held_picks, "cancelled_best": cancelled_best, "crc_newest": crc_newest,
+            "edge_station2": edge_station2}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes the hand-built cases.")
-    parser.add_argument("kind", choices=("two_station_mix", "smoke", "packing"))
+    parser.add_argument("kind", choices=("two_station_mix", "smoke", "packing", "held_picks", "cancelled_best",
+                                         "crc_newest", "edge_station2"))
     parser.add_argument("--variant", default="B", choices=("A", "B"))
     parser.add_argument("--output", required=True)
     parser.add_argument("--instances-file", help="write the crossings Y here")
@@ -106,6 +302,8 @@ def main():
         lines, instances = packing(arguments.variant, 48, 8, 27)
     elif arguments.kind == "smoke":
         lines, instances = smoke(arguments.variant, 240, 5), []
+    elif arguments.kind in DIRECTED:
+        lines, instances = DIRECTED[arguments.kind](arguments.variant)
     else:
         lines, instances = two_station_mix(first=48, count=4, spacing=64, tail=48)
     with open(arguments.output, "w") as handle:

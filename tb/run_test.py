@@ -87,6 +87,29 @@ TESTS = {
     "netlist_smoke": {
         "case": "make smoke", "plusargs": ["+tables=none"],
     },
+    "b_held_picks": {
+        "variants": ["B"], "case": "make held_picks", "probe": True,
+        "checks": {"held_picks": {"1": 4, "2": 2}},
+    },
+    "cancelled_best": {
+        "case": "make cancelled_best", "probe": True, "checks": {"cancelled_best": 6},
+    },
+    "crc_newest_label": {
+        "case": "make crc_newest", "probe": True, "plusargs": ["+read_counters"],
+        "checks": {"crc_newest": {"0": 4, "1": 4}, "counters": ["crc_errors", "overflow", "late", "label_errors"]},
+    },
+    "edge_station2_age": {
+        "case": "make edge_station2", "probe": True, "plusargs": ["+read_counters"],
+        "checks": {"edge_station2": {"W-1": 4, "W": 4},
+                   "counters": ["crc_errors", "late", "early", "overflow", "station_errors", "label_errors"]},
+    },
+    "latency_all_ranks_resets": {
+        "case": "make packing", "pauses": ["core:120", "link:200", "resync:280", "control:360"],
+        "checks": {"all_ranks_per_epoch": 4},
+    },
+    "crc_after_resync": {
+        "case": f"gen --seed 37 {BASIC}", "pauses": ["resync_bad:300"], "checks": {"first_frame_bad": True},
+    },
     "forwarder_lag": {
         "case": "gen --seed 36 --crossings 800 --preamble 32 --muon-rate 0.4 --edge-fraction 0.6",
         "checks": {"forwarder_lag": [1.05, 1.55]},
@@ -221,12 +244,17 @@ def main():
         with open(os.path.join(folder, f"{tag}.sim_errors.txt"), "w") as handle:
             handle.write("\n".join(errors))
         checks = json.dumps(test.get("checks", {}))
+        probe = []
+        if test.get("probe"):
+            probe = ["--probe", os.path.join(folder, f"{tag}.probe")]
+            if run([os.path.join(arguments.model_build, "case_probe"), realized, probe[1]], log) != 0:
+                failures.append(f"seed {seed}: model probe failed, see run.log")
         report = os.path.join(folder, f"{tag}.compare.txt")
         with open(report, "w") as handle:
             compare_status = subprocess.run(
                 [sys.executable, os.path.join(HERE, "compare.py"), capture, expected, "--name", f"{name}_{tag}",
                  "--variant", arguments.variant, "--options", checks, "--realize-status", str(realize_status),
-                 "--latency-file", latency_file, "--case", realized, "--sim-errors", os.path.join(folder, f"{tag}.sim_errors.txt")],
+                 "--latency-file", latency_file, "--case", realized, "--sim-errors", os.path.join(folder, f"{tag}.sim_errors.txt")] + probe,
                 stdout=handle, stderr=subprocess.STDOUT).returncode
         with open(report) as handle:
             sys.stdout.write(handle.read())

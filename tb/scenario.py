@@ -10,7 +10,7 @@ WRITE_CROSSINGS = 241          # one 56-bit write at the default SCLK period of 
 WRITES = {"road": 4, "fit": 8, "rank": 3}
 READ_CROSSINGS = 273           # one 64-bit read
 POLLS = 3                      # status reads after a commit
-PAUSE_KINDS = ("core", "link", "resync", "control", "clock_low", "clock_high", "rank_reset")
+PAUSE_KINDS = ("core", "link", "resync", "resync_bad", "control", "clock_low", "clock_high", "rank_reset")
 MAX_MISSING_RUN = 3            # four bad frames in a row make a receiver realign
 
 
@@ -263,7 +263,7 @@ def realize(arguments):
     for identifier, pause in pauses.items():
         if pause["slot"] in case_resets:
             continue
-        kind = "resync" if pause["kind"] == "resync" else "reset core"
+        kind = "resync" if pause["kind"] in ("resync", "resync_bad") else "reset core"
         extra.append(f"{kind} {pause['slot']}  # {pause['kind']} disturbance")
         if pause["kind"] == "rank_reset":
             for checked, address, value in rank_checks:

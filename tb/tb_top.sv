@@ -268,6 +268,11 @@ module tb_top #(
     longint start_at = -1;             // crossing of case slot 0
     bit     plant_input = 1'b0;
 
+    // After a resync_bad strike every ninth filler frame on the station links has a bad CRC-7 and
+    // a wrong label. A receiver locks at the end of a run of eight good frames, so the first frame
+    // it delivers after the resync is a bad one.
+    longint bad_filler_from = -1;
+
     function automatic void choose_frames();
         play_slot = -1;
         if (state == BRINGUP && crossing == start_at) begin
@@ -279,6 +284,7 @@ module tb_top #(
             if ((crossing & 15) != (next_slot & 15))
                 $fatal(1, "resume crossing %0d does not carry the label of slot %0d", crossing, next_slot);
             state = PLAYING;
+            bad_filler_from = -1;
             resume_crossing = -1;
             pause_trigger = -1;
             pause_index++;
@@ -308,6 +314,11 @@ module tb_top #(
                     link_frame[link] = station_frame(1, link + 1, int'(draw() % 4096), int'(draw() % 32),
                                                      int'(draw() % 8), int'(crossing & 15));
             end
+            if (bad_filler_from >= 0 && crossing >= bad_filler_from && (crossing - bad_filler_from) % 9 == 8)
+                for (int link = 0; link < 4; link++) begin
+                    link_frame[link] = empty_frame(link + 1, crossing + 5);
+                    link_frame[link][6:0] = ~link_frame[link][6:0];
+                end
             for (int link = 4; link < LINKS; link++)
                 link_frame[link] = idle_frame(crossing - 1, state == BRINGUP);
         end
@@ -972,6 +983,24 @@ module tb_top #(
             $fdisplay(capture, "DIVIDER R %0d %0d %0d", `TB_PROBE_DIVIDER_RIGHT.releases, `TB_PROBE_DIVIDER_RIGHT.parity, $time);
 `endif
 
+    // The first crossing after each core reset in which a station link hands the core a frame,
+    // with the links present, their CRC verdicts and the frames' labels.
+`ifdef TB_PROBE_CORE
+    bit core_in_reset = 1'b0;
+
+    always @(posedge `TB_PROBE_CORE.clk_core)
+        if (`TB_PROBE_CORE.core_reset)
+            core_in_reset <= 1'b1;
+        else if (core_in_reset && |`TB_PROBE_CORE.rx_present[3:0]) begin
+            core_in_reset <= 1'b0;
+            if (capture != 0)
+                $fdisplay(capture, "FIRSTFRAME %0d %0d %h %h %h %h %h %h", crossing, $time,
+                          `TB_PROBE_CORE.rx_present[3:0], `TB_PROBE_CORE.rx_crc_ok[3:0],
+                          `TB_PROBE_CORE.rx_frame[11:8], `TB_PROBE_CORE.rx_frame[47:44],
+                          `TB_PROBE_CORE.rx_frame[83:80], `TB_PROBE_CORE.rx_frame[119:116]);
+        end
+`endif
+
     task automatic rank_reset(input pause_t pause);
         wait_pause();
         wait_crossing(pause_crossing + STRIKE);
@@ -1034,6 +1063,10 @@ module tb_top #(
                 domain_reset(pause, 32'((1 << CONTROL_LINK_LEFT) | (1 << CONTROL_LINK_RIGHT)));
             else if (pause.kind == "resync")
                 domain_reset(pause, 32'(1 << CONTROL_RESYNC));
+            else if (pause.kind == "resync_bad") begin
+                bad_filler_from = pause_crossing + STRIKE;
+                domain_reset(pause, 32'(1 << CONTROL_RESYNC));
+            end
             else if (pause.kind == "control")
                 control_reset(pause);
             else if (pause.kind == "clock_low")
