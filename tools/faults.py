@@ -66,6 +66,15 @@ def flow_frequency(text):
         return None
     return text[:m.start(2)] + str(float(m.group(2)) / 2) + text[m.end(2):]
 
+def swap_indices(text):
+    subscripts = list(re.finditer(r"\[([^\[\]]+)\]", text))
+    for index, first in enumerate(subscripts):
+        for second in subscripts[index + 1:]:
+            a, b = first.group(1), second.group(1)
+            if a != b and ("+:" in a) == ("+:" in b) and (":" in a) == (":" in b):
+                return text[:first.start(1)] + b + text[first.end(1):second.start(1)] + a + text[second.end(1):]
+    return None
+
 OPERATORS = {
     "swap_equality": swap_equality,
     "shift_compare": shift_compare,
@@ -76,9 +85,10 @@ OPERATORS = {
     "lpf_move_site": lpf_move_site,
     "lpf_io_type": lpf_io_type,
     "flow_frequency": flow_frequency,
+    "swap_indices": swap_indices,
 }
 RTL_OPERATORS = ["swap_equality", "shift_compare", "constant_plus_one", "flip_bit_constant",
-                 "swap_logic", "drop_inversion"]
+                 "swap_logic", "drop_inversion", "swap_indices"]
 CONSTRAINT_OPERATORS = ["lpf_move_site", "lpf_io_type", "flow_frequency"]
 
 def digest(text):
