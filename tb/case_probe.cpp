@@ -26,8 +26,8 @@ const char* filing_name(Filing filing) {
     case Filing::Late: return "late";
     case Filing::Early: return "early";
     case Filing::Overflow: return "overflow";
+    default: return "other";
     }
-    return "unknown";
 }
 
 std::string segments_of(const Track& track) {
