@@ -2,6 +2,7 @@
 import argparse
 import bisect
 import json
+import re
 import sys
 
 from frames import (Case, CaseError, match_crc_ok, read_expected, sorter_crc_ok, sorter_flagged, sorter_label,
@@ -171,6 +172,7 @@ def main():
     parser.add_argument("--sim-errors", help="error lines taken from the simulator log")
     parser.add_argument("--case", help="the realized case, to check the testbench's own inputs")
     parser.add_argument("--probe", help="tb/case_probe report of the realized case")
+    parser.add_argument("--statistics", help="model statistics of a three-sector case set")
     arguments = parser.parse_args()
     options = json.loads(arguments.options)
     checks = Checks(arguments.name)
@@ -556,6 +558,27 @@ def main():
                        f"by the model", len(seen[name]) >= needed and not wrong,
                        f"{len(seen[name])} segments, {needed} needed"
                        + (f", {len(wrong)} otherwise, first slot {wrong[0]}" if wrong else ""))
+
+    # The board's frames equal the middle sector's model frames, so the model's count of sectors
+    # reporting each edge muon holds for the board in that ring.
+    if "edge_reports" in options:
+        counts = {}
+        try:
+            with open(arguments.statistics) as handle:
+                edge = False
+                for line in handle:
+                    edge = edge or line.startswith("| Edge muons")
+                    found = re.match(r"\| (considered|reported by (\d) sectors?) \| (\d+) \|", line)
+                    if edge and found:
+                        counts[found.group(2) or "considered"] = int(found.group(3))
+        except (OSError, TypeError):
+            pass
+        edge_table = all(key in counts for key in ("considered", "0", "1", "2"))
+        checks.add("every edge muon reported by exactly one sector",
+                   edge_table and counts["considered"] >= options["edge_reports"] and counts["0"] == 0
+                   and counts["2"] == 0,
+                   f"{counts.get('considered')} edge muons, by none {counts.get('0')}, by one {counts.get('1')}, "
+                   f"by two {counts.get('2')}" if edge_table else "no edge table in the model statistics")
 
     if probe and "counters" in options:
         for name in options["counters"]:

@@ -103,6 +103,10 @@ TESTS = {
         "checks": {"edge_station2": {"W-1": 4, "W": 4},
                    "counters": ["crc_errors", "late", "early", "overflow", "station_errors", "label_errors"]},
     },
+    "edge_three_sector": {
+        "case": "gen3 --seed 38 --crossings 2400 --preamble 32 --muon-rate 0.3 --edge-fraction 0.6",
+        "checks": {"edge_reports": 40},
+    },
     "latency_all_ranks_resets": {
         "case": "make packing", "pauses": ["core:120", "link:200", "resync:280", "control:360"],
         "checks": {"all_ranks_per_epoch": 4},
@@ -146,12 +150,23 @@ def keep_commits(path, limits):
         handle.writelines(lines)
 
 
+def recipe_kind(test):
+    return test["case"].split()[0]
+
+
 def make_case(test, variant, folder, model_build, log):
     recipe = test["case"].split()
     case = os.path.join(folder, "case.frames")
     if recipe[0] == "gen":
         status = run([os.path.join(model_build, "mtf_generate"), "--name", "case", "--out", folder,
                       "--variant", variant] + recipe[1:], log)
+    elif recipe[0] == "gen3":
+        # The board plays the middle sector of a ring of three; its neighbor links carry what the
+        # model's outer sectors send.
+        status = run([os.path.join(model_build, "mtf_generate"), "--name", "case", "--out", folder,
+                      "--variant", variant, "--mode", "three"] + recipe[1:], log)
+        if status == 0 and os.path.exists(os.path.join(folder, "case_s1.frames")):
+            shutil.copy(os.path.join(folder, "case_s1.frames"), case)
     else:
         status = run([sys.executable, os.path.join(HERE, "make_case.py"), recipe[1], "--variant", variant,
                       "--output", case], log)
@@ -244,6 +259,12 @@ def main():
         with open(os.path.join(folder, f"{tag}.sim_errors.txt"), "w") as handle:
             handle.write("\n".join(errors))
         checks = json.dumps(test.get("checks", {}))
+        statistics = []
+        if recipe_kind(test) == "gen3":
+            statistics = ["--statistics", os.path.join(folder, "statistics.md")]
+            if run([model, os.path.join(folder, "case_s1.frames"), "--stats", statistics[1], "--truth",
+                    os.path.join(folder, "case.truth")], log) != 0:
+                failures.append(f"seed {seed}: model statistics failed, see run.log")
         probe = []
         if test.get("probe"):
             probe = ["--probe", os.path.join(folder, f"{tag}.probe")]
@@ -254,7 +275,7 @@ def main():
             compare_status = subprocess.run(
                 [sys.executable, os.path.join(HERE, "compare.py"), capture, expected, "--name", f"{name}_{tag}",
                  "--variant", arguments.variant, "--options", checks, "--realize-status", str(realize_status),
-                 "--latency-file", latency_file, "--case", realized, "--sim-errors", os.path.join(folder, f"{tag}.sim_errors.txt")] + probe,
+                 "--latency-file", latency_file, "--case", realized, "--sim-errors", os.path.join(folder, f"{tag}.sim_errors.txt")] + probe + statistics,
                 stdout=handle, stderr=subprocess.STDOUT).returncode
         with open(report) as handle:
             sys.stdout.write(handle.read())

@@ -23,7 +23,33 @@ replay reset_core pause ""
 grep -q "^PASS reset_core_$VARIANT " "$OUT/pause.log" && verdict yes "replay through a core-reset pause passes" \
     || verdict no "replay through a core-reset pause passes, see $OUT/pause.log"
 
+replay resync_edge_traffic resync ""
+grep -q "^PASS resync_edge_traffic_$VARIANT " "$OUT/resync.log" && verdict yes "replay through a resync pause passes" \
+    || verdict no "replay through a resync pause passes, see $OUT/resync.log"
+
 # PLANTED FAULTS
+# The neighbor frame of the last slot before a pause starts in the first filler crossing.
+$PYTHON - "$OUT/resync/seed1.capture" "$OUT/resync_planted.capture" <<'EOF'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+header = next(line.split() for line in lines if line.startswith("HEADER "))
+phase = int(header[header.index("phase") + 1])
+crossings = [line.split() for line in lines if line.startswith("X ")]
+last = max(index for index, item in enumerate(crossings) if item[3] == "399")
+start = int(crossings[last + 1][2])
+with open(sys.argv[2], "w") as out:
+    for line in lines:
+        item = line.split()
+        if item[:2] == ["F", "L"] and start <= int(item[2]) - phase < start + 25000:
+            line = f"F L {item[2]} {int(item[3], 16) ^ 0x10000:09x}"
+        out.write(line + "\n")
+EOF
+$PYTHON compare.py "$OUT/resync_planted.capture" "$OUT/resync/seed1.realized.expected" --name resync_planted \
+    --variant "$VARIANT" > "$OUT/resync_planted.log" 2>&1
+grep -q "^FAIL neighbor output L equals the model: .*first difference slot 399:" "$OUT/resync_planted.log" \
+    && verdict yes "changed neighbor frame of the slot before a pause fails" \
+    || verdict no "changed neighbor frame of the slot before a pause fails, see $OUT/resync_planted.log"
+
 replay basic frame "+standin_fault=frame"
 grep -q "^FAIL sorter frames equal the model: .* differ" "$OUT/frame.log" && verdict yes "changed data frame fails" \
     || verdict no "changed data frame fails, see $OUT/frame.log"

@@ -218,10 +218,10 @@ module mtf_top #(
             send_slot = crossing > 0 ? slot_of[(crossing - 1) % 64] : -1;
             left  = {36'd0, station_idle(int'((crossing - 1) & 15), !running)};
             right = left;
-            if (running && send_slot >= 0 && left_expected.exists(int'(send_slot + 1)))
-                left = {36'd0, left_expected[int'(send_slot + 1)]};
-            if (running && send_slot >= 0 && right_expected.exists(int'(send_slot + 1)))
-                right = {36'd0, right_expected[int'(send_slot + 1)]};
+            if (running && send_slot >= 0 && left_expected.exists(int'(send_slot)))
+                left = {36'd0, left_expected[int'(send_slot)]};
+            if (running && send_slot >= 0 && right_expected.exists(int'(send_slot)))
+                right = {36'd0, right_expected[int'(send_slot)]};
 
             queue_start.push_back(start);
             queue_sorter.push_back(sorter);
