@@ -67,11 +67,17 @@ def flow_frequency(text):
     return text[:m.start(2)] + str(float(m.group(2)) / 2) + text[m.end(2):]
 
 def swap_indices(text):
+    # Only subscripts of one shape are exchanged, single indices or part selects of equal width,
+    # so the line keeps its widths.
+    def shape(subscript):
+        if "+:" in subscript:
+            return subscript.split("+:")[1].strip()
+        return None if ":" in subscript else ""
     subscripts = list(re.finditer(r"\[([^\[\]]+)\]", text))
     for index, first in enumerate(subscripts):
         for second in subscripts[index + 1:]:
             a, b = first.group(1), second.group(1)
-            if a != b and ("+:" in a) == ("+:" in b) and (":" in a) == (":" in b):
+            if a != b and shape(a) is not None and shape(a) == shape(b):
                 return text[:first.start(1)] + b + text[first.end(1):second.start(1)] + a + text[second.end(1):]
     return None
 
