@@ -311,8 +311,7 @@ def main():
             slot = capture.crossings[index - 1][2]
             if slot >= 0:
                 sent[slot] = frame
-                if index >= 2:
-                    lags.append(time - capture.crossings[index - 2][1] - phase)
+                lags.append(time - capture.crossings[index - 1][1] - phase)
         # The frame of the last send slot leaves after the capture ends.
         last_sent = max(sent) if sent else -1
         wanted = {slot: frame for slot, frame in expected["ntx"][side].items() if slot <= last_sent}
