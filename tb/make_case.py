@@ -192,7 +192,8 @@ def held_picks(variant):
             case.segment(2, y, base, bend=3, quality=7)
             case.segment(3, y, base - 7, bend=-4, quality=7)
         if kind in ("class2", "both"):
-            # labels Y-2, Y, Y, Y: offset 2 in pass Y-2
+            # labels Y-2, Y, Y, Y: offset 2 in pass Y-2. In "both" the second station-2 segment of Y
+            # waits for the SEG1 of Y+1 and misses pass Y-2, so the class-2 pick is the type-3 track.
             second = base + 120 if kind == "both" else base
             case.segment(1, y - 2, second - 2, bend=0, quality=5)
             case.segment(2, y, second, bend=-4, quality=5)
