@@ -254,10 +254,14 @@ j    Count               Domain        Links
 4    station errors      core          station links
 5    label errors        core          station links
 6    realignments        link          all
+7    edge late           core          1 (station link 2)
 7    forwarder drops     link left     4 left side, 5 right side
 ===  ==================  ============  ===================================
 
-A count that does not apply to a link reads 0.
+A count that does not apply to a link reads 0. Edge late counts the edge
+station-2 segments dropped at age ``W`` (specification, Acceptance), which are
+not counted as late. Forwarder drops counts the frames that the forwarder
+copied for that side and never sent.
 
 Spy buffer
 ----------

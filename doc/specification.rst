@@ -240,9 +240,19 @@ Neighbor frames never set ``LC``.
 Event builder
 =============
 
-There is one event builder per input link. Each stores up to two segments per
-label in 16 labels, indexed by label. The slot of a stored segment is 0 for the
-first one filed under its label and 1 for the second.
+There is one event builder per input link. Each stores the segments of 16
+labels, indexed by label: two per label in a station builder, and ``W`` per
+label in a neighbor builder (two in A, three in B), which is the most that a
+neighbor link can deliver under one label before the ownership deadline (see
+`Edge deadline`_). The slot of a stored segment is 0 for the first one filed
+under its label, 1 for the second and 2 for the third.
+
+A segment is an *edge segment* when its frame is one that the boundary
+forwarder copies to a neighbor, that is when ``φ[11:4] < EDGE_LEFT`` or
+``φ[11:4] >= EDGE_RIGHT``. On station link 2 such a segment decides the
+ownership of a track on both sides of the edge, so both boards must use it in
+exactly the same passes, and the station 2 builder treats it apart (*edge
+station-2 segment*).
 
 Acceptance
 ----------
@@ -253,7 +263,10 @@ A ``SEG1`` or ``SEG2`` frame with a good CRC delivered in slot ``r`` with label
 ==================  ===================  ====================  =====================
 Age                 Station link         Neighbor link         Counter
 ==================  ===================  ====================  =====================
-0 to ``W``          filed                filed                 none
+0 to ``W-1``        filed                filed                 none
+``W``               filed, but an edge   filed                 edge late (edge
+                    station-2 segment                          station-2 segment)
+                    is dropped
 ``W+1``             dropped              filed                 late (station link)
 ``W+2``             dropped              filed if station 2,   late (station link,
                                          else dropped          neighbor not stn 2)
@@ -261,14 +274,16 @@ Age                 Station link         Neighbor link         Counter
 12 to 15            dropped              dropped               early
 ==================  ===================  ====================  =====================
 
-A neighbor segment of station 1, 3 or 4 at age ``W+2`` is dropped and counted
-late, because the main window of its last pass closed at age ``W+1`` and only
-the ownership window, which takes station 2 alone, is still open. A segment for
-a label that already holds two segments is dropped and counted as overflow,
-and on a neighbor link this can hit a station-2 segment too, when two other
-segments of its label arrived first. A station-link segment whose station field
-differs from the link's station is dropped and counted as a station error.
-``EMPTY`` and ``IDLE`` frames file nothing.
+An edge station-2 segment of age ``W`` is dropped, because the neighbor
+cannot receive it before its ownership window closes. It is counted as edge
+late and not as late. A neighbor segment of station 1, 3 or 4 at age ``W+2`` is
+dropped and counted late, because the main window of its last pass closed at
+age ``W+1`` and only the ownership window, which takes station 2 alone, is still
+open. A segment for a label whose slots are all taken is dropped and counted as
+overflow. With the forwarder timing below, a neighbor label never receives more
+segments than it has slots. A station-link segment whose station field differs
+from the link's station is dropped and counted as a station error. ``EMPTY``
+and ``IDLE`` frames file nothing.
 
 Passes and windows
 ------------------
@@ -276,17 +291,29 @@ Passes and windows
 Pass ``X`` looks at the labels ``X`` to ``X+W-1``. Its window holds:
 
 * from each station builder, the segments of those labels filed by the end of
-  slot ``X+W``,
-* from each neighbor builder, the segments of those labels filed by the end of
-  slot ``X+W+1`` (main window),
+  slot ``X+W``, except that an edge station-2 segment counts only when it was
+  filed by the end of slot ``X+W-1``,
+* from each neighbor builder, slots 0 and 1 of those labels as filed by the end
+  of slot ``X+W+1`` (main window),
 * from each neighbor builder, the station-2 segments of those labels filed by
-  the end of slot ``X+W+2`` (ownership window).
+  the end of slot ``X+W+2`` (ownership window), taken from slots 0 to
+  ``W-1-k`` of label ``X+k``.
 
 The oldest label thus gets ``W`` crossings for a second segment on a station
 link and ``W+1`` crossings of lag on a neighbor link. The ownership window is
 one crossing longer still, so a station-2 segment that the neighbor used in its
 own pass ``X`` reaches this board's ownership check even when it was a second
-segment (see `Boundary forwarder`_).
+segment. An edge station-2 segment received in slot ``r`` is used by its own
+board in the passes ``max(L-W+1, r-W+1)`` to ``L`` and reaches the neighbor's
+ownership windows of exactly the same passes (see `Edge deadline`_), so the
+two boards always agree on who owns a track. At age ``W`` that range is empty.
+
+The slots left out of the neighbor windows cannot be filled in time. A label
+``X+k`` holds by the end of slot ``X+W+1`` at most ``W-1-k`` neighbor segments
+and by the end of slot ``X+W+2`` at most ``W-k``, because the first of them
+arrives in slot ``X+k+3`` at the earliest and the link brings one per slot. In
+variant A a neighbor label therefore uses slots 0 and 1, and in variant B the
+third slot only ever holds a station-2 segment of age ``W+2``.
 
 Timeout
 -------
@@ -309,11 +336,12 @@ tick 0 below is the core tick that starts there.
 Tick      Action
 ========  ===================================================================
 0         label compare: age from the incoming label and ``LC``, slot choice
-          from the label's two valid bits, which are kept in registers
+          from the label's valid bits, which are kept in registers
 0         window read of the pass labels from the store into the window
           registers, with the incoming segment taken straight into the window
           when it is accepted under one of the pass labels (newest-label
-          bypass), because the store is written only in tick 1
+          bypass), because the store is written only in tick 1; an edge
+          station-2 segment is never bypassed
 0         ``LC`` and the read labels of the next crossing registered
 1         slot write into the label-indexed store and valid bit set
 1         timeout clear of the expiring label's valid bits, whose label is
@@ -328,8 +356,10 @@ at the end of the tick 1 before, so the window read in tick 0 starts from
 registers. The registered valid bits are the ones that the slot choice of a
 segment filed under that label sees. The incoming segment therefore enters
 read ``r`` when its label equals that read's label and its age is accepted,
-in slot 0 when the registered slot-0 bit is clear and in slot 1 when only
-slot 0 is taken. The bypass ignores tick 1 and the core reset, which the
+in the first slot whose registered valid bit is clear. An edge station-2
+segment skips the bypass and enters only the reads of later crossings, which
+is what keeps it out of the pass whose window closes in its own slot. The
+bypass ignores tick 1 and the core reset, which the
 window registers apply themselves, to keep both nets off the path from the
 received frame to the window.
 
@@ -612,10 +642,12 @@ Boundary forwarder
 
 The forwarder copies station frames near either sector edge to the neighbor
 transmitter on that side, unchanged and with their CRC. A ``SEG1`` or ``SEG2``
-frame from an aligned station link goes left when ``φ[11:4] < EDGE_LEFT`` and
-right when ``φ[11:4] >= EDGE_RIGHT`` (registers, reset 0x10 and 0xF0). Both
-tests and the frame's class use word 0 alone, so frames with a bad CRC-7 are
-copied too.
+frame from an aligned station link whose station field is the link's own goes
+left when ``φ[11:4] < EDGE_LEFT`` and right when ``φ[11:4] >= EDGE_RIGHT``
+(registers, reset 0x10 and 0xF0). In variant A a ``SEG2`` frame of station 1,
+3 or 4 is not copied, because it reaches the neighbor at age ``W+2`` or later,
+when the neighbor takes station 2 alone. These tests use word 0 alone, so
+frames with a bad CRC-7 are copied too.
 
 Each side sends one frame per slot, the first of its candidates in the send
 order below, or ``IDLE`` with the label of the send slot when it has none. The
@@ -626,54 +658,50 @@ Decision
 
 The frame of send slot ``d`` is chosen on word 0 of the frames received in slot
 ``d-1``, in the word cycle in which each receiver loads that word into its
-register. Their labels arrive two word cycles later, so a frame is ordered by
-its type in its first send slot and by its label afterwards. Per side the
-forwarder holds three groups.
+register. A frame's class is that of its link: station 2, station 3, or
+stations 1 and 4. Per side the candidates are:
 
-* The queue: at most three entries whose labels are known.
-* The held frames: frames received in slot ``d-2`` and not sent in slot
-  ``d-1``, at most four. Their labels are known by the decision of slot ``d``.
-* The arrivals: frames received in slot ``d-1``, at most four.
+* the arrivals: frames received in slot ``d-1``, at most one per link,
+* in variant B the held frames: frames received in slot ``d-2`` and not sent
+  in slot ``d-1`` whose label is that of slot ``d-2``. Such a frame has the
+  age ``W-1`` at slot ``d`` and reaches the neighbor's main window in its last
+  slot. Variant A holds no frame, because a frame sent one slot late reaches
+  the neighbor only at age ``W+2``.
 
-For send slot ``d`` each side takes these steps in order.
+=====  ======================================================================
+Order  Candidate
+=====  ======================================================================
+1      station-2 arrival
+2      station-3 held frame
+3      station-3 arrival
+4      station-1 held frame
+5      station-4 held frame
+6      station-1 arrival
+7      station-4 arrival
+=====  ======================================================================
 
-1. Age drop. Every queue entry and held frame whose age at slot ``d-1``
-   exceeds its limit is dropped and counted as too old. The limit is ``W``, and
-   ``W+1`` for station 2. Ages of 12 to 15 count as too old.
-2. Trim. The rest are put in the send order with their ages at slot ``d-1``.
-   The first three stay, and the others are dropped and counted as queue full.
-3. Send. Among the entries kept whose age at slot ``d`` is within their limit,
-   and all arrivals, the first in the send order is sent. An arrival is ordered
-   with age 1 if it is a ``SEG1`` and age 2 if it is a ``SEG2``, whatever its
-   label.
-4. The entries kept and not sent form the queue of slot ``d+1``. The arrivals
-   not sent become its held frames.
-
-An arrival is never dropped before its first send slot. A ``SEG2`` older than
-the age it is given can thus be sent, and the neighbor drops it as late. A
-kept entry too old for slot ``d`` stays in the queue and is counted by the age
-drop of slot ``d+1``.
-
-=====  =====================================================================
-Key    Goes first
-=====  =====================================================================
-1      station 2, then station 3, then stations 1 and 4 alike
-2      the larger age
-3      the lower station link
-4      the earlier arrival, so an entry before an arrival of the same link
-=====  =====================================================================
+The first candidate present is sent. In variant B an arrival that is not sent
+becomes a held frame of slot ``d+1``, and a held frame that is not sent, or
+whose label is not that of its slot, is dropped. In variant A an arrival that
+is not sent is dropped. A station-2 frame is never held or dropped, because at
+most one arrives per slot and it goes first, so it always leaves in send slot
+``r+1`` for a frame received in slot ``r``.
 
 ==================  ======================================================
 Counter, per side   Counts
 ==================  ======================================================
-too old             entries dropped in step 1
-queue full          entries dropped in step 2
-station 2           station-2 entries dropped in either step
+delayed             held frames sent
+dropped             frames copied for the side and never sent
 ==================  ======================================================
 
 The counters are 16 bits wide and saturate. The drops of send slot ``d`` are
-counted before slot ``d+1`` is decided. A resync empties all three groups, and
-a core reset leaves them.
+counted before slot ``d+1`` is decided. A resync clears the held frames, and a
+core reset leaves them.
+
+The held frames' labels arrive in word 2, in the word cycle before the
+decision, so their order and label check are registered a word ahead. The
+decision itself needs only each arrival's type, station field and edge tests
+and the fixed order above.
 
 Timing
 ------
@@ -690,23 +718,65 @@ first bit of the station frame at the nominal phase           0
 word 0 at the receiver's register input                      33.3
 decision registered                                          41.7
 word 0 launched on the falling edge                          45.8
-word 0 taken by the serializer on the right word clock       50.3
-first bit at the neighbor link output pins                   67.0
+word 0 taken by the serializer on the right word clock       50.0
+first bit at the neighbor link output pins                   70.8
 ===========================================================  ==========
 
-The 67.0 ns include 0.3 ns of assumed delay between the left and right word
-clocks and 16.7 ns in the serializer. The first bit thus leaves 8.0 ns before
-the nominal phase of slot ``r+3``, and with the neighbor receiver's range of
-11.9 ns early to 13.0 ns late the neighbor receives the frame in slot ``r+3``
-through up to 21.0 ns of cable, and in slot ``r+4`` through a longer one. In
-terms of send slots, the frame decided in send slot ``d`` leaves the pins
-17 ns into slot ``d+1``, and the neighbor receives it in slot ``d+2``, which ``mtf_generate --cable-lag 1`` reproduces.
+The serializer takes 5 edge-clock periods (20.8 ns) from the word-clock edge
+that takes a word to its first bit. The ODDRX2F loads a word on every second
+edge-clock edge, so the delay is 4 or 5 periods depending on the parity at
+which its reset ends, and the transmitters of this design start on the parity
+that gives 5. The simulation model of the cell shows this, and the figure is
+assumed for the device. The top-level test ``forwarder_lag`` measures it.
 
-A station-2 segment used in pass ``X`` on this board was received by slot
-``X+W``. Sent at once it reaches the neighbor in slot ``X+W+3``, one slot after
-the neighbor's ownership window has closed. Only a deciding segment received by
-slot ``X+W-1`` is inside it. The model counts how often an edge muon is then
-reported by zero or two boards.
+Edge deadline
+-------------
+
+A frame sent at once reaches the neighbor in slot ``r+3``, whatever the cable
+within the limit below. The deadline is set by the neighbor receiver, which
+delivers a frame in slot ``r+3`` when its first bit arrives between 11.9 ns
+before and 13.0 ns after that slot's nominal phase, 75.0 ns after the station
+frame's first bit.
+
+=============================================================  =========  ==========
+Step                                                           ns         Source
+=============================================================  =========  ==========
+first bit at this board's neighbor output pins                 70.8       design and
+                                                                          cell model
+cable                                                          up to 15.0 assumed
+crossing phase of the neighbor board against this one          ±1.0       assumed
+first bit at the neighbor's pins, latest                       86.8
+neighbor receiver, latest first bit for slot ``r+3``           88.0       design
+margin                                                         1.2
+first bit at the neighbor's pins, earliest                     69.8
+neighbor receiver, earliest first bit for slot ``r+3``         63.1       design
+=============================================================  =========  ==========
+
+The neighbor's deserializer, CRC check and hand-over then file the frame in
+slot ``r+3`` as for any received frame. A cable of more than 16.2 ns, less the
+phase difference, moves the frame to slot ``r+4``, and the edge rule is then no
+longer exact.
+
+Ownership follows from this. An edge station-2 segment labelled ``L`` and
+received in slot ``r`` is filed by the neighbor in slot ``r+3`` and read into
+the ownership window of pass ``X`` when ``r+3 <= X+W+2``, that is for the
+passes ``r-W+1`` to ``L``. Its own board reads it into the windows of the same
+passes, because it skips the bypass of its arrival slot. Both boards therefore
+use it in exactly the same passes, and one of age ``W`` in none.
+
+The neighbor's slots per label follow as well. The frames labelled ``L``
+arrive in slot ``L+3`` at the earliest, since no frame carrying ``L`` is
+received before slot ``L``, and are accepted until slot ``L+W+2``. At one frame
+per slot that is at most ``W`` frames, so a neighbor builder holds ``W``
+segments per label and never overflows on frames sent by a forwarder. Of them
+at most ``W-1`` arrive by the main window's deadline in slot ``L+W+1``.
+
+Segments of stations 1, 3 and 4 can still miss the neighbor's main window: a
+frame of age ``a`` sent at once arrives at age ``a+3``, so only ages up to
+``W-2`` reach it, and a frame that the forwarder holds or drops arrives later or
+not at all. These partners are not part of the ownership rule, but an edge
+muon whose owner has no other partner is then reported by no board. The
+model counts such muons apart (see `Generated traffic`_).
 
 Tables and commits
 ==================
@@ -1007,7 +1077,7 @@ SRAM address that no ``rank`` line writes holds
 
 A core reset or a resync clears the event builders, the local counter and the
 cancellation history, and the frames of slot ``n`` on are filed again. A
-resync also empties the forwarder queues. Because the forwarder output near
+resync also clears the forwarder's held frames. Because the forwarder output near
 either event is not part of the expected output (see `Forwarder output`_), the
 two give the same expected file.
 
@@ -1066,8 +1136,8 @@ frame. Only a bad CRC-7 sets it there.
 Forwarder output
 ----------------
 
-The forwarder's frame in slot ``s`` depends on its queue, which holds entries
-received in slots ``s-W-2`` to ``s-1``, and on the idle flag. An ``ntx`` line is
+The forwarder's frame in slot ``s`` depends on the frames received in slot
+``s-1``, on its held frames and on the idle flag. An ``ntx`` line is
 written for a side in slot ``s`` unless either of these holds.
 
 * ``s`` lies within 16 slots of the start of the case, a reset or a resync
@@ -1075,10 +1145,9 @@ written for a side in slot ``s`` unless either of these holds.
   this time, so the idle flag is not fixed. From ``n+16`` on an empty queue
   sends an unflagged ``IDLE``.
 * Since the last reset, resync or slot in which a station link was not aligned,
-  and after that slot, there have not yet been ``W+2`` consecutive slots in
-  which every station link delivered a frame and no frame was queued for that
-  side. After such a run the queue is empty in the board and in the model
-  alike.
+  and after that slot, there have not yet been two consecutive slots in which
+  every station link delivered a frame and no frame was copied for that side.
+  After such a run no frame is held in the board or in the model.
 
 Generated traffic
 -----------------
@@ -1086,8 +1155,9 @@ Generated traffic
 ``mtf_generate`` simulates a ring of three sectors of 4096 φ units each and
 writes either the middle sector (single mode) or all three (three-sector mode).
 In both modes each neighbor link carries what the adjacent sector's forwarder
-sends, received in the send slot plus one plus the cable lag (0 or 1, option
-``--cable-lag``). The traffic model is the following.
+sends, received in the send slot plus two, as for a cable within the limit of
+`Edge deadline`_, plus the cable lag (0 by default, 1 for a cable beyond that
+limit, option ``--cable-lag``). The traffic model is the following.
 
 =========================  ========================================================
 Item                       Distribution
@@ -1154,13 +1224,13 @@ These points are not fixed above, and the model takes them as stated.
 * The rank address of a four-station track uses stations 1, 2 and 3.
 * An absent candidate sends 12 zero bits on the match link. Variant A sends
   the idle match pattern with the crossing's label for every complete crossing.
-* The forwarder classes a frame by its own station field and copies frames
-  with a bad CRC-7, because it decides on word 0. After the send of slot
-  ``r`` and the arrivals of slot ``r``, entries too old for slot ``r+1`` are
-  dropped first and then the last entries in the send order until four remain.
-  Ages of 12 to 15 count as too old.
-* A core reset leaves the forwarder queues as they are, as the reset table
-  says, and a resync empties them.
+* The forwarder classes a frame by its link, copies only frames whose station
+  field is the link's own, and copies frames with a bad CRC-7, because it
+  decides on word 0.
+* A core reset leaves the forwarder's held frames as they are, as the reset
+  table says, and a resync clears them.
+* The station 2 builder judges an edge segment by the same word-0 test as the
+  forwarder, with the ``EDGE_LEFT`` and ``EDGE_RIGHT`` values of the crossing.
 * ``IDLE`` frames from the forwarder carry station field 0, bunch-zero marker 0
   and the label of the send slot.
 * The sorter and match idle frames are provided by the library but never
@@ -1172,12 +1242,17 @@ Points found while writing the model
 * The timeout of a label and the write of its last accepted segment fell in
   one tick. The timeout now clears the label one slot later, when every
   segment of it is late (see `Timeout`_).
-* The forwarder's timing is stated as two crossings from the station frame to
-  the neighbor's pins, which covers a cable of up to 0.7 crossing.
-* A neighbor builder keeps two segments per label. In edge-heavy variant B
-  traffic 18 % of received neighbor segments overflow, 0.1 % in uniform
-  traffic. The forwarder sends stations 2 and 3 first, so the loss falls on
-  stations 1 and 4 of tracks that the neighbor owns.
+* The forwarder's first bit leaves 70.8 ns after the station frame's, so the
+  neighbor receives it in slot ``r+3``, not ``r+2``. With the station window
+  open to age ``W``, a station-2 second segment received at age ``W`` was used
+  by its own board and reached the neighbor after its ownership window, and
+  0.8 to 0.9 % of edge muons were reported by two boards. The edge rule of
+  `Passes and windows`_ removes this.
+* A neighbor builder kept two segments per label, and a forwarder queue of
+  three entries sent frames up to ``W`` crossings old. In edge-heavy variant B
+  traffic 18 % of received neighbor segments overflowed, and 0.8 to 1.1 % of
+  edge muons were reported by no board. Only frames that can still reach the
+  neighbor's windows are sent now, and a neighbor label has ``W`` slots.
 * The tap scan accepts a setting whose best rotation has four times as many
   matches as any other, because segment frames and mixed frame types give
   occasional matches at wrong rotations.
