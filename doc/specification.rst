@@ -400,8 +400,10 @@ fault's first line names.
 ``builder_messages.m`` follows the frames of one builder per run, a station
 builder or a neighbor builder chosen at power-up, because two builders share
 only ``LC`` and the resets. Station link 1 sends by the ``SEG1`` and ``SEG2``
-rules above and may stop sending for good, station link 2 only teaches ``LC``,
-and the neighbor link delivers segments of any age. Core resets, resyncs,
+rules above and may stop sending for good, and any of its frames may be an edge
+station-2 segment, which makes it the station 2 link. Station link 2 only
+teaches ``LC``, and the neighbor link delivers segments of any age from 3 on.
+Core resets, resyncs,
 alignment and its loss, and frames with a bad CRC-7 happen at any time. A
 message that the builder's state does not expect is an error.
 
@@ -409,7 +411,8 @@ message that the builder's state does not expect is an error.
 one neighbor builder, with the valid registers, the label-indexed store, the
 write registers between the ticks, the expiring label computed in tick 0 and
 the window registers. It has no stall, and its only bypass is that of the
-incoming segment into the window. A reference files every frame at once by
+incoming segment into the window, which an edge station-2 segment skips. A
+reference files every frame at once by
 the rules of this section, and the builder's tables must match it.
 
 The models check:
@@ -422,11 +425,14 @@ The models check:
   of its labels filed by the pass deadline,
 * order: slot 0 holds the first segment filed under a label, and a station
   label takes ``SEG1`` before ``SEG2``,
+* the edge rule: an edge station-2 segment is read by the passes after its own
+  crossing only, and one of age ``W`` is dropped, since no pass would read it,
 * the age table: for station segments the class of the age modulo 16 equals
   the class of the real age,
 * unexpected messages: a frame handed over during a core reset, ``LC`` taught
   by a neighbor frame, a ``SEG1`` for a station label that holds a segment, a
-  third station segment for a label, a write to the label being cleared,
+  third station segment for a label, a neighbor label with all ``W`` slots
+  taken, a write to the label being cleared,
 * progress: ``LC`` is learned in the first crossing in which an aligned
   station link delivers ``EMPTY`` or ``SEG1`` with a good CRC, and from every
   state the passes can run again, so the builder never deadlocks.
@@ -439,9 +445,14 @@ The models leave out the following.
 * The label offset between the station links is fixed for a run (4 crossings
   ahead to 3 behind). An offset that changes without a new alignment is not
   modelled.
-* In the message model, neighbor ages 0 to ``W+3`` and 12 stand for their
-  classes. In the pipeline, neighbor frames have an age of at least 1, since
-  a forwarded frame leaves one crossing after it arrived.
+* Neighbor frames have an age of at least 3, since a forwarded frame reaches
+  the neighbor three slots after its arrival (`Edge deadline`_). In the
+  message model ages 3 to ``W+3`` and 12 stand for their classes. A case file
+  may still deliver younger neighbor frames, which the model and the RTL file
+  by the same table, but this is not model-checked.
+* The two boards are not modelled together, so that an edge station-2 segment
+  reaches both boards' windows of the same passes rests on the timing of
+  `Edge deadline`_.
 * The message model keeps labels modulo 16 and holds the store rotated so that
   ``LC`` reads 0, which removes only the 16 rotations of each state. The
   pipeline uses labels modulo ``W+4`` (6 in A, 7 in B), the smallest modulus

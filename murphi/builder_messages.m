@@ -15,7 +15,7 @@ const
 
 type
   label_t: 0..15;
-  slot_t: 0..1;
+  slot_t: 0..W - 1;            -- W in the neighbor builder, 0 and 1 in the station builder
   reads_t: 0..W;
   lag_t: -EARLY_LAG..LATE_LAG;
   delay_t: 0..SEND_LIMIT;
@@ -32,6 +32,7 @@ type
 
   entry_t: record
     frame: frame_t;            -- SEG1 or SEG2, station link
+    edge: boolean;             -- station link: an edge station-2 segment filed in this crossing
     station2: boolean;         -- neighbor link
     main_reads: reads_t;       -- passes still due to read it
     own_reads: reads_t;        -- ownership passes still due, neighbor station 2
@@ -109,15 +110,35 @@ begin
   end;
 end;
 
-function free_slot(label: label_t): 0..2;
+-- The first free slot of the label, or W when all of its slots are taken.
+function free_slot(label: label_t): 0..W;
+var
+  slots: 0..W;
+  found: 0..W;
 begin
-  if !builder.valid[label][0] then
-    return 0;
-  elsif !builder.valid[label][1] then
-    return 1;
-  else
-    return 2;
+  slots := (segment_link = NEIGHBOR ? W : 2);
+  found := slots;
+  for s: slot_t do
+    if found = slots & s < slots & !builder.valid[label][s] then
+      found := s;
+    end;
   end;
+  return (found = slots ? W : found);
+end;
+
+-- Ownership passes still to read a neighbor segment in slot s: the
+-- ownership window reads slots 0 to W-1-k of label offset k.
+function own_reads_due(age: label_t; s: slot_t): reads_t;
+var
+  due: reads_t;
+begin
+  due := 0;
+  for k: offset_t do
+    if W + 2 - k >= age & s <= W - 1 - k then
+      due := due + 1;
+    end;
+  end;
+  return due;
 end;
 
 procedure reset_core();
@@ -148,12 +169,12 @@ end;
 
 -- FILING
 
-procedure file_station(frame: frame_t; delay: delay_t);
+procedure file_station(frame: frame_t; delay: delay_t; edge: boolean);
 var
   actual: real_age_t;
   label: label_t;
   age: label_t;
-  slot: 0..2;
+  slot: 0..W;
 begin
   actual := delay + lag;
   label := (LC + 32 - actual) % 16;
@@ -169,9 +190,16 @@ begin
     return;
   end;
 
+  -- An edge station-2 segment skips the window read of its own crossing,
+  -- so at age W no pass would read it.
+  if edge & age = W then
+    cover "edge station-2 segment dropped at age W" true;
+    return;
+  end;
+
   -- a label takes one SEG1 and then one SEG2 from a station link
   slot := free_slot(label);
-  if slot = 2 | (frame = SEG1 & slot = 1)
+  if slot = W | (frame = SEG1 & slot = 1)
      | (frame = SEG2 & slot = 1 & builder.entry[label][0].frame != SEG1) then
     error "unexpected segment for a station label";
   end;
@@ -184,7 +212,11 @@ begin
 
   builder.valid[label][slot] := true;
   builder.entry[label][slot].frame := frame;
-  builder.entry[label][slot].main_reads := reads_due(age, W);
+  builder.entry[label][slot].edge := edge;
+  builder.entry[label][slot].main_reads := reads_due(age, (edge ? W - 1 : W));
+  if edge then
+    cover "edge station-2 segment filed" true;
+  end;
   if builder.entry[label][slot].main_reads = 0 then
     error "accepted segment read by no pass";
   end;
@@ -195,7 +227,7 @@ var
   station2: boolean;
   label: label_t;
   age: label_t;
-  slot: 0..2;
+  slot: 0..W;
 begin
   station2 := choice > W + 5;
   label := (LC + 16 - neighbor_age(choice)) % 16;
@@ -203,21 +235,20 @@ begin
 
   if age <= W + 1 | (age = W + 2 & station2) then
     slot := free_slot(label);
-    if slot = 2 then
-      cover "neighbor overflow" true;
-      if station2 then
-        cover "station-2 neighbor segment lost to overflow" true;
-      end;
-      return;
+    if slot = W then
+      error "neighbor label overflows";
     end;
     if age = W + 2 then
       cover "station-2 neighbor segment filed at the oldest age" true;
     end;
+    if slot = W - 1 then
+      cover "last neighbor slot filled" true;
+    end;
     builder.valid[label][slot] := true;
     builder.entry[label][slot].station2 := station2;
-    builder.entry[label][slot].main_reads := reads_due(age, W + 1);
+    builder.entry[label][slot].main_reads := (slot <= 1 ? reads_due(age, W + 1) : 0);
     if station2 then
-      builder.entry[label][slot].own_reads := reads_due(age, W + 2);
+      builder.entry[label][slot].own_reads := own_reads_due(age, slot);
     end;
     if builder.entry[label][slot].main_reads = 0
        & (!station2 | builder.entry[label][slot].own_reads = 0) then
@@ -239,7 +270,8 @@ begin
   for k: offset_t do
     label := (first + k) % 16;
     for s: slot_t do
-      if builder.valid[label][s] then
+      if builder.valid[label][s] & (ownership ? s <= W - 1 - k : s <= 1)
+         & (isundefined(builder.entry[label][s].edge) | !builder.entry[label][s].edge) then
         if !ownership then
           assert "segment read by a pass that its rules exclude"
             builder.entry[label][s].main_reads > 0;
@@ -331,6 +363,13 @@ begin
   if segment_link = STATION1 then
     read_pass((LC + 16 - W) % 16, false);
     expire((LC + 16 - W - 1) % 16);
+    for l: label_t do
+      for s: slot_t do
+        if builder.valid[l][s] then
+          builder.entry[l][s].edge := false;
+        end;
+      end;
+    end;
   else
     read_pass((LC + 16 - W - 1) % 16, false);
     read_pass((LC + 16 - W - 2) % 16, true);
@@ -354,7 +393,7 @@ end;
 
 -- One crossing of both station links and the neighbor link. LC is learned
 -- from the frames of a crossing, and those frames are filed under it.
-procedure crossing(segments1: 0..2; good1: boolean; frame2: frame_t; neighbor_frame: neighbor_choice_t);
+procedure crossing(segments1: 0..2; good1: boolean; edge1: boolean; frame2: frame_t; neighbor_frame: neighbor_choice_t);
 var
   frame1: frame_t;
   delay1: delay_t;
@@ -387,7 +426,7 @@ begin
   if core = CORE_RUNNING then
     if segment_link = STATION1 then
       if accepts(STATION1) & good1 & (frame1 = SEG1 | frame1 = SEG2) then
-        file_station(frame1, delay1);
+        file_station(frame1, delay1, edge1);
       end;
     elsif accepts(NEIGHBOR) & neighbor_frame > 0 then
       file_neighbor(neighbor_frame);
@@ -400,15 +439,17 @@ end;
 
 -- Station 2 matters only while LC is being learned, and station 1 only through its
 -- builder, or while learning when the neighbor builder is modelled.
-ruleset segments1: 0..2; good1: boolean; frame2: frame_t do
+-- Station link 1 stands for any station link, and an edge frame makes it the
+-- station 2 link with an edge station-2 segment.
+ruleset segments1: 0..2; good1: boolean; edge1: boolean; frame2: frame_t do
   rule "crossing, station builder"
     segment_link = STATION1
     & frame2 != SEG1
     & (core != CORE_LEARNING -> frame2 = EMPTY)
-    & (sender_off -> segments1 = 0 & good1)
+    & (sender_off -> segments1 = 0 & good1 & !edge1)
   ==>
   begin
-    crossing(segments1, good1, frame2, 0);
+    crossing(segments1, good1, edge1, frame2, 0);
   end;
 end;
 
@@ -418,9 +459,10 @@ ruleset neighbor_frame: neighbor_choice_t; good1: boolean; frame2: frame_t do
     & frame2 != SEG1
     & (core != CORE_LEARNING -> frame2 = EMPTY & good1)
     & (core = CORE_RESET -> neighbor_frame = 0)
+    & (neighbor_frame > 0 -> neighbor_age(neighbor_frame) >= 3)
   ==>
   begin
-    crossing(0, good1, frame2, neighbor_frame);
+    crossing(0, good1, false, frame2, neighbor_frame);
   end;
 end;
 
@@ -481,7 +523,10 @@ end;
 
 invariant "slot 1 filed before slot 0"
   forall l: label_t do
-    builder.valid[l][1] -> builder.valid[l][0]
+    forall s: slot_t do
+      (s > 0 & builder.valid[l][s] -> builder.valid[l][s - 1])
+      & (segment_link = STATION1 & s > 1 -> !builder.valid[l][s])
+    end
   end;
 
 invariant "label holds segments beyond its timeout"

@@ -8,12 +8,13 @@ const
 
 type
   label_t: 0..LABELS - 1;
-  slot_t: 0..1;
+  slot_t: 0..W - 1;            -- W in a neighbor builder, 0 and 1 in a station builder
   offset_t: 0..W - 1;
 
   -- frame per slot: 0 none, then a label age for each station class
   frame_choice_t: 0..2 * LABELS;
 
+  -- In the station builder a station-2 segment is an edge station-2 segment.
   segment_t: record
     arrival: label_t;          -- LC of the slot it was delivered in
     station2: boolean;
@@ -60,12 +61,30 @@ begin
   if neighbor_builder then
     return age <= W + 1 | (age = W + 2 & station2);
   else
-    return age <= W;
+    return age <= W & !(age = W & station2);
   end;
 end;
 
--- A neighbor frame leaves the forwarder one crossing after its arrival at
--- the earliest, so the neighbor builder never sees age 0.
+function slots(): slot_t;
+begin
+  return (neighbor_builder ? W - 1 : 1);
+end;
+
+-- Slots of label offset k that a window reads: 0 and 1 in the main window,
+-- 0 to W-1-k in the ownership window.
+function read_slot(k: offset_t; s: slot_t; only_station2: boolean): boolean;
+begin
+  return (only_station2 ? s <= W - 1 - k : s <= 1);
+end;
+
+-- An edge station-2 segment is left out of the window read in its own slot.
+function held_back(data: segment_t): boolean;
+begin
+  return !neighbor_builder & !isundefined(data.arrival) & data.station2 & data.arrival = lc;
+end;
+
+-- A neighbor frame reaches the neighbor builder three slots after its
+-- arrival at the earliest, so the neighbor builder never sees ages 0 to 2.
 function frame_age(frame: frame_choice_t): label_t;
 begin
   return (frame - 1) % LABELS;
@@ -115,11 +134,19 @@ end;
 -- Filing by the specification: the first free slot of the label, by the end
 -- of the slot in which the frame is delivered.
 procedure file_reference(label: label_t; data: segment_t);
+var
+  done: boolean;
 begin
-  if isundefined(filed[label][0].arrival) then
-    filed[label][0] := data;
-  elsif isundefined(filed[label][1].arrival) then
-    filed[label][1] := data;
+  done := false;
+  for s: slot_t do
+    if !done & s <= slots() & isundefined(filed[label][s].arrival) then
+      filed[label][s] := data;
+      done := true;
+    end;
+  end;
+  if !done then
+    cover "overflow" true;
+    assert "neighbor label overflows" !neighbor_builder;
   end;
 end;
 
@@ -132,8 +159,13 @@ begin
   for k: offset_t do
     label := (first + k) % LABELS;
     for s: slot_t do
-      if write_enable & write_label = label & write_slot = s then
+      if !read_slot(k, s, only_station2) then
+        undefine target[k][s];
+      elsif write_enable & write_label = label & write_slot = s & !held_back(write_data) then
         target[k][s] := write_data;
+        if neighbor_builder & s = W - 1 then
+          cover "bypass into the last neighbor slot" true;
+        end;
         if k = W - 1 then
           cover "bypass of the newest label" true;
         else
@@ -142,6 +174,9 @@ begin
       elsif valid[label][s] then
         target[k][s] := store[label][s];
       else
+        if write_enable & write_label = label & write_slot = s then
+          cover "edge station-2 segment kept out of the bypass" true;
+        end;
         undefine target[k][s];
       end;
       if only_station2 & !isundefined(target[k][s].arrival) then
@@ -162,6 +197,9 @@ begin
     label := (first + k) % LABELS;
     for s: slot_t do
       expected := filed[label][s];
+      if !read_slot(k, s, only_station2) | held_back(expected) then
+        undefine expected;
+      end;
       if only_station2 & !isundefined(expected.arrival) then
         if !expected.station2 then
           undefine expected;
@@ -192,8 +230,7 @@ ruleset frame: frame_choice_t; teach: boolean do
     tick = 0
     & (in_reset -> frame = 0 & !teach)
     & (learned -> !teach)
-    & (!neighbor_builder -> frame <= LABELS)
-    & (neighbor_builder & frame > 0 -> frame_age(frame) >= 1)
+    & (neighbor_builder & frame > 0 -> frame_age(frame) >= 3)
   ==>
   var
     age: label_t;
@@ -213,16 +250,17 @@ ruleset frame: frame_choice_t; teach: boolean do
         data.arrival := lc;
         data.station2 := frame > LABELS;
 
+        if !neighbor_builder & data.station2 & age = W then
+          cover "edge station-2 segment dropped at age W" true;
+        end;
+
         -- label compare and slot choice from the valid registers
         if accepted(age, data.station2) then
-          if !valid[label][0] then
-            write_enable := true;
-            write_slot := 0;
-          elsif !valid[label][1] then
-            write_enable := true;
-            write_slot := 1;
-          else
-            cover "overflow" true;
+          for s: slot_t do
+            if !write_enable & s <= slots() & !valid[label][s] then
+              write_enable := true;
+              write_slot := s;
+            end;
           end;
           if write_enable then
             write_label := label;
@@ -319,7 +357,9 @@ end;
 
 invariant "slot 1 valid without slot 0"
   forall l: label_t do
-    valid[l][1] -> valid[l][0]
+    forall s: slot_t do
+      (s > 0 & valid[l][s] -> valid[l][s - 1]) & (s > slots() -> !valid[l][s])
+    end
   end;
 
 -- Between the tick-0 and tick-1 edges the delivered segment waits in the
