@@ -256,6 +256,7 @@ module mtf_top #(
     wire [14:0]  out_phi5, out_eta5, out_eta_fine5;
     wire [20:0]  out_phi_fine7;
     wire [5:0]   count_late, count_early, count_overflow, count_station_error, count_label_error;
+    wire         count_edge_late;
 
     mtf_core #(.VARIANT(VARIANT)) core (
         .clk_core             (clk_core),
@@ -265,6 +266,8 @@ module mtf_top #(
         .rx_present           (rx_present),
         .rx_crc_ok            (rx_crc_ok),
         .eta_region           (eta_region),
+        .edge_left            (edge_left),
+        .edge_right           (edge_right),
         .sector_parity        (sector_parity),
         .commit_request       (table_commit_request),
         .commit_select        (table_commit_select),
@@ -293,7 +296,8 @@ module mtf_top #(
         .count_early          (count_early),
         .count_overflow       (count_overflow),
         .count_station_error  (count_station_error),
-        .count_label_error    (count_label_error)
+        .count_label_error    (count_label_error),
+        .count_edge_late      (count_edge_late)
     );
 
     // CROSSING LABEL IN THE WORD DOMAIN
@@ -315,8 +319,7 @@ module mtf_top #(
     wire        left_send, right_send;
     wire [11:0] left_word, right_word;
     wire [3:0]  send_label;
-    wire [15:0] left_dropped_age, left_dropped_full, left_dropped_station2;
-    wire [15:0] right_dropped_age, right_dropped_full, right_dropped_station2;
+    wire [15:0] left_delayed, left_dropped, right_delayed, right_dropped;
 
     boundary_forwarder #(.W(W)) forwarder (
         .clk_word                (clk_word_left),
@@ -333,12 +336,10 @@ module mtf_top #(
         .right_send              (right_send),
         .right_word              (right_word),
         .send_label              (send_label),
-        .left_dropped_age        (left_dropped_age),
-        .left_dropped_full       (left_dropped_full),
-        .left_dropped_station2   (left_dropped_station2),
-        .right_dropped_age       (right_dropped_age),
-        .right_dropped_full      (right_dropped_full),
-        .right_dropped_station2  (right_dropped_station2)
+        .left_delayed            (left_delayed),
+        .left_dropped            (left_dropped),
+        .right_delayed           (right_delayed),
+        .right_dropped           (right_dropped)
     );
 
     neighbor_transmitter left_transmitter (
@@ -500,7 +501,8 @@ module mtf_top #(
 
     // COUNTERS
     // Counter j of link k: 0 CRC errors, 1 late, 2 early, 3 overflow, 4 station errors,
-    // 5 label errors, 6 realignments, 7 forwarder drops (neighbor links only). Each counts
+    // 5 label errors, 6 realignments, 7 edge late (station link 2) or forwarder drops
+    // (neighbor links). Each counts
     // in its own domain in Gray code, so the register bus can sample it at any time.
     function [7:0] gray;
         input [7:0] value;
@@ -529,15 +531,23 @@ module mtf_top #(
                     core_count[index] <= core_count[index] + 8'd1;
         end
 
-    // The forwarder can drop an entry for age and one for a full queue in one cycle, so the
-    // reported count follows the sum one step per cycle to keep the Gray code to single steps.
+    reg [7:0] edge_late_count;
+
+    always @(posedge clk_core)
+        if (core_reset)
+            edge_late_count <= 8'd0;
+        else if (count_edge_late)
+            edge_late_count <= edge_late_count + 8'd1;
+
+    // The forwarder can drop up to three frames in one decision, so the reported count
+    // follows it one step per cycle to keep the Gray code to single steps.
     wire [15:0] forwarder_drops [0:1];
     reg  [7:0]  drops_reported  [0:1];
     reg  [7:0]  drops_gray      [0:1];
     integer     side;
 
-    assign forwarder_drops[0] = left_dropped_age + left_dropped_full;
-    assign forwarder_drops[1] = right_dropped_age + right_dropped_full;
+    assign forwarder_drops[0] = left_dropped;
+    assign forwarder_drops[1] = right_dropped;
 
     always @(posedge clk_word_left)
         if (link_reset_left) begin
@@ -577,7 +587,8 @@ module mtf_top #(
             assign link_counters[64*k + 40 +: 8] = gray(core_count[5*k + 4]);
             assign link_counters[64*k + 48 +: 8] = realign_gray;
             assign link_counters[64*k + 56 +: 8] = (k == 4) ? drops_gray[0] :
-                                                   (k == 5) ? drops_gray[1] : 8'd0;
+                                                   (k == 5) ? drops_gray[1] :
+                                                   (k == 1) ? gray(edge_late_count) : 8'd0;
         end
     endgenerate
 

@@ -282,7 +282,7 @@ def main():
             low, high = min(lags), max(lags)
             checks.add("forwarder lag constant", high - low <= options.get("latency_tolerance_ps", 50),
                        f"{low} to {high} ps")
-            checks.add("forwarder lag about 1.3 crossings",
+            checks.add("forwarder lag as specified",
                        low >= low_limit * CROSSING and high <= high_limit * CROSSING,
                        f"{low / CROSSING:.3f} to {high / CROSSING:.3f} crossings, allowed {low_limit} to {high_limit}")
         else:

@@ -89,7 +89,7 @@ TESTS = {
     },
     "forwarder_lag": {
         "case": "gen --seed 36 --crossings 800 --preamble 32 --muon-rate 0.4 --edge-fraction 0.6",
-        "checks": {"forwarder_lag": [1.05, 1.55]},
+        "checks": {"forwarder_lag": [1.81, 1.85]},
     },
 }
 

@@ -228,6 +228,7 @@ CaseRun run_case(const CaseFile& file) {
         for (auto& result : model.take_results()) run.crossings.push_back(std::move(result));
     }
     run.counters = model.counters();
+    run.forwarder_outcomes = model.forwarder_outcomes();
     return run;
 }
 

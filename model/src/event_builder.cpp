@@ -4,10 +4,11 @@
 
 namespace mtf {
 
-EventBuilder::EventBuilder(Variant variant, int link)
+EventBuilder::EventBuilder(Variant variant, int link, const Config& config)
     : link_(link),
       window_(static_cast<unsigned>(window_width(variant))),
-      origin_(link == kLeftLink ? Origin::Left : link == kRightLink ? Origin::Right : Origin::Local) {}
+      origin_(link == kLeftLink ? Origin::Left : link == kRightLink ? Origin::Right : Origin::Local),
+      config_(config) {}
 
 Filing EventBuilder::file(int64_t slot, const std::optional<uint64_t>& frame) {
     if (!frame) {
@@ -41,9 +42,16 @@ Filing EventBuilder::file(int64_t slot, const std::optional<uint64_t>& frame) {
         ++counters_.late;
         return Filing::Late;
     }
+    // The neighbor receives an edge station-2 segment three slots later, after its last ownership window at age W
+    const bool edge_station2 = link_ == 1 && edge(fields.phi);
+    if (edge_station2 && age == window_) {
+        ++counters_.edge_late;
+        return Filing::EdgeLate;
+    }
     auto& entries = store_[fields.label];
-    const unsigned slot_index = entries[0].valid ? (entries[1].valid ? 2 : 1) : 0;
-    if (slot_index == 2) {
+    unsigned slot_index = 0;
+    while (slot_index < slots() && entries[slot_index].valid) ++slot_index;
+    if (slot_index == slots()) {
         ++counters_.overflow;
         return Filing::Overflow;
     }
@@ -57,15 +65,18 @@ Filing EventBuilder::file(int64_t slot, const std::optional<uint64_t>& frame) {
     segment.bend = fields.bend;
     segment.quality = fields.quality;
     segment.received = slot;
+    segment.edge = edge_station2;
     entries[slot_index].valid = true;
     entries[slot_index].segment = segment;
     ++counters_.filed;
     return Filing::Filed;
 }
 
-std::vector<Segment> EventBuilder::read(int64_t crossing) const {
+std::vector<Segment> EventBuilder::read(int64_t crossing, unsigned slots) const {
     std::vector<Segment> segments;
-    for (const auto& entry : store_[label_of(crossing)]) {
+    const auto& entries = store_[label_of(crossing)];
+    for (unsigned index = 0; index < slots && index < entries.size(); ++index) {
+        const Entry& entry = entries[index];
         if (!entry.valid) continue;
         Segment segment = entry.segment;
         segment.crossing = crossing;
@@ -76,8 +87,7 @@ std::vector<Segment> EventBuilder::read(int64_t crossing) const {
 
 void EventBuilder::expire(int64_t slot) {
     auto& entries = store_[label_of(slot - last_accepted_age())];
-    entries[0].valid = false;
-    entries[1].valid = false;
+    for (auto& entry : entries) entry.valid = false;
 }
 
 void EventBuilder::clear() {

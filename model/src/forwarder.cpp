@@ -1,7 +1,5 @@
 #include "mtf/forwarder.h"
 
-#include <algorithm>
-
 #include "mtf/frames.h"
 
 namespace mtf {
@@ -9,66 +7,61 @@ namespace mtf {
 Forwarder::Forwarder(Variant variant, const Config& config)
     : window_(static_cast<unsigned>(window_width(variant))), config_(config) {}
 
-unsigned Forwarder::age_at(const Entry& entry, int64_t slot) const {
-    if (entry.assumed) return frame_type(entry.frame) == FrameType::Seg1 ? 1 : 2;
-    return age_of(slot, entry.label);
+// Send order: station-2 arrival, station-3 held frame and arrival, then the held frames of
+// stations 1 and 4 ahead of their arrivals
+unsigned Forwarder::rank(const Entry& entry) const {
+    switch (entry.link) {
+    case 1: return 0;
+    case 2: return entry.held ? 1 : 2;
+    case 0: return entry.held ? 3 : 5;
+    default: return entry.held ? 4 : 6;
+    }
 }
 
-bool Forwarder::before(const Entry& x, const Entry& y, int64_t slot) const {
-    if (x.priority != y.priority) return x.priority < y.priority;
-    const unsigned age_x = age_at(x, slot), age_y = age_at(y, slot);
-    if (age_x != age_y) return age_x > age_y;
-    if (x.link != y.link) return x.link < y.link;
-    return x.arrival < y.arrival;
-}
-
-void Forwarder::count_drop(int side, const Entry& entry, bool full) {
-    ++(full ? counters_.dropped_full : counters_.dropped_age)[side];
-    if (entry.priority == 0) ++counters_.dropped_station2[side];
+void Forwarder::finish(int side, const Entry& entry, int64_t sent) {
+    if (sent < 0) ++counters_.dropped[side];
+    else if (entry.held) ++counters_.delayed[side];
+    if (sent < 0 || entry.held) outcomes_.push_back({side, entry.link, entry.arrival, sent});
 }
 
 std::array<uint64_t, 2> Forwarder::send(int64_t slot, bool flagged_idle) {
     std::array<uint64_t, 2> out{};
     for (int side = 0; side < 2; ++side) {
-        // Trim: the queue and the held frames lose what is too old at the slot before, then
-        // all but the first three in the order at that slot
-        std::vector<Entry> kept;
-        for (const auto* group : {&queue_[side], &held_[side]})
-            for (Entry entry : *group) {
-                entry.assumed = false;
-                if (age_at(entry, slot - 1) > age_limit(entry))
-                    count_drop(side, entry, false);
-                else
-                    kept.push_back(entry);
-            }
-        std::sort(kept.begin(), kept.end(), [&](const Entry& x, const Entry& y) { return before(x, y, slot - 1); });
-        while (kept.size() > kQueueDepth) {
-            count_drop(side, kept.back(), true);
-            kept.pop_back();
+        // A held frame reaches the neighbor's main window only if it was received in its
+        // label's own slot, which gives it the age W-1 here
+        std::vector<Entry> candidates;
+        for (const Entry& entry : held_[side]) {
+            if (frame_label(entry.frame) == label_of(entry.arrival) && window_ >= 3)
+                candidates.push_back(entry);
+            else
+                finish(side, entry, -1);
         }
+        for (const Entry& entry : arrivals_[side]) candidates.push_back(entry);
 
-        // Send: the first of the kept entries young enough for this slot and of the arrivals,
-        // which are never dropped before their first slot
         const Entry* first = nullptr;
-        for (const Entry& entry : kept)
-            if (age_at(entry, slot) <= age_limit(entry) && (!first || before(entry, *first, slot))) first = &entry;
-        for (const Entry& entry : arrivals_[side])
-            if (!first || before(entry, *first, slot)) first = &entry;
+        for (const Entry& entry : candidates)
+            if (!first || rank(entry) < rank(*first)) first = &entry;
 
         if (first) {
             out[side] = first->frame;
             ++counters_.sent[side];
+            finish(side, *first, slot);
         } else {
             out[side] = idle_frame(label_of(slot), flagged_idle);
         }
 
-        // An entry too old for this slot stays and is dropped at the next trim
-        std::vector<Entry> queue, held;
-        for (const Entry& entry : kept)
-            if (&entry != first) queue.push_back(entry);
-        for (const Entry& entry : arrivals_[side])
-            if (&entry != first) held.push_back(entry);
-        queue_[side] = std::move(queue);
+        // Arrivals not sent are held one slot in variant B and dropped in A, and held frames not sent are dropped
+        std::vector<Entry> held;
+        for (const Entry& entry : candidates) {
+            if (&entry == first) continue;
+            if (!entry.held && window_ >= 3) {
+                Entry kept = entry;
+                kept.held = true;
+                held.push_back(kept);
+            } else {
+                finish(side, entry, -1);
+            }
+        }
         held_[side] = std::move(held);
         arrivals_[side].clear();
     }
@@ -82,15 +75,14 @@ unsigned Forwarder::receive(int64_t slot, const std::array<std::optional<uint64_
         const uint64_t frame = *station[link];
         const FrameType type = frame_type(frame);
         if (type != FrameType::Seg1 && type != FrameType::Seg2) continue;
+        if (frame_station(frame) != static_cast<unsigned>(link + 1)) continue;
+        // In variant A a second segment of stations 1, 3 and 4 would reach the neighbor only at age W+2
+        if (type == FrameType::Seg2 && link != 1 && window_ < 3) continue;
 
         Entry entry;
         entry.frame = frame;
-        const unsigned station_number = frame_station(frame);
-        entry.priority = station_number == 2 ? 0 : station_number == 3 ? 1 : 2;
-        entry.label = frame_label(frame);
         entry.link = link;
         entry.arrival = slot;
-        entry.assumed = true;
         const unsigned phi_high = frame_phi_high(frame);
         for (int side : {kLeft, kRight}) {
             const bool takes = side == kLeft ? phi_high < config_.edge_left : phi_high >= config_.edge_right;
@@ -105,7 +97,6 @@ unsigned Forwarder::receive(int64_t slot, const std::array<std::optional<uint64_
 
 void Forwarder::clear() {
     for (int side = 0; side < 2; ++side) {
-        queue_[side].clear();
         held_[side].clear();
         arrivals_[side].clear();
     }

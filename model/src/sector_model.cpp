@@ -17,7 +17,7 @@ SectorModel::SectorModel(const Config& config, const TrackTables& tables, const 
       tables_(tables),
       rank_(rank),
       forwarder_(config.variant, config) {
-    for (int link = 0; link < kLinks; ++link) builders_.emplace_back(variant_, link);
+    for (int link = 0; link < kLinks; ++link) builders_.emplace_back(variant_, link, config_);
 }
 
 void SectorModel::schedule(const TableCommit& commit) { schedule_.add(commit); }
@@ -95,7 +95,7 @@ ForwarderResult SectorModel::feed(int64_t slot, const SlotFrames& frames) {
     sent.slot = slot;
     sent.frame = forwarder_.send(slot, slot < running_from_);
     for (int side = 0; side < 2; ++side) {
-        if (forwarder_uncertain_[side] && forwarder_quiet_[side] >= window_ + 2) forwarder_uncertain_[side] = false;
+        if (forwarder_uncertain_[side] && forwarder_quiet_[side] >= 2) forwarder_uncertain_[side] = false;
         sent.defined[side] = !forwarder_uncertain_[side] && slot >= running_from_;
     }
     std::array<std::optional<uint64_t>, 4> station{frames[0], frames[1], frames[2], frames[3]};
@@ -130,14 +130,16 @@ ForwarderResult SectorModel::feed(int64_t slot, const SlotFrames& frames) {
 }
 
 void SectorModel::capture(int64_t slot) {
-    // Station window of pass slot-W, neighbor main window of pass slot-W-1, ownership window of pass slot-W-2
+    // Station window of pass slot-W, neighbor main window of pass slot-W-1, ownership window of pass slot-W-2.
+    // An edge station-2 segment joins the windows read after its own slot only.
     const int64_t station_pass = slot - window_;
     if (station_pass < first_slot_) return;
     Window& station_window = windows_[station_pass];
     station_window.pass = station_pass;
     for (int s = 0; s < 4; ++s)
         for (int offset = 0; offset < window_; ++offset)
-            for (const auto& segment : builders_[s].read(station_pass + offset)) station_window.local[s].push_back(segment);
+            for (const auto& segment : builders_[s].read(station_pass + offset))
+                if (!(segment.edge && segment.received == slot)) station_window.local[s].push_back(segment);
 
     const int64_t main_pass = slot - window_ - 1;
     if (main_pass < first_slot_) return;
@@ -145,7 +147,7 @@ void SectorModel::capture(int64_t slot) {
     main_window.pass = main_pass;
     for (int side = 0; side < 2; ++side)
         for (int offset = 0; offset < window_; ++offset)
-            for (const auto& segment : builders_[kLeftLink + side].read(main_pass + offset))
+            for (const auto& segment : builders_[kLeftLink + side].read(main_pass + offset, 2))
                 main_window.neighbor[side].push_back(segment);
 
     const int64_t owner_pass = slot - window_ - 2;
@@ -154,7 +156,7 @@ void SectorModel::capture(int64_t slot) {
     owner_window.pass = owner_pass;
     for (int side = 0; side < 2; ++side)
         for (int offset = 0; offset < window_; ++offset)
-            for (const auto& segment : builders_[kLeftLink + side].read(owner_pass + offset))
+            for (const auto& segment : builders_[kLeftLink + side].read(owner_pass + offset, window_ - offset))
                 if (segment.station == 2) owner_window.ownership[side].push_back(segment);
 }
 

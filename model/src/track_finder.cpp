@@ -87,7 +87,7 @@ std::vector<Track> assemble(const Window& window, const TrackTables& tables, Var
     // Candidates per station, and the neighbor station-2 candidates of the ownership window
     std::array<CandidateList, 5> candidates;
     for (auto& list : candidates) list.assign(count, std::nullopt);
-    CandidateList ownership(count);
+    std::vector<Segment> ownership;
     auto place = [&](CandidateList& list, const Segment& segment) {
         list[candidate_index(segment, window.pass, width)] = segment;
     };
@@ -96,7 +96,7 @@ std::vector<Track> assemble(const Window& window, const TrackTables& tables, Var
     for (int side = 0; side < 2; ++side) {
         for (const auto& segment : window.neighbor[side]) place(candidates[segment.station], segment);
         for (const auto& segment : window.ownership[side])
-            if (segment.station == 2) place(ownership, segment);
+            if (segment.station == 2) ownership.push_back(segment);
     }
 
     std::vector<Track> tracks;
@@ -126,7 +126,7 @@ std::vector<Track> assemble(const Window& window, const TrackTables& tables, Var
         for (unsigned inner = 0; inner < static_cast<unsigned>(2 * width) && !claimed; ++inner)
             claimed = candidates[2][inner] && road_match(tables, kPair23, *candidates[2][inner], *anchor);
         for (const auto& inner : ownership)
-            if (!claimed && inner) claimed = road_match(tables, kPair23, *inner, *anchor);
+            if (!claimed) claimed = road_match(tables, kPair23, inner, *anchor);
         if (claimed) continue;
 
         Track track;

@@ -29,7 +29,7 @@ TEST(builder_age_table_with_label_wrap) {
                 EventBuilder builder(variant, link);
                 const int64_t slot = 17;  // LC = 1, so labels 15 and 14 are ages 2 and 3 across the wrap
                 const unsigned age = (17u - label) & 15;
-                const Filing filing = builder.file(slot, segment_frame(FrameType::Seg2, 2, label));
+                const Filing filing = builder.file(slot, segment_frame(FrameType::Seg2, 2, label, 0x800));
                 if (age <= last_filed) {
                     CHECK(filing == Filing::Filed);
                     const auto stored = builder.read(slot - age);
@@ -51,16 +51,46 @@ TEST(builder_age_table_with_label_wrap) {
     }
 }
 
-TEST(builder_overflow_after_two_segments_per_label) {
-    EventBuilder builder(Variant::B, kLeftLink);
-    CHECK(builder.file(40, segment_frame(FrameType::Seg1, 1, 8)) == Filing::Filed);
-    CHECK(builder.file(41, segment_frame(FrameType::Seg1, 3, 8)) == Filing::Filed);
-    CHECK(builder.file(42, segment_frame(FrameType::Seg2, 2, 8)) == Filing::Overflow);
-    CHECK_EQ(builder.counters().overflow, 1u);
-    const auto stored = builder.read(40);
-    CHECK_EQ(stored.size(), 2u);
-    CHECK_EQ(stored[1].station, 3u);
-    CHECK_EQ(stored[1].slot, 1u);
+TEST(builder_overflow_after_its_slots_per_label) {
+    for (Variant variant : {Variant::A, Variant::B}) {
+        const unsigned width = static_cast<unsigned>(window_width(variant));
+        EventBuilder neighbor(variant, kLeftLink), station(variant, 0);
+        CHECK(neighbor.file(40, segment_frame(FrameType::Seg1, 1, 8)) == Filing::Filed);
+        CHECK(neighbor.file(41, segment_frame(FrameType::Seg1, 3, 8)) == Filing::Filed);
+        CHECK(neighbor.file(42, segment_frame(FrameType::Seg2, 2, 8)) == (width >= 3 ? Filing::Filed : Filing::Overflow));
+        CHECK(neighbor.file(43, segment_frame(FrameType::Seg2, 2, 8)) == Filing::Overflow);
+        CHECK_EQ(neighbor.counters().overflow, width >= 3 ? 1u : 2u);
+        const auto stored = neighbor.read(40);
+        CHECK_EQ(stored.size(), static_cast<size_t>(width));
+        CHECK_EQ(stored[1].station, 3u);
+        CHECK_EQ(stored[1].slot, 1u);
+        CHECK_EQ(neighbor.read(40, 2).size(), 2u);
+        CHECK(station.file(40, segment_frame(FrameType::Seg1, 1, 8)) == Filing::Filed);
+        CHECK(station.file(41, segment_frame(FrameType::Seg2, 1, 8)) == Filing::Filed);
+        CHECK(station.file(42, segment_frame(FrameType::Seg2, 1, 8)) == Filing::Overflow);
+    }
+}
+
+TEST(builder_edge_station_two_dropped_at_age_w) {
+    Config config;
+    for (Variant variant : {Variant::A, Variant::B}) {
+        const unsigned width = static_cast<unsigned>(window_width(variant));
+        EventBuilder station2(variant, 1, config), station3(variant, 2, config), neighbor(variant, kRightLink, config);
+        const int64_t slot = 32 + width;
+        // phi[11:4] of 0x0F is below EDGE_LEFT (0x10), of 0xF0 at EDGE_RIGHT, and of 0xEF inside the sector
+        CHECK(station2.file(slot, segment_frame(FrameType::Seg2, 2, 0, 0x0FF)) == Filing::EdgeLate);
+        CHECK(station2.file(slot, segment_frame(FrameType::Seg2, 2, 0, 0xF00)) == Filing::EdgeLate);
+        CHECK(station2.file(slot, segment_frame(FrameType::Seg2, 2, 0, 0xEFF)) == Filing::Filed);
+        CHECK(station2.file(slot, segment_frame(FrameType::Seg2, 2, 1, 0x0FF)) == Filing::Filed);
+        CHECK(station3.file(slot, segment_frame(FrameType::Seg2, 3, 0, 0x0FF)) == Filing::Filed);
+        CHECK(neighbor.file(slot, segment_frame(FrameType::Seg2, 2, 0, 0x0FF)) == Filing::Filed);
+        CHECK_EQ(station2.counters().edge_late, 2u);
+        CHECK_EQ(station2.counters().late, 0u);
+        const auto stored = station2.read(33);
+        CHECK_EQ(stored.size(), 1u);
+        CHECK(!stored.empty() && stored[0].edge && stored[0].received == slot);
+        CHECK(!station3.read(32).empty() && !station3.read(32)[0].edge);
+    }
 }
 
 TEST(builder_timeout_clears_after_last_read) {

@@ -363,7 +363,7 @@ GeneratedSet generate(const GeneratorOptions& options) {
         for (int64_t slot = 0; slot < total; ++slot)
             for (int side = 0; side < 2; ++side) {
                 const int source = (sector + (side == kLeft ? kSectors - 1 : 1)) % kSectors;
-                const int64_t send_slot = slot - 1 - options.cable_lag;
+                const int64_t send_slot = slot - 2 - options.cable_lag;
                 uint64_t word = send_slot >= 0 ? sent[source][send_slot][side == kLeft ? kRight : kLeft]
                                                : idle_frame(label_of(slot), true);
                 if (slot >= first && random.chance(options.crc_error_rate)) word ^= 1ull << random.integer(0, 6);

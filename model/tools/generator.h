@@ -37,7 +37,7 @@ struct GeneratorOptions {
     double station_efficiency = 0.95;
     Variant variant = Variant::B;
     bool three_sector = false;
-    int cable_lag = 0;             // neighbor frame received in send slot + 1 + lag
+    int cable_lag = 0;             // neighbor frame received in send slot + 2 + lag
     bool commits = false;
     std::vector<Outage> outages;
     std::vector<LabelSkew> skews;  // station link sending labels off by an offset

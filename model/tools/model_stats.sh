@@ -36,8 +36,18 @@ count() {
     awk -F'|' -v label="$2" '$2 ~ label { gsub(/ /, "", $3); print $3; exit }' "$1"
 }
 
+# Forwarded frames held one slot and dropped, as shares of the frames copied
 drops() {
-    awk -F'|' '$2 ~ /to the (left|right)/ { age += $5; full += $6; deciding += $7 } END { print age " / " full " / " deciding }' "$1"
+    awk -F'|' '$2 ~ /to the (left|right)/ { copied += $3; held += $6; dropped += $7 }
+        END { printf "%.1f %% / %.1f %%", copied ? 100 * held / copied : 0, copied ? 100 * dropped / copied : 0 }' "$1"
+}
+
+# Edge muons with a held or dropped segment, and of them those reported by 0 and by 2 sectors
+touched() {
+    awk -F'|' '$2 ~ /a segment held or dropped/ { share = $4; seen = 1; next }
+        seen && $2 ~ /of these, reported by 0/ { zero = $4 }
+        seen && $2 ~ /of these, reported by 2/ { two = $4 }
+        END { gsub(/ /, "", share); gsub(/ /, "", zero); gsub(/ /, "", two); print share " (" zero " / " two ")" }' "$1"
 }
 
 {
@@ -50,11 +60,11 @@ drops() {
     echo "and models all three boards. The figures cover muons with two or more stations, one of them station 2 or 3,"
     echo "whose owner's frames are complete around the true crossing. A muon counts once however many tracks it leaves."
     echo
-    echo "| Run | Options | True crossing | Earlier only | Later only | Not reported | More than once | Edge muons by 0 / 1 / 2 sectors | Forwarder drops: age / full / station 2 |"
-    echo "|---|---|---|---|---|---|---|---|---|"
+    echo "| Run | Options | True crossing | Earlier only | Later only | Not reported | More than once | Edge muons without a held or dropped segment, by 0 / 1 / 2 sectors | Edge muons with one (of them by 0 / 2 sectors) | Forwarded frames held / dropped |"
+    echo "|---|---|---|---|---|---|---|---|---|---|"
     while IFS='|' read -r name options; do
         stats="$work/$name.md"
-        echo "| $name | \`$options\` | $(row "$stats" "reported in the true crossing") | $(row "$stats" "only in an earlier") | $(row "$stats" "only in a later") | $(row "$stats" "not reported") | $(row "$stats" "more than once") | $(row "$stats" "reported by 0 sectors") / $(row "$stats" "reported by 1 sector ") / $(row "$stats" "reported by 2 sectors") | $(drops "$stats") |"
+        echo "| $name | \`$options\` | $(row "$stats" "reported in the true crossing") | $(row "$stats" "only in an earlier") | $(row "$stats" "only in a later") | $(row "$stats" "not reported") | $(row "$stats" "more than once") | $(row "$stats" "reported by 0 sectors") / $(row "$stats" "reported by 1 sector ") / $(row "$stats" "reported by 2 sectors") | $(touched "$stats") | $(drops "$stats") |"
     done < "$work/runs.txt"
     echo
     echo "Commands, with BUILD the model's build folder:"

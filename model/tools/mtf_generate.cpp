@@ -26,7 +26,7 @@ const char* const kUsage =
     "  --delay-rate F         segments held back 1 to 6 slots by the station (default 0)\n"
     "  --crc-error-rate F     frames received with a bad CRC, per link (default 0)\n"
     "  --efficiency F         segment efficiency per station (default 0.95)\n"
-    "  --cable-lag 0|1        neighbor frame received in send slot + 1 + lag (default 0)\n"
+    "  --cable-lag 0|1        neighbor frame received in send slot + 2 + lag (default 0)\n"
     "  --unaligned S:L:N      link L (1..4, L, R) not aligned for N slots from slot S\n"
     "  --skew S:L:N:D         station link L sends labels off by D for N slots from slot S\n"
     "  --reset N, --resync N  core reset or resync at slot N\n"

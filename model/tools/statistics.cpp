@@ -110,6 +110,12 @@ void write_statistics(std::ostream& output, const Truth& truth, const std::vecto
             }
         }
     }
+    // Segments that a forwarder held or dropped: sector, link, arrival slot
+    std::set<std::tuple<int, int, int64_t>> forwarder_touched;
+    for (const auto& sector_run : runs)
+        for (const auto& outcome : sector_run.run.forwarder_outcomes)
+            forwarder_touched.insert({sector_run.sector, outcome.link, outcome.arrival});
+
     auto window_complete = [&](int sector, int64_t crossing) {
         auto runs_of = complete.find(sector);
         if (runs_of == complete.end()) return false;
@@ -123,8 +129,8 @@ void write_statistics(std::ostream& output, const Truth& truth, const std::vecto
     // Muon outcomes
     uint64_t considered = 0, in_true = 0, only_earlier = 0, only_later = 0, missed = 0, more_than_once = 0;
     uint64_t not_findable = 0, foreign = 0;
-    std::array<uint64_t, 4> edge_reported{};
-    uint64_t edge_considered = 0;
+    std::array<uint64_t, 4> edge_reported{}, edge_touched_reported{};
+    uint64_t edge_considered = 0, edge_touched = 0;
     std::set<int> written;
     for (const auto& sector_run : runs) written.insert(sector_run.sector);
     for (const auto& [id, muon] : truth.muons) {
@@ -162,7 +168,16 @@ void write_statistics(std::ostream& output, const Truth& truth, const std::vecto
             ++edge_considered;
             std::set<int> reporting;
             for (const auto& [sector, crossing] : list) reporting.insert(sector);
-            ++edge_reported[std::min<size_t>(reporting.size(), 3)];
+            bool touched = false;
+            for (const auto& segment : muon.segments)
+                if (segment.sent >= 0 && forwarder_touched.count({segment.sector, segment.station - 1, segment.sent}))
+                    touched = true;
+            if (touched) {
+                ++edge_touched;
+                ++edge_touched_reported[std::min<size_t>(reporting.size(), 3)];
+            } else {
+                ++edge_reported[std::min<size_t>(reporting.size(), 3)];
+            }
         }
     }
 
@@ -183,11 +198,19 @@ void write_statistics(std::ostream& output, const Truth& truth, const std::vecto
     output << ".\n\n";
 
     if (truth.three_sector) {
+        const uint64_t edge_clean = edge_considered - edge_touched;
         output << "| Edge muons (segments in two sectors) | Count | Share |\n|---|---|---|\n";
         output << "| considered | " << edge_considered << " | |\n";
+        output << "| no segment held or dropped by a forwarder | " << edge_clean << " | " << percent(edge_clean, edge_considered)
+               << " |\n";
         for (int count = 0; count <= 2; ++count)
-            output << "| reported by " << count << (count == 1 ? " sector" : " sectors") << " | " << edge_reported[count]
-                   << " | " << percent(edge_reported[count], edge_considered) << " |\n";
+            output << "| of these, reported by " << count << (count == 1 ? " sector" : " sectors") << " | "
+                   << edge_reported[count] << " | " << percent(edge_reported[count], edge_clean) << " |\n";
+        output << "| a segment held or dropped by a forwarder | " << edge_touched << " | "
+               << percent(edge_touched, edge_considered) << " |\n";
+        for (int count = 0; count <= 2; ++count)
+            output << "| of these, reported by " << count << (count == 1 ? " sector" : " sectors") << " | "
+                   << edge_touched_reported[count] << " | " << percent(edge_touched_reported[count], edge_touched) << " |\n";
         output << "\n";
     }
 
@@ -206,6 +229,7 @@ void write_statistics(std::ostream& output, const Truth& truth, const std::vecto
             links[link].segments += c.segments;
             links[link].filed += c.filed;
             links[link].late += c.late;
+            links[link].edge_late += c.edge_late;
             links[link].early += c.early;
             links[link].overflow += c.overflow;
             links[link].station_errors += c.station_errors;
@@ -214,9 +238,8 @@ void write_statistics(std::ostream& output, const Truth& truth, const std::vecto
         for (int side = 0; side < 2; ++side) {
             forwarder.queued[side] += counters.forwarder.queued[side];
             forwarder.sent[side] += counters.forwarder.sent[side];
-            forwarder.dropped_age[side] += counters.forwarder.dropped_age[side];
-            forwarder.dropped_full[side] += counters.forwarder.dropped_full[side];
-            forwarder.dropped_station2[side] += counters.forwarder.dropped_station2[side];
+            forwarder.delayed[side] += counters.forwarder.delayed[side];
+            forwarder.dropped[side] += counters.forwarder.dropped[side];
         }
         cancelled[0] += counters.cancelled_no_label;
         cancelled[1] += counters.cancelled_duplicate;
@@ -226,20 +249,21 @@ void write_statistics(std::ostream& output, const Truth& truth, const std::vecto
         error_frames += counters.frames_with_error;
         complete_frames += counters.frames_complete;
     }
-    output << "| Link | Segments | Filed | Late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |\n";
-    output << "|---|---|---|---|---|---|---|---|---|---|\n";
+    output << "| Link | Segments | Filed | Late | Edge late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |\n";
+    output << "|---|---|---|---|---|---|---|---|---|---|---|\n";
     for (int link = 0; link < kLinks; ++link) {
         const LinkCounters& c = links[link];
-        output << "| " << kLinkNames[link] << " | " << c.segments << " | " << c.filed << " | " << c.late << " | " << c.early
-               << " | " << c.overflow << " | " << c.crc_errors << " | " << c.not_aligned << " | " << c.label_errors << " | "
+        output << "| " << kLinkNames[link] << " | " << c.segments << " | " << c.filed << " | " << c.late << " | "
+               << c.edge_late << " | " << c.early << " | " << c.overflow << " | " << c.crc_errors << " | " << c.not_aligned << " | " << c.label_errors << " | "
                << c.station_errors << " |\n";
     }
-    output << "\n| Forwarder side | Queued | Sent | Dropped by age | Dropped, queue full | Station-2 drops |\n";
-    output << "|---|---|---|---|---|---|\n";
+    output << "\n| Forwarder side | Copied | Sent | Sent at once | Held, sent one slot late | Dropped | Held or dropped |\n";
+    output << "|---|---|---|---|---|---|---|\n";
     for (int side = 0; side < 2; ++side)
         output << "| " << (side == kLeft ? "to the left" : "to the right") << " | " << forwarder.queued[side] << " | "
-               << forwarder.sent[side] << " | " << forwarder.dropped_age[side] << " | " << forwarder.dropped_full[side]
-               << " | " << forwarder.dropped_station2[side] << " |\n";
+               << forwarder.sent[side] << " | " << forwarder.sent[side] - forwarder.delayed[side] << " | "
+               << forwarder.delayed[side] << " | " << forwarder.dropped[side] << " | "
+               << percent(forwarder.delayed[side] + forwarder.dropped[side], forwarder.queued[side]) << " |\n";
     output << "\nTracks found " << found << ", cancelled for lacking the pass label " << cancelled[0] << ", as duplicates "
            << cancelled[1] << ", by earlier passes " << cancelled[2] << ", kept " << kept << ". Complete frames "
            << complete_frames << ", with the error bit " << error_frames << ".\n\n";

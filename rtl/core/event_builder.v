@@ -12,9 +12,12 @@ module event_builder #(
     input  wire                lc_valid,
     input  wire                frame_valid,
     input  wire [35:0]         frame,
+    input  wire [7:0]          edge_left,        // forwarder edges, phi[11:4]
+    input  wire [7:0]          edge_right,
     output reg  [2*W*23-1:0]   window,
     output reg  [2*W*23-1:0]   ownership_window,
     output reg                 late,
+    output reg                 edge_late,
     output reg                 early,
     output reg                 overflow,
     output reg                 station_error
@@ -23,6 +26,7 @@ module event_builder #(
     localparam EW    = 23;                         // {valid, station[1:0], phi[11:0], bend[4:0], quality[2:0]}
     localparam NE    = 2*W;
     localparam READS = NEIGHBOR ? W + 1 : W;      // labels read in tick 0
+    localparam SLOTS = NEIGHBOR ? W : 2;          // segments per label
 
     // AGES
     localparam [3:0] LAST_AGE    = W[3:0] + (NEIGHBOR ? 4'd2 : 4'd0);   // oldest accepted and oldest read
@@ -51,8 +55,7 @@ module event_builder #(
     // LABEL COMPARE
     // The age is taken against both labels and the taught one is chosen last, so the
     // learning logic stays out of the subtraction.
-    reg  [15:0] valid0;                           // slot 0 of each label
-    reg  [15:0] valid1;
+    wire [16*SLOTS-1:0] valid;                    // slot t of each label at [16t+15:16t]
 
     function timely;
         input [3:0] label_age;
@@ -60,6 +63,13 @@ module event_builder #(
         timely = label_age <= (NEIGHBOR ? MAIN_AGE : LAST_AGE)
                  || (NEIGHBOR && label_age == LAST_AGE && station == 2'd1);
     endfunction
+
+    // EDGE STATION 2
+    // The neighbor files a forwarded station-2 frame three slots after this board, so an edge
+    // station-2 segment is kept out of the window read in its own slot, and at age W it would
+    // reach no pass on either board.
+    wire edge_station2 = !NEIGHBOR && STATION == 1
+                         && (frame[31:24] < edge_left || frame[31:24] >= edge_right);
 
     wire [3:0] count_age = count_label - frame_label;
     wire [3:0] learn_age = learn_label - frame_label;
@@ -70,59 +80,59 @@ module event_builder #(
     wire wrong_station = !NEIGHBOR && frame_station != OWN_STATION;
     wire too_early     = age >= EARLY_AGE;
     wire in_time       = timely(age, frame_station);
-    wire accepted      = segment && !wrong_station && in_time;
+    wire edge_drop     = edge_station2 && age == W[3:0];
+    wire accepted      = segment && !wrong_station && in_time && !edge_drop;
 
     // slot choice
-    wire held0     = valid0[frame_label];
-    wire held1     = valid1[frame_label];
-    wire file      = accepted && !(held0 && held1);
-    wire file_slot = held0;
+    wire [SLOTS-1:0] held;
+    wire [SLOTS-1:0] file_slot;                   // one-hot, the first free slot
+
+    genvar t;
+    generate
+        for (t = 0; t < SLOTS; t = t + 1) begin : choice
+            assign held[t]      = valid[16*t + frame_label];
+            assign file_slot[t] = !held[t] && (t == 0 || &held[(t > 0 ? t - 1 : 0):0]);
+        end
+    endgenerate
+
+    wire full = &held;
+    wire file = accepted && !full;
 
     // WRITE REGISTERS
     // The enables are high in tick 1 only, and the label and data registers are
     // loaded every tick because nothing reads them outside that tick.
-    reg         write_enable0;
-    reg         write_enable1;
-    reg  [3:0]  write_label;
-    reg  [21:0] write_data;
-    reg  [3:0]  expire_label;
+    reg  [SLOTS-1:0] write_enable;
+    reg  [3:0]       write_label;
+    reg  [21:0]      write_data;
+    reg  [3:0]       expire_label;
 
     always @(posedge clk) begin
-        write_enable0 <= file && !file_slot;
-        write_enable1 <= file && file_slot;
+        write_enable  <= {SLOTS{file}} & file_slot;
         write_label   <= frame_label;
         write_data    <= payload;
         expire_label  <= count_label - EXPIRE_AGE;
     end
 
-    // LABEL STORE
-    // Slot data is kept without reset, since every read is qualified by the valid
-    // registers. Each read port maps to its own copy of the distributed RAM.
-    reg  [21:0] store0 [0:15];
-    reg  [21:0] store1 [0:15];
-
-    always @(posedge clk) begin
-        if (write_enable0)
-            store0[write_label] <= write_data;
-        if (write_enable1)
-            store1[write_label] <= write_data;
-    end
-
     // VALID BITS AND TIMEOUT
-    // The clear and the set act on the same edge, and the set wins. They never meet
-    // on one label, because a segment of the expiring label is already late. In the
-    // crossing that teaches LC the expiring label is stale, but every bit is clear then.
-    wire [15:0] next_valid0 = (valid0 & ~(16'd1 << expire_label)) | ({15'd0, write_enable0} << write_label);
-    wire [15:0] next_valid1 = (valid1 & ~(16'd1 << expire_label)) | ({15'd0, write_enable1} << write_label);
+    wire [16*SLOTS-1:0] next_valid;
 
-    always @(posedge clk)
-        if (core_reset) begin
-            valid0 <= 16'd0;
-            valid1 <= 16'd0;
-        end else if (!tick0) begin
-            valid0 <= next_valid0;
-            valid1 <= next_valid1;
+    generate
+        for (t = 0; t < SLOTS; t = t + 1) begin : slot
+            reg [15:0] bits;
+
+            // The clear and the set act on the same edge, and the set wins. They never meet
+            // on one label, because a segment of the expiring label is already late. In the
+            // crossing that teaches LC the expiring label is stale, but every bit is clear then.
+            assign next_valid[16*t +: 16] = (bits & ~(16'd1 << expire_label)) | ({15'd0, write_enable[t]} << write_label);
+            assign valid[16*t +: 16]      = bits;
+
+            always @(posedge clk)
+                if (core_reset)
+                    bits <= 16'd0;
+                else if (!tick0)
+                    bits <= next_valid[16*t +: 16];
         end
+    endgenerate
 
     // WINDOW READ
     // Read r covers the label of age LAST_AGE - r. The label is registered with the
@@ -133,55 +143,87 @@ module event_builder #(
     // high-fanout nets off the frame-to-window path. An entry that the incoming segment
     // is filed into was free in the store, so the stored valid bit alone picks the
     // data source.
-    wire [2*READS*EW-1:0] read_entries;
+    wire [READS*SLOTS*EW-1:0] read_entries;       // read r, slot t at EW*(SLOTS*r + t)
 
     genvar r;
     generate
         for (r = 0; r < READS; r = r + 1) begin : read
             localparam [3:0] READ_AGE = LAST_AGE - r;
 
-            reg  [3:0]  label;
-            reg         stored0;
-            reg         stored1;
+            reg  [3:0]       label;
+            reg  [SLOTS-1:0] stored;
 
             always @(posedge clk)
                 if (tick0 && lc_valid)
                     label <= next_label - READ_AGE;
 
-            always @(posedge clk)
-                if (core_reset) begin
-                    stored0 <= 1'b0;
-                    stored1 <= 1'b0;
-                end else if (!tick0) begin
-                    stored0 <= next_valid0[label];
-                    stored1 <= next_valid1[label];
-                end
+            wire [3:0] taught = learn_label - READ_AGE;
+            wire       hit    = frame_label == (learn ? taught : label);
+            wire       here   = arrival && !wrong_station && !edge_station2 && timely(READ_AGE, frame_station) && hit;
 
-            wire [3:0]  taught  = learn_label - READ_AGE;
-            wire        hit     = frame_label == (learn ? taught : label);
-            wire        here    = arrival && !wrong_station && timely(READ_AGE, frame_station) && hit;
-            wire        bypass0 = here && !stored0;
-            wire        bypass1 = here && stored0 && !stored1;
-            wire [21:0] data0   = store0[label];
-            wire [21:0] data1   = store1[label];
+            // LABEL STORE
+            // Slot data is kept without reset, since every read is qualified by the valid
+            // registers. Each read has its own copy of the distributed RAM.
+            for (t = 0; t < SLOTS; t = t + 1) begin : entry
+                reg [21:0] store [0:15];
 
-            assign read_entries[EW*(2*r)   +: EW] = {stored0 || bypass0,
-                                                    stored0 ? data0 : bypass0 ? payload : 22'd0};
-            assign read_entries[EW*(2*r+1) +: EW] = {stored1 || bypass1,
-                                                    stored1 ? data1 : bypass1 ? payload : 22'd0};
+                always @(posedge clk)
+                    if (write_enable[t])
+                        store[write_label] <= write_data;
+
+                always @(posedge clk)
+                    if (core_reset)
+                        stored[t] <= 1'b0;
+                    else if (!tick0)
+                        stored[t] <= next_valid[16*t + label];
+
+                wire        bypass = here && !stored[t] && (t == 0 || &stored[(t > 0 ? t - 1 : 0):0]);
+                wire [21:0] data   = store[label];
+
+                assign read_entries[EW*(SLOTS*r + t) +: EW] = {stored[t] || bypass,
+                                                               stored[t] ? data : bypass ? payload : 22'd0};
+            end
         end
     endgenerate
 
     // WINDOW REGISTERS
     // A neighbor builder reads one label more than its main window, and the ownership
-    // window of the pass before shares every other label with it.
+    // window of the pass before shares every other label with it. The main window takes
+    // slots 0 and 1 of each label, and the ownership window slots 0 to W-1-k of its
+    // label k, which is all that the link can fill by then.
+    wire [NE*EW-1:0] main_entries;
+    wire [NE*EW-1:0] owned_entries;
+
+    genvar k;
+    generate
+        for (k = 0; k < W; k = k + 1) begin : main_label
+            for (t = 0; t < 2; t = t + 1) begin : entry
+                assign main_entries[EW*(2*k + t) +: EW] = read_entries[EW*(SLOTS*(READS - W + k) + t) +: EW];
+            end
+        end
+
+        if (NEIGHBOR) begin : owned
+            for (k = 0; k < W; k = k + 1) begin : label
+                localparam integer FIRST = k*W - (k*(k-1))/2;   // entries of the labels before
+                for (t = 0; t < W - k; t = t + 1) begin : entry
+                    assign owned_entries[EW*(FIRST + t) +: EW] = read_entries[EW*(SLOTS*k + t) +: EW];
+                end
+            end
+            if (W*(W+1)/2 < NE) begin : pad
+                assign owned_entries[NE*EW-1 : EW*(W*(W+1)/2)] = {(NE - W*(W+1)/2)*EW{1'b0}};
+            end
+        end else begin : not_owned
+            assign owned_entries = {NE*EW{1'b0}};
+        end
+    endgenerate
+
     always @(posedge clk)
         if (core_reset) begin
             window           <= {NE*EW{1'b0}};
             ownership_window <= {NE*EW{1'b0}};
         end else if (tick0) begin
-            window           <= read_entries[2*(READS-W)*EW +: NE*EW];
-            ownership_window <= NEIGHBOR ? read_entries[0 +: NE*EW] : {NE*EW{1'b0}};
+            window           <= main_entries;
+            ownership_window <= owned_entries;
         end
 
     // COUNTER PULSES
@@ -189,7 +231,8 @@ module event_builder #(
         station_error <= segment && wrong_station;
         early         <= segment && !wrong_station && too_early;
         late          <= segment && !wrong_station && !too_early && !in_time;
-        overflow      <= accepted && held0 && held1;
+        edge_late     <= segment && !wrong_station && in_time && edge_drop;
+        overflow      <= accepted && full;
     end
 
 endmodule

@@ -14,6 +14,8 @@ module mtf_core #(
 
     input  wire [3:0]    eta_region,
     input  wire          sector_parity,
+    input  wire [7:0]    edge_left,
+    input  wire [7:0]    edge_right,
 
     // staged table entry from the control domain
     input  wire          commit_request,
@@ -50,7 +52,8 @@ module mtf_core #(
     output wire [5:0]    count_early,
     output wire [5:0]    count_overflow,
     output wire [5:0]    count_station_error,
-    output reg  [5:0]    count_label_error
+    output reg  [5:0]    count_label_error,
+    output wire          count_edge_late       // station link 2 only
 );
 
     localparam NE = 2*W;               // entries per builder window
@@ -127,6 +130,9 @@ module mtf_core #(
     // EVENT BUILDERS
     wire [NE*EW-1:0] window     [0:5];
     wire [NE*EW-1:0] ownership  [4:5];
+    wire [5:0]       edge_late;
+
+    assign count_edge_late = edge_late[1];
 
     generate
         for (k = 0; k < 6; k = k + 1) begin : builder
@@ -145,9 +151,12 @@ module mtf_core #(
                 .lc_valid           (lc_valid),
                 .frame_valid        (rx_present[k] && rx_crc_ok[k]),
                 .frame              (rx_frame[36*k +: 36]),
+                .edge_left          (edge_left),
+                .edge_right         (edge_right),
                 .window             (window[k]),
                 .ownership_window   (ownership_window),
                 .late               (count_late[k]),
+                .edge_late          (edge_late[k]),
                 .early              (count_early[k]),
                 .overflow           (count_overflow[k]),
                 .station_error      (count_station_error[k])

@@ -31,6 +31,7 @@ struct CaseRun {
     std::vector<CrossingResult> crossings;
     std::vector<ForwarderResult> forwarded;
     ModelCounters counters;
+    std::vector<ForwarderOutcome> forwarder_outcomes;  // frames held or dropped by the forwarder
 };
 
 CaseRun run_case(const CaseFile& file);

@@ -18,6 +18,7 @@ struct Segment {
     int bend = 0;
     unsigned quality = 0;
     int64_t received = 0;  // slot in which the frame was received
+    bool edge = false;     // edge station-2 segment on its own board
 
     int extended_phi() const {
         const int base = static_cast<int>(phi);
@@ -28,7 +29,7 @@ struct Segment {
     }
 };
 
-enum class Filing { Filed, NotAligned, CrcError, NoSegment, StationError, Late, Early, Overflow };
+enum class Filing { Filed, NotAligned, CrcError, NoSegment, StationError, Late, EdgeLate, Early, Overflow };
 
 struct LinkCounters {
     uint64_t frames = 0;
@@ -37,6 +38,7 @@ struct LinkCounters {
     uint64_t segments = 0;
     uint64_t filed = 0;
     uint64_t late = 0;
+    uint64_t edge_late = 0;  // edge station-2 segments at age W
     uint64_t early = 0;
     uint64_t overflow = 0;
     uint64_t station_errors = 0;
@@ -45,18 +47,20 @@ struct LinkCounters {
 
 class EventBuilder {
 public:
-    EventBuilder(Variant variant, int link);
+    EventBuilder(Variant variant, int link, const Config& config = Config());
 
     // Frame received in this slot; LC(slot) = slot mod 16
     Filing file(int64_t slot, const std::optional<uint64_t>& frame);
-    // Segments stored under the label of this crossing, in slot order
-    std::vector<Segment> read(int64_t crossing) const;
+    // Segments stored under the label of this crossing, in slot order, slots below the limit
+    std::vector<Segment> read(int64_t crossing, unsigned slots = 3) const;
     // Timeout at the end of the slot
     void expire(int64_t slot);
     void clear();
 
     bool neighbor() const { return link_ >= kLeftLink; }
     unsigned last_accepted_age() const { return neighbor() ? window_ + 2 : window_; }
+    unsigned slots() const { return neighbor() ? window_ : 2; }
+    bool edge(unsigned phi) const { return (phi >> 4) < config_.edge_left || (phi >> 4) >= config_.edge_right; }
     const LinkCounters& counters() const { return counters_; }
 
 private:
@@ -68,7 +72,8 @@ private:
     int link_;
     unsigned window_;
     Origin origin_;
-    std::array<std::array<Entry, 2>, 16> store_{};
+    Config config_;
+    std::array<std::array<Entry, 3>, 16> store_{};
     LinkCounters counters_;
 };
 

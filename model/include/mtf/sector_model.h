@@ -68,6 +68,7 @@ public:
     std::vector<CrossingResult> take_results();
 
     const ModelCounters& counters() const;
+    const std::vector<ForwarderOutcome>& forwarder_outcomes() const { return forwarder_.outcomes(); }
     const Config& config() const { return config_; }
     int window() const { return window_; }
 
