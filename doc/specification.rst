@@ -525,6 +525,22 @@ has none and its station-3 segment is local.
   no station-2 candidate matches, neither on 2-3 in the main window nor on the
   ownership part of 2-3. Its partners are the best station-1 candidate on 1-3
   and the best station-4 candidate on 3-4.
+* A local station-3 segment that the ownership part of 2-3 reached in one of
+  the passes ``X-W+1`` to ``X-1`` whose windows were read after the latest
+  reset (pass ``P`` counts when ``P+W`` is at or after the reset slot) is *owned
+  by the neighbor* in pass ``X``. Its type-3 track is removed before the cancellation,
+  like a matched anchor, but it counts as a track of the pass for the rule on
+  defined passes (see `Complete crossings`_).
+
+The second rule keeps the edge rule exact when the station-2 segment carries
+an earlier label than the station-3 segment. The owner finds the track in the
+pass of the station-2 label, which the neighbor's station-3 anchor also sees
+and leaves to it. In the next pass the station-2 segment has left the window,
+and on one board rule 3 below would cancel the station-3 anchor's track as a
+sub-track of the kept one. Across the edge that kept track is on the other
+board, so the neighbor remembers the ownership match instead. In the generated
+edge traffic of ``runs/model-stats.md`` this removed every edge muon reported
+by two sectors whose segments all left the forwarders at once.
 
 The best partner is the matching candidate with the lowest index, so a local
 segment comes before a neighbor segment and an earlier label before a later
@@ -1214,8 +1230,34 @@ those slots as not aligned.
 ``runs/model-stats.md`` holds the efficiencies from seven runs of 200,000
 crossings. With the default timing spread, A reports 99.7 % of muons in their
 true crossing and B 98.9 %, B losing 0.9 % to the crossing after. With 5 % of
-segments one crossing early as well, A drops to 82 % and B holds 97 %. Of edge
-muons 0.9 % are reported by two sectors in both variants.
+segments one crossing early as well, A drops to 82 % and B holds 97 %.
+
+An edge muon often brings two to four edge segments in one slot, and a
+neighbor link carries one. In edge-heavy traffic (``--edge-fraction 0.5``) the
+forwarders therefore drop 52 % of the frames they copy in A, and in B hold
+22 % for one slot and drop 35 %. About 95 % of the edge muons have a segment
+held or dropped, and the statistics count them apart.
+
+* Of the edge muons without a held or dropped segment, none is reported by two
+  sectors, except two of 605 in variant A with early segments, whose labels
+  spread over three crossings so that the boards see the track in two
+  pieces. In the edge-heavy runs 3.3 % (A) and 1.7 % (B) of them are reported
+  by none, because a partner in the other sector arrives at age ``a+3`` and
+  misses the owner's main window (see `Edge deadline`_), or because an edge
+  station-2 segment dropped at age ``W`` leaves the muon with neither station
+  2 nor station 3.
+* Of the edge muons with a held or dropped segment, 0.6 % (A) and 1.1 % (B) are
+  reported by none and 0.4 % by two sectors. Ten of the sixteen reported twice
+  in each edge-heavy run have station-2 segments on both sides of the edge (a
+  second segment across it), so both boards own a track. The others have
+  station-2 and station-3 segments that no 2-3 road joins, so the boards see
+  two separate tracks.
+* Over all edge muons of the edge-heavy runs, 0.37 % are reported by two
+  sectors (0.89 % before the exact edge rule) and 0.77 % (A) and 1.14 % (B) by
+  none (0.79 % and 1.14 % before). No neighbor segment overflows its label (18 %
+  in B before).
+* A cable beyond the limit (``--cable-lag 1``) brings back reports by two
+  sectors among the muons without a held or dropped segment (0.55 %).
 
 Decisions
 ---------
@@ -1264,6 +1306,12 @@ Points found while writing the model
   traffic 18 % of received neighbor segments overflowed, and 0.8 to 1.1 % of
   edge muons were reported by no board. Only frames that can still reach the
   neighbor's windows are sent now, and a neighbor label has ``W`` slots.
+* With the deadline exact, edge muons were still reported by two sectors when
+  the station-3 segment carried a later label than the station-2 segment. The
+  neighbor's station-3 anchor was claimed in the pass of the station-2 label
+  and anchored a track again in the next pass, which on one board rule 3
+  cancels. The ownership match is now remembered for ``W-1`` passes (see
+  `Assembly`_).
 * The tap scan accepts a setting whose best rotation has four times as many
   matches as any other, because segment frames and mixed frame types give
   occasional matches at wrong rotations.

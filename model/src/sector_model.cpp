@@ -185,8 +185,17 @@ void SectorModel::decide(int64_t pass) {
     PassRecord record;
     record.clean = pass >= reset && !missing_between(pass, last_slot);
 
+    // Local station-3 segments that the ownership check reached in the passes before, whose windows
+    // were all read after the latest reset
+    for (int k = 1; k < window_; ++k) {
+        if (pass - k + window_ < reset) break;
+        auto earlier = passes_.find(pass - k);
+        if (earlier != passes_.end())
+            for (const auto& segment : earlier->second.owned) window.owned_before.push_back(segment);
+    }
+
     // Assembly and cancellation
-    std::vector<Track> tracks = assemble(window, tables_, variant_);
+    std::vector<Track> tracks = assemble(window, tables_, variant_, &record.owned);
     ++counters_.passes;
     counters_.tracks_found += tracks.size();
     bool labelled = false;
@@ -197,8 +206,13 @@ void SectorModel::decide(int64_t pass) {
             continue;
         }
         labelled = true;
+        if (track.owned_before) {
+            ++counters_.cancelled_owned;
+            continue;
+        }
         bool duplicate = false;
-        for (size_t j = 0; j < i && !duplicate; ++j) duplicate = tracks[j].shares_segment(track);
+        for (size_t j = 0; j < i && !duplicate; ++j)
+            duplicate = !tracks[j].owned_before && tracks[j].shares_segment(track);
         if (duplicate) {
             ++counters_.cancelled_duplicate;
             continue;

@@ -80,7 +80,8 @@ bool road_match(const TrackTables& tables, int pair, const Segment& inner, const
     return road.lo <= difference && difference <= road.hi;
 }
 
-std::vector<Track> assemble(const Window& window, const TrackTables& tables, Variant variant) {
+std::vector<Track> assemble(const Window& window, const TrackTables& tables, Variant variant,
+                            std::vector<Segment>* owned) {
     const int width = window_width(variant);
     const size_t count = static_cast<size_t>(6 * width);
 
@@ -125,13 +126,17 @@ std::vector<Track> assemble(const Window& window, const TrackTables& tables, Var
         bool claimed = false;
         for (unsigned inner = 0; inner < static_cast<unsigned>(2 * width) && !claimed; ++inner)
             claimed = candidates[2][inner] && road_match(tables, kPair23, *candidates[2][inner], *anchor);
+        bool reached = false;
         for (const auto& inner : ownership)
-            if (!claimed) claimed = road_match(tables, kPair23, inner, *anchor);
-        if (claimed) continue;
+            if (!reached) reached = road_match(tables, kPair23, inner, *anchor);
+        if (reached && owned) owned->push_back(*anchor);
+        if (claimed || reached) continue;
 
         Track track;
         track.type = 3;
         track.anchor = index;
+        for (const auto& earlier : window.owned_before)
+            if (earlier.same(*anchor)) track.owned_before = true;
         track.pass = window.pass;
         track.station[3] = anchor;
         track.station[1] = best_partner(candidates[1], [&](const Segment& c) { return road_match(tables, kPair13, c, *anchor); });

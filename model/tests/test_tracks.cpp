@@ -281,3 +281,22 @@ TEST(variant_b_later_pass_first_at_equal_key) {
         CHECK_EQ(tracks[1].offset, 1);
     }
 }
+
+TEST(ownership_match_holds_for_the_next_passes) {
+    for (Variant variant : {Variant::A, Variant::B}) {
+        const int width = window_width(variant);
+        for (bool neighbor : {true, false}) {
+            Scenario scenario(variant);
+            const int64_t x = 30;
+            // Local stations 3 and 4 of crossing X+1; the left neighbor's station 2 of crossing X
+            scenario.local(3, x + 1, 10);
+            scenario.local(4, x + 1, 10);
+            if (neighbor) scenario.segment(x + 3, kLeftLink, 2, x, 4090);
+            scenario.run();
+            // Pass X leaves the anchor to the neighbor, and pass X+1 no longer sees the station 2
+            CHECK_EQ(scenario.tracks(x), 0u);
+            CHECK_EQ(scenario.tracks(x + 1), neighbor ? 0u : 1u);
+            for (int k = 2; k <= width + 1; ++k) CHECK_EQ(scenario.tracks(x + k), 0u);
+        }
+    }
+}

@@ -137,6 +137,7 @@ module track_finder #(
     wire [NL*NC-1:0] match23;
     wire [NL*NC-1:0] match24;
     wire [NL*NC-1:0] match34;
+    wire [NL-1:0]    owned_now;
     wire [NL-1:0]    owned;
 
     extrapolation_unit #(.N_INNER(NC), .N_OUTER(NL)) pair12 (
@@ -180,7 +181,7 @@ module track_finder #(
         .table_write_enable  (own_write_enable_2),
         .table_write_address (own_write_address_2),
         .table_write_data    (own_write_data_2),
-        .match               (owned)
+        .match               (owned_now)
     );
 
     extrapolation_unit #(.N_INNER(NL), .N_OUTER(NC)) pair24 (
@@ -241,6 +242,34 @@ module track_finder #(
 
     wire [NT*NT-1:0] precedes;
     wire [NT-1:0]    kept;
+
+    // OWNERSHIP HISTORY
+    // A local station-3 segment that a neighbor station 2 reached stays owned for the next
+    // W-1 passes, in which it sits one label, two entries, lower per pass. The match register
+    // is loaded at the end of P3, so the history takes its old value at the same edge, and
+    // only a value loaded since the last core reset.
+    reg              owned_fresh;
+    reg [NL*W-1:0]   owned_history;       // pass X-j at [NL*(j-1) +: NL], j = 1 to W-1
+
+    always @(posedge clk)
+        if (core_reset) begin
+            owned_fresh   <= 1'b0;
+            owned_history <= {NL*W{1'b0}};
+        end else if (strobe[3]) begin
+            owned_fresh   <= 1'b1;
+            owned_history <= {owned_history[NL*(W-1)-1:0], owned_fresh ? owned_now : {NL{1'b0}}};
+        end
+
+    generate
+        for (k = 0; k < NL; k = k + 1) begin : owned_entry
+            wire [W-1:0] reached;
+            assign reached[0] = owned_now[k];
+            for (s = 1; s < W; s = s + 1) begin : pass_before
+                assign reached[s] = k + 2*s < NL ? owned_history[NL*(s-1) + (k + 2*s < NL ? k + 2*s : 0)] : 1'b0;
+            end
+            assign owned[k] = |reached;
+        end
+    endgenerate
 
     track_filter #(.W(W)) filter (
         .clk          (clk),

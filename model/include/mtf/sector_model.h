@@ -40,6 +40,7 @@ struct ModelCounters {
     uint64_t cancelled_no_label = 0;   // rule 1
     uint64_t cancelled_duplicate = 0;  // rule 2
     uint64_t cancelled_history = 0;    // rule 3
+    uint64_t cancelled_owned = 0;      // type-3 anchors owned by the neighbor in an earlier pass
     uint64_t tracks_kept = 0;
     uint64_t frames_complete = 0;
     uint64_t frames_incomplete = 0;
@@ -77,6 +78,7 @@ private:
         bool clean = false;
         bool defined = false;
         std::vector<Track> kept;
+        std::vector<Segment> owned;  // local station-3 candidates reached by the ownership check
     };
 
     void apply_reset(int64_t slot, bool link);

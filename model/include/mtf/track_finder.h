@@ -17,6 +17,7 @@ struct Window {
     std::array<std::vector<Segment>, 4> local;      // station 1..4 at index 0..3
     std::array<std::vector<Segment>, 2> neighbor;   // main window, left and right
     std::array<std::vector<Segment>, 2> ownership;  // station-2 segments, ownership window
+    std::vector<Segment> owned_before;              // local station 3 reached by the ownership check of passes X-W+1 to X-1
 };
 
 struct Track {
@@ -32,6 +33,7 @@ struct Track {
     unsigned eta_fit = 0;
     bool sign = false;
     uint32_t rank_address = 0;
+    bool owned_before = false;  // type-3 anchor owned by the neighbor in an earlier pass
 
     unsigned key() const { return (stations << 5) | quality_sum; }
     int64_t crossing() const { return pass + offset; }
@@ -45,7 +47,9 @@ unsigned track_mode(const std::array<bool, 5>& present);
 bool road_match(const TrackTables& tables, int pair, const Segment& inner, const Segment& outer);
 
 // Every track of the pass, in track order
-std::vector<Track> assemble(const Window& window, const TrackTables& tables, Variant variant);
+// Every track of the pass, in track order, and the local station-3 candidates that the ownership check reached
+std::vector<Track> assemble(const Window& window, const TrackTables& tables, Variant variant,
+                            std::vector<Segment>* owned = nullptr);
 
 // Track order: key, then (across passes) lower offset, type 2 before type 3, lower anchor index
 bool track_before(const Track& x, const Track& y);
