@@ -60,6 +60,12 @@ touched() {
     echo "and models all three boards. The figures cover muons with two or more stations, one of them station 2 or 3,"
     echo "whose owner's frames are complete around the true crossing. A muon counts once however many tracks it leaves."
     echo
+    echo "Each neighbor link carries what the adjacent sector's forwarder sends, received three slots after the station frame"
+    echo "as for a cable within the specification's limit; b_edge_lag1 adds a slot, as for a longer cable. An edge muon has"
+    echo "segments in two sectors. It is counted apart when a forwarder held or dropped one of its segments: an edge muon"
+    echo "often brings two to four edge segments in one slot, the link takes one per slot, and a segment held or dropped"
+    echo "misses the neighbor's main window. Station-2 segments are never held or dropped."
+    echo
     echo "| Run | Options | True crossing | Earlier only | Later only | Not reported | More than once | Edge muons without a held or dropped segment, by 0 / 1 / 2 sectors | Edge muons with one (of them by 0 / 2 sectors) | Forwarded frames held / dropped |"
     echo "|---|---|---|---|---|---|---|---|---|---|"
     while IFS='|' read -r name options; do

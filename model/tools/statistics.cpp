@@ -218,7 +218,7 @@ void write_statistics(std::ostream& output, const Truth& truth, const std::vecto
     static const char* const kLinkNames[kLinks] = {"station 1", "station 2", "station 3", "station 4", "left", "right"};
     std::array<LinkCounters, kLinks> links{};
     ForwarderCounters forwarder;
-    uint64_t cancelled[3] = {0, 0, 0}, found = 0, kept = 0, error_frames = 0, complete_frames = 0;
+    uint64_t cancelled[4] = {0, 0, 0, 0}, found = 0, kept = 0, error_frames = 0, complete_frames = 0;
     for (const auto& sector_run : runs) {
         const ModelCounters& counters = sector_run.run.counters;
         for (int link = 0; link < kLinks; ++link) {
@@ -244,6 +244,7 @@ void write_statistics(std::ostream& output, const Truth& truth, const std::vecto
         cancelled[0] += counters.cancelled_no_label;
         cancelled[1] += counters.cancelled_duplicate;
         cancelled[2] += counters.cancelled_history;
+        cancelled[3] += counters.cancelled_owned;
         found += counters.tracks_found;
         kept += counters.tracks_kept;
         error_frames += counters.frames_with_error;
@@ -265,7 +266,8 @@ void write_statistics(std::ostream& output, const Truth& truth, const std::vecto
                << forwarder.delayed[side] << " | " << forwarder.dropped[side] << " | "
                << percent(forwarder.delayed[side] + forwarder.dropped[side], forwarder.queued[side]) << " |\n";
     output << "\nTracks found " << found << ", cancelled for lacking the pass label " << cancelled[0] << ", as duplicates "
-           << cancelled[1] << ", by earlier passes " << cancelled[2] << ", kept " << kept << ". Complete frames "
+           << cancelled[1] << ", by earlier passes " << cancelled[2] << ", as owned by the neighbor in an earlier pass "
+           << cancelled[3] << ", kept " << kept << ". Complete frames "
            << complete_frames << ", with the error bit " << error_frames << ".\n\n";
 }
 

@@ -7,15 +7,21 @@ Each run generates 200000 crossings for three sectors with seed 21, 0.05 muons p
 and models all three boards. The figures cover muons with two or more stations, one of them station 2 or 3,
 whose owner's frames are complete around the true crossing. A muon counts once however many tracks it leaves.
 
-| Run | Options | True crossing | Earlier only | Later only | Not reported | More than once | Edge muons by 0 / 1 / 2 sectors | Forwarder drops: age / full / station 2 |
-|---|---|---|---|---|---|---|---|---|
-| a_spread | `--variant A --late-fraction 0.10` | 99.66% | 0.14% | 0.03% | 0.17% | 0.02% | 0.17% / 99.01% / 0.83% | 5186 / 57 / 0 |
-| b_spread | `--variant B --late-fraction 0.10` | 98.92% | 0.02% | 0.86% | 0.21% | 0.03% | 0.17% / 99.01% / 0.83% | 2254 / 77 / 0 |
-| a_early | `--variant A --late-fraction 0.10 --early-fraction 0.05` | 82.18% | 17.58% | 0.07% | 0.17% | 0.33% | 0.17% / 97.85% / 1.98% | 4715 / 45 / 0 |
-| b_early | `--variant B --late-fraction 0.10 --early-fraction 0.05` | 97.46% | 1.49% | 0.86% | 0.19% | 0.04% | 0.17% / 98.35% / 1.49% | 1934 / 64 / 0 |
-| a_edge | `--variant A --edge-fraction 0.5` | 99.14% | 0.32% | 0.05% | 0.49% | 0.13% | 0.79% / 98.32% / 0.89% | 24542 / 680 / 0 |
-| b_edge | `--variant B --edge-fraction 0.5` | 98.39% | 0.11% | 0.83% | 0.67% | 0.13% | 1.14% / 97.97% / 0.89% | 11046 / 961 / 0 |
-| b_edge_lag1 | `--variant B --edge-fraction 0.5 --cable-lag 1` | 98.40% | 0.11% | 0.82% | 0.67% | 0.13% | 1.14% / 97.97% / 0.89% | 11046 / 961 / 0 |
+Each neighbor link carries what the adjacent sector's forwarder sends, received three slots after the station frame
+as for a cable within the specification's limit; b_edge_lag1 adds a slot, as for a longer cable. An edge muon has
+segments in two sectors. It is counted apart when a forwarder held or dropped one of its segments: an edge muon
+often brings two to four edge segments in one slot, the link takes one per slot, and a segment held or dropped
+misses the neighbor's main window. Station-2 segments are never held or dropped.
+
+| Run | Options | True crossing | Earlier only | Later only | Not reported | More than once | Edge muons without a held or dropped segment, by 0 / 1 / 2 sectors | Edge muons with one (of them by 0 / 2 sectors) | Forwarded frames held / dropped |
+|---|---|---|---|---|---|---|---|---|---|
+| a_spread | `--variant A --late-fraction 0.10` | 99.66% | 0.14% | 0.03% | 0.17% | 0.02% | 0.00% / 100.00% / 0.00% | 94.55% (0.17% / 0.87%) | 0.0 % / 39.5 % |
+| b_spread | `--variant B --late-fraction 0.10` | 98.91% | 0.02% | 0.86% | 0.21% | 0.03% | 0.00% / 100.00% / 0.00% | 95.70% (0.17% / 0.86%) | 17.1 % / 25.3 % |
+| a_early | `--variant A --late-fraction 0.10 --early-fraction 0.05` | 82.17% | 17.58% | 0.07% | 0.18% | 0.32% | 0.00% / 95.74% / 4.26% | 92.23% (0.18% / 1.08%) | 0.0 % / 36.8 % |
+| b_early | `--variant B --late-fraction 0.10 --early-fraction 0.05` | 97.45% | 1.50% | 0.86% | 0.19% | 0.03% | 0.00% / 100.00% / 0.00% | 93.22% (0.18% / 0.89%) | 16.7 % / 23.0 % |
+| a_edge | `--variant A --edge-fraction 0.5` | 99.16% | 0.31% | 0.05% | 0.48% | 0.06% | 3.27% / 96.73% / 0.00% | 94.28% (0.62% / 0.40%) | 0.0 % / 52.5 % |
+| b_edge | `--variant B --edge-fraction 0.5` | 98.39% | 0.11% | 0.82% | 0.68% | 0.05% | 1.65% / 98.35% / 0.00% | 95.75% (1.12% / 0.39%) | 21.8 % / 34.5 % |
+| b_edge_lag1 | `--variant B --edge-fraction 0.5 --cable-lag 1` | 98.41% | 0.11% | 0.81% | 0.67% | 0.07% | 2.75% / 96.70% / 0.55% | 95.75% (1.17% / 0.44%) | 21.8 % / 34.5 % |
 
 Commands, with BUILD the model's build folder:
 
@@ -43,36 +49,41 @@ Variant A, three sectors, 29746 muons in the truth file.
 | Muons (findable, owner's frames complete) | Count | Share |
 |---|---|---|
 | considered | 29670 | |
-| reported in the true crossing | 29570 | 99.66 % |
+| reported in the true crossing | 29568 | 99.66 % |
 | reported only in an earlier crossing | 41 | 0.14 % |
 | reported only in a later crossing | 10 | 0.03 % |
-| not reported | 49 | 0.17 % |
+| not reported | 51 | 0.17 % |
 | reported more than once | 7 | 0.02 % |
 
-76 muons have fewer than two stations or neither station 2 nor 3. 29708 tracks were sent, 80 of them anchored on a segment of no muon (noise or a dropped duplicate).
+76 muons have fewer than two stations or neither station 2 nor 3. 29707 tracks were sent, 81 of them anchored on a segment of no muon (noise or a dropped duplicate).
 
 | Edge muons (segments in two sectors) | Count | Share |
 |---|---|---|
 | considered | 605 | |
-| reported by 0 sectors | 1 | 0.17 % |
-| reported by 1 sector | 599 | 99.01 % |
-| reported by 2 sectors | 5 | 0.83 % |
+| no segment held or dropped by a forwarder | 33 | 5.45 % |
+| of these, reported by 0 sectors | 0 | 0.00 % |
+| of these, reported by 1 sector | 33 | 100.00 % |
+| of these, reported by 2 sectors | 0 | 0.00 % |
+| a segment held or dropped by a forwarder | 572 | 94.55 % |
+| of these, reported by 0 sectors | 1 | 0.17 % |
+| of these, reported by 1 sector | 566 | 98.95 % |
+| of these, reported by 2 sectors | 5 | 0.87 % |
 
-| Link | Segments | Filed | Late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
-|---|---|---|---|---|---|---|---|---|---|
-| station 1 | 41658 | 41536 | 31 | 0 | 91 | 0 | 0 | 0 | 0 |
-| station 2 | 41608 | 41478 | 37 | 0 | 93 | 0 | 0 | 0 | 0 |
-| station 3 | 41550 | 41443 | 23 | 0 | 84 | 0 | 0 | 0 | 0 |
-| station 4 | 41667 | 41540 | 28 | 0 | 99 | 0 | 0 | 0 | 0 |
-| left | 7889 | 7831 | 48 | 0 | 10 | 0 | 0 | 0 | 0 |
-| right | 7601 | 7551 | 43 | 0 | 7 | 0 | 0 | 0 | 0 |
+| Link | Segments | Filed | Late | Edge late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
+|---|---|---|---|---|---|---|---|---|---|---|
+| station 1 | 41658 | 41536 | 31 | 0 | 0 | 91 | 0 | 0 | 0 | 0 |
+| station 2 | 41608 | 41464 | 37 | 29 | 0 | 78 | 0 | 0 | 0 | 0 |
+| station 3 | 41550 | 41443 | 23 | 0 | 0 | 84 | 0 | 0 | 0 | 0 |
+| station 4 | 41667 | 41540 | 28 | 0 | 0 | 99 | 0 | 0 | 0 | 0 |
+| left | 6037 | 6019 | 18 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| right | 5926 | 5910 | 16 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
-| Forwarder side | Queued | Sent | Dropped by age | Dropped, queue full | Station-2 drops |
-|---|---|---|---|---|---|
-| to the left | 10194 | 7601 | 2556 | 37 | 0 |
-| to the right | 10539 | 7889 | 2630 | 20 | 0 |
+| Forwarder side | Copied | Sent | Sent at once | Held, sent one slot late | Dropped | Held or dropped |
+|---|---|---|---|---|---|---|
+| to the left | 9732 | 5926 | 5926 | 0 | 3806 | 39.11 % |
+| to the right | 10044 | 6037 | 6037 | 0 | 4007 | 39.89 % |
 
-Tracks found 62834, cancelled for lacking the pass label 30196, as duplicates 1655, by earlier passes 1275, kept 29708. Complete frames 601236, with the error bit 0.
+Tracks found 62588, cancelled for lacking the pass label 29980, as duplicates 1627, by earlier passes 1274, as owned by the neighbor in an earlier pass 0, kept 29707. Complete frames 601236, with the error bit 0.
 
 ## Run b_spread_s1.frames
 
@@ -81,36 +92,41 @@ Variant B, three sectors, 29746 muons in the truth file.
 | Muons (findable, owner's frames complete) | Count | Share |
 |---|---|---|
 | considered | 29670 | |
-| reported in the true crossing | 29349 | 98.92 % |
-| reported only in an earlier crossing | 5 | 0.02 % |
+| reported in the true crossing | 29347 | 98.91 % |
+| reported only in an earlier crossing | 6 | 0.02 % |
 | reported only in a later crossing | 254 | 0.86 % |
-| not reported | 62 | 0.21 % |
+| not reported | 63 | 0.21 % |
 | reported more than once | 8 | 0.03 % |
 
-76 muons have fewer than two stations or neither station 2 nor 3. 29750 tracks were sent, 134 of them anchored on a segment of no muon (noise or a dropped duplicate).
+76 muons have fewer than two stations or neither station 2 nor 3. 29748 tracks were sent, 133 of them anchored on a segment of no muon (noise or a dropped duplicate).
 
 | Edge muons (segments in two sectors) | Count | Share |
 |---|---|---|
 | considered | 605 | |
-| reported by 0 sectors | 1 | 0.17 % |
-| reported by 1 sector | 599 | 99.01 % |
-| reported by 2 sectors | 5 | 0.83 % |
+| no segment held or dropped by a forwarder | 26 | 4.30 % |
+| of these, reported by 0 sectors | 0 | 0.00 % |
+| of these, reported by 1 sector | 26 | 100.00 % |
+| of these, reported by 2 sectors | 0 | 0.00 % |
+| a segment held or dropped by a forwarder | 579 | 95.70 % |
+| of these, reported by 0 sectors | 1 | 0.17 % |
+| of these, reported by 1 sector | 573 | 98.96 % |
+| of these, reported by 2 sectors | 5 | 0.86 % |
 
-| Link | Segments | Filed | Late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
-|---|---|---|---|---|---|---|---|---|---|
-| station 1 | 41658 | 41548 | 3 | 0 | 107 | 0 | 0 | 0 | 0 |
-| station 2 | 41608 | 41491 | 1 | 0 | 116 | 0 | 0 | 0 | 0 |
-| station 3 | 41550 | 41451 | 2 | 0 | 97 | 0 | 0 | 0 | 0 |
-| station 4 | 41667 | 41552 | 0 | 0 | 115 | 0 | 0 | 0 | 0 |
-| left | 9389 | 8118 | 5 | 0 | 1266 | 0 | 0 | 0 | 0 |
-| right | 9013 | 7836 | 3 | 0 | 1174 | 0 | 0 | 0 | 0 |
+| Link | Segments | Filed | Late | Edge late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
+|---|---|---|---|---|---|---|---|---|---|---|
+| station 1 | 41658 | 41548 | 3 | 0 | 0 | 107 | 0 | 0 | 0 | 0 |
+| station 2 | 41608 | 41490 | 1 | 5 | 0 | 112 | 0 | 0 | 0 | 0 |
+| station 3 | 41550 | 41451 | 2 | 0 | 0 | 97 | 0 | 0 | 0 | 0 |
+| station 4 | 41667 | 41552 | 0 | 0 | 0 | 115 | 0 | 0 | 0 | 0 |
+| left | 7889 | 7841 | 48 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| right | 7604 | 7561 | 43 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
-| Forwarder side | Queued | Sent | Dropped by age | Dropped, queue full | Station-2 drops |
-|---|---|---|---|---|---|
-| to the left | 10194 | 9013 | 1131 | 50 | 0 |
-| to the right | 10539 | 9389 | 1123 | 27 | 0 |
+| Forwarder side | Copied | Sent | Sent at once | Held, sent one slot late | Dropped | Held or dropped |
+|---|---|---|---|---|---|---|
+| to the left | 10194 | 7604 | 5909 | 1695 | 2590 | 42.03 % |
+| to the right | 10539 | 7889 | 6045 | 1844 | 2650 | 42.64 % |
 
-Tracks found 94260, cancelled for lacking the pass label 61412, as duplicates 1773, by earlier passes 1325, kept 29750. Complete frames 601227, with the error bit 0.
+Tracks found 94009, cancelled for lacking the pass label 61168, as duplicates 1767, by earlier passes 1326, as owned by the neighbor in an earlier pass 0, kept 29748. Complete frames 601227, with the error bit 0.
 
 ## Run a_early_s1.frames
 
@@ -119,36 +135,41 @@ Variant A, three sectors, 29746 muons in the truth file.
 | Muons (findable, owner's frames complete) | Count | Share |
 |---|---|---|
 | considered | 29670 | |
-| reported in the true crossing | 24383 | 82.18 % |
+| reported in the true crossing | 24381 | 82.17 % |
 | reported only in an earlier crossing | 5216 | 17.58 % |
 | reported only in a later crossing | 21 | 0.07 % |
-| not reported | 50 | 0.17 % |
-| reported more than once | 98 | 0.33 % |
+| not reported | 52 | 0.18 % |
+| reported more than once | 95 | 0.32 % |
 
-76 muons have fewer than two stations or neither station 2 nor 3. 29800 tracks were sent, 82 of them anchored on a segment of no muon (noise or a dropped duplicate).
+76 muons have fewer than two stations or neither station 2 nor 3. 29796 tracks were sent, 83 of them anchored on a segment of no muon (noise or a dropped duplicate).
 
 | Edge muons (segments in two sectors) | Count | Share |
 |---|---|---|
 | considered | 605 | |
-| reported by 0 sectors | 1 | 0.17 % |
-| reported by 1 sector | 592 | 97.85 % |
-| reported by 2 sectors | 12 | 1.98 % |
+| no segment held or dropped by a forwarder | 47 | 7.77 % |
+| of these, reported by 0 sectors | 0 | 0.00 % |
+| of these, reported by 1 sector | 45 | 95.74 % |
+| of these, reported by 2 sectors | 2 | 4.26 % |
+| a segment held or dropped by a forwarder | 558 | 92.23 % |
+| of these, reported by 0 sectors | 1 | 0.18 % |
+| of these, reported by 1 sector | 551 | 98.75 % |
+| of these, reported by 2 sectors | 6 | 1.08 % |
 
-| Link | Segments | Filed | Late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
-|---|---|---|---|---|---|---|---|---|---|
-| station 1 | 41658 | 41535 | 32 | 0 | 91 | 0 | 0 | 0 | 0 |
-| station 2 | 41608 | 41477 | 35 | 0 | 96 | 0 | 0 | 0 | 0 |
-| station 3 | 41550 | 41438 | 24 | 0 | 88 | 0 | 0 | 0 | 0 |
-| station 4 | 41667 | 41536 | 29 | 0 | 102 | 0 | 0 | 0 | 0 |
-| left | 8134 | 8076 | 48 | 0 | 10 | 0 | 0 | 0 | 0 |
-| right | 7839 | 7788 | 43 | 0 | 8 | 0 | 0 | 0 | 0 |
+| Link | Segments | Filed | Late | Edge late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
+|---|---|---|---|---|---|---|---|---|---|---|
+| station 1 | 41658 | 41535 | 32 | 0 | 0 | 91 | 0 | 0 | 0 | 0 |
+| station 2 | 41608 | 41461 | 35 | 31 | 0 | 81 | 0 | 0 | 0 | 0 |
+| station 3 | 41550 | 41438 | 24 | 0 | 0 | 88 | 0 | 0 | 0 | 0 |
+| station 4 | 41667 | 41536 | 29 | 0 | 0 | 102 | 0 | 0 | 0 | 0 |
+| left | 6314 | 6297 | 17 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| right | 6187 | 6169 | 18 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
-| Forwarder side | Queued | Sent | Dropped by age | Dropped, queue full | Station-2 drops |
-|---|---|---|---|---|---|
-| to the left | 10194 | 7839 | 2324 | 31 | 0 |
-| to the right | 10539 | 8134 | 2391 | 14 | 0 |
+| Forwarder side | Copied | Sent | Sent at once | Held, sent one slot late | Dropped | Held or dropped |
+|---|---|---|---|---|---|---|
+| to the left | 9727 | 6187 | 6187 | 0 | 3540 | 36.39 % |
+| to the right | 10039 | 6314 | 6314 | 0 | 3725 | 37.11 % |
 
-Tracks found 62918, cancelled for lacking the pass label 25122, as duplicates 1886, by earlier passes 6110, kept 29800. Complete frames 601236, with the error bit 0.
+Tracks found 62679, cancelled for lacking the pass label 24938, as duplicates 1838, by earlier passes 6103, as owned by the neighbor in an earlier pass 4, kept 29796. Complete frames 601236, with the error bit 0.
 
 ## Run b_early_s1.frames
 
@@ -157,36 +178,41 @@ Variant B, three sectors, 29746 muons in the truth file.
 | Muons (findable, owner's frames complete) | Count | Share |
 |---|---|---|
 | considered | 29670 | |
-| reported in the true crossing | 28917 | 97.46 % |
-| reported only in an earlier crossing | 443 | 1.49 % |
+| reported in the true crossing | 28914 | 97.45 % |
+| reported only in an earlier crossing | 445 | 1.50 % |
 | reported only in a later crossing | 254 | 0.86 % |
-| not reported | 56 | 0.19 % |
-| reported more than once | 13 | 0.04 % |
+| not reported | 57 | 0.19 % |
+| reported more than once | 9 | 0.03 % |
 
-76 muons have fewer than two stations or neither station 2 nor 3. 29762 tracks were sent, 135 of them anchored on a segment of no muon (noise or a dropped duplicate).
+76 muons have fewer than two stations or neither station 2 nor 3. 29756 tracks were sent, 134 of them anchored on a segment of no muon (noise or a dropped duplicate).
 
 | Edge muons (segments in two sectors) | Count | Share |
 |---|---|---|
 | considered | 605 | |
-| reported by 0 sectors | 1 | 0.17 % |
-| reported by 1 sector | 595 | 98.35 % |
-| reported by 2 sectors | 9 | 1.49 % |
+| no segment held or dropped by a forwarder | 41 | 6.78 % |
+| of these, reported by 0 sectors | 0 | 0.00 % |
+| of these, reported by 1 sector | 41 | 100.00 % |
+| of these, reported by 2 sectors | 0 | 0.00 % |
+| a segment held or dropped by a forwarder | 564 | 93.22 % |
+| of these, reported by 0 sectors | 1 | 0.18 % |
+| of these, reported by 1 sector | 558 | 98.94 % |
+| of these, reported by 2 sectors | 5 | 0.89 % |
 
-| Link | Segments | Filed | Late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
-|---|---|---|---|---|---|---|---|---|---|
-| station 1 | 41658 | 41546 | 3 | 0 | 109 | 0 | 0 | 0 | 0 |
-| station 2 | 41608 | 41488 | 2 | 0 | 118 | 0 | 0 | 0 | 0 |
-| station 3 | 41550 | 41445 | 2 | 0 | 103 | 0 | 0 | 0 | 0 |
-| station 4 | 41667 | 41550 | 0 | 0 | 117 | 0 | 0 | 0 | 0 |
-| left | 9561 | 8394 | 5 | 0 | 1162 | 0 | 0 | 0 | 0 |
-| right | 9174 | 8085 | 3 | 0 | 1086 | 0 | 0 | 0 | 0 |
+| Link | Segments | Filed | Late | Edge late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
+|---|---|---|---|---|---|---|---|---|---|---|
+| station 1 | 41658 | 41546 | 3 | 0 | 0 | 109 | 0 | 0 | 0 | 0 |
+| station 2 | 41608 | 41487 | 2 | 4 | 0 | 115 | 0 | 0 | 0 | 0 |
+| station 3 | 41550 | 41445 | 2 | 0 | 0 | 103 | 0 | 0 | 0 | 0 |
+| station 4 | 41667 | 41550 | 0 | 0 | 0 | 117 | 0 | 0 | 0 | 0 |
+| left | 8133 | 8085 | 48 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| right | 7841 | 7799 | 42 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
-| Forwarder side | Queued | Sent | Dropped by age | Dropped, queue full | Station-2 drops |
-|---|---|---|---|---|---|
-| to the left | 10194 | 9174 | 976 | 44 | 0 |
-| to the right | 10539 | 9561 | 958 | 20 | 0 |
+| Forwarder side | Copied | Sent | Sent at once | Held, sent one slot late | Dropped | Held or dropped |
+|---|---|---|---|---|---|---|
+| to the left | 10194 | 7841 | 6177 | 1664 | 2353 | 39.41 % |
+| to the right | 10539 | 8133 | 6325 | 1808 | 2406 | 39.98 % |
 
-Tracks found 94345, cancelled for lacking the pass label 56252, as duplicates 2032, by earlier passes 6299, kept 29762. Complete frames 601227, with the error bit 0.
+Tracks found 94104, cancelled for lacking the pass label 56019, as duplicates 2025, by earlier passes 6300, as owned by the neighbor in an earlier pass 4, kept 29756. Complete frames 601227, with the error bit 0.
 
 ## Run a_edge_s1.frames
 
@@ -195,36 +221,41 @@ Variant A, three sectors, 30056 muons in the truth file.
 | Muons (findable, owner's frames complete) | Count | Share |
 |---|---|---|
 | considered | 29971 | |
-| reported in the true crossing | 29712 | 99.14 % |
-| reported only in an earlier crossing | 97 | 0.32 % |
-| reported only in a later crossing | 14 | 0.05 % |
-| not reported | 148 | 0.49 % |
-| reported more than once | 38 | 0.13 % |
+| reported in the true crossing | 29718 | 99.16 % |
+| reported only in an earlier crossing | 92 | 0.31 % |
+| reported only in a later crossing | 16 | 0.05 % |
+| not reported | 145 | 0.48 % |
+| reported more than once | 17 | 0.06 % |
 
-85 muons have fewer than two stations or neither station 2 nor 3. 29963 tracks were sent, 102 of them anchored on a segment of no muon (noise or a dropped duplicate).
+85 muons have fewer than two stations or neither station 2 nor 3. 29947 tracks were sent, 104 of them anchored on a segment of no muon (noise or a dropped duplicate).
 
 | Edge muons (segments in two sectors) | Count | Share |
 |---|---|---|
 | considered | 4285 | |
-| reported by 0 sectors | 34 | 0.79 % |
-| reported by 1 sector | 4213 | 98.32 % |
-| reported by 2 sectors | 38 | 0.89 % |
+| no segment held or dropped by a forwarder | 245 | 5.72 % |
+| of these, reported by 0 sectors | 8 | 3.27 % |
+| of these, reported by 1 sector | 237 | 96.73 % |
+| of these, reported by 2 sectors | 0 | 0.00 % |
+| a segment held or dropped by a forwarder | 4040 | 94.28 % |
+| of these, reported by 0 sectors | 25 | 0.62 % |
+| of these, reported by 1 sector | 3999 | 98.99 % |
+| of these, reported by 2 sectors | 16 | 0.40 % |
 
-| Link | Segments | Filed | Late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
-|---|---|---|---|---|---|---|---|---|---|
-| station 1 | 42022 | 41887 | 31 | 0 | 104 | 0 | 0 | 0 | 0 |
-| station 2 | 41909 | 41770 | 33 | 0 | 106 | 0 | 0 | 0 | 0 |
-| station 3 | 42019 | 41882 | 39 | 0 | 98 | 0 | 0 | 0 | 0 |
-| station 4 | 41959 | 41828 | 32 | 0 | 99 | 0 | 0 | 0 | 0 |
-| left | 23900 | 23699 | 164 | 0 | 37 | 0 | 0 | 0 | 0 |
-| right | 23936 | 23753 | 152 | 0 | 31 | 0 | 0 | 0 | 0 |
+| Link | Segments | Filed | Late | Edge late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
+|---|---|---|---|---|---|---|---|---|---|---|
+| station 1 | 42022 | 41887 | 31 | 0 | 0 | 104 | 0 | 0 | 0 | 0 |
+| station 2 | 41909 | 41698 | 33 | 122 | 0 | 56 | 0 | 0 | 0 | 0 |
+| station 3 | 42019 | 41882 | 39 | 0 | 0 | 98 | 0 | 0 | 0 | 0 |
+| station 4 | 41959 | 41828 | 32 | 0 | 0 | 99 | 0 | 0 | 0 | 0 |
+| left | 16453 | 16381 | 72 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| right | 16445 | 16381 | 64 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
-| Forwarder side | Queued | Sent | Dropped by age | Dropped, queue full | Station-2 drops |
-|---|---|---|---|---|---|
-| to the left | 36658 | 23936 | 12387 | 335 | 0 |
-| to the right | 36400 | 23900 | 12155 | 345 | 0 |
+| Forwarder side | Copied | Sent | Sent at once | Held, sent one slot late | Dropped | Held or dropped |
+|---|---|---|---|---|---|---|
+| to the left | 34779 | 16445 | 16445 | 0 | 18334 | 52.72 % |
+| to the right | 34537 | 16453 | 16453 | 0 | 18084 | 52.36 % |
 
-Tracks found 63578, cancelled for lacking the pass label 30446, as duplicates 1834, by earlier passes 1335, kept 29963. Complete frames 601236, with the error bit 0.
+Tracks found 62405, cancelled for lacking the pass label 29430, as duplicates 1690, by earlier passes 1316, as owned by the neighbor in an earlier pass 22, kept 29947. Complete frames 601236, with the error bit 0.
 
 ## Run b_edge_s1.frames
 
@@ -233,36 +264,41 @@ Variant B, three sectors, 30056 muons in the truth file.
 | Muons (findable, owner's frames complete) | Count | Share |
 |---|---|---|
 | considered | 29971 | |
-| reported in the true crossing | 29488 | 98.39 % |
-| reported only in an earlier crossing | 32 | 0.11 % |
-| reported only in a later crossing | 249 | 0.83 % |
-| not reported | 202 | 0.67 % |
-| reported more than once | 38 | 0.13 % |
+| reported in the true crossing | 29489 | 98.39 % |
+| reported only in an earlier crossing | 33 | 0.11 % |
+| reported only in a later crossing | 246 | 0.82 % |
+| not reported | 203 | 0.68 % |
+| reported more than once | 16 | 0.05 % |
 
-85 muons have fewer than two stations or neither station 2 nor 3. 29970 tracks were sent, 163 of them anchored on a segment of no muon (noise or a dropped duplicate).
+85 muons have fewer than two stations or neither station 2 nor 3. 29946 tracks were sent, 162 of them anchored on a segment of no muon (noise or a dropped duplicate).
 
 | Edge muons (segments in two sectors) | Count | Share |
 |---|---|---|
 | considered | 4285 | |
-| reported by 0 sectors | 49 | 1.14 % |
-| reported by 1 sector | 4198 | 97.97 % |
-| reported by 2 sectors | 38 | 0.89 % |
+| no segment held or dropped by a forwarder | 182 | 4.25 % |
+| of these, reported by 0 sectors | 3 | 1.65 % |
+| of these, reported by 1 sector | 179 | 98.35 % |
+| of these, reported by 2 sectors | 0 | 0.00 % |
+| a segment held or dropped by a forwarder | 4103 | 95.75 % |
+| of these, reported by 0 sectors | 46 | 1.12 % |
+| of these, reported by 1 sector | 4041 | 98.49 % |
+| of these, reported by 2 sectors | 16 | 0.39 % |
 
-| Link | Segments | Filed | Late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
-|---|---|---|---|---|---|---|---|---|---|
-| station 1 | 42022 | 41898 | 4 | 0 | 120 | 0 | 0 | 0 | 0 |
-| station 2 | 41909 | 41781 | 3 | 0 | 125 | 0 | 0 | 0 | 0 |
-| station 3 | 42019 | 41897 | 5 | 0 | 117 | 0 | 0 | 0 | 0 |
-| station 4 | 41959 | 41837 | 3 | 0 | 119 | 0 | 0 | 0 | 0 |
-| left | 30469 | 24980 | 18 | 0 | 5471 | 0 | 0 | 0 | 0 |
-| right | 30582 | 25018 | 16 | 0 | 5548 | 0 | 0 | 0 | 0 |
+| Link | Segments | Filed | Late | Edge late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
+|---|---|---|---|---|---|---|---|---|---|---|
+| station 1 | 42022 | 41898 | 4 | 0 | 0 | 120 | 0 | 0 | 0 | 0 |
+| station 2 | 41909 | 41777 | 3 | 12 | 0 | 117 | 0 | 0 | 0 | 0 |
+| station 3 | 42019 | 41897 | 5 | 0 | 0 | 117 | 0 | 0 | 0 | 0 |
+| station 4 | 41959 | 41837 | 3 | 0 | 0 | 119 | 0 | 0 | 0 | 0 |
+| left | 23920 | 23760 | 160 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| right | 23960 | 23815 | 145 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
-| Forwarder side | Queued | Sent | Dropped by age | Dropped, queue full | Station-2 drops |
-|---|---|---|---|---|---|
-| to the left | 36658 | 30582 | 5596 | 480 | 0 |
-| to the right | 36400 | 30469 | 5450 | 481 | 0 |
+| Forwarder side | Copied | Sent | Sent at once | Held, sent one slot late | Dropped | Held or dropped |
+|---|---|---|---|---|---|---|
+| to the left | 36658 | 23960 | 15956 | 8004 | 12698 | 56.47 % |
+| to the right | 36400 | 23920 | 15992 | 7928 | 12480 | 56.07 % |
 
-Tracks found 95353, cancelled for lacking the pass label 61861, as duplicates 2048, by earlier passes 1474, kept 29970. Complete frames 601227, with the error bit 0.
+Tracks found 94176, cancelled for lacking the pass label 60718, as duplicates 2017, by earlier passes 1471, as owned by the neighbor in an earlier pass 24, kept 29946. Complete frames 601227, with the error bit 0.
 
 ## Run b_edge_lag1_s1.frames
 
@@ -271,34 +307,39 @@ Variant B, three sectors, 30056 muons in the truth file.
 | Muons (findable, owner's frames complete) | Count | Share |
 |---|---|---|
 | considered | 29971 | |
-| reported in the true crossing | 29490 | 98.40 % |
-| reported only in an earlier crossing | 33 | 0.11 % |
-| reported only in a later crossing | 247 | 0.82 % |
-| not reported | 201 | 0.67 % |
-| reported more than once | 38 | 0.13 % |
+| reported in the true crossing | 29494 | 98.41 % |
+| reported only in an earlier crossing | 32 | 0.11 % |
+| reported only in a later crossing | 243 | 0.81 % |
+| not reported | 202 | 0.67 % |
+| reported more than once | 20 | 0.07 % |
 
-85 muons have fewer than two stations or neither station 2 nor 3. 29967 tracks were sent, 159 of them anchored on a segment of no muon (noise or a dropped duplicate).
+85 muons have fewer than two stations or neither station 2 nor 3. 29948 tracks were sent, 159 of them anchored on a segment of no muon (noise or a dropped duplicate).
 
 | Edge muons (segments in two sectors) | Count | Share |
 |---|---|---|
 | considered | 4285 | |
-| reported by 0 sectors | 49 | 1.14 % |
-| reported by 1 sector | 4198 | 97.97 % |
-| reported by 2 sectors | 38 | 0.89 % |
+| no segment held or dropped by a forwarder | 182 | 4.25 % |
+| of these, reported by 0 sectors | 5 | 2.75 % |
+| of these, reported by 1 sector | 176 | 96.70 % |
+| of these, reported by 2 sectors | 1 | 0.55 % |
+| a segment held or dropped by a forwarder | 4103 | 95.75 % |
+| of these, reported by 0 sectors | 48 | 1.17 % |
+| of these, reported by 1 sector | 4037 | 98.39 % |
+| of these, reported by 2 sectors | 18 | 0.44 % |
 
-| Link | Segments | Filed | Late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
-|---|---|---|---|---|---|---|---|---|---|
-| station 1 | 42022 | 41898 | 4 | 0 | 120 | 0 | 0 | 0 | 0 |
-| station 2 | 41909 | 41781 | 3 | 0 | 125 | 0 | 0 | 0 | 0 |
-| station 3 | 42019 | 41897 | 5 | 0 | 117 | 0 | 0 | 0 | 0 |
-| station 4 | 41959 | 41837 | 3 | 0 | 119 | 0 | 0 | 0 | 0 |
-| left | 30469 | 22758 | 7675 | 0 | 36 | 0 | 0 | 0 | 0 |
-| right | 30582 | 22797 | 7755 | 0 | 30 | 0 | 0 | 0 | 0 |
+| Link | Segments | Filed | Late | Edge late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
+|---|---|---|---|---|---|---|---|---|---|---|
+| station 1 | 42022 | 41898 | 4 | 0 | 0 | 120 | 0 | 0 | 0 | 0 |
+| station 2 | 41909 | 41777 | 3 | 12 | 0 | 117 | 0 | 0 | 0 | 0 |
+| station 3 | 42019 | 41897 | 5 | 0 | 0 | 117 | 0 | 0 | 0 | 0 |
+| station 4 | 41959 | 41837 | 3 | 0 | 0 | 119 | 0 | 0 | 0 | 0 |
+| left | 23920 | 15421 | 8499 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| right | 23960 | 15408 | 8552 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
-| Forwarder side | Queued | Sent | Dropped by age | Dropped, queue full | Station-2 drops |
-|---|---|---|---|---|---|
-| to the left | 36658 | 30582 | 5596 | 480 | 0 |
-| to the right | 36400 | 30469 | 5450 | 481 | 0 |
+| Forwarder side | Copied | Sent | Sent at once | Held, sent one slot late | Dropped | Held or dropped |
+|---|---|---|---|---|---|---|
+| to the left | 36658 | 23960 | 15956 | 8004 | 12698 | 56.47 % |
+| to the right | 36400 | 23920 | 15992 | 7928 | 12480 | 56.07 % |
 
-Tracks found 95035, cancelled for lacking the pass label 61554, as duplicates 2045, by earlier passes 1469, kept 29967. Complete frames 601227, with the error bit 0.
+Tracks found 95223, cancelled for lacking the pass label 61784, as duplicates 2016, by earlier passes 1452, as owned by the neighbor in an earlier pass 23, kept 29948. Complete frames 601227, with the error bit 0.
 

@@ -1,0 +1,86 @@
+# Boundary forwarder without a queue
+
+The forwarder kept, per side, a queue of three entries and four held frames,
+ordered by class and then by age with a 7 by 7 order matrix, and sent frames up
+to age `W`, or `W+1` for station 2. A forwarded frame reaches the neighbor in
+slot `r+3` (specification, Edge deadline), so a frame of stations 1, 3 or 4
+reaches the neighbor's main window only when it leaves at age `W-1` or younger:
+in variant A only in its first send slot, in B also one slot later if it was a
+`SEG1` of its own slot. Everything the queue held beyond that arrived late and
+was dropped by the neighbor. Station 2 already went first and at most one
+station-2 frame arrives per slot, so it never waited.
+
+The forwarder now keeps per side only the arrivals of the slot before and, in
+B, the frames of the slot before that which were not sent and carry their own
+slot's label. The order is fixed by link (station 2, station 3, then 1 and 4,
+held frames ahead of arrivals of their class), so the decision is a priority
+pick over seven request bits. The held frames' label check and their first one
+are registered in word phase 0, a word ahead of the decision, and their words 1
+and 2 are taken from the receivers' frames of their slot, which hold until the
+compaction. A frame is copied only when its station field is its link's, and
+variant A copies no `SEG2` of stations 1, 3 and 4. The timing of the output
+(word 0 registered with the decision, launched on the falling edge) is
+unchanged, so the lag is unchanged.
+
+## Size and timing
+
+Out of context with `yosys synth_ecp5 -nowidelut` and, for the placed figures
+and the clock, `BUILD=... SEED=n UNITS=boundary_forwarder sh
+rtl/shell/tests/link/timing.sh` (nextpnr-ecp5 `--out-of-context --placer
+static`, clock constrained at 181.8 MHz), W = 3 unless noted. The routed B of
+96996d8 gave the forwarder 4,091 LUT sites. B has not been routed with the new
+forwarder.
+
+| Figure | Before (main at c70217d) | After |
+|---|---|---|
+| LUT4, W = 3 | 2,862 | 415 |
+| LUT4, W = 2 | 2,816 | 137 |
+| CCU2C, W = 3 | 104 | 68 |
+| flip-flops, W = 3 | 1,032 | 282 |
+| placed LUT sites (TRELLIS_COMB), W = 3 | 3,158 (earlier version, `runs/link-units.md`) | 602 |
+| clk_word alone, seeds 1 / 2 / 3 | 158.4 / 159.4 MHz, seeds 1 and 2 (`runs/link-units.md`) | 299.3 / 298.2 / 299.3 MHz |
+
+```
+boundary_forwarder seed 1: Info: Max frequency for clock 'clk_word': 299.31 MHz (PASS at 181.82 MHz)
+boundary_forwarder seed 2: Info: Max frequency for clock 'clk_word': 298.15 MHz (PASS at 181.82 MHz)
+boundary_forwarder seed 3: Info: Max frequency for clock 'clk_word': 299.31 MHz (PASS at 181.82 MHz)
+```
+
+The worst path in all three seeds is the drop counter's 16-bit saturating sum
+(`new_delayed` through the carry chain into `delayed`), about 3.3 ns. nextpnr
+does not time the unit's input ports out of context, so the decision from the
+receivers' unregistered word 0 is not in these figures. That path is one type
+and station decode, an 8-bit compare against the edge register and a priority
+pick of at most seven bits, where it was thirteen LUT levels in the routed B.
+
+## Lag
+
+`forwarder_lag` measured 45,834 ps from the crossing after the station frame's
+arrival, 70.8 ns pin to pin, against the plan's 1.05 to 1.55 crossings and the
+specification's 67.0 ns. The specification took 16.7 ns (4 edge-clock periods)
+for the serializer. The ODDRX2F loads on every second edge-clock edge, so its
+delay is 4 or 5 periods by the parity at which its reset ends, and the
+simulation model gives 5 (20.8 ns) for the neighbor transmitters of the top
+level. The link chain test (`rtl/shell/tests/link`, `forwarder_lag`) releases
+the reset on the other parity and measures 66,967 ps. The cause was the
+specification's arithmetic, not the design, so the specification now states
+70.8 ns and derives the edge deadline from it (latest first bit at the neighbor
+86.8 ns with 15.0 ns of cable and 1.0 ns of board phase, against 88.0 ns), and
+the test checks 1.81 to 1.85 crossings:
+
+```
+PASS forwarder lag constant: 45834 to 45834 ps
+PASS forwarder lag as specified: 1.833 to 1.833 crossings, allowed 1.81 to 1.85
+TEST forwarder_lag_B_seed1 PASS
+```
+
+## Not checked
+
+- The forwarder unit tests in `rtl/shell/tests/link` (`tb_forwarder.sv`, its
+  reference model and the cross-check with the C++ model) still describe the
+  queue and fail on the new forwarder.
+- The decision path from the receivers (`timing_station_path`) was not run
+  again, and B was not routed, so the left word clock in the full design is
+  not known.
+- Which parity the ODDRX2F takes on the device is assumed from the simulation
+  model.
