@@ -47,8 +47,8 @@ int main(int argc, char** argv) {
         const auto& counters = forwarder.counters();
         for (int side = 0; side < 2; ++side) {
             int send = -1;
-            uint64_t age = 0, full = 0, two = 0;
-            fields >> send >> word >> age >> full >> two;
+            uint64_t delayed = 0, dropped = 0;
+            fields >> send >> word >> delayed >> dropped;
             if (!fields || (send != 0 && send != 1)) {
                 std::cerr << "FAIL " << argv[1] << ": unreadable line: " << line << "\n";
                 return 1;
@@ -58,22 +58,21 @@ int main(int argc, char** argv) {
             last_sent[side] = counters.sent[side];
             sent += send;
             const bool same = model_sent == (send == 1) && (!model_sent || out[side] == frame) &&
-                              counters.dropped_age[side] == age && counters.dropped_full[side] == full &&
-                              counters.dropped_station2[side] == two;
+                              counters.delayed[side] == delayed && counters.dropped[side] == dropped;
             if (!same && ++mismatches <= 20)
                 std::cout << "MISMATCH slot " << slot << " side " << side << ": model " << model_sent << " " << std::hex
-                          << out[side] << std::dec << " drops " << counters.dropped_age[side] << " "
-                          << counters.dropped_full[side] << " " << counters.dropped_station2[side] << ", reference "
-                          << send << " " << word << " drops " << age << " " << full << " " << two << "\n";
+                          << out[side] << std::dec << " delayed " << counters.delayed[side] << " dropped "
+                          << counters.dropped[side] << ", reference " << send << " " << word << " delayed " << delayed
+                          << " dropped " << dropped << "\n";
         }
         forwarder.receive(slot, station);
         ++slots;
     }
 
     const auto& counters = forwarder.counters();
-    std::cout << "COMPARED " << slots << " slots, " << sent << " frames sent, drops left " << counters.dropped_age[0]
-              << " age " << counters.dropped_full[0] << " full " << counters.dropped_station2[0] << " station 2, right "
-              << counters.dropped_age[1] << " " << counters.dropped_full[1] << " " << counters.dropped_station2[1] << "\n";
+    std::cout << "COMPARED " << slots << " slots, " << sent << " frames sent, left " << counters.delayed[0]
+              << " delayed " << counters.dropped[0] << " dropped, right " << counters.delayed[1] << " "
+              << counters.dropped[1] << "\n";
     if (slots < 1000 || sent == 0 || mismatches != 0) {
         std::cout << "FAIL " << argv[1] << ": " << mismatches << " mismatches\n";
         return 1;

@@ -69,8 +69,8 @@ module tb_chain #(
         .station_word (station_word), .station_frame (station_frame), .station_aligned (station_aligned),
         .left_send (left_send), .left_word (left_word), .right_send (right_send), .right_word (right_word),
         .send_label (send_label),
-        .left_dropped_age (), .left_dropped_full (), .left_dropped_station2 (),
-        .right_dropped_age (), .right_dropped_full (), .right_dropped_station2 ()
+        .left_delayed (), .left_dropped (),
+        .right_delayed (), .right_dropped ()
     );
 
     neighbor_transmitter transmit_left (

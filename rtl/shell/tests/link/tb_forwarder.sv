@@ -74,8 +74,7 @@ module tb_forwarder #(
     wire        left_send, right_send;
     wire [11:0] left_word, right_word;
     wire [3:0]  send_label;
-    wire [15:0] left_dropped_age, left_dropped_full, left_dropped_station2;
-    wire [15:0] right_dropped_age, right_dropped_full, right_dropped_station2;
+    wire [15:0] left_delayed, left_dropped, right_delayed, right_dropped;
 
     boundary_forwarder #(.W(W)) dut (
         .clk_word               (clk_word_left),
@@ -92,12 +91,10 @@ module tb_forwarder #(
         .right_send             (right_send),
         .right_word             (right_word),
         .send_label             (send_label),
-        .left_dropped_age       (left_dropped_age),
-        .left_dropped_full      (left_dropped_full),
-        .left_dropped_station2  (left_dropped_station2),
-        .right_dropped_age      (right_dropped_age),
-        .right_dropped_full     (right_dropped_full),
-        .right_dropped_station2 (right_dropped_station2)
+        .left_delayed           (left_delayed),
+        .left_dropped           (left_dropped),
+        .right_delayed          (right_delayed),
+        .right_dropped          (right_dropped)
     );
 
     wire [2:0] tx_left, tx_right, rx_left, rx_right;
@@ -162,148 +159,93 @@ module tb_forwarder #(
     );
 
     // REFERENCE MODEL
-    // Per send slot d: the queue and the held frames of the slot before lose their entries that
-    // are too old at slot d-1, the first three by order stay, and the first of those not too
-    // old at d and of the frames of slot d-1 is sent. A frame of slot d-1 is ordered with age
-    // 1 (SEG1) or 2 (SEG2) at d, since its label is not yet known when the slot is decided.
+    // Per send slot d: the held frames (in variant B the frames of slot d-2 not sent in slot d-1)
+    // count when they carry the label of their own slot, and the first of them and of the frames
+    // of slot d-1 in the send order is sent. A frame that is not sent is held once in B and
+    // dropped otherwise.
     typedef struct {
         bit [35:0] frame;
-        int        urgency;
-        int        label;
         int        link;
-        int        stamp;
-        bit        assumed;
-        int        id;
+        bit        held;
     } entry_t;
 
-    entry_t model_queue [2][$];
-    entry_t model_held  [2][$];
-    reg [35:0] expect_frame [0:1][0:SLOTS-1];
-    reg        expect_send  [0:1][0:SLOTS-1];
-    integer    expect_age   [0:1][0:SLOTS-1];
-    integer    expect_full  [0:1][0:SLOTS-1];
-    integer    expect_two   [0:1][0:SLOTS-1];
+    entry_t model_held [2][$];
+    reg [35:0] expect_frame   [0:1][0:SLOTS-1];
+    reg        expect_send    [0:1][0:SLOTS-1];
+    integer    expect_delayed [0:1][0:SLOTS-1];
+    integer    expect_dropped [0:1][0:SLOTS-1];
 
-    function automatic int urgency_of(input [35:0] frame);
-        urgency_of = frame[33:32] == 2'd1 ? 2 : frame[33:32] == 2'd2 ? 1 : 0;
+    // Station 2, the station-3 held frame and arrival, then the held frames of stations 1 and 4
+    // and their arrivals by link.
+    function automatic int rank_of(input entry_t entry);
+        case (entry.link)
+            1:       rank_of = 0;
+            2:       rank_of = entry.held ? 1 : 2;
+            0:       rank_of = entry.held ? 3 : (plant == "model" ? 6 : 5);
+            default: rank_of = entry.held ? 4 : (plant == "model" ? 5 : 6);
+        endcase
     endfunction
 
-    function automatic int age_at(input int slot, input entry_t entry);
-        age_at = entry.assumed ? (entry.frame[35:34] == 2'd1 ? 1 : 2) : ((slot - entry.label) & 15);
-    endfunction
-
-    function automatic int limit_of(input entry_t entry);
-        limit_of = entry.urgency == 2 ? W + 1 : W;
-    endfunction
-
-    function automatic bit goes_first(input entry_t a, input entry_t b, input int slot);
-        if (a.urgency != b.urgency)
-            return a.urgency > b.urgency;
-        if (age_at(slot, a) != age_at(slot, b))
-            return age_at(slot, a) > age_at(slot, b);
-        if (a.link != b.link)
-            return plant == "model" ? a.link > b.link : a.link < b.link;
-        return a.stamp < b.stamp;
+    function automatic bit copied(input integer link, input [35:0] frame, input integer side);
+        copied = (frame[35:34] == 2'd1 || (frame[35:34] == 2'd2 && (W >= 3 || link == 1)))
+                 && frame[33:32] == link[1:0]
+                 && (side == 0 ? frame[31:24] < edge_left : frame[31:24] >= edge_right);
     endfunction
 
     task automatic model_run;
-        integer d, side, k, i, j, best, dropped_age, dropped_full, dropped_two, next_id;
-        entry_t pool [$];
-        entry_t kept [$];
+        integer d, side, k, best, delayed, dropped;
         entry_t candidates [$];
-        entry_t arrivals [$];
-        entry_t entry, swap;
+        entry_t entry;
         for (side = 0; side < 2; side = side + 1) begin
-            dropped_age  = 0;
-            dropped_full = 0;
-            dropped_two  = 0;
-            model_queue[side].delete();
+            delayed = 0;
+            dropped = 0;
             model_held[side].delete();
-            next_id = 0;
             for (d = 0; d < SLOTS; d = d + 1) begin
                 expect_send[side][d]  = 1'b0;
                 expect_frame[side][d] = 36'd0;
                 if (d < 2) begin
-                    expect_age[side][d]  = 0;
-                    expect_full[side][d] = 0;
-                    expect_two[side][d]  = 0;
+                    expect_delayed[side][d] = 0;
+                    expect_dropped[side][d] = 0;
                     continue;
                 end
 
-                // too old at d-1, then the first three
-                pool.delete();
-                foreach (model_queue[side][i])
-                    pool.push_back(model_queue[side][i]);
-                foreach (model_held[side][i]) begin
-                    entry         = model_held[side][i];
-                    entry.assumed = 1'b0;
-                    pool.push_back(entry);
-                end
-                kept.delete();
-                foreach (pool[i])
-                    if (age_at(d - 1, pool[i]) > limit_of(pool[i])) begin
-                        dropped_age = dropped_age + 1;
-                        if (pool[i].urgency == 2)
-                            dropped_two = dropped_two + 1;
-                    end else
-                        kept.push_back(pool[i]);
-                for (i = 0; i < kept.size(); i = i + 1)
-                    for (j = i + 1; j < kept.size(); j = j + 1)
-                        if (goes_first(kept[j], kept[i], d - 1)) begin
-                            swap    = kept[i];
-                            kept[i] = kept[j];
-                            kept[j] = swap;
-                        end
-                while (kept.size() > 3) begin
-                    dropped_full = dropped_full + 1;
-                    if (kept[kept.size() - 1].urgency == 2)
-                        dropped_two = dropped_two + 1;
-                    void'(kept.pop_back());
-                end
-
-                // arrivals of slot d-1
-                arrivals.delete();
-                for (k = 0; k < 4; k = k + 1) begin
-                    entry.frame   = slot_frame[k][d-1];
-                    entry.urgency = urgency_of(entry.frame);
-                    entry.label   = entry.frame[11:8];
-                    entry.link    = k;
-                    entry.stamp   = d;
-                    entry.assumed = 1'b1;
-                    entry.id      = next_id;
-                    next_id       = next_id + 1;
-                    if (slot_aligned[k][d-1] && (entry.frame[35:34] == 2'd1 || entry.frame[35:34] == 2'd2)
-                        && (side == 0 ? entry.frame[31:24] < edge_left : entry.frame[31:24] >= edge_right))
-                        arrivals.push_back(entry);
-                end
-
-                // first of the kept entries not too old and the arrivals
                 candidates.delete();
-                foreach (kept[i])
-                    if (age_at(d, kept[i]) <= limit_of(kept[i]))
-                        candidates.push_back(kept[i]);
-                foreach (arrivals[i])
-                    candidates.push_back(arrivals[i]);
-                best = -1;
-                foreach (candidates[i])
-                    if (best < 0 || goes_first(candidates[i], candidates[best], d))
-                        best = i;
+                foreach (model_held[side][k])
+                    if (W >= 3 && model_held[side][k].frame[11:8] == (d - 2) % 16)
+                        candidates.push_back(model_held[side][k]);
+                    else
+                        dropped = dropped + 1;
+                for (k = 0; k < 4; k = k + 1)
+                    if (slot_aligned[k][d-1] && copied(k, slot_frame[k][d-1], side)) begin
+                        entry.frame = slot_frame[k][d-1];
+                        entry.link  = k;
+                        entry.held  = 1'b0;
+                        candidates.push_back(entry);
+                    end
 
-                model_queue[side].delete();
-                model_held[side].delete();
-                foreach (kept[i])
-                    if (!(best >= 0 && candidates[best].id == kept[i].id))
-                        model_queue[side].push_back(kept[i]);
-                foreach (arrivals[i])
-                    if (!(best >= 0 && candidates[best].id == arrivals[i].id))
-                        model_held[side].push_back(arrivals[i]);
+                best = -1;
+                foreach (candidates[k])
+                    if (best < 0 || rank_of(candidates[k]) < rank_of(candidates[best]))
+                        best = k;
                 if (best >= 0) begin
                     expect_send[side][d]  = 1'b1;
                     expect_frame[side][d] = candidates[best].frame;
+                    if (candidates[best].held)
+                        delayed = delayed + 1;
                 end
-                expect_age[side][d]  = dropped_age + (plant == "drops" && d >= 3500 ? 1 : 0);
-                expect_full[side][d] = dropped_full;
-                expect_two[side][d]  = dropped_two;
+
+                model_held[side].delete();
+                foreach (candidates[k])
+                    if (k != best) begin
+                        if (!candidates[k].held && W >= 3) begin
+                            entry      = candidates[k];
+                            entry.held = 1'b1;
+                            model_held[side].push_back(entry);
+                        end else
+                            dropped = dropped + 1;
+                    end
+                expect_delayed[side][d] = delayed;
+                expect_dropped[side][d] = dropped + (plant == "drops" && d >= 3500 ? 1 : 0);
             end
         end
     endtask
@@ -336,25 +278,25 @@ module tb_forwarder #(
         directed_set[side][slot]   = 1'b1;
     endtask
 
-    integer directed_delta_age [0:15];
-    integer directed_delta_full [0:15];
+    integer directed_delta_delayed [0:15];
+    integer directed_delta_dropped [0:15];
     integer directed_start [0:15];
     integer directed_end [0:15];
     integer directed_count = 0;
 
-    task automatic case_span(input integer first, input integer last, input integer age, input integer full);
-        directed_start[directed_count]      = first;
-        directed_end[directed_count]        = last;
-        directed_delta_age[directed_count]  = age;
-        directed_delta_full[directed_count] = full;
+    task automatic case_span(input integer first, input integer last, input integer delayed, input integer dropped);
+        directed_start[directed_count]         = first;
+        directed_end[directed_count]           = last;
+        directed_delta_delayed[directed_count] = delayed;
+        directed_delta_dropped[directed_count] = dropped;
         directed_count                      = directed_count + 1;
     endtask
 
     task automatic plan_directed;
-        reg [35:0] f0, f1, f2, f3, g0, g1, g2, g3;
+        reg [35:0] f0, f1, f2, f3, g1, g3;
         integer r;
 
-        // Class order: station 2, then 3, then 1 and 4 by link. Station 4 ages out.
+        // Station 2 at once, then in B the station-3 frame one slot late; the rest are dropped.
         r  = 3100;
         f0 = segment(2'd1, 1, 8'h05, r, 11);
         f1 = segment(2'd1, 2, 8'h05, r, 12);
@@ -362,148 +304,71 @@ module tb_forwarder #(
         f3 = segment(2'd1, 4, 8'h05, r, 14);
         put(0, r, f0); put(1, r, f1); put(2, r, f2); put(3, r, f3);
         want(0, r + 1, f1);
-        want(0, r + 2, f2);
-        if (W == 3) begin
-            want(0, r + 3, f0);
-            want_idle(0, r + 4);
-            case_span(r + 1, r + 8, 1, 0);
-        end else begin
-            want_idle(0, r + 3);
-            case_span(r + 1, r + 8, 2, 0);
-        end
-
-        // Oldest label first, ahead of the lower link: SEG2 of an older crossing on link 2.
-        r  = 3200;
-        f1 = segment(2'd1, 3, 8'h05, r, 21);
-        f2 = segment(2'd2, 3, 8'h05, r - 1, 22);
-        f3 = segment(2'd1, 2, 8'h05, r, 23);
-        put(1, r, f1); put(2, r, f2); put(3, r, f3);
-        want(0, r + 1, f3);
         if (W == 3) begin
             want(0, r + 2, f2);
-            want(0, r + 3, f1);
-            case_span(r + 1, r + 8, 0, 0);
-        end else begin
-            want(0, r + 2, f1);
             want_idle(0, r + 3);
-            case_span(r + 1, r + 8, 1, 0);
+            case_span(r + 1, r + 8, 1, 2);
+        end else begin
+            want_idle(0, r + 2);
+            case_span(r + 1, r + 8, 0, 3);
         end
 
-        // Lower link before earlier arrival, then earlier arrival on one link.
+        // A held frame goes before an arrival of its class, and a SEG2 is held only to be dropped,
+        // since it does not carry the label of its slot. Variant A does not copy that SEG2.
+        r  = 3200;
+        f0 = segment(2'd1, 1, 8'h05, r, 21);
+        f1 = segment(2'd1, 2, 8'h05, r, 22);
+        f2 = segment(2'd2, 3, 8'h05, r - 1, 23);
+        g3 = segment(2'd1, 4, 8'h05, r + 1, 24);
+        put(0, r, f0); put(1, r, f1); put(2, r, f2); put(3, r + 1, g3);
+        want(0, r + 1, f1);
+        if (W == 3) begin
+            want(0, r + 2, f0);
+            want(0, r + 3, g3);
+            want_idle(0, r + 4);
+            case_span(r + 1, r + 8, 2, 1);
+        end else begin
+            want(0, r + 2, g3);
+            want_idle(0, r + 3);
+            case_span(r + 1, r + 8, 0, 1);
+        end
+
+        // A station-2 arrival goes before held frames, which are then dropped.
         r  = 3300;
-        f1 = segment(2'd1, 2, 8'h05, r, 31);
-        f2 = segment(2'd1, 2, 8'h05, r, 32);
-        f3 = segment(2'd1, 2, 8'h05, r, 33);
-        g1 = segment(2'd2, 2, 8'h05, r, 34);
-        put(1, r, f1); put(2, r, f2); put(3, r, f3); put(1, r + 1, g1);
+        f0 = segment(2'd1, 1, 8'h05, r, 31);
+        f1 = segment(2'd1, 2, 8'h05, r, 32);
+        f2 = segment(2'd1, 3, 8'h05, r, 33);
+        g1 = segment(2'd1, 2, 8'h05, r + 1, 34);
+        g3 = segment(2'd1, 4, 8'h05, r + 1, 35);
+        put(0, r, f0); put(1, r, f1); put(2, r, f2); put(1, r + 1, g1); put(3, r + 1, g3);
         want(0, r + 1, f1);
         want(0, r + 2, g1);
-        want(0, r + 3, f2);
         if (W == 3) begin
-            want(0, r + 4, f3);
-            case_span(r + 1, r + 8, 0, 0);
-        end else begin
+            want(0, r + 3, g3);
             want_idle(0, r + 4);
-            case_span(r + 1, r + 8, 1, 0);
+            case_span(r + 1, r + 8, 1, 2);
+        end else begin
+            want_idle(0, r + 3);
+            case_span(r + 1, r + 8, 0, 3);
         end
 
+        // A station-2 SEG2 is copied in both variants, one of station 3 only in B.
         r  = 3400;
-        f0 = segment(2'd1, 2, 8'h05, r, 41);
-        f1 = segment(2'd1, 2, 8'h05, r, 42);
-        g1 = segment(2'd2, 2, 8'h05, r, 43);
-        put(0, r, f0); put(1, r, f1); put(1, r + 1, g1);
-        want(0, r + 1, f0);
-        want(0, r + 2, f1);
-        want(0, r + 3, g1);
-        want_idle(0, r + 4);
-        case_span(r + 1, r + 8, 0, 0);
+        f1 = segment(2'd2, 2, 8'h05, r - 1, 41);
+        f2 = segment(2'd2, 3, 8'h05, r - 1, 42);
+        put(1, r, f1); put(2, r, f2);
+        want(0, r + 1, f1);
+        want_idle(0, r + 2);
+        case_span(r + 1, r + 8, 0, W == 3 ? 1 : 0);
 
-        // A full queue drops the last in the order. Then the oldest left over ages out.
-        r  = 3500;
-        f0 = segment(2'd1, 1, 8'h05, r, 51);
-        f1 = segment(2'd1, 4, 8'h05, r, 52);
-        f2 = segment(2'd1, 1, 8'h05, r, 53);
-        f3 = segment(2'd1, 4, 8'h05, r, 54);
-        g0 = segment(2'd1, 1, 8'h05, r + 1, 55);
-        g1 = segment(2'd1, 4, 8'h05, r + 1, 56);
-        g2 = segment(2'd1, 1, 8'h05, r + 1, 57);
-        g3 = segment(2'd1, 4, 8'h05, r + 1, 58);
-        put(0, r, f0); put(1, r, f1); put(2, r, f2); put(3, r, f3);
-        put(0, r + 1, g0); put(1, r + 1, g1); put(2, r + 1, g2); put(3, r + 1, g3);
-        want(0, r + 1, f0);
-        want(0, r + 2, f1);
-        if (W == 3) begin
-            want(0, r + 3, f2);
-            want(0, r + 4, g0);
-            want_idle(0, r + 5);
-            case_span(r + 1, r + 8, 1, 3);
-        end else begin
-            want(0, r + 3, g0);
-            want_idle(0, r + 4);
-            case_span(r + 1, r + 8, 2, 3);
-        end
-
-        // Station 2 is kept one crossing longer than the others.
-        r  = 3600;
-        f0 = segment(2'd1, 2, 8'h05, r, 61);
-        f1 = segment(2'd1, 2, 8'h05, r, 62);
-        f2 = segment(2'd1, 2, 8'h05, r, 63);
-        f3 = segment(2'd1, 2, 8'h05, r, 64);
-        put(0, r, f0); put(1, r, f1); put(2, r, f2); put(3, r, f3);
-        want(0, r + 1, f0);
-        want(0, r + 2, f1);
-        want(0, r + 3, f2);
-        if (W == 3) begin
-            want(0, r + 4, f3);
-            case_span(r + 1, r + 8, 0, 0);
-        end else begin
-            want_idle(0, r + 4);
-            case_span(r + 1, r + 8, 1, 0);
-        end
-
-        r  = 3700;
-        f0 = segment(2'd1, 3, 8'h05, r, 71);
-        f1 = segment(2'd1, 3, 8'h05, r, 72);
-        f2 = segment(2'd1, 3, 8'h05, r, 73);
-        f3 = segment(2'd1, 3, 8'h05, r, 74);
-        put(0, r, f0); put(1, r, f1); put(2, r, f2); put(3, r, f3);
-        want(0, r + 1, f0);
-        want(0, r + 2, f1);
-        if (W == 3) begin
-            want(0, r + 3, f2);
-            want_idle(0, r + 4);
-            case_span(r + 1, r + 8, 1, 0);
-        end else begin
-            want_idle(0, r + 3);
-            case_span(r + 1, r + 8, 2, 0);
-        end
-
-        // A frame of the slot before beats queued entries of a lower class, and entries too
-        // old to send do not block the slot.
-        r  = 3800;
-        f0 = segment(2'd1, 2, 8'h05, r, 81);
-        f2 = segment(2'd1, 3, 8'h05, r, 82);
-        f3 = segment(2'd1, 3, 8'h05, r, 83);
-        g0 = segment(2'd1, 2, 8'h05, r + 1, 84);
-        g1 = segment(2'd1, 1, 8'h05, r + 3, 85);
-        put(0, r, f0); put(2, r, f2); put(3, r, f3); put(0, r + 1, g0); put(1, r + 3, g1);
-        want(0, r + 1, f0);
-        want(0, r + 2, g0);
-        want(0, r + 4, g1);
-        if (W == 3) begin
-            want(0, r + 3, f2);
-            case_span(r + 1, r + 8, 1, 0);
-        end else begin
-            want_idle(0, r + 3);
-            case_span(r + 1, r + 8, 2, 0);
-        end
-
-        // Copies are bit for bit, a bad CRC included. Middle, EMPTY and unaligned frames stay.
+        // Copies are bit for bit, a bad CRC included. Middle, EMPTY, unaligned frames and a
+        // frame whose station is not its link's stay.
         r  = 3900;
+        f0 = segment(2'd1, 3, 8'h05, r, 90);
         f1 = segment(2'd1, 2, 8'h05, r, 91) ^ 36'h1;
         f2 = segment(2'd1, 3, 8'h80, r, 92);
         f3 = segment(2'd1, 4, 8'h05, r, 93);
-        put(1, r, f1); put(2, r, f2); put(3, r, f3);
+        put(0, r, f0); put(1, r, f1); put(2, r, f2); put(3, r, f3);
         slot_aligned[3][r] = 1'b0;
         want(0, r + 1, f1);
         want_idle(0, r + 2);
@@ -522,8 +387,8 @@ module tb_forwarder #(
     endtask
 
     // Random edge traffic: every link sends a segment near an edge in a share of the slots,
-    // with second segments mostly one to three crossings old, a few up to eight, and a few
-    // labels ahead of the slot.
+    // mostly of its own station, with second segments mostly one to three crossings old, a few
+    // up to eight, and a few labels ahead of the slot.
     task automatic plan_random(input integer first, input integer percent);
         integer r, k, state, kind, station, age;
         reg [7:0] phi_high;
@@ -532,7 +397,7 @@ module tb_forwarder #(
             for (k = 0; k < 4; k = k + 1)
                 if ($unsigned($random(state)) % 100 < percent) begin
                     kind     = $unsigned($random(state)) % 3 == 0 ? 2 : 1;
-                    station  = 1 + $unsigned($random(state)) % 4;
+                    station  = $unsigned($random(state)) % 10 == 0 ? 1 + $unsigned($random(state)) % 4 : k + 1;
                     age      = kind == 2 ? 1 + $unsigned($random(state)) % 3 : 0;
                     if (kind == 2 && $unsigned($random(state)) % 10 == 0)
                         age = 4 + $unsigned($random(state)) % 5;
@@ -568,8 +433,8 @@ module tb_forwarder #(
                 else
                     $fwrite(file, " x");
             for (side = 0; side < 2; side = side + 1)
-                $fwrite(file, " %0d %h %0d %0d %0d", expect_send[side][r], expect_frame[side][r], expect_age[side][r],
-                        expect_full[side][r], expect_two[side][r]);
+                $fwrite(file, " %0d %h %0d %0d", expect_send[side][r], expect_frame[side][r], expect_delayed[side][r],
+                        expect_dropped[side][r]);
             $fwrite(file, "\n");
         end
         $fclose(file);
@@ -628,15 +493,12 @@ module tb_forwarder #(
 
             // Counters include the decision of slot d.
             if (d >= checking_from
-                && (left_dropped_age !== expect_age[0][d] || left_dropped_full !== expect_full[0][d]
-                    || left_dropped_station2 !== expect_two[0][d]
-                    || right_dropped_age !== expect_age[1][d] || right_dropped_full !== expect_full[1][d]
-                    || right_dropped_station2 !== expect_two[1][d])) begin
+                && (left_delayed !== expect_delayed[0][d] || left_dropped !== expect_dropped[0][d]
+                    || right_delayed !== expect_delayed[1][d] || right_dropped !== expect_dropped[1][d])) begin
                 if (errors < 30)
-                    $display("ERROR slot %0d: drops left %0d %0d %0d right %0d %0d %0d, model %0d %0d %0d / %0d %0d %0d",
-                             d, left_dropped_age, left_dropped_full, left_dropped_station2, right_dropped_age,
-                             right_dropped_full, right_dropped_station2, expect_age[0][d], expect_full[0][d],
-                             expect_two[0][d], expect_age[1][d], expect_full[1][d], expect_two[1][d]);
+                    $display("ERROR slot %0d: delayed and dropped left %0d %0d right %0d %0d, model %0d %0d / %0d %0d",
+                             d, left_delayed, left_dropped, right_delayed, right_dropped, expect_delayed[0][d],
+                             expect_dropped[0][d], expect_delayed[1][d], expect_dropped[1][d]);
                 errors = errors + 1;
             end
         end
@@ -683,7 +545,7 @@ module tb_forwarder #(
 
     // MAIN
     initial begin : main
-        integer k, r, side, d, before_age, before_full;
+        integer k, r, side, d, before_delayed, before_dropped;
         if (!$value$plusargs("test=%s", test))
             test = "all";
         if (!$value$plusargs("seed=%d", seed))
@@ -741,15 +603,15 @@ module tb_forwarder #(
         for (k = 0; k < directed_count; k = k + 1) begin
             while (clocks.crossing < directed_start[k] + 1)
                 @(posedge clk_cross);
-            before_age  = left_dropped_age;
-            before_full = left_dropped_full;
+            before_delayed = left_delayed;
+            before_dropped = left_dropped;
             while (clocks.crossing < directed_end[k] + 2)
                 @(posedge clk_cross);
-            if (left_dropped_age - before_age != directed_delta_age[k] + (plant == "delta" ? 1 : 0)
-                || left_dropped_full - before_full != directed_delta_full[k]) begin
-                $display("ERROR directed case from slot %0d: drops %0d age %0d full, want %0d and %0d",
-                         directed_start[k] - 1, left_dropped_age - before_age, left_dropped_full - before_full,
-                         directed_delta_age[k], directed_delta_full[k]);
+            if (left_delayed - before_delayed != directed_delta_delayed[k] + (plant == "delta" ? 1 : 0)
+                || left_dropped - before_dropped != directed_delta_dropped[k]) begin
+                $display("ERROR directed case from slot %0d: %0d delayed %0d dropped, want %0d and %0d",
+                         directed_start[k] - 1, left_delayed - before_delayed, left_dropped - before_dropped,
+                         directed_delta_delayed[k], directed_delta_dropped[k]);
                 errors = errors + 1;
             end
         end
@@ -763,9 +625,8 @@ module tb_forwarder #(
                      want_lag);
             errors = errors + 1;
         end
-        $display("CHECKED %0d slot outputs, %0d decoded frames; drops left %0d age %0d full %0d station 2, right %0d %0d %0d",
-                 port_checked, serial_checked, left_dropped_age, left_dropped_full, left_dropped_station2,
-                 right_dropped_age, right_dropped_full, right_dropped_station2);
+        $display("CHECKED %0d slot outputs, %0d decoded frames; left %0d delayed %0d dropped, right %0d %0d",
+                 port_checked, serial_checked, left_delayed, left_dropped, right_delayed, right_dropped);
         if (serial_checked < 1000) begin
             $display("ERROR too few decoded frames");
             errors = errors + 1;

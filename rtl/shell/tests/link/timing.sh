@@ -75,7 +75,7 @@ for unit in $UNITS; do
                 path.transmit_left.pair[2].transmitter.captured path.transmit_right.pair[0].transmitter.captured
                 path.transmit_right.pair[1].transmitter.captured path.transmit_right.pair[2].transmitter.captured
                 path.forwarder.side[0].select_arrival path.forwarder.side[1].select_arrival
-                path.forwarder.side[0].ahead path.forwarder.side[1].ahead"
+                path.forwarder.side[0].held path.forwarder.side[1].held"
             run timing_station_edges timing_station_edges "$RTL/link_receiver.v $RTL/boundary_forwarder.v \
                 $RTL/neighbor_transmitter.v $RTL/crc7.v $HERE/timing_io_stubs.v $HERE/timing_station_path.v \
                 $HERE/timing_station_edges.v" ;;

@@ -17,7 +17,7 @@ module timing_station_path #(
     input  wire [11:0]  station_pads,
     output wire [2:0]   pad_left,
     output wire [2:0]   pad_right,
-    output wire [95:0]  drops,
+    output wire [63:0]  drops,
     output wire [147:0] delivered
 );
 
@@ -50,8 +50,8 @@ module timing_station_path #(
         .station_word (station_word), .station_frame (station_frame), .station_aligned (station_aligned),
         .left_send (left_send), .left_word (left_word), .right_send (right_send), .right_word (right_word),
         .send_label (send_label),
-        .left_dropped_age (drops[15:0]), .left_dropped_full (drops[31:16]), .left_dropped_station2 (drops[47:32]),
-        .right_dropped_age (drops[63:48]), .right_dropped_full (drops[79:64]), .right_dropped_station2 (drops[95:80])
+        .left_delayed (drops[15:0]), .left_dropped (drops[31:16]),
+        .right_delayed (drops[47:32]), .right_dropped (drops[63:48])
     );
 
     neighbor_transmitter transmit_left (

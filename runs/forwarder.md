@@ -74,11 +74,25 @@ PASS forwarder lag as specified: 1.833 to 1.833 crossings, allowed 1.81 to 1.85
 TEST forwarder_lag_B_seed1 PASS
 ```
 
+## Unit tests
+
+The reference model of `rtl/shell/tests/link/tb_forwarder.sv` and its directed
+cases follow the new rules, and its random traffic now sends mostly frames of
+each link's own station, since others are no longer copied. Run by hand with
+the binaries of `make -C rtl/shell/tests/link` (Verilator at `-j 3`):
+
+| Run | Result |
+|---|---|
+| forwarder_directed_a, forwarder_directed_b | pass |
+| forwarder_random_a, forwarder_random_b, forwarder_busy_a, forwarder_busy_b | pass (busy B: left 314 held frames sent, 333 dropped) |
+| forwarder_long_cable, forwarder_lag (chain, 66,967 ps against 67,000) | pass |
+| `make xcheck` (reference against the C++ model, 60 streams) | 62 comparisons and planted faults as expected |
+| planted faults model, label, drops, directed, serial, delta, serial_lag, chain plant_lag, chain max_lag 66,000 | all 9 caught |
+
+The receiver tests of the same folder were not run again.
+
 ## Not checked
 
-- The forwarder unit tests in `rtl/shell/tests/link` (`tb_forwarder.sv`, its
-  reference model and the cross-check with the C++ model) still describe the
-  queue and fail on the new forwarder.
 - The decision path from the receivers (`timing_station_path`) was not run
   again, and B was not routed, so the left word clock in the full design is
   not known.
