@@ -39,6 +39,7 @@ forwarder.
 | flip-flops, W = 3 | 1,032 | 282 |
 | placed LUT sites (TRELLIS_COMB), W = 3 | 3,158 (earlier version, `runs/link-units.md`) | 602 |
 | clk_word alone, seeds 1 / 2 / 3 | 158.4 / 159.4 MHz, seeds 1 and 2 (`runs/link-units.md`) | 299.3 / 298.2 / 299.3 MHz |
+| station path (four receivers, forwarder, transmitters), clk_word_left, seeds 1 / 2 / 3 | 130.4 / 135.0 MHz, seeds 1 and 2 (`runs/link-units.md`) | 170.3 / 163.0 / 163.1 MHz |
 
 ```
 boundary_forwarder seed 1: Info: Max frequency for clock 'clk_word': 299.31 MHz (PASS at 181.82 MHz)
@@ -46,12 +47,25 @@ boundary_forwarder seed 2: Info: Max frequency for clock 'clk_word': 298.15 MHz 
 boundary_forwarder seed 3: Info: Max frequency for clock 'clk_word': 299.31 MHz (PASS at 181.82 MHz)
 ```
 
-The worst path in all three seeds is the drop counter's 16-bit saturating sum
-(`new_delayed` through the carry chain into `delayed`), about 3.3 ns. nextpnr
-does not time the unit's input ports out of context, so the decision from the
-receivers' unregistered word 0 is not in these figures. That path is one type
-and station decode, an 8-bit compare against the edge register and a priority
-pick of at most seven bits, where it was thirteen LUT levels in the routed B.
+Alone, the worst path in all three seeds is the drop counter's 16-bit
+saturating sum (`new_delayed` through the carry chain into `delayed`), about
+3.3 ns. nextpnr does not time the unit's input ports out of context, so the
+paths from the receivers' unregistered words are timed with the receivers in
+`timing_station_path` (`UNITS=timing_station_path`). There the worst path of
+seed 2 runs from a receiver's nibble register through its word rotation into
+the held frames' label check and the first held word register, 6.14 ns with
+4.66 ns of routing. The decision itself (type and station decode, an 8-bit
+compare against the edge register and a priority pick of at most seven bits)
+was thirteen LUT levels in the routed B and is not the worst path of any seed.
+
+```
+timing_station_path seed 1: ERROR: Max frequency for clock 'clk_word_left': 170.30 MHz (FAIL at 181.82 MHz)
+timing_station_path seed 2: ERROR: Max frequency for clock 'clk_word_left': 162.97 MHz (FAIL at 181.82 MHz)
+timing_station_path seed 3: ERROR: Max frequency for clock 'clk_word_left': 163.05 MHz (FAIL at 181.82 MHz)
+```
+
+The FAIL is against the 5.5 ns aim of these out-of-context runs; the word clock
+needs 8.33 ns.
 
 ## Lag
 
@@ -93,8 +107,8 @@ The receiver tests of the same folder were not run again.
 
 ## Not checked
 
-- The decision path from the receivers (`timing_station_path`) was not run
-  again, and B was not routed, so the left word clock in the full design is
-  not known.
+- B and A were not routed with the new forwarder, so the left word clock in
+  the full design is not known. The half-word launch into the transmitters
+  (`timing_station_edges`) was not run again.
 - Which parity the ODDRX2F takes on the device is assumed from the simulation
   model.
