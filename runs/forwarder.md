@@ -52,11 +52,13 @@ saturating sum (`new_delayed` through the carry chain into `delayed`), about
 3.3 ns. nextpnr does not time the unit's input ports out of context, so the
 paths from the receivers' unregistered words are timed with the receivers in
 `timing_station_path` (`UNITS=timing_station_path`). There the worst path of
-seed 2 runs from a receiver's nibble register through its word rotation into
-the held frames' label check and the first held word register, 6.14 ns with
-4.66 ns of routing. The decision itself (type and station decode, an 8-bit
-compare against the edge register and a priority pick of at most seven bits)
-was thirteen LUT levels in the routed B and is not the worst path of any seed.
+seeds 1 and 2 runs from a receiver's nibble register through its word rotation
+into the held frames' label check and the first held word register (5.87 and
+6.14 ns, 4.40 and 4.66 ns of it routing). In seed 3 it is the decision's
+arrival test into the register of the frames dropped (6.13 ns, 4.66 ns
+routing). The decision (type and station decode, an 8-bit compare against the
+edge register and a priority pick of at most seven bits) was thirteen LUT
+levels in the routed B.
 
 ```
 timing_station_path seed 1: ERROR: Max frequency for clock 'clk_word_left': 170.30 MHz (FAIL at 181.82 MHz)
