@@ -27,8 +27,15 @@ constexpr unsigned STATION = BUILDER_STATION;  // station link index, station mi
 constexpr int ENTRIES = 2 * W;
 constexpr int ENTRY_BITS = 23;
 constexpr int LAST_AGE = NEIGHBOR ? W + 2 : W;
+constexpr int SLOTS = NEIGHBOR ? W : 2;
 
-constexpr unsigned LATE = 1, EARLY = 2, OVERFLOW = 4, STATION_ERROR = 8;
+constexpr unsigned LATE = 1, EARLY = 2, OVERFLOW = 4, STATION_ERROR = 8, EDGE_LATE = 16;
+
+// Ownership window position of label offset k, slot s (slots 0 to W-1-k), or -1
+int owned_position(int k, unsigned s) {
+    if (static_cast<int>(s) > W - 1 - k) return -1;
+    return k * W - (k * (k - 1)) / 2 + static_cast<int>(s);
+}
 
 using Window = std::vector<uint32_t>;
 using mtf::FrameType;
@@ -73,6 +80,8 @@ class Bench {
 public:
     Bench() : dut_(new Vevent_builder) {
         dut_->clk = 0;
+        dut_->edge_left = 0x10;
+        dut_->edge_right = 0xF0;
         dut_->eval();
     }
     ~Bench() { dut_->final(); }
@@ -109,13 +118,13 @@ public:
             out.ownership.push_back(field(dut_->ownership_window, ENTRY_BITS * k, ENTRY_BITS));
         }
         out.pulses = (dut_->late ? LATE : 0) | (dut_->early ? EARLY : 0) | (dut_->overflow ? OVERFLOW : 0) |
-                     (dut_->station_error ? STATION_ERROR : 0);
+                     (dut_->station_error ? STATION_ERROR : 0) | (dut_->edge_late ? EDGE_LATE : 0);
         return out;
     }
 
     bool valid(unsigned label, unsigned slot) const {
-        const unsigned bits = slot ? dut_->rootp->event_builder__DOT__valid1 : dut_->rootp->event_builder__DOT__valid0;
-        return (bits >> (label & 15)) & 1u;
+        const uint64_t bits = static_cast<uint64_t>(dut_->rootp->event_builder__DOT__valid);
+        return slot < SLOTS && ((bits >> (16 * slot + (label & 15))) & 1u);
     }
 
     // Tick-1 inputs are never used by the builder, so they are random
@@ -504,7 +513,7 @@ bool t10(Bench& bench) {
         const Outputs out = c.crossing(n, frame, n == 8 ? OVERFLOW : 0);
         if (n == 7) c.expect_window(n, out.window, "main window of pass 4", {{2, a}, {3, b}});
         if (n == 8) c.expect_window(n, out.window, "main window of pass 5", {{0, a}, {1, b}});
-        if (n == 8) c.expect_window(n, out.ownership, "ownership window of pass 4", {{2, a}, {3, b}});
+        if (n == 8) c.expect_window(n, out.ownership, "ownership window of pass 4", {{2, a}});
         if (n == 9) c.expect_window(n, out.ownership, "ownership window of pass 5", {{0, a}, {1, b}});
         if (n != 7 && n != 8) c.expect_window(n, out.window, "main window", {});
         c.expect_owned(n, out.ownership, {});
@@ -512,7 +521,7 @@ bool t10(Bench& bench) {
     return c.report();
 }
 
-// T11: a station-2 neighbor segment lost to overflow (B)
+// T11: a station-2 neighbor segment at age W+2 in the third slot of its label (B)
 bool t11(Bench& bench) {
     Case c(bench, "T11");
     const uint64_t s = make_frame(FrameType::Seg1, 2, 5, 0xB01);
@@ -523,10 +532,10 @@ bool t11(Bench& bench) {
         if (n == 6) frame = s;
         if (n == 7) frame = t;
         if (n == 10) frame = u;
-        const Outputs out = c.crossing(n, frame, n == 10 ? OVERFLOW : 0);
+        const Outputs out = c.crossing(n, frame);
         if (n == 9) c.expect_window(n, out.window, "main window of pass 5", {{0, s}, {1, t}});
-        if (n == 10) c.expect_window(n, out.ownership, "ownership window of pass 5", {{0, s}, {1, t}});
-        if (n == 10) c.expect_owned(n, out.ownership, {{0, s}});
+        if (n == 10) c.expect_window(n, out.ownership, "ownership window of pass 5", {{0, s}, {1, t}, {2, u}});
+        if (n == 10) c.expect_owned(n, out.ownership, {{0, s}, {2, u}});
     }
     return c.report();
 }
@@ -567,10 +576,12 @@ bool t12(Bench& bench) {
             if (n == 8) c.expect_window(n, out.window, "main window of pass 5", {{0, g}, {1, h}});
             if (n == 9) c.expect_window(n, out.window, "main window of pass 6", {});
             if (n == 7) c.expect_window(n, out.ownership, "ownership window of pass 3", {});
-            if (n == 8) c.expect_window(n, out.ownership, "ownership window of pass 4", {{2, g}, {3, h}});
+            // The ownership window reads only slot 0 of its newer label, which is all that the
+            // link can fill by then, so h joins it in pass 5.
+            if (n == 8) c.expect_window(n, out.ownership, "ownership window of pass 4", {{2, g}});
             if (n == 9) c.expect_window(n, out.ownership, "ownership window of pass 5", {{0, g}, {1, h}});
             if (n == 10) c.expect_window(n, out.ownership, "ownership window of pass 6", {});
-            if (n == 8) c.expect_owned(n, out.ownership, {{3, h}});
+            if (n == 8) c.expect_owned(n, out.ownership, {});
             if (n == 9) c.expect_owned(n, out.ownership, {{1, h}});
             if (n == 9) c.expect_label(n, 5, true, true);
             if (n >= 10) c.expect_label(n, 5, false, false);
@@ -629,7 +640,7 @@ bool t14(Bench& bench) {
 
 // RANDOM TRAFFIC AGAINST THE MODEL
 struct Coverage {
-    long filed = 0, filed_at[8] = {}, late = 0, early = 0, overflow = 0, station_error = 0;
+    long filed = 0, filed_at[8] = {}, late = 0, early = 0, overflow = 0, station_error = 0, edge_late = 0;
     long reset_tick0 = 0, reset_tick1_write = 0, learning = 0, wraps = 0;
 };
 
@@ -694,13 +705,18 @@ private:
         return frame;
     }
 
-    Window expected_window(long first) const {
+    // Main and station windows take slots 0 and 1 of each label, the ownership window slots 0 to
+    // W-1-k of label offset k. An edge station-2 segment is left out of the window of its own slot.
+    Window expected_window(long first, long slot, bool ownership) const {
         Window window(ENTRIES, 0);
         for (int k = 0; k < W; ++k)
             for (const auto& segment : model_.read(first + k)) {
+                if (segment.edge && segment.received == slot) continue;
+                const int position = ownership ? owned_position(k, segment.slot)
+                                               : segment.slot < 2 ? 2 * k + static_cast<int>(segment.slot) : -1;
+                if (position < 0) continue;
                 const uint32_t phi = segment.phi, bend = static_cast<uint32_t>(segment.bend) & 31;
-                window[2 * k + segment.slot] = (1u << 22) | ((segment.station - 1) << 20) | (phi << 8) | (bend << 3) |
-                                               segment.quality;
+                window[position] = (1u << 22) | ((segment.station - 1) << 20) | (phi << 8) | (bend << 3) | segment.quality;
             }
         return window;
     }
@@ -717,12 +733,12 @@ private:
         if (!valid_failure_.empty()) return;
         for (unsigned age = 0; age < 16; ++age) {
             const unsigned label = static_cast<unsigned>((slot - age) & 15);
-            bool model_slot[2] = {false, false};
+            bool model_slot[3] = {false, false, false};
             if (age <= LAST_AGE)
                 for (const auto& segment : model_.read(slot - age)) model_slot[segment.slot] = true;
             else if (age == LAST_AGE + 1)
                 continue;  // cleared in tick 1 of this slot
-            for (unsigned s = 0; s < 2; ++s)
+            for (unsigned s = 0; s < 3; ++s)
                 if (bench_.valid(label, s) != model_slot[s]) {
                     char buffer[256];
                     std::snprintf(buffer, sizeof buffer, "crossing %ld: label %u (age %u) slot %u valid %d, model %d", n,
@@ -772,15 +788,16 @@ private:
             if (filing == mtf::Filing::Early) pulses = EARLY, ++coverage_.early;
             if (filing == mtf::Filing::Overflow) pulses = OVERFLOW, ++coverage_.overflow;
             if (filing == mtf::Filing::StationError) pulses = STATION_ERROR, ++coverage_.station_error;
+            if (filing == mtf::Filing::EdgeLate) pulses = EDGE_LATE, ++coverage_.edge_late;
             if (filed_now) {
                 const unsigned age = mtf::age_of(slot, mtf::frame_label(*frame));
                 if (age <= 7) ++coverage_.filed_at[age];
             }
             if (NEIGHBOR) {
-                window = expected_window(slot - W - 1);
-                ownership = expected_window(slot - W - 2);
+                window = expected_window(slot - W - 1, slot, false);
+                ownership = expected_window(slot - W - 2, slot, true);
             } else {
-                window = expected_window(slot - W);
+                window = expected_window(slot - W, slot, false);
             }
             model_.expire(slot);
         } else if (unlearned_left_ > 0) {
@@ -830,15 +847,17 @@ private:
         const Coverage& c = coverage_;
         std::printf("random: %ld crossings, %ld filed, by age", crossings, c.filed);
         for (int age = 0; age <= LAST_AGE; ++age) std::printf(" %ld", c.filed_at[age]);
-        std::printf(", late %ld, early %ld, overflow %ld, station error %ld, resets in tick 0 %ld, resets on a write %ld, "
-                    "learnings %ld, label wraps %ld\n",
-                    c.late, c.early, c.overflow, c.station_error, c.reset_tick0, c.reset_tick1_write, c.learning, c.wraps);
+        std::printf(", late %ld, edge late %ld, early %ld, overflow %ld, station error %ld, resets in tick 0 %ld, "
+                    "resets on a write %ld, learnings %ld, label wraps %ld\n",
+                    c.late, c.edge_late, c.early, c.overflow, c.station_error, c.reset_tick0, c.reset_tick1_write,
+                    c.learning, c.wraps);
         std::string coverage;
         for (int age = 0; age <= LAST_AGE; ++age)
             if (c.filed_at[age] == 0) coverage = "no segment filed at age " + std::to_string(age);
         if (!c.late || !c.early || !c.overflow || !c.reset_tick0 || !c.reset_tick1_write || c.wraps < 2)
             coverage = "a counter, reset or wrap class was never reached";
         if (!NEIGHBOR && !c.station_error) coverage = "no station error";
+        if (!NEIGHBOR && STATION == 1 && !c.edge_late) coverage = "no edge station-2 segment at age W";
         bool ok = verdict("random window", window_failure_);
         ok = verdict("random ownership window", ownership_failure_) && ok;
         ok = verdict("random pulses", pulse_failure_) && ok;
