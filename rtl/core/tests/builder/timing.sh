@@ -52,12 +52,14 @@ module crossing_unit #(
     input  wire [215:0]        rx_frame,
     input  wire [5:0]          rx_present,
     input  wire [5:0]          rx_crc_ok,
+    input  wire [7:0]          edge_left,
+    input  wire [7:0]          edge_right,
     output wire [3:0]          lc,
     output wire                lc_valid,
     output reg  [15:0]         cc,
     output wire [2*W*23-1:0]   link_window,
     output wire [2*W*23-1:0]   link_ownership,
-    output wire [3:0]          link_counts
+    output wire [4:0]          link_counts
 );
 
     localparam NE = 2*W;
@@ -67,7 +69,7 @@ module crossing_unit #(
     wire             clk_core = clk;
     wire [NE*EW-1:0] window [0:5];
     wire [NE*EW-1:0] ownership_window;
-    wire [5:0]       count_late, count_early, count_overflow, count_station_error;
+    wire [5:0]       count_late, count_early, count_overflow, count_station_error, edge_late;
 
 $SECTION
 
@@ -75,7 +77,7 @@ $INSTANCE
 
     assign link_window    = window[k];
     assign link_ownership = ownership_window;
-    assign link_counts    = {count_late[k], count_early[k], count_overflow[k], count_station_error[k]};
+    assign link_counts    = {edge_late[k], count_late[k], count_early[k], count_overflow[k], count_station_error[k]};
 
 endmodule
 EOF
@@ -83,7 +85,7 @@ EOF
 # Registered ports: timing against the aim, 9 ns unless AIM_MHZ is set
 python3 "$RTL/tests/timing_harness.py" --top crossing_unit --include "$RTL" --param W=$W --param LINK=$LINK \
     --output "$OUT/harness.v" "$RTL/event_builder.v" "$OUT/crossing_unit.v"
-yosys -q -l "$OUT/harness.log" -p "read_verilog $RTL/event_builder.v $OUT/crossing_unit.v $OUT/harness.v; synth_ecp5 -nowidelut -top crossing_unit_timing -json $OUT/harness.json; tee -q -o $OUT/harness.stat stat"
+yosys -q -l "$OUT/harness.log" -p "read_verilog $RTL/event_builder.v $RTL/track_finder.v $OUT/crossing_unit.v $OUT/harness.v; synth_ecp5 -nowidelut -top crossing_unit_timing -json $OUT/harness.json; tee -q -o $OUT/harness.stat stat"
 
 # The seeds run side by side.
 for SEED in $SEEDS; do

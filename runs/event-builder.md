@@ -36,3 +36,26 @@ The builder tests (`make -C rtl/core/tests/builder test`, 22 planted faults), `m
 - The full design was not placed or routed with this change, so the learning path of the whole core, where the counter drives all six builders, was not measured.
 - Hold was not reported.
 - The read labels have no reset and are first loaded in the crossing that teaches `LC`. A four-state run of the builder alone in Icarus shows the window valid bits unknown from the release of the core reset until the crossing after `LC` is taught. In hardware they read 0, because every valid bit is clear then.
+
+## Exact edge rule and three neighbor slots in B
+
+The station 2 builder now compares `φ[11:4]` with `EDGE_LEFT` and `EDGE_RIGHT`
+to keep an edge station-2 segment out of the bypass and to drop it at age `W`,
+and a neighbor builder of B keeps three slots per label. `timing.sh` also
+needed the edge registers and the `edge_late` pulse in its generated unit, and
+`track_finder.v` in its Yosys read, where `global_net` is defined. Same flow
+and 9 ns aim as above:
+
+| Builder | W | LUT4 | DPR16X4 | FF | Fmax, seeds 1 / 2 |
+|---|---|---|---|---|---|
+| station 2 (link 1) | 3 | 412 | 36 | 238 | 123.4 / 139.1 MHz |
+| neighbor (link 4) | 3 | 550 (466 before) | 54 (48) | 330 (289) | 133.7 / 131.6 MHz |
+
+```
+station2_B builder 412 LUT4 36 DPR16X4 238 FF, unit 430 LUT4 493 FF, Fmax 123.41 139.06 MHz
+neighbor_B builder 550 LUT4 54 DPR16X4 330 FF, unit 564 LUT4 643 FF, Fmax 133.74 MHz
+neighbor_B2 builder 550 LUT4 54 DPR16X4 330 FF, unit 564 LUT4 643 FF, Fmax 131.56 MHz
+```
+
+The A builders and the station builders other than station 2 were not timed
+again; their logic changed only in form.
