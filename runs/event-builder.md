@@ -57,5 +57,4 @@ neighbor_B builder 550 LUT4 54 DPR16X4 330 FF, unit 564 LUT4 643 FF, Fmax 133.74
 neighbor_B2 builder 550 LUT4 54 DPR16X4 330 FF, unit 564 LUT4 643 FF, Fmax 131.56 MHz
 ```
 
-The A builders and the station builders other than station 2 were not timed
-again; their logic changed only in form.
+The A builders and the other station builders were not timed again.
