@@ -35,8 +35,8 @@ Port                Dir    Width  Standard    Bank  Meaning
 
 Links carry one frame per crossing, three words of 4 bits per pair, most
 significant bit first. The forwarded neighbor frame of a station frame leaves
-67.0 ns after the station frame's first bit (specification, Boundary
-forwarder). The sorter and match frames of crossing ``X`` leave at a fixed time
+70.8 ns after the station frame's first bit when it is sent at once, and the
+neighbor receives it three slots later (specification, Boundary forwarder). The sorter and match frames of crossing ``X`` leave at a fixed time
 after the station frames of slot ``X``, measured by the testbench on every
 frame (see the README for the figure).
 
