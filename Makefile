@@ -63,10 +63,17 @@ faults:
 	python3 tools/faults.py run --check 'make fault-check FILE={file}'
 
 # A planted RTL fault must change the frames of the basic case, which the unplanted design
-# matches bit for bit; a constraint fault must fail the pin check.
+# matches bit for bit; a constraint fault must fail the pin check. An event builder fault
+# must also pass the builder's unit test, whose random traffic fills and overflows labels
+# far more often than the basic case.
 fault-check:
 	case "$(FILE)" in \
 	  *.lpf|flow/*) $(MAKE) -f flow/flow.mk pin-check ;; \
+	  rtl/core/event_builder.v) $(MAKE) lint && \
+	     $(MAKE) -C rtl/core/tests/builder run SEEDS=1 CROSSINGS=50000 BUILD=$(abspath $(TOP_BUILD))/builder_fault && \
+	     $(MAKE) -C tb test-basic VARIANT=A BUILD=$(abspath $(TOP_BUILD))/tb_fault && \
+	     grep -q "^PASS sorter frames equal the model" $(TOP_BUILD)/tb_fault/rtl_A_basic.log && \
+	     grep -q "^PASS match frames equal the model" $(TOP_BUILD)/tb_fault/rtl_A_basic.log ;; \
 	  *) $(MAKE) lint && $(MAKE) -C tb test-basic VARIANT=A BUILD=$(abspath $(TOP_BUILD))/tb_fault && \
 	     grep -q "^PASS sorter frames equal the model" $(TOP_BUILD)/tb_fault/rtl_A_basic.log && \
 	     grep -q "^PASS match frames equal the model" $(TOP_BUILD)/tb_fault/rtl_A_basic.log ;; \
