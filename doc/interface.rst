@@ -37,8 +37,9 @@ Port                Dir    Width  Standard    Bank  Meaning
 
 Links carry one frame per crossing, three words of 4 bits per pair, most
 significant bit first. The forwarded neighbor frame of a station frame leaves
-66.7 ns after the station frame's first bit (specification, Boundary
-forwarder). The sorter and match frames of crossing ``X`` leave at a fixed time
+70.8 ns after the station frame's first bit when it is sent at once, and the
+neighbor receives it three slots later (specification, Boundary forwarder).
+The sorter and match frames of crossing ``X`` leave at a fixed time
 after the station frames of slot ``X``, measured by the testbench on every
 frame (see the README for the figure).
 
@@ -259,10 +260,14 @@ j    Count               Domain        Links
 4    station errors      core          station links
 5    label errors        core          station links
 6    realignments        link          all
+7    edge late           core          1 (station link 2)
 7    forwarder drops     link left     4 left side, 5 right side
 ===  ==================  ============  ===================================
 
-A count that does not apply to a link reads 0.
+A count that does not apply to a link reads 0. Edge late counts the edge
+station-2 segments dropped at age ``W`` (specification, Acceptance), which are
+not counted as late. Forwarder drops counts the frames that the forwarder
+copied for that side and never sent.
 
 Spy buffer
 ----------
