@@ -24,6 +24,7 @@ const char* filing_name(Filing filing) {
     case Filing::NoSegment: return "no_segment";
     case Filing::StationError: return "station_error";
     case Filing::Late: return "late";
+    case Filing::EdgeLate: return "edge_late";
     case Filing::Early: return "early";
     case Filing::Overflow: return "overflow";
     default: return "other";
@@ -74,9 +75,10 @@ int main(int argc, char** argv) {
         CommitSchedule schedule;
         for (const auto& commit : file.commits) schedule.add(commit);
         std::vector<EventBuilder> builders;
-        for (int link = 0; link < kLinks; ++link) builders.emplace_back(variant, link);
+        for (int link = 0; link < kLinks; ++link) builders.emplace_back(variant, link, file.config);
         std::map<int64_t, Window> windows;
         std::map<int64_t, std::vector<Track>> kept;
+        std::map<int64_t, std::vector<Segment>> owned;
         std::map<int64_t, std::vector<Track>> contributions;
         int64_t latest_reset = 0;
         int mismatches = 0;
@@ -110,19 +112,20 @@ int main(int argc, char** argv) {
                 for (int s = 0; s < 4; ++s)
                     for (int offset = 0; offset < width; ++offset)
                         for (const auto& segment : builders[static_cast<size_t>(s)].read(station_pass + offset))
-                            window.local[static_cast<size_t>(s)].push_back(segment);
+                            if (!(segment.edge && segment.received == slot))
+                                window.local[static_cast<size_t>(s)].push_back(segment);
             }
             const int64_t main_pass = slot - width - 1;
             if (main_pass >= 0)
                 for (int side = 0; side < 2; ++side)
                     for (int offset = 0; offset < width; ++offset)
-                        for (const auto& segment : builders[static_cast<size_t>(kLeftLink + side)].read(main_pass + offset))
+                        for (const auto& segment : builders[static_cast<size_t>(kLeftLink + side)].read(main_pass + offset, 2))
                             windows[main_pass].neighbor[static_cast<size_t>(side)].push_back(segment);
             const int64_t pass = slot - width - 2;
             if (pass >= 0)
                 for (int side = 0; side < 2; ++side)
                     for (int offset = 0; offset < width; ++offset)
-                        for (const auto& segment : builders[static_cast<size_t>(kLeftLink + side)].read(pass + offset))
+                        for (const auto& segment : builders[static_cast<size_t>(kLeftLink + side)].read(pass + offset, static_cast<unsigned>(width - offset)))
                             if (segment.station == 2) windows[pass].ownership[static_cast<size_t>(side)].push_back(segment);
             for (auto& builder : builders) builder.expire(slot);
             if (pass < 0) continue;
@@ -132,7 +135,11 @@ int main(int argc, char** argv) {
             Window window = windows[pass];
             window.pass = pass;
             windows.erase(pass);
-            std::vector<Track> tracks = assemble(window, tables, variant);
+            for (int k = 1; k < width; ++k) {
+                if (pass - k + width < latest_reset) break;
+                for (const auto& segment : owned[pass - k]) window.owned_before.push_back(segment);
+            }
+            std::vector<Track> tracks = assemble(window, tables, variant, &owned[pass]);
             auto& pass_kept = kept[pass];
             for (size_t i = 0; i < tracks.size(); ++i) {
                 Track& track = tracks[i];
@@ -140,9 +147,11 @@ int main(int argc, char** argv) {
                 std::string verdict = "kept";
                 if (!track.has_crossing(pass)) {
                     verdict = "no_label";
+                } else if (track.owned_before) {
+                    verdict = "owned";
                 } else {
                     for (size_t j = 0; j < i && verdict == "kept"; ++j)
-                        if (tracks[j].shares_segment(track)) verdict = "duplicate";
+                        if (!tracks[j].owned_before && tracks[j].shares_segment(track)) verdict = "duplicate";
                     for (int k = 1; k < width && verdict == "kept"; ++k) {
                         if (pass - k < latest_reset || !kept.count(pass - k)) continue;
                         for (const auto& old : kept[pass - k])
@@ -158,6 +167,7 @@ int main(int argc, char** argv) {
                 }
             }
             kept.erase(pass - 4);
+            owned.erase(pass - 4);
 
             // The crossing of this pass has all its candidates now
             auto& candidates = contributions[pass];
@@ -189,7 +199,7 @@ int main(int argc, char** argv) {
         // Counters
         for (int link = 0; link < kLinks; ++link) {
             const LinkCounters& counters = run.counters.link[static_cast<size_t>(link)];
-            out << "counters " << link << " crc_errors " << counters.crc_errors << " late " << counters.late << " early "
+            out << "counters " << link << " crc_errors " << counters.crc_errors << " late " << counters.late << " edge_late " << counters.edge_late << " early "
                 << counters.early << " overflow " << counters.overflow << " station_errors " << counters.station_errors
                 << " label_errors " << counters.label_errors << " filed " << counters.filed << '\n';
         }

@@ -98,7 +98,8 @@ class Probe:
                     raise CaseError(f"{path}:{number}: unparsed probe line '{raw.strip()}'")
 
 
-COUNTER_INDEX = {"crc_errors": 0, "late": 1, "early": 2, "overflow": 3, "station_errors": 4, "label_errors": 5}
+COUNTER_INDEX = {"crc_errors": 0, "late": 1, "early": 2, "overflow": 3, "station_errors": 4, "label_errors": 5,
+                 "edge_late": 7}
 
 
 class Checks:
@@ -550,34 +551,47 @@ def main():
             age = (slot - station_label(frame)) % 16
             if not (high < left or high >= right) or age not in (window - 1, window):
                 continue
-            name, wanted = ("W", "late") if age == window else ("W-1", "filed")
+            name, wanted = ("W", "edge_late") if age == window else ("W-1", "filed")
             (seen[name] if outcome.get((slot, 1)) == wanted else wrong).append(slot)
         for name, needed in sorted(options["edge_station2"].items()):
-            checks.add(f"edge station-2 segment at age {name} {'dropped as late' if name == 'W' else 'filed'} "
+            checks.add(f"edge station-2 segment at age {name} {'dropped as edge late' if name == 'W' else 'filed'} "
                        f"by the model", len(seen[name]) >= needed and not wrong,
                        f"{len(seen[name])} segments, {needed} needed"
                        + (f", {len(wrong)} otherwise, first slot {wrong[0]}" if wrong else ""))
 
     # The board's frames equal the middle sector's model frames, so the model's count of sectors
-    # reporting each edge muon holds for the board in that ring.
+    # reporting each edge muon holds for the board in that ring. Muons with a segment that a
+    # forwarder held or dropped are a residual that the specification states, so only their
+    # double reports count here.
     if "edge_reports" in options:
         counts = {}
         try:
             with open(arguments.statistics) as handle:
-                edge = False
+                group = None
                 for line in handle:
-                    edge = edge or line.startswith("| Edge muons")
-                    found = re.match(r"\| (considered|reported by (\d) sectors?) \| (\d+) \|", line)
-                    if edge and found:
-                        counts[found.group(2) or "considered"] = int(found.group(3))
+                    found = re.match(r"\| (considered|no segment held|a segment held|of these, reported by (\d) "
+                                     r"sectors?)[^|]*\| (\d+) \|", line)
+                    if not found:
+                        continue
+                    if found.group(2) is None:
+                        group = found.group(1).split()[0]
+                        counts[group] = int(found.group(3))
+                    elif group in ("no", "a"):
+                        counts[f"{group} {found.group(2)}"] = int(found.group(3))
         except (OSError, TypeError):
             pass
-        edge_table = all(key in counts for key in ("considered", "0", "1", "2"))
-        checks.add("every edge muon reported by exactly one sector",
-                   edge_table and counts["considered"] >= options["edge_reports"] and counts["0"] == 0
-                   and counts["2"] == 0,
-                   f"{counts.get('considered')} edge muons, by none {counts.get('0')}, by one {counts.get('1')}, "
-                   f"by two {counts.get('2')}" if edge_table else "no edge table in the model statistics")
+        keys = ("considered", "no 0", "no 1", "no 2", "a 0", "a 1", "a 2")
+        if all(key in counts for key in keys):
+            checks.add("no edge muon reported by two sectors, none by no sector unless a forwarder held or "
+                       "dropped one of its segments",
+                       counts["considered"] >= options["edge_reports"] and counts["no 2"] == 0 and counts["a 2"] == 0
+                       and counts["no 0"] == 0,
+                       f"{counts['considered']} edge muons; with no segment held or dropped {counts['no']}: by none "
+                       f"{counts['no 0']}, by two {counts['no 2']}; with one held or dropped {counts['a']}: by none "
+                       f"{counts['a 0']}, by two {counts['a 2']}")
+        else:
+            checks.add("no edge muon reported by two sectors, none by no sector unless a forwarder held or "
+                       "dropped one of its segments", False, "no edge table in the model statistics")
 
     if probe and "counters" in options:
         for name in options["counters"]:

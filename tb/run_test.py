@@ -101,7 +101,8 @@ TESTS = {
     "edge_station2_age": {
         "case": "make edge_station2", "probe": True, "plusargs": ["+read_counters"],
         "checks": {"edge_station2": {"W-1": 4, "W": 4},
-                   "counters": ["crc_errors", "late", "early", "overflow", "station_errors", "label_errors"]},
+                   "counters": ["crc_errors", "late", "edge_late", "early", "overflow", "station_errors",
+                                "label_errors"]},
     },
     "edge_three_sector": {
         "case": "gen3 --seed 38 --crossings 2400 --preamble 32 --muon-rate 0.3 --edge-fraction 0.6",
