@@ -70,12 +70,19 @@ faults:
 # A planted RTL fault must change the frames of the basic case, which the unplanted design
 # matches bit for bit; a constraint fault must fail the pin check. An event builder fault
 # must also pass the builder's unit test, whose random traffic fills and overflows labels
-# far more often than the basic case.
+# far more often than the basic case. The held picks of the selection exist in B only, so a
+# selection fault must also leave the B held-pick case equal to the model.
 fault-check:
 	case "$(FILE)" in \
 	  *.lpf|flow/*) $(MAKE) -f flow/flow.mk pin-check ;; \
 	  rtl/core/event_builder.v) $(MAKE) lint && \
 	     $(MAKE) -C rtl/core/tests/builder run SEEDS=1 CROSSINGS=50000 BUILD=$(abspath $(TOP_BUILD))/builder_fault && \
+	     $(MAKE) -C tb test-basic VARIANT=A BUILD=$(abspath $(TOP_BUILD))/tb_fault && \
+	     grep -q "^PASS sorter frames equal the model" $(TOP_BUILD)/tb_fault/rtl_A_basic.log && \
+	     grep -q "^PASS match frames equal the model" $(TOP_BUILD)/tb_fault/rtl_A_basic.log ;; \
+	  rtl/core/track_selection.v) $(MAKE) lint && \
+	     $(MAKE) -C tb test-b_held_picks VARIANT=B BUILD=$(abspath $(TOP_BUILD))/tb_fault_B && \
+	     grep -q "^TEST b_held_picks_B_seed1 PASS" $(TOP_BUILD)/tb_fault_B/rtl_B_b_held_picks.log && \
 	     $(MAKE) -C tb test-basic VARIANT=A BUILD=$(abspath $(TOP_BUILD))/tb_fault && \
 	     grep -q "^PASS sorter frames equal the model" $(TOP_BUILD)/tb_fault/rtl_A_basic.log && \
 	     grep -q "^PASS match frames equal the model" $(TOP_BUILD)/tb_fault/rtl_A_basic.log ;; \

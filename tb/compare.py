@@ -478,12 +478,23 @@ def main():
 
     if probe and "held_picks" in options:
         for offset, needed in sorted(options["held_picks"].items()):
+            if offset == "pair":
+                continue
             reached = [x for x in complete if probe.sent.get(x) and probe.sent[x][0][:2] == (x - int(offset), int(offset))]
             equal = [x for x in reached if frames_equal(x)]
             checks.add(f"best candidate held from pass X-{offset}, frames equal the model",
                        len(reached) >= needed and len(equal) == len(reached),
                        f"{len(reached)} crossings reach it, {needed} needed, {len(equal)} equal"
                        + (f", first {reached[0]}" if reached else ""))
+
+    # Two held picks of one class ahead of a track of the frame's own pass, which must still be sent third
+    if probe and options.get("held_picks", {}).get("pair"):
+        reached = [x for x in complete if len(probe.sent.get(x, [])) == 3 and probe.sent[x][0][1] > 0
+                   and probe.sent[x][1][1] == probe.sent[x][0][1] and probe.sent[x][2][:2] == (x, 0)]
+        equal = [x for x in reached if frames_equal(x)]
+        checks.add("two held picks of one class before a track of the frame's own pass, frames equal the model",
+                   len(reached) >= options["held_picks"]["pair"] and len(equal) == len(reached),
+                   f"{len(reached)} crossings reach it, {options['held_picks']['pair']} needed, {len(equal)} equal")
 
     if probe and "cancelled_best" in options:
         reached = []

@@ -179,7 +179,7 @@ def held_picks(variant):
     case = Directed(variant, "Best candidates of a crossing taken from held picks of earlier passes.")
     instances = []
     y = 40
-    for kind in ("class1", "class2", "both", "class1_three", "class2_three", "both"):
+    for kind in ("class1", "class2", "both", "class1_three", "class2_three", "both", "two_class1", "two_class2"):
         base = 400 + 420 * (len(instances) % 8)
         if kind in ("class1", "both"):
             # four stations, labels Y-1, Y, Y, Y: offset 1 in pass Y-1
@@ -203,6 +203,19 @@ def held_picks(variant):
             case.segment(1, y - 2, base - 5, bend=0, quality=6)
             case.segment(2, y, base, bend=-1, quality=6)
             case.segment(4, y, base + 4, bend=3, quality=6)
+        if kind in ("two_class1", "two_class2"):
+            # two held picks of one class ahead of a track of the frame's own pass
+            first = y - 1 if kind == "two_class1" else y - 2
+            for shift, quality in ((0, 7), (60, 6)):
+                case.segment(1, first, base + shift + 2, bend=0, quality=quality)
+                case.segment(2, y, base + shift, bend=-1, quality=quality)
+                case.segment(3, y, base + shift + 4, bend=0, quality=quality)
+                case.segment(4, y, base + shift - 3, bend=3, quality=quality)
+            case.segment(1, y, base + 242, bend=0, quality=4)
+            case.segment(3, y + 1, base + 246, bend=0, quality=4)
+            instances.append(y)
+            y += 32
+            continue
         # own pass: two-station tracks on anchors 2@Y+1 and 2@Y+2 and a type-3 track
         own = base + 240
         case.segment(1, y, own + 2, bend=0, quality=4)

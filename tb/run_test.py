@@ -89,7 +89,7 @@ TESTS = {
     },
     "b_held_picks": {
         "variants": ["B"], "case": "make held_picks", "probe": True,
-        "checks": {"held_picks": {"1": 4, "2": 2}},
+        "checks": {"held_picks": {"1": 5, "2": 3, "pair": 2}},
     },
     "cancelled_best": {
         "case": "make cancelled_best", "probe": True, "checks": {"cancelled_best": 6},
