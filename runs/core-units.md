@@ -176,6 +176,8 @@ Info: 2.41 ns logic, 7.20 ns routing
 
 Before the change the builder's worst path was the same tick with three LUT levels after the subtraction (9.75 ns in B, seed 1), and the filter's ran from the registered kept set through the history into the dead register (7.96 ns in B, seed 1).
 
+`make test` in `rtl/core/tests` (24 seeds of 500 passes per variant against the model, the directed cases and the four-state run) passes at dde3d4e, as do `make -C tb ci` for A and B and `make lint`. The track finder testbench was also built once with each of two faults planted in the new logic, and failed on both: with the history bit forced to zero (9 mismatches in the history case) and with one absent code for every track (506 mismatches in random seed 1, B, `--seeds 4 --passes 200`).
+
 Not met and not checked:
 
 - The builder misses the 9.3 ns aim in B on all three seeds (9.60 to 9.82 ns) and in A on seed 2 (9.43 ns), in the P3 tick. Before the change B missed it on all three seeds as well (9.65 to 10.05 ns). About 7.2 ns of the 9.6 ns are routing, from a choice register to its fetch and from the fetch to the subtraction. The fetch takes four LUT levels in the builder, although the same 18-way one-hot multiplexer synthesized alone maps to three (`ltp -noff` after `synth_ecp5 -nowidelut`). A separate copy of the choice registers for the history, tried to let the fetch copy sit beside its multiplexers, gave 100.7 MHz on seed 1 and was dropped.
