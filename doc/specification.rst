@@ -803,7 +803,7 @@ frame of age ``a`` sent at once arrives at age ``a+3``, so only ages up to
 ``W-2`` reach it, and a frame that the forwarder holds or drops arrives later or
 not at all. These partners are not part of the ownership rule, but an edge
 muon whose owner has no other partner is then reported by no board. The
-model counts such muons apart (see `Generated traffic`_).
+model states how often (see `Generated traffic`_).
 
 Tables and commits
 ==================
