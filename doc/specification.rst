@@ -745,7 +745,7 @@ first bit of the station frame at the nominal phase           0
 word 0 at the receiver's register input                      33.3
 decision registered                                          41.7
 word 0 launched on the falling edge                          45.8
-word 0 taken by the serializer on the right word clock       50.0
+word 0 taken by the serializer's word-clock edge             50.0
 first bit at the neighbor link output pins                   70.8
 ===========================================================  ==========
 
