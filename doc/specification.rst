@@ -765,19 +765,18 @@ delivers a frame in slot ``r+3`` when its first bit arrives between 11.9 ns
 before and 13.0 ns after that slot's nominal phase, 75.0 ns after the station
 frame's first bit.
 
-=============================================================  =========  ==========
-Step                                                           ns         Source
-=============================================================  =========  ==========
-first bit at this board's neighbor output pins                 70.8       design and
-                                                                          cell model
-cable                                                          up to 15.0 assumed
-crossing phase of the neighbor board against this one          ±1.0       assumed
+=============================================================  ==========  ====================
+Step                                                           ns          Source
+=============================================================  ==========  ====================
+first bit at this board's neighbor output pins                 70.8        design and cell model
+cable                                                          up to 15.0  assumed
+crossing phase of the neighbor board against this one          ±1.0        assumed
 first bit at the neighbor's pins, latest                       86.8
-neighbor receiver, latest first bit for slot ``r+3``           88.0       design
+neighbor receiver, latest first bit for slot ``r+3``           88.0        design
 margin                                                         1.2
 first bit at the neighbor's pins, earliest                     69.8
-neighbor receiver, earliest first bit for slot ``r+3``         63.1       design
-=============================================================  =========  ==========
+neighbor receiver, earliest first bit for slot ``r+3``         63.1        design
+=============================================================  ==========  ====================
 
 The neighbor's deserializer, CRC check and hand-over then file the frame in
 slot ``r+3`` as for any received frame. A cable of more than 16.2 ns, less the
