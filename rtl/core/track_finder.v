@@ -59,8 +59,9 @@ module track_finder #(
     genvar k, s;
 
     // STAGE STROBES
-    // Each strobe enables a few thousand registers across the core, so it runs on a
-    // global line rather than on general routing.
+    // Each strobe to P5 enables a few thousand registers across the core, so it runs on a
+    // global line rather than on general routing. The P6 strobe enables only the P7
+    // registers of the selection and stays on general routing.
     reg  [6:1] stage;
     wire [6:0] strobe;
 
@@ -73,10 +74,12 @@ module track_finder #(
     global_net pass_buffer (.source(pass_strobe), .line(strobe[0]));
 
     generate
-        for (k = 1; k < 7; k = k + 1) begin : strobe_line
+        for (k = 1; k < 6; k = k + 1) begin : strobe_line
             global_net buffer (.source(stage[k]), .line(strobe[k]));
         end
     endgenerate
+
+    assign strobe[6] = stage[6];
 
     // CANDIDATE ORIGINS
     // The origin bits of each entry follow from its position, so they are forced to
