@@ -569,9 +569,9 @@ P6     fit results of every track
 P7     fitted φ and η of the three sent candidates, held through P8
 =====  ========================================================================
 
-The choice in the P4 tick moves only one-hot slot selects and the 17 rank
-fields of the record (Δφ12, Δφ23, mode, sign), to which the η region and the
-parity are added. The registered slot selects pick the fitted values of the
+The choice in the P4 tick moves only one-hot slot selects and the 17 bits of
+rank fields of the record (Δφ12, Δφ23, mode, sign), to which the η region and
+the parity are added. The registered slot selects pick the fitted values of the
 chosen tracks in the P6 tick.
 
 Fits and their resources
@@ -604,8 +604,9 @@ of pass ``X-2`` join the choice of crossing ``X``. A held pick keeps its key,
 its rank fields and its fitted values, which are taken from the fit results of
 its own pass before the next pass overwrites them. The held picks are compared
 with the tracks of pass ``X`` and with each other in the P3 tick. Because
-their mutual order is then known, only the three best of them can take a slot,
-and they are merged into three candidates before the P4 tick. The choice of
+their mutual order is then known, only the three best of them can take a slot.
+Their positions are registered at P4, and they are merged into three
+candidates from registers in the P4 tick, beside the cancellation. The choice of
 crossing ``X`` therefore ranks the ``4W`` tracks of the pass and three held
 picks. At equal key a track of pass ``X`` comes before a held pick, and a
 class-1 pick before a class-2 pick.

@@ -109,6 +109,8 @@ The fit set is written at the edge that ends the P4 tick of the last pass with t
 | `track_finder`, A | 9,012 | 3,648 | 16,308 | 4,643 | 22 | 70.4 |
 | `track_finder`, B, before | 20,422 | 10,981 | 42,384 | 13,842 | 33 | 80.0 |
 | `track_finder`, B | 27,304 | 8,172 | 43,648 | 8,494 | 33 | not routed |
+| `track_finder`, A, eight fits | 11,965 | 4,128 | 20,221 | 5,305 | 54 | router aborted |
+| `track_finder`, B, twelve fits | 27,864 | 8,652 | 45,168 | 9,709 | 81 | not run |
 
 The B counts are those of the run before the last two changes below (class-2 trims and the falling-edge lookup), which the whole design synthesis includes. The B route was stopped after 44 minutes with 93,518 wires still overused, so B has no whole-finder timing.
 
@@ -125,6 +127,16 @@ ERROR: Max frequency for clock 'clk': 70.35 MHz (FAIL at 80.00 MHz)
 ```
 
 The path has eight LUT levels and three long routes. Each slot select drives the 102 bits of the pick, and each kept bit drives the rank count of every candidate, so the tick is dominated by routing across the multiplexer.
+
+With the fits ahead of the choice, the whole A finder was placed four times (`unit_timing.sh track_finder_A track_finder 'VARIANT="A"'` on seed 1, and `nextpnr-ecp5 --placer heap` on the same harness), and nextpnr-ecp5 aborted each time when router1 set up its queue:
+
+```
+Info: Setting up routing queue.
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: it->second.pip != PipId() (/.in/nextpnr/common/route/router1.cc:445)
+```
+
+It aborted with the stage strobes on global lines driving the clock enables of the fits' DP16KD and MULT18X18D, again after the fits took their strobes from fabric registers, and again with six global strobes instead of seven. router2 on the last netlist ends with `Failed to route arc 4.0 of net 'unit.strobe[5]', from X0/Y0/G_CLKO_TDCC2 to X26/Y25/A5_SLICE`, a LUT input fed from a global line. Out of context the DCCA sit in the edge DCC sites, and the global strobes of both the old and the new finder feed some LUT inputs (60 to 70 on the P2 strobe, 20 on the P5 strobe), because yosys folds a strobe into logic where an enable meets a reset.
 
 ## Whole design
 
@@ -160,6 +172,6 @@ The lane sharing of the previous builder served a type-2 track in the P2 tick st
 
 ## Not met and not checked
 
-- The P4 tick does not close at 80 MHz in the whole A run (14.2 ns). The fits need their inputs at P5 so that word 0 of the sorter frame, sampled at the end of word phase 2 one crossing after P5, gets their results from P7. With the rank part at P6 instead, the first sorter bit lands at 279.2 ns in A and 304.2 ns in B, above both limits, so the P6 fallback does not meet the latency either.
-- B has no whole-finder timing, and A and B were routed on seed 1 only as whole finders.
-- The fit units, the event builders and the shell were not rerouted with the new core.
+- The whole finder with the fits ahead of the choice has no routed timing: nextpnr aborts in router1 and router2 fails on a LUT input fed from a global strobe (see Whole finder). The P4 tick of the choice is therefore timed only out of context, where the kept bits come from a register, so the two LUT levels of the cancellation are not in it.
+- The last whole A run (14.2 ns in the P4 tick) predates this change, and B has no whole-finder timing.
+- The event builders and the shell were not rerouted with the new core, and the whole design was not synthesized with it.
