@@ -281,8 +281,8 @@ module track_finder #(
     wire [10*NT-1:0] fit_eta;
 
     // The fits take the P3 to P5 strobes from fabric registers that repeat the stage
-    // registers, because these strobes reach the clock enables of block RAMs and
-    // multipliers, and nextpnr's router aborted with global lines on those pins.
+    // registers, so that no global line has to reach the clock enables of block RAMs
+    // and multipliers.
     reg [5:3] fit_stage;
 
     always @(posedge clk)

@@ -136,7 +136,7 @@ terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
   what():  Assertion failure: it->second.pip != PipId() (/.in/nextpnr/common/route/router1.cc:445)
 ```
 
-It aborted with the stage strobes on global lines driving the clock enables of the fits' DP16KD and MULT18X18D, again after the fits took their strobes from fabric registers, and again with six global strobes instead of seven. router2 on the last netlist ends with `Failed to route arc 4.0 of net 'unit.strobe[5]', from X0/Y0/G_CLKO_TDCC2 to X26/Y25/A5_SLICE`, a LUT input fed from a global line. Out of context the DCCA sit in the edge DCC sites, and the global strobes of both the old and the new finder feed some LUT inputs (60 to 70 on the P2 strobe, 20 on the P5 strobe), because yosys folds a strobe into logic where an enable meets a reset.
+It aborted with the stage strobes on global lines driving the clock enables of the fits' DP16KD and MULT18X18D, again after the fits took their strobes from fabric registers, and again with six global strobes instead of seven. The finder of `c70217d`, without the fits, aborts in the same way with the same harness and `--placer heap`, so the abort does not come from this change. router2 on the last netlist ends with `Failed to route arc 4.0 of net 'unit.strobe[5]', from X0/Y0/G_CLKO_TDCC2 to X26/Y25/A5_SLICE`, a LUT input fed from a global line. Out of context the DCCA sit in the edge DCC sites, and the global strobes of both the old and the new finder feed some LUT inputs (60 to 70 on the P2 strobe, 20 on the P5 strobe), because yosys folds a strobe into logic where an enable meets a reset.
 
 ## Whole design
 
@@ -172,6 +172,6 @@ The lane sharing of the previous builder served a type-2 track in the P2 tick st
 
 ## Not met and not checked
 
-- The whole finder with the fits ahead of the choice has no routed timing: nextpnr aborts in router1 and router2 fails on a LUT input fed from a global strobe (see Whole finder). The P4 tick of the choice is therefore timed only out of context, where the kept bits come from a register, so the two LUT levels of the cancellation are not in it.
+- The whole finder has no routed timing out of context, with or without this change: nextpnr aborts in router1, and router2 fails on a LUT input fed from a global strobe (see Whole finder). Whether the full flow, where the DCCA sit in the central DCC sites, meets the same abort was not checked. The P4 tick of the choice is therefore timed only out of context, where the kept bits come from a register, so the two LUT levels of the cancellation are not in it.
 - The last whole A run (14.2 ns in the P4 tick) predates this change, and B has no whole-finder timing.
 - The event builders and the shell were not rerouted with the new core, and the whole design was not synthesized with it.
