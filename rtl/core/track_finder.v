@@ -381,8 +381,14 @@ module global_net (
     output wire line
 );
 
+// Out of context nextpnr aborts in routing with these DCCA, so the unit timing runs of the
+// whole finder define MTF_FABRIC_STROBES and time the strobes on general routing.
 `ifdef SYNTHESIS
+`ifndef MTF_FABRIC_STROBES
     DCCA buffer (.CLKI(source), .CE(1'b1), .CLKO(line));
+`else
+    assign line = source;
+`endif
 `else
     assign line = source;
 `endif

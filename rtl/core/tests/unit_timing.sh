@@ -14,6 +14,12 @@ SOURCES="$RTL/track_finder.v $RTL/extrapolation_unit.v $RTL/track_builder.v $RTL
 export TMPDIR=/tmp
 mkdir -p "$OUT"
 
+# The whole finder keeps its strobes on general routing (see global_net).
+DEFINES=""
+if [ "$TOP" = track_finder ]; then
+    DEFINES="-DMTF_FABRIC_STROBES"
+fi
+
 CHPARAM=""
 HARNESS_PARAMS=""
 for PARAM in "$@"; do
@@ -26,7 +32,7 @@ yosys -q -l "$OUT/unit.log" -p "read_verilog -I$RTL $SOURCES; $CHPARAM synth_ecp
 
 # Registered ports: timing
 python3 "$HERE/timing_harness.py" --top "$TOP" --include "$RTL" $HARNESS_PARAMS --output "$OUT/harness.v" $SOURCES
-yosys -q -l "$OUT/harness.log" -p "read_verilog -I$RTL $SOURCES $OUT/harness.v; synth_ecp5 -nowidelut -top ${TOP}_timing -json $OUT/harness.json"
+yosys -q -l "$OUT/harness.log" -p "read_verilog -I$RTL $DEFINES $SOURCES $OUT/harness.v; synth_ecp5 -nowidelut -top ${TOP}_timing -json $OUT/harness.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq "$FREQ" --seed "$SEED" \
     --json "$OUT/harness.json" --report "$OUT/report.json" > "$OUT/nextpnr.log" 2>&1
 
