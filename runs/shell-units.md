@@ -78,6 +78,8 @@ a chip enable driven from the fabric), each of which must fail.
 build/B/packed.json: 0 faults
 ```
 
+Both variants pass at 82235b4 (`make pack-A pack-B`), and so do the four planted faults.
+
 The 22 unused read bits are data bits 7 to 17 of both SRAMs, which only table writes use.
 
 ## Spy buffer
@@ -96,39 +98,64 @@ one word cycle later.
 | before, alone (`synth_ecp5 -nowidelut`) | 716 | 727 | 12 | 35 |
 | after, alone | 382 | 301 | 12 | 46 |
 | before, packed B (TRELLIS_COMB, TRELLIS_FF under `spy.`) | 721 | 723 | | 35 |
-| after, packed A | 414 | 297 | | 46 |
+| after, packed A at 73720c9 | 414 | 297 | | 46 |
+| after, packed B at 82235b4 | 415 | 297 | | 46 |
 
 The before figures in the design come from a packed B whose `spy_buffer.v` and
-`mtf_top.v` equal those of c70217d. The 11 more block RAMs are the price of one bank,
+`mtf_top.v` equal those of c70217d. That B packed into 62,029 LUT sites and 69 block
+RAMs, and B at 82235b4 packs into 61,410 LUT sites (73.4 %) and 80 block RAMs. The 11 more block RAMs are the price of one bank,
 because 1,536 entries do not fill 2048 x 9 blocks.
 
 ## Place and route of A
 
-`make pack-A` and `make -f flow/flow.mk pnr VARIANT=A` at e3b6797 (the first version of
-these units, before the half-cycle paths were cut), static placer, seed 1, router1 in
-1,009 s:
+`make pack-A` and `make -f flow/flow.mk pnr VARIANT=A`, static placer, seed 1, router1.
+e3b6797 is the first version of these units, 73720c9 cuts the half-cycle paths that the
+out-of-context runs showed.
+
+| Clock | a60d319 (`runs/pnr-A.md`) | e3b6797 | 73720c9 |
+|---|---:|---:|---:|
+| clk_word_left, 120 MHz | 75.1 | 103.1 | 92.9 |
+| clk_word_right, 120 MHz | 105.2 | 68.3 | 77.6 |
+| clk_core, 80 MHz | 73.9 | 70.5 | 73.1 |
+| clk_ctrl, 50 MHz | 96.9 | 95.9 | 96.7 |
+| router1 | 1,292 s | 1,009 s | 1,089 s |
+| LUT sites | 37,643 (45.0 %) | 37,284 (44.6 %) | 37,317 (44.6 %) |
+| block RAMs | 58 | 69 | 69 |
+| crossing pairs over their windows | 2 of 16 | 0 of 16 | 0 of 16 |
+| hold violations | 0 | 0 | 0 |
 
 ```
-Warning: Max frequency for clock       '$glbnet$clk_word_left': 103.08 MHz (FAIL at 120.02 MHz)
-Warning: Max frequency for clock      '$glbnet$clk_word_right': 68.29 MHz (FAIL at 120.02 MHz)
-Warning: Max frequency for clock            '$glbnet$clk_core': 70.48 MHz (FAIL at 80.00 MHz)
-Info: Max frequency for clock            '$glbnet$clk_ctrl': 95.85 MHz (PASS at 50.00 MHz)
+Warning: Max frequency for clock       '$glbnet$clk_word_left': 92.89 MHz (FAIL at 120.02 MHz)
+Warning: Max frequency for clock      '$glbnet$clk_word_right': 77.59 MHz (FAIL at 120.02 MHz)
+Warning: Max frequency for clock            '$glbnet$clk_core': 73.10 MHz (FAIL at 80.00 MHz)
+Info: Max frequency for clock            '$glbnet$clk_ctrl': 96.73 MHz (PASS at 50.00 MHz)
 ```
 
-| Clock | a60d319 (`runs/pnr-A.md`) | e3b6797 | Worst path at e3b6797 |
-|---|---:|---:|---|
-| clk_word_left | 75.1 MHz | 103.1 MHz | station deserializer through the forwarder's arrival and eligibility logic into `select_arrival`, 9.70 ns |
-| clk_word_right | 105.2 MHz | 68.3 MHz | captured record valid (placed at X69/Y55) through three LUTs to SRAM A's chip enable at X110/Y0, 7.32 ns in half a word period |
-| clk_core | 73.9 MHz | 70.5 MHz | ownership bit to the slot-0 pick register, 14.19 ns |
+The SRAM A read data no longer crosses the device, and the left word clock lost that
+worst path. Each word clock is now set by a half-cycle path, whose delay counts twice:
 
-The SRAM A read data no longer crosses the device: the left word clock lost its worst path
-and is now set by the forwarder. The right word clock was set by a half-cycle path that
-the following commit cuts to one LUT. With `flow/xclock_check.py` (which now leaves the two
-edges of one clock to that clock's own constraint) every one of the 16 crossing pairs is
-inside its window, among them core to left word 0.92 ns of 3.17 ns, core to the falling
-left word edge 2.48 ns of 7.33 ns and core to the falling right word edge 3.30 ns of
-7.33 ns. `flow/hold_check.py`: 0 hold violations. The design used 37,284 LUT sites (44.6 %)
-and 69 block RAMs.
+| Run | Clock | Worst path | Delay |
+|---|---|---|---:|
+| e3b6797 | clk_word_left | station deserializer through the forwarder's arrival and eligibility logic into `select_arrival` (full cycle) | 9.70 ns |
+| e3b6797 | clk_word_right | captured record valid at X69/Y55 through three LUTs to SRAM A's chip-enable pad register at X110/Y0 | 7.32 ns |
+| 73720c9 | clk_word_left | forwarder's `select_arrival` to the neighbor transmitter's falling-edge launch register at X3/Y59 | 5.38 ns |
+| 73720c9 | clk_word_right | captured record valid at X64/Y17 through three LUTs to SRAM A's chip-enable pad register | 6.44 ns |
+
+The record valid bit of the two SRAM ports was one register after synthesis, shared by
+both ports' chip enables and placed between them, and the shared first LUT made the path
+three LUTs deep. 82235b4 keeps a copy per port. The neighbor transmitters still launch each
+word on the falling left word edge, which was the strobe to the right serializers. Their
+serializers now run on the left clocks, so the launch has half a word period where a
+rising-edge load would have a whole one at the same latency.
+
+`flow/xclock_check.py` now leaves the two edges of one clock to that clock's own
+constraint; before, it took the half-cycle path of the right word clock for an unknown
+clock pair. At 73720c9 every one of the 16 crossing pairs is inside its window, among them
+core to left word 1.18 ns of 3.17 ns (the word phase toggle), core to the falling left word
+edge 2.03 ns of 7.33 ns, core to the falling right word edge 2.80 ns of 7.33 ns and right
+to left word 2.46 ns of 7.33 ns (the spy buffer's right-side frames). The control to left
+word pair is at 6.52 ns of 7.33 ns, from the register bus's `edge_left` value into the
+forwarder, with no synchronizer.
 
 ## Not checked
 
