@@ -110,26 +110,28 @@ because 1,536 entries do not fill 2048 x 9 blocks.
 
 `make pack-A` and `make -f flow/flow.mk pnr VARIANT=A`, static placer, seed 1, router1.
 e3b6797 is the first version of these units, 73720c9 cuts the half-cycle paths that the
-out-of-context runs showed.
+out-of-context runs showed, and 82235b4 keeps one record valid register per SRAM port.
 
-| Clock | a60d319 (`runs/pnr-A.md`) | e3b6797 | 73720c9 |
-|---|---:|---:|---:|
-| clk_word_left, 120 MHz | 75.1 | 103.1 | 92.9 |
-| clk_word_right, 120 MHz | 105.2 | 68.3 | 77.6 |
-| clk_core, 80 MHz | 73.9 | 70.5 | 73.1 |
-| clk_ctrl, 50 MHz | 96.9 | 95.9 | 96.7 |
-| router1 | 1,292 s | 1,009 s | 1,089 s |
-| LUT sites | 37,643 (45.0 %) | 37,284 (44.6 %) | 37,317 (44.6 %) |
-| block RAMs | 58 | 69 | 69 |
-| crossing pairs over their windows | 2 of 16 | 0 of 16 | 0 of 16 |
-| hold violations | 0 | 0 | 0 |
+| Clock | a60d319 (`runs/pnr-A.md`) | e3b6797 | 73720c9 | 82235b4 |
+|---|---:|---:|---:|---:|
+| clk_word_left, 120 MHz | 75.1 | 103.1 | 92.9 | 95.4 |
+| clk_word_right, 120 MHz | 105.2 | 68.3 | 77.6 | 91.7 |
+| clk_core, 80 MHz | 73.9 | 70.5 | 73.1 | 78.4 |
+| clk_ctrl, 50 MHz | 96.9 | 95.9 | 96.7 | 103.5 |
+| router1 | 1,292 s | 1,009 s | 1,089 s | 1,078 s |
+| LUT sites | 37,643 (45.0 %) | 37,284 (44.6 %) | 37,317 (44.6 %) | 37,229 (44.5 %) |
+| block RAMs | 58 | 69 | 69 | 69 |
+| crossing pairs over their windows | 2 of 16 | 0 of 16 | 0 of 16 | 0 of 16 |
+| hold violations | 0 | 0 | 0 | 0 |
 
 ```
-Warning: Max frequency for clock       '$glbnet$clk_word_left': 92.89 MHz (FAIL at 120.02 MHz)
-Warning: Max frequency for clock      '$glbnet$clk_word_right': 77.59 MHz (FAIL at 120.02 MHz)
-Warning: Max frequency for clock            '$glbnet$clk_core': 73.10 MHz (FAIL at 80.00 MHz)
-Info: Max frequency for clock            '$glbnet$clk_ctrl': 96.73 MHz (PASS at 50.00 MHz)
+Warning: Max frequency for clock       '$glbnet$clk_word_left': 95.36 MHz (FAIL at 120.02 MHz)
+Warning: Max frequency for clock      '$glbnet$clk_word_right': 91.66 MHz (FAIL at 120.02 MHz)
+Warning: Max frequency for clock            '$glbnet$clk_core': 78.41 MHz (FAIL at 80.00 MHz)
+Info: Max frequency for clock            '$glbnet$clk_ctrl': 103.50 MHz (PASS at 50.00 MHz)
 ```
+
+The core is not changed on this branch, so its figures show placement noise.
 
 The SRAM A read data no longer crosses the device, and the left word clock lost that
 worst path. Each word clock is now set by a half-cycle path, whose delay counts twice:
@@ -140,11 +142,19 @@ worst path. Each word clock is now set by a half-cycle path, whose delay counts 
 | e3b6797 | clk_word_right | captured record valid at X69/Y55 through three LUTs to SRAM A's chip-enable pad register at X110/Y0 | 7.32 ns |
 | 73720c9 | clk_word_left | forwarder's `select_arrival` to the neighbor transmitter's falling-edge launch register at X3/Y59 | 5.38 ns |
 | 73720c9 | clk_word_right | captured record valid at X64/Y17 through three LUTs to SRAM A's chip-enable pad register | 6.44 ns |
+| 82235b4 | clk_word_left | station deserializer through the forwarder's arrival and send-order logic into `select_entry` (full cycle) | 10.49 ns |
+| 82235b4 | clk_word_right | captured slot-1 address at X106/Y33 through two LUTs to SRAM A's address pad register at X56/Y0, 3.76 ns of it one route | 5.46 ns |
 
 The record valid bit of the two SRAM ports was one register after synthesis, shared by
 both ports' chip enables and placed between them, and the shared first LUT made the path
-three LUTs deep. 82235b4 keeps a copy per port. The neighbor transmitters still launch each
-word on the falling left word edge, which was the strobe to the right serializers. Their
+three LUTs deep. 82235b4 keeps a copy per port, and the right word clock then stops on SRAM
+A's far address pins in bank 0. The slot-1 address is used a whole word cycle after its
+capture, so registering it on the rising edge ahead of the pad multiplexer would leave only
+the slot-0 address on a half-cycle path, through one LUT. Moving the five static SRAM A
+controls (OE, CKE, ADV/LD and the two byte writes) to bank 0 would also keep the whole address
+in bank 1, within columns 76 to 110. Neither was done on this branch.
+
+The neighbor transmitters still launch each word on the falling left word edge, which was the strobe to the right serializers. Their
 serializers now run on the left clocks, so the launch has half a word period where a
 rising-edge load would have a whole one at the same latency.
 
@@ -153,9 +163,10 @@ constraint; before, it took the half-cycle path of the right word clock for an u
 clock pair. At 73720c9 every one of the 16 crossing pairs is inside its window, among them
 core to left word 1.18 ns of 3.17 ns (the word phase toggle), core to the falling left word
 edge 2.03 ns of 7.33 ns, core to the falling right word edge 2.80 ns of 7.33 ns and right
-to left word 2.46 ns of 7.33 ns (the spy buffer's right-side frames). The control to left
-word pair is at 6.52 ns of 7.33 ns, from the register bus's `edge_left` value into the
-forwarder, with no synchronizer.
+to left word 2.46 ns of 7.33 ns (the spy buffer's right-side frames). At 82235b4 the same
+pairs are at 0.92, 2.34, 3.21 and 1.90 ns. The control to left word pair is at 6.52 ns
+(73720c9) and 7.12 ns (82235b4) of 7.33 ns, from the register bus's `edge_left` value into
+the forwarder, with no synchronizer.
 
 ## Not checked
 
