@@ -45,7 +45,7 @@ expect 1 "unknown clock pair clk_word_left -> clk_core" $good/report.json --wind
 sed 's/^clk_word_left,120.019$/clk_word_left,100/' flow/clocks.csv > $work/clocks.csv
 expect 1 "clock clk_word_left is constrained to 120.02 MHz" $good/report.json --clocks $work/clocks.csv
 
-sed 's/^\(Info: Max delay posedge .*clk_word_left -> .*\): \([0-9.]*\) ns$/\1: \2ns/' $good/pnr.log > $work/garbled.log
+sed 's/^\(Info: Max delay posedge .*clk_word_left *-> .*\): \([0-9.]*\) ns$/\1: \2ns/' $good/pnr.log > $work/garbled.log
 expect 2 "unparsed line" $good/report.json --log $work/garbled.log
 
 expect 2 "cannot check" $work/missing.json

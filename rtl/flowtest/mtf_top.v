@@ -96,7 +96,7 @@ module mtf_top #(
     // LEFT LINKS
     wire [47:0] station_nibbles;
     wire [11:0] station_limits;
-    reg  [23:0] sorter_word = 24'd0;
+    reg  [23:0] neighbor_word = 24'd0;
     reg  [15:0] match_word = 16'd0;
     reg  [17:0] sram_sum = 18'd0;
 
@@ -117,16 +117,6 @@ module mtf_top #(
             );
         end
 
-        for (index = 0; index < 6; index = index + 1) begin : sorter_pair
-            lvds_tx_pair transmitter (
-                .clk_edge (clk_edge_left),
-                .clk_word (clk_word_left),
-                .reset    (settings[16]),
-                .nibble   (sorter_word[4 * index +: 4]),
-                .pad      (sorter_tx_p[index])
-            );
-        end
-
         for (index = 0; index < 4; index = index + 1) begin : match_pair
             lvds_tx_pair transmitter (
                 .clk_edge (clk_edge_left),
@@ -139,14 +129,26 @@ module mtf_top #(
     endgenerate
 
     always @(posedge clk_word_left) begin
-        sorter_word <= station_nibbles[23:0] ^ station_nibbles[47:24] ^ {sram_sum, 6'd0};
-        match_word  <= station_nibbles[15:0] ^ {4'd0, station_limits};
+        neighbor_word <= station_nibbles[23:0] ^ station_nibbles[47:24] ^ {12'd0, station_limits};
+        match_word    <= station_nibbles[15:0] ^ {4'd0, station_limits};
     end
+
+    generate
+        for (index = 0; index < 6; index = index + 1) begin : neighbor_out_pair
+            lvds_tx_pair transmitter (
+                .clk_edge (clk_edge_left),
+                .clk_word (clk_word_left),
+                .reset    (settings[24]),
+                .nibble   (neighbor_word[4 * index +: 4]),
+                .pad      (neighbor_tx_p[index])
+            );
+        end
+    endgenerate
 
     // RIGHT LINKS
     wire [23:0] neighbor_nibbles;
     wire [5:0]  neighbor_limits;
-    reg  [23:0] neighbor_word = 24'd0;
+    reg  [23:0] sorter_word = 24'd0;
 
     generate
         for (index = 0; index < 6; index = index + 1) begin : neighbor_pair
@@ -166,27 +168,27 @@ module mtf_top #(
             lvds_tx_pair transmitter (
                 .clk_edge (clk_edge_right),
                 .clk_word (clk_word_right),
-                .reset    (settings[24]),
-                .nibble   (neighbor_word[4 * index +: 4]),
-                .pad      (neighbor_tx_p[index])
+                .reset    (settings[16]),
+                .nibble   (sorter_word[4 * index +: 4]),
+                .pad      (sorter_tx_p[index])
             );
         end
     endgenerate
 
     always @(posedge clk_word_right)
-        neighbor_word <= neighbor_nibbles ^ {18'd0, neighbor_limits};
+        sorter_word <= neighbor_nibbles ^ {sram_sum, neighbor_limits};
 
     // SRAM PORTS
     reg  [21:0] sram_address = 22'd0;
     wire [17:0] sram_a_read, sram_b_read;
 
-    always @(posedge clk_word_left) begin
+    always @(posedge clk_word_right) begin
         sram_address <= sram_address + 22'd1;
         sram_sum     <= sram_a_read ^ sram_b_read;
     end
 
     sram_pads sram_a (
-        .clk_word      (clk_word_left),
+        .clk_word      (clk_word_right),
         .reset         (settings[25]),
         .addr          (sram_address),
         .adv_ld_n      (1'b0),
@@ -210,7 +212,7 @@ module mtf_top #(
     );
 
     sram_pads sram_b (
-        .clk_word      (clk_word_left),
+        .clk_word      (clk_word_right),
         .reset         (settings[25]),
         .addr          (~sram_address),
         .adv_ld_n      (1'b0),
@@ -242,7 +244,7 @@ module mtf_top #(
     wire [31:0] crossing;
 
     always @(posedge clk_word_left)
-        word_launch <= station_nibbles[15:0] ^ sram_sum[15:0];
+        word_launch <= station_nibbles[15:0] ^ station_nibbles[31:16];
 
     generate
         if (LONG_PATH) begin : long_path
