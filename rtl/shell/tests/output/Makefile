@@ -110,16 +110,20 @@ sram-bad: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODE
 	done
 	sed -e "s/phase_slot0 = (word_phase == 2'd2)/phase_slot0 = (word_phase == 2'd0)/" \
 	    -e "s/phase_slot1 = (word_phase == 2'd0)/phase_slot1 = (word_phase == 2'd1)/" \
+	    -e "s/slot0_cycle <= (word_phase == 2'd1)/slot0_cycle <= (word_phase == 2'd2)/" \
 	    ../../sram_port.v > $(RUN)/sram_bad/sram_port.v
 	grep -q "phase_slot0 = (word_phase == 2'd0)" $(RUN)/sram_bad/sram_port.v
+	grep -q "slot0_cycle <= (word_phase == 2'd2)" $(RUN)/sram_bad/sram_port.v
 	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram_bad/slots.vvp tb_sram_port.v $(RUN)/sram_bad/sram_port.v ../../sram_pads.v \
 	    $(MODEL_FILES)
 	cd $(RUN)/sram_bad && ! vvp -n slots.vvp > slots.log
 	grep -q 'MISMATCH SRAM A word phase' $(RUN)/sram_bad/slots.log
 	@echo "PASS SRAM testbench rejects reads in word phases 0 and 1"
-	sed -e "s/(phase_slot0 && core_valid) || (SECOND_READ && phase_slot1 && record_valid)/phase_slot0 || (SECOND_READ \&\& phase_slot1)/" \
+	sed -e "s/(slot0_cycle && core_valid)/slot0_cycle/g" \
+	    -e "s/other_read    = SECOND_READ && phase_slot1 && record_valid;/other_read    = SECOND_READ \&\& phase_slot1;/" \
 	    ../../sram_port.v > $(RUN)/sram_bad/sram_port_invalid.v
-	grep -q "read_present = phase_slot0 || (SECOND_READ && phase_slot1);" $(RUN)/sram_bad/sram_port_invalid.v
+	grep -q "pad_ce_n    = !(slot0_cycle || (other_read || slot_write));" $(RUN)/sram_bad/sram_port_invalid.v
+	grep -q "other_read    = SECOND_READ && phase_slot1;" $(RUN)/sram_bad/sram_port_invalid.v
 	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram_bad/invalid.vvp tb_sram_port.v $(RUN)/sram_bad/sram_port_invalid.v \
 	    ../../sram_pads.v $(MODEL_FILES)
 	cd $(RUN)/sram_bad && ! vvp -n invalid.vvp > invalid.log
