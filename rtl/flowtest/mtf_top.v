@@ -117,16 +117,6 @@ module mtf_top #(
             );
         end
 
-        for (index = 0; index < 6; index = index + 1) begin : neighbor_out_pair
-            lvds_tx_pair transmitter (
-                .clk_edge (clk_edge_left),
-                .clk_word (clk_word_left),
-                .reset    (settings[24]),
-                .nibble   (neighbor_word[4 * index +: 4]),
-                .pad      (neighbor_tx_p[index])
-            );
-        end
-
         for (index = 0; index < 4; index = index + 1) begin : match_pair
             lvds_tx_pair transmitter (
                 .clk_edge (clk_edge_left),
@@ -139,9 +129,21 @@ module mtf_top #(
     endgenerate
 
     always @(posedge clk_word_left) begin
-        neighbor_word <= station_nibbles[23:0] ^ station_nibbles[47:24] ^ {18'd0, station_limits[5:0]};
+        neighbor_word <= station_nibbles[23:0] ^ station_nibbles[47:24] ^ {12'd0, station_limits};
         match_word    <= station_nibbles[15:0] ^ {4'd0, station_limits};
     end
+
+    generate
+        for (index = 0; index < 6; index = index + 1) begin : neighbor_out_pair
+            lvds_tx_pair transmitter (
+                .clk_edge (clk_edge_left),
+                .clk_word (clk_word_left),
+                .reset    (settings[24]),
+                .nibble   (neighbor_word[4 * index +: 4]),
+                .pad      (neighbor_tx_p[index])
+            );
+        end
+    endgenerate
 
     // RIGHT LINKS
     wire [23:0] neighbor_nibbles;
@@ -163,9 +165,6 @@ module mtf_top #(
                 .nibble          (neighbor_nibbles[4 * index +: 4])
             );
 
-        end
-
-        for (index = 0; index < 6; index = index + 1) begin : sorter_pair
             lvds_tx_pair transmitter (
                 .clk_edge (clk_edge_right),
                 .clk_word (clk_word_right),
@@ -177,7 +176,7 @@ module mtf_top #(
     endgenerate
 
     always @(posedge clk_word_right)
-        sorter_word <= neighbor_nibbles ^ {18'd0, neighbor_limits} ^ {sram_sum, 6'd0};
+        sorter_word <= neighbor_nibbles ^ {sram_sum, neighbor_limits};
 
     // SRAM PORTS
     reg  [21:0] sram_address = 22'd0;
