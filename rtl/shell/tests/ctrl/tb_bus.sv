@@ -78,14 +78,14 @@ module tb_bus;
 
     // RESETS
     // held stands for the sequencer's request view, each domain reset is released through
-    // two flops of its own clock, and left_force pulls the left word reset directly.
+    // two flops of its own clock, and right_force pulls the right word reset directly.
     reg        ctrl_reset = 1'b1;
     reg  [2:0] held       = 3'b111;
-    reg        left_force = 1'b0;
+    reg        right_force = 1'b0;
     reg  [1:0] left_sync  = 2'b11, right_sync = 2'b11, core_sync = 2'b11;
     reg  [2:0] seen_meta  = 3'b111, seen_sync = 3'b111;
-    wire       link_reset_left  = left_sync[1] | left_force;
-    wire       link_reset_right = right_sync[1];
+    wire       link_reset_left  = left_sync[1];
+    wire       link_reset_right = right_sync[1] | right_force;
     wire       core_reset       = core_sync[1];
 
     always @(posedge clk_word_left or posedge held[0])
@@ -307,17 +307,18 @@ module tb_bus;
     reg [15:0] word_crossings = 16'd0;
     reg        rank_stall = 1'b0;
 
-    always @(posedge clk_word_left)
-        if (word_phase_left == 2'd0)
+    // The SRAM ports and their rank writes run on the right word clock.
+    always @(posedge clk_word_right)
+        if (word_phase_right == 2'd0)
             word_crossings <= word_crossings + 16'd1;
 
     wire    rank_address_cycle;
     integer rank_writes_started, rank_writes_corrupted;
 
     rank_port_model rank_port (
-        .clk_word_left    (clk_word_left),
-        .link_reset_left  (link_reset_left),
-        .word_phase_left  (word_phase_left),
+        .clk_word_left    (clk_word_right),
+        .link_reset_left  (link_reset_right),
+        .word_phase_left  (word_phase_right),
         .crossing_count   (word_crossings),
         .stall            (rank_stall),
         .request          (rank_write_request),
@@ -729,10 +730,6 @@ module tb_bus;
             spi_read(ADDRESS_STATUS, value);
             expect_pass(value[STATUS_REFUSED], "and is refused");
             clear_status;
-            spi_write(ADDRESS_RANK_COMMIT, 32'd1);
-            spi_read(ADDRESS_STATUS, value);
-            expect_pass(value[STATUS_REFUSED] && !rank_write_request, "RANK_COMMIT refused");
-            clear_status;
             spi_write(ADDRESS_CONTROL, 32'h0000_0108);
             spi_read(ADDRESS_CONTROL, value);
             expect_pass(value == 32'd0 && !spy.arm_toggle, "CONTROL write with SPY_ARM refused whole");
@@ -752,22 +749,28 @@ module tb_bus;
             spi_read(ADDRESS_STATUS, value);
             expect_pass(!value[STATUS_REFUSED], "without refusal");
 
-            // first cycle after the left link reset ends, rank write
-            set_held(3'b001);
-            spi_write(ADDRESS_RANK_ADDRESS, 32'h0000_0077);
-            spi_write(ADDRESS_RANK_DATA, 32'h0000_1234);
-            release_armed = 1'b1;
-            spi_write(ADDRESS_RANK_COMMIT, 32'd1);
-            `WAIT_FOR(!rank_write_pending, 10 * US)
-            expect_pass(rank_port.read_entry(22'h77) == 18'h1234,
-                        "rank write in the first cycle after the link reset done");
-
             // right link domain
             set_held(3'b010);
             spi_read(ADDRESS_LINK_TAPS + 16'd8, value);
             expect_pass(value == 32'd0, "LINK_TAPS 4 refused while the right link is in reset");
             spi_read(ADDRESS_LINK_TAPS, value);
             expect_pass(value == 32'h001F_FFFF, "left link register served");
+            clear_status;
+            spi_write(ADDRESS_RANK_COMMIT, 32'd1);
+            spi_read(ADDRESS_STATUS, value);
+            expect_pass(value[STATUS_REFUSED] && !rank_write_request, "RANK_COMMIT refused");
+            clear_status;
+
+            // first cycle after the right link reset ends, rank write
+            spi_write(ADDRESS_RANK_ADDRESS, 32'h0000_0077);
+            spi_write(ADDRESS_RANK_DATA, 32'h0000_1234);
+            release_value = 3'b000;
+            release_late  = 1'b0;
+            release_armed = 1'b1;
+            spi_write(ADDRESS_RANK_COMMIT, 32'd1);
+            `WAIT_FOR(!rank_write_pending, 10 * US)
+            expect_pass(rank_port.read_entry(22'h77) == 18'h1234,
+                        "rank write in the first cycle after the link reset done");
             set_held(3'b000);
         end
     endtask
@@ -901,13 +904,13 @@ module tb_bus;
     endtask
 
     // RANK WRITE AND WORD DOMAIN RESET
-    // The left word domain is reset one cycle after the write's address cycle.
+    // The right word domain is reset one cycle after the write's address cycle.
     reg rank_cut_armed = 1'b0;
     reg rank_cut_done  = 1'b0;
 
-    always @(posedge clk_word_left)
+    always @(posedge clk_word_right)
         if (rank_cut_armed && rank_address_cycle === 1'b1) begin
-            left_force     <= 1'b1;
+            right_force    <= 1'b1;
             rank_cut_armed <= 1'b0;
             rank_cut_done  <= 1'b1;
         end
@@ -922,10 +925,10 @@ module tb_bus;
             spi_write(ADDRESS_RANK_COMMIT, 32'd1);
             wait (rank_cut_done);
             @(posedge clk_ctrl);
-            held <= 3'b001;
-            @(posedge clk_word_left);
-            @(posedge clk_word_left);
-            left_force <= 1'b0;
+            held <= 3'b010;
+            @(posedge clk_word_right);
+            @(posedge clk_word_right);
+            right_force <= 1'b0;
             #(2 * US);
             expect_pass(rank_writes_corrupted == 1 && rank_port.read_entry(22'hABC) != 18'h27E81,
                         "reset between address and data leaves a bad entry");
