@@ -640,9 +640,9 @@ P6     fit results of every track
 P7     fitted φ and η of the three sent candidates, held through P8
 =====  ========================================================================
 
-The choice in the P4 tick moves only one-hot slot selects and the 17 rank
-fields of the record (Δφ12, Δφ23, mode, sign), to which the η region and the
-parity are added. The registered slot selects pick the fitted values of the
+The choice in the P4 tick moves only one-hot slot selects and the 17 bits of
+rank fields of the record (Δφ12, Δφ23, mode, sign), to which the η region and
+the parity are added. The registered slot selects pick the fitted values of the
 chosen tracks in the P6 tick.
 
 Fits and their resources
@@ -675,8 +675,9 @@ of pass ``X-2`` join the choice of crossing ``X``. A held pick keeps its key,
 its rank fields and its fitted values, which are taken from the fit results of
 its own pass before the next pass overwrites them. The held picks are compared
 with the tracks of pass ``X`` and with each other in the P3 tick. Because
-their mutual order is then known, only the three best of them can take a slot,
-and they are merged into three candidates before the P4 tick. The choice of
+their mutual order is then known, only the three best of them can take a slot.
+Their positions are registered at P4, and they are merged into three
+candidates from registers in the P4 tick, beside the cancellation. The choice of
 crossing ``X`` therefore ranks the ``4W`` tracks of the pass and three held
 picks. At equal key a track of pass ``X`` comes before a held pick, and a
 class-1 pick before a class-2 pick.
@@ -853,19 +854,18 @@ delivers a frame in slot ``r+3`` when its first bit arrives between 11.9 ns
 before and 13.0 ns after that slot's nominal phase, 75.0 ns after the station
 frame's first bit.
 
-=============================================================  =========  ==========
-Step                                                           ns         Source
-=============================================================  =========  ==========
-first bit at this board's neighbor output pins                 70.8       design and
-                                                                          cell model
-cable                                                          up to 15.0 assumed
-crossing phase of the neighbor board against this one          ±1.0       assumed
+=============================================================  ==========  ====================
+Step                                                           ns          Source
+=============================================================  ==========  ====================
+first bit at this board's neighbor output pins                 70.8        design and cell model
+cable                                                          up to 15.0  assumed
+crossing phase of the neighbor board against this one          ±1.0        assumed
 first bit at the neighbor's pins, latest                       86.8
-neighbor receiver, latest first bit for slot ``r+3``           88.0       design
+neighbor receiver, latest first bit for slot ``r+3``           88.0        design
 margin                                                         1.2
 first bit at the neighbor's pins, earliest                     69.8
-neighbor receiver, earliest first bit for slot ``r+3``         63.1       design
-=============================================================  =========  ==========
+neighbor receiver, earliest first bit for slot ``r+3``         63.1        design
+=============================================================  ==========  ====================
 
 The neighbor's deserializer, CRC check and hand-over then file the frame in
 slot ``r+3`` as for any received frame. A cable of more than 16.2 ns, less the
@@ -891,7 +891,7 @@ frame of age ``a`` sent at once arrives at age ``a+3``, so only ages up to
 ``W-2`` reach it, and a frame that the forwarder holds or drops arrives later or
 not at all. These partners are not part of the ownership rule, but an edge
 muon whose owner has no other partner is then reported by no board. The
-model counts such muons apart (see `Generated traffic`_).
+model states how often (see `Generated traffic`_).
 
 Tables and commits
 ==================

@@ -59,8 +59,9 @@ module track_finder #(
     genvar k, s;
 
     // STAGE STROBES
-    // Each strobe enables a few thousand registers across the core, so it runs on a
-    // global line rather than on general routing.
+    // Each strobe to P5 enables a few thousand registers across the core, so it runs on a
+    // global line rather than on general routing. The P6 strobe enables only the P7
+    // registers of the selection and stays on general routing.
     reg  [6:1] stage;
     wire [6:0] strobe;
 
@@ -73,10 +74,12 @@ module track_finder #(
     global_net pass_buffer (.source(pass_strobe), .line(strobe[0]));
 
     generate
-        for (k = 1; k < 7; k = k + 1) begin : strobe_line
+        for (k = 1; k < 6; k = k + 1) begin : strobe_line
             global_net buffer (.source(stage[k]), .line(strobe[k]));
         end
     endgenerate
+
+    assign strobe[6] = stage[6];
 
     // CANDIDATE ORIGINS
     // The origin bits of each entry follow from its position, so they are forced to
@@ -307,8 +310,8 @@ module track_finder #(
     wire [10*NT-1:0] fit_eta;
 
     // The fits take the P3 to P5 strobes from fabric registers that repeat the stage
-    // registers, because these strobes reach the clock enables of block RAMs and
-    // multipliers, and nextpnr's router aborted with global lines on those pins.
+    // registers, so that no global line has to reach the clock enables of block RAMs
+    // and multipliers.
     reg [5:3] fit_stage;
 
     always @(posedge clk)
@@ -378,8 +381,14 @@ module global_net (
     output wire line
 );
 
+// Out of context nextpnr aborts in routing with these DCCA, so the unit timing runs of the
+// whole finder define MTF_FABRIC_STROBES and time the strobes on general routing.
 `ifdef SYNTHESIS
+`ifndef MTF_FABRIC_STROBES
     DCCA buffer (.CLKI(source), .CE(1'b1), .CLKO(line));
+`else
+    assign line = source;
+`endif
 `else
     assign line = source;
 `endif
