@@ -5,9 +5,12 @@ Design review
 The plan was reviewed against the requirements before any design work. Each
 row gives the failing case, its severity, the fix now in the specification and
 the test or run that covers it. Rows 1 to 10 come from the first review, rows
-11 to 16 from a second reading of the plan, and rows 17 onward are faults we
-found while writing the specification. The status of each test is in the
-README.
+11 to 16 from a second reading of the plan, and rows 17 to 19 are faults we
+found while writing the specification. Rows 20 to 24 come from the review of
+the revision after the first full-size runs, and rows 25 to 36 from a review of
+the revised specification, in which the reviewer had only the requirements, the
+plan and the specification and worked cases through them. The status of each
+test is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +27,8 @@ README.
        the neighbor's pass and both boards report the muon. Store-and-forward
        also puts neighbor frames 2.4 to 3 crossings late.
      - serious
-     - Cut-through forwarder deciding on word 0, leaving about 1.3 crossings
-       after arrival. Station 2 first, then 3, then 1 and 4, oldest label
+     - Cut-through forwarder deciding on word 0, the first bit leaving
+       70.8 ns after the station frame's first bit. Station 2 first, then 3, then 1 and 4, oldest label
        first. The model states the residual rate.
      - three-sector runs of ``make -C model model-stats``, testbench
        ``forwarder_lag``
@@ -171,3 +174,135 @@ README.
      - The external figure is kept as the budget and the difference
        recorded in the specification.
      - ``flow/pins.py --check``
+   * - 20
+     - With the receiver's hand-over at tick 10.67 and the core edge at 11.0,
+       a choice of three in two ticks registers the slot-0 rank address at
+       18.0, the read reaches SRAM A's input register at 20.67 and misses word
+       1 (20.0), so the first sorter bit moves to 279.2 ns in A and 304.2 ns
+       in B.
+     - serious
+     - The choice stays in one tick and moves only slot selects and rank
+       fields. One fit per track runs ahead of it, and the registered picks
+       select the fitted values a tick later.
+     - testbench latency on every frame, ``latency_all_ranks_resets``; unit
+       timing of ``track_selection`` (``runs/core-units.md``)
+   * - 21
+     - A forwarded frame cannot reach the neighbor before slot ``r+3``. A
+       station-2 second segment received at age ``W`` is used by its own board
+       and misses the neighbor's ownership window, so both report the track.
+     - serious
+     - One deadline for both boards. Station-2 frames are never queued, and
+       the station builder drops and counts an edge station-2 segment at age
+       ``W``. The model follows.
+     - testbenches ``edge_station2_age`` and ``edge_three_sector``, three-sector
+       runs of ``make -C model model-stats``
+   * - 22
+     - With the sorter link on bank 7 and SRAM B on banks 3 and 4, one leg of
+       the SRAM B rank path is at least 90 tiles long at 120 MHz.
+     - serious
+     - Sorter link on the A/B pairs of bank 2, neighbor inputs on its C pins,
+       match link on bank 7, rank bits and clocks of both SRAMs at the bank ends
+       nearest the sorter pins.
+     - ``flow/pins.py --check`` reach rule (at most 55 tiles), routed A
+       (``runs/shell-units.md``), ``flow/xclock_check.py``
+   * - 23
+     - A CRC verdict moved after the builder's tick 0 cannot stop a bad frame
+       from taking a slot or teaching a wrong crossing label.
+     - serious
+     - The verdict stays with the frame.
+     - testbenches ``crc_newest_label`` and ``crc_after_resync``
+   * - 24
+     - Nine fits cannot cover the 12 tracks of a B pass. A trim before the
+       cancellation leaves a promoted track without fitted values.
+     - serious
+     - One fit per track, 12 in B and 8 in A, 120 of the core region's 138
+       multiplier sites in B. Trimming only after the cancellation.
+     - testbenches ``cancelled_best`` and ``b_held_picks``
+   * - 25
+     - Rule 3 read as checked at the partner choice would need ``S(X-1)`` one
+       tick before it is registered.
+     - serious as written, no design change
+     - The design checks rule 3 in the P3 tick on the registered choices,
+       where ``S(X-1)`` is held. The specification now says so and lists the
+       history bit at P4.
+     - ``rtl/core/tests`` history case and random passes against the model,
+       ``cancelled_best``
+   * - 26
+     - The 2-3 ownership copy reads its table two ticks after the main copy,
+       so a commit between them would give one pass two versions.
+     - serious as written, no design change
+     - The ownership copy is written two ticks after the main copy, so every
+       pass reads one version. Now stated in the specification.
+     - ``table_rewrite_spi``, random commits in ``rtl/core/tests``
+   * - 27
+     - A station frame delivered up to 11.9 ns early gives 282.7 ns in A. At
+       the ends of the receive range the alignment choice can change between
+       scans, and the crossing label learned from one link one slot late drops
+       every other station's segments.
+     - serious
+     - See the specification's input phase window and label learning (Link
+       receiver).
+     - see the README
+   * - 28
+     - The core strobe read as sampling ``clk_cross`` on its edges.
+     - serious as written, no design change
+     - The core samples a toggle register of ``clk_cross``, listed with its
+       window, and the start-up check samples on the falling core edge. The
+       hold of the coincident capture is not bounded (README known issues).
+     - ``divider_random_parity``, ``flow/xclock_check.py``
+   * - 29
+     - SRAM hold and write-data setup at the SRAM pins rest on the relative
+       clock-to-output of the pad registers and the forwarded clock, and no
+       check covers them.
+     - serious
+     - See the specification's SRAM interface budget.
+     - see the README
+   * - 30
+     - With a neighbor cable longer than 16.2 ns, less the phase between the
+       boards, a forwarded frame lands in slot ``r+4`` and both boards can
+       report an edge track.
+     - serious
+     - Not fixed. The cable limit is stated in the specification (Edge
+       deadline) and listed in the README's known issues.
+     - none
+   * - 31
+     - In B the forwarder ranked a station-3 ``SEG2`` above station-1 and
+       station-4 ``SEG1`` frames, sending a frame that arrives too late and
+       dropping one that would have been in time.
+     - minor
+     - See the specification's forwarder order.
+     - see the README
+   * - 32
+     - Neighbor builders filed frames of ages 0 to 2, which no correct
+       forwarder delivers. Through a link label error such a frame removes the
+       neighbor's own track and no board reports the muon.
+     - minor
+     - See the specification's age table.
+     - see the README
+   * - 33
+     - The ownership compare read as using station-3 φ after it was
+       overwritten.
+     - minor, no design change
+     - The local station-3 copy is held through P2 and the unit registers its
+       outer φ at P2. Both registers are now in the stage table.
+     - ``rtl/core/tests``
+   * - 34
+     - Three reset cases were not specified: a pending table commit across a
+       core reset, outputs during a core-only reset, and a rank write caught by
+       a link reset.
+     - minor, no design change
+     - Stated in the specification (Reset domains) as the design does them.
+     - ``reset_core``, ``rank_write_reset``
+   * - 35
+     - No maximum SPI clock given.
+     - minor, no design change
+     - ``doc/interface.rst`` (SPI timing) gives 6.25 MHz, and the
+       specification points there.
+     - ``rtl/shell/tests/ctrl``
+   * - 36
+     - Figures given twice with different values: the first sorter bit, the
+       slot-0 read time, the fit block RAM count.
+     - minor
+     - Each figure given once. The fits' 48 block RAMs against the plan's
+       about 24 are under Figures that disagree.
+     - none needed
