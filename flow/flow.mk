@@ -145,8 +145,11 @@ $(LOCK_BUILD)/%/shell_locked.json: $(LOCK_BUILD)/%/shell.json $(LOCK_BUILD)/shel
 	cat $(@D)/shell_locked.txt
 	mv -f $@.tmp $@
 
-$(LOCK_BUILD)/%/joined_locked.json: $(LOCK_BUILD)/%/shell_locked.json $(LOCK_BUILD)/%/core.json flow/join_netlists.py
-	python3 flow/join_netlists.py $(@D)/shell_locked.json $(@D)/core.json $@.tmp
+$(LOCK_BUILD)/%/joined_locked.json: $(LOCK_BUILD)/%/shell_locked.json $(LOCK_BUILD)/%/core.json \
+                                    flow/join_netlists.py flow/shell_lock.py
+	python3 flow/join_netlists.py $(@D)/shell_locked.json $(@D)/core.json $@.joined
+	python3 flow/shell_lock.py pair $(LOCK_BUILD)/shell_lock.json $@.joined --output $@.tmp
+	rm -f $@.joined
 	mv -f $@.tmp $@
 
 $(LOCK_BUILD)/%/locked.key: $(LOCK_BUILD)/%/joined_locked.json FORCE

@@ -192,8 +192,12 @@ def record(placed_path, shell_path, output):
     pieces = collections.defaultdict(list)
     core = core_cells(placed)
     keys = stable_names(placed)
+    shared = 0
     for name, cell in sorted(placed.items()):
         if name in core:
+            continue
+        if name in GENERATED_LOGIC:
+            shared += 1
             continue
         source = origin(name, shell)
         kind = cell["type"]
@@ -202,7 +206,7 @@ def record(placed_path, shell_path, output):
         if kind in PIN_TYPES:
             hold = "pins"
         elif source is None:
-            hold = "script" if name in GENERATED_LOGIC or name.startswith("$feed$") else "none"
+            hold = "script" if name.startswith("$feed$") else "none"
         elif shell[source] in PIN_ORIGINS:
             hold = "pins"
         elif shell[source] not in BEL_TYPES:
@@ -236,7 +240,7 @@ def record(placed_path, shell_path, output):
     print("%-16s %-7s %7s" % ("placed type", "held by", "cells"))
     for (kind, hold), count in sorted(table.items()):
         print("%-16s %-7s %7d" % (kind, hold, count))
-    print("%d shell cells recorded" % len(entries))
+    print("%d shell cells recorded, %d constant drivers shared with the core left out" % (len(entries), shared))
     for kind, count in sorted(absorbed.items()):
         print("netlist %s: %d not placed as cells of their own (merged by the packer)" % (kind, count))
     return 0
@@ -302,7 +306,6 @@ def apply(lock_path, shell_path, output):
         else:
             counts["held by the pin constraints"] += 1
 
-    counts.update(pair_flip_flops(cells, entries, set(lockable)))
     with open(output, "w") as handle:
         json.dump(design, handle)
     for how, count in sorted(counts.items()):
@@ -319,8 +322,9 @@ def apply(lock_path, shell_path, output):
 # order depends on the whole design. A flip-flop keeps DI only where the record has it
 # on DI and its driver is recorded at the LUT site beside it. Every other flip-flop
 # next to a locked cell takes its data through general routing (M), so no locked LUT
-# can pair with a flip-flop that does not stand beside it. I/O register flip-flops go
-# into the I/O cells and keep DI.
+# can pair with a flip-flop that does not stand beside it, in the shell or in the core.
+# This runs on the joined netlist, since a shell LUT can feed a core flip-flop. I/O
+# register flip-flops go into the I/O cells and keep DI.
 def partner_site(bel):
     tile, _, site = bel.rpartition("/")
     slice_name, _, position = site.partition(".")
@@ -353,6 +357,19 @@ def carry_chains(cells):
     return list(chains.values())
 
 
+def pair(lock_path, joined_path, output):
+    entries = read_lock(lock_path)
+    design = load(joined_path)
+    cells = top_cells(design, joined_path)
+    locked = set(name for name, cell in cells.items()
+                 if "BEL" in cell.get("attributes", {}) or LOCK_ATTRIBUTE in cell.get("attributes", {}))
+    counts = pair_flip_flops(cells, entries, locked)
+    with open(output, "w") as handle:
+        json.dump(design, handle)
+    print("lock: %d flip-flops moved from DI to M" % counts["flip-flops moved from DI to M"])
+    return 0
+
+
 def pair_flip_flops(cells, entries, locked):
     drivers = {}
     for name, cell in cells.items():
@@ -371,7 +388,11 @@ def pair_flip_flops(cells, entries, locked):
             continue
         bit = cell["connections"]["DI"][0]
         driver = drivers.get(bit)
-        if driver is None:
+        if driver is None and name in locked and bit in ("0", "1"):
+            # A constant on DI would make the flip-flop a child of nextpnr's free
+            # constant driver.
+            driver = ("", "", "")
+        elif driver is None:
             continue
         if name not in locked and driver[0] not in locked:
             continue
@@ -442,7 +463,7 @@ def check(lock_path, placed_path, shell_path=None):
     core = set(keys[name] for name in core_cells(cells))
     unlocked = []
     for name, cell in placed.items():
-        if name not in entries and name not in core:
+        if name not in entries and name not in core and name not in GENERATED_LOGIC:
             table[cell["type"]]["unlocked"] += 1
             unlocked.append("%s (%s)" % (name, cell["type"]))
 
@@ -479,6 +500,10 @@ def main():
     command.add_argument("lock")
     command.add_argument("shell")
     command.add_argument("--output", required=True)
+    command = commands.add_parser("pair", help="move flip-flops next to locked cells of a joined netlist to M")
+    command.add_argument("lock")
+    command.add_argument("joined")
+    command.add_argument("--output", required=True)
     command = commands.add_parser("check", help="compare a placed or routed design with the record")
     command.add_argument("lock")
     command.add_argument("placed")
@@ -489,6 +514,8 @@ def main():
             return record(args.placed, args.shell, args.output)
         if args.command == "apply":
             return apply(args.lock, args.shell, args.output)
+        if args.command == "pair":
+            return pair(args.lock, args.joined, args.output)
         return check(args.lock, args.placed, args.shell)
     except (LockError, KeyError) as error:
         print("shell lock: %s" % error, file=sys.stderr)

@@ -56,7 +56,7 @@ def feed_keys(cells):
 # Cells with a BEL attribute are bound by the placer itself. The packer copies
 # SHELL_LOCK onto some pieces of a split cell only (not onto the write port of a
 # distributed RAM), so every piece is bound here from the list of sites, and so are
-# the constant drivers that the packer makes.
+# the carry feeds of the bound chains.
 def lock_sites(context):
     targets = {}
     held = set()
@@ -80,9 +80,6 @@ def lock_sites(context):
     if lock_path:
         with open(lock_path) as handle:
             entries = json.load(handle)["cells"]
-        for name, entry in entries.items():
-            if entry["origin"] is None and entry["hold"] == "script" and not name.startswith("$feed$"):
-                targets[name] = entry["bel"]
 
         # A carry feed is bound only with the chain that it belongs to.
         for name, (key, neighbour) in feed_keys(cells).items():

@@ -125,7 +125,8 @@ cells[name]["attributes"]["BEL"] = bel
 json.dump(design, open(sys.argv[4], "w"))
 print(name)
 EOF
-python3 flow/join_netlists.py $work/planted/shell_locked.json $lock/A/core.json $work/planted/joined.json || exit 1
+python3 flow/join_netlists.py $work/planted/shell_locked.json $lock/A/core.json $work/planted/unpaired.json || exit 1
+python3 flow/shell_lock.py pair $lock/shell_lock.json $work/planted/unpaired.json --output $work/planted/joined.json || exit 1
 SHELL_LOCK=$lock/shell_lock.json FLOORPLAN_TABLE=$work/regions.csv \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf flow/mtf.lpf --json $work/planted/joined.json \
     --placer static --seed 1 --timing-allow-fail --pre-place flow/shell_lock_place.py --no-route \
