@@ -950,8 +950,8 @@ Cells                                          Held by
 =============================================  ==================================
 LUT, flip-flop, block RAM, PLL, clock divider  ``BEL`` attribute, which nextpnr
 and edge clock cells                           binds before placement
-carry cells, distributed RAM, constant         ``SHELL_LOCK`` attribute or the
-drivers                                        record, bound by
+carry cells, carry feeds, distributed RAM      ``SHELL_LOCK`` attribute or the
+                                               record, bound by
                                                ``flow/shell_lock_place.py``
 I/O buffers and I/O logic                      the LPF
 global buffers (DCCA), edge clock buffers      not held, compared only
@@ -959,17 +959,21 @@ global buffers (DCCA), edge clock buffers      not held, compared only
 
 A ``BEL`` attribute on a carry cell or a distributed RAM cannot be used,
 because nextpnr copies it onto every cell that the packer splits it into and
-then stops on the second binding. nextpnr pairs each LUT with whichever of its
-flip-flops it meets first, so a flip-flop keeps the direct input from its LUT
-only where the record has that pair, and every other flip-flop next to a locked
-cell takes its data through general routing.
+then stops on the second binding. A shell cell is held only where its type, its
+parameters and the cells driving its inputs match the record, and a carry chain
+only as a whole. nextpnr pairs each LUT with whichever of its flip-flops it
+meets first, so on the joined netlist a flip-flop keeps the direct input from
+its LUT only where the record has that pair, and every other flip-flop next to
+a held cell takes its data through general routing. The constant drivers that
+nextpnr makes are shared with the core and stay free.
 
 ``make -f flow/flow.mk shell-lock-check VARIANT=A`` compares the routed site of
 every recorded cell with the record and fails on any move. It also counts the
-recorded cells that the variant lacks and the shell cells that the record lacks.
+recorded cells that the variant lacks, the shell cells that the record lacks and
+the recorded cells that changed in the variant and were therefore placed free.
 The register bus, the boundary forwarder and the output transmitter take the
-variant as a parameter, so their netlists differ between A and B, and only
-their cells whose names match are held. ``flow/test_shell_lock.sh`` runs the
+variant as a parameter, so their netlists differ between A and B and most of
+their cells are placed free in A. ``flow/test_shell_lock.sh`` runs the
 whole flow on a stand-in top in CI and must see a planted move fail.
 
 Figures that disagree
