@@ -266,29 +266,8 @@ def apply(lock_path, shell_path, output):
         if entry["origin"] is not None:
             by_origin[entry["origin"]].append(name)
 
-    signature = signatures(shell_module(design, shell_path))
     counts = collections.Counter()
-    unlocked = collections.Counter()
-    lockable = {}
-    for source, cell in sorted(cells.items()):
-        if cell["type"] in ("$scopeinfo", "mtf_core"):
-            continue
-        names = by_origin.pop(source, [])
-        if not names and (cell["type"] in PIN_ORIGINS or "ioff_dir" in cell.get("attributes", {})):
-            unlocked[(cell["type"], "merged into the I/O logic")] += 1
-        elif not names:
-            unlocked[(cell["type"], "not in the record")] += 1
-        elif any(entries[name].get("signature") != signature[source] for name in names):
-            unlocked[(cell["type"], "connections differ from the record")] += 1
-        else:
-            lockable[source] = names
-
-    # A carry chain is placed as one piece, so it is held whole or not at all.
-    for chain in carry_chains(cells):
-        if not all(name in lockable for name in chain):
-            for name in chain:
-                if lockable.pop(name, None) is not None:
-                    unlocked[("CCU2C", "in a carry chain that differs from the record")] += 1
+    lockable, unlocked = lockable_cells(entries, by_origin, design, shell_path)
 
     for source, names in sorted(lockable.items()):
         cell = cells[source]
@@ -315,6 +294,34 @@ def apply(lock_path, shell_path, output):
     missing = sum(len(names) for names in by_origin.values())
     print("lock: %d recorded cells from %d netlist cells that this netlist lacks" % (missing, len(by_origin)))
     return 0
+
+
+# The netlist cells that get their recorded sites back, each with its placed cells.
+def lockable_cells(entries, by_origin, design, shell_path):
+    cells = top_cells(design, shell_path)
+    signature = signatures(shell_module(design, shell_path))
+    unlocked = collections.Counter()
+    lockable = {}
+    for source, cell in sorted(cells.items()):
+        if cell["type"] in ("$scopeinfo", "mtf_core"):
+            continue
+        names = by_origin.pop(source, [])
+        if not names and (cell["type"] in PIN_ORIGINS or "ioff_dir" in cell.get("attributes", {})):
+            unlocked[(cell["type"], "merged into the I/O logic")] += 1
+        elif not names:
+            unlocked[(cell["type"], "not in the record")] += 1
+        elif any(entries[name].get("signature") != signature[source] for name in names):
+            unlocked[(cell["type"], "connections differ from the record")] += 1
+        else:
+            lockable[source] = names
+
+    # A carry chain is placed as one piece, so it is held whole or not at all.
+    for chain in carry_chains(cells):
+        if not all(name in lockable for name in chain):
+            for name in chain:
+                if lockable.pop(name, None) is not None:
+                    unlocked[("CCU2C", "in a carry chain that differs from the record")] += 1
+    return lockable, unlocked
 
 
 # FLIP-FLOP INPUTS
@@ -415,17 +422,19 @@ def pair_flip_flops(cells, entries, locked):
 # With the variant's shell netlist, a recorded cell whose logic differs in this variant
 # is counted as changed, since the write-back leaves it free.
 def changed_cells(entries, shell_path):
-    signature = signatures(shell_module(load(shell_path), shell_path))
+    design = load(shell_path)
+    by_origin = collections.defaultdict(list)
+    for name, entry in entries.items():
+        if entry["origin"] is not None:
+            by_origin[entry["origin"]].append(name)
+    present = set(top_cells(design, shell_path))
+    lockable, unlocked = lockable_cells(entries, dict(by_origin), design, shell_path)
     changed = set()
     for name, entry in entries.items():
         source = entry["origin"]
         if source is None and name.startswith("$feed$"):
-            neighbour = entries.get(name[len("$feed$"):].rsplit("$", 2)[0], {})
-            source = neighbour.get("origin")
-            if source is None:
-                continue
-            entry = neighbour
-        if source is not None and signature.get(source, entry.get("signature")) != entry.get("signature"):
+            source = entries.get(name[len("$feed$"):].rsplit("$", 2)[0], {}).get("origin")
+        if source is not None and source in present and source not in lockable:
             changed.add(name)
     return changed
 
