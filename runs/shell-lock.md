@@ -8,16 +8,18 @@ rectangle, the lock written back, and A placed and routed on the locked shell.
 ## Commands
 
 Yosys 0.69 and nextpnr-ecp5 0.11.1, static placer, seed 1. B was synthesized
-and placed with the flow of commit a21b725, and the record and the locked
-builds were made with the flow of commit 11461b1, on the RTL of c70217d.
+and placed with the flow of commit a21b725, the record and the locked builds
+were made with the flow of commit 11461b1, and the checks below are those of
+commit 89cc27b, all on the RTL of c70217d.
 
 ```
 make -f flow/flow.mk shell-place                      # B: shell and core synthesis, join, placement, record
-make -f flow/flow.mk pnr-locked VARIANT=A             # A on the locked shell, routed
-make -f flow/flow.mk place-locked VARIANT=B           # B on the locked shell, placed only
-make -f flow/flow.mk shell-lock-check VARIANT=A
+make -f flow/flow.mk place-locked VARIANT=A           # A on the locked shell, placed
+make -f flow/flow.mk pnr-locked VARIANT=A             # the same, routed (not finished)
+make -f flow/flow.mk place-locked VARIANT=B           # B on the locked shell, placed
+make -f flow/flow.mk shell-lock-check VARIANT=A LOCK_STAGE=placed
 make -f flow/flow.mk shell-lock-check VARIANT=B LOCK_STAGE=placed
-python3 tools/placement_png.py build/lock/A/locked_routed.json -o runs/placement-A-locked.png
+python3 tools/placement_png.py build/lock/A/locked_placed.json -o runs/placement-A-locked.png
 ```
 
 The B placement was made before the carry feed binding was added to
