@@ -196,9 +196,10 @@ Info: Max frequency for clock            '$glbnet$clk_ctrl': 55.05 MHz (PASS at 
 ```
 
 The route (`make -f flow/flow.mk pnr-locked VARIANT=A`, router1, same
-placement) had 17,084 of 150,025 arcs left after 1,894 s when this record was
-written, so there are no routed figures and the check was run on the
-placement.
+placement) was stopped with 14,676 of 150,025 arcs left after 2,356 s, clearing
+fewer than ten arcs a second, so there are no routed figures and the check was
+run on the placement. The global routing, where the first locked run stopped
+on an unplaced cell, passed.
 
 ![A placed on the locked shell](placement-A-locked.png)
 
