@@ -200,22 +200,35 @@ public:
         return window;
     }
 
-    PassResult decide(const mtf::Window& window, const mtf::TrackTables& tables, Statistics& stats) {
-        const int64_t pass = window.pass;
+    PassResult decide(const mtf::Window& pass_window, const mtf::TrackTables& tables, Statistics& stats) {
+        const int64_t pass = pass_window.pass;
         PassResult result;
-        std::vector<mtf::Track> tracks = mtf::assemble(window, tables, kVariant);
+
+        // Local station-3 segments that the ownership check reached in passes X-W+1 to X-1
+        mtf::Window window = pass_window;
+        for (int k = 1; k < W; ++k) {
+            auto earlier = owned_history_.find(pass - k);
+            if (earlier != owned_history_.end())
+                window.owned_before.insert(window.owned_before.end(), earlier->second.begin(), earlier->second.end());
+        }
+        std::vector<mtf::Segment> owned;
+        std::vector<mtf::Track> tracks = mtf::assemble(window, tables, kVariant, &owned);
+        owned_history_[pass] = owned;
         ++stats.passes;
         stats.found += tracks.size();
         count_owned(window, tables, stats);
 
+        // An owned track is removed ahead of the cancellation and cancels no other track
         for (size_t i = 0; i < tracks.size(); ++i) {
             mtf::Track track = tracks[i];
             if (!track.has_crossing(pass)) {
                 ++stats.no_label;
                 continue;
             }
+            if (track.owned_before) continue;
             bool duplicate = false;
-            for (size_t j = 0; j < i && !duplicate; ++j) duplicate = tracks[j].shares_segment(track);
+            for (size_t j = 0; j < i && !duplicate; ++j)
+                duplicate = !tracks[j].owned_before && tracks[j].shares_segment(track);
             if (duplicate) {
                 ++stats.duplicate;
                 continue;
@@ -251,7 +264,10 @@ public:
         return result;
     }
 
-    void reset() { history_.clear(); }
+    void reset() {
+        history_.clear();
+        owned_history_.clear();
+    }
 
     mtf::Config config_;
 
@@ -270,6 +286,7 @@ private:
     }
 
     std::map<int64_t, std::vector<mtf::Track>> history_;
+    std::map<int64_t, std::vector<mtf::Segment>> owned_history_;
 };
 
 // DRIVER
