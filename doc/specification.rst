@@ -782,14 +782,25 @@ stations 1 and 4. Per side the candidates are:
 =====  ======================================================================
 Order  Candidate
 =====  ======================================================================
-1      station-2 arrival
+1      station-2 arrival, ``SEG1`` or ``SEG2``
 2      station-3 held frame
-3      station-3 arrival
+3      station-3 ``SEG1`` arrival
 4      station-1 held frame
 5      station-4 held frame
-6      station-1 arrival
-7      station-4 arrival
+6      station-1 ``SEG1`` arrival
+7      station-4 ``SEG1`` arrival
+8      station-3 ``SEG2`` arrival
+9      station-1 ``SEG2`` arrival
+10     station-4 ``SEG2`` arrival
 =====  ======================================================================
+
+A ``SEG2`` arrival of station 1, 3 or 4 (variant B only) goes after every
+``SEG1`` candidate. It carries an older label, so it is at least one crossing
+old and reaches the neighbor's main window only when it is sent at once with
+age 1. Ranked by its station, a station-3 ``SEG2`` of age 2 received together
+with a station-1 ``SEG1`` would be sent, reach the neighbor at age ``W+2`` and
+be dropped there as late, while the station-1 frame, held, could lose the next
+slot to a station-3 arrival and be dropped as well.
 
 The first candidate present is sent. In variant B an arrival that is not sent
 becomes a held frame of slot ``d+1``, and a held frame that is not sent, or
@@ -1462,7 +1473,7 @@ held or dropped, and the statistics count them apart.
   station-2 and station-3 segments that no 2-3 road joins, so the boards see
   two separate tracks.
 * Over all edge muons of the edge-heavy runs, 0.37 % are reported by two
-  sectors (0.89 % before the exact edge rule) and 0.77 % (A) and 1.14 % (B) by
+  sectors (0.89 % before the exact edge rule) and 0.77 % (A) and 1.12 % (B) by
   none (0.79 % and 1.14 % before). No neighbor segment overflows its label (18 %
   in B before).
 * A cable beyond the limit (``--cable-lag 1``) brings back reports by two

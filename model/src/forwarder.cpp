@@ -7,14 +7,17 @@ namespace mtf {
 Forwarder::Forwarder(Variant variant, const Config& config)
     : window_(static_cast<unsigned>(window_width(variant))), config_(config) {}
 
-// Send order: station-2 arrival, station-3 held frame and arrival, then the held frames of
-// stations 1 and 4 ahead of their arrivals
+// Send order: station-2 arrival, station-3 held frame and arrival, the held frames of stations
+// 1 and 4 ahead of their arrivals, then the SEG2 arrivals of stations 3, 1 and 4. A SEG2 carries
+// an older label and reaches the neighbor's main window at its last age at best, so it never
+// takes the slot of a SEG1.
 unsigned Forwarder::rank(const Entry& entry) const {
+    const bool second = !entry.held && frame_type(entry.frame) == FrameType::Seg2;
     switch (entry.link) {
     case 1: return 0;
-    case 2: return entry.held ? 1 : 2;
-    case 0: return entry.held ? 3 : 5;
-    default: return entry.held ? 4 : 6;
+    case 2: return entry.held ? 1 : second ? 7 : 2;
+    case 0: return entry.held ? 3 : second ? 8 : 5;
+    default: return entry.held ? 4 : second ? 9 : 6;
     }
 }
 

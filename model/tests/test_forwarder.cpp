@@ -77,6 +77,25 @@ TEST(forwarder_held_frame_before_arrival_of_its_class) {
     CHECK_EQ(forwarder.counters().dropped[kLeft], 0u);
 }
 
+TEST(forwarder_second_segment_after_every_first) {
+    Config config;
+    for (Variant variant : {Variant::A, Variant::B}) {
+        Forwarder forwarder(variant, config);
+        // Sent first, the station-3 SEG2 of age 2 would reach the neighbor at age W+2, and the
+        // station-1 frame would then lose slot 12 to the station-3 arrival of slot 11
+        const uint64_t second = edge_frame(3, 8, 0x011, FrameType::Seg2);
+        const uint64_t first = edge_frame(1, 10, 0x012);
+        const uint64_t next = edge_frame(3, 11, 0x013);
+        forwarder.receive(10, {first, std::nullopt, second, std::nullopt});
+        CHECK_EQ(forwarder.send(11, false)[kLeft], first);
+        forwarder.receive(11, {std::nullopt, std::nullopt, next, std::nullopt});
+        CHECK_EQ(forwarder.send(12, false)[kLeft], next);
+        CHECK(is_idle_payload(forwarder.send(13, false)[kLeft], false));
+        CHECK_EQ(forwarder.counters().delayed[kLeft], 0u);
+        CHECK_EQ(forwarder.counters().dropped[kLeft], variant == Variant::B ? 1u : 0u);
+    }
+}
+
 TEST(forwarder_holds_only_frames_of_their_own_slot) {
     Config config;
     Forwarder forwarder(Variant::B, config);

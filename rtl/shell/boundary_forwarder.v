@@ -47,6 +47,7 @@ module boundary_forwarder #(
     reg  [47:0] delayed_word;           // station_word one cycle later
     reg  [47:0] arrival_word0;          // word 0 of the frames of the slot before, from word phase 0
     wire [3:0]  arrival_segment;
+    wire [3:0]  arrival_second;         // SEG2 of stations 1, 3 and 4
     wire [3:0]  arrival_left;
     wire [3:0]  arrival_right;
 
@@ -58,6 +59,7 @@ module boundary_forwarder #(
             wire        later = word0[11:10] == 2'd2 && (HOLD || k == 1);
 
             assign arrival_segment[k] = station_aligned[k] && (first || later) && word0[9:8] == k;
+            assign arrival_second[k]  = later && k != 1;
             assign arrival_left[k]    = word0[7:0] < edge_left;
             assign arrival_right[k]   = word0[7:0] >= edge_right;
         end
@@ -129,48 +131,26 @@ module boundary_forwarder #(
 
             // DECISION
             // Order: station-2 arrival, station-3 held frame, station-3 arrival, the held frames
-            // of stations 1 and 4, then their arrivals in link order.
+            // of stations 1 and 4, their arrivals in link order, then the SEG2 arrivals of
+            // stations 3, 1 and 4. A SEG2 reaches the neighbor's main window at its last age at
+            // best, so it never takes the slot of a SEG1.
+            wire [3:0] prompt  = eligible & ~arrival_second;    // station 2 of either type, SEG1 of the others
             wire held_three    = held_first[2];
             wire held_any      = held_first != 4'd0;
-            wire above_other   = eligible[1] || held[2] || eligible[2] || held[0] || held[3];
+            wire above_other   = prompt[1] || held[2] || prompt[2] || held[0] || held[3];
+            wire above_second  = above_other || prompt[0] || prompt[3];
+            wire second_three  = eligible[2] && arrival_second[2] && !above_second;
+            wire second_one    = eligible[0] && arrival_second[0] && !above_second;
+            wire second_four   = eligible[3] && arrival_second[3] && !above_second;
             wire [3:0] win_arrival;
 
-            assign win_arrival[1] = eligible[1];
-            assign win_arrival[2] = eligible[2] && !eligible[1] && !held[2];
-            assign win_arrival[0] = eligible[0] && !above_other;
-            assign win_arrival[3] = eligible[3] && !above_other && !eligible[0];
+            assign win_arrival[1] = prompt[1];
+            assign win_arrival[2] = (prompt[2] && !prompt[1] && !held[2]) || second_three;
+            assign win_arrival[0] = (prompt[0] && !above_other) || (second_one && !second_three);
+            assign win_arrival[3] = (prompt[3] && !above_other && !prompt[0])
+                                    || (second_four && !second_three && !second_one);
 
-            wire held_sent = held_any && !eligible[1] && (held_three || !eligible[2]);
-
-            // DROPS
-            // The drops of a decision are counted in the cycle after it and added in the next.
-            // Held frames that are not sent are dropped, and in variant A so are arrivals.
-            wire [3:0] drop_now = (pending & ~(held_first & {4{held_sent}}))
-                                  | (HOLD ? 4'd0 : eligible & ~win_arrival);
-
-            reg [15:0] delayed;
-            reg [15:0] dropped;
-            reg        new_delayed;
-            reg [3:0]  new_dropped;
-            reg [2:0]  count_dropped;
-
-            wire [16:0] delayed_sum = {1'b0, delayed} + {16'd0, new_delayed};
-            wire [16:0] dropped_sum = {1'b0, dropped} + {14'd0, count_dropped};
-
-            always @(posedge clk_word)
-                if (link_reset) begin
-                    new_delayed   <= 1'b0;
-                    new_dropped   <= 4'd0;
-                    count_dropped <= 3'd0;
-                    delayed       <= 16'd0;
-                    dropped       <= 16'd0;
-                end else begin
-                    new_delayed   <= decide && held_sent;
-                    new_dropped   <= decide ? drop_now : 4'd0;
-                    count_dropped <= {1'b0, count3(new_dropped[2:0])} + {2'b00, new_dropped[3]};
-                    delayed       <= delayed_sum[16] ? 16'hFFFF : delayed_sum[15:0];
-                    dropped       <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
-                end
+            wire held_sent = held_any && !prompt[1] && (held_three || !prompt[2]);
 
             // STATE
             reg  [3:0] eligible_last;
@@ -199,6 +179,31 @@ module boundary_forwarder #(
                     pending <= 4'd0;
                 else if (compact)
                     pending <= eligible_last & ~select_arrival & {4{HOLD}};
+
+            // DROPS
+            // The drops of a decision are counted from its registered selects in the cycle
+            // after it, where pending still holds the frames it held, and added in the next.
+            // Held frames that are not sent are dropped, and in variant A so are arrivals.
+            wire [3:0] drop_last = (pending & ~select_held)
+                                   | (HOLD ? 4'd0 : eligible_last & ~select_arrival);
+
+            reg [15:0] delayed;
+            reg [15:0] dropped;
+            reg [2:0]  count_dropped;
+
+            wire [16:0] delayed_sum = {1'b0, delayed} + {16'd0, compact && select_entry};
+            wire [16:0] dropped_sum = {1'b0, dropped} + {14'd0, count_dropped};
+
+            always @(posedge clk_word)
+                if (link_reset) begin
+                    count_dropped <= 3'd0;
+                    delayed       <= 16'd0;
+                    dropped       <= 16'd0;
+                end else begin
+                    count_dropped <= compact ? {1'b0, count3(drop_last[2:0])} + {2'b00, drop_last[3]} : 3'd0;
+                    delayed       <= delayed_sum[16] ? 16'hFFFF : delayed_sum[15:0];
+                    dropped       <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
+                end
 
             // OUTPUT
             // The transmitter takes each word on a falling edge, half a word after the rising

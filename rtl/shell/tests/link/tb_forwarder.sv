@@ -179,14 +179,16 @@ module tb_forwarder #(
     integer    expect_delayed [0:1][0:SLOTS-1];
     integer    expect_dropped [0:1][0:SLOTS-1];
 
-    // Station 2, the station-3 held frame and arrival, then the held frames of stations 1 and 4
-    // and their arrivals by link.
+    // Station 2, the station-3 held frame and arrival, the held frames of stations 1 and 4 and
+    // their arrivals by link, then the SEG2 arrivals of stations 3, 1 and 4.
     function automatic int rank_of(input entry_t entry);
+        bit second;
+        second = !entry.held && entry.frame[35:34] == 2'd2;
         case (entry.link)
             1:       rank_of = 0;
-            2:       rank_of = entry.held ? 1 : 2;
-            0:       rank_of = entry.held ? 3 : (plant == "model" ? 6 : 5);
-            default: rank_of = entry.held ? 4 : (plant == "model" ? 5 : 6);
+            2:       rank_of = entry.held ? 1 : second ? 7 : 2;
+            0:       rank_of = entry.held ? 3 : second ? 8 : (plant == "model" ? 6 : 5);
+            default: rank_of = entry.held ? 4 : second ? 9 : (plant == "model" ? 5 : 6);
         endcase
     endfunction
 
@@ -363,6 +365,19 @@ module tb_forwarder #(
         put(1, r, f1); put(2, r, f2);
         want(0, r + 1, f1);
         want_idle(0, r + 2);
+        case_span(r + 1, r + 8, 0, W == 3 ? 1 : 0);
+
+        // A station-3 SEG2 of age 2 goes after a station-1 SEG1. Sent first, it would reach the
+        // neighbor at age W+2, too late, and the station-1 frame would then lose slot r+2 to the
+        // station-3 arrival of slot r+1.
+        r  = 3500;
+        f0 = segment(2'd1, 1, 8'h05, r, 51);
+        f2 = segment(2'd2, 3, 8'h05, r - 2, 52);
+        g3 = segment(2'd1, 3, 8'h05, r + 1, 53);
+        put(0, r, f0); put(2, r, f2); put(2, r + 1, g3);
+        want(0, r + 1, f0);
+        want(0, r + 2, g3);
+        want_idle(0, r + 3);
         case_span(r + 1, r + 8, 0, W == 3 ? 1 : 0);
 
         // Copies are bit for bit, a bad CRC included. Middle, EMPTY, unaligned frames and a

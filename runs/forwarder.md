@@ -114,3 +114,94 @@ The receiver tests of the same folder were not run again.
   (`timing_station_edges`) was not run again.
 - Which parity the ODDRX2F takes on the device is assumed from the simulation
   model.
+
+# SEG2 arrivals after every SEG1
+
+The order by link sent a `SEG2` arrival of station 3 ahead of `SEG1` frames
+of stations 1 and 4. In slot 10 a station-3 `SEG2` labelled 8 (age 2) and a
+station-1 `SEG1` labelled 10 arrive, both near the left edge. The `SEG2` was
+sent in slot 11, reached the neighbor in slot 13 at age 5 (`W+2`) and was
+dropped there as late. The station-1 frame was held, and a station-3 frame of
+slot 11 took slot 12 from it, so it was dropped too. A `SEG2` carries an older
+label, so it reaches the neighbor's main window only when it is sent at once
+with age 1, while a `SEG1` still reaches it one slot late.
+
+In variant B the `SEG2` arrivals of stations 1, 3 and 4 now rank after every
+`SEG1` candidate, held frames included, in the order station 3, 1, 4. The
+frame type is in word 0, which the decision already decodes, so the decision
+takes no new input. `prompt` (the `SEG1` arrivals and station 2) replaces the
+eligible bits in the existing order, and the three `SEG2` requests come after
+it. Variant A copies no such `SEG2` and is unchanged. The model's `rank`, the
+testbench reference and the order table of the specification follow.
+
+## Unit tests
+
+`rtl/shell/tests/link/tb_forwarder.sv` has a directed case at slot 3500 with
+the frames above. Built with Verilator at `-j 3`:
+
+| Run | RTL of main at 15e1e48 | This change |
+|---|---|---|
+| forwarder_directed_b | FAIL (slot 3501 sends the `SEG2`, the case wants the station-1 `SEG1`) | pass |
+| forwarder_directed_a, random and busy A and B, long cable, forwarder_lag | not run | pass |
+| planted model, label, drops, directed, serial, delta, serial_lag, chain plant_lag, chain max_lag 66,000 | not run | all 9 caught |
+| `make xcheck` (reference against the C++ model, 60 streams and 2 plants) | not run | 62 as expected |
+
+```
+ERROR slot 3501 side 0: directed case wants 405318c7d, sent 1 a05418a79
+FAIL directed: 2 errors
+```
+
+The model's unit test `forwarder_second_segment_after_every_first` runs the
+same frames and fails with the earlier `rank`. The receiver tests were not
+run again.
+
+## Timing
+
+The type of a station-3 arrival now enters the test of whether a held frame
+is sent. In the first version of the change that test fed the drop vector
+registered with the decision, and the station path lost a LUT level on its
+worst path (receiver word 0, edge test, held frame sent, drops):
+
+```
+timing_station_path seed 1: ERROR: Max frequency for clock 'clk_word_left': 150.42 MHz (FAIL at 160.00 MHz)
+Info: 1.65 ns logic, 4.99 ns routing
+```
+
+The drops of a decision are now counted in the cycle after it from the
+registered selects (`pending & ~select_held`, and in A the arrivals not
+selected), and a delayed frame from `select_entry`. The counters change on
+the same edges as before, which `forwarder_directed`, the random runs and the
+`delta` and `drops` plants check, and the decision ends at the select
+registers. `BUILD=... SEED=n UNITS="boundary_forwarder timing_station_path"
+sh rtl/shell/tests/link/timing.sh`, word clocks at 160 MHz, final figures of
+each run:
+
+| Unit | main at 15e1e48, seeds 1 / 2 / 3 | This change, seeds 1 / 2 / 3 |
+|---|---|---|
+| boundary_forwarder, clk_word | 299.3 MHz, seed 1 | 240.2 / 243.8 MHz, seeds 1 and 2 |
+| timing_station_path, clk_word_left | 169.7 / 184.4 / 172.9 MHz | 163.2 / 163.3 / 165.5 MHz |
+
+All runs meet the 160 MHz aim, and the word clock needs 120 MHz. The station
+path loses 4 to 21 MHz against main. The forwarder alone, now limited by the
+saturating counters, was run with two seeds only.
+
+## Rates
+
+`make -C model model-stats`, seven runs of 200,000 crossings. Only the B runs
+change, and none of the A runs. Generated cases: one neighbor frame each of
+`tests/cases/commit_b.frames` (slot 908) and `tests/cases/edge_b_s2.frames`
+(slot 1238) changes from a station-3 `SEG2` to a `SEG1`, regenerated with
+`make -C model cases`.
+
+| Run b_edge, per side left / right | Before | After |
+|---|---|---|
+| forwarded frames sent at once | 15,956 / 15,992 | 15,845 / 15,905 |
+| held, sent one slot late | 8,004 / 7,928 | 8,108 / 8,007 |
+| dropped | 12,698 / 12,480 | 12,705 / 12,488 |
+| neighbor segments dropped late at the receiving board | 160 / 145 | 151 / 140 |
+| muons in their true crossing | 98.39 % | 98.40 % |
+| edge muons with a held or dropped segment, reported by none | 46 (1.12 %) | 45 (1.10 %) |
+| all edge muons reported by none | 49 (1.14 %) | 48 (1.12 %) |
+
+The gain is small because a station-3 `SEG2` near an edge together with a
+`SEG1` of station 1 or 4 in the same slot is rare in the generated traffic.

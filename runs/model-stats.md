@@ -16,12 +16,12 @@ misses the neighbor's main window. Station-2 segments are never held or dropped.
 | Run | Options | True crossing | Earlier only | Later only | Not reported | More than once | Edge muons without a held or dropped segment, by 0 / 1 / 2 sectors | Edge muons with one (of them by 0 / 2 sectors) | Forwarded frames held / dropped |
 |---|---|---|---|---|---|---|---|---|---|
 | a_spread | `--variant A --late-fraction 0.10` | 99.66% | 0.14% | 0.03% | 0.17% | 0.02% | 0.00% / 100.00% / 0.00% | 94.55% (0.17% / 0.87%) | 0.0 % / 39.5 % |
-| b_spread | `--variant B --late-fraction 0.10` | 98.91% | 0.02% | 0.86% | 0.21% | 0.03% | 0.00% / 100.00% / 0.00% | 95.70% (0.17% / 0.86%) | 17.1 % / 25.3 % |
+| b_spread | `--variant B --late-fraction 0.10` | 98.91% | 0.02% | 0.86% | 0.21% | 0.03% | 0.00% / 100.00% / 0.00% | 95.70% (0.17% / 0.86%) | 17.3 % / 25.3 % |
 | a_early | `--variant A --late-fraction 0.10 --early-fraction 0.05` | 82.17% | 17.58% | 0.07% | 0.18% | 0.32% | 0.00% / 95.74% / 4.26% | 92.23% (0.18% / 1.08%) | 0.0 % / 36.8 % |
-| b_early | `--variant B --late-fraction 0.10 --early-fraction 0.05` | 97.45% | 1.50% | 0.86% | 0.19% | 0.03% | 0.00% / 100.00% / 0.00% | 93.22% (0.18% / 0.89%) | 16.7 % / 23.0 % |
+| b_early | `--variant B --late-fraction 0.10 --early-fraction 0.05` | 97.45% | 1.50% | 0.86% | 0.19% | 0.03% | 0.00% / 100.00% / 0.00% | 93.22% (0.18% / 0.89%) | 16.9 % / 23.0 % |
 | a_edge | `--variant A --edge-fraction 0.5` | 99.16% | 0.31% | 0.05% | 0.48% | 0.06% | 3.27% / 96.73% / 0.00% | 94.28% (0.62% / 0.40%) | 0.0 % / 52.5 % |
-| b_edge | `--variant B --edge-fraction 0.5` | 98.39% | 0.11% | 0.82% | 0.68% | 0.05% | 1.65% / 98.35% / 0.00% | 95.75% (1.12% / 0.39%) | 21.8 % / 34.5 % |
-| b_edge_lag1 | `--variant B --edge-fraction 0.5 --cable-lag 1` | 98.41% | 0.11% | 0.81% | 0.67% | 0.07% | 2.75% / 96.70% / 0.55% | 95.75% (1.17% / 0.44%) | 21.8 % / 34.5 % |
+| b_edge | `--variant B --edge-fraction 0.5` | 98.40% | 0.11% | 0.82% | 0.67% | 0.05% | 1.65% / 98.35% / 0.00% | 95.75% (1.10% / 0.39%) | 22.1 % / 34.5 % |
+| b_edge_lag1 | `--variant B --edge-fraction 0.5 --cable-lag 1` | 98.41% | 0.11% | 0.81% | 0.67% | 0.07% | 2.75% / 96.70% / 0.55% | 95.75% (1.17% / 0.44%) | 22.1 % / 34.5 % |
 
 Commands, with BUILD the model's build folder:
 
@@ -118,13 +118,13 @@ Variant B, three sectors, 29746 muons in the truth file.
 | station 2 | 41608 | 41490 | 1 | 5 | 0 | 112 | 0 | 0 | 0 | 0 |
 | station 3 | 41550 | 41451 | 2 | 0 | 0 | 97 | 0 | 0 | 0 | 0 |
 | station 4 | 41667 | 41552 | 0 | 0 | 0 | 115 | 0 | 0 | 0 | 0 |
-| left | 7889 | 7841 | 48 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| right | 7604 | 7561 | 43 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| left | 7885 | 7837 | 48 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| right | 7601 | 7560 | 41 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
 | Forwarder side | Copied | Sent | Sent at once | Held, sent one slot late | Dropped | Held or dropped |
 |---|---|---|---|---|---|---|
-| to the left | 10194 | 7604 | 5909 | 1695 | 2590 | 42.03 % |
-| to the right | 10539 | 7889 | 6045 | 1844 | 2650 | 42.64 % |
+| to the left | 10194 | 7601 | 5885 | 1716 | 2593 | 42.27 % |
+| to the right | 10539 | 7885 | 6022 | 1863 | 2654 | 42.86 % |
 
 Tracks found 94009, cancelled for lacking the pass label 61168, as duplicates 1767, by earlier passes 1326, as owned by the neighbor in an earlier pass 0, kept 29748. Complete frames 601227, with the error bit 0.
 
@@ -204,15 +204,15 @@ Variant B, three sectors, 29746 muons in the truth file.
 | station 2 | 41608 | 41487 | 2 | 4 | 0 | 115 | 0 | 0 | 0 | 0 |
 | station 3 | 41550 | 41445 | 2 | 0 | 0 | 103 | 0 | 0 | 0 | 0 |
 | station 4 | 41667 | 41550 | 0 | 0 | 0 | 117 | 0 | 0 | 0 | 0 |
-| left | 8133 | 8085 | 48 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| right | 7841 | 7799 | 42 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| left | 8125 | 8078 | 47 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| right | 7838 | 7798 | 40 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
 | Forwarder side | Copied | Sent | Sent at once | Held, sent one slot late | Dropped | Held or dropped |
 |---|---|---|---|---|---|---|
-| to the left | 10194 | 7841 | 6177 | 1664 | 2353 | 39.41 % |
-| to the right | 10539 | 8133 | 6325 | 1808 | 2406 | 39.98 % |
+| to the left | 10194 | 7838 | 6152 | 1686 | 2356 | 39.65 % |
+| to the right | 10539 | 8125 | 6300 | 1825 | 2414 | 40.22 % |
 
-Tracks found 94104, cancelled for lacking the pass label 56019, as duplicates 2025, by earlier passes 6300, as owned by the neighbor in an earlier pass 4, kept 29756. Complete frames 601227, with the error bit 0.
+Tracks found 94104, cancelled for lacking the pass label 56020, as duplicates 2025, by earlier passes 6299, as owned by the neighbor in an earlier pass 4, kept 29756. Complete frames 601227, with the error bit 0.
 
 ## Run a_edge_s1.frames
 
@@ -264,13 +264,13 @@ Variant B, three sectors, 30056 muons in the truth file.
 | Muons (findable, owner's frames complete) | Count | Share |
 |---|---|---|
 | considered | 29971 | |
-| reported in the true crossing | 29489 | 98.39 % |
+| reported in the true crossing | 29490 | 98.40 % |
 | reported only in an earlier crossing | 33 | 0.11 % |
 | reported only in a later crossing | 246 | 0.82 % |
-| not reported | 203 | 0.68 % |
+| not reported | 202 | 0.67 % |
 | reported more than once | 16 | 0.05 % |
 
-85 muons have fewer than two stations or neither station 2 nor 3. 29946 tracks were sent, 162 of them anchored on a segment of no muon (noise or a dropped duplicate).
+85 muons have fewer than two stations or neither station 2 nor 3. 29947 tracks were sent, 162 of them anchored on a segment of no muon (noise or a dropped duplicate).
 
 | Edge muons (segments in two sectors) | Count | Share |
 |---|---|---|
@@ -280,8 +280,8 @@ Variant B, three sectors, 30056 muons in the truth file.
 | of these, reported by 1 sector | 179 | 98.35 % |
 | of these, reported by 2 sectors | 0 | 0.00 % |
 | a segment held or dropped by a forwarder | 4103 | 95.75 % |
-| of these, reported by 0 sectors | 46 | 1.12 % |
-| of these, reported by 1 sector | 4041 | 98.49 % |
+| of these, reported by 0 sectors | 45 | 1.10 % |
+| of these, reported by 1 sector | 4042 | 98.51 % |
 | of these, reported by 2 sectors | 16 | 0.39 % |
 
 | Link | Segments | Filed | Late | Edge late | Early | Overflow | CRC errors | Not aligned | Label errors | Station errors |
@@ -290,15 +290,15 @@ Variant B, three sectors, 30056 muons in the truth file.
 | station 2 | 41909 | 41777 | 3 | 12 | 0 | 117 | 0 | 0 | 0 | 0 |
 | station 3 | 42019 | 41897 | 5 | 0 | 0 | 117 | 0 | 0 | 0 | 0 |
 | station 4 | 41959 | 41837 | 3 | 0 | 0 | 119 | 0 | 0 | 0 | 0 |
-| left | 23920 | 23760 | 160 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| right | 23960 | 23815 | 145 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| left | 23912 | 23761 | 151 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| right | 23953 | 23813 | 140 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
 | Forwarder side | Copied | Sent | Sent at once | Held, sent one slot late | Dropped | Held or dropped |
 |---|---|---|---|---|---|---|
-| to the left | 36658 | 23960 | 15956 | 8004 | 12698 | 56.47 % |
-| to the right | 36400 | 23920 | 15992 | 7928 | 12480 | 56.07 % |
+| to the left | 36658 | 23953 | 15845 | 8108 | 12705 | 56.78 % |
+| to the right | 36400 | 23912 | 15905 | 8007 | 12488 | 56.30 % |
 
-Tracks found 94176, cancelled for lacking the pass label 60718, as duplicates 2017, by earlier passes 1471, as owned by the neighbor in an earlier pass 24, kept 29946. Complete frames 601227, with the error bit 0.
+Tracks found 94176, cancelled for lacking the pass label 60718, as duplicates 2017, by earlier passes 1470, as owned by the neighbor in an earlier pass 24, kept 29947. Complete frames 601227, with the error bit 0.
 
 ## Run b_edge_lag1_s1.frames
 
@@ -333,13 +333,13 @@ Variant B, three sectors, 30056 muons in the truth file.
 | station 2 | 41909 | 41777 | 3 | 12 | 0 | 117 | 0 | 0 | 0 | 0 |
 | station 3 | 42019 | 41897 | 5 | 0 | 0 | 117 | 0 | 0 | 0 | 0 |
 | station 4 | 41959 | 41837 | 3 | 0 | 0 | 119 | 0 | 0 | 0 | 0 |
-| left | 23920 | 15421 | 8499 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| right | 23960 | 15408 | 8552 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| left | 23912 | 15432 | 8480 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| right | 23953 | 15416 | 8537 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 
 | Forwarder side | Copied | Sent | Sent at once | Held, sent one slot late | Dropped | Held or dropped |
 |---|---|---|---|---|---|---|
-| to the left | 36658 | 23960 | 15956 | 8004 | 12698 | 56.47 % |
-| to the right | 36400 | 23920 | 15992 | 7928 | 12480 | 56.07 % |
+| to the left | 36658 | 23953 | 15845 | 8108 | 12705 | 56.78 % |
+| to the right | 36400 | 23912 | 15905 | 8007 | 12488 | 56.30 % |
 
 Tracks found 95223, cancelled for lacking the pass label 61784, as duplicates 2016, by earlier passes 1452, as owned by the neighbor in an earlier pass 23, kept 29948. Complete frames 601227, with the error bit 0.
 
