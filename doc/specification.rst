@@ -267,16 +267,27 @@ A ``SEG1`` or ``SEG2`` frame with a good CRC delivered in slot ``r`` with label
 ==================  ===================  ====================  =====================
 Age                 Station link         Neighbor link         Counter
 ==================  ===================  ====================  =====================
-0 to ``W-1``        filed                filed                 none
-``W``               filed, but an edge   filed                 edge late (edge
-                    station-2 segment                          station-2 segment)
-                    is dropped
+0 to ``W-1``        filed                dropped               early (neighbor
+                                                               link)
+``W``               filed, but an edge   filed in B (age 3),   edge late (edge
+                    station-2 segment    dropped in A (age 2)  station-2 segment),
+                    is dropped                                 early (neighbor link
+                                                               in A)
 ``W+1``             dropped              filed                 late (station link)
 ``W+2``             dropped              filed if station 2,   late (station link,
                                          else dropped          neighbor not stn 2)
 ``W+3`` to 11       dropped              dropped               late
 12 to 15            dropped              dropped               early
 ==================  ===================  ====================  =====================
+
+A neighbor segment younger than 3 is dropped and counted as early. A
+forwarded frame is received three slots after its station frame (see `Edge
+deadline`_), so only a label error on a station link of the sending board,
+for example a station-2 link one label ahead, can bring a younger one. Filed,
+such a segment would reach this board's ownership check in a pass in which
+the sending board does not use it, so this board could cancel its own
+station-3 track while the sending board reports none. It could also give a
+label more segments than it has slots.
 
 An edge station-2 segment of age ``W`` is dropped, because the neighbor
 cannot receive it before its ownership window closes. It is counted as edge
@@ -315,7 +326,7 @@ two boards always agree on who owns a track. At age ``W`` that range is empty.
 The slots left out of the neighbor windows cannot be filled in time. A label
 ``X+k`` holds by the end of slot ``X+W+1`` at most ``W-1-k`` neighbor segments
 and by the end of slot ``X+W+2`` at most ``W-k``, because the first of them
-arrives in slot ``X+k+3`` at the earliest and the link brings one per slot. In
+is filed in slot ``X+k+3`` at the earliest and the link brings one per slot. In
 variant A a neighbor label therefore uses slots 0 and 1, and in variant B the
 third slot only ever holds a station-2 segment of age ``W+2``.
 
@@ -891,10 +902,12 @@ use it in exactly the same passes, and one of age ``W`` in none.
 
 The neighbor's slots per label follow as well. The frames labelled ``L``
 arrive in slot ``L+3`` at the earliest, since no frame carrying ``L`` is
-received before slot ``L``, and are accepted until slot ``L+W+2``. At one frame
+received before slot ``L``, and are accepted until slot ``L+W+2``. A frame
+with a wrong label can arrive earlier, but the neighbor builder drops every
+frame younger than 3 as early, so the bound holds for any label. At one frame
 per slot that is at most ``W`` frames, so a neighbor builder holds ``W``
-segments per label and never overflows on frames sent by a forwarder. Of them
-at most ``W-1`` arrive by the main window's deadline in slot ``L+W+1``.
+segments per label and never overflows. Of them at most ``W-1`` arrive by the
+main window's deadline in slot ``L+W+1``.
 
 Segments of stations 1, 3 and 4 can still miss the neighbor's main window: a
 frame of age ``a`` sent at once arrives at age ``a+3``, so only ages up to

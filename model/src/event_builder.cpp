@@ -33,7 +33,8 @@ Filing EventBuilder::file(int64_t slot, const std::optional<uint64_t>& frame) {
         ++counters_.station_errors;
         return Filing::StationError;
     }
-    if (age >= 12) {
+    // A forwarded frame reaches the neighbor three slots after the station frame at the earliest
+    if (age >= 12 || age < first_accepted_age()) {
         ++counters_.early;
         return Filing::Early;
     }

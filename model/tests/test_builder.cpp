@@ -24,13 +24,14 @@ TEST(builder_age_table_with_label_wrap) {
         const unsigned width = static_cast<unsigned>(window_width(variant));
         for (int link : {1, kLeftLink, kRightLink}) {
             const bool neighbor = link >= kLeftLink;
+            const unsigned first_filed = neighbor ? 3 : 0;
             const unsigned last_filed = neighbor ? width + 2 : width;
             for (unsigned label = 0; label < 16; ++label) {
                 EventBuilder builder(variant, link);
                 const int64_t slot = 17;  // LC = 1, so labels 15 and 14 are ages 2 and 3 across the wrap
                 const unsigned age = (17u - label) & 15;
                 const Filing filing = builder.file(slot, segment_frame(FrameType::Seg2, 2, label, 0x800));
-                if (age <= last_filed) {
+                if (age >= first_filed && age <= last_filed) {
                     CHECK(filing == Filing::Filed);
                     const auto stored = builder.read(slot - age);
                     CHECK_EQ(stored.size(), 1u);
@@ -39,7 +40,7 @@ TEST(builder_age_table_with_label_wrap) {
                         CHECK_EQ(stored[0].slot, 0u);
                         CHECK(stored[0].origin == (link == kLeftLink ? Origin::Left : link == kRightLink ? Origin::Right : Origin::Local));
                     }
-                } else if (age <= 11) {
+                } else if (age >= first_filed && age <= 11) {
                     CHECK(filing == Filing::Late);
                     CHECK_EQ(builder.counters().late, 1u);
                 } else {
@@ -55,9 +56,10 @@ TEST(builder_overflow_after_its_slots_per_label) {
     for (Variant variant : {Variant::A, Variant::B}) {
         const unsigned width = static_cast<unsigned>(window_width(variant));
         EventBuilder neighbor(variant, kLeftLink), station(variant, 0);
-        CHECK(neighbor.file(40, segment_frame(FrameType::Seg1, 1, 8)) == Filing::Filed);
-        CHECK(neighbor.file(41, segment_frame(FrameType::Seg1, 3, 8)) == Filing::Filed);
-        CHECK(neighbor.file(42, segment_frame(FrameType::Seg2, 2, 8)) == (width >= 3 ? Filing::Filed : Filing::Overflow));
+        // Four frames in one slot, which a link cannot deliver, since a forwarder fills at most the W slots
+        CHECK(neighbor.file(43, segment_frame(FrameType::Seg1, 1, 8)) == Filing::Filed);
+        CHECK(neighbor.file(43, segment_frame(FrameType::Seg1, 3, 8)) == Filing::Filed);
+        CHECK(neighbor.file(43, segment_frame(FrameType::Seg2, 2, 8)) == (width >= 3 ? Filing::Filed : Filing::Overflow));
         CHECK(neighbor.file(43, segment_frame(FrameType::Seg2, 2, 8)) == Filing::Overflow);
         CHECK_EQ(neighbor.counters().overflow, width >= 3 ? 1u : 2u);
         const auto stored = neighbor.read(40);
@@ -83,7 +85,7 @@ TEST(builder_edge_station_two_dropped_at_age_w) {
         CHECK(station2.file(slot, segment_frame(FrameType::Seg2, 2, 0, 0xEFF)) == Filing::Filed);
         CHECK(station2.file(slot, segment_frame(FrameType::Seg2, 2, 1, 0x0FF)) == Filing::Filed);
         CHECK(station3.file(slot, segment_frame(FrameType::Seg2, 3, 0, 0x0FF)) == Filing::Filed);
-        CHECK(neighbor.file(slot, segment_frame(FrameType::Seg2, 2, 0, 0x0FF)) == Filing::Filed);
+        CHECK(neighbor.file(slot + 1, segment_frame(FrameType::Seg2, 2, 0, 0x0FF)) == Filing::Filed);
         CHECK_EQ(station2.counters().edge_late, 2u);
         CHECK_EQ(station2.counters().late, 0u);
         const auto stored = station2.read(33);
@@ -98,7 +100,8 @@ TEST(builder_timeout_clears_after_last_read) {
         const int width = window_width(variant);
         EventBuilder station(variant, 0), neighbor(variant, kRightLink);
         CHECK(station.file(20, segment_frame(FrameType::Seg1, 1, 4)) == Filing::Filed);
-        CHECK(neighbor.file(20, segment_frame(FrameType::Seg1, 2, 4)) == Filing::Filed);
+        CHECK(neighbor.file(20, segment_frame(FrameType::Seg1, 2, 4)) == Filing::Early);
+        CHECK(neighbor.file(23, segment_frame(FrameType::Seg1, 2, 4)) == Filing::Filed);
         for (int64_t slot = 20; slot < 20 + width + 2; ++slot) {
             CHECK_EQ(station.read(20).size(), slot <= 20 + width ? 1u : 0u);
             CHECK_EQ(neighbor.read(20).size(), 1u);

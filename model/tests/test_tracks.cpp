@@ -164,15 +164,16 @@ TEST(crossing_offset_counts_repeated_labels) {
 TEST(neighbor_station_two_in_ownership_window_suppresses_local_type_three) {
     for (Variant variant : {Variant::A, Variant::B}) {
         const int width = window_width(variant);
-        for (int lag = 0; lag <= 3; ++lag) {
+        for (int age = 2; age <= width + 3; ++age) {
             Scenario scenario(variant);
             const int64_t x = 30;
             scenario.local(3, x, 10);
             scenario.local(4, x, 10);
             // Left neighbor's station-2 segment at its phi 4090, extended -6
-            scenario.segment(x + width + lag, kLeftLink, 2, x, 4090);
+            scenario.segment(x + age, kLeftLink, 2, x, 4090);
             scenario.run();
-            const bool suppressed = lag <= 2;  // received by slot X+W+2
+            // Filed from age 3, the earliest that a forwarded frame arrives, to slot X+W+2
+            const bool suppressed = age >= 3 && age <= width + 2;
             CHECK_EQ(scenario.tracks(x), suppressed ? 0u : 1u);
         }
         Scenario alone(variant);
@@ -187,18 +188,18 @@ TEST(neighbor_station_two_in_ownership_window_suppresses_local_type_three) {
 TEST(neighbor_segments_join_local_tracks_in_the_main_window) {
     for (Variant variant : {Variant::A, Variant::B}) {
         const int width = window_width(variant);
-        for (int lag = 0; lag <= 3; ++lag) {
+        for (int age = 2; age <= width + 2; ++age) {
             Scenario scenario(variant);
             const int64_t x = 30;
             scenario.local(2, x, 4080);
             scenario.local(3, x, 4090);
             // Right neighbor's station-4 segment at its phi 5, extended 4101
-            scenario.segment(x + width - 1 + lag, kRightLink, 4, x, 5);
+            scenario.segment(x + age, kRightLink, 4, x, 5);
             scenario.run();
             CHECK_EQ(scenario.tracks(x), 1u);
             if (scenario.tracks(x)) {
                 const Track& track = scenario.crossings[x].tracks[0];
-                const bool joined = x + width - 1 + lag <= x + width + 1;
+                const bool joined = age >= 3 && age <= width + 1;
                 CHECK_EQ(track.stations, joined ? 3u : 2u);
                 if (joined) CHECK(track.station[4]->origin == Origin::Right);
             }

@@ -33,6 +33,7 @@ module event_builder #(
     localparam [3:0] EXPIRE_AGE  = LAST_AGE + 4'd1;
     localparam [3:0] MAIN_AGE    = W[3:0] + 4'd1;                       // oldest in a neighbor main window
     localparam [3:0] EARLY_AGE   = 4'd12;
+    localparam [3:0] FIRST_AGE   = 4'd3;                                // youngest neighbor age a forwarder delivers
     localparam [1:0] OWN_STATION = STATION[1:0];
 
     // FRAME FIELDS
@@ -60,14 +61,13 @@ module event_builder #(
     function timely;
         input [3:0] label_age;
         input [1:0] station;
-        timely = label_age <= (NEIGHBOR ? MAIN_AGE : LAST_AGE)
-                 || (NEIGHBOR && label_age == LAST_AGE && station == 2'd1);
+        timely = !(NEIGHBOR && label_age < FIRST_AGE)
+                 && (label_age <= (NEIGHBOR ? MAIN_AGE : LAST_AGE) || (NEIGHBOR && label_age == LAST_AGE && station == 2'd1));
     endfunction
 
     // EDGE STATION 2
-    // The neighbor files a forwarded station-2 frame three slots after this board, so an edge
-    // station-2 segment is kept out of the window read in its own slot, and at age W it would
-    // reach no pass on either board.
+    // The neighbor files a forwarded station-2 frame three slots after this board, so an edge station-2
+    // segment is kept out of the window read in its own slot, and at age W it reaches no pass on either board.
     wire edge_station2 = !NEIGHBOR && STATION == 1
                          && (frame[31:24] < edge_left || frame[31:24] >= edge_right);
 
@@ -78,7 +78,7 @@ module event_builder #(
     wire arrival       = lc_valid && frame_valid && (frame_type == 2'd1 || frame_type == 2'd2);
     wire segment       = tick0 && arrival && !core_reset;
     wire wrong_station = !NEIGHBOR && frame_station != OWN_STATION;
-    wire too_early     = age >= EARLY_AGE;
+    wire too_early     = age >= EARLY_AGE || (NEIGHBOR && age < FIRST_AGE);
     wire in_time       = timely(age, frame_station);
     wire edge_drop     = edge_station2 && age == W[3:0];
     wire accepted      = segment && !wrong_station && in_time && !edge_drop;

@@ -58,6 +58,7 @@ public:
     void clear();
 
     bool neighbor() const { return link_ >= kLeftLink; }
+    unsigned first_accepted_age() const { return neighbor() ? 3 : 0; }
     unsigned last_accepted_age() const { return neighbor() ? window_ + 2 : window_; }
     unsigned slots() const { return neighbor() ? window_ : 2; }
     bool edge(unsigned phi) const { return (phi >> 4) < config_.edge_left || (phi >> 4) >= config_.edge_right; }

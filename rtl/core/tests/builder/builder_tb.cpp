@@ -26,6 +26,7 @@ constexpr bool NEIGHBOR = BUILDER_NEIGHBOR != 0;
 constexpr unsigned STATION = BUILDER_STATION;  // station link index, station minus one
 constexpr int ENTRIES = 2 * W;
 constexpr int ENTRY_BITS = 23;
+constexpr int FIRST_AGE = NEIGHBOR ? 3 : 0;
 constexpr int LAST_AGE = NEIGHBOR ? W + 2 : W;
 constexpr int SLOTS = NEIGHBOR ? W : 2;
 
@@ -293,12 +294,14 @@ bool t1(Bench& bench) {
     return c.report();
 }
 
-// T2: second segment of the newest label; the neighbor part runs on a neighbor builder
+// T2: second segment of the newest label. On a neighbor builder a frame of age 2 is early,
+// since no forwarder delivers one before age 3, and the same label at age 3 is filed.
 bool t2(Bench& bench) {
     Case c(bench, "T2");
     const uint64_t b = make_frame(FrameType::Seg1, own(), 6, 0x201);
     const uint64_t d = make_frame(FrameType::Seg2, own(), 6, 0x202);
     const uint64_t e = make_frame(FrameType::Seg2, 3, 6, 0x203);
+    const uint64_t e3 = make_frame(FrameType::Seg2, 3, 6, 0x204);
     for (long n = 0; n <= 11; ++n) {
         if (!NEIGHBOR) {
             std::optional<uint64_t> frame = station_empty(n);
@@ -308,11 +311,15 @@ bool t2(Bench& bench) {
             if (n == 7) c.expect_window(n, out.window, "window of pass 5", {{2, b}, {3, d}});
             if (n == 8) c.expect_window(n, out.window, "window of pass 6", {{0, b}, {1, d}});
         } else {
-            const Outputs out = c.crossing(n, n == 8 ? std::optional<uint64_t>(e) : neighbor_idle(n));
-            if (n == 8) c.expect_window(n, out.window, "main window of pass 5", {{2, e}});
-            if (n == 9) c.expect_window(n, out.window, "main window of pass 6", {{0, e}});
-            if (n == 9) c.expect_window(n, out.ownership, "ownership window of pass 5", {{2, e}});
-            if (n == 10) c.expect_window(n, out.ownership, "ownership window of pass 6", {{0, e}});
+            std::optional<uint64_t> frame = neighbor_idle(n);
+            if (n == 8) frame = e;
+            if (n == 9) frame = e3;
+            const Outputs out = c.crossing(n, frame, n == 8 ? EARLY : 0);
+            if (n == 8) c.expect_window(n, out.window, "main window of pass 5", {});
+            if (n == 8) c.expect_label(n, 6, false, false);
+            if (n == 9) c.expect_window(n, out.window, "main window of pass 6", {{0, e3}});
+            if (n == 9) c.expect_window(n, out.ownership, "ownership window of pass 5", {{2, e3}});
+            if (n == 10) c.expect_window(n, out.ownership, "ownership window of pass 6", {{0, e3}});
         }
     }
     return c.report();
@@ -344,14 +351,14 @@ bool t3(Bench& bench) {
         const uint64_t f = make_frame(FrameType::Seg1, 3, 5, 0x313);
         for (long n = 0; n <= 26; ++n) {
             std::optional<uint64_t> frame = neighbor_idle(n);
-            if (n == 6) frame = first;
+            if (n == 8) frame = first;
             if (n == 9) frame = late2;
-            if (n == 22) frame = f;
+            if (n == 24) frame = f;
             const Outputs out = c.crossing(n, frame);
             if (n == 9) c.expect_label(n, 5, true, true);
             if (n == 9) c.expect_window(n, out.ownership, "ownership window of pass 5", {{0, first}, {1, late2}});
-            if (n >= 10 && n <= 21) c.expect_label(n, 5, false, false);
-            if (n == 23) c.expect_window(n, out.window, "main window of pass 20", {{2, f}});
+            if (n >= 10 && n <= 23) c.expect_label(n, 5, false, false);
+            if (n == 23) c.expect_window(n, out.window, "main window of pass 20", {});
             if (n == 24) c.expect_window(n, out.window, "main window of pass 21", {{0, f}});
             if (n == 24) c.expect_window(n, out.ownership, "ownership window of pass 20", {{2, f}});
             if (n == 25) c.expect_window(n, out.ownership, "ownership window of pass 21", {{0, f}});
@@ -411,7 +418,7 @@ bool t5(Bench& bench) {
 // T6: frames before LC is learned are dropped and not counted
 bool t6(Bench& bench) {
     Case c(bench, "T6");
-    const uint64_t taught = make_frame(FrameType::Seg1, 3, 11, 0x601);
+    const uint64_t taught = make_frame(FrameType::Seg1, 3, 9, 0x601);
     for (long n = 40; n <= 47; ++n) {
         const bool learned = n >= 44;
         std::optional<uint64_t> frame;
@@ -424,8 +431,9 @@ bool t6(Bench& bench) {
             c.expect_window(n, out.window, "window before LC is learned", {});
             c.expect_window(n, out.ownership, "ownership window before LC is learned", {});
         }
-        if (NEIGHBOR && n == 44) c.expect_label(n, 11, true, false);
-        if (NEIGHBOR && n == 46) c.expect_window(n, out.window, "main window of pass 11", {{0, taught}});
+        if (NEIGHBOR && n == 44) c.expect_label(n, 9, true, false);
+        if (NEIGHBOR && n == 44) c.expect_window(n, out.window, "main window of pass 9", {{0, taught}});
+        if (NEIGHBOR && n == 45) c.expect_window(n, out.ownership, "ownership window of pass 9", {{0, taught}});
         if (!NEIGHBOR && n >= 44) c.expect_all_clear(n);
     }
     return c.report();
@@ -440,7 +448,7 @@ bool t7(Bench& bench) {
         std::optional<uint64_t> frame;
         if (NEIGHBOR) {
             const unsigned station = 1 + (n & 3);
-            const unsigned age = reset ? (n == 40 ? 1 : n == 41 ? 9 : 13) : 1;
+            const unsigned age = reset ? (n == 40 ? 1 : n == 41 ? 9 : 13) : 3;
             frame = make_frame(FrameType::Seg2, station, (n - age) & 15, 0x700 + n);
         } else {
             if (n == 40) frame = make_frame(FrameType::Seg1, own(), n & 15, 0x700 + n);
@@ -451,13 +459,11 @@ bool t7(Bench& bench) {
         const Outputs out = c.crossing(n, frame, 0, true, reset, reset);
         if (reset) c.expect_all_clear(n);
         if (n == 43) kept = *frame;
-        if (n == 43) c.expect_label(n, NEIGHBOR ? 10 : 11, true, false);
-        if (n == 44) {
-            if (NEIGHBOR)
-                c.expect_window(n, out.window, "main window after the release", {{2 * main_offset(44, 42), kept}});
-            else
-                c.expect_window(n, out.window, "window after the release", {{2 * station_offset(44, 43), kept}});
-        }
+        if (n == 43) c.expect_label(n, NEIGHBOR ? 8 : 11, true, false);
+        if (NEIGHBOR && n == 43)
+            c.expect_window(n, out.window, "main window after the release", {{2 * main_offset(43, 40), kept}});
+        if (!NEIGHBOR && n == 44)
+            c.expect_window(n, out.window, "window after the release", {{2 * station_offset(44, 43), kept}});
     }
     return c.report();
 }
@@ -499,24 +505,26 @@ bool t9(Bench& bench) {
     return c.report();
 }
 
-// T10: a third segment for one neighbor label
+// T10: one neighbor label in every slot from age 2 to W+2. Age 2 is early, and ages 3 and 4
+// fill both slots, which is all that the link can deliver.
 bool t10(Bench& bench) {
     Case c(bench, "T10");
     const uint64_t a = make_frame(FrameType::Seg1, 1, 5, 0xA01);
     const uint64_t b = make_frame(FrameType::Seg2, 3, 5, 0xA02);
-    const uint64_t third = make_frame(FrameType::Seg2, 4, 5, 0xA03);
+    const uint64_t third = make_frame(FrameType::Seg2, 2, 5, 0xA03);
     for (long n = 0; n <= 12; ++n) {
         std::optional<uint64_t> frame = neighbor_idle(n);
-        if (n == 6) frame = a;
-        if (n == 7) frame = b;
-        if (n == 8) frame = third;
-        const Outputs out = c.crossing(n, frame, n == 8 ? OVERFLOW : 0);
-        if (n == 7) c.expect_window(n, out.window, "main window of pass 4", {{2, a}, {3, b}});
-        if (n == 8) c.expect_window(n, out.window, "main window of pass 5", {{0, a}, {1, b}});
-        if (n == 8) c.expect_window(n, out.ownership, "ownership window of pass 4", {{2, a}});
-        if (n == 9) c.expect_window(n, out.ownership, "ownership window of pass 5", {{0, a}, {1, b}});
-        if (n != 7 && n != 8) c.expect_window(n, out.window, "main window", {});
-        c.expect_owned(n, out.ownership, {});
+        if (n == 7) frame = a;
+        if (n == 8) frame = b;
+        if (n == 9) frame = third;
+        const Outputs out = c.crossing(n, frame, n == 7 ? EARLY : 0);
+        if (n == 7) c.expect_label(n, 5, false, false);
+        if (n == 8) c.expect_window(n, out.window, "main window of pass 5", {{0, b}});
+        if (n == 8) c.expect_window(n, out.ownership, "ownership window of pass 4", {{2, b}});
+        if (n == 9) c.expect_window(n, out.ownership, "ownership window of pass 5", {{0, b}, {1, third}});
+        if (n == 9) c.expect_owned(n, out.ownership, {{1, third}});
+        if (n == 9) c.expect_label(n, 5, true, true);
+        if (n != 8) c.expect_window(n, out.window, "main window", {});
     }
     return c.report();
 }
@@ -529,8 +537,8 @@ bool t11(Bench& bench) {
     const uint64_t u = make_frame(FrameType::Seg2, 2, 5, 0xB03);
     for (long n = 0; n <= 13; ++n) {
         std::optional<uint64_t> frame = neighbor_idle(n);
-        if (n == 6) frame = s;
-        if (n == 7) frame = t;
+        if (n == 8) frame = s;
+        if (n == 9) frame = t;
         if (n == 10) frame = u;
         const Outputs out = c.crossing(n, frame);
         if (n == 9) c.expect_window(n, out.window, "main window of pass 5", {{0, s}, {1, t}});
@@ -568,16 +576,12 @@ bool t12(Bench& bench) {
         const uint64_t h = make_frame(FrameType::Seg2, 2, 5, 0xC12);
         for (long n = 0; n <= 13; ++n) {
             std::optional<uint64_t> frame = neighbor_idle(n);
-            if (n == 6) frame = g;
-            if (n == 8) frame = h;
+            if (n == 8) frame = g;
+            if (n == 9) frame = h;
             const Outputs out = c.crossing(n, frame);
-            if (n == 6) c.expect_window(n, out.window, "main window of pass 3", {});
-            if (n == 7) c.expect_window(n, out.window, "main window of pass 4", {{2, g}});
-            if (n == 8) c.expect_window(n, out.window, "main window of pass 5", {{0, g}, {1, h}});
+            if (n == 7) c.expect_window(n, out.window, "main window of pass 4", {});
+            if (n == 8) c.expect_window(n, out.window, "main window of pass 5", {{0, g}});
             if (n == 9) c.expect_window(n, out.window, "main window of pass 6", {});
-            if (n == 7) c.expect_window(n, out.ownership, "ownership window of pass 3", {});
-            // The ownership window reads only slot 0 of its newer label, which is all that the
-            // link can fill by then, so h joins it in pass 5.
             if (n == 8) c.expect_window(n, out.ownership, "ownership window of pass 4", {{2, g}});
             if (n == 9) c.expect_window(n, out.ownership, "ownership window of pass 5", {{0, g}, {1, h}});
             if (n == 10) c.expect_window(n, out.ownership, "ownership window of pass 6", {});
@@ -597,18 +601,18 @@ bool t13(Bench& bench) {
         c.reset_crossing();
         std::vector<uint64_t> frames(48, 0);
         for (long n = 36; n <= 44; ++n)
-            frames[n] = make_frame(FrameType::Seg1, NEIGHBOR ? 2 : own(), (n - NEIGHBOR) & 15, 0xD10 + n + 16 * tick);
+            frames[n] = make_frame(FrameType::Seg1, NEIGHBOR ? 2 : own(), (n - (NEIGHBOR ? 3 : 0)) & 15, 0xD10 + n + 16 * tick);
         for (long n = 36; n <= 44; ++n) {
             const Outputs out = c.crossing(n, frames[n], 0, true, n == 40 && tick == 0, n == 40 && tick == 1);
             if (n == 40) c.expect_all_clear(n);
-            if (n == 41) c.expect_label(n, NEIGHBOR ? 8 : 9, true, false);
+            if (n == 41) c.expect_label(n, NEIGHBOR ? 6 : 9, true, false);
             if (!NEIGHBOR) {
                 if (n == 42) c.expect_window(n, out.window, "window after the reset", {{2, frames[41]}});
                 if (n == 43) c.expect_window(n, out.window, "window after the reset", {{0, frames[41]}, {2, frames[42]}});
             } else {
-                if (n == 42) c.expect_window(n, out.window, "main window after the reset", {{2, frames[41]}});
-                if (n == 43) c.expect_window(n, out.window, "main window after the reset", {{0, frames[41]}, {2, frames[42]}});
-                if (n == 43) c.expect_window(n, out.ownership, "ownership window after the reset", {{2, frames[41]}});
+                if (n == 41) c.expect_window(n, out.window, "main window after the reset", {{0, frames[41]}});
+                if (n == 42) c.expect_window(n, out.window, "main window after the reset", {{0, frames[42]}});
+                if (n == 42) c.expect_window(n, out.ownership, "ownership window after the reset", {{0, frames[41]}, {2, frames[42]}});
             }
         }
     }
@@ -618,7 +622,8 @@ bool t13(Bench& bench) {
 // T14: a segment bypassed in the crossing that relearns LC after a reset, at a new offset
 bool t14(Bench& bench) {
     Case c(bench, "T14");
-    const unsigned age = NEIGHBOR ? 2 : 1;  // newest label of the main window
+    const unsigned age = NEIGHBOR ? 3 : 1;  // newest label of the main window that the link can fill
+    const int offset = NEIGHBOR ? W - 2 : W - 1;
     const unsigned station = NEIGHBOR ? 3 : own();
     for (long n = 40; n <= 45; ++n) {
         const uint64_t frame = make_frame(FrameType::Seg1, station, (n - age) & 15, 0xE00 + n);
@@ -629,10 +634,12 @@ bool t14(Bench& bench) {
     for (long n = 103; n <= 104; ++n) {
         const Outputs out = c.crossing(n, n == 103 ? first : second);
         if (n == 103) {
-            c.expect_window(n, out.window, "window of the teaching crossing", {{2 * (W - 1), first}});
+            c.expect_window(n, out.window, "window of the teaching crossing", {{2 * offset, first}});
             c.expect_label(n, (103 - age) & 15, true, false);
+        } else if (offset > 0) {
+            c.expect_window(n, out.window, "window after the teaching crossing", {{2 * (offset - 1), first}, {2 * offset, second}});
         } else {
-            c.expect_window(n, out.window, "window after the teaching crossing", {{2 * (W - 2), first}, {2 * (W - 1), second}});
+            c.expect_window(n, out.window, "window after the teaching crossing", {{0, second}});
         }
     }
     return c.report();
@@ -852,11 +859,12 @@ private:
                     c.late, c.edge_late, c.early, c.overflow, c.station_error, c.reset_tick0, c.reset_tick1_write,
                     c.learning, c.wraps);
         std::string coverage;
-        for (int age = 0; age <= LAST_AGE; ++age)
+        for (int age = FIRST_AGE; age <= LAST_AGE; ++age)
             if (c.filed_at[age] == 0) coverage = "no segment filed at age " + std::to_string(age);
-        if (!c.late || !c.early || !c.overflow || !c.reset_tick0 || !c.reset_tick1_write || c.wraps < 2)
+        if (!c.late || !c.early || !c.reset_tick0 || !c.reset_tick1_write || c.wraps < 2)
             coverage = "a counter, reset or wrap class was never reached";
         if (!NEIGHBOR && !c.station_error) coverage = "no station error";
+        if (!NEIGHBOR && !c.overflow) coverage = "no overflow";
         if (!NEIGHBOR && STATION == 1 && !c.edge_late) coverage = "no edge station-2 segment at age W";
         bool ok = verdict("random window", window_failure_);
         ok = verdict("random ownership window", ownership_failure_) && ok;

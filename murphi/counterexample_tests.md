@@ -35,10 +35,13 @@ Source: `no_bypass` (window differs from the segments filed by its deadline).
 | 6 | `SEG1 6` (b), crossing 6 has a second segment | |
 | 7 | `SEG2 6` (d), age 1 | |
 | 8 | `EMPTY 8` | station 3, label 6, age 2 (e) |
+| 9 | `EMPTY 9` | station 3, label 6, age 3 (e3) |
 
 Expected: the station window of pass 5 (slot 7) holds b and d under label 6,
-and so does pass 6. The main neighbor window of pass 5 (slot 8) and of pass 6
-hold e.
+and so does pass 6. No forwarder delivers a neighbor frame younger than 3, so e
+is dropped and counted early, and the main neighbor window of pass 5 (slot 8)
+is empty. e3 is in the main window of pass 6 (slot 9) and in the ownership
+windows of passes 5 and 6.
 
 ## T3 Clear of a label in the slot of its last write
 
@@ -48,8 +51,8 @@ slot `L+W` of the earlier text.
 
 Stimulus: T1, then `SEG1 5` (d, crossing 21) on station link 2 in slot 21 and
 `EMPTY` in slots 22 and 23. A neighbor form on the right neighbor link: station
-1, label 5 in slot 6 (age 1), station 2, label 5 in slot 9 (age 4), and
-station 3, label 5 in slot 22 (f).
+1, label 5 in slot 8 (age 3), station 2, label 5 in slot 9 (age 4), and
+station 3, label 5 in slot 24 (f, age 3).
 
 Expected: the station label 5 is empty from tick 1 of slot 8 on, and the
 neighbor label 5 from tick 1 of slot 10. The windows of passes 20 and 21 hold
@@ -93,10 +96,12 @@ Source: `learn_neighbor` (LC learned from a neighbor frame) and the cover
 
 Stimulus: a core reset at slot 40. Every station link is not aligned in slots
 40 to 43 while both neighbor links deliver segments of labels 7 to 10 (age 1).
-Station link 1 delivers `EMPTY 12` in slot 44.
+Station link 1 delivers `EMPTY 12` in slot 44, and the neighbor link a segment
+of label 9 (age 3).
 
 Expected: nothing is filed and no counter moves in slots 40 to 43. `LC` is
-learned in slot 44 from station link 1.
+learned in slot 44 from station link 1, and the neighbor segment of slot 44 is
+filed and in the main window of pass 9 in that slot.
 
 ## T7 Frames during a core reset
 
@@ -138,33 +143,38 @@ Expected: the label error counter of link 1 counts b (label 5 against `LC`
 and b. The models treat this frame as unexpected, since a sender that follows
 the link rules never sends it.
 
-## T10 Three segments for one neighbor label
+## T10 One neighbor label in every slot it can take
 
 Source: `slot_order` (slot 1 filed before slot 0), `valid_slot` (slot
-ownership differs from the filing) and the cover "neighbor overflow".
+ownership differs from the filing) and the cover "neighbor overflow". The
+neighbor builder drops every frame younger than 3, so one frame per slot
+never fills more than the `W` slots of a label and the overflow of the earlier
+case cannot occur.
 
 | Slot | Left neighbor |
 |---|---|
-| 6 | station 1, label 5, age 1 (a) |
-| 7 | station 3, label 5, age 2 (b) |
-| 8 | station 4, label 5, age 3 (c) |
+| 7 | station 1, label 5, age 2 (a) |
+| 8 | station 3, label 5, age 3 (b) |
+| 9 | station 2, label 5, age 4 (c) |
 
-Expected: a in slot 0, b in slot 1, c dropped and counted as overflow. The main
-windows of pass 4 (slot 7, b from the incoming frame) and pass 5 (slot 8) hold
-a and b in that order, and no ownership window holds any of them.
+Expected: a dropped and counted early, b in slot 0, c in slot 1. The main
+window of pass 5 (slot 8, b from the incoming frame) holds b alone, and the
+ownership window of pass 5 (slot 9) holds b and c, of which the core takes c.
 
-## T11 Station-2 neighbor segment lost to overflow
+## T11 Station-2 neighbor segment in the third slot
 
-Source: the cover "station-2 neighbor segment lost to overflow". Variant B.
+Source: the cover "station-2 neighbor segment lost to overflow". Variant B,
+whose neighbor builder now keeps three segments per label.
 
 | Slot | Right neighbor |
 |---|---|
-| 6 | station 2, label 5, age 1 (s) |
-| 7 | station 3, label 5, age 2 (t) |
+| 8 | station 2, label 5, age 3 (s) |
+| 9 | station 3, label 5, age 4 (t) |
 | 10 | station 2, label 5, age 5 (u) |
 
-Expected: u is dropped and counted as overflow. The ownership window of pass 5
-(slot 10) holds s only.
+Expected: u is filed in slot 2. The main window of pass 5 (slot 9) holds s and
+t, and the ownership window of pass 5 (slot 10) holds s, t and u, of which the
+core takes s and u.
 
 ## T12 Timeout boundaries
 
@@ -175,15 +185,16 @@ Source: `early_timeout` (segment cleared before a pass that reads it),
 | Slot | Station link 1 | Right neighbor |
 |---|---|---|
 | 5 | `SEG1 5` (a), crossing 5 has a second segment | |
-| 6 | `SEG1 6` | station 3, label 5, age 1 (g) |
+| 6 | `SEG1 6` | |
 | 7 | `SEG1 7` | |
-| 8 | `SEG2 5`, age 3 | station 2, label 5, age 3 (h) |
+| 8 | `SEG2 5`, age 3 | station 3, label 5, age 3 (g) |
+| 9 | | station 2, label 5, age 4 (h) |
 
 Expected: a is in the station windows of passes 4 and 5 and in no other, the
 `SEG2` is dropped and counted late, and the station label 5 is empty from slot
-8 on. g is in the main windows of passes 4 and 5. h is in the main window of
-pass 5 and in the ownership windows of passes 4 (slot 8) and 5 (slot 9). The
-neighbor label 5 is empty from slot 10 on.
+8 on. g is in the main window of pass 5 (slot 8) and in the ownership windows
+of passes 4 (slot 8) and 5 (slot 9). h is in the ownership window of pass 5
+alone. The neighbor label 5 is empty from slot 10 on.
 
 ## T13 Core reset with a write in flight
 
