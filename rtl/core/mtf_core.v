@@ -244,7 +244,7 @@ module mtf_core #(
     // The commit is armed in the filing tick before a P0, so its writes fall between
     // the lookups of two passes, and the label it reports is that of the next pass,
     // sampled in the following filing tick. The crossing count has stepped by then.
-    wire [5:0]   road_write_enable;
+    wire [4:0]   road_write_enable;                 // 12, 13, 23, 24, 34
     wire [7:0]   road_write_address;
     wire [17:0]  road_write_data;
     wire         fit_write_enable;
@@ -253,7 +253,6 @@ module mtf_core #(
 
     table_commit #(
         .ROAD_WRITE_DELAY (-1),
-        .OWN_WRITE_DELAY  (2),
         .FIT_WRITE_DELAY  (3)
     ) commit (
         .clk_core            (clk_core),
@@ -304,10 +303,10 @@ module mtf_core #(
         .road23_write_enable   (road_write_enable[2]),
         .road23_write_address  (road_write_address),
         .road23_write_data     (road_write_data),
-        .road24_write_enable   (road_write_enable[4]),
+        .road24_write_enable   (road_write_enable[3]),
         .road24_write_address  (road_write_address),
         .road24_write_data     (road_write_data),
-        .road34_write_enable   (road_write_enable[5]),
+        .road34_write_enable   (road_write_enable[4]),
         .road34_write_address  (road_write_address),
         .road34_write_data     (road_write_data),
         .fit_write_enable      (fit_write_enable),

@@ -1,7 +1,6 @@
 // Core side of the table commit: applies a staged road entry or fit set between two passes.
 module table_commit #(
     parameter ROAD_WRITE_DELAY = -1,   // enable in the P0 tick of the last pass with the old entry, written a tick later
-    parameter OWN_WRITE_DELAY  = 2,    // the same for the ownership copy, which looks up at P2
     parameter FIT_WRITE_DELAY  = 3     // enable in the P4 tick of the last pass with the old set
 ) (
     input  wire         clk_core,
@@ -21,7 +20,7 @@ module table_commit #(
     output reg  [15:0]  commit_count,
 
     // write ports
-    output reg  [5:0]   road_write_enable,      // 12, 13, 23, 23 own, 24, 34
+    output reg  [4:0]   road_write_enable,      // 12, 13, 23, 24, 34
     output reg  [7:0]   road_write_address,
     output reg  [17:0]  road_write_data,
     output reg          fit_write_enable,
@@ -29,15 +28,13 @@ module table_commit #(
     output reg  [143:0] fit_write_data
 );
 
-    localparam SELECT_ROAD_23 = 3'd2;
-    localparam SELECT_FIT     = 3'd5;
+    localparam SELECT_FIT = 3'd5;
 
     // The write ticks count from the pass_start that arms the commit, one tick ahead of the
     // last pass with the old entry. The pass after that one is the first to see the new entry,
     // and its label and count are taken two ticks after the arming.
     localparam integer ROAD_SUM = 2 + ROAD_WRITE_DELAY;
     localparam [5:0] ROAD_TICK = ROAD_SUM[5:0];
-    localparam [5:0] OWN_TICK  = 2 + OWN_WRITE_DELAY;
     localparam [5:0] FIT_TICK  = 2 + FIT_WRITE_DELAY;
     localparam [5:0] LAST_TICK = FIT_TICK + 6'd1;
 
@@ -56,15 +53,15 @@ module table_commit #(
 
     wire is_fit = select == SELECT_FIT;
 
-    function [5:0] road_enable;
+    function [4:0] road_enable;
         input [2:0] target;
         case (target)
-            3'd0:    road_enable = 6'b000001;
-            3'd1:    road_enable = 6'b000010;
-            3'd2:    road_enable = 6'b000100;
-            3'd3:    road_enable = 6'b010000;
-            3'd4:    road_enable = 6'b100000;
-            default: road_enable = 6'b000000;
+            3'd0:    road_enable = 5'b00001;
+            3'd1:    road_enable = 5'b00010;
+            3'd2:    road_enable = 5'b00100;
+            3'd3:    road_enable = 5'b01000;
+            3'd4:    road_enable = 5'b10000;
+            default: road_enable = 5'b00000;
         endcase
     endfunction
 
@@ -73,10 +70,10 @@ module table_commit #(
             state              <= STATE_IDLE;
             tick_count         <= 6'd0;
             commit_acknowledge <= 1'b0;
-            road_write_enable  <= 6'd0;
+            road_write_enable  <= 5'd0;
             fit_write_enable   <= 1'b0;
         end else begin
-            road_write_enable <= 6'd0;
+            road_write_enable <= 5'd0;
             fit_write_enable  <= 1'b0;
 
             case (state)
@@ -104,8 +101,6 @@ module table_commit #(
 
                     if (tick_count == ROAD_TICK - 6'd1)
                         road_write_enable <= road_enable(select);
-                    if (tick_count == OWN_TICK - 6'd1 && select == SELECT_ROAD_23)
-                        road_write_enable[3] <= 1'b1;
                     if (tick_count == FIT_TICK - 6'd1 && is_fit)
                         fit_write_enable <= 1'b1;
 

@@ -266,7 +266,7 @@ module tb_bus;
         .spy_last_count           (spy_last_count)
     );
 
-    wire [5:0]   road_write_enable;
+    wire [4:0]   road_write_enable;
     wire [7:0]   road_write_address;
     wire [17:0]  road_write_data;
     wire         fit_write_enable;
@@ -276,12 +276,10 @@ module tb_bus;
     // Write delays as the core integration sets them; the table model below reads each
     // table one tick after the write tick of its pass.
     localparam ROAD_DELAY = 0;
-    localparam OWN_DELAY  = 4;
     localparam FIT_DELAY  = 4;
 
     table_commit #(
         .ROAD_WRITE_DELAY (ROAD_DELAY),
-        .OWN_WRITE_DELAY  (OWN_DELAY),
         .FIT_WRITE_DELAY  (FIT_DELAY)
     ) commit (
         .clk_core           (clk_core),
@@ -774,9 +772,13 @@ module tb_bus;
 
     // TABLE COMMIT
     // Every pass reads the tracked entry on the edge after the tick in which its own write
-    // would be enabled: the main road tables after its P0 load, the 2-3 own copy and the
-    // fit constants OWN_DELAY and FIT_DELAY ticks later.
+    // would be enabled: the main road tables after its P0 load, the 2-3 own copy two ticks
+    // later and the fit constants FIT_DELAY ticks later. The own copy takes the 2-3 write
+    // two ticks late, as the track finder delays it.
     reg [17:0]  road [0:5][0:255];
+    reg [1:0]   own_write_delay = 2'b00;
+    reg [7:0]   own_write_address [0:1];
+    reg [17:0]  own_write_data [0:1];
     reg [143:0] fit  [0:15];
     integer     road_index, entry_index;
 
@@ -789,9 +791,18 @@ module tb_bus;
     end
 
     always @(posedge clk_core) begin
-        for (road_index = 0; road_index < 6; road_index = road_index + 1)
+        for (road_index = 0; road_index < 5; road_index = road_index + 1)
             if (road_write_enable[road_index])
                 road[road_index][road_write_address] <= road_write_data;
+
+        own_write_delay      <= {own_write_delay[0], road_write_enable[2]};
+        own_write_address[0] <= road_write_address;
+        own_write_address[1] <= own_write_address[0];
+        own_write_data[0]    <= road_write_data;
+        own_write_data[1]    <= own_write_data[0];
+        if (own_write_delay[1])
+            road[5][own_write_address[1]] <= own_write_data[1];
+
         if (fit_write_enable)
             fit[fit_write_mode] <= fit_write_data;
     end
@@ -827,12 +838,12 @@ module tb_bus;
             end else
                 seen_main[main_count] <= road[tracked_road][tracked_address];
         end
-        if (pass_delay[OWN_DELAY]) begin
-            if (road_write_enable[3] && road_write_address == tracked_address) begin
-                seen_own[count_delay[OWN_DELAY]] <= 18'bx;
+        if (pass_delay[ROAD_DELAY + 2]) begin
+            if (own_write_delay[1] && own_write_address[1] == tracked_address) begin
+                seen_own[count_delay[ROAD_DELAY + 2]] <= 18'bx;
                 collisions = collisions + 1;
             end else
-                seen_own[count_delay[OWN_DELAY]] <= road[3][tracked_address];
+                seen_own[count_delay[ROAD_DELAY + 2]] <= road[5][tracked_address];
         end
         if (pass_delay[FIT_DELAY]) begin
             if (fit_write_enable && fit_write_mode == tracked_address[3:0]) begin
@@ -851,12 +862,11 @@ module tb_bus;
         integer     word;
         begin
             data = {$urandom, $urandom, $urandom, $urandom, $urandom};
-            tracked_road    = select == 3'd0 ? 0 : select == 3'd1 ? 1 : select == 3'd2 ? 2 :
-                              select == 3'd3 ? 4 : 5;
+            tracked_road    = select < 3'd5 ? select : 0;
             tracked_address = address;
             #(1 * US);
             old_main = road[tracked_road][address];
-            old_own  = road[3][address];
+            old_own  = road[5][address];
             old_fit  = fit[address[3:0]];
 
             spi_write(ADDRESS_TABLE_SELECT, {29'd0, select});
