@@ -6,17 +6,19 @@ Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and rout
 
 | Unit | Clock | Fmax (MHz) | Period (ns) | Aim (ns) | LUT and carry | FF | LUT RAM | EBR | MULT18X18D |
 |---|---|---|---|---|---|---|---|---|---|
-| `track_fit` | clk_core | 114.9 to 120.7 | 8.71 | 9.0 | 859 | 53 | 36 | 0 | 10 |
+| `track_fit` (8d824a9) | clk_core | 114.9 to 120.7 | 8.71 | 9.0 | 859 | 53 | 36 | 0 | 10 |
 | `output_transmitter`, A | clk_word | 248.0 | 4.0 | 5.5 | 287 | 343 | 0 | 0 | 0 |
 | `output_transmitter`, B | clk_word | 249.6 | 4.0 | 5.5 | 361 | 375 | 0 | 0 | 0 |
 | `sram_port`, A | clk_word | 312.1 | 3.2 | 5.5 | 144 | 156 | 0 | 0 | 0 |
 | `sram_port`, B | clk_word | 410.9 | 2.4 | 5.5 | 102 | 77 | 0 | 0 | 0 |
 
-LUT and carry counts are LUT4 cells plus two per CCU2C. The fit's products are registered inside the ten MULT18X18D and are not among its flip-flops. LUT RAM counts TRELLIS_DPR16X4 cells. The SRAM port figures include the stub pad registers, and `make dsp` checks ten MULT18X18D, 36 TRELLIS_DPR16X4 and no DP16KD per fit.
+LUT and carry counts are LUT4 cells plus two per CCU2C. The fit's products are registered inside the ten MULT18X18D and are not among its flip-flops. LUT RAM counts TRELLIS_DPR16X4 cells. The SRAM port figures include the stub pad registers. When these runs were made, `make dsp` checked ten MULT18X18D, 36 TRELLIS_DPR16X4 and no DP16KD per fit. It now checks ten MULT18X18D, four DP16KD and no distributed RAM.
 
 ## Track fit
 
-The fit takes two ticks. In the P6 strobe tick the constant set is read without a clock from a 16 x 144 distributed RAM, the nine differences between station φ values are formed straight from the inputs, the anchor and the present stations select u and w1 among them, and the ten multipliers register their products at P7 in the DSP output register. In the P7 tick the nine φ terms pass four levels of carry-save adders and one carry chain. The upper clamp is tested on the carry-save pair itself, and an invalid pick clears the P8 register through its synchronous reset, so one LUT level follows the chain.
+This section and the next record the fit of commit 8d824a9, which kept its constants in distributed RAM and wrote them with `FIT_WRITE_DELAY` 4. The fit now runs on every track of a pass, reads its constants from four DP16KD at the end of the P3 tick and writes them at the end of the P4 tick (`FIT_WRITE_DELAY` 3). Its present timing, size and commit test are in `runs/core-units.md` (section "Fits ahead of the choice").
+
+The fit took two ticks. In the P6 strobe tick the constant set was read without a clock from a 16 x 144 distributed RAM, the nine differences between station φ values were formed straight from the inputs, the anchor and the present stations selected u and w1 among them, and the ten multipliers registered their products at P7 in the DSP output register. In the P7 tick the nine φ terms passed four levels of carry-save adders and one carry chain. The upper clamp was tested on the carry-save pair itself, and an invalid pick cleared the P8 register through its synchronous reset, so one LUT level follows the chain.
 
 | Seed | Fmax (MHz) | Critical path |
 |---|---|---|
@@ -38,9 +40,9 @@ The P6 tick closes with 0.5 ns to spare, so registering the multiplier inputs in
 
 ## Constant writes
 
-`FIT_WRITE_DELAY` is 4. The commit raises `fit_write_enable` in the P6 strobe tick of the last pass with the old set, and the RAM is written at the edge that ends it, which is also the edge at which that pass registers its products. The next pass, whose label and count `COMMIT_STATUS` reports, is the first to read the new set, in its own strobe tick one tick after the write edge. Writing at the edge just before that strobe tick (value 5) gives the same results in simulation. It was not taken because nextpnr does not time the path from the RAM's write clock to its read data, as a design holding only that path reports no interior paths, and value 4 gives that path two ticks.
+`FIT_WRITE_DELAY` was 4 in the distributed-RAM fit. The commit raised `fit_write_enable` in the P6 strobe tick of the last pass with the old set, and the RAM was written at the edge that ended it, which was also the edge at which that pass registered its products. The next pass, whose label and count `COMMIT_STATUS` reports, was the first to read the new set, in its own strobe tick one tick after the write edge. Writing at the edge just before that strobe tick (value 5) gave the same results in simulation. It was not taken because nextpnr does not time the path from the RAM's write clock to its read data, as a design holding only that path reports no interior paths, and value 4 gives that path two ticks.
 
-The testbench in `rtl/core/tests/fit` runs `table_commit` in front of the fit, with pass strobes as in `mtf_core` and requests on an asynchronous 50.3 MHz control clock. After 16 initial sets it runs 4000 passes with 78 commits during the traffic. Each commit changes every constant of one mode, and all 858 passes around the commits use that mode and give different results under the two sets. Every pass must match the old set before the pass in `commit_count` and the new set from it on, and every write must fall in a P6 strobe tick. All 4064 passes pass, on the RTL and on the synthesized netlist. With value 3 the last old pass takes the new set, with 6 the first new pass takes the old set, and with 5 the writes leave the strobe tick, and all three fail.
+At that commit the testbench in `rtl/core/tests/fit` ran `table_commit` in front of the fit, with pass strobes as in `mtf_core` and requests on an asynchronous 50.3 MHz control clock. After 16 initial sets it runs 4000 passes with 78 commits during the traffic. Each commit changes every constant of one mode, and all 858 passes around the commits use that mode and give different results under the two sets. Every pass must match the old set before the pass in `commit_count` and the new set from it on, and every write must fall in a P6 strobe tick. All 4064 passes pass, on the RTL and on the synthesized netlist. With value 3 the last old pass takes the new set, with 6 the first new pass takes the old set, and with 5 the writes leave the strobe tick, and all three fail.
 
 ## Output transmitter
 
