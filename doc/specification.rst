@@ -513,7 +513,12 @@ Pair       Inner candidates                Outer candidates
 3-4        station 3, local                station 4, all
 =========  ==============================  ==============================
 
-The ownership part of 2-3 uses the same road table as the rest of 2-3.
+The ownership part of 2-3 uses the same road table as the rest of 2-3, kept
+in a copy of its own. It runs two ticks behind the main compares, because the
+ownership window is registered at P2: it looks its roads up in the P2 tick and
+compares in the P3 tick. The local station-3 candidates that it needs are
+copied at the end of the P0 tick, because the candidate lists of the next pass
+replace them at P2 (see `Stages of a pass`_).
 
 Assembly
 --------
@@ -592,11 +597,25 @@ In the core a track names its segment at each station by a 5-bit code
 ``{origin, label offset, slot}`` of the candidate, with origin 0 local, 1 left
 and 2 right. A station without a segment takes a code of its own track that no
 candidate has, so two tracks share a segment exactly when the codes of one
-station are equal, and rule 2 compares codes only. Rule 3 is checked where the
-partners are chosen. A bitmap by station and candidate position holds the
-segments of ``S(X-1)`` to ``S(X-W+1)``, and a segment at label offset ``k`` in
-pass ``X-1`` is the candidate at offset ``k-1`` in pass ``X``. The filter gets
-the codes and one history bit per track.
+station are equal, and rule 2 compares codes only.
+
+Rule 3 is checked in the P3 tick on the partner choices, which are one-hot by
+candidate position. A history bitmap by station and candidate position holds
+the segments of ``S(X-1)`` to ``S(X-W+1)``, numbered as pass ``X`` sees them,
+so a segment at label offset ``k`` in pass ``X-1`` is the candidate at offset
+``k-1`` in pass ``X``. With P0 of pass ``X`` in tick ``2X``, the P3 tick of pass
+``X`` is tick ``2X+3``, which is also the P5 tick of pass ``X-1``. In that tick
+the bitmap is formed from three registers:
+
+* the kept set ``S(X-1)``, registered at the end of the P4 tick of pass ``X-1``,
+* the one-hot choices of pass ``X-1``, registered at its P4,
+* the bitmap of pass ``X-1``, shifted by one label offset.
+
+A track's history bit is set when one of its choices hits the bitmap. The
+filter registers it at P4 together with the other reasons to drop the track,
+and the bitmap is registered at P4 for the next pass. The bitmap is empty in
+the P3 tick of the first pass after a core reset, because no pass is in its P5
+tick then.
 
 Crossing assignment
 -------------------
@@ -627,12 +646,17 @@ ticks. The registers loaded at the start of each stage are:
 Stage  Registered at the start of the stage
 =====  ========================================================================
 P0     candidate lists, held through P1
-P1     road entries, read at the falling edge in the middle of the P0 tick
+P1     road entries, read at the falling edge in the middle of the P0 tick;
+       local station-3 candidates for the ownership compare, held through P2
 P2     match matrices, ownership window
-P3     partner choices, segment references, qualities, track modes
-P4     complete track records; class-folded order matrices, held-pick
-       positions; ownership bits; fit constant sets, read from block RAM with
-       the P3 mode
+P3     partner choices, segment codes, qualities, track modes; ownership
+       road entries, read at the falling edge in the middle of the P2 tick;
+       low nine bits of the outer φ and block relations of the ownership
+       compare
+P4     complete track records; dead bits with the history bit, type-3
+       shadows; history bitmap of the next pass; class-folded order matrices,
+       held-pick positions; ownership bits; fit constant sets, read from block
+       RAM with the P3 mode
 P5     kept set; rank part of the core output (rank addresses, signs) and the
        slot selects; products of every fit; class-1 and class-2 picks of
        variant B
@@ -650,9 +674,8 @@ Fits and their resources
 
 A pass holds ``2W`` type-2 and ``2W`` type-3 tracks, so there are 12 fits in
 variant B and 8 in A, one per track record. Each fit uses ten MULT18X18D and
-keeps its sixteen 144-bit constant sets in four block RAMs, because one block
-RAM reads at most 36 bits a tick. The fit reads its set at the end of the P3
-tick, with the mode that the track builder registers at P3, registers its
+keeps its sixteen 144-bit constant sets in four block RAMs (see `Figures that
+disagree`_). The fit reads its set at the end of the P3 tick, with the mode that the track builder registers at P3, registers its
 products inside the multipliers at P5 and its results at P6.
 
 ========================  ===========  ===========  ==================
@@ -913,13 +936,34 @@ table directly.
   because the word domain was reset is sent again once the domain runs,
   before the sorter output resumes.
 
-A fit set is written at the core edge that ends the P4 tick of the last pass
-with the old set. Every fit reads its set only at the edge that ends a P3 tick,
-so that pass has read the old set one tick before the write, and the next pass
-reads the new set one tick after it, at the end of its own P3 tick. The write
-never falls on a read edge, which would be a collision in the block RAM, and
-all fits of a pass read one version. ``COMMIT_STATUS`` names the next pass, as
-for a road entry.
+The core arms a commit in the filing tick before the P0 tick of a pass ``X``,
+which is then the last pass with the old entry. Each copy of a table is written
+between the reads of pass ``X`` and pass ``X+1``. With P0 of pass ``X`` in tick
+``2X``, the edges are the following (a half tick is a falling edge).
+
+==========================  =============  ==========  ===============
+Table                       Read by ``X``  Written     Read by ``X+1``
+==========================  =============  ==========  ===============
+road tables, main copies    ``2X+0.5``     ``2X+1.5``  ``2X+2.5``
+road 2-3, ownership copy    ``2X+2.5``     ``2X+3.5``  ``2X+4.5``
+fit constants               ``2X+4``       ``2X+5``    ``2X+6``
+==========================  =============  ==========  ===============
+
+The ownership copy of 2-3 takes each write of the main 2-3 copies two ticks
+later, because it looks up two ticks later, so pass ``X`` reads the old entry
+in both and pass ``X+1`` the new one in both. A road write takes port A of its
+block RAM at a falling edge whose read no pass uses. A fit set is written at
+the edge that ends the P4 tick of pass ``X``, and every fit reads its set only
+at the edge that ends a P3 tick, so the write never falls on a read edge, which
+would be a collision in the block RAM, and all fits of a pass read one version.
+
+A core reset clears the core's side of a commit but not the staged entry,
+which the control domain holds until the core acknowledges it. After the reset
+the core arms the commit again and waits for a filing tick in which ``LC`` is
+valid. A commit pending across a core reset, or written before ``LC`` is
+learned, is therefore armed in the crossing that teaches ``LC`` with label
+``L``. Pass ``L-W-1``, whose P0 follows that crossing, is the last with the old
+entry, and ``COMMIT_STATUS`` names pass ``L-W`` and its ``CC``.
 
 The rank table, the road tables and the fit constants survive every reset
 except power-up.
@@ -990,7 +1034,8 @@ access to a register whose logic is held in reset is refused: a write is
 dropped, a read returns zero, and ``STATUS.REFUSED`` is set.
 
 The register map, the counters and the table windows are listed in
-``doc/interface.rst``.
+``doc/interface.rst``, and its section "SPI timing" gives the largest SCK
+frequency (6.25 MHz) and the timing of MISO.
 
 Clocks and resets
 =================
@@ -1009,11 +1054,19 @@ Clock              MHz        Source
 =================  =========  ==============================================
 
 The link PLL's feedback runs through ``clk_cross``, so the phase of the
-crossing clock is tied to its reference. The core tick strobe is ``clk_cross``
-sampled by ``clk_core``, and the word phase strobes are derived from the core
-strobe. Before the link and core resets are released, the sequencer checks that
-the core strobe is high in the tick that follows the rising edge of
-``clk_cross``. Both CLKDIVF dividers are released from one ``clk_core``
+crossing clock is tied to its reference. A register on ``clk_cross`` toggles at
+every rising edge, and the core tick strobe comes from that toggle sampled on
+``clk_core``, so no clock net drives a data input. The core edge 12.5 ns after
+a ``clk_cross`` edge takes the new value and starts tick 1, and the core edge
+that coincides with the ``clk_cross`` edge must still take the old one. The
+word phase strobes are derived from the core strobe. Before the link and core
+resets are released, the sequencer runs a start-up check for 32 crossings. It
+samples the same toggle on the falling ``clk_core`` edge, 6.25 ns from every
+``clk_cross`` edge, and requires each change of that sample to show in the
+tick after a tick 0, and tick 0 to come every second tick. A failed check counts a lock retry and runs the PLL
+sequence again. Both paths from the toggle are listed with their windows in
+``flow/xclock_windows.csv`` (11.5 ns to the rising and 5.25 ns to the falling
+core edge). Both CLKDIVF dividers are released from one ``clk_core``
 register at tick 0, and a phase detector on each side samples the word clock
 against the core strobe. A divider found on the wrong parity is reset again.
 
@@ -1059,6 +1112,15 @@ No port accepts a transfer while the logic behind it is in reset. Each domain
 releases its reset synchronously to its own clock. A register access in the
 first cycle after a reset ends is served normally.
 
+A core reset alone leaves the links aligned and the transmitters running, but
+stops the output. The output runs only while no domain is held, ``LC`` is
+learned, and after learning the pipeline has had 1,000 ``clk_ctrl`` cycles
+(20 µs) to fill with no rank write pending. Until then the sorter and match
+links send flagged idle frames and the forwarder flags its ``IDLE`` frames.
+The first ``W+1`` passes after ``LC`` is learned, whose windows reach back
+before the crossing that taught it, are marked incomplete, and an incomplete
+pass sends an idle frame even while the output runs.
+
 Clock loss and return
 ---------------------
 
@@ -1096,7 +1158,7 @@ PLL lock, including one retry          up to 4.0 ms  assumed
 divider release and check              < 0.01 ms     design
 tap scan, 32 x 12 x 65 crossings       0.63 ms       design
 delineation and ``LC`` learning        < 0.01 ms     design
-pipeline fill                          < 0.01 ms     design
+pipeline fill                          0.02 ms       design
 total                                  about 5.7 ms  against 50 ms
 =====================================  ============  ==========
 
@@ -1237,10 +1299,12 @@ Figures that disagree
   These are estimates. Units are sized by their function and the achieved
   figures are reported in ``runs/``.
 * The unit list has nine fits of 600 LUTs, 2 block RAMs and 10 multipliers
-  each, 90 multipliers in all. One fit per track gives 12 fits in variant B,
-  120 multipliers. A constant set of 144 bits read in one tick needs four
-  block RAMs of 36-bit read width, so the fits of B take 48 block RAMs
-  instead of 18 (or the 24 of two per fit).
+  each, 90 multipliers and 18 block RAMs in all. One fit per track gives 12
+  fits in variant B and 120 multipliers. The plan's revision counts about 24
+  block RAMs for them, two per fit. A fit reads a constant set of 144 bits in
+  one tick and a DP16KD reads at most 36 bits, so each fit takes 144 / 36 = 4
+  block RAMs and the fits of B take 12 x 4 = 48. Two per fit would need 72
+  bits from each.
 * The plan's latency table reaches the first sorter bit at 20.4 ticks in
   variant A. The ownership window adds one crossing for station-2 neighbor
   segments, and the cancellation then needs one tick of its own, so the first
