@@ -67,6 +67,13 @@ RANK_ENDS = {
 # sorter pin, so that the rank path stays on one side of the device.
 RANK_REACH_TILES = 55
 
+# SWITCHED PINS
+# The address and the chip and write enables change in every slot, so they stay in the
+# rank bank next to the port. The static controls and the upper data bits, which only
+# table writes use, take the far bank.
+STATIC_CONTROLS = ["oe_n", "adv_ld_n", "cke_n", "bw_n[0]", "bw_n[1]"]
+SWITCHED_BITS = ["ce_n", "we_n"] + ["addr[%d]" % index for index in range(22)]
+
 
 def database_root():
     return os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")
@@ -193,11 +200,13 @@ def assign(pins):
         plan["match_tx_p[%d]" % index] = site(7, rows[1 + index], "A")
 
     sram_bits = [bit for name, width, _ in SRAM_SIGNALS for bit in port_bits(name, width)]
-    other_bits = [bit for bit in sram_bits if bit not in RANK_BITS]
+    data_bits = [bit for bit in sram_bits if bit not in RANK_BITS + SWITCHED_BITS + STATIC_CONTROLS]
+    order = RANK_BITS + SWITCHED_BITS + data_bits + STATIC_CONTROLS
+    assert sorted(order) == sorted(sram_bits)
 
-    # SRAM A, rank bits and clock at the right end of bank 1, the rest leftwards into bank 0
+    # SRAM A, rank bits and clock at the right end of bank 1, then leftwards into bank 0
     top = plain(1, RANK_ENDS["sram_a_"][2]) + plain(0, lambda p: -p["col"])
-    for bit, ball in zip(RANK_BITS + other_bits, top):
+    for bit, ball in zip(order, top):
         plan["sram_a_" + bit] = ball
 
     # SRAM B, rank bits and clock at the upper end of bank 3, then down bank 3 and into
@@ -205,7 +214,7 @@ def assign(pins):
     right = plain(3, RANK_ENDS["sram_b_"][2])
     bottom = plain(4, lambda p: (p["col"], p["pio"]))
     in_bank3 = len(sram_bits) - len(bottom)
-    for bit, ball in zip(RANK_BITS + other_bits, right[:in_bank3] + bottom):
+    for bit, ball in zip(order, right[:in_bank3] + bottom):
         plan["sram_b_" + bit] = ball
     rest = right[in_bank3:]
     for name, ball in zip(["spi_sclk", "spi_cs_n", "spi_mosi", "spi_miso", "board_reset_n"], rest):
@@ -387,6 +396,14 @@ def check(pins, path):
             if ball in by_ball and ball not in end:
                 faults.append("%s%s: ball %s (%s) is not among the %d pins at the %s"
                               % (prefix, bit, ball, by_ball[ball]["pad"], len(RANK_BITS), where))
+
+    # Address, chip and write enables in the rank bank
+    for prefix, (bank, _, _) in RANK_ENDS.items():
+        for bit in SWITCHED_BITS:
+            ball = locate.get(prefix + bit)
+            if ball in by_ball and by_ball[ball]["bank"] != bank:
+                faults.append("%s%s: ball %s is in bank %d, away from the rank bank %d"
+                              % (prefix, bit, ball, by_ball[ball]["bank"], bank))
 
     # Rank path within reach of the sorter pins
     sorter = [by_ball[locate[bit]] for bit in port_bits("sorter_tx_p", 6) if locate.get(bit) in by_ball]

@@ -58,6 +58,14 @@ expect $work/rank_a_moved.lpf 1 "sram_a_dq\[3\]: ball [A-Z0-9]* ([A-Z0-9]*) is n
 swap $good 'sram_b_clk' 'sram_b_addr\[10\]' > $work/clock_b_moved.lpf
 expect $work/clock_b_moved.lpf 1 "sram_b_clk: ball [A-Z0-9]* ([A-Z0-9]*) is not among the 8 pins at the upper end of bank 3"
 
+# An SRAM A address bit on a static control's pin in bank 0
+swap $good 'sram_a_addr\[21\]' 'sram_a_oe_n' > $work/address_far.lpf
+expect $work/address_far.lpf 1 "sram_a_addr\[21\]: ball [A-Z0-9]* is in bank 0, away from the rank bank 1"
+
+# An SRAM B write enable in bank 4
+swap $good 'sram_b_we_n' 'sram_b_bw_n\[1\]' > $work/enable_far.lpf
+expect $work/enable_far.lpf 1 "sram_b_we_n: ball [A-Z0-9]* is in bank 4, away from the rank bank 3"
+
 # A sorter pair on the free A pin K23 of group 7, out of reach of SRAM A's rank bits
 sed 's/^LOCATE COMP "sorter_tx_p\[5\]" SITE "[A-Z0-9]*";/LOCATE COMP "sorter_tx_p[5]" SITE "K23";/' $good > $work/out_of_reach.lpf
 expect $work/out_of_reach.lpf 1 "sram_a_dq\[6\]: ball [A-Z0-9]* is 58 tiles from sorter pin K23, more than 55"

@@ -6,11 +6,11 @@ The pins are assigned by `flow/pins.py`, which reads the Trellis `iodb.json` of 
 
 | Bank | Side | VCCIO | Pins | Used | Free | Use |
 |---|---|---|---|---|---|---|
-| 0 | top | 3.3 V | 32 | 17 | 15 | SRAM A (16: address 17 to 21, data 7 to 17), oscillator |
-| 1 | top | 3.3 V | 40 | 32 | 8 | SRAM A (32), its clock and rank bits at the right end |
+| 0 | top | 3.3 V | 32 | 17 | 15 | SRAM A (16: data 7 to 17, the five static controls), oscillator |
+| 1 | top | 3.3 V | 40 | 32 | 8 | SRAM A (32: clock and rank bits at the right end, chip and write enables, address) |
 | 2 | right, upper | 2.5 V | 32 | 24 | 8 | sorter link out (6 pairs), neighbor links in (6 pairs) |
-| 3 | right, lower | 3.3 V | 48 | 39 | 9 | SRAM B (34), its clock and rank bits at the upper end, SPI, board reset |
-| 4 | bottom | 3.3 V | 14 | 14 | 0 | SRAM B (14) |
+| 3 | right, lower | 3.3 V | 48 | 39 | 9 | SRAM B (34: clock and rank bits at the upper end, chip and write enables, address, data 7 and 8), SPI, board reset |
+| 4 | bottom | 3.3 V | 14 | 14 | 0 | SRAM B (14: data 9 to 17, the five static controls) |
 | 6 | left, lower | 2.5 V | 48 | 36 | 12 | station links in (12 pairs), neighbor links out (6 pairs) |
 | 7 | left, upper | 2.5 V | 32 | 10 | 22 | machine clock in, match link out (4 pairs) |
 | 8 | bottom | | 13 | 0 | 13 | configuration, not used |
@@ -21,7 +21,7 @@ The design uses 172 of 259 pins. The pins are grouped so that no word-clock path
 - The sorter link takes the A/B pairs of bank 2, between the rank bits of the two SRAMs. The rank bits are SRAM data bits 6 to 0. With the SRAM clock they take the eight pins at the right end of bank 1 (SRAM A, columns 112 to 119) and at the upper end of bank 3 (SRAM B, rows 50 to 56). Every rank pin lies at most 52 tiles (rows plus columns) from every sorter pin, and the check allows 55.
 - The match link and the machine clock stay in bank 7 on the left.
 
-The bottom side holds only bank 4 (14 pins) next to the configuration bank, so SRAM B fills bank 4 and puts its other 34 pins in bank 3. Bank 3 then carries 34 + 4 SPI + 1 reset = 39 of its 48 pins. SRAM A (48 pins) and the oscillator take 49 of the 72 pins of banks 0 and 1. Pins with a clock or PLL input function are kept free in the SRAM banks. After the rank bits, each SRAM takes its control pins, its address and its upper data bits in that order, away from the rank end.
+The bottom side holds only bank 4 (14 pins) next to the configuration bank, so SRAM B fills bank 4 and puts its other 34 pins in bank 3. Bank 3 then carries 34 + 4 SPI + 1 reset = 39 of its 48 pins. SRAM A (48 pins) and the oscillator take 49 of the 72 pins of banks 0 and 1. Pins with a clock or PLL input function are kept free in the SRAM banks. After the rank bits, each SRAM takes its chip and write enables, its address, its upper data bits and its five static controls (OE, CKE, ADV/LD and the two byte writes) in that order, away from the rank end. The address and the two enables change in every slot, and this order keeps all 24 of them in the rank bank (SRAM A within columns 76 to 110 of bank 1, SRAM B within rows 56 to 86 of bank 3). The static controls change only with the link reset, and the upper data bits only carry table writes, so they can take the far bank.
 
 ## LVDS
 
@@ -49,5 +49,6 @@ The check fails on any of these faults. `flow/test_pins.sh` plants one fault of 
 - an IO type other than the port's standard, or in a bank of the wrong VCCIO (LVDS only in banks 2, 6 and 7, LVCMOS33 only in 0, 1, 3 and 4)
 - an LVDS output off an A pin of banks 2, 3, 6 or 7, or an LVDS data input off a C pin
 - an SRAM clock or rank bit outside the eight pins at the rank end of its bank, or a rank bit more than 55 tiles from a sorter pin
+- an SRAM address bit, chip enable or write enable outside the rank bank of its SRAM (bank 1 for A, bank 3 for B)
 - a clock off its permitted pins (`clk_machine_p` on ULC_GPLL0T_IN or PCLKT7, `clk_osc` on PCLKT0 or PCLKT1), or a missing or wrong FREQUENCY
 - any statement it does not parse, or an LPF it cannot read
