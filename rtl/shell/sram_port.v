@@ -157,17 +157,22 @@ module sram_port #(
     // REQUEST TO THE PADS
     // A read slot whose record is not valid leaves the SRAM deselected, because the core
     // loads the rank addresses only in its passes and they are unknown until the first one.
-    // The falling-edge captures reach the pad registers through one LUT in half a word cycle.
-    // A write never takes phase 2, so the slot-0 request is chosen last, under a registered
-    // phase flag.
-    reg slot0_cycle;
+    // The slot-0 capture reaches the pad registers through one LUT in half a word cycle. The
+    // slot-1 address is taken again on the rising edge that ends phase 2, so it has a whole
+    // cycle to the far address pins. A write never takes phase 2, so the slot-0 request is
+    // chosen last, under a registered phase flag.
+    reg        slot0_cycle;
+    reg [21:0] slot1_address_held;
 
-    always @(posedge clk_word)
+    always @(posedge clk_word) begin
         slot0_cycle <= (word_phase == 2'd1);
+        if (phase_slot0)
+            slot1_address_held <= next_address;
+    end
 
     wire        other_read    = SECOND_READ && phase_slot1 && record_valid;
     wire        read_present  = (slot0_cycle && core_valid) || other_read;
-    wire [21:0] other_address = slot_write ? slot_write_address : next_address;
+    wire [21:0] other_address = slot_write ? slot_write_address : slot1_address_held;
 
     wire [21:0] pad_address = slot0_cycle ? core_address : other_address;
     wire        pad_ce_n    = !((slot0_cycle && core_valid) || (other_read || slot_write));
