@@ -118,7 +118,12 @@ def check(module):
                               % (pin, load, cells[load]["type"]))
                 continue
             parameters = cells[load]["parameters"]
-            if single(cells[load], "INFF") is None:
+            ddr = parameters.get("MODE") == "IDDRX1_ODDRX1" and single(cells[load], "RXDATA1") is not None
+            if single(cells[load], "INDD") is not None:
+                faults.append("%s: %s passes the pad to the fabric without its input register" % (pin, load))
+            elif ddr:
+                register_clock(load, pin)
+            elif single(cells[load], "INFF") is None:
                 unused_inputs += 1
             elif parameters.get("FF.INREGMODE") != "FF":
                 faults.append("%s: %s passes the pad to the fabric without its input register" % (pin, load))

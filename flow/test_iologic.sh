@@ -41,8 +41,8 @@ expect $work/fabric_address.json 1 'sram_a_addr\[3\]: .* has no output register'
 plant fabric_read 'io = next(n for n, x in c.items() if x["type"] == "TRELLIS_IO" and x["connections"]["B"] == m["ports"]["sram_b_dq"]["bits"][2:3]); ff = next(x for x in c.values() if x["type"] == "TRELLIS_FF"); ff["connections"]["DI"] = c[io]["connections"]["O"]'
 expect $work/fabric_read.json 1 'sram_b_dq\[2\]: read by .* in the fabric'
 
-# An input register bypassed in the I/O cell
-plant bypassed_input 'io = next(n for n, x in c.items() if x["type"] == "TRELLIS_IO" and x["connections"]["B"] == m["ports"]["sram_a_dq"]["bits"][0:1]); iol = next(n for n, x in c.items() if x["type"] in ("IOLOGIC", "SIOLOGIC") and x["connections"].get("PADDI") == c[io]["connections"]["O"]); c[iol]["parameters"].pop("FF.INREGMODE")'
+# An input register bypassed in the I/O cell: the read bit leaves through INDD
+plant bypassed_input 'io = next(n for n, x in c.items() if x["type"] == "TRELLIS_IO" and x["connections"]["B"] == m["ports"]["sram_a_dq"]["bits"][0:1]); iol = next(n for n, x in c.items() if x["type"] in ("IOLOGIC", "SIOLOGIC") and x["connections"].get("PADDI") == c[io]["connections"]["O"]); c[iol]["connections"]["INDD"] = c[iol]["connections"]["RXDATA1"]; c[iol]["connections"]["RXDATA1"] = []'
 expect $work/bypassed_input.json 1 'sram_a_dq\[0\]: .* without its input register'
 
 # A control pin whose pad is driven from the fabric

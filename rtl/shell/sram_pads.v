@@ -10,8 +10,8 @@ module sram_pads (
     input  wire        cke_n,
     input  wire [1:0]  bw_n,
     input  wire [17:0] write_data,
-    input  wire        write_drive,     // DQ driven with write_data in the second half of the next cycle
-    output wire [17:0] read_data,       // DQ as sampled at the previous edge
+    input  wire        write_drive,     // DQ driven with write_data in the first half of the next cycle
+    output wire [17:0] read_data,       // DQ as sampled at the previous falling edge
 
     output wire        sram_clk,
     output wire [21:0] sram_addr,
@@ -66,14 +66,14 @@ module sram_pads (
     );
 
     // DQ TURNAROUND
-    // A write data cycle can follow a read data cycle directly, and the SRAM keeps driving
-    // the read data for up to T_HZ after the edge that starts the write cycle. The drivers
-    // therefore turn on at the falling edge half a word period later and turn off at the
-    // next rising edge as before. The I/O cell has a single tristate register, so both
-    // registers sit in the fabric and their OR drives the buffer. Both power up released.
-    // The routes from the pair to the buffer are not timed, so each pin keeps its own pair
-    // and the placement must hold it next to the pad, as pads_placement_regions.py in
-    // tests/output does.
+    // The SRAM takes write data at the falling word edge in the middle of the write-data
+    // cycle and starts driving the next read tLZ after that edge. The drivers therefore turn
+    // on at the rising edge before it, after the last read data is released, and turn off
+    // from a falling-edge register at that edge, so the release trails it by the fabric and
+    // buffer delay. The I/O cell has a single tristate register, so both registers sit in
+    // the fabric and their OR drives the buffer. Both power up released. The routes from the
+    // pair to the buffer are not timed, so each pin keeps its own pair and the placement
+    // must hold it next to the pad, as pads_placement_regions.py in tests/output does.
     generate
         for (index = 0; index < 18; index = index + 1) begin : data_pin
             wire data_out, data_in;
@@ -88,7 +88,7 @@ module sram_pads (
 
             (* keep *)
             always @(negedge clk_word)
-                release_fall <= release_rise;
+                release_fall <= reset | ~write_drive;
 
             OFS1P3DX #(.GSR("DISABLED")) output_register (
                 .SCLK (clk_word),
@@ -98,12 +98,14 @@ module sram_pads (
                 .Q    (data_out)
             );
 
-            IFS1P3DX #(.GSR("DISABLED")) input_register (
-                .SCLK (clk_word),
-                .SP   (1'b1),
-                .CD   (1'b0),
+            // Read data is sampled at the falling edge, where the SRAM clock rises, and
+            // leaves the I/O cell at the next rising edge.
+            IDDRX1F capture (
                 .D    (data_in),
-                .Q    (read_data[index])
+                .SCLK (clk_word),
+                .RST  (1'b0),
+                .Q0   (),
+                .Q1   (read_data[index])
             );
 
             BB pad (
@@ -116,13 +118,14 @@ module sram_pads (
     endgenerate
 
     // CLOCK FORWARDING
-    // The forwarded clock rises together with the pad registers, so address and control hold
-    // at the SRAM depends on board skew only, and read data is captured one word clock later.
+    // The forwarded clock is inverted, so the SRAM takes address, control and write data
+    // half a word period after the pad registers launch them, whatever the difference
+    // between the two clock-to-output delays.
     ODDRX1F clock_forward (
         .SCLK (clk_word),
         .RST  (1'b0),
-        .D0   (1'b1),
-        .D1   (1'b0),
+        .D0   (1'b0),
+        .D1   (1'b1),
         .Q    (sram_clk)
     );
 

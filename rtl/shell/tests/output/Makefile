@@ -5,12 +5,13 @@ SIM   := ../../../../sim
 SHELL_RTL := ../../output_transmitter.v ../../sram_port.v ../../sram_pads.v ../../lvds_tx_pair.v
 
 # MODEL SETS
-# project: the project's I/O cell and NoBL SRAM models. Its ODDRX2F sends the first bit
-# five edge-clock periods after the word edge with the reset release of this testbench.
-# The fabric registers that switch the DQ drivers have no delay in either set.
+# project: the project's I/O cell and NoBL SRAM models, with the SRAM's setup and hold
+# check on and the nominal pad and board delays of the SRAM budget in sram_test_unit.v.
+# Its ODDRX2F sends the first bit five edge-clock periods after the word edge with the
+# reset release of this testbench.
 # strict: local models with I/O delays, a serializer without latency and an SRAM that
 # returns unknown data for reads that reach it before the data phase of a write.
-PROJECT_MODELS := $(SIM)/ecp5/OFS1P3DX.v $(SIM)/ecp5/OFS1P3BX.v $(SIM)/ecp5/IFS1P3DX.v $(SIM)/ecp5/BB.v $(SIM)/ecp5/ODDRX1F.v \
+PROJECT_MODELS := $(SIM)/ecp5/OFS1P3DX.v $(SIM)/ecp5/OFS1P3BX.v $(SIM)/ecp5/IDDRX1F.v $(SIM)/ecp5/BB.v $(SIM)/ecp5/ODDRX1F.v \
                   $(SIM)/ecp5/ODDRX2F.v $(SIM)/sram/nobl_sram.v sram_test_unit.v
 STRICT_MODELS  := ecp5_io_models.v nobl_sram_model.v sram_test_unit_strict.v
 
@@ -98,8 +99,9 @@ sram: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FI
 	$(call run_and_check,$(RUN)/sram,sram_port,)
 
 # Each planted fault must make the SRAM testbench fail, and so must a port that presents its
-# reads in word phases 0 and 1 and its write in phase 2, and one that selects the SRAM for the
-# reads of a record that is not valid.
+# reads in word phases 0 and 1 and its write in phase 2, one that selects the SRAM for the
+# reads of a record that is not valid and, with the project's models and their timing check,
+# pads whose forwarded clock is in phase with the pad registers.
 sram-bad: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
 	mkdir -p $(RUN)/sram_bad
 	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram_bad/tb.vvp tb_sram_port.v ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
@@ -129,6 +131,15 @@ sram-bad: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODE
 	cd $(RUN)/sram_bad && ! vvp -n invalid.vvp > invalid.log
 	grep -q 'MISMATCH SRAM [AB] word phase [20] of crossing [0-9]*: ce_n 0 .*expected no read' $(RUN)/sram_bad/invalid.log
 	@echo "PASS SRAM testbench rejects reads selected for a record that is not valid"
+ifeq ($(MODELS),project)
+	sed -e "s/\.D0   (1'b0),/.D0   (1'b1),/" -e "s/\.D1   (1'b1),/.D1   (1'b0),/" ../../sram_pads.v > $(RUN)/sram_bad/sram_pads_in_phase.v
+	grep -q "\.D0   (1'b1)," $(RUN)/sram_bad/sram_pads_in_phase.v
+	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram_bad/in_phase.vvp tb_sram_port.v ../../sram_port.v \
+	    $(RUN)/sram_bad/sram_pads_in_phase.v $(MODEL_FILES)
+	cd $(RUN)/sram_bad && ! vvp -n in_phase.vvp > in_phase.log
+	grep -q 'MISMATCH SRAM setup and hold: [1-9]' $(RUN)/sram_bad/in_phase.log
+	@echo "PASS SRAM testbench rejects an SRAM clock in phase with the pad registers"
+endif
 
 # SYNTHESIZED TRANSMITTER
 # The SRAM ports stay RTL. Yosys's own cell models cover the LUTs, flip-flops and carries.

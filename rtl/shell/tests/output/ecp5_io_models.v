@@ -49,9 +49,24 @@ module ODDRX1F #(parameter GSR = "ENABLED") (input SCLK, input RST, input D0, in
         held_0 <= RST ? 1'b0 : D0;
         held_1 <= RST ? 1'b0 : D1;
     end
-    // A clock forward (D0 = 1, D1 = 0) follows SCLK with a fixed delay.
-    wire forward = (D0 === 1'b1) && (D1 === 1'b0) && !RST;
-    assign #(`IO_CLOCK_DELAY) Q = forward ? SCLK : (SCLK ? held_1 : held_0);
+    // A clock forward (D0 = 1, D1 = 0, or inverted) follows SCLK with a fixed delay.
+    wire forward  = (D0 === 1'b1) && (D1 === 1'b0) && !RST;
+    wire inverted = (D0 === 1'b0) && (D1 === 1'b1) && !RST;
+    assign #(`IO_CLOCK_DELAY) Q = forward ? SCLK : inverted ? !SCLK : (SCLK ? held_1 : held_0);
+endmodule
+
+// Q0 is sampled at the rising edge and Q1 at the falling edge before it, both presented
+// at the rising edge.
+module IDDRX1F #(parameter GSR = "ENABLED") (input D, input SCLK, input RST, output reg Q0, output reg Q1);
+    reg rise_sample = 1'b0, fall_sample = 1'b0;
+    initial {Q0, Q1} = 2'b00;
+    always @(negedge SCLK)
+        fall_sample <= RST ? 1'b0 : D;
+    always @(posedge SCLK) begin
+        rise_sample <= RST ? 1'b0 : D;
+        Q0 <= RST ? 1'b0 : rise_sample;
+        Q1 <= RST ? 1'b0 : fall_sample;
+    end
 endmodule
 
 // D0 to D3 are sampled at the rising SCLK edge and leave in that order on the next

@@ -1,6 +1,6 @@
-# Write data is on the pad since the rising edge, and the drivers turn on after the
-# falling edge, the register's clock-to-output and the LUT. The SRAM needs T_SU = 1.5 ns
-# (assumed in sim/sram/nobl_sram.v) before the next rising edge, which leaves
+# Write data is on the pad since the rising edge, and the drivers turn on after that edge,
+# the register's clock-to-output and the LUT. The SRAM needs T_SU = 1.5 ns (assumed in
+# sim/sram/nobl_sram.v) before its clock rises at the falling word edge, which leaves
 # 4.17 - 1.5 - 0.40 - 0.18 ns for routing at 120 MHz.
 ROUTING_LIMIT = 2.0
 
@@ -60,9 +60,11 @@ for index in range(18):
         problems.append(f"dq[{index}]: no pad cell")
         continue
     logic = cells.get(f"pads.data_pin[{index}].pad$IOL")
-    if logic is None or "IREG" not in params(logic).get("MODE", "") or "OREG" not in params(logic).get("MODE", ""):
-        problems.append(f"dq[{index}]: input and output registers are not both in the I/O cell")
-    elif "TSREG" in params(logic).get("MODE", ""):
+    setting = params(logic) if logic is not None else {}
+    if setting.get("MODE") != "IDDRX1_ODDRX1" or setting.get("OUTREG.OUTREGMODE") != "FF" \
+            or port_net(logic, "RXDATA1") is None:
+        problems.append(f"dq[{index}]: the DDR input register and the output register are not both in the I/O cell")
+    elif "TSREG.OUTREGMODE" in setting:
         problems.append(f"dq[{index}]: the I/O cell's tristate register is in use")
 
     tristate = port_net(pad, "T")

@@ -70,18 +70,44 @@ module sram_test_unit #(
         .sram_dq              (sram_dq)
     );
 
-    // The FPGA drives DQ while the pad tristate register is low.
-    nobl_sram memory (
-        .clk      (sram_clk),
-        .addr     (sram_addr),
-        .adv_ld_n (sram_adv_ld_n),
-        .we_n     (sram_we_n),
-        .ce_n     (sram_ce_n),
-        .oe_n     (sram_oe_n),
-        .cke_n    (sram_cke_n),
-        .bw_n     (sram_bw_n),
-        .dq       (sram_dq),
-        .fpga_oe  (port.pads.data_pin[0].tristate === 1'b0)
+    // BOARD
+    // The project's I/O cell models have no delay, so the pad and trace delays of the
+    // specification's SRAM budget are added here, at their nominal values. The drivers
+    // of all 18 DQ pins switch together.
+    localparam CLOCK_DELAY  = 1000;     // ODDRX1F to the SRAM clock pin
+    localparam OUTPUT_DELAY = 1000;     // pad register to the SRAM pin
+    localparam ENABLE_DELAY = 1700;     // release register through LUT, routing and buffer
+
+    wire        board_clk, board_adv_ld_n, board_we_n, board_ce_n, board_oe_n, board_cke_n;
+    wire [21:0] board_addr;
+    wire [1:0]  board_bw_n;
+    wire [17:0] board_dq, fpga_value;
+
+    assign #(CLOCK_DELAY) board_clk = sram_clk;
+    assign #(OUTPUT_DELAY) {board_addr, board_adv_ld_n, board_we_n, board_ce_n, board_oe_n, board_cke_n, board_bw_n} =
+        {sram_addr, sram_adv_ld_n, sram_we_n, sram_ce_n, sram_oe_n, sram_cke_n, sram_bw_n};
+    assign #(OUTPUT_DELAY) fpga_value = port.pads.data_pin[0].tristate === 1'b0 ? sram_dq : fpga_value;
+
+    reg fpga_drives = 1'b0;
+
+    always @(port.pads.data_pin[0].tristate)
+        fpga_drives <= #(ENABLE_DELAY) port.pads.data_pin[0].tristate === 1'b0;
+
+    assign board_dq = fpga_drives ? fpga_value : 18'bz;
+    assign sram_dq  = memory.sram_drives ? board_dq : 18'bz;
+
+    // The timing check is on, and every violation is an error of the run.
+    nobl_sram #(.CHECK_TIMING(1)) memory (
+        .clk      (board_clk),
+        .addr     (board_addr),
+        .adv_ld_n (board_adv_ld_n),
+        .we_n     (board_we_n),
+        .ce_n     (board_ce_n),
+        .oe_n     (board_oe_n),
+        .cke_n    (board_cke_n),
+        .bw_n     (board_bw_n),
+        .dq       (board_dq),
+        .fpga_oe  (fpga_drives)
     );
 
 endmodule

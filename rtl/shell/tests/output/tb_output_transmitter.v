@@ -304,6 +304,13 @@ module tb_output_transmitter;
             $display("MISMATCH too few frames checked: %0d frames, %0d data, %0d spy",
                      frames_checked, data_frames, spy_checked);
         end
+`ifndef STRICT_SRAM
+        if (sram_a.memory.timing_violation_count + sram_b.memory.timing_violation_count != 0) begin
+            errors = errors + 1;
+            $display("MISMATCH SRAM setup and hold: %0d violations on A, %0d on B",
+                     sram_a.memory.timing_violation_count, sram_b.memory.timing_violation_count);
+        end
+`endif
         if (errors != 0)
             $fatal(1, "FAIL output_transmitter %s: %0d mismatches", VARIANT, errors);
         $display("PASS output_transmitter %s: %0d frames (%0d data), %0d spy frames, latency %0d ps from P5 to the first bit",

@@ -179,13 +179,13 @@ module tb_sram_port;
 
     integer dq_change_a = 0, dq_before_a = 0, dq_change_b = 0, dq_before_b = 0;
 
-    always @(sram_a.sram_dq) begin
+    always @(sram_a.memory.dq) begin
         if (dq_change_a != $time)
             dq_before_a = dq_change_a;
         dq_change_a = $time;
     end
 
-    always @(sram_b.sram_dq) begin
+    always @(sram_b.memory.dq) begin
         if (dq_change_b != $time)
             dq_before_b = dq_change_b;
         dq_change_b = $time;
@@ -193,10 +193,10 @@ module tb_sram_port;
 
     integer writes_a = 0;
 
-    always @(negedge sram_a.sram_clk)
+    always @(negedge sram_a.memory.clk)
         writes_a = sram_a.memory.write_count;
 
-    always @(posedge sram_a.sram_clk) begin : setup_a
+    always @(posedge sram_a.memory.clk) begin : setup_a
         integer edge_time, settled;
         edge_time = $time;
         settled   = dq_change_a == edge_time ? dq_before_a : dq_change_a;
@@ -207,10 +207,10 @@ module tb_sram_port;
 
     integer writes_b = 0;
 
-    always @(negedge sram_b.sram_clk)
+    always @(negedge sram_b.memory.clk)
         writes_b = sram_b.memory.write_count;
 
-    always @(posedge sram_b.sram_clk) begin : setup_b
+    always @(posedge sram_b.memory.clk) begin : setup_b
         integer edge_time, settled;
         edge_time = $time;
         settled   = dq_change_b == edge_time ? dq_before_b : dq_change_b;
@@ -219,15 +219,16 @@ module tb_sram_port;
             check_setup("SRAM B", edge_time, settled);
     end
 
-    // The planted late drive holds one DQ driver off until 1 ns before the sampling edge. It
-    // starts at the edge that ends the cycle in which write_drive was high.
+    // The planted late drive holds one DQ driver off until 1 ns before the falling word edge
+    // at which the SRAM takes write data. It starts at the edge that ends the cycle in which
+    // write_drive was high.
     initial
         if (plant == "late_drive") begin
             wait (!link_reset);
             @(posedge clk_word);
             while (sram_a.port.pads.write_drive !== 1'b1) @(posedge clk_word);
             force sram_a.port.pads.data_pin[0].tristate = 1'b1;
-            #(CROSSING_PS / 3 - 1000);
+            #(CROSSING_PS / 6 - 1000);
             release sram_a.port.pads.data_pin[0].tristate;
         end
 
@@ -570,6 +571,13 @@ module tb_sram_port;
                      acknowledge_count, bypass_a_0, bypass_a_1, bypass_b_0, reads_checked, setup_checks,
                      slot_reads_a, slot_reads_b, slot_writes);
         end
+`ifndef STRICT_SRAM
+        if (sram_a.memory.timing_violation_count + sram_b.memory.timing_violation_count != 0) begin
+            errors = errors + 1;
+            $display("MISMATCH SRAM setup and hold: %0d violations on A, %0d on B",
+                     sram_a.memory.timing_violation_count, sram_b.memory.timing_violation_count);
+        end
+`endif
         if (errors != 0)
             $fatal(1, "FAIL sram_port: %0d mismatches", errors);
         $display("PASS sram_port: %0d reads, %0d writes, %0d and %0d reads and %0d writes in their slots, bypassed reads %0d %0d %0d, resend %0d crossings after reset, contention %0d on A and %0d on B, %0d deselect checks in reset, write data setup at least %0d ps in %0d writes",
