@@ -319,8 +319,8 @@ module mtf_top #(
 
     // BOUNDARY FORWARDER AND NEIGHBOR TRANSMITTERS
     // The neighbor outputs share bank 6 with the station inputs, so both transmitters
-    // serialize on the left clocks. Their half-word launch on the falling edge is then a
-    // half-cycle path of the left word clock.
+    // serialize on the left clocks and load the forwarder's word a whole word period after
+    // it changes.
     wire        left_send, right_send;
     wire [11:0] left_word, right_word;
     wire [3:0]  send_label;

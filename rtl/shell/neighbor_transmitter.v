@@ -66,15 +66,12 @@ module neighbor_transmitter (
             endcase
         end
 
-    // LEFT TO RIGHT
-    // Launched on the falling edge of the left word clock, half a word period before the right
-    // edge that loads the serializer, so the right clock may lag or lead by up to a quarter of
-    // a word. The path is listed as a strobed transfer. The forwarder's word is zero unless it
-    // sends, so it is merged by an OR that joins the forwarder's own OR of selected words.
-    reg [11:0] launch;
-
-    always @(negedge clk_word_left)
-        launch <= send_word | (send ? 12'd0 : idle_word);
+    // SERIALIZER LOAD
+    // The serializers take the word at the rising edge that ends its word cycle, a whole
+    // word period after the forwarder's and the idle registers change. The forwarder's word
+    // is zero unless it sends, so it is merged by an OR that joins the forwarder's own OR of
+    // selected words.
+    wire [11:0] launch = send_word | (send ? 12'd0 : idle_word);
 
     genvar p;
     generate

@@ -74,12 +74,11 @@ for unit in $UNITS; do
             run timing_station_path timing_station_path "$RTL/link_receiver.v $RTL/boundary_forwarder.v \
                 $RTL/neighbor_transmitter.v $RTL/crc7.v $HERE/timing_io_stubs.v $HERE/timing_station_path.v" ;;
         timing_station_edges)
-            # The half-word launch, first into the launch register and then into the serializer's
-            # stand-in, and the forwarder's decision and trim registers.
+            # The forwarder's word into the serializer's stand-in, and the forwarder's decision
+            # and trim registers.
             PRE_PLACE="--pre-place $HERE/edges.py"
             POST_ROUTE="--post-route $HERE/path_delays.py"
-            export PATH_GROUPS="path.transmit_left.launch path.transmit_right.launch
-                path.transmit_left.pair[0].transmitter.captured path.transmit_left.pair[1].transmitter.captured
+            export PATH_GROUPS="path.transmit_left.pair[0].transmitter.captured path.transmit_left.pair[1].transmitter.captured
                 path.transmit_left.pair[2].transmitter.captured path.transmit_right.pair[0].transmitter.captured
                 path.transmit_right.pair[1].transmitter.captured path.transmit_right.pair[2].transmitter.captured
                 path.forwarder.side[0].select_arrival path.forwarder.side[1].select_arrival
