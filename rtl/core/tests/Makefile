@@ -71,7 +71,7 @@ $(BUILD)/%/track_finder_tb: $(SOURCES) $(CELL_MODELS) track_finder_tb.cpp $(HEAD
 # alone at the aim of 9.3 ns.
 TIMING := ./unit_timing.sh
 PLACE_SEEDS ?= 1 2 3
-FREQ   ?= 80
+FREQ   ?= 107.5
 export FREQ
 
 timing:

@@ -33,8 +33,9 @@ yosys -q -l "$OUT/unit.log" -p "read_verilog -I$RTL $SOURCES; $CHPARAM synth_ecp
 # Registered ports: timing
 python3 "$HERE/timing_harness.py" --top "$TOP" --include "$RTL" $HARNESS_PARAMS --output "$OUT/harness.v" $SOURCES
 yosys -q -l "$OUT/harness.log" -p "read_verilog -I$RTL $DEFINES $SOURCES $OUT/harness.v; synth_ecp5 -nowidelut -top ${TOP}_timing -json $OUT/harness.json"
+# A unit that misses FREQ is still recorded with its figure, so the router may not give up.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq "$FREQ" --seed "$SEED" \
-    --json "$OUT/harness.json" --report "$OUT/report.json" > "$OUT/nextpnr.log" 2>&1
+    --timing-allow-fail --json "$OUT/harness.json" --report "$OUT/report.json" > "$OUT/nextpnr.log" 2>&1
 
 LUT=$(awk '$2 == "LUT4" {print $1}' "$OUT/unit.stat")
 CARRY=$(awk '$2 == "CCU2C" {print $1}' "$OUT/unit.stat")
@@ -45,4 +46,5 @@ if [ -z "$FMAX" ]; then
     echo "$NAME: no Fmax in $OUT/nextpnr.log" >&2
     exit 1
 fi
-echo "$NAME seed $SEED ${LUT:-0} ${CARRY:-0} ${FF:-0} ${EBR:-0} $FMAX" | tee "$OUT/summary.txt"
+VERDICT=$(awk -v fmax="$FMAX" -v freq="$FREQ" 'BEGIN { print (fmax + 0 >= freq + 0) ? "met" : "missed" }')
+echo "$NAME seed $SEED ${LUT:-0} ${CARRY:-0} ${FF:-0} ${EBR:-0} $FMAX $VERDICT" | tee "$OUT/summary.txt"
