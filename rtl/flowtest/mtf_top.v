@@ -182,6 +182,13 @@ module mtf_top #(
     reg  [21:0] sram_address = 22'd0;
     wire [17:0] sram_a_read, sram_b_read;
 
+    // The pads' reset reaches falling-edge registers, so it is taken into the word
+    // domain first, as the real SRAM ports' link reset is.
+    reg [1:0] sram_reset_sync = 2'b11;
+
+    always @(posedge clk_word_right)
+        sram_reset_sync <= {sram_reset_sync[0], settings[25]};
+
     always @(posedge clk_word_right) begin
         sram_address <= sram_address + 22'd1;
         sram_sum     <= sram_a_read ^ sram_b_read;
@@ -189,7 +196,7 @@ module mtf_top #(
 
     sram_pads sram_a (
         .clk_word      (clk_word_right),
-        .reset         (settings[25]),
+        .reset         (sram_reset_sync[1]),
         .addr          (sram_address),
         .adv_ld_n      (1'b0),
         .we_n          (sram_address[0]),
@@ -213,7 +220,7 @@ module mtf_top #(
 
     sram_pads sram_b (
         .clk_word      (clk_word_right),
-        .reset         (settings[25]),
+        .reset         (sram_reset_sync[1]),
         .addr          (~sram_address),
         .adv_ld_n      (1'b0),
         .we_n          (~sram_address[0]),
