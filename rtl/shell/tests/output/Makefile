@@ -6,7 +6,8 @@ SHELL_RTL := ../../output_transmitter.v ../../sram_port.v ../../sram_pads.v ../.
 
 # MODEL SETS
 # project: the project's I/O cell and NoBL SRAM models, with the SRAM's setup and hold
-# check on and the nominal pad and board delays of the SRAM budget in sram_test_unit.v.
+# check and the read capture check on, and the pad and board delays of the SRAM budget in
+# sram_test_unit.v.
 # Its ODDRX2F sends the first bit five edge-clock periods after the word edge with the
 # reset release of this testbench.
 # strict: local models with I/O delays, a serializer without latency and an SRAM that
@@ -19,10 +20,12 @@ MODELS ?= project
 ifeq ($(MODELS),project)
     MODEL_FILES := $(PROJECT_MODELS)
     MODEL_FLAGS := -g2012 -I $(SIM)/ecp5
+    BAD_FLAGS   := -DSRAM_RELEASE_OFF=900
     DELAY       := 20833
 else
     MODEL_FILES := $(STRICT_MODELS)
     MODEL_FLAGS := -g2012 -DSTRICT_SRAM
+    BAD_FLAGS   :=
     DELAY       := 0
 endif
 
@@ -100,11 +103,14 @@ sram: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FI
 
 # Each planted fault must make the SRAM testbench fail, and so must a port that presents its
 # reads in word phases 0 and 1 and its write in phase 2, one that selects the SRAM for the
-# reads of a record that is not valid and, with the project's models and their timing check,
-# pads whose forwarded clock is in phase with the pad registers.
+# reads of a record that is not valid and, with the project's models and their timing checks,
+# pads whose forwarded clock is in phase with the pad registers and board traces of 0.9 ns,
+# with which read data settles too late for the capture register. With the project's models
+# the faults are planted on a 0.9 ns DQ turn-off route, which meets the bus turnaround, so
+# that no run fails on the overlap that the placed routes give.
 sram-bad: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
 	mkdir -p $(RUN)/sram_bad
-	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram_bad/tb.vvp tb_sram_port.v ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
+	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -I . -o $(RUN)/sram_bad/tb.vvp tb_sram_port.v ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
 	for fault in contention no_resend no_bypass power_up late_drive; do \
 	    (cd $(RUN)/sram_bad && ! vvp -n tb.vvp +plant=$$fault > $$fault.log) || exit 1; \
 	    grep -q 'FAIL sram_port' $(RUN)/sram_bad/$$fault.log || exit 1; \
@@ -116,7 +122,7 @@ sram-bad: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODE
 	    ../../sram_port.v > $(RUN)/sram_bad/sram_port.v
 	grep -q "phase_slot0 = (word_phase == 2'd0)" $(RUN)/sram_bad/sram_port.v
 	grep -q "slot0_cycle <= (word_phase == 2'd2)" $(RUN)/sram_bad/sram_port.v
-	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram_bad/slots.vvp tb_sram_port.v $(RUN)/sram_bad/sram_port.v ../../sram_pads.v \
+	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -I . -o $(RUN)/sram_bad/slots.vvp tb_sram_port.v $(RUN)/sram_bad/sram_port.v ../../sram_pads.v \
 	    $(MODEL_FILES)
 	cd $(RUN)/sram_bad && ! vvp -n slots.vvp > slots.log
 	grep -q 'MISMATCH SRAM A word phase' $(RUN)/sram_bad/slots.log
@@ -126,7 +132,7 @@ sram-bad: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODE
 	    ../../sram_port.v > $(RUN)/sram_bad/sram_port_invalid.v
 	grep -q "pad_ce_n    = !(slot0_cycle || (other_read || slot_write));" $(RUN)/sram_bad/sram_port_invalid.v
 	grep -q "other_read    = SECOND_READ && phase_slot1;" $(RUN)/sram_bad/sram_port_invalid.v
-	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram_bad/invalid.vvp tb_sram_port.v $(RUN)/sram_bad/sram_port_invalid.v \
+	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -I . -o $(RUN)/sram_bad/invalid.vvp tb_sram_port.v $(RUN)/sram_bad/sram_port_invalid.v \
 	    ../../sram_pads.v $(MODEL_FILES)
 	cd $(RUN)/sram_bad && ! vvp -n invalid.vvp > invalid.log
 	grep -q 'MISMATCH SRAM [AB] word phase [20] of crossing [0-9]*: ce_n 0 .*expected no read' $(RUN)/sram_bad/invalid.log
@@ -134,11 +140,16 @@ sram-bad: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODE
 ifeq ($(MODELS),project)
 	sed -e "s/\.D0   (1'b0),/.D0   (1'b1),/" -e "s/\.D1   (1'b1),/.D1   (1'b0),/" ../../sram_pads.v > $(RUN)/sram_bad/sram_pads_in_phase.v
 	grep -q "\.D0   (1'b1)," $(RUN)/sram_bad/sram_pads_in_phase.v
-	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram_bad/in_phase.vvp tb_sram_port.v ../../sram_port.v \
+	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -I . -o $(RUN)/sram_bad/in_phase.vvp tb_sram_port.v ../../sram_port.v \
 	    $(RUN)/sram_bad/sram_pads_in_phase.v $(MODEL_FILES)
 	cd $(RUN)/sram_bad && ! vvp -n in_phase.vvp > in_phase.log
 	grep -q 'MISMATCH SRAM setup and hold: [1-9]' $(RUN)/sram_bad/in_phase.log
 	@echo "PASS SRAM testbench rejects an SRAM clock in phase with the pad registers"
+	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -DSRAM_TRACE=900 -I . -o $(RUN)/sram_bad/long_trace.vvp tb_sram_port.v ../../sram_port.v \
+	    ../../sram_pads.v $(MODEL_FILES)
+	cd $(RUN)/sram_bad && ! vvp -n long_trace.vvp > long_trace.log
+	grep -q 'MISMATCH SRAM read capture: [1-9]' $(RUN)/sram_bad/long_trace.log
+	@echo "PASS SRAM testbench rejects read data that settles late at the capture register"
 endif
 
 # SYNTHESIZED TRANSMITTER

@@ -1,7 +1,8 @@
-# Write data is on the pad since the rising edge, and the drivers turn on after that edge,
-# the register's clock-to-output and the LUT. The SRAM needs T_SU = 1.5 ns (assumed in
-# sim/sram/nobl_sram.v) before its clock rises at the falling word edge, which leaves
-# 4.17 - 1.5 - 0.40 - 0.18 ns for routing at 120 MHz.
+# The drivers turn on from the rising-edge register and must settle T_SU = 1.5 ns (assumed
+# in sim/sram/nobl_sram.v) before the SRAM clock rises, half a word period later plus the
+# forwarded clock's output delay. The specification's SRAM interface budget leaves 2.45 ns
+# of routing for that at 120 MHz. The limit covers only this setup. The bus
+# turnaround after a write needs the turn-off route much shorter, and is not checked here.
 ROUTING_LIMIT = 2.0
 
 problems = []

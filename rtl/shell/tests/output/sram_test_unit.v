@@ -72,29 +72,78 @@ module sram_test_unit #(
 
     // BOARD
     // The project's I/O cell models have no delay, so the pad and trace delays of the
-    // specification's SRAM budget are added here, at their nominal values. The drivers
-    // of all 18 DQ pins switch together.
-    localparam CLOCK_DELAY  = 1000;     // ODDRX1F to the SRAM clock pin
-    localparam OUTPUT_DELAY = 1000;     // pad register to the SRAM pin
-    localparam ENABLE_DELAY = 1700;     // release register through LUT, routing and buffer
+    // specification's SRAM interface budget are added here, with the buffers at their
+    // typical figures. The release routes are those of make placement, including the LUT,
+    // at the end that is worse for each line: the longest turn-on for the write-data setup
+    // and the shortest turn-off for its hold, with which the bus turnaround after a write
+    // already fails. SRAM_TRACE, SRAM_RELEASE_ON and SRAM_RELEASE_OFF move them. The
+    // drivers of all 18 DQ pins switch together.
+`ifndef SRAM_TRACE
+`define SRAM_TRACE 500
+`endif
+`ifndef SRAM_RELEASE_ON
+`define SRAM_RELEASE_ON 1670
+`endif
+`ifndef SRAM_RELEASE_OFF
+`define SRAM_RELEASE_OFF 1220
+`endif
+    localparam TRACE        = `SRAM_TRACE;                        // every SRAM line, either way
+    localparam CLOCK_DELAY  = 741 + 2006 + TRACE;                 // ODDRX1F, LVCMOS33 output buffer
+    localparam OUTPUT_DELAY = 1018 + 2006 + TRACE;                // output register, output buffer
+    localparam ON_DELAY     = 362 + `SRAM_RELEASE_ON + 2327 + TRACE;    // fabric register, route, tristate buffer
+    localparam OFF_DELAY    = 362 + `SRAM_RELEASE_OFF + 2327 + TRACE;
+    localparam INPUT_DELAY  = 945;                                // input buffer
 
     wire        board_clk, board_adv_ld_n, board_we_n, board_ce_n, board_oe_n, board_cke_n;
     wire [21:0] board_addr;
     wire [1:0]  board_bw_n;
-    wire [17:0] board_dq, fpga_value;
+    wire [17:0] board_dq, fpga_out, fpga_value, returned;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 18; bit_index = bit_index + 1) begin : output_bit
+            assign fpga_out[bit_index] = port.pads.data_pin[bit_index].data_out;
+        end
+    endgenerate
 
     assign #(CLOCK_DELAY) board_clk = sram_clk;
     assign #(OUTPUT_DELAY) {board_addr, board_adv_ld_n, board_we_n, board_ce_n, board_oe_n, board_cke_n, board_bw_n} =
         {sram_addr, sram_adv_ld_n, sram_we_n, sram_ce_n, sram_oe_n, sram_cke_n, sram_bw_n};
-    assign #(OUTPUT_DELAY) fpga_value = port.pads.data_pin[0].tristate === 1'b0 ? sram_dq : fpga_value;
+    assign #(OUTPUT_DELAY) fpga_value = fpga_out;
 
     reg fpga_drives = 1'b0;
+    reg sram_arrives = 1'b0;
 
     always @(port.pads.data_pin[0].tristate)
-        fpga_drives <= #(ENABLE_DELAY) port.pads.data_pin[0].tristate === 1'b0;
+        if (port.pads.data_pin[0].tristate === 1'b0)
+            fpga_drives <= #(ON_DELAY) 1'b1;
+        else
+            fpga_drives <= #(OFF_DELAY) 1'b0;
+
+    always @(memory.sram_drives)
+        sram_arrives <= #(TRACE) memory.sram_drives;
 
     assign board_dq = fpga_drives ? fpga_value : 18'bz;
-    assign sram_dq  = memory.sram_drives ? board_dq : 18'bz;
+    assign #(TRACE) returned = board_dq;
+    assign sram_dq  = sram_arrives ? returned : 18'bz;
+
+    // READ CAPTURE CHECK
+    // The I/O cell models sample the pad itself, so read data must settle at the pad the
+    // input buffer delay and the IDDRX1F setup before the falling edge that samples a read.
+    // The capture hold is not checked here, because the input buffer delay exceeds it.
+    localparam CAPTURE_SETUP = INPUT_DELAY + 305;
+
+    integer    capture_violation_count = 0;
+    reg [63:0] capture_change = 0;
+
+    always @(sram_dq)
+        capture_change = $time;
+
+    always @(negedge clk_word)
+        if (port.pipe_valid[2] === 1'b1 && $time - capture_change < CAPTURE_SETUP) begin
+            capture_violation_count = capture_violation_count + 1;
+            $error("%m: read capture setup violation at %0t ps", $time);
+        end
 
     // The timing check is on, and every violation is an error of the run.
     nobl_sram #(.CHECK_TIMING(1)) memory (

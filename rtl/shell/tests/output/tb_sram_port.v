@@ -577,6 +577,11 @@ module tb_sram_port;
             $display("MISMATCH SRAM setup and hold: %0d violations on A, %0d on B",
                      sram_a.memory.timing_violation_count, sram_b.memory.timing_violation_count);
         end
+        if (sram_a.capture_violation_count + sram_b.capture_violation_count != 0) begin
+            errors = errors + 1;
+            $display("MISMATCH SRAM read capture: %0d violations on A, %0d on B",
+                     sram_a.capture_violation_count, sram_b.capture_violation_count);
+        end
 `endif
         if (errors != 0)
             $fatal(1, "FAIL sram_port: %0d mismatches", errors);
