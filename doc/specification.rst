@@ -874,14 +874,14 @@ Step, for a frame received in slot ``r`` and sent at once     ns
 first bit of the station frame at the nominal phase           0
 word 0 at the receiver's register input                      33.3
 decision registered                                          41.7
-word 0 launched on the falling edge                          45.8
 word 0 taken by the serializer on the left word clock        50.0
 first bit at the neighbor link output pins                   70.8
 ===========================================================  ==========
 
-The neighbor outputs are in bank 6 with the station inputs, so the serializer
-runs on the left clocks and the launch on the falling edge is a half-cycle path
-of the left word clock.
+The neighbor outputs are in bank 6 with the station inputs, so the serializers
+run on the left clocks. They take word 0 from the OR of the forwarder's
+selected words at the rising edge that ends its word cycle, a whole word period
+after the decision is registered.
 
 The serializer takes 5 edge-clock periods (20.8 ns) from the word-clock edge
 that takes a word to its first bit. The ODDRX2F loads a word on every second
@@ -996,17 +996,21 @@ SRAM ports
 ==========
 
 Each SRAM is a 4M x 18 NoBL pipelined part clocked by ``clk_word_right``, the
-word clock of the side that holds the sorter link. Address and control leave on
-the word clock, write data goes out two cycles after its address, and read data
-is captured two cycles after its address plus the I/O delays. A read slot of a
-crossing without a pass result at P5, as before the first pass after a reset,
-leaves the SRAM deselected (CE high), because no rank address has been formed
-for it.
+word clock of the side that holds the sorter link. The SRAM clock is that word
+clock inverted, so the SRAM takes address, control and write data at the
+falling word edge, half a word period after the pad registers launch them. An
+access taken at one SRAM clock edge has its data at the second edge after it.
+Write data is driven for that edge, and read data is sampled there by an
+IDDRX1F at the falling word edge and presented at the next rising edge. A read
+slot of a crossing without a pass result at P5, as before the first pass after
+a reset, leaves the SRAM deselected (CE high), because no rank address has been
+formed for it.
 
 Each crossing has three slots per SRAM. Slot ``s`` of crossing ``X`` is
 presented in word phase ``(s+2) mod 3``, so slot 0 is presented in phase 2 of
 ``X`` and slots 1 and 2 in phases 0 and 1 of ``X+1``. A request leaves the pad
-registers at the edge that ends its phase.
+registers at the edge that ends its phase, and the SRAM takes it in the middle
+of the next phase.
 
 =======  ===========  ====================  ====================
 Slot     Word phase   SRAM A                SRAM B
@@ -1018,25 +1022,125 @@ Slot     Word phase   SRAM A                SRAM B
 
 A write never drives the bus while read data is on it, because NoBL parts take
 write data two cycles after the address and return read data at the same
-distance. The data drivers turn on half a word period into the write data cycle,
-because the SRAM may still drive the read data of the slot before.
+distance. The write of crossing ``X`` has its data cycle in word phase 1 of
+``X+2``, and the SRAM takes the data at the falling edge in the middle of it.
+The data drivers turn on at the rising edge that starts that phase, after the
+SRAM has released the read data of slot 1, and turn off from a falling-edge
+register at the edge where the SRAM takes the data. The SRAM starts driving the
+slot-0 read of ``X+1`` ``T_LZ`` after that edge.
 
 The core's rank record changes at the start of tick 1 and holds for two ticks.
 The falling edge of ``clk_word_right`` in the middle of word phase 2 takes it
-8.33 ns later, and the slot-0 read leaves the pad registers at the end of that
-phase. The rank data of slot 0 reaches the sorter transmitter's input register
-at the start of phase 0 of the crossing after next, which is word 1 of the
-frame, and that of slot 1 one word later, for word 2.
+8.33 ns later. The slot-0 address goes from that edge through one LUT to the
+pad registers, a half-cycle path, and leaves at the end of phase 2. The slot-1
+address is taken again at the rising edge that ends phase 2, so it has a whole
+word cycle to its pad registers. The rank data of slot 0 reaches the sorter
+transmitter's input register at the start of phase 0 of the crossing after
+next, which is word 1 of the frame, and that of slot 1 one word later, for
+word 2.
 
 Every address, control and data pin of both SRAMs is registered in its I/O
-cell on ``clk_word_right``, and the SRAM clock leaves through an ODDRX1F in its
-I/O cell. The data output enable is the one signal that reaches a pad from the
-fabric: the I/O cell has a single tristate register, and the half-period turn-on
-needs a rising-edge and a falling-edge register, which are placed next to the
-pad. The read registers of data bits 7 to 17 are removed by synthesis, because
-only the 7-bit rank is read. ``flow/iologic_check.py`` checks the packed
-netlist of both variants and fails when a pin's register is in the fabric, a
-pad is read by a fabric cell, or a pad register runs on another clock.
+cell on ``clk_word_right``, the data inputs in an IDDRX1F, and the SRAM clock
+leaves through an ODDRX1F in its I/O cell. The data output enable is the one
+signal that reaches a pad from the fabric: the I/O cell has a single tristate
+register, and the turn-on at a rising edge and turn-off at a falling edge need
+a register on each edge, which are placed next to the pad. The read registers
+of data bits 7 to 17 are removed by synthesis, because only the 7-bit rank is
+read. ``flow/iologic_check.py`` checks the packed netlist of both variants and
+fails when a pin's register is in the fabric, a pad is read by a fabric cell,
+or a pad register runs on another clock.
+
+SRAM interface budget
+---------------------
+
+The budget is for the 120 MHz word clock (8.33 ns). Address, control and write
+data have half a word period from the launching edge to the SRAM clock edge
+that takes them, plus the difference between their output path and that of
+the forwarded clock. Read data has one word period from the SRAM clock edge
+that launches it to the falling edge that samples it, less the forwarded
+clock's output path, the SRAM's clock to output, the return trace and the input
+buffer.
+
+=================================================  =============  =========================
+Figure                                             ns             Source
+=================================================  =============  =========================
+ODDRX1F clock to output                            0.74           Trellis
+output register clock to output                    1.02           Trellis
+LVCMOS33 output buffer                             2.01           Trellis (1.82 to 2.19)
+LVCMOS33 tristate buffer, on or off                2.33           Trellis (2.11 to 2.54)
+LVCMOS33 input buffer                              0.95           Trellis (0.92 to 0.97)
+IDDRX1F setup, hold                                0.31, 0.20     Trellis (rising edge)
+fabric register clock to output                    0.36           Trellis (0.33 to 0.40)
+DQ turn-on route and LUT, register to buffer       1.03 to 1.67   placed
+DQ turn-off route and LUT, register to buffer      1.22 to 1.72   placed
+SRAM clock to output (``T_CO_PS``)                 3.0            assumed
+SRAM output hold (``T_OH_PS``)                     1.0            assumed
+SRAM clock to output on (``T_LZ_PS``)              1.0            assumed
+SRAM clock to output off (``T_HZ_PS``)             3.0            assumed
+SRAM setup, hold (``T_SU_PS``, ``T_H_PS``)         1.5, 0.5       assumed
+board trace, every SRAM line                       0.5            assumed
+trace mismatch against the SRAM clock              up to 0.1      assumed
+=================================================  =============  =========================
+
+*Trellis* figures are the typical column of speed grade 8 in the Trellis
+timing database (``ECP5/timing/speed_8/cells.json``), from which nextpnr takes
+its cell delays, with the range of the other columns where it differs. The
+database gives the IDDRX1F figures against the rising edge, and we take them for
+the falling one. *Placed* routes are those of SRAM A's 18 DQ pins in
+``make -C rtl/shell/tests/output placement`` at 396605e, with the release
+registers held next to their pads. The SRAM figures are the parameters of
+``sim/sram/nobl_sram.v`` and stand for a 4M x 18 NoBL part that is not chosen
+yet. A trace of 0.5 ns is about 75 mm.
+
+From the rising word edge, address and control reach the SRAM pins after
+3.52 ns and the DQ drivers after 4.22 to 4.86 ns. From the falling word edge,
+the SRAM clock rises at its pin after 3.25 ns and the drivers release after
+4.41 to 4.91 ns. Read data launched by an SRAM clock edge reaches the IDDRX1F
+7.69 ns after the falling word edge of that SRAM edge and holds until 5.69 ns
+after the next one.
+
+===  =============================================  ======  =========  ======
+No.  Line                                           Needed  Available  Margin
+===  =============================================  ======  =========  ======
+1    address and control setup at the SRAM          1.5     3.79       2.29
+2    address and control hold at the SRAM           0.5     4.34       3.84
+3    write data setup at the SRAM                   1.5     2.45       0.95
+4    write data hold at the SRAM                    0.5     1.06       0.56
+5    drivers on after the SRAM releases (``T_HZ``)  0       2.04       2.04
+6    drivers off before the SRAM drives (``T_LZ``)  0       -0.76      -0.76
+7    read data setup at the IDDRX1F                 0.31    0.54       0.24
+8    read data hold at the IDDRX1F                  0.20    5.59       5.39
+===  =============================================  ======  =========  ======
+
+Each available figure takes the worse end of each placed range and 0.1 ns of
+trace mismatch. Lines 1 to 6 compare two paths through LVCMOS33 buffers of one
+device, so the other Trellis columns move them by at most 0.03 ns. Lines 7 and
+8 add the buffers, so with the slow column the read setup margin falls to
+0.02 ns, and with the fast column the read hold margin to 5.18 ns.
+
+Line 6 is not met. The drivers release 1.16 to 1.66 ns after the SRAM clock
+edge at the SRAM pins, and the SRAM starts driving the next read 1.0 ns after
+it, so after every table write each DQ pin of both SRAMs overlaps the slot-0
+read data of the next crossing by up to 0.76 ns. The line needs the turn-off
+route and LUT at most 0.96 ns, and line 4 needs at least 0.66 ns. nextpnr does
+not time these routes, and the release registers are held next to their pads
+only in ``make placement``, whose check bounds the routing at 2.0 ns for line 3.
+The full flow does not hold them.
+
+``make -C rtl/shell/tests/output sram`` checks the budget in simulation. Its
+board model (``sram_test_unit.v``) adds the delays above with the buffers'
+typical figures, no mismatch, the longest placed turn-on and the shortest
+placed turn-off, and all 18 drivers switch together. The SRAM model's setup and
+hold check covers lines 1 to 4, its contention monitor lines 5 and 6, and a
+check at the pad line 7. The run fails on line 6 with 17 overlaps on each SRAM,
+and it stays in as a listed miss. ``make sram-bad`` must fail with an SRAM
+clock in phase with the pad registers (line 2) and with traces of 0.9 ns
+(line 7), and it plants its other faults on a 0.9 ns turn-off route, at which
+the run passes. Not checked are the trace mismatch, the Trellis columns other
+than the typical, each pin's own routes, line 8 (the I/O cell models sample the
+pad itself), the difference in clock insertion between the I/O cells and the
+release registers, and the IDDRX1F's latency on the device, which is taken from
+its cell model.
 
 Register bus
 ============
@@ -1235,12 +1339,16 @@ checks any LPF against the rules below.
 =====  ============  =====  ====  ===================================================
 Bank   Side          VCCIO  Used  Use
 =====  ============  =====  ====  ===================================================
-0      top           3.3    17    SRAM A (address 17 to 21, data 7 to 17), oscillator
-1      top           3.3    32    SRAM A, its clock and rank bits at the right end
+0      top           3.3    17    SRAM A (16: data 7 to 17, the five static
+                                  controls), oscillator
+1      top           3.3    32    SRAM A (32: clock and rank bits at the right end,
+                                  chip and write enables, address)
 2      right, upper  2.5    24    sorter link out (A/B pairs), neighbor links in (C/D)
-3      right, lower  3.3    39    SRAM B, its clock and rank bits at the upper end;
+3      right, lower  3.3    39    SRAM B (34: clock and rank bits at the upper end,
+                                  chip and write enables, address, data 7 and 8),
                                   SPI, board reset
-4      bottom        3.3    14    SRAM B
+4      bottom        3.3    14    SRAM B (14: data 9 to 17, the five static
+                                  controls)
 6      left, lower   2.5    36    station links in (C/D), neighbor links out (A/B)
 7      left, upper   2.5    10    machine clock in, match link out (A/B)
 =====  ============  =====  ====  ===================================================
@@ -1252,6 +1360,13 @@ Bank   Side          VCCIO  Used  Use
   (SRAM B), clock-function pins left out. The sorter link sits between them on
   bank 2, and every rank pin lies within 55 tiles (rows plus columns) of every
   sorter pin. The committed LPF reaches 52.
+* The address and the chip and write enables of each SRAM change in every
+  slot, so all 24 stay in its rank bank (bank 1 for A, bank 3 for B), next to
+  the clock. The five static controls (OE, CKE, ADV/LD and the two byte writes)
+  change only with the link reset, and data bits 7 to 17 carry only table
+  writes, so they come last and take the far bank (SRAM B keeps data 7 and 8
+  in bank 3). The pin check fails an address bit or enable outside the rank
+  bank.
 * LVDS outputs need the A pin of an A/B pair, so the 35 pairs put the 16
   outputs on A/B pairs and the data inputs on C/D pairs.
 * The package's bottom side has only bank 4 (14 pins) outside the configuration
