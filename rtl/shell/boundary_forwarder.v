@@ -206,11 +206,11 @@ module boundary_forwarder #(
                 end
 
             // OUTPUT
-            // The transmitter takes each word on a falling edge, half a word after the rising
-            // edge, so the word is an OR of registered selects and registered words and nothing
-            // else. A held frame's word 0 is registered with the decision and its words 1 and 2
-            // at the compaction, from the receivers' frames of its slot. A frame sent at once is
-            // read from the register of the receivers' words.
+            // The transmitters take each word at the rising edge that ends its word cycle. The
+            // word is an OR of registered selects and registered words and nothing else, so it
+            // settles early in that cycle. A held frame's word 0 is registered with the decision
+            // and its words 1 and 2 at the compaction, from the receivers' frames of its slot. A
+            // frame sent at once is read from the register of the receivers' words.
             reg  [11:0] entry_word;
             reg  [11:0] entry_last;
             wire [23:0] held_rest;

@@ -1,4 +1,4 @@
-// Station path on one pair of clocks, so that the half-word launch is timed and placed on both of its halves.
+// Station path with both sides on one pair of clocks, so that the forwarder's word into the serializers is timed.
 module timing_station_edges #(
     parameter W = 3
 ) (
