@@ -255,8 +255,15 @@ test is in the README.
        clock-to-output of the pad registers and the forwarded clock, and no
        check covers them.
      - serious
-     - See the specification's SRAM interface budget.
-     - see the README
+     - The SRAM clock is the word clock inverted, so address, control and
+       write data have half a word period at the SRAM whatever the two output
+       delays, and read data is sampled by an IDDRX1F at the falling edge. The
+       specification's SRAM interface budget gives each line with its sources.
+       The drivers' turn-off before the next read is not met (-0.76 ns).
+     - ``make -C rtl/shell/tests/output sram`` at the budget's delays (SRAM
+       model setup and hold check, contention monitor, read capture check),
+       which fails on the turnaround as a listed miss; ``sram-bad`` with the
+       clock in phase and with 0.9 ns traces
    * - 30
      - With a neighbor cable longer than 16.2 ns, less the phase between the
        boards, a forwarded frame lands in slot ``r+4`` and both boards can
@@ -270,15 +277,28 @@ test is in the README.
        station-4 ``SEG1`` frames, sending a frame that arrives too late and
        dropping one that would have been in time.
      - minor
-     - See the specification's forwarder order.
-     - see the README
+     - In B the ``SEG2`` arrivals of stations 1, 3 and 4 rank after every
+       ``SEG1`` candidate, held frames included, in the order 3, 1, 4
+       (specification, Decision). Edge muons reported by none in the b_edge
+       run fall from 1.14 % to 1.12 %.
+     - ``forwarder_directed_b`` (case at slot 3500) in
+       ``rtl/shell/tests/link``, model unit test
+       ``forwarder_second_segment_after_every_first``, b_edge run of
+       ``make -C model model-stats``
    * - 32
      - Neighbor builders filed frames of ages 0 to 2, which no correct
        forwarder delivers. Through a link label error such a frame removes the
        neighbor's own track and no board reports the muon.
      - minor
-     - See the specification's age table.
-     - see the README
+     - Neighbor builders drop and count ages 0 to 2 as early, in the RTL and
+       the model (specification, Acceptance), so a neighbor label also never
+       takes more than its ``W`` segments.
+     - ``rtl/core/tests/builder`` cases T2 and T10 and random pulses, which
+       catch the planted ``A_neighbor-young_neighbor``; model unit tests
+       ``builder_age_table_with_label_wrap`` and
+       ``builder_timeout_clears_after_last_read``. The Murphi models do not
+       cover the rule: ``builder_messages`` still files neighbor ages 0 to 2,
+       and ``builder_pipeline`` sends none.
    * - 33
      - The ownership compare read as using station-3 φ after it was
        overwritten.

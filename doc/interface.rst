@@ -26,14 +26,24 @@ Port                Dir    Width  Standard    Bank  Meaning
 ``match_tx_p``      out    4      LVDS        7     match link, idle frames in variant A
 ``sram_a_*``        mixed  48     LVCMOS33    0, 1  NoBL SRAM A: clock, address 22, data 18,
                                                     ADV/LD, WE, CE, OE, CKE, byte writes 2;
-                                                    clock and data 6 to 0 at the right end of bank 1
+                                                    clock and data 6 to 0 at the right end of bank 1,
+                                                    address, CE and WE in bank 1
 ``sram_b_*``        mixed  48     LVCMOS33    3, 4  NoBL SRAM B, same set; clock and data 6 to 0
-                                                    at the upper end of bank 3
+                                                    at the upper end of bank 3, address, CE, WE
+                                                    and data 7 and 8 in bank 3
 ``spi_sclk``        in     1      LVCMOS33    3     register bus clock, mode 0
 ``spi_cs_n``        in     1      LVCMOS33    3     register bus select
 ``spi_mosi``        in     1      LVCMOS33    3     register bus data in
 ``spi_miso``        out    1      LVCMOS33    3     register bus data out
 ==================  =====  =====  ==========  ====  ===============================================
+
+The SRAM clock is ``clk_word_right`` inverted (120 MHz). Address, control and
+write data change after its falling edge and are taken at its rising edge half
+a word period later, and read data is sampled at the rising SRAM clock edge
+that ends its data cycle. ADV/LD and CKE are held low. OE and the byte writes
+are low except during a right link reset, which holds them high together with
+CE and WE. The setup, hold and turnaround figures are in the specification's
+SRAM interface budget.
 
 Links carry one frame per crossing, three words of 4 bits per pair, most
 significant bit first. The forwarded neighbor frame of a station frame leaves
