@@ -73,6 +73,13 @@ Each item gives its figure and what limits it.
   on a multiplier is gone now that inference is off. The right word clock
   reaches 105.2 MHz on the neighbor deserializer to the receiver's hand-over CRC
   register (9.5 ns), where the run at 559cf8c met 120 MHz with the same path.
+* **SRAM bus turnaround.** After every table write the DQ drivers of both
+  SRAMs release 1.16 to 1.66 ns after the SRAM clock edge, from a fabric
+  register through a LUT and an untimed route, while the SRAM drives the next
+  read from 1.0 ns (assumed `T_LZ`). They overlap by up to 0.76 ns
+  (specification, SRAM interface budget, line 6), and
+  `make -C rtl/shell/tests/output sram` fails with 17 overlaps on each SRAM at
+  commit 9c0c497.
 * **Cross-clock windows.** In the routed A two pairs exceed their windows:
   core to left word 6.9 ns against 3.17 ns (the P5 strobe into SRAM port A's read
   pipeline) and the forwarder's half-word launch to the right side 6.2 ns
