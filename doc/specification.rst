@@ -1072,7 +1072,7 @@ LVCMOS33 input buffer                              0.95           Trellis (0.92 
 IDDRX1F setup, hold                                0.31, 0.20     Trellis (rising edge)
 fabric register clock to output                    0.36           Trellis (0.33 to 0.40)
 DQ turn-on route and LUT, register to buffer       1.03 to 1.67   placed
-DQ turn-off route and LUT, register to buffer      1.22 to 1.72   placed
+DQ turn-off route and LUT, register to buffer      1.20 to 1.72   placed
 SRAM clock to output (``T_CO_PS``)                 3.0            assumed
 SRAM output hold (``T_OH_PS``)                     1.0            assumed
 SRAM clock to output on (``T_LZ_PS``)              1.0            assumed
@@ -1095,7 +1095,7 @@ yet. A trace of 0.5 ns is about 75 mm.
 From the rising word edge, address and control reach the SRAM pins after
 3.52 ns and the DQ drivers after 4.22 to 4.86 ns. From the falling word edge,
 the SRAM clock rises at its pin after 3.25 ns and the drivers release after
-4.41 to 4.91 ns. Read data launched by an SRAM clock edge reaches the IDDRX1F
+4.39 to 4.91 ns. Read data launched by an SRAM clock edge reaches the IDDRX1F
 7.69 ns after the falling word edge of that SRAM edge and holds until 5.69 ns
 after the next one.
 
@@ -1105,7 +1105,7 @@ No.  Line                                           Needed  Available  Margin
 1    address and control setup at the SRAM          1.5     3.79       2.29
 2    address and control hold at the SRAM           0.5     4.34       3.84
 3    write data setup at the SRAM                   1.5     2.45       0.95
-4    write data hold at the SRAM                    0.5     1.06       0.56
+4    write data hold at the SRAM                    0.5     1.04       0.54
 5    drivers on after the SRAM releases (``T_HZ``)  0       2.04       2.04
 6    drivers off before the SRAM drives (``T_LZ``)  0       -0.76      -0.76
 7    read data setup at the IDDRX1F                 0.31    0.54       0.24
@@ -1118,7 +1118,7 @@ device, so the other Trellis columns move them by at most 0.03 ns. Lines 7 and
 8 add the buffers, so with the slow column the read setup margin falls to
 0.02 ns, and with the fast column the read hold margin to 5.18 ns.
 
-Line 6 is not met. The drivers release 1.16 to 1.66 ns after the SRAM clock
+Line 6 is not met. The drivers release 1.14 to 1.66 ns after the SRAM clock
 edge at the SRAM pins, and the SRAM starts driving the next read 1.0 ns after
 it, so after every table write each DQ pin of both SRAMs overlaps the slot-0
 read data of the next crossing by up to 0.76 ns. The line needs the turn-off

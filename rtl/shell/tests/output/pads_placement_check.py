@@ -1,6 +1,6 @@
 # The drivers turn on from the rising-edge register and must settle T_SU = 1.5 ns (assumed
 # in sim/sram/nobl_sram.v) before the SRAM clock rises, half a word period later plus the
-# forwarded clock's output delay. The specification's SRAM interface budget leaves 2.45 ns
+# forwarded clock's output delay. The specification's SRAM interface budget leaves 2.46 ns
 # of routing for that at 120 MHz. The limit covers only this setup. The bus
 # turnaround after a write needs the turn-off route much shorter, and is not checked here.
 ROUTING_LIMIT = 2.0

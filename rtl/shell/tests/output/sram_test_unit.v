@@ -85,7 +85,7 @@ module sram_test_unit #(
 `define SRAM_RELEASE_ON 1670
 `endif
 `ifndef SRAM_RELEASE_OFF
-`define SRAM_RELEASE_OFF 1220
+`define SRAM_RELEASE_OFF 1200
 `endif
     localparam TRACE        = `SRAM_TRACE;                        // every SRAM line, either way
     localparam CLOCK_DELAY  = 741 + 2006 + TRACE;                 // ODDRX1F, LVCMOS33 output buffer

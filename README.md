@@ -74,7 +74,7 @@ Each item gives its figure and what limits it.
   reaches 105.2 MHz on the neighbor deserializer to the receiver's hand-over CRC
   register (9.5 ns), where the run at 559cf8c met 120 MHz with the same path.
 * **SRAM bus turnaround.** After every table write the DQ drivers of both
-  SRAMs release 1.16 to 1.66 ns after the SRAM clock edge, from a fabric
+  SRAMs release 1.14 to 1.66 ns after the SRAM clock edge, from a fabric
   register through a LUT and an untimed route, while the SRAM drives the next
   read from 1.0 ns (assumed `T_LZ`). They overlap by up to 0.76 ns
   (specification, SRAM interface budget, line 6), and
