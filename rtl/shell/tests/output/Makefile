@@ -41,13 +41,26 @@ endef
 
 .PHONY: test test-bad tx tx-bad sram sram-bad netlist tx-netlist timing timing-aim unit-timing seeds placement placement-bad clean
 
+# KNOWN MISS
+# With the project's models the SRAM port test fails on the bus turnaround after a write
+# (specification, SRAM interface budget, line 6). It counts as a known miss only while the
+# contention is its one mismatch, and as a failure once it passes.
 test:
 	$(MAKE) tx VARIANT=A MODELS=project
 	$(MAKE) tx VARIANT=B MODELS=project
 	$(MAKE) tx VARIANT=A MODELS=strict
 	$(MAKE) tx VARIANT=B MODELS=strict
 	$(MAKE) sram MODELS=strict
-	$(MAKE) sram MODELS=project
+	mkdir -p $(BUILD)
+	if $(MAKE) sram MODELS=project > $(BUILD)/sram_project.log 2>&1; then \
+	    echo "FAIL  sram with the project's models passes but is listed as a known miss"; exit 1; \
+	elif [ "$$(grep -c '^MISMATCH' $(BUILD)/sram_project.log)" = 1 ] \
+	        && grep -q '^MISMATCH SRAM bus contention: [1-9][0-9]* on A' $(BUILD)/sram_project.log; then \
+	    grep '^MISMATCH' $(BUILD)/sram_project.log; \
+	    echo "miss  sram with the project's models (known, the bus turnaround after a write)"; \
+	else \
+	    cat $(BUILD)/sram_project.log; echo "FAIL  sram with the project's models"; exit 1; \
+	fi
 
 test-bad:
 	$(MAKE) tx-bad MODELS=strict
