@@ -1132,15 +1132,16 @@ board model (``sram_test_unit.v``) adds the delays above with the buffers'
 typical figures, no mismatch, the longest placed turn-on and the shortest
 placed turn-off, and all 18 drivers switch together. The SRAM model's setup and
 hold check covers lines 1 to 4, its contention monitor lines 5 and 6, and a
-check at the pad line 7. At 9c0c497 the run fails on line 6 with 17 overlaps
-on each SRAM, and it stays in as a listed miss. ``make sram-bad`` must fail
-with an SRAM clock in phase with the pad registers (line 2) and with traces of
-0.9 ns (line 7), and it plants its other faults on a 0.9 ns turn-off route, at
-which the run passes. Not checked are the trace mismatch, the Trellis columns other
-than the typical, each pin's own routes, line 8 (the I/O cell models sample the
-pad itself), the difference in clock insertion between the I/O cells and the
-release registers, and the IDDRX1F's latency on the device, which is taken from
-its cell model.
+check at the pad line 7. At 9c0c497 the run fails on line 6 with 17 overlaps on
+each SRAM. It stays in as a listed miss, and ``make test`` of that folder
+counts it as a known miss only while the contention is its one mismatch.
+``make sram-bad`` must fail with an SRAM clock in phase with the pad registers
+(line 2) and with traces of 0.9 ns (line 7), and it plants its other faults on
+a 0.9 ns turn-off route, at which the run passes. Not checked are the trace
+mismatch, the Trellis columns other than the typical, each pin's own routes,
+line 8 (the I/O cell models sample the pad itself), the difference in clock
+insertion between the I/O cells and the release registers, and the IDDRX1F's
+latency on the device, which is taken from its cell model.
 
 Register bus
 ============

@@ -167,8 +167,9 @@ Each item gives its figure and what limits it.
   shift register with its clock on fabric routing gave no violation, so the
   check was not seen to fire on a real netlist, only on planted logs.
 * **Output unit tests.** `rtl/shell/tests/output` passes except the SRAM port
-  test with the project's models, which fails on the bus turnaround (above),
-  and its planted faults fail. It runs only by hand, not in CI.
+  test with the project's models, which fails on the bus turnaround (above)
+  and is a known miss of its `make test`, and its planted faults fail. It runs
+  only by hand, not in CI.
 * **Link unit test.** `receiver_any_station_busy` stays a known miss of
   `rtl/shell/tests/link`.
 * **Configuration changes** (`CONFIG`) are not aligned to a crossing, so the
