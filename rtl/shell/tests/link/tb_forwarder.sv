@@ -103,6 +103,7 @@ module tb_forwarder #(
 
     wire [2:0] tx_left, tx_right, rx_left, rx_right;
 
+    // Both transmitters serialize on the left clocks, as in mtf_top.
     neighbor_transmitter transmit_left (
         .clk_word_left    (clk_word_left),
         .link_reset_left  (link_reset_left),
@@ -111,9 +112,9 @@ module tb_forwarder #(
         .send_label       (send_label),
         .send             (left_send),
         .send_word        (left_word),
-        .clk_edge_right   (clk_edge_right),
-        .clk_word_right   (clk_word_right),
-        .link_reset_right (link_reset_right),
+        .clk_edge_right   (clk_edge_left),
+        .clk_word_right   (clk_word_left),
+        .link_reset_right (link_reset_left),
         .pad              (tx_left)
     );
 
@@ -125,9 +126,9 @@ module tb_forwarder #(
         .send_label       (send_label),
         .send             (right_send),
         .send_word        (right_word),
-        .clk_edge_right   (clk_edge_right),
-        .clk_word_right   (clk_word_right),
-        .link_reset_right (link_reset_right),
+        .clk_edge_right   (clk_edge_left),
+        .clk_word_right   (clk_word_left),
+        .link_reset_right (link_reset_left),
         .pad              (tx_right)
     );
 
