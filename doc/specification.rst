@@ -1132,7 +1132,7 @@ board model (``sram_test_unit.v``) adds the delays above with the buffers'
 typical figures, no mismatch, the longest placed turn-on and the shortest
 placed turn-off, and all 18 drivers switch together. The SRAM model's setup and
 hold check covers lines 1 to 4, its contention monitor lines 5 and 6, and a
-check at the pad line 7. At 9c0c497 the run fails on line 6 with 17 overlaps on
+check at the pad line 7. At 229309a the run fails on line 6 with 17 overlaps on
 each SRAM. It stays in as a listed miss, and ``make test`` of that folder
 counts it as a known miss only while the contention is its one mismatch.
 ``make sram-bad`` must fail with an SRAM clock in phase with the pad registers

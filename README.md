@@ -79,7 +79,7 @@ Each item gives its figure and what limits it.
   read from 1.0 ns (assumed `T_LZ`). They overlap by up to 0.76 ns
   (specification, SRAM interface budget, line 6), and
   `make -C rtl/shell/tests/output sram` fails with 17 overlaps on each SRAM at
-  commit 9c0c497.
+  commit 229309a.
 * **Cross-clock windows.** In the routed A two pairs exceed their windows:
   core to left word 6.9 ns against 3.17 ns (the P5 strobe into SRAM port A's read
   pipeline) and the forwarder's half-word launch to the right side 6.2 ns
