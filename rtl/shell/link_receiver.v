@@ -196,29 +196,51 @@ module link_receiver #(
             assign pair_good[p] = good;
 
             // GOOD RUNS
+            // The rotation rises with the tap, so a fall of more than six between good settings
+            // is the wrap from 11 to 0, and every run after it delivers one slot later. A run
+            // after the wrap is taken only when no run before it has three settings, so the
+            // slot follows the input phase and not the widths of the two eyes.
             reg [4:0] run_start;
             reg [5:0] run_length;
             reg [3:0] run_rotation;
+            reg       run_wrapped;
             reg [4:0] longest_start;
             reg [5:0] longest_length;
             reg [3:0] longest_rotation;
+            reg       longest_wrapped;
+            reg       any_good;
+            reg       wrapped;
+            reg [3:0] good_rotation;    // rotation of the latest good setting
 
             wire       run_goes_on = run_length != 6'd0 && run_rotation == found;
             wire [5:0] new_length  = !pair_good[p] ? 6'd0 : run_goes_on ? run_length + 6'd1 : 6'd1;
             wire [4:0] new_start   = run_goes_on ? run_start : setting;
+            wire       wrap_now    = wrapped || (pair_good[p] && any_good && {1'b0, found} + 5'd6 < {1'b0, good_rotation});
+            wire       may_replace = run_wrapped == longest_wrapped || longest_length < 6'd3;
 
             always @(posedge clk_word)
                 if (state == LOAD && !placing) begin
-                    run_length     <= 6'd0;
-                    longest_length <= 6'd0;
+                    run_length      <= 6'd0;
+                    longest_length  <= 6'd0;
+                    longest_wrapped <= 1'b0;
+                    any_good        <= 1'b0;
+                    wrapped         <= 1'b0;
                 end else if (state == EVALUATE && evaluate_count == 3'd3) begin
                     run_length   <= new_length;
                     run_start    <= new_start;
                     run_rotation <= found;
-                end else if (state == EVALUATE && evaluate_count == 3'd4 && run_length > longest_length) begin
+                    run_wrapped  <= run_goes_on ? run_wrapped : wrap_now;
+                    wrapped      <= wrap_now;
+                    if (pair_good[p]) begin
+                        any_good      <= 1'b1;
+                        good_rotation <= found;
+                    end
+                end else if (state == EVALUATE && evaluate_count == 3'd4 && run_length > longest_length
+                             && may_replace) begin
                     longest_length   <= run_length;
                     longest_start    <= run_start;
                     longest_rotation <= run_rotation;
+                    longest_wrapped  <= run_wrapped;
                 end
 
             reg run_short;
