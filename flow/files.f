@@ -14,6 +14,7 @@ rtl/shell/sram_port.v
 rtl/shell/register_bus.v
 rtl/shell/spy_buffer.v
 rtl/core/mtf_core.v
+rtl/core/label_vote.v
 rtl/core/event_builder.v
 rtl/core/table_commit.v
 rtl/core/track_finder.v

@@ -21,6 +21,7 @@ const char* filing_name(Filing filing) {
     case Filing::Filed: return "filed";
     case Filing::NotAligned: return "not_aligned";
     case Filing::CrcError: return "crc_error";
+    case Filing::Unlearned: return "unlearned";
     case Filing::NoSegment: return "no_segment";
     case Filing::StationError: return "station_error";
     case Filing::Late: return "late";
@@ -80,18 +81,21 @@ int main(int argc, char** argv) {
         std::map<int64_t, std::vector<Track>> contributions;
         int64_t latest_reset = 0;
         int mismatches = 0;
+        bool learning = true;
 
         const int64_t slots = static_cast<int64_t>(file.slots.size());
         for (int64_t slot = 0; slot < slots; ++slot) {
             if (resets.count(slot)) {
                 for (auto& builder : builders) builder.clear();
                 latest_reset = slot;
+                learning = true;
             }
 
             // Filing
+            if (learning && taught_label(file.slots[static_cast<size_t>(slot)])) learning = false;
             for (int link = 0; link < kLinks; ++link) {
                 const auto& frame = file.slots[static_cast<size_t>(slot)][static_cast<size_t>(link)];
-                const Filing filing = builders[static_cast<size_t>(link)].file(slot, frame);
+                const Filing filing = builders[static_cast<size_t>(link)].file(slot, frame, !learning);
                 if (!frame || frame_type(*frame) == FrameType::Empty || frame_type(*frame) == FrameType::Idle) {
                     if (filing != Filing::NoSegment)
                         out << "filing " << slot << ' ' << link << ' ' << filing_name(filing) << " label "

@@ -10,7 +10,7 @@ EventBuilder::EventBuilder(Variant variant, int link, const Config& config)
       origin_(link == kLeftLink ? Origin::Left : link == kRightLink ? Origin::Right : Origin::Local),
       config_(config) {}
 
-Filing EventBuilder::file(int64_t slot, const std::optional<uint64_t>& frame) {
+Filing EventBuilder::file(int64_t slot, const std::optional<uint64_t>& frame, bool learned) {
     if (!frame) {
         ++counters_.not_aligned;
         return Filing::NotAligned;
@@ -20,6 +20,7 @@ Filing EventBuilder::file(int64_t slot, const std::optional<uint64_t>& frame) {
         ++counters_.crc_errors;
         return Filing::CrcError;
     }
+    if (!learned) return Filing::Unlearned;
 
     const StationFrame fields = unpack_station(*frame);
     const unsigned age = age_of(slot, fields.label);

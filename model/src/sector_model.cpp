@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <stdexcept>
+#include <string>
 
 namespace mtf {
 
@@ -9,6 +10,25 @@ namespace {
 // After a reset the forwarder's idle flag and counter are not fixed by the case for one label cycle
 constexpr int64_t kForwarderRestart = 16;
 }  // namespace
+
+std::optional<unsigned> taught_label(const SlotFrames& frames) {
+    std::array<std::optional<unsigned>, 4> labels;
+    int voters = 0;
+    for (int link = 0; link < 4; ++link) {
+        if (!frames[link] || !station_crc_ok(*frames[link])) continue;
+        const FrameType type = frame_type(*frames[link]);
+        if (type != FrameType::Empty && type != FrameType::Seg1) continue;
+        labels[link] = unpack_station(*frames[link]).label;
+        ++voters;
+    }
+    for (const auto& label : labels) {
+        if (!label) continue;
+        int votes = 0;
+        for (const auto& other : labels) votes += other && *other == *label;
+        if (votes >= 2 && 2 * votes > voters) return label;
+    }
+    return std::nullopt;
+}
 
 SectorModel::SectorModel(const Config& config, const TrackTables& tables, const RankTable& rank)
     : config_(config),
@@ -69,6 +89,7 @@ void SectorModel::apply_reset(int64_t slot, bool link) {
     resets_.push_back(slot);
     for (auto& builder : builders_) builder.clear();
     if (link) forwarder_.clear();
+    learning_ = true;
     running_from_ = slot + kForwarderRestart;
     forwarder_uncertain_ = {true, true};
     forwarder_quiet_ = {-1, -1};  // the reset slot itself does not count as quiet
@@ -88,6 +109,16 @@ ForwarderResult SectorModel::feed(int64_t slot, const SlotFrames& frames) {
         const bool link = pending->second;
         pending_resets_.erase(pending);
         apply_reset(slot, link);
+    }
+
+    // LC is taught in the first slot after a reset whose station frames hold a majority, and every
+    // builder drops the frames before it. Slots are numbered by LC, so the taught label must be the slot's.
+    if (learning_) {
+        const auto label = taught_label(frames);
+        if (label && *label != label_of(slot))
+            throw std::runtime_error("LC is taught label " + std::to_string(*label) + " in slot " +
+                                     std::to_string(slot) + ", whose label is " + std::to_string(label_of(slot)));
+        if (label) learning_ = false;
     }
 
     // Forwarder: send from earlier slots, then take this slot's station frames
@@ -115,7 +146,7 @@ ForwarderResult SectorModel::feed(int64_t slot, const SlotFrames& frames) {
     // Event builders
     bool missing = false, station_error = false;
     for (int link = 0; link < kLinks; ++link) {
-        const Filing filing = builders_[link].file(slot, frames[link]);
+        const Filing filing = builders_[link].file(slot, frames[link], !learning_);
         if (filing == Filing::NotAligned) missing = true;
         if (link < 4 && (filing == Filing::NotAligned || filing == Filing::CrcError)) station_error = true;
     }

@@ -200,3 +200,73 @@ TEST(case_file_round_trip_and_errors) {
         CHECK(threw);
     }
 }
+
+TEST(lc_taught_by_a_majority_of_station_links) {
+    auto frames = [](std::array<int, 4> labels) {
+        SlotFrames slot;
+        for (int link = 0; link < 4; ++link)
+            if (labels[link] >= 0) slot[link] = empty_frame(static_cast<unsigned>(link + 1), static_cast<unsigned>(labels[link]));
+        return slot;
+    };
+    CHECK(!taught_label(frames({4, -1, -1, -1})));
+    CHECK(!taught_label(frames({4, 5, -1, -1})));
+    CHECK(!taught_label(frames({4, 5, 5, 4})));
+    CHECK(!taught_label(frames({4, 5, 6, 5})));
+    CHECK_EQ(*taught_label(frames({4, 5, 5, -1})), 5u);
+    CHECK_EQ(*taught_label(frames({4, 5, 5, 5})), 5u);
+    CHECK_EQ(*taught_label(frames({-1, 9, 9, -1})), 9u);
+
+    // A bad CRC or a SEG2 frame does not vote.
+    SlotFrames slot = frames({4, 5, 5, 4});
+    *slot[3] ^= 1;
+    CHECK_EQ(*taught_label(slot), 5u);
+    StationFrame second;
+    second.type = FrameType::Seg2;
+    second.station = 4;
+    second.label = 4;
+    slot[3] = pack_station(second);
+    CHECK_EQ(*taught_label(slot), 5u);
+}
+
+TEST(lc_taught_after_a_reset_by_the_majority_only) {
+    for (Variant variant : {Variant::A, Variant::B}) {
+        // Station link 1 one slot late in the slot that teaches LC: outvoted and counted
+        Scenario late(variant);
+        late.resets.push_back(40);
+        late.slot(40)[0] = empty_frame(1, label_of(39));
+        late.local(2, 40, 1000, 3);
+        late.local(3, 40, 1000, 3);
+        late.local(4, 40, 1000, 3);
+        late.run();
+        CHECK_EQ(late.counters.link[0].label_errors, 1u);
+        CHECK_EQ(late.counters.link[1].filed, 1u);
+        CHECK_EQ(late.counters.link[3].filed, 1u);
+        if (variant == Variant::A) CHECK_EQ(late.tracks(40), 1u);
+
+        // A single voter teaches nothing, and the builders drop the slot's segments uncounted
+        Scenario single(variant);
+        single.resets.push_back(40);
+        single.segment(40, 1, 2, 39, 1000);
+        single.slot(40)[2] = std::nullopt;
+        single.segment(40, 3, 4, 39, 1000);
+        single.local(2, 42, 2000);
+        single.run();
+        CHECK_EQ(single.counters.link[1].segments, 1u);
+        CHECK_EQ(single.counters.link[1].filed, 1u);
+        CHECK_EQ(single.counters.link[3].segments, 0u);
+        CHECK_EQ(single.counters.link[1].late + single.counters.link[3].late, 0u);
+
+        // A majority one slot late cannot number the slots by LC
+        Scenario wrong(variant);
+        wrong.resets.push_back(40);
+        for (unsigned station = 1; station <= 3; ++station)
+            wrong.slot(40)[station - 1] = empty_frame(station, label_of(39));
+        bool threw = false;
+        try {
+            wrong.run();
+        } catch (const std::exception&) {
+            threw = true;
+        }
+        CHECK(threw);
+    }
+}

@@ -64,14 +64,13 @@ module mtf_core #(
     // CROSSING COUNTER
     // The receivers hand over at the edge that starts tick 1, so frames are filed in
     // tick 1 and the counter moves at the end of it, which is the crossing boundary.
-    // The counter is learned from the first EMPTY or SEG1 frame with a good CRC on any
-    // station link, lowest station first, and then counts crossings on its own.
+    // The counter is taught once per reset by a majority of at least two station links
+    // and then counts crossings on its own, so a single link one slot off never sets it.
     reg        tick1;
     reg        learned;
     reg  [3:0] lc_count;
-    reg  [3:0] learn_label;
-    reg        learn_now;
-    integer    link;
+    wire       taught;
+    wire [3:0] learn_label;
 
     always @(posedge clk_core)
         tick1 <= tick0;
@@ -84,15 +83,25 @@ module mtf_core #(
     global_net filing_buffer (.source(tick1), .line(filing));
     global_net reset_buffer (.source(core_reset), .line(reset));
 
-    always @* begin
-        learn_now   = 1'b0;
-        learn_label = 4'd0;
-        for (link = 3; link >= 0; link = link - 1)
-            if (rx_present[link] && rx_crc_ok[link] && rx_frame[36*link+35 -: 2] <= 2'd1) begin
-                learn_now   = !learned;
-                learn_label = rx_frame[36*link+11 -: 4];
-            end
-    end
+    // EMPTY and SEG1 frames carry the crossing's own label, so only they vote.
+    reg  [3:0]  voter;
+    reg  [15:0] voter_labels;
+    integer     link;
+
+    always @*
+        for (link = 0; link < 4; link = link + 1) begin
+            voter[link]               = rx_present[link] && rx_crc_ok[link] && rx_frame[36*link+35 -: 2] <= 2'd1;
+            voter_labels[4*link +: 4] = rx_frame[36*link+11 -: 4];
+        end
+
+    label_vote vote (
+        .voter  (voter),
+        .labels (voter_labels),
+        .taught (taught),
+        .label  (learn_label)
+    );
+
+    wire learn_now = taught && !learned;
 
     wire [3:0] file_label = learn_now ? learn_label : lc_count + 4'd1;
 
@@ -116,15 +125,14 @@ module mtf_core #(
             cc <= cc + 16'd1;
 
     // LABEL CHECK
+    // The crossing that teaches the counter is checked too, so a link outvoted there is counted.
     integer checked;
 
     always @(posedge clk_core) begin
         count_label_error <= 6'd0;
-        if (filing && learned)
+        if (filing && lc_valid)
             for (checked = 0; checked < 4; checked = checked + 1)
-                count_label_error[checked] <= rx_present[checked] && rx_crc_ok[checked]
-                                              && rx_frame[36*checked+35 -: 2] <= 2'd1
-                                              && rx_frame[36*checked+11 -: 4] != file_label;
+                count_label_error[checked] <= voter[checked] && voter_labels[4*checked +: 4] != file_label;
     end
 
     // EVENT BUILDERS

@@ -29,7 +29,7 @@ struct Segment {
     }
 };
 
-enum class Filing { Filed, NotAligned, CrcError, NoSegment, StationError, Late, EdgeLate, Early, Overflow };
+enum class Filing { Filed, NotAligned, CrcError, Unlearned, NoSegment, StationError, Late, EdgeLate, Early, Overflow };
 
 struct LinkCounters {
     uint64_t frames = 0;
@@ -49,8 +49,8 @@ class EventBuilder {
 public:
     EventBuilder(Variant variant, int link, const Config& config = Config());
 
-    // Frame received in this slot; LC(slot) = slot mod 16
-    Filing file(int64_t slot, const std::optional<uint64_t>& frame);
+    // Frame received in this slot; LC(slot) = slot mod 16. Until LC is taught a frame is dropped uncounted.
+    Filing file(int64_t slot, const std::optional<uint64_t>& frame, bool learned = true);
     // Segments stored under the label of this crossing, in slot order, slots below the limit
     std::vector<Segment> read(int64_t crossing, unsigned slots = 3) const;
     // Timeout at the end of the slot

@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <deque>
 #include <map>
+#include <optional>
 #include <set>
 #include <vector>
 
@@ -46,6 +47,10 @@ struct ModelCounters {
     uint64_t frames_incomplete = 0;
     uint64_t frames_with_error = 0;
 };
+
+// Label that one slot's station frames teach LC, if any: the label of the EMPTY and SEG1 frames
+// with a good CRC when at least two carry it and they outnumber the others
+std::optional<unsigned> taught_label(const SlotFrames& frames);
 
 class SectorModel {
 public:
@@ -105,6 +110,7 @@ private:
     int64_t next_slot_ = 0;
     int decision_delay_ = 0;
     std::map<int64_t, bool> pending_resets_;  // slot, link reset too
+    bool learning_ = false;                   // LC not yet taught since the last reset
     std::vector<int64_t> resets_;
     std::set<int64_t> missing_slots_;
     std::set<int64_t> error_slots_;

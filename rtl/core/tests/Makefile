@@ -19,7 +19,9 @@ PASSES ?= 500
 
 # TESTS
 test: lint xcheck $(BUILD)/extrapolation/extrapolation_tb $(BUILD)/ownership/extrapolation_tb \
-      $(BUILD)/A/track_finder_tb $(BUILD)/B/track_finder_tb
+      $(BUILD)/A/track_finder_tb $(BUILD)/B/track_finder_tb $(BUILD)/vote/label_vote_tb
+	$(BUILD)/vote/label_vote_tb
+	! $(BUILD)/vote/label_vote_tb --corrupt > $(BUILD)/label_vote_corrupt.log
 	$(BUILD)/extrapolation/extrapolation_tb
 	! $(BUILD)/extrapolation/extrapolation_tb --rounds 2000 --corrupt > $(BUILD)/extrapolation_corrupt.log
 	$(BUILD)/ownership/extrapolation_tb
@@ -60,6 +62,15 @@ $(BUILD)/ownership/extrapolation_tb: $(RTL)/extrapolation_unit.v extrapolation_t
 	$(VERILATOR) -GN_INNER=12 -GN_OUTER=6 -GANY_INNER=1 --top-module extrapolation_unit -Mdir $(dir $@) \
 	    -CFLAGS "$(CFLAGS) -DINNER=12 -DOUTER=6 -DANY_INNER=1" $(RTL)/extrapolation_unit.v \
 	    $(CURDIR)/extrapolation_tb.cpp -o $(notdir $@)
+
+# The crossing label vote against the model's rule
+VOTE_MODEL_SOURCES := $(MODEL)/src/sector_model.cpp $(MODEL)/src/event_builder.cpp $(MODEL)/src/forwarder.cpp \
+                      $(MODEL_SOURCES)
+
+$(BUILD)/vote/label_vote_tb: $(RTL)/label_vote.v label_vote_tb.cpp $(HEADERS) $(VOTE_MODEL_SOURCES)
+	@mkdir -p $(dir $@)
+	$(VERILATOR) --top-module label_vote -Mdir $(dir $@) -CFLAGS "$(CFLAGS)" $(RTL)/label_vote.v \
+	    $(CURDIR)/label_vote_tb.cpp $(VOTE_MODEL_SOURCES) -o $(notdir $@)
 
 $(BUILD)/%/track_finder_tb: $(SOURCES) $(CELL_MODELS) track_finder_tb.cpp $(HEADERS) $(MODEL_SOURCES)
 	$(VERILATOR) -GVARIANT='"$*"' --top-module track_finder -Mdir $(dir $@) \
