@@ -92,6 +92,13 @@ TESTS := \
     receiver_realign_busy:$(RECEIVER):+test=realign+occupancy=30 \
     receiver_drift_out_busy:$(RECEIVER):+test=drift_out+occupancy=30 \
     receiver_busy_skewed:$(RECEIVER):+test=loss+occupancy=30+seed=7+phase_ps=-6000+skew0_ps=1500+skew1_ps=-2000+skew2_ps=700 \
+    receiver_window_early:$(RECEIVER):+test=loss+occupancy=30+seed=41+phase_ps=-4100 \
+    receiver_window_late:$(RECEIVER):+test=loss+occupancy=30+seed=42+phase_ps=13000 \
+    receiver_window_late_realign:$(RECEIVER):+test=realign+occupancy=10+seed=43+phase_ps=13000 \
+    receiver_window_skewed:$(RECEIVER):+test=loss+occupancy=30+seed=44+phase_ps=11500+skew0_ps=1500+skew1_ps=-800 \
+    receiver_window_late_jitter:$(RECEIVER):+test=loss+occupancy=30+seed=45+phase_ps=13000+jitter_ps=500 \
+    receiver_before_wrap:$(RECEIVER):+test=loss+occupancy=30+seed=46+phase_ps=14000 \
+    receiver_after_wrap:$(RECEIVER):+test=basic+seed=47+phase_ps=14500+expect_k=3 \
     receiver_any_station_empty:$(RECEIVER_ANY):+test=basic \
     receiver_any_station_busy:$(RECEIVER_ANY):+test=loss+occupancy=30+seed=9 \
     receiver_idle_only:$(RECEIVER_IDLE):+test=basic+filler=idle \

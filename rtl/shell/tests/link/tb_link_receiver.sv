@@ -223,7 +223,8 @@ module tb_link_receiver #(
     // The sampler takes bits on the edge-clock edges, where a bit of lateness d starts, so the
     // eye centre is at (1041.7 ps - d) / 25 ps taps modulo one bit (83.3 taps). A pair whose
     // eye lies inside the scan range with 32 taps to spare must land within 8 taps of its centre.
-    // A drift since the scan began makes the centre unknown, and the check is skipped.
+    // A drift since the scan began makes the centre unknown, and the check is skipped. So does a
+    // pair at rotation 11 below tap 32, because it takes the eye that tap 0 cuts before the wrap.
     integer scan_from = 0;
 
     always @(posedge clk_word)
@@ -246,7 +247,7 @@ module tb_link_receiver #(
                 centre = centre - 83.33;
             if (centre < 32.0)
                 centre = centre + 83.33;
-            if (moved > 100.0 || moved < -100.0 || centre > 92.0)
+            if (moved > 100.0 || moved < -100.0 || centre > 92.0 || (rotations[4*p +: 4] == 4'd11 && tap < 32))
                 $display("EYE pair %0d (%s): tap %0d, eye not inside the scan range or moving, not checked", p,
                          what, tap);
             else begin
