@@ -240,9 +240,21 @@ test is in the README.
        scans, and the crossing label learned from one link one slot late drops
        every other station's segments.
      - serious
-     - See the specification's input phase window and label learning (Link
-       receiver).
-     - see the README
+     - The specification requires every station pair's first bit between
+       4.1 ns early and 13.0 ns late (274.9 ns in A and 299.9 ns in B at the
+       early end). A run after the rotation wrap is taken only when no run
+       before it has three good settings, so the slot changes at 14.2 ns
+       late alone, 1.2 ns outside the window. ``LC`` is taught by a majority
+       of at least two station links (``label_vote``), and the model drops
+       frames until it is taught. Specification, Link receiver.
+     - link unit tests ``receiver_window_early``, ``receiver_window_late``,
+       ``receiver_window_late_realign``, ``receiver_window_skewed``,
+       ``receiver_window_late_jitter``, ``receiver_before_wrap`` and
+       ``receiver_after_wrap``; ``label_vote_tb`` in ``rtl/core/tests``
+       against the model in all 17^4 cases of four links; model tests
+       ``lc_taught_by_a_majority_of_station_links`` and
+       ``lc_taught_after_a_reset_by_the_majority_only``. No top-level case
+       has a link one slot late while ``LC`` is taught yet.
    * - 28
      - The core strobe read as sampling ``clk_cross`` on its edges.
      - serious as written, no design change

@@ -207,8 +207,9 @@ delineates frames.
    a wrong rotation that straddles two frames of different types, give
    occasional matches at other rotations, so a strict rule would reject good
    settings in traffic. The pair takes the centre of the longest run of good
-   settings and that run's rotation. A pair without a run of at least three
-   good settings starts the scan again. Taking one rotation at a time needs
+   settings and that run's rotation, and a run after the rotation wrap only as
+   `Input phase window`_ says. A pair without a run of at least three good
+   settings starts the scan again. Taking one rotation at a time needs
    one counter per pair. A rotation takes 65 crossings with its change, a
    setting about 788 with the tap step and its settling time, and a scan about
    25,200 crossings (0.63 ms).
@@ -220,11 +221,6 @@ delineates frames.
    the input skew stays inside the 12-bit rotation range. A frame with a bad
    CRC-7 is delivered as invalid and counted.
 
-A frame is delivered in its own slot when its first bit arrives between 11.9 ns
-before and 13.0 ns after the nominal phase. The range is one crossing wide and
-set by the 12 rotations. Near its ends the scan finds the eye at rotation 0 and
-at rotation 11, and the longer run decides.
-
 A station receiver matches ``EMPTY`` frames of its own station only. A neighbor
 receiver aligns on ``IDLE`` and flagged ``IDLE`` frames alone, because an
 ``EMPTY`` frame with any station field matches pair 2 at a wrong rotation in a
@@ -233,13 +229,95 @@ quarter of the crossings, and in traffic that fails the four-to-one rule.
 The receiver does not track a drifting phase after alignment. A drift that
 leaves the eye produces CRC errors and, after four in a row, a new alignment.
 
-The local counter ``LC`` is learned once per core reset or resync. In the
-first crossing in which a station link delivers an ``EMPTY`` or ``SEG1`` frame
-with a good CRC, ``LC`` takes that frame's label, from the lowest-numbered
-station if several deliver one. Afterwards, every ``EMPTY`` or
-``SEG1`` frame on any station link whose label differs from ``LC`` increments
-that link's label error counter. Its segment is still filed by its own label.
-Neighbor frames never set ``LC``.
+Input phase window
+------------------
+
+The phase of a pair is the time at which the first bit of a frame reaches its
+pins, against the nominal phase of the frame's slot. Three fixed parts of the
+receiver decide in which slot a frame of a given phase is handed to the core.
+
+* Rotation. The sampler takes one bit per edge of the 240 MHz edge clock, 2.083
+  ns apart. Rotation ``r`` takes a first bit that reaches the sampler from
+  ``2.083 r - 10.42`` ns to ``2.083 r - 8.33`` ns after the nominal phase, so
+  the 12 rotations span 25.0 ns, one crossing.
+* Hand-over. The frame of slot ``r`` is handed to the core at the edge that
+  starts tick 1 of crossing ``r+2``, 62.5 ns after its nominal first bit, at
+  every rotation. Rotation 11 is the latest that meets this edge. Its last bits
+  of word 2 leave the IDDRX2F at the word edge at 50.0 ns, and the hand-over
+  register is loaded at 58.3 ns. A later first bit is taken at rotation 0 of
+  the next slot.
+* Taps. The DELAYF adds 0 to 3.1 ns ahead of the sampler (taps 0 to 124 of
+  25 ps).
+
+A pair whose first bit arrives from 11.5 to 14.6 ns late therefore meets two
+eyes as the tap rises: the eye of rotation 11, then the rotation wrap to 0, and
+the eye of rotation 0 in the next slot. Taking the longer run would let the
+widths of the two eyes choose the slot, and they change with jitter and traffic
+from one scan to the next. The scan therefore takes a run after the wrap only
+when no run before it has three good settings, and it recognises the wrap as a
+fall of more than six rotations between two good settings. The slot then
+changes at one phase, where the rotation-11 eye that tap 0 cuts keeps fewer
+than three good settings. Its late edge lies at 14.6 ns, less two tap steps
+(0.2 ns) and the jitter.
+
+With 250 ps of peak jitter, in steps of 100 ps, the unit testbench delivers a
+first bit from 10.7 ns early to 14.2 ns late in its own slot. At 10.8 ns early
+or 14.3 ns late the pairs choose the neighbouring slot, or choose apart, and
+the scan then repeats. Each pair scans on its own, so this receive range holds
+for every pair.
+
+The upstream system must deliver the first bit of every station frame, on each
+of the three pairs and with skew, jitter and drift included, between 4.1 ns
+before and 13.0 ns after the nominal phase. This is the specification's input
+phase window. A frame that arrives early is handed over at the same edge, so
+each nanosecond early adds one to the latency, and the early end is set by the
+latency limit. The late end keeps 1.2 ns from the slot change at 14.2 ns.
+Inside the window every scan gives the frame's own slot. Below 11.5 ns late
+the scan meets no wrap. At 13.0 ns the run before the wrap holds the 15
+settings from tap 0 to tap 56 and the pairs take tap 28, while the run after
+the wrap holds 14, so a choice by length would be decided by a single
+setting.
+
+=====================================  ========  ==========  ==========
+First bit against the nominal phase    Slot      Variant A   Variant B
+=====================================  ========  ==========  ==========
+4.1 ns early, start of the window      own       274.9 ns    299.9 ns
+nominal                                own       270.8 ns    295.8 ns
+13.0 ns late, end of the window        own       257.8 ns    282.8 ns
+10.7 ns early, outside the window      own       281.5 ns    306.5 ns
+14.3 ns late, outside the window       next      281.5 ns    306.5 ns
+limit                                            275.0 ns    300.0 ns
+=====================================  ========  ==========  ==========
+
+The latencies follow from the 270.8 ns and 295.8 ns that the top-level
+testbench measures at the nominal phase (see `Latency`_). A neighbor link has
+no latency limit of its own. Its frames are received in the same window of
+their receive slot (see `Edge deadline`_).
+
+Crossing label
+--------------
+
+The local counter ``LC`` is taught once per core reset or resync. In every
+crossing each station link whose frame is ``EMPTY`` or ``SEG1`` with a good
+CRC-7 votes with that frame's label. A label teaches when at least two voters
+carry it and they are more than half of the voters, that is two of two or
+three voters, or three of four. ``LC`` takes that label in the first crossing
+in which one teaches, and the frames of that crossing are filed under it. A
+link one slot early or late is outvoted by two others, and a tie of two
+against two, or of one against one, teaches nothing, so ``LC`` never takes the
+label of a single link. Neighbor frames never vote.
+
+Frames handed over before ``LC`` is taught are dropped on every link and not
+counted by the builders. From the teaching crossing on, every ``EMPTY`` or
+``SEG1`` frame on a station link whose label differs from ``LC`` increments
+that link's label error counter, so a link outvoted in that crossing is
+counted there. Its segments are still filed by their own labels.
+
+The upstream system must therefore keep at least two station links aligned
+with their own crossing labels, and in the crossing that teaches ``LC`` the
+voting links that carry the crossing's own label must be a majority. With
+fewer than two such links ``LC`` is never taught and the sorter and match
+links send flagged idle frames (see `Reset domains`_).
 
 Event builder
 =============
@@ -392,7 +470,7 @@ store itself is not cleared.
 
 The frames of the crossing that teaches ``LC`` are filed under it, and passes
 run from that crossing on. In that tick 0 the core hands every builder the
-teaching frame's label together with a learn strobe, and the builder computes
+taught label together with a learn strobe, and the builder computes
 the age from both this label and its own count and selects the taught one
 last, which keeps the learning decision behind the subtraction. The count and
 the read labels are loaded at the end of that tick. Their registered values
@@ -448,7 +526,7 @@ The models check:
   by a neighbor frame, a ``SEG1`` for a station label that holds a segment, a
   third station segment for a label, a neighbor label with all ``W`` slots
   taken, a write to the label being cleared,
-* progress: ``LC`` is learned in the first crossing in which an aligned
+* progress: ``LC`` is learned in the first crossing in which a teaching
   station link delivers ``EMPTY`` or ``SEG1`` with a good CRC, and from every
   state the passes can run again, so the builder never deadlocks.
 
@@ -457,6 +535,11 @@ The models leave out the following.
 * Only one builder is modelled per run, and station link 1 queues one second
   segment at a time. A further second segment in that time is discarded by
   its sender.
+* ``LC`` is taught by the first station link that carries the label, where the
+  design waits for a majority of at least two (`Crossing label`_). A crossing
+  without a majority looks to the builder like one before alignment, and the
+  vote itself is compared with the model in every case of four links by
+  ``rtl/core/tests/label_vote_tb.cpp``.
 * The label offset between the station links is fixed for a run (4 crossings
   ahead to 3 behind). An offset that changes without a new alignment is not
   modelled.
@@ -895,9 +978,9 @@ Edge deadline
 
 A frame sent at once reaches the neighbor in slot ``r+3``, whatever the cable
 within the limit below. The deadline is set by the neighbor receiver, which
-delivers a frame in slot ``r+3`` when its first bit arrives between 11.9 ns
-before and 13.0 ns after that slot's nominal phase, 75.0 ns after the station
-frame's first bit.
+delivers a frame in slot ``r+3`` when its first bit arrives between 10.7 ns
+before and 13.0 ns after that slot's nominal phase (see `Input phase window`_),
+75.0 ns after the station frame's first bit.
 
 =============================================================  ==========  ====================
 Step                                                           ns          Source
@@ -909,7 +992,7 @@ first bit at the neighbor's pins, latest                       86.8
 neighbor receiver, latest first bit for slot ``r+3``           88.0        design
 margin                                                         1.2
 first bit at the neighbor's pins, earliest                     69.8
-neighbor receiver, earliest first bit for slot ``r+3``         63.1        design
+neighbor receiver, earliest first bit for slot ``r+3``         64.3        design
 =============================================================  ==========  ====================
 
 The neighbor's deserializer, CRC check and hand-over then file the frame in
@@ -1396,7 +1479,10 @@ Line                                           Meaning
 ``resync <n>``                                 resync at the start of slot ``n``
 =============================================  ==================================================
 
-Every slot from 0 to the last is present, and ``LC(n) = n mod 16``. A frame is
+Every slot from 0 to the last is present, and ``LC(n) = n mod 16``. As on the
+board, the model drops every frame after the start of the case, a reset or a
+resync until the station frames of a slot teach ``LC`` (`Crossing label`_),
+and it rejects a case whose frames teach a slot any label other than its own. A frame is
 the 36-bit frame as sent, word 0 in the high bits, written as 9 hex digits with
 its CRC. A frame with a bad CRC is simply a frame whose CRC is wrong. ``x``
 marks a link that delivered no frame in that slot because it was not aligned.

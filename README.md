@@ -163,6 +163,17 @@ Each item gives its figure and what limits it.
   faults fail, but it runs only by hand, not in CI.
 * **Link unit test.** `receiver_any_station_busy` stays a known miss of
   `rtl/shell/tests/link`.
+* **Input phase window.** Every station pair must deliver its first bit
+  between 4.1 ns early and 13.0 ns late (specification, Input phase window).
+  Outside the window a frame keeps its own slot down to 10.7 ns early, at up
+  to 281.5 ns in A and 306.5 ns in B, and moves to the next slot beyond 14.2 ns
+  late. The eye positions come from the DELAYF and IDDRX2F simulation models,
+  and the slot change was located with the unit testbench's uniform jitter of
+  250 ps only.
+* **Crossing label at top level.** No top-level case delivers a link one slot
+  late while `LC` is taught. The majority rule is covered by the model's unit
+  tests and by `label_vote_tb` in `rtl/core/tests`, and the Murphi builder
+  model still teaches `LC` from a single link.
 * **Configuration changes** (`CONFIG`) are not aligned to a crossing, so the
   model defines frames only while they are unchanged.
 * **Planted faults.** One of the drawn faults is equivalent (the default of a
