@@ -162,7 +162,10 @@ Each item gives its figure and what limits it.
 * **Output unit tests.** `rtl/shell/tests/output` passes and its planted
   faults fail, but it runs only by hand, not in CI.
 * **Link unit test.** `receiver_any_station_busy` stays a known miss of
-  `rtl/shell/tests/link`.
+  `rtl/shell/tests/link`. The six `forwarder_directed`, `forwarder_random`
+  and `forwarder_busy` runs fail with a serial lag of 3 crossings against 4,
+  on main at 396605e as well, after the neighbor transmitter lost its
+  falling-edge launch (`runs/receive-window.md`).
 * **Input phase window.** Every station pair must deliver its first bit
   between 4.1 ns early and 13.0 ns late (specification, Input phase window).
   Outside the window a frame keeps its own slot down to 10.7 ns early, at up
