@@ -261,10 +261,10 @@ than three good settings. Its late edge lies at 14.6 ns, less two tap steps
 (0.2 ns) and the jitter.
 
 With 250 ps of peak jitter, in steps of 100 ps, the unit testbench delivers a
-first bit from 10.7 ns early to 14.2 ns late in its own slot. At 10.8 ns early
-or 14.3 ns late the pairs choose the neighbouring slot, or choose apart, and
-the scan then repeats. Each pair scans on its own, so this receive range holds
-for every pair.
+first bit from 10.6 ns early to 14.2 ns late in its own slot. At 10.7 ns early
+and at 14.3 ns late the pairs can choose apart, and the scan then repeats, and
+from 10.8 ns early and 14.4 ns late on the frame goes to the neighbouring slot.
+Each pair scans on its own, so this receive range holds for every pair.
 
 The upstream system must deliver the first bit of every station frame, on each
 of the three pairs and with skew, jitter and drift included, between 4.1 ns
@@ -284,8 +284,8 @@ First bit against the nominal phase    Slot      Variant A   Variant B
 4.1 ns early, start of the window      own       274.9 ns    299.9 ns
 nominal                                own       270.8 ns    295.8 ns
 13.0 ns late, end of the window        own       257.8 ns    282.8 ns
-10.7 ns early, outside the window      own       281.5 ns    306.5 ns
-14.3 ns late, outside the window       next      281.5 ns    306.5 ns
+10.6 ns early, outside the window      own       281.4 ns    306.4 ns
+14.4 ns late, outside the window       next      281.4 ns    306.4 ns
 limit                                            275.0 ns    300.0 ns
 =====================================  ========  ==========  ==========
 
@@ -978,7 +978,7 @@ Edge deadline
 
 A frame sent at once reaches the neighbor in slot ``r+3``, whatever the cable
 within the limit below. The deadline is set by the neighbor receiver, which
-delivers a frame in slot ``r+3`` when its first bit arrives between 10.7 ns
+delivers a frame in slot ``r+3`` when its first bit arrives between 10.6 ns
 before and 13.0 ns after that slot's nominal phase (see `Input phase window`_),
 75.0 ns after the station frame's first bit.
 
@@ -992,7 +992,7 @@ first bit at the neighbor's pins, latest                       86.8
 neighbor receiver, latest first bit for slot ``r+3``           88.0        design
 margin                                                         1.2
 first bit at the neighbor's pins, earliest                     69.8
-neighbor receiver, earliest first bit for slot ``r+3``         64.3        design
+neighbor receiver, earliest first bit for slot ``r+3``         64.4        design
 =============================================================  ==========  ====================
 
 The neighbor's deserializer, CRC check and hand-over then file the frame in

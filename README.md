@@ -168,8 +168,8 @@ Each item gives its figure and what limits it.
   falling-edge launch (`runs/receive-window.md`).
 * **Input phase window.** Every station pair must deliver its first bit
   between 4.1 ns early and 13.0 ns late (specification, Input phase window).
-  Outside the window a frame keeps its own slot down to 10.7 ns early, at up
-  to 281.5 ns in A and 306.5 ns in B, and moves to the next slot beyond 14.2 ns
+  Outside the window a frame keeps its own slot down to 10.6 ns early, at up
+  to 281.4 ns in A and 306.4 ns in B, and moves to the next slot beyond 14.2 ns
   late. The eye positions come from the DELAYF and IDDRX2F simulation models,
   and the slot change was located with the unit testbench's uniform jitter of
   250 ps only.

@@ -23,7 +23,8 @@ Phase sweep with the unit testbench's receiver (`Vtb_link_receiver +test=basic +
 | 13.6 to 14.2 ns late | 16 down to 4, rotation 11 | own slot, every seed |
 | 14.3 ns late | 52, rotation 0, or pairs apart and a new scan | next slot or no lock |
 | 14.4, 14.5 ns late | 48 and 44, rotation 0 | next slot |
-| 10.4 to 10.7 ns early | 40 to 52, rotation 0 | own slot (one seed at 10.7 did not lock) |
+| 10.4 to 10.6 ns early | 40 to 48, rotation 0 | own slot |
+| 10.7 ns early | 52, rotation 0, or pairs apart and a new scan | own slot or no lock |
 | 10.8 to 11.2 ns early | 4 to 12, rotation 11 | previous slot |
 
 Before and after, with the tests added to `rtl/shell/tests/link`:
