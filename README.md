@@ -155,6 +155,8 @@ Each item gives its figure and what limits it.
 * **Event builder timing aim.** Out of context the builders now meet 9 ns in
   all eight runs (worst 7.50 ns, `runs/event-builder.md`); in the full design
   the learned label fans out to six builders, which no routed B has timed yet.
+  The majority vote that teaches `LC` puts five LUT levels before the learn
+  strobe where the first-link rule had two (`runs/receive-window.md`).
 * **Hold.** nextpnr 0.11.1 reports hold violations only when it finds some,
   and `flow/hold_check.py` also requires its post-route analysis. A 64-stage
   shift register with its clock on fabric routing gave no violation, so the

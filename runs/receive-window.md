@@ -52,3 +52,4 @@ Each pair keeps four flags and the rotation of its latest good setting, and the 
 - `make -C rtl/shell/tests/link test` at 87619ec: 34 pass, `receiver_any_station_busy` is the known miss, and the six `forwarder_directed`, `forwarder_random` and `forwarder_busy` runs fail with a serial lag of 3 crossings against 4. Main at 396605e fails them the same way with its own receiver, so the cause lies in the merged transmitter change, not in the wrap rule. In that testbench the forwarded frames reach the right receivers about 12.4 ns late, near the end of the window.
 - The eye positions come from the DELAYF and IDDRX2F simulation models, and the jitter is uniform. The slot change was located at 250 ps only.
 - The timing of the receiver with the wrap rule was not run.
+- `LC` is now taught by `label_vote`, a majority of the station links. Alone it maps to 42 LUT4, and `ltp` gives five levels from a voter bit to the learn strobe, where the first-link rule took 21 LUT4 and two levels. The strobe and the label feed the six builders in the filing tick, and the core with the vote was not placed or timed.
