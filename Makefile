@@ -65,7 +65,7 @@ pack-B:
 
 # PLANTED FAULTS
 faults:
-	python3 tools/faults.py run --check 'make fault-check FILE={file}'
+	python3 tools/faults.py run --timeout 3600 --check 'make fault-check FILE={file}'
 
 # A planted RTL fault must change the frames of the basic case, which the unplanted design
 # matches bit for bit; a constraint fault must fail the pin check. An event builder fault
