@@ -78,7 +78,7 @@ $(BUILD)/%/track_finder_tb: $(SOURCES) $(CELL_MODELS) track_finder_tb.cpp $(HEAD
 
 # OUT-OF-CONTEXT TIMING
 # The seeds of PLACE_SEEDS run in parallel, the units of one seed one after the other, each
-# placed and routed against FREQ (MHz). timing-choice runs the fit and the selection
+# placed and routed against FREQ (MHz) with ROUTER (router1 unless given). timing-choice runs the fit and the selection
 # alone at the aim of 9.3 ns.
 TIMING := ./unit_timing.sh
 PLACE_SEEDS ?= 1 2 3

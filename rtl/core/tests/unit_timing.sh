@@ -9,6 +9,7 @@ HERE=$(cd "$(dirname "$0")" && pwd)
 RTL=$(dirname "$HERE")
 SEED=${SEED:-1}
 FREQ=${FREQ:-80}
+ROUTER=${ROUTER:-router1}
 OUT=${BUILD:-$RTL/../../build/core_track}/timing/$NAME/seed$SEED
 SOURCES="$RTL/track_finder.v $RTL/extrapolation_unit.v $RTL/track_builder.v $RTL/track_fit.v $RTL/track_filter.v $RTL/track_assembler.v $RTL/track_selection.v"
 export TMPDIR=/tmp
@@ -35,7 +36,7 @@ python3 "$HERE/timing_harness.py" --top "$TOP" --include "$RTL" $HARNESS_PARAMS 
 yosys -q -l "$OUT/harness.log" -p "read_verilog -I$RTL $DEFINES $SOURCES $OUT/harness.v; synth_ecp5 -nowidelut -top ${TOP}_timing -json $OUT/harness.json"
 # A unit that misses FREQ is still recorded with its figure, so the router may not give up.
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq "$FREQ" --seed "$SEED" \
-    --timing-allow-fail --json "$OUT/harness.json" --report "$OUT/report.json" > "$OUT/nextpnr.log" 2>&1
+    --router "$ROUTER" --timing-allow-fail --json "$OUT/harness.json" --report "$OUT/report.json" > "$OUT/nextpnr.log" 2>&1
 
 LUT=$(awk '$2 == "LUT4" {print $1}' "$OUT/unit.stat")
 CARRY=$(awk '$2 == "CCU2C" {print $1}' "$OUT/unit.stat")

@@ -1,5 +1,56 @@
 # Variant B place and route
 
+## Placed on the current core, commit 396605e
+
+The netlist of `make -f flow/flow.mk synth VARIANT=B` at 396605e carries one
+fit per track ahead of the choice (12 fits, 120 MULT18X18D), the segment codes
+to the filter, the sequential tap scan, the forwarder without a queue and the
+regrouped pins. Synthesis gives 37,694 LUT4, 9,552 CCU2C, 234 DPR16X4,
+17,596 flip-flops, 128 DP16KD, 120 MULT18X18D and 8 DCCA, against 39,293 LUT4,
+10,081 CCU2C and 20,931 flip-flops at a60d319.
+
+`make -f flow/flow.mk bit VARIANT=B SEED=n` was started on seeds 1 to 4
+side by side, on a host running about 28 jobs on 15 cores. After 36 to 42 minutes
+of router1 the four runs still had 197,223 to 200,817 of 221,497 arcs
+to route, so they were stopped, since a route at that rate would have taken
+many hours. B was then placed alone (`nextpnr-ecp5 ... --placer static --seed 1
+--no-route --write placed.json`) and its paths were read with
+`tools/placement_paths.py`, which uses nextpnr's own delay estimate.
+
+| Resource | Placed | Device | Use | a60d319 |
+|---|---:|---:|---:|---:|
+| TRELLIS_COMB (LUT sites incl. carry and RAM) | 58,788 | 83,640 | 70.3 % | 74.2 % |
+| TRELLIS_FF | 17,502 | 83,640 | 20.9 % | |
+| DP16KD | 128 | 208 | 61.5 % | |
+| MULT18X18D | 120 | 156 | 76.9 % | 30 |
+| DCCA | 12 | 56 | 21.4 % | |
+
+Placement estimates of the four seeds (last estimate before routing):
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|
+| clk_core, 80 MHz | 47.80 | 46.43 | 46.97 | 47.80 |
+| clk_word_left, 120 MHz | 57.94 | 46.30 | 59.66 | 53.34 |
+| clk_word_right, 120 MHz | 37.12 | 41.73 | 41.30 | 37.64 |
+| clk_ctrl, 50 MHz | 87.68 | 85.39 | 92.98 | 79.87 |
+
+Worst placed paths of seed 1:
+
+| Clock | Path | Estimate |
+|---|---|---:|
+| clk_core | ownership bit of the 2-3 ownership pair, placed at X21/Y21, over 135 tiles (9.36 ns) into the kept set and a slot select into `rank_p5`, ten LUT levels | 20.92 ns |
+| clk_word_right, rising to falling | `link_reset_right` over 106 tiles into the DQ release term of SRAM A, then 70 tiles to a falling-edge release register | 13.47 ns |
+| clk_word_right | word phase decode shared with the sorter transmitter (`word_1`, 108 tiles) into the tap scan counters of a right neighbor receiver placed at the far corner | 15.01 ns |
+| clk_word_left, rising to falling | word phase through the forwarder's `compact` decode into the enable of the match transmitter's falling-edge capture | 8.63 ns |
+
+The core is limited by placement rather than logic depth: the ownership unit
+sits in the upper left, far from the builder and selection it feeds, and the
+static placer has no region to hold it. In the word clocks yosys merges equal
+phase decodes of different units, so a falling-edge capture or a receiver's
+counters take their enables through logic of units across the device. Local
+registered phase flags per unit and the shell regions of the locked flow are
+the next steps.
+
 ## Routed, commit 96996d8
 
 Placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8
