@@ -57,7 +57,8 @@ CI_TESTS   := basic errors reset_link reset_core reset_control sorter_packing_al
 FULL_TESTS := $(CI_TESTS) drift divider_random_parity table_rewrite_spi clock_loss_stopped_low \
               clock_loss_stopped_high align_empty_frames rank_write_reset sram_write_under_traffic \
               resync_edge_traffic forwarder_lag b_held_picks cancelled_best crc_newest_label \
-              crc_after_resync latency_all_ranks_resets edge_station2_age edge_three_sector
+              crc_after_resync latency_all_ranks_resets edge_station2_age edge_three_sector \
+              lc_late_link lc_single_link input_phase_window
 
 .PHONY: build ci full summary clean selftest netlist-smoke x-check coverage model $(addprefix test-,$(FULL_TESTS))
 

@@ -62,7 +62,7 @@ class Capture:
             self.counters[(int(item[1]), int(item[2]))] = int(item[3])
         elif key in ("SKEW", "RANKS", "ID", "CONFIG", "TABLES", "STATUS", "LOCK", "UNLOCK", "START", "COMMIT",
                      "COMMITS", "PAUSE", "STRIKE", "RELEASE", "ACCESS", "ACCESSRESULT", "IDREAD", "READY",
-                     "RESUME", "RANKRESET", "RANKCHECK", "DIAG", "DIVIDER", "FIRSTFRAME"):
+                     "RESUME", "RANKRESET", "RANKCHECK", "DIAG", "DIVIDER", "FIRSTFRAME", "LEARN"):
             self.events.append((key, item[1:]))
         else:
             raise KeyError(key)
@@ -461,8 +461,8 @@ def main():
     # SITUATIONS
     # A directed case must reach the situation it is named for, as the model's probe shows it,
     # and the frames of those crossings must equal the model.
-    situations = [key for key in ("held_picks", "cancelled_best", "crc_newest", "edge_station2", "counters")
-                  if key in options]
+    situations = [key for key in ("held_picks", "cancelled_best", "crc_newest", "edge_station2", "counters",
+                                  "kept_links") if key in options]
     probe = None
     if situations:
         try:
@@ -547,6 +547,38 @@ def main():
                        present and not present & good,
                        f"links present {present:04b}, CRC good {good:04b}, labels {' '.join(labels)}")
 
+    # LC after each disturbance: taught by a majority of at least two station links, with the
+    # outvoted link among the voters under another label, after the crossings in which it alone
+    # could teach, if the test asks for them.
+    if "lc_taught" in options:
+        wanted = options["lc_taught"]
+        strikes = {int(fields[0]): int(fields[2]) for fields in capture.event_list("STRIKE")}
+        learned = [(int(fields[0]), int(fields[2], 16), int(fields[3], 16), [int(word, 16) for word in fields[4:8]],
+                    int(fields[8])) for fields in capture.event_list("LEARN")]
+        if not strikes:
+            checks.add("LC taught after a disturbance", False, "no disturbance struck")
+        for identifier, struck in sorted(strikes.items()):
+            after = [item for item in learned if item[0] > struck]
+            if not after:
+                checks.add(f"pause {identifier}: LC taught by a majority of at least two station links", False,
+                           "no LEARN line after the strike")
+                continue
+            crossing, label, voters, labels, lone = after[0]
+            votes = sum(1 for link in range(4) if voters >> link & 1 and labels[link] == label)
+            count = bin(voters).count("1")
+            checks.add(f"pause {identifier}: LC taught by a majority of at least two station links",
+                       votes >= 2 and 2 * votes > count,
+                       f"label {label} in crossing {crossing}, voters {voters:04b}, labels "
+                       f"{' '.join(format(value, 'x') for value in labels)}")
+            outvoted = wanted.get("outvoted")
+            if outvoted is not None:
+                checks.add(f"pause {identifier}: station link {outvoted + 1} outvoted under another label",
+                           voters >> outvoted & 1 and labels[outvoted] != label,
+                           f"its label {labels[outvoted]:x}, taught {label:x}")
+            if wanted.get("lone"):
+                checks.add(f"pause {identifier}: a single station link could teach LC in crossings before, "
+                           f"and did not", lone >= wanted["lone"], f"{lone} crossings, {wanted['lone']} needed")
+
     if probe and "edge_station2" in options:
         window = 3 if arguments.variant == "B" else 2
         case = Case(arguments.case)
@@ -605,11 +637,23 @@ def main():
                        "dropped one of its segments", False, "no edge table in the model statistics")
 
     if probe and "counters" in options:
+        links = options.get("counter_links", range(4))
         for name in options["counters"]:
-            board = [capture.counters.get((link, COUNTER_INDEX[name])) for link in range(4)]
-            model = [probe.counters.get(link, {}).get(name) for link in range(4)]
+            board = [capture.counters.get((link, COUNTER_INDEX[name])) for link in links]
+            model = [probe.counters.get(link, {}).get(name) for link in links]
             checks.add(f"station link {name.replace('_', ' ')} counters equal the model",
                        None not in board and board == model, f"board {board}, model {model}")
+
+    # Segments of the links that kept their own slot: the model files them all, and the board
+    # counts none of them late, early, as overflow or with a label error.
+    if probe and "kept_links" in options:
+        for link in options["kept_links"]:
+            counts = probe.counters.get(link, {})
+            lost = {name: counts.get(name) for name in ("late", "early", "overflow", "label_errors")}
+            board = {name: capture.counters.get((link, COUNTER_INDEX[name])) for name in lost}
+            checks.add(f"station link {link + 1}: no segment lost or mislabelled",
+                       all(value == 0 for value in lost.values()) and board == lost and counts.get("filed", 0) > 0,
+                       f"model {lost}, board {board}, {counts.get('filed')} filed")
 
     return checks.verdict()
 

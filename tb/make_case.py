@@ -120,6 +120,8 @@ class Directed:
         self.title = title
         self.segments = []      # (station, crossing, phi, bend, quality, sent slot or None)
         self.bad = []           # (slot, station, kind, crossing, phi, bend, quality)
+        self.resets = []        # case lines such as "reset core 96"
+        self.delays = []        # (station, first slot, last slot) sent one slot late
 
     def segment(self, station, crossing, phi, bend=0, quality=5, sent=None):
         self.segments.append((station, crossing, phi, bend, quality, sent))
@@ -152,8 +154,23 @@ class Directed:
             frames[(slot, station)] = station_frame(kind, station, phi, bend, quality, crossing & 15)
         return frames
 
-    def lines(self, last, comments):
+    def delay(self, station, first, last):
+        self.delays.append((station, first, last))
+
+    def delayed_frames(self):
+        """A delayed station sends in slot s what it would have sent in slot s-1, so the frame of
+        the slot before its first slot comes twice and that of its last slot is lost."""
         frames = self.frames()
+        for station, first, last in self.delays:
+            for slot in (first - 1, last):
+                if frames.get((slot, station), empty_frame(station, slot & 15)) != empty_frame(station, slot & 15):
+                    raise ValueError(f"station {station} must send EMPTY in slot {slot}")
+            for slot in range(last, first - 1, -1):
+                frames[(slot, station)] = frames.get((slot - 1, station), empty_frame(station, (slot - 1) & 15))
+        return frames
+
+    def lines(self, last, comments):
+        frames = self.delayed_frames()
         if max(slot for slot, _ in frames) > last - 24:
             raise ValueError("the case ends too soon after its last segment")
         lines = [f"# {self.title}", "# Written by tb/make_case.py.", *[f"# {text}" for text in comments],
@@ -165,6 +182,7 @@ class Directed:
                     lines.append(f"road {pair} {((bend & 0x1F) << 3) | quality} {ROAD_WINDOW:05x}")
         for mode in range(1, 11):
             lines.append(f"fit {mode} {fit_set(mode):036x}")
+        lines += self.resets
         for slot in range(last + 1):
             station = [frames.get((slot, s), empty_frame(s, slot & 15)) for s in range(1, 5)]
             neighbor = [idle_frame((slot - 1) & 15, slot < 16)] * 2
@@ -300,14 +318,50 @@ def edge_station2(variant):
     return lines, [value for value, _ in instances]
 
 
+def late_link(variant):
+    """A core reset while station link 1 runs one slot late, so LC is taught from filler in which
+    that link carries the label of the crossing before. The link stays late for the first 48 slots
+    of the case after the reset and then sends in its own slot again. Four-station tracks put a
+    station-1 segment at age 1, and three-station tracks use the three other stations alone."""
+    case = Directed(variant, "Station link 1 one slot late while LC is taught after a core reset.")
+    reset, length = 96, 48
+    case.resets.append(f"reset core {reset}")
+    case.delay(1, reset, reset + length - 1)
+    instances = []
+    for index, y in enumerate(range(40, reset - 8, 8)):
+        base = 500 + 300 * index
+        case.segment(1, y, base + 3, bend=0, quality=6)
+        case.segment(2, y, base, bend=-1, quality=7)
+        case.segment(3, y, base + 5, bend=0, quality=6)
+        case.segment(4, y, base - 4, bend=3, quality=5)
+    for index, y in enumerate(range(reset + 4, reset + length + 28, 6)):
+        base = 500 + 280 * (index % 12)
+        if index % 2 == 0:
+            case.segment(1, y, base + 3, bend=0, quality=6)
+            case.segment(2, y, base, bend=-1, quality=7)
+            case.segment(3, y, base + 5, bend=0, quality=6)
+            case.segment(4, y, base - 4, bend=3, quality=5)
+        else:
+            case.segment(2, y, base, bend=0, quality=6)
+            case.segment(3, y, base + 6, bend=-1, quality=6)
+            case.segment(4, y, base + 1, bend=0, quality=7)
+            case.segment(1, y, base + 142, bend=0, quality=5)
+            case.segment(2, y, base + 140, bend=3, quality=4)
+        instances.append(y)
+    last = instances[-1] + 40
+    comments = [f"Reset at slot {reset}; station 1 late in slots {reset} to {reset + length - 1}.",
+                f"Y = {' '.join(str(value) for value in instances)}"]
+    return case.lines(last, comments), instances
+
+
 DIRECTED = {"held_picks": held_picks, "cancelled_best": cancelled_best, "crc_newest": crc_newest,
-            "edge_station2": edge_station2}
+            "edge_station2": edge_station2, "late_link": late_link}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the hand-built cases.")
     parser.add_argument("kind", choices=("two_station_mix", "smoke", "packing", "held_picks", "cancelled_best",
-                                         "crc_newest", "edge_station2"))
+                                         "crc_newest", "edge_station2", "late_link"))
     parser.add_argument("--variant", default="B", choices=("A", "B"))
     parser.add_argument("--output", required=True)
     parser.add_argument("--instances-file", help="write the crossings Y here")

@@ -115,6 +115,17 @@ TESTS = {
     "crc_after_resync": {
         "case": f"gen --seed 37 {BASIC}", "pauses": ["resync_bad:300"], "checks": {"first_frame_bad": True},
     },
+    "lc_late_link": {
+        "case": "make late_link", "probe": True, "lag": "0:-1", "plusargs": ["+read_counters"],
+        "checks": {"lc_taught": {"outvoted": 0}, "kept_links": [1, 2, 3]},
+    },
+    "lc_single_link": {
+        "case": f"gen --seed 39 {BASIC}", "pauses": ["resync:300"], "lag": "0:1", "dark": "0xe:25000",
+        "checks": {"lc_taught": {"outvoted": 0, "lone": 1000}},
+    },
+    "input_phase_window": {
+        "case": f"gen --seed 40 {BASIC}", "phases": [0, -4100, 13000], "plusargs": ["+skew_ps=0"],
+    },
     "forwarder_lag": {
         "case": "gen --seed 36 --crossings 800 --preamble 32 --muon-rate 0.4 --edge-fraction 0.6",
         "checks": {"forwarder_lag": [1.81, 1.85]},
@@ -218,10 +229,12 @@ def main():
 
     model = os.path.join(arguments.model_build, "mtf_model")
     seeds = test.get("seeds", [1])
+    phases = test.get("phases", [])
+    runs = [(seed, phase) for seed in seeds for phase in phases] or [(seed, None) for seed in seeds]
     failures = []
     latency_file = os.path.join(folder, "latency.txt")
-    for seed in seeds:
-        tag = f"seed{seed}"
+    for seed, phase in runs:
+        tag = f"seed{seed}" if phase is None else f"phase{phase}"
         stimulus = os.path.join(folder, f"{tag}.stimulus")
         plan = os.path.join(folder, f"{tag}.plan")
         capture = os.path.join(folder, f"{tag}.capture")
@@ -230,12 +243,17 @@ def main():
         for pause in test.get("pauses", []):
             command += ["--pause", pause]
         command += ["--extra-ranks", str(test.get("extra_ranks", 0))]
+        for option in ("lag", "dark"):
+            if option in test:
+                command += [f"--{option}", test[option]]
         if run(command, log) != 0:
             return finish(1, "stimulus not made, see run.log")
 
         plusargs = COMMON_PLUSARGS + test.get("plusargs", []) + [
             f"+stimulus={stimulus}", f"+capture={capture}", f"+ecp5_seed={seed}", f"+tb_seed={seed}",
             f"+verilator+coverage+file+{os.path.join(folder, tag + '.coverage.dat')}"]
+        if phase is not None:
+            plusargs.append(f"+phase_ps={phase}")
         if arguments.top == "standin":
             plusargs.append("+tables=none")
         if arguments.top == "replay":
@@ -281,9 +299,9 @@ def main():
         with open(report) as handle:
             sys.stdout.write(handle.read())
         if status != 0:
-            failures.append(f"seed {seed}: simulator exit {status}")
+            failures.append(f"{tag}: simulator exit {status}")
         if compare_status != 0:
-            failures.append(f"seed {seed}: comparison failed")
+            failures.append(f"{tag}: comparison failed")
 
     # Latency across seeds, for the tests that run several
     if len(seeds) > 1 and os.path.exists(latency_file):
@@ -295,6 +313,30 @@ def main():
               f"{min(values) if values else '-'} to {max(values) if values else '-'} ps")
         if not passed:
             failures.append("latency differs between seeds")
+
+    # A frame anywhere in the input phase window is handed over in its own slot, so the sorter
+    # frame leaves at the same time after the crossing's clock edge as at the nominal phase.
+    if phases:
+        measured = {}
+        if os.path.exists(latency_file):
+            with open(latency_file) as handle:
+                for line in handle:
+                    words = line.split()
+                    for phase in phases:
+                        if words[0].endswith(f"_phase{phase}"):
+                            measured[phase] = (int(words[1]) + phase, int(words[2]) + phase)
+        nominal = measured.get(0)
+        for phase in phases:
+            if phase == 0:
+                continue
+            found = measured.get(phase)
+            passed = nominal is not None and found is not None and \
+                max(abs(found[0] - nominal[0]), abs(found[1] - nominal[1])) <= 50
+            print(f"{'PASS' if passed else 'FAIL'} sorter frames leave as at the nominal phase with the first bit "
+                  f"at {phase / 1000:+.1f} ns: {found[0] if found else '-'} to {found[1] if found else '-'} ps "
+                  f"after the crossing edge, nominal {nominal[0] if nominal else '-'} ps")
+            if not passed:
+                failures.append(f"output time at {phase} ps differs from the nominal phase")
 
     # Both divider start parities must have occurred on each side, or the seeds proved nothing.
     if test.get("parities"):

@@ -134,6 +134,12 @@ def prepare(arguments):
             output.write(f"commit {job['id']} {job['start']} rank 0 {address:x} {value:x}\n")
     for index, (slot, kind, argument) in enumerate(pauses):
         output.write(f"pause {index} {slot} {kind} {argument}\n")
+    if arguments.lag:
+        link, offset = (int(value) for value in arguments.lag.split(":"))
+        output.write(f"lag {link} {offset}\n")
+    if arguments.dark:
+        mask, crossings = (int(value, 0) for value in arguments.dark.split(":"))
+        output.write(f"dark {mask:x} {crossings}\n")
     for slot in range(case.last_slot + 1):
         frames = case.slots[slot]
         mask = sum(1 << link for link, frame in enumerate(frames) if frame is None)
@@ -297,6 +303,8 @@ def main():
     prepare_parser.add_argument("--pause", action="append", default=[], help="kind:slot[:argument]")
     prepare_parser.add_argument("--extra-ranks", type=int, default=0)
     prepare_parser.add_argument("--seed", type=int, default=1)
+    prepare_parser.add_argument("--lag", help="link:offset, a station link's filler labels after each strike")
+    prepare_parser.add_argument("--dark", help="mask:crossings, station links silent after each strike")
     realize_parser = commands.add_parser("realize")
     realize_parser.add_argument("case")
     realize_parser.add_argument("--plan", required=True)

@@ -138,6 +138,11 @@ module tb_top #(
     logic [21:0] neutral_rank_address = '0;
     logic [17:0] neutral_rank_value = '0;
 
+    // Filler of the crossings from each strike to the resume: one station link whose labels are
+    // off by a slot, and station links that send nothing for a while after the strike.
+    int      lag_link = -1, lag_offset = 0;
+    int      dark_mask = 0, dark_crossings = 0;
+
     task automatic read_stimulus();
         int    fd, count, n;
         string line, word;
@@ -196,6 +201,12 @@ module tb_top #(
                 if ($sscanf(line, "pause %d %d %s %d", item.id, item.slot, item.kind, item.argument) != 4)
                     fail($sformatf("stimulus line '%s'", line));
                 pauses.push_back(item);
+            end else if (word == "lag") begin
+                if ($sscanf(line, "lag %d %d", lag_link, lag_offset) != 2 || lag_link < 0 || lag_link > 3)
+                    fail($sformatf("stimulus line '%s'", line));
+            end else if (word == "dark") begin
+                if ($sscanf(line, "dark %h %d", dark_mask, dark_crossings) != 2 || dark_mask > 15)
+                    fail($sformatf("stimulus line '%s'", line));
             end else if (word == "end") begin
                 break;
             end else begin
@@ -251,6 +262,7 @@ module tb_top #(
     // that a disturbance meets a busy pipeline. The case resumes only on a crossing whose label
     // equals its slot number modulo 16.
     localparam int BRINGUP = 0, PLAYING = 1, NOISY = 2, QUIET = 3, FINISHED = 4;
+    localparam longint STRIKE = 16;    // crossings from a pause to its disturbance
 
     longint crossing        = -1;
     longint crossing_start  = 0;
@@ -273,6 +285,8 @@ module tb_top #(
     // it delivers after the resync is a bad one.
     longint bad_filler_from = -1;
 
+    longint lag_from = -1;             // strike of the pause whose filler the lag and dark rules change
+
     function automatic void choose_frames();
         play_slot = -1;
         if (state == BRINGUP && crossing == start_at) begin
@@ -285,6 +299,7 @@ module tb_top #(
                 $fatal(1, "resume crossing %0d does not carry the label of slot %0d", crossing, next_slot);
             state = PLAYING;
             bad_filler_from = -1;
+            lag_from = -1;
             resume_crossing = -1;
             pause_trigger = -1;
             pause_index++;
@@ -293,6 +308,7 @@ module tb_top #(
             state = NOISY;
             pause_trigger = pause_index;
             pause_crossing = crossing;
+            lag_from = crossing + STRIKE;
         end
         if (state == PLAYING && next_slot >= slots.size())
             state = FINISHED;
@@ -319,6 +335,13 @@ module tb_top #(
                     link_frame[link] = empty_frame(link + 1, crossing + 5);
                     link_frame[link][6:0] = ~link_frame[link][6:0];
                 end
+            if (lag_from >= 0 && crossing >= lag_from) begin
+                if (lag_link >= 0)
+                    link_frame[lag_link] = empty_frame(lag_link + 1, crossing + lag_offset);
+                for (int link = 0; link < 4; link++)
+                    if (dark_mask[link] && crossing < lag_from + dark_crossings)
+                        link_frame[link] = 36'd0;
+            end
             for (int link = 4; link < LINKS; link++)
                 link_frame[link] = idle_frame(crossing - 1, state == BRINGUP);
         end
@@ -846,8 +869,6 @@ module tb_top #(
     // busy pipeline after the outputs of the complete passes have left. It strikes at crossing
     // pause_crossing + 16, the filler turns quiet, and the case resumes on a crossing with the
     // slot's label once the sorter output has run again for 64 crossings.
-    localparam longint STRIKE = 16;
-
     task automatic wait_crossing(input longint target);
         while (crossing < target)
             @(crossing_event);
@@ -1000,6 +1021,34 @@ module tb_top #(
                           `TB_PROBE_CORE.rx_present[3:0], `TB_PROBE_CORE.rx_crc_ok[3:0],
                           `TB_PROBE_CORE.rx_frame[11:8], `TB_PROBE_CORE.rx_frame[47:44],
                           `TB_PROBE_CORE.rx_frame[83:80], `TB_PROBE_CORE.rx_frame[119:116]);
+        end
+
+    // The crossing in which the core takes LC after each reset, with the station links that could
+    // teach it (EMPTY or SEG1 with a good CRC-7) and their labels, and the number of crossings
+    // before it in which exactly one station link could.
+    int lone_crossings = 0;
+
+    function automatic logic [3:0] teaching_links();
+        logic [3:0] links;
+        for (int link = 0; link < 4; link++)
+            links[link] = `TB_PROBE_CORE.rx_present[link] && `TB_PROBE_CORE.rx_crc_ok[link]
+                          && `TB_PROBE_CORE.rx_frame[36 * link + 34 +: 2] <= 2'd1;
+        return links;
+    endfunction
+
+    always @(posedge `TB_PROBE_CORE.clk_core)
+        if (`TB_PROBE_CORE.core_reset)
+            lone_crossings <= 0;
+        else if (`TB_PROBE_CORE.filing && !`TB_PROBE_CORE.learned) begin
+            if (`TB_PROBE_CORE.learn_now) begin
+                if (capture != 0)
+                    $fdisplay(capture, "LEARN %0d %0d %h %h %h %h %h %h %0d", crossing, $time,
+                              `TB_PROBE_CORE.learn_label, teaching_links(),
+                              `TB_PROBE_CORE.rx_frame[11:8], `TB_PROBE_CORE.rx_frame[47:44],
+                              `TB_PROBE_CORE.rx_frame[83:80], `TB_PROBE_CORE.rx_frame[119:116], lone_crossings);
+                lone_crossings <= 0;
+            end else if ($countones(teaching_links()) == 1)
+                lone_crossings <= lone_crossings + 1;
         end
 `endif
 
