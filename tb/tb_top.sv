@@ -430,9 +430,9 @@ module tb_top #(
     bit     machine_stop_level = 1'b0;
     bit     machine_stopped    = 1'b0;
 
-    function automatic void start_crossing();
+    function automatic void start_crossing(input longint lead);
         crossing++;
-        crossing_start = $time;
+        crossing_start = $time + lead;
         choose_frames();
         push_frames();
         if (capture != 0)
@@ -440,16 +440,26 @@ module tb_top #(
         -> crossing_event;
     endfunction
 
+    // A frame that starts before the clock edge must be queued before it, so with a negative
+    // phase each crossing is started that much ahead of its rising edge.
     initial begin : machine_clock
+        longint lead;
         wait (capture != 0);
+        lead = phase_ps < 0 ? -phase_ps : 0;
         forever begin
             if (machine_stop && machine_stop_level == 1'b0) begin
                 machine_stopped = 1'b1;
                 wait (!machine_stop);
                 machine_stopped = 1'b0;
             end
-            clk_machine = 1'b1;
-            start_crossing();
+            if (lead == 0) begin
+                clk_machine = 1'b1;
+                start_crossing(0);
+            end else begin
+                start_crossing(lead);
+                #(lead);
+                clk_machine = 1'b1;
+            end
             #(CROSSING / 2);
             if (machine_stop && machine_stop_level == 1'b1) begin
                 machine_stopped = 1'b1;
@@ -458,7 +468,7 @@ module tb_top #(
                 #(CROSSING / 2);
             end
             clk_machine = 1'b0;
-            #(CROSSING / 2);
+            #(CROSSING / 2 - lead);
         end
     end
 
