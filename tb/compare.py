@@ -134,9 +134,10 @@ def map_by_label(capture, time, label, phase):
     return None
 
 
-def map_by_time(capture, time, phase):
-    """Index of the crossing in which a forwarded frame started."""
-    index = bisect.bisect_right(capture.times, time - phase - CROSSING) - 1
+def map_by_time(capture, time):
+    """Index of the crossing in which a forwarded frame started. The board sends it at a fixed time
+    after the clock edge, so the input phase plays no part."""
+    index = bisect.bisect_right(capture.times, time - CROSSING) - 1
     if index < 0 or index + 1 >= len(capture.crossings):
         return None
     return index + 1
@@ -298,7 +299,7 @@ def main():
     checks.add("match frames equal the model", complete_match and not wrong, detail)
 
     # NEIGHBOR OUTPUTS
-    # The forwarder decides in send slot d and the frame's first bit leaves 17 ns into the next
+    # The forwarder decides in send slot d and the frame's first bit leaves 21 ns into the next
     # crossing, so a frame belongs to the crossing before the one it started in. That crossing,
     # not the slot number less one, names the send slot: the frame of the last slot before a
     # pause starts in a filler crossing, and the frame before a resumed slot was decided in one.
@@ -306,7 +307,7 @@ def main():
     for side in ("L", "R"):
         sent = {}
         for time, frame in capture.frames[side]:
-            index = map_by_time(capture, time, phase)
+            index = map_by_time(capture, time)
             if index is None:
                 continue
             slot = capture.crossings[index - 1][2]

@@ -441,11 +441,15 @@ module tb_top #(
     endfunction
 
     // A frame that starts before the clock edge must be queued before it, so with a negative
-    // phase each crossing is started that much ahead of its rising edge.
+    // phase each crossing is started that much ahead of its rising edge. The edges stay on the
+    // times of a run at phase 0, one crossing later, because the PLL model's output phase moved
+    // by 66 ps when they were shifted by 4.1 ns.
     initial begin : machine_clock
         longint lead;
         wait (capture != 0);
         lead = phase_ps < 0 ? -phase_ps : 0;
+        if (lead > 0)
+            #(CROSSING - lead);
         forever begin
             if (machine_stop && machine_stop_level == 1'b0) begin
                 machine_stopped = 1'b1;
