@@ -253,8 +253,10 @@ test is in the README.
        ``receiver_after_wrap``; ``label_vote_tb`` in ``rtl/core/tests``
        against the model in all 17^4 cases of four links; model tests
        ``lc_taught_by_a_majority_of_station_links`` and
-       ``lc_taught_after_a_reset_by_the_majority_only``. No top-level case
-       has a link one slot late while ``LC`` is taught yet.
+       ``lc_taught_after_a_reset_by_the_majority_only``; top-level
+       ``lc_late_link``, ``lc_single_link`` and ``input_phase_window``, which
+       fails at 13.0 ns late because the board changes slot from 10.5 ns
+       late (README, known issues)
    * - 28
      - The core strobe read as sampling ``clk_cross`` on its edges.
      - serious as written, no design change

@@ -169,11 +169,16 @@ Each item gives its figure and what limits it.
   to 281.5 ns in A and 306.5 ns in B, and moves to the next slot beyond 14.2 ns
   late. The eye positions come from the DELAYF and IDDRX2F simulation models,
   and the slot change was located with the unit testbench's uniform jitter of
-  250 ps only.
-* **Crossing label at top level.** No top-level case delivers a link one slot
-  late while `LC` is taught. The majority rule is covered by the model's unit
-  tests and by `label_vote_tb` in `rtl/core/tests`, and the Murphi builder
-  model still teaches `LC` from a single link.
+  250 ps only. On the whole board the slot changes much earlier: with every
+  pair at one phase, a first bit 10.0 ns late keeps its own slot and one
+  10.5 ns late is handed over a slot late (B). `input_phase_window` therefore
+  fails at the window's late end of 13.0 ns in A and B, where every output
+  leaves a crossing late (282.8 ns in A, 307.8 ns in B). The 4.1 ns early end
+  passes at 274.9 ns and 299.9 ns. The cause is not yet found.
+* **Crossing label at top level.** `lc_late_link` (station link 1 one slot
+  late while `LC` is taught after a core reset) and `lc_single_link` (link 1
+  aligned alone for about 25,000 crossings after a resync) pass in A and B.
+  The Murphi builder model still teaches `LC` from a single link.
 * **Configuration changes** (`CONFIG`) are not aligned to a crossing, so the
   model defines frames only while they are unchanged.
 * **Planted faults.** One of the drawn faults is equivalent (the default of a
