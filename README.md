@@ -155,6 +155,8 @@ Each item gives its figure and what limits it.
 * **Event builder timing aim.** Out of context the builders now meet 9 ns in
   all eight runs (worst 7.50 ns, `runs/event-builder.md`); in the full design
   the learned label fans out to six builders, which no routed B has timed yet.
+  The majority vote that teaches `LC` puts five LUT levels before the learn
+  strobe where the first-link rule had two (`runs/receive-window.md`).
 * **Hold.** nextpnr 0.11.1 reports hold violations only when it finds some,
   and `flow/hold_check.py` also requires its post-route analysis. A 64-stage
   shift register with its clock on fabric routing gave no violation, so the
@@ -162,11 +164,14 @@ Each item gives its figure and what limits it.
 * **Output unit tests.** `rtl/shell/tests/output` passes and its planted
   faults fail, but it runs only by hand, not in CI.
 * **Link unit test.** `receiver_any_station_busy` stays a known miss of
-  `rtl/shell/tests/link`.
+  `rtl/shell/tests/link`. The six `forwarder_directed`, `forwarder_random`
+  and `forwarder_busy` runs fail with a serial lag of 3 crossings against 4,
+  on main at 396605e as well, after the neighbor transmitter lost its
+  falling-edge launch (`runs/receive-window.md`).
 * **Input phase window.** Every station pair must deliver its first bit
   between 4.1 ns early and 13.0 ns late (specification, Input phase window).
-  Outside the window a frame keeps its own slot down to 10.7 ns early, at up
-  to 281.5 ns in A and 306.5 ns in B, and moves to the next slot beyond 14.2 ns
+  Outside the window a frame keeps its own slot down to 10.6 ns early, at up
+  to 281.4 ns in A and 306.4 ns in B, and moves to the next slot beyond 14.2 ns
   late. The eye positions come from the DELAYF and IDDRX2F simulation models,
   and the slot change was located with the unit testbench's uniform jitter of
   250 ps only. On the whole board the slot changes much earlier: with every
