@@ -178,8 +178,9 @@ Each item gives its figure and what limits it.
   pair at one phase, a first bit 10.0 ns late keeps its own slot and one
   10.5 ns late is handed over a slot late (B). `input_phase_window` therefore
   fails at the window's late end of 13.0 ns in A and B, where every output
-  leaves a crossing late (282.8 ns in A, 307.8 ns in B). The 4.1 ns early end
-  passes at 274.9 ns and 299.9 ns. The cause is not yet found.
+  leaves a crossing late (latency 282.8 ns in A, 307.8 ns in B). The 4.1 ns early end
+  passes at 274.9 ns and 299.9 ns. The cause is not yet found
+  (`runs/top-level-phase-window.md`).
 * **Crossing label at top level.** `lc_late_link` (station link 1 one slot
   late while `LC` is taught after a core reset) and `lc_single_link` (link 1
   aligned alone for about 25,000 crossings after a resync) pass in A and B.
