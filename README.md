@@ -176,7 +176,7 @@ Each item gives its figure and what limits it.
   and the slot change was located with the unit testbench's uniform jitter of
   250 ps only. On the whole board the slot changes much earlier: with every
   pair at one phase, a first bit 10.0 ns late keeps its own slot and one
-  10.5 ns late is handed over a slot late (B). `input_phase_window` therefore
+  10.5 ns late is handed over a slot late. `input_phase_window` therefore
   fails at the window's late end of 13.0 ns in A and B, where every output
   leaves a crossing late (latency 282.8 ns in A, 307.8 ns in B). The 4.1 ns early end
   passes at 274.9 ns and 299.9 ns. The cause is not yet found

@@ -18,15 +18,17 @@ FAIL sorter frames leave as at the nominal phase with the first bit at +13.0 ns:
 FAIL latency within the limit: 307.834 ns = 12.31 crossings, limit 300 ns
 ```
 
-To find the change, the B simulator was run by hand on the stimulus of the nominal run with `+skew_ps=0 +phase_ps=P`, and the sorter frame of slot 100 was looked up in each capture:
+To find the change, the simulators were run by hand on the stimulus of the nominal run with `+skew_ps=0 +phase_ps=P`, and the sorter frame of slot 100 was looked up in each capture:
 
-| First bit late | Sorter frame of slot 100 leaves after its edge | Slot |
-|---|---|---|
-| 9.0, 9.5, 10.0 ns | 270.8 ns | own |
-| 10.5, 11.5, 12.0, 12.5, 13.0 ns | 295.8 ns | next |
+| Variant | First bit late | Sorter frame of slot 100 leaves after its edge | Slot |
+|---|---|---|---|
+| B | 9.0, 9.5, 10.0 ns | 295.8 ns | own |
+| B | 10.5, 11.5, 12.0, 12.5, 13.0 ns | 320.8 ns | next |
+| A | 10.0 ns | 270.8 ns | own |
+| A | 10.5 ns | 295.8 ns | next |
 
-So on the board the change lies between 10.0 and 10.5 ns late, about 4 ns before the unit testbench's 14.2 ns. The tap and rotation that the board's receivers chose were not read out, and the cause is not known. The `LEARN` probe shows the core's filing edge (tick 1) on the rising edge of the machine clock at the pins in these runs, which may be compared with the hand-over edge that the specification derives for the window.
+So on the board the change lies between 10.0 and 10.5 ns late in both variants, about 4 ns before the unit testbench's 14.2 ns. The tap and rotation that the board's receivers chose were not read out, and the cause is not known. The `LEARN` probe shows the core's filing edge (tick 1) on the rising edge of the machine clock at the pins in these runs, which may be compared with the hand-over edge that the specification derives for the window.
 
 Two testbench faults showed up on the way and are fixed. A negative phase sent the first bits of every frame late, because the pair drivers queued a frame only at its clock edge, and no link aligned at 4.1 ns early. With the crossing started ahead of its edge, the machine clock edges moved by 4.1 ns and the sorter frames left 66 ps later than at phase 0, so the edges are now kept on the times of a phase-0 run. Neighbor output frames were mapped to their send slot by the clock edge less the input phase, which put the 4.1 ns early run's frames one slot late. They are now mapped by the clock edges alone.
 
-Not run: a sweep with pair skew or jitter, the early side beyond 4.1 ns, and variant A between 9.0 and 12.5 ns.
+Not run: a sweep with pair skew or jitter, the early side beyond 4.1 ns, and variant A at other late phases than 10.0, 10.5 and 13.0 ns.
