@@ -27,7 +27,15 @@ To find the change, the simulators were run by hand on the stimulus of the nomin
 | A | 10.0 ns | 270.8 ns | own |
 | A | 10.5 ns | 295.8 ns | next |
 
-So on the board the change lies between 10.0 and 10.5 ns late in both variants, about 4 ns before the unit testbench's 14.2 ns. The tap and rotation that the board's receivers chose were not read out, and the cause is not known. The `LEARN` probe shows the core's filing edge (tick 1) on the rising edge of the machine clock at the pins in these runs, which may be compared with the hand-over edge that the specification derives for the window.
+So on the board the change lies between 10.0 and 10.5 ns late in both variants, about 4 ns before the unit testbench's 14.2 ns. A copy of the testbench with one added line that writes `dut.link_taps` and `dut.link_rotations` once bring-up ends (not committed) gave, in B:
+
+| First bit late | Station pairs | Neighbor pairs |
+|---|---|---|
+| 0 ns | tap 40, rotation 7 | tap 52, rotation 7 |
+| 10.0 ns | tap 8, rotation 11 | tap 12, rotation 11 |
+| 10.5 ns | tap 36, rotation 0 | tap 4, rotation 11 |
+
+The specification's derivation gives rotation 5 for a first bit that reaches the sampler 1.0 ns late (tap 40), so on the board the rotations sit two steps, one edge-clock period of 4.17 ns, later than derived, and the rotation-11 eye ends near 10.2 ns instead of 14.6 ns. The cause of that offset, in the clock models or in the derivation, is not known. The `LEARN` probe shows the core's filing edge (tick 1) on the rising edge of the machine clock at the pins in these runs.
 
 Two testbench faults showed up on the way and are fixed. A negative phase sent the first bits of every frame late, because the pair drivers queued a frame only at its clock edge, and no link aligned at 4.1 ns early. With the crossing started ahead of its edge, the machine clock edges moved by 4.1 ns and the sorter frames left 66 ps later than at phase 0, so the edges are now kept on the times of a phase-0 run. Neighbor output frames were mapped to their send slot by the clock edge less the input phase, which put the 4.1 ns early run's frames one slot late. They are now mapped by the clock edges alone.
 
