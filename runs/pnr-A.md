@@ -1,5 +1,74 @@
 # Variant A place and route
 
+## Current core, commit 396605e
+
+The netlist of `make -f flow/flow.mk synth VARIANT=A` at 396605e carries one
+fit per track ahead of the choice (8 fits, 80 MULT18X18D), the segment codes
+to the filter, the sequential tap scan, the forwarder without a queue, the
+regrouped pins and the SRAM pads with the inverted forwarded clock. Synthesis
+gives 20,413 LUT4, 4,983 CCU2C, 158 DPR16X4, 12,473 flip-flops, 101 DP16KD,
+80 MULT18X18D and 8 DCCA.
+
+| Resource | Placed | Device | Use | a60d319 |
+|---|---:|---:|---:|---:|
+| TRELLIS_COMB (LUT sites incl. carry and RAM) | 31,659 | 83,640 | 37.9 % | 45.0 % |
+| TRELLIS_FF | 12,379 | 83,640 | 14.8 % | 18.9 % |
+| DP16KD | 101 | 208 | 48.6 % | 27.9 % |
+| MULT18X18D | 80 | 156 | 51.3 % | 19.2 % |
+| DCCA | 12 | 56 | 21.4 % | 21.4 % |
+
+`make -f flow/flow.mk bit xclock-check hold-check VARIANT=A SEED=n` was
+started on seeds 1 to 4 side by side, on a host running about 28 jobs on 15
+cores. Placement estimates (the last before routing):
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|
+| clk_core, 80 MHz | 79.57 | 78.11 | 70.59 | 73.15 |
+| clk_word_left, 120 MHz | 75.95 | 84.73 | 89.72 | 89.72 |
+| clk_word_right, 120 MHz | 48.50 | 42.83 | 44.24 | 50.63 |
+| clk_ctrl, 50 MHz | 94.06 | 86.96 | 90.93 | 91.28 |
+
+Router1 ripped up about 40 % of the arcs it routed from the first iteration
+on. After 100 minutes seeds 2 to 4 still had 89,650 to 96,632 of 124,560 arcs
+left, and they were stopped; seed 1 was stopped with 52,829 left after 10,655 s. The
+earlier A (a60d319, three fits) routed 147,360 arcs in 1,292 s. Seeds 1 and
+2 were placed again and routed with router2 (`PNR_EXTRA="--router router2"`,
+seed 1 with `--router2-heatmap`), which settles congestion by negotiation.
+`tools/congestion_units.py` on the heatmap of seed 1 puts the overuse in the
+fits and the builder:
+
+| Router2 iteration | Overuse | fits | track builder | extrapolation pairs among the 15 largest |
+|---|---:|---:|---:|---:|
+| 1 | 156,142 | 29.9 % | 14.4 % | 14.1 % |
+| 16 | 9,378 | 17.4 % | 39.0 % | 13.7 % |
+
+Router2 did not converge either. Seed 1 reached its lowest overuse, 4,634
+wires, at iteration 16, and seed 2 5,570 at iteration 14; both then rose again
+(5,824 and 6,460 at iterations 23 and 21), and the runs were stopped after
+about 90 minutes of routing. A therefore has no routed figures on the current
+core, and no cross-clock or hold verdict. The next steps are to shrink the
+builder's P3 partner multiplexers, which carry most of the late overuse, and
+to give the fits' operand registers a place next to the DSP rows.
+
+Worst placed paths of seed 1, read with `tools/placement_paths.py` from a
+`--no-route` placement of the same seed:
+
+| Clock | Path | Estimate |
+|---|---|---:|
+| clk_core | builder record at P4 over 61 tiles to the operand of a fit multiplier, four LUT levels | 12.57 ns |
+| clk_core | ownership bit of the 2-3 ownership pair over 37 tiles into the kept set, the rank count and a slot select, nine LUT levels | 10.48 ns |
+| clk_word_right, falling to rising | SRAM A's falling-edge `core_valid` capture, placed beside the core, over 62 tiles to the chip-enable pad register | 9.41 ns |
+| clk_word_right, rising to falling | `link_reset_right` into the DQ release term and a falling-edge release register of SRAM A | 10.31 ns |
+| clk_word_right | word phase decode shared by the sorter transmitter and a right neighbor receiver placed 78 tiles away | 12.96 ns |
+| clk_word_left, rising to falling | word phase through the forwarder's `compact` decode into the enable of the match transmitter's falling-edge capture | 6.58 ns |
+| clk_word_left | station deserializer through the receiver's word and the forwarder's eligibility into `sending`, 14 logic levels | 8.76 ns |
+
+The causes are those of B (`runs/pnr-B.md`): the falling-edge captures of
+the core records sit between the core and the pads, so their half-cycle path
+to the pad registers crosses the device; merged phase decodes tie units on
+opposite sides together; and the fits' multipliers sit in the DSP rows far
+from the builder records that feed them.
+
 ## Run at commit a60d319
 
 Synthesized and routed with
