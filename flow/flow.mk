@@ -20,7 +20,7 @@ FLOORPLAN_FILES = $(if $(FLOORPLAN),$(FLOORPLAN) flow/floorplan_regions.csv)
 
 .PHONY: synth pack pnr bit flow-all pin-check pin-test xclock-check xclock-test hold-check hold-test \
         floorplan-check floorplan-test carry-test flow-test FORCE \
-        split-synth shell-place place-locked pnr-locked shell-lock-check shell-lock-test
+        split-synth shell-place place-locked pnr-locked shell-compare shell-lock-check shell-lock-test
 
 synth: $(BUILD)/synth.json
 pack: $(BUILD)/packed.json
@@ -173,10 +173,14 @@ $(LOCK_BUILD)/%/locked_routed.json: $(LOCK_BUILD)/%/locked.key
 place-locked: $(SPLIT)/locked_placed.json
 pnr-locked: $(SPLIT)/locked_routed.json
 
+# Both variants must have one shell netlist, cell for cell.
+shell-compare: $(LOCK_BUILD)/A/shell.json $(LOCK_BUILD)/B/shell.json
+	python3 flow/shell_lock.py compare $(LOCK_BUILD)/A/shell.json $(LOCK_BUILD)/B/shell.json
+
 # LOCK_STAGE=placed checks the placement alone.
 LOCK_STAGE ?= routed
 
-shell-lock-check: $(LOCK_BUILD)/shell_lock.json $(SPLIT)/locked_$(LOCK_STAGE).json
+shell-lock-check: shell-compare $(LOCK_BUILD)/shell_lock.json $(SPLIT)/locked_$(LOCK_STAGE).json
 	python3 flow/shell_lock.py check $(LOCK_BUILD)/shell_lock.json $(SPLIT)/locked_$(LOCK_STAGE).json \
 	    --shell $(SPLIT)/shell.json
 

@@ -498,6 +498,62 @@ def check(lock_path, placed_path, shell_path=None):
     return 1 if moved else 0
 
 
+# SHELL EQUALITY
+# Both variants are built on one shell, so their shell netlists must hold the same cells
+# with the same types, parameters and connections. A connection is compared as the set of
+# cell pins and top-level port bits on its net, so the bit numbers themselves may differ.
+def netlist_view(path):
+    module = shell_module(load(path), path)
+    pins = collections.defaultdict(list)
+    for name, item in module.get("ports", {}).items():
+        for index, bit in enumerate(item["bits"]):
+            pins[bit].append(("port", name, index))
+    cells = {name: cell for name, cell in module["cells"].items() if cell["type"] != "$scopeinfo"}
+    if not any(cell["type"] == "mtf_core" for cell in cells.values()):
+        raise LockError("%s has no mtf_core black box, so it is no shell netlist" % path)
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            for index, bit in enumerate(bits):
+                pins[bit].append((name, port, index))
+    nets = {}
+    for bit, members in pins.items():
+        net = bit if not isinstance(bit, int) else min(members)
+        for member in members:
+            nets[member] = net
+    view = {}
+    for name, cell in cells.items():
+        connections = {port: [nets[(name, port, index)] for index in range(len(bits))]
+                       for port, bits in cell["connections"].items()}
+        view[name] = (cell["type"], sorted(cell.get("parameters", {}).items()), sorted(connections.items()))
+    ports = {name: (item.get("direction"), [nets[("port", name, index)] for index in range(len(item["bits"]))])
+             for name, item in module.get("ports", {}).items()}
+    return view, ports, len(set(nets.values()))
+
+
+def compare(first_path, second_path):
+    first, first_ports, nets = netlist_view(first_path)
+    second, second_ports, _ = netlist_view(second_path)
+    differences = []
+    for name in sorted(set(first) - set(second)):
+        differences.append("only in %s: %s (%s)" % (first_path, name, first[name][0]))
+    for name in sorted(set(second) - set(first)):
+        differences.append("only in %s: %s (%s)" % (second_path, name, second[name][0]))
+    for name in sorted(set(first) & set(second)):
+        for field, left, right in zip(("type", "parameters", "connections"), first[name], second[name]):
+            if left != right:
+                differences.append("%s of %s differ" % (field, name))
+    for name in sorted(set(first_ports) | set(second_ports)):
+        if first_ports.get(name) != second_ports.get(name):
+            differences.append("top-level port %s differs" % name)
+    for line in differences[:20]:
+        print("differ: %s" % line)
+    if differences:
+        print("shell netlists differ: %d differences in %d and %d cells" % (len(differences), len(first), len(second)))
+        return 1
+    print("shell netlists equal: %d cells, %d nets, %d top-level ports" % (len(first), nets, len(first_ports)))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -517,6 +573,9 @@ def main():
     command.add_argument("lock")
     command.add_argument("placed")
     command.add_argument("--shell", help="the variant's shell netlist, to tell changed cells from moved ones")
+    command = commands.add_parser("compare", help="compare the shell netlists of two variants")
+    command.add_argument("first")
+    command.add_argument("second")
     args = parser.parse_args()
     try:
         if args.command == "record":
@@ -525,6 +584,8 @@ def main():
             return apply(args.lock, args.shell, args.output)
         if args.command == "pair":
             return pair(args.lock, args.joined, args.output)
+        if args.command == "compare":
+            return compare(args.first, args.second)
         return check(args.lock, args.placed, args.shell)
     except (LockError, KeyError) as error:
         print("shell lock: %s" % error, file=sys.stderr)

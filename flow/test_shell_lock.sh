@@ -102,6 +102,29 @@ expect 0 "^[1-9][0-9]* recorded cells changed in this variant and were placed fr
     check $lock/shell_lock.json $lock/A/locked_routed.json --shell $lock/A/shell.json
 expect 1 "^moved: coder\\." check $lock/shell_lock.json $lock/A/locked_routed.json
 
+# SHELL EQUALITY
+# The stand-in's coder differs between the variants, so its two shells must compare
+# unequal. A copy of B's shell with one LUT's function changed, and one with two inputs of
+# a LUT swapped, must differ from B's.
+expect 0 "^shell netlists equal" compare $lock/B/shell.json $lock/B/shell.json
+expect 1 "^shell netlists differ" compare $lock/A/shell.json $lock/B/shell.json
+python3 - $lock/B/shell.json $work/shell_init.json $work/shell_swapped.json <<'EOF' || exit 1
+import json, sys
+for output, change in ((sys.argv[2], "init"), (sys.argv[3], "swap")):
+    design = json.load(open(sys.argv[1]))
+    cells = design["modules"]["mtf_top"]["cells"]
+    name = sorted(name for name, cell in cells.items() if cell["type"] == "LUT4"
+                  and cell["connections"]["A"] != cell["connections"]["B"])[0]
+    cell = cells[name]
+    if change == "init":
+        cell["parameters"]["INIT"] = "".join("1" if bit == "0" else "0" for bit in cell["parameters"]["INIT"])
+    else:
+        cell["connections"]["A"], cell["connections"]["B"] = cell["connections"]["B"], cell["connections"]["A"]
+    json.dump(design, open(output, "w"))
+EOF
+expect 1 "^differ: parameters of " compare $lock/B/shell.json $work/shell_init.json
+expect 1 "^differ: connections of " compare $lock/B/shell.json $work/shell_swapped.json
+
 # PLANTED MOVE
 # One LUT of A's locked shell is given a free site away from its own, which nextpnr
 # takes, so the check must report exactly that cell as moved.

@@ -42,8 +42,6 @@ module mtf_top #(
     output wire        spi_miso
 );
 
-    localparam W = (VARIANT == "B") ? 3 : 2;
-
     genvar k;
 
     // CLOCKS
@@ -257,6 +255,7 @@ module mtf_top #(
     wire [20:0]  out_phi_fine7;
     wire [5:0]   count_late, count_early, count_overflow, count_station_error, count_label_error;
     wire         count_edge_late;
+    wire         variant_b;
 
     mtf_core #(.VARIANT(VARIANT)) core (
         .clk_core             (clk_core),
@@ -297,7 +296,8 @@ module mtf_top #(
         .count_overflow       (count_overflow),
         .count_station_error  (count_station_error),
         .count_label_error    (count_label_error),
-        .count_edge_late      (count_edge_late)
+        .count_edge_late      (count_edge_late),
+        .variant_b            (variant_b)
     );
 
     // CROSSING LABEL IN THE WORD DOMAIN
@@ -326,13 +326,14 @@ module mtf_top #(
     wire [3:0]  send_label;
     wire [15:0] left_delayed, left_dropped, right_delayed, right_dropped;
 
-    boundary_forwarder #(.W(W)) forwarder (
+    boundary_forwarder forwarder (
         .clk_word                (clk_word_left),
         .link_reset              (link_reset_left),
         .word_phase              (word_phase_left),
         .crossing_label          (crossing_label_left),
         .edge_left               (edge_left),
         .edge_right              (edge_right),
+        .hold                    (variant_b),
         .station_word            (word_data[47:0]),
         .station_frame           (frame_data[143:0]),
         .station_aligned         (link_aligned[3:0]),
@@ -478,12 +479,13 @@ module mtf_top #(
     wire [15:0] spy_cc;
     wire [47:0] spy_match_frame;
 
-    output_transmitter #(.VARIANT(VARIANT), .SORTER_LINK(1), .MATCH_LINK(0)) sorter_transmitter (
+    output_transmitter #(.SORTER_LINK(1), .MATCH_LINK(0)) sorter_transmitter (
         .clk_word            (clk_word_right),
         .clk_edge            (clk_edge_right),
         .link_reset          (link_reset_right),
         .word_phase          (word_phase_right),
         .output_running      (output_running),
+        .match_data          (variant_b),
         .out_rank_valid      (out_rank_valid && out_complete),
         .out_label           (out_label),
         .out_cc              (out_cc),
@@ -509,12 +511,13 @@ module mtf_top #(
         .spy_match_frame     ()
     );
 
-    output_transmitter #(.VARIANT(VARIANT), .SORTER_LINK(0), .MATCH_LINK(1)) match_transmitter (
+    output_transmitter #(.SORTER_LINK(0), .MATCH_LINK(1)) match_transmitter (
         .clk_word            (clk_word_left),
         .clk_edge            (clk_edge_left),
         .link_reset          (link_reset_left),
         .word_phase          (word_phase_left),
         .output_running      (output_running),
+        .match_data          (variant_b),
         .out_rank_valid      (out_rank_valid && out_complete),
         .out_label           (out_label),
         .out_cc              (out_cc),
@@ -670,7 +673,7 @@ module mtf_top #(
         .last_count          (spy_last_count)
     );
 
-    register_bus #(.VARIANT(VARIANT)) registers (
+    register_bus registers (
         .clk_ctrl                  (clk_ctrl),
         .ctrl_reset                (ctrl_reset),
         .clk_word_left             (clk_word_left),
@@ -694,6 +697,7 @@ module mtf_top #(
         .clock_relocks             (clock_relocks),
         .lock_retries              (lock_retries),
         .divider_retries           (divider_retries),
+        .variant_b                 (variant_b),
         .edge_left                 (edge_left),
         .edge_right                (edge_right),
         .eta_region                (eta_region),

@@ -53,11 +53,15 @@ module mtf_core #(
     output wire [5:0]    count_overflow,
     output wire [5:0]    count_station_error,
     output reg  [5:0]    count_label_error,
-    output wire          count_edge_late       // station link 2 only
+    output wire          count_edge_late,      // station link 2 only
+
+    output wire          variant_b             // constant, so both variants share one shell netlist
 );
 
     localparam NE = 2*W;               // entries per builder window
     localparam EW = 23;                // {valid, station[1:0], phi[11:0], bend[4:0], quality[2:0]}
+
+    assign variant_b = (VARIANT == "B");
 
     genvar k, s;
 

@@ -1,13 +1,12 @@
 // Boundary forwarder: cut-through copy of station frames near either sector edge to the neighbor transmitters.
-module boundary_forwarder #(
-    parameter W = 3
-) (
+module boundary_forwarder (
     input  wire          clk_word,          // clk_word_left
     input  wire          link_reset,
     input  wire [1:0]    word_phase,
     input  wire [3:0]    crossing_label,    // label of EMPTY and SEG1 frames received in this crossing, from word phase 0
     input  wire [7:0]    edge_left,
     input  wire [7:0]    edge_right,
+    input  wire          hold,              // set in B, where a frame sent one slot late still reaches the neighbor's window
 
     input  wire [47:0]   station_word,      // link k in [12k+11:12k], frame word 0 while word_phase is 1, unregistered
     input  wire [143:0]  station_frame,     // link k in [36k+35:36k], loaded at the end of word phase 1
@@ -34,9 +33,6 @@ module boundary_forwarder #(
     wire decide  = word_phase == 2'd1;
     wire compact = word_phase == 2'd2;
 
-    // A frame sent one slot late still reaches the neighbor's main window only when W is 3.
-    localparam HOLD = W >= 3;
-
     function [1:0] count3(input [2:0] bits);
         count3 = {1'b0, bits[0]} + {1'b0, bits[1]} + {1'b0, bits[2]};
     endfunction
@@ -55,7 +51,7 @@ module boundary_forwarder #(
         for (k = 0; k < 4; k = k + 1) begin : arrival
             wire [11:0] word0 = station_word[12*k +: 12];
             wire        first = word0[11:10] == 2'd1;
-            wire        later = word0[11:10] == 2'd2 && (HOLD || k == 1);
+            wire        later = word0[11:10] == 2'd2 && (hold || k == 1);
 
             assign arrival_segment[k] = station_aligned[k] && (first || later) && word0[9:8] == k;
             assign arrival_left[k]    = word0[7:0] < edge_left;
@@ -105,7 +101,7 @@ module boundary_forwarder #(
             reg  [3:0]  held_first;         // one-hot
             reg  [11:0] held_word0;
 
-            wire [3:0] held_now   = pending & own_slot & {4{HOLD}};
+            wire [3:0] held_now   = pending & own_slot & {4{hold}};
             wire [3:0] first_held = held_now[2] ? 4'b0100 : held_now[0] ? 4'b0001 : held_now[3] ? 4'b1000 : 4'b0000;
             wire [11:0] first_word;
 
@@ -146,7 +142,7 @@ module boundary_forwarder #(
             // The drops of a decision are counted in the cycle after it and added in the next.
             // Held frames that are not sent are dropped, and in variant A so are arrivals.
             wire [3:0] drop_now = (pending & ~(held_first & {4{held_sent}}))
-                                  | (HOLD ? 4'd0 : eligible & ~win_arrival);
+                                  | (hold ? 4'd0 : eligible & ~win_arrival);
 
             reg [15:0] delayed;
             reg [15:0] dropped;
@@ -198,7 +194,7 @@ module boundary_forwarder #(
                 if (link_reset)
                     pending <= 4'd0;
                 else if (compact)
-                    pending <= eligible_last & ~select_arrival & {4{HOLD}};
+                    pending <= eligible_last & ~select_arrival & {4{hold}};
 
             // OUTPUT
             // The transmitter takes each word on a falling edge, half a word after the rising

@@ -1,6 +1,5 @@
 // Sorter and match link transmitters: frame packing, CRC-8 and the serializers.
 module output_transmitter #(
-    parameter VARIANT     = "B",
     parameter SORTER_LINK = 1,              // drive sorter_tx_p
     parameter MATCH_LINK  = 1               // drive match_tx_p
 ) (
@@ -9,6 +8,7 @@ module output_transmitter #(
     input  wire         link_reset,
     input  wire [1:0]   word_phase,
     input  wire         output_running,     // any domain, synchronized here
+    input  wire         match_data,         // set in B, otherwise the match link sends idle frames
 
     // Rank part of the core record at P5 (clk_core, from tick 1 for two ticks)
     input  wire         out_rank_valid,
@@ -43,8 +43,6 @@ module output_transmitter #(
     output reg  [71:0]  spy_sorter_frame,
     output reg  [47:0]  spy_match_frame
 );
-
-    localparam MATCH_DATA = (VARIANT == "B");
 
     // CRC-8, x^8 + x^2 + x + 1, most significant bit first. The CRC is affine in the message,
     // so each CRC bit is the parity of a fixed set of message bits, inverted where the seed
@@ -211,7 +209,7 @@ module output_transmitter #(
     wire [11:0] fine_2 = {phi_fine7[20:14], eta_fine5[14:10]} & {12{present[2]}};
 
     wire [35:0] idle_fields  = flagged ? 36'h555AAA555 : 36'hAAA555AAA;
-    wire [35:0] match_fields = (MATCH_DATA && data_frame) ? {fine_0, fine_1, fine_2} : idle_fields;
+    wire [35:0] match_fields = (match_data && data_frame) ? {fine_0, fine_1, fine_2} : idle_fields;
 
     wire [2:0]  spare = flagged ? 3'b111 : (data_frame ? 3'b000 : 3'b101);
 

@@ -1,7 +1,5 @@
 // SPI register bus, register file, table staging and counters of the shell control.
-module register_bus #(
-    parameter VARIANT = "B"
-) (
+module register_bus (
     input  wire          clk_ctrl,
     input  wire          ctrl_reset,
     input  wire          clk_word_left,
@@ -31,6 +29,8 @@ module register_bus #(
     input  wire [15:0]   clock_relocks,
     input  wire [15:0]   lock_retries,
     input  wire [15:0]   divider_retries,
+
+    input  wire          variant_b,                // constant from the core, for the identification code
 
     // configuration, copied into the domain of its unit
     output reg  [7:0]    edge_left,                // clk_word_left
@@ -111,7 +111,7 @@ module register_bus #(
     localparam COMMAND_WRITE = 8'h02;
     localparam COMMAND_READ  = 8'h03;
 
-    localparam [7:0] VARIANT_CODE = (VARIANT == "A") ? 8'h0A : 8'h0B;
+    wire [7:0] variant_code = variant_b ? 8'h0B : 8'h0A;
 
     localparam DOMAIN_LEFT  = 3'b001;
     localparam DOMAIN_RIGHT = 3'b010;
@@ -329,7 +329,7 @@ module register_bus #(
     always @* begin
         read_mux = 32'd0;
         case (fetch_address)
-            ADDRESS_ID:              read_mux = {16'h4D54, 8'h01, VARIANT_CODE};
+            ADDRESS_ID:              read_mux = {16'h4D54, 8'h01, variant_code};
             ADDRESS_CONTROL:         read_mux = {27'd0, force_local_bit, reset_request_bits, 1'b0};
             ADDRESS_STATUS:          read_mux = {4'd0, sequencer_state, 5'd0, reset_held, 5'd0,
                                                  blocked, bus_error, refused, 1'b0, rank_pending,

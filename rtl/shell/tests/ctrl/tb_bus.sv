@@ -231,6 +231,7 @@ module tb_bus;
         .clock_relocks            (16'd4),
         .lock_retries             (16'd5),
         .divider_retries          (16'd6),
+        .variant_b                (1'b1),
         .edge_left                (edge_left),
         .edge_right               (edge_right),
         .eta_region               (eta_region),

@@ -67,9 +67,9 @@ module tb_chain #(
     wire [3:0]  send_label;
     wire [2:0]  tx_left, tx_right;
 
-    boundary_forwarder #(.W(W)) forwarder (
+    boundary_forwarder forwarder (
         .clk_word (clk_word_left), .link_reset (link_reset_left), .word_phase (word_phase_left),
-        .crossing_label (crossing_label), .edge_left (8'h10), .edge_right (8'hF0),
+        .crossing_label (crossing_label), .edge_left (8'h10), .edge_right (8'hF0), .hold (W >= 3),
         .station_word (station_word), .station_frame (station_frame), .station_aligned (station_aligned),
         .left_send (left_send), .left_word (left_word), .right_send (right_send), .right_word (right_word),
         .send_label (send_label),

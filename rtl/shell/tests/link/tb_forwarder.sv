@@ -80,13 +80,14 @@ module tb_forwarder #(
     wire [3:0]  send_label;
     wire [15:0] left_delayed, left_dropped, right_delayed, right_dropped;
 
-    boundary_forwarder #(.W(W)) dut (
+    boundary_forwarder dut (
         .clk_word               (clk_word_left),
         .link_reset             (link_reset_left),
         .word_phase             (word_phase_left),
         .crossing_label         (crossing_label),
         .edge_left              (edge_left),
         .edge_right             (edge_right),
+        .hold                   (W >= 3),
         .station_word           (station_word),
         .station_frame          (station_frame),
         .station_aligned        (station_aligned),

@@ -142,7 +142,7 @@ tx-netlist: tb_output_transmitter.v tb_clocks.vh tx_reference.py $(SHELL_RTL) $(
 	mkdir -p $(RUN)/netlist_$(VARIANT)
 	python3 tx_reference.py --seed $(SEED) --variant $(VARIANT) --out $(RUN)/netlist_$(VARIANT)/tx
 	TMPDIR=/tmp yosys -q -p "read_verilog ../../output_transmitter.v ../../lvds_tx_pair.v; \
-	    chparam -set VARIANT \"$(VARIANT)\" output_transmitter; synth_ecp5 -top output_transmitter -nowidelut; \
+	    synth_ecp5 -top output_transmitter -nowidelut; \
 	    write_verilog -noattr $(RUN)/netlist_$(VARIANT)/transmitter_netlist.v"
 	iverilog $(MODEL_FLAGS) -DNO_INCLUDES -DNETLIST -I . -I $(RUN)/netlist_$(VARIANT) \
 	    -P tb_output_transmitter.VARIANT='"$(VARIANT)"' -P tb_output_transmitter.SERIALIZER_DELAY=$(DELAY) \
@@ -163,15 +163,12 @@ timing-aim:
 unit-timing: ../../output_transmitter.v ../../sram_port.v timing_stubs.v
 	mkdir -p $(BUILD)/timing
 	echo 'ctx.addClock("clk_word", $(MHZ))' > $(BUILD)/timing/clock_$(NAME).py
-	for variant in A B; do \
-	    TMPDIR=/tmp yosys -q -p "read_verilog ../../output_transmitter.v timing_stubs.v; \
-	        chparam -set VARIANT \"$$variant\" output_transmitter; \
-	        synth_ecp5 -top output_transmitter -nowidelut -json $(BUILD)/timing/transmitter_$$variant.json" || exit 1; \
-	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-	        --json $(BUILD)/timing/transmitter_$$variant.json --pre-pack $(BUILD)/timing/clock_$(NAME).py \
-	        --log $(BUILD)/timing/transmitter_$${variant}_$(NAME).log --quiet || exit 1; \
-	    grep 'Max frequency' $(BUILD)/timing/transmitter_$${variant}_$(NAME).log | tail -1; \
-	done
+	TMPDIR=/tmp yosys -q -p "read_verilog ../../output_transmitter.v timing_stubs.v; \
+	    synth_ecp5 -top output_transmitter -nowidelut -json $(BUILD)/timing/transmitter.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	    --json $(BUILD)/timing/transmitter.json --pre-pack $(BUILD)/timing/clock_$(NAME).py \
+	    --log $(BUILD)/timing/transmitter_$(NAME).log --quiet
+	grep 'Max frequency' $(BUILD)/timing/transmitter_$(NAME).log | tail -1
 	for role in A B; do \
 	    TMPDIR=/tmp yosys -q -p "read_verilog ../../sram_port.v timing_stubs.v; \
 	        chparam -set ROLE \"$$role\" sram_port; \
@@ -195,16 +192,14 @@ seeds: ../../output_transmitter.v ../../sram_port.v timing_stubs.v timing_rank_p
 	echo 'ctx.addClock("clk_word", $(SEED_MHZ))' > $(SEED_RUNS)/clock.py
 	TMPDIR=/tmp yosys -q -p "read_verilog ../../output_transmitter.v ../../sram_port.v timing_stubs.v timing_rank_path.v; \
 	    synth_ecp5 -top timing_rank_path -nowidelut -json $(SEED_RUNS)/rank_path.json"
-	for variant in A B; do \
-	    TMPDIR=/tmp yosys -q -p "read_verilog ../../output_transmitter.v timing_stubs.v; \
-	        chparam -set VARIANT \"$$variant\" -set SORTER_LINK 0 output_transmitter; \
-	        synth_ecp5 -top output_transmitter -nowidelut -json $(SEED_RUNS)/match_$$variant.json" || exit 1; \
-	done
+	TMPDIR=/tmp yosys -q -p "read_verilog ../../output_transmitter.v timing_stubs.v; \
+	    chparam -set SORTER_LINK 0 output_transmitter; \
+	    synth_ecp5 -top output_transmitter -nowidelut -json $(SEED_RUNS)/match.json"
 	for role in A B; do \
 	    TMPDIR=/tmp yosys -q -p "read_verilog ../../sram_port.v timing_stubs.v; chparam -set ROLE \"$$role\" sram_port; \
 	        synth_ecp5 -top sram_port -nowidelut -json $(SEED_RUNS)/sram_port_$$role.json" || exit 1; \
 	done
-	for unit in rank_path match_A match_B sram_port_A sram_port_B; do for seed in 1 2 3; do echo $$unit $$seed; done; done | \
+	for unit in rank_path match sram_port_A sram_port_B; do for seed in 1 2 3; do echo $$unit $$seed; done; done | \
 	    xargs -P $(SEED_JOBS) -n 2 sh -c 'nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --timing-allow-fail \
 	        --seed $$1 --json $(SEED_RUNS)/$$0.json --pre-pack $(SEED_RUNS)/clock.py \
 	        --log $(SEED_RUNS)/$$0_s$$1.log --quiet'

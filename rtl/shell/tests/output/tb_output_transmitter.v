@@ -81,17 +81,13 @@ module tb_output_transmitter;
     wire [71:0] spy_sorter_frame;
     wire [47:0] spy_match_frame;
 
-    // A synthesized netlist has the variant fixed and no parameter.
-`ifdef NETLIST
     output_transmitter transmitter (
-`else
-    output_transmitter #(.VARIANT(VARIANT)) transmitter (
-`endif
         .clk_word           (clk_word),
         .clk_edge           (clk_edge),
         .link_reset         (link_reset),
         .word_phase         (word_phase),
         .output_running     (output_running),
+        .match_data         (VARIANT == "B"),
         .out_rank_valid     (out_rank_valid),
         .out_label          (out_label),
         .out_cc             (out_cc),

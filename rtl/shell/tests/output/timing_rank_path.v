@@ -1,7 +1,5 @@
 // Sorter transmitter with both SRAM ports, for timing the rank path out of context.
-module timing_rank_path #(
-    parameter VARIANT = "B"
-) (
+module timing_rank_path (
     input  wire         clk_word,
     input  wire         clk_edge,
     input  wire         link_reset,
@@ -38,9 +36,9 @@ module timing_rank_path #(
     wire [21:0] write_slot_address;
     wire [17:0] write_slot_data;
 
-    output_transmitter #(.VARIANT(VARIANT), .SORTER_LINK(1), .MATCH_LINK(0)) transmitter (
+    output_transmitter #(.SORTER_LINK(1), .MATCH_LINK(0)) transmitter (
         .clk_word (clk_word), .clk_edge (clk_edge), .link_reset (link_reset), .word_phase (word_phase),
-        .output_running (output_running), .out_rank_valid (out_rank_valid), .out_label (out_label),
+        .output_running (output_running), .match_data (1'b0), .out_rank_valid (out_rank_valid), .out_label (out_label),
         .out_cc (out_cc), .out_error (out_error), .cand_valid (cand_valid), .sign (sign),
         .out_fit_valid (out_fit_valid), .phi5 (phi5), .eta5 (eta5), .phi_fine7 (phi_fine7),
         .eta_fine5 (eta_fine5),
