@@ -231,6 +231,7 @@ module tb_clocks;
         .clock_relocks            (clock_relocks),
         .lock_retries             (lock_retries),
         .divider_retries          (divider_retries),
+        .variant_b                (1'b1),
         .edge_left                (),
         .edge_right               (),
         .eta_region               (),
