@@ -25,20 +25,23 @@ chparam -set VARIANT "\"$variant\"" mtf_top
 foreach {name value} $::env(TOP_PARAMS) {
     chparam -set $name $value mtf_top
 }
+
+# The core instance drops its VARIANT before elaboration, so the black box is derived
+# alike for A and B. Deriving it with its own window size shifts yosys's internal
+# numbering and changes how unrelated units are mapped.
+setparam -unset VARIANT t:mtf_core
 hierarchy -top mtf_top
 select -assert-count 1 t:mtf_core
 
 # SYNTHESIS
 # Same carry mapping as flow/synth.tcl. Each unit is mapped on its own and flattened
 # afterwards, because a flat mapping renames about a quarter of the receivers' cells
-# when only the forwarder's window or the variant code changes.
+# when one small unit changes.
 synth_ecp5 -top mtf_top -nowidelut -nodsp -noflatten -run :map_gates
 techmap -map flow/ccu2c_alu.v
 synth_ecp5 -top mtf_top -nowidelut -nodsp -noflatten -run map_gates:
 flatten
 opt_clean
 
-# The core netlist has no parameters, so the instance drops its own before the join.
-setparam -unset VARIANT t:mtf_core
 tee -o $::env(SYNTH_STAT) stat
 write_json $::env(SYNTH_JSON)
