@@ -1315,10 +1315,18 @@ nextpnr makes are shared with the core and stay free.
 every recorded cell with the record and fails on any move. It also counts the
 recorded cells that the variant lacks, the shell cells that the record lacks and
 the recorded cells that changed in the variant and were therefore placed free.
-The register bus, the boundary forwarder and the output transmitter take the
-variant as a parameter, so their netlists differ between A and B and most of
-their cells are placed free in A. ``flow/test_shell_lock.sh`` runs the
-whole flow on a stand-in top in CI and must see a planted move fail.
+
+No shell unit takes the variant as a parameter. The core drives a constant
+output ``variant_b``, from which the register bus forms the identification
+code, the boundary forwarder enables its held frames and the output
+transmitter sends match data. The shell netlist is therefore the same for A
+and B, and ``make -f flow/flow.mk shell-compare`` fails on any cell, parameter
+or connection that differs between the two. The shell synthesis removes the
+variant from the core instance before the hierarchy is elaborated, because
+yosys numbers its internal names differently for each variant's core and then
+maps some shell units differently. ``flow/test_shell_lock.sh`` runs the whole
+flow on a stand-in top in CI and must see a planted move and planted netlist
+differences fail.
 
 Figures that disagree
 =====================
