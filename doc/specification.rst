@@ -692,13 +692,13 @@ products inside the multipliers at P5 and its results at P6.
 ========================  ===========  ===========  ==================
 Resource                  Variant A    Variant B    Core region
 ========================  ===========  ===========  ==================
-MULT18X18D in fits        80           120          about 138
-block RAM in fits         32           48           about 140
+MULT18X18D in fits        80           120          150
+block RAM in fits         32           48           153
 block RAM, road tables    22           33
 ========================  ===========  ===========  ==================
 
-The core region (columns 10 to 116, rows 6 to 79) holds the three multiplier
-rows, so B leaves about 18 multiplier sites free. The block RAM of the spy
+The core region (columns 6 to 120, rows 4 to 81) holds the three multiplier
+rows, so B leaves 30 multiplier sites free. The block RAM of the spy
 buffer lies in the bottom strip, outside the region.
 
 Held picks
@@ -1275,9 +1275,13 @@ second chip-enable pins.
 Floorplan
 =========
 
-The core is placed inside one rectangle, columns 10 to 116 and rows 6 to 79 of
+The core is placed inside one rectangle, columns 6 to 120 and rows 4 to 81 of
 the device grid, and the shell in the ring of tiles around it
-(``flow/lock_regions.csv``). The shell is placed once, with the core of variant
+(``flow/lock_regions.csv``). The plan's rectangle, columns 10 to 116 and rows 6
+to 79, holds 58,208 LUT sites. B's core now takes 49,604 of them (85 %), and the
+static placer did not converge there, so the rectangle was widened to 66,240
+LUT sites (75 %). The ring keeps 17,400 LUT sites and 55 block RAMs for the
+shell, which uses 9,928 and 47. The shell is placed once, with the core of variant
 B, and every build of either variant keeps each shell cell on that site.
 
 The shell is synthesized as its own netlist, ``mtf_top`` with ``mtf_core`` as a
