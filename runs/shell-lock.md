@@ -1,216 +1,237 @@
 # Shell lock
 
-The shell is now synthesized on its own, placed once with the core of variant
-B, and held at those sites when either variant is built. This record shows the
-flow on the current design: B placed with the shell in the ring around the core
-rectangle, the lock written back, and A placed and routed on the locked shell.
+The shell is synthesized as its own netlist (`mtf_top` with `mtf_core` as a
+black box), placed once with the core of variant B, and held at those sites
+when either variant is built. No shell unit takes the variant as a parameter
+any more. The core drives a constant output `variant_b`, and the shell netlist
+of A is the shell netlist of B, cell for cell. This record shows the flow on
+the merged design: B placed, the lock written back, and A and B placed and
+routed on the locked shell side by side.
 
 ## Commands
 
-Yosys 0.69 and nextpnr-ecp5 0.11.1, static placer, seed 1. B was synthesized
-and placed with the flow of commit a21b725, the record and the locked builds
-were made with the flow of commit 11461b1, and the checks below are those of
-commit 89cc27b, all on the RTL of c70217d.
+Yosys 0.69, nextpnr-ecp5 0.11.1, static placer, router1, seed 1. The RTL is
+that of commit 3f8bff0, the flow that of cd0845c. The build folder was given
+as `LOCK_BUILD`.
 
 ```
-make -f flow/flow.mk shell-place                      # B: shell and core synthesis, join, placement, record
-make -f flow/flow.mk place-locked VARIANT=A           # A on the locked shell, placed
-make -f flow/flow.mk pnr-locked VARIANT=A             # the same, routed (not finished)
-make -f flow/flow.mk place-locked VARIANT=B           # B on the locked shell, placed
+make -f flow/flow.mk shell-place                       # A and B split synthesis, B placement, lock record
+make -f flow/flow.mk shell-compare                     # A and B shell netlists
+make -f flow/flow.mk pnr-locked VARIANT=A              # A and B routed on the lock, side by side
+make -f flow/flow.mk pnr-locked VARIANT=B
+make -f flow/flow.mk place-locked VARIANT=A            # the same placements, written without routing
+make -f flow/flow.mk place-locked VARIANT=B
 make -f flow/flow.mk shell-lock-check VARIANT=A LOCK_STAGE=placed
 make -f flow/flow.mk shell-lock-check VARIANT=B LOCK_STAGE=placed
 python3 tools/placement_png.py build/lock/A/locked_placed.json -o runs/placement-A-locked.png
+python3 tools/placement_png.py build/lock/B/locked_placed.json -o runs/placement-B-locked.png
 ```
 
-The B placement was made before the carry feed binding was added to
-`flow/shell_lock_place.py`. That change only acts when a lock record is given,
-so the B placement's key was rewritten rather than the placement repeated.
+## One shell netlist
 
-## Synthesis and join
+Three shell units took the variant as a parameter. Each now takes it from the
+core's `variant_b` output:
 
-The shell netlist is `mtf_top` with `mtf_core` as a black box. Each shell unit
-is mapped on its own and then flattened (`synth_ecp5 -noflatten`, then
-`flatten`), because a flat mapping renamed cells far from any change:
+| Unit | What depends on the variant | Input |
+|---|---|---|
+| `register_bus` | identification code, 0x0A or 0x0B | `variant_b` |
+| `boundary_forwarder` | held frames and late SEG2 arrivals (window 3 only) | `hold` |
+| `output_transmitter` | match link data, idle frames in A | `match_data` |
 
-| Shell synthesis | A cells | A cells whose name B lacks | Where |
-|---|---:|---:|---|
-| flat | 23,759 | 6,549 (27.6 %) | every unit, receivers included |
-| one unit at a time | 24,683 | 2,405 (9.7 %) | register bus, forwarder, output transmitter |
+The logic of B is now kept in A's shell as well, where the core ties it off
+through the constant. Against the shells of main (cb9c0d7), synthesized with
+the same script:
 
-The three units that remain take `VARIANT` as a parameter (the register bus
-for its identification code, the forwarder for its window `W`, the output
-transmitter for the match link), so their netlists really differ.
+| Shell netlist | LUT4 | TRELLIS_FF | CCU2C | DP16KD |
+|---|---:|---:|---:|---:|
+| A, main | 7,126 | 6,291 | 1,052 | 47 |
+| B, main | 7,498 | 6,496 | 1,057 | 47 |
+| A and B, this design | 7,513 | 6,496 | 1,057 | 47 |
 
-Mapping unit by unit and joining the core as a separate netlist loses the
-optimization across the boundaries. For A, against the flat synthesis of the
-same commit:
+A's shell grows by 387 LUTs and 205 flip-flops, B's by 15 LUTs.
 
-| A | flat (`make -f flow/flow.mk synth`) | shell + core joined | change |
-|---|---:|---:|---:|
-| LUT4 | 24,081 | 24,782 | +701 |
-| CCU2C | 5,813 | 5,822 | +9 |
-| TRELLIS_FF | 15,947 | 16,311 | +364 |
-| LUT sites (LUT4 + 2 per CCU2C + 4 per DPR16X4) | 36,771 | 37,490 | +2.0 % |
-| DP16KD, MULT18X18D, DCCA | 58, 30, 8 | 58, 30, 8 | 0 |
+`flow/shell_lock.py compare` reads both shell netlists and compares every
+cell's type, parameters and connections, a connection as the set of cell pins
+and top-level port bits on its net. On the two shells of main it reports 7,217
+differences. On this design it first reported 1,044, all in cells of the
+receivers and other units that no longer depend on the variant. The shell
+synthesis elaborated the core's black box with each variant's window, which
+shifted yosys's internal numbering and changed the mapping of unrelated units.
+`flow/synth_shell.tcl` now removes `VARIANT` from the core instance before the
+hierarchy is elaborated, and the two logs differ only in the parameter line
+and run times:
 
-`flow/join_netlists.py` joins the netlists, because both carry their own
-copies of the cell library's black boxes and yosys will not read them into one
-design. On the B netlists before the carry clean-up (which yosys cannot read
-back) the join was compared with a yosys `flatten` of the same two parts: all
-189,100 nets hold the same cell pins.
+```
+shell netlists equal: 15231 cells, 19228 nets, 30 top-level ports
+```
+
+`shell-lock-check` runs `shell-compare` first. The CI test on the stand-in top
+sees the compare fail on the stand-in's two variants, whose coder differs, on a
+copy with one LUT function inverted and on a copy with two LUT inputs swapped.
 
 ## B placement
 
-`flow/lock_regions.csv` holds the core rectangle of the plan (X 10-116,
-Y 6-79) and one shell region made of the four strips around it. The shell of
-the current RTL is larger than the plan's strips were sized for, so it is one
-region rather than one per side.
+B's core now takes 49,604 LUT sites, 85 % of the plan's core rectangle (X
+10-116, Y 6-79). The static placer did not converge there: its LUT overlap
+fell to 25.7 % and then rose to 31.3 % over the next 1,700 iterations, where it
+must fall below 10 % to legalize. We stopped that run after 36 minutes and
+widened the rectangle in `flow/lock_regions.csv`:
 
-| Region | LUT sites used | FF sites used | DP16KD | MULT18X18D |
+| Region | LUT sites used | FF | DP16KD | MULT18X18D |
 |---|---:|---:|---:|---:|
-| core | 45,365 of 58,208 (77.9 %) | 11,402 | 33 of 141 | 30 of 138 |
-| shell | 17,006 of 25,432 (66.9 %) | 9,735 | 36 of 67 | |
+| core, X 10-116, Y 6-79 (plan) | 49,604 of 58,208 (85.2 %) | 11,373 | 81 of 141 | 120 of 138 |
+| core, X 6-120, Y 4-81 | 49,604 of 66,240 (74.9 %) | 11,373 | 81 of 153 | 120 of 150 |
+| shell ring, X 6-120, Y 4-81 around | 9,928 of 17,400 (57.1 %) | 6,402 | 47 of 55 | |
 
-Placement took 1,442 s of annealing. Its estimates (no routing):
+The bottom strip keeps block RAM row 82 for the spy buffer. B then legalized
+and took 1,377 s of annealing, 35 minutes for the whole target. Its estimates:
 
 ```
-Info: Max frequency for clock      '$glbnet$clk_word_right': 99.45 MHz (FAIL at 120.02 MHz)
-Info: Max frequency for clock       '$glbnet$clk_word_left': 46.15 MHz (FAIL at 120.02 MHz)
-Info: Max frequency for clock            '$glbnet$clk_core': 45.39 MHz (FAIL at 80.00 MHz)
-Info: Max frequency for clock            '$glbnet$clk_ctrl': 52.88 MHz (PASS at 50.00 MHz)
+Info: Max frequency for clock      '$glbnet$clk_word_right': 41.94 MHz (FAIL at 120.02 MHz)
+Info: Max frequency for clock       '$glbnet$clk_word_left': 45.11 MHz (FAIL at 120.02 MHz)
+Info: Max frequency for clock            '$glbnet$clk_core': 56.12 MHz (FAIL at 80.00 MHz)
+Info: Max frequency for clock            '$glbnet$clk_ctrl': 69.31 MHz (PASS at 50.00 MHz)
 ```
 
 ## Lock record
 
-`flow/shell_lock.py record` keeps the site of every placed shell cell, 27,063
-in all, and how it is held. The two constant drivers that nextpnr makes are
-shared with the core and left free.
+`flow/shell_lock.py record` keeps 16,663 placed shell cells. The two constant
+drivers are shared with the core and left out.
 
 | Placed cells | Count | Held by |
 |---|---:|---|
-| TRELLIS_COMB from LUT4 | 12,795 | `BEL` attribute |
-| TRELLIS_FF | 9,735 | `BEL` attribute |
-| DP16KD | 36 | `BEL` attribute |
+| TRELLIS_COMB from LUT4 | 7,513 | `BEL` attribute |
+| TRELLIS_FF | 6,402 | `BEL` attribute |
+| DP16KD | 47 | `BEL` attribute |
 | EHXPLLL, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS | 2, 2, 2, 1 | `BEL` attribute |
-| TRELLIS_COMB from CCU2C and DPR16X4, 274 carry feeds | 4,210 | `SHELL_LOCK` attribute or the record, bound by `flow/shell_lock_place.py` |
+| TRELLIS_COMB from CCU2C, DPR16X4 and carry feeds | 2,414 | `SHELL_LOCK` attribute, bound by `flow/shell_lock_place.py` |
 | TRELLIS_RAMW | 6 | as above |
 | TRELLIS_IO, IOLOGIC, SIOLOGIC | 137, 68, 62 | the LPF |
 | DCCA, TRELLIS_ECLKBUF | 4, 3 | not held, compared only |
 
-Another 162 netlist cells (IDDRX2F, ODDRX2F, ODDRX1F, DELAYF and 108 I/O
-register flip-flops) are merged into the I/O logic by the packer and are held
+Another 162 netlist cells (DELAYF, IDDRX1F, IDDRX2F, ODDRX1F, ODDRX2F and 94
+I/O register flip-flops) are merged into the I/O logic by the packer and held
 by the pins.
 
-How nextpnr treats the attribute, as found on the stand-in top and here:
+## A and B on the locked shell
 
-* A `BEL` attribute on a LUT4, TRELLIS_FF, DP16KD or clock cell is bound by
-  the static placer before placement (strength USER), and the cell does not
-  move unless it is the child of a cluster whose root is free.
-* A `BEL` attribute on a CCU2C stops the placer on an assertion
-  (`checkBelAvail`), because the packer copies the attribute onto both
-  TRELLIS_COMB halves. The same holds for the pieces of a DPR16X4, and the
-  packer does not copy it onto the RAMW pieces at all. These cells carry one
-  site per piece in `SHELL_LOCK`.
-* When the root of a cluster is bound and a child is not, the static placer
-  never places the child. nextpnr then stops at the global routing
-  (`bel != BelId()`), which the first locked A run did.
-* The packer pairs a LUT with the first of its flip-flops on `DI` that it
-  meets, and that order changes with the core. A locked flip-flop paired with
-  another LUT than the one beside it cannot be routed (seen on the stand-in
-  top: "Failed to find a route for arc 11"). On the joined netlist, every
-  flip-flop next to a held cell therefore takes the `M` input unless the
-  record has it paired with the LUT beside it (3,981 flip-flops in A).
-* nextpnr numbers its carry feed cells over the whole design
-  (`$nextpnr_CCU2C_7`), so the record keys the 274 shell feed cells by the
-  chain cell that they feed, and they are bound only with their chain.
-* A cell is written back only where its type, its parameters and the cells
-  driving its inputs match the record, and a carry chain only as a whole.
-  Comparing net names instead left receiver flip-flops free, because a net
-  alias chosen from a consumer unit changed.
+The write-back gives the same result in both variants: 13,969 cells with a
+`BEL` attribute, 1,063 with `SHELL_LOCK`, 36 held by the pins and 162 merged
+into the I/O logic. No shell cell is left free, and on each joined netlist
+3,836 flip-flops next to held cells take their data on `M`.
 
-## B on the locked shell
+`make -f flow/flow.mk shell-lock-check LOCK_STAGE=placed` gives the same
+table for A and B (exit 0 for both):
 
-`make -f flow/flow.mk place-locked VARIANT=B` (452.9 s of annealing) and the
-check:
+| Placed type | recorded | held | moved | changed | absent | not in the record |
+|---|---:|---:|---:|---:|---:|---:|
+| TRELLIS_COMB | 9,927 | 9,927 | 0 | 0 | 0 | 0 |
+| TRELLIS_FF | 6,402 | 6,402 | 0 | 0 | 0 | 0 |
+| DP16KD | 47 | 47 | 0 | 0 | 0 | 0 |
+| TRELLIS_RAMW | 6 | 6 | 0 | 0 | 0 | 0 |
+| TRELLIS_IO, IOLOGIC, SIOLOGIC | 267 | 267 | 0 | 0 | 0 | 0 |
+| EHXPLLL, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS | 7 | 7 | 0 | 0 | 0 | 0 |
+| DCCA, TRELLIS_ECLKBUF | 7 | 7 | 0 | 0 | 0 | 0 |
 
 ```
-0 shell cells moved, 27063 held, 0 recorded cells absent, 0 shell cells not in the record
+0 shell cells moved, 16663 held, 0 recorded cells absent, 0 shell cells not in the record
 0 recorded cells changed in this variant and were placed free
 2 recorded flip-flops take their data on the other input (DI or M)
 ```
 
-Every recorded cell of every kind stayed on its site, the global buffers
-(DCCA) and edge clock buffers included, which nextpnr places itself.
+Without `--shell` the check compares every recorded cell and passes on both as
+well. Against the last record, where A's shell still depended on the variant:
 
-## A on the locked shell
+| A on the locked shell | last record (RTL c70217d) | this design |
+|---|---:|---:|
+| shell cells differing from B's shell | 5,004 changed, 2,683 absent, 2,556 new | 0 |
+| recorded cells held | 19,376 of 27,063 | 16,663 of 16,663 |
+| recorded cells moved | 0 | 0 |
 
-The write-back into A's shell netlist (24,682 cells) gave 15,382 cells a `BEL`
-attribute and 1,749 a `SHELL_LOCK` attribute. The rest of A's shell is placed
-free in the shell region:
+The routed runs place with the same key and seed, and their placement checksums
+match those of the placed runs (A 0x7f5dd0ae, B 0x3e295cb1).
 
-| A shell cells left free | LUT4 | TRELLIS_FF | CCU2C | other |
-|---|---:|---:|---:|---|
-| not in the record (new names) | 2,282 | 4 | 119 | |
-| in the record, but driven by other cells in A | 2,047 | 2,746 | 58 | 1 DP16KD, 6 DPR16X4 |
-| in a carry chain that differs from the record | | | 17 | |
+| Locked placement | A | B |
+|---|---:|---:|
+| annealing | 251 s | 714 s |
+| LUT sites (TRELLIS_COMB) | 32,969 (39 %) | 59,534 (71 %) |
+| TRELLIS_FF | 12,961 | 17,775 |
+| DP16KD, MULT18X18D | 101, 80 | 128, 120 |
+| `clk_word_right` estimate | 41.94 MHz | 41.94 MHz |
+| `clk_word_left` estimate | 45.11 MHz | 45.11 MHz |
+| `clk_core` estimate | 71.23 MHz | 54.05 MHz |
+| `clk_ctrl` estimate | 69.31 MHz | 69.31 MHz |
 
-Nearly all of them are in the three units that take the variant: the register
-bus, the forwarder and the output transmitter. On the joined netlist 3,981
-flip-flops were moved from `DI` to `M`.
-
-The check on A's placement (`make -f flow/flow.mk shell-lock-check VARIANT=A
-LOCK_STAGE=placed`, exit 0):
-
-| Placed type | recorded | held | moved | changed | absent | not in the record |
-|---|---:|---:|---:|---:|---:|---:|
-| TRELLIS_COMB | 17,005 | 12,103 | 0 | 2,251 | 2,651 | 2,552 |
-| TRELLIS_FF | 9,735 | 6,957 | 0 | 2,746 | 32 | 4 |
-| DP16KD | 36 | 35 | 0 | 1 | 0 | 0 |
-| TRELLIS_RAMW | 6 | 0 | 0 | 6 | 0 | 0 |
-| TRELLIS_IO, IOLOGIC, SIOLOGIC | 267 | 267 | 0 | 0 | 0 | 0 |
-| EHXPLLL, CLKDIVF, ECLKSYNCB, ECLKBRIDGECS | 7 | 7 | 0 | 0 | 0 | 0 |
-| DCCA | 4 | 4 | 0 | 0 | 0 | 0 |
-| TRELLIS_ECLKBUF | 3 | 3 | 0 | 0 | 0 | 0 |
-
-```
-0 shell cells moved, 19376 held, 2683 recorded cells absent, 2556 shell cells not in the record
-5004 recorded cells changed in this variant and were placed free
-149 recorded flip-flops take their data on the other input (DI or M)
-```
-
-Every cell that the write-back held stayed on its site, the global and edge
-clock buffers included. The first version of the check compared the cells of
-the 17 released carry chains as well and reported 44 moves; it now counts
-every cell that the write-back leaves free as changed. Without `--shell` the
-check compares every recorded cell and fails on A, as it should, since the
-three units differ.
-
-A's placement (149.9 s of annealing) uses 38,356 of 83,640 LUT sites (45.9 %),
-16,203 flip-flops, 58 DP16KD and 30 MULT18X18D. Its estimates:
-
-```
-Info: Max frequency for clock      '$glbnet$clk_word_right': 99.45 MHz (FAIL at 120.02 MHz)
-Info: Max frequency for clock       '$glbnet$clk_word_left': 44.98 MHz (FAIL at 120.02 MHz)
-Info: Max frequency for clock            '$glbnet$clk_core': 57.71 MHz (FAIL at 80.00 MHz)
-Info: Max frequency for clock            '$glbnet$clk_ctrl': 55.05 MHz (PASS at 50.00 MHz)
-```
-
-The route (`make -f flow/flow.mk pnr-locked VARIANT=A`, router1, same
-placement) was stopped with 14,676 of 150,025 arcs left after 2,356 s, clearing
-fewer than ten arcs a second, so there are no routed figures and the check was
-run on the placement. The global routing, where the first locked run stopped
-on an unplaced cell, passed.
+The word and control clock figures are the same in both variants and in B's
+free placement, because their critical paths lie in the held shell.
 
 ![A placed on the locked shell](placement-A-locked.png)
 
+![B placed on the locked shell](placement-B-locked.png)
+
+## Routing
+
+Both locked builds were routed side by side with router1 (`pnr-locked`), one
+run each, on the placements above. Neither finished in the time of this run,
+and both were stopped:
+
+| Routed build | arcs | route time when stopped | arcs left in the queue | rate over the last run minutes |
+|---|---:|---:|---:|---:|
+| A | 129,489 | 2,659 s | 86,703 | 11 arcs/s |
+| B | 223,566 | 1,861 s | 194,059 | 11 arcs/s |
+
+There are therefore no routed "Max frequency" figures for either variant. The
+global routing passed in both.
+
+## Tests on this design
+
+| Test | Command | Result |
+|---|---|---|
+| lint | `make lint` | no fatal messages, A and B |
+| top level | `make -C tb ci VARIANT=A JOBS=2` | 6 passed, `b_two_station_mix` not applicable, 35 min |
+| top level | `make -C tb ci VARIANT=B JOBS=2` | 7 passed, 34 min |
+| shell control | `rtl/shell/tests/ctrl/run.sh` | 26 cases passed, planted faults included |
+| output | `make -C rtl/shell/tests/output test netlist` | transmitter A and B with both model sets, SRAM port, synthesized transmitter A and B |
+| link, forwarder and chain | the `forwarder_*` entries of `TESTS` and the forwarder and chain entries of `PLANTS` | see below |
+| link, model comparison | `make -C rtl/shell/tests/link xcheck` | 62 comparisons and planted faults as expected |
+| lock flow | `make -f flow/flow.mk shell-lock-test` | 17 checks, 0 misses |
+| link unit timing, seed 1 | `timing.sh` on the forwarder and the forward, station and edge paths | forwarder 241.25 MHz, forward path 223.51 MHz, station path 165.51 MHz against 160 MHz |
+| output unit timing | `make -C rtl/shell/tests/output unit-timing MHZ=120 NAME=word` | transmitter 188.25 MHz, SRAM ports 252.02 and 303.95 MHz against 120 MHz |
+
+The forwarder runs `forwarder_directed_a`, `_b`, `forwarder_random_a`, `_b`
+and `forwarder_busy_a`, `_b` fail, each on one error only:
+
+```
+SERIAL lag 3 and 3 crossings from the send slot to tick 1 at the neighbor core
+ERROR serial lag, want 4 crossings: a frame received in slot r reaches the neighbor in slot r+3
+```
+
+The planted lag limit of the chain (`+max_lag_ps=66000`) now passes where it
+must fail, because the forwarded first bit comes at 58,633 ps. The same runs
+built from main (cb9c0d7) fail in the same way. They follow from the neighbor
+transmitter without its falling-edge launch (b09189d), which the link
+testbenches' clock wiring did not yet match, and main has since corrected that
+wiring (891bb92, not merged here). `forwarder_long_cable`, `forwarder_lag` and
+the other eight planted forwarder and chain faults pass or are caught as
+expected.
+
+The forwarder now times with `hold` as a free input rather than a constant.
+The edge path unit (`timing_station_edges`) reaches 118.96 MHz against its
+160 MHz aim, and 112.74 MHz when built from main, so that miss is not new.
+
 ## What was not done
 
-* A's route did not finish in the time of this run (see above).
-* B was placed on the locked shell but not routed. Routing B takes about four
-  hours with router1.
-* The timing of these placements is not a result: the current shell is spread
-  around the whole ring, and the left word clock is set by paths that cross
-  the device. The pin regrouping and the smaller receivers are expected to
-  change this, and the lock is to be made again on that design.
+* Neither route finished in the time of this run (see Routing), so there are
+  no routed clock figures and the lock was checked on the placements only.
+* The word clock estimates are far below 120 MHz in both variants. The right
+  word clock fell from 99.45 MHz in the last record to 41.94 MHz, probably
+  because the right strip of the ring narrowed from eight columns to four when
+  the core rectangle was widened. We did not trace which paths set it.
+* The link receiver runs, the timing scripts of the ctrl, link and output
+  folders, the output folder's `test-bad` and `seeds` targets and the lint of
+  the testbenches were not run. `b_two_station_mix` does not apply to A.
+* Main has moved on since the merge (receive window and label learning, and a
+  link testbench correction for the serial lag above). This record is on the
+  design as merged, and the lock is to be made again after the next merge.
 * The lock record and the locked netlists are build products and are not
   committed.
