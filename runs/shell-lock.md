@@ -192,11 +192,13 @@ global routing passed in both.
 | top level | `make -C tb ci VARIANT=B JOBS=2` | 7 passed, 34 min |
 | shell control | `rtl/shell/tests/ctrl/run.sh` | 26 cases passed, planted faults included |
 | output | `make -C rtl/shell/tests/output test netlist` | transmitter A and B with both model sets, SRAM port, synthesized transmitter A and B |
+| output, planted faults | `make -C rtl/shell/tests/output test-bad` | every planted fault rejected |
 | link, forwarder and chain | the `forwarder_*` entries of `TESTS` and the forwarder and chain entries of `PLANTS` | see below |
 | link, model comparison | `make -C rtl/shell/tests/link xcheck` | 62 comparisons and planted faults as expected |
 | lock flow | `make -f flow/flow.mk shell-lock-test` | 17 checks, 0 misses |
 | link unit timing, seed 1 | `timing.sh` on the forwarder and the forward, station and edge paths | forwarder 241.25 MHz, forward path 223.51 MHz, station path 165.51 MHz against 160 MHz |
 | output unit timing | `make -C rtl/shell/tests/output unit-timing MHZ=120 NAME=word` | transmitter 188.25 MHz, SRAM ports 252.02 and 303.95 MHz against 120 MHz |
+| register bus timing, seed 1 | `rtl/shell/tests/ctrl/unit_timing.sh` with the register bus alone | `clk_ctrl` 121.62 MHz against 66.67 MHz, word and core clocks above 490 MHz |
 
 The forwarder runs `forwarder_directed_a`, `_b`, `forwarder_random_a`, `_b`
 and `forwarder_busy_a`, `_b` fail, each on one error only:
@@ -227,9 +229,9 @@ The edge path unit (`timing_station_edges`) reaches 118.96 MHz against its
   word clock fell from 99.45 MHz in the last record to 41.94 MHz, probably
   because the right strip of the ring narrowed from eight columns to four when
   the core rectangle was widened. We did not trace which paths set it.
-* The link receiver runs, the timing scripts of the ctrl, link and output
-  folders, the output folder's `test-bad` and `seeds` targets and the lint of
-  the testbenches were not run. `b_two_station_mix` does not apply to A.
+* The link receiver runs, the link timing on seeds 2 and 3, the other units
+  of the ctrl timing script and the output folder's `seeds` target were not
+  run. `b_two_station_mix` does not apply to A.
 * Main has moved on since the merge (receive window and label learning, and a
   link testbench correction for the serial lag above). This record is on the
   design as merged, and the lock is to be made again after the next merge.
