@@ -15,8 +15,8 @@ that of commit 3f8bff0, the flow that of cd0845c. The build folder was given
 as `LOCK_BUILD`.
 
 ```
-make -f flow/flow.mk shell-place                       # A and B split synthesis, B placement, lock record
-make -f flow/flow.mk shell-compare                     # A and B shell netlists
+make -f flow/flow.mk shell-place                       # B split synthesis, placement, lock record
+make -f flow/flow.mk shell-compare                     # A's shell synthesis, then both compared
 make -f flow/flow.mk pnr-locked VARIANT=A              # A and B routed on the lock, side by side
 make -f flow/flow.mk pnr-locked VARIANT=B
 make -f flow/flow.mk place-locked VARIANT=A            # the same placements, written without routing
@@ -53,8 +53,8 @@ A's shell grows by 387 LUTs and 205 flip-flops, B's by 15 LUTs.
 `flow/shell_lock.py compare` reads both shell netlists and compares every
 cell's type, parameters and connections, a connection as the set of cell pins
 and top-level port bits on its net. On the two shells of main it reports 7,217
-differences. On this design it first reported 1,044, all in cells of the
-receivers and other units that no longer depend on the variant. The shell
+differences. On this design it first reported 1,044, the first of them in the
+station receivers, which never depended on the variant. The shell
 synthesis elaborated the core's black box with each variant's window, which
 shifted yosys's internal numbering and changed the mapping of unrelated units.
 `flow/synth_shell.tcl` now removes `VARIANT` from the core instance before the
@@ -73,15 +73,15 @@ copy with one LUT function inverted and on a copy with two LUT inputs swapped.
 
 B's core now takes 49,604 LUT sites, 85 % of the plan's core rectangle (X
 10-116, Y 6-79). The static placer did not converge there: its LUT overlap
-fell to 25.7 % and then rose to 31.3 % over the next 1,700 iterations, where it
-must fall below 10 % to legalize. We stopped that run after 36 minutes and
+fell to 25.7 % and then rose to 31.3 % over the next 1,500 iterations, where it
+must fall below 10 % to legalize. We stopped that run after 38 minutes and
 widened the rectangle in `flow/lock_regions.csv`:
 
 | Region | LUT sites used | FF | DP16KD | MULT18X18D |
 |---|---:|---:|---:|---:|
 | core, X 10-116, Y 6-79 (plan) | 49,604 of 58,208 (85.2 %) | 11,373 | 81 of 141 | 120 of 138 |
 | core, X 6-120, Y 4-81 | 49,604 of 66,240 (74.9 %) | 11,373 | 81 of 153 | 120 of 150 |
-| shell ring, X 6-120, Y 4-81 around | 9,928 of 17,400 (57.1 %) | 6,402 | 47 of 55 | |
+| shell ring around it | 9,928 of 17,400 (57.1 %) | 6,402 | 47 of 55 | |
 
 The bottom strip keeps block RAM row 82 for the spy buffer. B then legalized
 and took 1,377 s of annealing, 35 minutes for the whole target. Its estimates:
@@ -163,7 +163,7 @@ match those of the placed runs (A 0x7f5dd0ae, B 0x3e295cb1).
 | `clk_ctrl` estimate | 69.31 MHz | 69.31 MHz |
 
 The word and control clock figures are the same in both variants and in B's
-free placement, because their critical paths lie in the held shell.
+free placement, because those clock domains lie entirely in the held shell.
 
 ![A placed on the locked shell](placement-A-locked.png)
 
