@@ -173,15 +173,21 @@ free placement, because those clock domains lie entirely in the held shell.
 
 Both locked builds were routed side by side with router1 (`pnr-locked`), one
 run each, on the placements above. Neither finished in the time of this run,
-and both were stopped:
+and both were stopped after 1 h 49 min, placement included. The last router
+lines:
 
-| Routed build | arcs | route time when stopped | arcs left in the queue | rate over the last run minutes |
+```
+A: Info:     257000 |    88569     168414 |  399   600 |     69328|      21.36    5892.42|
+B: Info:     339000 |    91560     247439 |  334   666 |    172603|      29.82    5063.50|
+```
+
+| Routed build | arcs | route time when stopped | arcs left in the queue | rate over the last 20 minutes |
 |---|---:|---:|---:|---:|
-| A | 129,489 | 2,659 s | 86,703 | 11 arcs/s |
-| B | 223,566 | 1,861 s | 194,059 | 11 arcs/s |
+| A | 129,489 | 5,892 s | 69,328 | 5 arcs/s, falling |
+| B | 223,566 | 5,064 s | 172,603 | 6 arcs/s |
 
-There are therefore no routed "Max frequency" figures for either variant. The
-global routing passed in both.
+There are therefore no routed "Max frequency" figures for either variant, and
+no routed lock check. The global routing passed in both.
 
 ## Tests on this design
 
@@ -190,6 +196,7 @@ global routing passed in both.
 | lint | `make lint` | no fatal messages, A and B |
 | top level | `make -C tb ci VARIANT=A JOBS=2` | 6 passed, `b_two_station_mix` not applicable, 35 min |
 | top level | `make -C tb ci VARIANT=B JOBS=2` | 7 passed, 34 min |
+| flat synthesis and packing | `make pack-A pack-B` | both packed, I/O register check 0 faults, its planted faults caught |
 | shell control | `rtl/shell/tests/ctrl/run.sh` | 26 cases passed, planted faults included |
 | output | `make -C rtl/shell/tests/output test netlist` | transmitter A and B with both model sets, SRAM port, synthesized transmitter A and B |
 | output, planted faults | `make -C rtl/shell/tests/output test-bad` | every planted fault rejected |
