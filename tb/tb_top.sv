@@ -1208,6 +1208,8 @@ module tb_top #(
                 fail($sformatf("ID register reads %08h after %0d us", value, bringup_us));
         end while (value[31:8] != ID_PREFIX);
         $fdisplay(capture, "ID %08h %0d", value, $time);
+        if (value[7:0] != (VARIANT == "A" ? 8'h0A : 8'h0B))
+            fail($sformatf("ID register reads %08h in variant %s", value, VARIANT));
         spi_write(REG_CONFIG, {11'd0, 1'(config_parity), 4'(config_eta), 8'(config_right), 8'(config_left)});
         spi_read(REG_CONFIG, value);
         $fdisplay(capture, "CONFIG %08h", value);
