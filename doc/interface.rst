@@ -42,8 +42,9 @@ write data change after its falling edge and are taken at its rising edge half
 a word period later, and read data is sampled at the rising SRAM clock edge
 that ends its data cycle. ADV/LD and CKE are held low. OE and the byte writes
 are low except during a right link reset, which holds them high together with
-CE and WE. The setup, hold and turnaround figures are in the specification's
-SRAM interface budget.
+CE and WE and releases DQ, from the first rising edge of ``clk_word_right``
+that samples the reset. The setup, hold and turnaround figures are in the
+specification's SRAM interface budget.
 
 Links carry one frame per crossing, three words of 4 bits per pair, most
 significant bit first. The forwarded neighbor frame of a station frame leaves

@@ -1112,6 +1112,13 @@ SRAM has released the read data of slot 1, and turn off from a falling-edge
 register at the edge where the SRAM takes the data. The SRAM starts driving the
 slot-0 read of ``X+1`` ``T_LZ`` after that edge.
 
+A right link reset releases the data drivers through the rising-edge register,
+from the first rising edge that samples the reset, which is also the edge at
+which the pad registers deselect the SRAM. The falling-edge register follows
+the drive request alone, so the reset has no half-cycle path to the pads. A
+data cycle that is under way when the reset starts ends at its falling edge as
+usual.
+
 The core's rank record changes at the start of tick 1 and holds for two ticks.
 The falling edge of ``clk_word_right`` in the middle of word phase 2 takes it
 8.33 ns later. The slot-0 address goes from that edge through one LUT to the

@@ -182,8 +182,8 @@ module mtf_top #(
     reg  [21:0] sram_address = 22'd0;
     wire [17:0] sram_a_read, sram_b_read;
 
-    // The pads' reset reaches falling-edge registers, so it is taken into the word
-    // domain first, as the real SRAM ports' link reset is.
+    // The pads' reset is taken into the word domain first, as the real SRAM ports'
+    // link reset is.
     reg [1:0] sram_reset_sync = 2'b11;
 
     always @(posedge clk_word_right)

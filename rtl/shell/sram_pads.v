@@ -1,7 +1,7 @@
 // Pad registers and forwarded clock of one pipelined NoBL SRAM port on the word clock.
 module sram_pads (
     input  wire        clk_word,
-    input  wire        reset,           // synchronous, deselects the SRAM and releases DQ at the next edge
+    input  wire        reset,           // synchronous, deselects the SRAM and releases DQ at the next rising edge
     input  wire [21:0] addr,
     input  wire        adv_ld_n,
     input  wire        we_n,
@@ -74,6 +74,8 @@ module sram_pads (
     // the fabric and their OR drives the buffer. Both power up released. The routes from the
     // pair to the buffer are not timed, so each pin keeps its own pair and the placement
     // must hold it next to the pad, as pads_placement_regions.py in tests/output does.
+    // Reset releases the buffer through the rising-edge register alone, because on the
+    // falling-edge register it would be a half-cycle path from the link reset to every pin.
     generate
         for (index = 0; index < 18; index = index + 1) begin : data_pin
             wire data_out, data_in;
@@ -88,7 +90,7 @@ module sram_pads (
 
             (* keep *)
             always @(negedge clk_word)
-                release_fall <= reset | ~write_drive;
+                release_fall <= ~write_drive;
 
             OFS1P3DX #(.GSR("DISABLED")) output_register (
                 .SCLK (clk_word),
