@@ -1278,7 +1278,10 @@ every rising edge, and the core tick strobe comes from that toggle sampled on
 ``clk_core``, so no clock net drives a data input. The core edge 12.5 ns after
 a ``clk_cross`` edge takes the new value and starts tick 1, and the core edge
 that coincides with the ``clk_cross`` edge must still take the old one. The
-word phase strobes are derived from the core strobe. Before the link and core
+word phase strobes are derived from the core strobe. The transmitters and the
+SRAM ports keep their own one-hot copies of the word phase, stepped by the same
+two samples of the core strobe, so that each enable of a falling-edge capture
+is a register of its own unit. Before the link and core
 resets are released, the sequencer runs a start-up check for 32 crossings. It
 samples the same toggle on the falling ``clk_core`` edge, 6.25 ns from every
 ``clk_cross`` edge, and requires each change of that sample to show in the

@@ -93,6 +93,7 @@ module mtf_top #(
     wire [15:0] clock_losses, clock_relocks, lock_retries, divider_retries;
     wire        tick0;
     wire [1:0]  word_phase_left, word_phase_right;
+    wire [1:0]  crossing_samples_left, crossing_samples_right;
     wire        lc_valid;
 
     clock_sequencer #(
@@ -158,6 +159,8 @@ module mtf_top #(
         .tick0                (tick0),
         .word_phase_left      (word_phase_left),
         .word_phase_right     (word_phase_right),
+        .crossing_samples_left  (crossing_samples_left),
+        .crossing_samples_right (crossing_samples_right),
         .divider_reset_left   (divider_reset_left),
         .divider_reset_right  (divider_reset_right),
         .cross_check_done     (cross_check_done),
@@ -401,7 +404,7 @@ module mtf_top #(
     sram_port #(.ROLE("A")) sram_a (
         .clk_word              (clk_word_right),
         .link_reset            (link_reset_right),
-        .word_phase            (word_phase_right),
+        .crossing_samples      (crossing_samples_right),
         .out_rank_valid        (out_rank_valid),
         .out_cc                (out_cc),
         .slot0_address         (out_rank_address[21:0]),
@@ -437,7 +440,7 @@ module mtf_top #(
     sram_port #(.ROLE("B")) sram_b (
         .clk_word              (clk_word_right),
         .link_reset            (link_reset_right),
-        .word_phase            (word_phase_right),
+        .crossing_samples      (crossing_samples_right),
         .out_rank_valid        (out_rank_valid),
         .out_cc                (out_cc),
         .slot0_address         (out_rank_address[43:22]),
@@ -482,7 +485,7 @@ module mtf_top #(
         .clk_word            (clk_word_right),
         .clk_edge            (clk_edge_right),
         .link_reset          (link_reset_right),
-        .word_phase          (word_phase_right),
+        .crossing_samples    (crossing_samples_right),
         .output_running      (output_running),
         .out_rank_valid      (out_rank_valid && out_complete),
         .out_label           (out_label),
@@ -513,7 +516,7 @@ module mtf_top #(
         .clk_word            (clk_word_left),
         .clk_edge            (clk_edge_left),
         .link_reset          (link_reset_left),
-        .word_phase          (word_phase_left),
+        .crossing_samples    (crossing_samples_left),
         .output_running      (output_running),
         .out_rank_valid      (out_rank_valid && out_complete),
         .out_label           (out_label),

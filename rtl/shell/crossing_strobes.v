@@ -15,6 +15,8 @@ module crossing_strobes #(
     output reg        tick0,
     output reg  [1:0] word_phase_left,
     output reg  [1:0] word_phase_right,
+    output wire [1:0] crossing_samples_left,    // core toggle at the last two left word edges, newer in bit 1
+    output wire [1:0] crossing_samples_right,
 
     output wire       divider_reset_left,
     output wire       divider_reset_right,
@@ -83,6 +85,11 @@ module crossing_strobes #(
         else
             word_phase_right <= word_phase_right + 2'd1;
     end
+
+    // The output units keep their own phase flags, which follow word_phase from these
+    // samples. A pair that differs marks the last word cycle of a crossing.
+    assign crossing_samples_left  = {left_capture, left_capture_last};
+    assign crossing_samples_right = {right_capture, right_capture_last};
 
     // CROSS CHECK
     // The falling core edge samples the clk_cross toggle in the middle of a tick. Its change

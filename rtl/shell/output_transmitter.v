@@ -7,7 +7,7 @@ module output_transmitter #(
     input  wire         clk_word,           // word clock of the side that holds the link pins
     input  wire         clk_edge,           // edge clock of the same side
     input  wire         link_reset,
-    input  wire [1:0]   word_phase,
+    input  wire [1:0]   crossing_samples,   // from crossing_strobes of the same side
     input  wire         output_running,     // any domain, synchronized here
 
     // Rank part of the core record at P5 (clk_core, from tick 1 for two ticks)
@@ -94,12 +94,37 @@ module output_transmitter #(
     localparam [511:0] MATCH_MATRIX  = crc8_matrix(40);
     localparam [7:0]   MATCH_SEED    = crc8_serial(8'hFF, 64'd0, 40);
 
+    // WORD PHASE FLAGS
     // The frame starts in word phase 2, so that its rank words meet the SRAM reads of a
     // record that arrives in tick 1: word 0 goes out in phase 2, words 1 and 2 in phases 0
     // and 1 of the next crossing.
-    wire word_0 = (word_phase == 2'd2);
-    wire word_1 = (word_phase == 2'd0);
-    wire word_2 = (word_phase == 2'd1);
+    // The unit keeps the word phase in its own one-hot flags, which step as word_phase does
+    // in crossing_strobes and so equal its decode at every edge, after a divider release too.
+    // Decodes of the shared word phase would be merged with other units' and placed
+    // between them, which puts the falling-edge captures on half-cycle paths across the
+    // device.
+    wire crossing_end = crossing_samples[1] ^ crossing_samples[0];
+
+    (* keep *) reg word_0 = 1'b0;
+    (* keep *) reg word_1 = 1'b1;      // word_phase starts at 0
+    (* keep *) reg word_2 = 1'b0;
+
+    always @(posedge clk_word) begin
+        word_1 <= crossing_end || word_0;
+        word_2 <= !crossing_end && word_1;
+        word_0 <= !crossing_end && word_2;
+    end
+
+    // Each falling-edge capture has an enable of its own, set with word_0. Its own output is
+    // in its input, where it is always low, only so that synthesis cannot merge it with
+    // word_0 or with the other capture's enable.
+    (* keep *) reg capture_core = 1'b0;
+    (* keep *) reg capture_fit  = 1'b0;
+
+    always @(posedge clk_word) begin
+        capture_core <= !crossing_end && word_2 && !capture_core;
+        capture_fit  <= !crossing_end && word_2 && !capture_fit;
+    end
 
     // OUTPUT STATE
     reg running_meta;
@@ -130,7 +155,7 @@ module output_transmitter #(
     reg [2:0]  core_sign       = 3'd0;
 
     always @(negedge clk_word)
-        if (word_phase == 2'd2) begin
+        if (capture_core) begin
             core_rank_valid <= out_rank_valid;
             core_label      <= out_label;
             core_cc         <= out_cc;
@@ -233,7 +258,7 @@ module output_transmitter #(
     reg [2:0]  fit_spare   = 3'd0;
 
     always @(negedge clk_word)
-        if (word_phase == 2'd2) begin
+        if (capture_fit) begin
             fit_word_0  <= word_0_fields;
             fit_present <= present;
             fit_late    <= {phi5[14:10], eta5[14:10]} & {10{present[2]}};

@@ -4,7 +4,7 @@ module sram_port #(
 ) (
     input  wire        clk_word,            // clk_word_right
     input  wire        link_reset,
-    input  wire [1:0]  word_phase,
+    input  wire [1:0]  crossing_samples,    // from crossing_strobes, right side
 
     // Rank part of the core record at P5 (clk_core, from tick 1 for two ticks)
     input  wire        out_rank_valid,
@@ -57,8 +57,29 @@ module sram_port #(
     // which is the port's only core-to-word crossing. The slot-0 read is presented in the
     // rest of phase 2 and leaves at the crossing boundary, the slot-1 read follows in phase 0
     // of the next crossing and the write takes phase 1.
-    wire phase_slot0 = (word_phase == 2'd2);
-    wire phase_slot1 = (word_phase == 2'd0);
+    // The phase flags are the port's own and follow word_phase as the output transmitter's
+    // do, so no other unit shares their decode.
+    wire crossing_end = crossing_samples[1] ^ crossing_samples[0];
+
+    (* keep *) reg phase_slot0 = 1'b0;
+    (* keep *) reg phase_slot1 = 1'b1;     // word_phase starts at 0
+    (* keep *) reg phase_slot2 = 1'b0;
+
+    always @(posedge clk_word) begin
+        phase_slot1 <= crossing_end || phase_slot0;
+        phase_slot2 <= !crossing_end && phase_slot1;
+        phase_slot0 <= !crossing_end && phase_slot2;
+    end
+
+    // The capture enable and the pad multiplexer select are copies of phase_slot0. Each
+    // takes its own output, which is low in phase 1, only to stay a separate register.
+    (* keep *) reg capture_core = 1'b0;
+    (* keep *) reg slot0_cycle  = 1'b0;
+
+    always @(posedge clk_word) begin
+        capture_core <= !crossing_end && phase_slot2 && !capture_core;
+        slot0_cycle  <= !crossing_end && phase_slot2 && !slot0_cycle;
+    end
 
     // CORE CAPTURE
     // The two ports' valid copies start from different values, which only keeps synthesis
@@ -70,7 +91,7 @@ module sram_port #(
     reg [21:0] next_address = 22'd0;
 
     always @(negedge clk_word)
-        if (phase_slot0) begin
+        if (capture_core) begin
             core_valid   <= out_rank_valid;
             core_cc      <= out_cc;
             core_address <= slot0_address;
@@ -160,15 +181,12 @@ module sram_port #(
     // The slot-0 capture reaches the pad registers through one LUT in half a word cycle. The
     // slot-1 address is taken again on the rising edge that ends phase 2, so it has a whole
     // cycle to the far address pins. A write never takes phase 2, so the slot-0 request is
-    // chosen last, under a registered phase flag.
-    reg        slot0_cycle;
+    // chosen last, under slot0_cycle.
     reg [21:0] slot1_address_held;
 
-    always @(posedge clk_word) begin
-        slot0_cycle <= (word_phase == 2'd1);
+    always @(posedge clk_word)
         if (phase_slot0)
             slot1_address_held <= next_address;
-    end
 
     wire        other_read    = SECOND_READ && phase_slot1 && record_valid;
     wire        read_present  = (slot0_cycle && core_valid) || other_read;

@@ -39,13 +39,14 @@ define run_and_check
 	! grep -q '^ERROR' $(1)/run.log
 endef
 
-.PHONY: test test-bad tx tx-bad sram sram-bad netlist tx-netlist timing timing-aim unit-timing seeds placement placement-bad clean
+.PHONY: test test-bad flags flags-bad tx tx-bad sram sram-bad netlist tx-netlist timing timing-aim unit-timing seeds placement placement-bad clean
 
 # KNOWN MISS
 # With the project's models the SRAM port test fails on the bus turnaround after a write
 # (specification, SRAM interface budget, line 6). It counts as a known miss only while the
 # contention is its one mismatch, and as a failure once it passes.
 test:
+	$(MAKE) flags
 	$(MAKE) tx VARIANT=A MODELS=project
 	$(MAKE) tx VARIANT=B MODELS=project
 	$(MAKE) tx VARIANT=A MODELS=strict
@@ -63,55 +64,59 @@ test:
 	fi
 
 test-bad:
+	$(MAKE) flags-bad
 	$(MAKE) tx-bad MODELS=strict
 	$(MAKE) sram-bad MODELS=strict
 	$(MAKE) sram-bad MODELS=project
 	$(MAKE) placement-bad
 
 # TRANSMITTER WITH BOTH SRAM PORTS
-tx: tb_output_transmitter.v tb_clocks.vh tx_reference.py $(SHELL_RTL) $(MODEL_FILES)
+tx: tb_output_transmitter.v word_flag_check.v tb_clocks.vh tx_reference.py $(SHELL_RTL) $(MODEL_FILES)
 	mkdir -p $(RUN)/tx_$(VARIANT)
 	python3 tx_reference.py --seed $(SEED) --variant $(VARIANT) --out $(RUN)/tx_$(VARIANT)/tx
 	iverilog $(MODEL_FLAGS) -I . -I $(RUN)/tx_$(VARIANT) -P tb_output_transmitter.VARIANT='"$(VARIANT)"' \
 	    -P tb_output_transmitter.SERIALIZER_DELAY=$(DELAY) \
-	    -o $(RUN)/tx_$(VARIANT)/tb.vvp tb_output_transmitter.v $(SHELL_RTL) $(MODEL_FILES)
+	    -o $(RUN)/tx_$(VARIANT)/tb.vvp tb_output_transmitter.v word_flag_check.v $(SHELL_RTL) $(MODEL_FILES)
 	$(call run_and_check,$(RUN)/tx_$(VARIANT),output_transmitter,)
 
 # The frame check must reject one flipped bit in one expected frame and a transmitter that
 # starts its frames in word phase 0, and the latency check a first bit one word later than
 # expected.
-tx-bad: tb_output_transmitter.v tb_clocks.vh tx_reference.py $(SHELL_RTL) $(MODEL_FILES)
+tx-bad: tb_output_transmitter.v word_flag_check.v tb_clocks.vh tx_reference.py $(SHELL_RTL) $(MODEL_FILES)
 	mkdir -p $(RUN)/tx_bad
 	python3 tx_reference.py --seed $(SEED) --variant B --corrupt --out $(RUN)/tx_bad/tx
 	iverilog $(MODEL_FLAGS) -I . -I $(RUN)/tx_bad -P tb_output_transmitter.VARIANT='"B"' \
 	    -P tb_output_transmitter.SERIALIZER_DELAY=$(DELAY) \
-	    -o $(RUN)/tx_bad/tb.vvp tb_output_transmitter.v $(SHELL_RTL) $(MODEL_FILES)
+	    -o $(RUN)/tx_bad/tb.vvp tb_output_transmitter.v word_flag_check.v $(SHELL_RTL) $(MODEL_FILES)
 	cd $(RUN)/tx_bad && ! vvp -n tb.vvp > run.log
 	grep -q 'FAIL output_transmitter' $(RUN)/tx_bad/run.log
 	@echo "PASS frame check rejects a corrupted frame"
 	python3 tx_reference.py --seed $(SEED) --variant B --out $(RUN)/tx_bad/tx
-	sed -e "s/word_0 = (word_phase == 2'd2)/word_0 = (word_phase == 2'd0)/" \
-	    -e "s/word_1 = (word_phase == 2'd0)/word_1 = (word_phase == 2'd1)/" \
-	    -e "s/word_2 = (word_phase == 2'd1)/word_2 = (word_phase == 2'd2)/" \
+	sed -e "s/word_1 <= crossing_end || word_0;/word_0 <= crossing_end || word_2;/" \
+	    -e "s/word_2 <= !crossing_end \&\& word_1;/word_1 <= !crossing_end \&\& word_0;/" \
+	    -e "s/word_0 <= !crossing_end \&\& word_2;/word_2 <= !crossing_end \&\& word_1;/" \
 	    ../../output_transmitter.v > $(RUN)/tx_bad/output_transmitter.v
-	grep -q "word_0 = (word_phase == 2'd0)" $(RUN)/tx_bad/output_transmitter.v
+	grep -q "word_0 <= crossing_end || word_2;" $(RUN)/tx_bad/output_transmitter.v
+	grep -q "word_2 <= !crossing_end && word_1;" $(RUN)/tx_bad/output_transmitter.v
 	iverilog $(MODEL_FLAGS) -I . -I $(RUN)/tx_bad -P tb_output_transmitter.VARIANT='"B"' \
-	    -P tb_output_transmitter.SERIALIZER_DELAY=$(DELAY) -o $(RUN)/tx_bad/phase.vvp tb_output_transmitter.v \
+	    -P tb_output_transmitter.SERIALIZER_DELAY=$(DELAY) -o $(RUN)/tx_bad/phase.vvp tb_output_transmitter.v word_flag_check.v \
 	    $(RUN)/tx_bad/output_transmitter.v $(filter-out ../../output_transmitter.v,$(SHELL_RTL)) $(MODEL_FILES)
 	cd $(RUN)/tx_bad && ! vvp -n phase.vvp > phase.log
 	grep -q 'FAIL output_transmitter' $(RUN)/tx_bad/phase.log
+	grep -q 'MISMATCH sorter frame' $(RUN)/tx_bad/phase.log
+	grep -q 'MISMATCH word flags of the transmitter' $(RUN)/tx_bad/phase.log
 	@echo "PASS frame check rejects frames that start in word phase 0"
 	iverilog $(MODEL_FLAGS) -I . -I $(RUN)/tx_bad -P tb_output_transmitter.VARIANT='"B"' \
 	    -P tb_output_transmitter.SERIALIZER_DELAY=$(DELAY) -P tb_output_transmitter.LATENCY=$$((37800 + $(DELAY) - 8333)) \
-	    -o $(RUN)/tx_bad/latency.vvp tb_output_transmitter.v $(SHELL_RTL) $(MODEL_FILES)
+	    -o $(RUN)/tx_bad/latency.vvp tb_output_transmitter.v word_flag_check.v $(SHELL_RTL) $(MODEL_FILES)
 	cd $(RUN)/tx_bad && ! vvp -n latency.vvp > latency.log
 	grep -q 'MISMATCH latency' $(RUN)/tx_bad/latency.log
 	@echo "PASS latency check rejects a first bit one word period later than expected"
 
 # SRAM PORTS
-sram: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
+sram: tb_sram_port.v word_flag_check.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
 	mkdir -p $(RUN)/sram
-	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram/tb.vvp tb_sram_port.v ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
+	iverilog $(MODEL_FLAGS) -I . -o $(RUN)/sram/tb.vvp tb_sram_port.v word_flag_check.v ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
 	$(call run_and_check,$(RUN)/sram,sram_port,)
 
 # Each planted fault must make the SRAM testbench fail, and so must a port that presents its
@@ -121,31 +126,36 @@ sram: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FI
 # with which read data settles too late for the capture register. With the project's models
 # the faults are planted on a 0.9 ns DQ turn-off route, which meets the bus turnaround, so
 # that no run fails on the overlap that the placed routes give.
-sram-bad: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
+sram-bad: tb_sram_port.v word_flag_check.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
 	mkdir -p $(RUN)/sram_bad
-	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -I . -o $(RUN)/sram_bad/tb.vvp tb_sram_port.v ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
+	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -I . -o $(RUN)/sram_bad/tb.vvp tb_sram_port.v word_flag_check.v ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)
 	for fault in contention no_resend no_bypass power_up late_drive; do \
 	    (cd $(RUN)/sram_bad && ! vvp -n tb.vvp +plant=$$fault > $$fault.log) || exit 1; \
 	    grep -q 'FAIL sram_port' $(RUN)/sram_bad/$$fault.log || exit 1; \
 	    echo "PASS SRAM testbench rejects planted fault $$fault"; \
 	done
-	sed -e "s/phase_slot0 = (word_phase == 2'd2)/phase_slot0 = (word_phase == 2'd0)/" \
-	    -e "s/phase_slot1 = (word_phase == 2'd0)/phase_slot1 = (word_phase == 2'd1)/" \
-	    -e "s/slot0_cycle <= (word_phase == 2'd1)/slot0_cycle <= (word_phase == 2'd2)/" \
+	sed -e "s/phase_slot1 <= crossing_end || phase_slot0;/phase_slot0 <= crossing_end || phase_slot2;/" \
+	    -e "s/phase_slot2 <= !crossing_end \&\& phase_slot1;/phase_slot1 <= !crossing_end \&\& phase_slot0;/" \
+	    -e "s/phase_slot0 <= !crossing_end \&\& phase_slot2;/phase_slot2 <= !crossing_end \&\& phase_slot1;/" \
+	    -e "s/capture_core <= !crossing_end \&\& phase_slot2 \&\& !capture_core;/capture_core <= crossing_end || phase_slot2;/" \
+	    -e "s/slot0_cycle  <= !crossing_end \&\& phase_slot2 \&\& !slot0_cycle;/slot0_cycle  <= crossing_end || phase_slot2;/" \
 	    ../../sram_port.v > $(RUN)/sram_bad/sram_port.v
-	grep -q "phase_slot0 = (word_phase == 2'd0)" $(RUN)/sram_bad/sram_port.v
-	grep -q "slot0_cycle <= (word_phase == 2'd2)" $(RUN)/sram_bad/sram_port.v
-	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -I . -o $(RUN)/sram_bad/slots.vvp tb_sram_port.v $(RUN)/sram_bad/sram_port.v ../../sram_pads.v \
+	grep -q "phase_slot0 <= crossing_end || phase_slot2;" $(RUN)/sram_bad/sram_port.v
+	grep -q "phase_slot2 <= !crossing_end && phase_slot1;" $(RUN)/sram_bad/sram_port.v
+	grep -q "capture_core <= crossing_end || phase_slot2;" $(RUN)/sram_bad/sram_port.v
+	grep -q "slot0_cycle  <= crossing_end || phase_slot2;" $(RUN)/sram_bad/sram_port.v
+	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -I . -o $(RUN)/sram_bad/slots.vvp tb_sram_port.v word_flag_check.v $(RUN)/sram_bad/sram_port.v ../../sram_pads.v \
 	    $(MODEL_FILES)
 	cd $(RUN)/sram_bad && ! vvp -n slots.vvp > slots.log
 	grep -q 'MISMATCH SRAM A word phase' $(RUN)/sram_bad/slots.log
+	grep -q 'MISMATCH word flags of SRAM port A' $(RUN)/sram_bad/slots.log
 	@echo "PASS SRAM testbench rejects reads in word phases 0 and 1"
 	sed -e "s/(slot0_cycle && core_valid)/slot0_cycle/g" \
 	    -e "s/other_read    = SECOND_READ && phase_slot1 && record_valid;/other_read    = SECOND_READ \&\& phase_slot1;/" \
 	    ../../sram_port.v > $(RUN)/sram_bad/sram_port_invalid.v
 	grep -q "pad_ce_n    = !(slot0_cycle || (other_read || slot_write));" $(RUN)/sram_bad/sram_port_invalid.v
 	grep -q "other_read    = SECOND_READ && phase_slot1;" $(RUN)/sram_bad/sram_port_invalid.v
-	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -I . -o $(RUN)/sram_bad/invalid.vvp tb_sram_port.v $(RUN)/sram_bad/sram_port_invalid.v \
+	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -I . -o $(RUN)/sram_bad/invalid.vvp tb_sram_port.v word_flag_check.v $(RUN)/sram_bad/sram_port_invalid.v \
 	    ../../sram_pads.v $(MODEL_FILES)
 	cd $(RUN)/sram_bad && ! vvp -n invalid.vvp > invalid.log
 	grep -q 'MISMATCH SRAM [AB] word phase [20] of crossing [0-9]*: ce_n 0 .*expected no read' $(RUN)/sram_bad/invalid.log
@@ -153,17 +163,47 @@ sram-bad: tb_sram_port.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODE
 ifeq ($(MODELS),project)
 	sed -e "s/\.D0   (1'b0),/.D0   (1'b1),/" -e "s/\.D1   (1'b1),/.D1   (1'b0),/" ../../sram_pads.v > $(RUN)/sram_bad/sram_pads_in_phase.v
 	grep -q "\.D0   (1'b1)," $(RUN)/sram_bad/sram_pads_in_phase.v
-	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -I . -o $(RUN)/sram_bad/in_phase.vvp tb_sram_port.v ../../sram_port.v \
+	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -I . -o $(RUN)/sram_bad/in_phase.vvp tb_sram_port.v word_flag_check.v ../../sram_port.v \
 	    $(RUN)/sram_bad/sram_pads_in_phase.v $(MODEL_FILES)
 	cd $(RUN)/sram_bad && ! vvp -n in_phase.vvp > in_phase.log
 	grep -q 'MISMATCH SRAM setup and hold: [1-9]' $(RUN)/sram_bad/in_phase.log
 	@echo "PASS SRAM testbench rejects an SRAM clock in phase with the pad registers"
-	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -DSRAM_TRACE=900 -I . -o $(RUN)/sram_bad/long_trace.vvp tb_sram_port.v ../../sram_port.v \
+	iverilog $(MODEL_FLAGS) $(BAD_FLAGS) -DSRAM_TRACE=900 -I . -o $(RUN)/sram_bad/long_trace.vvp tb_sram_port.v word_flag_check.v ../../sram_port.v \
 	    ../../sram_pads.v $(MODEL_FILES)
 	cd $(RUN)/sram_bad && ! vvp -n long_trace.vvp > long_trace.log
 	grep -q 'MISMATCH SRAM read capture: [1-9]' $(RUN)/sram_bad/long_trace.log
 	@echo "PASS SRAM testbench rejects read data that settles late at the capture register"
 endif
+
+# WORD PHASE FLAGS
+# The output units' own word phase flags against the decode of crossing_strobes' word phase,
+# on a word clock that stops at random, so that crossings end in every word phase. flags-bad
+# must fail on a capture enable and on a pad multiplexer select that miss a crossing end.
+FLAG_RTL := ../../crossing_strobes.v ../../output_transmitter.v ../../sram_port.v ../../sram_pads.v ../../lvds_tx_pair.v
+
+flags: tb_word_flags.v word_flag_check.v $(FLAG_RTL) ecp5_io_models.v
+	mkdir -p $(BUILD)/flags
+	iverilog -g2012 -o $(BUILD)/flags/tb.vvp tb_word_flags.v word_flag_check.v $(FLAG_RTL) ecp5_io_models.v
+	$(call run_and_check,$(BUILD)/flags,word_flags,)
+
+flags-bad: tb_word_flags.v word_flag_check.v $(FLAG_RTL) ecp5_io_models.v
+	mkdir -p $(BUILD)/flags_bad
+	sed 's/capture_fit  <= !crossing_end && word_2/capture_fit  <= word_2/' \
+	    ../../output_transmitter.v > $(BUILD)/flags_bad/output_transmitter.v
+	grep -q 'capture_fit  <= word_2' $(BUILD)/flags_bad/output_transmitter.v
+	iverilog -g2012 -o $(BUILD)/flags_bad/capture.vvp tb_word_flags.v word_flag_check.v \
+	    $(BUILD)/flags_bad/output_transmitter.v $(filter-out ../../output_transmitter.v,$(FLAG_RTL)) ecp5_io_models.v
+	cd $(BUILD)/flags_bad && ! vvp -n capture.vvp > capture.log
+	grep -q 'MISMATCH word flags of the transmitter' $(BUILD)/flags_bad/capture.log
+	@echo "PASS flag check rejects a capture enable that misses a crossing end"
+	sed 's/slot0_cycle  <= !crossing_end && phase_slot2/slot0_cycle  <= phase_slot2/' \
+	    ../../sram_port.v > $(BUILD)/flags_bad/sram_port.v
+	grep -q 'slot0_cycle  <= phase_slot2' $(BUILD)/flags_bad/sram_port.v
+	iverilog -g2012 -o $(BUILD)/flags_bad/select.vvp tb_word_flags.v word_flag_check.v \
+	    $(BUILD)/flags_bad/sram_port.v $(filter-out ../../sram_port.v,$(FLAG_RTL)) ecp5_io_models.v
+	cd $(BUILD)/flags_bad && ! vvp -n select.vvp > select.log
+	grep -q 'MISMATCH word flags of SRAM port A' $(BUILD)/flags_bad/select.log
+	@echo "PASS flag check rejects a pad multiplexer select that misses a crossing end"
 
 # SYNTHESIZED TRANSMITTER
 # The SRAM ports stay RTL. Yosys's own cell models cover the LUTs, flip-flops and carries.
@@ -173,7 +213,7 @@ netlist:
 	$(MAKE) tx-netlist VARIANT=A
 	$(MAKE) tx-netlist VARIANT=B
 
-tx-netlist: tb_output_transmitter.v tb_clocks.vh tx_reference.py $(SHELL_RTL) $(MODEL_FILES)
+tx-netlist: tb_output_transmitter.v word_flag_check.v tb_clocks.vh tx_reference.py $(SHELL_RTL) $(MODEL_FILES)
 	mkdir -p $(RUN)/netlist_$(VARIANT)
 	python3 tx_reference.py --seed $(SEED) --variant $(VARIANT) --out $(RUN)/netlist_$(VARIANT)/tx
 	TMPDIR=/tmp yosys -q -p "read_verilog ../../output_transmitter.v ../../lvds_tx_pair.v; \
@@ -181,7 +221,7 @@ tx-netlist: tb_output_transmitter.v tb_clocks.vh tx_reference.py $(SHELL_RTL) $(
 	    write_verilog -noattr $(RUN)/netlist_$(VARIANT)/transmitter_netlist.v"
 	iverilog $(MODEL_FLAGS) -DNO_INCLUDES -DNETLIST -I . -I $(RUN)/netlist_$(VARIANT) \
 	    -P tb_output_transmitter.VARIANT='"$(VARIANT)"' -P tb_output_transmitter.SERIALIZER_DELAY=$(DELAY) \
-	    -o $(RUN)/netlist_$(VARIANT)/tb.vvp tb_output_transmitter.v $(RUN)/netlist_$(VARIANT)/transmitter_netlist.v \
+	    -o $(RUN)/netlist_$(VARIANT)/tb.vvp tb_output_transmitter.v word_flag_check.v $(RUN)/netlist_$(VARIANT)/transmitter_netlist.v \
 	    ../../sram_port.v ../../sram_pads.v $(MODEL_FILES) $(CELLS)/common_sim.vh $(CELLS)/ccu2c_sim.vh
 	$(call run_and_check,$(RUN)/netlist_$(VARIANT),output_transmitter,)
 

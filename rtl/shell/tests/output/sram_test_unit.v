@@ -5,7 +5,7 @@ module sram_test_unit #(
 ) (
     input  wire        clk_word,
     input  wire        link_reset,
-    input  wire [1:0]  word_phase,
+    input  wire [1:0]  crossing_samples,
     input  wire        out_rank_valid,
     input  wire [15:0] out_cc,
     input  wire [21:0] slot0_address,
@@ -37,7 +37,7 @@ module sram_test_unit #(
     sram_port #(.ROLE(ROLE)) port (
         .clk_word             (clk_word),
         .link_reset           (link_reset),
-        .word_phase           (word_phase),
+        .crossing_samples     (crossing_samples),
         .out_rank_valid       (out_rank_valid),
         .out_cc               (out_cc),
         .slot0_address        (slot0_address),

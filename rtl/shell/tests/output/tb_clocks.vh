@@ -13,6 +13,7 @@ reg     core_crossing_start = 1'b0;     // set before the core edge that starts 
 integer core_crossing = -1;             // crossing that the last core edge belongs to
 reg     [1:0] word_phase = 2'd2;
 reg     [1:0] word_next_phase = 2'd0;
+reg     [1:0] crossing_samples = 2'b10;  // differ in the last word cycle of a crossing
 integer word_crossing = -1;             // crossing of the current word cycle
 integer word_next_crossing = 0;
 
@@ -57,6 +58,7 @@ always @(posedge clk_core)
     tick0 <= core_crossing_start;
 
 always @(posedge clk_word) begin
-    word_phase    <= word_next_phase;
-    word_crossing <= word_next_crossing;
+    word_phase       <= word_next_phase;
+    word_crossing    <= word_next_crossing;
+    crossing_samples <= {crossing_samples[1] ^ (word_next_phase == 2'd2), crossing_samples[1]};
 end

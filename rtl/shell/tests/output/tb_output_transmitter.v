@@ -90,7 +90,7 @@ module tb_output_transmitter;
         .clk_word           (clk_word),
         .clk_edge           (clk_edge),
         .link_reset         (link_reset),
-        .word_phase         (word_phase),
+        .crossing_samples   (crossing_samples),
         .output_running     (output_running),
         .out_rank_valid     (out_rank_valid),
         .out_label          (out_label),
@@ -123,7 +123,7 @@ module tb_output_transmitter;
     wire [17:0] slot_data_b;
 
     `SRAM_UNIT #(.ROLE("A")) sram_a (
-        .clk_word (clk_word), .link_reset (link_reset), .word_phase (word_phase),
+        .clk_word (clk_word), .link_reset (link_reset), .crossing_samples (crossing_samples),
         .out_rank_valid (out_rank_valid), .out_cc (out_cc),
         .slot0_address (rank_address[21:0]), .slot1_address (rank_address[65:44]),
         .rank_data (rank_data_a), .rank_valid_slot0 (rank_valid_a_slot0), .rank_valid_slot1 (rank_valid_a_slot1),
@@ -135,7 +135,7 @@ module tb_output_transmitter;
     );
 
     `SRAM_UNIT #(.ROLE("B")) sram_b (
-        .clk_word (clk_word), .link_reset (link_reset), .word_phase (word_phase),
+        .clk_word (clk_word), .link_reset (link_reset), .crossing_samples (crossing_samples),
         .out_rank_valid (out_rank_valid), .out_cc (out_cc),
         .slot0_address (rank_address[43:22]), .slot1_address (22'd0),
         .rank_data (rank_data_b), .rank_valid_slot0 (rank_valid_b_slot0), .rank_valid_slot1 (rank_valid_b_slot1),
@@ -144,6 +144,28 @@ module tb_output_transmitter;
         .write_acknowledge (acknowledge_b), .write_cc (write_cc_b), .write_outstanding (outstanding_b),
         .write_slot (slot_b), .write_slot_address (slot_address_b), .write_slot_data (slot_data_b),
         .follow_write_slot (write_slot), .follow_write_address (write_slot_address), .follow_write_data (write_slot_data)
+    );
+
+    // WORD FLAGS
+    word_flag_check #(.NAME("the transmitter")) transmitter_flags (
+        .clk_word      (clk_word),
+        .word_phase    (word_phase),
+        .phase_flags   ({transmitter.word_0, transmitter.word_2, transmitter.word_1}),
+        .capture_flags ({transmitter.capture_fit, transmitter.capture_core})
+    );
+
+    word_flag_check #(.NAME("SRAM port A")) sram_a_flags (
+        .clk_word      (clk_word),
+        .word_phase    (word_phase),
+        .phase_flags   ({sram_a.port.phase_slot0, sram_a.port.phase_slot2, sram_a.port.phase_slot1}),
+        .capture_flags ({sram_a.port.slot0_cycle, sram_a.port.capture_core})
+    );
+
+    word_flag_check #(.NAME("SRAM port B")) sram_b_flags (
+        .clk_word      (clk_word),
+        .word_phase    (word_phase),
+        .phase_flags   ({sram_b.port.phase_slot0, sram_b.port.phase_slot2, sram_b.port.phase_slot1}),
+        .capture_flags ({sram_b.port.slot0_cycle, sram_b.port.capture_core})
     );
 
     // DESERIALIZER
@@ -298,6 +320,13 @@ module tb_output_transmitter;
         if (sram_a.memory.contention_count + sram_b.memory.contention_count != 0) begin
             errors = errors + 1;
             $display("MISMATCH SRAM bus contention");
+        end
+        if (transmitter_flags.mismatches + sram_a_flags.mismatches + sram_b_flags.mismatches != 0
+            || transmitter_flags.checks < 3 * CROSSINGS) begin
+            errors = errors + 1;
+            $display("MISMATCH word flags: %0d, %0d and %0d mismatches in %0d falling edges",
+                     transmitter_flags.mismatches, sram_a_flags.mismatches, sram_b_flags.mismatches,
+                     transmitter_flags.checks);
         end
         if (frames_checked < CROSSINGS / 2 || data_frames < CROSSINGS / 4 || spy_checked < CROSSINGS / 2) begin
             errors = errors + 1;

@@ -92,7 +92,7 @@ module tb_sram_port;
     wire [17:0] slot_data_a, slot_data_b;
 
     `SRAM_UNIT #(.ROLE("A")) sram_a (
-        .clk_word (clk_word), .link_reset (link_reset), .word_phase (word_phase),
+        .clk_word (clk_word), .link_reset (link_reset), .crossing_samples (crossing_samples),
         .out_rank_valid (out_rank_valid), .out_cc (out_cc),
         .slot0_address (address_0), .slot1_address (address_2),
         .rank_data (rank_data_a), .rank_valid_slot0 (valid_a_0), .rank_valid_slot1 (valid_a_1),
@@ -104,7 +104,7 @@ module tb_sram_port;
     );
 
     `SRAM_UNIT #(.ROLE("B")) sram_b (
-        .clk_word (clk_word), .link_reset (link_reset), .word_phase (word_phase),
+        .clk_word (clk_word), .link_reset (link_reset), .crossing_samples (crossing_samples),
         .out_rank_valid (out_rank_valid), .out_cc (out_cc),
         .slot0_address (address_1), .slot1_address (22'd0),
         .rank_data (rank_data_b), .rank_valid_slot0 (valid_b_0), .rank_valid_slot1 (valid_b_1),
@@ -113,6 +113,21 @@ module tb_sram_port;
         .write_acknowledge (acknowledge_b), .write_cc (write_cc_b), .write_outstanding (outstanding_b),
         .write_slot (slot_b), .write_slot_address (slot_address_b), .write_slot_data (slot_data_b),
         .follow_write_slot (slot_a), .follow_write_address (slot_address_a), .follow_write_data (slot_data_a)
+    );
+
+    // WORD FLAGS
+    word_flag_check #(.NAME("SRAM port A")) sram_a_flags (
+        .clk_word      (clk_word),
+        .word_phase    (word_phase),
+        .phase_flags   ({sram_a.port.phase_slot0, sram_a.port.phase_slot2, sram_a.port.phase_slot1}),
+        .capture_flags ({sram_a.port.slot0_cycle, sram_a.port.capture_core})
+    );
+
+    word_flag_check #(.NAME("SRAM port B")) sram_b_flags (
+        .clk_word      (clk_word),
+        .word_phase    (word_phase),
+        .phase_flags   ({sram_b.port.phase_slot0, sram_b.port.phase_slot2, sram_b.port.phase_slot1}),
+        .capture_flags ({sram_b.port.slot0_cycle, sram_b.port.capture_core})
     );
 
     // POWER-UP
@@ -570,6 +585,11 @@ module tb_sram_port;
             $display("MISMATCH coverage: %0d acknowledges, bypassed reads %0d %0d %0d, %0d reads checked, %0d setup checks, slots seen %0d %0d reads %0d writes",
                      acknowledge_count, bypass_a_0, bypass_a_1, bypass_b_0, reads_checked, setup_checks,
                      slot_reads_a, slot_reads_b, slot_writes);
+        end
+        if (sram_a_flags.mismatches + sram_b_flags.mismatches != 0 || sram_a_flags.checks < 3 * CROSSINGS) begin
+            errors = errors + 1;
+            $display("MISMATCH word flags: %0d and %0d mismatches in %0d falling edges",
+                     sram_a_flags.mismatches, sram_b_flags.mismatches, sram_a_flags.checks);
         end
 `ifndef STRICT_SRAM
         if (sram_a.memory.timing_violation_count + sram_b.memory.timing_violation_count != 0) begin

@@ -5,7 +5,7 @@ module timing_rank_path #(
     input  wire         clk_word,
     input  wire         clk_edge,
     input  wire         link_reset,
-    input  wire [1:0]   word_phase,
+    input  wire [1:0]   crossing_samples,
     input  wire         output_running,
     input  wire         out_rank_valid,
     input  wire [3:0]   out_label,
@@ -39,7 +39,7 @@ module timing_rank_path #(
     wire [17:0] write_slot_data;
 
     output_transmitter #(.VARIANT(VARIANT), .SORTER_LINK(1), .MATCH_LINK(0)) transmitter (
-        .clk_word (clk_word), .clk_edge (clk_edge), .link_reset (link_reset), .word_phase (word_phase),
+        .clk_word (clk_word), .clk_edge (clk_edge), .link_reset (link_reset), .crossing_samples (crossing_samples),
         .output_running (output_running), .out_rank_valid (out_rank_valid), .out_label (out_label),
         .out_cc (out_cc), .out_error (out_error), .cand_valid (cand_valid), .sign (sign),
         .out_fit_valid (out_fit_valid), .phi5 (phi5), .eta5 (eta5), .phi_fine7 (phi_fine7),
@@ -51,7 +51,7 @@ module timing_rank_path #(
     );
 
     sram_port #(.ROLE("A")) sram_a (
-        .clk_word (clk_word), .link_reset (link_reset), .word_phase (word_phase),
+        .clk_word (clk_word), .link_reset (link_reset), .crossing_samples (crossing_samples),
         .out_rank_valid (out_rank_valid), .out_cc (out_cc),
         .slot0_address (rank_address[21:0]), .slot1_address (rank_address[65:44]),
         .rank_data (rank_data_a), .rank_valid_slot0 (), .rank_valid_slot1 (),
@@ -65,7 +65,7 @@ module timing_rank_path #(
     );
 
     sram_port #(.ROLE("B")) sram_b (
-        .clk_word (clk_word), .link_reset (link_reset), .word_phase (word_phase),
+        .clk_word (clk_word), .link_reset (link_reset), .crossing_samples (crossing_samples),
         .out_rank_valid (out_rank_valid), .out_cc (out_cc),
         .slot0_address (rank_address[43:22]), .slot1_address (22'd0),
         .rank_data (rank_data_b), .rank_valid_slot0 (), .rank_valid_slot1 (),
