@@ -73,6 +73,10 @@ Each item gives its figure and what limits it.
   on a multiplier is gone now that inference is off. The right word clock
   reaches 105.2 MHz on the neighbor deserializer to the receiver's hand-over CRC
   register (9.5 ns), where the run at 559cf8c met 120 MHz with the same path.
+  A later placement of A (seed 1) put SRAM A's falling-edge capture 9.41 ns
+  from its chip-enable pad register and 7.43 ns from its address pad registers,
+  on half-cycle paths with a 4.17 ns budget. They are placement distance, which
+  the floorplan has to remove (`runs/shell-units.md`).
 * **SRAM bus turnaround.** After every table write the DQ drivers of both
   SRAMs release 1.14 to 1.66 ns after the SRAM clock edge, from a fabric
   register through a LUT and an untimed route, while the SRAM drives the next

@@ -168,6 +168,104 @@ pairs are at 0.92, 2.34, 3.21 and 1.90 ns. The control to left word pair is at 6
 (73720c9) and 7.12 ns (82235b4) of 7.33 ns, from the register bus's `edge_left` value into
 the forwarder, with no synchronizer.
 
+## Word phase flags and the DQ release in reset
+
+A full-size placement of A (static placer, seed 1) of the design before this
+change, read with `tools/placement_paths.py`, showed word-clock paths far over
+their budget, which is 4.17 ns for a half-cycle path at 120 MHz:
+
+| Clock | Edges | Path | Delay |
+|---|---|---|---:|
+| clk_word_right | rising to falling | `link_reset_right` through the `sram_a.pads.write_drive` LUT to `sram_a.pads.data_pin[16].release_fall` | 10.31 ns |
+| clk_word_right | falling to rising | `sram_a.core_valid` through `read_present` to the chip-enable pad register | 9.41 ns |
+| clk_word_right | falling to rising | `sram_a.core_address` to the address pad register | 7.43 ns |
+| clk_word_left | rising to falling | `strobes.word_phase_left` through the `left_transmitter.running_now` and `forwarder.compact` LUTs to the enable of `match_transmitter.fit_match` | 6.58 ns |
+| clk_word_right | rising to rising | `strobes.word_phase_right` to the `sorter_transmitter.word_1` decode, 78 tiles to a LUT of the neighbor receiver and 74 tiles back to `enable_rank_2` | 12.96 ns |
+
+The first path came from `release_fall <= reset | ~write_drive` in
+`sram_pads.v`, which put the link reset on a half-cycle path to all 36 DQ
+release registers. The fourth and fifth came from synthesis merging equal
+decodes of the shared word phase across units, so that the enable of a
+falling-edge capture, or a rising-edge phase decode, came through LUTs of other
+units across the device. The second and third are placement distance between
+the SRAM A capture and its pads, which the floorplan has to solve, and this
+change leaves them.
+
+We made two changes:
+
+* The falling-edge release register of each DQ pin follows the drive request
+  alone. Reset still releases DQ through the rising-edge register, because the
+  buffer is off while either register is set. The release under reset moves
+  from the falling edge in the first reset cycle to the next rising edge. The
+  port never raises the drive request for two cycles in a row, so a data cycle
+  under way still ends at its falling edge, and the pins show no difference.
+  The specification (SRAM ports) and `doc/interface.rst` now say so.
+* The transmitters and the SRAM ports keep the word phase in their own one-hot
+  flags, stepped from `crossing_samples`, the two samples of the core strobe
+  that `crossing_strobes` also steps `word_phase` from. Each falling-edge
+  capture (two per transmitter, one per port) and the SRAM pad multiplexer
+  select have an enable register of their own, set at the rising edge that
+  starts word phase 2. Each of these takes its own output into its input term,
+  where it is always low, so that synthesis cannot merge it with a copy that
+  has the same function. A `(* keep *)` alone does not stop Yosys from merging
+  such registers. Distinct initial values, as the ports' `core_valid` uses,
+  would make a flag differ from the word phase after configuration.
+
+The flags equal the word phase decode after a divider release too. The old
+`slot0_cycle` of the SRAM ports, registered from word phase 1, did not: after a
+crossing that ended in word phase 1 it selected the slot-0 address in phase 0.
+
+In the flat synthesis of A (`make -f flow/flow.mk synth VARIANT=A`) all 20 flag
+registers are kept, one set per unit. Each capture register takes its enable
+straight from its flag, and the LUT in front of each flag is fed by the flags of
+its own unit and by `strobes.right_capture` and `strobes.right_capture_last`
+(or the left pair) only:
+
+```
+sorter_transmitter.capture_fit_TRELLIS_FF_Q: CE of 39 FFs (39 on the falling edge)
+match_transmitter.capture_fit_TRELLIS_FF_Q: CE of 2 FFs (2 on the falling edge)
+sram_a.capture_core_TRELLIS_FF_Q: CE of 61 FFs (61 on the falling edge)
+sram_b.capture_core_TRELLIS_FF_Q: CE of 23 FFs (23 on the falling edge)
+```
+
+## Checks of the flags
+
+`word_flag_check.v` compares every flag of a unit with the decode of the word
+phase at each falling word edge. The transmitter and SRAM testbenches run it on
+their own phase, and `make flags` runs it on `crossing_strobes` with a word
+clock that stops at random, as after a divider reset, with link resets
+toggling. `make test` in `rtl/shell/tests/output` passes at 8a922ec, with the
+SRAM port test on the project's models failing on the bus turnaround alone
+(17 overlaps on each SRAM), as listed.
+
+```
+PASS word_flags: 39999 falling edges, crossings ending in word phases 0, 1, 2: 121 327 13058, 605 link reset edges
+```
+
+`make flags-bad` must fail on a capture enable that ignores the end of a
+crossing and on a `slot0_cycle` that does (the old one), and `tx-bad` and
+`sram-bad` now also require the flag check to fail on their rotated word
+phases. All of them do.
+
+## Out of context at 160 MHz, before and after the flags
+
+`make seeds` on 72b5548 (before, `SEED_JOBS=2`) and on 8a922ec (after,
+`SEED_JOBS=1`). Every run meets 160 MHz in both.
+
+| Unit | Fmax before, seeds 1 to 3 (MHz) | Fmax after (MHz) | LUT4 / FF before | LUT4 / FF after |
+|---|---|---|---|---|
+| rank path (sorter and both SRAM ports) | 202.2, 201.5, 204.8 | 208.0, 203.2, 193.8 | 378 / 493 | 382 / 512 |
+| match transmitter, A | 212.5, 188.3, 207.0 | 271.9, 255.2, 256.7 | 76 / 183 | 88 / 188 |
+| match transmitter, B | 193.5, 183.3, 182.8 | 213.4, 194.5, 222.7 | 160 / 260 | 162 / 265 |
+| SRAM port A | 229.4, 246.8, 242.9 | 245.2, 269.2, 264.8 | 128 / 240 | 133 / 244 |
+| SRAM port B | 257.7, 275.8, 299.8 | 258.4, 254.4, 278.2 | 109 / 145 | 110 / 149 |
+
+The worst paths after are the same kinds as before (the bypass into
+`sorter_base`, 4.81 to 4.92 ns with five levels, and the frame state into the
+fit capture), and none starts or ends at a flag. The match word multiplexer
+now selects on flag registers rather than on a decode of the word phase, so
+`fit_match` to `match_sent` is one level (1.84 ns in A, seed 1).
+
 ## Not checked
 
 * The SRAM interface timing (clock-to-output, board delays) is still the assumed set of
@@ -176,3 +274,8 @@ the forwarder, with no synchronizer.
   The I/O cell has one tristate register and the half-period turn-on needs two, so this is
   the one pad signal that `flow/iologic_check.py` allows from the fabric.
 * Variant B was packed and checked, not placed.
+* The full-size placement of A was not run again after these changes, so the
+  figures of the five placed paths above are from before them only.
+* The top-level testbench does not compare the flags with the word phase. Its
+  CI set (`make -C tb ci JOBS=2`) runs the changed units and passes in A at
+  8a922ec, with 270.834 ns on every frame.
