@@ -217,9 +217,10 @@ crossing that ended in word phase 1 it selected the slot-0 address in phase 0.
 
 In the flat synthesis of A (`make -f flow/flow.mk synth VARIANT=A`) all 20 flag
 registers are kept, one set per unit. Each capture register takes its enable
-straight from its flag, and the LUT in front of each flag is fed by the flags of
-its own unit and by `strobes.right_capture` and `strobes.right_capture_last`
-(or the left pair) only:
+straight from its flag. Every LUT in front of a flag belongs to the flag's own
+unit and sees only that unit's flags and the two samples `strobes.right_capture`
+and `strobes.right_capture_last` (or the left pair). The enable registers share
+their first LUT with `word_0` (or `phase_slot0`) of the same unit.
 
 ```
 sorter_transmitter.capture_fit_TRELLIS_FF_Q: CE of 39 FFs (39 on the falling edge)
