@@ -278,5 +278,5 @@ now selects on flag registers rather than on a decode of the word phase, so
 * The full-size placement of A was not run again after these changes, so the
   figures of the five placed paths above are from before them only.
 * The top-level testbench does not compare the flags with the word phase. Its
-  CI set (`make -C tb ci JOBS=2`) runs the changed units and passes in A at
-  8a922ec, with 270.834 ns on every frame.
+  CI set (`make -C tb ci JOBS=2`) runs the changed units and passes in A and
+  B at 8a922ec, with 270.834 ns and 295.834 ns on every frame.
