@@ -1112,6 +1112,13 @@ SRAM has released the read data of slot 1, and turn off from a falling-edge
 register at the edge where the SRAM takes the data. The SRAM starts driving the
 slot-0 read of ``X+1`` ``T_LZ`` after that edge.
 
+A right link reset releases the data drivers through the rising-edge register,
+from the first rising edge that samples the reset, which is also the edge at
+which the pad registers deselect the SRAM. The falling-edge register follows
+the drive request alone, so the reset has no half-cycle path to the pads. A
+data cycle that is under way when the reset starts ends at its falling edge as
+usual.
+
 The core's rank record changes at the start of tick 1 and holds for two ticks.
 The falling edge of ``clk_word_right`` in the middle of word phase 2 takes it
 8.33 ns later. The slot-0 address goes from that edge through one LUT to the
@@ -1271,7 +1278,10 @@ every rising edge, and the core tick strobe comes from that toggle sampled on
 ``clk_core``, so no clock net drives a data input. The core edge 12.5 ns after
 a ``clk_cross`` edge takes the new value and starts tick 1, and the core edge
 that coincides with the ``clk_cross`` edge must still take the old one. The
-word phase strobes are derived from the core strobe. Before the link and core
+word phase strobes are derived from the core strobe. The transmitters and the
+SRAM ports keep their own one-hot copies of the word phase, stepped by the same
+two samples of the core strobe, so that each enable of a falling-edge capture
+is a register of its own unit. Before the link and core
 resets are released, the sequencer runs a start-up check for 32 crossings. It
 samples the same toggle on the falling ``clk_core`` edge, 6.25 ns from every
 ``clk_cross`` edge, and requires each change of that sample to show in the
