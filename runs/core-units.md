@@ -4,12 +4,56 @@ Each unit of `rtl/core` was synthesized alone with `synth_ecp5 -nowidelut` for i
 
 ```
 cd rtl/core/tests
-make timing          # every unit, both variants, seeds 1 to 3, --freq 80
-make timing-choice   # track_fit and track_selection A and B at --freq 107.5 (9.3 ns)
-make timing-whole    # track_finder A and B
+make timing                    # every unit, both variants, seeds 1 to 3, --freq 107.5
+make timing-choice             # track_fit and track_selection A and B at --freq 107.5 (9.3 ns)
+make timing-whole              # track_finder A and B
+make timing-whole ROUTER=router2
 ```
 
 Each run leaves `timing/<name>/seed<n>/summary.txt` in the build folder with the LUT4, CCU2C, flip-flop and DP16KD counts of the unit alone and the Fmax of the wrapped unit. One CCU2C occupies two LUT4 sites, so the LUT4 equivalent below is LUT4 + 2 x CCU2C.
+
+## Every unit at 107.5 MHz, commit 396605e
+
+`make timing` and `make timing-whole` at commit 396605e, `--freq 107.5`
+(9.30 ns, a third faster than the 80 MHz core clock), seeds 1 to 3, with
+`--timing-allow-fail` so that a unit that misses keeps its figure. The runs
+shared a host with place-and-route jobs, which changes run time only.
+
+| Unit | Shape | LUT4 | CCU2C | LUT4 equivalent | FF | EBR | Fmax, seeds 1/2/3 (MHz) | 107.5 MHz |
+|---|---|---:|---:|---:|---:|---:|---|---|
+| `extrapolation_unit` 1-2, 1-3, B | 18 x 6 | 1,609 | 1,356 | 4,321 | 1,126 | 9 | 94.46 / 94.63 / 93.28 | missed |
+| `extrapolation_unit` 2-3, 2-4, 3-4, B | 6 x 18 | 1,581 | 1,236 | 4,053 | 736 | 3 | 94.89 / 94.95 / 97.33 | missed |
+| `extrapolation_unit` 2-3 own, B | 12 x 6 | 1,184 | 912 | 3,008 | 703 | 6 | 90.43 / 94.59 / 94.79 | missed |
+| `extrapolation_unit` 1-2, 1-3, A | 12 x 4 | 744 | 664 | 2,072 | 679 | 6 | 93.28 / 94.64 / 91.69 | missed |
+| `extrapolation_unit` 2-3, 2-4, 3-4, A | 4 x 12 | 712 | 584 | 1,880 | 419 | 2 | 97.50 / 97.77 / 97.56 | missed |
+| `extrapolation_unit` 2-3 own, A | 8 x 4 | 532 | 448 | 1,428 | 437 | 4 | 94.29 / 96.45 / 96.97 | missed |
+| `track_builder` B | W = 3 | 9,691 | 276 | 10,243 | 3,506 | 0 | 104.06 / 100.26 / 106.17 | missed |
+| `track_builder` A | W = 2 | 4,505 | 184 | 4,873 | 2,060 | 0 | 114.03 / 115.04 / 112.10 | met |
+| `track_filter` B | W = 3 | 1,842 | 264 | 2,370 | 78 | 0 | 153.00 / 148.85 / 150.51 | met |
+| `track_filter` A | W = 2 | 798 | 112 | 1,022 | 36 | 0 | 171.09 / 176.62 / 179.02 | met |
+| `track_selection` B | 15 candidates | 6,166 | 324 | 6,814 | 1,109 | 0 | 118.95 / 114.06 / 118.22 | met |
+| `track_selection` A | 8 candidates | 1,001 | 0 | 1,001 | 254 | 0 | 146.20 / 147.36 / 141.16 | met |
+| `track_fit` | one track | 598 | 81 | 760 | 50 | 4 | 109.47 / 110.91 / 111.51 | met |
+| `track_finder` A | whole | 12,275 | 4,048 | 20,371 | 5,332 | 54 | 91.18 / 87.24 / 89.35 | missed |
+| `track_finder` B | whole | 28,341 | 8,532 | 45,405 | 9,746 | 81 | not routed | missed |
+
+Worst paths:
+
+| Unit | Worst path | Cause |
+|---|---|---|
+| every extrapolation unit | road RAM output (read at the falling edge) into the road register at the next rising edge, 4.26 ns of DP16KD clock to output and 0.9 to 1.4 ns of routing | the half tick of the falling-edge lookup; met at 80 MHz with about 0.9 ns to spare, out of reach at 107.5 MHz without a register inside the block RAM |
+| `track_builder` B | partner choice register through the partner multiplexer and a magnitude into the P4 record fields (synchronous reset pin), 9.42 to 9.97 ns, three quarters of it routing | twelve lanes of partner multiplexers, the P3 tick |
+| `track_fit` | product of a multiplier through the sum into `phi_fit` (P5 tick), or the constant RAM into a multiplier operand (P4 tick) | met |
+| `track_selection` B | held-pick position or kept bit through the rank count and slot select into `rank_p5` | met |
+| `track_finder` A | ownership bit through the kept set, rank count and slot select into `rank_p5` (seeds 1 and 3, 10.97 and 11.19 ns, 8.95 and 9.18 ns of it routing), or a fit's constant RAM into its multiplier operand (seed 2, 11.47 ns) | the P4 tick across the units; meets 80 MHz out of context |
+
+The whole B finder did not route. router1 had routed 7,980 of 176,544 arcs
+after 13 minutes (seed 1), and router2 (`ROUTER=router2`) still had 19,296 to
+31,327 overused wires after five to ten iterations and about 75 minutes, when
+the runs were stopped. Placed, the harness takes 52,123 LUT sites (62 %) and
+120 of the 156 multipliers. The harness keeps the strobes on general routing
+(`MTF_FABRIC_STROBES`), because router1 aborted out of context with them on
+global lines.
 
 ## Stage plan
 
