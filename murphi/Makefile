@@ -5,7 +5,7 @@ CFLAGS := -std=c11 -O2 -mcx16
 LIMIT := 300
 
 # The seen-state set starts at 1 GiB, so it is never grown during a run.
-RUMUR_FLAGS := --pack-state off --set-capacity 1073741824
+RUMUR_FLAGS := --pack-state off --set-capacity 1073741824 --threads 1
 
 MODELS := builder_messages builder_pipeline
 WIDTHS := 2 3
