@@ -22,135 +22,160 @@ Figures come from the commit named in each line; `runs/` holds the records.
 
 | Item | State | Figure and source |
 |---|---|---|
-| Specification, interface, review table | written | `doc/` |
-| Bit-exact model, both variants | done | `make -C model test`, 58 tests pass |
-| Event builder model check (Murphi) | passes | 4 runs, 7 s at most, 17 planted faults caught (`runs/murphi.md`) |
-| Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit a60d319 |
-| Pin-to-pin latency, A (limit 275 ns) | met | 270.834 ns = 10.83 crossings, identical on every frame and after resets, commit a60d319 |
-| Pin-to-pin latency, B (limit 300 ns) | met | 295.834 ns = 11.83 crossings, commit a60d319 |
-| Latency figures rest on assumed cell and SRAM delays | open | serializer 4 to 5 edge periods, deserializer 2.5 to 3.5, SRAM clock-to-output 3.0 ns |
-| Crossing assignment efficiency (model) | measured | A 99.66 %, B 98.92 % in the true crossing with 10 % late segments (`runs/model-stats.md`) |
-| Edge muon reported by exactly one board | not met | 0.83 to 0.89 % reported by two sectors, up to 1.14 % by none in edge-heavy traffic (`runs/model-stats.md`) |
-| Place and route, A | routed, timing not met | core 73.9 MHz (80 needed), word left 75.1 MHz and word right 105.2 MHz (120 needed), ctrl 96.9 MHz met; 45.0 % of the LUT sites; commit a60d319 (`runs/pnr-A.md`) |
-| Place and route, B | routed, timing not met | core 54.30 MHz (80 needed), word left 78.04 MHz and word right 109.78 MHz (120 needed), ctrl 83.42 MHz; 77.9 % of the LUT sites; commit 96996d8, seed 3, router1 13,539 s; 2 of 16 crossing pairs over their windows (`runs/pnr-B.md`) |
-| Hold timing | no violation reported, A and B | `flow/hold_check.py` on the routed logs, A at commit a60d319, B at 96996d8 |
-| Cross-clock paths bounded on the routed design | not met | A: 2 of 16 pairs over their windows (core to left word 6.9 ns against 3.17 ns), every pair listed, commit a60d319 (`runs/pnr-A.md`) |
-| Line coverage of the full test set | 91.4 % (A), 92.0 % (B) | commit dec2adf with the SRAM deselect change described under known issues; most uncovered lines are in the spy buffer, the clock sequencer's time-outs and register reads |
-| Four-state run (Icarus) | passes, but weak | A at commit 0d74cc0 and B at 96996d8: no unknown control output and no unknown SRAM address while selected; the run never brings the links up (see known issues) |
-| Netlist smoke test | not met | 2 frames differ at commit dec2adf; the cause is the DP16KD simulation model, not synthesis (see known issues) |
-| Full top-level set | A: 12 pass, 4 fail, 1 not applicable; B: 13 pass, 4 fail | commit dec2adf, and A also on the shell of 43a0b6a, with the same four failures (see known issues); latency identical on every frame |
-| CI (`make -j4 test` on a clean clone, empty HOME) | passes | 22 minutes at commit 19e981c, on a machine busy with place-and-route runs; later commits change only the routed flow's options and the documents |
-| Carry mapping and rewrite | proved | SAT equivalence of `flow/ccu2c_alu.v` plus `flow/carry_clean.py` with the source on adders and compares of 5 to 16 bits, and planted faults caught (`flow/test_carry.sh`, in CI) |
-| Shell floorplan | written, off by default | edge regions hold every shell cell, but the left word clock falls to 34.4 MHz (`runs/floorplan.md`) |
-| Shell placement locked between variants | not started | LUT names are not stable between netlists (`runs/floorplan.md`) |
+| Specification, interface, review table | written | `doc/`; the review table has rows for the first review, the review of the revision after the first full-size runs (findings 11 to 15) and the review of the revised specification |
+| Bit-exact model, both variants | done | `make -C model test`, 46 unit and 63 model tests pass at commit b1b5b82 |
+| Event builder model check (Murphi) | passes, one planted fault off its mark | `make model`: 4 runs, no error, at commit 6b6a889 with one verifier thread; `make -C murphi planted`: 19 of 20 planted faults stop on their named failure, `stale_valid` stops on another invariant, so the target fails (`runs/murphi.md`, known issues) |
+| Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit b1b5b82 |
+| Pin-to-pin latency, A (limit 275 ns) | met | 270.834 ns = 10.83 crossings, identical on every frame and after resets, commit b1b5b82 |
+| Pin-to-pin latency, B (limit 300 ns) | met | 295.834 ns = 11.83 crossings, commit b1b5b82 |
+| Unit tests outside CI | pass, with listed misses | at commit b1b5b82: `make -C rtl/core/tests test` passes; `make -C rtl/shell/tests/link test` 40 pass and 1 known miss; `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround) |
+| Fits, multipliers and block RAM | one fit per track ahead of the choice | A 8 fits, 80 MULT18X18D, 101 DP16KD; B 12 fits, 120 MULT18X18D, 128 DP16KD (synthesis at commit 396605e; the fits take 4 DP16KD each) |
+| Core units out of context at 107.5 MHz | partly met | filters, selections, fit and A's builder meet it; every extrapolation unit (90.4 to 97.8 MHz, the falling-edge road lookup) and B's builder (100.3 to 106.2 MHz) miss; three seeds each, commit 396605e (`runs/core-units.md`) |
+| Whole track finder out of context at 107.5 MHz | not met | A 91.2, 87.2 and 89.4 MHz (above 80); B did not route with router1 or router2; commit 396605e (`runs/core-units.md`) |
+| Shell units out of context at 160 MHz | met but one | receiver, forwarder, forward and station paths (`runs/link-units.md`, `runs/shell-lock.md`), output units 15 of 15 runs (`runs/shell-units.md`), control units (`runs/ctrl-units.md`); the station edge path unit misses at 118.96 MHz (seed 1, RTL of 3f8bff0) |
+| Shell size | near the estimates | station receiver 909 LUT sites, neighbor receiver with transmitter 936 (estimate 950), forwarder 415 LUT4 in B, spy buffer 382 LUTs and 46 block RAMs (`runs/link-units.md`, `runs/forwarder.md`, `runs/shell-units.md`) |
+| Receiver relock | met | tap scan 0.63 ms, relock budget about 5.7 ms against 50 ms (specification, Clocks and resets) |
+| Place and route, A | placed, not routed | commit 396605e, four seeds: 37.9 % of the LUT sites, placement estimates core 70.6 to 79.6 MHz, left word 76.0 to 89.7, right word 42.8 to 50.6; router1 and router2 stopped unconverged (`runs/pnr-A.md`). The last routed A (a60d319, three fits) ran its core at 73.9 MHz |
+| Place and route, B | placed, not routed | commit 396605e, four seeds: 70.3 % of the LUT sites, placement estimates core 46.4 to 47.8 MHz, left word 46.3 to 59.7, right word 37.1 to 41.7; router1 stopped (`runs/pnr-B.md`). The last routed B (96996d8) ran its core at 54.3 MHz |
+| Hold timing | not checked on the current core | no routed design since A at a60d319 and B at 96996d8, which had no violation |
+| Cross-clock paths bounded on the routed design | not checked on the current core | the routed A at 82235b4, on the earlier core, had all 16 pairs inside their windows (`runs/shell-units.md`) |
+| Edge muons reported by exactly one board | not met | model three-sector runs at commit 672698e, unchanged when rerun at 6b6a889 (`runs/model-stats.md`): with no segment held or dropped by a forwarder, A 3.27 % and B 1.65 % of edge muons are reported by no sector and none by two; with one held or dropped (about 95 % of edge muons), 0.62 % (A) and 1.10 % (B) by none, 0.40 % and 0.39 % by two |
+| Shell locked between the variants | placed, not routed | one shell netlist for A and B (15,231 cells, `shell-compare`); 16,663 shell cells held, none moved or changed in the locked placements of A and B; neither locked route finished; RTL of 3f8bff0 (`runs/shell-lock.md`) |
+| Line coverage of the full test set | not rerun | 91.4 % (A) and 92.0 % (B) at commit dec2adf, before the fits, the tap scan and the edge rule |
+| Four-state run (Icarus) | not rerun | passed at 0d74cc0 (A) and 96996d8 (B), but weak (known issues) |
+| Netlist smoke test | not met, not rerun | 2 frames differ at commit dec2adf (known issues) |
+| Full top-level set | not rerun as a set | the directed cases were run one by one as they were added; `lc_late_link` and `lc_single_link` pass in A and B on the label vote (`runs/top-level-phase-window.md`); `tb/known_misses.txt` lists `edge_three_sector` in A and the late end of `input_phase_window` |
+| CI (`make -j4 test` on a clean clone, empty HOME) | passes, over its time aim | 45 minutes at commit b1b5b82, on a host also running unit tests; the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
+| Carry mapping and rewrite | proved | SAT equivalence of `flow/ccu2c_alu.v` plus `flow/carry_clean.py` with the source, planted faults caught (`flow/test_carry.sh`, in CI) |
 
 
 ## Known issues
 
 Each item gives its figure and what limits it.
 
-* **Variant B routing time and timing.** B, at 77.9 % of the LUT sites on the
-  netlist of 96996d8, routed in 13,539 s of router1 (seed 3); its clocks fail
-  (core 54.3 MHz, left word 78.0, right word 109.8) and two crossing pairs exceed
-  their windows (core to left word 10.1 ns, the half-word launch 7.2 ns). The
-  later netlist a60d319 (74.2 %) was not routed to the end: 21,662 of 232,269
-  arcs were left after 7,189 s when its run was stopped. A router2 congestion map
-  puts the overuse in the track finder's selection, builder, the builder's
-  one-hot choice vectors to the filter and the track records (`runs/pnr-B.md`).
-* **Core timing.** The cancellation and selection share one tick for the
-  latency, and that tick sets the core clock: 13.5 ns in the routed A at a60d319
-  (73.9 MHz), from an ownership bit through the kept set and slot select into
-  the pick register, 11.5 ns of it routing. A hand-built late cone for this tick
-  (unchanged latency, proved equivalent for the assembler) moved A's tick out of
-  context only from 9.8 to 11.1 ns to 9.4 to 9.9 ns over three seeds, and B's
-  whole finder with it reached 64.3 MHz out of context, for 575 more LUT4 in B;
-  it is not in the repository, and it was made against the selection before the
-  shared multiplexers. Moving the tick back to two stages puts the latency over
-  the limit (279.2 ns in A, 304.2 ns in B).
-* **Word clocks.** In the routed A at a60d319 the left word clock reaches
-  75.1 MHz, limited by the SRAM A read data on its way to the sorter
-  transmitter's output register (13.3 ns); the forwarder path that Yosys had put
-  on a multiplier is gone now that inference is off. The right word clock
-  reaches 105.2 MHz on the neighbor deserializer to the receiver's hand-over CRC
-  register (9.5 ns), where the run at 559cf8c met 120 MHz with the same path.
-  A later placement of A (seed 1) put SRAM A's falling-edge capture 9.41 ns
-  from its chip-enable pad register and 7.43 ns from its address pad registers,
-  on half-cycle paths with a 4.17 ns budget. They are placement distance, which
-  the floorplan has to remove (`runs/shell-units.md`).
+* **Core clock.** Neither variant has been routed on the current core, so no core
+  figure exists at full size. Placed, A's core is estimated at 70.6 to
+  79.6 MHz and B's at 46.4 to 47.8 MHz (commit 396605e). In both the worst
+  placed path is the P4 tick from an ownership bit of the 2-3 ownership pair
+  through the kept set, a rank count and a slot select into `rank_p5`; in B
+  the ownership unit sits in the far corner and its bit travels 135 tiles
+  (9.4 ns) before the first LUT. In A the builder record's path into a fit
+  multiplier's operand (61 tiles) is as long. Out of context the whole A
+  finder reaches 87.2 to 91.2 MHz on the same paths. The choice stays in one
+  tick: no tick of the window-to-record stages was freed for it.
+* **Builder P3 tick.** Out of context the track builder of B misses the
+  9.3 ns aim in its P3 tick (9.42 to 9.97 ns on three seeds at 396605e, from
+  a partner choice through the partner multiplexer into the P4 record fields,
+  three quarters of it routing); A's builder meets it (8.69 to 8.92 ns).
+* **Whole-finder timing out of context.** nextpnr-ecp5's router1 aborted
+  (`it->second.pip != PipId()`) on the whole finder with its stage strobes on
+  global lines out of context, so the whole-finder harness keeps the strobes on
+  general routing (`MTF_FABRIC_STROBES`), which the full design does not.
+* **Station edge path unit.** Out of context `timing_station_edges` reaches
+  118.96 MHz against its 160 MHz aim (seed 1), and 112.74 MHz before the
+  shell took the variant from the core.
+* **Word clocks.** Placed at 396605e, the right word clock is estimated at 37 to
+  51 MHz and the left at 46 to 90 MHz in A and B. The causes read from the
+  placed paths are the falling-edge captures of the core records, which sit
+  between the core and the pads so that their half-cycle paths to the SRAM
+  pad registers cross the device (9.4 ns against 4.17 ns in A); equal word
+  phase decodes that yosys merged across units on opposite sides; the link
+  reset on a half-cycle path to the SRAM DQ release registers; and the
+  station path into the forwarder (8.8 ns, 14 logic levels). The merged
+  decodes and the reset path were removed after that placement (own phase
+  flags per unit, reset through the rising-edge release register), which no
+  full-size run has placed yet. The capture placement needs the shell
+  regions, and in the locked placement of B the right word clock is estimated at only 41.9 MHz
+  because the widened core leaves four columns for the right shell strip
+  (`runs/shell-lock.md`).
+* **Routing.** On the current core neither router converges. Router1
+  rips up about 40 % of what it routes in A and B; router2 on A bottoms out at
+  4,634 overused wires after 16 iterations and then rises again, with most of
+  the late overuse in the track builder (39 %) and the fits (17 %). The
+  earlier A with three fits routed in 1,292 s. The builder's P3 partner
+  multiplexers and the fits' operand buses into the DSP rows are what must
+  shrink or be registered next to the multipliers.
+* **Block RAM for the fits.** Each fit keeps its constant sets in four
+  DP16KD, so B's twelve fits take 48 against the plan's estimate of about 24.
+  B uses 128 of the 208 block RAMs.
 * **SRAM bus turnaround.** After every table write the DQ drivers of both
   SRAMs release 1.14 to 1.66 ns after the SRAM clock edge, from a fabric
   register through a LUT and an untimed route, while the SRAM drives the next
   read from 1.0 ns (assumed `T_LZ`). They overlap by up to 0.76 ns
   (specification, SRAM interface budget, line 6), and
   `make -C rtl/shell/tests/output sram` fails with 17 overlaps on each SRAM at
-  commit 229309a.
-* **Cross-clock windows.** In the routed A two pairs exceed their windows:
-  core to left word 6.9 ns against 3.17 ns (the P5 strobe into SRAM port A's read
-  pipeline) and the forwarder's half-word launch to the right side 6.2 ns
-  against 3.17 ns. The control-to-left-word pair is inside its window at this
-  placement (6.4 ns of 7.33 ns) but runs from a register-bus configuration
-  register into a receiver's alignment compare with no synchronizer. The
-  half-word launch crosses the device because the station pins are on the left
-  and the neighbor transmit pins on the right.
-* **Global lines are not timed.** nextpnr gives the global lines of the stage
-  strobes, the filing tick and the core reset no delay, as it does the clock
-  lines, so only the route from each source register to its DCCA is timed. The
-  real insertion delays of the two kinds of line are alike, but their difference
-  is not checked.
-* **Floorplan.** The edge regions of `flow/floorplan.py` hold every shell cell,
-  but the SRAM B input path to the sorter transmitter then crosses the device
-  and the left word clock falls from 55.7 to 34.4 MHz, so the floorplan is off
-  by default. The shell is not locked between the variants.
-* **Neighbor timing.** The forwarded frame leaves 67.0 ns after the station
-  frame's first bit, so the neighbor receives it in slot `r+3` rather than the
-  plan's `r+2`. A station-2 segment that arrives at the last station slot of a
-  pass misses the neighbor's ownership window, and 0.83 to 0.89 % of edge muons
-  are reported by two boards in the model's three-sector runs. The limit is the
-  deserializer and serializer latency of the cell models (about 33 ns of the
-  67 ns).
-* **Edge muons reported by none.** In edge-heavy generated traffic 0.79 % (A)
-  and 1.14 % (B) of edge muons are reported by no sector, mostly because a
-  neighbor builder keeps two segments per label and 18 % of received neighbor
-  segments then overflow.
+  commit 229309a. Read setup at the falling-edge capture holds only for traces
+  up to about 0.67 ns, and the Trellis database gives the IDDRX1F setup and
+  hold against the rising edge, which the budget assumes for the falling edge.
+* **SRAM hold across corners.** The SRAM budget and the output unit test use
+  one set of nominal pad and board delays; hold at the SRAM pins is not checked
+  at a fast corner, and the release registers are not held next to their pads
+  in the full flow.
+* **Neighbor cable.** A forwarded frame reaches the neighbor in slot `r+3`
+  through up to 16.2 ns of cable less the phase between the boards
+  (specification, Edge deadline). With a longer cable it lands in `r+4`, and
+  both boards can report an edge track (`b_edge_lag1` in `runs/model-stats.md`:
+  0.55 % of edge muons by two sectors). The limit rests on the receiver
+  keeping its slot up to 13.0 ns late; on the whole board the slot changes
+  between 10.0 and 10.5 ns late (below), which would shorten the allowed cable
+  by about 2.5 ns.
+* **Edge muons.** The exact edge rule removed the double reports of edge muons
+  whose segments all reached the neighbor in time, but in edge-heavy traffic
+  (half the muons at an edge) a forwarder holds or drops a segment of about
+  95 % of edge muons, because one link takes one segment per slot, and of these
+  0.62 % (A) and 1.10 % (B) are reported by no sector and 0.40 % and 0.39 % by
+  two. In A, 3.27 % of the edge muons with no held or dropped segment are
+  reported by no sector; `edge_three_sector` in A is a known miss of the
+  top-level set for this (11 of 46 edge muons). Forwarder drops are 35 to 52 %
+  of forwarded frames in that traffic.
+* **Murphi planted fault `stale_valid`.** The fault (a label expired one
+  tick late) breaks two invariants, and which one the verifier reports first
+  depended on its thread timing. The verifiers now run on one thread
+  (`--threads 1`), so the order is fixed, and they then stop this fault on
+  "slot 1 valid without slot 0" instead of its named "slot ownership differs
+  from the filing". `make -C murphi planted` therefore fails on it, with the
+  other 19 faults stopping on their named failure. The fault is caught either
+  way.
+* **Neighbor age table in the Murphi models.** The builders drop neighbor
+  frames of ages 0 to 2 in the RTL and the C++ model, but `builder_messages`
+  still accepts them.
 * **A muon with second segments in two stations** can be reported twice
   (0.02 to 0.3 % of generated muons). No rule on shared segments separates it
   from a genuine second muon.
-* **Full top-level set.** Four tests fail in both variants.
-  clock_loss_stopped_low and clock_loss_stopped_high: while the station links
-  are unaligned the neighbor idle label is frozen, every flagged IDLE frame is
-  the same, and for labels 0, 2, 4 and 6 that frame also shows a valid CRC-7
-  seven bits further on, so the testbench monitor, which delineates on the CRC
-  alone, locks only 63 to 65 us after relock, after the 60 us stop. The fix
-  belongs in the neighbor transmitter (its own running label) or in the monitor
-  (alignment on the fixed payload). resync_edge_traffic is a testbench fault:
-  the board sends the expected frame in the first pause crossing, but the
-  comparison drops frames that start in a crossing without a case slot and
-  takes the idle frame before slot 400 as slot 399. forwarder_lag measures
-  1.833 crossings (70.8 ns pin to pin) against 1.05 to 1.55; the specification's
-  67.0 ns assumes 16.7 ns in the serializer where the cell model takes 20.8 ns.
-* **Four-state run.** It passes for A and B now that a read slot without a
-  valid rank record leaves the SRAM deselected, but it is weak:
-  `tb/tb_xcheck.sv` spends 26 ns per 25 ns crossing, so the links never align;
-  with that corrected, the candidate valid bits and rank addresses stay unknown
-  for about 16 crossings after the crossing label is learned. The event
-  builders' registered read labels have no reset, which adds unknowns of the
-  same kind until the crossing counter is taught.
-* **Netlist smoke test.** The road tables keep their initial value 0x00001 in
-  the synthesized netlist. The Yosys DP16KD simulation model declares only
-  ports and parameters, so every block RAM reads 0 in the netlist run, and a
-  road of 0 to 0 matches an exactly zero difference in φ. A DP16KD model in
-  `sim/ecp5` that honours the initial values gave 231 of 233 equal frames in a
-  B run; it is not in the repository yet.
-* **Documents behind the RTL.** The specification's SRAM slot table (slot s is
-  presented in word phase (s+2) mod 3, slots 1 and 2 in the next crossing), the
-  "word slot 2" of the table commit (word phase 1) in the specification, the
-  interface document and review row 7, and the 21.0 ticks of the latency
-  figures (21.67 in the RTL) disagree with the RTL. The sorter frame's word
-  phases are not stated, and `doc/verification.rst` gives a 500 us return
-  bound where `tb/run_test.py` checks 50,000 us.
-* **Coverage and netlist runs on a fresh build folder.** `make -C tb
-  netlist-smoke` and `make -C tb coverage` fail when their `BUILD` folder does
-  not exist yet, because the model target does not create it.
+* **Crossing strobe capture.** The core samples a toggle register of
+  `clk_cross` (specification, Clocks and resets); the hold of the capture on
+  the coincident edge is not bounded by any check.
+* **Spy post-trigger count** crosses from the control domain without a
+  synchronizer.
+* **Global lines are not timed.** nextpnr gives the global lines of the stage
+  strobes, the filing tick and the core reset no delay, as it does the clock
+  lines, so only the route from each source register to its DCCA is timed.
+* **Full top-level set.** It was not rerun as a set after the fits, the
+  sequential tap scan and the exact edge rule. `divider_random_parity` now
+  takes more than an hour of simulation with the sequential tap scan and was
+  not run. The directed cases for the fits and the edge rule
+  (`b_held_picks`, `cancelled_best`, `crc_newest_label`, `crc_after_resync`,
+  `latency_all_ranks_resets`, `edge_station2_age`, `edge_three_sector`) and
+  for the label and the phase window (`lc_late_link`, `lc_single_link`,
+  `input_phase_window`) run only in the full set, 4 to 13 minutes each.
+* **Case probe.** `tb/case_probe.cpp` reads the model's internal state to find
+  the slots of a directed case, so a change of the model's internals can move
+  a case without failing it.
+* **Four-state run.** It passes for A and B but is weak: `tb/tb_xcheck.sv`
+  spends 26 ns per 25 ns crossing, so the links never align; with that
+  corrected, the candidate valid bits and rank addresses stay unknown for
+  about 16 crossings after the crossing label is learned.
+* **Netlist smoke test.** The Yosys DP16KD simulation model declares only
+  ports and parameters, so every block RAM reads 0 in the netlist run; 2 frames
+  differed at dec2adf. The fit's netlist test uses its own model of the 36-bit
+  pseudo dual-port form (`rtl/core/tests/fit/dp16kd_pdp36.v`), but the
+  top-level netlist run has none.
+* **Coverage** was last measured at dec2adf (91.4 % A, 92.0 % B).
+* **CI time.** `make -j4 test` took 45 minutes at b1b5b82 against the aim of
+  20. Each top-level test spends most of its time in the receivers' sequential
+  tap scan (0.63 ms of link time before the first frame), so a short test now
+  takes 7 to 17 minutes, and the planted-fault checks build and run the
+  top-level testbench again.
 * **Assumed delays.** The latency figures depend on the serializer,
   deserializer and SRAM delays of the simulation models, which are assumptions
   (`doc/simulation_models.rst`). The margin is 4.2 ns in both variants.
@@ -163,24 +188,13 @@ Each item gives its figure and what limits it.
   and 7, so the inputs use C/D pairs; outputs are on A pins.
 * **Pins.** The design uses 172 pins against the requirement's "about 185"; the
   difference is in the SRAM ports (specification, Pins and banks).
-* **Event builder timing aim.** Out of context the builders now meet 9 ns in
-  all eight runs (worst 7.50 ns, `runs/event-builder.md`); in the full design
-  the learned label fans out to six builders, which no routed B has timed yet.
-  The majority vote that teaches `LC` puts five LUT levels before the learn
-  strobe where the first-link rule had two (`runs/receive-window.md`).
-* **Hold.** nextpnr 0.11.1 reports hold violations only when it finds some,
-  and `flow/hold_check.py` also requires its post-route analysis. A 64-stage
-  shift register with its clock on fabric routing gave no violation, so the
-  check was not seen to fire on a real netlist, only on planted logs.
-* **Output unit tests.** `rtl/shell/tests/output` passes except the SRAM port
-  test with the project's models, which fails on the bus turnaround (above)
-  and is a known miss of its `make test`, and its planted faults fail. It runs
-  only by hand, not in CI.
+* **Hold check.** nextpnr 0.11.1 reports hold violations only when it finds
+  some, and `flow/hold_check.py` also requires its post-route analysis. The
+  check was seen to fire only on planted logs, not on a real netlist.
+* **Output unit tests** run only by hand, not in CI; the SRAM port test with
+  the project's models is their known miss (bus turnaround, above).
 * **Link unit test.** `receiver_any_station_busy` stays a known miss of
-  `rtl/shell/tests/link`. The six `forwarder_directed`, `forwarder_random`
-  and `forwarder_busy` runs fail with a serial lag of 3 crossings against 4,
-  on main at 396605e as well, after the neighbor transmitter lost its
-  falling-edge launch (`runs/receive-window.md`).
+  `rtl/shell/tests/link`.
 * **Input phase window.** Every station pair must deliver its first bit
   between 4.1 ns early and 13.0 ns late (specification, Input phase window).
   Outside the window a frame keeps its own slot down to 10.6 ns early, at up
@@ -191,19 +205,22 @@ Each item gives its figure and what limits it.
   pair at one phase, a first bit 10.0 ns late keeps its own slot and one
   10.5 ns late is handed over a slot late. `input_phase_window` therefore
   fails at the window's late end of 13.0 ns in A and B, where every output
-  leaves a crossing late (latency 282.8 ns in A, 307.8 ns in B). The 4.1 ns early end
-  passes at 274.9 ns and 299.9 ns. The cause is not yet found
-  (`runs/top-level-phase-window.md`).
-* **Crossing label at top level.** `lc_late_link` (station link 1 one slot
-  late while `LC` is taught after a core reset) and `lc_single_link` (link 1
-  aligned alone for about 25,000 crossings after a resync) pass in A and B.
-  The Murphi builder model still teaches `LC` from a single link.
+  leaves a crossing late (latency 282.8 ns in A, 307.8 ns in B). The 4.1 ns
+  early end passes at 274.9 ns and 299.9 ns. The board's receivers take
+  rotation 7 at the nominal phase where the derivation gives 5; the cause is
+  not yet found (`runs/top-level-phase-window.md`).
+* **Crossing label.** `lc_late_link` (station link 1 one slot late while `LC`
+  is taught after a core reset) and `lc_single_link` (link 1 aligned alone for
+  about 25,000 crossings after a resync) pass in A and B; they run in the full
+  set only, 5 to 13 minutes each. The majority vote (`label_vote`) puts five
+  LUT levels before the learn strobe, which feeds the six event builders, and
+  has not been timed on its own. The Murphi builder model still teaches `LC`
+  from a single link.
 * **Configuration changes** (`CONFIG`) are not aligned to a crossing, so the
   model defines frames only while they are unchanged.
 * **Planted faults.** One of the drawn faults is equivalent (the default of a
-  parameter every instance sets) and one was removed because its line no longer
-  exists; both stay listed in `tests/faults.csv`, and a fifth was drawn on the
-  reworked event builder.
+  parameter every instance sets) and three were removed because their lines no
+  longer exist; all stay listed in `tests/faults.csv`.
 * **DCCA model.** The DCCA simulation model starts enabled; how the cell
   starts after configuration is assumed, not taken from a data sheet.
 
@@ -233,8 +250,13 @@ Runs outside CI:
 | `make -C tb coverage` | line coverage of the full test set |
 | `make -C tb netlist-smoke`, `make -C tb x-check` | the synthesized-netlist smoke test, the four-state run |
 | `make sim-models` | the unit tests of the simulation models |
+| `make -C rtl/core/tests test` | unit tests of the track finder against the model, the extrapolation units, the label vote; `builder` and `fit` below it have their own `test` targets |
+| `make -C rtl/shell/tests/link test`, `make -C rtl/shell/tests/output test` | unit tests of the receivers, forwarder and transmitters, and of the sorter transmitter and SRAM ports, with their planted faults (`planted`, `test-bad`) |
+| `make -C rtl/core/tests timing` | every core unit out of context, seeds 1 to 3 at 107.5 MHz (`FREQ`), `timing-whole` the whole track finder of A and B (`ROUTER=router2` for B) |
+| `make -C rtl/shell/tests/output seeds`, `make -C rtl/shell/tests/link timing` | the shell units out of context at 160 MHz |
 | `make pnr VARIANT=B` | synthesis, place and route, bitstream, the cross-clock and hold checks |
 | `make pnr VARIANT=B FLOORPLAN=flow/floorplan.py` | the same with the shell held in its edge regions |
+| `make -f flow/flow.mk shell-place`, `shell-compare`, `place-locked VARIANT=A`, `pnr-locked VARIANT=A`, `shell-lock-check VARIANT=A` | split synthesis, B placed in the lock regions and its shell recorded, the A and B shell netlists compared, a variant placed and routed on the locked shell, and the check that no shell cell moved (`runs/shell-lock.md`) |
 | `python3 tools/placement_paths.py placed.json --log place.log` | critical paths of a placement that `nextpnr-ecp5 --no-route --write placed.json` left, from nextpnr's own delay estimate |
 | `python3 tools/congestion_units.py PREFIX_congestion_by_net_1.csv` | overuse per design unit from a `nextpnr-ecp5 --router router2 --router2-heatmap PREFIX` run |
 | `make release` | the full flow of both variants from a clean checkout |
