@@ -50,6 +50,8 @@ core, and no cross-clock or hold verdict. The next steps are to shrink the
 builder's P3 partner multiplexers, which carry most of the late overuse, and
 to give the fits' operand registers a place next to the DSP rows.
 
+![placement of variant A at 396605e, seed 1](placement-A.png)
+
 Worst placed paths of seed 1, read with `tools/placement_paths.py` from a
 `--no-route` placement of the same seed:
 
@@ -121,7 +123,6 @@ line is modelled with no delay, and ends in SRAM port A's read pipeline; the
 control-to-left-word pair is inside its window at this placement (6.4 ns of
 7.33 ns) but still has no synchronizer.
 
-![placement of variant A](placement-A.png)
 
 Synthesized and routed from commit 559cf8c (the RTL of the current core with
 the road-table write and clock-enable changes) with

@@ -51,6 +51,8 @@ counters take their enables through logic of units across the device. Local
 registered phase flags per unit and the shell regions of the locked flow are
 the next steps.
 
+![placement of variant B at 396605e, seed 1](placement-B.png)
+
 ## Routed, commit 96996d8
 
 Placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8
@@ -89,7 +91,6 @@ routed net `clocks.clk_reference` runs over fabric wires to the link PLL
 (X1/Y4/EHXPLL_UL); nextpnr does not route a DCSC into the PLL reference
 (`runs/flow-bringup.md`).
 
-![placement of variant B, routed](placement-B.png)
 
 ## Fourth attempt, smaller netlists
 
