@@ -18,7 +18,7 @@ Port                Dir    Width  Standard    Bank  Meaning
 ==================  =====  =====  ==========  ====  ===============================================
 ``clk_machine_p``   in     1      LVDS        7     40 MHz machine clock
 ``clk_osc``         in     1      LVCMOS33    0     25 MHz local oscillator
-``board_reset_n``   in     1      LVCMOS33    3     power-up reset, active low
+``board_reset_n``   in     1      LVCMOS33    3     control reset, active low
 ``station_rx_p``    in     12     LVDS        6     station link s (0 to 3) pair p at 3s+p
 ``neighbor_rx_p``   in     6      LVDS        2     0 to 2 left neighbor, 3 to 5 right
 ``neighbor_tx_p``   out    6      LVDS        6     same indexing
@@ -154,7 +154,8 @@ Address        Name                 Kind    Reset         Domain      Content
 0x0020         ``SPY_CONTROL``      RW      0             control     [10:0] crossings recorded after the trigger
 0x0021         ``SPY_STATUS``       RO      0             link left   see below
 0x0022         ``SPY_ADDRESS``      RW      0             control     [10:0] entry shown in the spy window
-0x0023         ``SPY_LAST_COUNT``   RO      0             link left   [15:0] CC of the newest entry
+0x0023         ``SPY_LAST_COUNT``   RO      0             link left   [15:0] CC of the crossing whose sorter
+                                                                      frame the newest entry holds
 0x0040+2k      ``LINK_TAPS``        RO      0             link        link k, pair p tap at [7p+6:7p]
 0x0041+2k      ``LINK_ALIGN``       RO      0             link        link k: [31] aligned, pair p rotation at
                                                                       [4p+3:4p]
@@ -312,7 +313,10 @@ Bits        Frame
 407:336     neighbor outputs, left at [371:336]
 ==========  =========================================
 
-Every frame of an entry is the one on its link in the same crossing.
+An entry holds the station and neighbor frames received in crossing n with
+the sorter, match and neighbor output frames that start at the pins in crossing
+n+2. Its ``CC`` is that of crossing n-W-6, whose sorter frame it holds, on the
+count that ``COMMIT_STATUS`` and ``RANK_STATUS`` use.
 
 Requests that meet
 ------------------

@@ -46,10 +46,10 @@ phases are carried into each domain as strobes derived from the link PLL's
 40 MHz output ``clk_cross`` (see `Clocks and resets`_).
 
 The board keeps a local crossing counter ``LC`` (4 bits, the label of the
-current crossing) and a 16-bit free-running crossing count ``CC``. A *slot* is
-one crossing of ``LC``. A frame is received in slot ``r`` when its last bit
-reaches the pins in that crossing at the nominal phase. Label arithmetic is
-modulo 16. The age of a segment labelled ``L`` received in slot ``r`` is
+current crossing) and a 16-bit crossing count ``CC``, which a core reset
+clears. A *slot* is one crossing of ``LC``. A frame is received in slot ``r``
+when its last bit reaches the pins in that crossing at the nominal phase. Label
+arithmetic is modulo 16. The age of a segment labelled ``L`` received in slot ``r`` is
 ``(LC(r) - L) mod 16``.
 
 Link frames
@@ -215,7 +215,8 @@ delineates frames.
    25,200 crossings (0.63 ms).
 2. Delineation. With the three rotations applied, the link is aligned after 8
    consecutive frames with a good CRC-7. It is declared lost after 4
-   consecutive frames with a bad CRC-7, and the scan restarts.
+   consecutive frames with a bad CRC-7, and the scan restarts. All four are
+   delivered as invalid and counted.
 3. Delivery. An aligned receiver delivers one frame per crossing to the core at
    a fixed tick of the crossing, independent of the rotations found, as long as
    the input skew stays inside the 12-bit rotation range. A frame with a bad
@@ -1072,8 +1073,9 @@ learned, is therefore armed in the crossing that teaches ``LC`` with label
 ``L``. Pass ``L-W-1``, whose P0 follows that crossing, is the last with the old
 entry, and ``COMMIT_STATUS`` names pass ``L-W`` and its ``CC``.
 
-The rank table, the road tables and the fit constants survive every reset
-except power-up.
+The rank table, the road tables and the fit constants survive every reset,
+``board_reset_n`` included. The road tables and fit sets take their reset
+values at configuration.
 
 SRAM ports
 ==========
@@ -1321,13 +1323,14 @@ Reset domains
 =============  ==================================  ============================
 Domain         Clears                              Keeps
 =============  ==================================  ============================
-control        everything; only at power-up or     nothing
-               ``board_reset_n``
+control        every control register and,         road tables, fit constants,
+               through their resets, the link      rank table
+               and core domains
 link           receivers (realign), transmitters   rank table, staged rank
                (flagged idle), forwarder queues,   write (sent again), counters
                SRAM ports                          in the control domain
-core           event builders, ``LC``, pipeline,   road tables, fit constants,
-               cancellation history                configuration
+core           event builders, ``LC``, ``CC``,     road tables, fit constants,
+               pipeline, cancellation history      configuration
 =============  ==================================  ============================
 
 No port accepts a transfer while the logic behind it is in reset. Each domain
@@ -1339,6 +1342,9 @@ stops the output. The output runs only while no domain is held, ``LC`` is
 learned, and after learning the pipeline has had 1,000 ``clk_ctrl`` cycles
 (20 µs) to fill with no rank write pending. Until then the sorter and match
 links send flagged idle frames and the forwarder flags its ``IDLE`` frames.
+Each transmitter takes ``OUTPUT_RUNNING`` through a synchronizer of its own,
+so the sorter, match and neighbor links can change their flag up to one
+crossing apart.
 The first ``W+1`` passes after ``LC`` is learned, whose windows reach back
 before the crossing that taught it, are marked incomplete, and an incomplete
 pass sends an idle frame even while the output runs.
