@@ -32,7 +32,7 @@ model:
 
 # FLOW CHECKS
 flow-checks:
-	$(MAKE) -f flow/flow.mk pin-check pin-test xclock-test hold-test carry-test shell-lock-test
+	$(MAKE) -f flow/flow.mk pin-check pin-test xclock-test hold-test timing-test carry-test shell-lock-test
 	sh tools/test_placement_paths.sh
 	python3 flow/pll_check.py rtl/shell/mtf_clocks.v flow/pll_references.csv
 	@mkdir -p $(TOP_BUILD)/flow
@@ -96,7 +96,7 @@ sim-models:
 	$(MAKE) -C sim/tests
 
 pnr:
-	$(MAKE) -f flow/flow.mk bit xclock-check hold-check VARIANT=$(VARIANT)
+	$(MAKE) -f flow/flow.mk bit timing-check xclock-check hold-check VARIANT=$(VARIANT)
 
 release:
-	$(MAKE) -f flow/flow.mk flow-all
+	sh flow/release.sh

@@ -8,7 +8,7 @@ BUILD      ?= build/$(VARIANT)
 PNR_EXTRA  ?=
 
 DEVICE_FLAGS  := --85k --package CABGA554 --speed 8
-PNR_FLAGS      = --placer static --seed $(SEED) --timing-allow-fail $(PNR_EXTRA) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
+PNR_FLAGS      = --placer static --seed $(SEED) $(PNR_EXTRA) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
 FLOW_SOURCES  = $(shell sed -e 's/#.*//' $(FILE_LIST))
 export TMPDIR ?= /tmp
 
@@ -20,7 +20,8 @@ FLOORPLAN_FILES = $(if $(FLOORPLAN),$(FLOORPLAN) flow/floorplan_regions.csv)
 
 .PHONY: synth pack pnr bit flow-all pin-check pin-test xclock-check xclock-test hold-check hold-test \
         floorplan-check floorplan-test carry-test flow-test FORCE \
-        split-synth shell-place place-locked pnr-locked shell-compare shell-lock-check shell-lock-test
+        split-synth shell-place place-locked pnr-locked shell-compare shell-lock-check shell-lock-test \
+        release-seed pnr-diagnostic timing-check timing-test
 
 synth: $(BUILD)/synth.json
 pack: $(BUILD)/packed.json
@@ -114,19 +115,22 @@ split-synth: $(SPLIT)/joined.json
 # B is placed once with the shell in its edge regions and the core in its rectangle.
 # Every shell cell's site goes into the lock record, and each variant's shell netlist
 # gets it back as fixed placements. flow/shell_lock_place.py binds what nextpnr does
-# not bind itself and puts the free cells in their regions.
+# not bind itself and puts the free cells in their regions. The lock is placed on the
+# committed seed alone, so every seed of a locked route sees the same shell.
 LOCK_REGIONS ?= flow/lock_regions.csv
-LOCK_FLAGS     = --placer static --seed $(SEED) --timing-allow-fail $(PNR_EXTRA)
+LOCK_SEED     := 1
+SHELL_FLAGS    = --placer static --seed $(LOCK_SEED) $(PNR_EXTRA)
+LOCK_FLAGS     = --placer static --seed $(SEED) $(PNR_EXTRA)
 LOCK_FILES     = flow/shell_lock_place.py flow/floorplan.py $(LOCK_REGIONS)
 
 $(LOCK_BUILD)/B/place.key: $(LOCK_BUILD)/B/joined.json FORCE
 	@{ sha256sum $(LOCK_BUILD)/B/joined.json $(LPF) $(LOCK_FILES) && \
-	   echo "$(DEVICE_FLAGS) $(LOCK_FLAGS)" && nextpnr-ecp5 --version 2>&1; } > $@.new
+	   echo "$(DEVICE_FLAGS) $(SHELL_FLAGS)" && nextpnr-ecp5 --version 2>&1; } > $@.new
 	@$(update_key)
 
 $(LOCK_BUILD)/B/placed.json: $(LOCK_BUILD)/B/place.key
 	FLOORPLAN_TABLE=$(LOCK_REGIONS) \
-	nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(LOCK_BUILD)/B/joined.json $(LOCK_FLAGS) \
+	nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(LOCK_BUILD)/B/joined.json $(SHELL_FLAGS) \
 	    --pre-place flow/shell_lock_place.py --no-route --write $@.tmp -l $(@D)/place.log -q
 	mv -f $@.tmp $@
 
@@ -139,6 +143,9 @@ $(LOCK_BUILD)/shell_lock.json: $(LOCK_BUILD)/B/placed.json $(LOCK_BUILD)/B/shell
 shell-place: $(LOCK_BUILD)/shell_lock.json
 
 # LOCKED BUILDS
+# Each seed of a variant is placed and routed in a folder of its own.
+SEED_BUILD = $(SPLIT)/seed$(SEED)
+
 $(LOCK_BUILD)/%/shell_locked.json: $(LOCK_BUILD)/%/shell.json $(LOCK_BUILD)/shell_lock.json flow/shell_lock.py
 	python3 flow/shell_lock.py apply $(LOCK_BUILD)/shell_lock.json $(@D)/shell.json \
 	    --output $@.tmp > $(@D)/shell_locked.txt || { cat $(@D)/shell_locked.txt; exit 1; }
@@ -152,26 +159,30 @@ $(LOCK_BUILD)/%/joined_locked.json: $(LOCK_BUILD)/%/shell_locked.json $(LOCK_BUI
 	rm -f $@.joined
 	mv -f $@.tmp $@
 
-$(LOCK_BUILD)/%/locked.key: $(LOCK_BUILD)/%/joined_locked.json FORCE
-	@{ sha256sum $(@D)/joined_locked.json $(LOCK_BUILD)/shell_lock.json $(LPF) $(LOCK_FILES) && \
+$(SEED_BUILD)/locked.key: $(SPLIT)/joined_locked.json FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SPLIT)/joined_locked.json $(LOCK_BUILD)/shell_lock.json $(LPF) $(LOCK_FILES) && \
 	   echo "$(DEVICE_FLAGS) $(LOCK_FLAGS)" && nextpnr-ecp5 --version 2>&1; } > $@.new
 	@$(update_key)
 
-$(LOCK_BUILD)/%/locked_placed.json: $(LOCK_BUILD)/%/locked.key
+$(SEED_BUILD)/locked_placed.json: $(SEED_BUILD)/locked.key
 	SHELL_LOCK=$(LOCK_BUILD)/shell_lock.json FLOORPLAN_TABLE=$(LOCK_REGIONS) \
-	nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(@D)/joined_locked.json $(LOCK_FLAGS) \
+	nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(SPLIT)/joined_locked.json $(LOCK_FLAGS) \
 	    --pre-place flow/shell_lock_place.py --no-route --write $@.tmp -l $(@D)/locked_place.log -q
 	mv -f $@.tmp $@
 
-$(LOCK_BUILD)/%/locked_routed.json: $(LOCK_BUILD)/%/locked.key
+# nextpnr exits with an error when a clock misses its constraint, after writing the
+# report, so a failed route keeps its report and log but leaves no routed netlist.
+$(SEED_BUILD)/locked_routed.json: $(SEED_BUILD)/locked.key
+	rm -f $(@D)/report.json $(@D)/mtf.config
 	SHELL_LOCK=$(LOCK_BUILD)/shell_lock.json FLOORPLAN_TABLE=$(LOCK_REGIONS) \
-	nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(@D)/joined_locked.json $(LOCK_FLAGS) \
+	nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(SPLIT)/joined_locked.json $(LOCK_FLAGS) \
 	    --pre-place flow/shell_lock_place.py --report $(@D)/report.json --textcfg $(@D)/mtf.config \
 	    --write $@.tmp -l $(@D)/pnr.log -q
 	mv -f $@.tmp $@
 
-place-locked: $(SPLIT)/locked_placed.json
-pnr-locked: $(SPLIT)/locked_routed.json
+place-locked: $(SEED_BUILD)/locked_placed.json
+pnr-locked: $(SEED_BUILD)/locked_routed.json
 
 # Both variants must have one shell netlist, cell for cell.
 shell-compare: $(LOCK_BUILD)/A/shell.json $(LOCK_BUILD)/B/shell.json
@@ -180,9 +191,19 @@ shell-compare: $(LOCK_BUILD)/A/shell.json $(LOCK_BUILD)/B/shell.json
 # LOCK_STAGE=placed checks the placement alone.
 LOCK_STAGE ?= routed
 
-shell-lock-check: shell-compare $(LOCK_BUILD)/shell_lock.json $(SPLIT)/locked_$(LOCK_STAGE).json
-	python3 flow/shell_lock.py check $(LOCK_BUILD)/shell_lock.json $(SPLIT)/locked_$(LOCK_STAGE).json \
+shell-lock-check: shell-compare $(LOCK_BUILD)/shell_lock.json $(SEED_BUILD)/locked_$(LOCK_STAGE).json
+	python3 flow/shell_lock.py check $(LOCK_BUILD)/shell_lock.json $(SEED_BUILD)/locked_$(LOCK_STAGE).json \
 	    --shell $(SPLIT)/shell.json
+
+# RELEASE ROUTE OF ONE SEED
+# The locked route of $(VARIANT) on $(SEED) with every check of a release. flow/release.sh
+# runs it for each variant on the committed seed and three others.
+release-seed: shell-lock-check
+	python3 flow/timing_check.py $(SEED_BUILD)/report.json
+	python3 flow/xclock_check.py $(SEED_BUILD)/report.json --log $(SEED_BUILD)/pnr.log
+	python3 flow/hold_check.py $(SEED_BUILD)/pnr.log
+	ecppack --compress $(SEED_BUILD)/mtf.config $(SEED_BUILD)/mtf.bit.tmp
+	mv -f $(SEED_BUILD)/mtf.bit.tmp $(SEED_BUILD)/mtf.bit
 
 shell-lock-test:
 	sh flow/test_shell_lock.sh
@@ -199,6 +220,17 @@ $(BUILD)/routed.json: $(BUILD)/pnr.key
 	    --report $(BUILD)/report.json --textcfg $(BUILD)/mtf.config \
 	    --write $@.tmp -l $(BUILD)/pnr.log -q
 	mv -f $@.tmp $@
+
+# DIAGNOSTIC PLACE AND ROUTE
+# Keeps a routed result that misses its clocks, so its paths can be read. It is never
+# part of a release, and its folder is apart from every checked build.
+DIAGNOSTIC_BUILD ?= build/diagnostic/$(VARIANT)
+
+pnr-diagnostic: $(BUILD)/synth.json
+	mkdir -p $(DIAGNOSTIC_BUILD)
+	nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(BUILD)/synth.json $(PNR_FLAGS) --timing-allow-fail \
+	    --report $(DIAGNOSTIC_BUILD)/report.json --textcfg $(DIAGNOSTIC_BUILD)/mtf.config \
+	    --write $(DIAGNOSTIC_BUILD)/routed.json -l $(DIAGNOSTIC_BUILD)/pnr.log -q
 
 # BITSTREAM
 $(BUILD)/mtf.bit: $(BUILD)/bit.key
@@ -229,6 +261,12 @@ floorplan-test:
 xclock-test:
 	sh flow/test_xclock.sh
 
+timing-check: $(BUILD)/routed.json
+	python3 flow/timing_check.py $(BUILD)/report.json
+
+timing-test: xclock-test
+	sh flow/test_timing.sh
+
 # nextpnr prints hold violations only when it finds some, so the check also
 # requires the timing analysis that follows routing.
 hold-check: $(BUILD)/routed.json
@@ -241,11 +279,13 @@ hold-test: xclock-test
 carry-test:
 	sh flow/test_carry.sh
 
-flow-test: pin-check pin-test xclock-test hold-test floorplan-test carry-test shell-lock-test
+flow-test: pin-check pin-test xclock-test hold-test timing-test floorplan-test carry-test shell-lock-test
 	$(MAKE) -f flow/flow.mk pack bit VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=build/flow/flowtest/A
-	$(MAKE) -f flow/flow.mk xclock-check hold-check VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=build/flow/flowtest/A
+	$(MAKE) -f flow/flow.mk timing-check xclock-check hold-check VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=build/flow/flowtest/A
 
-# FULL BUILD
-flow-all: pin-check pin-test xclock-test hold-test floorplan-test carry-test
-	$(MAKE) -f flow/flow.mk bit xclock-check hold-check VARIANT=A
-	$(MAKE) -f flow/flow.mk bit xclock-check hold-check VARIANT=B
+# UNLOCKED BUILD
+# Both variants placed and routed without the shell lock on $(SEED), with the release's
+# checks. The release itself is flow/release.sh.
+flow-all: pin-check pin-test xclock-test hold-test timing-test floorplan-test carry-test
+	$(MAKE) -f flow/flow.mk bit timing-check xclock-check hold-check VARIANT=A
+	$(MAKE) -f flow/flow.mk bit timing-check xclock-check hold-check VARIANT=B

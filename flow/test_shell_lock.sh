@@ -90,17 +90,17 @@ expect() {
 }
 
 expect 0 "^0 shell cells moved, [1-9][0-9]* held, 0 recorded cells absent, 0 shell cells not in the record" \
-    check $lock/shell_lock.json $lock/B/locked_placed.json
+    check $lock/shell_lock.json $lock/B/seed1/locked_placed.json
 expect 0 "^0 recorded cells changed in this variant" \
-    check $lock/shell_lock.json $lock/B/locked_placed.json --shell $lock/B/shell.json
+    check $lock/shell_lock.json $lock/B/seed1/locked_placed.json --shell $lock/B/shell.json
 
 # The coder's counter differs in A, so its cells are left free. With A's shell netlist
 # they count as changed, and without it as moved.
 expect 0 "^0 shell cells moved, [1-9][0-9]* held, 0 recorded cells absent, 0 shell cells not in the record" \
-    check $lock/shell_lock.json $lock/A/locked_routed.json --shell $lock/A/shell.json
+    check $lock/shell_lock.json $lock/A/seed1/locked_routed.json --shell $lock/A/shell.json
 expect 0 "^[1-9][0-9]* recorded cells changed in this variant and were placed free" \
-    check $lock/shell_lock.json $lock/A/locked_routed.json --shell $lock/A/shell.json
-expect 1 "^moved: coder\\." check $lock/shell_lock.json $lock/A/locked_routed.json
+    check $lock/shell_lock.json $lock/A/seed1/locked_routed.json --shell $lock/A/shell.json
+expect 1 "^moved: coder\\." check $lock/shell_lock.json $lock/A/seed1/locked_routed.json
 
 # SHELL EQUALITY
 # The stand-in's coder differs between the variants, so its two shells must compare
@@ -129,7 +129,7 @@ expect 1 "^differ: connections of " compare $lock/B/shell.json $work/shell_swapp
 # One LUT of A's locked shell is given a free site away from its own, which nextpnr
 # takes, so the check must report exactly that cell as moved.
 mkdir -p $work/planted
-python3 - $lock/shell_lock.json $lock/A/shell_locked.json $lock/A/locked_routed.json \
+python3 - $lock/shell_lock.json $lock/A/shell_locked.json $lock/A/seed1/locked_routed.json \
     $work/planted/shell_locked.json > $work/planted/cell.txt <<'EOF' || exit 1
 import json, sys
 lock = json.load(open(sys.argv[1]))["cells"]
@@ -152,19 +152,19 @@ python3 flow/join_netlists.py $work/planted/shell_locked.json $lock/A/core.json 
 python3 flow/shell_lock.py pair $lock/shell_lock.json $work/planted/unpaired.json --output $work/planted/joined.json || exit 1
 SHELL_LOCK=$lock/shell_lock.json FLOORPLAN_TABLE=$work/regions.csv \
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf flow/mtf.lpf --json $work/planted/joined.json \
-    --placer static --seed 1 --timing-allow-fail --pre-place flow/shell_lock_place.py --no-route \
+    --placer static --seed 1 --pre-place flow/shell_lock_place.py --no-route \
     --write $work/planted/placed.json -l $work/planted/place.log -q > $work/planted/place.out 2>&1 || exit 1
 expect 1 "^moved: $(cat $work/planted/cell.txt) (TRELLIS_COMB, bel) at X120/" \
     check $lock/shell_lock.json $work/planted/placed.json --shell $lock/A/shell.json
 expect 1 "^1 shell cells moved" check $lock/shell_lock.json $work/planted/placed.json --shell $lock/A/shell.json
 
 # BAD INPUTS
-expect 2 "cannot read" check $work/missing.json $lock/A/locked_routed.json
-expect 2 "holds no lock record" check $lock/A/locked_routed.json $lock/A/locked_routed.json
+expect 2 "cannot read" check $work/missing.json $lock/A/seed1/locked_routed.json
+expect 2 "holds no lock record" check $lock/A/seed1/locked_routed.json $lock/A/seed1/locked_routed.json
 expect 2 "no mtf_core black box" apply $lock/shell_lock.json $lock/A/core.json --output $work/bad.json
 python3 -c "
 import json
-design = json.load(open('$lock/A/locked_routed.json'))
+design = json.load(open('$lock/A/seed1/locked_routed.json'))
 cells = list(design['modules'].values())[0]['cells']
 name = sorted(name for name, cell in cells.items() if cell['type'] == 'TRELLIS_FF' and not name.startswith('core.'))[0]
 del cells[name]['attributes']['NEXTPNR_BEL']

@@ -25,10 +25,12 @@ expect() {
 
 # ROUTED RUNS OF THE STAND-IN TOP
 make -f flow/flow.mk pnr VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=$good || exit 1
-make -f flow/flow.mk pnr VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=$long TOP_PARAMS="LONG_PATH 1" || exit 1
+# The planted path also misses clk_word_right, so its route is kept by the diagnostic run.
+make -f flow/flow.mk pnr-diagnostic VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=$long TOP_PARAMS="LONG_PATH 1" \
+    DIAGNOSTIC_BUILD=$long/diagnostic || exit 1
 
 expect 0 "0 faults" $good/report.json --log $good/pnr.log
-expect 1 "pair clk_word_left -> clk_core: .* exceeds its window" $long/report.json --log $long/pnr.log
+expect 1 "pair clk_word_left -> clk_core: .* exceeds its window" $long/diagnostic/report.json --log $long/diagnostic/pnr.log
 
 # PLANTED REPORT AND TABLE FAULTS
 python3 -c "
@@ -42,7 +44,7 @@ expect 2 "has no critical_paths section" $work/no_paths.json
 grep -v '^clk_word_left,clk_core,' flow/xclock_windows.csv > $work/windows.csv
 expect 1 "unknown clock pair clk_word_left -> clk_core" $good/report.json --windows $work/windows.csv
 
-sed 's/^clk_word_left,120.019$/clk_word_left,100/' flow/clocks.csv > $work/clocks.csv
+sed "s/^clk_word_left,120.019,/clk_word_left,100,/" flow/clocks.csv > $work/clocks.csv
 expect 1 "clock clk_word_left is constrained to 120.02 MHz" $good/report.json --clocks $work/clocks.csv
 
 sed 's/^\(Info: Max delay posedge .*clk_word_left *-> .*\): \([0-9.]*\) ns$/\1: \2ns/' $good/pnr.log > $work/garbled.log

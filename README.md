@@ -254,12 +254,13 @@ Runs outside CI:
 | `make -C rtl/shell/tests/link test`, `make -C rtl/shell/tests/output test` | unit tests of the receivers, forwarder and transmitters, and of the sorter transmitter and SRAM ports, with their planted faults (`planted`, `test-bad`) |
 | `make -C rtl/core/tests timing` | every core unit out of context, seeds 1 to 3 at 107.5 MHz (`FREQ`), `timing-whole` the whole track finder of A and B (`ROUTER=router2` for B) |
 | `make -C rtl/shell/tests/output seeds`, `make -C rtl/shell/tests/link timing` | the shell units out of context at 160 MHz |
-| `make pnr VARIANT=B` | synthesis, place and route, bitstream, the cross-clock and hold checks |
+| `make pnr VARIANT=B` | synthesis, place and route without the shell lock on seed 1, bitstream, the clock, cross-clock and hold checks; it fails on any clock below its constraint |
+| `make -f flow/flow.mk pnr-diagnostic VARIANT=B` | a diagnostic route that keeps a result missing its clocks (`--timing-allow-fail`) in `build/diagnostic/B`; never part of a release |
 | `make pnr VARIANT=B FLOORPLAN=flow/floorplan.py` | the same with the shell held in its edge regions |
-| `make -f flow/flow.mk shell-place`, `shell-compare`, `place-locked VARIANT=A`, `pnr-locked VARIANT=A`, `shell-lock-check VARIANT=A` | split synthesis, B placed in the lock regions and its shell recorded, the A and B shell netlists compared, a variant placed and routed on the locked shell, and the check that no shell cell moved (`runs/shell-lock.md`) |
+| `make -f flow/flow.mk shell-place`, `shell-compare`, `place-locked VARIANT=A`, `pnr-locked VARIANT=A SEED=1`, `shell-lock-check VARIANT=A SEED=1` | split synthesis, B placed in the lock regions and its shell recorded, the A and B shell netlists compared, a variant placed and routed on the locked shell, and the check that no shell cell moved (`runs/shell-lock.md`) |
 | `python3 tools/placement_paths.py placed.json --log place.log` | critical paths of a placement that `nextpnr-ecp5 --no-route --write placed.json` left, from nextpnr's own delay estimate |
 | `python3 tools/congestion_units.py PREFIX_congestion_by_net_1.csv` | overuse per design unit from a `nextpnr-ecp5 --router router2 --router2-heatmap PREFIX` run |
-| `make release` | the full flow of both variants from a clean checkout |
+| `make release` | the release route (`flow/release.sh`): both variants on the locked shell, seed 1 and seeds 2 to 4 side by side, each with the clock, hold, cross-clock and lock checks and a bitstream; it passes only when every clock and hold is met on seed 1 and on at least one other seed of each variant, and reports all eight in `build/release/summary.txt` |
 
 Tools: Yosys 0.69 with its built-in Slang front end, nextpnr-ecp5 0.11.1,
 ecppack and the Trellis database, Verilator 5.046, Icarus Verilog 13, rumur,
