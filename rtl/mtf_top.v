@@ -240,7 +240,7 @@ module mtf_top #(
     // CORE
     wire [3:0]   eta_region;
     wire         sector_parity;
-    wire [7:0]   edge_left, edge_right;
+    wire [7:0]   edge_left_core, edge_right_core;
     wire         table_commit_request, table_commit_acknowledge;
     wire [2:0]   table_commit_select;
     wire [7:0]   table_commit_address;
@@ -268,8 +268,8 @@ module mtf_top #(
         .rx_present           (rx_present),
         .rx_crc_ok            (rx_crc_ok),
         .eta_region           (eta_region),
-        .edge_left            (edge_left),
-        .edge_right           (edge_right),
+        .edge_left            (edge_left_core),
+        .edge_right           (edge_right_core),
         .sector_parity        (sector_parity),
         .commit_request       (table_commit_request),
         .commit_select        (table_commit_select),
@@ -324,6 +324,7 @@ module mtf_top #(
     // The neighbor outputs share bank 6 with the station inputs, so both transmitters
     // serialize on the left clocks and load the forwarder's word a whole word period after
     // it changes.
+    wire [7:0]  edge_left, edge_right;
     wire        left_send, right_send;
     wire [11:0] left_word, right_word;
     wire [3:0]  send_label;
@@ -703,6 +704,8 @@ module mtf_top #(
         .variant_b                 (variant_b),
         .edge_left                 (edge_left),
         .edge_right                (edge_right),
+        .edge_left_core            (edge_left_core),
+        .edge_right_core           (edge_right_core),
         .eta_region                (eta_region),
         .sector_parity             (sector_parity),
         .table_commit_request      (table_commit_request),

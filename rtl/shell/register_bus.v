@@ -35,6 +35,8 @@ module register_bus (
     // configuration, copied into the domain of its unit
     output reg  [7:0]    edge_left,                // clk_word_left
     output reg  [7:0]    edge_right,               // clk_word_left
+    output reg  [7:0]    edge_left_core,           // clk_core
+    output reg  [7:0]    edge_right_core,          // clk_core
     output reg  [3:0]    eta_region,               // clk_core
     output reg           sector_parity,            // clk_core
 
@@ -323,6 +325,7 @@ module register_bus (
     wire [2:0] link_index       = fetch_address[3:1];
     wire [2:0] fetch_table_word = fetch_address[2:0] - 3'd2;
     wire [2:0] write_table_word = address[2:0] - 3'd2;
+    wire [31:0] table_word_mask = write_table_word == 3'd4 ? 32'h0000_FFFF : 32'hFFFF_FFFF;   // TABLE_DATA4 holds bits 143:128 only
 
     reg [31:0] read_mux;
 
@@ -470,37 +473,84 @@ module register_bus (
         end
 
     // CONFIGURATION COPIES
-    // Every CONFIG write, and the end of a control reset, flips a toggle. Each domain loads the
-    // held fields once the toggle has passed its two-flop synchronizer, so a copy never mixes
-    // old and new bits. The fields stand for a whole SPI write before they can change again.
-    reg       config_toggle = 1'b0;
-    reg       reset_last    = 1'b1;
-    reg [2:0] config_word   = 3'b000;
-    reg [2:0] config_core   = 3'b000;
+    // Each domain loads its copy from a transfer register of its own through a toggle
+    // handshake. A new transfer starts only once the domain has acknowledged the last one, and
+    // a write or a control reset that comes meanwhile is sent after it. A copy whose clock is
+    // stopped therefore still ends with the control value, however many writes it missed.
+    wire config_write = write_strobe && !write_refused && address == ADDRESS_CONFIG;
 
-    always @(posedge clk_ctrl)
-        reset_last <= ctrl_reset;
+    reg [15:0] word_transfer    = 16'hF010;
+    reg [20:0] core_transfer    = 21'h00F010;
+    reg        word_request     = 1'b0;
+    reg        core_request     = 1'b0;
+    reg        word_pending     = 1'b0;
+    reg        core_pending     = 1'b0;
+    reg [1:0]  word_loaded_sync = 2'b00;
+    reg [1:0]  core_loaded_sync = 2'b00;
+    reg        word_loaded      = 1'b0;
+    reg        core_loaded      = 1'b0;
 
-    initial begin
-        edge_left     = 8'h10;
-        edge_right    = 8'hF0;
-        eta_region    = 4'd0;
-        sector_parity = 1'b0;
-    end
+    wire [20:0] config_fields = {sector_parity_value, eta_region_value, edge_right_value, edge_left_value};
+    wire        word_idle     = word_request == word_loaded_sync[1];
+    wire        core_idle     = core_request == core_loaded_sync[1];
 
-    always @(posedge clk_word_left) begin
-        config_word <= {config_word[1:0], config_toggle};
-        if (config_word[2] != config_word[1]) begin
-            edge_left  <= edge_left_value;
-            edge_right <= edge_right_value;
+    always @(posedge clk_ctrl) begin
+        word_loaded_sync <= {word_loaded_sync[0], word_loaded};
+        core_loaded_sync <= {core_loaded_sync[0], core_loaded};
+
+        if (ctrl_reset) begin
+            word_pending <= 1'b1;
+            core_pending <= 1'b1;
+        end else begin
+            if (word_idle && (config_write || word_pending)) begin
+                word_transfer <= config_write ? write_data[15:0] : config_fields[15:0];
+                word_request  <= ~word_request;
+                word_pending  <= 1'b0;
+            end else if (config_write) begin
+                word_pending  <= 1'b1;
+            end
+
+            if (core_idle && (config_write || core_pending)) begin
+                core_transfer <= config_write ? write_data[20:0] : config_fields;
+                core_request  <= ~core_request;
+                core_pending  <= 1'b0;
+            end else if (config_write) begin
+                core_pending  <= 1'b1;
+            end
         end
     end
 
+    // word domain
+    reg [1:0] word_request_sync = 2'b00;
+
+    initial begin
+        edge_left  = 8'h10;
+        edge_right = 8'hF0;
+    end
+
+    always @(posedge clk_word_left) begin
+        word_request_sync <= {word_request_sync[0], word_request};
+        if (word_request_sync[1] != word_loaded) begin
+            {edge_right, edge_left} <= word_transfer;
+            word_loaded             <= word_request_sync[1];
+        end
+    end
+
+    // core domain
+    reg [1:0] core_request_sync = 2'b00;
+
+    initial begin
+        edge_left_core  = 8'h10;
+        edge_right_core = 8'hF0;
+        eta_region      = 4'd0;
+        sector_parity   = 1'b0;
+    end
+
     always @(posedge clk_core) begin
-        config_core <= {config_core[1:0], config_toggle};
-        if (config_core[2] != config_core[1]) begin
-            eta_region    <= eta_region_value;
-            sector_parity <= sector_parity_value;
+        core_request_sync <= {core_request_sync[0], core_request};
+        if (core_request_sync[1] != core_loaded) begin
+            {sector_parity, eta_region, edge_right_core, edge_left_core} <= core_transfer;
+            core_loaded <= core_request_sync[1];
         end
     end
 
@@ -543,9 +593,6 @@ module register_bus (
             spy_arm     <= 1'b0;
             spy_trigger <= 1'b0;
 
-            if (reset_last)
-                config_toggle <= ~config_toggle;
-
             // writes
             if (write_strobe) begin
                 if (write_refused)
@@ -572,7 +619,6 @@ module register_bus (
                                 blocked <= 1'b0;
                         end
                         ADDRESS_CONFIG: begin
-                            config_toggle       <= ~config_toggle;
                             edge_left_value     <= write_data[7:0];
                             edge_right_value    <= write_data[15:8];
                             eta_region_value    <= write_data[19:16];
@@ -588,7 +634,7 @@ module register_bus (
                         ADDRESS_SPY_ADDRESS:   spy_address        <= write_data[10:0];
                         default:
                             if (address >= ADDRESS_TABLE_DATA0 && address <= ADDRESS_TABLE_DATA4)
-                                table_data[write_table_word * 32 +: 32] <= write_data;
+                                table_data[write_table_word * 32 +: 32] <= write_data & table_word_mask;
                     endcase
                 end
             end

@@ -53,6 +53,7 @@ planted_word_stop   clocks            tb_clocks +test=phase_fault +word_stopped
 planted_glitchless_low  clocks_glitchless tb_clocks +test=loss_low
 planted_glitchless_high clocks_glitchless tb_clocks +test=loss_high
 registers           bus               tb_bus +test=registers
+config_copies       bus               tb_bus +test=config_copies
 counters            bus               tb_bus +test=counters
 refusal             bus               tb_bus +test=refusal
 table_commit        bus               tb_bus +test=table_commit

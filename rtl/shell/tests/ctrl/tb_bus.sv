@@ -44,14 +44,23 @@ module tb_bus;
     // CLOCKS
     // The link clocks come from one 25 ns crossing, the right word clock 300 ps late.
     // clk_ctrl runs 290 ppm slow and wanders against them.
+    // link_clocks stops the core and left word clocks, as a held link PLL does, at the end
+    // of a crossing.
     reg clk_cross = 1'b0, clk_core = 1'b0, clk_word_left = 1'b0, clk_word_right = 1'b0;
     reg clk_ctrl = 1'b0;
+    reg link_clocks = 1'b1;
     integer ctrl_half_ps = 10003;
 
     always begin clk_cross = 1'b1; #12500; clk_cross = 1'b0; #12500; end
-    always begin clk_core = 1'b1; #6250; clk_core = 1'b0; #6250; end
 
     always begin
+        wait (link_clocks);
+        clk_core = 1'b1; #6250; clk_core = 1'b0; #6250;
+        clk_core = 1'b1; #6250; clk_core = 1'b0; #6250;
+    end
+
+    always begin
+        wait (link_clocks);
         clk_word_left = 1'b1; #4167; clk_word_left = 1'b0; #4166;
         clk_word_left = 1'b1; #4167; clk_word_left = 1'b0; #4167;
         clk_word_left = 1'b1; #4166; clk_word_left = 1'b0; #4167;
@@ -182,7 +191,7 @@ module tb_bus;
 
     wire         resync, force_local, rank_write_pending;
     wire [2:0]   reset_request;
-    wire [7:0]   edge_left, edge_right;
+    wire [7:0]   edge_left, edge_right, edge_left_core, edge_right_core;
     wire [3:0]   eta_region;
     wire         sector_parity;
     wire         table_commit_request, table_commit_acknowledge;
@@ -234,6 +243,8 @@ module tb_bus;
         .variant_b                (1'b1),
         .edge_left                (edge_left),
         .edge_right               (edge_right),
+        .edge_left_core           (edge_left_core),
+        .edge_right_core          (edge_right_core),
         .eta_region               (eta_region),
         .sector_parity            (sector_parity),
         .table_commit_request     (table_commit_request),
@@ -402,13 +413,17 @@ module tb_bus;
     always @(posedge clk_core)
         core_edge_time = $time;
 
-    always @(edge_left or edge_right)
+    initial forever begin
+        @(edge_left or edge_right);
         if ($time > 0 && ($time != word_edge_time || clk_word_left !== 1'b1))
             config_domain_faults = config_domain_faults + 1;
+    end
 
-    always @(eta_region or sector_parity)
+    initial forever begin
+        @(edge_left_core or edge_right_core or eta_region or sector_parity);
         if ($time > 0 && ($time != core_edge_time || clk_core !== 1'b1))
             config_domain_faults = config_domain_faults + 1;
+    end
 
     task check_rw(input [15:0] address, input [31:0] mask, input [8*40-1:0] name);
         begin
@@ -445,12 +460,16 @@ module tb_bus;
             spi_write(ADDRESS_CONFIG, 32'hFF1A_5533);
             spi_read(ADDRESS_CONFIG, value);
             expect_pass(value == 32'h001A_5533 && edge_left == 8'h33 && edge_right == 8'h55 &&
+                        edge_left_core == 8'h33 && edge_right_core == 8'h55 &&
                         eta_region == 4'hA && sector_parity, "CONFIG fields");
             expect_pass(config_domain_faults == 0, "CONFIG copies change on their own clock edges");
             check_rw(ADDRESS_TABLE_SELECT, 32'h0000_0007, "TABLE_SELECT");
             check_rw(ADDRESS_TABLE_ADDRESS, 32'h0000_00FF, "TABLE_ADDRESS");
             check_rw(ADDRESS_TABLE_DATA0, 32'hFFFF_FFFF, "TABLE_DATA0");
-            check_rw(ADDRESS_TABLE_DATA0 + 16'd4, 32'hFFFF_FFFF, "TABLE_DATA4");
+            check_rw(ADDRESS_TABLE_DATA0 + 16'd4, 32'h0000_FFFF, "TABLE_DATA4");
+            spi_write(ADDRESS_TABLE_DATA0 + 16'd4, 32'hC452_29C0);
+            spi_read(ADDRESS_TABLE_DATA0 + 16'd4, value);
+            expect_pass(value == 32'h0000_29C0, "upper half of TABLE_DATA4 reads 0");
             check_rw(ADDRESS_RANK_ADDRESS, 32'h003F_FFFF, "RANK_ADDRESS");
             check_rw(ADDRESS_RANK_DATA, 32'h0003_FFFF, "RANK_DATA");
             check_rw(ADDRESS_SPY_CONTROL, 32'h0000_07FF, "SPY_CONTROL");
@@ -1034,8 +1053,127 @@ module tb_bus;
         end
     endtask
 
+    // CONFIGURATION COPIES
+    // Every copy must end with the control value after writes and control resets made while
+    // its clock was stopped, and a write with the clocks running must reach the word copy
+    // within two control cycles and four word cycles of the write strobe.
+    time config_strobe_time = 0, config_word_time = 0, config_core_time = 0;
+
+    initial forever begin
+        @(posedge bus.write_strobe);
+        if (bus.address == ADDRESS_CONFIG)
+            config_strobe_time = $time;
+    end
+
+    initial forever begin
+        @(edge_left or edge_right);
+        config_word_time = $time;
+    end
+
+    initial forever begin
+        @(edge_left_core or edge_right_core or eta_region or sector_parity);
+        config_core_time = $time;
+    end
+
+    task expect_copies(input [31:0] written, input [8*60-1:0] name);
+        begin
+            expect_pass({edge_right, edge_left} == written[15:0], {name, ", word copy"});
+            expect_pass({sector_parity, eta_region, edge_right_core, edge_left_core} == written[20:0],
+                        {name, ", core copy"});
+        end
+    endtask
+
+    task stop_link_clocks;
+        begin
+            @(posedge clk_cross);
+            link_clocks = 1'b0;
+            #(30000);
+        end
+    endtask
+
+    task start_link_clocks;
+        begin
+            link_clocks = 1'b1;
+            #(1 * US);
+        end
+    endtask
+
+    task config_copies;
+        integer round;
+        reg [31:0] written;
+        begin
+            // reset end and one write before the link clocks first run
+            link_clocks = 1'b0;
+            #(1 * US);
+            @(posedge clk_ctrl);
+            ctrl_reset <= 1'b0;
+            #(2 * US);
+            spi_write(ADDRESS_CONFIG, 32'h0000_C030);
+            spi_read(ADDRESS_CONFIG, value);
+            expect_pass(value == 32'h0000_C030, "CONFIG reads back before the link clocks run");
+            expect_copies(32'h0000_F010, "copies keep their reset value while stopped");
+            start_link_clocks;
+            expect_copies(32'h0000_C030, "write before the link clocks run");
+            set_held(3'b000);
+
+            // latency with the clocks running
+            spi_write(ADDRESS_CONFIG, 32'h0011_E828);
+            #(1 * US);
+            expect_copies(32'h0011_E828, "write with the clocks running");
+            expect_pass(config_word_time > config_strobe_time &&
+                        config_word_time - config_strobe_time <= 2 * 20000 + 4 * 8334,
+                        "word copy within two control and four word cycles");
+            expect_pass(config_core_time > config_strobe_time &&
+                        config_core_time - config_strobe_time <= 2 * 20000 + 4 * 12500,
+                        "core copy within two control and four core cycles");
+
+            // two and three writes while stopped
+            for (round = 2; round <= 3; round = round + 1) begin
+                stop_link_clocks;
+                spi_write(ADDRESS_CONFIG, 32'h0004_9911 + round);
+                spi_write(ADDRESS_CONFIG, 32'h0018_A044 + round);
+                if (round == 3)
+                    spi_write(ADDRESS_CONFIG, 32'h0007_7733);
+                start_link_clocks;
+                written = round == 3 ? 32'h0007_7733 : 32'h0018_A044 + round;
+                expect_copies(written, "writes while the clocks are stopped");
+            end
+
+            // clocks stopped while a transfer is in flight
+            for (round = 0; round < 8; round = round + 1) begin
+                written = {11'd0, round[0], 4'd3 + round[3:0], 8'hC0 + round[7:0], 8'h20 + round[7:0]};
+                fork
+                    spi_write(ADDRESS_CONFIG, written);
+                    begin
+                        wait (bus.write_strobe);
+                        #(round * 10000);
+                        link_clocks = 1'b0;
+                    end
+                join
+                spi_write(ADDRESS_CONFIG, written ^ 32'h0010_0101);
+                #(3 * US);
+                start_link_clocks;
+                expect_copies(written ^ 32'h0010_0101, "clocks stopped in a transfer, then a write");
+            end
+
+            // control reset while stopped
+            stop_link_clocks;
+            ctrl_reset <= 1'b1;
+            #(1 * US);
+            @(posedge clk_ctrl);
+            ctrl_reset <= 1'b0;
+            #(2 * US);
+            spi_read(ADDRESS_CONFIG, value);
+            expect_pass(value == 32'h0000_F010, "control reset restores CONFIG");
+            start_link_clocks;
+            expect_copies(32'h0000_F010, "control reset while the clocks are stopped");
+            expect_pass(config_domain_faults == 0, "CONFIG copies change on their own clock edges");
+        end
+    endtask
+
     initial begin
         case (test_name)
+            "config_copies": config_copies;
             "registers":    registers;
             "counters":     counters;
             "refusal":      refusal;
