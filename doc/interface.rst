@@ -221,9 +221,13 @@ Bits     Field                Reset    Meaning
 
 A write reaches the forwarder's copy of the edges in the left word domain
 within two control cycles and four word cycles after its last bit is sampled,
-and the core's copy of ``ETA_REGION`` and ``SECTOR_PARITY`` within two control
-cycles and four core cycles. Each copy takes all of its fields at one edge.
-The copies are not aligned to a crossing. The model defines the frames only for crossings in which they did
+and the core's copy of all four fields, which the station-2 event builder and
+the rank address read, within two control cycles and four core cycles. Each
+copy takes all of its fields at one edge. While the clock of a copy is stopped,
+for example before the link PLL first locks, the writes are kept in the control
+domain. The copy then takes the last value written, or the reset value after a
+control reset, within four control cycles and eight cycles of its own clock
+after that clock starts. The copies are not aligned to a crossing. The model defines the frames only for crossings in which they did
 not change, so they are written while the output is not running.
 
 Table commits

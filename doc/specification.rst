@@ -1310,10 +1310,15 @@ buffer takes the right side's frames one word cycle after they are held. ``clk_c
 into or out of it uses a two-flop synchronizer, a request/acknowledge
 handshake, or the spy buffer's dual-clock EBR, which is read only while capture
 is stopped. The ``CONFIG`` fields reach their units through copies in the left
-word domain (``EDGE_LEFT``, ``EDGE_RIGHT``) and the core domain
-(``ETA_REGION``, ``SECTOR_PARITY``). Each write and the end of a control reset
-flip a toggle, and a copy loads all of its fields together once the toggle has
-passed its two-flop synchronizer, while the fields stand unchanged.
+word domain (``EDGE_LEFT`` and ``EDGE_RIGHT`` for the forwarder) and the core
+domain (all four fields, for the station-2 event builder and the rank address).
+Each copy has its own transfer register and request toggle in the control
+domain, and loads all of its fields together once the toggle has passed its
+two-flop synchronizer. The copy returns the toggle through a two-flop
+synchronizer, and the next transfer starts only after that, so the transfer
+register stands unchanged while it is taken. A write or the end of a control
+reset that comes during a transfer is sent after it, so a copy whose clock is
+stopped still ends with the control value.
 
 Reset domains
 -------------

@@ -1091,10 +1091,23 @@ module tb_bus;
         end
     endtask
 
+    time clocks_start_time = 0;
+
     task start_link_clocks;
         begin
+            clocks_start_time = $time;
             link_clocks = 1'b1;
             #(1 * US);
+        end
+    endtask
+
+    // The control clock wanders up to 20,016 ps.
+    task expect_restart_bound(input [8*60-1:0] name);
+        begin
+            expect_pass(config_word_time <= clocks_start_time + 4 * 20016 + 8 * 8334,
+                        {name, ", word copy within four control and eight word cycles"});
+            expect_pass(config_core_time <= clocks_start_time + 4 * 20016 + 8 * 12500,
+                        {name, ", core copy within four control and eight core cycles"});
         end
     endtask
 
@@ -1114,6 +1127,7 @@ module tb_bus;
             expect_copies(32'h0000_F010, "copies keep their reset value while stopped");
             start_link_clocks;
             expect_copies(32'h0000_C030, "write before the link clocks run");
+            expect_restart_bound("write before the link clocks run");
             set_held(3'b000);
 
             // latency with the clocks running
@@ -1137,6 +1151,7 @@ module tb_bus;
                 start_link_clocks;
                 written = round == 3 ? 32'h0007_7733 : 32'h0018_A044 + round;
                 expect_copies(written, "writes while the clocks are stopped");
+                expect_restart_bound("writes while the clocks are stopped");
             end
 
             // clocks stopped while a transfer is in flight
@@ -1154,6 +1169,7 @@ module tb_bus;
                 #(3 * US);
                 start_link_clocks;
                 expect_copies(written ^ 32'h0010_0101, "clocks stopped in a transfer, then a write");
+                expect_restart_bound("clocks stopped in a transfer, then a write");
             end
 
             // control reset while stopped
@@ -1167,6 +1183,7 @@ module tb_bus;
             expect_pass(value == 32'h0000_F010, "control reset restores CONFIG");
             start_link_clocks;
             expect_copies(32'h0000_F010, "control reset while the clocks are stopped");
+            expect_restart_bound("control reset while the clocks are stopped");
             expect_pass(config_domain_faults == 0, "CONFIG copies change on their own clock edges");
         end
     endtask
