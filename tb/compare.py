@@ -64,6 +64,8 @@ class Capture:
                      "COMMITS", "PAUSE", "STRIKE", "RELEASE", "ACCESS", "ACCESSRESULT", "IDREAD", "READY",
                      "RESUME", "RANKRESET", "RANKCHECK", "DIAG", "DIVIDER", "FIRSTFRAME", "LEARN"):
             self.events.append((key, item[1:]))
+        elif key in ("CONFIGWRITE", "CLOCKSTART", "REGCHECK", "SPYARM", "SPYSTOP", "SPYSTATUS", "SPYENTRY"):
+            self.events.append((key, item[1:]))
         else:
             raise KeyError(key)
 
@@ -160,6 +162,185 @@ def pause_windows(capture):
         end = crossing_time.get(resumes.get(identifier), float("inf"))
         windows.append((begin, end + 16 * CROSSING))
     return windows
+
+
+# CONFIG COPIES, REGISTER READBACK, IDLE LABELS AND SPY ENTRIES
+FRAME_MASK = (1 << 36) - 1
+
+
+def sent_by_slot(capture, side):
+    """Neighbor output frames by send slot, mapped as for the comparison with the model."""
+    sent = {}
+    for time, frame in capture.frames[side]:
+        index = map_by_time(capture, time)
+        if index is not None and capture.crossings[index - 1][2] >= 0:
+            sent[capture.crossings[index - 1][2]] = frame
+    return sent
+
+
+def frames_by_crossing(capture, side):
+    """Captured frames by the index of the crossing in which their first bit lies."""
+    frames = {}
+    for time, frame in capture.frames[side]:
+        index = bisect.bisect_right(capture.times, time) - 1
+        if index >= 0:
+            frames[index] = frame
+    return frames
+
+
+def is_idle(frame):
+    return station_type(frame) == 3 and station_crc_ok(frame)
+
+
+def register_and_forwarder_checks(checks, capture, options, case_path):
+    # A CONFIG write made before the word clocks run must reach the forwarder, so station-2
+    # frames between the reset edges and the written edges leave in send slot r+1.
+    if options.get("config_before_clocks"):
+        writes = [int(fields[0]) for fields in capture.event_list("CONFIGWRITE")]
+        starts = {fields[0]: int(fields[1]) for fields in capture.event_list("CLOCKSTART")}
+        found = bool(writes) and "word_left" in starts
+        checks.add("CONFIG written before the first left word clock edge", found and writes[0] < starts["word_left"],
+                   f"write done at {writes[0] / 1e6:.1f} us, first edge at {starts['word_left'] / 1e6:.1f} us, "
+                   f"first core clock edge at {starts['core'] / 1e6 if 'core' in starts else float('nan'):.1f} us"
+                   if found else "no CONFIGWRITE or CLOCKSTART line")
+    if options.get("written_edges"):
+        case = Case(case_path) if case_path else None
+        readback = capture.event_list("CONFIG")
+        if case is None:
+            checks.add("CONFIG reads back what was written", False, "no case")
+        else:
+            config = case.config
+            wanted = (config.get("SECTOR_PARITY", 0) << 20) | (config.get("ETA_REGION", 0) << 16) \
+                | (config.get("EDGE_RIGHT", 240) << 8) | config.get("EDGE_LEFT", 16)
+            checks.add("CONFIG reads back what was written", readback and int(readback[0][0], 16) == wanted,
+                       f"read {readback[0][0] if readback else '-'}, written {wanted:08x}")
+            left, right = config.get("EDGE_LEFT", 16), config.get("EDGE_RIGHT", 240)
+            sent = {side: sent_by_slot(capture, side) for side in ("L", "R")}
+            last = {side: max(sent[side]) if sent[side] else -1 for side in sent}
+            tried, wrong = 0, []
+            for slot, frames in sorted(case.slots.items()):
+                frame = frames[1]
+                if frame is None or station_type(frame) not in (1, 2) or (frame >> 32) & 3 != 1:
+                    continue
+                high = (frame >> 24) & 0xFF
+                side = "L" if 0x10 <= high < left else "R" if right <= high < 0xF0 else None
+                if side is None or slot + 1 > last[side]:
+                    continue
+                tried += 1
+                if sent[side].get(slot + 1) != frame:
+                    wrong.append((slot, side, frame, sent[side].get(slot + 1)))
+            detail = f"{tried - len(wrong)} of {tried} sent, {options['written_edges']} needed"
+            if wrong:
+                slot, side, frame, got = wrong[0]
+                detail += f", first slot {slot} ({frame:09x}) on {side} in send slot {slot + 1}: " + \
+                          (f"{got:09x}" if got is not None else "nothing captured")
+            checks.add("station-2 frames between the reset edges and the written edges forwarded in send slot r+1",
+                       tried >= options["written_edges"] and not wrong, detail)
+
+    # Unused register bits read 0 and ignore writes.
+    if options.get("register_readback"):
+        lines = capture.event_list("REGCHECK")
+        for fields in lines:
+            address, written, read, wanted = (int(value, 16) for value in fields[:4])
+            checks.add(f"register {address:04x} reads {wanted:08x} after a write of {written:08x}", read == wanted,
+                       f"read {read:08x}")
+        checks.add("register readbacks made", len(lines) >= options["register_readback"],
+                   f"{len(lines)} of {options['register_readback']}")
+
+    # Until LC is learned after a reset the IDLE label counts on by one per crossing from the
+    # last label sent, and after it follows the send slot, so the IDLE frames of one unbroken
+    # stretch of a neighbor output carry the label of their crossing plus a constant. The stretch
+    # from each start of the transmitter to eight crossings after the first LEARN is left out,
+    # because the label it counts from is its own and the learned one reaches the send slot
+    # some crossings after the core takes it.
+    if options.get("idle_labels"):
+        windows = pause_windows(capture)
+        learned = sorted(int(fields[1]) for fields in capture.event_list("LEARN"))
+        for side in ("L", "R"):
+            locks = [int(fields[1]) for fields in capture.event_list("LOCK") if fields[0] == side]
+            exempt = []
+            for lock in locks:
+                after = [time for time in learned if time > lock]
+                exempt.append((lock, after[0] + 8 * CROSSING if after else float("inf")))
+            frames = sorted(capture.frames[side])
+            pairs, inside, wrong = 0, [0] * len(windows), []
+            last, previous = None, None
+            for time, frame in frames:
+                if previous is None or abs(time - previous - CROSSING) > 2000:
+                    last = None
+                previous = time
+                if any(begin <= time < end for begin, end in exempt):
+                    last = None
+                    continue
+                if not is_idle(frame):
+                    continue
+                if last is not None:
+                    steps = round((time - last[0]) / CROSSING)
+                    pairs += 1
+                    for index, (begin, end) in enumerate(windows):
+                        inside[index] += begin <= time < end
+                    if station_label(frame) != (last[1] + steps) % 16:
+                        wrong.append((time, last[1], station_label(frame), steps))
+                last = (time, station_label(frame))
+            needed = options["idle_labels"]
+            detail = f"{pairs} IDLE frames checked, per pause {' '.join(map(str, inside)) or 'none'}, {needed} needed in each"
+            if wrong:
+                time, before, after, steps = wrong[0]
+                detail += f", {len(wrong)} jumps, first {before} then {after} {steps} crossings later at " \
+                          f"{time / 1e6:.3f} us"
+            checks.add(f"neighbor output {side}: IDLE labels count on by one per crossing across core resets",
+                       inside and min(inside) >= needed and not wrong, detail)
+
+    # The spy entries hold each neighbor output frame as it was on the link, IDLE frames included,
+    # in the crossing of the station frames beside it.
+    if options.get("spy_outputs"):
+        entries = []
+        for fields in capture.event_list("SPYENTRY"):
+            words = [int(value, 16) for value in fields[2:7]]
+            station = ((words[1] << 32) | words[0]) & FRAME_MASK
+            high = words[2] | (words[3] << 32) | (words[4] << 64)       # entry bits from 320
+            entries.append((station, (high >> 16) & FRAME_MASK, (high >> 52) & FRAME_MASK, int(fields[7], 16)))
+        needed = options["spy_outputs"]
+        checks.add("spy entries read", len(entries) >= needed and not any(entry[3] >> 10 & 1 for entry in entries),
+                   f"{len(entries)} of {needed}" + (", a read was blocked" if any(e[3] >> 10 & 1 for e in entries)
+                                                     else ""))
+        if len(entries) < needed:
+            return
+        inputs = frames_by_crossing(capture, "I")
+        starts = [index for index in inputs
+                  if all(inputs.get(index + offset) == entry[0] for offset, entry in enumerate(entries))]
+        checks.add("spy entries hold station link 1 as driven, in consecutive crossings", len(starts) == 1,
+                   f"{len(starts)} matching positions" + (f", crossing {capture.crossings[starts[0]][0]}"
+                                                          if len(starts) == 1 else ""))
+        if len(starts) != 1:
+            return
+        start = starts[0]
+        offsets = {}
+        for side, position in (("L", 1), ("R", 2)):
+            sent = frames_by_crossing(capture, side)
+            stored = [entry[position] for entry in entries]
+            found = [shift for shift in range(-4, 5)
+                     if all(sent.get(start + shift + offset) == frame for offset, frame in enumerate(stored))]
+            offsets[side] = found
+            on_link = [sent.get(start + offset) for offset in range(len(stored))]
+            rotated = sum(1 for frame, link in zip(stored, on_link) if link is not None and frame != link
+                          and frame == ((link << 12) | (link >> 24)) & FRAME_MASK)
+            zero = sum(1 for frame, link in zip(stored, on_link) if frame == 0 and link)
+            idle = sum(1 for link in on_link if link is not None and is_idle(link))
+            forwarded = sum(1 for link in on_link if link is not None and not is_idle(link))
+            detail = f"{len(stored)} entries, {idle} IDLE and {forwarded} forwarded on the link"
+            if found:
+                detail += f", equal with the output frame {found[0]:+d} crossings from the station frame"
+            else:
+                different = next(offset for offset, (frame, link) in enumerate(zip(stored, on_link)) if frame != link)
+                detail += f", {rotated} stored as words 1, 2, 0, {zero} stored as zero, first entry {different}: " \
+                          f"stored {stored[different]:09x}, on the link " + \
+                          (f"{on_link[different]:09x}" if on_link[different] is not None else "nothing")
+            checks.add(f"spy entries hold neighbor output {side} frames as sent", found and idle and forwarded,
+                       detail)
+        checks.add("spy entries hold the neighbor output frames of the crossing of their station frames",
+                   offsets["L"] == [0] and offsets["R"] == [0],
+                   f"offsets that match: left {offsets['L']}, right {offsets['R']}")
 
 
 def main():
@@ -656,6 +837,7 @@ def main():
                        all(value == 0 for value in lost.values()) and board == lost and counts.get("filed", 0) > 0,
                        f"model {lost}, board {board}, {counts.get('filed')} filed")
 
+    register_and_forwarder_checks(checks, capture, options, arguments.case)
     return checks.verdict()
 
 

@@ -354,14 +354,44 @@ def late_link(variant):
     return case.lines(last, comments), instances
 
 
+def config_edges(variant):
+    """Station-2 segments whose phi[11:4] lies between the reset edges and the edges of the
+    case's CONFIG: SEG1 frames in their own slot, which the forwarder must send in the next slot,
+    and second segments at age W, which the builder must drop as edge late. Each has station-1
+    and station-3 partners."""
+    case = Directed(variant, "Station-2 segments between the reset edges and the written edges.")
+    window = case.window
+    instances = []
+    y = 40
+    for index in range(8):
+        side = "L" if index // 2 % 2 == 0 else "R"
+        edge = (0x190 if side == "L" else 0xD40) + 2 * index
+        middle = 1200 + 300 * index
+        if index % 2 == 0:
+            case.segment(2, y, edge, bend=0, quality=6)
+            case.segment(1, y, edge - 5, bend=0, quality=6)
+            case.segment(3, y, edge + 6, bend=0, quality=5)
+        else:
+            case.segment(2, y, middle, bend=0, quality=6)
+            case.segment(3, y, middle + 4, bend=0, quality=5)
+            case.segment(2, y, edge, bend=-1, quality=7, sent=y + window)
+            case.segment(1, y, edge - 5, bend=0, quality=6)
+            case.segment(3, y, edge + 6, bend=0, quality=6)
+        instances.append(y)
+        y += 20
+    lines = case.lines(y + 8, [f"EDGE_LEFT 0x30 and EDGE_RIGHT 0xC0; Y = {' '.join(str(value) for value in instances)}"])
+    edges = {"config EDGE_LEFT 16": "config EDGE_LEFT 48", "config EDGE_RIGHT 240": "config EDGE_RIGHT 192"}
+    return [edges.get(line, line) for line in lines], instances
+
+
 DIRECTED = {"held_picks": held_picks, "cancelled_best": cancelled_best, "crc_newest": crc_newest,
-            "edge_station2": edge_station2, "late_link": late_link}
+            "edge_station2": edge_station2, "late_link": late_link, "config_edges": config_edges}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the hand-built cases.")
     parser.add_argument("kind", choices=("two_station_mix", "smoke", "packing", "held_picks", "cancelled_best",
-                                         "crc_newest", "edge_station2", "late_link"))
+                                         "crc_newest", "edge_station2", "late_link", "config_edges"))
     parser.add_argument("--variant", default="B", choices=("A", "B"))
     parser.add_argument("--output", required=True)
     parser.add_argument("--instances-file", help="write the crossings Y here")

@@ -1211,6 +1211,7 @@ module tb_top #(
         if (value[7:0] != (VARIANT == "A" ? 8'h0A : 8'h0B))
             fail($sformatf("ID register reads %08h in variant %s", value, VARIANT));
         spi_write(REG_CONFIG, {11'd0, 1'(config_parity), 4'(config_eta), 8'(config_right), 8'(config_left)});
+        $fdisplay(capture, "CONFIGWRITE %0d", $time);
         spi_read(REG_CONFIG, value);
         $fdisplay(capture, "CONFIG %08h", value);
         load_tables();
@@ -1220,11 +1221,111 @@ module tb_top #(
         start_at = resume_after(crossing + 32, 0);
     end
 
+    // FIRST CLOCK EDGES
+`ifdef TB_PROBE_DIVIDER_LEFT
+    initial begin : word_clock_start
+        wait (capture != 0);
+        @(posedge `TB_PROBE_DIVIDER_LEFT.CDIVX);
+        $fdisplay(capture, "CLOCKSTART word_left %0d", $time);
+    end
+`endif
+
+`ifdef TB_PROBE_CORE
+    initial begin : core_clock_start
+        wait (capture != 0);
+        @(posedge `TB_PROBE_CORE.clk_core);
+        $fdisplay(capture, "CLOCKSTART core %0d", $time);
+    end
+`endif
+
+    // TABLE DATA READBACK
+    // Every staging word is written with a pattern and read back once the case plays. Only the
+    // lower half of TABLE_DATA4 holds bits, and the words are cleared again before any commit.
+    initial begin : table_data_readback
+        logic [31:0] written, value;
+        if ($test$plusargs("check_table_data")) begin
+            wait (capture != 0 && state == PLAYING);
+            spi_claim();
+            for (int word = 0; word < 5; word++) begin
+                written = 32'hC45229C0 ^ (32'h11111111 * (4 - word));
+                spi_write_raw(REG_TABLE_DATA0 + 16'(word), written);
+                spi_read_raw(REG_TABLE_DATA0 + 16'(word), value);
+                $fdisplay(capture, "REGCHECK %04h %08h %08h %08h", REG_TABLE_DATA0 + 16'(word), written, value,
+                          word == 4 ? {16'd0, written[15:0]} : written);
+            end
+            for (int word = 0; word < 5; word++)
+                spi_write_raw(REG_TABLE_DATA0 + 16'(word), 32'd0);
+            spi_release();
+        end
+    end
+
+    // SPY READOUT
+    // The spy buffer is armed and stopped while the case plays, and the newest entries are read
+    // after the stop: station link 1 (words 0 and 1) and the neighbor outputs (words 10 to 12).
+    localparam logic [15:0] REG_SPY_CONTROL = 16'h0020;
+    localparam logic [15:0] REG_SPY_STATUS  = 16'h0021;
+    localparam logic [15:0] REG_SPY_ADDRESS = 16'h0022;
+    localparam logic [15:0] REG_SPY_COUNT   = 16'h0023;
+    localparam logic [15:0] REG_SPY_WINDOW  = 16'h0200;
+    localparam int          SPY_ENTRIES     = 1536;
+    localparam int          CONTROL_SPY_ARM  = 8;
+    localparam int          CONTROL_SPY_STOP = 9;
+
+    bit spy_done = 1'b1;
+
+    initial begin : spy_readout
+        int          arm_slot = 100, stop_slot = 300, post_trigger = 16, entries = 20;
+        logic [31:0] status, count, value;
+        logic [31:0] words [5];
+        if ($test$plusargs("spy_check")) begin
+            spy_done = 1'b0;
+            void'($value$plusargs("spy_arm_slot=%d", arm_slot));
+            void'($value$plusargs("spy_stop_slot=%d", stop_slot));
+            void'($value$plusargs("spy_entries=%d", entries));
+            wait (capture != 0 && state == PLAYING);
+            while (!(state == PLAYING && next_slot >= arm_slot))
+                @(crossing_event);
+            spi_claim();
+            spi_write_raw(REG_SPY_CONTROL, 32'(post_trigger));
+            spi_write_raw(REG_CONTROL, 32'(1 << CONTROL_SPY_ARM));
+            $fdisplay(capture, "SPYARM %0d %0d", $time, crossing);
+            spi_release();
+
+            while (!(state == PLAYING && next_slot >= stop_slot))
+                @(crossing_event);
+            spi_claim();
+            spi_write_raw(REG_CONTROL, 32'(1 << CONTROL_SPY_STOP));
+            $fdisplay(capture, "SPYSTOP %0d %0d", $time, crossing);
+            status = '0;
+            for (int attempt = 0; attempt < 200 && !status[17]; attempt++)
+                spi_read_raw(REG_SPY_STATUS, status);
+            spi_read_raw(REG_SPY_COUNT, count);
+            $fdisplay(capture, "SPYSTATUS %08h %08h %0d", status, count, crossing);
+            if (!status[17])
+                $fdisplay(capture, "ERROR spy buffer not stopped after 200 status reads");
+            else
+                for (int entry = 0; entry < entries; entry++) begin
+                    int position;
+                    position = (int'(status[10:0]) - entries + entry + SPY_ENTRIES) % SPY_ENTRIES;
+                    spi_write_raw(REG_SPY_ADDRESS, 32'(position));
+                    foreach (words[index]) begin
+                        spi_read_raw(REG_SPY_WINDOW + 16'(index < 2 ? index : index + 8), value);
+                        words[index] = value;
+                    end
+                    spi_read_raw(REG_STATUS, value);
+                    $fdisplay(capture, "SPYENTRY %0d %0d %08h %08h %08h %08h %08h %08h", entry, position,
+                              words[0], words[1], words[2], words[3], words[4], value);
+                end
+            spi_release();
+            spy_done = 1'b1;
+        end
+    end
+
     // END
     initial begin : finish
         logic [31:0] value;
         wait (capture != 0);
-        while (state != FINISHED)
+        while (state != FINISHED || !spy_done)
             @(crossing_event);
         wait_crossing(crossing + 48);
         log_status("end");
