@@ -292,23 +292,28 @@ def register_and_forwarder_checks(checks, capture, options, case_path):
                        inside and min(inside) >= needed and not wrong, detail)
 
     # The spy entries hold each neighbor output frame as it was on the link, IDLE frames included,
-    # in the crossing of the station frames beside it.
+    # and every frame of an entry is the one on its link in the same crossing. Output frames are
+    # placed by the crossing in which their first bit lies, and the sorter and match fields, which
+    # take their frames from the transmitters' own registers, give the offset that the neighbor
+    # outputs must share.
     if options.get("spy_outputs"):
         entries = []
         for fields in capture.event_list("SPYENTRY"):
-            words = [int(value, 16) for value in fields[2:7]]
-            station = ((words[1] << 32) | words[0]) & FRAME_MASK
-            high = words[2] | (words[3] << 32) | (words[4] << 64)       # entry bits from 320
-            entries.append((station, (high >> 16) & FRAME_MASK, (high >> 52) & FRAME_MASK, int(fields[7], 16)))
+            words = [int(value, 16) for value in fields[2:11]]
+            low = words[0] | (words[1] << 32)                             # entry bits from 0
+            high = sum(word << (32 * index) for index, word in enumerate(words[2:]))   # from 192
+            entries.append({"I": low & FRAME_MASK, "S": (high >> 24) & ((1 << 72) - 1),
+                            "M": (high >> 96) & ((1 << 48) - 1), "L": (high >> 144) & FRAME_MASK,
+                            "R": (high >> 180) & FRAME_MASK, "status": int(fields[11], 16)})
         needed = options["spy_outputs"]
-        checks.add("spy entries read", len(entries) >= needed and not any(entry[3] >> 10 & 1 for entry in entries),
-                   f"{len(entries)} of {needed}" + (", a read was blocked" if any(e[3] >> 10 & 1 for e in entries)
-                                                     else ""))
+        blocked = any(entry["status"] >> 10 & 1 for entry in entries)
+        checks.add("spy entries read", len(entries) >= needed and not blocked,
+                   f"{len(entries)} of {needed}" + (", a read was blocked" if blocked else ""))
         if len(entries) < needed:
             return
         inputs = frames_by_crossing(capture, "I")
         starts = [index for index in inputs
-                  if all(inputs.get(index + offset) == entry[0] for offset, entry in enumerate(entries))]
+                  if all(inputs.get(index + offset) == entry["I"] for offset, entry in enumerate(entries))]
         checks.add("spy entries hold station link 1 as driven, in consecutive crossings", len(starts) == 1,
                    f"{len(starts)} matching positions" + (f", crossing {capture.crossings[starts[0]][0]}"
                                                           if len(starts) == 1 else ""))
@@ -316,13 +321,18 @@ def register_and_forwarder_checks(checks, capture, options, case_path):
             return
         start = starts[0]
         offsets = {}
-        for side, position in (("L", 1), ("R", 2)):
+        for side in ("S", "M", "L", "R"):
             sent = frames_by_crossing(capture, side)
-            stored = [entry[position] for entry in entries]
-            found = [shift for shift in range(-4, 5)
+            stored = [entry[side] for entry in entries]
+            found = [shift for shift in range(-16, 17)
                      if all(sent.get(start + shift + offset) == frame for offset, frame in enumerate(stored))]
             offsets[side] = found
-            on_link = [sent.get(start + offset) for offset in range(len(stored))]
+            if side in ("S", "M"):
+                checks.add(f"spy entries hold the {'sorter' if side == 'S' else 'match'} frames as sent",
+                           found, f"offsets that match {found}")
+                continue
+            shift = offsets["S"][0] if offsets["S"] else 0
+            on_link = [sent.get(start + shift + offset) for offset in range(len(stored))]
             rotated = sum(1 for frame, link in zip(stored, on_link) if link is not None and frame != link
                           and frame == ((link << 12) | (link >> 24)) & FRAME_MASK)
             zero = sum(1 for frame, link in zip(stored, on_link) if frame == 0 and link)
@@ -330,17 +340,17 @@ def register_and_forwarder_checks(checks, capture, options, case_path):
             forwarded = sum(1 for link in on_link if link is not None and not is_idle(link))
             detail = f"{len(stored)} entries, {idle} IDLE and {forwarded} forwarded on the link"
             if found:
-                detail += f", equal with the output frame {found[0]:+d} crossings from the station frame"
+                detail += f", offsets that match {found}"
             else:
                 different = next(offset for offset, (frame, link) in enumerate(zip(stored, on_link)) if frame != link)
-                detail += f", {rotated} stored as words 1, 2, 0, {zero} stored as zero, first entry {different}: " \
-                          f"stored {stored[different]:09x}, on the link " + \
+                detail += f", at the sorter offset {rotated} stored as words 1, 2, 0 and {zero} as zero, " \
+                          f"first entry {different}: stored {stored[different]:09x}, on the link " + \
                           (f"{on_link[different]:09x}" if on_link[different] is not None else "nothing")
             checks.add(f"spy entries hold neighbor output {side} frames as sent", found and idle and forwarded,
                        detail)
-        checks.add("spy entries hold the neighbor output frames of the crossing of their station frames",
-                   offsets["L"] == [0] and offsets["R"] == [0],
-                   f"offsets that match: left {offsets['L']}, right {offsets['R']}")
+        same = bool(offsets["S"]) and all(offsets[side] == offsets["S"] for side in ("M", "L", "R"))
+        checks.add("spy entries hold the sorter, match and neighbor output frames of one crossing", same,
+                   ", ".join(f"{side} {offsets[side]}" for side in ("S", "M", "L", "R")))
 
 
 def main():

@@ -1261,7 +1261,8 @@ module tb_top #(
 
     // SPY READOUT
     // The spy buffer is armed and stopped while the case plays, and the newest entries are read
-    // after the stop: station link 1 (words 0 and 1) and the neighbor outputs (words 10 to 12).
+    // after the stop: station link 1 (words 0 and 1), the sorter and match frames (words 6 to 10)
+    // and the neighbor outputs (words 10 to 12).
     localparam logic [15:0] REG_SPY_CONTROL = 16'h0020;
     localparam logic [15:0] REG_SPY_STATUS  = 16'h0021;
     localparam logic [15:0] REG_SPY_ADDRESS = 16'h0022;
@@ -1276,7 +1277,7 @@ module tb_top #(
     initial begin : spy_readout
         int          arm_slot = 100, stop_slot = 300, post_trigger = 16, entries = 20;
         logic [31:0] status, count, value;
-        logic [31:0] words [5];
+        logic [31:0] words [9];
         if ($test$plusargs("spy_check")) begin
             spy_done = 1'b0;
             void'($value$plusargs("spy_arm_slot=%d", arm_slot));
@@ -1309,12 +1310,13 @@ module tb_top #(
                     position = (int'(status[10:0]) - entries + entry + SPY_ENTRIES) % SPY_ENTRIES;
                     spi_write_raw(REG_SPY_ADDRESS, 32'(position));
                     foreach (words[index]) begin
-                        spi_read_raw(REG_SPY_WINDOW + 16'(index < 2 ? index : index + 8), value);
+                        spi_read_raw(REG_SPY_WINDOW + 16'(index < 2 ? index : index + 4), value);
                         words[index] = value;
                     end
                     spi_read_raw(REG_STATUS, value);
-                    $fdisplay(capture, "SPYENTRY %0d %0d %08h %08h %08h %08h %08h %08h", entry, position,
-                              words[0], words[1], words[2], words[3], words[4], value);
+                    $fdisplay(capture, "SPYENTRY %0d %0d %08h %08h %08h %08h %08h %08h %08h %08h %08h %08h",
+                              entry, position, words[0], words[1], words[2], words[3], words[4], words[5],
+                              words[6], words[7], words[8], value);
                 end
             spi_release();
             spy_done = 1'b1;
