@@ -348,7 +348,7 @@ def register_and_forwarder_checks(checks, capture, options, case_path):
                           (f"{on_link[different]:09x}" if on_link[different] is not None else "nothing")
             checks.add(f"spy entries hold neighbor output {side} frames as sent", found and idle and forwarded,
                        detail)
-        same = bool(offsets["S"]) and all(offsets[side] == offsets["S"] for side in ("M", "L", "R"))
+        same = len(offsets["S"]) == 1 and all(offsets["S"][0] in offsets[side] for side in ("M", "L", "R"))
         checks.add("spy entries hold the sorter, match and neighbor output frames of one crossing", same,
                    ", ".join(f"{side} {offsets[side]}" for side in ("S", "M", "L", "R")))
 
