@@ -288,7 +288,7 @@ def register_and_forwarder_checks(checks, capture, options, case_path):
                 time, before, after, steps = wrong[0]
                 detail += f", {len(wrong)} jumps, first {before} then {after} {steps} crossings later at " \
                           f"{time / 1e6:.3f} us"
-            checks.add(f"neighbor output {side}: IDLE labels count on by one per crossing across core resets",
+            checks.add(f"IDLE labels of neighbor output {side} count on by one per crossing across core resets",
                        inside and min(inside) >= needed and not wrong, detail)
 
     # The spy entries hold each neighbor output frame as it was on the link, IDLE frames included,
