@@ -45,4 +45,6 @@ At the reset of slot 200 the label the transmitter would have counted to happene
 
 20 entries were read after `SPY_STOP`. Station link 1, the sorter and the match fields equal the link frames, the sorter field two crossings after the station frame. On eabb185 the neighbor fields hold every forwarded frame as words 1, 2, 0 of the frame on the link at that offset and every `IDLE` frame as zero. With the neighbor fields of that capture rewritten from the link frames, every spy check passes. The left output carried only one forwarded frame among the 20 entries.
 
-Not run: the IDLE label and spy tests against a mend, because none had been committed, and a case with two `CONFIG` writes while the link PLL is held during a machine clock loss.
+With the counter restart change of 35bbada merged in (not committed), which does not touch the spy path, `spy_neighbor_outputs` still fails in A exactly as on eabb185 (309 s), and so does `idle_label_core_reset` (179 s).
+
+Not run: the IDLE label and spy tests against a mend of their own causes, because none had been committed, the B runs with 35bbada, and a case with two `CONFIG` writes while the link PLL is held during a machine clock loss.
