@@ -45,8 +45,9 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Four-state run (Icarus) | not rerun | passed at 0d74cc0 (A) and 96996d8 (B), but weak (known issues) |
 | Netlist smoke test | not met, not rerun | 2 frames differ at commit dec2adf (known issues) |
 | Full top-level set | not rerun as a set | the directed cases were run one by one as they were added; `lc_late_link` and `lc_single_link` pass in A and B on the label vote (`runs/top-level-phase-window.md`); `tb/known_misses.txt` lists `edge_three_sector` in A and the late end of `input_phase_window` |
-| CI (`make -j4 test` on a clean clone, empty HOME) | passes, over its time aim | 45 minutes at commit b1b5b82, on a host also running unit tests; the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
+| CI (`make -j4 test` on a clean clone, empty HOME) | passes, over its time aim | passed at commit c42e655; 45 minutes at commit b1b5b82, on a host also running unit tests; the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
 | Release route (`make release`) | not met, not run | at commit 6803647 the release routes A and B on the locked shell on seed 1 and seeds 2 to 4 with no allow-fail option and fails on any clock or hold miss; it was not run, because neither variant routes on the current core (known issues) |
+| CONFIG copies and `TABLE_DATA4` | met | every copy takes the control value however long its clock was stopped, and the core reads a copy of its own; `config_before_lock` and `table_data4_upper` pass in A and B at c42e655 and fail at eabb185 (`runs/config-copies.md`, `runs/top-level-config-spy-label.md`) |
 | Carry mapping and rewrite | proved | SAT equivalence of `flow/ccu2c_alu.v` plus `flow/carry_clean.py` with the source, planted faults caught (`flow/test_carry.sh`, in CI) |
 
 
@@ -194,18 +195,17 @@ Each item gives its figure and what limits it.
   side has only bank 4's 14 pins outside the configuration bank, so SRAM B
   takes those 14 and 34 pins of bank 3 on the right side (`flow/mtf.lpf`,
   specification, Pins and banks).
-* **Faults found at the ports, not yet mended.** `CONFIG` written before the
-  word clocks run is lost in the left word copy, and the core reads that copy
-  without a strobe. Transmitters send all-zero words while their link domain
+* **Faults found at the ports, not yet mended.** Transmitters send all-zero words while their link domain
   is held, then one frame outside the format with a valid CRC. Counters read
   256 - (N mod 256) after `board_reset_n`; edge late is filed under the left
   link domain though it counts on `clk_core`; the core counts are Gray-coded
-  after the crossing; forwarder drops stop at 65,535. The upper half of
-  `TABLE_DATA4` keeps what is written. The neighbor IDLE label jumps at a core
+  after the crossing; forwarder drops stop at 65,535. The neighbor IDLE label jumps at a core
   reset. The spy buffer stores neighbor output frames rotated and IDLE frames
   as zero. A station link whose frames are EMPTY in fewer than a quarter of
   the crossings never aligns, since the tap scan counts EMPTY and IDLE fixed
-  bits. No top-level case covers these yet.
+  bits. `idle_label_core_reset` and `spy_neighbor_outputs` fail in A and B
+  and are listed in `tb/known_misses.txt` (commit c42e655); the other faults
+  have no top-level case yet.
 * **LVDS inputs on C pins.** 35 pairs do not fit the 28 A/B pairs of banks 2, 6
   and 7, so the inputs use C/D pairs; outputs are on A pins.
 * **Pins.** The design uses 172 pins against the requirement's "about 185"; the
