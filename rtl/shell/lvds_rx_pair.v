@@ -3,7 +3,7 @@ module lvds_rx_pair (
     input  wire       pad,              // true pin of the pair, straight from the top-level port
     input  wire       clk_edge,
     input  wire       clk_word,
-    input  wire       reset,
+    input  wire       reset,            // word domain, released at a rising word edge
     input  wire       align_word,       // IDDRX2F ALIGNWD, one-bit slip
     input  wire       delay_load_n,     // DELAYF LOADN
     input  wire       delay_move,       // DELAYF MOVE
@@ -13,6 +13,19 @@ module lvds_rx_pair (
 );
 
     wire delayed;
+
+    // GEARING RESET
+    // The deserializer leaves reset on the falling word edge, so its word register loads
+    // between word edges and each word reaches Q one edge period after its load. Released on
+    // the rising edge, the loads would share the word edges, every word would wait a word
+    // period in the cell, and the input phase window would lose 4.17 ns at its late end.
+    reg gearing_reset = 1'b1;
+
+    always @(negedge clk_word or posedge reset)
+        if (reset)
+            gearing_reset <= 1'b1;
+        else
+            gearing_reset <= 1'b0;
 
     DELAYF #(
         .DEL_MODE  ("USER_DEFINED"),
@@ -33,7 +46,7 @@ module lvds_rx_pair (
         .D       (delayed),
         .ECLK    (clk_edge),
         .SCLK    (clk_word),
-        .RST     (reset),
+        .RST     (gearing_reset),
         .ALIGNWD (align_word),
         .Q0      (nibble[3]),
         .Q1      (nibble[2]),

@@ -16,6 +16,7 @@ module tb_link_receiver #(
     wire [1:0] word_phase, word_phase_right;
     wire [2:0] pad;
     reg        link_reset = 1'b1;
+    reg        link_hold  = 1'b1;
     reg        core_reset = 1'b1;
     reg        realign    = 1'b0;
 
@@ -32,6 +33,9 @@ module tb_link_receiver #(
     );
 
     tb_link_driver #(.FRAMES(FRAMES)) driver (.pad(pad));
+
+    always @(posedge clk_word)
+        link_reset <= link_hold;
 
     wire [11:0] word_data;
     wire [35:0] frame_data;
@@ -336,9 +340,11 @@ module tb_link_receiver #(
                  seed, driver.phase_ps, driver.skew_ps[0], driver.skew_ps[1], driver.skew_ps[2], jitter, occupancy,
                  filler);
 
-        // Resets leave on their own clock edges.
+        // Resets leave on their own clock edges. The link reset leaves from a word register as
+        // on the board, because a release within the edge's time step reaches the deserializer
+        // one edge period earlier and hides the board's gearing latency.
         repeat (8) @(posedge clk_word);
-        link_reset <= 1'b0;
+        link_hold = 1'b0;
         @(posedge clk_core);
         core_reset <= 1'b0;
 
