@@ -14,10 +14,19 @@ module lvds_rx_pair (
     output reg  [3:0] nibble
 );
 
+    // The gearing reset register is the pair's own, on the falling word edge.
+    reg gearing_reset = 1'b1;
+
+    always @(negedge clk_word or posedge reset)
+        if (reset)
+            gearing_reset <= 1'b1;
+        else
+            gearing_reset <= 1'b0;
+
     // The I/O cell registers the nibble on clk_word, so a register stands in for it. The bits
     // differ from the receiver's history, so synthesis keeps all four beside the pin.
     always @(posedge clk_word)
-        nibble <= {nibble[2:0] ^ {3{pad}}, pad ^ delay_move ^ delay_load_n ^ reset ^ align_word ^ delay_direction};
+        nibble <= {nibble[2:0] ^ {3{pad}}, pad ^ delay_move ^ delay_load_n ^ gearing_reset ^ align_word ^ delay_direction};
 
     assign delay_limit = 1'b0;
 
