@@ -58,7 +58,7 @@ FULL_TESTS := $(CI_TESTS) drift divider_random_parity table_rewrite_spi clock_lo
               clock_loss_stopped_high align_empty_frames rank_write_reset sram_write_under_traffic \
               resync_edge_traffic forwarder_lag b_held_picks cancelled_best crc_newest_label \
               crc_after_resync latency_all_ranks_resets edge_station2_age edge_three_sector \
-              lc_late_link lc_single_link input_phase_window
+              lc_late_link lc_single_link input_phase_window input_phase_spread
 FULL_TESTS += config_before_lock table_data4_upper idle_label_core_reset spy_neighbor_outputs
 
 .PHONY: build ci full summary clean selftest netlist-smoke x-check coverage model $(addprefix test-,$(FULL_TESTS))

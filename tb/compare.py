@@ -64,7 +64,8 @@ class Capture:
                      "COMMITS", "PAUSE", "STRIKE", "RELEASE", "ACCESS", "ACCESSRESULT", "IDREAD", "READY",
                      "RESUME", "RANKRESET", "RANKCHECK", "DIAG", "DIVIDER", "FIRSTFRAME", "LEARN"):
             self.events.append((key, item[1:]))
-        elif key in ("CONFIGWRITE", "CLOCKSTART", "REGCHECK", "SPYARM", "SPYSTOP", "SPYSTATUS", "SPYENTRY"):
+        elif key in ("CONFIGWRITE", "CLOCKSTART", "REGCHECK", "SPYARM", "SPYSTOP", "SPYSTATUS", "SPYENTRY", "SPREAD",
+                     "ALIGNED"):
             self.events.append((key, item[1:]))
         else:
             raise KeyError(key)
@@ -353,6 +354,89 @@ def register_and_forwarder_checks(checks, capture, options, case_path):
                    ", ".join(f"{side} {offsets[side]}" for side in ("S", "M", "L", "R")))
 
 
+# PHASE SPREAD
+def phase_spread_checks(checks, capture, wanted, variant, outputs):
+    """Each resync gives every input pair its own phase in the input phase window. The links must
+    align within the relock budget, and every frame of the following slots must equal the model and
+    leave at the latency of the nominal phase."""
+    sorter, match, neighbor, latencies, expected, complete = outputs
+    early, late = int(capture.header.get("spread_early", 0)), int(capture.header.get("spread_late", 0))
+    draws = [(int(fields[0]), int(fields[1]), int(fields[2]), [int(value) for value in fields[4:]])
+             for fields in capture.event_list("SPREAD")]
+
+    # draws over the whole window
+    inside = all(len(phases) == 18 and all(-early <= value <= late for value in phases) for _, _, _, phases in draws)
+    spanning = [(number, link + 1) for number, _, _, phases in draws for link in range(4)
+                if -early in phases[3 * link:3 * link + 3] and late in phases[3 * link:3 * link + 3]]
+    reaching = all(late in phases[:12] for _, _, _, phases in draws)
+    detail = f"{len(draws)} draws of {wanted['draws']}, window -{early} to +{late} ps" + "".join(
+        f", station pairs {min(phases[:12])} to {max(phases[:12])} ps, neighbor pairs {min(phases[12:])} to "
+        f"{max(phases[12:])} ps" for _, _, _, phases in draws if len(phases) == 18)
+    if spanning:
+        detail += ", both ends on station link " + " ".join(str(link) for _, link in spanning)
+    checks.add("pair phases drawn over the whole input phase window",
+               len(draws) >= wanted["draws"] and early == wanted["early_ps"] and late == wanted["late_ps"]
+               and inside and spanning and reaching, detail)
+
+    # latency from the earliest station first bit of each stretch
+    pauses = sorted((int(fields[2]), int(fields[0])) for fields in capture.event_list("PAUSE"))
+    phases_of = {pause: phases for _, pause, _, phases in draws}
+    strikes = {int(fields[0]): int(fields[1]) for fields in capture.event_list("STRIKE")}
+    aligned = {int(fields[0]): (int(fields[1]), int(fields[3], 16)) for fields in capture.event_list("ALIGNED")}
+    fixed = wanted["fixed_latency_ps"][variant]
+    limit = LATENCY_LIMIT[variant] * CROSSING
+    worst = None
+    for index, (first, pause) in enumerate(pauses):
+        last = pauses[index + 1][0] if index + 1 < len(pauses) else float("inf")
+        phases = phases_of.get(pause)
+        name = f"after the resync of draw {capture.header.get('spread_seed')}"
+        if phases is None:
+            checks.add(f"links aligned within the relock budget {name}", False, "no phases drawn at this resync")
+            continue
+
+        if pause in aligned and pause in strikes:
+            took = aligned[pause][0] - strikes[pause]
+            checks.add(f"links aligned within the relock budget {name}", took <= wanted["relock_us"] * 1e6,
+                       f"{took / 1e9:.3f} ms from the strike, budget {wanted['relock_us'] / 1000:.2f} ms, "
+                       f"STATUS {aligned[pause][1]:08x}")
+        else:
+            waited = [fields for fields in capture.event_list("STATUS") if fields[0] == f"unaligned_{pause}"]
+            checks.add(f"links aligned within the relock budget {name}", False,
+                       f"not aligned {(int(waited[0][3]) - strikes.get(pause, 0)) / 1e9:.3f} ms after the strike, STATUS "
+                       f"{waited[0][1]}" if waited else "no alignment seen")
+
+        slots = [x for x in complete if first <= x < last]
+        times = [value for value, slot in latencies if first <= slot < last]
+        off = [value for value in times if abs(value - fixed) > wanted.get("tolerance_ps", 50)]
+        detail = f"{len(times)} frames, {min(times)} to {max(times)} ps after the crossing edge, fixed {fixed} ps" \
+            if times else "no unflagged sorter frame measured"
+        if off:
+            detail += f", {len(off)} off by {round((off[0] - fixed) / CROSSING):+d} crossings"
+        checks.add(f"sorter frames leave at the fixed latency {name}", len(times) >= wanted["frames"] and not off,
+                   detail)
+        if times:
+            spread = max(times) - min(phases[:12])
+            worst = spread if worst is None else max(worst, spread)
+
+        counts = []
+        equal = True
+        for title, found, model in (("sorter", sorter, expected["sorter"]), ("match", match, expected["match"])):
+            crossings = [x for x in slots if x in model]
+            same = sum(1 for x in crossings if found.get(x) == model[x])
+            equal &= same == len(crossings)
+            counts.append(f"{title} {same} of {len(crossings)}")
+        for side in ("L", "R"):
+            sent, model = neighbor.get(side, ({}, {}))
+            chosen = [slot for slot in model if first <= slot < last]
+            same = sum(1 for slot in chosen if sent.get(slot) == model[slot])
+            equal &= same == len(chosen) and bool(chosen)
+            counts.append(f"neighbor {side} {same} of {len(chosen)}")
+        checks.add(f"output frames equal the model {name}", bool(slots) and equal, ", ".join(counts) + " equal")
+
+    checks.add("latency from the earliest station first bit within the limit", worst is not None and worst <= limit,
+               f"{worst / 1000:.3f} ns, limit {limit / 1000:.0f} ns" if worst is not None else "nothing measured")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks a capture against the expected frames and the test rules.")
     parser.add_argument("capture")
@@ -495,6 +579,7 @@ def main():
     # not the slot number less one, names the send slot: the frame of the last slot before a
     # pause starts in a filler crossing, and the frame before a resumed slot was decided in one.
     lags = []
+    neighbor = {}
     for side in ("L", "R"):
         sent = {}
         for time, frame in capture.frames[side]:
@@ -509,6 +594,7 @@ def main():
         last_sent = max(sent) if sent else -1
         wanted = {slot: frame for slot, frame in expected["ntx"][side].items() if slot <= last_sent}
         wrong = [slot for slot in wanted if sent.get(slot) != wanted[slot]]
+        neighbor[side] = (sent, wanted)
         detail = f"{len(wanted) - len(wrong)} of {len(wanted)} equal"
         if wrong:
             for shift in (-1, 1):
@@ -846,6 +932,10 @@ def main():
             checks.add(f"station link {link + 1}: no segment lost or mislabelled",
                        all(value == 0 for value in lost.values()) and board == lost and counts.get("filed", 0) > 0,
                        f"model {lost}, board {board}, {counts.get('filed')} filed")
+
+    if "phase_spread" in options:
+        phase_spread_checks(checks, capture, options["phase_spread"], arguments.variant,
+                            (sorter, match, neighbor, latencies, expected, complete))
 
     register_and_forwarder_checks(checks, capture, options, arguments.case)
     return checks.verdict()

@@ -126,6 +126,12 @@ TESTS = {
     "input_phase_window": {
         "case": f"gen --seed 40 {BASIC}", "phases": [0, -4100, 13000], "plusargs": ["+skew_ps=0"],
     },
+    "input_phase_spread": {
+        "case": f"gen --seed 44 {BASIC}", "pauses": ["resync:300"], "spreads": [1, 2, 3],
+        "plusargs": ["+skew_ps=0", "+spread_early_ps=4100", "+spread_late_ps=13000"],
+        "checks": {"phase_spread": {"draws": 1, "early_ps": 4100, "late_ps": 13000, "relock_us": 660, "frames": 64,
+                                    "fixed_latency_ps": {"A": 270834, "B": 295834}}},
+    },
     "forwarder_lag": {
         "case": "gen --seed 36 --crossings 800 --preamble 32 --muon-rate 0.4 --edge-fraction 0.6",
         "checks": {"forwarder_lag": [1.81, 1.85]},
@@ -234,11 +240,13 @@ def main():
     model = os.path.join(arguments.model_build, "mtf_model")
     seeds = test.get("seeds", [1])
     phases = test.get("phases", [])
-    runs = [(seed, phase) for seed in seeds for phase in phases] or [(seed, None) for seed in seeds]
+    spreads = test.get("spreads", [])
+    runs = [(seed, phase, None) for seed in seeds for phase in phases] or \
+        [(seed, None, spread) for seed in seeds for spread in spreads] or [(seed, None, None) for seed in seeds]
     failures = []
     latency_file = os.path.join(folder, "latency.txt")
-    for seed, phase in runs:
-        tag = f"seed{seed}" if phase is None else f"phase{phase}"
+    for seed, phase, spread in runs:
+        tag = f"phase{phase}" if phase is not None else f"spread{spread}" if spread is not None else f"seed{seed}"
         stimulus = os.path.join(folder, f"{tag}.stimulus")
         plan = os.path.join(folder, f"{tag}.plan")
         capture = os.path.join(folder, f"{tag}.capture")
@@ -258,6 +266,8 @@ def main():
             f"+verilator+coverage+file+{os.path.join(folder, tag + '.coverage.dat')}"]
         if phase is not None:
             plusargs.append(f"+phase_ps={phase}")
+        if spread is not None:
+            plusargs.append(f"+spread_seed={spread}")
         if arguments.top == "standin":
             plusargs.append("+tables=none")
         if arguments.top == "replay":

@@ -27,6 +27,9 @@ module tb_top #(
     int     timeout_us   = 8000;
     int     bringup_us   = 3000;
     int     noise_percent = 30;       // filler segments per station link and crossing
+    int     spread_seed  = 0;         // own phase per input pair at each resync, 0 for none
+    int     spread_early_ps = 4100;   // input phase window, early end
+    int     spread_late_ps  = 13000;  // input phase window, late end
     string  table_load   = "backdoor";
 
     // DUT PORTS
@@ -357,7 +360,9 @@ module tb_top #(
     localparam int RING = 8;
 
     longint      pair_skew [PAIRS_IN];
+    longint      seen_delay [PAIRS_IN];
     longint      ring_time [PAIRS_IN][RING];
+    longint      ring_shift [PAIRS_IN][RING];   // from the pair's phase to the late end of the window
     logic [11:0] ring_bits [PAIRS_IN][RING];
     int          ring_tail [PAIRS_IN];
     event        frames_pushed;
@@ -387,6 +392,7 @@ module tb_top #(
                     bits[11 - 4 * word - index] = frame[35 - 12 * word - (11 - 4 * lane - 3) - index];
             ring_time[pair][ring_tail[pair] % RING] = crossing_start + phase_ps + pair_skew[pair] + drift_of(pair, crossing);
             ring_bits[pair][ring_tail[pair] % RING] = bits;
+            ring_shift[pair][ring_tail[pair] % RING] = seen_delay[pair];
             ring_tail[pair]++;
         end
         -> frames_pushed;
@@ -424,6 +430,70 @@ module tb_top #(
         end
     end
 
+    // PHASE SPREAD
+    // With +spread_seed every resync gives each input pair its own phase, drawn from the input
+    // phase window with a generator of its own. The draw puts one pair of station link
+    // (seed + k) mod 4 at each end of the window, k counting the resyncs of the run, so every draw
+    // reaches the late end and one link spans the window.
+    int unsigned spread_state;
+    int          spread_draws = 0;
+
+    function automatic int unsigned spread_draw();
+        spread_state = spread_state * 32'd1664525 + 32'd1013904223;
+        return spread_state ^ (spread_state >> 15);
+    endfunction
+
+    function automatic void spread_phases(input int pause_id);
+        int link, early_pair, late_pair;
+        string line;
+        for (int pair = 0; pair < PAIRS_IN; pair++)
+            pair_skew[pair] = longint'(spread_draw() % (spread_early_ps + spread_late_ps + 1)) - spread_early_ps;
+        link = (spread_seed + spread_draws) % 4;
+        early_pair = 3 * link + (spread_seed + spread_draws) % 3;
+        late_pair = 3 * link + (spread_seed + spread_draws + 1) % 3;
+        pair_skew[early_pair] = -spread_early_ps;
+        pair_skew[late_pair] = spread_late_ps;
+        for (int pair = 0; pair < PAIRS_IN; pair++)
+            seen_delay[pair] = spread_late_ps - pair_skew[pair];
+        line = $sformatf("SPREAD %0d %0d %0d %0d", spread_draws, pause_id, $time, crossing);
+        for (int pair = 0; pair < PAIRS_IN; pair++)
+            line = {line, $sformatf(" %0d", pair_skew[pair])};
+        $fdisplay(capture, "%s", line);
+        spread_draws++;
+    endfunction
+
+    // With a spread the input monitors watch a copy of each pair's bits shifted to the late end of
+    // the window, so they recover the frames of pairs on different phases. Verilator 5.046 drops a
+    // nonblocking assignment with a variable intra-assignment delay, so the copy has drivers of its own.
+    logic [PAIRS_IN-1:0] pins_copy = '0;
+    wire  [PAIRS_IN-1:0] pins_seen = spread_seed == 0 ? pins_in : pins_copy;
+
+    for (genvar pair = 0; pair < PAIRS_IN; pair++) begin : copy_driver
+        initial begin
+            longint      start;
+            logic [11:0] bits;
+            int          head;
+            head = 0;
+            wait (spread_seed != 0);
+            forever begin
+                if (head == ring_tail[pair])
+                    @(frames_pushed);
+                if (head == ring_tail[pair])
+                    continue;
+                start = ring_time[pair][head % RING] + ring_shift[pair][head % RING];
+                bits  = ring_bits[pair][head % RING];
+                head++;
+                for (int index = 0; index < 12; index++) begin
+                    longint due;
+                    due = start + (index * CROSSING) / 12;
+                    if (due > $time)
+                        #(due - $time);
+                    pins_copy[pair] = bits[11 - index];
+                end
+            end
+        end
+    end
+
     // CLOCKS
     // The machine clock can stop at either level. A crossing starts at each rising edge.
     bit     machine_stop       = 1'b0;
@@ -448,6 +518,8 @@ module tb_top #(
         longint lead;
         wait (capture != 0);
         lead = phase_ps < 0 ? -phase_ps : 0;
+        if (spread_seed != 0 && lead < spread_early_ps)
+            lead = spread_early_ps;
         if (lead > 0)
             #(CROSSING - lead);
         forever begin
@@ -503,8 +575,8 @@ module tb_top #(
     tb_monitor #(.PAIRS(3), .NAME("R")) right_monitor    (.pins(neighbor_tx[5:3]));
 
     // Receivers on two of the testbench's own inputs check the drivers.
-    tb_monitor #(.PAIRS(3), .NAME("I")) station_input    (.pins(station_rx[2:0]));
-    tb_monitor #(.PAIRS(3), .NAME("J")) neighbor_input   (.pins(neighbor_rx[2:0]));
+    tb_monitor #(.PAIRS(3), .NAME("I")) station_input    (.pins(pins_seen[2:0]));
+    tb_monitor #(.PAIRS(3), .NAME("J")) neighbor_input   (.pins(pins_seen[14:12]));
 
     // Running output: the sorter link has sent unflagged frames for this many crossings in a row.
     int running_frames = 0;
@@ -918,6 +990,8 @@ module tb_top #(
         spi_hold_until = pause_crossing + STRIKE;
         spi_write_raw(REG_CONTROL, bits);
         $fdisplay(capture, "STRIKE %0d %0d %0d", pause.id, $time, crossing);
+        if (bits[CONTROL_RESYNC] && spread_seed != 0)
+            spread_phases(pause.id);
         spi_release();
 
         wait_crossing(crossing + 8);
@@ -944,6 +1018,30 @@ module tb_top #(
         $fdisplay(capture, "ACCESSRESULT %0d %08h %08h %08h", pause.id, previous, result, status);
         spi_write_raw(REG_STATUS, 32'h00000700);
         spi_release();
+    endtask
+
+    // STATUS is read back to back from the strike until every link is aligned again. The line
+    // also tells whether the bit was seen clear first, which shows that the resync took effect.
+    task automatic await_alignment(input pause_t pause);
+        logic [31:0] status;
+        bit          cleared;
+        longint      limit;
+        cleared = 1'b0;
+        limit = crossing + longint'(bringup_us) * 40;
+        forever begin
+            spi_read(REG_STATUS, status);
+            if (!status[STATUS_ALIGNED])
+                cleared = 1'b1;
+            else if (cleared)
+                break;
+            if (crossing > limit) begin
+                $fdisplay(capture, "STATUS unaligned_%0d %08h %0d %0d", pause.id, status, crossing, $time);
+                diagnose();
+                fail($sformatf("links not aligned %0d us after resync %0d", bringup_us, pause.id));
+            end
+        end
+        $fdisplay(capture, "ALIGNED %0d %0d %0d %08h", pause.id, $time, crossing, status);
+        diagnose();
     endtask
 
     task automatic control_reset(input pause_t pause);
@@ -1126,8 +1224,11 @@ module tb_top #(
                 domain_reset(pause, 32'(1 << CONTROL_CORE));
             else if (pause.kind == "link")
                 domain_reset(pause, 32'((1 << CONTROL_LINK_LEFT) | (1 << CONTROL_LINK_RIGHT)));
-            else if (pause.kind == "resync")
+            else if (pause.kind == "resync") begin
                 domain_reset(pause, 32'(1 << CONTROL_RESYNC));
+                if (spread_seed != 0)
+                    await_alignment(pause);
+            end
             else if (pause.kind == "resync_bad") begin
                 bad_filler_from = pause_crossing + STRIKE;
                 domain_reset(pause, 32'(1 << CONTROL_RESYNC));
@@ -1176,6 +1277,10 @@ module tb_top #(
         void'($value$plusargs("bringup_us=%d", bringup_us));
         void'($value$plusargs("noise_percent=%d", noise_percent));
         void'($value$plusargs("tables=%s", table_load));
+        void'($value$plusargs("spread_seed=%d", spread_seed));
+        void'($value$plusargs("spread_early_ps=%d", spread_early_ps));
+        void'($value$plusargs("spread_late_ps=%d", spread_late_ps));
+        spread_state = spread_seed;
         plant_input = $test$plusargs("plant_input");
         random_state = tb_seed;
 
@@ -1190,10 +1295,12 @@ module tb_top #(
         station_input.fd  = capture;
         neighbor_input.fd = capture;
 
-        for (int pair = 0; pair < PAIRS_IN; pair++)
+        for (int pair = 0; pair < PAIRS_IN; pair++) begin
             pair_skew[pair] = skew_ps == 0 ? 0 : longint'(draw() % (skew_ps + 1));
-        $fdisplay(capture, "HEADER variant %s phase %0d skew %0d drift %0d osc_ppm %0d seed %0d", VARIANT,
-                  phase_ps, skew_ps, drift_ps, osc_ppm, tb_seed);
+            seen_delay[pair] = spread_late_ps - pair_skew[pair];
+        end
+        $fdisplay(capture, "HEADER variant %s phase %0d skew %0d drift %0d osc_ppm %0d seed %0d spread_seed %0d spread_early %0d spread_late %0d",
+                  VARIANT, phase_ps, skew_ps, drift_ps, osc_ppm, tb_seed, spread_seed, spread_early_ps, spread_late_ps);
         for (int pair = 0; pair < PAIRS_IN; pair++)
             $fdisplay(capture, "SKEW %0d %0d", pair, pair_skew[pair]);
 
