@@ -61,7 +61,9 @@ Zero-delay conventions
   testbench must sample them away from those edges.
 * Testbench stimulus given with non-blocking assignments from an ``initial`` block
   at a clock edge is ordered differently by Verilator and Icarus. Stimulus should
-  change away from the edges.
+  change away from the edges. A gearing cell's RST released that way at an SCLK
+  edge can be seen at that edge, one ECLK period earlier than a release from a
+  register, which changes the cell's latency.
 
 Clock models
 ============
@@ -181,6 +183,9 @@ IFS1P3DX       zero after configuration. GSR is ignored.
 
 Which of the two latencies applies depends on how the load edges fall against
 SCLK, and that is set by the release of the cell's RST against the CLKDIVF output.
+An IDDRX2F whose RST falls from a register on the rising SCLK edge loads on the
+SCLK edges and takes 3.5 periods. From a register on the falling edge, as in the
+link receivers, it loads between them and takes 2.5.
 
 SRAM model
 ==========
