@@ -44,7 +44,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Line coverage of the full test set | not rerun | 91.4 % (A) and 92.0 % (B) at commit dec2adf, before the fits, the tap scan and the edge rule |
 | Four-state run (Icarus) | not rerun | passed at 0d74cc0 (A) and 96996d8 (B), but weak (known issues) |
 | Netlist smoke test | not met, not rerun | 2 frames differ at commit dec2adf (known issues) |
-| Full top-level set | not rerun as a set | the directed cases were run one by one as they were added; `lc_late_link` and `lc_single_link` pass in A and B on the label vote (`runs/top-level-phase-window.md`); `tb/known_misses.txt` lists `edge_three_sector` in A and the late end of `input_phase_window` |
+| Full top-level set | not rerun as a set | the directed cases were run one by one as they were added; `lc_late_link` and `lc_single_link` pass in A and B on the label vote (`runs/top-level-phase-window.md`); `tb/known_misses.txt` lists `edge_three_sector` in A; `input_phase_window` and `input_phase_spread` pass in A and B at a5891a8 (`runs/input-phase-window.md`) |
 | CI (`make -j4 test` on a clean clone, empty HOME) | passes, over its time aim | passed at commit c42e655; 45 minutes at commit b1b5b82, on a host also running unit tests; the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
 | Release route (`make release`) | not met, not run | at commit 6803647 the release routes A and B on the locked shell on seed 1 and seeds 2 to 4 with no allow-fail option and fails on any clock or hold miss; it was not run, because neither variant routes on the current core (known issues) |
 | CONFIG copies and `TABLE_DATA4` | met | every copy takes the control value however long its clock was stopped, and the core reads a copy of its own; `config_before_lock` and `table_data4_upper` pass in A and B at c42e655 and fail at eabb185 (`runs/config-copies.md`, `runs/top-level-config-spy-label.md`) |
@@ -223,14 +223,15 @@ Each item gives its figure and what limits it.
   to 281.4 ns in A and 306.4 ns in B, and moves to the next slot beyond 14.2 ns
   late. The eye positions come from the DELAYF and IDDRX2F simulation models,
   and the slot change was located with the unit testbench's uniform jitter of
-  250 ps only. On the whole board the slot changes much earlier: with every
-  pair at one phase, a first bit 10.0 ns late keeps its own slot and one
-  10.5 ns late is handed over a slot late. `input_phase_window` therefore
-  fails at the window's late end of 13.0 ns in A and B, where every output
-  leaves a crossing late (latency 282.8 ns in A, 307.8 ns in B). The 4.1 ns
-  early end passes at 274.9 ns and 299.9 ns. The board's receivers take
-  rotation 7 at the nominal phase where the derivation gives 5; the cause is
-  not yet found (`runs/top-level-phase-window.md`).
+  250 ps only. `input_phase_window` (every pair at one phase) and
+  `input_phase_spread` (each pair at its own phase across the window) pass in A
+  and B at a5891a8 (`runs/input-phase-window.md`). Both rest on the IDDRX2F
+  leaving reset on the falling word edge and loading between word edges, with
+  a latency of 2.5 edge periods. The edge at which the device's I/O logic
+  leaves reset is not documented. A cell that loaded on the word edges would
+  take 3.5 periods and move the slot change to about 10.2 ns late, inside the
+  window. The route from the falling-edge reset register to the I/O cells is
+  not timed.
 * **Crossing label.** `lc_late_link` (station link 1 one slot late while `LC`
   is taught after a core reset) and `lc_single_link` (link 1 aligned alone for
   about 25,000 crossings after a resync) pass in A and B; they run in the full
