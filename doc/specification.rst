@@ -196,9 +196,7 @@ Link receiver
 =============
 
 Each of the six receivers aligns its three pairs independently and then
-delineates frames. Every pair has its own DELAYF and IDDRX2F in the I/O cell.
-The IDDRX2F leaves reset on the falling word edge that follows the release of
-the link reset, which fixes its latency (see `Input phase window`_).
+delineates frames.
 
 1. Tap scan. For each DELAYF setting from 0 to 124 in steps of 4 the receiver
    takes the 12 rotations of the pair's bit stream in turn. At each rotation
@@ -246,7 +244,8 @@ receiver decide in which slot a frame of a given phase is handed to the core.
   cell would load on the word edges and hold every word one edge period
   longer, and every rotation below would take first bits 4.17 ns earlier, so
   the slot would change near 10.2 ns late. The two latencies are those of the
-  simulation model, which follows Lattice's simulation library.
+  simulation model, which follows Lattice's simulation library. The link unit
+  testbench releases the link reset from a word register, as the board does.
 * Rotation. The sampler takes one bit per edge of the 240 MHz edge clock, 2.083
   ns apart. Rotation ``r`` takes a first bit that reaches the sampler from
   ``2.083 r - 10.42`` ns to ``2.083 r - 8.33`` ns after the nominal phase, so
@@ -275,9 +274,7 @@ With 250 ps of peak jitter, in steps of 100 ps, the unit testbench delivers a
 first bit from 10.6 ns early to 14.2 ns late in its own slot. At 10.7 ns early
 and at 14.3 ns late the pairs can choose apart, and the scan then repeats, and
 from 10.8 ns early and 14.4 ns late on the frame goes to the neighbouring slot.
-Each pair scans on its own, so this receive range holds for every pair. The
-unit testbench releases the link reset from a word register, as the board
-does, and at the nominal phase both take tap 40 and rotation 5.
+Each pair scans on its own, so this receive range holds for every pair.
 
 The upstream system must deliver the first bit of every station frame, on each
 of the three pairs and with skew, jitter and drift included, between 4.1 ns
