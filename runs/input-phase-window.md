@@ -27,9 +27,9 @@ Each `lvds_rx_pair` now releases its IDDRX2F from a register on the falling word
 | `receiver_window_late` with the register release, 13.0 ns | rotation 1, next slot, FAIL | tap 28, rotation 11, own slot |
 | `input_phase_window` A, 13.0 ns | 295.834 ns after the edge, latency 282.834 ns, FAIL | 270.834 ns, latency 257.834 ns |
 | `input_phase_window` B, 13.0 ns | 320.834 ns, latency 307.834 ns, FAIL | 295.834 ns, latency 282.834 ns |
-| `input_phase_spread` A and B, spread seed 1 | not aligned 3.003 ms after the strike, STATUS 06000213 | aligned after 0.640 ms, every frame at the fixed latency and equal to the model |
+| `input_phase_spread` A and B, spread seeds 1 to 3 | FAIL, not aligned 3.003 ms after the strike (STATUS 06000213, 06000203, 06000213) | aligned after 0.640 ms, every frame at the fixed latency and equal to the model |
 
-The early end of `input_phase_window` stays at 274.934 ns (A) and 299.934 ns (B), the nominal phase at 270.834 ns and 295.834 ns. `input_phase_spread` (added at 6329d55) passes with spread seeds 1, 2 and 3 in A and B at a5891a8. Each run aligned 0.640 ms after the strike, and the latency from the earliest station first bit was 274.934 ns in A and 299.934 ns in B.
+The "before" runs of `input_phase_spread` used the case's testbench with the receivers of 494740e. The early end of `input_phase_window` stays at 274.934 ns (A) and 299.934 ns (B), the nominal phase at 270.834 ns and 295.834 ns. `input_phase_spread` (added at 6329d55) passes with spread seeds 1, 2 and 3 in A and B at a5891a8, and `input_phase_window` passes there again. Each run aligned 0.640 ms after the strike, and the latency from the earliest station first bit was 274.934 ns in A and 299.934 ns in B.
 
 A sweep with the unit testbench at a5891a8 (`+test=basic`, seeds 1 to 3, 250 ps jitter) gives the receive range that the specification states:
 
