@@ -15,7 +15,7 @@ The link reset leaves from a register on the rising word edge. The IDDRX2F model
 
 ## Fix
 
-Each `lvds_rx_pair` now releases its IDDRX2F from a register on the falling word edge (9278afb). The cell loads between word edges on the board too, and each word reaches Q one edge period after its load. The hand-over, the rotation ranges and the latency are unchanged. The unit testbench releases `link_reset` from a word register as the board does. With the pair as on main it then shows the board's fault, and with the new pair the derived figures.
+Each `lvds_rx_pair` now releases its IDDRX2F from a register on the falling word edge (9278afb). The cell loads between word edges on the board too, and each word reaches Q one edge period after its load. The hand-over, the rotation ranges and the latency are unchanged. The unit testbench releases `link_reset` from a word register as the board does. With the pair of 494740e it then shows the board's fault, and with the new pair the derived figures.
 
 ## Before and after
 
