@@ -328,6 +328,7 @@ module mtf_top #(
     wire        left_send, right_send;
     wire [11:0] left_word, right_word;
     wire [3:0]  send_label;
+    wire [11:0] left_link_word, right_link_word;
     wire [15:0] left_delayed, left_dropped, right_delayed, right_dropped;
 
     boundary_forwarder forwarder (
@@ -363,7 +364,8 @@ module mtf_top #(
         .clk_edge_right    (clk_edge_left),
         .clk_word_right    (clk_word_left),
         .link_reset_right  (link_reset_left),
-        .pad               (neighbor_tx_p[2:0])
+        .pad               (neighbor_tx_p[2:0]),
+        .link_word         (left_link_word)
     );
 
     neighbor_transmitter right_transmitter (
@@ -377,15 +379,30 @@ module mtf_top #(
         .clk_edge_right    (clk_edge_left),
         .clk_word_right    (clk_word_left),
         .link_reset_right  (link_reset_left),
-        .pad               (neighbor_tx_p[5:3])
+        .pad               (neighbor_tx_p[5:3]),
+        .link_word         (right_link_word)
     );
 
-    // Spy copies of the forwarded frames, collected word by word on the left side.
+    // Spy copies of the neighbor output frames, IDLE frames included, collected from the words
+    // that the serializers take. A frame starts with word 0 in word phase 2, so that word goes
+    // to the top of the frame and the whole frame is complete at the end of the next phase 1.
     reg [71:0] neighbor_tx_collect, neighbor_tx_frames;
 
     always @(posedge clk_word_left) begin
-        neighbor_tx_collect[36 - 12*word_phase_left - 1 -: 12]  <= left_send ? left_word : 12'd0;
-        neighbor_tx_collect[72 - 12*word_phase_left - 1 -: 12]  <= right_send ? right_word : 12'd0;
+        case (word_phase_left)
+            2'd2: begin
+                neighbor_tx_collect[35:24] <= left_link_word;
+                neighbor_tx_collect[71:60] <= right_link_word;
+            end
+            2'd0: begin
+                neighbor_tx_collect[23:12] <= left_link_word;
+                neighbor_tx_collect[59:48] <= right_link_word;
+            end
+            default: begin
+                neighbor_tx_collect[11:0]  <= left_link_word;
+                neighbor_tx_collect[47:36] <= right_link_word;
+            end
+        endcase
         if (word_phase_left == 2'd2)
             neighbor_tx_frames <= neighbor_tx_collect;
     end
@@ -550,8 +567,9 @@ module mtf_top #(
     // COUNTERS
     // Counter j of link k: 0 CRC errors, 1 late, 2 early, 3 overflow, 4 station errors,
     // 5 label errors, 6 realignments, 7 edge late (station link 2) or forwarder drops
-    // (neighbor links). Each counts
-    // in its own domain in Gray code, so the register bus can sample it at any time.
+    // (neighbor links). Each counts in its own domain and crosses to the register bus from a
+    // Gray code register of that domain. A Gray code formed after the crossing could be
+    // sampled while its bits settle and read as a count that never existed.
     function [7:0] gray;
         input [7:0] value;
         gray = value ^ (value >> 1);
@@ -569,23 +587,34 @@ module mtf_top #(
         end
     endgenerate
 
+    reg  [7:0]   core_gray  [0:29];
+
     always @(posedge clk_core)
         if (core_reset) begin
-            for (index = 0; index < 30; index = index + 1)
+            for (index = 0; index < 30; index = index + 1) begin
                 core_count[index] <= 8'd0;
+                core_gray[index]  <= 8'd0;
+            end
         end else begin
-            for (index = 0; index < 30; index = index + 1)
+            for (index = 0; index < 30; index = index + 1) begin
                 if (core_pulse[index / 5][index % 5])
                     core_count[index] <= core_count[index] + 8'd1;
+                core_gray[index] <= gray(core_count[index]);
+            end
         end
 
     reg [7:0] edge_late_count;
+    reg [7:0] edge_late_gray;
 
     always @(posedge clk_core)
-        if (core_reset)
+        if (core_reset) begin
             edge_late_count <= 8'd0;
-        else if (count_edge_late)
-            edge_late_count <= edge_late_count + 8'd1;
+            edge_late_gray  <= 8'd0;
+        end else begin
+            if (count_edge_late)
+                edge_late_count <= edge_late_count + 8'd1;
+            edge_late_gray <= gray(edge_late_count);
+        end
 
     // The forwarder can drop up to three frames in one decision, so the reported count
     // follows it one step per cycle to keep the Gray code to single steps.
@@ -628,15 +657,15 @@ module mtf_top #(
             end
 
             assign link_counters[64*k +: 8]      = crc_gray;
-            assign link_counters[64*k + 8 +: 8]  = gray(core_count[5*k]);
-            assign link_counters[64*k + 16 +: 8] = gray(core_count[5*k + 1]);
-            assign link_counters[64*k + 24 +: 8] = gray(core_count[5*k + 2]);
-            assign link_counters[64*k + 32 +: 8] = gray(core_count[5*k + 3]);
-            assign link_counters[64*k + 40 +: 8] = gray(core_count[5*k + 4]);
+            assign link_counters[64*k + 8 +: 8]  = core_gray[5*k];
+            assign link_counters[64*k + 16 +: 8] = core_gray[5*k + 1];
+            assign link_counters[64*k + 24 +: 8] = core_gray[5*k + 2];
+            assign link_counters[64*k + 32 +: 8] = core_gray[5*k + 3];
+            assign link_counters[64*k + 40 +: 8] = core_gray[5*k + 4];
             assign link_counters[64*k + 48 +: 8] = realign_gray;
             assign link_counters[64*k + 56 +: 8] = (k == 4) ? drops_gray[0] :
                                                    (k == 5) ? drops_gray[1] :
-                                                   (k == 1) ? gray(edge_late_count) : 8'd0;
+                                                   (k == 1) ? edge_late_gray : 8'd0;
         end
     endgenerate
 

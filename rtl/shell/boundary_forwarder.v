@@ -180,6 +180,8 @@ module boundary_forwarder (
             // The drops of a decision are counted from its registered selects in the cycle
             // after it, where pending still holds the frames it held, and added in the next.
             // Held frames that are not sent are dropped, and in variant A so are arrivals.
+            // The drop count wraps, because the register bus adds its low byte's steps to a
+            // 32-bit count.
             wire [3:0] drop_last = (pending & ~select_held)
                                    | (hold ? 4'd0 : eligible_last & ~select_arrival);
 
@@ -188,7 +190,6 @@ module boundary_forwarder (
             reg [2:0]  count_dropped;
 
             wire [16:0] delayed_sum = {1'b0, delayed} + {16'd0, compact && select_entry};
-            wire [16:0] dropped_sum = {1'b0, dropped} + {14'd0, count_dropped};
 
             always @(posedge clk_word)
                 if (link_reset) begin
@@ -198,7 +199,7 @@ module boundary_forwarder (
                 end else begin
                     count_dropped <= compact ? {1'b0, count3(drop_last[2:0])} + {2'b00, drop_last[3]} : 3'd0;
                     delayed       <= delayed_sum[16] ? 16'hFFFF : delayed_sum[15:0];
-                    dropped       <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
+                    dropped       <= dropped + {13'd0, count_dropped};
                 end
 
             // OUTPUT

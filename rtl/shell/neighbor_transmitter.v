@@ -11,7 +11,8 @@ module neighbor_transmitter (
     input  wire        clk_edge_right,
     input  wire        clk_word_right,
     input  wire        link_reset_right,
-    output wire [2:0]  pad
+    output wire [2:0]  pad,
+    output wire [11:0] link_word            // word taken by the serializers at the end of this word cycle
 );
 
     // IDLE FRAME
@@ -72,6 +73,8 @@ module neighbor_transmitter (
     // is zero unless it sends, so it is merged by an OR that joins the forwarder's own OR of
     // selected words.
     wire [11:0] launch = send_word | (send ? 12'd0 : idle_word);
+
+    assign link_word = launch;
 
     genvar p;
     generate

@@ -152,7 +152,7 @@ module register_bus (
         begin
             case (index[2:0])
                 3'd0, 3'd6: counter_domain = (index[5:3] < 3'd4) ? DOMAIN_LEFT : DOMAIN_RIGHT;
-                3'd7:       counter_domain = DOMAIN_LEFT;
+                3'd7:       counter_domain = (index[5:3] == 3'd1) ? DOMAIN_CORE : DOMAIN_LEFT;
                 default:    counter_domain = DOMAIN_CORE;
             endcase
         end
@@ -445,7 +445,7 @@ module register_bus (
             clearing   <= 1'b1;
             write_back <= 1'b0;
             spi_back   <= 1'b0;
-            restart    <= 48'd0;
+            restart    <= {48{1'b1}};
         end else begin
             write_back <= !counter_granted;
             spi_back   <= counter_granted;
