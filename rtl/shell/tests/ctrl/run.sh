@@ -21,7 +21,7 @@ build() {
 CLOCK_SOURCES="$TESTS/tb_clocks.sv $TESTS/rank_port_model.v rtl/shell/clock_sequencer.v
     rtl/shell/crossing_strobes.v rtl/shell/register_bus.v rtl/shell/mtf_clocks.v $MODELS"
 BUS_SOURCES="$TESTS/tb_bus.sv $TESTS/rank_port_model.v rtl/shell/register_bus.v
-    rtl/shell/crossing_strobes.v rtl/shell/spy_buffer.v rtl/core/table_commit.v"
+    rtl/shell/crossing_strobes.v rtl/shell/spy_buffer.v rtl/core/table_commit.v rtl/shell/boundary_forwarder.v"
 
 rm -f "$BUILD/logs/build_failed"
 build clocks tb_clocks $CLOCK_SOURCES &
@@ -55,6 +55,8 @@ planted_glitchless_high clocks_glitchless tb_clocks +test=loss_high
 registers           bus               tb_bus +test=registers
 config_copies       bus               tb_bus +test=config_copies
 counters            bus               tb_bus +test=counters
+counters_control_reset bus            tb_bus +test=counters_control_reset
+forwarder_drops     bus               tb_bus +test=forwarder_drops
 refusal             bus               tb_bus +test=refusal
 table_commit        bus               tb_bus +test=table_commit
 rank_reset          bus               tb_bus +test=rank_reset

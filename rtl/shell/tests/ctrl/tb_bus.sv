@@ -584,11 +584,13 @@ module tb_bus;
         binary_to_gray = binary ^ (binary >> 1);
     endfunction
 
+    // Counter 7 is edge late on link 1, counted by the core, and forwarder drops on links 4
+    // and 5, counted on the left word clock.
     function [1:0] kind_domain(input integer index);
         // 0 left, 1 right, 2 core
         case (index % 8)
             0, 6:    kind_domain = (index / 8 < 4) ? 2'd0 : 2'd1;
-            7:       kind_domain = 2'd0;
+            7:       kind_domain = (index / 8 == 1) ? 2'd2 : 2'd0;
             default: kind_domain = 2'd2;
         endcase
     endfunction
@@ -600,10 +602,14 @@ module tb_bus;
             total[counter_index]  = 0;
         end
 
+    localparam DROPS_LEFT = 39;         // counter 7 of link 4
+    reg forwarder_on      = 1'b0;   // counter 39 comes from the forwarder from here on
+    reg forwarder_traffic = 1'b0;
+
     task count_domain(input [1:0] domain, input in_reset);
         integer index;
         for (index = 0; index < 48; index = index + 1)
-            if (kind_domain(index) == domain) begin
+            if (kind_domain(index) == domain && !(forwarder_on && index == DROPS_LEFT)) begin
                 if (in_reset)
                     source[index] = 8'd0;
                 else if (counting_on && ($urandom % 4) < index % 4 + 1) begin
@@ -665,6 +671,110 @@ module tb_bus;
             counting_on = 1'b0;
             #(2 * US);
             compare_counters("counters keep counting across domain resets");
+        end
+    endtask
+
+    // A control reset holds every domain, as board_reset_n does through the sequencer, and
+    // clears the counts. The sources restart from zero in their domain resets meanwhile.
+    task counters_control_reset;
+        integer index, nonzero;
+        begin
+            bring_up;
+            counting_on = 1'b1;
+            #(40 * US);
+            counting_on = 1'b0;
+            #(2 * US);
+            nonzero = 0;
+            for (index = 0; index < 48; index = index + 1)
+                if (total[index] % 256 != 0)
+                    nonzero = nonzero + 1;
+            expect_pass(nonzero > 40, "counts away from a multiple of 256 before the control reset");
+            compare_counters("counters match the events");
+
+            // The reset changes on a falling edge, as the sequencer's register would settle,
+            // because a change on the rising edge races the bus's own registers in simulation.
+            @(negedge clk_ctrl);
+            ctrl_reset = 1'b1;
+            held       = 3'b111;
+            #300000;
+            for (index = 0; index < 48; index = index + 1)
+                total[index] = 0;
+            @(negedge clk_ctrl);
+            ctrl_reset = 1'b0;
+            #(2 * US);
+            set_held(3'b000);
+            #(5 * US);
+            compare_counters("counters read 0 after a control reset");
+
+            counting_on = 1'b1;
+            #(20 * US);
+            counting_on = 1'b0;
+            #(2 * US);
+            compare_counters("counters count on from 0 after a control reset");
+        end
+    endtask
+
+    // FORWARDER DROPS
+    // Every station link sends a SEG1 of its own station at the left edge in every crossing.
+    // In variant A the forwarder sends one of the four and drops three, so the 16-bit drop
+    // count passes 65,535 after 21,845 crossings. The drop count reaches the bus as the top
+    // level reports it, one step per word cycle on its low byte in Gray code.
+    wire [15:0] left_dropped;
+    reg  [7:0]  drops_reported = 8'd0;
+    reg  [7:0]  drops_gray     = 8'd0;
+    integer     drops_expected = 0;
+
+    wire [47:0] station_words = {2'b01, 2'd3, 8'h05, 2'b01, 2'd2, 8'h05, 2'b01, 2'd1, 8'h05, 2'b01, 2'd0, 8'h05};
+
+    boundary_forwarder forwarder (
+        .clk_word        (clk_word_left),
+        .link_reset      (link_reset_left),
+        .word_phase      (word_phase_left),
+        .crossing_label  (crossing[3:0]),
+        .edge_left       (edge_left),
+        .edge_right      (edge_right),
+        .hold            (1'b0),
+        .station_word    (forwarder_traffic ? station_words : 48'd0),
+        .station_frame   (144'd0),
+        .station_aligned (4'b1111),
+        .left_send       (),
+        .left_word       (),
+        .right_send      (),
+        .right_word      (),
+        .send_label      (),
+        .left_delayed    (),
+        .left_dropped    (left_dropped),
+        .right_delayed   (),
+        .right_dropped   ()
+    );
+
+    always @(posedge clk_word_left)
+        if (link_reset_left) begin
+            drops_reported <= 8'd0;
+            drops_gray     <= 8'd0;
+        end else begin
+            if (drops_reported != left_dropped[7:0])
+                drops_reported <= drops_reported + 8'd1;
+            drops_gray <= binary_to_gray(drops_reported);
+            drops_expected = drops_expected + forwarder.side[0].count_dropped;
+        end
+
+    always @*
+        if (forwarder_on)
+            link_counters[8 * DROPS_LEFT +: 8] = drops_gray;
+
+    task forwarder_drops;
+        begin
+            bring_up;
+            forwarder_on      = 1'b1;
+            forwarder_traffic = 1'b1;
+            #(600 * US);
+            forwarder_traffic = 1'b0;
+            #(2 * US);
+            spi_read(ADDRESS_COUNTERS + DROPS_LEFT, value);
+            $display("forwarder drops read %0d, expected %0d, forwarder count %0d", value, drops_expected, left_dropped);
+            expect_pass(drops_expected > 65535, "more than 65,535 drops made");
+            expect_pass(value == drops_expected, "every forwarder drop counted past 65,535");
         end
     endtask
 
@@ -1193,6 +1303,8 @@ module tb_bus;
             "config_copies": config_copies;
             "registers":    registers;
             "counters":     counters;
+            "counters_control_reset": counters_control_reset;
+            "forwarder_drops": forwarder_drops;
             "refusal":      refusal;
             "table_commit": table_commits;
             "rank_reset":   rank_reset;
