@@ -264,7 +264,16 @@ Counters
 Counter j of link k is at 0x0100 + 8k + j. Each is a 32-bit count kept in the
 control domain, which wraps and is cleared only by the control reset. Every
 count stays through link and core resets and follows its source within about
-2 µs.
+2 µs. After ``board_reset_n`` every count reads 0 and counts only the events
+that follow the release.
+
+Each source is an 8-bit count in the domain of the table below, cleared by that
+domain's reset. It crosses to ``clk_ctrl`` as a Gray code held in a register of
+its own domain, and the control domain adds the step between two samples to
+the 32-bit count. A sample is taken about once per microsecond, so a source
+never moves by 256 between two samples at one event per crossing. The forwarder
+can drop three frames in one slot, so its drop count is stepped into the Gray
+register by one per word cycle.
 
 ===  ==================  ============  ===================================
 j    Count               Domain        Links
@@ -317,9 +326,11 @@ Bits        Frame
 407:336     neighbor outputs, left at [371:336]
 ==========  =========================================
 
-An entry holds the station and neighbor frames received in crossing n with
-the sorter, match and neighbor output frames that start at the pins in crossing
-n+2. Its ``CC`` is that of crossing n-W-6, whose sorter frame it holds, on the
+Every frame is stored as it was on its link, word 0 in the top bits of its
+field. The neighbor outputs are stored whether they carry a forwarded frame or
+an ``IDLE`` frame, flagged or not. An entry holds the station and neighbor
+frames received in crossing n with the sorter, match and neighbor output frames
+that start at the pins in crossing n+2. Its ``CC`` is that of crossing n-W-6, whose sorter frame it holds, on the
 count that ``COMMIT_STATUS`` and ``RANK_STATUS`` use.
 
 Requests that meet

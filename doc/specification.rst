@@ -935,7 +935,9 @@ delayed             held frames sent
 dropped             frames copied for the side and never sent
 ==================  ======================================================
 
-The counters are 16 bits wide and saturate. The drops of send slot ``d`` are
+The counters are 16 bits wide. The delayed count saturates, and the dropped
+count wraps, because the register bus follows its low byte into a 32-bit count
+(interface, Counters). The drops of send slot ``d`` are
 counted before slot ``d+1`` is decided. A resync clears the held frames, and a
 core reset leaves them.
 
@@ -1311,7 +1313,14 @@ receivers, transmitters and SRAM ports run on that side's clocks, and the spy
 buffer takes the right side's frames one word cycle after they are held. ``clk_ctrl`` is asynchronous to the link PLL. Every crossing
 into or out of it uses a two-flop synchronizer, a request/acknowledge
 handshake, or the spy buffer's dual-clock EBR, which is read only while capture
-is stopped. The ``CONFIG`` fields reach their units through copies in the left
+is stopped. The 48 counters cross as 8-bit Gray codes, each from a register of
+the domain that counts it, into a first synchronizer stage that is held while
+that domain's reset is requested or seen. A Gray code formed from a binary count
+on the way to ``clk_ctrl`` could be sampled while its bits settle and read as a
+count that never existed, so ``flow/xclock_check.py`` requires the worst path from
+``clk_core`` to ``clk_ctrl`` to pass no logic cell. The control reset marks
+every source as restarted, so the first step that the register bus adds after
+``board_reset_n`` is taken from zero. The ``CONFIG`` fields reach their units through copies in the left
 word domain (``EDGE_LEFT`` and ``EDGE_RIGHT`` for the forwarder) and the core
 domain (all four fields, for the station-2 event builder and the rank address).
 Each copy has its own transfer register and request toggle in the control

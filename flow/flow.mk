@@ -200,7 +200,7 @@ shell-lock-check: shell-compare $(LOCK_BUILD)/shell_lock.json $(SEED_BUILD)/lock
 # runs it for each variant on the committed seed and three others.
 release-seed: shell-lock-check
 	python3 flow/timing_check.py $(SEED_BUILD)/report.json
-	python3 flow/xclock_check.py $(SEED_BUILD)/report.json --log $(SEED_BUILD)/pnr.log
+	python3 flow/xclock_check.py $(SEED_BUILD)/report.json --log $(SEED_BUILD)/pnr.log --netlist $(SEED_BUILD)/locked_routed.json
 	python3 flow/hold_check.py $(SEED_BUILD)/pnr.log
 	ecppack --compress $(SEED_BUILD)/mtf.config $(SEED_BUILD)/mtf.bit.tmp
 	mv -f $(SEED_BUILD)/mtf.bit.tmp $(SEED_BUILD)/mtf.bit
@@ -248,7 +248,7 @@ pin-test:
 	sh flow/test_pins.sh
 
 xclock-check: $(BUILD)/routed.json
-	python3 flow/xclock_check.py $(BUILD)/report.json --log $(BUILD)/pnr.log
+	python3 flow/xclock_check.py $(BUILD)/report.json --log $(BUILD)/pnr.log --netlist $(BUILD)/routed.json
 
 floorplan-check: $(BUILD)/routed.json
 	python3 flow/floorplan.py $(BUILD)/routed.json
@@ -257,7 +257,7 @@ floorplan-test:
 	sh flow/test_floorplan.sh
 
 # The stand-in top runs the whole flow, and the same top with a planted long
-# word-to-core path must fail the crossing check.
+# word-to-core path or a count Gray-coded in its crossing must fail the crossing check.
 xclock-test:
 	sh flow/test_xclock.sh
 

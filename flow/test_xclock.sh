@@ -4,6 +4,7 @@ set -u
 work=build/flow/test_xclock
 good=build/flow/flowtest/A
 long=build/flow/flowtest/A_long
+late=build/flow/flowtest/A_late_gray
 mkdir -p $work
 misses=0
 
@@ -28,9 +29,12 @@ make -f flow/flow.mk pnr VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=$good |
 # The planted path also misses clk_word_right, so its route is kept by the diagnostic run.
 make -f flow/flow.mk pnr-diagnostic VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=$long TOP_PARAMS="LONG_PATH 1" \
     DIAGNOSTIC_BUILD=$long/diagnostic || exit 1
+make -f flow/flow.mk pnr VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=$late TOP_PARAMS="LATE_GRAY 1" || exit 1
 
-expect 0 "0 faults" $good/report.json --log $good/pnr.log
+expect 0 "0 faults" $good/report.json --log $good/pnr.log --netlist $good/routed.json
 expect 1 "pair clk_word_left -> clk_core: .* exceeds its window" $long/diagnostic/report.json --log $long/diagnostic/pnr.log
+expect 1 "capture counters_held_.* takes its data from TRELLIS_COMB cell" $late/report.json --log $late/pnr.log \
+    --netlist $late/routed.json
 
 # PLANTED REPORT AND TABLE FAULTS
 python3 -c "
@@ -51,6 +55,15 @@ sed 's/^\(Info: Max delay posedge .*clk_word_left *-> .*\): \([0-9.]*\) ns$/\1: 
 expect 2 "unparsed line" $good/report.json --log $work/garbled.log
 
 expect 2 "cannot check" $work/missing.json
+expect 2 "cannot check" $good/report.json --netlist $work/missing.json
+
+sed 's/^counters_held,/no_such_register,/' flow/xclock_captures.csv > $work/captures.csv
+expect 1 "no register matches capture pattern 'no_such_register'" $good/report.json --netlist $good/routed.json \
+    --captures $work/captures.csv
+
+sed 's/,clk_core clk_word_left clk_word_right,/,clk_word_left clk_word_right,/' flow/xclock_captures.csv > $work/captures.csv
+expect 1 "capture counters_held_.* takes its data from register .* of clk_core, not of" $good/report.json \
+    --netlist $good/routed.json --captures $work/captures.csv
 
 echo "$misses misses"
 [ $misses -eq 0 ]

@@ -113,6 +113,111 @@ def read_log(path):
     return {(clock_name(a.strip()), clock_name(b.strip())): float(d) for a, b, d in blocks[-1]}
 
 
+def read_captures(path):
+    captures = []
+    with open(path) as handle:
+        rows = [line for line in handle if not line.startswith("#")]
+    for number, row in enumerate(csv.DictReader(rows), start=2):
+        try:
+            pattern = re.compile(row["register"].strip())
+            sources = row["from_clocks"].split()
+            target = row["to_clock"].strip()
+            reason = row["reason"].strip()
+        except (KeyError, TypeError, AttributeError, re.error):
+            raise CheckError("%s: unparsed row %d: %r" % (path, number, row))
+        if not sources or not target or not reason:
+            raise CheckError("%s: row %d lacks a clock or a reason" % (path, number))
+        captures.append((pattern, set(sources), target))
+    if not captures:
+        raise CheckError("%s holds no captures" % path)
+    return captures
+
+
+# LUT4 masks that pass one input through unchanged; nextpnr may route a register input
+# through such a LUT.
+FEED_THROUGH = {0xAAAA: "A", 0xCCCC: "B", 0xF0F0: "C", 0xFF00: "D"}
+
+
+def lut_mask(value):
+    if isinstance(value, str):
+        return int(value, 2) if set(value) <= {"0", "1"} else int(value, 0)
+    return int(value)
+
+
+def check_captures(netlist_path, captures):
+    """Each capture register must take its data straight from a register of a source clock."""
+    with open(netlist_path) as handle:
+        netlist = json.load(handle)
+    modules = netlist.get("modules", {})
+    if len(modules) != 1:
+        raise CheckError("%s: expected one flattened module, found %d" % (netlist_path, len(modules)))
+    module = next(iter(modules.values()))
+    cells = module.get("cells")
+    netnames = module.get("netnames")
+    if not cells or not netnames:
+        raise CheckError("%s has no cells or net names" % netlist_path)
+
+    net_of = {}
+    for name, entry in netnames.items():
+        for bit in entry["bits"]:
+            if not isinstance(bit, str) and (bit not in net_of or name.startswith("$glbnet$")):
+                net_of[bit] = name
+    driver = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    driver[bit] = (name, port)
+
+    def clock_of(cell):
+        bits = cell["connections"].get("CLK", [])
+        return clock_name("posedge " + net_of[bits[0]]) if bits and bits[0] in net_of else None
+
+    faults = []
+    for pattern, sources, target in captures:
+        matched = 0
+        for name, cell in sorted(cells.items()):
+            if cell["type"] != "TRELLIS_FF" or not pattern.search(name):
+                continue
+            matched += 1
+            if clock_of(cell) != target:
+                faults.append("capture %s runs on %s, not %s" % (name, clock_of(cell), target))
+                continue
+            data = [cell["connections"].get(port) for port in ("M", "DI") if cell["connections"].get(port)]
+            if len(data) != 1:
+                faults.append("capture %s has %d data inputs" % (name, len(data)))
+                continue
+            bit = data[0][0]
+            through = []
+            while not isinstance(bit, str) and bit in driver:
+                source, port = driver[bit]
+                source_cell = cells[source]
+                parameters = source_cell.get("parameters", {})
+                if source_cell["type"] not in ("LUT4", "TRELLIS_COMB") or parameters.get("MODE", "LOGIC") != "LOGIC":
+                    break
+                pin = FEED_THROUGH.get(lut_mask(parameters.get("INIT", parameters.get("INITVAL", "0"))))
+                if pin is None or not source_cell["connections"].get(pin):
+                    break
+                through.append(source)
+                bit = source_cell["connections"][pin][0]
+            if isinstance(bit, str):
+                continue                # a constant crosses nothing
+            if bit not in driver:
+                faults.append("capture %s: data net %s has no driver" % (name, net_of.get(bit, bit)))
+                continue
+            source, port = driver[bit]
+            source_cell = cells[source]
+            if source_cell["type"] != "TRELLIS_FF" or port != "Q":
+                faults.append("capture %s takes its data from %s cell %s, not from a register of %s"
+                              % (name, source_cell["type"], source, " or ".join(sorted(sources))))
+            elif clock_of(source_cell) not in sources:
+                faults.append("capture %s takes its data from register %s of %s, not of %s"
+                              % (name, source, clock_of(source_cell), " or ".join(sorted(sources))))
+        if matched == 0:
+            faults.append("no register matches capture pattern %r" % pattern.pattern)
+    return faults
+
+
 def check(report_path, log_path, windows_path, clocks_path):
     faults = []
     windows = read_windows(windows_path)
@@ -156,13 +261,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="nextpnr JSON report of a routed run")
     parser.add_argument("--log", help="nextpnr log of the same run, cross-checked against the report")
+    parser.add_argument("--netlist", help="routed netlist of the same run, whose capture registers are checked")
+    parser.add_argument("--captures", default=FLOW + "/xclock_captures.csv")
     parser.add_argument("--windows", default=FLOW + "/xclock_windows.csv")
     parser.add_argument("--clocks", default=FLOW + "/clocks.csv",
                         help="nominal clock frequencies; empty to skip the constraint check")
     args = parser.parse_args()
     try:
         lines, faults = check(args.report, args.log, args.windows, args.clocks)
-    except (OSError, ValueError, CheckError) as error:
+        if args.netlist:
+            faults += check_captures(args.netlist, read_captures(args.captures))
+    except (OSError, ValueError, KeyError, CheckError) as error:
         print("xclock_check: cannot check: %s" % error, file=sys.stderr)
         return 2
     for line in lines:

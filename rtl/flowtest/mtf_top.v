@@ -1,7 +1,8 @@
 // Stand-in top for flow tests: every fixed port, the clock layer, all link pairs and trivial logic.
 module mtf_top #(
     parameter VARIANT   = "B",
-    parameter LONG_PATH = 0        // 1 plants a long word-to-core path for the crossing check
+    parameter LONG_PATH = 0,       // 1 plants a long word-to-core path for the crossing check
+    parameter LATE_GRAY = 0        // 1 plants a core count Gray-coded after the crossing to clk_ctrl
 ) (
     input  wire        clk_machine_p,
     input  wire        clk_osc,
@@ -272,7 +273,25 @@ module mtf_top #(
     always @(posedge clk_cross)
         cross_count <= cross_count + {7'd0, core_capture[31] ^ core_capture[0]};
 
+    // A core count crosses to clk_ctrl from a Gray code register of clk_core, or with
+    // LATE_GRAY set from a Gray code formed of the binary count in the crossing itself.
+    reg  [7:0] core_events      = 8'd0;
+    reg  [7:0] core_events_gray = 8'd0;
+    reg  [7:0] counters_held    = 8'd0;
+    reg  [7:0] events_sync      = 8'd0;
+    wire [7:0] events_crossing  = LATE_GRAY ? core_events ^ (core_events >> 1) : core_events_gray;
+
+    always @(posedge clk_core) begin
+        core_events      <= core_events + {7'd0, core_capture[5]};
+        core_events_gray <= core_events ^ (core_events >> 1);
+    end
+
+    always @(posedge clk_ctrl) begin
+        counters_held <= events_crossing;
+        events_sync   <= counters_held;
+    end
+
     // The core and crossing registers are observed on an otherwise unused output path.
-    assign spi_miso = settings[31] ^ cross_count[7] ^ (^core_capture);
+    assign spi_miso = settings[31] ^ cross_count[7] ^ (^core_capture) ^ (^events_sync);
 
 endmodule
