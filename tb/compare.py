@@ -28,6 +28,7 @@ class Capture:
         self.contention = {}
         self.sram_access = {}
         self.counters = {}
+        self.snapshots = {}          # tag -> {link: [eight counts]}
         with open(path) as handle:
             for number, raw in enumerate(handle, 1):
                 item = raw.split()
@@ -60,6 +61,10 @@ class Capture:
             self.sram_access[item[1]] = (int(item[2]), int(item[3]))
         elif key == "COUNTER":
             self.counters[(int(item[1]), int(item[2]))] = int(item[3])
+        elif key == "COUNTERS":
+            if len(item) != 12:
+                raise ValueError("eight counts")
+            self.snapshots.setdefault(item[1], {})[int(item[2])] = [int(word) for word in item[4:12]]
         elif key in ("SKEW", "RANKS", "ID", "CONFIG", "TABLES", "STATUS", "LOCK", "UNLOCK", "START", "COMMIT",
                      "COMMITS", "PAUSE", "STRIKE", "RELEASE", "ACCESS", "ACCESSRESULT", "IDREAD", "READY",
                      "RESUME", "RANKRESET", "RANKCHECK", "DIAG", "DIVIDER", "FIRSTFRAME", "LEARN"):
@@ -190,6 +195,124 @@ def frames_by_crossing(capture, side):
 
 def is_idle(frame):
     return station_type(frame) == 3 and station_crc_ok(frame)
+
+
+# COUNTERS
+# Counter j of link k, the counts that apply to each link, and those that the traffic of the
+# counter cases moves. Realignments and the overflow of a neighbor link are never moved.
+COUNTER_NAMES = ("CRC error", "late", "early", "overflow", "station error", "label error", "realignment", None)
+
+
+def counter_name(link, counter):
+    if counter == 7:
+        return "edge late" if link == 1 else "forwarder drop" if link >= 4 else None
+    if counter in (4, 5) and link >= 4:
+        return None
+    return COUNTER_NAMES[counter]
+
+
+def counter_moved(link, counter):
+    return counter_name(link, counter) is not None and counter != 6 and not (link >= 4 and counter == 3)
+
+
+def edge_copies(case, variant, side):
+    """Station frames that the forwarder copies for a side: SEG1 or SEG2 with the link's own station."""
+    left, right = case.config.get("EDGE_LEFT", 16), case.config.get("EDGE_RIGHT", 240)
+    copied = 0
+    for slot, frames in case.slots.items():
+        for link in range(4):
+            frame = frames[link]
+            if frame is None or station_type(frame) not in (1, 2) or (frame >> 32) & 3 != link:
+                continue
+            if variant == "A" and station_type(frame) == 2 and link != 1:
+                continue
+            high = (frame >> 24) & 0xFF
+            copied += (high < left) if side == "L" else (high >= right)
+    return copied
+
+
+def counter_checks(checks, capture, options, case_path, variant):
+    snapshots = capture.snapshots
+
+    def snapshot(tag):
+        found = snapshots.get(tag, {})
+        return found if all(link in found for link in range(6)) else None
+
+    def by_kind(before, after, keep):
+        """Per count kind, the links whose count differs from what it must be."""
+        wrong = {}
+        for link in range(6):
+            for counter in range(8):
+                name = counter_name(link, counter) or "not applicable"
+                value = after[link][counter]
+                wanted = before[link][counter] if keep and counter_name(link, counter) else 0
+                wrong.setdefault(name, [])
+                if value != wanted:
+                    wrong[name].append(f"link {link} counter {counter} {value} (wanted {wanted})")
+        return wrong
+
+    # Traffic before the first disturbance moves every count to a value off the multiples of 256.
+    if "counters_cleared" in options or "counters_kept" in options:
+        before = snapshot("before_0")
+        if before is None:
+            checks.add("traffic moved every count to a value that is not a multiple of 256", False,
+                       "no complete before_0 counter snapshot")
+        else:
+            stuck = [f"link {link} counter {counter} {before[link][counter]}" for link in range(6)
+                     for counter in range(8) if counter_moved(link, counter) and before[link][counter] % 256 == 0]
+            checks.add("traffic moved every count to a value that is not a multiple of 256", not stuck,
+                       "; ".join(stuck) if stuck else " ".join(f"link {link}: {before[link]}" for link in range(6)))
+
+    # After board_reset_n and a bring-up on EMPTY frames every count reads 0. The bring-up itself can
+    # count CRC errors and realignments while the receivers scan their taps, and label errors in the
+    # crossing that teaches LC, so those three are reported and not checked.
+    cleared = options.get("counters_cleared")
+    if cleared:
+        excluded = set(cleared.get("excluded", []))
+        after = snapshot(cleared["after"])
+        before = snapshot("before_0")
+        if after is None or before is None:
+            checks.add("counters read after board_reset_n", False, f"no complete {cleared['after']} snapshot")
+        else:
+            wrong = by_kind(before, after, keep=False)
+            for name in ("late", "early", "overflow", "station error", "edge late", "forwarder drop", "not applicable",
+                         "CRC error", "label error", "realignment"):
+                if name in excluded:
+                    values = [after[link][counter] for link in range(6) for counter in range(8)
+                              if counter_name(link, counter) == name]
+                    print(f"INFO {name} counts after board_reset_n, not checked: {values}")
+                    continue
+                checks.add(f"{name} counts read 0 after board_reset_n", not wrong[name],
+                           "; ".join(wrong[name][:6]) if wrong[name] else "")
+
+    # Every count is the same after a core or left link reset as before it.
+    for first, second, what in options.get("counters_kept", []):
+        before, after = snapshot(first), snapshot(second)
+        if before is None or after is None:
+            checks.add(f"counters read around the {what}", False, f"no complete {first} or {second} snapshot")
+            continue
+        wrong = by_kind(before, after, keep=True)
+        for name in ("CRC error", "late", "early", "overflow", "station error", "label error", "realignment",
+                     "edge late", "forwarder drop", "not applicable"):
+            title = f"{name} counts unchanged across the {what}" if name != "not applicable" else \
+                f"counters that do not apply read 0 after the {what}"
+            checks.add(title, not wrong[name], "; ".join(wrong[name][:6]) if wrong[name] else "")
+
+    # Forwarder drops: the frames of the case copied for a side less the forwarded frames seen on
+    # that neighbor output. The case ends with EMPTY slots, so no frame is still held at the end.
+    drops = options.get("forwarder_drops")
+    if drops:
+        case = Case(case_path) if case_path else None
+        for side, link in (("L", 4), ("R", 5)):
+            copied = edge_copies(case, variant, side) if case else 0
+            sent = sum(1 for _, frame in capture.frames[side] if station_type(frame) in (1, 2))
+            board = capture.counters.get((link, 7))
+            if side == "L":
+                checks.add("more than 65,535 frames dropped on the left side", copied - sent > drops["minimum"],
+                           f"{copied} copied, {sent} sent, {copied - sent} dropped")
+            checks.add(f"forwarder drops of the {'left' if side == 'L' else 'right'} side equal the frames copied "
+                       f"and not sent", board is not None and board == copied - sent,
+                       f"counter {board if board is not None else 'not read'}, {copied} copied, {sent} sent")
 
 
 def register_and_forwarder_checks(checks, capture, options, case_path):
@@ -848,6 +971,7 @@ def main():
                        f"model {lost}, board {board}, {counts.get('filed')} filed")
 
     register_and_forwarder_checks(checks, capture, options, arguments.case)
+    counter_checks(checks, capture, options, arguments.case, arguments.variant)
     return checks.verdict()
 
 

@@ -173,6 +173,14 @@ class Directed:
         frames = self.delayed_frames()
         if max(slot for slot, _ in frames) > last - 24:
             raise ValueError("the case ends too soon after its last segment")
+        lines = self.header(comments)
+        for slot in range(last + 1):
+            station = [frames.get((slot, s), empty_frame(s, slot & 15)) for s in range(1, 5)]
+            neighbor = [idle_frame((slot - 1) & 15, slot < 16)] * 2
+            lines.append(f"slot {slot} " + " ".join(f"{frame:09x}" for frame in station + neighbor))
+        return lines
+
+    def header(self, comments):
         lines = [f"# {self.title}", "# Written by tb/make_case.py.", *[f"# {text}" for text in comments],
                  f"variant {self.variant}", "config ETA_REGION 6", "config SECTOR_PARITY 1",
                  "config EDGE_LEFT 16", "config EDGE_RIGHT 240"]
@@ -182,12 +190,7 @@ class Directed:
                     lines.append(f"road {pair} {((bend & 0x1F) << 3) | quality} {ROAD_WINDOW:05x}")
         for mode in range(1, 11):
             lines.append(f"fit {mode} {fit_set(mode):036x}")
-        lines += self.resets
-        for slot in range(last + 1):
-            station = [frames.get((slot, s), empty_frame(s, slot & 15)) for s in range(1, 5)]
-            neighbor = [idle_frame((slot - 1) & 15, slot < 16)] * 2
-            lines.append(f"slot {slot} " + " ".join(f"{frame:09x}" for frame in station + neighbor))
-        return lines
+        return lines + self.resets
 
 
 def held_picks(variant):
@@ -384,14 +387,79 @@ def config_edges(variant):
     return [edges.get(line, line) for line in lines], instances
 
 
-DIRECTED = {"held_picks": held_picks, "cancelled_best": cancelled_best, "crc_newest": crc_newest,
+def plain_case(variant, title, comments, frames, last):
+    """Case lines from frames by (slot, link); other station slots are EMPTY, neighbor slots IDLE."""
+    if max(slot for slot, _ in frames) > last - 24:
+        raise ValueError("the case ends too soon after its last frame")
+    head = Directed(variant, title).header(comments)
+    for slot in range(last + 1):
+        station = [frames.get((slot, s - 1), empty_frame(s, slot & 15)) for s in range(1, 5)]
+        neighbor = [frames.get((slot, link), idle_frame((slot - 1) & 15, slot < 16)) for link in (4, 5)]
+        head.append(f"slot {slot} " + " ".join(f"{frame:09x}" for frame in station + neighbor))
+    return head
+
+
+def counter_mix(variant, blocks=150, first=32, tail=80):
+    """Blocks of 16 slots, each moving every count once per link that has it: an overflow (a
+    third segment of one label), a label error (EMPTY one label ahead), a late and an early
+    segment, a station error, a bad CRC-7, an edge station-2 segment at age W on link 2, and
+    left and right edge SEG1 frames on every station link in one slot each, of which the
+    forwarder sends one per slot. The neighbor links carry a late and an early frame and one
+    with a bad CRC-7. The case ends with EMPTY slots for the disturbances."""
+    window = 3 if variant == "B" else 2
+    frames = {}
+    for block in range(blocks):
+        base = first + 16 * block
+        for link in range(4):
+            station = link + 1
+            middle = 0x400 + 0x180 * link + 8 * (block % 32)
+            def put(offset, kind, phi, label, bend=0, quality=5, field=station):
+                slot = base + offset
+                frames[(slot, link)] = station_frame(kind, field, phi, bend, quality, label & 15)
+            put(0, SEG1, middle, base, quality=6)
+            put(1, SEG2, middle + 40, base)
+            put(2, SEG2, middle + 80, base, quality=4)
+            frames[(base + 3, link)] = empty_frame(station, (base + 4) & 15)
+            put(4, SEG2, middle + 20, base + 4 - (window + 2))
+            put(5, SEG2, middle + 60, base + 5 + 2)
+            put(6, SEG1, middle + 100, base + 6, field=station % 4 + 1)
+            frames[(base + 7, link)] = empty_frame(station, (base + 7) & 15) ^ 0x5
+            if station == 2:
+                put(8, SEG2, 0x050 + block % 64, base + 8 - window, bend=-1, quality=7)
+            put(9, SEG1, 0x020 + 0x30 * link + block % 32, base + 9, quality=3 + link)
+            put(10, SEG1, 0xF10 + 0x30 * link + block % 32, base + 10, quality=3 + link)
+        for link in (4, 5):
+            frames[(base + 3, link)] = station_frame(SEG1, 1, 0x800, 0, 5, (base + 3 - 6) & 15)
+            frames[(base + 5, link)] = station_frame(SEG1, 3, 0x900, 0, 5, (base + 5) & 15)
+            frames[(base + 12, link)] = idle_frame((base + 11) & 15, False) ^ 0x5
+    last = first + 16 * blocks + tail
+    comments = [f"{blocks} blocks of 16 slots from slot {first}; EMPTY from slot {first + 16 * blocks}."]
+    return plain_case(variant, "Every count moved once per block.", comments, frames, last), []
+
+
+def left_flood(variant, crossings=22000, first=32, tail=40):
+    """Every station link sends a SEG1 with phi below 256 in every slot, so the left forwarder
+    takes four frames a slot and sends one."""
+    frames = {}
+    for slot in range(first, first + crossings):
+        for link in range(4):
+            phi = 0x010 + 0x30 * link + (5 * slot) % 0x30
+            frames[(slot, link)] = station_frame(SEG1, link + 1, phi, DIRECTED_BENDS[(slot + link) % 4],
+                                                 2 + (slot + link) % 6, slot & 15)
+    last = first + crossings + tail
+    comments = [f"Left edge SEG1 frames on every station link in slots {first} to {first + crossings - 1}."]
+    return plain_case(variant, "Left edge frames on every station link in every slot.", comments, frames, last), []
+
+
+DIRECTED = {"counter_mix": counter_mix, "left_flood": left_flood, "held_picks": held_picks, "cancelled_best": cancelled_best, "crc_newest": crc_newest,
             "edge_station2": edge_station2, "late_link": late_link, "config_edges": config_edges}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the hand-built cases.")
     parser.add_argument("kind", choices=("two_station_mix", "smoke", "packing", "held_picks", "cancelled_best",
-                                         "crc_newest", "edge_station2", "late_link", "config_edges"))
+                                         "crc_newest", "edge_station2", "late_link", "config_edges",
+                                         "counter_mix", "left_flood"))
     parser.add_argument("--variant", default="B", choices=("A", "B"))
     parser.add_argument("--output", required=True)
     parser.add_argument("--instances-file", help="write the crossings Y here")

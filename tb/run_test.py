@@ -134,6 +134,20 @@ TESTS = {
     "table_data4_upper": {"case": "gen --seed 41 --crossings 200 --preamble 32 --muon-rate 0.2", "plusargs": ["+check_table_data"], "checks": {"register_readback": 5}},
     "idle_label_core_reset": {"case": f"gen --seed 42 {BASIC}", "pauses": ["core:200", "core:300", "core:400"], "checks": {"idle_labels": 40}},
     "spy_neighbor_outputs": {"case": "gen --seed 43 --crossings 800 --preamble 32 --muon-rate 0.4 --edge-fraction 0.6", "plusargs": ["+spy_check"], "checks": {"spy_outputs": 20}},
+    "counters_board_reset": {
+        "case": "make counter_mix", "pauses": ["control:2464:300"],
+        "plusargs": ["+counter_snapshots", "+noise_percent=0"],
+        "checks": {"counters_cleared": {"after": "after_0", "excluded": ["CRC error", "label error", "realignment"]}},
+    },
+    "counters_core_link_reset": {
+        "case": "make counter_mix", "pauses": ["core_hold:2464:2000", "left_hold:2488:2000"],
+        "plusargs": ["+counter_snapshots", "+noise_percent=0"],
+        "checks": {"counters_kept": [["before_0", "after_0", "core reset"], ["after_0", "after_1", "left link reset"]]},
+    },
+    "forwarder_drops_wrap": {
+        "case": "make left_flood", "plusargs": ["+read_counters", "+counter_links=30"],
+        "checks": {"forwarder_drops": {"minimum": 65535}},
+    },
 }
 
 

@@ -28,6 +28,8 @@ module tb_top #(
     int     bringup_us   = 3000;
     int     noise_percent = 30;       // filler segments per station link and crossing
     string  table_load   = "backdoor";
+    int     counter_links = 6'h3F;    // links whose counters are read
+    bit     counter_snapshots = 1'b0; // counters read around each disturbance
 
     // DUT PORTS
     logic        clk_machine   = 1'b0;
@@ -120,7 +122,8 @@ module tb_top #(
     typedef struct {
         int          id;
         int          slot;              // case slot before which the disturbance happens
-        string       kind;              // core, link, resync, control, clock_low, clock_high, rank_reset
+        string       kind;              // core, link, resync, control, clock_low, clock_high, rank_reset,
+                                        // core_hold, left_hold
         int          argument;
     } pause_t;
 
@@ -899,6 +902,35 @@ module tb_top #(
         $fdisplay(capture, "STATUS %s %08h %0d %0d", when, status, crossing, $time);
     endtask
 
+    // COUNTER SNAPSHOTS
+    // With counter_snapshots the filler turns quiet at the pause, and the counters are read once
+    // the sources have settled, before the first disturbance and after each one. Only EMPTY
+    // slots may lie between two pauses, so the snapshot after one stands for the one before the next.
+    task automatic read_counter_set(input string tag);
+        logic [31:0] value [8];
+        spi_claim();
+        for (int link = 0; link < LINKS; link++)
+            if (counter_links[link]) begin
+                for (int counter = 0; counter < 8; counter++)
+                    spi_read_raw(REG_COUNTER_FIRST + 16'(8 * link + counter), value[counter]);
+                $fdisplay(capture, "COUNTERS %s %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", tag, link, crossing,
+                          value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7]);
+            end
+        spi_release();
+    endtask
+
+    task automatic wait_strike(input pause_t pause);
+        if (!counter_snapshots) begin
+            wait_crossing(pause_crossing + STRIKE);
+            return;
+        end
+        state = QUIET;
+        if (pause.id == 0) begin
+            wait_crossing(crossing + 80);
+            read_counter_set($sformatf("before_%0d", pause.id));
+        end
+    endtask
+
     // A register-bus reset: the assert write is shifted ahead and takes effect at the strike.
     // The release write is followed at once by an access to the domain that was reset.
     task automatic domain_reset(input pause_t pause, input logic [31:0] bits);
@@ -946,17 +978,23 @@ module tb_top #(
         spi_release();
     endtask
 
+    // board_reset_n stays low for pause.argument nanoseconds, 1 us when it is 0.
     task automatic control_reset(input pause_t pause);
         logic [31:0] value;
         int          reads;
 
         wait_pause();
-        wait_crossing(pause_crossing + STRIKE);
+        wait_strike(pause);
         board_reset_n = 1'b0;
         $fdisplay(capture, "STRIKE %0d %0d %0d", pause.id, $time, crossing);
-        wait_crossing(crossing + 8);
-        state = QUIET;
-        #1000000;
+        if (pause.argument > 0) begin
+            #(longint'(pause.argument) * 1000);
+            state = QUIET;
+        end else begin
+            wait_crossing(crossing + 8);
+            state = QUIET;
+            #1000000;
+        end
         board_reset_n = 1'b1;
         $fdisplay(capture, "RELEASE %0d %0d %0d", pause.id, $time, crossing);
 
@@ -975,6 +1013,20 @@ module tb_top #(
         spi_write_raw(REG_CONFIG, {11'd0, 1'(config_parity), 4'(config_eta), 8'(config_right), 8'(config_left)});
         spi_read_raw(REG_CONFIG, value);
         $fdisplay(capture, "CONFIG %08h", value);
+        spi_release();
+    endtask
+
+    // A CONTROL reset bit held for pause.argument nanoseconds between two plain writes.
+    task automatic hold_reset(input pause_t pause, input logic [31:0] bits);
+        wait_pause();
+        wait_strike(pause);
+        spi_claim();
+        spi_write_raw(REG_CONTROL, bits);
+        $fdisplay(capture, "STRIKE %0d %0d %0d", pause.id, $time, crossing);
+        state = QUIET;
+        #(longint'(pause.argument) * 1000);
+        spi_write_raw(REG_CONTROL, 32'd0);
+        $fdisplay(capture, "RELEASE %0d %0d %0d", pause.id, $time, crossing);
         spi_release();
     endtask
 
@@ -1140,6 +1192,10 @@ module tb_top #(
                 clock_stop(pause, 1'b1);
             else if (pause.kind == "rank_reset")
                 rank_reset(pause);
+            else if (pause.kind == "core_hold")
+                hold_reset(pause, 32'(1 << CONTROL_CORE));
+            else if (pause.kind == "left_hold")
+                hold_reset(pause, 32'(1 << CONTROL_LINK_LEFT));
             else
                 fail($sformatf("unknown pause kind %s", pause.kind));
 
@@ -1148,6 +1204,10 @@ module tb_top #(
             wait_running(crossing + 100, $sformatf("pause %0d", pause.id));
             $fdisplay(capture, "READY %0d %0d %0d", pause.id, $time, crossing);
             log_status($sformatf("after_pause_%0d", pause.id));
+            if (counter_snapshots) begin
+                wait_crossing(crossing + 80);
+                read_counter_set($sformatf("after_%0d", pause.id));
+            end
             resume_crossing = resume_after(crossing + 24, pause.slot);
             $fdisplay(capture, "RESUME %0d %0d %0d", pause.id, pause.slot, resume_crossing);
             while (resume_crossing >= 0)
@@ -1176,6 +1236,8 @@ module tb_top #(
         void'($value$plusargs("bringup_us=%d", bringup_us));
         void'($value$plusargs("noise_percent=%d", noise_percent));
         void'($value$plusargs("tables=%s", table_load));
+        void'($value$plusargs("counter_links=%h", counter_links));
+        counter_snapshots = $test$plusargs("counter_snapshots");
         plant_input = $test$plusargs("plant_input");
         random_state = tb_seed;
 
@@ -1333,7 +1395,7 @@ module tb_top #(
         log_status("end");
         if ($test$plusargs("read_counters"))
             for (int link = 0; link < LINKS; link++)
-                for (int counter = 0; counter < 8; counter++) begin
+                for (int counter = 0; counter < 8 && counter_links[link]; counter++) begin
                     spi_read(REG_COUNTER_FIRST + 16'(8 * link + counter), value);
                     $fdisplay(capture, "COUNTER %0d %0d %0d", link, counter, value);
                 end
