@@ -196,16 +196,17 @@ Each item gives its figure and what limits it.
   takes those 14 and 34 pins of bank 3 on the right side (`flow/mtf.lpf`,
   specification, Pins and banks).
 * **Faults found at the ports, not yet mended.** Transmitters send all-zero words while their link domain
-  is held, then one frame outside the format with a valid CRC. Counters read
-  256 - (N mod 256) after `board_reset_n`; edge late is filed under the left
-  link domain though it counts on `clk_core`; the core counts are Gray-coded
-  after the crossing; forwarder drops stop at 65,535. The neighbor IDLE label jumps at a core
-  reset. The spy buffer stores neighbor output frames rotated and IDLE frames
-  as zero. A station link whose frames are EMPTY in fewer than a quarter of
+  is held, then one frame outside the format with a valid CRC. The neighbor IDLE label jumps at a core
+  reset. A station link whose frames are EMPTY in fewer than a quarter of
   the crossings never aligns, since the tap scan counts EMPTY and IDLE fixed
-  bits. `idle_label_core_reset` and `spy_neighbor_outputs` fail in A and B
-  and are listed in `tb/known_misses.txt` (commit c42e655); the other faults
-  have no top-level case yet.
+  bits. `idle_label_core_reset` fails in A and B and is listed in
+  `tb/known_misses.txt` (commit c42e655); the other faults have no top-level
+  case yet.
+* **Counter crossings.** Each count crosses to `clk_ctrl` from a Gray code
+  register of its own domain. `flow/xclock_check.py` checks in the routed
+  netlist that every bit of the register bus's first counter stage comes
+  straight from a register of a word or core clock, but it was run only on the
+  stand-in top, not on a routed full design (`runs/counters.md`).
 * **LVDS inputs on C pins.** 35 pairs do not fit the 28 A/B pairs of banks 2, 6
   and 7, so the inputs use C/D pairs; outputs are on A pins.
 * **Pins.** The design uses 172 pins against the requirement's "about 185"; the
