@@ -1,0 +1,116 @@
+# Counters and the neighbor outputs in the spy buffer
+
+The register bus keeps each of the 48 counts as a 32-bit sum of the steps of an 8-bit Gray
+source, with a restart flag per source for the pass after its domain reset. Four faults sat in
+that path, and one in the spy buffer's copy of the neighbor outputs.
+
+* The control reset cleared the restart flags, and a flag was set only when `reset_held` rose,
+  which the control reset itself masks. The held first synchronizer stage kept the last source
+  sample N through the bring-up, so the release stepped from N to 0 and added 256 - (N mod 256).
+  The control reset now sets every restart flag. A source that is live in the clearing pass
+  drops its flag there, so a domain that the reset does not hold gets no step either.
+* `counter_domain` filed counter 7 of every link under the left link domain. On link 1 it is
+  edge late, counted on `clk_core` and cleared by the core reset. It is now filed under the core.
+* The core counts and edge late crossed as `gray(count)`, an XOR of two bits of a binary
+  register per output bit, formed in the crossing itself. `mtf_top.v` now keeps a Gray register
+  per count on `clk_core`, cleared with the count, so each bit of a sample comes from one
+  flip-flop. The sum follows a step one core cycle later, far inside the 2 µs the interface gives.
+* The forwarder's 16-bit drop count saturated at 0xFFFF, so the low byte that the top level
+  follows stood still from then on. The drop count now wraps. The delayed count, which nothing
+  reads, still saturates.
+* `neighbor_tx_collect` stored the word of word phase p at the position of word p, while a
+  frame starts with word 0 in word phase 2, and it stored zero unless the forwarder sent. Each
+  neighbor transmitter now gives out the word its serializers take (`link_word`), and the
+  collection puts the phase-2 word at the top. The entry still pairs the same frame with the
+  same crossing, so no offset moved.
+
+## Unit testbench
+
+`rtl/shell/tests/ctrl/run.sh` gained two cases, and `counters` now files link 1's counter 7
+under the core. `counters_control_reset` raises the control reset and holds every domain for
+300 ns after 40 µs of counting, then counts on for 20 µs. `forwarder_drops` feeds a real
+`boundary_forwarder` four SEG1 frames at the left edge per crossing in variant A for 600 µs,
+with the top level's one-step drop follower copied into the testbench. The previous RTL was
+built with the new testbench from the files of 494740e.
+
+| Case | previous RTL | new RTL |
+|---|---|---|
+| `counters` | fail, counter 15 reads 2913, 2722 due | pass, 2 checks |
+| `counters_control_reset` | fail, counter 1 reads 199 after the reset, 0 due | pass, 4 checks |
+| `forwarder_drops` | fail, 65,535 read, 72,000 due | pass, 72,000 read |
+
+A first version of `counters_control_reset` released the control reset on a rising `clk_ctrl`
+edge, and the bus's scan and sample registers saw the release in different cycles, so counter 1
+took counter 0's sample and read 198. The testbench now changes the reset on a falling edge.
+The whole script passes its 29 cases on the new RTL.
+
+## Top-level cases
+
+Built with Verilator at the merge of the counter cases (3d2e791) for the `counters_*` and
+`forwarder_drops_wrap` rows, and at a7763bc for the others, whose RTL is the same.
+
+| Case | A | B |
+|---|---|---|
+| `spy_neighbor_outputs` | pass, 315 s | pass, 318 s |
+| `counters_board_reset` | pass, 615 s | pass, 612 s |
+| `counters_core_link_reset` | pass, 541 s | pass, 568 s |
+| `forwarder_drops_wrap` | pass, 427 s | pass, 429 s |
+| `basic` | pass, 176 s | pass, 190 s |
+| `reset_control` | pass, 311 s | pass, 322 s |
+| `reset_core` | pass, 194 s | pass, 197 s |
+
+```
+PASS spy entries hold neighbor output L frames as sent: 20 entries, 19 IDLE and 1 forwarded on the link, offsets that match [2]
+PASS spy entries hold neighbor output R frames as sent: 20 entries, 15 IDLE and 5 forwarded on the link, offsets that match [2]
+PASS late counts read 0 after board_reset_n
+PASS edge late counts unchanged across the core reset
+PASS forwarder drops of the left side equal the frames copied and not sent: counter 66000, 88000 copied, 22000 sent
+PASS latency within the limit: 270.834 ns = 10.83 crossings, limit 275 ns
+PASS latency within the limit: 295.834 ns = 11.83 crossings, limit 300 ns
+```
+
+The latency is unchanged in both variants. `spy_neighbor_outputs` left `tb/known_misses.txt`.
+
+## Crossing check
+
+A window on the worst path of a clock pair cannot see a Gray code formed in the crossing,
+because a short XOR path can still be sampled while it settles. `flow/xclock_check.py
+--netlist` now reads the routed netlist and requires every flip-flop named in
+`flow/xclock_captures.csv` (the bus's `counters_held`) to take its data straight from a
+register of `clk_core` or a word clock. A LUT that only passes one input through is followed,
+a constant is accepted, and a pattern that matches no register fails. The stand-in top carries
+an 8-bit core count into `clk_ctrl`, and `LATE_GRAY 1` forms its Gray code in the crossing.
+
+```
+ok   exit 0, '0 faults'
+ok   exit 1, 'capture counters_held_.* takes its data from TRELLIS_COMB cell'
+ok   exit 1, 'no register matches capture pattern 'no_such_register''
+ok   exit 1, 'capture counters_held_.* takes its data from register .* of clk_core, not of'
+0 misses
+```
+
+`flow/test_xclock.sh` passes with its 11 expectations. On the synthesized netlist of the full
+A design (yosys, before packing) the rule finds 328 `counters_held` registers and no fault.
+Neither variant was placed and routed with it.
+
+## Timing out of context
+
+Seed 1, each clock a third above its design frequency, maximum frequency after routing in MHz.
+
+| Unit | Clock | Target | previous | new |
+|---|---|---|---|---|
+| `register_bus` | clk_ctrl | 66.67 | 124.84 | 130.11 |
+| `register_bus` | clk_word_left | 160 | 425.53 | 462.11 |
+| `register_bus` | clk_core | 106.67 | 373.27 | 395.73 |
+| `boundary_forwarder` | clk_word | 160 | 241.25 | 241.08 |
+| `neighbor_transmitter` | clk_word_left | 160 | 288.35 | 301.20 |
+| `timing_forward_path` | clk_word_left | 160 | 223.51 | 232.94 |
+
+## Not checked
+
+* The Gray registers, the drop follower and the spy collection sit in `mtf_top.v`, which no
+  unit times alone. The collection loads the same OR of registered words that the serializers
+  take, one more load on that net.
+* Seeds 2 and 3 were not run, and the full set of top-level tests was not rerun.
+* The fault of the Gray code formed in the crossing shows only with routing delays. No
+  simulation here shows it, before or after.
