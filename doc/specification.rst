@@ -1317,8 +1317,9 @@ is stopped. The 48 counters cross as 8-bit Gray codes, each from a register of
 the domain that counts it, into a first synchronizer stage that is held while
 that domain's reset is requested or seen. A Gray code formed from a binary count
 on the way to ``clk_ctrl`` could be sampled while its bits settle and read as a
-count that never existed, so ``flow/xclock_check.py`` requires the worst path from
-``clk_core`` to ``clk_ctrl`` to pass no logic cell. The control reset marks
+count that never existed, so ``flow/xclock_check.py`` requires every register of
+that first stage to take its data straight from a register of a word or core
+clock in the routed netlist (``flow/xclock_captures.csv``). The control reset marks
 every source as restarted, so the first step that the register bus adds after
 ``board_reset_n`` is taken from zero. The ``CONFIG`` fields reach their units through copies in the left
 word domain (``EDGE_LEFT`` and ``EDGE_RIGHT`` for the forwarder) and the core
