@@ -1319,11 +1319,13 @@ that domain's reset is requested or seen. A Gray code formed from a binary count
 on the way to ``clk_ctrl`` could be sampled while its bits settle and read as a
 count that never existed, so ``flow/xclock_check.py`` requires every register of
 that first stage to take its data straight from a register of a word or core
-clock in the routed netlist (``flow/xclock_captures.csv``). The control reset marks
-every source as restarted, so the first step that the register bus adds after
-``board_reset_n`` is taken from zero. The ``CONFIG`` fields reach their units through copies in the left
-word domain (``EDGE_LEFT`` and ``EDGE_RIGHT`` for the forwarder) and the core
-domain (all four fields, for the station-2 event builder and the rank address).
+clock in the routed netlist (``flow/xclock_captures.csv``). The control reset
+marks every source as restarted, so the first step that the register bus adds
+after ``board_reset_n`` is taken from zero.
+
+The ``CONFIG`` fields reach their units through copies in the left word domain
+(``EDGE_LEFT`` and ``EDGE_RIGHT`` for the forwarder) and the core domain (all
+four fields, for the station-2 event builder and the rank address).
 Each copy has its own transfer register and request toggle in the control
 domain, and loads all of its fields together once the toggle has passed its
 two-flop synchronizer. The copy returns the toggle through a two-flop
