@@ -377,7 +377,9 @@ module register_bus (
     // cycle in which the reset is requested until the reset is no longer seen, so the counts
     // made before the reset are still added, and the first pass after it counts from zero.
     // The second stage follows the counter multiplexer and takes only the counter that the
-    // scan reads next, with a flag that says whether its first stage was live.
+    // scan reads next, with a flag that says whether its first stage was live. The control
+    // reset marks every source as restarted, because it holds every domain while the first
+    // stage keeps the samples from before it.
     reg [31:0]  counter_memory [0:63];
     reg [7:0]   counter_last   [0:47];
     reg [383:0] counters_held;
