@@ -89,28 +89,42 @@ ok   exit 1, 'capture counters_held_.* takes its data from register .* of clk_co
 0 misses
 ```
 
-`flow/test_xclock.sh` passes with its 11 expectations. On the synthesized netlist of the full
-A design (yosys, before packing) the rule finds 328 `counters_held` registers and no fault.
-Neither variant was placed and routed with it.
+`flow/test_xclock.sh` passes with its 11 expectations. We also applied the rule to the
+synthesized netlist of the full A design (`make -f flow/flow.mk synth`, before packing), where
+it finds 328 `counters_held` registers, on the previous and the new RTL.
+
+| RTL | Captures | Faults |
+|---|---|---|
+| previous (494740e) | 328 | 189: 162 take their data from a LUT4, 27 from a CCU2C |
+| new | 328 | 0 |
+
+```
+capture registers.counters_held_TRELLIS_FF_Q_10 takes its data from CCU2C cell gray$func$rtl/mtf_top.v:632$24263.$result_CCU2C_S1, not from a register of clk_core or clk_word_left or clk_word_right
+```
+
+Yosys had merged some of the Gray codes into the counters' carry chains. Neither variant was
+placed and routed with the rule, and B was not synthesized.
 
 ## Timing out of context
 
-Seed 1, each clock a third above its design frequency, maximum frequency after routing in MHz.
+`rtl/shell/tests/ctrl/unit_timing.sh` for the register bus and `rtl/shell/tests/link/timing.sh`
+for the forwarder, the transmitter and the forward path, each clock a third above its design
+frequency. Maximum frequency after routing in MHz; the previous RTL ran on seed 1 only.
 
-| Unit | Clock | Target | previous | new |
+| Unit | Clock | Target | previous, seed 1 | new, seeds 1, 2, 3 |
 |---|---|---|---|---|
-| `register_bus` | clk_ctrl | 66.67 | 124.84 | 130.11 |
-| `register_bus` | clk_word_left | 160 | 425.53 | 462.11 |
-| `register_bus` | clk_core | 106.67 | 373.27 | 395.73 |
-| `boundary_forwarder` | clk_word | 160 | 241.25 | 241.08 |
-| `neighbor_transmitter` | clk_word_left | 160 | 288.35 | 301.20 |
-| `timing_forward_path` | clk_word_left | 160 | 223.51 | 232.94 |
+| `register_bus` | clk_ctrl | 66.67 | 124.84 | 130.11, 137.53, 134.30 |
+| `register_bus` | clk_word_left | 160 | 425.53 | 462.11, 407.66, 465.12 |
+| `register_bus` | clk_core | 106.67 | 373.27 | 395.73, 416.15, 441.11 |
+| `boundary_forwarder` | clk_word | 160 | 241.25 | 241.08, 236.29, 239.69 |
+| `neighbor_transmitter` | clk_word_left | 160 | 288.35 | 301.20, 283.45, 266.67 |
+| `timing_forward_path` | clk_word_left | 160 | 223.51 | 232.94, 230.84, 243.31 |
 
 ## Not checked
 
 * The Gray registers, the drop follower and the spy collection sit in `mtf_top.v`, which no
   unit times alone. The collection loads the same OR of registered words that the serializers
   take, one more load on that net.
-* Seeds 2 and 3 were not run, and the full set of top-level tests was not rerun.
+* The full set of top-level tests was not rerun.
 * The fault of the Gray code formed in the crossing shows only with routing delays. No
   simulation here shows it, before or after.
