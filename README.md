@@ -205,8 +205,9 @@ Each item gives its figure and what limits it.
 * **Counter crossings.** Each count crosses to `clk_ctrl` from a Gray code
   register of its own domain. `flow/xclock_check.py` checks in the routed
   netlist that every bit of the register bus's first counter stage comes
-  straight from a register of a word or core clock, but it was run only on the
-  stand-in top, not on a routed full design (`runs/counters.md`).
+  straight from a register of a word or core clock. It was run on the routed
+  stand-in top and on the synthesized full A netlist, not on a routed full
+  design (`runs/counters.md`).
 * **LVDS inputs on C pins.** 35 pairs do not fit the 28 A/B pairs of banks 2, 6
   and 7, so the inputs use C/D pairs; outputs are on A pins.
 * **Pins.** The design uses 172 pins against the requirement's "about 185"; the
