@@ -11,8 +11,8 @@ make -f flow/flow.mk synth VARIANT=A FILE_LIST=flow/files_flowtest.f BUILD=build
 # REGIONS OF THE STAND-IN TOP
 cat > $work/good.csv <<'EOF'
 region,x0,y0,x1,y1,groups
-left,2,2,12,93,station_pair[ match_pair[ sorter_word_ match_word_ word_launch_ clocks. reset_sync_ cross_count_
-right,113,2,124,93,neighbor_pair[ neighbor_word_ sram_b. spi_ sclk_sync_ settings_
+left,2,2,12,93,station_pair[ match_pair[ sorter_word_ match_word_ word_launch_ clocks. reset_sync_ cross_count_ core_events_
+right,113,2,124,93,neighbor_pair[ neighbor_word_ sram_b. spi_ sclk_sync_ settings_ counters_held_ events_sync_
 top,13,2,112,4,sram_a. sram_address_ sram_sum_
 centre,13,5,112,93,core_capture_
 EOF
