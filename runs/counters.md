@@ -39,6 +39,9 @@ built with the new testbench from the files of 494740e.
 | `counters_control_reset` | fail, counter 1 reads 199 after the reset, 0 due | pass, 4 checks |
 | `forwarder_drops` | fail, 65,535 read, 72,000 due | pass, 72,000 read |
 
+`make -C rtl/shell/tests/link test` passes 40 cases with its one known miss
+(`receiver_any_station_busy`) on the new forwarder and transmitter.
+
 A first version of `counters_control_reset` released the control reset on a rising `clk_ctrl`
 edge, and the bus's scan and sample registers saw the release in different cycles, so counter 1
 took counter 0's sample and read 198. The testbench now changes the reset on a falling edge.
@@ -89,7 +92,10 @@ ok   exit 1, 'capture counters_held_.* takes its data from register .* of clk_co
 0 misses
 ```
 
-`flow/test_xclock.sh` passes with its 11 expectations. We also applied the rule to the
+`flow/test_xclock.sh` passes with its 11 expectations, and `flow/test_timing.sh` and
+`flow/test_hold.sh` pass on the changed stand-in. `flow/test_floorplan.sh` misses 5 of 10
+expectations, as it does on 494740e, because two stand-in registers
+(`neighbor_out_pair[0].transmitter.reset`, `sram_reset_sync`) match no group of its table. We also applied the rule to the
 synthesized netlist of the full A design (`make -f flow/flow.mk synth`, before packing), where
 it finds 328 `counters_held` registers, on the previous and the new RTL.
 
