@@ -251,8 +251,8 @@ def counter_checks(checks, capture, options, case_path, variant):
                     wrong[name].append(f"link {link} counter {counter} {value} (wanted {wanted})")
         return wrong
 
-    # Traffic before the first disturbance moves every count to a value off the multiples of 256.
-    if "counters_cleared" in options or "counters_kept" in options:
+    # Traffic before the board reset moves every count to a value off the multiples of 256.
+    if "counters_cleared" in options:
         before = snapshot("before_0")
         if before is None:
             checks.add("traffic moved every count to a value that is not a multiple of 256", False,
@@ -261,7 +261,8 @@ def counter_checks(checks, capture, options, case_path, variant):
             stuck = [f"link {link} counter {counter} {before[link][counter]}" for link in range(6)
                      for counter in range(8) if counter_moved(link, counter) and before[link][counter] % 256 == 0]
             checks.add("traffic moved every count to a value that is not a multiple of 256", not stuck,
-                       "; ".join(stuck) if stuck else " ".join(f"link {link}: {before[link]}" for link in range(6)))
+                       "; ".join(stuck[:6]) + (f" and {len(stuck) - 6} more" if len(stuck) > 6 else "") if stuck else
+                       " ".join(f"link {link}: {before[link]}" for link in range(6)))
 
     # After board_reset_n and a bring-up on EMPTY frames every count reads 0. The bring-up itself can
     # count CRC errors and realignments while the receivers scan their taps, and label errors in the
@@ -285,12 +286,21 @@ def counter_checks(checks, capture, options, case_path, variant):
                 checks.add(f"{name} counts read 0 after board_reset_n", not wrong[name],
                            "; ".join(wrong[name][:6]) if wrong[name] else "")
 
-    # Every count is the same after a core or left link reset as before it.
+    # Every count is the same after a core or left link reset as before it. The traffic since the
+    # last reset, or since the start, has moved every count by a step off the multiples of 256.
+    previous = {link: [0] * 8 for link in range(6)}
     for first, second, what in options.get("counters_kept", []):
         before, after = snapshot(first), snapshot(second)
         if before is None or after is None:
             checks.add(f"counters read around the {what}", False, f"no complete {first} or {second} snapshot")
             continue
+        stuck = [f"link {link} counter {counter} {before[link][counter] - previous[link][counter]}"
+                 for link in range(6) for counter in range(8)
+                 if counter_moved(link, counter) and (before[link][counter] - previous[link][counter]) % 256 == 0]
+        checks.add(f"traffic before the {what} moved every count by a step that is not a multiple of 256", not stuck,
+                   "; ".join(stuck[:6]) + (f" and {len(stuck) - 6} more" if len(stuck) > 6 else "") if stuck else
+                       " ".join(f"link {link}: {before[link]}" for link in range(6)))
+        previous = after
         wrong = by_kind(before, after, keep=True)
         for name in ("CRC error", "late", "early", "overflow", "station error", "label error", "realignment",
                      "edge late", "forwarder drop", "not applicable"):

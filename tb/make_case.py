@@ -399,17 +399,18 @@ def plain_case(variant, title, comments, frames, last):
     return head
 
 
-def counter_mix(variant, blocks=150, first=32, tail=80):
-    """Blocks of 16 slots, each moving every count once per link that has it: an overflow (a
+def counter_mix(variant, batches=(150,), first=32, gap=80):
+    """Batches of blocks of 16 slots, each block moving every count once per link that has it: an overflow (a
     third segment of one label), a label error (EMPTY one label ahead), a late and an early
     segment, a station error, a bad CRC-7, an edge station-2 segment at age W on link 2, and
     left and right edge SEG1 frames on every station link in one slot each, of which the
     forwarder sends one per slot. The neighbor links carry a late and an early frame and one
-    with a bad CRC-7. The case ends with EMPTY slots for the disturbances."""
+    with a bad CRC-7. Each batch is followed by EMPTY slots for a disturbance."""
     window = 3 if variant == "B" else 2
     frames = {}
-    for block in range(blocks):
-        base = first + 16 * block
+    starts = [first + sum(16 * size + gap for size in batches[:index]) for index in range(len(batches))]
+    bases = [start + 16 * block for start, size in zip(starts, batches) for block in range(size)]
+    for block, base in enumerate(bases):
         for link in range(4):
             station = link + 1
             middle = 0x400 + 0x180 * link + 8 * (block % 32)
@@ -432,8 +433,9 @@ def counter_mix(variant, blocks=150, first=32, tail=80):
             frames[(base + 3, link)] = station_frame(SEG1, 1, 0x800, 0, 5, (base + 3 - 6) & 15)
             frames[(base + 5, link)] = station_frame(SEG1, 3, 0x900, 0, 5, (base + 5) & 15)
             frames[(base + 12, link)] = idle_frame((base + 11) & 15, False) ^ 0x5
-    last = first + 16 * blocks + tail
-    comments = [f"{blocks} blocks of 16 slots from slot {first}; EMPTY from slot {first + 16 * blocks}."]
+    last = starts[-1] + 16 * batches[-1] + gap
+    comments = [f"{size} blocks of 16 slots from slot {start}, then {gap} EMPTY slots"
+                for start, size in zip(starts, batches)]
     return plain_case(variant, "Every count moved once per block.", comments, frames, last), []
 
 
@@ -451,7 +453,11 @@ def left_flood(variant, crossings=22000, first=32, tail=40):
     return plain_case(variant, "Left edge frames on every station link in every slot.", comments, frames, last), []
 
 
-DIRECTED = {"counter_mix": counter_mix, "left_flood": left_flood, "held_picks": held_picks, "cancelled_best": cancelled_best, "crc_newest": crc_newest,
+def counter_mix_two(variant):
+    return counter_mix(variant, batches=(150, 70))
+
+
+DIRECTED = {"counter_mix": counter_mix, "counter_mix_two": counter_mix_two, "left_flood": left_flood, "held_picks": held_picks, "cancelled_best": cancelled_best, "crc_newest": crc_newest,
             "edge_station2": edge_station2, "late_link": late_link, "config_edges": config_edges}
 
 
@@ -459,7 +465,7 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the hand-built cases.")
     parser.add_argument("kind", choices=("two_station_mix", "smoke", "packing", "held_picks", "cancelled_best",
                                          "crc_newest", "edge_station2", "late_link", "config_edges",
-                                         "counter_mix", "left_flood"))
+                                         "counter_mix", "counter_mix_two", "left_flood"))
     parser.add_argument("--variant", default="B", choices=("A", "B"))
     parser.add_argument("--output", required=True)
     parser.add_argument("--instances-file", help="write the crossings Y here")

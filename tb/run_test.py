@@ -140,9 +140,9 @@ TESTS = {
         "checks": {"counters_cleared": {"after": "after_0", "excluded": ["CRC error", "label error", "realignment"]}},
     },
     "counters_core_link_reset": {
-        "case": "make counter_mix", "pauses": ["core_hold:2464:2000", "left_hold:2488:2000"],
+        "case": "make counter_mix_two", "pauses": ["core_hold:2464:2000", "left_hold:3664:2000"],
         "plusargs": ["+counter_snapshots", "+noise_percent=0"],
-        "checks": {"counters_kept": [["before_0", "after_0", "core reset"], ["after_0", "after_1", "left link reset"]]},
+        "checks": {"counters_kept": [["before_0", "after_0", "core reset"], ["before_1", "after_1", "left link reset"]]},
     },
     "forwarder_drops_wrap": {
         "case": "make left_flood", "plusargs": ["+read_counters", "+counter_links=30"],

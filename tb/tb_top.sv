@@ -904,8 +904,7 @@ module tb_top #(
 
     // COUNTER SNAPSHOTS
     // With counter_snapshots the filler turns quiet at the pause, and the counters are read once
-    // the sources have settled, before the first disturbance and after each one. Only EMPTY
-    // slots may lie between two pauses, so the snapshot after one stands for the one before the next.
+    // the sources have settled, before and after each disturbance.
     task automatic read_counter_set(input string tag);
         logic [31:0] value [8];
         spi_claim();
@@ -925,10 +924,8 @@ module tb_top #(
             return;
         end
         state = QUIET;
-        if (pause.id == 0) begin
-            wait_crossing(crossing + 80);
-            read_counter_set($sformatf("before_%0d", pause.id));
-        end
+        wait_crossing(crossing + 80);
+        read_counter_set($sformatf("before_%0d", pause.id));
     endtask
 
     // A register-bus reset: the assert write is shifted ahead and takes effect at the strike.
