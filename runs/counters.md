@@ -49,15 +49,16 @@ The whole script passes its 29 cases on the new RTL.
 
 ## Top-level cases
 
-Built with Verilator at the merge of the counter cases (3d2e791) for the `counters_*` and
-`forwarder_drops_wrap` rows, and at a7763bc for the others, whose RTL is the same.
+Built with Verilator at the second merge of the counter cases (aae7916) for the `counters_*`
+and `forwarder_drops_wrap` rows, and at a7763bc for the others, whose RTL is the same. The
+counter cases also passed at the first merge (3d2e791), before their snapshots moved.
 
 | Case | A | B |
 |---|---|---|
 | `spy_neighbor_outputs` | pass, 315 s | pass, 318 s |
-| `counters_board_reset` | pass, 615 s | pass, 612 s |
-| `counters_core_link_reset` | pass, 541 s | pass, 568 s |
-| `forwarder_drops_wrap` | pass, 427 s | pass, 429 s |
+| `counters_board_reset` | pass, 389 s | pass, 392 s |
+| `counters_core_link_reset` | pass, 365 s | pass, 367 s |
+| `forwarder_drops_wrap` | pass, 253 s | pass, 256 s |
 | `basic` | pass, 176 s | pass, 190 s |
 | `reset_control` | pass, 311 s | pass, 322 s |
 | `reset_core` | pass, 194 s | pass, 197 s |
@@ -72,7 +73,8 @@ PASS latency within the limit: 270.834 ns = 10.83 crossings, limit 275 ns
 PASS latency within the limit: 295.834 ns = 11.83 crossings, limit 300 ns
 ```
 
-The latency is unchanged in both variants. `spy_neighbor_outputs` left `tb/known_misses.txt`.
+The latency is unchanged in both variants. `spy_neighbor_outputs` and the three counter cases
+left `tb/known_misses.txt`.
 
 ## Crossing check
 
