@@ -152,7 +152,7 @@ module register_bus (
         begin
             case (index[2:0])
                 3'd0, 3'd6: counter_domain = (index[5:3] < 3'd4) ? DOMAIN_LEFT : DOMAIN_RIGHT;
-                3'd7:       counter_domain = DOMAIN_LEFT;
+                3'd7:       counter_domain = (index[5:3] == 3'd1) ? DOMAIN_CORE : DOMAIN_LEFT;
                 default:    counter_domain = DOMAIN_CORE;
             endcase
         end
@@ -377,7 +377,9 @@ module register_bus (
     // cycle in which the reset is requested until the reset is no longer seen, so the counts
     // made before the reset are still added, and the first pass after it counts from zero.
     // The second stage follows the counter multiplexer and takes only the counter that the
-    // scan reads next, with a flag that says whether its first stage was live.
+    // scan reads next, with a flag that says whether its first stage was live. The control
+    // reset marks every source as restarted, because it holds every domain while the first
+    // stage keeps the samples from before it.
     reg [31:0]  counter_memory [0:63];
     reg [7:0]   counter_last   [0:47];
     reg [383:0] counters_held;
@@ -445,7 +447,7 @@ module register_bus (
             clearing   <= 1'b1;
             write_back <= 1'b0;
             spi_back   <= 1'b0;
-            restart    <= 48'd0;
+            restart    <= {48{1'b1}};
         end else begin
             write_back <= !counter_granted;
             spi_back   <= counter_granted;
