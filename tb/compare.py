@@ -370,10 +370,10 @@ def phase_spread_checks(checks, capture, wanted, variant, outputs):
                 if -early in phases[3 * link:3 * link + 3] and late in phases[3 * link:3 * link + 3]]
     reaching = all(late in phases[:12] for _, _, _, phases in draws)
     detail = f"{len(draws)} draws of {wanted['draws']}, window -{early} to +{late} ps" + "".join(
-        f", station pairs {min(phases[:12])} to {max(phases[:12])} ps, neighbor pairs {min(phases[12:])} to "
-        f"{max(phases[12:])} ps" for _, _, _, phases in draws if len(phases) == 18)
+        f", draw {number} station {min(phases[:12])} to {max(phases[:12])} ps, neighbor {min(phases[12:])} to "
+        f"{max(phases[12:])} ps" for number, _, _, phases in draws if len(phases) == 18)
     if spanning:
-        detail += ", both ends on station link " + " ".join(str(link) for _, link in spanning)
+        detail += ", both ends on " + " ".join(f"station link {link} in draw {number}" for number, link in spanning)
     checks.add("pair phases drawn over the whole input phase window",
                len(draws) >= wanted["draws"] and early == wanted["early_ps"] and late == wanted["late_ps"]
                and inside and spanning and reaching, detail)
@@ -389,7 +389,7 @@ def phase_spread_checks(checks, capture, wanted, variant, outputs):
     for index, (first, pause) in enumerate(pauses):
         last = pauses[index + 1][0] if index + 1 < len(pauses) else float("inf")
         phases = phases_of.get(pause)
-        name = f"after the resync of draw {capture.header.get('spread_seed')}"
+        name = f"after resync {pause}"
         if phases is None:
             checks.add(f"links aligned within the relock budget {name}", False, "no phases drawn at this resync")
             continue

@@ -127,9 +127,10 @@ TESTS = {
         "case": f"gen --seed 40 {BASIC}", "phases": [0, -4100, 13000], "plusargs": ["+skew_ps=0"],
     },
     "input_phase_spread": {
-        "case": f"gen --seed 44 {BASIC}", "pauses": ["resync:300"], "spreads": [1, 2, 3],
-        "plusargs": ["+skew_ps=0", "+spread_early_ps=4100", "+spread_late_ps=13000"],
-        "checks": {"phase_spread": {"draws": 1, "early_ps": 4100, "late_ps": 13000, "relock_us": 660, "frames": 64,
+        "case": f"gen --seed 44 {BASIC}", "pauses": ["resync:150", "resync:300", "resync:450"],
+        "plusargs": ["+skew_ps=0", "+spread_seed=1", "+spread_early_ps=4100", "+spread_late_ps=13000", "+align_us=1500",
+                     "+timeout_us=9000"],
+        "checks": {"phase_spread": {"draws": 3, "early_ps": 4100, "late_ps": 13000, "relock_us": 660, "frames": 64,
                                     "fixed_latency_ps": {"A": 270834, "B": 295834}}},
     },
     "forwarder_lag": {
@@ -240,13 +241,11 @@ def main():
     model = os.path.join(arguments.model_build, "mtf_model")
     seeds = test.get("seeds", [1])
     phases = test.get("phases", [])
-    spreads = test.get("spreads", [])
-    runs = [(seed, phase, None) for seed in seeds for phase in phases] or \
-        [(seed, None, spread) for seed in seeds for spread in spreads] or [(seed, None, None) for seed in seeds]
+    runs = [(seed, phase) for seed in seeds for phase in phases] or [(seed, None) for seed in seeds]
     failures = []
     latency_file = os.path.join(folder, "latency.txt")
-    for seed, phase, spread in runs:
-        tag = f"phase{phase}" if phase is not None else f"spread{spread}" if spread is not None else f"seed{seed}"
+    for seed, phase in runs:
+        tag = f"seed{seed}" if phase is None else f"phase{phase}"
         stimulus = os.path.join(folder, f"{tag}.stimulus")
         plan = os.path.join(folder, f"{tag}.plan")
         capture = os.path.join(folder, f"{tag}.capture")
@@ -266,8 +265,6 @@ def main():
             f"+verilator+coverage+file+{os.path.join(folder, tag + '.coverage.dat')}"]
         if phase is not None:
             plusargs.append(f"+phase_ps={phase}")
-        if spread is not None:
-            plusargs.append(f"+spread_seed={spread}")
         if arguments.top == "standin":
             plusargs.append("+tables=none")
         if arguments.top == "replay":

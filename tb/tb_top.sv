@@ -30,6 +30,7 @@ module tb_top #(
     int     spread_seed  = 0;         // own phase per input pair at each resync, 0 for none
     int     spread_early_ps = 4100;   // input phase window, early end
     int     spread_late_ps  = 13000;  // input phase window, late end
+    int     align_us     = 3000;      // wait for the links after a spread resync
     string  table_load   = "backdoor";
 
     // DUT PORTS
@@ -1020,24 +1021,26 @@ module tb_top #(
         spi_release();
     endtask
 
-    // STATUS is read back to back from the strike until every link is aligned again. The line
-    // also tells whether the bit was seen clear first, which shows that the resync took effect.
-    task automatic await_alignment(input pause_t pause);
+    // STATUS is read back to back from the strike until every link is aligned again, and the bit
+    // must be seen clear first. Links that stay unaligned for align_us leave the output stopped,
+    // and the case goes on to its next resync, so that every draw of the run is tried.
+    task automatic await_alignment(input pause_t pause, output bit aligned);
         logic [31:0] status;
         bit          cleared;
         longint      limit;
         cleared = 1'b0;
-        limit = crossing + longint'(bringup_us) * 40;
-        forever begin
+        aligned = 1'b0;
+        limit = crossing + longint'(align_us) * 40;
+        while (!aligned) begin
             spi_read(REG_STATUS, status);
             if (!status[STATUS_ALIGNED])
                 cleared = 1'b1;
             else if (cleared)
-                break;
-            if (crossing > limit) begin
+                aligned = 1'b1;
+            if (!aligned && crossing > limit) begin
                 $fdisplay(capture, "STATUS unaligned_%0d %08h %0d %0d", pause.id, status, crossing, $time);
                 diagnose();
-                fail($sformatf("links not aligned %0d us after resync %0d", bringup_us, pause.id));
+                return;
             end
         end
         $fdisplay(capture, "ALIGNED %0d %0d %0d %08h", pause.id, $time, crossing, status);
@@ -1213,7 +1216,9 @@ module tb_top #(
         wait (capture != 0);
         for (int index = 0; index < pauses.size(); index++) begin
             pause_t pause;
+            bit     aligned;
             pause = pauses[index];
+            aligned = 1'b1;
             // register-bus resets start early so that the write is shifted by the strike
             while (!(pause_index == index && (pause_trigger == index ||
                      (state == PLAYING && pause.slot - next_slot <= 6 * write_crossings()))))
@@ -1227,7 +1232,7 @@ module tb_top #(
             else if (pause.kind == "resync") begin
                 domain_reset(pause, 32'(1 << CONTROL_RESYNC));
                 if (spread_seed != 0)
-                    await_alignment(pause);
+                    await_alignment(pause, aligned);
             end
             else if (pause.kind == "resync_bad") begin
                 bad_filler_from = pause_crossing + STRIKE;
@@ -1246,8 +1251,10 @@ module tb_top #(
 
             wait_pause();
             state = QUIET;
-            wait_running(crossing + 100, $sformatf("pause %0d", pause.id));
-            $fdisplay(capture, "READY %0d %0d %0d", pause.id, $time, crossing);
+            if (aligned) begin
+                wait_running(crossing + 100, $sformatf("pause %0d", pause.id));
+                $fdisplay(capture, "READY %0d %0d %0d", pause.id, $time, crossing);
+            end
             log_status($sformatf("after_pause_%0d", pause.id));
             resume_crossing = resume_after(crossing + 24, pause.slot);
             $fdisplay(capture, "RESUME %0d %0d %0d", pause.id, pause.slot, resume_crossing);
@@ -1280,6 +1287,7 @@ module tb_top #(
         void'($value$plusargs("spread_seed=%d", spread_seed));
         void'($value$plusargs("spread_early_ps=%d", spread_early_ps));
         void'($value$plusargs("spread_late_ps=%d", spread_late_ps));
+        void'($value$plusargs("align_us=%d", align_us));
         spread_state = spread_seed;
         plant_input = $test$plusargs("plant_input");
         random_state = tb_seed;
