@@ -2,7 +2,7 @@
 
 `input_phase_spread` brings the board up at the nominal phase and plays one generated case (seed 44, 600 crossings) with resyncs at slots 150, 300 and 450. At each resync every station and neighbor pair takes its own phase, drawn from 4.1 ns early to 13.0 ns late with `+spread_seed=1`, and one station link gets a pair at each end of the window. After each resync the links must align within 0.66 ms, and every frame up to the next resync must equal the model and leave at the latency of the nominal phase.
 
-On the design of 494740e no draw aligns. In every draw each link with a pair 10.5 ns late or more stays unaligned, while every link whose latest pair is 10.0 ns late or less aligns. This matches the slot change between 10.0 and 10.5 ns that `input_phase_window` found with all pairs on one phase: the late pair is taken at rotation 0 of the next slot while the other pairs of its link keep their own, so the link never sees a good CRC-7 and scans again and again. The output still runs on the aligned links, at the fixed time but with frames that differ from the model.
+On the design of 494740e no draw aligns. In every draw each link with a pair 10.5 ns late or more stays unaligned, while every link whose latest pair is 10.0 ns late or less aligns. This matches the slot change between 10.0 and 10.5 ns that `input_phase_window` found with all pairs on one phase: the late pair goes to rotation 0 of the next slot while the other pairs of its link keep their own, so the frames put together from the three pairs fail the CRC-7 and the scan starts again. Read after 1.5 ms, `LINK_ALIGN` of every unaligned link shows its three pairs on one rotation, which is a scan in progress. The output still runs on the aligned links, at the fixed time but with frames that differ from the model.
 
 | Draw | Links not aligned after 1.5 ms | Their pairs (ns) | Latest pair of an aligned link |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The 14 failing checks of each variant are listed in `tb/known_misses.txt`.
 
 To see the checks pass on an input the board meets, the B stimulus was run by hand with the window narrowed to 9.0 ns late (`+spread_late_ps=9000`, same seed). All three resyncs aligned 0.640 ms after the strike, as at the nominal phase, and every sorter, match and neighbor frame equalled the model at 295.834 ns. Only the window check failed, because no pair reached 13.0 ns.
 
-With the receiver change of the branch under repair (aa7d2b0) merged into a scratch copy with this case, the same draws align and pass:
+With the receivers' gearing reset released on the falling word edge (9278afb, with its documents up to aa7d2b0) merged into a scratch copy of this case, the same draws align and pass:
 
 | Check, A and B | 494740e | with aa7d2b0 merged |
 |---|---|---|
@@ -32,7 +32,7 @@ With the receiver change of the branch under repair (aa7d2b0) merged into a scra
 | sorter output after the crossing edge | 270.834 / 295.834 ns or stopped | 270.834 / 295.834 ns |
 | latency from the earliest first bit | 274.934 / 299.934 ns | 274.934 / 299.934 ns |
 | `input_phase_spread` | fails, 740 / 736 s | passes, 384 / 402 s |
-| `input_phase_window` | fails at 13.0 ns late | WINDOW_RESULT |
+| `input_phase_window` | fails at 13.0 ns late | passes, 163 / 165 s |
 
 Two testbench faults were found on the way. Verilator 5.046 drops a nonblocking assignment with a variable intra-assignment delay, so the input monitors, which were to watch each pair delayed to the late end, recovered no frame. They now take a copy of the bits from drivers of their own. The first version also ended the run when the links stayed unaligned, which hid every later draw, and the 8 ms watchdog cut the third draw. The case now goes on to its next resync after 1.5 ms and the watchdog is set to 9 ms.
 
