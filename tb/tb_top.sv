@@ -1022,8 +1022,8 @@ module tb_top #(
     endtask
 
     // STATUS is read back to back from the strike until every link is aligned again, and the bit
-    // must be seen clear first. Links that stay unaligned for align_us leave the output stopped,
-    // and the case goes on to its next resync, so that every draw of the run is tried.
+    // must be seen clear first. When the links stay unaligned for align_us the case goes on
+    // without waiting for the output, so that every draw of the run is tried.
     task automatic await_alignment(input pause_t pause, output bit aligned);
         logic [31:0] status;
         bit          cleared;
