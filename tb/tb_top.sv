@@ -433,9 +433,9 @@ module tb_top #(
 
     // PHASE SPREAD
     // With +spread_seed every resync gives each input pair its own phase, drawn from the input
-    // phase window with a generator of its own. The draw puts one pair of station link
-    // (seed + k) mod 4 at each end of the window, k counting the resyncs of the run, so every draw
-    // reaches the late end and one link spans the window.
+    // phase window with a generator of its own. The draw puts one pair of the station link with
+    // index (seed + k) mod 4 at each end of the window, k counting the resyncs of the run, so every
+    // draw reaches the late end and one link spans the window.
     int unsigned spread_state;
     int          spread_draws = 0;
 

@@ -34,7 +34,7 @@ With the receivers' gearing reset released on the falling word edge (9278afb, wi
 | `input_phase_spread` | fails, 740 / 736 s | passes, 384 / 402 s |
 | `input_phase_window` | fails at 13.0 ns late | passes, 163 / 165 s |
 
-The two checks that no run above failed were seen to fail on copies of the passing A capture with the draw merged in: with one station pair of the second draw set to 8.0 ns early, the window check and `latency from the earliest station first bit within the limit` fail (278.834 ns against 275 ns), and with the sorter frames after the third resync moved one crossing later, `sorter frames leave at the fixed latency after resync 2` fails (198 frames off by +1 crossings).
+The two checks that no run above failed were seen to fail on changed copies of the passing A capture of the merged design: with one station pair of the second draw set to 8.0 ns early, the window check and `latency from the earliest station first bit within the limit` fail (278.834 ns against 275 ns), and with the sorter frames after the third resync moved one crossing later, `sorter frames leave at the fixed latency after resync 2` fails (198 frames off by +1 crossings).
 
 Two testbench faults were found on the way. Verilator 5.046 drops a nonblocking assignment with a variable intra-assignment delay, so the input monitors, which were to watch each pair delayed to the late end, recovered no frame. They now take a copy of the bits from drivers of their own. The first version also ended the run when the links stayed unaligned, which hid every later draw, and the 8 ms watchdog cut the third draw. The case now goes on to its next resync after 1.5 ms and the watchdog is set to 9 ms.
 
