@@ -36,8 +36,8 @@ $(BUILD)/mtf_generate: tools/mtf_generate.cpp tools/generator.cpp tools/generato
 $(BUILD)/check_formats: tools/check_formats.cpp $(LIB)
 	$(CXX) $(CPPFLAGS) $(CXXFLAGS) tools/check_formats.cpp $(LIB) -o $@
 
-$(UNIT_TESTS): $(TEST_SOURCES) tests/unit_test.h $(LIB)
-	$(CXX) $(CPPFLAGS) -Itests $(CXXFLAGS) $(TEST_SOURCES) $(LIB) -o $@
+$(UNIT_TESTS): $(TEST_SOURCES) tests/unit_test.h tools/generator.cpp tools/generator.h $(LIB)
+	$(CXX) $(CPPFLAGS) -Itests -Itools $(CXXFLAGS) $(TEST_SOURCES) tools/generator.cpp $(LIB) -o $@
 
 # TESTS
 test: all

@@ -59,7 +59,7 @@ FULL_TESTS := $(CI_TESTS) drift divider_random_parity table_rewrite_spi clock_lo
               resync_edge_traffic forwarder_lag b_held_picks cancelled_best crc_newest_label \
               crc_after_resync latency_all_ranks_resets edge_station2_age edge_three_sector \
               lc_late_link lc_single_link input_phase_window
-FULL_TESTS += config_before_lock table_data4_upper idle_label_core_reset spy_neighbor_outputs
+FULL_TESTS += config_before_lock table_data4_upper idle_label_core_reset spy_neighbor_outputs align_busy_resync
 
 .PHONY: build ci full summary clean selftest netlist-smoke x-check coverage model $(addprefix test-,$(FULL_TESTS))
 

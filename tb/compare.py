@@ -64,7 +64,8 @@ class Capture:
                      "COMMITS", "PAUSE", "STRIKE", "RELEASE", "ACCESS", "ACCESSRESULT", "IDREAD", "READY",
                      "RESUME", "RANKRESET", "RANKCHECK", "DIAG", "DIVIDER", "FIRSTFRAME", "LEARN"):
             self.events.append((key, item[1:]))
-        elif key in ("CONFIGWRITE", "CLOCKSTART", "REGCHECK", "SPYARM", "SPYSTOP", "SPYSTATUS", "SPYENTRY"):
+        elif key in ("CONFIGWRITE", "CLOCKSTART", "REGCHECK", "SPYARM", "SPYSTOP", "SPYSTATUS", "SPYENTRY", "BUSY",
+                     "ALIGN"):
             self.events.append((key, item[1:]))
         else:
             raise KeyError(key)
@@ -353,6 +354,76 @@ def register_and_forwarder_checks(checks, capture, options, case_path):
                    ", ".join(f"{side} {offsets[side]}" for side in ("S", "M", "L", "R")))
 
 
+# RESYNC IN BUSY TRAFFIC
+# Times count from the end of the CONTROL write. LINK_ALIGN is read over the register bus, so
+# a link counts as aligned at the end of the first read that shows bit 31 set.
+def busy_resync_checks(checks, capture, wanted, sorter, expected, complete, latencies):
+    bound = wanted["within_us"] * 1e6
+    limit = f"{wanted['within_us'] / 1000:.2f} ms"
+    full = ", ".join(str(link + 1) for link in wanted["full_links"])
+    title = f"station links carry a segment in at least {wanted['percent']} % of the filler crossings, " \
+            f"link {full} in every one"
+    busy = capture.event_list("BUSY")
+    if busy:
+        crossings = int(busy[-1][0])
+        empty = [int(value) for value in busy[-1][1:5]]
+        second = [int(value) for value in busy[-1][5:9]]
+        shares = [100.0 * (crossings - count) / crossings for count in empty]
+        checks.add(title, all(share >= wanted["percent"] for share in shares)
+                   and all(empty[link] == 0 for link in wanted["full_links"]),
+                   f"{crossings} crossings, EMPTY {' '.join(map(str, empty))}, SEG2 {' '.join(map(str, second))}, "
+                   f"segments in {' '.join(f'{share:.1f}' for share in shares)} %")
+    else:
+        checks.add(title, False, "no BUSY line")
+
+    resyncs = [fields for fields in capture.event_list("PAUSE") if fields[1] == "resync"]
+    strikes = {int(fields[0]): int(fields[1]) for fields in capture.event_list("STRIKE")}
+    if not resyncs or int(resyncs[0][0]) not in strikes:
+        checks.add(f"station links aligned within {limit} of the resync", False, "no resync struck")
+        return
+    identifier, slot = int(resyncs[0][0]), int(resyncs[0][2])
+    strike = strikes[identifier]
+
+    reads = [(int(fields[1]), int(fields[2], 16), int(fields[3])) for fields in capture.event_list("ALIGN")
+             if int(fields[0]) == identifier]
+    for link in range(4):
+        own = [(time, value) for number, value, time in reads if number == link]
+        cleared = next((index for index, (_, value) in enumerate(own) if not value >> 31), None)
+        aligned = next((time for time, value in own[cleared:] if value >> 31), None) if cleared is not None else None
+        if aligned is not None:
+            detail = f"bit 31 read set {(aligned - strike) / 1e9:.3f} ms after the resync"
+        elif cleared is not None:
+            detail = f"bit 31 read clear {(own[cleared][0] - strike) / 1e9:.3f} ms after the resync and never set"
+        else:
+            detail = "LINK_ALIGN never read clear"
+        checks.add(f"station link {link + 1} aligned within {limit} of the resync",
+                   aligned is not None and aligned - strike <= bound, detail)
+
+    learned = [int(fields[1]) for fields in capture.event_list("LEARN") if int(fields[1]) > strike]
+    checks.add(f"LC learned within {limit} of the resync", learned and learned[0] - strike <= bound,
+               f"{(learned[0] - strike) / 1e9:.3f} ms after the resync" if learned else "no LEARN line after the resync")
+
+    # Frames already in the transmitter when the reset arrives may leave unflagged after the strike.
+    after = [(time, sorter_flagged(frame)) for time, frame in capture.frames["S"] if time > strike]
+    flagged = next((index for index, (_, flag) in enumerate(after) if flag), None)
+    running = next((time for time, flag in after[flagged:] if not flag), None) if flagged is not None else None
+    checks.add(f"sorter output leaves the flagged state within {limit} of the resync",
+               running is not None and running - strike <= bound,
+               f"first data frame {(running - strike) / 1e9:.3f} ms after the resync" if running is not None else
+               f"{len(after)} frames after the resync, {sum(flag for _, flag in after)} flagged, none after them unflagged")
+
+    later = [x for x in complete if x >= slot]
+    equal = [x for x in later if sorter.get(x) == expected["sorter"][x]]
+    before = [value for value, measured in latencies if measured < slot]
+    since = [value for value, measured in latencies if measured >= slot]
+    steady = bool(before) and bool(since) and max(before + since) - min(before + since) <= 50
+    checks.add("sorter frames after the resync equal the model at the latency before it",
+               later and len(equal) == len(later) and steady,
+               f"{len(equal)} of {len(later)} equal, latency {min(since) if since else '-'} to "
+               f"{max(since) if since else '-'} ps, before {min(before) if before else '-'} to "
+               f"{max(before) if before else '-'} ps")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks a capture against the expected frames and the test rules.")
     parser.add_argument("capture")
@@ -473,6 +544,9 @@ def main():
             checks.add(f"latency measured on frames with three nonzero ranks {name}",
                        len(full) >= options["all_ranks_per_epoch"],
                        f"{len(full)} frames, {options['all_ranks_per_epoch']} needed")
+
+    if options.get("busy_resync"):
+        busy_resync_checks(checks, capture, options["busy_resync"], sorter, expected, complete, latencies)
 
     # MATCH FRAMES
     match = {}

@@ -133,6 +133,11 @@ TESTS = {
     "config_before_lock": {"case": "make config_edges", "probe": True, "plusargs": ["+read_counters"], "checks": {"config_before_clocks": True, "written_edges": 8, "counters": ["edge_late"]}},
     "table_data4_upper": {"case": "gen --seed 41 --crossings 200 --preamble 32 --muon-rate 0.2", "plusargs": ["+check_table_data"], "checks": {"register_readback": 5}},
     "idle_label_core_reset": {"case": f"gen --seed 42 {BASIC}", "pauses": ["core:200", "core:300", "core:400"], "checks": {"idle_labels": 40}},
+    "align_busy_resync": {
+        "case": "gen --seed 44 --crossings 400 --preamble 32 --muon-rate 0.3 --noise-rate 0.8 --hold-limit 8",
+        "pauses": ["resync:200"], "busy": "75:0x8", "plusargs": ["+poll_alignment", "+bringup_us=2000"],
+        "checks": {"busy_resync": {"within_us": 660, "percent": 83, "full_links": [3]}},
+    },
     "spy_neighbor_outputs": {"case": "gen --seed 43 --crossings 800 --preamble 32 --muon-rate 0.4 --edge-fraction 0.6", "plusargs": ["+spy_check"], "checks": {"spy_outputs": 20}},
 }
 
@@ -247,7 +252,7 @@ def main():
         for pause in test.get("pauses", []):
             command += ["--pause", pause]
         command += ["--extra-ranks", str(test.get("extra_ranks", 0))]
-        for option in ("lag", "dark"):
+        for option in ("lag", "dark", "busy"):
             if option in test:
                 command += [f"--{option}", test[option]]
         if run(command, log) != 0:

@@ -140,6 +140,9 @@ def prepare(arguments):
     if arguments.dark:
         mask, crossings = (int(value, 0) for value in arguments.dark.split(":"))
         output.write(f"dark {mask:x} {crossings}\n")
+    if arguments.busy:
+        percent, mask = (int(value, 0) for value in arguments.busy.split(":"))
+        output.write(f"busy {percent} {mask:x}\n")
     for slot in range(case.last_slot + 1):
         frames = case.slots[slot]
         mask = sum(1 << link for link, frame in enumerate(frames) if frame is None)
@@ -305,6 +308,8 @@ def main():
     prepare_parser.add_argument("--seed", type=int, default=1)
     prepare_parser.add_argument("--lag", help="link:offset, a station link's filler labels after each strike")
     prepare_parser.add_argument("--dark", help="mask:crossings, station links silent after each strike")
+    prepare_parser.add_argument("--busy", help="percent:mask, station links busy from each pause to the running "
+                                                "output, those in the mask in every crossing")
     realize_parser = commands.add_parser("realize")
     realize_parser.add_argument("case")
     realize_parser.add_argument("--plan", required=True)

@@ -143,6 +143,11 @@ module tb_top #(
     int      lag_link = -1, lag_offset = 0;
     int      dark_mask = 0, dark_crossings = 0;
 
+    // Busy filler from each pause to the running output: a SEG1 in busy_percent % of the crossings
+    // of each station link and in every crossing of the links in busy_mask, and SEG2 frames in
+    // the crossings left.
+    int      busy_percent = -1, busy_mask = 0;
+
     task automatic read_stimulus();
         int    fd, count, n;
         string line, word;
@@ -203,6 +208,10 @@ module tb_top #(
                 pauses.push_back(item);
             end else if (word == "lag") begin
                 if ($sscanf(line, "lag %d %d", lag_link, lag_offset) != 2 || lag_link < 0 || lag_link > 3)
+                    fail($sformatf("stimulus line '%s'", line));
+            end else if (word == "busy") begin
+                if ($sscanf(line, "busy %d %h", busy_percent, busy_mask) != 2 || busy_percent < 0 ||
+                    busy_percent > 100 || busy_mask > 15)
                     fail($sformatf("stimulus line '%s'", line));
             end else if (word == "dark") begin
                 if ($sscanf(line, "dark %h %d", dark_mask, dark_crossings) != 2 || dark_mask > 15)
@@ -287,6 +296,45 @@ module tb_top #(
 
     longint lag_from = -1;             // strike of the pause whose filler the lag and dark rules change
 
+    // BUSY FILLER
+    // A second segment of crossing L waits for a crossing without a first segment and is
+    // discarded after slot L+8, as a sender does.
+    longint busy_from = -1;
+    longint busy_held [4][16];
+    int     busy_head [4] = '{0, 0, 0, 0};
+    int     busy_tail [4] = '{0, 0, 0, 0};
+    longint busy_crossings = 0;
+    longint busy_empty [4] = '{0, 0, 0, 0};
+    longint busy_second [4] = '{0, 0, 0, 0};
+
+    function automatic void log_busy();
+        $fdisplay(capture, "BUSY %0d %0d %0d %0d %0d %0d %0d %0d %0d", busy_crossings, busy_empty[0], busy_empty[1],
+                  busy_empty[2], busy_empty[3], busy_second[0], busy_second[1], busy_second[2], busy_second[3]);
+    endfunction
+
+    function automatic logic [35:0] busy_frame(input int link);
+        logic [35:0] frame;
+        while (busy_head[link] != busy_tail[link] && crossing - busy_held[link][busy_head[link] % 16] > 8)
+            busy_head[link]++;
+        if (busy_mask[link] || draw() % 100 < busy_percent) begin
+            if (draw() % 100 < 20) begin
+                busy_held[link][busy_tail[link] % 16] = crossing;
+                busy_tail[link]++;
+            end
+            return station_frame(1, link + 1, int'(draw() % 4096), int'(draw() % 32), int'(draw() % 8),
+                                 int'(crossing & 15));
+        end
+        if (busy_head[link] != busy_tail[link]) begin
+            frame = station_frame(2, link + 1, int'(draw() % 4096), int'(draw() % 32), int'(draw() % 8),
+                                  int'(busy_held[link][busy_head[link] % 16] & 15));
+            busy_head[link]++;
+            busy_second[link]++;
+            return frame;
+        end
+        busy_empty[link]++;
+        return empty_frame(link + 1, crossing);
+    endfunction
+
     function automatic void choose_frames();
         play_slot = -1;
         if (state == BRINGUP && crossing == start_at) begin
@@ -309,6 +357,8 @@ module tb_top #(
             pause_trigger = pause_index;
             pause_crossing = crossing;
             lag_from = crossing + STRIKE;
+            if (busy_percent >= 0)
+                busy_from = crossing;
         end
         if (state == PLAYING && next_slot >= slots.size())
             state = FINISHED;
@@ -329,6 +379,13 @@ module tb_top #(
                 if (state == NOISY && draw() % 100 < noise_percent)
                     link_frame[link] = station_frame(1, link + 1, int'(draw() % 4096), int'(draw() % 32),
                                                      int'(draw() % 8), int'(crossing & 15));
+            end
+            if (busy_from >= 0) begin
+                for (int link = 0; link < 4; link++)
+                    link_frame[link] = busy_frame(link);
+                busy_crossings++;
+                if (capture != 0 && busy_crossings % 1024 == 0)
+                    log_busy();
             end
             if (bad_filler_from >= 0 && crossing >= bad_filler_from && (crossing - bad_filler_from) % 9 == 8)
                 for (int link = 0; link < 4; link++) begin
@@ -899,6 +956,38 @@ module tb_top #(
         $fdisplay(capture, "STATUS %s %08h %0d %0d", when, status, crossing, $time);
     endtask
 
+    // LINK_ALIGN of the station links after a strike, read in turn until each has been read clear
+    // and then set, or until the output runs. Each read is logged when bit 31 differs from the
+    // link's read before.
+    bit poll_alignment = 1'b0;
+    bit align_polling  = 1'b0;
+
+    task automatic align_poll(input int id);
+        logic [31:0] value;
+        bit          cleared [4], aligned [4], previous [4];
+        int          waiting;
+        waiting = 4;
+        for (int link = 0; link < 4; link++) begin
+            cleared[link] = 1'b0;
+            aligned[link] = 1'b0;
+            previous[link] = 1'b1;
+        end
+        while (waiting > 0 && align_polling)
+            for (int link = 0; link < 4; link++) begin
+                if (aligned[link])
+                    continue;
+                spi_read(REG_LINK_FIRST + 16'(2 * link + 1), value);
+                if (value[31] != previous[link])
+                    $fdisplay(capture, "ALIGN %0d %0d %08h %0d %0d", id, link, value, $time, crossing);
+                previous[link] = value[31];
+                cleared[link] |= !value[31];
+                if (cleared[link] && value[31]) begin
+                    aligned[link] = 1'b1;
+                    waiting--;
+                end
+            end
+    endtask
+
     // A register-bus reset: the assert write is shifted ahead and takes effect at the strike.
     // The release write is followed at once by an access to the domain that was reset.
     task automatic domain_reset(input pause_t pause, input logic [31:0] bits);
@@ -919,6 +1008,11 @@ module tb_top #(
         spi_write_raw(REG_CONTROL, bits);
         $fdisplay(capture, "STRIKE %0d %0d %0d", pause.id, $time, crossing);
         spi_release();
+        align_polling = poll_alignment && bits[CONTROL_RESYNC];
+        if (align_polling)
+            fork
+                align_poll(pause.id);
+            join_none
 
         wait_crossing(crossing + 8);
         state = QUIET;
@@ -1147,6 +1241,10 @@ module tb_top #(
             state = QUIET;
             wait_running(crossing + 100, $sformatf("pause %0d", pause.id));
             $fdisplay(capture, "READY %0d %0d %0d", pause.id, $time, crossing);
+            align_polling = 1'b0;
+            if (busy_from >= 0)
+                log_busy();
+            busy_from = -1;
             log_status($sformatf("after_pause_%0d", pause.id));
             resume_crossing = resume_after(crossing + 24, pause.slot);
             $fdisplay(capture, "RESUME %0d %0d %0d", pause.id, pause.slot, resume_crossing);
@@ -1177,6 +1275,7 @@ module tb_top #(
         void'($value$plusargs("noise_percent=%d", noise_percent));
         void'($value$plusargs("tables=%s", table_load));
         plant_input = $test$plusargs("plant_input");
+        poll_alignment = $test$plusargs("poll_alignment");
         random_state = tb_seed;
 
         read_stimulus();

@@ -262,7 +262,7 @@ GeneratedSet generate(const GeneratorOptions& options) {
                     std::stable_sort(fresh.begin(), fresh.end(),
                                      [&](size_t x, size_t y) { return segments[x].quality > segments[y].quality; });
                     pending.erase(std::remove_if(pending.begin(), pending.end(),
-                                                 [&](size_t index) { return slot - segments[index].crossing > 11; }),
+                                                 [&](size_t index) { return slot - segments[index].crossing > options.hold_limit; }),
                                   pending.end());
 
                     StationFrame frame;

@@ -33,6 +33,7 @@ struct GeneratorOptions {
     double early_fraction = 0.0;   // segments labelled one crossing before the muon
     double second_fraction = 0.05; // second segment of a muon in the same station
     double delay_rate = 0.0;       // segments held back 1 to 6 slots by the station
+    int hold_limit = 11;           // an unsent segment is discarded after slot label + hold_limit
     double crc_error_rate = 0.0;   // per frame and link
     double station_efficiency = 0.95;
     Variant variant = Variant::B;

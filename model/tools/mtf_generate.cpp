@@ -24,6 +24,7 @@ const char* const kUsage =
     "  --early-fraction F     segments labelled one crossing early (default 0)\n"
     "  --second-fraction F    second segment of a muon in a station (default 0.05)\n"
     "  --delay-rate F         segments held back 1 to 6 slots by the station (default 0)\n"
+    "  --hold-limit N         a segment not sent by slot label + N is discarded (default 11)\n"
     "  --crc-error-rate F     frames received with a bad CRC, per link (default 0)\n"
     "  --efficiency F         segment efficiency per station (default 0.95)\n"
     "  --cable-lag 0|1        neighbor frame received in send slot + 2 + lag (default 0)\n"
@@ -112,6 +113,10 @@ int main(int argc, char** argv) {
             else if (option == "--early-fraction") options.early_fraction = number(value);
             else if (option == "--second-fraction") options.second_fraction = number(value);
             else if (option == "--delay-rate") options.delay_rate = number(value);
+            else if (option == "--hold-limit") {
+                options.hold_limit = static_cast<int>(integer(value));
+                if (options.hold_limit < 0 || options.hold_limit > 11) throw std::runtime_error("hold limit must be 0 to 11");
+            }
             else if (option == "--crc-error-rate") options.crc_error_rate = number(value);
             else if (option == "--efficiency") options.station_efficiency = number(value);
             else if (option == "--cable-lag") {
