@@ -1744,6 +1744,7 @@ noise                      0.02 segments per crossing and station link, any φ a
 station link               ``SEG1`` for the best segment of the slot's own crossing,
                            others as ``SEG2`` in the next slot that would be
                            ``EMPTY``, oldest label first, dropped after 11 slots
+                           (after the sender's 8 with ``--hold-limit 8``)
 out of order               with ``--delay-rate``, a segment is held back 1 to 6
                            slots and sent as ``SEG2``
 edge muons                 with ``--edge-fraction``, station 2 is placed within 150

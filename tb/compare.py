@@ -65,7 +65,7 @@ class Capture:
                      "RESUME", "RANKRESET", "RANKCHECK", "DIAG", "DIVIDER", "FIRSTFRAME", "LEARN"):
             self.events.append((key, item[1:]))
         elif key in ("CONFIGWRITE", "CLOCKSTART", "REGCHECK", "SPYARM", "SPYSTOP", "SPYSTATUS", "SPYENTRY", "BUSY",
-                     "ALIGN"):
+                     "ALIGN", "ALIGNED"):
             self.events.append((key, item[1:]))
         else:
             raise KeyError(key)
@@ -355,8 +355,9 @@ def register_and_forwarder_checks(checks, capture, options, case_path):
 
 
 # RESYNC IN BUSY TRAFFIC
-# Times count from the end of the CONTROL write. LINK_ALIGN is read over the register bus, so
-# a link counts as aligned at the end of the first read that shows bit 31 set.
+# Times count from the end of the CONTROL write. A station link is aligned when its receiver's
+# aligned output, the source of LINK_ALIGN bit 31, rises after the strike, and LINK_ALIGN must
+# also have been read clear and then set over the register bus.
 def busy_resync_checks(checks, capture, wanted, sorter, expected, complete, latencies):
     bound = wanted["within_us"] * 1e6
     limit = f"{wanted['within_us'] / 1000:.2f} ms"
@@ -384,20 +385,28 @@ def busy_resync_checks(checks, capture, wanted, sorter, expected, complete, late
     identifier, slot = int(resyncs[0][0]), int(resyncs[0][2])
     strike = strikes[identifier]
 
+    # The reset can take the receivers down before the write's closing time that STRIKE logs.
+    paused = next((time for crossing, time, _ in capture.crossings if crossing == int(resyncs[0][3])), strike)
+    changes = [(int(fields[1]), fields[0]) for fields in capture.event_list("ALIGNED") if int(fields[1]) >= paused]
     reads = [(int(fields[1]), int(fields[2], 16), int(fields[3])) for fields in capture.event_list("ALIGN")
              if int(fields[0]) == identifier]
     for link in range(4):
-        own = [(time, value) for number, value, time in reads if number == link]
-        cleared = next((index for index, (_, value) in enumerate(own) if not value >> 31), None)
-        aligned = next((time for time, value in own[cleared:] if value >> 31), None) if cleared is not None else None
-        if aligned is not None:
-            detail = f"bit 31 read set {(aligned - strike) / 1e9:.3f} ms after the resync"
-        elif cleared is not None:
-            detail = f"bit 31 read clear {(own[cleared][0] - strike) / 1e9:.3f} ms after the resync and never set"
+        levels = [(time, bits[3 - link] == "1") for time, bits in changes]
+        fell = next((index for index, (_, level) in enumerate(levels) if not level), None)
+        rose = next((time for time, level in levels[fell:] if level), None) if fell is not None else None
+        own = [(time, value >> 31) for number, value, time in reads if number == link]
+        cleared = next((index for index, (_, bit) in enumerate(own) if not bit), None)
+        read_set = next((time for time, bit in own[cleared:] if bit), None) if cleared is not None else None
+        if rose is not None:
+            detail = f"aligned {(rose - strike) / 1e9:.4f} ms after the resync"
+        elif fell is not None:
+            detail = f"not aligned from {(levels[fell][0] - strike) / 1e9:.4f} ms after the resync on"
         else:
-            detail = "LINK_ALIGN never read clear"
+            detail = "no ALIGNED line after the resync"
+        detail += f", LINK_ALIGN read set {(read_set - strike) / 1e9:.3f} ms after it" if read_set is not None else \
+            (", LINK_ALIGN read clear, never set" if cleared is not None else ", LINK_ALIGN never read clear")
         checks.add(f"station link {link + 1} aligned within {limit} of the resync",
-                   aligned is not None and aligned - strike <= bound, detail)
+                   rose is not None and rose - strike <= bound and read_set is not None, detail)
 
     learned = [int(fields[1]) for fields in capture.event_list("LEARN") if int(fields[1]) > strike]
     checks.add(f"LC learned within {limit} of the resync", learned and learned[0] - strike <= bound,

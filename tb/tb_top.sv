@@ -985,6 +985,8 @@ module tb_top #(
                     aligned[link] = 1'b1;
                     waiting--;
                 end
+                // A crossing between reads lets a waiting access take the bus.
+                @(crossing_event);
             end
     endtask
 
@@ -1157,6 +1159,18 @@ module tb_top #(
                 lone_crossings <= 0;
             end else if ($countones(teaching_links()) == 1)
                 lone_crossings <= lone_crossings + 1;
+        end
+`endif
+
+    // Every change of a station receiver's aligned output, the source of LINK_ALIGN bit 31, which
+    // the register bus takes through a two-flop synchronizer.
+`ifdef TB_PROBE_ALIGNED
+    logic [3:0] aligned_logged = 4'b0000;
+
+    always @(`TB_PROBE_ALIGNED)
+        if (capture != 0 && `TB_PROBE_ALIGNED[3:0] !== aligned_logged) begin
+            aligned_logged = `TB_PROBE_ALIGNED[3:0];
+            $fdisplay(capture, "ALIGNED %b %0d %0d", aligned_logged, $time, crossing);
         end
 `endif
 
