@@ -356,8 +356,8 @@ def register_and_forwarder_checks(checks, capture, options, case_path):
 
 # RESYNC IN BUSY TRAFFIC
 # Times count from the end of the CONTROL write. A station link is aligned when its receiver's
-# aligned output, the source of LINK_ALIGN bit 31, rises after the strike, and LINK_ALIGN must
-# also have been read clear and then set over the register bus.
+# aligned output, the source of LINK_ALIGN bit 31, rises after the resync, and LINK_ALIGN must
+# also read bit 31 clear during the scan and set once the output runs.
 def busy_resync_checks(checks, capture, wanted, sorter, expected, complete, latencies):
     bound = wanted["within_us"] * 1e6
     limit = f"{wanted['within_us'] / 1000:.2f} ms"
@@ -388,25 +388,24 @@ def busy_resync_checks(checks, capture, wanted, sorter, expected, complete, late
     # The reset can take the receivers down before the write's closing time that STRIKE logs.
     paused = next((time for crossing, time, _ in capture.crossings if crossing == int(resyncs[0][3])), strike)
     changes = [(int(fields[1]), fields[0]) for fields in capture.event_list("ALIGNED") if int(fields[1]) >= paused]
-    reads = [(int(fields[1]), int(fields[2], 16), int(fields[3])) for fields in capture.event_list("ALIGN")
-             if int(fields[0]) == identifier]
+    reads = {(fields[1], int(fields[2])): int(fields[3], 16) for fields in capture.event_list("ALIGN")
+             if int(fields[0]) == identifier}
     for link in range(4):
         levels = [(time, bits[3 - link] == "1") for time, bits in changes]
         fell = next((index for index, (_, level) in enumerate(levels) if not level), None)
         rose = next((time for time, level in levels[fell:] if level), None) if fell is not None else None
-        own = [(time, value >> 31) for number, value, time in reads if number == link]
-        cleared = next((index for index, (_, bit) in enumerate(own) if not bit), None)
-        read_set = next((time for time, bit in own[cleared:] if bit), None) if cleared is not None else None
         if rose is not None:
             detail = f"aligned {(rose - strike) / 1e9:.4f} ms after the resync"
         elif fell is not None:
-            detail = f"not aligned from {(levels[fell][0] - strike) / 1e9:.4f} ms after the resync on"
+            detail = f"not aligned in the {(capture.crossings[-1][1] - strike) / 1e9:.3f} ms simulated after the resync"
         else:
             detail = "no ALIGNED line after the resync"
-        detail += f", LINK_ALIGN read set {(read_set - strike) / 1e9:.3f} ms after it" if read_set is not None else \
-            (", LINK_ALIGN read clear, never set" if cleared is not None else ", LINK_ALIGN never read clear")
+        scan, running = reads.get(("scan", link)), reads.get(("running", link))
+        detail += ", LINK_ALIGN " + " ".join(f"{when} {value:08x}" if value is not None else f"{when} not read"
+                                             for when, value in (("scanning", scan), ("running", running)))
         checks.add(f"station link {link + 1} aligned within {limit} of the resync",
-                   rose is not None and rose - strike <= bound and read_set is not None, detail)
+                   rose is not None and rose - strike <= bound and scan is not None and not scan >> 31
+                   and running is not None and running >> 31, detail)
 
     learned = [int(fields[1]) for fields in capture.event_list("LEARN") if int(fields[1]) > strike]
     checks.add(f"LC learned within {limit} of the resync", learned and learned[0] - strike <= bound,

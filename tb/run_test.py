@@ -135,7 +135,7 @@ TESTS = {
     "idle_label_core_reset": {"case": f"gen --seed 42 {BASIC}", "pauses": ["core:200", "core:300", "core:400"], "checks": {"idle_labels": 40}},
     "align_busy_resync": {
         "case": "gen --seed 44 --crossings 400 --preamble 32 --muon-rate 0.3 --noise-rate 0.8 --hold-limit 8",
-        "pauses": ["resync:200"], "busy": "75:0x8", "plusargs": ["+poll_alignment", "+bringup_us=2000"],
+        "pauses": ["resync:200"], "busy": "75:0x8", "plusargs": ["+read_alignment", "+bringup_us=2000"],
         "checks": {"busy_resync": {"within_us": 660, "percent": 83, "full_links": [3]}},
     },
     "spy_neighbor_outputs": {"case": "gen --seed 43 --crossings 800 --preamble 32 --muon-rate 0.4 --edge-fraction 0.6", "plusargs": ["+spy_check"], "checks": {"spy_outputs": 20}},

@@ -956,38 +956,16 @@ module tb_top #(
         $fdisplay(capture, "STATUS %s %08h %0d %0d", when, status, crossing, $time);
     endtask
 
-    // LINK_ALIGN of the station links after a strike, read in turn until each has been read clear
-    // and then set, or until the output runs. Each read is logged when bit 31 differs from the
-    // link's read before.
-    bit poll_alignment = 1'b0;
-    bit align_polling  = 1'b0;
+    // LINK_ALIGN of the station links, read while they scan after a resync and again once the
+    // output runs.
+    bit read_alignment = 1'b0;
 
-    task automatic align_poll(input int id);
+    task automatic alignment_reads(input int id, input string when);
         logic [31:0] value;
-        bit          cleared [4], aligned [4], previous [4];
-        int          waiting;
-        waiting = 4;
         for (int link = 0; link < 4; link++) begin
-            cleared[link] = 1'b0;
-            aligned[link] = 1'b0;
-            previous[link] = 1'b1;
+            spi_read(REG_LINK_FIRST + 16'(2 * link + 1), value);
+            $fdisplay(capture, "ALIGN %0d %s %0d %08h %0d %0d", id, when, link, value, $time, crossing);
         end
-        while (waiting > 0 && align_polling)
-            for (int link = 0; link < 4; link++) begin
-                if (aligned[link])
-                    continue;
-                spi_read(REG_LINK_FIRST + 16'(2 * link + 1), value);
-                if (value[31] != previous[link])
-                    $fdisplay(capture, "ALIGN %0d %0d %08h %0d %0d", id, link, value, $time, crossing);
-                previous[link] = value[31];
-                cleared[link] |= !value[31];
-                if (cleared[link] && value[31]) begin
-                    aligned[link] = 1'b1;
-                    waiting--;
-                end
-                // A crossing between reads lets a waiting access take the bus.
-                @(crossing_event);
-            end
     endtask
 
     // A register-bus reset: the assert write is shifted ahead and takes effect at the strike.
@@ -1010,11 +988,6 @@ module tb_top #(
         spi_write_raw(REG_CONTROL, bits);
         $fdisplay(capture, "STRIKE %0d %0d %0d", pause.id, $time, crossing);
         spi_release();
-        align_polling = poll_alignment && bits[CONTROL_RESYNC];
-        if (align_polling)
-            fork
-                align_poll(pause.id);
-            join_none
 
         wait_crossing(crossing + 8);
         state = QUIET;
@@ -1253,9 +1226,12 @@ module tb_top #(
 
             wait_pause();
             state = QUIET;
+            if (read_alignment && pause.kind == "resync")
+                alignment_reads(pause.id, "scan");
             wait_running(crossing + 100, $sformatf("pause %0d", pause.id));
             $fdisplay(capture, "READY %0d %0d %0d", pause.id, $time, crossing);
-            align_polling = 1'b0;
+            if (read_alignment && pause.kind == "resync")
+                alignment_reads(pause.id, "running");
             if (busy_from >= 0)
                 log_busy();
             busy_from = -1;
@@ -1289,7 +1265,7 @@ module tb_top #(
         void'($value$plusargs("noise_percent=%d", noise_percent));
         void'($value$plusargs("tables=%s", table_load));
         plant_input = $test$plusargs("plant_input");
-        poll_alignment = $test$plusargs("poll_alignment");
+        read_alignment = $test$plusargs("read_alignment");
         random_state = tb_seed;
 
         read_stimulus();

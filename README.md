@@ -204,8 +204,10 @@ Each item gives its figure and what limits it.
   as zero. A station link whose frames are EMPTY in fewer than a quarter of
   the crossings never aligns, since the tap scan counts EMPTY and IDLE fixed
   bits. `idle_label_core_reset` and `spy_neighbor_outputs` fail in A and B
-  and are listed in `tb/known_misses.txt` (commit c42e655); the other faults
-  have no top-level case yet.
+  and are listed in `tb/known_misses.txt` (commit c42e655), and so does
+  `align_busy_resync` (a resync with station links 1 to 3 busy in 87 % of the
+  crossings and link 4 in every one, no station link aligned 2 ms later, at
+  494740e); the other faults have no top-level case yet.
 * **LVDS inputs on C pins.** 35 pairs do not fit the 28 A/B pairs of banks 2, 6
   and 7, so the inputs use C/D pairs; outputs are on A pins.
 * **Pins.** The design uses 172 pins against the requirement's "about 185"; the
