@@ -28,6 +28,8 @@ filler at `busy 40 0`, run through `tb/run_test.py` with the test entry changed 
 | A, `busy 75 8` | 86.9, 87.1, 87.1, 100.0 % | none in 2.119 ms | never | never | fail, 418 s |
 | B, `busy 75 8` | 86.9, 87.1, 87.1, 100.0 % | none in 2.119 ms | never | never | fail, 440 s |
 | B, `busy 40 0` | 47.9, 48.3, 47.8, 47.8 % | 0.6331 to 0.6349 ms | 0.633 ms | 0.653 ms | pass, 299 s |
+| A, `busy 75 8`, frame-check scan | 87.0, 86.7, 86.6, 100.0 % | 0.2757 to 0.2769 ms | 0.276 ms | 0.296 ms | pass, 153 s |
+| B, `busy 75 8`, frame-check scan | 87.0, 86.7, 86.6, 100.0 % | 0.2757 to 0.2769 ms | 0.276 ms | 0.296 ms | pass, 162 s |
 
 From the A run:
 
@@ -42,7 +44,10 @@ ERROR pause 0: sorter output not running after 2000 us
 ```
 
 The B run gives the same lines with 241 frames after the resync and a latency of 295834 ps
-before it. Links 1 to 3 fail like link 4 although their frames are `EMPTY` in 13 % of the
+before it. The last two rows ran with the frame-check tap scan of 4973428 merged in (not
+committed here), which acquires the three rotations together on the CRC-7 and the frame
+format. There every check passes, link 4 included, every frame after the resync equals the
+model at 270834 ps (A) and 295834 ps (B), and the listed misses of the test all pass. Links 1 to 3 fail like link 4 although their frames are `EMPTY` in 13 % of the
 crossings. The frames before the resync equal the model in both variants.
 
 A first version read `LINK_ALIGN` of the four links back to back from the resync on. It held
@@ -50,6 +55,8 @@ the register bus so closely that the time-out's own register reads never got it,
 went on to the 8 ms watchdog. The reads now come once during the scan and once when the
 output runs, and the alignment time is taken from the receivers' aligned outputs.
 
-Not run: the control filler in A, other seeds, and the full top-level set. The bound of
-0.66 ms is the sum of the relock budget's rows for a resync at the present scan length, and
-a mend that lengthens the scan must change it with the specification.
+`make -C tb selftest VARIANT=B` (16 passed) and `basic` in A still pass with the new capture
+lines. Not run: the control filler in A, other seeds, and the full top-level set. The bound of
+0.66 ms is the sum of the relock budget's rows for a resync at the present scan length. The
+frame-check scan's specification allows up to 1.6 ms for the scan, so the bound must move to
+1.63 ms with it.
