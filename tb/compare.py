@@ -70,7 +70,7 @@ class Capture:
                      "RESUME", "RANKRESET", "RANKCHECK", "DIAG", "DIVIDER", "FIRSTFRAME", "LEARN"):
             self.events.append((key, item[1:]))
         elif key in ("CONFIGWRITE", "CLOCKSTART", "REGCHECK", "SPYARM", "SPYSTOP", "SPYSTATUS", "SPYENTRY", "SPREAD",
-                     "ALIGNED"):
+                     "BUSY", "ALIGN", "ALIGNED", "PROBEALIGNED"):
             self.events.append((key, item[1:]))
         else:
             raise KeyError(key)
@@ -568,6 +568,82 @@ def phase_spread_checks(checks, capture, wanted, variant, outputs):
 
     checks.add("latency from the earliest station first bit within the limit", worst is not None and worst <= limit,
                f"{worst / 1000:.3f} ns, limit {limit / 1000:.0f} ns" if worst is not None else "nothing measured")
+# RESYNC IN BUSY TRAFFIC
+# Times count from the end of the CONTROL write. A station link is aligned when its receiver's
+# aligned output, the source of LINK_ALIGN bit 31, rises after the resync, and LINK_ALIGN must
+# also read bit 31 clear during the scan and set once the output runs.
+def busy_resync_checks(checks, capture, wanted, sorter, expected, complete, latencies):
+    bound = wanted["within_us"] * 1e6
+    limit = f"{wanted['within_us'] / 1000:.2f} ms"
+    full = ", ".join(str(link + 1) for link in wanted["full_links"])
+    title = f"station links carry a segment in at least {wanted['percent']} % of the filler crossings, " \
+            f"link {full} in every one"
+    busy = capture.event_list("BUSY")
+    if busy:
+        crossings = int(busy[-1][0])
+        empty = [int(value) for value in busy[-1][1:5]]
+        second = [int(value) for value in busy[-1][5:9]]
+        shares = [100.0 * (crossings - count) / crossings for count in empty]
+        checks.add(title, all(share >= wanted["percent"] for share in shares)
+                   and all(empty[link] == 0 for link in wanted["full_links"]),
+                   f"{crossings} crossings, EMPTY {' '.join(map(str, empty))}, SEG2 {' '.join(map(str, second))}, "
+                   f"segments in {' '.join(f'{share:.1f}' for share in shares)} %")
+    else:
+        checks.add(title, False, "no BUSY line")
+
+    resyncs = [fields for fields in capture.event_list("PAUSE") if fields[1] == "resync"]
+    strikes = {int(fields[0]): int(fields[1]) for fields in capture.event_list("STRIKE")}
+    if not resyncs or int(resyncs[0][0]) not in strikes:
+        checks.add(f"station links aligned within {limit} of the resync", False, "no resync struck")
+        return
+    identifier, slot = int(resyncs[0][0]), int(resyncs[0][2])
+    strike = strikes[identifier]
+
+    # The reset can take the receivers down before the write's closing time that STRIKE logs.
+    paused = next((time for crossing, time, _ in capture.crossings if crossing == int(resyncs[0][3])), strike)
+    changes = [(int(fields[1]), fields[0]) for fields in capture.event_list("PROBEALIGNED") if int(fields[1]) >= paused]
+    reads = {(fields[1], int(fields[2])): int(fields[3], 16) for fields in capture.event_list("ALIGN")
+             if int(fields[0]) == identifier}
+    for link in range(4):
+        levels = [(time, bits[3 - link] == "1") for time, bits in changes]
+        fell = next((index for index, (_, level) in enumerate(levels) if not level), None)
+        rose = next((time for time, level in levels[fell:] if level), None) if fell is not None else None
+        if rose is not None:
+            detail = f"aligned {(rose - strike) / 1e9:.4f} ms after the resync"
+        elif fell is not None:
+            detail = f"not aligned in the {(capture.crossings[-1][1] - strike) / 1e9:.3f} ms simulated after the resync"
+        else:
+            detail = "no PROBEALIGNED line after the resync"
+        scan, running = reads.get(("scan", link)), reads.get(("running", link))
+        detail += ", LINK_ALIGN " + " ".join(f"{when} {value:08x}" if value is not None else f"{when} not read"
+                                             for when, value in (("scanning", scan), ("running", running)))
+        checks.add(f"station link {link + 1} aligned within {limit} of the resync",
+                   rose is not None and rose - strike <= bound and scan is not None and not scan >> 31
+                   and running is not None and running >> 31, detail)
+
+    learned = [int(fields[1]) for fields in capture.event_list("LEARN") if int(fields[1]) > strike]
+    checks.add(f"LC learned within {limit} of the resync", learned and learned[0] - strike <= bound,
+               f"{(learned[0] - strike) / 1e9:.3f} ms after the resync" if learned else "no LEARN line after the resync")
+
+    # Frames already in the transmitter when the reset arrives may leave unflagged after the strike.
+    after = [(time, sorter_flagged(frame)) for time, frame in capture.frames["S"] if time > strike]
+    flagged = next((index for index, (_, flag) in enumerate(after) if flag), None)
+    running = next((time for time, flag in after[flagged:] if not flag), None) if flagged is not None else None
+    checks.add(f"sorter output leaves the flagged state within {limit} of the resync",
+               running is not None and running - strike <= bound,
+               f"first data frame {(running - strike) / 1e9:.3f} ms after the resync" if running is not None else
+               f"{len(after)} frames after the resync, {sum(flag for _, flag in after)} flagged, none after them unflagged")
+
+    later = [x for x in complete if x >= slot]
+    equal = [x for x in later if sorter.get(x) == expected["sorter"][x]]
+    before = [value for value, measured in latencies if measured < slot]
+    since = [value for value, measured in latencies if measured >= slot]
+    steady = bool(before) and bool(since) and max(before + since) - min(before + since) <= 50
+    checks.add("sorter frames after the resync equal the model at the latency before it",
+               later and len(equal) == len(later) and steady,
+               f"{len(equal)} of {len(later)} equal, latency {min(since) if since else '-'} to "
+               f"{max(since) if since else '-'} ps, before {min(before) if before else '-'} to "
+               f"{max(before) if before else '-'} ps")
 
 
 def main():
@@ -690,6 +766,9 @@ def main():
             checks.add(f"latency measured on frames with three nonzero ranks {name}",
                        len(full) >= options["all_ranks_per_epoch"],
                        f"{len(full)} frames, {options['all_ranks_per_epoch']} needed")
+
+    if options.get("busy_resync"):
+        busy_resync_checks(checks, capture, options["busy_resync"], sorter, expected, complete, latencies)
 
     # MATCH FRAMES
     match = {}
