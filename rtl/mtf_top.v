@@ -168,6 +168,28 @@ module mtf_top #(
         .divider_good_right   (divider_good_right)
     );
 
+    // SERIALIZER RESETS
+    // The serializers are held only while the dividers are, and leave reset on a word edge of
+    // their side, so their load parity and the output latency are those of the first start
+    // after every clock restart. Link resets leave them running, so a held link sends flagged
+    // idle frames.
+    reg [1:0] serializer_hold_left  = 2'b11;
+    reg [1:0] serializer_hold_right = 2'b11;
+    wire      serializer_reset_left  = serializer_hold_left[1];
+    wire      serializer_reset_right = serializer_hold_right[1];
+
+    always @(posedge clk_word_left or negedge divider_run)
+        if (!divider_run)
+            serializer_hold_left <= 2'b11;
+        else
+            serializer_hold_left <= {serializer_hold_left[0], 1'b0};
+
+    always @(posedge clk_word_right or negedge divider_run)
+        if (!divider_run)
+            serializer_hold_right <= 2'b11;
+        else
+            serializer_hold_right <= {serializer_hold_right[0], 1'b0};
+
     // A resync restarts alignment on both sides. The register bus gives a one-cycle pulse,
     // which is stretched here so that a two-flop synchronizer per side sees it.
     reg [5:0] resync_stretch;
@@ -308,17 +330,25 @@ module mtf_top #(
     // HANDOVER_CROSSINGS slots before. The falling left word edge in the middle of word
     // phase 1 takes it 12.5 ns after it changes, and the label of the next crossing is
     // loaded at the start of that crossing.
+    // A core reset clears LC, which then stands still until it is learned and steps by one
+    // per crossing after that. The label is loaded only on such a step, so it stands still
+    // from the reset until the crossing after the learning.
     localparam HANDOVER_CROSSINGS = 3;
 
-    reg [3:0]  lc_word, crossing_label_left;
+    reg [3:0]  lc_word             = 4'd0;
+    reg [3:0]  lc_word_last        = 4'd0;
+    reg [3:0]  crossing_label_left = 4'd0;
 
     always @(negedge clk_word_left)
         if (word_phase_left == 2'd1)
             lc_word <= lc;
 
     always @(posedge clk_word_left)
-        if (word_phase_left == 2'd2)
-            crossing_label_left <= lc_word + HANDOVER_CROSSINGS + 1;
+        if (word_phase_left == 2'd2) begin
+            lc_word_last <= lc_word;
+            if (lc_word == lc_word_last + 4'd1)
+                crossing_label_left <= lc_word + HANDOVER_CROSSINGS + 1;
+        end
 
     // BOUNDARY FORWARDER AND NEIGHBOR TRANSMITTERS
     // The neighbor outputs share bank 6 with the station inputs, so both transmitters
@@ -362,7 +392,7 @@ module mtf_top #(
         .send_word         (left_word),
         .clk_edge_right    (clk_edge_left),
         .clk_word_right    (clk_word_left),
-        .link_reset_right  (link_reset_left),
+        .serializer_reset  (serializer_reset_left),
         .pad               (neighbor_tx_p[2:0])
     );
 
@@ -376,7 +406,7 @@ module mtf_top #(
         .send_word         (right_word),
         .clk_edge_right    (clk_edge_left),
         .clk_word_right    (clk_word_left),
-        .link_reset_right  (link_reset_left),
+        .serializer_reset  (serializer_reset_left),
         .pad               (neighbor_tx_p[5:3])
     );
 
@@ -487,6 +517,7 @@ module mtf_top #(
         .clk_word            (clk_word_right),
         .clk_edge            (clk_edge_right),
         .link_reset          (link_reset_right),
+        .serializer_reset    (serializer_reset_right),
         .crossing_samples    (crossing_samples_right),
         .output_running      (output_running),
         .match_data          (variant_b),
@@ -519,6 +550,7 @@ module mtf_top #(
         .clk_word            (clk_word_left),
         .clk_edge            (clk_edge_left),
         .link_reset          (link_reset_left),
+        .serializer_reset    (serializer_reset_left),
         .crossing_samples    (crossing_samples_left),
         .output_running      (output_running),
         .match_data          (variant_b),

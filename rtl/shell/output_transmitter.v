@@ -5,7 +5,8 @@ module output_transmitter #(
 ) (
     input  wire         clk_word,           // word clock of the side that holds the link pins
     input  wire         clk_edge,           // edge clock of the same side
-    input  wire         link_reset,
+    input  wire         link_reset,         // sends flagged idle frames while high
+    input  wire         serializer_reset,   // high only while the word clock restarts
     input  wire [1:0]   crossing_samples,   // from crossing_strobes of the same side
     input  wire         output_running,     // any domain, synchronized here
     input  wire         match_data,         // set in B, otherwise the match link sends idle frames
@@ -164,23 +165,17 @@ module output_transmitter #(
 
     // RECORD CAPTURE
     // The label and crossing count run on by one when no record comes, so idle frames carry
-    // the label of their crossing.
-    reg        record_valid;
-    reg [3:0]  record_label;
-    reg [15:0] record_cc;
-    reg        record_error;
-    reg [2:0]  record_present;
-    reg [2:0]  record_sign;
+    // the label of their crossing. A link reset leaves them, so the flagged frames of a held
+    // link and the frames after it count on.
+    reg        record_valid   = 1'b0;
+    reg [3:0]  record_label   = 4'd0;
+    reg [15:0] record_cc      = 16'd0;
+    reg        record_error   = 1'b0;
+    reg [2:0]  record_present = 3'd0;
+    reg [2:0]  record_sign    = 3'd0;
 
     always @(posedge clk_word) begin
-        if (link_reset) begin
-            record_valid   <= 1'b0;
-            record_label   <= 4'd0;
-            record_cc      <= 16'd0;
-            record_error   <= 1'b0;
-            record_present <= 3'd0;
-            record_sign    <= 3'd0;
-        end else if (word_0) begin
+        if (word_0) begin
             record_valid   <= core_rank_valid;
             record_label   <= core_rank_valid ? core_label : record_label + 4'd1;
             record_cc      <= core_rank_valid ? core_cc : record_cc + 16'd1;
@@ -191,27 +186,23 @@ module output_transmitter #(
     end
 
     // FRAME STATE
-    // Fixed ahead of word 0, so a frame is data or idle in all three words.
-    reg        frame_running;
-    reg        frame_live;              // running with a record, a data frame once the fits are valid
-    reg [3:0]  frame_label;
-    reg [15:0] frame_cc;
-    reg        frame_error;
-    reg [2:0]  frame_present;
-    reg [2:0]  frame_signs;             // signs of the present candidates
+    // Fixed ahead of word 0, so a frame is data, idle or flagged in all three words. A link
+    // reset flags the frames that start while it is high. A data frame in flight when a right
+    // link reset starts loses the ranks that the SRAM ports have not yet delivered.
+    reg        frame_running = 1'b0;
+    reg        frame_live    = 1'b0;    // running with a record, a data frame once the fits are valid
+    reg [3:0]  frame_label   = 4'd0;
+    reg [15:0] frame_cc      = 16'd0;
+    reg        frame_error   = 1'b0;
+    reg [2:0]  frame_present = 3'd0;
+    reg [2:0]  frame_signs   = 3'd0;    // signs of the present candidates
+
+    wire frame_start_running = running_sync & ~link_reset;
 
     always @(posedge clk_word) begin
-        if (link_reset) begin
-            frame_running <= 1'b0;
-            frame_live    <= 1'b0;
-            frame_label   <= 4'd0;
-            frame_cc      <= 16'd0;
-            frame_error   <= 1'b0;
-            frame_present <= 3'd0;
-            frame_signs   <= 3'd0;
-        end else if (word_2) begin
-            frame_running <= running_sync;
-            frame_live    <= running_sync & record_valid;
+        if (word_2) begin
+            frame_running <= frame_start_running;
+            frame_live    <= frame_start_running & record_valid;
             frame_label   <= record_label;
             frame_cc      <= record_cc;
             frame_error   <= record_error;
@@ -265,21 +256,16 @@ module output_transmitter #(
         end
 
     // CAPTURE
-    reg [2:0]  late_present;
-    reg [15:0] late_tail;               // sorter word 2 bits 23:8 with a zero rank
-    reg [19:0] late_match;              // match fields after word 0
+    reg [2:0]  late_present = 3'd0;
+    reg [15:0] late_tail    = 16'd0;    // sorter word 2 bits 23:8 with a zero rank
+    reg [19:0] late_match   = 20'd0;    // match fields after word 0
 
-    always @(posedge clk_word) begin
-        if (link_reset)
-            late_present <= 3'd0;
-        else if (word_0)
-            late_present <= fit_present;
-
+    always @(posedge clk_word)
         if (word_0) begin
-            late_tail  <= {7'd0, frame_label[1:0], fit_spare, frame_label};
-            late_match <= fit_match[19:0];
+            late_present <= fit_present;
+            late_tail    <= {7'd0, frame_label[1:0], fit_spare, frame_label};
+            late_match   <= fit_match[19:0];
         end
-    end
 
     // SORTER WORDS
     // Each word is a registered base, or the captured word 0, with the ranks added by XOR
@@ -288,12 +274,14 @@ module output_transmitter #(
     // the tail and the CRC of everything before the last rank. The last rank adds its own
     // columns of the CRC matrix, which is the CRC of the rank and the nine bits after it
     // from a zero seed.
-    reg  [23:0] sorter_base;
-    reg         select_word_0;
-    reg         enable_rank_0;          // SRAM A slot 0 in word 1
-    reg         enable_rank_1;          // SRAM B slot 0 in word 1
-    reg         enable_rank_2;          // SRAM A slot 1 in word 2
-    reg  [47:0] sorter_sent;            // words of the last two cycles, older on top
+    // The word select and the rank enables follow the word flags alone, so a frame never
+    // starts with another word than word 0, whenever a link reset ends.
+    reg  [23:0] sorter_base   = 24'd0;
+    reg         select_word_0 = 1'b0;
+    reg         enable_rank_0 = 1'b0;   // SRAM A slot 0 in word 1
+    reg         enable_rank_1 = 1'b0;   // SRAM B slot 0 in word 1
+    reg         enable_rank_2 = 1'b0;   // SRAM A slot 1 in word 2
+    reg  [47:0] sorter_sent   = 48'd0;  // words of the last two cycles, older on top
 
     wire [6:0]  rank_a = rank_data_a[6:0];
     wire [6:0]  rank_b = rank_data_b[6:0];
@@ -311,17 +299,10 @@ module output_transmitter #(
                                                              SORTER_MATRIX);
 
     always @(posedge clk_word) begin
-        if (link_reset) begin
-            select_word_0 <= 1'b0;
-            enable_rank_0 <= 1'b0;
-            enable_rank_1 <= 1'b0;
-            enable_rank_2 <= 1'b0;
-        end else begin
-            select_word_0 <= word_2;
-            enable_rank_0 <= word_0 & fit_present[0] & rank_next_a_slot0;
-            enable_rank_1 <= word_0 & fit_present[1] & rank_next_b_slot0;
-            enable_rank_2 <= word_1 & late_present[2] & rank_next_a_slot1;
-        end
+        select_word_0 <= word_2;
+        enable_rank_0 <= word_0 & fit_present[0] & rank_next_a_slot0;
+        enable_rank_1 <= word_0 & fit_present[1] & rank_next_b_slot0;
+        enable_rank_2 <= word_1 & late_present[2] & rank_next_a_slot1;
 
         if (word_0)
             sorter_base <= {fit_late, 14'd0};
@@ -332,8 +313,8 @@ module output_transmitter #(
     end
 
     // MATCH WORDS
-    reg  [31:0] match_sent;
-    reg  [7:0]  match_crc;
+    reg  [31:0] match_sent = 32'd0;
+    reg  [7:0]  match_crc  = 8'd0;
 
     wire [15:0] match_word_0 = fit_match[35:20];
     wire [15:0] match_word_1 = late_match[19:4];
@@ -376,7 +357,7 @@ module output_transmitter #(
                 lvds_tx_pair serializer (
                     .clk_edge (clk_edge),
                     .clk_word (clk_word),
-                    .reset    (link_reset),
+                    .reset    (serializer_reset),
                     .nibble   (sorter_word[4*pair+3 -: 4]),
                     .pad      (sorter_tx_p[pair])
                 );
@@ -390,7 +371,7 @@ module output_transmitter #(
                 lvds_tx_pair serializer (
                     .clk_edge (clk_edge),
                     .clk_word (clk_word),
-                    .reset    (link_reset),
+                    .reset    (serializer_reset),
                     .nibble   (match_word[4*pair+3 -: 4]),
                     .pad      (match_tx_p[pair])
                 );

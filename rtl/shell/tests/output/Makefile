@@ -81,7 +81,8 @@ tx: tb_output_transmitter.v word_flag_check.v tb_clocks.vh tx_reference.py $(SHE
 
 # The frame check must reject one flipped bit in one expected frame and a transmitter that
 # starts its frames in word phase 0, and the latency check a first bit one word later than
-# expected.
+# expected. It must also reject a transmitter whose serializers are reset with the link, one
+# whose record label restarts in a link reset and one whose word select is cleared in it.
 tx-bad: tb_output_transmitter.v word_flag_check.v tb_clocks.vh tx_reference.py $(SHELL_RTL) $(MODEL_FILES)
 	mkdir -p $(RUN)/tx_bad
 	python3 tx_reference.py --seed $(SEED) --variant B --corrupt --out $(RUN)/tx_bad/tx
@@ -112,6 +113,21 @@ tx-bad: tb_output_transmitter.v word_flag_check.v tb_clocks.vh tx_reference.py $
 	cd $(RUN)/tx_bad && ! vvp -n latency.vvp > latency.log
 	grep -q 'MISMATCH latency' $(RUN)/tx_bad/latency.log
 	@echo "PASS latency check rejects a first bit one word period later than expected"
+	for fault in serializer label select; do \
+	    case $$fault in \
+	        serializer) edit='s/\.reset    (serializer_reset),/.reset    (link_reset),/' ;; \
+	        label)      edit='s/record_label   <= core_rank_valid ? core_label : record_label + 4.d1;/record_label   <= link_reset ? 4'"'"'d0 : core_rank_valid ? core_label : record_label + 4'"'"'d1;/' ;; \
+	        select)     edit='s/select_word_0 <= word_2;/select_word_0 <= word_2 \&\& !link_reset;/' ;; \
+	    esac; \
+	    sed -e "$$edit" ../../output_transmitter.v > $(RUN)/tx_bad/reset_$$fault.v; \
+	    ! cmp -s ../../output_transmitter.v $(RUN)/tx_bad/reset_$$fault.v || exit 1; \
+	    iverilog $(MODEL_FLAGS) -I . -I $(RUN)/tx_bad -P tb_output_transmitter.VARIANT='"B"' \
+	        -P tb_output_transmitter.SERIALIZER_DELAY=$(DELAY) -o $(RUN)/tx_bad/reset_$$fault.vvp tb_output_transmitter.v \
+	        word_flag_check.v $(RUN)/tx_bad/reset_$$fault.v $(filter-out ../../output_transmitter.v,$(SHELL_RTL)) $(MODEL_FILES) || exit 1; \
+	    (cd $(RUN)/tx_bad && ! vvp -n reset_$$fault.vvp > reset_$$fault.log) || exit 1; \
+	    grep -q 'MISMATCH sorter frame' $(RUN)/tx_bad/reset_$$fault.log || exit 1; \
+	    echo "PASS frame check rejects a transmitter with the link reset planted on its $$fault"; \
+	done
 
 # SRAM PORTS
 sram: tb_sram_port.v word_flag_check.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)

@@ -38,6 +38,7 @@ module tb_output_transmitter;
     reg [14:0]  eta_fine5 = 15'd0;
     reg         output_running = 1'b0;
     reg         link_reset = 1'b1;
+    reg         serializer_reset = 1'b1;
 
     time        rank_time [0:CROSSINGS];
 
@@ -66,6 +67,11 @@ module tb_output_transmitter;
         if (word_next_phase == 2'd0 && word_next_crossing < CROSSINGS)
             link_reset <= stimulus[word_next_crossing][162];
 
+    // The serializers leave reset with the first link reset and are not reset again.
+    always @(posedge clk_word)
+        if (word_next_phase == 2'd0 && word_next_crossing == 4)
+            serializer_reset <= 1'b0;
+
     // UNITS
     wire [17:0] rank_data_a, rank_data_b;
     wire        rank_valid_a_slot0, rank_valid_a_slot1, rank_valid_b_slot0, rank_valid_b_slot1;
@@ -85,6 +91,7 @@ module tb_output_transmitter;
         .clk_word           (clk_word),
         .clk_edge           (clk_edge),
         .link_reset         (link_reset),
+        .serializer_reset   (serializer_reset),
         .crossing_samples   (crossing_samples),
         .output_running     (output_running),
         .match_data         (VARIANT == "B"),

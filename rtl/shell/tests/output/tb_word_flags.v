@@ -63,7 +63,7 @@ module tb_word_flags;
     );
 
     output_transmitter transmitter (
-        .clk_word (clk_word), .clk_edge (clk_word), .link_reset (link_reset),
+        .clk_word (clk_word), .clk_edge (clk_word), .link_reset (link_reset), .serializer_reset (link_reset),
         .crossing_samples (crossing_samples), .output_running (1'b1), .match_data (1'b1),
         .out_rank_valid (1'b0), .out_label (4'd0), .out_cc (16'd0), .out_error (1'b0),
         .cand_valid (3'd0), .sign (3'd0), .out_fit_valid (1'b0), .phi5 (15'd0), .eta5 (15'd0),

@@ -3,6 +3,7 @@ module timing_rank_path (
     input  wire         clk_word,
     input  wire         clk_edge,
     input  wire         link_reset,
+    input  wire         serializer_reset,
     input  wire [1:0]   crossing_samples,
     input  wire         output_running,
     input  wire         out_rank_valid,
@@ -37,7 +38,8 @@ module timing_rank_path (
     wire [17:0] write_slot_data;
 
     output_transmitter #(.SORTER_LINK(1), .MATCH_LINK(0)) transmitter (
-        .clk_word (clk_word), .clk_edge (clk_edge), .link_reset (link_reset), .crossing_samples (crossing_samples),
+        .clk_word (clk_word), .clk_edge (clk_edge), .link_reset (link_reset), .serializer_reset (serializer_reset),
+        .crossing_samples (crossing_samples),
         .output_running (output_running), .match_data (1'b0), .out_rank_valid (out_rank_valid), .out_label (out_label),
         .out_cc (out_cc), .out_error (out_error), .cand_valid (cand_valid), .sign (sign),
         .out_fit_valid (out_fit_valid), .phi5 (phi5), .eta5 (eta5), .phi_fine7 (phi_fine7),

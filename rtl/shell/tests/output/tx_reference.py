@@ -63,13 +63,14 @@ def main():
     count = arguments.crossings
 
     # SCHEDULE
-    # Output starts stopped, runs, stops once and runs again; two link resets fall in
-    # traffic, the second while the output runs.
+    # Output starts stopped, runs, stops once and runs again. Three link resets fall in
+    # traffic while the output runs, of three crossings, thirty and one. The serializers are
+    # reset only with the first link reset.
     running = [False] * count
     for crossing in range(count):
         running[crossing] = 20 <= crossing < count // 2 - 40 or count // 2 - 20 <= crossing
-    reset = [crossing < 4 or count // 3 <= crossing < count // 3 + 3 or crossing == 2 * count // 3
-             for crossing in range(count)]
+    reset = [crossing < 4 or count // 3 <= crossing < count // 3 + 3 or count // 2 + 50 <= crossing < count // 2 + 80
+             or crossing == 2 * count // 3 for crossing in range(count)]
 
     # RECORDS
     records = []
@@ -98,29 +99,31 @@ def main():
     # EXPECTED FRAMES
     # Entry c is the frame of record c. The record is captured at the end of word phase 2 of
     # crossing c, word 0 goes out in word phase 2 of crossing c+1 and words 1 and 2 in word
-    # phases 0 and 1 of crossing c+2.
+    # phases 0 and 1 of crossing c+2. A link reset leaves the records, and flags every frame
+    # whose kind is fixed while it or the output flag's synchronizer is held. Every frame is
+    # checked, through the resets too, except the frames that leave while the serializers are
+    # held, and a data frame whose words 1 and 2 leave in the first crossing of a reset, since
+    # the SRAM ports drop its outstanding ranks.
     expected = []
     record_valid = False
     record_label = 0
     record_cc = 0
     for crossing in range(count):
         record = records[crossing]
-        if reset[crossing]:
-            record_valid, record_label, record_cc = False, 0, 0
-        elif record["valid"]:
+        if record["valid"]:
             record_valid, record_label, record_cc = True, record["label"], record["cc"]
         else:
             record_valid, record_label, record_cc = False, (record_label + 1) % 16, (record_cc + 1) & 0xFFFF
 
-        # A reset in the three crossings that follow cuts the frame, whose last bits are still
-        # in the serializer in the third one.
-        check = not any(reset[crossing + 1:crossing + 4])
-        if reset[crossing] or not running[crossing]:
+        held_next = crossing + 1 < count and reset[crossing + 1]
+        if reset[crossing] or held_next or not running[crossing]:
             kind = "flagged"
         elif record_valid and record["fit_valid"]:
             kind = "data"
         else:
             kind = "idle"
+        reset_starts = crossing + 2 < count and reset[crossing + 2] and not held_next
+        check = crossing >= 3 and not (kind == "data" and reset_starts)
         candidates = []
         fine = []
         for index in range(3):
