@@ -110,6 +110,8 @@ TESTS := \
     forwarder_busy_a:$(FORWARDER_A):+test=busy+seed=13 \
     forwarder_busy_b:$(FORWARDER_B):+test=busy+seed=14 \
     forwarder_long_cable:$(FORWARDER_LONG):+test=all+seed=15 \
+    forwarder_resets_a:$(FORWARDER_A):+test=resets+seed=16 \
+    forwarder_resets_b:$(FORWARDER_B):+test=resets+seed=17 \
     forwarder_lag:$(CHAIN):+phase_ps=0+max_lag_ps=67000
 
 KNOWN_MISSES := receiver_any_station_busy

@@ -81,14 +81,14 @@ module tb_chain #(
     neighbor_transmitter transmit_left (
         .clk_word_left (clk_word_left), .link_reset_left (link_reset_left), .word_phase_left (word_phase_left),
         .output_running (1'b1), .send_label (send_label), .send (left_send), .send_word (left_word),
-        .clk_edge_right (clk_edge_left), .clk_word_right (clk_word_left), .link_reset_right (link_reset_left),
+        .clk_edge_right (clk_edge_left), .clk_word_right (clk_word_left), .serializer_reset (link_reset_left),
         .pad (tx_left)
     );
 
     neighbor_transmitter transmit_right (
         .clk_word_left (clk_word_left), .link_reset_left (link_reset_left), .word_phase_left (word_phase_left),
         .output_running (1'b1), .send_label (send_label), .send (right_send), .send_word (right_word),
-        .clk_edge_right (clk_edge_left), .clk_word_right (clk_word_left), .link_reset_right (link_reset_left),
+        .clk_edge_right (clk_edge_left), .clk_word_right (clk_word_left), .serializer_reset (link_reset_left),
         .pad (tx_right)
     );
 

@@ -1,5 +1,5 @@
 // Boundary forwarder and neighbor transmitter testbench: directed order and drop cases, random traffic
-// against a reference model, and the serial output decoded by neighbor receivers.
+// against a reference model, and the serial output decoded by neighbor receivers, also through link resets.
 `timescale 1ps/1ps
 
 module tb_forwarder #(
@@ -35,6 +35,7 @@ module tb_forwarder #(
     reg link_reset_left  = 1'b1;
     reg link_reset_right = 1'b1;
     reg core_reset       = 1'b1;
+    reg serializer_reset = 1'b1;
 
     // STATION RECEIVER EMULATION
     // A frame received in slot r shows word 0 in word phase 1 of crossing r+1, word 1 in phase 2
@@ -43,6 +44,7 @@ module tb_forwarder #(
     reg [35:0]  slot_frame   [0:3][0:SLOTS-1];
     reg         slot_aligned [0:3][0:SLOTS-1];
     reg         running_at   [0:SLOTS-1];
+    reg         label_still  [0:SLOTS-1];   // the crossing label stands still, as after a core reset
     reg [47:0]  station_word    = 48'd0;
     reg [143:0] station_frame   = 144'd0;
     reg [3:0]   station_aligned = 4'd0;
@@ -69,7 +71,8 @@ module tb_forwarder #(
                     end
                 endcase
         if (phase == 0) begin
-            crossing_label <= c[3:0];
+            if (!label_still[c])
+                crossing_label <= c[3:0];
             output_running <= running_at[c];
         end
     end
@@ -115,7 +118,7 @@ module tb_forwarder #(
         .send_word        (left_word),
         .clk_edge_right   (clk_edge_left),
         .clk_word_right   (clk_word_left),
-        .link_reset_right (link_reset_left),
+        .serializer_reset (serializer_reset),
         .pad              (tx_left)
     );
 
@@ -129,7 +132,7 @@ module tb_forwarder #(
         .send_word        (right_word),
         .clk_edge_right   (clk_edge_left),
         .clk_word_right   (clk_word_left),
-        .link_reset_right (link_reset_left),
+        .serializer_reset (serializer_reset),
         .pad              (tx_right)
     );
 
@@ -469,6 +472,9 @@ module tb_forwarder #(
     reg            port_sent  [0:1][0:SLOTS-1];
     reg     [35:0] port_out   [0:1][0:SLOTS-1];
     reg            flagged_at [0:SLOTS-1];
+    reg            held_at    [0:SLOTS-1];
+    reg            exempt     [0:SLOTS-1];
+    integer        checking_until = SLOTS;
 
     always @(negedge clk_word_left) begin : port_capture
         integer c, d, side;
@@ -484,12 +490,13 @@ module tb_forwarder #(
         if (word_phase_left == 2'd1 && c >= 3) begin
             d = c - 1;
             flagged_at[d] = !transmit_left.running;
+            held_at[d]    = link_reset_left;
             for (side = 0; side < 2; side = side + 1) begin
                 port_sent[side][d] = port_send[side];
                 port_out[side][d]  = port_send[side] ? port_frame[side] : idle_frame(d[3:0], !transmit_left.running);
                 if (plant == "serial" && d == 3333)
                     port_out[side][d][20] = ~port_out[side][d][20];
-                if (d >= checking_from) begin
+                if (d >= checking_from && d < checking_until) begin
                     port_checked = port_checked + 1;
                     if (port_send[side] !== expect_send[side][d]
                         || (port_send[side] && port_frame[side] !== expect_frame[side][d])) begin
@@ -513,7 +520,7 @@ module tb_forwarder #(
             end
 
             // Counters include the decision of slot d.
-            if (d >= checking_from
+            if (d >= checking_from && d < checking_until
                 && (left_delayed !== expect_delayed[0][d] || left_dropped !== expect_dropped[0][d]
                     || right_delayed !== expect_delayed[1][d] || right_dropped !== expect_dropped[1][d])) begin
                 if (errors < 30)
@@ -530,6 +537,7 @@ module tb_forwarder #(
     // The core takes it at the edge that ends tick 1, where the crossing count has moved on.
     integer serial_lag [0:1];
     integer serial_checked = 0;
+    integer serial_held = 0;
     integer serial_from;
     integer tick1_crossing = 0;
 
@@ -550,8 +558,9 @@ module tb_forwarder #(
                                  decoded_frame[side]);
                         errors = errors + 1;
                         serial_lag[side] = 99;
-                    end else if (serial_lag[side] != 99) begin
+                    end else if (serial_lag[side] != 99 && !exempt[n - serial_lag[side]]) begin
                         serial_checked = serial_checked + 1;
+                        serial_held = serial_held + held_at[n - serial_lag[side]];
                         if (decoded_frame[side] !== port_out[side][n - serial_lag[side]]
                             || decoded_crc_ok[side] !== frame_crc_good(port_out[side][n - serial_lag[side]])) begin
                             if (errors < 30)
@@ -563,6 +572,24 @@ module tb_forwarder #(
                     end
                 end
         end
+
+    // LINK RESETS
+    // The left link domain is held from the given word phase for the given number of word
+    // cycles. The frames in flight when it starts, of the send slot before and of its own,
+    // may be cut, and the serial check leaves them out. Every other frame must reach the
+    // neighbor whole, flagged while the link is held, with the label of its slot.
+    task automatic hold_link(input integer crossing, input integer phase, input integer words);
+        integer c;
+        while (clocks.crossing < crossing || word_phase_left != phase)
+            @(posedge clk_word_left);
+        c = clocks.crossing;
+        exempt[c - 1] = 1'b1;
+        exempt[c]     = 1'b1;
+        exempt[c + 1] = 1'b1;
+        link_reset_left <= 1'b1;
+        repeat (words) @(posedge clk_word_left);
+        link_reset_left <= 1'b0;
+    endtask
 
     // MAIN
     initial begin : main
@@ -576,7 +603,10 @@ module tb_forwarder #(
         serial_lag[0] = -1;
         serial_lag[1] = -1;
         for (r = 0; r < SLOTS; r = r + 1) begin
-            running_at[r] = r >= 1500 && !(r >= 3960 && r < 3990);
+            running_at[r]  = r >= 1500 && !(r >= 3960 && r < 3990);
+            label_still[r] = test == "resets" && ((r >= 5990 && r < 6200) || (r >= 7500 && r < 7700));
+            exempt[r]      = 1'b0;
+            held_at[r]     = 1'b0;
             for (side = 0; side < 2; side = side + 1)
                 directed_set[side][r] = 1'b0;
             for (k = 0; k < 4; k = k + 1) begin
@@ -602,12 +632,18 @@ module tb_forwarder #(
         end
         checking_from = 3000;
         serial_from   = 2900;
+
+        // The forwarder's queues and counters restart in a link reset, so the model is compared
+        // only before the first.
+        if (test == "resets")
+            checking_until = 4990;
         if (plant != "none")
             $display("PLANT %s", plant);
         $display("TEST %s W %0d seed %0d bridge %0d ps cable %0d ps", test, W, seed, BRIDGE_PS, CABLE_PS);
 
         repeat (8) @(posedge clk_word_left);
-        link_reset_left <= 1'b0;
+        link_reset_left  <= 1'b0;
+        serializer_reset <= 1'b0;
         repeat (2) @(posedge clk_word_right);
         link_reset_right <= 1'b0;
         @(posedge clk_core);
@@ -637,6 +673,14 @@ module tb_forwarder #(
             end
         end
 
+        // Held for 3 crossings from word phase 1, for 120 from phase 2 while the crossing label
+        // stands still, as in a resync, and for two word cycles from phase 0.
+        if (test == "resets") begin
+            hold_link(5000, 1, 9);
+            hold_link(6000, 2, 360);
+            hold_link(7000, 0, 2);
+        end
+
         while (clocks.crossing < (test == "directed" ? 4100 : SLOTS - 10))
             @(posedge clk_cross);
         $display("SERIAL lag %0d and %0d crossings from the send slot to tick 1 at the neighbor core", serial_lag[0],
@@ -651,6 +695,13 @@ module tb_forwarder #(
         if (serial_checked < 1000) begin
             $display("ERROR too few decoded frames");
             errors = errors + 1;
+        end
+        if (test == "resets") begin
+            $display("HELD %0d decoded frames sent while the link was held", serial_held);
+            if (serial_held < 200) begin
+                $display("ERROR too few decoded frames sent while the link was held");
+                errors = errors + 1;
+            end
         end
         if (errors == 0)
             $display("PASS %s", test);

@@ -57,14 +57,14 @@ module timing_station_path #(
     neighbor_transmitter transmit_left (
         .clk_word_left (clk_word_left), .link_reset_left (link_reset_left), .word_phase_left (word_phase_left),
         .output_running (output_running), .send_label (send_label), .send (left_send), .send_word (left_word),
-        .clk_edge_right (clk_edge_right), .clk_word_right (clk_word_right), .link_reset_right (link_reset_right),
+        .clk_edge_right (clk_edge_right), .clk_word_right (clk_word_right), .serializer_reset (link_reset_right),
         .pad (pad_left)
     );
 
     neighbor_transmitter transmit_right (
         .clk_word_left (clk_word_left), .link_reset_left (link_reset_left), .word_phase_left (word_phase_left),
         .output_running (output_running), .send_label (send_label), .send (right_send), .send_word (right_word),
-        .clk_edge_right (clk_edge_right), .clk_word_right (clk_word_right), .link_reset_right (link_reset_right),
+        .clk_edge_right (clk_edge_right), .clk_word_right (clk_word_right), .serializer_reset (link_reset_right),
         .pad (pad_right)
     );
 
