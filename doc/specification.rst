@@ -883,6 +883,15 @@ label it sent. Identical ``IDLE`` frames in every crossing would show a valid
 CRC-7 at a wrong rotation for some labels (0, 2, 4 and 6 of flagged ``IDLE``),
 which a receiver at the neighbor can take.
 
+The send slot's label follows ``LC`` only while ``LC`` steps by one per
+crossing. A core reset clears ``LC``, which then stands at 0 until it is
+learned, so the label stands still from the reset until the crossing after the
+learning. A link reset clears the forwarder's send label, so the transmitter
+counts on until the crossing after the forwarder's first decision and follows
+the send label again only from then. Across either reset the ``IDLE`` labels
+therefore count on by one per crossing with no jump, as long as the upstream
+labels do.
+
 Decision
 --------
 
@@ -973,6 +982,9 @@ edge-clock edge, so the delay is 4 or 5 periods depending on the parity at
 which its reset ends, and the transmitters of this design start on the parity
 that gives 5. The simulation model of the cell shows this, and the figure is
 assumed for the device. The top-level test ``forwarder_lag`` measures it.
+Every serializer is reset only while its side's divider is, and leaves reset
+two word edges after the divider starts, so it keeps its parity through link
+resets and takes the same one after every clock restart.
 
 Edge deadline
 -------------
@@ -1331,9 +1343,10 @@ Domain         Clears                              Keeps
 control        every control register and,         road tables, fit constants,
                through their resets, the link      rank table
                and core domains
-link           receivers (realign), transmitters   rank table, staged rank
-               (flagged idle), forwarder queues,   write (sent again), counters
-               SRAM ports                          in the control domain
+link           receivers (realign), forwarder      rank table, staged rank
+               queues, SRAM ports, the running     write (sent again), counters
+               flag of the transmitters            in the control domain,
+               (flagged idle)                      serializers, frame labels
 core           event builders, ``LC``, ``CC``,     road tables, fit constants,
                pipeline, cancellation history      configuration
 =============  ==================================  ============================
@@ -1350,9 +1363,23 @@ links send flagged idle frames and the forwarder flags its ``IDLE`` frames.
 Each transmitter takes ``OUTPUT_RUNNING`` through a synchronizer of its own,
 so the sorter, match and neighbor links can change their flag up to one
 crossing apart.
+
 The first ``W+1`` passes after ``LC`` is learned, whose windows reach back
 before the crossing that taught it, are marked incomplete, and an incomplete
 pass sends an idle frame even while the output runs.
+
+A link reset does not stop the serializers. While a link domain is held, each
+of its transmitters (the sorter link on the right side, the match link and both
+neighbor links on the left) sends whole flagged idle frames with a valid CRC,
+and the kind of a frame is fixed before its word 0 leaves. The sorter and match
+frames carry the label of the core's record, or count on by one per crossing
+from the last one, and the neighbor ``IDLE`` label counts on from the last
+label sent (see `Boundary forwarder`_). Only the frame in flight when the reset
+starts can be cut. A forwarded frame then ends in ``IDLE`` words, and a data
+frame in flight when a right link reset starts loses the ranks that the SRAM
+ports have not delivered, with its CRC still valid. The first frame after the
+release starts at a frame boundary and is a flagged idle frame, since the
+output runs again only after the pipeline fill.
 
 Clock loss and return
 ---------------------
