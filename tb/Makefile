@@ -60,6 +60,7 @@ FULL_TESTS := $(CI_TESTS) drift divider_random_parity table_rewrite_spi clock_lo
               crc_after_resync latency_all_ranks_resets edge_station2_age edge_three_sector \
               lc_late_link lc_single_link input_phase_window
 FULL_TESTS += config_before_lock table_data4_upper idle_label_core_reset spy_neighbor_outputs
+FULL_TESTS += tx_link_resets
 
 .PHONY: build ci full summary clean selftest netlist-smoke x-check coverage model $(addprefix test-,$(FULL_TESTS))
 

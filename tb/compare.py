@@ -5,8 +5,9 @@ import json
 import re
 import sys
 
-from frames import (Case, CaseError, match_crc_ok, read_expected, sorter_crc_ok, sorter_flagged, sorter_label,
-                    sorter_present, sorter_ranks, station_crc_ok, station_label, station_type, match_label)
+from frames import (Case, CaseError, match_crc_ok, match_kind, neighbor_kind, read_expected, sorter_crc_ok,
+                    sorter_flagged, sorter_kind, sorter_label, sorter_present, sorter_ranks, station_crc_ok,
+                    station_label, station_type, match_label)
 
 CROSSING = 25000
 LATENCY_LIMIT = {"A": 11, "B": 12}     # crossings
@@ -21,6 +22,7 @@ class Capture:
         self.crossings = []          # (crossing, time, slot)
         self.frames = {"S": [], "M": [], "L": [], "R": [], "I": [], "J": []}
         self.bad = {"S": [], "M": [], "L": [], "R": [], "I": [], "J": []}
+        self.unlocked = {"S": [], "M": [], "L": [], "R": [], "I": [], "J": []}   # (time, frame, CRC good)
         self.events = []             # (kind, fields)
         self.errors = []
         self.header = {}
@@ -47,6 +49,8 @@ class Capture:
             self.frames[item[1]].append((int(item[2]), int(item[3], 16)))
         elif key == "BAD":
             self.bad[item[1]].append((int(item[2]), int(item[3], 16)))
+        elif key == "UNLOCKED":
+            self.unlocked[item[1]].append((int(item[2]), int(item[3], 16), item[4] == "1"))
         elif key == "HEADER":
             fields = item[1:]
             self.header = {fields[i]: fields[i + 1] for i in range(0, len(fields), 2)}
@@ -64,7 +68,8 @@ class Capture:
                      "COMMITS", "PAUSE", "STRIKE", "RELEASE", "ACCESS", "ACCESSRESULT", "IDREAD", "READY",
                      "RESUME", "RANKRESET", "RANKCHECK", "DIAG", "DIVIDER", "FIRSTFRAME", "LEARN"):
             self.events.append((key, item[1:]))
-        elif key in ("CONFIGWRITE", "CLOCKSTART", "REGCHECK", "SPYARM", "SPYSTOP", "SPYSTATUS", "SPYENTRY"):
+        elif key in ("CONFIGWRITE", "CLOCKSTART", "REGCHECK", "SPYARM", "SPYSTOP", "SPYSTATUS", "SPYENTRY",
+                     "CONTROLWRITE"):
             self.events.append((key, item[1:]))
         else:
             raise KeyError(key)
@@ -351,6 +356,136 @@ def register_and_forwarder_checks(checks, capture, options, case_path):
         same = len(offsets["S"]) == 1 and all(offsets["S"][0] in offsets[side] for side in ("M", "L", "R"))
         checks.add("spy entries hold the sorter, match and neighbor output frames of one crossing", same,
                    ", ".join(f"{side} {offsets[side]}" for side in ("S", "M", "L", "R")))
+
+
+# TRANSMITTERS THROUGH RESETS
+RESET_NAMES = {"resync": "RESYNC", "link_right": "RESET_LINK_RIGHT", "link_left": "RESET_LINK_LEFT"}
+OUTPUT_NAMES = {"S": "sorter", "M": "match", "L": "neighbor output L", "R": "neighbor output R"}
+RESYNC_HOLD = 64 * 20000                 # 64 clk_ctrl cycles
+# The reset write acts through the register bus synchronizers, the sequencer and each
+# transmitter's own synchronizer, so the outputs are taken as held from 8 crossings (200 ns)
+# after its last bit, and the one frame that the reset may cut must start before that.
+HELD_MARGIN = 8 * CROSSING
+
+
+def frame_kind(side, frame, variant, edges):
+    if side == "S":
+        return sorter_kind(frame)
+    if side == "M":
+        return match_kind(frame, variant)
+    return neighbor_kind(frame, edges[0] if side == "L" else None, edges[1])
+
+
+def frame_label(side, frame):
+    return sorter_label(frame) if side == "S" else match_label(frame) if side == "M" else station_label(frame)
+
+
+def transmitter_reset_checks(checks, capture, options, case_path, variant):
+    """Every output frame from four crossings before each reset write to 16 crossings after the
+    case resumes: one frame per crossing at the same bit position, at most one bad frame and that
+    one cut by the reset, frames of the defined kinds only, flagged idle while a domain is held,
+    and labels that count on by one per crossing (IDLE frames only on the neighbor outputs).
+    The frames that a monitor saw at its last position while unlocked count as well."""
+    wanted = options["tx_link_resets"]
+    case = Case(case_path) if case_path else None
+    edges = (case.config.get("EDGE_LEFT", 16), case.config.get("EDGE_RIGHT", 240)) if case else (16, 240)
+    crossing_time = {crossing: time for crossing, time, _ in capture.crossings}
+    last_time = capture.crossings[-1][1] if capture.crossings else 0
+    writes = {}
+    for fields in capture.event_list("CONTROLWRITE"):
+        writes.setdefault(int(fields[0]), []).append((int(fields[1]), int(fields[3], 16)))
+    resumes = {int(fields[0]): int(fields[2]) for fields in capture.event_list("RESUME")}
+    unlocks = [(fields[0], int(fields[1])) for key, fields in capture.events if key == "UNLOCK"]
+    made = [(int(fields[0]), fields[1]) for fields in capture.event_list("PAUSE") if fields[1] in RESET_NAMES]
+    checks.add("every reset of the test made", sorted(kind for _, kind in made) == sorted(wanted),
+               f"made {' '.join(kind for _, kind in made) or 'none'}, wanted {' '.join(wanted)}")
+
+    for identifier, kind in made:
+        name = RESET_NAMES[kind]
+        done = writes.get(identifier, [])
+        strike = done[0][0] if done and done[0][1] else None
+        release = done[1][0] if len(done) > 1 and done[1][1] == 0 else None
+        if kind == "resync" and strike is not None:
+            release = strike + RESYNC_HOLD
+        resume = crossing_time.get(resumes.get(identifier))
+        if strike is None or release is None or resume is None:
+            checks.add(f"{name} made and released", False,
+                       f"reset write {strike}, release {release}, resume {resume}")
+            continue
+        hold = options.get("hold_us", {}).get(kind)
+        if hold:
+            checks.add(f"{name} held {hold[0]} to {hold[1]} us", hold[0] * 1e6 <= release - strike <= hold[1] * 1e6,
+                       f"{(release - strike) / 1e6:.2f} us from the last bit of the write to that of the release")
+        begin, end = strike - 4 * CROSSING, min(resume + 16 * CROSSING, last_time)
+
+        for side, output in OUTPUT_NAMES.items():
+            unlocked = [(time, frame, ok) for time, frame, ok in capture.unlocked[side] if begin <= time < end]
+            good = sorted([(time, frame) for time, frame in capture.frames[side] if begin <= time < end]
+                          + [(time, frame) for time, frame, ok in unlocked if ok])
+            bad = sorted([time for time, _ in capture.bad[side] if begin <= time < end]
+                         + [time for time, _, ok in unlocked if not ok])
+            lost = [time for unlocked, time in unlocks if unlocked == side and begin <= time < end]
+
+            # one frame per crossing, at most one cut by the reset
+            times = sorted([time for time, _ in good] + bad)
+            gaps = [(first, second) for first, second in zip(times, times[1:])
+                    if abs(second - first - CROSSING) > 500]
+            if times and times[0] - begin > CROSSING + 500:
+                gaps.insert(0, (begin, times[0]))
+            if times and end - times[-1] > CROSSING + 500:
+                gaps.append((times[-1], end))
+            cut = [time for time in bad if strike <= time < strike + HELD_MARGIN]
+            detail = f"{len(times)} frames in {(end - begin) / CROSSING:.0f} crossings, {len(bad)} with a bad CRC"
+            if bad:
+                detail += f" (first {(bad[0] - strike) / 1e3:+.1f} ns from the reset write)"
+            detail += f", {len(lost)} losses of frame lock"
+            if gaps:
+                detail += f", {len(gaps)} gaps (first {(gaps[0][0] - strike) / 1e3:+.1f} ns to " \
+                          f"{(gaps[0][1] - strike) / 1e3:+.1f} ns)"
+            checks.add(f"{output} frames whole with a valid CRC through and after {name}",
+                       times and not gaps and not lost and len(bad) <= 1 and len(cut) == len(bad), detail)
+
+            # flagged idle while the domain is held
+            inside = [(time, frame) for time, frame in good if strike + HELD_MARGIN <= time < release]
+            needed = int((release - strike - HELD_MARGIN) / CROSSING) - 1
+            kinds = [frame_kind(side, frame, variant, edges) for _, frame in inside]
+            allowed = ("flagged",) if side in ("S", "M") else ("flagged", "forwarded")
+            other = [(time, frame, found) for (time, frame), found in zip(inside, kinds) if found not in allowed]
+            detail = f"{len(inside)} good frames, {needed} crossings, {kinds.count('flagged')} flagged idle"
+            if other:
+                time, frame, found = other[0]
+                detail += f", first other {frame:0{len(format(frame, 'x'))}x} ({found or 'no defined kind'}) " \
+                          f"{(time - strike) / 1e3:+.1f} ns from the reset write"
+            checks.add(f"{output} sends flagged idle frames during {name}",
+                       len(inside) >= needed and not other, detail)
+
+            # defined kinds only
+            undefined = [(time, frame) for time, frame in good if frame_kind(side, frame, variant, edges) is None]
+            detail = f"{len(good)} good frames, {len(undefined)} of no defined kind"
+            if undefined:
+                time, frame = undefined[0]
+                detail += f", first {frame:0{len(format(frame, 'x'))}x} {(time - strike) / 1e3:+.1f} ns from " \
+                          f"the reset write"
+                if release > strike:
+                    detail += f", {(time - release) / 1e3:+.1f} ns from the release"
+            checks.add(f"{output} frames of a defined kind through and after {name}", good and not undefined, detail)
+
+            # labels of the crossing
+            labelled = [(time, frame) for time, frame in good
+                        if side in ("S", "M") or frame_kind(side, frame, variant, edges) in ("idle", "flagged")]
+            jumps = []
+            for (before, first), (after, second) in zip(labelled, labelled[1:]):
+                steps = round((after - before) / CROSSING)
+                if frame_label(side, second) != (frame_label(side, first) + steps) % 16:
+                    jumps.append((after, frame_label(side, first), frame_label(side, second), steps))
+            detail = f"{len(labelled)} frames, {len(jumps)} jumps"
+            if jumps:
+                time, old, new, steps = jumps[0]
+                detail += f", first {old} then {new} {steps} crossings later, {(time - strike) / 1e3:+.1f} ns " \
+                          f"from the reset write"
+            title = "labels" if side in ("S", "M") else "IDLE labels"
+            checks.add(f"{output} {title} count on by one per crossing through and after {name}",
+                       len(labelled) > 1 and not jumps, detail)
 
 
 def main():
@@ -848,6 +983,8 @@ def main():
                        f"model {lost}, board {board}, {counts.get('filed')} filed")
 
     register_and_forwarder_checks(checks, capture, options, arguments.case)
+    if options.get("tx_link_resets"):
+        transmitter_reset_checks(checks, capture, options, arguments.case, arguments.variant)
     return checks.verdict()
 
 

@@ -102,6 +102,43 @@ def match_label(frame):
     return (frame >> 8) & 15
 
 
+# FRAME KINDS
+# The kinds an output may send. A frame of none of them is None, whatever its CRC.
+def sorter_kind(frame):
+    absent = (frame >> 49) == 0 and (frame >> 17) & ((1 << 31) - 1) == 0
+    if (frame >> 15) & 3 != sorter_label(frame) & 3:
+        return None
+    if sorter_spare(frame) == 0:
+        return "data"
+    if sorter_spare(frame) == 5 and sorter_error(frame) == 0 and absent:
+        return "idle"
+    if sorter_spare(frame) == 7 and sorter_error(frame) == 1 and absent:
+        return "flagged"
+    return None
+
+
+def match_kind(frame, variant):
+    fields = frame >> 12
+    if fields == 0x555AAA555:
+        return "flagged"
+    if fields == 0xAAA555AAA:
+        return "idle"
+    return "data" if variant == "B" else None
+
+
+def neighbor_kind(frame, low_edge, high_edge):
+    """IDLE, flagged IDLE, or a SEG1 or SEG2 frame in its side's edge range (low_edge is None on
+    the right side)."""
+    fixed = frame >> 12
+    if station_type(frame) == IDLE and not frame >> 7 & 1:
+        return {0xCED99E: "idle", 0xCDADC8: "flagged"}.get(fixed)
+    if station_type(frame) in (SEG1, SEG2):
+        high = (frame >> 24) & 0xFF
+        inside = high < low_edge if low_edge is not None else high >= high_edge
+        return "forwarded" if inside else None
+    return None
+
+
 # CASE FILES
 class CaseError(Exception):
     pass

@@ -133,6 +133,11 @@ TESTS = {
     "config_before_lock": {"case": "make config_edges", "probe": True, "plusargs": ["+read_counters"], "checks": {"config_before_clocks": True, "written_edges": 8, "counters": ["edge_late"]}},
     "table_data4_upper": {"case": "gen --seed 41 --crossings 200 --preamble 32 --muon-rate 0.2", "plusargs": ["+check_table_data"], "checks": {"register_readback": 5}},
     "idle_label_core_reset": {"case": f"gen --seed 42 {BASIC}", "pauses": ["core:200", "core:300", "core:400"], "checks": {"idle_labels": 40}},
+    "tx_link_resets": {
+        "case": "gen --seed 44 --crossings 320 --preamble 32 --muon-rate 0.3 --edge-fraction 0.6",
+        "pauses": ["resync:80", "link_right:160:226", "link_left:240:400"], "plusargs": ["+show_unlocked"],
+        "checks": {"tx_link_resets": ["resync", "link_right", "link_left"], "hold_us": {"link_right": [2, 6]}},
+    },
     "spy_neighbor_outputs": {"case": "gen --seed 43 --crossings 800 --preamble 32 --muon-rate 0.4 --edge-fraction 0.6", "plusargs": ["+spy_check"], "checks": {"spy_outputs": 20}},
 }
 

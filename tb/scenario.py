@@ -10,7 +10,8 @@ WRITE_CROSSINGS = 241          # one 56-bit write at the default SCLK period of 
 WRITES = {"road": 4, "fit": 8, "rank": 3}
 READ_CROSSINGS = 273           # one 64-bit read
 POLLS = 3                      # status reads after a commit
-PAUSE_KINDS = ("core", "link", "resync", "resync_bad", "control", "clock_low", "clock_high", "rank_reset")
+PAUSE_KINDS = ("core", "link", "link_left", "link_right", "resync", "resync_bad", "control", "clock_low", "clock_high",
+               "rank_reset")
 MAX_MISSING_RUN = 3            # four bad frames in a row make a receiver realign
 
 

@@ -13,6 +13,7 @@ module tb_monitor #(
     localparam real BIT   = 25000.0 / 12.0;
 
     int fd = 0;                 // capture file, set by the testbench
+    bit show_unlocked = 1'b0;   // write the frames at the last position while unlocked
     int frames = 0;
     int bad_frames = 0;
     bit locked = 1'b0;
@@ -68,6 +69,7 @@ module tb_monitor #(
     // SAMPLING AND DELINEATION
     // A frame position is taken after four good CRCs twelve bits apart and dropped after three
     // bad ones in a row, so a stopped or restarting transmitter shows as unlock and relock.
+    // While unlocked, the frames at the last position can be written as well.
     initial begin : sampler
         real   next_sample, boundary, error;
         longint count;
@@ -137,6 +139,9 @@ module tb_monitor #(
                 end else if (good_run > 0 && count % 12 == candidate) begin
                     good_run = 0;
                 end
+                if (!locked && show_unlocked && fd != 0 && frames > 0 && count % 12 == phase)
+                    $fdisplay(fd, "UNLOCKED %s %0d %h %0d", NAME, longint'(bit_time[0] + 0.5), frame,
+                              frame_good(frame));
             end
 
             // Snap the sampling point to mid-bit from the newest edge, which lies on a bit boundary.

@@ -120,7 +120,8 @@ module tb_top #(
     typedef struct {
         int          id;
         int          slot;              // case slot before which the disturbance happens
-        string       kind;              // core, link, resync, control, clock_low, clock_high, rank_reset
+        string       kind;              // core, link, link_left, link_right, resync, control, clock_low,
+                                        // clock_high, rank_reset
         int          argument;
     } pause_t;
 
@@ -286,6 +287,7 @@ module tb_top #(
     longint bad_filler_from = -1;
 
     longint lag_from = -1;             // strike of the pause whose filler the lag and dark rules change
+    longint quiet_from = -1;           // noisy filler turns quiet here while a held reset runs
 
     function automatic void choose_frames();
         play_slot = -1;
@@ -300,6 +302,7 @@ module tb_top #(
             state = PLAYING;
             bad_filler_from = -1;
             lag_from = -1;
+            quiet_from = -1;
             resume_crossing = -1;
             pause_trigger = -1;
             pause_index++;
@@ -312,6 +315,8 @@ module tb_top #(
         end
         if (state == PLAYING && next_slot >= slots.size())
             state = FINISHED;
+        if (state == NOISY && quiet_from >= 0 && crossing >= quiet_from)
+            state = QUIET;
 
         if (state == PLAYING) begin
             play_slot = next_slot;
@@ -666,6 +671,7 @@ module tb_top #(
     // A transaction may hold SCLK low before its last bit until a given crossing, which places
     // the moment it takes effect on that crossing.
     longint spi_hold_until = -1;
+    longint spi_last_edge = 0;         // time at which the last bit of a transaction was sampled
 
     task automatic spi_shift(input int bits, input logic [63:0] out, output logic [63:0] in);
         in = '0;
@@ -680,6 +686,7 @@ module tb_top #(
             end
             #(spi_ps / 2);
             spi_sclk = 1'b1;
+            spi_last_edge = $time;
             in = {in[62:0], spi_miso === 1'b1};
             #(spi_ps / 2);
             spi_sclk = 1'b0;
@@ -900,8 +907,11 @@ module tb_top #(
     endtask
 
     // A register-bus reset: the assert write is shifted ahead and takes effect at the strike.
-    // The release write is followed at once by an access to the domain that was reset.
-    task automatic domain_reset(input pause_t pause, input logic [31:0] bits);
+    // The release write is followed at once by an access to the domain that was reset. With a
+    // hold in crossings the release write follows the assert write at once, and its last bit is
+    // held until that many crossings after the strike, so holds down to one write time (5.8 us)
+    // can be made.
+    task automatic domain_reset(input pause_t pause, input logic [31:0] bits, input longint hold = 0);
         logic [31:0] status, result, previous;
 
         // stage an entry that holds its present value, for the access after the release
@@ -917,17 +927,24 @@ module tb_top #(
         wait_pause();
         spi_hold_until = pause_crossing + STRIKE;
         spi_write_raw(REG_CONTROL, bits);
+        $fdisplay(capture, "CONTROLWRITE %0d %0d %0d %08h", pause.id, spi_last_edge, crossing, bits);
         $fdisplay(capture, "STRIKE %0d %0d %0d", pause.id, $time, crossing);
-        spi_release();
 
-        wait_crossing(crossing + 8);
-        state = QUIET;
-        if (bits[CONTROL_RESYNC])
-            return;
-        wait_crossing(crossing + 56);
+        if (hold > 0) begin
+            quiet_from = crossing + 8;
+            spi_hold_until = crossing + hold;
+        end else begin
+            spi_release();
+            wait_crossing(crossing + 8);
+            state = QUIET;
+            if (bits[CONTROL_RESYNC])
+                return;
+            wait_crossing(crossing + 56);
+            spi_claim();
+        end
 
-        spi_claim();
         spi_write_raw(REG_CONTROL, 32'd0);
+        $fdisplay(capture, "CONTROLWRITE %0d %0d %0d %08h", pause.id, spi_last_edge, crossing, 32'd0);
         $fdisplay(capture, "RELEASE %0d %0d %0d", pause.id, $time, crossing);
         if (bits[CONTROL_CORE]) begin
             spi_write_raw(REG_TABLE_COMMIT, 32'd1);
@@ -1126,6 +1143,10 @@ module tb_top #(
                 domain_reset(pause, 32'(1 << CONTROL_CORE));
             else if (pause.kind == "link")
                 domain_reset(pause, 32'((1 << CONTROL_LINK_LEFT) | (1 << CONTROL_LINK_RIGHT)));
+            else if (pause.kind == "link_left")
+                domain_reset(pause, 32'(1 << CONTROL_LINK_LEFT), longint'(pause.argument));
+            else if (pause.kind == "link_right")
+                domain_reset(pause, 32'(1 << CONTROL_LINK_RIGHT), longint'(pause.argument));
             else if (pause.kind == "resync")
                 domain_reset(pause, 32'(1 << CONTROL_RESYNC));
             else if (pause.kind == "resync_bad") begin
@@ -1187,6 +1208,12 @@ module tb_top #(
         match_monitor.fd  = capture;
         left_monitor.fd   = capture;
         right_monitor.fd  = capture;
+        if ($test$plusargs("show_unlocked")) begin
+            sorter_monitor.show_unlocked = 1'b1;
+            match_monitor.show_unlocked  = 1'b1;
+            left_monitor.show_unlocked   = 1'b1;
+            right_monitor.show_unlocked  = 1'b1;
+        end
         station_input.fd  = capture;
         neighbor_input.fd = capture;
 
