@@ -419,6 +419,7 @@ def transmitter_reset_checks(checks, capture, options, case_path, variant):
         begin, end = strike - 4 * CROSSING, min(resume + 16 * CROSSING, last_time)
 
         for side, output in OUTPUT_NAMES.items():
+            digits = {"S": 18, "M": 12}.get(side, 9)
             unlocked = [(time, frame, ok) for time, frame, ok in capture.unlocked[side] if begin <= time < end]
             good = sorted([(time, frame) for time, frame in capture.frames[side] if begin <= time < end]
                           + [(time, frame) for time, frame, ok in unlocked if ok])
@@ -454,7 +455,7 @@ def transmitter_reset_checks(checks, capture, options, case_path, variant):
             detail = f"{len(inside)} good frames, {needed} crossings, {kinds.count('flagged')} flagged idle"
             if other:
                 time, frame, found = other[0]
-                detail += f", first other {frame:0{len(format(frame, 'x'))}x} ({found or 'no defined kind'}) " \
+                detail += f", first other {frame:0{digits}x} ({found or 'no defined kind'}) " \
                           f"{(time - strike) / 1e3:+.1f} ns from the reset write"
             checks.add(f"{output} sends flagged idle frames during {name}",
                        len(inside) >= needed and not other, detail)
@@ -464,7 +465,7 @@ def transmitter_reset_checks(checks, capture, options, case_path, variant):
             detail = f"{len(good)} good frames, {len(undefined)} of no defined kind"
             if undefined:
                 time, frame = undefined[0]
-                detail += f", first {frame:0{len(format(frame, 'x'))}x} {(time - strike) / 1e3:+.1f} ns from " \
+                detail += f", first {frame:0{digits}x} {(time - strike) / 1e3:+.1f} ns from " \
                           f"the reset write"
                 if release > strike:
                     detail += f", {(time - release) / 1e3:+.1f} ns from the release"
