@@ -170,9 +170,8 @@ module mtf_top #(
 
     // SERIALIZER RESETS
     // The serializers are held only while the dividers are, and leave reset on a word edge of
-    // their side, so their load parity and the output latency are those of the first start
-    // after every clock restart. Link resets leave them running, so a held link sends flagged
-    // idle frames.
+    // their side, so they take the same load parity, and the same latency, after every clock
+    // restart. Link resets leave them running, so a held link sends flagged idle frames.
     reg [1:0] serializer_hold_left  = 2'b11;
     reg [1:0] serializer_hold_right = 2'b11;
     wire      serializer_reset_left  = serializer_hold_left[1];
