@@ -91,8 +91,9 @@ PASS neighbor output L IDLE labels count on by one per crossing through and afte
 
 ## Out-of-context timing at 160 MHz
 
-Before is the RTL of main at 494740e, after the RTL of this change, both on the same host
-under load, seeds 1 to 3.
+`make seeds` in `rtl/shell/tests/output`, and `make timing` in `rtl/shell/tests/link` with
+`UNITS` set to the four units that hold the neighbor transmitter. Before is the RTL of main at
+494740e, after the RTL of this change, both on the same host under load, seeds 1 to 3.
 
 | Unit | before (MHz) | after (MHz) |
 |---|---|---|
@@ -103,20 +104,23 @@ under load, seeds 1 to 3.
 | `timing_station_path` | 157.4, 161.1, 165.3 | 168.4, 153.4, 159.4 |
 | `timing_station_edges` | 118.6, 120.2, 121.4 | 119.2, 116.8, 117.8 |
 
-The rank path takes 389 LUT4 and 512 flip-flops (390 and 512 before), the match transmitter
-179 and 265 (180 and 265) and the neighbor transmitter 45 and 40 (41 and 38). The output units
-and the neighbor transmitter meet 160 MHz on every seed before and after. The station path
-misses 160 MHz on one seed before and two after. Its worst paths
-start in the station receivers and end in the forwarder's held-frame choice in both, and no
-unit's worst path passes the changed label or reset logic, so we read the spread as placement
-noise. The edge path unit stays at its known 117 to 121 MHz.
+The rank path takes 389 LUT4 and 512 flip-flops (390 and 512 before), the match transmitter 179
+and 265 (180 and 265) and the neighbor transmitter 45 and 40 (41 and 38). The output units and
+the neighbor transmitter meet 160 MHz on every seed before and after. The station path misses
+160 MHz on one seed before and two after. Its worst paths start in the station receivers and
+end in the forwarder's held-frame choice in both, logic that this change does not touch, so we
+read the spread as placement noise. The neighbor transmitter's worst path runs from
+`label_last` to a serializer stand-in before and after, 3.47 to 3.68 ns before and 3.49 to 4.00
+ns after, against 6.25 ns. The edge path unit stays at its known 117 to 121 MHz.
 
 ## Not run or not checked
 
 * The full top-level set, the four-state run, synthesis of the whole design and place and route
-  were not run. The new reset path from `divider_run` into the word domains is a control to
-  word crossing of the kind the link reset synchronizers already use, and the cross-clock check
-  on a routed design was not rerun.
+  were not run. The shell alone was synthesized for A with `flow/synth_shell.tcl` and builds.
+  Its netlist changes, so the locked shell placement must be made again, which was not done.
+  The new reset path from `divider_run` into the word domains is a control to word crossing of
+  the kind the link reset synchronizers already use, and the cross-clock check on a routed
+  design was not rerun.
 * A data frame in flight when a right link reset starts keeps a valid CRC while the SRAM ports
   drop its outstanding ranks. No check covers that frame.
 * After a clock restart the outputs stay low only until the dividers start, and send flagged
