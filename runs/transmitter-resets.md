@@ -68,20 +68,23 @@ the case fails at every release, for example `decoded cdadc8277 crc 1, sent cdad
 B gives the same figures after the mend. Latency is unchanged: 270.834 ns in A and 295.834 ns
 in B on every frame of `basic`, `reset_link` and `reset_core`.
 
+The cases below ran on the RTL of this change with the `tx_link_resets` testbench merged in,
+from a clean build of the top-level testbench, and `tb/verdict.py` passes all ten.
+
 | Case | A | B |
 |---|---|---|
-| `basic` | pass, 164 s | pass, 163 s |
-| `reset_link` | pass, 299 s | pass, 303 s |
-| `reset_core` | pass, 249 s | pass, 248 s |
-| `idle_label_core_reset` | pass, 182 s (failed before, see `runs/top-level-config-spy-label.md`) | pass, 178 s |
+| `basic` | pass, 156 s | pass, 153 s |
+| `reset_link` | pass, 208 s | pass, 211 s |
+| `reset_core` | pass, 162 s | pass, 159 s |
+| `idle_label_core_reset` | pass, 196 s (failed before, see `runs/top-level-config-spy-label.md`) | pass, 214 s |
+| `tx_link_resets` | pass, 340 s (26 checks failed before) | pass, 345 s (26 failed before) |
 
 `idle_label_core_reset` checks 24,894 IDLE frames on output L in A with no jump, at least
 3,321 per core reset.
 
 `tx_link_resets` makes a resync, `RESET_LINK_RIGHT` held 5.9 µs and `RESET_LINK_LEFT` held
 10 µs in traffic and checks every frame of the four outputs through and after each. Before the
-mend it fails 26 checks in A and B. After it all 74 checks pass in both (376 s in A, 375 s in
-B), for example:
+mend it fails 26 checks in A and B. After it all 74 checks pass in both, for example:
 
 ```
 PASS sorter frames whole with a valid CRC through and after RESYNC: 26780 frames in 26780 crossings, 0 with a bad CRC, 0 losses of frame lock
