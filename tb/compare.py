@@ -425,7 +425,7 @@ def transmitter_reset_checks(checks, capture, options, case_path, variant):
                           + [(time, frame) for time, frame, ok in unlocked if ok])
             bad = sorted([time for time, _ in capture.bad[side] if begin <= time < end]
                          + [time for time, _, ok in unlocked if not ok])
-            lost = [time for unlocked, time in unlocks if unlocked == side and begin <= time < end]
+            lost = [time for monitor, time in unlocks if monitor == side and begin <= time < end]
 
             # one frame per crossing, at most one cut by the reset
             times = sorted([time for time, _ in good] + bad)
