@@ -34,3 +34,5 @@ Each kind of check failed on main for some output. The match kind check and the 
 ## Not checked
 
 The hold of `RESET_LINK_RIGHT` cannot be made shorter than one register write, 5.8 µs at the testbench's 100 ns SCLK, so the low end of the 2 to 6 µs range was not run. One seed was run. The 200 ns after the reset write, from which the outputs must be flagged and within which a frame may be cut, is the test's own bound on the bus and sequencer synchronizers, not a figure of the specification. The runs with the mend used a merge that is not committed here.
+
+Each reset write lands 959 crossings after its pause starts, not 16 as the verification document's Disturbances section says, because `domain_reset` shifts in its staging writes and the reset write only once the pause has begun. The filler is still noisy at that point, so the resets still meet traffic, but the frames of the case have long left the pipeline.
