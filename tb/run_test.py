@@ -145,6 +145,11 @@ TESTS = {
         "pauses": ["resync:200"], "busy": "75:0x8", "plusargs": ["+read_alignment", "+bringup_us=2000"],
         "checks": {"busy_resync": {"within_us": 660, "percent": 83, "full_links": [3]}},
     },
+    "tx_link_resets": {
+        "case": "gen --seed 44 --crossings 320 --preamble 32 --muon-rate 0.3 --edge-fraction 0.6",
+        "pauses": ["resync:80", "link_right:160:226", "link_left:240:400"], "plusargs": ["+show_unlocked"],
+        "checks": {"tx_link_resets": ["resync", "link_right", "link_left"], "hold_us": {"link_right": [2, 6]}},
+    },
     "spy_neighbor_outputs": {"case": "gen --seed 43 --crossings 800 --preamble 32 --muon-rate 0.4 --edge-fraction 0.6", "plusargs": ["+spy_check"], "checks": {"spy_outputs": 20}},
     "counters_board_reset": {
         "case": "make counter_mix", "pauses": ["control:2464:300"],
