@@ -1013,7 +1013,8 @@ module tb_top #(
         spi_release();
     endtask
 
-    // A CONTROL reset bit held for pause.argument nanoseconds between two plain writes.
+    // A CONTROL reset bit set by one write and cleared by a second that starts pause.argument ns
+    // after the first ends.
     task automatic hold_reset(input pause_t pause, input logic [31:0] bits);
         wait_pause();
         wait_strike(pause);
