@@ -283,7 +283,9 @@ def counter_checks(checks, capture, options, case_path, variant):
                               if counter_name(link, counter) == name]
                     print(f"INFO {name} counts after board_reset_n, not checked: {values}")
                     continue
-                checks.add(f"{name} counts read 0 after board_reset_n", not wrong[name],
+                title = f"{name} counts read 0 after board_reset_n" if name != "not applicable" else \
+                    "counters that do not apply read 0 after board_reset_n"
+                checks.add(title, not wrong[name],
                            "; ".join(wrong[name][:6]) if wrong[name] else "")
 
     # Every count is the same after a core or left link reset as before it. The traffic since the
@@ -299,7 +301,7 @@ def counter_checks(checks, capture, options, case_path, variant):
                  if counter_moved(link, counter) and (before[link][counter] - previous[link][counter]) % 256 == 0]
         checks.add(f"traffic before the {what} moved every count by a step that is not a multiple of 256", not stuck,
                    "; ".join(stuck[:6]) + (f" and {len(stuck) - 6} more" if len(stuck) > 6 else "") if stuck else
-                       " ".join(f"link {link}: {before[link]}" for link in range(6)))
+                   " ".join(f"link {link}: {before[link]}" for link in range(6)))
         previous = after
         wrong = by_kind(before, after, keep=True)
         for name in ("CRC error", "late", "early", "overflow", "station error", "label error", "realignment",
