@@ -49,6 +49,10 @@ FAIL forwarder drops of the left side equal the frames copied and not sent: coun
 
 With the mend the counter reads 66,000 in A and 65,999 in B, equal to the testbench's count. The length is set by the rule that more than 65,535 frames must be dropped: 21,846 slots are the least, and 22,000 give 66,000 drops in A and 65,999 in B, 464 above the stop. Of the run's 95,648 crossings, 69,040 (1.73 ms) are the bring-up with its 1 ms qualification of the machine clock, and only 16 counters are read (`+counter_links=30`), so the case takes under 4 minutes.
 
+## Other cases
+
+The `control` disturbance keeps its 1 µs low time when no time is given. `reset_control` passes in A and B with the changed testbench at 494740e (294 s and 292 s). No other case of the full set was rerun.
+
 ## Not checked
 
 The Gray code formed after the crossing cannot be seen in a zero-delay simulation, and no case here bounds it. The `CONTROL` bit of the two holds is set for 7.8 µs rather than 2 µs, because a register write takes 5.6 µs. The testbench's register bus clock of 10 MHz is above the interface's 6.25 MHz and its high and low times of 50 ns are below the 80 ns minimum, which these cases did not change.
