@@ -1,4 +1,6 @@
 BUILD ?= ../../../../build/link
+# Verilator makes only the last folder of -Mdir.
+$(shell mkdir -p $(BUILD))
 ROOT  := ../../../..
 ECP5  := $(ROOT)/sim/ecp5
 RTL   := $(ROOT)/rtl/shell

@@ -28,15 +28,15 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit b1b5b82 |
 | Pin-to-pin latency, A (limit 275 ns) | met | 270.834 ns = 10.83 crossings, identical on every frame and after resets, commit b1b5b82 |
 | Pin-to-pin latency, B (limit 300 ns) | met | 295.834 ns = 11.83 crossings, commit b1b5b82 |
-| Unit tests outside CI | pass, with listed misses | at commit b1b5b82: `make -C rtl/core/tests test` passes; `make -C rtl/shell/tests/link test` 40 pass and 1 known miss; `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround) |
+| Unit tests outside CI | pass, with listed misses | `make -C rtl/core/tests test` passes at commit b1b5b82; at b25540b `make -C rtl/shell/tests/link test` 42 pass and 1 known miss, `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround) and `rtl/shell/tests/ctrl/run.sh` passes every case |
 | Fits, multipliers and block RAM | one fit per track ahead of the choice | A 8 fits, 80 MULT18X18D, 101 DP16KD; B 12 fits, 120 MULT18X18D, 128 DP16KD (synthesis at commit 396605e; the fits take 4 DP16KD each) |
 | Core units out of context at 107.5 MHz | partly met | filters, selections, fit and A's builder meet it; every extrapolation unit (90.4 to 97.8 MHz, the falling-edge road lookup) and B's builder (100.3 to 106.2 MHz) miss; three seeds each, commit 396605e (`runs/core-units.md`) |
 | Whole track finder out of context at 107.5 MHz | not met | A 91.2, 87.2 and 89.4 MHz (above 80); B did not route with router1 or router2; commit 396605e (`runs/core-units.md`) |
 | Shell units out of context at 160 MHz | met but one | receiver, forwarder, forward and station paths (`runs/link-units.md`, `runs/shell-lock.md`), output units 15 of 15 runs (`runs/shell-units.md`), control units (`runs/ctrl-units.md`); the station edge path unit misses at 118.96 MHz (seed 1, RTL of 3f8bff0) |
 | Shell size | near the estimates | station receiver 909 LUT sites, neighbor receiver with transmitter 936 (estimate 950), forwarder 415 LUT4 in B, spy buffer 382 LUTs and 46 block RAMs (`runs/link-units.md`, `runs/forwarder.md`, `runs/shell-units.md`) |
 | Receiver relock | met | tap scan 0.63 ms, relock budget about 5.7 ms against 50 ms (specification, Clocks and resets) |
-| Place and route, A | placed, not routed | commit 396605e, four seeds: 37.9 % of the LUT sites, placement estimates core 70.6 to 79.6 MHz, left word 76.0 to 89.7, right word 42.8 to 50.6; router1 and router2 stopped unconverged (`runs/pnr-A.md`). The last routed A (a60d319, three fits) ran its core at 73.9 MHz |
-| Place and route, B | placed, not routed | commit 396605e, four seeds: 70.3 % of the LUT sites, placement estimates core 46.4 to 47.8 MHz, left word 46.3 to 59.7, right word 37.1 to 41.7; router1 stopped (`runs/pnr-B.md`). The last routed B (96996d8) ran its core at 54.3 MHz |
+| Place and route, A | placed, not routed | commit b25540b, seeds 1 and 2, not routed: 38 % of the LUT sites, placement estimates core 72.5 and 78.4 MHz, left word 79.9 and 90.7, right word 61.7 (`runs/pnr-A.md`). At 396605e router1 and router2 stopped unconverged on four seeds. The last routed A (a60d319, three fits) ran its core at 73.9 MHz |
+| Place and route, B | placed, not routed | commit b25540b, seeds 1 and 2, not routed: 70 % of the LUT sites, placement estimates core 49.1 and 49.6 MHz, left word 66.6 and 78.4, right word 61.9 and 68.4 (`runs/pnr-B.md`). At 396605e router1 stopped. The last routed B (96996d8) ran its core at 54.3 MHz |
 | Hold timing | not checked on the current core | no routed design since A at a60d319 and B at 96996d8, which had no violation |
 | Cross-clock paths bounded on the routed design | not checked on the current core | the routed A at 82235b4, on the earlier core, had all 16 pairs inside their windows (`runs/shell-units.md`) |
 | Edge muons reported by exactly one board | not met | model three-sector runs at commit 672698e, unchanged when rerun at 6b6a889 (`runs/model-stats.md`): with no segment held or dropped by a forwarder, A 3.27 % and B 1.65 % of edge muons are reported by no sector and none by two; with one held or dropped (about 95 % of edge muons), 0.62 % (A) and 1.10 % (B) by none, 0.40 % and 0.39 % by two |
@@ -44,9 +44,14 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Line coverage of the full test set | not rerun | 91.4 % (A) and 92.0 % (B) at commit dec2adf, before the fits, the tap scan and the edge rule |
 | Four-state run (Icarus) | not rerun | passed at 0d74cc0 (A) and 96996d8 (B), but weak (known issues) |
 | Netlist smoke test | not met, not rerun | 2 frames differ at commit dec2adf (known issues) |
-| Full top-level set | not rerun as a set | the directed cases were run one by one as they were added; `lc_late_link` and `lc_single_link` pass in A and B on the label vote (`runs/top-level-phase-window.md`); `tb/known_misses.txt` lists `edge_three_sector` in A; `input_phase_window` and `input_phase_spread` pass in A and B at a5891a8 (`runs/input-phase-window.md`) |
+| Full top-level set | passes but for listed misses, one case not run | commit b25540b: A 32 of 34 cases pass, B 34 of 36; `edge_three_sector` (A and B) and `align_busy_resync` (A and B) are listed misses; `divider_random_parity` (over an hour) was not run (`runs/top-level-full-set.md`) |
 | CI (`make -j4 test` on a clean clone, empty HOME) | passes, over its time aim | passed at commit c42e655; 45 minutes at commit b1b5b82, on a host also running unit tests; the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
 | Release route (`make release`) | not met, not run | at commit 6803647 the release routes A and B on the locked shell on seed 1 and seeds 2 to 4 with no allow-fail option and fails on any clock or hold miss; it was not run, because neither variant routes on the current core (known issues) |
+| Transmitters through link resets | met | whole flagged idle frames with a valid CRC while a link domain is held, and the first frame after the release at a frame boundary; `tx_link_resets` fails 26 of 74 checks at 494740e and passes at b25540b in A and B (`runs/transmitter-resets.md`, `runs/top-level-tx-link-resets.md`) |
+| Counters | met | every count through `board_reset_n` and through core and left link resets, edge late filed under the core, Gray registers of the source domain ahead of the crossing, forwarder drops wrapping; `counters_board_reset`, `counters_core_link_reset` and `forwarder_drops_wrap` fail at 494740e and pass at b25540b in A and B (`runs/counters.md`, `runs/top-level-counters.md`) |
+| Neighbor IDLE label and spy copies of the neighbor outputs | met | `idle_label_core_reset` and `spy_neighbor_outputs` fail at 494740e and pass at b25540b in A and B |
+| Input phase window | met in simulation | `input_phase_window` (4.1 ns early to 13.0 ns late) and `input_phase_spread` (each pair on its own phase across the window) fail at 494740e and pass at b25540b in A and B, latency 274.934 ns (A) and 299.934 ns (B) at the early end (`runs/input-phase-window.md`, `runs/top-level-phase-spread.md`) |
+| Station links busy in most crossings | not met | after a resync no station link aligns when `EMPTY` frames are rare; `align_busy_resync` fails in A and B at b25540b and is a listed miss (known issues, `runs/top-level-busy-resync.md`) |
 | CONFIG copies and `TABLE_DATA4` | met | every copy takes the control value however long its clock was stopped, and the core reads a copy of its own; `config_before_lock` and `table_data4_upper` pass in A and B at c42e655 and fail at eabb185 (`runs/config-copies.md`, `runs/top-level-config-spy-label.md`) |
 | Carry mapping and rewrite | proved | SAT equivalence of `flow/ccu2c_alu.v` plus `flow/carry_clean.py` with the source, planted faults caught (`flow/test_carry.sh`, in CI) |
 
@@ -56,15 +61,17 @@ Figures come from the commit named in each line; `runs/` holds the records.
 Each item gives its figure and what limits it.
 
 * **Core clock.** Neither variant has been routed on the current core, so no core
-  figure exists at full size. Placed, A's core is estimated at 70.6 to
-  79.6 MHz and B's at 46.4 to 47.8 MHz (commit 396605e). In both the worst
-  placed path is the P4 tick from an ownership bit of the 2-3 ownership pair
-  through the kept set, a rank count and a slot select into `rank_p5`; in B
-  the ownership unit sits in the far corner and its bit travels 135 tiles
-  (9.4 ns) before the first LUT. In A the builder record's path into a fit
-  multiplier's operand (61 tiles) is as long. Out of context the whole A
-  finder reaches 87.2 to 91.2 MHz on the same paths. The choice stays in one
-  tick: no tick of the window-to-record stages was freed for it.
+  figure exists at full size. Placed at b25540b, A's core is estimated at 72.5
+  and 78.4 MHz and B's at 49.1 and 49.6 MHz (seeds 1 and 2). In A the worst
+  placed path of seed 1 runs from a builder record at P4 to the operand of a
+  fit multiplier (12.76 ns); in the other seed and at 396605e the label vote
+  from a receiver's hand-over register through the CRC check into the
+  builders' filing is as long (13.5 ns). In B the worst path is the P4 tick
+  from an ownership bit of the 2-3 ownership pair, placed in the far corner,
+  through the kept set and the selection into `rank_p5` (20.17 ns, a third of
+  it the first net). Out of context the whole A finder reaches 87.2 to
+  91.2 MHz (396605e). The choice stays in one tick: no tick of the
+  window-to-record stages was freed for it.
 * **Builder P3 tick.** Out of context the track builder of B misses the
   9.3 ns aim in its P3 tick (9.42 to 9.97 ns on three seeds at 396605e, from
   a partner choice through the partner multiplexer into the P4 record fields,
@@ -76,19 +83,18 @@ Each item gives its figure and what limits it.
 * **Station edge path unit.** Out of context `timing_station_edges` reaches
   118.96 MHz against its 160 MHz aim (seed 1), and 112.74 MHz before the
   shell took the variant from the core.
-* **Word clocks.** Placed at 396605e, the right word clock is estimated at 37 to
-  51 MHz and the left at 46 to 90 MHz in A and B. The causes read from the
-  placed paths are the falling-edge captures of the core records, which sit
-  between the core and the pads so that their half-cycle paths to the SRAM
-  pad registers cross the device (9.4 ns against 4.17 ns in A); equal word
-  phase decodes that yosys merged across units on opposite sides; the link
-  reset on a half-cycle path to the SRAM DQ release registers; and the
-  station path into the forwarder (8.8 ns, 14 logic levels). The merged
-  decodes and the reset path were removed after that placement (own phase
-  flags per unit, reset through the rising-edge release register), which no
-  full-size run has placed yet. The capture placement needs the shell
-  regions, and in the locked placement of B the right word clock is estimated at only 41.9 MHz
-  because the widened core leaves four columns for the right shell strip
+* **Word clocks.** Placed at b25540b (seed 1), the right word clock is
+  estimated at 61.7 MHz in A and 68.4 MHz in B and the left at 90.7 and
+  66.6 MHz. The worst placed paths are the link reset register into SRAM A's
+  DQ release registers (11.98 ns in A) and its chip-enable pad register, the
+  falling-edge captures of the core records beside the core with half-cycle
+  paths to the SRAM pad registers (8.11 ns against 4.17 ns), a neighbor
+  deserializer into the far receiver's hand-over CRC register (12.48 ns in
+  B), the station path into the forwarder (9.39 ns in A), the spy trigger
+  into its counter enable and the match transmitter's falling-edge captures
+  (B). The capture placement needs the shell regions, and in the locked
+  placement of B the right word clock was estimated at only 41.9 MHz because
+  the widened core leaves four columns for the right shell strip
   (`runs/shell-lock.md`).
 * **Routing.** On the current core neither router converges. Router1
   rips up about 40 % of what it routes in A and B; router2 on A bottoms out at
@@ -127,8 +133,9 @@ Each item gives its figure and what limits it.
   95 % of edge muons, because one link takes one segment per slot, and of these
   0.62 % (A) and 1.10 % (B) are reported by no sector and 0.40 % and 0.39 % by
   two. In A, 3.27 % of the edge muons with no held or dropped segment are
-  reported by no sector; `edge_three_sector` in A is a known miss of the
-  top-level set for this (11 of 46 edge muons). Forwarder drops are 35 to 52 %
+  reported by no sector; `edge_three_sector` is a known miss of the
+  top-level set for this, in A (11 of 46 edge muons) and in B (1 of 23), the
+  latter also at 494740e. Forwarder drops are 35 to 52 %
   of forwarded frames in that traffic.
 * **Murphi planted fault `stale_valid`.** The fault (a label expired one
   tick late) breaks two invariants, and which one the verifier reports first
@@ -152,14 +159,9 @@ Each item gives its figure and what limits it.
 * **Global lines are not timed.** nextpnr gives the global lines of the stage
   strobes, the filing tick and the core reset no delay, as it does the clock
   lines, so only the route from each source register to its DCCA is timed.
-* **Full top-level set.** It was not rerun as a set after the fits, the
-  sequential tap scan and the exact edge rule. `divider_random_parity` now
-  takes more than an hour of simulation with the sequential tap scan and was
-  not run. The directed cases for the fits and the edge rule
-  (`b_held_picks`, `cancelled_best`, `crc_newest_label`, `crc_after_resync`,
-  `latency_all_ranks_resets`, `edge_station2_age`, `edge_three_sector`) and
-  for the label and the phase window (`lc_late_link`, `lc_single_link`,
-  `input_phase_window`) run only in the full set, 4 to 13 minutes each.
+* **Full top-level set.** `divider_random_parity` takes more than an hour of
+  simulation with the sequential tap scan and was not run at b25540b. The
+  other cases run only in the full set, 3 to 12 minutes each.
 * **Case probe.** `tb/case_probe.cpp` reads the model's internal state to find
   the slots of a directed case, so a change of the model's internals can move
   a case without failing it.
@@ -195,19 +197,56 @@ Each item gives its figure and what limits it.
   side has only bank 4's 14 pins outside the configuration bank, so SRAM B
   takes those 14 and 34 pins of bank 3 on the right side (`flow/mtf.lpf`,
   specification, Pins and banks).
-* **Faults found at the ports, not yet mended.** Transmitters send all-zero words while their link domain
-  is held, then one frame outside the format with a valid CRC. The neighbor IDLE label jumps at a core
-  reset. A station link whose frames are EMPTY in fewer than a quarter of
-  the crossings never aligns, since the tap scan counts EMPTY and IDLE fixed
-  bits. `idle_label_core_reset` fails in A and B and is listed in
-  `tb/known_misses.txt` (commit c42e655); the other faults have no top-level
-  case yet.
+* **Busy station links.** The tap scan counts the crossings whose 12 bits
+  match the fixed bits of an `EMPTY` or `IDLE` frame, 64 at each rotation,
+  and takes a setting only when the best rotation has 16. A station link whose
+  frames are `EMPTY` in fewer than a quarter of the crossings therefore never
+  aligns after a resync, and the scan restarts without end
+  (`align_busy_resync`, a listed miss in A and B). A scan that judges every
+  setting by the frame's CRC-7 and format aligned such links in 0.28 ms, but
+  it needed nine good frames in a row, so a link with one bad CRC in nine
+  frames (`crc_after_resync`) never realigned, and at the window's late end
+  one link took its tap near the edge of its eye (`input_phase_window` lost
+  input frames); it was not merged.
 * **Counter crossings.** Each count crosses to `clk_ctrl` from a Gray code
   register of its own domain. `flow/xclock_check.py` checks in the routed
   netlist that every bit of the register bus's first counter stage comes
   straight from a register of a word or core clock. It was run on the routed
   stand-in top and on the synthesized full A netlist, not on a routed full
   design (`runs/counters.md`).
+* **Transmitters at a reset.** A data frame that is in flight when a right
+  link reset starts can lose its outstanding ranks and still carry a valid
+  CRC; no check covers it. The outputs send flagged idle frames from about
+  130 ns after each divider start, during the divider check too, so a
+  downstream receiver can align on a divider that is then found on the wrong
+  parity and restarted; this was not checked against the relock budget. After
+  `LC` is learned the neighbor send label follows it a crossing later than
+  before, and for that crossing the forwarder checks held frames against the
+  previous label, inside the slots that the model leaves out after a reset.
+* **New registers without a unit timing.** The Gray registers of the core
+  counts and the spy collection of the neighbor outputs in `rtl/mtf_top.v`
+  are timed by no out-of-context unit. The forwarder-drop unit test of the
+  register bus uses a copy of the top level's drop follower, not the
+  instance. The shell netlist changed, so the locked shell placement
+  (`runs/shell-lock.md`) must be made again.
+* **Floorplan test.** `flow/test_floorplan.sh` misses 5 of its 10 expectations
+  at 494740e and at b25540b, because two stand-in registers match no group,
+  and `flow/floorplan_regions.csv` has no group for the sorter and match
+  transmitter cells. It is not part of CI.
+* **Testbench limits.** The top-level testbench clocks the register bus at
+  10 MHz with 50 ns high and low times, above the interface's 6.25 MHz and
+  80 ns. A reset held through `CONTROL` lasts at least one register write
+  (5.8 us), so the 2 us holds of the counter and transmitter cases are 5.9 to
+  7.8 us. In `tx_link_resets` the reset write of a register-bus disturbance
+  lands 959 crossings after the pause starts, not the 16 that
+  `doc/verification.rst` gives. The register-bus claim has no fairness, so a
+  polling loop must yield between reads. The generator keeps second segments
+  up to 11 slots by default, past the sender's limit of `L+8`, and only
+  `--hold-limit 8` keeps busy traffic legal. `align_busy_resync` takes the
+  alignment times from the receivers' aligned outputs, not from `LINK_ALIGN`
+  reads. `STATUS` shows the output running while a link is unaligned, as the
+  specification allows, so the output flag alone does not show a missing
+  link.
 * **LVDS inputs on C pins.** 35 pairs do not fit the 28 A/B pairs of banks 2, 6
   and 7, so the inputs use C/D pairs; outputs are on A pins.
 * **Pins.** The design uses 172 pins against the requirement's "about 185"; the
@@ -218,7 +257,9 @@ Each item gives its figure and what limits it.
 * **Output unit tests** run only by hand, not in CI; the SRAM port test with
   the project's models is their known miss (bus turnaround, above).
 * **Link unit test.** `receiver_any_station_busy` stays a known miss of
-  `rtl/shell/tests/link`.
+  `rtl/shell/tests/link`. Its forwarder and chain testbenches still release
+  their resets in the time step of the word edge, where the board releases
+  them from a register.
 * **Input phase window.** Every station pair must deliver its first bit
   between 4.1 ns early and 13.0 ns late (specification, Input phase window).
   Outside the window a frame keeps its own slot down to 10.6 ns early, at up
@@ -227,12 +268,16 @@ Each item gives its figure and what limits it.
   and the slot change was located with the unit testbench's uniform jitter of
   250 ps only. `input_phase_window` (every pair at one phase) and
   `input_phase_spread` (each pair at its own phase across the window) pass in A
-  and B at a5891a8 (`runs/input-phase-window.md`). Both rest on the IDDRX2F
+  and B at b25540b (`runs/input-phase-window.md`). After a resync the links
+  align 0.640 ms after the strike against the 0.66 ms that the case allows
+  from the relock budget. Both rest on the IDDRX2F
   leaving reset on the falling word edge and loading between word edges, with
   a latency of 2.5 edge periods. The edge at which the device's I/O logic
   leaves reset is not documented. A cell that loaded on the word edges would
   take 3.5 periods and move the slot change to about 10.2 ns late, inside the
-  window. The route from the falling-edge reset register to the I/O cells is
+  window. The release of the falling-edge reset register is a half-cycle path
+  from the link reset register, placed at 4.71 ns in A and 6.76 ns in B
+  against 4.17 ns (b25540b), and the route from it to the I/O cells' reset is
   not timed.
 * **Crossing label.** `lc_late_link` (station link 1 one slot late while `LC`
   is taught after a core reset) and `lc_single_link` (link 1 aligned alone for

@@ -1,5 +1,32 @@
 # Variant A place and route
 
+## Placed with the port mends, commit b25540b
+
+The netlist of `make -f flow/flow.mk synth VARIANT=A` at b25540b (the
+transmitter, counter, spy and deserializer reset mends on the core of
+396605e) was placed with the static placer on seeds 1 and 2 and
+`--no-route`; it was not routed. The placement uses 31,821 (38 %) LUT sites,
+12,819 flip-flops, 101 DP16KD and 80 MULT18X18D.
+
+| Clock | Seed 1 | Seed 2 |
+|---|---:|---:|
+| clk_core, 80 MHz | 78.39 | 72.46 |
+| clk_word_left, 120 MHz | 90.73 | 79.94 |
+| clk_word_right, 120 MHz | 61.66 | 61.66 |
+| clk_ctrl, 50 MHz | 98.07 | 94.62 |
+
+Worst placed paths of seed 1 (`tools/placement_paths.py`):
+
+| Clock | Path | Estimate |
+|---|---|---:|
+| clk_core | builder record at P4 to the operand of a fit multiplier | 12.76 ns |
+| clk_word_right | link reset register to a DQ release register of SRAM A | 11.98 ns |
+| clk_word_right, falling to rising | SRAM A falling-edge `core_valid` capture to the chip-enable pad register | 8.11 ns |
+| clk_word_left | station deserializer through the receiver into the forwarder selects | 9.39 ns |
+| clk_word_left, rising to falling | forwarder link reset into a deserializer gearing reset register (LSR) | 4.71 ns |
+
+![placement of variant A at b25540b, seed 1](placement-A-b25540b.png)
+
 ## Current core, commit 396605e
 
 The netlist of `make -f flow/flow.mk synth VARIANT=A` at 396605e carries one

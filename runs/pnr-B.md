@@ -1,5 +1,32 @@
 # Variant B place and route
 
+## Placed with the port mends, commit b25540b
+
+The netlist of `make -f flow/flow.mk synth VARIANT=B` at b25540b (the
+transmitter, counter, spy and deserializer reset mends on the core of
+396605e) was placed with the static placer on seeds 1 and 2 and
+`--no-route`; it was not routed. The placement uses 58,821 (70 %) LUT sites,
+17,942 flip-flops, 128 DP16KD and 120 MULT18X18D.
+
+| Clock | Seed 1 | Seed 2 |
+|---|---:|---:|
+| clk_core, 80 MHz | 49.58 | 49.11 |
+| clk_word_left, 120 MHz | 66.55 | 78.38 |
+| clk_word_right, 120 MHz | 68.41 | 61.90 |
+| clk_ctrl, 50 MHz | 58.18 | 70.47 |
+
+Worst placed paths of seed 1 (`tools/placement_paths.py`):
+
+| Clock | Path | Estimate |
+|---|---|---:|
+| clk_core | ownership bit of the 2-3 ownership pair through the kept set and the selection into `rank_p5` | 20.17 ns |
+| clk_word_right | neighbor deserializer to the far receiver's hand-over CRC register | 12.48 ns |
+| clk_word_right, rising to falling | link reset register into a neighbor deserializer gearing reset register (LSR) | 6.76 ns |
+| clk_word_left | spy trigger to its counter enable | 11.75 ns |
+| clk_word_left, rising to falling | match transmitter frame flag to a falling-edge capture | 7.51 ns |
+
+![placement of variant B at b25540b, seed 1](placement-B-b25540b.png)
+
 ## Placed on the current core, commit 396605e
 
 The netlist of `make -f flow/flow.mk synth VARIANT=B` at 396605e carries one
