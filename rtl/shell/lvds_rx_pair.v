@@ -19,10 +19,16 @@ module lvds_rx_pair (
     // between word edges and each word reaches Q one edge period after its load. Released on
     // the rising edge, the loads would share the word edges, every word would wait a word
     // period in the cell, and the input phase window would lose 4.17 ns at its late end.
+    // The link reset is copied beside the pair first, so the half-cycle path to the falling
+    // edge stays inside the pair and only a full-cycle path crosses the device.
+    reg reset_local   = 1'b1;
     reg gearing_reset = 1'b1;
 
-    always @(negedge clk_word or posedge reset)
-        if (reset)
+    always @(posedge clk_word)
+        reset_local <= reset;
+
+    always @(negedge clk_word or posedge reset_local)
+        if (reset_local)
             gearing_reset <= 1'b1;
         else
             gearing_reset <= 1'b0;

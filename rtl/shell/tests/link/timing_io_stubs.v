@@ -15,10 +15,14 @@ module lvds_rx_pair (
 );
 
     // The gearing reset register is the pair's own, on the falling word edge.
+    reg reset_local   = 1'b1;
     reg gearing_reset = 1'b1;
 
-    always @(negedge clk_word or posedge reset)
-        if (reset)
+    always @(posedge clk_word)
+        reset_local <= reset;
+
+    always @(negedge clk_word or posedge reset_local)
+        if (reset_local)
             gearing_reset <= 1'b1;
         else
             gearing_reset <= 1'b0;
