@@ -275,10 +275,12 @@ Each item gives its figure and what limits it.
   a latency of 2.5 edge periods. The edge at which the device's I/O logic
   leaves reset is not documented. A cell that loaded on the word edges would
   take 3.5 periods and move the slot change to about 10.2 ns late, inside the
-  window. The release of the falling-edge reset register is a half-cycle path
-  from the link reset register, placed at 4.71 ns in A and 6.76 ns in B
-  against 4.17 ns (b25540b), and the route from it to the I/O cells' reset is
-  not timed.
+  window. Each pair copies the link reset on the rising word edge before its
+  falling-edge reset register, so the half-cycle path stays inside the pair
+  (at b25540b the path from the shared link reset was placed at 4.71 ns in A
+  and 6.76 ns in B against 4.17 ns; at 07893b4 it is no longer among the worst
+  paths). The route from the pair's register to the I/O cell's reset is not
+  timed.
 * **Crossing label.** `lc_late_link` (station link 1 one slot late while `LC`
   is taught after a core reset) and `lc_single_link` (link 1 aligned alone for
   about 25,000 crossings after a resync) pass in A and B; they run in the full

@@ -27,6 +27,18 @@ Worst placed paths of seed 1 (`tools/placement_paths.py`):
 
 ![placement of variant A at b25540b, seed 1](placement-A-b25540b.png)
 
+At 07893b4 each receive pair copies the link reset beside itself before its
+falling-edge gearing reset. Seed 1 placed again:
+
+| Clock | Seed 1 |
+|---|---:|
+| clk_core, 80 MHz | 76.23 |
+| clk_word_left, 120 MHz | 78.38 |
+| clk_word_right, 120 MHz | 63.11 |
+| clk_ctrl, 50 MHz | 102.36 |
+
+No gearing reset path is left among the worst placed paths, and the worst rising-to-falling path of the right word clock is now the sorter transmitter's core capture strobe into the enable of a falling-edge capture (6.53 ns).
+
 ## Current core, commit 396605e
 
 The netlist of `make -f flow/flow.mk synth VARIANT=A` at 396605e carries one

@@ -27,6 +27,18 @@ Worst placed paths of seed 1 (`tools/placement_paths.py`):
 
 ![placement of variant B at b25540b, seed 1](placement-B-b25540b.png)
 
+At 07893b4 each receive pair copies the link reset beside itself before its
+falling-edge gearing reset. Seed 1 placed again:
+
+| Clock | Seed 1 |
+|---|---:|
+| clk_core, 80 MHz | 49.55 |
+| clk_word_left, 120 MHz | 62.09 |
+| clk_word_right, 120 MHz | 71.44 |
+| clk_ctrl, 50 MHz | 84.58 |
+
+No gearing reset path is left among the worst placed paths, and the worst rising-to-falling paths are now the capture strobes of the match transmitter and SRAM A into the enables of their falling-edge captures (5.23 and 5.85 ns).
+
 ## Placed on the current core, commit 396605e
 
 The netlist of `make -f flow/flow.mk synth VARIANT=B` at 396605e carries one
