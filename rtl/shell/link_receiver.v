@@ -1,9 +1,11 @@
 // Three-pair link receiver: tap scan, rotation search, CRC delineation and fixed-latency delivery to the core.
 module link_receiver #(
-    parameter [3:0] EMPTY_STATIONS   = 4'b0001,    // station fields whose EMPTY frames align the link
-    parameter       DWELL_CROSSINGS  = 64,
-    parameter       MIN_MATCHES      = 16,
-    parameter       SETTLE_CROSSINGS = 2
+    parameter [3:0] EMPTY_STATIONS   = 4'b0001,    // station fields of the link's EMPTY frames
+    parameter [3:0] SEGMENT_STATIONS = EMPTY_STATIONS == 4'b0000 ? 4'b1111 : EMPTY_STATIONS,
+    parameter       DWELL_CROSSINGS  = 16,
+    parameter       MIN_MATCHES      = 12,
+    parameter       SETTLE_CROSSINGS = 2,
+    parameter       ACQUIRE_FRAMES   = 8           // frames in a row that hold a rotation triple at one setting
 ) (
     input  wire         clk_edge,
     input  wire         clk_word,
@@ -42,12 +44,16 @@ module link_receiver #(
                      PLACE     = 4'd6,
                      DELINEATE = 4'd7,
                      LOCKED    = 4'd8,
-                     ROTATE    = 4'd9;
+                     ROTATE    = 4'd9,
+                     SEARCH    = 4'd10,
+                     CONFIRM   = 4'd11;
+
+    localparam [1:0] ALL_PAIRS = 2'd3;
 
     reg  [3:0] state;
     reg        placing;         // LOAD and SETTLE lead to the final taps, not to a dwell
     reg  [4:0] setting;         // scan setting, tap = 4 x setting
-    reg  [3:0] scan_rotation;   // rotation that every pair counts in this dwell
+    reg  [3:0] scan_rotation;   // rotation of the swept pair in this dwell
     reg  [6:0] crossing_count;
     reg  [2:0] load_count;
     reg  [1:0] pulse_count;
@@ -56,6 +62,8 @@ module link_receiver #(
     reg  [2:0] good_run;
     reg  [1:0] bad_run;
     reg        realign_last;
+    reg  [1:0] scan_pair;       // pair swept alone, or ALL_PAIRS while the rotation triple is acquired
+    reg        counted_before;  // the verdict in the hand-over register belongs to the dwell
 
     wire crossing_end = word_phase == 2'd2;
     wire frame_end    = word_phase == 2'd1;
@@ -64,11 +72,13 @@ module link_receiver #(
     wire pulse_end    = pulse_count == 2'd3;
     wire last_counted = state == EVALUATE && evaluate_count == 3'd1;
     wire judge        = state == EVALUATE && evaluate_count == 3'd2;
+    wire acquiring    = scan_pair == ALL_PAIRS;
+    wire scan_pass;
 
     // PAIRS
     wire [11:0] nibbles;
     wire [2:0]  delay_move;
-    reg         delay_load_n;
+    reg  [2:0]  delay_load_n;
     reg         count_enable;
 
     wire [2:0]  pair_good;
@@ -78,6 +88,9 @@ module link_receiver #(
     wire [11:0] next_nibbles;
     wire [20:0] tap;
     wire [11:0] rotation;
+    wire [11:0] acquire_rotation;
+    wire        acquire_done;
+    wire [4:0]  acquire_centre;
     reg  [11:0] frame_word0;
 
     // Nibble r of the 16-bit view starts r bits after the oldest bit.
@@ -98,21 +111,11 @@ module link_receiver #(
         endcase
     endfunction
 
-    // Fixed bits of words 0 and 1 on one pair: EMPTY, IDLE and flagged IDLE.
-    function pattern_hit(input integer pair, input [7:0] bits);
-        case (pair)
-            2:       pattern_hit = (bits[7:6] == 2'b00 && bits[3:0] == 4'hA && EMPTY_STATIONS[bits[5:4]])
-                                   || bits == 8'hC9 || bits == 8'hCD;
-            1:       pattern_hit = (bits == 8'hA3 && EMPTY_STATIONS != 4'b0000)
-                                   || bits == 8'hE9 || bits == 8'hDC;
-            default: pattern_hit = (bits == 8'h31 && EMPTY_STATIONS != 4'b0000)
-                                   || bits == 8'hDE || bits == 8'hA8;
-        endcase
-    endfunction
-
     genvar p;
     generate
         for (p = 0; p < 3; p = p + 1) begin : pair
+
+            wire scanned = acquiring || scan_pair == p;
 
             lvds_rx_pair receiver (
                 .pad             (pad[p]),
@@ -120,7 +123,7 @@ module link_receiver #(
                 .clk_word        (clk_word),
                 .reset           (link_reset),
                 .align_word      (1'b0),
-                .delay_load_n    (delay_load_n),
+                .delay_load_n    (delay_load_n[p]),
                 .delay_move      (delay_move[p]),
                 .delay_direction (1'b0),
                 .delay_limit     (),
@@ -157,14 +160,14 @@ module link_receiver #(
             assign rotation[4*p +: 4]        = rotation_pair;
 
             // ROTATION SEARCH
-            // Every pair counts the rotation of the dwell through its own elastic buffer. At the
-            // end of word phase 0 the frame check holds words 0 and 1 of that rotation.
+            // The swept pair counts the frames that pass the frame check at the rotation of the
+            // dwell, while the other two keep the rotations and taps they hold.
             reg  [COUNT_BITS-1:0] hits;
 
             always @(posedge clk_word)
                 if (state == SETTLE || state == ROTATE)
                     hits <= {COUNT_BITS{1'b0}};
-                else if (count_enable && word_phase == 2'd0 && pattern_hit(p, {frame_word0[4*p +: 4], aligned_pair}))
+                else if (count_enable && counted_before && word_phase == 2'd0 && scan_pass && scanned)
                     hits <= hits + 1'b1;
 
             // VERDICT
@@ -260,8 +263,8 @@ module link_receiver #(
             reg        move_pair;
             reg        at_target;
             wire [4:0] centre = longest_start + longest_length[5:1] - {4'd0, ~longest_length[0]};
-            wire       pair_moves = state == STEP || !at_target;
-            wire [6:0] next_tap = state == LOAD ? 7'd0 : moving && pulse_end && pair_moves ? tap_pair + 7'd1 : tap_pair;
+            wire       pair_moves = (state == STEP && scanned) || !at_target;
+            wire [6:0] next_tap = state == LOAD && scanned ? 7'd0 : moving && pulse_end && pair_moves ? tap_pair + 7'd1 : tap_pair;
 
             assign pair_at_target[p] = at_target;
 
@@ -273,10 +276,14 @@ module link_receiver #(
                 if (link_reset) begin
                     target_pair   <= 7'd0;
                     rotation_pair <= 4'd0;
-                end else if (state == CHOOSE && load_count == 3'd1) begin
+                end else if (state == CHOOSE && load_count == 3'd1 && scanned) begin
                     target_pair   <= {centre[4:0], 2'b00};
                     rotation_pair <= longest_rotation;
-                end else if (!placing && state != CHOOSE) begin
+                end else if (acquire_done) begin
+                    target_pair   <= {acquire_centre, 2'b00};
+                end else if (acquiring) begin
+                    rotation_pair <= acquire_rotation[4*p +: 4];
+                end else if (!placing && state != CHOOSE && scanned) begin
                     rotation_pair <= scan_rotation;
                 end
             end
@@ -320,6 +327,94 @@ module link_receiver #(
             word0_crc   <= word0_part;
         end
 
+    // FRAME FORMAT
+    // A frame with a fixed payload must carry it whole, and a segment must carry a station of
+    // the link, so that a wrong rotation of repeated EMPTY or IDLE frames cannot pass on its CRC.
+    wire [1:0]  frame_type    = frame_word0[11:10];
+    wire [1:0]  frame_station = frame_word0[9:8];
+    wire [19:0] frame_payload = {frame_word0[7:0], aligned_nibbles};
+
+    wire frame_legal = frame_type == 2'd0 ? frame_payload == {12'hA3A, 5'h06, 3'd1} && EMPTY_STATIONS[frame_station]
+                     : frame_type == 2'd3 ? frame_station == 2'd0
+                                            && (frame_payload == {12'hED9, 5'h13, 3'd6}
+                                                || frame_payload == {12'hDAD, 5'h19, 3'd0})
+                     : SEGMENT_STATIONS[frame_station];
+
+    // ACQUISITION
+    // All three taps step together, and at each setting one rotation triple is tried per
+    // crossing until a frame passes. The verdict arrives in word phase 1 of the next crossing,
+    // when the triple has already moved on, so the tried triple is put back and the next frame
+    // is skipped. A setting holds when its triple passes ACQUIRE_FRAMES frames in a row. The first
+    // run of three or more settings held by one triple decides the slot of every pair, and the
+    // taps go to its centre while each pair is swept alone.
+    localparam SEARCH_CROSSINGS = 12 * 12 * 12 + 2;
+
+    reg  [11:0] tried;              // triple of the last crossing
+    reg  [10:0] search_count;
+    reg  [3:0]  confirm_count;
+    reg         confirm_skip;
+    reg  [4:0]  joint_start;
+    reg  [5:0]  joint_length;       // settings held in a row by the triple
+    reg  [11:0] acquired;           // the triple, whose slot every pair keeps
+
+    wire [2:0]  scanned_pairs = acquiring ? 3'b111 : 3'b001 << scan_pair;
+    wire        advance       = state == SEARCH && crossing_end;
+    wire        restore       = state == SEARCH && word_phase == 2'd1 && scan_pass;
+    wire        search_over   = state == SEARCH && crossing_end && search_count == SEARCH_CROSSINGS;
+    wire        confirm_read  = state == CONFIRM && word_phase == 2'd1 && !confirm_skip;
+    wire        setting_held  = confirm_read && scan_pass && confirm_count == ACQUIRE_FRAMES - 1;
+    wire        run_over      = (confirm_read && !scan_pass) || (setting_held && setting == 5'd31);
+    wire [5:0]  held_settings = joint_length + {5'd0, setting_held};
+    wire [5:0]  centre_offset = (held_settings - 6'd1) >> 1;
+
+    assign acquire_done   = run_over && held_settings >= 6'd3;
+    assign acquire_centre = joint_start + centre_offset[4:0];
+
+    // The taps span less than one and a half bits, so a pair swept alone can pass only within
+    // two rotations of its acquired one, and only inside rotations 0 to 11 of the same slot.
+    wire [3:0]  swept_acquired = scan_pair == 2'd1 ? acquired[7:4] : scan_pair == 2'd2 ? acquired[11:8] : acquired[3:0];
+    wire [3:0]  first_rotation = swept_acquired < 4'd2 ? 4'd0 : swept_acquired - 4'd2;
+    wire [3:0]  last_rotation  = swept_acquired > 4'd9 ? 4'd11 : swept_acquired + 4'd2;
+
+    // Rotation triple counted up with pair 0 lowest, one crossing per triple.
+    wire [3:0]  next_rotation0 = rotation[3:0] == 4'd11 ? 4'd0 : rotation[3:0] + 4'd1;
+    wire        carry0         = rotation[3:0] == 4'd11;
+    wire [3:0]  next_rotation1 = !carry0 ? rotation[7:4] : rotation[7:4] == 4'd11 ? 4'd0 : rotation[7:4] + 4'd1;
+    wire        carry1         = carry0 && rotation[7:4] == 4'd11;
+    wire [3:0]  next_rotation2 = !carry1 ? rotation[11:8] : rotation[11:8] == 4'd11 ? 4'd0 : rotation[11:8] + 4'd1;
+
+    assign acquire_rotation = restore ? tried : advance ? {next_rotation2, next_rotation1, next_rotation0} : rotation;
+
+    always @(posedge clk_word) begin
+        if (crossing_end)
+            tried <= rotation;
+
+        if (state == SETTLE || (confirm_read && !scan_pass && joint_length != 6'd0))
+            search_count <= 11'd0;
+        else if (advance)
+            search_count <= search_count + 11'd1;
+
+        if (state != CONFIRM) begin
+            confirm_count <= 4'd0;
+            confirm_skip  <= 1'b1;
+        end else if (word_phase == 2'd1) begin
+            confirm_skip  <= 1'b0;
+            if (!confirm_skip)
+                confirm_count <= confirm_count + 4'd1;
+        end
+
+        if (acquire_done)
+            acquired <= rotation;
+
+        if (state == LOAD || (confirm_read && !scan_pass))
+            joint_length <= 6'd0;
+        else if (setting_held) begin
+            joint_length <= held_settings;
+            if (joint_length == 6'd0)
+                joint_start <= setting;
+        end
+    end
+
     // CONTROL
     // Restarts are registered and act one cycle late, which no state minds. A restart only
     // sets the state, and LOAD clears the rest, so the restart stays out of the other enables.
@@ -329,16 +424,22 @@ module link_receiver #(
     always @(posedge clk_word)
         restart <= !link_reset && !restart
                    && (realign_request
-                       || (state == CHOOSE && load_count == 3'd1 && pair_run_short != 3'b000)
+                       || (state == CHOOSE && load_count == 3'd1 && (pair_run_short & scanned_pairs) != 3'b000)
+                       || (search_over && setting == 5'd31)
+                       || (setting_held && setting == 5'd31 && held_settings < 6'd3)
                        || ((state == DELINEATE || state == LOCKED) && checked && !frame_crc_ok && bad_run == 2'd3));
 
     always @(posedge clk_word) begin
         realign_last <= realign;
         count_enable <= crossing_end ? state == DWELL : count_enable;
-        delay_load_n <= !(state == LOAD && load_count < 3'd4);
+        delay_load_n <= ~({3{state == LOAD && load_count < 3'd4}} & scanned_pairs);
         pulse_count  <= moving ? pulse_count + 2'd1 : 2'd0;
 
-        // crossings of SETTLE and DWELL, from zero
+        if (word_phase == 2'd0)
+            counted_before <= count_enable;
+
+        // crossings of SETTLE and DWELL, from zero. A dwell lasts one crossing more than it
+        // counts, because each verdict is counted from the hand-over register a crossing late.
         if (state != SETTLE && state != DWELL)
             crossing_count <= 7'd0;
         else if (crossing_end)
@@ -348,7 +449,7 @@ module link_receiver #(
             LOAD: begin
                 load_count    <= load_count + 3'd1;
                 step_count    <= 2'd0;
-                scan_rotation <= 4'd0;
+                scan_rotation <= first_rotation;
                 if (!placing)
                     setting <= 5'd0;
                 if (load_count == 3'd5)
@@ -359,27 +460,43 @@ module link_receiver #(
                 if (crossing_end && crossing_count == SETTLE_CROSSINGS - 1) begin
                     good_run <= 3'd0;
                     bad_run  <= 2'd0;
-                    state    <= placing ? DELINEATE : DWELL;
+                    state    <= placing ? DELINEATE : !acquiring ? DWELL : joint_length != 6'd0 ? CONFIRM : SEARCH;
                 end
 
+            SEARCH:
+                if (restore)
+                    state <= CONFIRM;
+                else if (search_over)
+                    state <= STEP;
+
+            CONFIRM:
+                if (acquire_done) begin
+                    placing    <= 1'b1;
+                    load_count <= 3'd0;
+                    state      <= LOAD;
+                end else if (run_over)
+                    state <= SEARCH;
+                else if (setting_held)
+                    state <= STEP;
+
             DWELL:
-                if (crossing_end && crossing_count == DWELL_CROSSINGS - 1) begin
+                if (crossing_end && crossing_count == DWELL_CROSSINGS) begin
                     evaluate_count <= 3'd0;
                     state          <= EVALUATE;
                 end
 
             // The dwell's last crossing is counted at the end of the first cycle and compared
-            // in the second. After rotation 11 the third judges the setting, and the fourth and
+            // in the second. After the last rotation the third judges the setting, and the fourth and
             // fifth update the runs.
             EVALUATE: begin
                 evaluate_count <= evaluate_count + 3'd1;
                 load_count     <= 3'd0;
-                if (last_counted && scan_rotation != 4'd11) begin
+                if (last_counted && scan_rotation != last_rotation) begin
                     scan_rotation <= scan_rotation + 4'd1;
                     state         <= ROTATE;
                 end
                 if (evaluate_count == 3'd4) begin
-                    scan_rotation <= 4'd0;
+                    scan_rotation <= first_rotation;
                     state         <= setting == 5'd31 ? CHOOSE : STEP;
                 end
             end
@@ -409,9 +526,19 @@ module link_receiver #(
                 end
             end
 
+            // Each pair is swept once the triple is placed, and the last pair's placement
+            // leads to delineation.
             PLACE:
-                if (pulse_count == 2'd0 && pair_at_target == 3'b111)
-                    state <= SETTLE;
+                if (pulse_count == 2'd0 && pair_at_target == 3'b111) begin
+                    if (scan_pair == 2'd2)
+                        state <= SETTLE;
+                    else begin
+                        scan_pair  <= scan_pair + 2'd1;
+                        placing    <= 1'b0;
+                        load_count <= 3'd0;
+                        state      <= LOAD;
+                    end
+                end
 
             DELINEATE:
                 if (checked) begin
@@ -441,6 +568,7 @@ module link_receiver #(
             state      <= LOAD;
             placing    <= 1'b0;
             load_count <= 3'd0;
+            scan_pair  <= ALL_PAIRS;
         end
 
         if (link_reset) begin
@@ -470,6 +598,9 @@ module link_receiver #(
     reg [35:0] handover_frame;
     reg        handover_present;
     reg        handover_crc_ok;
+    reg        handover_legal;
+
+    assign scan_pass = handover_crc_ok && handover_legal;
 
     always @(posedge clk_word)
         if (link_reset) begin
@@ -479,6 +610,7 @@ module link_receiver #(
             handover_frame   <= {frame_word0, aligned_nibbles, next_nibbles};
             handover_present <= state == LOCKED && !restart;
             handover_crc_ok  <= crc_good;
+            handover_legal   <= frame_legal;
         end
 
     always @(posedge clk_word)

@@ -99,10 +99,16 @@ TESTS := \
     receiver_window_late_jitter:$(RECEIVER):+test=loss+occupancy=30+seed=45+phase_ps=13000+jitter_ps=500 \
     receiver_before_wrap:$(RECEIVER):+test=loss+occupancy=30+seed=46+phase_ps=14000 \
     receiver_after_wrap:$(RECEIVER):+test=basic+seed=47+phase_ps=14500+expect_k=3 \
+    receiver_align_all_segments:$(RECEIVER):+test=loss+seed=51+traffic_from=0+occupancy=70+filler=segments \
+    receiver_align_all_seg1:$(RECEIVER):+test=loss+seed=52+traffic_from=0+occupancy=100 \
+    receiver_align_83:$(RECEIVER):+test=loss+seed=53+traffic_from=0+occupancy=83+second_percent=0 \
+    receiver_align_busy_skewed:$(RECEIVER):+test=realign+seed=54+traffic_from=0+occupancy=70+filler=segments+phase_ps=-6000+skew0_ps=1500+skew1_ps=-2000+skew2_ps=700 \
+    receiver_align_busy_late:$(RECEIVER):+test=loss+seed=55+traffic_from=0+occupancy=83+second_percent=0+phase_ps=13000 \
     receiver_any_station_empty:$(RECEIVER_ANY):+test=basic \
     receiver_any_station_busy:$(RECEIVER_ANY):+test=loss+occupancy=30+seed=9 \
     receiver_idle_only:$(RECEIVER_IDLE):+test=basic+filler=idle \
     receiver_idle_only_busy:$(RECEIVER_IDLE):+test=loss+filler=idle+occupancy=30+seed=8 \
+    receiver_neighbor_align_busy:$(RECEIVER_IDLE):+test=loss+filler=idle+occupancy=90+seed=56+traffic_from=0 \
     forwarder_directed_a:$(FORWARDER_A):+test=directed \
     forwarder_directed_b:$(FORWARDER_B):+test=directed \
     forwarder_random_a:$(FORWARDER_A):+test=all+seed=11 \

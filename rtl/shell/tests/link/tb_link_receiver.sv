@@ -68,7 +68,7 @@ module tb_link_receiver #(
 
     // SETTINGS
     string  test, filler;
-    integer seed, errors, expect_k, traffic_from, end_at, jitter, occupancy;
+    integer seed, errors, expect_k, traffic_from, align_limit, end_at, jitter, occupancy, second_percent;
     integer channel_errors = 0;
     integer crossing = 0;
     integer corrupt [0:FRAMES-1];       // frame bit flipped on the line, -1 for none
@@ -77,21 +77,25 @@ module tb_link_receiver #(
 
     // FRAME PLAN
     // EMPTY frames, or IDLE frames as on a neighbor link, until traffic_from, then SEG1 in
-    // occupancy percent of the crossings and a SEG2 for half of them in the next crossing that
-    // would carry the filler.
+    // occupancy percent of the crossings and a SEG2 for second_percent of them in the next
+    // crossing that would carry the filler. With the filler "segments" that crossing carries
+    // a SEG2 of the latest SEG1 crossing instead, or a SEG1 if that is more than seven old.
     task automatic plan_frames;
-        integer c, state, second_due;
+        integer c, state, second_due, last_first;
         reg [35:0] frame;
         reg [3:0]  second_label;
         state      = seed;
         second_due = 0;
+        last_first = -100;
         for (c = 0; c < FRAMES; c = c + 1) begin
             frame = filler == "idle" ? idle_frame(c[3:0], 1'b0) : empty_frame(STATION, c[3:0]);
             if (c >= traffic_from) begin
-                if ($unsigned($random(state)) % 100 < occupancy) begin
+                if ($unsigned($random(state)) % 100 < occupancy
+                    || (filler == "segments" && !second_due && c - last_first > 7)) begin
                     frame = make_frame(2'd1, STATION, $random(state), $random(state), $random(state),
                                        c[3:0], $random(state) & 1);
-                    if ($unsigned($random(state)) % 2 == 0) begin
+                    last_first = c;
+                    if ($unsigned($random(state)) % 100 < second_percent) begin
                         second_due   = 1;
                         second_label = c[3:0];
                     end
@@ -99,6 +103,9 @@ module tb_link_receiver #(
                     frame = make_frame(2'd2, STATION, $random(state), $random(state), $random(state),
                                        second_label, 1'b0);
                     second_due = 0;
+                end else if (filler == "segments") begin
+                    frame = make_frame(2'd2, STATION, $random(state), $random(state), $random(state),
+                                       last_first[3:0], 1'b0);
                 end
             end
             if (corrupt[c] >= 0)
@@ -307,11 +314,15 @@ module tb_link_receiver #(
             driver.skew_ps[2] = 0;
         if (!$value$plusargs("occupancy=%d", occupancy))
             occupancy = 30;
+        if (!$value$plusargs("second_percent=%d", second_percent))
+            second_percent = 50;
         if (!$value$plusargs("jitter_ps=%d", jitter))
             jitter = 250;
         driver.jitter_ps = jitter;
         driver.seed      = seed;
-        traffic_from     = plant == "lock" ? SCAN * 3 / 5 : SCAN + 100;
+        align_limit      = plant == "lock" ? SCAN * 3 / 5 : SCAN + 100;
+        if (!$value$plusargs("traffic_from=%d", traffic_from))
+            traffic_from = align_limit;
         for (c = 0; c < FRAMES; c = c + 1)
             corrupt[c] = -1;
 
@@ -332,9 +343,9 @@ module tb_link_receiver #(
         plan_frames;
         if (plant != "none")
             $display("PLANT %s", plant);
-        $display("TEST %s seed %0d phase %0d ps skew %0d %0d %0d ps jitter %0d ps occupancy %0d%% filler %s", test,
-                 seed, driver.phase_ps, driver.skew_ps[0], driver.skew_ps[1], driver.skew_ps[2], jitter, occupancy,
-                 filler);
+        $display("TEST %s seed %0d phase %0d ps skew %0d %0d %0d ps jitter %0d ps occupancy %0d%% filler %s traffic from %0d",
+                 test, seed, driver.phase_ps, driver.skew_ps[0], driver.skew_ps[1], driver.skew_ps[2], jitter, occupancy,
+                 filler, traffic_from);
 
         // Resets leave on their own clock edges.
         repeat (8) @(posedge clk_word);
@@ -342,7 +353,7 @@ module tb_link_receiver #(
         @(posedge clk_core);
         core_reset <= 1'b0;
 
-        wait_aligned(traffic_from, "first scan");
+        wait_aligned(align_limit, "first scan");
         expect_true(realign_count == 0, "realignment during the first scan");
         checking = 1;
 
