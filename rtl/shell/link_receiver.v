@@ -5,7 +5,8 @@ module link_receiver #(
     parameter       DWELL_CROSSINGS  = 16,
     parameter       MIN_MATCHES      = 12,
     parameter       SETTLE_CROSSINGS = 2,
-    parameter       ACQUIRE_FRAMES   = 8           // frames in a row that hold a rotation triple at one setting
+    parameter       ACQUIRE_FRAMES   = 8,          // frames in a row that hold a rotation triple at one setting
+    parameter       SKEWED_PAIRS     = 1           // 0: the pairs arrive together, so equal rotations and taps suffice
 ) (
     input  wire         clk_edge,
     input  wire         clk_word,
@@ -347,7 +348,7 @@ module link_receiver #(
     // is skipped. A setting holds when its triple passes ACQUIRE_FRAMES frames in a row. The first
     // run of three or more settings held by one triple decides the slot of every pair, and the
     // taps go to its centre while each pair is swept alone.
-    localparam SEARCH_CROSSINGS = 12 * 12 * 12 + 2;
+    localparam SEARCH_CROSSINGS = SKEWED_PAIRS ? 12 * 12 * 12 + 2 : 12 + 2;
 
     reg  [11:0] tried;              // triple of the last crossing
     reg  [10:0] search_count;
@@ -364,10 +365,11 @@ module link_receiver #(
     wire        confirm_read  = state == CONFIRM && word_phase == 2'd1 && !confirm_skip;
     wire        setting_held  = confirm_read && scan_pass && confirm_count == ACQUIRE_FRAMES - 1;
     wire        run_over      = (confirm_read && !scan_pass) || (setting_held && setting == 5'd31);
-    wire [5:0]  held_settings = joint_length + {5'd0, setting_held};
-    wire [5:0]  centre_offset = (held_settings - 6'd1) >> 1;
+    wire        run_long      = joint_length >= 6'd3 || (joint_length == 6'd2 && setting_held);
+    wire [5:0]  centre_offset = (joint_length - 6'd1) >> 1;
 
-    assign acquire_done   = run_over && held_settings >= 6'd3;
+    // The taps of the run's centre are loaded in the first cycle of LOAD, from registers.
+    assign acquire_done   = state == LOAD && placing && acquiring && load_count == 3'd0;
     assign acquire_centre = joint_start + centre_offset[4:0];
 
     // The taps span less than one and a half bits, so a pair swept alone can pass only within
@@ -383,7 +385,10 @@ module link_receiver #(
     wire        carry1         = carry0 && rotation[7:4] == 4'd11;
     wire [3:0]  next_rotation2 = !carry1 ? rotation[11:8] : rotation[11:8] == 4'd11 ? 4'd0 : rotation[11:8] + 4'd1;
 
-    assign acquire_rotation = restore ? tried : advance ? {next_rotation2, next_rotation1, next_rotation0} : rotation;
+    wire [11:0] next_triple = SKEWED_PAIRS ? {next_rotation2, next_rotation1, next_rotation0}
+                                           : {3{next_rotation0}};
+
+    assign acquire_rotation = restore ? tried : advance ? next_triple : rotation;
 
     always @(posedge clk_word) begin
         if (crossing_end)
@@ -406,10 +411,10 @@ module link_receiver #(
         if (acquire_done)
             acquired <= rotation;
 
-        if (state == LOAD || (confirm_read && !scan_pass))
+        if ((state == LOAD && !placing) || (confirm_read && !scan_pass && !run_long))
             joint_length <= 6'd0;
         else if (setting_held) begin
-            joint_length <= held_settings;
+            joint_length <= joint_length + 6'd1;
             if (joint_length == 6'd0)
                 joint_start <= setting;
         end
@@ -426,7 +431,7 @@ module link_receiver #(
                    && (realign_request
                        || (state == CHOOSE && load_count == 3'd1 && (pair_run_short & scanned_pairs) != 3'b000)
                        || (search_over && setting == 5'd31)
-                       || (setting_held && setting == 5'd31 && held_settings < 6'd3)
+                       || (setting_held && setting == 5'd31 && !run_long)
                        || ((state == DELINEATE || state == LOCKED) && checked && !frame_crc_ok && bad_run == 2'd3));
 
     always @(posedge clk_word) begin
@@ -470,7 +475,7 @@ module link_receiver #(
                     state <= STEP;
 
             CONFIRM:
-                if (acquire_done) begin
+                if (run_over && run_long) begin
                     placing    <= 1'b1;
                     load_count <= 3'd0;
                     state      <= LOAD;
@@ -530,7 +535,7 @@ module link_receiver #(
             // leads to delineation.
             PLACE:
                 if (pulse_count == 2'd0 && pair_at_target == 3'b111) begin
-                    if (scan_pair == 2'd2)
+                    if (scan_pair == 2'd2 || !SKEWED_PAIRS)
                         state <= SETTLE;
                     else begin
                         scan_pair  <= scan_pair + 2'd1;

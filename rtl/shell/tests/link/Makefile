@@ -118,7 +118,7 @@ TESTS := \
     forwarder_long_cable:$(FORWARDER_LONG):+test=all+seed=15 \
     forwarder_lag:$(CHAIN):+phase_ps=0+max_lag_ps=67000
 
-KNOWN_MISSES := receiver_any_station_busy
+KNOWN_MISSES :=
 
 PLANTS := \
     receiver:$(RECEIVER):+test=crc+plant=latency \
@@ -152,6 +152,8 @@ test: build
 	    elif [ $$known = 1 ]; then miss=$$((miss+1)); echo "miss  $$name (known, see the log)"; \
 	    else fail=$$((fail+1)); echo "FAIL  $$name"; fi; \
 	done; \
+	if python3 scan_criterion.py > $(BUILD)/logs/scan_criterion.log 2>&1 && grep -q '^PASS' $(BUILD)/logs/scan_criterion.log; \
+	then pass=$$((pass+1)); echo "pass  scan_criterion"; else fail=$$((fail+1)); echo "FAIL  scan_criterion"; fi; \
 	echo "$$pass passed, $$miss known misses, $$fail failed"; \
 	[ $$fail = 0 ]
 
@@ -165,6 +167,9 @@ planted: build
 	    if grep -q '^FAIL' $$log && ! grep -q '^PASS' $$log; then caught=$$((caught+1)); echo "caught  $$name $$args"; \
 	    else missed=$$((missed+1)); echo "MISSED  $$name $$args"; fi; \
 	done; \
+	log=$(BUILD)/logs/plant_criterion.log; python3 scan_criterion.py --criterion format > $$log 2>&1; \
+	if grep -q '^FAIL' $$log && ! grep -q '^PASS' $$log; then caught=$$((caught+1)); echo "caught  scan_criterion --criterion format"; \
+	else missed=$$((missed+1)); echo "MISSED  scan_criterion --criterion format"; fi; \
 	echo "$$caught planted faults caught, $$missed missed"; \
 	[ $$missed = 0 ]
 

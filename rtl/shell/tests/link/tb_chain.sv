@@ -11,7 +11,7 @@ module tb_chain #(
     localparam integer FRAMES = 4000;
 
     // The station links carry EMPTY frames alone until crossing 3000, so the receivers scan with
-    // a short dwell, and a full scan would not end in time.
+    // a short dwell and without pair skew, and a full scan would not end in time.
     localparam integer DWELL = 4;
 
     wire       clk_cross, clk_core, clk_edge_left, clk_word_left, clk_edge_right, clk_word_right, tick0;
@@ -49,7 +49,7 @@ module tb_chain #(
         for (k = 0; k < 4; k = k + 1) begin : station
             tb_link_driver #(.FRAMES(FRAMES)) driver (.pad(pads[3*k +: 3]));
 
-            link_receiver #(.EMPTY_STATIONS(4'b0001 << k), .DWELL_CROSSINGS(DWELL), .MIN_MATCHES(DWELL)) receiver (
+            link_receiver #(.EMPTY_STATIONS(4'b0001 << k), .DWELL_CROSSINGS(DWELL), .MIN_MATCHES(DWELL), .SKEWED_PAIRS(0)) receiver (
                 .clk_edge (clk_edge_left), .clk_word (clk_word_left), .link_reset (link_reset_left),
                 .word_phase (word_phase_left), .pad (pads[3*k +: 3]), .realign (1'b0),
                 .word_data (station_word[12*k +: 12]), .frame_data (station_frame[36*k +: 36]),

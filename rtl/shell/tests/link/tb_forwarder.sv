@@ -13,7 +13,7 @@ module tb_forwarder #(
     localparam integer SLOTS = 9000;
 
     // The receivers here only decode the serial output, which carries IDLE frames alone until
-    // slot 3100, so they scan with a short dwell, and a full scan would not end in time.
+    // slot 3100, so they scan with a short dwell and without pair skew, and a full scan would not end in time.
     localparam integer DWELL = 4;
 
     // CLOCKS
@@ -146,7 +146,7 @@ module tb_forwarder #(
     wire [35:0] decoded_frame [0:1];
     wire [1:0]  decoded_present, decoded_crc_ok, decoded_aligned;
 
-    link_receiver #(.EMPTY_STATIONS(4'b0000), .DWELL_CROSSINGS(DWELL), .MIN_MATCHES(DWELL)) receive_left (
+    link_receiver #(.EMPTY_STATIONS(4'b0000), .DWELL_CROSSINGS(DWELL), .MIN_MATCHES(DWELL), .SKEWED_PAIRS(0)) receive_left (
         .clk_edge (clk_edge_right), .clk_word (clk_word_right), .link_reset (link_reset_right),
         .word_phase (word_phase_right), .pad (rx_left), .realign (1'b0),
         .word_data (), .frame_data (), .frame_present (), .frame_crc_ok (),
@@ -155,7 +155,7 @@ module tb_forwarder #(
         .rx_frame (decoded_frame[0]), .rx_present (decoded_present[0]), .rx_crc_ok (decoded_crc_ok[0])
     );
 
-    link_receiver #(.EMPTY_STATIONS(4'b0000), .DWELL_CROSSINGS(DWELL), .MIN_MATCHES(DWELL)) receive_right (
+    link_receiver #(.EMPTY_STATIONS(4'b0000), .DWELL_CROSSINGS(DWELL), .MIN_MATCHES(DWELL), .SKEWED_PAIRS(0)) receive_right (
         .clk_edge (clk_edge_right), .clk_word (clk_word_right), .link_reset (link_reset_right),
         .word_phase (word_phase_right), .pad (rx_right), .realign (1'b0),
         .word_data (), .frame_data (), .frame_present (), .frame_crc_ok (),
