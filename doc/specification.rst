@@ -106,7 +106,8 @@ crossings would be counted early, and one held for 16 would be filed under the
 next crossing that carries its label.
 
 ``EMPTY`` and ``IDLE`` frames carry a fixed payload that gives every pair
-transitions and a unique rotation, so the receiver can align each pair on them.
+transitions and a unique rotation, so that a stream of them passes the
+receiver's frame check at no wrong rotation (see `Link receiver`_).
 
 ==================  =======  ======  =========  ===========================
 Frame               φ        bend    quality    station field
@@ -198,21 +199,64 @@ Link receiver
 Each of the six receivers aligns its three pairs independently and then
 delineates frames.
 
-1. Tap scan. For each DELAYF setting from 0 to 124 in steps of 4 the receiver
-   takes the 12 rotations of the pair's bit stream in turn. At each rotation
-   it dwells 64 crossings and counts the crossings in which the 12 bits match
-   the fixed bits of an ``EMPTY``, ``IDLE`` or flagged ``IDLE`` frame. A
-   setting is good when the rotation with the most matches has at least 16,
-   and at least four times as many as any other rotation. Segment frames, and
-   a wrong rotation that straddles two frames of different types, give
-   occasional matches at other rotations, so a strict rule would reject good
-   settings in traffic. The pair takes the centre of the longest run of good
-   settings and that run's rotation, and a run after the rotation wrap only as
-   `Input phase window`_ says. A pair without a run of at least three good
-   settings starts the scan again. Taking one rotation at a time needs
-   one counter per pair. A rotation takes 65 crossings with its change, a
-   setting about 788 with the tap step and its settling time, and a scan about
-   25,200 crossings (0.63 ms).
+1. Tap scan. The scan judges every setting by a frame check that each legal
+   frame passes, whatever it carries. A frame passes when its CRC-7 is good
+   and its format is legal: an ``EMPTY`` frame carries the ``EMPTY`` payload
+   and a station of the link, an ``IDLE`` or flagged ``IDLE`` frame its own
+   payload and station field 0, and a ``SEG1`` or ``SEG2`` frame a station of
+   the link. The CRC covers bits of all three pairs, so the scan first
+   acquires the three rotations together and then sweeps each pair alone.
+
+   * Acquisition. The three taps step together from 0 to 124 in steps of 4.
+     At each setting the receiver tries one rotation triple per crossing,
+     through all 1,728, until a frame passes. The triple holds the setting
+     when it then passes 8 frames in a row. The first run of three or more
+     settings that one triple holds is followed to its end, and the three
+     taps go to its centre. The triple fixes the slot of every pair.
+   * Sweep. Each pair in turn steps its tap from 0 to 124 while the other two
+     keep their taps and rotations. At each setting it dwells 16 crossings at
+     each rotation within two of its acquired one, since the taps span less
+     than one and a half bits, and counts the frames that pass. A setting is
+     good when the best rotation passes at least 12 frames, and at least four
+     times as many as any other. The pair takes the centre of the longest
+     run of good settings and that run's rotation. A pair without a run of at
+     least three good settings starts the scan again.
+
+   A setting that no triple holds costs 1,730 crossings, and one that the
+   triple holds about 16. A rotation of the sweep takes 18 crossings, with
+   the dwell, the verdict that is counted a crossing late and the change of
+   rotation, and a setting about 100, so the three sweeps take about 9,600
+   crossings. In the link unit tests a receiver aligns 6,300 to 22,000
+   crossings after its reset (0.16 to 0.55 ms), most of it in acquisition
+   settings at which some pair samples a bit edge. If the run is found only
+   at the last settings, the scan takes about 32 x 1,730 + 9,600 = 65,000
+   crossings (1.6 ms).
+
+   A wrong setting cannot pass the check for long enough to be taken:
+
+   * A wrong rotation on a pair mixes that pair's bits of two consecutive
+     frames. In a stream of ``EMPTY`` or ``IDLE`` frames with the label
+     counting on, the mixed frame's fixed bits match no legal frame on that
+     pair, and its CRC-7 passes only for a few labels.
+     ``rtl/shell/tests/link/scan_criterion.py`` tries every pair up to a frame
+     early or late, bit by bit, from every label. The longest run of passes at
+     a wrong choice is 4 frames (station 4 ``EMPTY``), against the 8 that the
+     acquisition needs, and a single wrong pair passes at most 1 frame of a
+     dwell, against the 4 that would break the four-to-one rule. The format
+     check alone passes wrong rotations throughout, so the CRC-7 is what
+     excludes them.
+   * Where segments are involved, the mixed bits carry segment data, and the
+     CRC-7 agrees by chance in 1 frame of 128. The acquisition takes a triple
+     only after one pass and 8 more in a row, 2^-63 per tried triple and below
+     2^-47 for the 55,296 triples of a whole scan. The sweep needs 12 passes in
+     a dwell of 16 at a wrong rotation.
+   * All three pairs one frame early or late deliver legal frames, and the
+     check cannot tell them apart. The slot is therefore chosen by the first
+     run of three settings, as `Input phase window`_ describes. A pair whose
+     sweep crosses the rotation wrap takes bits of a neighbouring slot while
+     the other two do not, and fails the CRC-7, so the sweep keeps every pair
+     in the acquired slot.
+
 2. Delineation. With the three rotations applied, the link is aligned after 8
    consecutive frames with a good CRC-7. It is declared lost after 4
    consecutive frames with a bad CRC-7, and the scan restarts. All four are
@@ -222,10 +266,9 @@ delineates frames.
    the input skew stays inside the 12-bit rotation range. A frame with a bad
    CRC-7 is delivered as invalid and counted.
 
-A station receiver matches ``EMPTY`` frames of its own station only. A neighbor
-receiver aligns on ``IDLE`` and flagged ``IDLE`` frames alone, because an
-``EMPTY`` frame with any station field matches pair 2 at a wrong rotation in a
-quarter of the crossings, and in traffic that fails the four-to-one rule.
+A station receiver accepts ``EMPTY`` and segment frames of its own station
+only. A neighbor receiver accepts segment frames of every station and no
+``EMPTY`` frame, because the forwarder copies segments alone.
 
 The receiver does not track a drifting phase after alignment. A drift that
 leaves the eye produces CRC errors and, after four in a row, a new alignment.
@@ -254,25 +297,24 @@ A pair whose first bit arrives from 11.5 to 14.6 ns late therefore meets two
 eyes as the tap rises: the eye of rotation 11, then the rotation wrap to 0, and
 the eye of rotation 0 in the next slot. Taking the longer run would let the
 widths of the two eyes choose the slot, and they change with jitter and traffic
-from one scan to the next. The scan therefore takes a run after the wrap only
-when no run before it has three good settings, and it recognises the wrap as a
-fall of more than six rotations between two good settings. The slot then
+from one scan to the next. The acquisition therefore takes the first run of
+three settings, counted from tap 0, so a run after the wrap is taken only when
+the eye before it holds fewer than three settings. The slot then
 changes at one phase, where the rotation-11 eye that tap 0 cuts keeps fewer
-than three good settings. Its late edge lies at 14.6 ns, less two tap steps
+than three held settings. Its late edge lies at 14.6 ns, less two tap steps
 (0.2 ns) and the jitter.
 
-With 250 ps of peak jitter, in steps of 100 ps, the unit testbench delivers a
-first bit from 10.6 ns early to 14.2 ns late in its own slot. At 10.7 ns early
-and at 14.3 ns late the pairs can choose apart, and the scan then repeats, and
-from 10.8 ns early and 14.4 ns late on the frame goes to the neighbouring slot.
-Each pair scans on its own, so this receive range holds for every pair.
+With 250 ps of peak jitter, in steps of 100 ps and with one jitter seed, the
+unit testbench delivers a first bit from 10.8 ns early to 14.1 ns late in its
+own slot, and from 10.9 ns early and 14.2 ns late on in the neighbouring slot.
+The acquisition fixes one slot for the three pairs, so they never choose apart.
 
 The upstream system must deliver the first bit of every station frame, on each
 of the three pairs and with skew, jitter and drift included, between 4.1 ns
 before and 13.0 ns after the nominal phase. This is the specification's input
 phase window. A frame that arrives early is handed over at the same edge, so
 each nanosecond early adds one to the latency, and the early end is set by the
-latency limit. The late end keeps 1.2 ns from the slot change at 14.2 ns.
+latency limit. The late end keeps 1.1 ns from the last own-slot phase at 14.1 ns.
 Inside the window every scan gives the frame's own slot. Below 11.5 ns late
 the scan meets no wrap. At 13.0 ns the run before the wrap holds the 15
 settings from tap 0 to tap 56 and the pairs take tap 28, while the run after
@@ -1389,10 +1431,10 @@ Step                                   Time          Source
 good-edge qualification                1.0 ms        design
 PLL lock, including one retry          up to 4.0 ms  assumed
 divider release and check              < 0.01 ms     design
-tap scan, 32 x 12 x 65 crossings       0.63 ms       design
+tap scan, at most 65,000 crossings     up to 1.6 ms  design
 delineation and ``LC`` learning        < 0.01 ms     design
 pipeline fill                          0.02 ms       design
-total                                  about 5.7 ms  against 50 ms
+total                                  about 6.7 ms  against 50 ms
 =====================================  ============  ==========
 
 The PLL lock time is an assumed figure. Two failed locks still leave the total
@@ -1758,9 +1800,9 @@ options for bad CRCs, links not aligned, station labels off by an offset,
 resets and resyncs, and ``--commits`` adds road, fit and rank commits where the
 case's own tracks use them.
 
-The default preamble of 400 ``EMPTY`` slots is shorter than a full tap scan of
-32 settings by 12 rotations by 65 crossings. A testbench that runs the full
-scan needs a preamble of at least 25,300 slots, and a resync in a case leaves
+The default preamble of 400 ``EMPTY`` slots is shorter than a tap scan, which
+takes up to 65,000 crossings (see `Link receiver`_). A testbench that runs the
+full scan needs a preamble of that length, and a resync in a case leaves
 every link present, so a testbench whose receivers realign after a resync
 must mark those slots as not aligned.
 
@@ -1849,9 +1891,10 @@ Points found while writing the model
   and anchored a track again in the next pass, which on one board rule 3
   cancels. The ownership match is now remembered for ``W-1`` passes (see
   `Assembly`_).
-* The tap scan accepts a setting whose best rotation has four times as many
-  matches as any other, because segment frames and mixed frame types give
-  occasional matches at wrong rotations.
+* The tap scan counts frames that pass the CRC-7 and the format check, which
+  every legal frame does. A scan that counted matches with the fixed bits of
+  ``EMPTY`` and ``IDLE`` frames never aligned a station link whose frames were
+  ``EMPTY`` in fewer than a quarter of the crossings.
 * The best partner was first chosen by quality, so a track of pass ``X``
   could take a label ``X+1`` segment of the next crossing's muon, and rule 3
   then cancelled that muon's own track. Choosing the lowest index instead
