@@ -146,7 +146,9 @@ test is in the README.
      - serious
      - Fixed ``EMPTY`` and ``IDLE`` payloads with transitions and a unique
        rotation on every pair, required before alignment is declared.
-     - ``model/check_formats``, testbench ``align_empty_frames``
+     - ``model/check_formats``, ``scan_criterion.py`` and the
+       ``receiver_align`` cases in ``rtl/shell/tests/link``, testbench
+       ``align_empty_frames``
    * - 16
      - A word-domain reset between a rank write's address and its data
        stores zeros in both SRAMs.

@@ -28,13 +28,13 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit b1b5b82 |
 | Pin-to-pin latency, A (limit 275 ns) | met | 270.834 ns = 10.83 crossings, identical on every frame and after resets, commit b1b5b82 |
 | Pin-to-pin latency, B (limit 300 ns) | met | 295.834 ns = 11.83 crossings, commit b1b5b82 |
-| Unit tests outside CI | pass, with listed misses | at commit b1b5b82: `make -C rtl/core/tests test` passes; `make -C rtl/shell/tests/link test` 40 pass and 1 known miss; `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround) |
+| Unit tests outside CI | pass, with listed misses | at commit b1b5b82: `make -C rtl/core/tests test` passes; `make -C rtl/shell/tests/link test` 47 pass with no known miss at commit ba08498, with `scan_criterion.py`; `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround) |
 | Fits, multipliers and block RAM | one fit per track ahead of the choice | A 8 fits, 80 MULT18X18D, 101 DP16KD; B 12 fits, 120 MULT18X18D, 128 DP16KD (synthesis at commit 396605e; the fits take 4 DP16KD each) |
 | Core units out of context at 107.5 MHz | partly met | filters, selections, fit and A's builder meet it; every extrapolation unit (90.4 to 97.8 MHz, the falling-edge road lookup) and B's builder (100.3 to 106.2 MHz) miss; three seeds each, commit 396605e (`runs/core-units.md`) |
 | Whole track finder out of context at 107.5 MHz | not met | A 91.2, 87.2 and 89.4 MHz (above 80); B did not route with router1 or router2; commit 396605e (`runs/core-units.md`) |
-| Shell units out of context at 160 MHz | met but one | receiver, forwarder, forward and station paths (`runs/link-units.md`, `runs/shell-lock.md`), output units 15 of 15 runs (`runs/shell-units.md`), control units (`runs/ctrl-units.md`); the station edge path unit misses at 118.96 MHz (seed 1, RTL of 3f8bff0) |
-| Shell size | near the estimates | station receiver 909 LUT sites, neighbor receiver with transmitter 936 (estimate 950), forwarder 415 LUT4 in B, spy buffer 382 LUTs and 46 block RAMs (`runs/link-units.md`, `runs/forwarder.md`, `runs/shell-units.md`) |
-| Receiver relock | met | tap scan 0.63 ms, relock budget about 5.7 ms against 50 ms (specification, Clocks and resets) |
+| Shell units out of context at 160 MHz | met but one | receiver 193.1 MHz and neighbor receiver 183.2 MHz (seed 1, ba08498, `runs/tap-scan.md`), forwarder, forward and station paths (`runs/link-units.md`, `runs/shell-lock.md`), output units 15 of 15 runs (`runs/shell-units.md`), control units (`runs/ctrl-units.md`); the station edge path unit misses at 118.96 MHz (seed 1, RTL of 3f8bff0) |
+| Shell size | near the estimates | station receiver 909 LUT sites at 845395e, 700 LUT4 and 122 CCU2C with the frame-check scan at ba08498 (589 and 116 before), neighbor receiver with transmitter 936 at 845395e (estimate 950), forwarder 415 LUT4 in B, spy buffer 382 LUTs and 46 block RAMs (`runs/link-units.md`, `runs/forwarder.md`, `runs/shell-units.md`) |
+| Receiver relock | met | tap scan 0.16 to 0.55 ms in the link unit tests and at most about 1.6 ms, relock budget about 6.7 ms against 50 ms (specification, Clocks and resets; ba08498) |
 | Place and route, A | placed, not routed | commit 396605e, four seeds: 37.9 % of the LUT sites, placement estimates core 70.6 to 79.6 MHz, left word 76.0 to 89.7, right word 42.8 to 50.6; router1 and router2 stopped unconverged (`runs/pnr-A.md`). The last routed A (a60d319, three fits) ran its core at 73.9 MHz |
 | Place and route, B | placed, not routed | commit 396605e, four seeds: 70.3 % of the LUT sites, placement estimates core 46.4 to 47.8 MHz, left word 46.3 to 59.7, right word 37.1 to 41.7; router1 stopped (`runs/pnr-B.md`). The last routed B (96996d8) ran its core at 54.3 MHz |
 | Hold timing | not checked on the current core | no routed design since A at a60d319 and B at 96996d8, which had no violation |
@@ -201,9 +201,7 @@ Each item gives its figure and what limits it.
   link domain though it counts on `clk_core`; the core counts are Gray-coded
   after the crossing; forwarder drops stop at 65,535. The neighbor IDLE label jumps at a core
   reset. The spy buffer stores neighbor output frames rotated and IDLE frames
-  as zero. A station link whose frames are EMPTY in fewer than a quarter of
-  the crossings never aligns, since the tap scan counts EMPTY and IDLE fixed
-  bits. `idle_label_core_reset` and `spy_neighbor_outputs` fail in A and B
+  as zero. `idle_label_core_reset` and `spy_neighbor_outputs` fail in A and B
   and are listed in `tb/known_misses.txt` (commit c42e655); the other faults
   have no top-level case yet.
 * **LVDS inputs on C pins.** 35 pairs do not fit the 28 A/B pairs of banks 2, 6
@@ -215,15 +213,23 @@ Each item gives its figure and what limits it.
   check was seen to fire only on planted logs, not on a real netlist.
 * **Output unit tests** run only by hand, not in CI; the SRAM port test with
   the project's models is their known miss (bus turnaround, above).
-* **Link unit test.** `receiver_any_station_busy` stays a known miss of
-  `rtl/shell/tests/link`.
+* **Tap scan.** The acquisition spends 1,730 crossings at every tap setting at
+  which some pair samples a bit edge, so the scan time follows the input
+  phases: 6,300 to 22,000 crossings in the link unit tests, about 65,000 at
+  worst (specification, Link receiver). It needs three tap settings in a row,
+  stepped together for the three pairs, at which every pair is inside its eye.
+  With 250 ps of jitter the eyes overlap at any pair skew, but with much more
+  jitter and skewed pairs they may not, and the link then never aligns. The
+  verdict and run logic is still kept in each pair although one pair is swept
+  at a time, and the receiver grew from 589 to 700 LUT4 and from 529 to 570
+  flip-flops out of context at ba08498 (`runs/tap-scan.md`).
 * **Input phase window.** Every station pair must deliver its first bit
   between 4.1 ns early and 13.0 ns late (specification, Input phase window).
-  Outside the window a frame keeps its own slot down to 10.6 ns early, at up
-  to 281.4 ns in A and 306.4 ns in B, and moves to the next slot beyond 14.2 ns
+  Outside the window a frame keeps its own slot down to 10.8 ns early, at up
+  to 281.6 ns in A and 306.6 ns in B, and moves to the next slot from 14.2 ns
   late. The eye positions come from the DELAYF and IDDRX2F simulation models,
   and the slot change was located with the unit testbench's uniform jitter of
-  250 ps only. On the whole board the slot changes much earlier: with every
+  250 ps and one jitter seed only. On the whole board the slot changes much earlier: with every
   pair at one phase, a first bit 10.0 ns late keeps its own slot and one
   10.5 ns late is handed over a slot late. `input_phase_window` therefore
   fails at the window's late end of 13.0 ns in A and B, where every output
