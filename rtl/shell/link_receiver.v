@@ -82,8 +82,6 @@ module link_receiver #(
     reg  [2:0]  delay_load_n;
     reg         count_enable;
 
-    wire [2:0]  pair_good;
-    wire [2:0]  pair_run_short;
     wire [2:0]  pair_at_target;
     wire [11:0] aligned_nibbles;
     wire [11:0] next_nibbles;
@@ -111,6 +109,78 @@ module link_receiver #(
             default: select_nibble = view[4:1];
         endcase
     endfunction
+
+    // ROTATION SEARCH
+    // The swept pair counts the frames that pass the frame check at the rotation of the
+    // dwell, while the other two keep the rotations and taps they hold.
+    reg  [COUNT_BITS-1:0] hits;
+
+    always @(posedge clk_word)
+        if (state == SETTLE || state == ROTATE)
+            hits <= {COUNT_BITS{1'b0}};
+        else if (count_enable && counted_before && word_phase == 2'd0 && scan_pass)
+            hits <= hits + 1'b1;
+
+    // VERDICT
+    // After each dwell the count is compared with the largest and the largest of the
+    // others. The setting is good when the largest is at least MIN_MATCHES and four
+    // times any other.
+    reg  [COUNT_BITS-1:0] best;
+    reg  [COUNT_BITS-1:0] second;
+    reg  [3:0]            found;
+    reg                   good;
+
+    always @(posedge clk_word) begin
+        if (state == SETTLE) begin
+            best   <= {COUNT_BITS{1'b0}};
+            second <= {COUNT_BITS{1'b0}};
+        end else if (last_counted) begin
+            if (hits > best) begin
+                best   <= hits;
+                second <= best;
+                found  <= scan_rotation;
+            end else if (hits > second)
+                second <= hits;
+        end
+
+        if (judge)
+            good <= best >= MIN_MATCHES && {2'b00, best} >= {second, 2'b00};
+    end
+
+    // GOOD RUNS
+    // The sweep stays in the slot of the acquired triple, so its rotations span at most
+    // five values and no run follows a rotation wrap.
+    reg [4:0] run_start;
+    reg [5:0] run_length;
+    reg [3:0] run_rotation;
+    reg [4:0] longest_start;
+    reg [5:0] longest_length;
+    reg [3:0] longest_rotation;
+
+    wire       run_goes_on = run_length != 6'd0 && run_rotation == found;
+    wire [5:0] new_length  = !good ? 6'd0 : run_goes_on ? run_length + 6'd1 : 6'd1;
+    wire [4:0] new_start   = run_goes_on ? run_start : setting;
+
+    always @(posedge clk_word)
+        if (state == LOAD && !placing) begin
+            run_length     <= 6'd0;
+            longest_length <= 6'd0;
+        end else if (state == EVALUATE && evaluate_count == 3'd3) begin
+            run_length   <= new_length;
+            run_start    <= new_start;
+            run_rotation <= found;
+        end else if (state == EVALUATE && evaluate_count == 3'd4 && run_length > longest_length) begin
+            longest_length   <= run_length;
+            longest_start    <= run_start;
+            longest_rotation <= run_rotation;
+        end
+
+    reg run_short;
+
+    always @(posedge clk_word)
+        run_short <= longest_length < 6'd3;
+
+    wire [4:0] centre = longest_start + longest_length[5:1] - {4'd0, ~longest_length[0]};
 
     genvar p;
     generate
@@ -160,100 +230,6 @@ module link_receiver #(
             assign next_nibbles[4*p +: 4]    = next_pair;
             assign rotation[4*p +: 4]        = rotation_pair;
 
-            // ROTATION SEARCH
-            // The swept pair counts the frames that pass the frame check at the rotation of the
-            // dwell, while the other two keep the rotations and taps they hold.
-            reg  [COUNT_BITS-1:0] hits;
-
-            always @(posedge clk_word)
-                if (state == SETTLE || state == ROTATE)
-                    hits <= {COUNT_BITS{1'b0}};
-                else if (count_enable && counted_before && word_phase == 2'd0 && scan_pass && scanned)
-                    hits <= hits + 1'b1;
-
-            // VERDICT
-            // After each dwell the count is compared with the largest and the largest of the
-            // others. The setting is good when the largest is at least MIN_MATCHES and four
-            // times any other.
-            reg  [COUNT_BITS-1:0] best;
-            reg  [COUNT_BITS-1:0] second;
-            reg  [3:0]            found;
-            reg                   good;
-
-            always @(posedge clk_word) begin
-                if (state == SETTLE) begin
-                    best   <= {COUNT_BITS{1'b0}};
-                    second <= {COUNT_BITS{1'b0}};
-                end else if (last_counted) begin
-                    if (hits > best) begin
-                        best   <= hits;
-                        second <= best;
-                        found  <= scan_rotation;
-                    end else if (hits > second)
-                        second <= hits;
-                end
-
-                if (judge)
-                    good <= best >= MIN_MATCHES && {2'b00, best} >= {second, 2'b00};
-            end
-
-            assign pair_good[p] = good;
-
-            // GOOD RUNS
-            // The rotation rises with the tap, so a fall of more than six between good settings
-            // is the wrap from 11 to 0, and every run after it delivers one slot later. A run
-            // after the wrap is taken only when no run before it has three settings, so the
-            // slot follows the input phase and not the widths of the two eyes.
-            reg [4:0] run_start;
-            reg [5:0] run_length;
-            reg [3:0] run_rotation;
-            reg       run_wrapped;
-            reg [4:0] longest_start;
-            reg [5:0] longest_length;
-            reg [3:0] longest_rotation;
-            reg       longest_wrapped;
-            reg       any_good;
-            reg       wrapped;
-            reg [3:0] good_rotation;    // rotation of the latest good setting
-
-            wire       run_goes_on = run_length != 6'd0 && run_rotation == found;
-            wire [5:0] new_length  = !pair_good[p] ? 6'd0 : run_goes_on ? run_length + 6'd1 : 6'd1;
-            wire [4:0] new_start   = run_goes_on ? run_start : setting;
-            wire       wrap_now    = wrapped || (pair_good[p] && any_good && {1'b0, found} + 5'd6 < {1'b0, good_rotation});
-            wire       may_replace = run_wrapped == longest_wrapped || longest_length < 6'd3;
-
-            always @(posedge clk_word)
-                if (state == LOAD && !placing) begin
-                    run_length      <= 6'd0;
-                    longest_length  <= 6'd0;
-                    longest_wrapped <= 1'b0;
-                    any_good        <= 1'b0;
-                    wrapped         <= 1'b0;
-                end else if (state == EVALUATE && evaluate_count == 3'd3) begin
-                    run_length   <= new_length;
-                    run_start    <= new_start;
-                    run_rotation <= found;
-                    run_wrapped  <= run_goes_on ? run_wrapped : wrap_now;
-                    wrapped      <= wrap_now;
-                    if (pair_good[p]) begin
-                        any_good      <= 1'b1;
-                        good_rotation <= found;
-                    end
-                end else if (state == EVALUATE && evaluate_count == 3'd4 && run_length > longest_length
-                             && may_replace) begin
-                    longest_length   <= run_length;
-                    longest_start    <= run_start;
-                    longest_rotation <= run_rotation;
-                    longest_wrapped  <= run_wrapped;
-                end
-
-            reg run_short;
-
-            always @(posedge clk_word)
-                run_short <= longest_length < 6'd3;
-
-            assign pair_run_short[p] = run_short;
-
             // TAPS
             // MOVE is registered because DELAYF steps on its falling edge. The tap count
             // follows one cycle after that edge.
@@ -263,7 +239,6 @@ module link_receiver #(
             reg  [6:0] target_pair;
             reg        move_pair;
             reg        at_target;
-            wire [4:0] centre = longest_start + longest_length[5:1] - {4'd0, ~longest_length[0]};
             wire       pair_moves = (state == STEP && scanned) || !at_target;
             wire [6:0] next_tap = state == LOAD && scanned ? 7'd0 : moving && pulse_end && pair_moves ? tap_pair + 7'd1 : tap_pair;
 
@@ -429,7 +404,7 @@ module link_receiver #(
     always @(posedge clk_word)
         restart <= !link_reset && !restart
                    && (realign_request
-                       || (state == CHOOSE && load_count == 3'd1 && (pair_run_short & scanned_pairs) != 3'b000)
+                       || (state == CHOOSE && load_count == 3'd1 && run_short)
                        || (search_over && setting == 5'd31)
                        || (setting_held && setting == 5'd31 && !run_long)
                        || ((state == DELINEATE || state == LOCKED) && checked && !frame_crc_ok && bad_run == 2'd3));

@@ -220,11 +220,8 @@ module tb_link_receiver #(
 
     always @(posedge clk_word)
         if (trace && dut.state == 4'd3 && dut.evaluate_count == 3'd4)
-            $display("SCAN setting %2d tap %3d: good %b%b%b rotation %2d %2d %2d best %2d %2d %2d other %2d %2d %2d",
-                     dut.setting, taps[6:0], dut.pair_good[2], dut.pair_good[1], dut.pair_good[0],
-                     dut.pair[0].found, dut.pair[1].found, dut.pair[2].found,
-                     dut.pair[0].best, dut.pair[1].best, dut.pair[2].best,
-                     dut.pair[0].second, dut.pair[1].second, dut.pair[2].second);
+            $display("SCAN pair %0d setting %2d tap %3d: good %b rotation %2d best %2d other %2d", dut.scan_pair,
+                     dut.setting, taps[7 * dut.scan_pair +: 7], dut.good, dut.found, dut.best, dut.second);
 
     // EYE CHECK
     // The sampler takes bits on the edge-clock edges, where a bit of lateness d starts, so the
