@@ -28,13 +28,13 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit b1b5b82 |
 | Pin-to-pin latency, A (limit 275 ns) | met | 270.834 ns = 10.83 crossings, identical on every frame and after resets, commit b1b5b82 |
 | Pin-to-pin latency, B (limit 300 ns) | met | 295.834 ns = 11.83 crossings, commit b1b5b82 |
-| Unit tests outside CI | pass, with listed misses | at commit b1b5b82: `make -C rtl/core/tests test` passes; `make -C rtl/shell/tests/link test` 47 pass with no known miss at commit ba08498, with `scan_criterion.py`; `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround) |
+| Unit tests outside CI | pass, with listed misses | at commit b1b5b82: `make -C rtl/core/tests test` passes; `make -C rtl/shell/tests/link test` 48 pass with no known miss and `planted` catches 18 of 18 at commit d848b92; `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround) |
 | Fits, multipliers and block RAM | one fit per track ahead of the choice | A 8 fits, 80 MULT18X18D, 101 DP16KD; B 12 fits, 120 MULT18X18D, 128 DP16KD (synthesis at commit 396605e; the fits take 4 DP16KD each) |
 | Core units out of context at 107.5 MHz | partly met | filters, selections, fit and A's builder meet it; every extrapolation unit (90.4 to 97.8 MHz, the falling-edge road lookup) and B's builder (100.3 to 106.2 MHz) miss; three seeds each, commit 396605e (`runs/core-units.md`) |
 | Whole track finder out of context at 107.5 MHz | not met | A 91.2, 87.2 and 89.4 MHz (above 80); B did not route with router1 or router2; commit 396605e (`runs/core-units.md`) |
-| Shell units out of context at 160 MHz | met but one | receiver 193.1 MHz and neighbor receiver 183.2 MHz (seed 1, ba08498, `runs/tap-scan.md`), forwarder, forward and station paths (`runs/link-units.md`, `runs/shell-lock.md`), output units 15 of 15 runs (`runs/shell-units.md`), control units (`runs/ctrl-units.md`); the station edge path unit misses at 118.96 MHz (seed 1, RTL of 3f8bff0) |
-| Shell size | near the estimates | station receiver 909 LUT sites at 845395e, 700 LUT4 and 122 CCU2C with the frame-check scan at ba08498 (589 and 116 before), neighbor receiver with transmitter 936 at 845395e (estimate 950), forwarder 415 LUT4 in B, spy buffer 382 LUTs and 46 block RAMs (`runs/link-units.md`, `runs/forwarder.md`, `runs/shell-units.md`) |
-| Receiver relock | met | tap scan 0.16 to 0.55 ms in the link unit tests and at most about 1.6 ms, relock budget about 6.7 ms against 50 ms (specification, Clocks and resets; ba08498) |
+| Shell units out of context at 160 MHz | met but one | receiver 183.1 to 193.0 MHz and neighbor receiver 175.4 to 202.1 MHz (seeds 1 to 3, d848b92, `runs/tap-scan.md`), forwarder, forward and station paths (`runs/link-units.md`, `runs/shell-lock.md`), output units 15 of 15 runs (`runs/shell-units.md`), control units (`runs/ctrl-units.md`); the station edge path unit misses at 118.96 MHz (seed 1, RTL of 3f8bff0) |
+| Shell size | near the estimates | station receiver 909 LUT sites at 845395e, 578 LUT4, 74 CCU2C and 444 flip-flops with the frame-check scan at d848b92 (589, 116 and 529 before), neighbor receiver with transmitter 936 at 845395e (estimate 950), forwarder 415 LUT4 in B, spy buffer 382 LUTs and 46 block RAMs (`runs/link-units.md`, `runs/forwarder.md`, `runs/shell-units.md`) |
+| Receiver relock | met | tap scan 0.16 to 0.55 ms in the link unit tests and at most about 1.6 ms, relock budget about 6.7 ms against 50 ms (specification, Clocks and resets; d848b92) |
 | Place and route, A | placed, not routed | commit 396605e, four seeds: 37.9 % of the LUT sites, placement estimates core 70.6 to 79.6 MHz, left word 76.0 to 89.7, right word 42.8 to 50.6; router1 and router2 stopped unconverged (`runs/pnr-A.md`). The last routed A (a60d319, three fits) ran its core at 73.9 MHz |
 | Place and route, B | placed, not routed | commit 396605e, four seeds: 70.3 % of the LUT sites, placement estimates core 46.4 to 47.8 MHz, left word 46.3 to 59.7, right word 37.1 to 41.7; router1 stopped (`runs/pnr-B.md`). The last routed B (96996d8) ran its core at 54.3 MHz |
 | Hold timing | not checked on the current core | no routed design since A at a60d319 and B at 96996d8, which had no violation |
@@ -219,10 +219,10 @@ Each item gives its figure and what limits it.
   worst (specification, Link receiver). It needs three tap settings in a row,
   stepped together for the three pairs, at which every pair is inside its eye.
   With 250 ps of jitter the eyes overlap at any pair skew, but with much more
-  jitter and skewed pairs they may not, and the link then never aligns. The
-  verdict and run logic is still kept in each pair although one pair is swept
-  at a time, and the receiver grew from 589 to 700 LUT4 and from 529 to 570
-  flip-flops out of context at ba08498 (`runs/tap-scan.md`).
+  jitter and skewed pairs they may not, and the link then never aligns. A
+  dark link searches for 55,000 crossings before its scan restarts, so
+  `lc_single_link`, which was not rerun, may keep link 1 alone for longer than
+  its description says (`runs/tap-scan.md`).
 * **Input phase window.** Every station pair must deliver its first bit
   between 4.1 ns early and 13.0 ns late (specification, Input phase window).
   Outside the window a frame keeps its own slot down to 10.8 ns early, at up

@@ -1,0 +1,116 @@
+# Tap scan on busy links
+
+A station link whose frames carried a segment in most crossings never
+aligned. The scan counted, per pair and rotation, the crossings whose bits
+matched the fixed bits of an `EMPTY` or `IDLE` frame, and a setting was good
+only with 16 matches in a dwell of 64. Segment frames have no fixed bits on
+pairs 0 and 1, so a link with `EMPTY` frames in fewer than a quarter of the
+crossings gave no good setting at all, and a link with no `EMPTY` frame gave
+not a single match.
+
+Every legal frame passes its CRC-7 and carries a legal format, so the scan now
+counts frames that pass both. The CRC covers the bits of all three pairs, and
+it passes only when every pair has its right rotation, so the pairs can no
+longer be searched one by one. The scan first acquires the three rotations
+together: the taps step together, and at each setting one rotation triple is
+tried per crossing until a frame passes and the triple then holds 8 frames in
+a row. The first run of three settings held by one triple fixes the slot, and
+the taps go to its centre. Each pair is then swept alone against the other
+two, within two rotations of its acquired one, and takes the centre of its
+longest run as before. The specification (Link receiver) gives the rule, the
+times and the reasons why a wrong setting is not taken, and
+`rtl/shell/tests/link/scan_criterion.py` enumerates the wrong rotations of
+`EMPTY` and `IDLE` streams.
+
+## Results
+
+Link unit tests (`make -C rtl/shell/tests/link test`, `planted`) at d848b92.
+The new cases align from the first crossing in traffic and were run once on
+the receiver of main with the same testbench:
+
+```
+receiver_align_all_segments: FAIL loss: 8 errors ERROR crossing 25700: not aligned by the limit: first scan
+receiver_align_83: FAIL loss: 8 errors ERROR crossing 25700: not aligned by the limit: first scan
+```
+
+```
+pass  receiver_align_all_segments
+pass  receiver_align_all_seg1
+pass  receiver_align_83
+pass  receiver_align_busy_skewed
+pass  receiver_align_busy_late
+pass  receiver_neighbor_align_busy
+pass  scan_criterion
+48 passed, 0 known misses, 0 failed
+caught  scan_criterion --criterion format
+18 planted faults caught, 0 missed
+```
+
+| Case | Traffic from crossing 0 | main | d848b92 |
+|---|---|---|---|
+| `receiver_align_all_segments` | SEG1 or SEG2 in every crossing | not aligned | aligned at 15,910, realigned after a loss |
+| `receiver_align_all_seg1` | SEG1 in every crossing | not aligned | aligned at 15,895 |
+| `receiver_align_83` | SEG1 in 83 %, EMPTY in the rest | not aligned | aligned at 15,910 |
+| `receiver_align_busy_skewed` | as the first, pairs skewed by 1.5, -2.0 and 0.7 ns | not aligned | aligned at 18,235 |
+| `receiver_align_busy_late` | as `align_83`, 13.0 ns late | not aligned | aligned at 9,790 |
+| `receiver_neighbor_align_busy` | neighbor link, segments in 90 % | not aligned | aligned at 15,940 |
+| `receiver_any_station_busy` | EMPTY of every station accepted | known miss | passes |
+| `receiver_nominal` | EMPTY until the scan ends | aligned at 25,282 | aligned at 15,895 |
+
+Across the suite a first scan ends 6,300 to 22,000 crossings after reset. The
+spread comes from the acquisition, which spends 1,730 crossings at each setting
+where some pair samples a bit edge. The sweeps take about 9,600 crossings.
+
+Out of context (`make -C rtl/shell/tests/link timing`, 160 MHz aim, station
+and neighbor receiver, routed figures):
+
+| | main | d848b92 |
+|---|---|---|
+| LUT4 / CCU2C / FF, station receiver | 589 / 116 / 529 | 578 / 74 / 444 |
+| TRELLIS_COMB after packing, station receiver | 959 | 808 |
+| station receiver, seeds 1 to 3 | 202.5, 201.2, 196.2 MHz | 193.0, 183.1, 186.4 MHz |
+| neighbor receiver, seeds 1 to 3 | 191.0, 200.1, 196.1 MHz | 175.4, 182.5, 202.1 MHz |
+| `handover_crc_ok`, seeds 1 to 3 | 4.71, 4.48, 4.44 ns | 4.46, 4.80, 4.84 ns |
+
+A first version kept a hit counter, verdict and run tracker in every pair and
+took 700 LUT4. Only the swept pair uses them, so one set now serves it, and
+the rotation-wrap rule left the run tracker because the sweep never leaves the
+acquired slot. The first version also computed the acquisition's centre in
+the cycle that ends the run, through three carry chains into the tap targets,
+and reached 129.9 MHz. The centre is now loaded in the first cycle of LOAD.
+The neighbor receiver's worst path at seed 1 is the run-length compare into
+the state enable (5.7 ns).
+
+Top level, `make -C tb test-CASE` with `align_busy_resync` merged from its
+branch, at b3b5b59 (the receiver of ba08498), A and B:
+
+| Case | A | B |
+|---|---|---|
+| `basic` | pass, 456 s | pass, 449 s |
+| `errors` | pass, 455 s | pass, 454 s |
+| `reset_link` | pass, 511 s | pass, 501 s |
+| `align_busy_resync` | pass, 515 s | pass, 502 s |
+
+```
+PASS station links carry a segment in at least 83 % of the filler crossings, link 4 in every one: 13168 crossings, EMPTY 1717 1767 1746 0, SEG2 1568 1590 1608 0, segments in 87.0 86.6 86.7 100.0 %
+PASS station link 1 aligned within 0.66 ms of the resync: aligned 0.2769 ms after the resync, LINK_ALIGN read set 0.297 ms after it
+PASS sorter frames after the resync equal the model at the latency before it: 244 of 244 equal, latency 270834 to 270834 ps, before 270834 to 270834 ps
+```
+
+With one jitter seed and steps of 100 ps the unit testbench now keeps a frame
+in its own slot from 10.8 ns early to 14.1 ns late, where the per-pair scan
+kept it from 10.6 ns early to 14.2 ns late.
+
+## Not checked
+
+- The CI cases and `align_busy_resync` ran on the receiver of ba08498, before
+  the verdict and run tracker were shared. The rerun at d848b92 is recorded in
+  the README when it ends.
+- The full top-level set, the clock-loss cases and `lc_single_link`, whose
+  dark links now search for up to 55,000 crossings before they restart, were
+  not run.
+- The scan needs three common tap settings at which all three pairs are in
+  their eyes. No test has the jitter and skew at which the eyes fail to
+  overlap.
+- The probability figures for segment traffic assume random CRC bits. A stream
+  that repeats one segment payload was not enumerated.
