@@ -174,10 +174,12 @@ Each item gives its figure and what limits it.
   top-level netlist run has none.
 * **Coverage** was last measured at dec2adf (91.4 % A, 92.0 % B).
 * **CI time.** `make -j4 test` took 45 minutes at b1b5b82 against the aim of
-  20. Each top-level test spends most of its time in the receivers' sequential
-  tap scan (0.63 ms of link time before the first frame), so a short test now
-  takes 7 to 17 minutes, and the planted-fault checks build and run the
-  top-level testbench again.
+  20. Each top-level test spends most of its time in the receivers' tap scan
+  (0.63 ms of link time before the first frame at b1b5b82, 0.16 to 0.55 ms in
+  the link unit tests at d848b92), so a short test took 7 to 17 minutes, and
+  the planted-fault checks build and run the top-level testbench again. At
+  b3b5b59 `basic`, `errors` and `reset_link` took 7.5 to 8.5 minutes each in A
+  and B, on a shared host; CI was not rerun.
 * **Assumed delays.** The latency figures depend on the serializer,
   deserializer and SRAM delays of the simulation models, which are assumptions
   (`doc/simulation_models.rst`). The margin is 4.2 ns in both variants.
