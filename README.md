@@ -231,7 +231,7 @@ Each item gives its figure and what limits it.
   to 281.6 ns in A and 306.6 ns in B, and moves to the next slot from 14.2 ns
   late. The eye positions come from the DELAYF and IDDRX2F simulation models,
   and the slot change was located with the unit testbench's uniform jitter of
-  250 ps and one jitter seed only. On the whole board the slot changes much earlier: with every
+  250 ps only. On the whole board the slot changes much earlier: with every
   pair at one phase, a first bit 10.0 ns late keeps its own slot and one
   10.5 ns late is handed over a slot late. `input_phase_window` therefore
   fails at the window's late end of 13.0 ns in A and B, where every output
