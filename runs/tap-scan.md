@@ -81,15 +81,21 @@ and reached 129.9 MHz. The centre is now loaded in the first cycle of LOAD.
 The neighbor receiver's worst path at seed 1 is the run-length compare into
 the state enable (5.7 ns).
 
-Top level, `make -C tb test-CASE` with `align_busy_resync` merged from its
-branch, at b3b5b59 (the receiver of ba08498), A and B:
+Top level, `make -C tb test-CASE` in A and B. The first runs were at b3b5b59
+(the receiver of ba08498, before the verdict and run tracker were shared), the
+second at d848b92, and `align_busy_resync` again at f7752b7 with the latest
+version of its testbench. Its run at d848b92 failed in the comparison script
+only, because the script was replaced under the running case by the merge.
 
-| Case | A | B |
-|---|---|---|
-| `basic` | pass, 456 s | pass, 449 s |
-| `errors` | pass, 455 s | pass, 454 s |
-| `reset_link` | pass, 511 s | pass, 501 s |
-| `align_busy_resync` | pass, 515 s | pass, 502 s |
+| Case | A, b3b5b59 | B, b3b5b59 | A, d848b92 | B, d848b92 |
+|---|---|---|---|---|
+| `basic` | pass, 456 s | pass, 449 s | pass, 251 s | pass, 258 s |
+| `errors` | pass, 455 s | pass, 454 s | pass, 258 s | pass, 258 s |
+| `reset_link` | pass, 511 s | pass, 501 s | pass, 290 s | pass, 288 s |
+| `align_busy_resync` | pass, 515 s | pass, 502 s | pass at f7752b7, 159 s | pass at f7752b7, 167 s |
+
+On main the same case fails in A and B: no station link aligns within 2 ms of
+the resync.
 
 ```
 PASS station links carry a segment in at least 83 % of the filler crossings, link 4 in every one: 13168 crossings, EMPTY 1717 1767 1746 0, SEG2 1568 1590 1608 0, segments in 87.0 86.6 86.7 100.0 %
@@ -103,9 +109,8 @@ kept it from 10.6 ns early to 14.2 ns late.
 
 ## Not checked
 
-- The CI cases and `align_busy_resync` ran on the receiver of ba08498, before
-  the verdict and run tracker were shared. The rerun at d848b92 is recorded in
-  the README when it ends.
+- `basic`, `errors` and `reset_link` ran with the testbench before the last
+  change to `align_busy_resync`'s testbench, which touched `tb/tb_top.sv`.
 - The full top-level set, the clock-loss cases and `lc_single_link`, whose
   dark links now search for up to 55,000 crossings before they restart, were
   not run.
