@@ -178,8 +178,9 @@ Each item gives its figure and what limits it.
   (0.63 ms of link time before the first frame at b1b5b82, 0.16 to 0.55 ms in
   the link unit tests at d848b92), so a short test took 7 to 17 minutes, and
   the planted-fault checks build and run the top-level testbench again. At
-  b3b5b59 `basic`, `errors` and `reset_link` took 7.5 to 8.5 minutes each in A
-  and B, on a shared host; CI was not rerun.
+  ae811b7 `basic`, `errors` and `reset_link` took 2.1 to 2.6 minutes each in A
+  and B, and 7.5 to 8.5 minutes at b3b5b59 on a more loaded host; CI was not
+  rerun.
 * **Assumed delays.** The latency figures depend on the serializer,
   deserializer and SRAM delays of the simulation models, which are assumptions
   (`doc/simulation_models.rst`). The margin is 4.2 ns in both variants.

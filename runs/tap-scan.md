@@ -94,7 +94,10 @@ only, because the script was replaced under the running case by the merge.
 | `reset_link` | pass, 511 s | pass, 501 s | pass, 290 s | pass, 288 s |
 | `align_busy_resync` | pass, 515 s | pass, 502 s | pass at f7752b7, 159 s | pass at f7752b7, 167 s |
 
-On main the same case fails in A and B: no station link aligns within 2 ms of
+At ae811b7, with the latest testbench, `basic`, `errors` and `reset_link` pass
+again in A and B in 127 to 158 s each, on a less loaded host.
+
+On main `align_busy_resync` fails in A and B: no station link aligns within 2 ms of
 the resync.
 
 ```
@@ -109,8 +112,6 @@ kept it from 10.6 ns early to 14.2 ns late.
 
 ## Not checked
 
-- `basic`, `errors` and `reset_link` ran with the testbench before the last
-  change to `align_busy_resync`'s testbench, which touched `tb/tb_top.sv`.
 - The full top-level set, the clock-loss cases and `lc_single_link`, whose
   dark links now search for up to 55,000 crossings before they restart, were
   not run.
