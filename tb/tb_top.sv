@@ -150,6 +150,11 @@ module tb_top #(
     int      lag_link = -1, lag_offset = 0;
     int      dark_mask = 0, dark_crossings = 0;
 
+    // Busy filler from each pause to the running output: a SEG1 in busy_percent % of the crossings
+    // of each station link and in every crossing of the links in busy_mask, and SEG2 frames in
+    // the crossings left.
+    int      busy_percent = -1, busy_mask = 0;
+
     task automatic read_stimulus();
         int    fd, count, n;
         string line, word;
@@ -210,6 +215,10 @@ module tb_top #(
                 pauses.push_back(item);
             end else if (word == "lag") begin
                 if ($sscanf(line, "lag %d %d", lag_link, lag_offset) != 2 || lag_link < 0 || lag_link > 3)
+                    fail($sformatf("stimulus line '%s'", line));
+            end else if (word == "busy") begin
+                if ($sscanf(line, "busy %d %h", busy_percent, busy_mask) != 2 || busy_percent < 0 ||
+                    busy_percent > 100 || busy_mask > 15)
                     fail($sformatf("stimulus line '%s'", line));
             end else if (word == "dark") begin
                 if ($sscanf(line, "dark %h %d", dark_mask, dark_crossings) != 2 || dark_mask > 15)
@@ -294,6 +303,45 @@ module tb_top #(
 
     longint lag_from = -1;             // strike of the pause whose filler the lag and dark rules change
 
+    // BUSY FILLER
+    // A second segment of crossing L waits for a crossing without a first segment and is
+    // discarded after slot L+8, as a sender does.
+    longint busy_from = -1;
+    longint busy_held [4][16];
+    int     busy_head [4] = '{0, 0, 0, 0};
+    int     busy_tail [4] = '{0, 0, 0, 0};
+    longint busy_crossings = 0;
+    longint busy_empty [4] = '{0, 0, 0, 0};
+    longint busy_second [4] = '{0, 0, 0, 0};
+
+    function automatic void log_busy();
+        $fdisplay(capture, "BUSY %0d %0d %0d %0d %0d %0d %0d %0d %0d", busy_crossings, busy_empty[0], busy_empty[1],
+                  busy_empty[2], busy_empty[3], busy_second[0], busy_second[1], busy_second[2], busy_second[3]);
+    endfunction
+
+    function automatic logic [35:0] busy_frame(input int link);
+        logic [35:0] frame;
+        while (busy_head[link] != busy_tail[link] && crossing - busy_held[link][busy_head[link] % 16] > 8)
+            busy_head[link]++;
+        if (busy_mask[link] || draw() % 100 < busy_percent) begin
+            if (draw() % 100 < 20) begin
+                busy_held[link][busy_tail[link] % 16] = crossing;
+                busy_tail[link]++;
+            end
+            return station_frame(1, link + 1, int'(draw() % 4096), int'(draw() % 32), int'(draw() % 8),
+                                 int'(crossing & 15));
+        end
+        if (busy_head[link] != busy_tail[link]) begin
+            frame = station_frame(2, link + 1, int'(draw() % 4096), int'(draw() % 32), int'(draw() % 8),
+                                  int'(busy_held[link][busy_head[link] % 16] & 15));
+            busy_head[link]++;
+            busy_second[link]++;
+            return frame;
+        end
+        busy_empty[link]++;
+        return empty_frame(link + 1, crossing);
+    endfunction
+
     function automatic void choose_frames();
         play_slot = -1;
         if (state == BRINGUP && crossing == start_at) begin
@@ -316,6 +364,8 @@ module tb_top #(
             pause_trigger = pause_index;
             pause_crossing = crossing;
             lag_from = crossing + STRIKE;
+            if (busy_percent >= 0)
+                busy_from = crossing;
         end
         if (state == PLAYING && next_slot >= slots.size())
             state = FINISHED;
@@ -336,6 +386,13 @@ module tb_top #(
                 if (state == NOISY && draw() % 100 < noise_percent)
                     link_frame[link] = station_frame(1, link + 1, int'(draw() % 4096), int'(draw() % 32),
                                                      int'(draw() % 8), int'(crossing & 15));
+            end
+            if (busy_from >= 0) begin
+                for (int link = 0; link < 4; link++)
+                    link_frame[link] = busy_frame(link);
+                busy_crossings++;
+                if (capture != 0 && busy_crossings % 1024 == 0)
+                    log_busy();
             end
             if (bad_filler_from >= 0 && crossing >= bad_filler_from && (crossing - bad_filler_from) % 9 == 8)
                 for (int link = 0; link < 4; link++) begin
@@ -999,6 +1056,16 @@ module tb_top #(
         state = QUIET;
         wait_crossing(crossing + 80);
         read_counter_set($sformatf("before_%0d", pause.id));
+    // LINK_ALIGN of the station links, read while they scan after a resync and again once the
+    // output runs.
+    bit read_alignment = 1'b0;
+
+    task automatic alignment_reads(input int id, input string when);
+        logic [31:0] value;
+        for (int link = 0; link < 4; link++) begin
+            spi_read(REG_LINK_FIRST + 16'(2 * link + 1), value);
+            $fdisplay(capture, "ALIGN %0d %s %0d %08h %0d %0d", id, when, link, value, $time, crossing);
+        end
     endtask
 
     // A register-bus reset: the assert write is shifted ahead and takes effect at the strike.
@@ -1216,6 +1283,18 @@ module tb_top #(
         end
 `endif
 
+    // Every change of a station receiver's aligned output, the source of LINK_ALIGN bit 31, which
+    // the register bus takes through a two-flop synchronizer.
+`ifdef TB_PROBE_ALIGNED
+    logic [3:0] aligned_logged = 4'b0000;
+
+    always @(`TB_PROBE_ALIGNED)
+        if (capture != 0 && `TB_PROBE_ALIGNED[3:0] !== aligned_logged) begin
+            aligned_logged = `TB_PROBE_ALIGNED[3:0];
+            $fdisplay(capture, "PROBEALIGNED %b %0d %0d", aligned_logged, $time, crossing);
+        end
+`endif
+
     task automatic rank_reset(input pause_t pause);
         wait_pause();
         wait_crossing(pause_crossing + STRIKE);
@@ -1304,10 +1383,17 @@ module tb_top #(
 
             wait_pause();
             state = QUIET;
+            if (read_alignment && pause.kind == "resync")
+                alignment_reads(pause.id, "scan");
             if (aligned) begin
                 wait_running(crossing + 100, $sformatf("pause %0d", pause.id));
                 $fdisplay(capture, "READY %0d %0d %0d", pause.id, $time, crossing);
             end
+            if (read_alignment && pause.kind == "resync")
+                alignment_reads(pause.id, "running");
+            if (busy_from >= 0)
+                log_busy();
+            busy_from = -1;
             log_status($sformatf("after_pause_%0d", pause.id));
             if (counter_snapshots) begin
                 wait_crossing(crossing + 80);
@@ -1349,6 +1435,7 @@ module tb_top #(
         void'($value$plusargs("counter_links=%h", counter_links));
         counter_snapshots = $test$plusargs("counter_snapshots");
         plant_input = $test$plusargs("plant_input");
+        read_alignment = $test$plusargs("read_alignment");
         random_state = tb_seed;
 
         read_stimulus();

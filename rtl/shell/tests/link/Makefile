@@ -99,10 +99,16 @@ TESTS := \
     receiver_window_late_jitter:$(RECEIVER):+test=loss+occupancy=30+seed=45+phase_ps=13000+jitter_ps=500 \
     receiver_before_wrap:$(RECEIVER):+test=loss+occupancy=30+seed=46+phase_ps=14000 \
     receiver_after_wrap:$(RECEIVER):+test=basic+seed=47+phase_ps=14500+expect_k=3 \
+    receiver_align_all_segments:$(RECEIVER):+test=loss+seed=51+traffic_from=0+occupancy=70+filler=segments \
+    receiver_align_all_seg1:$(RECEIVER):+test=loss+seed=52+traffic_from=0+occupancy=100 \
+    receiver_align_83:$(RECEIVER):+test=loss+seed=53+traffic_from=0+occupancy=83+second_percent=0 \
+    receiver_align_busy_skewed:$(RECEIVER):+test=realign+seed=54+traffic_from=0+occupancy=70+filler=segments+phase_ps=-6000+skew0_ps=1500+skew1_ps=-2000+skew2_ps=700 \
+    receiver_align_busy_late:$(RECEIVER):+test=loss+seed=55+traffic_from=0+occupancy=83+second_percent=0+phase_ps=13000 \
     receiver_any_station_empty:$(RECEIVER_ANY):+test=basic \
     receiver_any_station_busy:$(RECEIVER_ANY):+test=loss+occupancy=30+seed=9 \
     receiver_idle_only:$(RECEIVER_IDLE):+test=basic+filler=idle \
     receiver_idle_only_busy:$(RECEIVER_IDLE):+test=loss+filler=idle+occupancy=30+seed=8 \
+    receiver_neighbor_align_busy:$(RECEIVER_IDLE):+test=loss+filler=idle+occupancy=90+seed=56+traffic_from=0 \
     forwarder_directed_a:$(FORWARDER_A):+test=directed \
     forwarder_directed_b:$(FORWARDER_B):+test=directed \
     forwarder_random_a:$(FORWARDER_A):+test=all+seed=11 \
@@ -112,7 +118,7 @@ TESTS := \
     forwarder_long_cable:$(FORWARDER_LONG):+test=all+seed=15 \
     forwarder_lag:$(CHAIN):+phase_ps=0+max_lag_ps=67000
 
-KNOWN_MISSES := receiver_any_station_busy
+KNOWN_MISSES :=
 
 PLANTS := \
     receiver:$(RECEIVER):+test=crc+plant=latency \
@@ -146,6 +152,8 @@ test: build
 	    elif [ $$known = 1 ]; then miss=$$((miss+1)); echo "miss  $$name (known, see the log)"; \
 	    else fail=$$((fail+1)); echo "FAIL  $$name"; fi; \
 	done; \
+	if python3 scan_criterion.py > $(BUILD)/logs/scan_criterion.log 2>&1 && grep -q '^PASS' $(BUILD)/logs/scan_criterion.log; \
+	then pass=$$((pass+1)); echo "pass  scan_criterion"; else fail=$$((fail+1)); echo "FAIL  scan_criterion"; fi; \
 	echo "$$pass passed, $$miss known misses, $$fail failed"; \
 	[ $$fail = 0 ]
 
@@ -159,6 +167,9 @@ planted: build
 	    if grep -q '^FAIL' $$log && ! grep -q '^PASS' $$log; then caught=$$((caught+1)); echo "caught  $$name $$args"; \
 	    else missed=$$((missed+1)); echo "MISSED  $$name $$args"; fi; \
 	done; \
+	log=$(BUILD)/logs/plant_criterion.log; python3 scan_criterion.py --criterion format > $$log 2>&1; \
+	if grep -q '^FAIL' $$log && ! grep -q '^PASS' $$log; then caught=$$((caught+1)); echo "caught  scan_criterion --criterion format"; \
+	else missed=$$((missed+1)); echo "MISSED  scan_criterion --criterion format"; fi; \
 	echo "$$caught planted faults caught, $$missed missed"; \
 	[ $$missed = 0 ]
 

@@ -72,7 +72,7 @@ module tb_link_receiver #(
 
     // SETTINGS
     string  test, filler;
-    integer seed, errors, expect_k, traffic_from, end_at, jitter, occupancy;
+    integer seed, errors, expect_k, traffic_from, align_limit, end_at, jitter, occupancy, second_percent;
     integer channel_errors = 0;
     integer crossing = 0;
     integer corrupt [0:FRAMES-1];       // frame bit flipped on the line, -1 for none
@@ -81,21 +81,25 @@ module tb_link_receiver #(
 
     // FRAME PLAN
     // EMPTY frames, or IDLE frames as on a neighbor link, until traffic_from, then SEG1 in
-    // occupancy percent of the crossings and a SEG2 for half of them in the next crossing that
-    // would carry the filler.
+    // occupancy percent of the crossings and a SEG2 for second_percent of them in the next
+    // crossing that would carry the filler. With the filler "segments" that crossing carries
+    // a SEG2 of the latest SEG1 crossing instead, or a SEG1 if that is more than seven old.
     task automatic plan_frames;
-        integer c, state, second_due;
+        integer c, state, second_due, last_first;
         reg [35:0] frame;
         reg [3:0]  second_label;
         state      = seed;
         second_due = 0;
+        last_first = -100;
         for (c = 0; c < FRAMES; c = c + 1) begin
             frame = filler == "idle" ? idle_frame(c[3:0], 1'b0) : empty_frame(STATION, c[3:0]);
             if (c >= traffic_from) begin
-                if ($unsigned($random(state)) % 100 < occupancy) begin
+                if ($unsigned($random(state)) % 100 < occupancy
+                    || (filler == "segments" && !second_due && c - last_first > 7)) begin
                     frame = make_frame(2'd1, STATION, $random(state), $random(state), $random(state),
                                        c[3:0], $random(state) & 1);
-                    if ($unsigned($random(state)) % 2 == 0) begin
+                    last_first = c;
+                    if ($unsigned($random(state)) % 100 < second_percent) begin
                         second_due   = 1;
                         second_label = c[3:0];
                     end
@@ -103,6 +107,9 @@ module tb_link_receiver #(
                     frame = make_frame(2'd2, STATION, $random(state), $random(state), $random(state),
                                        second_label, 1'b0);
                     second_due = 0;
+                end else if (filler == "segments") begin
+                    frame = make_frame(2'd2, STATION, $random(state), $random(state), $random(state),
+                                       last_first[3:0], 1'b0);
                 end
             end
             if (corrupt[c] >= 0)
@@ -217,11 +224,8 @@ module tb_link_receiver #(
 
     always @(posedge clk_word)
         if (trace && dut.state == 4'd3 && dut.evaluate_count == 3'd4)
-            $display("SCAN setting %2d tap %3d: good %b%b%b rotation %2d %2d %2d best %2d %2d %2d other %2d %2d %2d",
-                     dut.setting, taps[6:0], dut.pair_good[2], dut.pair_good[1], dut.pair_good[0],
-                     dut.pair[0].found, dut.pair[1].found, dut.pair[2].found,
-                     dut.pair[0].best, dut.pair[1].best, dut.pair[2].best,
-                     dut.pair[0].second, dut.pair[1].second, dut.pair[2].second);
+            $display("SCAN pair %0d setting %2d tap %3d: good %b rotation %2d best %2d other %2d", dut.scan_pair,
+                     dut.setting, taps[7 * dut.scan_pair +: 7], dut.good, dut.found, dut.best, dut.second);
 
     // EYE CHECK
     // The sampler takes bits on the edge-clock edges, where a bit of lateness d starts, so the
@@ -311,11 +315,15 @@ module tb_link_receiver #(
             driver.skew_ps[2] = 0;
         if (!$value$plusargs("occupancy=%d", occupancy))
             occupancy = 30;
+        if (!$value$plusargs("second_percent=%d", second_percent))
+            second_percent = 50;
         if (!$value$plusargs("jitter_ps=%d", jitter))
             jitter = 250;
         driver.jitter_ps = jitter;
         driver.seed      = seed;
-        traffic_from     = plant == "lock" ? SCAN * 3 / 5 : SCAN + 100;
+        align_limit      = plant == "lock" ? SCAN * 3 / 5 : SCAN + 100;
+        if (!$value$plusargs("traffic_from=%d", traffic_from))
+            traffic_from = align_limit;
         for (c = 0; c < FRAMES; c = c + 1)
             corrupt[c] = -1;
 
@@ -336,9 +344,9 @@ module tb_link_receiver #(
         plan_frames;
         if (plant != "none")
             $display("PLANT %s", plant);
-        $display("TEST %s seed %0d phase %0d ps skew %0d %0d %0d ps jitter %0d ps occupancy %0d%% filler %s", test,
-                 seed, driver.phase_ps, driver.skew_ps[0], driver.skew_ps[1], driver.skew_ps[2], jitter, occupancy,
-                 filler);
+        $display("TEST %s seed %0d phase %0d ps skew %0d %0d %0d ps jitter %0d ps occupancy %0d%% filler %s traffic from %0d",
+                 test, seed, driver.phase_ps, driver.skew_ps[0], driver.skew_ps[1], driver.skew_ps[2], jitter, occupancy,
+                 filler, traffic_from);
 
         // Resets leave on their own clock edges. The link reset leaves from a word register as
         // on the board, because a release within the edge's time step reaches the deserializer
@@ -348,7 +356,7 @@ module tb_link_receiver #(
         @(posedge clk_core);
         core_reset <= 1'b0;
 
-        wait_aligned(traffic_from, "first scan");
+        wait_aligned(align_limit, "first scan");
         expect_true(realign_count == 0, "realignment during the first scan");
         checking = 1;
 
