@@ -126,8 +126,8 @@ module tb_top #(
     typedef struct {
         int          id;
         int          slot;              // case slot before which the disturbance happens
-        string       kind;              // core, link, resync, control, clock_low, clock_high, rank_reset,
-                                        // core_hold, left_hold
+        string       kind;              // core, link, link_left, link_right, resync, control, clock_low,
+                                        // clock_high, rank_reset, core_hold, left_hold
         int          argument;
     } pause_t;
 
@@ -302,6 +302,7 @@ module tb_top #(
     longint bad_filler_from = -1;
 
     longint lag_from = -1;             // strike of the pause whose filler the lag and dark rules change
+    longint quiet_from = -1;           // noisy filler turns quiet here while a held reset runs
 
     // BUSY FILLER
     // A second segment of crossing L waits for a crossing without a first segment and is
@@ -355,6 +356,7 @@ module tb_top #(
             state = PLAYING;
             bad_filler_from = -1;
             lag_from = -1;
+            quiet_from = -1;
             resume_crossing = -1;
             pause_trigger = -1;
             pause_index++;
@@ -369,6 +371,8 @@ module tb_top #(
         end
         if (state == PLAYING && next_slot >= slots.size())
             state = FINISHED;
+        if (state == NOISY && quiet_from >= 0 && crossing >= quiet_from)
+            state = QUIET;
 
         if (state == PLAYING) begin
             play_slot = next_slot;
@@ -799,6 +803,7 @@ module tb_top #(
     // A transaction may hold SCLK low before its last bit until a given crossing, which places
     // the moment it takes effect on that crossing.
     longint spi_hold_until = -1;
+    longint spi_last_edge = 0;         // time at which the last bit of a transaction was sampled
 
     task automatic spi_shift(input int bits, input logic [63:0] out, output logic [63:0] in);
         in = '0;
@@ -813,6 +818,7 @@ module tb_top #(
             end
             #(spi_ps / 2);
             spi_sclk = 1'b1;
+            spi_last_edge = $time;
             in = {in[62:0], spi_miso === 1'b1};
             #(spi_ps / 2);
             spi_sclk = 1'b0;
@@ -1056,6 +1062,8 @@ module tb_top #(
         state = QUIET;
         wait_crossing(crossing + 80);
         read_counter_set($sformatf("before_%0d", pause.id));
+    endtask
+
     // LINK_ALIGN of the station links, read while they scan after a resync and again once the
     // output runs.
     bit read_alignment = 1'b0;
@@ -1069,8 +1077,11 @@ module tb_top #(
     endtask
 
     // A register-bus reset: the assert write is shifted ahead and takes effect at the strike.
-    // The release write is followed at once by an access to the domain that was reset.
-    task automatic domain_reset(input pause_t pause, input logic [31:0] bits);
+    // The release write is followed at once by an access to the domain that was reset. With a
+    // hold in crossings the release write follows the assert write at once, and its last bit is
+    // held until that many crossings after the strike, so holds down to one write time (5.8 us)
+    // can be made.
+    task automatic domain_reset(input pause_t pause, input logic [31:0] bits, input longint hold = 0);
         logic [31:0] status, result, previous;
 
         // stage an entry that holds its present value, for the access after the release
@@ -1086,19 +1097,26 @@ module tb_top #(
         wait_pause();
         spi_hold_until = pause_crossing + STRIKE;
         spi_write_raw(REG_CONTROL, bits);
+        $fdisplay(capture, "CONTROLWRITE %0d %0d %0d %08h", pause.id, spi_last_edge, crossing, bits);
         $fdisplay(capture, "STRIKE %0d %0d %0d", pause.id, $time, crossing);
         if (bits[CONTROL_RESYNC] && spread_seed != 0)
             spread_phases(pause.id);
-        spi_release();
 
-        wait_crossing(crossing + 8);
-        state = QUIET;
-        if (bits[CONTROL_RESYNC])
-            return;
-        wait_crossing(crossing + 56);
+        if (hold > 0) begin
+            quiet_from = crossing + 8;
+            spi_hold_until = crossing + hold;
+        end else begin
+            spi_release();
+            wait_crossing(crossing + 8);
+            state = QUIET;
+            if (bits[CONTROL_RESYNC])
+                return;
+            wait_crossing(crossing + 56);
+            spi_claim();
+        end
 
-        spi_claim();
         spi_write_raw(REG_CONTROL, 32'd0);
+        $fdisplay(capture, "CONTROLWRITE %0d %0d %0d %08h", pause.id, spi_last_edge, crossing, 32'd0);
         $fdisplay(capture, "RELEASE %0d %0d %0d", pause.id, $time, crossing);
         if (bits[CONTROL_CORE]) begin
             spi_write_raw(REG_TABLE_COMMIT, 32'd1);
@@ -1357,6 +1375,10 @@ module tb_top #(
                 domain_reset(pause, 32'(1 << CONTROL_CORE));
             else if (pause.kind == "link")
                 domain_reset(pause, 32'((1 << CONTROL_LINK_LEFT) | (1 << CONTROL_LINK_RIGHT)));
+            else if (pause.kind == "link_left")
+                domain_reset(pause, 32'(1 << CONTROL_LINK_LEFT), longint'(pause.argument));
+            else if (pause.kind == "link_right")
+                domain_reset(pause, 32'(1 << CONTROL_LINK_RIGHT), longint'(pause.argument));
             else if (pause.kind == "resync") begin
                 domain_reset(pause, 32'(1 << CONTROL_RESYNC));
                 if (spread_seed != 0)
@@ -1446,6 +1468,12 @@ module tb_top #(
         match_monitor.fd  = capture;
         left_monitor.fd   = capture;
         right_monitor.fd  = capture;
+        if ($test$plusargs("show_unlocked")) begin
+            sorter_monitor.show_unlocked = 1'b1;
+            match_monitor.show_unlocked  = 1'b1;
+            left_monitor.show_unlocked   = 1'b1;
+            right_monitor.show_unlocked  = 1'b1;
+        end
         station_input.fd  = capture;
         neighbor_input.fd = capture;
 
