@@ -18,7 +18,7 @@ for name, mhz in (("clk_word", $WORD_MHZ), ("clk_word_left", $WORD_MHZ), ("clk_w
         ctx.addClock(name, mhz)
 PY
 
-# A run that does not route, or whose log lacks a clock figure, fails the target.
+# A run that does not route, lacks a clock figure or misses its aim after routing fails the target.
 run() {
     name=$1
     top=$2
@@ -39,10 +39,15 @@ run() {
         exit 1
     fi
     grep "Max frequency" "$OUT/$name.pnr.log" | tail -4 | sed "s/^/$name seed $SEED: /"
+    if sed -n '/Routing complete/,$p' "$OUT/$name.pnr.log" | grep "Max frequency" | grep -q FAIL; then
+        echo "$name seed $SEED: MISSED, a clock below its aim after routing"
+        missed="$missed $name"
+    fi
     grep "Max delay" "$OUT/$name.pnr.log" | grep "clk_word" | sed "s/^/$name seed $SEED: /" || true
     grep "^PATH" "$OUT/$name.pnr.out" | sed "s/^/$name seed $SEED: /" || true
 }
 
+missed=
 for unit in $UNITS; do
     PARAMETERS=
     PRE_PLACE=
@@ -91,3 +96,8 @@ for unit in $UNITS; do
             exit 1 ;;
     esac
 done
+
+if [ -n "$missed" ]; then
+    echo "seed $SEED: units below their clock aim:$missed"
+    exit 1
+fi
