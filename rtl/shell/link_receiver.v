@@ -320,26 +320,33 @@ module link_receiver #(
     // All three taps step together, and at each setting one rotation triple is tried per
     // crossing until a frame passes. The verdict arrives in word phase 1 of the next crossing,
     // when the triple has already moved on, so the tried triple is put back and the next frame
-    // is skipped. A setting holds when its triple passes ACQUIRE_FRAMES frames in a row. The first
-    // run of three or more settings held by one triple decides the slot of every pair, and the
-    // taps go to its centre while each pair is swept alone.
-    localparam SEARCH_CROSSINGS = SKEWED_PAIRS ? 12 * 12 * 12 + 2 : 12 + 2;
+    // is skipped. A setting holds when its triple passes ACQUIRE_FRAMES frames before it fails a
+    // second one, so an isolated bad frame does not end a run. The first run of three or more
+    // settings held by one triple decides the slot of every pair, and the taps go to its centre
+    // while each pair is swept alone.
+    // The search count follows the triple, back by one when a triple is put back, and the verdict
+    // that follows a rejected triple is its own and is skipped. Every triple of the setting is
+    // thus judged once however many frames pass by chance.
+    localparam SEARCH_CROSSINGS = SKEWED_PAIRS ? 12 * 12 * 12 : 12;
 
     reg  [11:0] tried;              // triple of the last crossing
     reg  [10:0] search_count;
-    reg  [3:0]  confirm_count;
+    reg  [3:0]  confirm_count;      // frames passed
     reg         confirm_skip;
+    reg         confirm_missed;     // one frame failed
+    reg         search_skip;
     reg  [4:0]  joint_start;
     reg  [5:0]  joint_length;       // settings held in a row by the triple
     reg  [11:0] acquired;           // the triple, whose slot every pair keeps
 
     wire [2:0]  scanned_pairs = acquiring ? 3'b111 : 3'b001 << scan_pair;
     wire        advance       = state == SEARCH && crossing_end;
-    wire        restore       = state == SEARCH && word_phase == 2'd1 && scan_pass;
+    wire        restore       = state == SEARCH && word_phase == 2'd1 && scan_pass && !search_skip;
     wire        search_over   = state == SEARCH && crossing_end && search_count == SEARCH_CROSSINGS;
     wire        confirm_read  = state == CONFIRM && word_phase == 2'd1 && !confirm_skip;
     wire        setting_held  = confirm_read && scan_pass && confirm_count == ACQUIRE_FRAMES - 1;
-    wire        run_over      = (confirm_read && !scan_pass) || (setting_held && setting == 5'd31);
+    wire        rejected      = confirm_read && !scan_pass && confirm_missed;
+    wire        run_over      = rejected || (setting_held && setting == 5'd31);
     wire        run_long      = joint_length >= 6'd3 || (joint_length == 6'd2 && setting_held);
     wire [5:0]  centre_offset = (joint_length - 6'd1) >> 1;
 
@@ -369,24 +376,34 @@ module link_receiver #(
         if (crossing_end)
             tried <= rotation;
 
-        if (state == SETTLE || (confirm_read && !scan_pass && joint_length != 6'd0))
+        if (state == SETTLE || (rejected && joint_length != 6'd0))
             search_count <= 11'd0;
         else if (advance)
             search_count <= search_count + 11'd1;
+        else if (restore && search_count != 11'd0)
+            search_count <= search_count - 11'd1;
+
+        if (state == CONFIRM)
+            search_skip <= 1'b1;
+        else if (word_phase == 2'd1)
+            search_skip <= 1'b0;
 
         if (state != CONFIRM) begin
-            confirm_count <= 4'd0;
-            confirm_skip  <= 1'b1;
+            confirm_count  <= 4'd0;
+            confirm_skip   <= 1'b1;
+            confirm_missed <= 1'b0;
         end else if (word_phase == 2'd1) begin
-            confirm_skip  <= 1'b0;
-            if (!confirm_skip)
+            confirm_skip <= 1'b0;
+            if (confirm_read && scan_pass)
                 confirm_count <= confirm_count + 4'd1;
+            if (confirm_read && !scan_pass)
+                confirm_missed <= 1'b1;
         end
 
         if (acquire_done)
             acquired <= rotation;
 
-        if ((state == LOAD && !placing) || (confirm_read && !scan_pass && !run_long))
+        if ((state == LOAD && !placing) || (rejected && !run_long))
             joint_length <= 6'd0;
         else if (setting_held) begin
             joint_length <= joint_length + 6'd1;

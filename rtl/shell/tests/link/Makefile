@@ -20,6 +20,7 @@ CHAIN_SOURCES := tb_chain.sv tb_clocks.sv tb_link_driver.sv \
 RECEIVER       := $(BUILD)/receiver/Vtb_link_receiver
 RECEIVER_ANY   := $(BUILD)/receiver_any/Vtb_link_receiver
 RECEIVER_IDLE  := $(BUILD)/receiver_idle/Vtb_link_receiver
+RECEIVER_S1    := $(BUILD)/receiver_station1/Vtb_link_receiver
 FORWARDER_A    := $(BUILD)/forwarder_w2/Vtb_forwarder
 FORWARDER_B    := $(BUILD)/forwarder_w3/Vtb_forwarder
 FORWARDER_LONG := $(BUILD)/forwarder_cable20/Vtb_forwarder
@@ -41,6 +42,11 @@ $(RECEIVER_ANY): $(RECEIVER_SOURCES) tb_frames.svh
 $(RECEIVER_IDLE): $(RECEIVER_SOURCES) tb_frames.svh
 	verilator $(VERILATOR_FLAGS) --top-module tb_link_receiver -GSTATION=0 -GEMPTY_STATIONS=0 \
 	    -Mdir $(BUILD)/receiver_idle $(RECEIVER_SOURCES)
+
+# A station 1 receiver, whose EMPTY frames carry station field 0.
+$(RECEIVER_S1): $(RECEIVER_SOURCES) tb_frames.svh
+	verilator $(VERILATOR_FLAGS) --top-module tb_link_receiver -GSTATION=0 -Mdir $(BUILD)/receiver_station1 \
+	    $(RECEIVER_SOURCES)
 
 $(BUILD)/forwarder_w%/Vtb_forwarder: $(FORWARDER_SOURCES) tb_frames.svh
 	verilator $(VERILATOR_FLAGS) --top-module tb_forwarder -GW=$* -Mdir $(BUILD)/forwarder_w$* $(FORWARDER_SOURCES)
@@ -64,7 +70,7 @@ $(XCHECK): forwarder_xcheck.cpp model-library
 	g++ -std=c++17 -O2 -Wall -Wextra -Werror -I$(ROOT)/model/include forwarder_xcheck.cpp \
 	    $(MODEL_BUILD)/libmtfmodel.a -o $@
 
-build: $(RECEIVER) $(RECEIVER_ANY) $(RECEIVER_IDLE) $(FORWARDER_A) $(FORWARDER_B) $(FORWARDER_LONG) $(CHAIN)
+build: $(RECEIVER) $(RECEIVER_ANY) $(RECEIVER_IDLE) $(RECEIVER_S1) $(FORWARDER_A) $(FORWARDER_B) $(FORWARDER_LONG) $(CHAIN)
 
 # TESTS
 # Each line is a name, a binary and its arguments. Runs named in KNOWN_MISSES fail for reasons
@@ -90,6 +96,8 @@ TESTS := \
     receiver_drift_out_10:$(RECEIVER):+test=drift_out+occupancy=10+seed=26 \
     receiver_loss_busy:$(RECEIVER):+test=loss+occupancy=30 \
     receiver_realign_busy:$(RECEIVER):+test=realign+occupancy=30 \
+    receiver_realign_sparse_crc:$(RECEIVER):+test=realign+occupancy=10+seed=61+sparse_crc=9 \
+    receiver_realign_sparse_crc_late:$(RECEIVER):+test=realign+occupancy=10+seed=62+sparse_crc=9+phase_ps=13000 \
     receiver_drift_out_busy:$(RECEIVER):+test=drift_out+occupancy=30 \
     receiver_busy_skewed:$(RECEIVER):+test=loss+occupancy=30+seed=7+phase_ps=-6000+skew0_ps=1500+skew1_ps=-2000+skew2_ps=700 \
     receiver_window_early:$(RECEIVER):+test=loss+occupancy=30+seed=41+phase_ps=-4100 \
@@ -97,6 +105,8 @@ TESTS := \
     receiver_window_late_realign:$(RECEIVER):+test=realign+occupancy=10+seed=43+phase_ps=13000 \
     receiver_window_skewed:$(RECEIVER):+test=loss+occupancy=30+seed=44+phase_ps=11500+skew0_ps=1500+skew1_ps=-800 \
     receiver_window_late_jitter:$(RECEIVER):+test=loss+occupancy=30+seed=45+phase_ps=13000+jitter_ps=500 \
+    receiver_window_late_station1:$(RECEIVER_S1):+test=basic+seed=48+phase_ps=13000+jitter_ps=0+reset_words=29 \
+    receiver_window_late_station1_busy:$(RECEIVER_S1):+test=loss+occupancy=30+seed=49+phase_ps=13000+jitter_ps=0+reset_words=44 \
     receiver_before_wrap:$(RECEIVER):+test=loss+occupancy=30+seed=46+phase_ps=14000 \
     receiver_after_wrap:$(RECEIVER):+test=basic+seed=47+phase_ps=14500+expect_k=3 \
     receiver_align_all_segments:$(RECEIVER):+test=loss+seed=51+traffic_from=0+occupancy=70+filler=segments \
@@ -226,6 +236,6 @@ lint:
 	    timing_io_stubs.v --top-module neighbor_transmitter
 
 clean:
-	rm -rf $(BUILD)/receiver $(BUILD)/receiver_any $(BUILD)/receiver_idle $(BUILD)/forwarder_w2 $(BUILD)/forwarder_w3 \
+	rm -rf $(BUILD)/receiver $(BUILD)/receiver_any $(BUILD)/receiver_idle $(BUILD)/receiver_station1 $(BUILD)/forwarder_w2 $(BUILD)/forwarder_w3 \
 	    $(BUILD)/forwarder_cable20 $(BUILD)/chain $(BUILD)/logs $(BUILD)/timing $(BUILD)/timing_planted \
 	    $(BUILD)/timing_seed1.log $(BUILD)/timing_seed2.log $(BUILD)/timing_seed3.log $(BUILD)/xcheck $(BUILD)/model $(XCHECK)

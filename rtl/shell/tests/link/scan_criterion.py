@@ -78,9 +78,11 @@ def main():
                     syndromes[pair, shift, n] = crc7(part >> 7) ^ crc7(0) ^ (part & 0x7F)
 
             # Every pair a frame early or late, bit by bit. The right frames and the whole frame
-            # before or after them are the only legal choices. The acquisition must not see a
-            # wrong choice pass ACQUIRE_FRAMES frames in a row, nor a pair's sweep a quarter of a dwell.
-            worst_run, worst_dwell = 0, 0
+            # before or after them are the only legal choices. The acquisition holds a triple that
+            # passes ACQUIRE_FRAMES frames before it fails a second one, so a wrong choice must pass
+            # fewer than that in any ACQUIRE_FRAMES + 1 frames, and a pair's sweep less than a
+            # quarter of a dwell.
+            worst_window, worst_dwell = 0, 0
             for shifts in itertools.product(range(-12, 13), repeat=3):
                 if shifts in ((0, 0, 0), (12, 12, 12), (-12, -12, -12)):
                     continue
@@ -93,19 +95,17 @@ def main():
                         value = parts[0, shifts[0], n] | parts[1, shifts[1], n] | parts[2, shifts[2], n]
                         result = legal(value, empty_stations, segment_stations)
                     results.append(result)
-                run = longest = 0
-                for result in results:
-                    run = run + 1 if result else 0
-                    longest = max(longest, run)
-                worst_run = max(worst_run, longest)
+                window = max(sum(results[start:start + ACQUIRE_FRAMES + 1])
+                             for start in range(len(results) - ACQUIRE_FRAMES))
+                worst_window = max(worst_window, window)
                 if sum(1 for shift in shifts if shift != 0) == 1:
                     dwell = max(sum(results[start:start + DWELL]) for start in range(16))
                     worst_dwell = max(worst_dwell, dwell)
-            good = worst_run < ACQUIRE_FRAMES and 4 * worst_dwell < DWELL
+            good = worst_window < ACQUIRE_FRAMES and 4 * worst_dwell < DWELL
             failures += not good
-            print(f"{'ok  ' if good else 'FAIL'} {name} receiver, {stream_name} frames: longest run of passes at a "
-                  f"wrong rotation {worst_run} (limit {ACQUIRE_FRAMES - 1}), most passes in a dwell with one pair "
-                  f"wrong {worst_dwell} of {DWELL} (limit {DWELL // 4 - 1})")
+            print(f"{'ok  ' if good else 'FAIL'} {name} receiver, {stream_name} frames: most passes in "
+                  f"{ACQUIRE_FRAMES + 1} frames at a wrong rotation {worst_window} (limit {ACQUIRE_FRAMES - 1}), "
+                  f"most passes in a dwell with one pair wrong {worst_dwell} of {DWELL} (limit {DWELL // 4 - 1})")
     print("FAIL" if failures else "PASS", f"scan criterion ({arguments.criterion}) on EMPTY and IDLE streams")
     return 1 if failures else 0
 

@@ -73,6 +73,7 @@ module tb_link_receiver #(
     // SETTINGS
     string  test, filler;
     integer seed, errors, expect_k, traffic_from, align_limit, end_at, jitter, occupancy, second_percent;
+    integer sparse_crc, reset_words;
     integer channel_errors = 0;
     integer crossing = 0;
     integer corrupt [0:FRAMES-1];       // frame bit flipped on the line, -1 for none
@@ -319,6 +320,10 @@ module tb_link_receiver #(
             second_percent = 50;
         if (!$value$plusargs("jitter_ps=%d", jitter))
             jitter = 250;
+        if (!$value$plusargs("sparse_crc=%d", sparse_crc))
+            sparse_crc = 0;
+        if (!$value$plusargs("reset_words=%d", reset_words))
+            reset_words = 8;
         driver.jitter_ps = jitter;
         driver.seed      = seed;
         align_limit      = plant == "lock" ? SCAN * 3 / 5 : SCAN + 100;
@@ -335,6 +340,12 @@ module tb_link_receiver #(
             for (c = 0; c < 4; c = c + 1)
                 corrupt[SCAN + 1000 + c] = 0;
 
+        // A bad CRC in every sparse_crc-th frame from the realign request on, through the new scan.
+        if (test == "realign" && sparse_crc > 0)
+            for (c = SCAN + 600; c < FRAMES; c = c + 1)
+                if ((c - SCAN - 600) % sparse_crc == sparse_crc - 1)
+                    corrupt[c] = 0;
+
         // Drift: 600 ps over 3000 crossings stays inside the eye, the second run leaves it.
         if (test == "drift" || test == "drift_out") begin
             driver.drift_from  = SCAN + 400;
@@ -344,14 +355,14 @@ module tb_link_receiver #(
         plan_frames;
         if (plant != "none")
             $display("PLANT %s", plant);
-        $display("TEST %s seed %0d phase %0d ps skew %0d %0d %0d ps jitter %0d ps occupancy %0d%% filler %s traffic from %0d",
+        $display("TEST %s seed %0d phase %0d ps skew %0d %0d %0d ps jitter %0d ps occupancy %0d%% filler %s traffic from %0d sparse CRC errors %0d reset after %0d words",
                  test, seed, driver.phase_ps, driver.skew_ps[0], driver.skew_ps[1], driver.skew_ps[2], jitter, occupancy,
-                 filler, traffic_from);
+                 filler, traffic_from, sparse_crc, reset_words);
 
         // Resets leave on their own clock edges. The link reset leaves from a word register as
         // on the board, because a release within the edge's time step reaches the deserializer
         // one edge period earlier and hides the board's gearing latency.
-        repeat (8) @(posedge clk_word);
+        repeat (reset_words) @(posedge clk_word);
         link_hold = 1'b0;
         @(posedge clk_core);
         core_reset <= 1'b0;
