@@ -251,8 +251,8 @@ test is in the README.
        frames until it is taught. Specification, Link receiver.
      - link unit tests ``receiver_window_early``, ``receiver_window_late``,
        ``receiver_window_late_realign``, ``receiver_window_skewed``,
-       ``receiver_window_late_jitter``, ``receiver_before_wrap`` and
-       ``receiver_after_wrap``; ``label_vote_tb`` in ``rtl/core/tests``
+       ``receiver_window_late_jitter``, ``receiver_window_late_station1``,
+       ``receiver_before_wrap`` and ``receiver_after_wrap``; ``label_vote_tb`` in ``rtl/core/tests``
        against the model in all 17^4 cases of four links; model tests
        ``lc_taught_by_a_majority_of_station_links`` and
        ``lc_taught_after_a_reset_by_the_majority_only``; top-level

@@ -208,11 +208,16 @@ delineates frames.
    acquires the three rotations together and then sweeps each pair alone.
 
    * Acquisition. The three taps step together from 0 to 124 in steps of 4.
-     At each setting the receiver tries one rotation triple per crossing,
-     through all 1,728, until a frame passes. The triple holds the setting
-     when it then passes 8 frames in a row. The first run of three or more
-     settings that one triple holds is followed to its end, and the three
-     taps go to its centre. The triple fixes the slot of every pair.
+     At each setting the receiver tries one rotation triple per crossing
+     until a frame passes. A triple is put back when its frame passes, and
+     the search resumes after it when the triple is rejected, so each of the
+     1,728 triples is judged once at every setting, however many frames of
+     wrong triples pass by chance. The triple holds the setting when it then
+     passes 8 frames before it fails a second one, so a single bad frame,
+     for example one bad CRC in every nine frames, does not stop the scan.
+     The first run of three or more settings that one triple holds is
+     followed to its end, and the three taps go to its centre. The triple
+     fixes the slot of every pair.
    * Sweep. Each pair in turn steps its tap from 0 to 124 while the other two
      keep their taps and rotations. At each setting it dwells 16 crossings at
      each rotation within two of its acquired one, since the taps span less
@@ -222,15 +227,17 @@ delineates frames.
      run of good settings and that run's rotation. A pair without a run of at
      least three good settings starts the scan again.
 
-   A setting that no triple holds costs 1,730 crossings, and one that the
-   triple holds about 16. A rotation of the sweep takes 18 crossings, with
-   the dwell, the verdict that is counted a crossing late and the change of
-   rotation, and a setting about 100, so the three sweeps take about 9,600
-   crossings. In the link unit tests a receiver aligns 6,300 to 22,000
-   crossings after its reset (0.16 to 0.55 ms), most of it in acquisition
-   settings at which some pair samples a bit edge. If the run is found only
-   at the last settings, the scan takes about 32 x 1,730 + 9,600 = 65,000
-   crossings (1.6 ms).
+   A setting that no triple holds costs 1,728 crossings, a few more to
+   settle the taps, and about four for each frame that passes by chance.
+   In the link unit tests such a setting takes 1,736 to 1,752 crossings,
+   and we allow 1,800. A setting that the triple holds costs about 16. A
+   rotation of the sweep takes 18 crossings, with the dwell, the verdict
+   that is counted a crossing late and the change of rotation, and a setting
+   about 100, so the three sweeps take about 9,600 crossings. In the link
+   unit tests a receiver aligns 6,300 to 22,000 crossings after its reset
+   (0.16 to 0.55 ms), most of it in acquisition settings at which some pair
+   samples a bit edge. If the run is found only at the last settings, the
+   scan takes about 32 x 1,800 + 9,600 = 67,000 crossings (1.7 ms).
 
    A wrong setting cannot pass the check for long enough to be taken:
 
@@ -239,17 +246,17 @@ delineates frames.
      counting on, the mixed frame's fixed bits match no legal frame on that
      pair, and its CRC-7 passes only for a few labels.
      ``rtl/shell/tests/link/scan_criterion.py`` tries every pair up to a frame
-     early or late, bit by bit, from every label. The longest run of passes at
-     a wrong choice is 4 frames (station 4 ``EMPTY``), against the 8 that the
-     acquisition needs, and a single wrong pair passes at most 1 frame of a
-     dwell, against the 4 that would break the four-to-one rule. The format
-     check alone passes wrong rotations throughout, so the CRC-7 is what
-     excludes them.
+     early or late, bit by bit, from every label. A wrong choice passes at
+     most 4 of any 9 consecutive frames (station 3 and 4 ``EMPTY``, ``IDLE``),
+     against the 8 of 9 that the acquisition needs, and a single wrong pair
+     passes at most 1 frame of a dwell, against the 4 that would break the
+     four-to-one rule. The format check alone passes wrong rotations
+     throughout, so the CRC-7 is what excludes them.
    * Where segments are involved, the mixed bits carry segment data, and the
      CRC-7 agrees by chance in 1 frame of 128. The acquisition takes a triple
-     only after one pass and 8 more in a row, 2^-63 per tried triple and below
-     2^-47 for the 55,296 triples of a whole scan. The sweep needs 12 passes in
-     a dwell of 16 at a wrong rotation.
+     only after one pass and 8 more among the next 9 frames, 9 x 2^-63, about
+     2^-60, per tried triple and about 2^-44 for the 55,296 triples of a whole
+     scan. The sweep needs 12 passes in a dwell of 16 at a wrong rotation.
    * All three pairs one frame early or late deliver legal frames, and the
      check cannot tell them apart. The slot is therefore chosen by the first
      run of three settings, as `Input phase window`_ describes. A pair whose
@@ -1479,7 +1486,7 @@ Step                                   Time          Source
 good-edge qualification                1.0 ms        design
 PLL lock, including one retry          up to 4.0 ms  assumed
 divider release and check              < 0.01 ms     design
-tap scan, at most 65,000 crossings     up to 1.6 ms  design
+tap scan, at most 67,000 crossings     up to 1.7 ms  design
 delineation and ``LC`` learning        < 0.01 ms     design
 pipeline fill                          0.02 ms       design
 total                                  about 6.7 ms  against 50 ms
@@ -1850,7 +1857,7 @@ resets and resyncs, and ``--commits`` adds road, fit and rank commits where the
 case's own tracks use them.
 
 The default preamble of 400 ``EMPTY`` slots is shorter than a tap scan, which
-takes up to 65,000 crossings (see `Link receiver`_). A testbench that runs the
+takes up to 67,000 crossings (see `Link receiver`_). A testbench that runs the
 full scan needs a preamble of that length, and a resync in a case leaves
 every link present, so a testbench whose receivers realign after a resync
 must mark those slots as not aligned.

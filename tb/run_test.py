@@ -130,7 +130,7 @@ TESTS = {
         "case": f"gen --seed 44 {BASIC}", "pauses": ["resync:150", "resync:300", "resync:450"],
         "plusargs": ["+skew_ps=0", "+spread_seed=1", "+spread_early_ps=4100", "+spread_late_ps=13000", "+align_us=2000",
                      "+timeout_us=9000"],
-        "checks": {"phase_spread": {"draws": 3, "early_ps": 4100, "late_ps": 13000, "relock_us": 1630, "frames": 64,
+        "checks": {"phase_spread": {"draws": 3, "early_ps": 4100, "late_ps": 13000, "relock_us": 1730, "frames": 64,
                                     "fixed_latency_ps": {"A": 270834, "B": 295834}}},
     },
     "forwarder_lag": {
@@ -143,7 +143,7 @@ TESTS = {
     "align_busy_resync": {
         "case": "gen --seed 44 --crossings 400 --preamble 32 --muon-rate 0.3 --noise-rate 0.8 --hold-limit 8",
         "pauses": ["resync:200"], "busy": "75:0x8", "plusargs": ["+read_alignment", "+bringup_us=2000"],
-        "checks": {"busy_resync": {"within_us": 1630, "percent": 83, "full_links": [3]}},
+        "checks": {"busy_resync": {"within_us": 1730, "percent": 83, "full_links": [3]}},
     },
     "tx_link_resets": {
         "case": "gen --seed 44 --crossings 320 --preamble 32 --muon-rate 0.3 --edge-fraction 0.6",
