@@ -234,8 +234,8 @@ delineates frames.
    rotation of the sweep takes 18 crossings, with the dwell, the verdict
    that is counted a crossing late and the change of rotation, and a setting
    about 100, so the three sweeps take about 9,600 crossings. In the link
-   unit tests a receiver aligns 6,300 to 22,000 crossings after its reset
-   (0.16 to 0.55 ms), most of it in acquisition settings at which some pair
+   unit tests a receiver aligns 6,300 to 22,400 crossings after its reset
+   (0.16 to 0.56 ms), most of it in acquisition settings at which some pair
    samples a bit edge. If the run is found only at the last settings, the
    scan takes about 32 x 1,800 + 9,600 = 67,000 crossings (1.7 ms).
 
@@ -247,8 +247,8 @@ delineates frames.
      pair, and its CRC-7 passes only for a few labels.
      ``rtl/shell/tests/link/scan_criterion.py`` tries every pair up to a frame
      early or late, bit by bit, from every label. A wrong choice passes at
-     most 4 of any 9 consecutive frames (station 3 and 4 ``EMPTY``, ``IDLE``),
-     against the 8 of 9 that the acquisition needs, and a single wrong pair
+     most 4 of any 9 consecutive frames (``EMPTY`` of stations 3 and 4, and
+     ``IDLE``), against the 8 of 9 that the acquisition needs, and a single wrong pair
      passes at most 1 frame of a dwell, against the 4 that would break the
      four-to-one rule. The format check alone passes wrong rotations
      throughout, so the CRC-7 is what excludes them.

@@ -34,7 +34,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Whole track finder out of context at 107.5 MHz | not met | A 91.2, 87.2 and 89.4 MHz (above 80); B did not route with router1 or router2; commit 396605e (`runs/core-units.md`) |
 | Shell units out of context at 160 MHz | met but one | receiver 183.1 to 193.0 MHz and neighbor receiver 175.4 to 202.1 MHz (seeds 1 to 3, d848b92, `runs/tap-scan.md`), forwarder, forward and station paths (`runs/link-units.md`, `runs/shell-lock.md`), output units 15 of 15 runs (`runs/shell-units.md`), control units (`runs/ctrl-units.md`); the station edge path unit misses at 118.96 MHz (seed 1, RTL of 3f8bff0) |
 | Shell size | near the estimates | station receiver 909 LUT sites at 845395e, 578 LUT4, 74 CCU2C and 444 flip-flops with the frame-check scan at d848b92 (589, 116 and 529 before), neighbor receiver with transmitter 936 at 845395e (estimate 950), forwarder 415 LUT4 in B, spy buffer 382 LUTs and 46 block RAMs (`runs/link-units.md`, `runs/forwarder.md`, `runs/shell-units.md`) |
-| Receiver relock | met | tap scan 0.16 to 0.55 ms in the link unit tests and at most about 1.7 ms, relock budget about 6.7 ms against 50 ms (specification, Clocks and resets; d848b92) |
+| Receiver relock | met | tap scan 0.16 to 0.56 ms in the link unit tests and at most about 1.7 ms, relock budget about 6.7 ms against 50 ms (specification, Clocks and resets; e43f4e1) |
 | Place and route, A | placed, not routed | commit 396605e, four seeds: 37.9 % of the LUT sites, placement estimates core 70.6 to 79.6 MHz, left word 76.0 to 89.7, right word 42.8 to 50.6; router1 and router2 stopped unconverged (`runs/pnr-A.md`). The last routed A (a60d319, three fits) ran its core at 73.9 MHz |
 | Place and route, B | placed, not routed | commit 396605e, four seeds: 70.3 % of the LUT sites, placement estimates core 46.4 to 47.8 MHz, left word 46.3 to 59.7, right word 37.1 to 41.7; router1 stopped (`runs/pnr-B.md`). The last routed B (96996d8) ran its core at 54.3 MHz |
 | Hold timing | not checked on the current core | no routed design since A at a60d319 and B at 96996d8, which had no violation |

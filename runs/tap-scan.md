@@ -120,3 +120,63 @@ kept it from 10.6 ns early to 14.2 ns late.
   overlap.
 - The probability figures for segment traffic assume random CRC bits. A stream
   that repeats one segment payload was not enumerated.
+
+# Chance passes and sparse CRC errors
+
+The full top-level set on the frame-check scan failed two cases in A and B
+that passed with the scan before it.
+
+`crc_after_resync` gives every ninth filler frame a bad CRC after the resync,
+and no link realigned (`sorter output not running after 3000 us`). A setting
+held only when its triple passed 8 frames in a row after the first pass and
+the skipped frame, a window of 10 frames, so one bad frame in nine always
+broke it. The 1,728 triples also repeat every 1,728 crossings, a multiple of
+nine, so a triple that met a bad frame met it again at every pass of the
+search.
+
+`input_phase_window` at 13.0 ns lost a few frames after station link 1
+aligned 26,500 crossings after the other three. A trace in a copy of the
+receiver (not committed) showed its search at each of settings 0 to 15 pass
+three wrong triples by chance and never reach (11, 11, 11), which the other
+links held over those settings. The search count ran on every advance, also
+over the triples put back after a chance pass, so three chance passes left
+the last triple of the order tried in the search's last crossing, whose
+verdict came after the search had ended. The search then wrapped to (0, 0, 0)
+and repeated the same three chance passes at every setting, 1,744 crossings
+apart, a multiple of the 16 labels. At setting 16 the triple (0, 0, 0) of the
+next slot held, so the link was a crossing late.
+
+```
+TR tb_top.dut.receiver[0].unit 1096516667 pass setting 0 rot a76 search 1533
+TR tb_top.dut.receiver[0].unit 1101500000 searchover setting 0
+TR tb_top.dut.receiver[0].unit 1140116667 pass setting 1 rot a76 search 1533
+TR tb_top.dut.receiver[0].unit 1755716667 pass setting 16 rot 000 search 1
+```
+
+The search count now steps back with the triple when it is put back, and
+the verdict that follows a rejected triple, which is still that triple's own,
+is skipped. Every triple is judged once per setting, and a search ends 1,728
+triples after it began. A setting now holds when its triple passes 8 frames
+before it fails a second one. `scan_criterion.py` checks the new rule: a
+wrong rotation of an `EMPTY` or `IDLE` stream passes at most 4 frames in any
+9. A setting that no triple holds took 1,736 to 1,752 crossings in the link
+unit tests, so the worst-case scan becomes about 67,000 crossings (1.7 ms)
+and the resync bounds of `input_phase_spread` and `align_busy_resync` 1.73 ms.
+
+The unit testbench has two new knobs, a bad CRC in every n-th frame from a
+realign request on and the word at which the link reset leaves. A station 1
+receiver at 13.0 ns without jitter showed the lost triple for 4 of the 24
+reset words tried, 29, 32, 44 and 47.
+
+| Run | 30ded10 | e43f4e1 |
+|---|---|---|
+| `receiver_realign_sparse_crc`, 0 ns | not aligned after the request | aligned 16,886 crossings after it, taps 40 |
+| `receiver_realign_sparse_crc_late`, 13.0 ns | not aligned after the request | aligned 6,338 crossings after it, taps 24 |
+| `receiver_window_late_station1`, reset word 29 | not aligned by 25,700 (rotation 0 at settings 16 to 31) | aligned at 8,122, taps 28, rotation 11 |
+| `receiver_window_late_station1_busy`, reset word 44 | not aligned, then latency 3 crossings | aligned at 8,139, taps 28, rotation 11 |
+| `crc_after_resync` A and B | FAIL, not running after 3 ms | PASS, links aligned 0.27 ms after the resync |
+| `input_phase_window` A, 13.0 ns | FAIL, link 1 aligned 0.66 ms after the others, 1 sorter and 14 neighbor frames differ | PASS, the four links aligned within 16 crossings |
+| `input_phase_window` B, 13.0 ns | FAIL, 2 sorter, 2 match and 10 neighbor frames differ | PASS |
+
+With one jitter seed and steps of 100 ps, the unit testbench still keeps a
+frame in its own slot from 10.8 ns early to 14.1 ns late.
