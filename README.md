@@ -44,7 +44,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Line coverage of the full test set | not rerun | 91.4 % (A) and 92.0 % (B) at commit dec2adf, before the fits, the tap scan and the edge rule |
 | Four-state run (Icarus) | not rerun | passed at 0d74cc0 (A) and 96996d8 (B), but weak (known issues) |
 | Netlist smoke test | not met, not rerun | 2 frames differ at commit dec2adf (known issues) |
-| Full top-level set | not rerun as a set | the directed cases were run one by one as they were added; `lc_late_link` and `lc_single_link` pass in A and B on the label vote (`runs/top-level-phase-window.md`); `tb/known_misses.txt` lists `edge_three_sector` in A; `input_phase_window` and `input_phase_spread` pass in A and B at a5891a8 (`runs/input-phase-window.md`) |
+| Full top-level set | not rerun as a set | the directed cases were run one by one as they were added; `lc_late_link` and `lc_single_link` pass in A and B on the label vote (`runs/top-level-phase-window.md`); `tb/known_misses.txt` lists `edge_three_sector` in A; `input_phase_window` and `input_phase_spread` pass in A and B at a5891a8 (`runs/input-phase-window.md`); `crc_after_resync`, `input_phase_window`, `input_phase_spread`, `align_busy_resync`, `basic`, `errors`, `reset_link`, `lc_single_link` and `resync_edge_traffic` pass in A and B at e43f4e1 (`runs/tap-scan.md`) |
 | CI (`make -j4 test` on a clean clone, empty HOME) | passes, over its time aim | passed at commit c42e655; 45 minutes at commit b1b5b82, on a host also running unit tests; the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
 | Release route (`make release`) | not met, not run | at commit 6803647 the release routes A and B on the locked shell on seed 1 and seeds 2 to 4 with no allow-fail option and fails on any clock or hold miss; it was not run, because neither variant routes on the current core (known issues) |
 | CONFIG copies and `TABLE_DATA4` | met | every copy takes the control value however long its clock was stopped, and the core reads a copy of its own; `config_before_lock` and `table_data4_upper` pass in A and B at c42e655 and fail at eabb185 (`runs/config-copies.md`, `runs/top-level-config-spy-label.md`) |
@@ -220,16 +220,19 @@ Each item gives its figure and what limits it.
   check was seen to fire only on planted logs, not on a real netlist.
 * **Output unit tests** run only by hand, not in CI; the SRAM port test with
   the project's models is their known miss (bus turnaround, above).
-* **Tap scan.** The acquisition spends 1,730 crossings at every tap setting at
-  which some pair samples a bit edge, so the scan time follows the input
-  phases: 6,300 to 22,000 crossings in the link unit tests, about 65,000 at
-  worst (specification, Link receiver). It needs three tap settings in a row,
-  stepped together for the three pairs, at which every pair is inside its eye.
-  With 250 ps of jitter the eyes overlap at any pair skew, but with much more
-  jitter and skewed pairs they may not, and the link then never aligns. A
-  dark link searches for 55,000 crossings before its scan restarts, so
-  `lc_single_link`, which was not rerun, may keep link 1 alone for longer than
-  its description says (`runs/tap-scan.md`).
+* **Tap scan.** The acquisition spends 1,736 to 1,752 crossings at every tap
+  setting at which some pair samples a bit edge, so the scan time follows the
+  input phases: 6,300 to 22,400 crossings in the link unit tests, about 67,000
+  at worst (specification, Link receiver). It needs three tap settings in a
+  row, stepped together for the three pairs, at which every pair is inside its
+  eye. With 250 ps of jitter the eyes overlap at any pair skew, but with much
+  more jitter and skewed pairs they may not, and the link then never aligns.
+  A setting holds through one bad frame among those it checks, so a link with
+  one bad CRC in nine frames aligns, but denser CRC errors can still keep a
+  link from aligning. The 1,800 crossings per setting in the scan bound are an
+  allowance above the unit tests' figures, not a proof. A dark link searches
+  for about 55,000 crossings before its scan restarts, and `lc_single_link`
+  keeps link 1 alone for 24,048 crossings (`runs/tap-scan.md`).
 * **Input phase window.** Every station pair must deliver its first bit
   between 4.1 ns early and 13.0 ns late (specification, Input phase window).
   Outside the window a frame keeps its own slot down to 10.8 ns early, at up

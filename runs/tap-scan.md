@@ -180,3 +180,41 @@ reset words tried, 29, 32, 44 and 47.
 
 With one jitter seed and steps of 100 ps, the unit testbench still keeps a
 frame in its own slot from 10.8 ns early to 14.1 ns late.
+
+Top level at e43f4e1, `make -C tb test-CASE` in A and B, each case built once
+per variant and run two at a time per variant:
+
+| Case | A | B | Figures |
+|---|---|---|---|
+| `crc_after_resync` | pass, 219 s | pass, 230 s | all four links aligned 10,788 crossings after the receivers restarted |
+| `input_phase_window` | pass, 155 s | pass, 161 s | at 13.0 ns all four station links aligned within 16 crossings, 8,169 crossings after the relock |
+| `input_phase_spread` | pass, 163 s | pass, 167 s | aligned 0.291, 0.277 and 0.291 ms after the strikes, bound 1.73 ms |
+| `align_busy_resync` | pass, 208 s | pass, 210 s | station links aligned 0.268 to 0.269 ms after the resync, first data frame at 0.288 ms |
+| `basic` | pass, 168 s | pass, 173 s | |
+| `errors` | pass, 162 s | pass, 167 s | |
+| `reset_link` | pass, 193 s | pass, 203 s | |
+| `lc_single_link` | pass, 258 s | pass, 271 s | link 1 alone for 24,048 crossings, label 5 taught by three links |
+| `resync_edge_traffic` | pass, 196 s | pass, 202 s | |
+
+Link unit tests at e43f4e1: 54 passed, 0 known misses, 0 failed, and 18
+planted faults caught. Out of context (`UNITS="link_receiver
+neighbor_receiver receiver_at_pins" make -C rtl/shell/tests/link timing`,
+160 MHz aim, routed):
+
+| | d848b92 | e43f4e1 |
+|---|---|---|
+| LUT4 / CCU2C / FF, station receiver | 578 / 74 / 444 | 588 / 80 / 447 |
+| TRELLIS_COMB after packing, station receiver | 808 | 834 |
+| station receiver, seeds 1 to 3 | 193.0, 183.1, 186.4 MHz | 192.2, 181.4, 184.8 MHz |
+| neighbor receiver, seeds 1 to 3 | 175.4, 182.5, 202.1 MHz | 192.3, 197.0, 198.8 MHz |
+| `handover_crc_ok`, seeds 1 to 3 | 4.46, 4.80, 4.84 ns | 4.55, 4.51, 5.19 ns |
+
+## Not checked
+
+- The 1,800 crossings that the scan bound allows per failing setting are
+  above the 1,736 to 1,752 seen in the unit tests, not derived. A stream in
+  which wrong triples pass far more often than 1 frame in 128 would lengthen
+  every setting.
+- A setting holds through one bad frame. Bad CRCs denser than one in nine
+  were not run.
+- The rest of the full top-level set was not rerun.
