@@ -231,8 +231,9 @@ Each item gives its figure and what limits it.
   one bad CRC in nine frames aligns, but denser CRC errors can still keep a
   link from aligning. The 1,800 crossings per setting in the scan bound are an
   allowance above the unit tests' figures, not a proof. A dark link searches
-  for about 55,000 crossings before its scan restarts, and `lc_single_link`
-  keeps link 1 alone for 24,048 crossings (`runs/tap-scan.md`).
+  for about 55,000 crossings before its scan restarts. In `lc_single_link` a
+  single station link could have taught `LC` in 24,048 crossings, against the
+  1,000 the case needs (`runs/tap-scan.md`).
 * **Input phase window.** Every station pair must deliver its first bit
   between 4.1 ns early and 13.0 ns late (specification, Input phase window).
   Outside the window a frame keeps its own slot down to 10.8 ns early, at up

@@ -121,7 +121,7 @@ kept it from 10.6 ns early to 14.2 ns late.
 - The probability figures for segment traffic assume random CRC bits. A stream
   that repeats one segment payload was not enumerated.
 
-# Chance passes and sparse CRC errors
+## Chance passes and sparse CRC errors
 
 The full top-level set on the frame-check scan failed two cases in A and B
 that passed with the scan before it.
@@ -130,9 +130,7 @@ that passed with the scan before it.
 and no link realigned (`sorter output not running after 3000 us`). A setting
 held only when its triple passed 8 frames in a row after the first pass and
 the skipped frame, a window of 10 frames, so one bad frame in nine always
-broke it. The 1,728 triples also repeat every 1,728 crossings, a multiple of
-nine, so a triple that met a bad frame met it again at every pass of the
-search.
+broke it.
 
 `input_phase_window` at 13.0 ns lost a few frames after station link 1
 aligned 26,500 crossings after the other three. A trace in a copy of the
@@ -193,7 +191,7 @@ per variant and run two at a time per variant:
 | `basic` | pass, 168 s | pass, 173 s | |
 | `errors` | pass, 162 s | pass, 167 s | |
 | `reset_link` | pass, 193 s | pass, 203 s | |
-| `lc_single_link` | pass, 258 s | pass, 271 s | link 1 alone for 24,048 crossings, label 5 taught by three links |
+| `lc_single_link` | pass, 258 s | pass, 271 s | a single station link could have taught `LC` in 24,048 crossings and did not, label 5 taught by three links |
 | `resync_edge_traffic` | pass, 196 s | pass, 202 s | |
 
 Link unit tests at e43f4e1: 54 passed, 0 known misses, 0 failed, and 18
@@ -209,7 +207,7 @@ neighbor_receiver receiver_at_pins" make -C rtl/shell/tests/link timing`,
 | neighbor receiver, seeds 1 to 3 | 175.4, 182.5, 202.1 MHz | 192.3, 197.0, 198.8 MHz |
 | `handover_crc_ok`, seeds 1 to 3 | 4.46, 4.80, 4.84 ns | 4.55, 4.51, 5.19 ns |
 
-## Not checked
+### Not checked
 
 - The 1,800 crossings that the scan bound allows per failing setting are
   above the 1,736 to 1,752 seen in the unit tests, not derived. A stream in
