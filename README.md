@@ -234,6 +234,11 @@ Each item gives its figure and what limits it.
   for about 55,000 crossings before its scan restarts. In `lc_single_link` a
   single station link could have taught `LC` in 24,048 crossings, against the
   1,000 the case needs (`runs/tap-scan.md`).
+* **Receiver at its pins.** Out of context, `receiver_at_pins` stays in the
+  static placer's strict legalisation for over 40 minutes with the
+  frame-check receiver of e43f4e1 and of d848b92, and was stopped, so
+  `make -C rtl/shell/tests/link timing` fails on it. The station and neighbor
+  receivers route at 181 MHz and above (`runs/tap-scan.md`).
 * **Input phase window.** Every station pair must deliver its first bit
   between 4.1 ns early and 13.0 ns late (specification, Input phase window).
   Outside the window a frame keeps its own slot down to 10.8 ns early, at up

@@ -193,6 +193,15 @@ per variant and run two at a time per variant:
 | `reset_link` | pass, 193 s | pass, 203 s | |
 | `lc_single_link` | pass, 258 s | pass, 271 s | a single station link could have taught `LC` in 24,048 crossings and did not, label 5 taught by three links |
 | `resync_edge_traffic` | pass, 196 s | pass, 202 s | |
+| `align_empty_frames` | pass, 164 s | pass, 169 s | |
+| `drift` | pass, 176 s | pass, 180 s | |
+| `clock_loss_stopped_low` | pass, 335 s | pass, 351 s | |
+| `clock_loss_stopped_high` | pass, 364 s | pass, 362 s | |
+| `tx_link_resets` | pass, 330 s | pass, 339 s | |
+| `lc_late_link` | pass, 235 s | pass, 241 s | |
+| `counters_core_link_reset` | pass, 415 s | pass, 430 s | |
+| `idle_label_core_reset` | pass, 228 s | pass, 253 s | |
+| `config_before_lock` | pass, 230 s | pass, 234 s | |
 
 Link unit tests at e43f4e1: 54 passed, 0 known misses, 0 failed, and 18
 planted faults caught. Out of context (`UNITS="link_receiver
@@ -206,6 +215,13 @@ neighbor_receiver receiver_at_pins" make -C rtl/shell/tests/link timing`,
 | station receiver, seeds 1 to 3 | 193.0, 183.1, 186.4 MHz | 192.2, 181.4, 184.8 MHz |
 | neighbor receiver, seeds 1 to 3 | 175.4, 182.5, 202.1 MHz | 192.3, 197.0, 198.8 MHz |
 | `handover_crc_ok`, seeds 1 to 3 | 4.46, 4.80, 4.84 ns | 4.55, 4.51, 5.19 ns |
+| neighbor receiver at its pins | not reported | no figures, placement did not finish |
+
+The receiver at its pins (`receiver_at_pins`) stayed in the static placer's
+strict legalisation of 831 cells for 70 minutes on seeds 1 to 3 and was
+stopped, so the target failed on it. The receiver of 30ded10 at its pins
+stayed there too (814 cells, 41 minutes on seed 1, stopped). The frame-check
+receiver has no routed figure at its pins.
 
 ### Not checked
 
@@ -216,3 +232,5 @@ neighbor_receiver receiver_at_pins" make -C rtl/shell/tests/link timing`,
 - A setting holds through one bad frame. Bad CRCs denser than one in nine
   were not run.
 - The rest of the full top-level set was not rerun.
+- The receiver at its pins was not placed, with this receiver or the one
+  before it.
