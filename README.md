@@ -44,7 +44,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Line coverage of the full test set | not rerun | 91.4 % (A) and 92.0 % (B) at commit dec2adf, before the fits, the tap scan and the edge rule |
 | Four-state run (Icarus) | not rerun | passed at 0d74cc0 (A) and 96996d8 (B), but weak (known issues) |
 | Netlist smoke test | not met, not rerun | 2 frames differ at commit dec2adf (known issues) |
-| Full top-level set | not rerun as a set | the directed cases were run one by one as they were added; `lc_late_link` and `lc_single_link` pass in A and B on the label vote (`runs/top-level-phase-window.md`); `tb/known_misses.txt` lists `edge_three_sector` in A; `input_phase_window` and `input_phase_spread` pass in A and B at a5891a8 (`runs/input-phase-window.md`); `crc_after_resync`, `input_phase_window`, `input_phase_spread`, `align_busy_resync`, `basic`, `errors`, `reset_link`, `lc_single_link` and `resync_edge_traffic` pass in A and B at e43f4e1 (`runs/tap-scan.md`) |
+| Full top-level set | not rerun as a set | the directed cases were run one by one as they were added; `lc_late_link` and `lc_single_link` pass in A and B on the label vote (`runs/top-level-phase-window.md`); `tb/known_misses.txt` lists `edge_three_sector` in A; `input_phase_window` and `input_phase_spread` pass in A and B at a5891a8 (`runs/input-phase-window.md`); `crc_after_resync`, `input_phase_window`, `input_phase_spread`, `align_busy_resync`, `basic`, `errors`, `reset_link`, `lc_single_link` and `resync_edge_traffic` pass in A and B at e43f4e1, with nine more cases on the links and resets (`runs/tap-scan.md`) |
 | CI (`make -j4 test` on a clean clone, empty HOME) | passes, over its time aim | passed at commit c42e655; 45 minutes at commit b1b5b82, on a host also running unit tests; the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
 | Release route (`make release`) | not met, not run | at commit 6803647 the release routes A and B on the locked shell on seed 1 and seeds 2 to 4 with no allow-fail option and fails on any clock or hold miss; it was not run, because neither variant routes on the current core (known issues) |
 | CONFIG copies and `TABLE_DATA4` | met | every copy takes the control value however long its clock was stopped, and the core reads a copy of its own; `config_before_lock` and `table_data4_upper` pass in A and B at c42e655 and fail at eabb185 (`runs/config-copies.md`, `runs/top-level-config-spy-label.md`) |
