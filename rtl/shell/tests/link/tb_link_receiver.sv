@@ -72,7 +72,8 @@ module tb_link_receiver #(
 
     // SETTINGS
     string  test, filler;
-    integer seed, errors, expect_k, traffic_from, end_at, jitter, occupancy;
+    integer seed, errors, expect_k, traffic_from, align_limit, end_at, jitter, occupancy, second_percent;
+    integer sparse_crc, reset_words;
     integer channel_errors = 0;
     integer crossing = 0;
     integer corrupt [0:FRAMES-1];       // frame bit flipped on the line, -1 for none
@@ -81,21 +82,25 @@ module tb_link_receiver #(
 
     // FRAME PLAN
     // EMPTY frames, or IDLE frames as on a neighbor link, until traffic_from, then SEG1 in
-    // occupancy percent of the crossings and a SEG2 for half of them in the next crossing that
-    // would carry the filler.
+    // occupancy percent of the crossings and a SEG2 for second_percent of them in the next
+    // crossing that would carry the filler. With the filler "segments" that crossing carries
+    // a SEG2 of the latest SEG1 crossing instead, or a SEG1 if that is more than seven old.
     task automatic plan_frames;
-        integer c, state, second_due;
+        integer c, state, second_due, last_first;
         reg [35:0] frame;
         reg [3:0]  second_label;
         state      = seed;
         second_due = 0;
+        last_first = -100;
         for (c = 0; c < FRAMES; c = c + 1) begin
             frame = filler == "idle" ? idle_frame(c[3:0], 1'b0) : empty_frame(STATION, c[3:0]);
             if (c >= traffic_from) begin
-                if ($unsigned($random(state)) % 100 < occupancy) begin
+                if ($unsigned($random(state)) % 100 < occupancy
+                    || (filler == "segments" && !second_due && c - last_first > 7)) begin
                     frame = make_frame(2'd1, STATION, $random(state), $random(state), $random(state),
                                        c[3:0], $random(state) & 1);
-                    if ($unsigned($random(state)) % 2 == 0) begin
+                    last_first = c;
+                    if ($unsigned($random(state)) % 100 < second_percent) begin
                         second_due   = 1;
                         second_label = c[3:0];
                     end
@@ -103,6 +108,9 @@ module tb_link_receiver #(
                     frame = make_frame(2'd2, STATION, $random(state), $random(state), $random(state),
                                        second_label, 1'b0);
                     second_due = 0;
+                end else if (filler == "segments") begin
+                    frame = make_frame(2'd2, STATION, $random(state), $random(state), $random(state),
+                                       last_first[3:0], 1'b0);
                 end
             end
             if (corrupt[c] >= 0)
@@ -217,11 +225,8 @@ module tb_link_receiver #(
 
     always @(posedge clk_word)
         if (trace && dut.state == 4'd3 && dut.evaluate_count == 3'd4)
-            $display("SCAN setting %2d tap %3d: good %b%b%b rotation %2d %2d %2d best %2d %2d %2d other %2d %2d %2d",
-                     dut.setting, taps[6:0], dut.pair_good[2], dut.pair_good[1], dut.pair_good[0],
-                     dut.pair[0].found, dut.pair[1].found, dut.pair[2].found,
-                     dut.pair[0].best, dut.pair[1].best, dut.pair[2].best,
-                     dut.pair[0].second, dut.pair[1].second, dut.pair[2].second);
+            $display("SCAN pair %0d setting %2d tap %3d: good %b rotation %2d best %2d other %2d", dut.scan_pair,
+                     dut.setting, taps[7 * dut.scan_pair +: 7], dut.good, dut.found, dut.best, dut.second);
 
     // EYE CHECK
     // The sampler takes bits on the edge-clock edges, where a bit of lateness d starts, so the
@@ -311,11 +316,19 @@ module tb_link_receiver #(
             driver.skew_ps[2] = 0;
         if (!$value$plusargs("occupancy=%d", occupancy))
             occupancy = 30;
+        if (!$value$plusargs("second_percent=%d", second_percent))
+            second_percent = 50;
         if (!$value$plusargs("jitter_ps=%d", jitter))
             jitter = 250;
+        if (!$value$plusargs("sparse_crc=%d", sparse_crc))
+            sparse_crc = 0;
+        if (!$value$plusargs("reset_words=%d", reset_words))
+            reset_words = 8;
         driver.jitter_ps = jitter;
         driver.seed      = seed;
-        traffic_from     = plant == "lock" ? SCAN * 3 / 5 : SCAN + 100;
+        align_limit      = plant == "lock" ? SCAN * 3 / 5 : SCAN + 100;
+        if (!$value$plusargs("traffic_from=%d", traffic_from))
+            traffic_from = align_limit;
         for (c = 0; c < FRAMES; c = c + 1)
             corrupt[c] = -1;
 
@@ -327,6 +340,12 @@ module tb_link_receiver #(
             for (c = 0; c < 4; c = c + 1)
                 corrupt[SCAN + 1000 + c] = 0;
 
+        // A bad CRC in every sparse_crc-th frame from the realign request on, through the new scan.
+        if (test == "realign" && sparse_crc > 0)
+            for (c = SCAN + 600; c < FRAMES; c = c + 1)
+                if ((c - SCAN - 600) % sparse_crc == sparse_crc - 1)
+                    corrupt[c] = 0;
+
         // Drift: 600 ps over 3000 crossings stays inside the eye, the second run leaves it.
         if (test == "drift" || test == "drift_out") begin
             driver.drift_from  = SCAN + 400;
@@ -336,19 +355,19 @@ module tb_link_receiver #(
         plan_frames;
         if (plant != "none")
             $display("PLANT %s", plant);
-        $display("TEST %s seed %0d phase %0d ps skew %0d %0d %0d ps jitter %0d ps occupancy %0d%% filler %s", test,
-                 seed, driver.phase_ps, driver.skew_ps[0], driver.skew_ps[1], driver.skew_ps[2], jitter, occupancy,
-                 filler);
+        $display("TEST %s seed %0d phase %0d ps skew %0d %0d %0d ps jitter %0d ps occupancy %0d%% filler %s traffic from %0d sparse CRC errors %0d reset after %0d words",
+                 test, seed, driver.phase_ps, driver.skew_ps[0], driver.skew_ps[1], driver.skew_ps[2], jitter, occupancy,
+                 filler, traffic_from, sparse_crc, reset_words);
 
         // Resets leave on their own clock edges. The link reset leaves from a word register as
         // on the board, because a release within the edge's time step reaches the deserializer
         // one edge period earlier and hides the board's gearing latency.
-        repeat (8) @(posedge clk_word);
+        repeat (reset_words) @(posedge clk_word);
         link_hold = 1'b0;
         @(posedge clk_core);
         core_reset <= 1'b0;
 
-        wait_aligned(traffic_from, "first scan");
+        wait_aligned(align_limit, "first scan");
         expect_true(realign_count == 0, "realignment during the first scan");
         checking = 1;
 

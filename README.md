@@ -28,13 +28,13 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit b1b5b82 |
 | Pin-to-pin latency, A (limit 275 ns) | met | 270.834 ns = 10.83 crossings, identical on every frame and after resets, commit b1b5b82 |
 | Pin-to-pin latency, B (limit 300 ns) | met | 295.834 ns = 11.83 crossings, commit b1b5b82 |
-| Unit tests outside CI | pass, with listed misses | `make -C rtl/core/tests test` passes at commit b1b5b82; at b25540b `make -C rtl/shell/tests/link test` 42 pass and 1 known miss, `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround) and `rtl/shell/tests/ctrl/run.sh` passes every case |
+| Unit tests outside CI | pass, with listed misses | `make -C rtl/core/tests test` passes at commit b1b5b82; at CAND `make -C rtl/shell/tests/link test` LINKRESULT, `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround) and `rtl/shell/tests/ctrl/run.sh` passes every case (the last two at b25540b) |
 | Fits, multipliers and block RAM | one fit per track ahead of the choice | A 8 fits, 80 MULT18X18D, 101 DP16KD; B 12 fits, 120 MULT18X18D, 128 DP16KD (synthesis at commit 396605e; the fits take 4 DP16KD each) |
 | Core units out of context at 107.5 MHz | partly met | filters, selections, fit and A's builder meet it; every extrapolation unit (90.4 to 97.8 MHz, the falling-edge road lookup) and B's builder (100.3 to 106.2 MHz) miss; three seeds each, commit 396605e (`runs/core-units.md`) |
 | Whole track finder out of context at 107.5 MHz | not met | A 91.2, 87.2 and 89.4 MHz (above 80); B did not route with router1 or router2; commit 396605e (`runs/core-units.md`) |
-| Shell units out of context at 160 MHz | met but one | receiver, forwarder, forward and station paths (`runs/link-units.md`, `runs/shell-lock.md`), output units 15 of 15 runs (`runs/shell-units.md`), control units (`runs/ctrl-units.md`); the station edge path unit misses at 118.96 MHz (seed 1, RTL of 3f8bff0) |
-| Shell size | near the estimates | station receiver 909 LUT sites, neighbor receiver with transmitter 936 (estimate 950), forwarder 415 LUT4 in B, spy buffer 382 LUTs and 46 block RAMs (`runs/link-units.md`, `runs/forwarder.md`, `runs/shell-units.md`) |
-| Receiver relock | met | tap scan 0.63 ms, relock budget about 5.7 ms against 50 ms (specification, Clocks and resets) |
+| Shell units out of context at 160 MHz | met but two | station receiver 192.2, 181.4 and 184.8 MHz and neighbor receiver 192.3, 197.0 and 198.8 MHz (seeds 1 to 3, e43f4e1, `runs/tap-scan.md`), forwarder, forward and station paths (`runs/link-units.md`, `runs/shell-lock.md`), output units 15 of 15 runs (`runs/shell-units.md`), control units (`runs/ctrl-units.md`); the station edge path unit misses at 118.96 MHz (seed 1, RTL of 3f8bff0), and the receiver at its pins has no figure (known issues) |
+| Shell size | near the estimates | station receiver 588 LUT4, 80 CCU2C and 447 flip-flops at e43f4e1 (589, 116 and 529 with the fixed-bit scan), neighbor receiver with transmitter 936 LUT sites at 845395e (estimate 950), forwarder 415 LUT4 in B, spy buffer 382 LUTs and 46 block RAMs (`runs/tap-scan.md`, `runs/link-units.md`, `runs/forwarder.md`, `runs/shell-units.md`) |
+| Receiver relock | met | tap scan 0.16 to 0.56 ms in the link unit tests and at most about 1.7 ms, relock budget about 6.7 ms against 50 ms (specification, Clocks and resets; e43f4e1) |
 | Place and route, A | placed, not routed | commit b25540b, seeds 1 and 2, not routed: 38 % of the LUT sites, placement estimates core 72.5 and 78.4 MHz, left word 79.9 and 90.7, right word 61.7 (`runs/pnr-A.md`). At 396605e router1 and router2 stopped unconverged on four seeds. The last routed A (a60d319, three fits) ran its core at 73.9 MHz |
 | Place and route, B | placed, not routed | commit b25540b, seeds 1 and 2, not routed: 70 % of the LUT sites, placement estimates core 49.1 and 49.6 MHz, left word 66.6 and 78.4, right word 61.9 and 68.4 (`runs/pnr-B.md`). At 396605e router1 stopped. The last routed B (96996d8) ran its core at 54.3 MHz |
 | Hold timing | not checked on the current core | no routed design since A at a60d319 and B at 96996d8, which had no violation |
@@ -176,10 +176,13 @@ Each item gives its figure and what limits it.
   top-level netlist run has none.
 * **Coverage** was last measured at dec2adf (91.4 % A, 92.0 % B).
 * **CI time.** `make -j4 test` took 45 minutes at b1b5b82 against the aim of
-  20. Each top-level test spends most of its time in the receivers' sequential
-  tap scan (0.63 ms of link time before the first frame), so a short test now
-  takes 7 to 17 minutes, and the planted-fault checks build and run the
-  top-level testbench again.
+  20. Each top-level test spends most of its time in the receivers' tap scan
+  (0.63 ms of link time before the first frame at b1b5b82, 0.16 to 0.55 ms in
+  the link unit tests at d848b92), so a short test took 7 to 17 minutes, and
+  the planted-fault checks build and run the top-level testbench again. At
+  ae811b7 `basic`, `errors` and `reset_link` took 2.1 to 2.6 minutes each in A
+  and B, and 7.5 to 8.5 minutes at b3b5b59 on a more loaded host; CI was not
+  rerun.
 * **Assumed delays.** The latency figures depend on the serializer,
   deserializer and SRAM delays of the simulation models, which are assumptions
   (`doc/simulation_models.rst`). The margin is 4.2 ns in both variants.
@@ -197,17 +200,6 @@ Each item gives its figure and what limits it.
   side has only bank 4's 14 pins outside the configuration bank, so SRAM B
   takes those 14 and 34 pins of bank 3 on the right side (`flow/mtf.lpf`,
   specification, Pins and banks).
-* **Busy station links.** The tap scan counts the crossings whose 12 bits
-  match the fixed bits of an `EMPTY` or `IDLE` frame, 64 at each rotation,
-  and takes a setting only when the best rotation has 16. A station link whose
-  frames are `EMPTY` in fewer than a quarter of the crossings therefore never
-  aligns after a resync, and the scan restarts without end
-  (`align_busy_resync`, a listed miss in A and B). A scan that judges every
-  setting by the frame's CRC-7 and format aligned such links in 0.28 ms, but
-  it needed nine good frames in a row, so a link with one bad CRC in nine
-  frames (`crc_after_resync`) never realigned, and at the window's late end
-  one link took its tap near the edge of its eye (`input_phase_window` lost
-  input frames); it was not merged.
 * **Counter crossings.** Each count crosses to `clk_ctrl` from a Gray code
   register of its own domain. `flow/xclock_check.py` checks in the routed
   netlist that every bit of the register bus's first counter stage comes
@@ -256,14 +248,35 @@ Each item gives its figure and what limits it.
   check was seen to fire only on planted logs, not on a real netlist.
 * **Output unit tests** run only by hand, not in CI; the SRAM port test with
   the project's models is their known miss (bus turnaround, above).
-* **Link unit test.** `receiver_any_station_busy` stays a known miss of
-  `rtl/shell/tests/link`. Its forwarder and chain testbenches still release
-  their resets in the time step of the word edge, where the board releases
-  them from a register.
+* **Link unit test.** Its forwarder and chain testbenches release their
+  resets in the time step of the word edge, where the board releases them from
+  a register, and scan without pair skew (`SKEWED_PAIRS=0`), which the board
+  does not use.
+* **Tap scan.** The acquisition spends 1,736 to 1,752 crossings at every tap
+  setting at which some pair samples a bit edge, so the scan time follows the
+  input phases: 6,300 to 22,400 crossings in the link unit tests, about 67,000
+  at worst (specification, Link receiver). It needs three tap settings in a
+  row, stepped together for the three pairs, at which every pair is inside its
+  eye. With 250 ps of jitter the eyes overlap at any pair skew, but with much
+  more jitter and skewed pairs they may not, and the link then never aligns.
+  A setting holds through one bad frame among those it checks, so a link with
+  one bad CRC in nine frames aligns, but denser CRC errors can still keep a
+  link from aligning. The 1,800 crossings per setting in the scan bound are an
+  allowance above the unit tests' figures, not a proof. A dark link searches
+  for about 55,000 crossings before its scan restarts. In `lc_single_link` a
+  single station link could have taught `LC` in 24,048 crossings, against the
+  1,000 the case needs (`runs/tap-scan.md`).
+* **Receiver at its pins.** Out of context, `receiver_at_pins` stays in the
+  static placer's strict legalisation for over 40 minutes with the
+  frame-check receiver of e43f4e1 and of d848b92, and was stopped, so
+  `make -C rtl/shell/tests/link timing` fails on it. The station and neighbor
+  receivers route at 181 MHz and above (`runs/tap-scan.md`). The station edge
+  path unit, also placed on pre-placed cells, stayed there for over an hour at
+  b25540b and was stopped.
 * **Input phase window.** Every station pair must deliver its first bit
   between 4.1 ns early and 13.0 ns late (specification, Input phase window).
-  Outside the window a frame keeps its own slot down to 10.6 ns early, at up
-  to 281.4 ns in A and 306.4 ns in B, and moves to the next slot beyond 14.2 ns
+  Outside the window a frame keeps its own slot down to 10.8 ns early, at up
+  to 281.6 ns in A and 306.6 ns in B, and moves to the next slot from 14.2 ns
   late. The eye positions come from the DELAYF and IDDRX2F simulation models,
   and the slot change was located with the unit testbench's uniform jitter of
   250 ps only. `input_phase_window` (every pair at one phase) and
