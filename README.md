@@ -45,7 +45,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Four-state run (Icarus) | not rerun | passed at 0d74cc0 (A) and 96996d8 (B), but weak (known issues) |
 | Netlist smoke test | not met, not rerun | 2 frames differ at commit dec2adf (known issues) |
 | Full top-level set | passes but for listed misses, one case not run | commit b25540b: A 32 of 34 cases pass, B 34 of 36; `edge_three_sector` (A and B) and `align_busy_resync` (A and B) are listed misses; `divider_random_parity` (over an hour) was not run (`runs/top-level-full-set.md`) |
-| CI (`make -j4 test` on a clean clone, empty HOME) | passes, over its time aim | passed at commit c42e655; 45 minutes at commit b1b5b82, on a host also running unit tests; the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
+| CI (`make -j4 test` on a clean clone, empty HOME) | passes, over its time aim | passed at commit 24c7cf3 in 32 minutes, on a host also running two full top-level sets; the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
 | Release route (`make release`) | not met, not run | at commit 6803647 the release routes A and B on the locked shell on seed 1 and seeds 2 to 4 with no allow-fail option and fails on any clock or hold miss; it was not run, because neither variant routes on the current core (known issues) |
 | Transmitters through link resets | met | whole flagged idle frames with a valid CRC while a link domain is held, and the first frame after the release at a frame boundary; `tx_link_resets` fails 26 of 74 checks at 494740e and passes at b25540b in A and B (`runs/transmitter-resets.md`, `runs/top-level-tx-link-resets.md`) |
 | Counters | met | every count through `board_reset_n` and through core and left link resets, edge late filed under the core, Gray registers of the source domain ahead of the crossing, forwarder drops wrapping; `counters_board_reset`, `counters_core_link_reset` and `forwarder_drops_wrap` fail at 494740e and pass at b25540b in A and B (`runs/counters.md`, `runs/top-level-counters.md`) |
@@ -175,8 +175,8 @@ Each item gives its figure and what limits it.
   pseudo dual-port form (`rtl/core/tests/fit/dp16kd_pdp36.v`), but the
   top-level netlist run has none.
 * **Coverage** was last measured at dec2adf (91.4 % A, 92.0 % B).
-* **CI time.** `make -j4 test` took 45 minutes at b1b5b82 against the aim of
-  20. Each top-level test spends most of its time in the receivers' sequential
+* **CI time.** `make -j4 test` took 32 minutes at 24c7cf3, on a loaded host,
+  and 45 minutes at b1b5b82, against the aim of 20. Each top-level test spends most of its time in the receivers' sequential
   tap scan (0.63 ms of link time before the first frame), so a short test now
   takes 7 to 17 minutes, and the planted-fault checks build and run the
   top-level testbench again.
