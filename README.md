@@ -28,7 +28,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit b1b5b82 |
 | Pin-to-pin latency, A (limit 275 ns) | met | 270.834 ns = 10.83 crossings, identical on every frame and after resets, commit b1b5b82 |
 | Pin-to-pin latency, B (limit 300 ns) | met | 295.834 ns = 11.83 crossings, commit b1b5b82 |
-| Unit tests outside CI | pass, with listed misses | `make -C rtl/core/tests test` passes at commit b1b5b82; at CAND `make -C rtl/shell/tests/link test` LINKRESULT, `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround) and `rtl/shell/tests/ctrl/run.sh` passes every case (the last two at b25540b) |
+| Unit tests outside CI | pass, with listed misses | `make -C rtl/core/tests test` passes at commit b1b5b82; at 64a037f `make -C rtl/shell/tests/link test` 54 pass with no known miss, `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround) and `rtl/shell/tests/ctrl/run.sh` passes every case (the last two at b25540b) |
 | Fits, multipliers and block RAM | one fit per track ahead of the choice | A 8 fits, 80 MULT18X18D, 101 DP16KD; B 12 fits, 120 MULT18X18D, 128 DP16KD (synthesis at commit 396605e; the fits take 4 DP16KD each) |
 | Core units out of context at 107.5 MHz | partly met | filters, selections, fit and A's builder meet it; every extrapolation unit (90.4 to 97.8 MHz, the falling-edge road lookup) and B's builder (100.3 to 106.2 MHz) miss; three seeds each, commit 396605e (`runs/core-units.md`) |
 | Whole track finder out of context at 107.5 MHz | not met | A 91.2, 87.2 and 89.4 MHz (above 80); B did not route with router1 or router2; commit 396605e (`runs/core-units.md`) |
@@ -44,14 +44,14 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Line coverage of the full test set | not rerun | 91.4 % (A) and 92.0 % (B) at commit dec2adf, before the fits, the tap scan and the edge rule |
 | Four-state run (Icarus) | not rerun | passed at 0d74cc0 (A) and 96996d8 (B), but weak (known issues) |
 | Netlist smoke test | not met, not rerun | 2 frames differ at commit dec2adf (known issues) |
-| Full top-level set | passes but for listed misses, one case not run | commit b25540b: A 32 of 34 cases pass, B 34 of 36; `edge_three_sector` (A and B) and `align_busy_resync` (A and B) are listed misses; `divider_random_parity` (over an hour) was not run (`runs/top-level-full-set.md`) |
+| Full top-level set | passes but for listed misses, one case not run | commit 64a037f: A 33 of 34 cases pass, B 35 of 36; `edge_three_sector` is a listed miss in A and B; `divider_random_parity` (over an hour) was not run (`runs/top-level-full-set.md`) |
 | CI (`make -j4 test` on a clean clone, empty HOME) | passes, over its time aim | passed at commit 24c7cf3 in 32 minutes, on a host also running two full top-level sets; the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
 | Release route (`make release`) | not met, not run | at commit 6803647 the release routes A and B on the locked shell on seed 1 and seeds 2 to 4 with no allow-fail option and fails on any clock or hold miss; it was not run, because neither variant routes on the current core (known issues) |
-| Transmitters through link resets | met | whole flagged idle frames with a valid CRC while a link domain is held, and the first frame after the release at a frame boundary; `tx_link_resets` fails 26 of 74 checks at 494740e and passes at b25540b in A and B (`runs/transmitter-resets.md`, `runs/top-level-tx-link-resets.md`) |
-| Counters | met | every count through `board_reset_n` and through core and left link resets, edge late filed under the core, Gray registers of the source domain ahead of the crossing, forwarder drops wrapping; `counters_board_reset`, `counters_core_link_reset` and `forwarder_drops_wrap` fail at 494740e and pass at b25540b in A and B (`runs/counters.md`, `runs/top-level-counters.md`) |
-| Neighbor IDLE label and spy copies of the neighbor outputs | met | `idle_label_core_reset` and `spy_neighbor_outputs` fail at 494740e and pass at b25540b in A and B |
-| Input phase window | met in simulation | `input_phase_window` (4.1 ns early to 13.0 ns late) and `input_phase_spread` (each pair on its own phase across the window) fail at 494740e and pass at b25540b in A and B, latency 274.934 ns (A) and 299.934 ns (B) at the early end (`runs/input-phase-window.md`, `runs/top-level-phase-spread.md`) |
-| Station links busy in most crossings | not met | after a resync no station link aligns when `EMPTY` frames are rare; `align_busy_resync` fails in A and B at b25540b and is a listed miss (known issues, `runs/top-level-busy-resync.md`) |
+| Transmitters through link resets | met | whole flagged idle frames with a valid CRC while a link domain is held, and the first frame after the release at a frame boundary; `tx_link_resets` fails 26 of 74 checks at 494740e and passes at b25540b and 64a037f in A and B (`runs/transmitter-resets.md`, `runs/top-level-tx-link-resets.md`) |
+| Counters | met | every count through `board_reset_n` and through core and left link resets, edge late filed under the core, Gray registers of the source domain ahead of the crossing, forwarder drops wrapping; `counters_board_reset`, `counters_core_link_reset` and `forwarder_drops_wrap` fail at 494740e and pass at b25540b and 64a037f in A and B (`runs/counters.md`, `runs/top-level-counters.md`) |
+| Neighbor IDLE label and spy copies of the neighbor outputs | met | `idle_label_core_reset` and `spy_neighbor_outputs` fail at 494740e and pass at b25540b and 64a037f in A and B |
+| Input phase window | met in simulation | `input_phase_window` (4.1 ns early to 13.0 ns late) and `input_phase_spread` (each pair on its own phase across the window) fail at 494740e and pass at b25540b and 64a037f in A and B, latency 274.934 ns (A) and 299.934 ns (B) at the early end (`runs/input-phase-window.md`, `runs/top-level-phase-spread.md`) |
+| Station links busy in most crossings | met | the tap scan judges each setting by the frame's CRC-7 and format; `align_busy_resync` fails at b25540b and passes at 64a037f in A and B, the links aligned 0.27 ms after the resync (`runs/tap-scan.md`, `runs/top-level-busy-resync.md`) |
 | CONFIG copies and `TABLE_DATA4` | met | every copy takes the control value however long its clock was stopped, and the core reads a copy of its own; `config_before_lock` and `table_data4_upper` pass in A and B at c42e655 and fail at eabb185 (`runs/config-copies.md`, `runs/top-level-config-spy-label.md`) |
 | Carry mapping and rewrite | proved | SAT equivalence of `flow/ccu2c_alu.v` plus `flow/carry_clean.py` with the source, planted faults caught (`flow/test_carry.sh`, in CI) |
 
@@ -278,9 +278,7 @@ Each item gives its figure and what limits it.
   and the slot change was located with the unit testbench's uniform jitter of
   250 ps only. `input_phase_window` (every pair at one phase) and
   `input_phase_spread` (each pair at its own phase across the window) pass in A
-  and B at b25540b (`runs/input-phase-window.md`). After a resync the links
-  align 0.640 ms after the strike against the 0.66 ms that the case allows
-  from the relock budget. Both rest on the IDDRX2F
+  and B at b25540b and 64a037f (`runs/input-phase-window.md`). Both rest on the IDDRX2F
   leaving reset on the falling word edge and loading between word edges, with
   a latency of 2.5 edge periods. The edge at which the device's I/O logic
   leaves reset is not documented. A cell that loaded on the word edges would

@@ -21,11 +21,11 @@ variants, because the tap scan of this commit does not align links without
 Every other case passes. Run times were 3 to 12 minutes per case, the longest
 `latency_all_ranks_resets`, `counters_board_reset` and `counters_core_link_reset`.
 
-## A frame-check scan that was not merged
+## The first frame-check scan
 
-The same set was run on a candidate that also held a tap scan judging each
-setting by the frame's CRC-7 and format. `align_busy_resync` passed there in
-A and B, but three cases failed in both variants:
+The same set was run on a candidate that also held the first tap scan that
+judges each setting by the frame's CRC-7 and format. `align_busy_resync`
+passed there in A and B, but two cases failed in both variants:
 
 ```
 FAIL crc_after_resync_A 599s seed1: comparison failed
@@ -37,5 +37,21 @@ FAIL input_phase_window_A 189s phase13000: comparison failed
 
 `crc_after_resync` gives every ninth frame after the resync a bad CRC, and the
 acquisition needed a pass and then eight more in a row, so the links never
-aligned. At the window's late end one station link aligned 0.87 ms after the
-others and then lost input frames. That scan was kept out of this commit.
+aligned. At the window's late end station link 1 aligned 0.87 ms after the
+others, a crossing late, because the search skipped the right rotation triple
+at every setting (`runs/tap-scan.md`). That scan was kept out of b25540b.
+
+## With the repaired scan, commit 64a037f
+
+The scan that holds a setting through one bad frame and judges every triple
+once per setting was merged at 64a037f, and the whole set was run again in A
+and B.
+
+| Variant | Cases | Pass | Listed miss | Not listed | Not run |
+|---|---:|---:|---:|---:|---|
+| A | 34 | 33 | `edge_three_sector` | none | `divider_random_parity` |
+| B | 36 | 35 | `edge_three_sector` | none | `divider_random_parity` |
+
+`align_busy_resync`, `crc_after_resync` and both phase window cases pass in A
+and B (211 to 225 s, 210 to 217 s, 163 to 180 s), and so do `lc_single_link`
+and `resync_edge_traffic`.
