@@ -45,7 +45,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Four-state run (Icarus) | not rerun | passed at 0d74cc0 (A) and 96996d8 (B), but weak (known issues) |
 | Netlist smoke test | not met, not rerun | 2 frames differ at commit dec2adf (known issues) |
 | Full top-level set | passes but for listed misses, one case not run | commit 64a037f: A 33 of 34 cases pass, B 35 of 36; `edge_three_sector` is a listed miss in A and B; `divider_random_parity` (over an hour) was not run (`runs/top-level-full-set.md`) |
-| CI (`make -j4 test` on a clean clone, empty HOME) | passes, over its time aim | passed at commit 24c7cf3 in 32 minutes, on a host also running two full top-level sets; the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
+| CI (`make -j4 test` on a clean clone, empty HOME) | passes, within its time aim | passed at commit d496d20 in 17 minutes (32 minutes at 24c7cf3 on a host also running two full top-level sets); the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
 | Release route (`make release`) | not met, not run | at commit 6803647 the release routes A and B on the locked shell on seed 1 and seeds 2 to 4 with no allow-fail option and fails on any clock or hold miss; it was not run, because neither variant routes on the current core (known issues) |
 | Transmitters through link resets | met | whole flagged idle frames with a valid CRC while a link domain is held, and the first frame after the release at a frame boundary; `tx_link_resets` fails 26 of 74 checks at 494740e and passes at b25540b and 64a037f in A and B (`runs/transmitter-resets.md`, `runs/top-level-tx-link-resets.md`) |
 | Counters | met | every count through `board_reset_n` and through core and left link resets, edge late filed under the core, Gray registers of the source domain ahead of the crossing, forwarder drops wrapping; `counters_board_reset`, `counters_core_link_reset` and `forwarder_drops_wrap` fail at 494740e and pass at b25540b and 64a037f in A and B (`runs/counters.md`, `runs/top-level-counters.md`) |
@@ -175,11 +175,9 @@ Each item gives its figure and what limits it.
   pseudo dual-port form (`rtl/core/tests/fit/dp16kd_pdp36.v`), but the
   top-level netlist run has none.
 * **Coverage** was last measured at dec2adf (91.4 % A, 92.0 % B).
-* **CI time.** `make -j4 test` took 32 minutes at 24c7cf3 on a host also
-  running two full top-level sets, and 45 minutes at b1b5b82, against the aim
-  of 20. The top-level tests spend most of their time in the receivers' tap
-  scan before the first frame, and the planted-fault checks build and run the
-  top-level testbench again.
+* **CI time.** `make -j4 test` took 17 minutes at d496d20 and 32 minutes at
+  24c7cf3 on a host also running two full top-level sets, against the aim of
+  20, so the aim holds only on a host that is not loaded.
 * **Assumed delays.** The latency figures depend on the serializer,
   deserializer and SRAM delays of the simulation models, which are assumptions
   (`doc/simulation_models.rst`). The margin is 4.2 ns in both variants.
