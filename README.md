@@ -124,9 +124,9 @@ Each item gives its figure and what limits it.
   (specification, Edge deadline). With a longer cable it lands in `r+4`, and
   both boards can report an edge track (`b_edge_lag1` in `runs/model-stats.md`:
   0.55 % of edge muons by two sectors). The limit rests on the receiver
-  keeping its slot up to 13.0 ns late; on the whole board the slot changes
-  between 10.0 and 10.5 ns late (below), which would shorten the allowed cable
-  by about 2.5 ns.
+  keeping its slot up to 13.0 ns late, which `input_phase_window` shows on
+  the whole board at 64a037f, with the slot change at about 14.2 ns in the
+  link unit tests.
 * **Edge muons.** The exact edge rule removed the double reports of edge muons
   whose segments all reached the neighbor in time, but in edge-heavy traffic
   (half the muons at an edge) a forwarder holds or drops a segment of about
