@@ -187,8 +187,8 @@ bit keeps the sorter output flagged until it is cleared.
 While a link domain is held, by a ``CONTROL`` bit or by ``RESYNC``, every
 transmitter on its side sends whole flagged idle frames with a valid CRC and
 the label of their crossing: the sorter link for link right, and the match
-link and both neighbor links for link left. Only the frame in flight when the
-reset starts can be cut. After the release the first frame starts at a frame
+link and both neighbor links for link left. The frame in flight when the reset
+starts goes out whole. After the release the first frame starts at a frame
 boundary and is a flagged idle frame. A held core domain leaves the links
 sending too, flagged while the output does not run, and the neighbor ``IDLE``
 labels count on by one per crossing across it.

@@ -1444,12 +1444,13 @@ neighbor links on the left) sends whole flagged idle frames with a valid CRC,
 and the kind of a frame is fixed before its word 0 leaves. The sorter and match
 frames carry the label of the core's record, or count on by one per crossing
 from the last one, and the neighbor ``IDLE`` label counts on from the last
-label sent (see `Boundary forwarder`_). Only the frame in flight when the reset
-starts can be cut. A forwarded frame then ends in ``IDLE`` words, and a data
-frame in flight when a right link reset starts loses the ranks that the SRAM
-ports have not delivered, with its CRC still valid. The first frame after the
-release starts at a frame boundary and is a flagged idle frame, since the
-output runs again only after the pipeline fill.
+label sent (see `Boundary forwarder`_). The frame in flight when the reset
+starts goes out whole, as the model gives it. The SRAM ports stop issuing reads
+but finish those already issued, the forwarder applies the reset at its next
+decision, and each deserializer enters the reset two word cycles after its
+domain, so the last word of a forwarded frame still comes from the pins. The
+first frame after the release starts at a frame boundary and is a flagged idle
+frame, since the output runs again only after the pipeline fill.
 
 Clock loss and return
 ---------------------

@@ -149,25 +149,24 @@ module boundary_forwarder (
             wire held_sent = held_any && !prompt[1] && (held_three || !prompt[2]);
 
             // STATE
-            reg  [3:0] eligible_last;
-            reg        sending;
-            reg  [3:0] select_arrival;
-            reg        select_entry;
-            reg  [3:0] select_held;
+            // A link reset takes effect at the next decision, so a frame that has started is
+            // sent whole. Its words 1 and 2 still come from the receivers, whose deserializers
+            // enter the reset two word cycles late for this.
+            reg  [3:0] eligible_last  = 4'd0;
+            reg        sending        = 1'b0;
+            reg  [3:0] select_arrival = 4'd0;
+            reg        select_entry   = 1'b0;
+            reg  [3:0] select_held    = 4'd0;
+
+            wire decide_running = !link_reset;
 
             always @(posedge clk_word)
-                if (link_reset) begin
-                    eligible_last  <= 4'd0;
-                    sending        <= 1'b0;
-                    select_arrival <= 4'd0;
-                    select_entry   <= 1'b0;
-                    select_held    <= 4'd0;
-                end else if (decide) begin
-                    eligible_last  <= eligible;
-                    sending        <= held_any || eligible != 4'd0;
-                    select_arrival <= win_arrival;
-                    select_entry   <= held_sent;
-                    select_held    <= held_first & {4{held_sent}};
+                if (decide) begin
+                    eligible_last  <= eligible & {4{decide_running}};
+                    sending        <= decide_running && (held_any || eligible != 4'd0);
+                    select_arrival <= win_arrival & {4{decide_running}};
+                    select_entry   <= held_sent && decide_running;
+                    select_held    <= held_first & {4{held_sent && decide_running}};
                 end
 
             always @(posedge clk_word)

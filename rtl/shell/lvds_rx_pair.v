@@ -20,15 +20,20 @@ module lvds_rx_pair (
     // the rising edge, the loads would share the word edges, every word would wait a word
     // period in the cell, and the input phase window would lose 4.17 ns at its late end.
     // The link reset is copied beside the pair first, so the half-cycle path to the falling
-    // edge stays inside the pair and only a full-cycle path crosses the device.
+    // edge stays inside the pair and only a full-cycle path crosses the device. A second
+    // copy holds the words of the cycle after the reset starts, which the last word of a
+    // forwarded frame in flight still takes from the deserializer.
     reg reset_local   = 1'b1;
+    reg reset_late    = 1'b1;
     reg gearing_reset = 1'b1;
 
-    always @(posedge clk_word)
+    always @(posedge clk_word) begin
         reset_local <= reset;
+        reset_late  <= reset_local;
+    end
 
-    always @(negedge clk_word or posedge reset_local)
-        if (reset_local)
+    always @(negedge clk_word or posedge reset_late)
+        if (reset_late)
             gearing_reset <= 1'b1;
         else
             gearing_reset <= 1'b0;

@@ -187,8 +187,8 @@ module output_transmitter #(
 
     // FRAME STATE
     // Fixed ahead of word 0, so a frame is data, idle or flagged in all three words. A link
-    // reset flags the frames that start while it is high. A data frame in flight when a right
-    // link reset starts loses the ranks that the SRAM ports have not yet delivered.
+    // reset flags the frames that start while it is high, and the frame in flight goes out
+    // whole, since the SRAM ports finish the reads already issued for it.
     reg        frame_running = 1'b0;
     reg        frame_live    = 1'b0;    // running with a record, a data frame once the fits are valid
     reg [3:0]  frame_label   = 4'd0;

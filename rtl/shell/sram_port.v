@@ -152,9 +152,15 @@ module sram_port #(
         end
     end
 
-    // The control domain holds address and data while the request is high.
+    // The control domain holds address and data while the request is high. A link reset
+    // leaves them, because a read that bypassed the last write can still be in flight.
+    initial begin
+        write_slot_address = 22'd0;
+        write_slot_data    = 18'd0;
+    end
+
     always @(posedge clk_word)
-        if (link_reset || !HANDSHAKE) begin
+        if (!HANDSHAKE) begin
             write_slot_address <= 22'd0;
             write_slot_data    <= 18'd0;
         end else if (request_sync && !write_acknowledge && !write_busy) begin
@@ -212,28 +218,27 @@ module sram_port #(
 
     // READ PIPELINE
     // Presented, out of the pad register, sampled by the SRAM, captured by the input register.
-    reg [2:0] pipe_valid;
-    reg [2:0] pipe_hit;
-    reg [2:0] pipe_slot1;
+    // A link reset stops new reads at the pads but lets the reads already issued run out,
+    // because the sorter frame in flight when the reset starts still needs their ranks.
+    reg [2:0] pipe_valid = 3'd0;
+    reg [2:0] pipe_hit   = 3'd0;
+    reg [2:0] pipe_slot1 = 3'd0;
 
-    always @(posedge clk_word) begin
-        if (link_reset) begin
-            pipe_valid       <= 3'd0;
-            pipe_hit         <= 3'd0;
-            pipe_slot1       <= 3'd0;
-            rank_valid_slot0 <= 1'b0;
-            rank_valid_slot1 <= 1'b0;
-        end else begin
-            pipe_valid <= {pipe_valid[1:0], read_present};
-            pipe_hit   <= {pipe_hit[1], read_hit, 1'b0};
-            pipe_slot1 <= {pipe_slot1[1:0], phase_slot1};
-            rank_valid_slot0 <= pipe_valid[2] && !pipe_slot1[2];
-            rank_valid_slot1 <= pipe_valid[2] && pipe_slot1[2];
-        end
+    initial begin
+        rank_valid_slot0 = 1'b0;
+        rank_valid_slot1 = 1'b0;
     end
 
-    assign rank_next_slot0 = !link_reset && pipe_valid[2] && !pipe_slot1[2];
-    assign rank_next_slot1 = !link_reset && pipe_valid[2] && pipe_slot1[2];
+    always @(posedge clk_word) begin
+        pipe_valid <= {pipe_valid[1:0], read_present && !link_reset};
+        pipe_hit   <= {pipe_hit[1], read_hit, 1'b0};
+        pipe_slot1 <= {pipe_slot1[1:0], phase_slot1};
+        rank_valid_slot0 <= pipe_valid[2] && !pipe_slot1[2];
+        rank_valid_slot1 <= pipe_valid[2] && pipe_slot1[2];
+    end
+
+    assign rank_next_slot0 = pipe_valid[2] && !pipe_slot1[2];
+    assign rank_next_slot1 = pipe_valid[2] && pipe_slot1[2];
 
     reg bypass_selected;
 
