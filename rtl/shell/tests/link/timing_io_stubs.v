@@ -16,13 +16,16 @@ module lvds_rx_pair (
 
     // The gearing reset register is the pair's own, on the falling word edge.
     reg reset_local   = 1'b1;
+    reg reset_late    = 1'b1;
     reg gearing_reset = 1'b1;
 
-    always @(posedge clk_word)
+    always @(posedge clk_word) begin
         reset_local <= reset;
+        reset_late  <= reset_local;
+    end
 
-    always @(negedge clk_word or posedge reset_local)
-        if (reset_local)
+    always @(negedge clk_word or posedge reset_late)
+        if (reset_late)
             gearing_reset <= 1'b1;
         else
             gearing_reset <= 1'b0;
