@@ -158,15 +158,19 @@ module boundary_forwarder (
             reg        select_entry   = 1'b0;
             reg  [3:0] select_held    = 4'd0;
 
-            wire decide_running = !link_reset;
-
             always @(posedge clk_word)
-                if (decide) begin
-                    eligible_last  <= eligible & {4{decide_running}};
-                    sending        <= decide_running && (held_any || eligible != 4'd0);
-                    select_arrival <= win_arrival & {4{decide_running}};
-                    select_entry   <= held_sent && decide_running;
-                    select_held    <= held_first & {4{held_sent && decide_running}};
+                if (decide && link_reset) begin
+                    eligible_last  <= 4'd0;
+                    sending        <= 1'b0;
+                    select_arrival <= 4'd0;
+                    select_entry   <= 1'b0;
+                    select_held    <= 4'd0;
+                end else if (decide) begin
+                    eligible_last  <= eligible;
+                    sending        <= held_any || eligible != 4'd0;
+                    select_arrival <= win_arrival;
+                    select_entry   <= held_sent;
+                    select_held    <= held_first & {4{held_sent}};
                 end
 
             always @(posedge clk_word)
