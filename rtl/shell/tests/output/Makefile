@@ -39,7 +39,8 @@ define run_and_check
 	! grep -q '^ERROR' $(1)/run.log
 endef
 
-.PHONY: test test-bad flags flags-bad tx tx-bad sram sram-bad netlist tx-netlist timing timing-aim unit-timing seeds placement placement-bad clean
+.PHONY: test test-bad flags flags-bad tx tx-bad sram sram-bad reset-phases reset-phases-full reset-run reset-phases-bad netlist tx-netlist \
+        timing timing-aim unit-timing seeds placement placement-bad clean
 
 # KNOWN MISS
 # With the project's models the SRAM port test fails on the bus turnaround after a write
@@ -47,6 +48,7 @@ endef
 # contention is its one mismatch, and as a failure once it passes.
 test:
 	$(MAKE) flags
+	$(MAKE) reset-phases-full
 	$(MAKE) tx VARIANT=A MODELS=project
 	$(MAKE) tx VARIANT=B MODELS=project
 	$(MAKE) tx VARIANT=A MODELS=strict
@@ -65,6 +67,7 @@ test:
 
 test-bad:
 	$(MAKE) flags-bad
+	$(MAKE) reset-phases-bad
 	$(MAKE) tx-bad MODELS=strict
 	$(MAKE) sram-bad MODELS=strict
 	$(MAKE) sram-bad MODELS=project
@@ -128,6 +131,46 @@ tx-bad: tb_output_transmitter.v word_flag_check.v tb_clocks.vh tx_reference.py $
 	    grep -q 'MISMATCH sorter frame' $(RUN)/tx_bad/reset_$$fault.log || exit 1; \
 	    echo "PASS frame check rejects a transmitter with the link reset planted on its $$fault"; \
 	done
+
+# LINK RESETS AGAINST THE FRAME
+# A link reset starts in each word cycle of a sorter frame at four offsets, RESET_ROUNDS times
+# for each of the twelve start times, in traffic with three candidates in every crossing and
+# table writes beside the frame in flight. The runs use the strict models, because the
+# project's SRAM model reports the bus turnaround after every write (the known miss above).
+# CI runs reset-phases, and reset-phases-full takes each start time 50 times.
+RESET_ROUNDS ?= 12
+RESET_SEED   ?= 11
+RESET_RTL    := ../../output_transmitter.v ../../sram_port.v ../../sram_pads.v ../../lvds_tx_pair.v
+
+reset-phases:
+	status=0; \
+	$(MAKE) reset-run VARIANT=A MODELS=strict || status=1; \
+	$(MAKE) reset-run VARIANT=B MODELS=strict || status=1; \
+	exit $$status
+
+reset-phases-full:
+	$(MAKE) reset-phases RESET_ROUNDS=50 RESET_SEED=12
+
+reset-run: tb_transmitter_reset.v tb_clocks.vh $(RESET_RTL) $(MODEL_FILES)
+	mkdir -p $(RUN)/reset_$(VARIANT)
+	iverilog $(MODEL_FLAGS) -I . -P tb_transmitter_reset.VARIANT='"$(VARIANT)"' -P tb_transmitter_reset.ROUNDS=$(RESET_ROUNDS) \
+	    -P tb_transmitter_reset.SERIALIZER_DELAY=$(DELAY) -o $(RUN)/reset_$(VARIANT)/tb.vvp tb_transmitter_reset.v \
+	    $(RESET_RTL) $(MODEL_FILES)
+	$(call run_and_check,$(RUN)/reset_$(VARIANT),transmitter_reset,+seed=$(RESET_SEED))
+
+# Serializers reset with the link must fail the check of the frames sent while it is held.
+reset-phases-bad: tb_transmitter_reset.v tb_clocks.vh $(RESET_RTL) $(STRICT_MODELS)
+	mkdir -p $(BUILD)/strict/reset_bad
+	sed 's/\.reset    (serializer_reset),/.reset    (link_reset),/' ../../output_transmitter.v \
+	    > $(BUILD)/strict/reset_bad/output_transmitter.v
+	! cmp -s ../../output_transmitter.v $(BUILD)/strict/reset_bad/output_transmitter.v
+	iverilog -g2012 -DSTRICT_SRAM -I . -P tb_transmitter_reset.ROUNDS=1 -o $(BUILD)/strict/reset_bad/tb.vvp \
+	    tb_transmitter_reset.v $(BUILD)/strict/reset_bad/output_transmitter.v \
+	    $(filter-out ../../output_transmitter.v,$(RESET_RTL)) $(STRICT_MODELS)
+	cd $(BUILD)/strict/reset_bad && ! vvp -n tb.vvp > run.log
+	grep -q '^MISMATCH frame of record [0-9]* while held' $(BUILD)/strict/reset_bad/run.log
+	grep -q 'FAIL transmitter_reset' $(BUILD)/strict/reset_bad/run.log
+	@echo "PASS reset check rejects serializers that are reset with the link"
 
 # SRAM PORTS
 sram: tb_sram_port.v word_flag_check.v tb_clocks.vh ../../sram_port.v ../../sram_pads.v $(MODEL_FILES)

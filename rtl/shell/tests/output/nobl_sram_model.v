@@ -2,7 +2,8 @@
 `timescale 1ps / 1ps
 module nobl_sram_model #(
     parameter CLOCK_TO_OUTPUT = 3000,   // read data driven after the second edge
-    parameter RELEASE_DELAY   = 200     // read data released after the third edge
+    parameter RELEASE_DELAY   = 200,    // read data released after the third edge
+    parameter ENTRIES         = 4096    // written entries kept, backdoor loads included
 ) (
     input  wire        clk,
     input  wire [21:0] addr,
@@ -26,8 +27,8 @@ module nobl_sram_model #(
     endfunction
 
     // WRITTEN ENTRIES
-    reg [21:0] written_address [0:255];
-    reg [17:0] written_data    [0:255];
+    reg [21:0] written_address [0:ENTRIES-1];
+    reg [17:0] written_data    [0:ENTRIES-1];
     integer    written_count = 0;
 
     function [17:0] content;
@@ -46,6 +47,8 @@ module nobl_sram_model #(
         input [21:0] address;
         input [17:0] data;
         begin
+            if (written_count == ENTRIES)
+                $fatal(1, "%m: more than %0d written entries", ENTRIES);
             written_address[written_count] = address;
             written_data[written_count]    = data;
             written_count = written_count + 1;
@@ -89,6 +92,8 @@ module nobl_sram_model #(
         if (!cke_n) begin
             // Data phase of the access issued two edges ago
             if (issued_2_valid && issued_2_write) begin
+                if (written_count == ENTRIES)
+                    $fatal(1, "%m: more than %0d written entries", ENTRIES);
                 written_address[written_count] = issued_2_address;
                 written_data[written_count]    = dq;
                 written_count = written_count + 1;
