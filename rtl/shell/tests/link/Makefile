@@ -26,10 +26,12 @@ RECEIVER_S1    := $(BUILD)/receiver_station1/Vtb_link_receiver
 FORWARDER_A    := $(BUILD)/forwarder_w2/Vtb_forwarder
 FORWARDER_B    := $(BUILD)/forwarder_w3/Vtb_forwarder
 FORWARDER_LONG := $(BUILD)/forwarder_cable20/Vtb_forwarder
+PHASES_A       := $(BUILD)/forwarder_phases_w2/Vtb_forwarder
+PHASES_B       := $(BUILD)/forwarder_phases_w3/Vtb_forwarder
 CHAIN          := $(BUILD)/chain/Vtb_chain
 
-.PHONY: all build test planted xcheck model-library timing timing-planted lint clean
-all: test planted xcheck
+.PHONY: all build test reset-phases reset-phases-bad planted xcheck model-library timing timing-planted lint clean
+all: test planted reset-phases-bad xcheck
 
 # BUILDS
 $(RECEIVER): $(RECEIVER_SOURCES) tb_frames.svh
@@ -53,6 +55,11 @@ $(RECEIVER_S1): $(RECEIVER_SOURCES) tb_frames.svh
 $(BUILD)/forwarder_w%/Vtb_forwarder: $(FORWARDER_SOURCES) tb_frames.svh
 	verilator $(VERILATOR_FLAGS) --top-module tb_forwarder -GW=$* -Mdir $(BUILD)/forwarder_w$* $(FORWARDER_SOURCES)
 
+# Room for the reset sweep of reset_phases.
+$(BUILD)/forwarder_phases_w%/Vtb_forwarder: $(FORWARDER_SOURCES) tb_frames.svh
+	verilator $(VERILATOR_FLAGS) --top-module tb_forwarder -GW=$* -GSLOTS=34000 -Mdir $(BUILD)/forwarder_phases_w$* \
+	    $(FORWARDER_SOURCES)
+
 $(CHAIN): $(CHAIN_SOURCES) tb_frames.svh
 	verilator $(VERILATOR_FLAGS) --top-module tb_chain -Mdir $(BUILD)/chain $(CHAIN_SOURCES)
 
@@ -72,7 +79,8 @@ $(XCHECK): forwarder_xcheck.cpp model-library
 	g++ -std=c++17 -O2 -Wall -Wextra -Werror -I$(ROOT)/model/include forwarder_xcheck.cpp \
 	    $(MODEL_BUILD)/libmtfmodel.a -o $@
 
-build: $(RECEIVER) $(RECEIVER_ANY) $(RECEIVER_IDLE) $(RECEIVER_S1) $(FORWARDER_A) $(FORWARDER_B) $(FORWARDER_LONG) $(CHAIN)
+build: $(RECEIVER) $(RECEIVER_ANY) $(RECEIVER_IDLE) $(RECEIVER_S1) $(FORWARDER_A) $(FORWARDER_B) $(FORWARDER_LONG) $(CHAIN) \
+       $(PHASES_A) $(PHASES_B)
 
 # TESTS
 # Each line is a name, a binary and its arguments. Runs named in KNOWN_MISSES fail for reasons
@@ -130,6 +138,8 @@ TESTS := \
     forwarder_long_cable:$(FORWARDER_LONG):+test=all+seed=15 \
     forwarder_resets_a:$(FORWARDER_A):+test=resets+seed=16 \
     forwarder_resets_b:$(FORWARDER_B):+test=resets+seed=17 \
+    reset_phases_a:$(PHASES_A):+test=reset_phases+seed=21 \
+    reset_phases_b:$(PHASES_B):+test=reset_phases+seed=22 \
     forwarder_lag:$(CHAIN):+phase_ps=0+max_lag_ps=67000
 
 KNOWN_MISSES :=
@@ -170,6 +180,39 @@ test: build
 	then pass=$$((pass+1)); echo "pass  scan_criterion"; else fail=$$((fail+1)); echo "FAIL  scan_criterion"; fi; \
 	echo "$$pass passed, $$miss known misses, $$fail failed"; \
 	[ $$fail = 0 ]
+
+# LINK RESETS AGAINST THE FRAME
+# A left link reset starts in each word cycle of a neighbor frame at four offsets, 180 times
+# for each of the twelve start times, in edge traffic on both sides. CI runs these two cases.
+reset-phases: $(PHASES_A) $(PHASES_B)
+	@mkdir -p $(BUILD)/logs; status=0; \
+	for entry in reset_phases_a:$(PHASES_A):21 reset_phases_b:$(PHASES_B):22; do \
+	    name=$${entry%%:*}; rest=$${entry#*:}; binary=$${rest%%:*}; seed=$${rest#*:}; \
+	    timeout 600 $$binary +test=reset_phases +seed=$$seed > $(BUILD)/logs/$$name.log 2>&1; \
+	    grep -v '^- ' $(BUILD)/logs/$$name.log; \
+	    if grep -q '^PASS' $(BUILD)/logs/$$name.log; then echo "pass  $$name"; else echo "FAIL  $$name"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Neighbor transmitters that do not flag their IDLE frames while the link is held must fail
+# the check of the held frames.
+PHASES_PLANTED := $(BUILD)/phases_planted/Vtb_forwarder
+
+$(PHASES_PLANTED): $(FORWARDER_SOURCES) tb_frames.svh
+	mkdir -p $(BUILD)/phases_planted
+	sed 's/wire        running_now  = running_sync\[1\] \&\& !link_reset_left;/wire        running_now  = running_sync[1];/' \
+	    $(RTL)/neighbor_transmitter.v > $(BUILD)/phases_planted/neighbor_transmitter.v
+	! cmp -s $(RTL)/neighbor_transmitter.v $(BUILD)/phases_planted/neighbor_transmitter.v
+	verilator $(VERILATOR_FLAGS) --top-module tb_forwarder -GW=3 -GSLOTS=34000 -Mdir $(BUILD)/phases_planted \
+	    $(BUILD)/phases_planted/neighbor_transmitter.v $(filter-out $(RTL)/neighbor_transmitter.v,$(FORWARDER_SOURCES))
+
+reset-phases-bad: $(PHASES_PLANTED)
+	@mkdir -p $(BUILD)/logs
+	timeout 600 $(PHASES_PLANTED) +test=reset_phases +seed=22 > $(BUILD)/logs/reset_phases_planted.log 2>&1 || true
+	grep -q '^ERROR slot [0-9]* side [01] while held' $(BUILD)/logs/reset_phases_planted.log
+	grep -q '^FAIL reset_phases' $(BUILD)/logs/reset_phases_planted.log
+	! grep -q '^PASS' $(BUILD)/logs/reset_phases_planted.log
+	@echo "caught  neighbor IDLE frames not flagged while the link is held"
 
 # Every planted fault must make its run fail.
 planted: build
@@ -239,5 +282,6 @@ lint:
 
 clean:
 	rm -rf $(BUILD)/receiver $(BUILD)/receiver_any $(BUILD)/receiver_idle $(BUILD)/receiver_station1 $(BUILD)/forwarder_w2 $(BUILD)/forwarder_w3 \
-	    $(BUILD)/forwarder_cable20 $(BUILD)/chain $(BUILD)/logs $(BUILD)/timing $(BUILD)/timing_planted \
+	    $(BUILD)/forwarder_cable20 $(BUILD)/forwarder_phases_w2 $(BUILD)/forwarder_phases_w3 $(BUILD)/phases_planted \
+	    $(BUILD)/chain $(BUILD)/logs $(BUILD)/timing $(BUILD)/timing_planted \
 	    $(BUILD)/timing_seed1.log $(BUILD)/timing_seed2.log $(BUILD)/timing_seed3.log $(BUILD)/xcheck $(BUILD)/model $(XCHECK)

@@ -5,12 +5,11 @@
 module tb_forwarder #(
     parameter integer W         = 3,
     parameter integer BRIDGE_PS = 300,
-    parameter integer CABLE_PS  = 4000
+    parameter integer CABLE_PS  = 4000,
+    parameter integer SLOTS     = 9000
 );
 
     `include "tb_frames.svh"
-
-    localparam integer SLOTS = 9000;
 
     // The receivers here only decode the serial output, which carries IDLE frames alone until
     // slot 3100, so they scan with a short dwell and without pair skew, and a full scan would not end in time.
@@ -179,6 +178,11 @@ module tb_forwarder #(
     } entry_t;
 
     entry_t model_held [2][$];
+
+    // Rising left word edges that sample the link reset, by the word cycle e that they end
+    // (word phase e % 3 of crossing e / 3). A reset at the decision edge of a slot leaves it
+    // without a decision, and one at the two edges before clears the frames held for it.
+    reg reset_edge [0:3*SLOTS+3];
     reg [35:0] expect_frame   [0:1][0:SLOTS-1];
     reg        expect_send    [0:1][0:SLOTS-1];
     integer    expect_delayed [0:1][0:SLOTS-1];
@@ -219,6 +223,15 @@ module tb_forwarder #(
                     expect_dropped[side][d] = 0;
                     continue;
                 end
+
+                if (reset_edge[3 * d + 1]) begin
+                    model_held[side].delete();
+                    expect_delayed[side][d] = delayed;
+                    expect_dropped[side][d] = dropped;
+                    continue;
+                end
+                if (reset_edge[3 * d - 2] || reset_edge[3 * d - 1] || reset_edge[3 * d])
+                    model_held[side].delete();
 
                 candidates.delete();
                 foreach (model_held[side][k])
@@ -440,6 +453,103 @@ module tb_forwarder #(
                 end
     endtask
 
+    // Edge traffic in nearly every slot: one link sends a frame for the left edge and another
+    // for the right, and the other two links send a segment anywhere in a share of the slots,
+    // so both sides also hold and drop frames. Every frame is of its link's station with a
+    // good CRC-7.
+    task automatic plan_edges(input integer first);
+        integer r, k, state, order [4], swap, other, kind, age;
+        reg [7:0] phi_high;
+        state = seed;
+        for (r = first; r < SLOTS - 20; r = r + 1) begin
+            for (k = 0; k < 4; k = k + 1)
+                order[k] = k;
+            for (k = 3; k > 0; k = k - 1) begin
+                other        = $unsigned($random(state)) % (k + 1);
+                swap         = order[k];
+                order[k]     = order[other];
+                order[other] = swap;
+            end
+            for (k = 0; k < 4; k = k + 1) begin
+                if (k < 2 ? $unsigned($random(state)) % 100 >= 95 : $unsigned($random(state)) % 100 >= 40)
+                    continue;
+                kind = $unsigned($random(state)) % 100 < 15 ? 2 : 1;
+                age  = kind == 2 ? 1 + $unsigned($random(state)) % 3 : 0;
+                case (k)
+                    0:       phi_high = $unsigned($random(state)) % 16;
+                    1:       phi_high = 8'hF0 + $unsigned($random(state)) % 16;
+                    default: phi_high = $random(state);
+                endcase
+                slot_frame[order[k]][r] = segment(kind, order[k] + 1, phi_high, r - age, $random(state));
+            end
+        end
+    endtask
+
+    // LINK RESET PLAN
+    // Reset n starts in word cycle 0, 1 or 2 of the frame that send slot flight_slot[n] starts
+    // (word phase 2 of the slot, phases 0 and 1 of the next crossing), at one of four offsets
+    // from the rising edge that begins the cycle: early, just before and just after the
+    // falling edge, and just before the next rising edge. Each group of twelve resets takes
+    // the twelve start times in a new order. The reset rises at its start time, as the
+    // synchronizer's asynchronous set drives it, and falls 100 ps after a rising word edge,
+    // from 3 to 12 word cycles later. The output flag falls in the crossing after the start
+    // and rises three crossings after the release, as after a pipeline fill.
+    localparam integer OFFSETS = 4;
+    localparam integer STARTS  = 3 * OFFSETS;
+
+    function automatic integer start_offset(input integer index);
+        case (index)
+            0:       start_offset = 300;
+            1:       start_offset = 3900;
+            2:       start_offset = 4500;
+            default: start_offset = 8100;
+        endcase
+    endfunction
+
+    function automatic longint cycle_start(input integer cycle);
+        cycle_start = longint'(cycle / 3) * CROSSING_PS + ((cycle % 3) * CROSSING_PS * 4 + 6) / 12;
+    endfunction
+
+    integer flight_count = 0;
+    integer flight_slot  [$];
+    integer flight_start [$];
+    integer release_cycle [$];
+    integer flight_of    [0:SLOTS-1];       // reset number plus one, or 0
+
+    task automatic plan_resets(input integer first, input integer rounds);
+        integer d, n, round, start, first_cycle, hold, last_cycle, k, order [STARTS], other, swap, state;
+        state = seed + 1000;
+        d = first;
+        for (round = 0; round < rounds; round = round + 1) begin
+            for (k = 0; k < STARTS; k = k + 1)
+                order[k] = k;
+            for (k = STARTS - 1; k > 0; k = k - 1) begin
+                other        = $unsigned($random(state)) % (k + 1);
+                swap         = order[k];
+                order[k]     = order[other];
+                order[other] = swap;
+            end
+            for (n = 0; n < STARTS; n = n + 1) begin
+                start       = order[n];
+                first_cycle = 3 * d + 2 + start / OFFSETS;
+                hold        = 3 + $unsigned($random(state)) % 10;
+                last_cycle  = first_cycle + hold;
+                if (last_cycle / 3 + 12 >= SLOTS - 20)
+                    $fatal(1, "the reset plan does not fit in %0d slots", SLOTS);
+                flight_slot.push_back(d);
+                flight_start.push_back(start);
+                release_cycle.push_back(last_cycle);
+                flight_count = flight_count + 1;
+                flight_of[d] = flight_count;
+                for (k = first_cycle; k < last_cycle; k = k + 1)
+                    reset_edge[k] = 1'b1;
+                for (k = first_cycle / 3 + 1; k <= last_cycle / 3 + 3; k = k + 1)
+                    running_at[k] = 1'b0;
+                d = last_cycle / 3 + 6 + $unsigned($random(state)) % 4;
+            end
+        end
+    endtask
+
     // REFERENCE DUMP
     // The frames of every slot and the reference's output and counters per send slot, for the
     // comparison with the C++ model. 'x' marks a link that is not aligned.
@@ -558,6 +668,9 @@ module tb_forwarder #(
                                  decoded_frame[side]);
                         errors = errors + 1;
                         serial_lag[side] = 99;
+                    end else if (test == "reset_phases") begin
+                        if (serial_lag[side] != 99)
+                            phase_check(side, n - serial_lag[side], decoded_frame[side]);
                     end else if (serial_lag[side] != 99 && !exempt[n - serial_lag[side]]) begin
                         serial_checked = serial_checked + 1;
                         serial_held = serial_held + held_at[n - serial_lag[side]];
@@ -572,6 +685,83 @@ module tb_forwarder #(
                     end
                 end
         end
+
+    // FRAMES AROUND THE RESETS
+    // The frame of a slot is the model's forwarded frame or the IDLE frame of the slot, flagged
+    // while the output flag is low. Where the flag has changed in the last two crossings either
+    // IDLE frame is taken. The model does not define the forwarder's frames just after a reset,
+    // so while the flag is low a flagged IDLE frame is taken in place of a forwarded one. A
+    // frame whose decision edge samples the reset must be a whole flagged IDLE frame. The frame
+    // in flight when a reset starts must equal its model frame or fail its CRC-7.
+    integer phase_whole [2][STARTS];
+    integer phase_bad   [2][STARTS];
+    integer phase_wrong [2][STARTS];
+    integer phase_forwarded = 0;
+    integer phase_early = 0;                // forwarded, the reset before the last word
+    integer phase_idle = 0;
+    integer phase_held = 0;
+    integer phase_other = 0;
+
+    task automatic phase_check(input integer side, input integer s, input [35:0] decoded);
+        reg [35:0] wanted, other_flag;
+        reg        settled, either;
+        integer    n, start;
+        settled    = running_at[s] == running_at[s - 1] && running_at[s - 1] == running_at[s - 2];
+        wanted     = expect_send[side][s] ? expect_frame[side][s] : idle_frame(s[3:0], !running_at[s]);
+        other_flag = expect_send[side][s] ? wanted : idle_frame(s[3:0], running_at[s]);
+        either     = decoded === wanted || (!settled && decoded === other_flag)
+                     || ((!settled || !running_at[s]) && decoded === idle_frame(s[3:0], 1'b1));
+        serial_checked = serial_checked + 1;
+        if (flight_of[s] != 0) begin
+            n     = flight_of[s] - 1;
+            start = flight_start[n];
+            if (expect_send[side][s]) begin
+                phase_forwarded = phase_forwarded + 1;
+                phase_early = phase_early + (start / OFFSETS < 2);
+            end else
+                phase_idle = phase_idle + 1;
+            if (!settled) begin
+                $display("ERROR slot %0d side %0d in flight at reset %0d while the output flag changes", s, side, n);
+                errors = errors + 1;
+            end else if (decoded === wanted)
+                phase_whole[side][start] = phase_whole[side][start] + 1;
+            else if (!frame_crc_good(decoded))
+                phase_bad[side][start] = phase_bad[side][start] + 1;
+            else begin
+                phase_wrong[side][start] = phase_wrong[side][start] + 1;
+                if (errors < 40)
+                    $display("ERROR slot %0d side %0d in flight, reset in word cycle %0d at +%0d ps: decoded %h with a valid CRC-7, model %h",
+                             s, side, start / OFFSETS, start_offset(start % OFFSETS), decoded, wanted);
+                errors = errors + 1;
+            end
+        end else if (reset_edge[3 * s + 1]) begin
+            phase_held = phase_held + 1;
+            if (decoded !== idle_frame(s[3:0], 1'b1)) begin
+                if (errors < 40)
+                    $display("ERROR slot %0d side %0d while held: decoded %h, flagged IDLE %h", s, side, decoded,
+                             idle_frame(s[3:0], 1'b1));
+                errors = errors + 1;
+            end
+        end else begin
+            phase_other = phase_other + 1;
+            if (!either) begin
+                if (errors < 40)
+                    $display("ERROR slot %0d side %0d: decoded %h, model %h", s, side, decoded, wanted);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task automatic drive_resets;
+        integer n;
+        for (n = 0; n < flight_count; n = n + 1) begin
+            #(cycle_start(3 * flight_slot[n] + 2 + flight_start[n] / OFFSETS) + start_offset(flight_start[n] % OFFSETS)
+              - longint'($time));
+            link_reset_left = 1'b1;
+            #(cycle_start(release_cycle[n]) + 100 - longint'($time));
+            link_reset_left = 1'b0;
+        end
+    endtask
 
     // LINK RESETS
     // The left link domain is held from the given word phase for the given number of word
@@ -593,7 +783,7 @@ module tb_forwarder #(
 
     // MAIN
     initial begin : main
-        integer k, r, side, d, before_delayed, before_dropped;
+        integer k, r, side, d, before_delayed, before_dropped, rounds, minimum, start;
         if (!$value$plusargs("test=%s", test))
             test = "all";
         if (!$value$plusargs("seed=%d", seed))
@@ -602,8 +792,17 @@ module tb_forwarder #(
             plant = "none";
         serial_lag[0] = -1;
         serial_lag[1] = -1;
+        for (r = 0; r <= 3 * SLOTS + 3; r = r + 1)
+            reset_edge[r] = 1'b0;
+        for (side = 0; side < 2; side = side + 1)
+            for (k = 0; k < STARTS; k = k + 1) begin
+                phase_whole[side][k] = 0;
+                phase_bad[side][k]   = 0;
+                phase_wrong[side][k] = 0;
+            end
         for (r = 0; r < SLOTS; r = r + 1) begin
-            running_at[r]  = r >= 1500 && !(r >= 3960 && r < 3990);
+            flight_of[r]   = 0;
+            running_at[r]  = r >= 1500 && (test == "reset_phases" || !(r >= 3960 && r < 3990));
             label_still[r] = test == "resets" && ((r >= 5990 && r < 6200) || (r >= 7500 && r < 7700));
             exempt[r]      = 1'b0;
             held_at[r]     = 1'b0;
@@ -614,14 +813,22 @@ module tb_forwarder #(
                 slot_aligned[k][r] = r >= 2;
             end
         end
-        plan_directed;
+        if (test != "reset_phases")
+            plan_directed;
         if (plant == "directed")
             directed_frame[0][3202] = directed_frame[0][3203];
         if (!$value$plusargs("serial_lag=%d", want_lag))
             want_lag = 4;
         if (!$value$plusargs("percent=%d", percent))
             percent = test == "busy" ? 45 : 12;
-        if (test != "directed")
+        if (!$value$plusargs("rounds=%d", rounds))
+            rounds = 180;
+        if (!$value$plusargs("min_flight=%d", minimum))
+            minimum = 2000;
+        if (test == "reset_phases") begin
+            plan_edges(3000);
+            plan_resets(3100, rounds);
+        end else if (test != "directed")
             plan_random(4100, percent);
         model_run;
         if ($value$plusargs("dump=%s", dump_name))
@@ -637,6 +844,8 @@ module tb_forwarder #(
         // only before the first.
         if (test == "resets")
             checking_until = 4990;
+        if (test == "reset_phases")
+            checking_until = 3100;
         if (plant != "none")
             $display("PLANT %s", plant);
         $display("TEST %s W %0d seed %0d bridge %0d ps cable %0d ps", test, W, seed, BRIDGE_PS, CABLE_PS);
@@ -680,6 +889,8 @@ module tb_forwarder #(
             hold_link(6000, 2, 360);
             hold_link(7000, 0, 2);
         end
+        if (test == "reset_phases")
+            drive_resets;
 
         while (clocks.crossing < (test == "directed" ? 4100 : SLOTS - 10))
             @(posedge clk_cross);
@@ -695,6 +906,20 @@ module tb_forwarder #(
         if (serial_checked < 1000) begin
             $display("ERROR too few decoded frames");
             errors = errors + 1;
+        end
+        if (test == "reset_phases") begin
+            for (start = 0; start < STARTS; start = start + 1)
+                $display("START word cycle %0d +%0d ps: left %0d whole, %0d failing the CRC-7, %0d wrong with a valid CRC-7; right %0d, %0d, %0d",
+                         start / OFFSETS, start_offset(start % OFFSETS), phase_whole[0][start], phase_bad[0][start],
+                         phase_wrong[0][start], phase_whole[1][start], phase_bad[1][start], phase_wrong[1][start]);
+            $display("IN FLIGHT %0d link resets, %0d forwarded and %0d IDLE frames in flight, %0d forwarded with the reset before their word 2; %0d flagged IDLE frames while held, %0d other frames",
+                     flight_count, phase_forwarded, phase_idle, phase_early, phase_held, phase_other);
+            if (phase_forwarded + phase_idle != 2 * flight_count || phase_early < minimum
+                || phase_held < 2 * flight_count) begin
+                $display("ERROR too few frames: %0d in flight of %0d resets on two sides, %0d forwarded with the reset before their word 2 against %0d, %0d held",
+                         phase_forwarded + phase_idle, flight_count, phase_early, minimum, phase_held);
+                errors = errors + 1;
+            end
         end
         if (test == "resets") begin
             $display("HELD %0d decoded frames sent while the link was held", serial_held);
