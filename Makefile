@@ -3,11 +3,11 @@ VARIANT ?= B
 TOP_BUILD := build
 export TMPDIR ?= /tmp
 
-.PHONY: test lint model-test flow-checks tb-ci tb-ci-A tb-ci-B pack-both pack-A pack-B faults \
+.PHONY: test lint model-test flow-checks unit-reset-phases tb-ci tb-ci-A tb-ci-B pack-both pack-A pack-B faults \
         model sim-models pnr release
 
 # The parts are independent, so `make -j4 test` runs them side by side.
-test: lint model-test flow-checks tb-ci pack-both faults
+test: lint model-test flow-checks unit-reset-phases tb-ci pack-both faults
 	@echo "make test: all checks passed"
 
 # LINT
@@ -39,6 +39,16 @@ flow-checks:
 	sed 's/\.CLKFB_DIV        (2)/.CLKFB_DIV        (3)/' rtl/shell/mtf_clocks.v > $(TOP_BUILD)/flow/planted_clocks.v
 	! python3 flow/pll_check.py $(TOP_BUILD)/flow/planted_clocks.v flow/pll_references.csv > $(TOP_BUILD)/flow/planted_pll.log
 	@echo "pll check fails on the planted VCO as it should"
+
+# SHELL UNIT TESTS AT LINK RESETS
+# The sorter transmitter with both SRAM ports, and the forwarder with both neighbor
+# transmitters, at link resets that start in every word cycle of a frame. Both run even
+# when the first fails.
+unit-reset-phases:
+	status=0; \
+	$(MAKE) -C rtl/shell/tests/output reset-phases BUILD=$(abspath $(TOP_BUILD))/fit_tx/shell || status=1; \
+	$(MAKE) -C rtl/shell/tests/link reset-phases BUILD=$(abspath $(TOP_BUILD))/link || status=1; \
+	exit $$status
 
 # TOP-LEVEL TESTBENCH
 tb-ci: tb-ci-A tb-ci-B
