@@ -145,7 +145,7 @@ RESET_RTL    := ../../output_transmitter.v ../../sram_port.v ../../sram_pads.v .
 reset-phases:
 	status=0; \
 	$(MAKE) reset-run VARIANT=A MODELS=strict || status=1; \
-	$(MAKE) reset-run VARIANT=B MODELS=strict || status=1; \
+	$(MAKE) reset-run VARIANT=B MODELS=strict RESET_SEED=$$(($(RESET_SEED) + 100)) || status=1; \
 	exit $$status
 
 reset-phases-full:

@@ -474,6 +474,7 @@ module tb_transmitter_reset;
     integer flight_whole [0:STARTS-1];
     integer flight_bad   [0:STARTS-1];
     integer flight_wrong [0:STARTS-1];
+    integer flight_unknown [0:STARTS-1];
     integer match_whole = 0, match_bad = 0, match_wrong = 0;
     integer index_start;
 
@@ -482,6 +483,7 @@ module tb_transmitter_reset;
             flight_whole[index_start] = 0;
             flight_bad[index_start]   = 0;
             flight_wrong[index_start] = 0;
+            flight_unknown[index_start] = 0;
         end
 
     task expected_frames;
@@ -542,7 +544,10 @@ module tb_transmitter_reset;
                 else if ((^sorter_frame_in) !== 1'bx && !sorter_crc_good(sorter_frame_in))
                     flight_bad[start] = flight_bad[start] + 1;
                 else begin
-                    flight_wrong[start] = flight_wrong[start] + 1;
+                    if ((^sorter_frame_in) === 1'bx)
+                        flight_unknown[start] = flight_unknown[start] + 1;
+                    else
+                        flight_wrong[start] = flight_wrong[start] + 1;
                     errors = errors + 1;
                     if (errors < 40)
                         $display("MISMATCH sorter frame in flight, record %0d, reset in word cycle %0d at +%0d ps: got %018h with %0s, model %018h",
@@ -687,9 +692,9 @@ module tb_transmitter_reset;
         $display("RESETS %0d link resets, %0d table writes, %0d write slots, %0d acknowledged", resets_done,
                  resets_done, slot_count, acknowledge_count);
         for (index = 0; index < STARTS; index = index + 1)
-            $display("START word cycle %0d +%0d ps: %0d whole, %0d failing the CRC-8, %0d wrong with a valid CRC-8 or unknown bits",
+            $display("START word cycle %0d +%0d ps: %0d whole, %0d failing the CRC-8, %0d wrong with a valid CRC-8, %0d with unknown bits",
                      index / OFFSETS, start_offset(index % OFFSETS), flight_whole[index], flight_bad[index],
-                     flight_wrong[index]);
+                     flight_wrong[index], flight_unknown[index]);
         $display("MATCH frames in flight: %0d whole, %0d failing the CRC-8, %0d wrong", match_whole, match_bad, match_wrong);
         $display("IN FLIGHT %0d data frames, %0d with all three ranks nonzero, %0d reading the address of the write slot of their crossing",
                  flight_frames, flight_nonzero, flight_aimed);
