@@ -202,8 +202,12 @@ Each item gives its figure and what limits it.
   stand-in top and on the synthesized full A netlist, not on a routed full
   design (`runs/counters.md`).
 * **Transmitters at a reset.** A data frame that is in flight when a right
-  link reset starts can lose its outstanding ranks and still carry a valid
-  CRC; no check covers it. The outputs send flagged idle frames from about
+  link reset starts loses its outstanding ranks and still carries a valid
+  CRC-8, and a forwarded frame cut by a left link reset ends in `IDLE` words
+  whose CRC-7 is valid for about 1 frame in 128. The unit tests
+  `reset-phases` of `rtl/shell/tests/output` and `rtl/shell/tests/link`,
+  which `make test` runs, fail on both at 52f01e1
+  (`runs/transmitter-reset-phases.md`). The outputs send flagged idle frames from about
   130 ns after each divider start, during the divider check too, so a
   downstream receiver can align on a divider that is then found on the wrong
   parity and restarted; this was not checked against the relock budget. After
@@ -241,8 +245,10 @@ Each item gives its figure and what limits it.
 * **Hold check.** nextpnr 0.11.1 reports hold violations only when it finds
   some, and `flow/hold_check.py` also requires its post-route analysis. The
   check was seen to fire only on planted logs, not on a real netlist.
-* **Output unit tests** run only by hand, not in CI; the SRAM port test with
-  the project's models is their known miss (bus turnaround, above).
+* **Output unit tests** run only by hand, not in CI, apart from
+  `reset-phases`; the SRAM port test with the project's models is their known
+  miss (bus turnaround, above). `reset-phases` therefore runs on the strict
+  SRAM model.
 * **Link unit test.** Its forwarder and chain testbenches release their
   resets in the time step of the word edge, where the board releases them from
   a register, and scan without pair skew (`SKEWED_PAIRS=0`), which the board
@@ -312,8 +318,10 @@ make -j4 test
 
 It lints both variants, runs the model's unit tests and format checks, the
 pin, cross-clock and hold checks with their planted faults, the placement-path
-and PLL checks, the proof of the carry mapping, the short top-level
-testbench of both variants against the model, synthesizes and packs both
+and PLL checks, the proof of the carry mapping, the unit tests of the
+transmitters at link resets (`reset-phases` in `rtl/shell/tests/output` and
+`rtl/shell/tests/link`), the short top-level testbench of both variants
+against the model, synthesizes and packs both
 variants for the device, and runs the planted-fault table
 `tests/faults.csv`. The build folder is `build/`.
 
@@ -329,7 +337,7 @@ Runs outside CI:
 | `make -C tb netlist-smoke`, `make -C tb x-check` | the synthesized-netlist smoke test, the four-state run |
 | `make sim-models` | the unit tests of the simulation models |
 | `make -C rtl/core/tests test` | unit tests of the track finder against the model, the extrapolation units, the label vote; `builder` and `fit` below it have their own `test` targets |
-| `make -C rtl/shell/tests/link test`, `make -C rtl/shell/tests/output test` | unit tests of the receivers, forwarder and transmitters, and of the sorter transmitter and SRAM ports, with their planted faults (`planted`, `test-bad`) |
+| `make -C rtl/shell/tests/link test`, `make -C rtl/shell/tests/output test` | unit tests of the receivers, forwarder and transmitters, and of the sorter transmitter and SRAM ports, with their planted faults (`planted`, `reset-phases-bad`, `test-bad`); the output set includes `reset-phases-full`, 600 link resets per variant |
 | `make -C rtl/core/tests timing` | every core unit out of context, seeds 1 to 3 at 107.5 MHz (`FREQ`), `timing-whole` the whole track finder of A and B (`ROUTER=router2` for B) |
 | `make -C rtl/shell/tests/output seeds`, `make -C rtl/shell/tests/link timing` | the shell units out of context at 160 MHz |
 | `make pnr VARIANT=B` | synthesis, place and route without the shell lock on seed 1, bitstream, the clock, cross-clock and hold checks; it fails on any clock below its constraint |
