@@ -48,7 +48,6 @@ endef
 # contention is its one mismatch, and as a failure once it passes.
 test:
 	$(MAKE) flags
-	$(MAKE) reset-phases-full
 	$(MAKE) tx VARIANT=A MODELS=project
 	$(MAKE) tx VARIANT=B MODELS=project
 	$(MAKE) tx VARIANT=A MODELS=strict
@@ -64,6 +63,7 @@ test:
 	else \
 	    cat $(BUILD)/sram_project.log; echo "FAIL  sram with the project's models"; exit 1; \
 	fi
+	$(MAKE) reset-phases-full
 
 test-bad:
 	$(MAKE) flags-bad
