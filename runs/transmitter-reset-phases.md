@@ -62,8 +62,8 @@ held: decoded ced99ed7c, flagged IDLE cdadc8d10`.
 To see that the checks can pass, each testbench was also run once from a copy in the build
 folder that holds the units' link reset back to the next frame boundary. This is a stand-in for
 a transmitter that finishes its frame, not a mend. The output copy passed in A and B (144 resets
-each, every frame in flight whole) and the link copy in B (2,160 resets, 4,320 frames in flight
-whole).
+each, every frame in flight whole) and the link copy in A and B (2,160 resets each, all 4,320
+frames in flight whole).
 
 | | at 52f01e1 | with the mend |
 |---|---|---|
@@ -77,6 +77,9 @@ whole).
 * The output test drives one transmitter instance with both links on one reset, while the board
   has the sorter transmitter on the right and the match transmitter on the left. The match frame
   in flight is checked by the same rule, but not at a left link reset of its own instance.
+* The link test emulates the station receivers, which stay aligned through the left link
+  resets, where on the board they realign. Forwarded frames can therefore follow right after a
+  release, and the test takes either them or flagged `IDLE` frames there.
 * The spy copies of the frames and the forwarder's counters across the resets are not checked.
 * No top-level case, and no run against a mended RTL.
 * The full CI command `make -j4 test` was not run with the new target.
