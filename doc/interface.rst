@@ -41,9 +41,10 @@ The SRAM clock is ``clk_word_right`` inverted (120 MHz). Address, control and
 write data change after its falling edge and are taken at its rising edge half
 a word period later, and read data is sampled at the rising SRAM clock edge
 that ends its data cycle. ADV/LD and CKE are held low. OE and the byte writes
-are low except during a right link reset, which holds them high together with
-CE and WE and releases DQ, from the first rising edge of ``clk_word_right``
-that samples the reset. The setup, hold and turnaround figures are in the
+are low except during a right link reset. The reset holds the byte writes, CE
+and WE high and releases DQ from the first rising edge of ``clk_word_right``
+that samples it, and OE from the third, after the reads issued before the reset
+have returned their data. The setup, hold and turnaround figures are in the
 specification's SRAM interface budget.
 
 Links carry one frame per crossing, three words of 4 bits per pair, most

@@ -1188,7 +1188,8 @@ slot-0 read of ``X+1`` ``T_LZ`` after that edge.
 
 A right link reset releases the data drivers through the rising-edge register,
 from the first rising edge that samples the reset, which is also the edge at
-which the pad registers deselect the SRAM. The falling-edge register follows
+which the pad registers deselect the SRAM. OE follows two edges later, so the
+reads issued before the reset still return their data. The falling-edge register follows
 the drive request alone, so the reset has no half-cycle path to the pads. A
 data cycle that is under way when the reset starts ends at its falling edge as
 usual.

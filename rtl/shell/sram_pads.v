@@ -29,7 +29,15 @@ module sram_pads (
     // ADDRESS AND CONTROL
     // The I/O cell shares one set/reset among its registers and the input register has none,
     // so reset is folded into the data inputs and every pad register runs without one.
-    wire [26:0] control = {addr, adv_ld_n, oe_n | reset, cke_n, bw_n | {2{reset}}};
+    // OE rises only at the third edge that samples the reset, because the reads issued
+    // before it return their data up to one and a half cycles after the first.
+    reg  [1:0]  reset_age = 2'b11;
+    wire        oe_release = reset & (&reset_age);
+
+    always @(posedge clk_word)
+        reset_age <= {reset_age[0], reset};
+
+    wire [26:0] control = {addr, adv_ld_n, oe_n | oe_release, cke_n, bw_n | {2{reset}}};
     wire [26:0] control_pad;
 
     assign {sram_addr, sram_adv_ld_n, sram_oe_n, sram_cke_n, sram_bw_n} = control_pad;
