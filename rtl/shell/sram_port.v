@@ -240,15 +240,20 @@ module sram_port #(
     assign rank_next_slot0 = pipe_valid[2] && !pipe_slot1[2];
     assign rank_next_slot1 = pipe_valid[2] && pipe_slot1[2];
 
-    reg bypass_selected;
+    // The bypassed entry is still held in the write slot registers, because a new request is
+    // taken only after the acknowledge has gone round the control domain, which is longer
+    // than this pipeline. It is copied beside the rank output, so the write slot registers
+    // drive only the pads and the copy.
+    reg        bypass_selected = 1'b0;
+    reg [17:0] bypass_data     = 18'd0;
 
-    always @(posedge clk_word)
+    always @(posedge clk_word) begin
         bypass_selected <= pipe_hit[2];
+        bypass_data     <= slot_write_data;
+    end
 
-    // The bypassed entry is still held here, because a new request is taken only after the
-    // acknowledge has gone round the control domain, which is longer than this pipeline.
     wire [17:0] read_data;
-    assign rank_data = bypass_selected ? slot_write_data : read_data;
+    assign rank_data = bypass_selected ? bypass_data : read_data;
 
     // PADS
     sram_pads pads (
