@@ -50,7 +50,8 @@ ifeq ($(TOP)$(BACKDOOR),rtl1)
 VERILATOR_FLAGS += +define+TB_TABLE_BACKDOOR +define+TB_PROBE_WORD_RESET=dut.link_reset_right \
     +define+TB_PROBE_DIVIDER_LEFT=dut.clocks.word_divider_left +define+TB_PROBE_DIVIDER_RIGHT=dut.clocks.word_divider_right \
     +define+TB_PROBE_SELECTION=dut.core.finder.selection +define+TB_PROBE_CORE=dut.core \
-    +define+TB_PROBE_ALIGNED=dut.link_aligned
+    +define+TB_PROBE_ALIGNED=dut.link_aligned +define+TB_PROBE_LINK_RESET_LEFT=dut.link_reset_left \
+    +define+TB_PROBE_LINK_RESET_RIGHT=dut.link_reset_right
 endif
 
 # TESTS

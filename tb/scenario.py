@@ -11,7 +11,11 @@ WRITES = {"road": 4, "fit": 8, "rank": 3}
 READ_CROSSINGS = 273           # one 64-bit read
 POLLS = 3                      # status reads after a commit
 PAUSE_KINDS = ("core", "link", "link_left", "link_right", "resync", "resync_bad", "control", "clock_low", "clock_high",
-               "rank_reset", "core_hold", "left_hold")
+               "rank_reset", "core_hold", "left_hold", "resync_in_flight", "link_right_in_flight",
+               "link_left_in_flight")
+# Resets that reach their domain while the case plays, and the links whose domain they reset
+IN_FLIGHT_SIDES = {"resync_in_flight": "LR", "link_right_in_flight": "R", "link_left_in_flight": "L"}
+WINDOW = {"A": 2, "B": 3}
 MAX_MISSING_RUN = 3            # four bad frames in a row make a receiver realign
 
 
@@ -27,12 +31,12 @@ def missing_runs(case):
 
 
 def plan_pauses(case, extra):
-    pauses = [(slot, kind, 0) for kind, slot in case.resets]
+    pauses = [(slot, kind, 0, 0) for kind, slot in case.resets]
     for text in extra:
-        kind, slot, argument = (text.split(":") + ["0"])[:3]
+        kind, slot, argument, shift = (text.split(":") + ["0", "0"])[:4]
         if kind not in PAUSE_KINDS:
             raise CaseError(f"unknown pause kind {kind}")
-        pauses.append((int(slot), kind, int(argument)))
+        pauses.append((int(slot), kind, int(argument), int(shift)))
     pauses.sort()
     for first, second in zip(pauses, pauses[1:]):
         if first[0] == second[0]:
@@ -52,7 +56,7 @@ def plan_commits(case, pauses, extra_ranks, seed):
     jobs.sort(key=lambda job: job["target"])
 
     # A rank commit needs a table commit in its reset epoch to map the crossing count to a slot.
-    epochs = sorted(slot for slot, kind, _ in pauses)
+    epochs = sorted(pause[0] for pause in pauses)
     def epoch_of(slot):
         return sum(1 for boundary in epochs if boundary <= slot)
     calibrated = {epoch_of(job["target"]) for job in jobs if job["kind"] != "rank"}
@@ -71,7 +75,7 @@ def plan_commits(case, pauses, extra_ranks, seed):
         job["id"] = index
         job["start"] = start
         free = start + length + POLLS * READ_CROSSINGS
-        for slot, kind_, _ in pauses:
+        for slot, *_ in pauses:
             if start - 7 * WRITE_CROSSINGS <= slot <= free + 16:
                 raise CaseError(f"commit job {index} (slot {start} to {free}) runs into the pause at slot {slot}")
         if free > case.last_slot - 64:
@@ -133,8 +137,8 @@ def prepare(arguments):
         else:
             address, value = job["fields"]
             output.write(f"commit {job['id']} {job['start']} rank 0 {address:x} {value:x}\n")
-    for index, (slot, kind, argument) in enumerate(pauses):
-        output.write(f"pause {index} {slot} {kind} {argument}\n")
+    for index, (slot, kind, argument, shift) in enumerate(pauses):
+        output.write(f"pause {index} {slot} {kind} {argument} {shift}\n")
     if arguments.lag:
         link, offset = (int(value) for value in arguments.lag.split(":"))
         output.write(f"lag {link} {offset}\n")
@@ -157,8 +161,8 @@ def prepare(arguments):
             handle.write(f"job {job['id']} {job['kind']} {job['line'] if job['line'] is not None else -1} "
                          f"{job['target']} {job['start']} "
                          f"{' '.join(format(value, 'x') for value in job['fields']) if job['fields'] else '-'}\n")
-        for index, (slot, kind, argument) in enumerate(pauses):
-            handle.write(f"pause {index} {slot} {kind} {argument}\n")
+        for index, (slot, kind, argument, shift) in enumerate(pauses):
+            handle.write(f"pause {index} {slot} {kind} {argument} {shift}\n")
 
 
 # REALIZED CASE
@@ -172,7 +176,8 @@ def read_plan(path):
                 jobs[int(item[1])] = {"kind": item[2], "line": int(item[3]), "target": int(item[4]),
                                       "start": int(item[5]), "fields": fields}
             elif item[0] == "pause":
-                pauses[int(item[1])] = {"slot": int(item[2]), "kind": item[3], "argument": int(item[4])}
+                pauses[int(item[1])] = {"slot": int(item[2]), "kind": item[3], "argument": int(item[4]),
+                                        "shift": int(item[5])}
             else:
                 raise CaseError(f"{path}: unparsed line '{line.strip()}'")
     return jobs, pauses
@@ -192,6 +197,8 @@ def realize(arguments):
     problems = []
     reports = {}
     rank_checks = []
+    reset_writes = {}
+    link_resets = []
     with open(arguments.capture) as handle:
         for line in handle:
             item = line.split()
@@ -199,6 +206,10 @@ def realize(arguments):
                 reports[int(item[1])] = (item[2], int(item[3], 16), int(item[4]))
             elif item and item[0] == "RANKCHECK":
                 rank_checks.append((int(item[1]), int(item[2], 16), int(item[3], 16)))
+            elif item and item[0] == "CONTROLWRITE" and int(item[4], 16) != 0:
+                reset_writes.setdefault(int(item[1]), int(item[2]))
+            elif item and item[0] == "LINKRESET":
+                link_resets.append((int(item[2]), item[1], int(item[4])))
 
     # crossing count offset per reset epoch, from the table commits
     boundaries = sorted(pause["slot"] for pause in pauses.values())
@@ -273,7 +284,24 @@ def realize(arguments):
     for identifier, pause in pauses.items():
         if pause["slot"] in case_resets:
             continue
-        kind = "resync" if pause["kind"] in ("resync", "resync_bad") else "reset core"
+        kind = "resync" if pause["kind"] in ("resync", "resync_bad", "resync_in_flight") else "reset core"
+        # A reset in flight goes to the model one slot after the slot that plays when the first of
+        # its domains goes into reset. The neighbor frame of that slot may still be in flight, and it
+        # depends only on the slot before, while the frames of the crossings whose passes reach into
+        # the lost slot leave after the reset. No complete crossing may lie between it and the pause.
+        if pause["kind"] in IN_FLIGHT_SIDES:
+            written = reset_writes.get(identifier)
+            reached = sorted((time, slot) for time, side, slot in link_resets
+                             if written is not None and written <= time < written + 1000000
+                             and side in IN_FLIGHT_SIDES[pause["kind"]])
+            if not reached:
+                problems.append(f"pause {identifier}: no link reset seen within 1 us of the reset write")
+            elif not 1 <= pause["slot"] - reached[0][1] - 1 <= WINDOW[case.variant] + 2:
+                problems.append(f"pause {identifier}: the reset reached its domain in slot {reached[0][1]}, "
+                                f"not 2 to W+3 slots before the pause at {pause['slot']}")
+            else:
+                extra.append(f"{kind} {reached[0][1] + 1}  # {pause['kind']} disturbance, reset reached in the "
+                             f"slot before")
         extra.append(f"{kind} {pause['slot']}  # {pause['kind']} disturbance")
         if pause["kind"] == "rank_reset":
             for checked, address, value in rank_checks:
@@ -304,7 +332,7 @@ def main():
     prepare_parser.add_argument("--stimulus", required=True)
     prepare_parser.add_argument("--ranks", required=True)
     prepare_parser.add_argument("--plan", required=True)
-    prepare_parser.add_argument("--pause", action="append", default=[], help="kind:slot[:argument]")
+    prepare_parser.add_argument("--pause", action="append", default=[], help="kind:slot[:argument[:shift in ps]]")
     prepare_parser.add_argument("--extra-ranks", type=int, default=0)
     prepare_parser.add_argument("--seed", type=int, default=1)
     prepare_parser.add_argument("--lag", help="link:offset, a station link's filler labels after each strike")

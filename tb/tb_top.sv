@@ -127,8 +127,9 @@ module tb_top #(
         int          id;
         int          slot;              // case slot before which the disturbance happens
         string       kind;              // core, link, link_left, link_right, resync, control, clock_low,
-                                        // clock_high, rank_reset, core_hold, left_hold
+                                        // clock_high, rank_reset, core_hold, left_hold, the three *_in_flight
         int          argument;
+        int          shift;             // ps added before the closing bit of the reset write
     } pause_t;
 
     slot_t   slots [$];
@@ -210,7 +211,8 @@ module tb_top #(
                 commits.push_back(item);
             end else if (word == "pause") begin
                 pause_t item;
-                if ($sscanf(line, "pause %d %d %s %d", item.id, item.slot, item.kind, item.argument) != 4)
+                if ($sscanf(line, "pause %d %d %s %d %d", item.id, item.slot, item.kind, item.argument,
+                            item.shift) != 5 || item.shift < 0 || item.shift >= 4 * CROSSING)
                     fail($sformatf("stimulus line '%s'", line));
                 pauses.push_back(item);
             end else if (word == "lag") begin
@@ -800,9 +802,11 @@ module tb_top #(
         spi_busy = 1'b0;
     endtask
 
-    // A transaction may hold SCLK low before its last bit until a given crossing, which places
-    // the moment it takes effect on that crossing.
+    // A transaction may hold SCLK low before its last bit until a given crossing or case slot,
+    // which places the moment it takes effect on that crossing, and then by spi_hold_shift ps more.
     longint spi_hold_until = -1;
+    int     spi_hold_slot = -1;        // case slot whose crossing edge the last bit waits for
+    longint spi_hold_shift = 0;
     longint spi_last_edge = 0;         // time at which the last bit of a transaction was sampled
 
     task automatic spi_shift(input int bits, input logic [63:0] out, output logic [63:0] in);
@@ -815,6 +819,15 @@ module tb_top #(
                 while (crossing < spi_hold_until)
                     @(crossing_event);
                 spi_hold_until = -1;
+            end
+            if (index == 0 && spi_hold_slot >= 0) begin
+                while (next_slot <= spi_hold_slot && state != FINISHED)
+                    @(crossing_event);
+                spi_hold_slot = -1;
+            end
+            if (index == 0 && spi_hold_shift > 0) begin
+                #(spi_hold_shift);
+                spi_hold_shift = 0;
             end
             #(spi_ps / 2);
             spi_sclk = 1'b1;
@@ -1214,6 +1227,53 @@ module tb_top #(
         spi_release();
     endtask
 
+    // A register-bus reset that reaches its domain while the case still plays, so that a frame of a
+    // case crossing is in flight. The write is shifted in ahead, and its last bit is held until the
+    // edge of the crossing that plays slot pause.slot - FLIGHT_LEAD and then for pause.shift ps.
+    // A link reset is released by a second write at once, or pause.argument crossings after the
+    // first when that is longer.
+    localparam int FLIGHT_LEAD = 9;    // slots from the closing bit to the pause
+
+    task automatic flight_reset(input pause_t pause, input logic [31:0] bits);
+        int anchor;
+        anchor = pause.slot - FLIGHT_LEAD;
+        while (!(state == PLAYING && next_slot >= anchor - int'(write_crossings()) - 8))
+            @(crossing_event);
+        spi_claim();
+        if (!(state == PLAYING && next_slot < anchor)) begin
+            $fdisplay(capture, "ERROR pause %0d: the reset write for slot %0d started too late", pause.id, anchor);
+            spi_release();
+            return;
+        end
+        spi_hold_slot = anchor;
+        spi_hold_shift = pause.shift;
+        spi_write_raw(REG_CONTROL, bits);
+        $fdisplay(capture, "CONTROLWRITE %0d %0d %0d %08h", pause.id, spi_last_edge, crossing, bits);
+        $fdisplay(capture, "STRIKE %0d %0d %0d", pause.id, $time, crossing);
+        if (!bits[CONTROL_RESYNC]) begin
+            if (pause.argument > 0)
+                spi_hold_until = crossing + pause.argument;
+            spi_write_raw(REG_CONTROL, 32'd0);
+            $fdisplay(capture, "CONTROLWRITE %0d %0d %0d %08h", pause.id, spi_last_edge, crossing, 32'd0);
+            $fdisplay(capture, "RELEASE %0d %0d %0d", pause.id, $time, crossing);
+        end
+        spi_release();
+    endtask
+
+    // Each rise of a link domain's reset, which the sequencer sets from clk_ctrl without waiting
+    // for a word clock edge.
+`ifdef TB_PROBE_LINK_RESET_LEFT
+    always @(posedge `TB_PROBE_LINK_RESET_LEFT)
+        if (capture != 0)
+            $fdisplay(capture, "LINKRESET L %0d %0d %0d", $time, crossing, play_slot);
+`endif
+
+`ifdef TB_PROBE_LINK_RESET_RIGHT
+    always @(posedge `TB_PROBE_LINK_RESET_RIGHT)
+        if (capture != 0)
+            $fdisplay(capture, "LINKRESET R %0d %0d %0d", $time, crossing, play_slot);
+`endif
+
     // The flagged-idle check runs on the capture. The stop lasts pause.argument microseconds.
     task automatic clock_stop(input pause_t pause, input bit level);
         wait_pause();
@@ -1401,6 +1461,12 @@ module tb_top #(
                 hold_reset(pause, 32'(1 << CONTROL_CORE));
             else if (pause.kind == "left_hold")
                 hold_reset(pause, 32'(1 << CONTROL_LINK_LEFT));
+            else if (pause.kind == "resync_in_flight")
+                flight_reset(pause, 32'(1 << CONTROL_RESYNC));
+            else if (pause.kind == "link_right_in_flight")
+                flight_reset(pause, 32'(1 << CONTROL_LINK_RIGHT));
+            else if (pause.kind == "link_left_in_flight")
+                flight_reset(pause, 32'(1 << CONTROL_LINK_LEFT));
             else
                 fail($sformatf("unknown pause kind %s", pause.kind));
 
