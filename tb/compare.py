@@ -5,8 +5,8 @@ import json
 import re
 import sys
 
-from frames import (Case, CaseError, match_crc_ok, match_kind, neighbor_kind, read_expected, sorter_crc_ok,
-                    sorter_flagged, sorter_kind, sorter_label, sorter_present, sorter_ranks, station_crc_ok,
+from frames import (SEG1, SEG2, Case, CaseError, match_crc_ok, match_kind, neighbor_kind, read_expected,
+                    sorter_crc_ok, sorter_flagged, sorter_kind, sorter_label, sorter_present, sorter_ranks, station_crc_ok,
                     station_label, station_type, match_label)
 
 CROSSING = 25000
@@ -74,7 +74,7 @@ class Capture:
                      "RESUME", "RANKRESET", "RANKCHECK", "DIAG", "DIVIDER", "FIRSTFRAME", "LEARN"):
             self.events.append((key, item[1:]))
         elif key in ("CONFIGWRITE", "CLOCKSTART", "REGCHECK", "SPYARM", "SPYSTOP", "SPYSTATUS", "SPYENTRY", "SPREAD",
-                     "BUSY", "ALIGN", "ALIGNED", "PROBEALIGNED", "CONTROLWRITE"):
+                     "BUSY", "ALIGN", "ALIGNED", "PROBEALIGNED", "CONTROLWRITE", "LINKRESET"):
             self.events.append((key, item[1:]))
         else:
             raise KeyError(key)
@@ -654,6 +654,261 @@ def busy_resync_checks(checks, capture, wanted, sorter, expected, complete, late
                f"{max(before) if before else '-'} ps")
 
 
+# RESETS IN FLIGHT
+# A reset that reaches its domain while the case plays cuts at most the frame in flight on each
+# output of that domain. At the pins this is the last of the frame that started before the reset
+# rose and the two after it that is not flagged idle, because the transmitter fixes a frame's kind
+# before its word 0 leaves and the serializer adds about a crossing. It must equal the model's
+# frame of its crossing or fail its CRC. The frames before it must equal the model, and every frame
+# after it in the window must be whole and flagged idle or equal the model. The window ends 16
+# crossings after the reset, inside the shortest hold (a resync's 1.28 us), when the frames of the
+# crossings before the reset have all left. The outputs of the other side stop through their
+# running flag, so there a flagged idle frame may stand for a crossing's frame once the reset has
+# risen.
+IN_FLIGHT = {"link_right_in_flight": ("RESET_LINK_RIGHT", ("S",)),
+             "resync_in_flight": ("RESYNC", ("S", "M", "L", "R")),
+             "link_left_in_flight": ("RESET_LINK_LEFT", ("M", "L", "R"))}
+DOMAIN_SIDE = {"S": "R", "M": "L", "L": "L", "R": "L"}     # link domain of each output
+FLIGHT_BEFORE = 2
+FLIGHT_CANDIDATES = 3
+FLIGHT_AFTER = 16 * CROSSING
+WORD_CYCLE = CROSSING / 3
+
+
+def output_frames(capture, side):
+    """Every frame that a monitor saw as (time, frame, CRC good), in time order."""
+    return sorted([(time, frame, True) for time, frame in capture.frames[side]]
+                  + [(time, frame, False) for time, frame in capture.bad[side]]
+                  + list(capture.unlocked[side]))
+
+
+def flight_resets(capture):
+    """The resets in flight with the time of their write, of each domain's reset and of the resume."""
+    writes = {}
+    for fields in capture.event_list("CONTROLWRITE"):
+        if int(fields[3], 16):
+            writes.setdefault(int(fields[0]), int(fields[1]))
+    arrivals = sorted((int(fields[1]), fields[0], int(fields[3])) for fields in capture.event_list("LINKRESET"))
+    resumes = {int(fields[0]): int(fields[2]) for fields in capture.event_list("RESUME")}
+    crossing_time = {crossing: time for crossing, time, _ in capture.crossings}
+    found = []
+    for fields in capture.event_list("PAUSE"):
+        identifier, kind = int(fields[0]), fields[1]
+        if kind not in IN_FLIGHT:
+            continue
+        written = writes.get(identifier)
+        reached = {}
+        for time, side, played in arrivals:
+            if written is not None and written <= time < written + 1000000:
+                reached.setdefault(side, (time, played))
+        sides = {DOMAIN_SIDE[output] for output in IN_FLIGHT[kind][1]}
+        slots = [played for side, (_, played) in reached.items() if side in sides]
+        found.append({"id": identifier, "kind": kind, "slot": int(fields[2]), "written": written,
+                      "reached": reached, "reset_slot": min(slots) if slots else None,
+                      "resume": crossing_time.get(resumes.get(identifier), float("inf"))})
+    return found
+
+
+def frame_slot(capture, side, frames, index, phase, anchor):
+    """Case slot of the frame at index: the send slot on the neighbor outputs, and on the sorter and
+    match links the crossing of the nearest good frame before position anchor that maps by its
+    label, counted on by the frames' distance in time, so that a cut or flagged frame needs no
+    label of its own."""
+    time = frames[index][0]
+    if side in ("L", "R"):
+        found = map_by_time(capture, time)
+        return capture.crossings[found - 1][2] if found is not None else None
+    label = sorter_label if side == "S" else match_label
+    for back in range(anchor - 1, max(anchor - 8, -1), -1):
+        earlier, frame, good = frames[back]
+        if not good:
+            continue
+        found = map_by_label(capture, earlier, label(frame), phase)
+        if found is None:
+            continue
+        crossing = found[0] + round((time - earlier) / CROSSING)
+        for number, _, slot in capture.crossings[max(0, bisect.bisect_left(capture.times, time) - 40):
+                                                 bisect.bisect_left(capture.times, time) + 1]:
+            if number == crossing:
+                return slot
+        return None
+    return None
+
+
+def flagged_idle(side, frame):
+    if side == "S":
+        return sorter_flagged(frame)
+    if side == "M":
+        return frame >> 12 == FLAGGED_MATCH
+    return neighbor_kind(frame, 0, 256) == "flagged"
+
+
+def model_frame(expected, side, slot):
+    if slot is None or slot < 0:
+        return None
+    if side in ("L", "R"):
+        return expected["ntx"][side].get(slot)
+    if slot in expected["incomplete"]:
+        return None
+    return expected["sorter" if side == "S" else "match"].get(slot)
+
+
+def find_flights(capture, expected, phase):
+    """Per reset in flight and output of its domain, the frame in flight and the window around it."""
+    results = []
+    for reset in flight_resets(capture):
+        for side in IN_FLIGHT[reset["kind"]][1]:
+            reached = reset["reached"].get(DOMAIN_SIDE[side])
+            item = {"reset": reset, "side": side, "reached": reached}
+            results.append(item)
+            if reached is None:
+                continue
+            reached = reached[0]
+            frames = output_frames(capture, side)
+            before = bisect.bisect_right([time for time, _, _ in frames], reached) - 1
+            if before < 0 or reached - frames[before][0] >= CROSSING + 500:
+                continue
+            index = before
+            for later in range(before + 1, min(before + FLIGHT_CANDIDATES, len(frames))):
+                time, frame, good = frames[later]
+                if time - frames[later - 1][0] >= CROSSING + 500:
+                    break
+                if not (good and flagged_idle(side, frame)):
+                    index = later
+            item["frames"] = frames
+            item["before"] = before
+            item["index"] = index
+            item["slot"] = frame_slot(capture, side, frames, index, phase, before)
+            item["word"] = int((reached - frames[before][0]) // WORD_CYCLE)
+    return results
+
+
+def flight_exclusions(flights):
+    """What the window check takes over from the common comparison on the outputs of each reset's
+    domain: the slots from the crossing in flight to the one in which the reset rose, and the frames
+    from the frame in flight to the resume. On the other outputs, the flagged idle frames from the
+    rise of the reset to the resume, and the 16 slots up to the reset that may go without a frame."""
+    slots = {side: set() for side in OUTPUT_NAMES}
+    times = {side: [] for side in OUTPUT_NAMES}
+    bad = {side: [] for side in OUTPUT_NAMES}
+    flagged_times = {side: [] for side in OUTPUT_NAMES}
+    flagged_slots = {side: set() for side in OUTPUT_NAMES}
+    resets = {}
+    for item in flights:
+        reset, side = item["reset"], item["side"]
+        resets[reset["id"]] = reset
+        last = reset["reset_slot"] + 1 if reset["reset_slot"] is not None and reset["reset_slot"] >= 0 else reset["slot"]
+        first = item.get("slot") if item.get("slot") is not None else last - 16
+        slots[side].update(range(first, last))
+        start = item["frames"][item["index"]][0] if "index" in item else \
+            item["reached"][0] if item["reached"] else reset["written"] or 0
+        times[side].append((start, reset["resume"]))
+        bad[side].append((start, start + FLIGHT_AFTER + CROSSING))
+    for reset in resets.values():
+        last = reset["reset_slot"] + 1 if reset["reset_slot"] is not None and reset["reset_slot"] >= 0 else reset["slot"]
+        start = min((time for time, _ in reset["reached"].values()), default=reset["written"] or 0)
+        for side in OUTPUT_NAMES:
+            if side not in IN_FLIGHT[reset["kind"]][1]:
+                flagged_times[side].append((start, reset["resume"]))
+                flagged_slots[side].update(range(last - 16, last))
+    return slots, times, bad, flagged_times, flagged_slots
+
+
+def in_flight_checks(checks, capture, flights, expected, options, phase):
+    wanted = options["in_flight"]
+    made = {}
+    for item in flights:
+        made.setdefault(item["reset"]["kind"], set()).add(item["reset"]["id"])
+    checks.add("every reset in flight of the test made",
+               all(len(made.get(kind, ())) == count for kind, count in wanted["resets"].items()),
+               ", ".join(f"{IN_FLIGHT[kind][0]} {len(made.get(kind, ()))} of {count}"
+                         for kind, count in wanted["resets"].items()))
+
+    words = {}
+    ranked, cut_sorter = [], 0
+    forwarded = {"L": [], "R": []}
+    for item in flights:
+        reset, side = item["reset"], item["side"]
+        name = f"pause {reset['id']} {IN_FLIGHT[reset['kind']][0]}"
+        title = f"{name}: {OUTPUT_NAMES[side]} frame in flight equals the model or fails its CRC"
+        digits = {"S": 18, "M": 12}.get(side, 9)
+        if reset["written"] is None or item["reached"] is None:
+            checks.add(title, False, "no reset write or no rise of the link reset within 1 us of it")
+            continue
+        reached = item["reached"][0]
+        if "index" not in item:
+            checks.add(title, False, f"no frame in flight, none started within a crossing before the reset "
+                                     f"at {reached / 1e6:.4f} us")
+            continue
+        frames, index, slot = item["frames"], item["index"], item["slot"]
+        time, frame, good = frames[index]
+        model = model_frame(expected, side, slot)
+        words.setdefault((reset["kind"], side), set()).add(item["word"])
+        head = f"reset {(reached - reset['written']) / 1e3:.1f} ns after the write's last bit and " \
+               f"{(reached - frames[item['before']][0]) / 1e3:.1f} ns after the last first bit at the pins " \
+               f"(word cycle {item['word']}), frame in flight {(time - reached) / 1e3:+.1f} ns from it"
+        if model is None:
+            checks.add(title, False, f"{head}; the model has no frame for its crossing "
+                                     f"({'slot ' + str(slot) if slot is not None else 'not a case slot'})")
+            continue
+        if side == "S":
+            cut_sorter += 1
+            if any(sorter_ranks(model)):
+                ranked.append(slot)
+        if side in ("L", "R") and station_type(model) in (SEG1, SEG2):
+            forwarded[side].append(slot)
+
+        problems, equal, flagged = [], 0, 0
+        window = [position for position in range(max(0, item["before"] - FLIGHT_BEFORE), len(frames))
+                  if frames[position][0] <= reached + FLIGHT_AFTER]
+        for position in window:
+            at, seen, whole = frames[position]
+            place = frame_slot(capture, side, frames, position, phase, item["before"]) if position != index else slot
+            wanted_frame = model_frame(expected, side, place)
+            if position == index:
+                if whole and seen != model:
+                    problems.append(f"in flight {seen:0{digits}x} has a valid CRC, model {model:0{digits}x}")
+                equal += whole and seen == model
+                continue
+            if not whole:
+                problems.append(f"bad CRC {(at - reached) / 1e3:+.1f} ns from the reset, not the frame in flight")
+            elif position > index and flagged_idle(side, seen):
+                flagged += 1
+            elif wanted_frame is not None and seen == wanted_frame:
+                equal += 1
+            else:
+                problems.append(f"frame {seen:0{digits}x} {(at - reached) / 1e3:+.1f} ns from the reset, slot "
+                                f"{place}, model " + (f"{wanted_frame:0{digits}x}" if wanted_frame is not None
+                                                      else "none") + ("" if position < index else ", not flagged"))
+        if not flagged:
+            problems.append("no flagged idle frame after the frame in flight")
+        ranks = f", model ranks {' '.join(map(str, sorter_ranks(model)))}" if side == "S" else ""
+        verdict = "equal" if good and frame == model else "bad CRC" if not good else "differs"
+        detail = f"{head}; slot {slot} in flight {frame:0{digits}x} ({verdict}), model {model:0{digits}x}{ranks}; " \
+                 f"{len(window)} frames compared, {equal} equal the model, {flagged} flagged idle after it"
+        if problems:
+            detail += "; " + "; ".join(problems[:3]) + (f" and {len(problems) - 3} more" if len(problems) > 3 else "")
+        checks.add(title, not problems, detail)
+
+    for (kind, side), seen in sorted(words.items()):
+        checks.add(f"{IN_FLIGHT[kind][0]} reached {OUTPUT_NAMES[side]} in each word cycle of the frame",
+                   seen == {0, 1, 2}, f"word cycles {' '.join(map(str, sorted(seen)))}")
+    for kind in wanted["resets"]:
+        for side in IN_FLIGHT[kind][1]:
+            if (kind, side) not in words:
+                checks.add(f"{IN_FLIGHT[kind][0]} reached {OUTPUT_NAMES[side]} in each word cycle of the frame",
+                           False, "no frame in flight found")
+    checks.add("sorter frames in flight whose model frame has nonzero ranks in words 1 and 2",
+               len(ranked) >= wanted["ranked"],
+               f"{len(ranked)} of {cut_sorter} cut frames, {wanted['ranked']} needed, slots "
+               f"{' '.join(map(str, ranked)) or 'none'}")
+    for side in ("L", "R"):
+        checks.add(f"{OUTPUT_NAMES[side]} frames in flight that the model forwards",
+                   len(forwarded[side]) >= wanted["forwarded"],
+                   f"{len(forwarded[side])}, {wanted['forwarded']} needed, send slots "
+                   f"{' '.join(map(str, forwarded[side])) or 'none'}")
+
+
 # TRANSMITTERS THROUGH RESETS
 RESET_NAMES = {"resync": "RESYNC", "link_right": "RESET_LINK_RIGHT", "link_left": "RESET_LINK_LEFT"}
 OUTPUT_NAMES = {"S": "sorter", "M": "match", "L": "neighbor output L", "R": "neighbor output R"}
@@ -825,6 +1080,18 @@ def main():
     def in_pause(time):
         return any(begin <= time < end for begin, end in windows)
 
+    # Frames of an output held by a reset in flight are judged by the window check from the frame
+    # in flight on, and their crossings up to the reset are left out of the comparisons below. On
+    # the other outputs a flagged idle frame may stand for a frame from the reset on.
+    flights = find_flights(capture, expected, phase) if options.get("in_flight") else []
+    held_slots, held_times, held_bad, flagged_times, flagged_slots = flight_exclusions(flights)
+
+    def held(side, time, spans=held_times):
+        return any(begin <= time < end for begin, end in spans[side])
+
+    def skipped(side, time, frame):
+        return held(side, time) or (held(side, time, flagged_times) and flagged_idle(side, frame))
+
     # SORTER FRAMES
     sorter = {}
     latencies = []
@@ -833,6 +1100,8 @@ def main():
     running_seen = False
     early_unflagged = []
     for time, frame in capture.frames["S"]:
+        if skipped("S", time, frame):
+            continue
         flagged = sorter_flagged(frame)
         if not flagged:
             running_seen = True
@@ -853,9 +1122,11 @@ def main():
                bool(first_frames) and sorter_flagged(first_frames[0][1]),
                f"first frame {first_frames[0][1]:018x}" if first_frames else "no sorter frame")
 
-    complete = [x for x in expected["sorter"] if x not in expected["incomplete"]]
+    complete = [x for x in expected["sorter"] if x not in expected["incomplete"] and x not in held_slots["S"]]
     mismatches, missing = [], []
     for crossing in sorted(complete):
+        if crossing not in sorter and crossing in flagged_slots["S"]:
+            continue
         if crossing not in sorter:
             missing.append(crossing)
         elif sorter[crossing] != expected["sorter"][crossing]:
@@ -912,10 +1183,13 @@ def main():
     # MATCH FRAMES
     match = {}
     for time, frame in capture.frames["M"]:
+        if skipped("M", time, frame):
+            continue
         found = map_by_label(capture, time, match_label(frame), phase)
         if found and found[2] >= 0:
             match[found[2]] = frame
-    complete_match = [x for x in expected["match"] if x not in expected["incomplete"]]
+    complete_match = [x for x in expected["match"] if x not in expected["incomplete"] and x not in held_slots["M"]
+                      and not (x in flagged_slots["M"] and x not in match)]
     wrong = [x for x in complete_match if match.get(x) != expected["match"][x]]
     detail = f"{len(complete_match) - len(wrong)} of {len(complete_match)} equal"
     if wrong:
@@ -935,7 +1209,7 @@ def main():
         sent = {}
         for time, frame in capture.frames[side]:
             index = map_by_time(capture, time)
-            if index is None:
+            if index is None or skipped(side, time, frame):
                 continue
             slot = capture.crossings[index - 1][2]
             if slot >= 0:
@@ -943,7 +1217,9 @@ def main():
                 lags.append(time - capture.crossings[index - 1][1] - phase)
         # The frame of the last send slot leaves after the capture ends.
         last_sent = max(sent) if sent else -1
-        wanted = {slot: frame for slot, frame in expected["ntx"][side].items() if slot <= last_sent}
+        wanted = {slot: frame for slot, frame in expected["ntx"][side].items()
+                  if slot <= last_sent and slot not in held_slots[side]
+                  and not (slot in flagged_slots[side] and slot not in sent)}
         wrong = [slot for slot in wanted if sent.get(slot) != wanted[slot]]
         neighbor[side] = (sent, wanted)
         detail = f"{len(wanted) - len(wrong)} of {len(wanted)} equal"
@@ -991,7 +1267,8 @@ def main():
 
     # CRC ERRORS ON THE OUTPUTS
     playing_bad = [(side, time) for side in ("S", "M", "L", "R") for time, _ in capture.bad[side]
-                   if not in_pause(time) and capture.crossings and capture.crossings[0][1] < time]
+                   if not in_pause(time) and not held(side, time, held_bad)
+                   and capture.crossings and capture.crossings[0][1] < time]
     start_time = next((time for _, time, slot in capture.crossings if slot >= 0), None)
     playing_bad = [(side, time) for side, time in playing_bad if start_time is not None and time > start_time]
     checks.add("no bad output frame while the case plays", not playing_bad,
@@ -1294,6 +1571,8 @@ def main():
 
     if options.get("tx_link_resets"):
         transmitter_reset_checks(checks, capture, options, arguments.case, arguments.variant)
+    if options.get("in_flight"):
+        in_flight_checks(checks, capture, flights, expected, options, phase)
     return checks.verdict()
 
 

@@ -7,6 +7,8 @@ import subprocess
 import sys
 import time
 
+from frames import empty_frame, idle_frame
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 
@@ -16,9 +18,67 @@ COMMON_PLUSARGS = ["+ecp5_pll_lock_ns=20000", "+verilator+error+limit+100000"]
 
 BASIC = "--crossings 600 --preamble 32 --muon-rate 0.2"
 
+# RESETS IN FLIGHT
+# Each reset write closes at the edge of the crossing that plays slot n - 9 (the testbench's
+# FLIGHT_LEAD), where the case pauses at slot n, plus a shift. Pairs of slot residue modulo 4 and
+# shift put the closing bit 0, 20, 40, 60 and 80 ns into the 100 ns beat of the 50 MHz clk_ctrl
+# against the crossing clock, so the reset leaves from every clk_ctrl edge of the beat, 5 ns apart
+# against the frame, and reaches the word domain in each word cycle of a frame. The sorter frame in
+# flight belongs to a crossing from about n - 14 to n - 11, so each pause is moved on in steps of
+# four slots until the model's frames of those crossings all carry a rank.
+FLIGHT_LEAD = 9
+FLIGHT_PHASES = [(0, 0), (0, 20000), (1, 15000), (2, 10000), (3, 5000), (1, 25000)]
+FLIGHT_KINDS = ("link_right_in_flight", "resync_in_flight", "link_left_in_flight")
+FLIGHT_RANKED = range(-6, 0)           # crossings against the closing slot n - 9
+FLIGHT_STEPS = 10
+
+# A link reset leaves the core running with LC learned, so the board holds picks of passes n and
+# n+1 into the frame of n+2 in B, while the model, restarted at n, sends those passes idle. The
+# first six slots of each pause therefore carry EMPTY frames and the neighbor sectors' IDLE
+# frames, which are labelled two slots back.
+FLIGHT_QUIET = 6
+
+
+def quiet_slots(case, slots):
+    with open(case) as handle:
+        lines = handle.read().splitlines()
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["slot"] and int(words[1]) in slots:
+            slot = int(words[1])
+            frames = [empty_frame(station, slot & 15) for station in range(1, 5)] + \
+                [idle_frame((slot - 2) & 15, False)] * 2
+            lines[index] = f"slot {slot} " + " ".join(f"{frame:09x}" for frame in frames)
+    with open(case, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def flight_pauses(expected, first, spacing):
+    ranked = set()
+    with open(expected) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["sorter"] and (int(words[2], 16) >> 17) & ((1 << 21) - 1):
+                ranked.add(int(words[1]))
+            elif words[:1] == ["incomplete"]:
+                ranked.discard(int(words[1]))
+    pauses = []
+    for index in range(len(FLIGHT_PHASES) * len(FLIGHT_KINDS)):
+        kind = FLIGHT_KINDS[index % len(FLIGHT_KINDS)]
+        residue, shift = FLIGHT_PHASES[index // len(FLIGHT_KINDS)]
+        nominal = first + spacing * index
+        nominal += (residue + FLIGHT_LEAD - nominal) % 4
+        slot = next((nominal + 4 * step for step in range(FLIGHT_STEPS)
+                     if all(nominal + 4 * step - FLIGHT_LEAD + offset in ranked for offset in FLIGHT_RANKED)),
+                    nominal)
+        pauses.append(f"{kind}:{slot}:0:{shift}")
+    return pauses
+
+
 # TESTS
 # case: "gen <mtf_generate options>" or "make <make_case kind>"
-# pauses: disturbances "kind:slot[:argument]"; commits: which case commits to keep
+# pauses: disturbances "kind:slot[:argument[:shift]]"; flight: first slot and spacing of the resets in
+# flight; commits: which case commits to keep
 TESTS = {
     "basic": {
         "ci": True, "case": f"gen --seed 21 {BASIC}",
@@ -150,6 +210,12 @@ TESTS = {
         "pauses": ["resync:80", "link_right:160:226", "link_left:240:400"], "plusargs": ["+show_unlocked"],
         "checks": {"tx_link_resets": ["resync", "link_right", "link_left"], "hold_us": {"link_right": [2, 6]}},
     },
+    "tx_reset_in_flight": {
+        "case": "gen --seed 45 --crossings 5800 --preamble 32 --muon-rate 3 --edge-fraction 0.6",
+        "flight": (400, 300), "plusargs": ["+show_unlocked"],
+        "checks": {"in_flight": {"resets": {kind: len(FLIGHT_PHASES) for kind in FLIGHT_KINDS},
+                                 "ranked": 8, "forwarded": 3}},
+    },
     "spy_neighbor_outputs": {"case": "gen --seed 43 --crossings 800 --preamble 32 --muon-rate 0.4 --edge-fraction 0.6", "plusargs": ["+spy_check"], "checks": {"spy_outputs": 20}},
     "counters_board_reset": {
         "case": "make counter_mix", "pauses": ["control:2464:300"],
@@ -263,6 +329,15 @@ def main():
         return finish(1, "case not made, see run.log")
 
     model = os.path.join(arguments.model_build, "mtf_model")
+    pauses = test.get("pauses", [])
+    if "flight" in test:
+        unpaused = os.path.join(folder, "case.expected")
+        if run([model, case, "-o", unpaused], log) != 0:
+            return finish(1, "model failed on the case")
+        pauses = flight_pauses(unpaused, *test["flight"])
+        quiet_slots(case, {int(pause.split(":")[1]) + offset for pause in pauses for offset in range(FLIGHT_QUIET)})
+        with open(log, "a") as handle:
+            handle.write("pauses " + " ".join(pauses) + "\n")
     seeds = test.get("seeds", [1])
     phases = test.get("phases", [])
     runs = [(seed, phase) for seed in seeds for phase in phases] or [(seed, None) for seed in seeds]
@@ -275,7 +350,7 @@ def main():
         capture = os.path.join(folder, f"{tag}.capture")
         command = [sys.executable, os.path.join(HERE, "scenario.py"), "prepare", case, "--stimulus", stimulus,
                    "--ranks", os.path.join(folder, "ranks.hex"), "--plan", plan, "--seed", str(seed)]
-        for pause in test.get("pauses", []):
+        for pause in pauses:
             command += ["--pause", pause]
         command += ["--extra-ranks", str(test.get("extra_ranks", 0))]
         for option in ("lag", "dark", "busy"):
