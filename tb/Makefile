@@ -50,7 +50,8 @@ ifeq ($(TOP)$(BACKDOOR),rtl1)
 VERILATOR_FLAGS += +define+TB_TABLE_BACKDOOR +define+TB_PROBE_WORD_RESET=dut.link_reset_right \
     +define+TB_PROBE_DIVIDER_LEFT=dut.clocks.word_divider_left +define+TB_PROBE_DIVIDER_RIGHT=dut.clocks.word_divider_right \
     +define+TB_PROBE_SELECTION=dut.core.finder.selection +define+TB_PROBE_CORE=dut.core \
-    +define+TB_PROBE_ALIGNED=dut.link_aligned
+    +define+TB_PROBE_ALIGNED=dut.link_aligned +define+TB_PROBE_LINK_RESET_LEFT=dut.link_reset_left \
+    +define+TB_PROBE_LINK_RESET_RIGHT=dut.link_reset_right
 endif
 
 # TESTS
@@ -62,6 +63,7 @@ FULL_TESTS := $(CI_TESTS) drift divider_random_parity table_rewrite_spi clock_lo
               lc_late_link lc_single_link input_phase_window input_phase_spread
 FULL_TESTS += config_before_lock table_data4_upper idle_label_core_reset spy_neighbor_outputs
 FULL_TESTS += counters_board_reset counters_core_link_reset forwarder_drops_wrap align_busy_resync tx_link_resets
+FULL_TESTS += tx_reset_in_flight
 
 .PHONY: build ci full summary clean selftest netlist-smoke x-check coverage model $(addprefix test-,$(FULL_TESTS))
 
