@@ -32,10 +32,11 @@ FLIGHT_KINDS = ("link_right_in_flight", "resync_in_flight", "link_left_in_flight
 FLIGHT_RANKED = range(-6, 0)           # crossings against the closing slot n - 9
 FLIGHT_STEPS = 10
 
-# A link reset leaves the core running with LC learned, so the board holds picks of passes n and
-# n+1 into the frame of n+2 in B, while the model, restarted at n, sends those passes idle. The
-# first six slots of each pause therefore carry EMPTY frames and the neighbor sectors' IDLE
-# frames, which are labelled two slots back.
+# A link reset leaves the core running with LC learned, so the board files segments labelled before
+# n that arrive in slot n or later, such as neighbor frames two slots after their send slot, while
+# the model, restarted at n, drops them. In B such a segment gives a pick of pass n-1 that changes
+# the frames after n. The first six slots of each pause therefore carry EMPTY frames and the
+# neighbor sectors' IDLE frames, which are labelled two slots back.
 FLIGHT_QUIET = 6
 
 

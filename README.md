@@ -48,6 +48,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | CI (`make -j4 test` on a clean clone, empty HOME) | passes, within its time aim | passed at commit d496d20 in 17 minutes (32 minutes at 24c7cf3 on a host also running two full top-level sets); the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
 | Release route (`make release`) | not met, not run | at commit 6803647 the release routes A and B on the locked shell on seed 1 and seeds 2 to 4 with no allow-fail option and fails on any clock or hold miss; it was not run, because neither variant routes on the current core (known issues) |
 | Transmitters through link resets | met | whole flagged idle frames with a valid CRC while a link domain is held, and the first frame after the release at a frame boundary; `tx_link_resets` fails 26 of 74 checks at 494740e and passes at b25540b and 64a037f in A and B (`runs/transmitter-resets.md`, `runs/top-level-tx-link-resets.md`) |
+| Frames in flight at a link reset or resync | not met | the sorter frame in flight at `RESET_LINK_RIGHT` or `RESYNC` leaves with zeroed ranks and a valid CRC-8 at two of the five reset times against the frame; `tx_reset_in_flight` fails 5 of 96 checks in A and B at a2de73d, about 15 minutes per variant (`runs/top-level-reset-in-flight.md`) |
 | Counters | met | every count through `board_reset_n` and through core and left link resets, edge late filed under the core, Gray registers of the source domain ahead of the crossing, forwarder drops wrapping; `counters_board_reset`, `counters_core_link_reset` and `forwarder_drops_wrap` fail at 494740e and pass at b25540b and 64a037f in A and B (`runs/counters.md`, `runs/top-level-counters.md`) |
 | Neighbor IDLE label and spy copies of the neighbor outputs | met | `idle_label_core_reset` and `spy_neighbor_outputs` fail at 494740e and pass at b25540b and 64a037f in A and B |
 | Input phase window | met in simulation | `input_phase_window` (4.1 ns early to 13.0 ns late) and `input_phase_spread` (each pair on its own phase across the window) fail at 494740e and pass at b25540b and 64a037f in A and B, latency 274.934 ns (A) and 299.934 ns (B) at the early end (`runs/input-phase-window.md`, `runs/top-level-phase-spread.md`) |
@@ -161,7 +162,8 @@ Each item gives its figure and what limits it.
   lines, so only the route from each source register to its DCCA is timed.
 * **Full top-level set.** `divider_random_parity` takes more than an hour of
   simulation with the sequential tap scan and was not run at b25540b. The
-  other cases run only in the full set, 3 to 12 minutes each.
+  other cases run only in the full set, 3 to 12 minutes each, except
+  `tx_reset_in_flight`, whose 18 relocks take about 15 minutes per variant.
 * **Case probe.** `tb/case_probe.cpp` reads the model's internal state to find
   the slots of a directed case, so a change of the model's internals can move
   a case without failing it.
@@ -201,12 +203,13 @@ Each item gives its figure and what limits it.
   straight from a register of a word or core clock. It was run on the routed
   stand-in top and on the synthesized full A netlist, not on a routed full
   design (`runs/counters.md`).
-* **Transmitters at a reset.** A data frame that is in flight when a right
-  link reset starts can lose its outstanding ranks and still carry a valid
-  CRC; no check covers it. The outputs send flagged idle frames from about
-  130 ns after each divider start, during the divider check too, so a
-  downstream receiver can align on a divider that is then found on the wrong
-  parity and restarted; this was not checked against the relock budget. After
+* **Transmitters at a reset.** A sorter frame that is in flight when a right
+  link reset or a resync starts can lose its outstanding ranks and still carry
+  a valid CRC. `tx_reset_in_flight` fails on it in A and B, 5 of 96 checks, on
+  the RTL of 52f01e1 (`runs/top-level-reset-in-flight.md`). The outputs send
+  flagged idle frames from about 130 ns after each divider start, during the
+  divider check too, so a downstream receiver can align on a divider that is
+  then found on the wrong parity and restarted; this was not checked against the relock budget. After
   `LC` is learned the neighbor send label follows it a crossing later than
   before, and for that crossing the forwarder checks held frames against the
   previous label, inside the slots that the model leaves out after a reset.
