@@ -6,8 +6,8 @@ import re
 import sys
 
 from frames import (SEG1, SEG2, Case, CaseError, match_crc_ok, match_kind, neighbor_kind, read_expected,
-                    sorter_crc_ok, sorter_flagged, sorter_kind, sorter_label, sorter_present, sorter_ranks, station_crc_ok,
-                    station_label, station_type, match_label)
+                    sorter_crc_ok, sorter_flagged, sorter_kind, sorter_label, sorter_present, sorter_ranks,
+                    station_crc_ok, station_label, station_type, match_label)
 
 CROSSING = 25000
 LATENCY_LIMIT = {"A": 11, "B": 12}     # crossings
@@ -783,6 +783,13 @@ def find_flights(capture, expected, phase):
     return results
 
 
+def model_reset(reset):
+    """The slot at which the realized case restarts the model for a reset in flight."""
+    if reset["reset_slot"] is None or reset["reset_slot"] < 0:
+        return reset["slot"]
+    return reset["reset_slot"] + 1
+
+
 def flight_exclusions(flights):
     """What the window check takes over from the common comparison on the outputs of each reset's
     domain: the slots from the crossing in flight to the one in which the reset rose, and the frames
@@ -797,7 +804,7 @@ def flight_exclusions(flights):
     for item in flights:
         reset, side = item["reset"], item["side"]
         resets[reset["id"]] = reset
-        last = reset["reset_slot"] + 1 if reset["reset_slot"] is not None and reset["reset_slot"] >= 0 else reset["slot"]
+        last = model_reset(reset)
         first = item.get("slot") if item.get("slot") is not None else last - 16
         slots[side].update(range(first, last))
         start = item["frames"][item["index"]][0] if "index" in item else \
@@ -805,7 +812,7 @@ def flight_exclusions(flights):
         times[side].append((start, reset["resume"]))
         bad[side].append((start, start + FLIGHT_AFTER + CROSSING))
     for reset in resets.values():
-        last = reset["reset_slot"] + 1 if reset["reset_slot"] is not None and reset["reset_slot"] >= 0 else reset["slot"]
+        last = model_reset(reset)
         start = min((time for time, _ in reset["reached"].values()), default=reset["written"] or 0)
         for side in OUTPUT_NAMES:
             if side not in IN_FLIGHT[reset["kind"]][1]:
