@@ -30,9 +30,10 @@ module sram_pads (
     // The I/O cell shares one set/reset among its registers and the input register has none,
     // so reset is folded into the data inputs and every pad register runs without one.
     // OE rises only at the third edge that samples the reset, because the reads issued
-    // before it return their data up to one and a half cycles after the first.
+    // before it return their data up to one and a half cycles after the first. It follows
+    // two registers of its own, which can sit between the reset source and the far pad.
     reg  [1:0]  reset_age = 2'b11;
-    wire        oe_release = reset & (&reset_age);
+    wire        oe_release = &reset_age;
 
     always @(posedge clk_word)
         reset_age <= {reset_age[0], reset};
