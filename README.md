@@ -32,11 +32,11 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Fits, multipliers and block RAM | one fit per track ahead of the choice | A 8 fits, 80 MULT18X18D, 101 DP16KD; B 12 fits, 120 MULT18X18D, 128 DP16KD (synthesis at commit 396605e; the fits take 4 DP16KD each) |
 | Core units out of context at 107.5 MHz | partly met | filters, selections, fit and A's builder meet it; every extrapolation unit (90.4 to 97.8 MHz, the falling-edge road lookup) and B's builder (100.3 to 106.2 MHz) miss; three seeds each, commit 396605e (`runs/core-units.md`) |
 | Whole track finder out of context at 107.5 MHz | not met | A 91.2, 87.2 and 89.4 MHz (above 80); B did not route with router1 or router2; commit 396605e (`runs/core-units.md`) |
-| Shell units out of context at 160 MHz | met but two | station receiver 192.2, 181.4 and 184.8 MHz and neighbor receiver 192.3, 197.0 and 198.8 MHz (seeds 1 to 3, e43f4e1, `runs/tap-scan.md`), forwarder, forward and station paths (`runs/link-units.md`, `runs/shell-lock.md`), output units 15 of 15 runs (`runs/shell-units.md`), control units (`runs/ctrl-units.md`); the station edge path unit misses at 118.96 MHz (seed 1, RTL of 3f8bff0), and the receiver at its pins has no figure (known issues) |
+| Shell units out of context at 160 MHz | met but three | station receiver 192.2, 181.4 and 184.8 MHz and neighbor receiver 192.3, 197.0 and 198.8 MHz (seeds 1 to 3, e43f4e1, `runs/tap-scan.md`), forwarder 241.9 and 233.9 MHz (seeds 1 and 3, 16cabcc) and forward path (`runs/link-units.md`, `runs/frames-in-flight.md`), output units 12 of 12 runs at 3ea34e9 (`runs/frames-in-flight.md`), control units (`runs/ctrl-units.md`); the station path misses at 158.48 and 156.57 MHz (seeds 1 and 3, 52f01e1) and 156.18 and 148.99 MHz (16cabcc), the station edge path unit at 118.96 MHz (seed 1, RTL of 3f8bff0), and the receiver at its pins has no figure (known issues) |
 | Shell size | near the estimates | station receiver 588 LUT4, 80 CCU2C and 447 flip-flops at e43f4e1 (589, 116 and 529 with the fixed-bit scan), neighbor receiver with transmitter 936 LUT sites at 845395e (estimate 950), forwarder 415 LUT4 in B, spy buffer 382 LUTs and 46 block RAMs (`runs/tap-scan.md`, `runs/link-units.md`, `runs/forwarder.md`, `runs/shell-units.md`) |
 | Receiver relock | met | tap scan 0.16 to 0.56 ms in the link unit tests and at most about 1.7 ms, relock budget about 6.7 ms against 50 ms (specification, Clocks and resets; e43f4e1) |
-| Place and route, A | placed, not routed | commit b25540b, seeds 1 and 2, not routed: 38 % of the LUT sites, placement estimates core 72.5 and 78.4 MHz, left word 79.9 and 90.7, right word 61.7 (`runs/pnr-A.md`). At 396605e router1 and router2 stopped unconverged on four seeds. The last routed A (a60d319, three fits) ran its core at 73.9 MHz |
-| Place and route, B | placed, not routed | commit b25540b, seeds 1 and 2, not routed: 70 % of the LUT sites, placement estimates core 49.1 and 49.6 MHz, left word 66.6 and 78.4, right word 61.9 and 68.4 (`runs/pnr-B.md`). At 396605e router1 stopped. The last routed B (96996d8) ran its core at 54.3 MHz |
+| Place and route, A | placed, not routed | commit 96eb677, seed 1, not routed: 37 % of the LUT sites, placement estimates core 80.4 MHz, left word 73.4, right word 60.8, ctrl 90.4 (`runs/pnr-A.md`); at b25540b core 72.5 and 78.4 MHz on seeds 1 and 2. At 396605e router1 and router2 stopped unconverged on four seeds. The last routed A (a60d319, three fits) ran its core at 73.9 MHz |
+| Place and route, B | placed, not routed | commit 96eb677, seed 1, not routed: 69 % of the LUT sites, placement estimates core 48.5 MHz, left word 64.6, right word 65.3, ctrl 71.4 (`runs/pnr-B.md`); at b25540b core 49.1 and 49.6 MHz on seeds 1 and 2. At 396605e router1 stopped. The last routed B (96996d8) ran its core at 54.3 MHz |
 | Hold timing | not checked on the current core | no routed design since A at a60d319 and B at 96996d8, which had no violation |
 | Cross-clock paths bounded on the routed design | not checked on the current core | the routed A at 82235b4, on the earlier core, had all 16 pairs inside their windows (`runs/shell-units.md`) |
 | Edge muons reported by exactly one board | not met | model three-sector runs at commit 672698e, unchanged when rerun at 6b6a889 (`runs/model-stats.md`): with no segment held or dropped by a forwarder, A 3.27 % and B 1.65 % of edge muons are reported by no sector and none by two; with one held or dropped (about 95 % of edge muons), 0.62 % (A) and 1.10 % (B) by none, 0.40 % and 0.39 % by two |
@@ -62,7 +62,10 @@ Figures come from the commit named in each line; `runs/` holds the records.
 Each item gives its figure and what limits it.
 
 * **Core clock.** Neither variant has been routed on the current core, so no core
-  figure exists at full size. Placed at b25540b, A's core is estimated at 72.5
+  figure exists at full size. Placed at 96eb677 (seed 1), A's core is
+  estimated at 80.4 MHz and B's at 48.5 MHz, with the ownership bit of the
+  2-3 pair into the selection as the worst path in both (12.44 ns in A,
+  20.61 ns in B). Placed at b25540b, A's core is estimated at 72.5
   and 78.4 MHz and B's at 49.1 and 49.6 MHz (seeds 1 and 2). In A the worst
   placed path of seed 1 runs from a builder record at P4 to the operand of a
   fit multiplier (12.76 ns); in the other seed and at 396605e the label vote
@@ -84,19 +87,35 @@ Each item gives its figure and what limits it.
 * **Station edge path unit.** Out of context `timing_station_edges` reaches
   118.96 MHz against its 160 MHz aim (seed 1), and 112.74 MHz before the
   shell took the variant from the core.
-* **Word clocks.** Placed at b25540b (seed 1), the right word clock is
-  estimated at 61.7 MHz in A and 68.4 MHz in B and the left at 90.7 and
-  66.6 MHz. The worst placed paths are the link reset register into SRAM A's
-  DQ release registers (11.98 ns in A) and its chip-enable pad register, the
-  falling-edge captures of the core records beside the core with half-cycle
-  paths to the SRAM pad registers (8.11 ns against 4.17 ns), a neighbor
-  deserializer into the far receiver's hand-over CRC register (12.48 ns in
-  B), the station path into the forwarder (9.39 ns in A), the spy trigger
-  into its counter enable and the match transmitter's falling-edge captures
-  (B). The capture placement needs the shell regions, and in the locked
-  placement of B the right word clock was estimated at only 41.9 MHz because
-  the widened core leaves four columns for the right shell strip
-  (`runs/shell-lock.md`).
+* **Station path unit.** Out of context `timing_station_path` (the station
+  receivers, forwarder and neighbor transmitters) misses its 160 MHz aim: 158.48
+  and 156.57 MHz at 52f01e1, 156.18 and 148.99 MHz at 16cabcc (seeds 1 and
+  3). The worst paths run from a receiver's hand-over verdict into its
+  tap-scan load counter (6.40 ns) and from a rotation register into the
+  forwarder's held word 0 (6.71 ns), against 6.25 ns; the word clock needs
+  8.33 ns (`runs/frames-in-flight.md`).
+* **Link reset assertion.** The reset synchronizers set the link resets
+  asynchronously, and every unit takes them as a synchronous input, so a reset
+  that rises within the routing skew of a word edge can reach two registers in
+  different cycles. The SRAM read pipeline takes no reset, but the forwarder's
+  decision registers and a transmitter's frame kind could then disagree about
+  the frame in flight. The simulations have no such skew, so this was not
+  tried.
+* **Word clocks.** Placed at 96eb677 (seed 1), the right word clock is
+  estimated at 60.8 MHz in A and 65.3 MHz in B and the left at 73.4 and
+  64.6 MHz. The worst placed paths are the falling-edge captures of the core
+  records with half-cycle paths to the SRAM pad registers (8.23 ns against
+  4.17 ns in A) and to the match link serializers (7.74 ns in B), the link
+  reset register into SRAM A's chip-enable and write-enable pad registers
+  (12.45 ns in A), a tap-scan phase flag into a far right-side receiver's
+  rotation enable (15.31 ns in B), the match transmitter's late words into its
+  serializers (10.34 ns in B) and the station path into the forwarder (8.21 ns
+  in A). At b25540b the link reset into SRAM A's DQ release registers (11.98 ns
+  in A), a neighbor deserializer into the far receiver's hand-over CRC register
+  (12.48 ns in B) and the spy trigger were also among them. The capture
+  placement needs the shell regions, and in the locked placement of B the right
+  word clock was estimated at only 41.9 MHz because the widened core leaves
+  four columns for the right shell strip (`runs/shell-lock.md`).
 * **Routing.** On the current core neither router converges. Router1
   rips up about 40 % of what it routes in A and B; router2 on A bottoms out at
   4,634 overused wires after 16 iterations and then rises again, with most of
@@ -248,7 +267,14 @@ Each item gives its figure and what limits it.
 * **Link unit test.** Its forwarder and chain testbenches release their
   resets in the time step of the word edge, where the board releases them from
   a register, and scan without pair skew (`SKEWED_PAIRS=0`), which the board
-  does not use.
+  does not use. In `reset_phases` the station receivers are emulated and stay
+  aligned through a left link reset, where the board's realign, so just after
+  a release a flagged `IDLE` frame is taken in place of a forwarded one.
+* **Link resets during play.** A link reset leaves the core running with `LC`
+  learned, so the board files segments labelled before the pause slot that
+  arrive after it, which the model, restarted at the pause, drops.
+  `tx_reset_in_flight` keeps the first six slots of each pause quiet for this;
+  the other cases with link resets are not changed and could meet it.
 * **Tap scan.** The acquisition spends 1,736 to 1,752 crossings at every tap
   setting at which some pair samples a bit edge, so the scan time follows the
   input phases: 6,300 to 22,400 crossings in the link unit tests, about 67,000

@@ -1,5 +1,36 @@
 # Variant A place and route
 
+## Placed at 96eb677
+
+The netlist of `make -f flow/flow.mk synth VARIANT=A` at 96eb677 (the frame-in-flight mend
+on the RTL of 52f01e1) was placed with the static placer on seed 1 and `--no-route`; it was
+not routed. The placement uses 31,229 (37 %) LUT sites and 12,332 flip-flops.
+
+| Clock | Seed 1 |
+|---|---:|
+| clk_core, 80 MHz | 80.41 |
+| clk_word_left, 120 MHz | 73.39 |
+| clk_word_right, 120 MHz | 60.78 |
+| clk_ctrl, 50 MHz | 90.38 |
+
+Worst placed paths (`tools/placement_paths.py`):
+
+| Clock | Path | Estimate |
+|---|---|---:|
+| clk_core | 2-3 ownership bit to a region field of the selection at P5 | 12.44 ns |
+| clk_word_right, falling to rising | SRAM A falling-edge `core_valid` capture to the chip-enable pad register | 8.23 ns |
+| clk_word_right | link reset register to SRAM A's chip-enable pad register | 12.45 ns |
+| clk_word_right | SRAM A read data through the rank path into the sorter serializer | 11.48 ns |
+| clk_word_left, falling to rising | match transmitter's falling-edge fit capture to its serializer | 6.81 ns |
+| clk_word_left | station deserializer into the forwarder's send flag | 8.21 ns |
+
+Two earlier placements on the way (seed 1, 79d57b4 and 8b0f45c) showed the write slot data
+of SRAM A through the bypass into the sorter pins (13.42 ns) and the link reset through the OE
+age logic into the OE pad register (13.82 ns) as the right word clock's worst paths; neither
+is among the worst paths here (`runs/frames-in-flight.md`).
+
+![placement of variant A at 96eb677, seed 1](placement-A-96eb677.png)
+
 ## Placed with the port mends, commit b25540b
 
 The netlist of `make -f flow/flow.mk synth VARIANT=A` at b25540b (the

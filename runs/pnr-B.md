@@ -1,5 +1,33 @@
 # Variant B place and route
 
+## Placed at 96eb677
+
+The netlist of `make -f flow/flow.mk synth VARIANT=B` at 96eb677 (the frame-in-flight mend
+on the RTL of 52f01e1) was placed with the static placer on seed 1 and `--no-route`; it was
+not routed. The placement uses 58,413 (69 %) LUT sites and 17,455 flip-flops. The same
+placement of 79d57b4, two commits earlier, gave core 44.51 MHz with a worst path of the same
+kind (22.47 ns into `rank_p5`), which shows how far seed 1 moves between netlists that differ
+by a few dozen shell cells.
+
+| Clock | Seed 1 |
+|---|---:|
+| clk_core, 80 MHz | 48.52 |
+| clk_word_left, 120 MHz | 64.57 |
+| clk_word_right, 120 MHz | 65.33 |
+| clk_ctrl, 50 MHz | 71.40 |
+
+Worst placed paths (`tools/placement_paths.py`):
+
+| Clock | Path | Estimate |
+|---|---|---:|
+| clk_core | 2-3 ownership bit, far corner, into a held pick of the selection | 20.61 ns |
+| clk_word_right | right word phase flag into a far receiver's rotation enable | 15.31 ns |
+| clk_word_right, falling to rising | SRAM A falling-edge address capture to an address pad register | 7.25 ns |
+| clk_word_left | match transmitter's late words into its serializer | 10.34 ns |
+| clk_word_left, falling to rising | match transmitter's falling-edge fit capture to its serializer | 7.74 ns |
+
+![placement of variant B at 96eb677, seed 1](placement-B-96eb677.png)
+
 ## Placed with the port mends, commit b25540b
 
 The netlist of `make -f flow/flow.mk synth VARIANT=B` at b25540b (the

@@ -83,3 +83,25 @@ frames in flight whole).
 * The spy copies of the frames and the forwarder's counters across the resets are not checked.
 * No top-level case, and no run against a mended RTL.
 * The full CI command `make -j4 test` was not run with the new target.
+
+## Runs on the mended transmitters
+
+The same testbenches on the RTL of 96eb677 (SRAM ports that let issued reads run out, OE held
+two edges into the reset, the forwarder's reset at its next decision, deserializers reset two
+word cycles late; `runs/frames-in-flight.md`):
+
+| Test | Resets | Frames in flight: whole, failing the CRC, wrong with a valid CRC | Verdict |
+|---|---|---|---|
+| output `reset-phases` A, B | 144 each | 144, 0, 0 | PASS |
+| output `reset-phases-full` A, B | 600 each | 600, 0, 0 | PASS |
+| link `reset_phases_a`, `reset_phases_b` | 2,160 each | 4,320, 0, 0 | PASS |
+
+```
+START word cycle 0 +300 ps: 50 whole, 0 failing the CRC-8, 0 wrong with a valid CRC-8, 0 with unknown bits
+PASS transmitter_reset A: 600 resets, every frame in flight whole or failing its CRC-8
+START word cycle 1 +4500 ps: left 180 whole, 0 failing the CRC-7, 0 wrong with a valid CRC-7; right 180, 0, 0
+PASS reset_phases
+```
+
+`make -C rtl/shell/tests/output test` passes with its known miss and `test-bad` catches every
+planted fault; `make -C rtl/shell/tests/link all` gives 56 passed, 0 known misses, 0 failed.
