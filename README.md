@@ -28,7 +28,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit b1b5b82 |
 | Pin-to-pin latency, A (limit 275 ns) | met | 270.834 ns = 10.83 crossings, identical on every frame and after resets, commit b1b5b82 |
 | Pin-to-pin latency, B (limit 300 ns) | met | 295.834 ns = 11.83 crossings, commit b1b5b82 |
-| Unit tests outside CI | pass, with listed misses | `make -C rtl/core/tests test` passes at commit b1b5b82; at 64a037f `make -C rtl/shell/tests/link test` 54 pass with no known miss, `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround) and `rtl/shell/tests/ctrl/run.sh` passes every case (the last two at b25540b) |
+| Unit tests outside CI | pass, with listed misses | `make -C rtl/core/tests test` passes at commit b1b5b82; at 0415a06 `make -C rtl/shell/tests/link all` gives 56 passed with no known miss and `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround); `rtl/shell/tests/ctrl/run.sh` passes every case at b25540b |
 | Fits, multipliers and block RAM | one fit per track ahead of the choice | A 8 fits, 80 MULT18X18D, 101 DP16KD; B 12 fits, 120 MULT18X18D, 128 DP16KD (synthesis at commit 396605e; the fits take 4 DP16KD each) |
 | Core units out of context at 107.5 MHz | partly met | filters, selections, fit and A's builder meet it; every extrapolation unit (90.4 to 97.8 MHz, the falling-edge road lookup) and B's builder (100.3 to 106.2 MHz) miss; three seeds each, commit 396605e (`runs/core-units.md`) |
 | Whole track finder out of context at 107.5 MHz | not met | A 91.2, 87.2 and 89.4 MHz (above 80); B did not route with router1 or router2; commit 396605e (`runs/core-units.md`) |
@@ -44,11 +44,11 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Line coverage of the full test set | not rerun | 91.4 % (A) and 92.0 % (B) at commit dec2adf, before the fits, the tap scan and the edge rule |
 | Four-state run (Icarus) | not rerun | passed at 0d74cc0 (A) and 96996d8 (B), but weak (known issues) |
 | Netlist smoke test | not met, not rerun | 2 frames differ at commit dec2adf (known issues) |
-| Full top-level set | passes but for listed misses, one case not run | commit 64a037f: A 33 of 34 cases pass, B 35 of 36; `edge_three_sector` is a listed miss in A and B; `divider_random_parity` (over an hour) was not run (`runs/top-level-full-set.md`) |
-| CI (`make -j4 test` on a clean clone, empty HOME) | passes, within its time aim | passed at commit d496d20 in 17 minutes (32 minutes at 24c7cf3 on a host also running two full top-level sets); the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
+| Full top-level set | passes but for listed misses, one case not run | commit 0415a06: A 34 of 35 cases pass, B 36 of 37; `edge_three_sector` is a listed miss in A and B; `divider_random_parity` (over an hour) was not run (`runs/top-level-full-set.md`) |
+| CI (`make -j4 test` on a clean clone, empty HOME) | passes, within its time aim | passed at commit c51c8c0 in 17 minutes on a host also running two full top-level sets (32 minutes at 24c7cf3 under a like load); the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
 | Release route (`make release`) | not met, not run | at commit 6803647 the release routes A and B on the locked shell on seed 1 and seeds 2 to 4 with no allow-fail option and fails on any clock or hold miss; it was not run, because neither variant routes on the current core (known issues) |
 | Transmitters through link resets | met | whole flagged idle frames with a valid CRC while a link domain is held, and the first frame after the release at a frame boundary; `tx_link_resets` fails 26 of 74 checks at 494740e and passes at b25540b and 64a037f in A and B (`runs/transmitter-resets.md`, `runs/top-level-tx-link-resets.md`) |
-| Frames in flight at a link reset or resync | not met | the sorter frame in flight at `RESET_LINK_RIGHT` or `RESYNC` leaves with zeroed ranks and a valid CRC-8 at two of the five reset times against the frame; `tx_reset_in_flight` fails 5 of 96 checks in A and B at a2de73d, about 15 minutes per variant (`runs/top-level-reset-in-flight.md`) |
+| Frames in flight at a link reset or resync | met in simulation | the frame whose word 0 has left goes out whole on every output: the SRAM ports finish the reads already issued, the forwarder applies the reset at its next decision and the deserializers enter it two word cycles late. `tx_reset_in_flight` (six each of `RESET_LINK_RIGHT`, `RESYNC` and `RESET_LINK_LEFT` against the frame) fails 5 of 96 checks on 52f01e1 and passes 96 of 96 at 0415a06 in A and B; the unit tests `reset-phases` (in CI) find 96 of 144 sorter frames and 20 and 19 forwarded frames in flight wrong with a valid CRC on 52f01e1, and none at 0415a06 (`runs/frames-in-flight.md`, `runs/top-level-reset-in-flight.md`, `runs/transmitter-reset-phases.md`) |
 | Counters | met | every count through `board_reset_n` and through core and left link resets, edge late filed under the core, Gray registers of the source domain ahead of the crossing, forwarder drops wrapping; `counters_board_reset`, `counters_core_link_reset` and `forwarder_drops_wrap` fail at 494740e and pass at b25540b and 64a037f in A and B (`runs/counters.md`, `runs/top-level-counters.md`) |
 | Neighbor IDLE label and spy copies of the neighbor outputs | met | `idle_label_core_reset` and `spy_neighbor_outputs` fail at 494740e and pass at b25540b and 64a037f in A and B |
 | Input phase window | met in simulation | `input_phase_window` (4.1 ns early to 13.0 ns late) and `input_phase_spread` (each pair on its own phase across the window) fail at 494740e and pass at b25540b and 64a037f in A and B, latency 274.934 ns (A) and 299.934 ns (B) at the early end (`runs/input-phase-window.md`, `runs/top-level-phase-spread.md`) |

@@ -52,13 +52,21 @@ MISMATCH sorter frame in flight, record 183, reset in word cycle 0 at +300 ps: g
 The project's SRAM model in the top-level testbench leaves out OE timing, so the top-level
 set did not show it.
 
+## Top-level set
+
+`tx_reset_in_flight` (six each of `RESET_LINK_RIGHT`, `RESYNC` and `RESET_LINK_LEFT` at five
+times against the frame) fails 5 of 96 checks on the RTL of 52f01e1 in A and B, and at
+0415a06 the frame in flight equals the model's on every output at every reset (48 of 48 in
+each variant). The full set at 0415a06 passes but for the listed `edge_three_sector`
+(`top-level-full-set.md`, `top-level-reset-in-flight.md`).
+
 ## Timing
 
 Out of context at 160 MHz (`rtl/shell/tests/link/timing.sh`, final figures):
 
 | Unit | 52f01e1 | Mend |
 |---|---|---|
-| boundary_forwarder | 240.2 / 243.8 MHz (seeds 1, 2, recorded in `forwarder.md`) | 241.9 / 233.9 MHz (seeds 1, 3, 16cabcc) |
+| boundary_forwarder | 241.08 / 239.69 MHz (seeds 1, 3) | 241.90 / 233.92 MHz (seeds 1, 3, 16cabcc) |
 | timing_station_path | 158.48 / 156.57 MHz (seeds 1, 3) | 156.18 / 148.99 MHz (seeds 1, 3, 16cabcc), 157.11 MHz (seed 2, 3ea34e9) |
 
 The station path misses 160 MHz at 52f01e1 as well. Its worst paths at the mend run from a
@@ -67,16 +75,20 @@ receiver's rotation register into the forwarder's held word 0 (6.71 ns); neither
 through a register that the mend changed. The first form of the forwarder change put the
 reset into the decision logic; 16cabcc moved it to the register reset. `make -C
 rtl/shell/tests/output seeds` at 3ea34e9: 12 runs, none below 160 MHz (rank path 199.2 to
-213.3 MHz).
+213.3 MHz). The later SRAM port and pad changes (8b0f45c, 96eb677) were not timed out of
+context; they were checked only in the placements below.
 
-Placed without routing (seed 1, `--no-route`), A at 79d57b4 showed two new paths from the
-mend, each fixed in the next commit:
+Placed without routing (seed 1, `--no-route`), A at 79d57b4 and at 8b0f45c each showed a new
+worst path from the mend, fixed in the commit that followed:
 
 | Commit | Right word clock, worst full-cycle path | Estimate |
 |---|---|---|
 | 79d57b4 | SRAM A's write slot data, placed beside the control registers, through the bypass into the sorter pins | 13.42 ns |
 | 8b0f45c | link reset through the OE age LUT into SRAM A's OE pad register | 13.82 ns |
-| 96eb677 | see below | |
+| 96eb677 | link reset into SRAM A's chip-enable pad register, as before the mend (11.98 ns into the DQ release registers at b25540b) | 12.45 ns |
+
+At 96eb677 seed 1 gives A core 80.41, left word 73.39, right word 60.78 and ctrl 90.38 MHz,
+and B 48.52, 64.57, 65.33 and 71.40 MHz (`pnr-A.md`, `pnr-B.md`).
 
 ## Not checked
 

@@ -1,5 +1,22 @@
 # Full top-level set with the port mends
 
+## Frames in flight mend, 0415a06
+
+The full set was run again at 0415a06, which lets the frame in flight at a link reset go out
+whole and adds `tx_reset_in_flight`, in A and B side by side (five cases at a time each, on a
+host also running two placements and a CI run). `divider_random_parity` was left out.
+
+| Variant | Cases | Pass | Listed miss | Not listed | Not run |
+|---|---:|---:|---:|---:|---|
+| A | 35 | 34 | `edge_three_sector` | none | `divider_random_parity` |
+| B | 37 | 36 | `edge_three_sector` | none | `divider_random_parity` |
+
+`tx_reset_in_flight` passes all 96 checks in 848 s (A) and 856 s (B). An earlier run of the
+set at 3ea34e9, before the OE and bypass changes to the SRAM ports, gave the same verdicts
+without the new case.
+
+## Port mends, b25540b
+
 The full set was run at b25540b, which holds the transmitter, counter, spy,
 IDLE label and deserializer reset mends and the new cases for them, in A and
 B side by side (`make -C tb test-CASE VARIANT=X`, seven or six cases at a

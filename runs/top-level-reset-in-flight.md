@@ -56,6 +56,17 @@ Two other effects of a reset during play came up in the first runs and shaped th
 
 The in-flight check failed on 52f01e1 as above. On the capture of the first run, read before its end with seven sorter resets done, the word-cycle check failed (`word cycles 1 2`), the rank count failed (`5 of 7 cut frames, 8 needed`) and the forwarded count failed on neighbor output L (`1, 3 needed`). In a later run the check failed with `the model has no frame for its crossing` on the neighbor outputs, because the reset went to the model at the slot in which it rose and the model writes no neighbor frame for that slot. On copies of the A capture of a2de73d, the sorter line of slot 407 removed from the model's frames gives `the model has no frame for its crossing (slot 407)` at pause 0, and the sorter frames of the 50 ns before the reset of pause 0 removed give `no frame in flight, none started within a crossing before the reset`.
 
+## On the mended transmitters
+
+At 0415a06 (`runs/frames-in-flight.md`) the case passes all 96 checks in A (848 s) and B
+(856 s), run in the full set. The frame in flight equals the model's frame on every output
+at every reset, 48 of 48 in each variant, so none of them needed the CRC allowance.
+
+```
+PASS sorter frames in flight whose model frame has nonzero ranks in words 1 and 2: 12 of 12 cut frames, 8 needed, slots 386 687 1295 1588 2204 2505 3105 3398 3994 4294 4920 5205
+PASS sorter frames equal the model: 5596 of 5596 equal                         (B)
+```
+
 ## Not checked
 
-The link resets are held for 5.8 us, the shortest one register write allows at the testbench's 100 ns SCLK, not 2 to 3 us. One seed and one generated case were run per variant. The case was not run on a design with the transmitter mended, so it has not been seen to pass.
+The link resets are held for 5.8 us, the shortest one register write allows at the testbench's 100 ns SCLK, not 2 to 3 us. One seed and one generated case were run per variant.
