@@ -4,6 +4,7 @@ rtl/shell/lvds_rx_pair.v
 rtl/shell/lvds_tx_pair.v
 rtl/shell/sram_pads.v
 rtl/shell/clock_sequencer.v
+rtl/shell/unit_reset.v
 rtl/shell/crossing_strobes.v
 rtl/shell/link_receiver.v
 rtl/shell/crc7.v

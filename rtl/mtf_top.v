@@ -229,13 +229,28 @@ module mtf_top #(
     generate
         for (k = 0; k < 6; k = k + 1) begin : receiver
             localparam RIGHT = (k >= 4);
+            wire link_reset_unit, core_reset_unit;
+
+            unit_reset #(.UNIT(1 + k)) link_reset_copy (
+                .clk           (RIGHT ? clk_word_right : clk_word_left),
+                .set           (link_pll_reset),
+                .domain_reset  (RIGHT ? link_reset_right : link_reset_left),
+                .reset         (link_reset_unit)
+            );
+
+            unit_reset #(.UNIT(7 + k)) core_reset_copy (
+                .clk           (clk_core),
+                .set           (link_pll_reset),
+                .domain_reset  (core_reset),
+                .reset         (core_reset_unit)
+            );
 
             link_receiver #(
                 .EMPTY_STATIONS (k < 4 ? (4'b0001 << k) : 4'b0000)
             ) unit (
                 .clk_edge         (RIGHT ? clk_edge_right : clk_edge_left),
                 .clk_word         (RIGHT ? clk_word_right : clk_word_left),
-                .link_reset       (RIGHT ? link_reset_right : link_reset_left),
+                .link_reset       (link_reset_unit),
                 .word_phase       (RIGHT ? word_phase_right : word_phase_left),
                 .pad              (rx_pads_all[3*k +: 3]),
                 .realign          (resync_word[RIGHT]),
@@ -249,7 +264,7 @@ module mtf_top #(
                 .crc_error_count  (crc_error_count[16*k +: 16]),
                 .realign_count    (realign_count[16*k +: 16]),
                 .clk_core         (clk_core),
-                .core_reset       (core_reset),
+                .core_reset       (core_reset_unit),
                 .tick0            (tick0),
                 .rx_frame         (rx_frame[36*k +: 36]),
                 .rx_present       (rx_present[k]),
@@ -281,9 +296,18 @@ module mtf_top #(
     wire         count_edge_late;
     wire         variant_b;
 
+    wire core_reset_core;
+
+    unit_reset #(.UNIT(13)) core_reset_copy (
+        .clk           (clk_core),
+        .set           (link_pll_reset),
+        .domain_reset  (core_reset),
+        .reset         (core_reset_core)
+    );
+
     mtf_core #(.VARIANT(VARIANT)) core (
         .clk_core             (clk_core),
-        .core_reset           (core_reset),
+        .core_reset           (core_reset_core),
         .tick0                (tick0),
         .rx_frame             (rx_frame),
         .rx_present           (rx_present),
@@ -360,9 +384,32 @@ module mtf_top #(
     wire [11:0] left_link_word, right_link_word;
     wire [15:0] left_delayed, left_dropped, right_delayed, right_dropped;
 
+    wire link_reset_forwarder, link_reset_left_tx, link_reset_right_tx;
+
+    unit_reset #(.UNIT(14)) forwarder_reset (
+        .clk           (clk_word_left),
+        .set           (link_pll_reset),
+        .domain_reset  (link_reset_left),
+        .reset         (link_reset_forwarder)
+    );
+
+    unit_reset #(.UNIT(15)) left_transmitter_reset (
+        .clk           (clk_word_left),
+        .set           (link_pll_reset),
+        .domain_reset  (link_reset_left),
+        .reset         (link_reset_left_tx)
+    );
+
+    unit_reset #(.UNIT(16)) right_transmitter_reset (
+        .clk           (clk_word_left),
+        .set           (link_pll_reset),
+        .domain_reset  (link_reset_left),
+        .reset         (link_reset_right_tx)
+    );
+
     boundary_forwarder forwarder (
         .clk_word                (clk_word_left),
-        .link_reset              (link_reset_left),
+        .link_reset              (link_reset_forwarder),
         .word_phase              (word_phase_left),
         .crossing_label          (crossing_label_left),
         .edge_left               (edge_left),
@@ -384,7 +431,7 @@ module mtf_top #(
 
     neighbor_transmitter left_transmitter (
         .clk_word_left     (clk_word_left),
-        .link_reset_left   (link_reset_left),
+        .link_reset_left   (link_reset_left_tx),
         .word_phase_left   (word_phase_left),
         .output_running    (output_running),
         .send_label        (send_label),
@@ -399,7 +446,7 @@ module mtf_top #(
 
     neighbor_transmitter right_transmitter (
         .clk_word_left     (clk_word_left),
-        .link_reset_left   (link_reset_left),
+        .link_reset_left   (link_reset_right_tx),
         .word_phase_left   (word_phase_left),
         .output_running    (output_running),
         .send_label        (send_label),
@@ -449,9 +496,25 @@ module mtf_top #(
     wire [21:0] write_slot_address;
     wire [17:0] write_slot_data;
 
+    wire link_reset_sram_a, link_reset_sram_b;
+
+    unit_reset #(.UNIT(17)) sram_a_reset (
+        .clk           (clk_word_right),
+        .set           (link_pll_reset),
+        .domain_reset  (link_reset_right),
+        .reset         (link_reset_sram_a)
+    );
+
+    unit_reset #(.UNIT(18)) sram_b_reset (
+        .clk           (clk_word_right),
+        .set           (link_pll_reset),
+        .domain_reset  (link_reset_right),
+        .reset         (link_reset_sram_b)
+    );
+
     sram_port #(.ROLE("A")) sram_a (
         .clk_word              (clk_word_right),
-        .link_reset            (link_reset_right),
+        .link_reset            (link_reset_sram_a),
         .crossing_samples      (crossing_samples_right),
         .out_rank_valid        (out_rank_valid),
         .out_cc                (out_cc),
@@ -487,7 +550,7 @@ module mtf_top #(
 
     sram_port #(.ROLE("B")) sram_b (
         .clk_word              (clk_word_right),
-        .link_reset            (link_reset_right),
+        .link_reset            (link_reset_sram_b),
         .crossing_samples      (crossing_samples_right),
         .out_rank_valid        (out_rank_valid),
         .out_cc                (out_cc),
@@ -529,10 +592,26 @@ module mtf_top #(
     wire [15:0] spy_cc;
     wire [47:0] spy_match_frame;
 
+    wire link_reset_sorter, link_reset_match;
+
+    unit_reset #(.UNIT(19)) sorter_reset (
+        .clk           (clk_word_right),
+        .set           (link_pll_reset),
+        .domain_reset  (link_reset_right),
+        .reset         (link_reset_sorter)
+    );
+
+    unit_reset #(.UNIT(20)) match_reset (
+        .clk           (clk_word_left),
+        .set           (link_pll_reset),
+        .domain_reset  (link_reset_left),
+        .reset         (link_reset_match)
+    );
+
     output_transmitter #(.SORTER_LINK(1), .MATCH_LINK(0)) sorter_transmitter (
         .clk_word            (clk_word_right),
         .clk_edge            (clk_edge_right),
-        .link_reset          (link_reset_right),
+        .link_reset          (link_reset_sorter),
         .serializer_reset    (serializer_reset_right),
         .crossing_samples    (crossing_samples_right),
         .output_running      (output_running),
@@ -565,7 +644,7 @@ module mtf_top #(
     output_transmitter #(.SORTER_LINK(0), .MATCH_LINK(1)) match_transmitter (
         .clk_word            (clk_word_left),
         .clk_edge            (clk_edge_left),
-        .link_reset          (link_reset_left),
+        .link_reset          (link_reset_match),
         .serializer_reset    (serializer_reset_left),
         .crossing_samples    (crossing_samples_left),
         .output_running      (output_running),
@@ -619,9 +698,17 @@ module mtf_top #(
     endgenerate
 
     reg  [7:0]   core_gray  [0:29];
+    wire         core_reset_counters;
+
+    unit_reset #(.UNIT(21)) counters_core_reset (
+        .clk           (clk_core),
+        .set           (link_pll_reset),
+        .domain_reset  (core_reset),
+        .reset         (core_reset_counters)
+    );
 
     always @(posedge clk_core)
-        if (core_reset) begin
+        if (core_reset_counters) begin
             for (index = 0; index < 30; index = index + 1) begin
                 core_count[index] <= 8'd0;
                 core_gray[index]  <= 8'd0;
@@ -638,7 +725,7 @@ module mtf_top #(
     reg [7:0] edge_late_gray;
 
     always @(posedge clk_core)
-        if (core_reset) begin
+        if (core_reset_counters) begin
             edge_late_count <= 8'd0;
             edge_late_gray  <= 8'd0;
         end else begin
@@ -657,8 +744,17 @@ module mtf_top #(
     assign forwarder_drops[0] = left_dropped;
     assign forwarder_drops[1] = right_dropped;
 
+    wire link_reset_drops;
+
+    unit_reset #(.UNIT(22)) drops_reset (
+        .clk           (clk_word_left),
+        .set           (link_pll_reset),
+        .domain_reset  (link_reset_left),
+        .reset         (link_reset_drops)
+    );
+
     always @(posedge clk_word_left)
-        if (link_reset_left) begin
+        if (link_reset_drops) begin
             drops_reported[0] <= 8'd0;
             drops_reported[1] <= 8'd0;
             drops_gray[0]     <= 8'd0;
@@ -708,9 +804,18 @@ module mtf_top #(
     wire        spy_read_allowed, spy_capturing, spy_stopped, spy_wrapped, spy_triggered;
     wire [15:0] spy_last_count;
 
+    wire link_reset_spy;
+
+    unit_reset #(.UNIT(23)) spy_reset (
+        .clk           (clk_word_left),
+        .set           (link_pll_reset),
+        .domain_reset  (link_reset_left),
+        .reset         (link_reset_spy)
+    );
+
     spy_buffer spy (
         .clk_word_left       (clk_word_left),
-        .link_reset_left     (link_reset_left),
+        .link_reset_left     (link_reset_spy),
         .word_phase_left     (word_phase_left),
         .station_frames      (frame_data[143:0]),
         .sorter_frame        (spy_sorter_frame),

@@ -53,6 +53,10 @@ VERILATOR_FLAGS += +define+TB_TABLE_BACKDOOR +define+TB_PROBE_WORD_RESET=dut.lin
     +define+TB_PROBE_ALIGNED=dut.link_aligned +define+TB_PROBE_LINK_RESET_LEFT=dut.link_reset_left \
     +define+TB_PROBE_LINK_RESET_RIGHT=dut.link_reset_right
 endif
+# Each unit's reset input can be given a delay of its own (rtl/shell/unit_reset.v, +reset_skew_seed).
+ifeq ($(TOP),rtl)
+VERILATOR_FLAGS += +define+TB_RESET_SKEW
+endif
 
 # TESTS
 CI_TESTS   := basic errors reset_link reset_core reset_control sorter_packing_all_ranks b_two_station_mix
