@@ -938,6 +938,29 @@ def frame_label(side, frame):
     return sorter_label(frame) if side == "S" else match_label(frame) if side == "M" else station_label(frame)
 
 
+def label_check(checks, side, good, variant, edges, name, strike):
+    """Labels of the crossing on one output through a reset, from its good frames in time order.
+    On the neighbor outputs only IDLE frames carry one."""
+    labelled = [(time, frame) for time, frame in good
+                if side in ("S", "M") or frame_kind(side, frame, variant, edges) in ("idle", "flagged")]
+    jumps = []
+    for (before, first), (after, second) in zip(labelled, labelled[1:]):
+        steps = round((after - before) / CROSSING)
+        if frame_label(side, second) != (frame_label(side, first) + steps) % 16:
+            jumps.append((after, frame_label(side, first), frame_label(side, second), steps))
+    detail = f"{len(labelled)} frames, {len(jumps)} jumps"
+    if jumps:
+        time, old, new, steps = jumps[0]
+        detail += f", first {old} then {new} {steps} crossings later, {(time - strike) / 1e3:+.1f} ns " \
+                  f"from the reset write"
+        following = [f"{old} to {new}" for _, old, new, _ in jumps[1:4]]
+        if following:
+            detail += f", then {', '.join(following)}"
+    title = "labels" if side in ("S", "M") else "IDLE labels"
+    checks.add(f"{OUTPUT_NAMES[side]} {title} count on by one per crossing through and after {name}",
+               len(labelled) > 1 and not jumps, detail)
+
+
 def transmitter_reset_checks(checks, capture, options, case_path, variant):
     """Every output frame from four crossings before each reset write to 16 crossings after the
     case resumes: one frame per crossing at the same bit position, at most one bad frame and that
@@ -1029,22 +1052,7 @@ def transmitter_reset_checks(checks, capture, options, case_path, variant):
                     detail += f", {(time - release) / 1e3:+.1f} ns from the release"
             checks.add(f"{output} frames of a defined kind through and after {name}", good and not undefined, detail)
 
-            # labels of the crossing
-            labelled = [(time, frame) for time, frame in good
-                        if side in ("S", "M") or frame_kind(side, frame, variant, edges) in ("idle", "flagged")]
-            jumps = []
-            for (before, first), (after, second) in zip(labelled, labelled[1:]):
-                steps = round((after - before) / CROSSING)
-                if frame_label(side, second) != (frame_label(side, first) + steps) % 16:
-                    jumps.append((after, frame_label(side, first), frame_label(side, second), steps))
-            detail = f"{len(labelled)} frames, {len(jumps)} jumps"
-            if jumps:
-                time, old, new, steps = jumps[0]
-                detail += f", first {old} then {new} {steps} crossings later, {(time - strike) / 1e3:+.1f} ns " \
-                          f"from the reset write"
-            title = "labels" if side in ("S", "M") else "IDLE labels"
-            checks.add(f"{output} {title} count on by one per crossing through and after {name}",
-                       len(labelled) > 1 and not jumps, detail)
+            label_check(checks, side, good, variant, edges, name, strike)
 
 
 def main():
