@@ -67,7 +67,7 @@ FULL_TESTS := $(CI_TESTS) drift divider_random_parity table_rewrite_spi clock_lo
               lc_late_link lc_single_link input_phase_window input_phase_spread
 FULL_TESTS += config_before_lock table_data4_upper idle_label_core_reset spy_neighbor_outputs
 FULL_TESTS += counters_board_reset counters_core_link_reset forwarder_drops_wrap align_busy_resync tx_link_resets
-FULL_TESTS += tx_reset_in_flight
+FULL_TESTS += tx_reset_in_flight tx_reset_skew
 
 .PHONY: build ci full summary clean selftest netlist-smoke x-check coverage model $(addprefix test-,$(FULL_TESTS))
 

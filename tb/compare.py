@@ -831,13 +831,16 @@ def in_flight_checks(checks, capture, flights, expected, options, phase):
                ", ".join(f"{IN_FLIGHT[kind][0]} {len(made.get(kind, ()))} of {count}"
                          for kind, count in wanted["resets"].items()))
 
+    # With "whole" set a frame in flight with a bad CRC fails as well.
+    strict = wanted.get("whole", False)
     words = {}
     ranked, cut_sorter = [], 0
     forwarded = {"L": [], "R": []}
     for item in flights:
         reset, side = item["reset"], item["side"]
         name = f"pause {reset['id']} {IN_FLIGHT[reset['kind']][0]}"
-        title = f"{name}: {OUTPUT_NAMES[side]} frame in flight equals the model or fails its CRC"
+        title = f"{name}: {OUTPUT_NAMES[side]} frame in flight " + \
+            ("goes out whole and equals the model" if strict else "equals the model or fails its CRC")
         digits = {"S": 18, "M": 12}.get(side, 9)
         if reset["written"] is None or item["reached"] is None:
             checks.add(title, False, "no reset write or no rise of the link reset within 1 us of it")
@@ -875,6 +878,8 @@ def in_flight_checks(checks, capture, flights, expected, options, phase):
             if position == index:
                 if whole and seen != model:
                     problems.append(f"in flight {seen:0{digits}x} has a valid CRC, model {model:0{digits}x}")
+                if strict and not whole:
+                    problems.append(f"in flight {seen:0{digits}x} has a bad CRC, model {model:0{digits}x}")
                 equal += whole and seen == model
                 continue
             if not whole:
@@ -914,6 +919,109 @@ def in_flight_checks(checks, capture, flights, expected, options, phase):
                    len(forwarded[side]) >= wanted["forwarded"],
                    f"{len(forwarded[side])}, {wanted['forwarded']} needed, send slots "
                    f"{' '.join(map(str, forwarded[side])) or 'none'}")
+
+
+# RESETS TAKEN WITH A SKEW
+# Units by the domain reset they take, as rtl/mtf_top.v numbers their unit_reset instances:
+# receivers 1 to 6 (link) and 7 to 12 (core), core 13, forwarder 14, neighbor transmitters 15 and
+# 16, SRAM ports 17 and 18, sorter 19, match 20, counters 21, forwarder drops 22, spy buffer 23.
+SKEW_UNITS = {"L": {1, 2, 3, 4, 14, 15, 16, 20, 22, 23}, "R": {5, 6, 17, 18, 19},
+              "C": {7, 8, 9, 10, 11, 12, 13, 21}}
+SKEW_DOMAINS = {"link_left_in_flight": "L", "link_right_in_flight": "R", "resync_in_flight": "LRC"}
+SKEW_LINE = re.compile(r"RESETSKEW unit (\d+) delay (\d+) ps at (\d+)$")
+SKEW_REACH = 1000000                     # a domain reset rises within 1 us of its write
+
+
+def skew_draws(path):
+    """(time, unit, delay) of every RESETSKEW line of the simulator log, and the lines not parsed."""
+    draws, unparsed = [], []
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            if "RESETSKEW" not in line:
+                continue
+            found = SKEW_LINE.search(line.strip())
+            if found:
+                draws.append((int(found.group(3)), int(found.group(1)), int(found.group(2))))
+            else:
+                unparsed.append(line.strip())
+    return sorted(draws), unparsed
+
+
+def reset_skew_checks(checks, capture, flights, options, case_path, variant, sim_log):
+    wanted = options["reset_skew"]
+    resets = flight_resets(capture)
+
+    # every unit of the reset's domains drew its own delay
+    draws, unparsed = [], []
+    try:
+        draws, unparsed = skew_draws(sim_log) if sim_log else ([], ["no simulator log given"])
+    except OSError as error:
+        unparsed = [str(error)]
+    checks.add("reset delays read from the simulator log", draws and not unparsed,
+               f"{len(draws)} RESETSKEW lines" + (f", not read: {unparsed[0][:120]}" if unparsed else ""))
+    # The draws at power-up and at the PLL lock do not count.
+    units = sorted({unit for time, unit, _ in draws for reset in resets if reset["written"] is not None
+                    and reset["written"] <= time < reset["written"] + SKEW_REACH})
+    checks.add(f"each of units 1 to {wanted['units']} took a reset in flight after a delay of its own",
+               units == list(range(1, wanted["units"] + 1)),
+               f"units {' '.join(map(str, units)) or 'none'}")
+    for reset in resets:
+        name = f"pause {reset['id']} {IN_FLIGHT[reset['kind']][0]}"
+        expected = set().union(*(SKEW_UNITS[domain] for domain in SKEW_DOMAINS[reset["kind"]]))
+        if reset["written"] is None:
+            checks.add(f"{name}: every unit of its domains drew a delay", False, "no reset write")
+            continue
+        inside = [(unit, delay) for time, unit, delay in draws
+                  if reset["written"] <= time < reset["written"] + SKEW_REACH]
+        drawn = [unit for unit, _ in inside]
+        missing = sorted(expected - set(drawn))
+        extra = sorted(set(drawn) - expected)
+        twice = sorted({unit for unit in drawn if drawn.count(unit) > 1})
+        delays = [delay for _, delay in inside]
+        detail = f"{len(set(drawn) & expected)} of {len(expected)} units"
+        if delays:
+            detail += f", delays {min(delays)} to {max(delays)} ps"
+        if missing:
+            detail += f", none from units {' '.join(map(str, missing))}"
+        if extra:
+            detail += f", also units {' '.join(map(str, extra))} of another domain"
+        if twice:
+            detail += f", units {' '.join(map(str, twice))} twice"
+        checks.add(f"{name}: every unit of its domains drew a delay", not missing and not extra and not twice,
+                   detail)
+
+    # The write's last bit against the frames at the pins, whatever the sequencer then adds.
+    words = {}
+    for item in flights:
+        if "before" not in item or item["reset"]["written"] is None:
+            continue
+        start = item["frames"][item["before"]][0]
+        words.setdefault((item["reset"]["kind"], item["side"]), set()).add(
+            int(((item["reset"]["written"] - start) % CROSSING) // WORD_CYCLE))
+    asked = options.get("in_flight", {}).get("resets", {})
+    if not asked:
+        checks.add("reset writes closed in each word cycle of the frame", False, "no resets in flight asked for")
+    for kind in asked:
+        for side in IN_FLIGHT[kind][1]:
+            seen = words.get((kind, side))
+            checks.add(f"{IN_FLIGHT[kind][0]} writes closed in each word cycle of the {OUTPUT_NAMES[side]} frame",
+                       seen == {0, 1, 2},
+                       f"word cycles {' '.join(map(str, sorted(seen)))}" if seen else "no frame in flight found")
+
+    # labels through each reset, on every output
+    case = Case(case_path) if case_path else None
+    edges = (case.config.get("EDGE_LEFT", 16), case.config.get("EDGE_RIGHT", 240)) if case else (16, 240)
+    last_time = capture.crossings[-1][1] if capture.crossings else 0
+    for reset in resets:
+        name = f"pause {reset['id']} {IN_FLIGHT[reset['kind']][0]}"
+        if reset["written"] is None or reset["resume"] == float("inf"):
+            checks.add(f"{name} written and resumed", False, f"write {reset['written']}, no resume")
+            continue
+        begin, end = reset["written"] - 4 * CROSSING, min(reset["resume"] + 16 * CROSSING, last_time)
+        for side in OUTPUT_NAMES:
+            good = sorted([(time, frame) for time, frame in capture.frames[side] if begin <= time < end]
+                          + [(time, frame) for time, frame, ok in capture.unlocked[side] if ok and begin <= time < end])
+            label_check(checks, side, good, variant, edges, name, reset["written"])
 
 
 # TRANSMITTERS THROUGH RESETS
@@ -1065,6 +1173,7 @@ def main():
     parser.add_argument("--realize-status", type=int, default=0)
     parser.add_argument("--latency-file", help="append the measured latency here")
     parser.add_argument("--sim-errors", help="error lines taken from the simulator log")
+    parser.add_argument("--sim-log", help="the simulator's own output")
     parser.add_argument("--case", help="the realized case, to check the testbench's own inputs")
     parser.add_argument("--probe", help="tb/case_probe report of the realized case")
     parser.add_argument("--statistics", help="model statistics of a three-sector case set")
@@ -1588,6 +1697,8 @@ def main():
         transmitter_reset_checks(checks, capture, options, arguments.case, arguments.variant)
     if options.get("in_flight"):
         in_flight_checks(checks, capture, flights, expected, options, phase)
+    if options.get("reset_skew"):
+        reset_skew_checks(checks, capture, flights, options, arguments.case, arguments.variant, arguments.sim_log)
     return checks.verdict()
 
 

@@ -217,6 +217,15 @@ TESTS = {
         "checks": {"in_flight": {"resets": {kind: len(FLIGHT_PHASES) for kind in FLIGHT_KINDS},
                                  "ranked": 8, "forwarded": 3}},
     },
+    # The resets in flight of tx_reset_in_flight, on its case, with each unit taking its domain reset
+    # after a delay of its own.
+    "tx_reset_skew": {
+        "case": "gen --seed 45 --crossings 5800 --preamble 32 --muon-rate 3 --edge-fraction 0.6",
+        "flight": (400, 300), "plusargs": ["+show_unlocked"], "reset_skew_seed": 1,
+        "checks": {"in_flight": {"resets": {kind: len(FLIGHT_PHASES) for kind in FLIGHT_KINDS},
+                                 "ranked": 8, "forwarded": 3, "whole": True},
+                   "reset_skew": {"units": 23}},
+    },
     "spy_neighbor_outputs": {"case": "gen --seed 43 --crossings 800 --preamble 32 --muon-rate 0.4 --edge-fraction 0.6", "plusargs": ["+spy_check"], "checks": {"spy_outputs": 20}},
     "counters_board_reset": {
         "case": "make counter_mix", "pauses": ["control:2464:300"],
@@ -373,6 +382,9 @@ def main():
                 return finish(1, "model failed on the case")
             plusargs += ["+tables=none", f"+standin_replay={original}"]
         plusargs += arguments.plusargs.split()
+        # A seed given on the command line takes the place of the test's own.
+        if "reset_skew_seed" in test and not any(word.startswith("+reset_skew_seed=") for word in plusargs):
+            plusargs.append(f"+reset_skew_seed={test['reset_skew_seed']}")
         simulation_log = os.path.join(folder, f"{tag}.sim.log")
         status = run([arguments.sim] + plusargs, simulation_log, timeout=arguments.timeout)
 
@@ -405,7 +417,8 @@ def main():
             compare_status = subprocess.run(
                 [sys.executable, os.path.join(HERE, "compare.py"), capture, expected, "--name", f"{name}_{tag}",
                  "--variant", arguments.variant, "--options", checks, "--realize-status", str(realize_status),
-                 "--latency-file", latency_file, "--case", realized, "--sim-errors", os.path.join(folder, f"{tag}.sim_errors.txt")] + probe + statistics,
+                 "--latency-file", latency_file, "--case", realized, "--sim-errors", os.path.join(folder, f"{tag}.sim_errors.txt"),
+                 "--sim-log", simulation_log] + probe + statistics,
                 stdout=handle, stderr=subprocess.STDOUT).returncode
         with open(report) as handle:
             sys.stdout.write(handle.read())
