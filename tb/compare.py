@@ -839,8 +839,9 @@ def in_flight_checks(checks, capture, flights, expected, options, phase):
     for item in flights:
         reset, side = item["reset"], item["side"]
         name = f"pause {reset['id']} {IN_FLIGHT[reset['kind']][0]}"
-        title = f"{name}: {OUTPUT_NAMES[side]} frame in flight " + \
-            ("goes out whole and equals the model" if strict else "equals the model or fails its CRC")
+        # The summary takes a title up to its first colon, so the new title has none.
+        title = f"{name}, {OUTPUT_NAMES[side]} frame in flight goes out whole and equals the model" if strict \
+            else f"{name}: {OUTPUT_NAMES[side]} frame in flight equals the model or fails its CRC"
         digits = {"S": 18, "M": 12}.get(side, 9)
         if reset["written"] is None or item["reached"] is None:
             checks.add(title, False, "no reset write or no rise of the link reset within 1 us of it")
@@ -969,7 +970,7 @@ def reset_skew_checks(checks, capture, flights, options, case_path, variant, sim
         name = f"pause {reset['id']} {IN_FLIGHT[reset['kind']][0]}"
         expected = set().union(*(SKEW_UNITS[domain] for domain in SKEW_DOMAINS[reset["kind"]]))
         if reset["written"] is None:
-            checks.add(f"{name}: every unit of its domains drew a delay", False, "no reset write")
+            checks.add(f"{name}, every unit of its domains drew a delay", False, "no reset write")
             continue
         inside = [(unit, delay) for time, unit, delay in draws
                   if reset["written"] <= time < reset["written"] + SKEW_REACH]
@@ -987,7 +988,7 @@ def reset_skew_checks(checks, capture, flights, options, case_path, variant, sim
             detail += f", also units {' '.join(map(str, extra))} of another domain"
         if twice:
             detail += f", units {' '.join(map(str, twice))} twice"
-        checks.add(f"{name}: every unit of its domains drew a delay", not missing and not extra and not twice,
+        checks.add(f"{name}, every unit of its domains drew a delay", not missing and not extra and not twice,
                    detail)
 
     # The write's last bit against the frames at the pins, whatever the sequencer then adds.
