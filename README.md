@@ -183,6 +183,15 @@ Each item gives its figure and what limits it.
   simulation with the sequential tap scan and was not run at b25540b. The
   other cases run only in the full set, 3 to 12 minutes each, except
   `tx_reset_in_flight`, whose 18 relocks take about 15 minutes per variant.
+* **Domain resets taken at different edges.** With a delay of 0 to 5 ns
+  per unit (`+reset_skew_seed`), `tx_reset_skew` finds at ddf3a9c that the
+  forwarder can take a link reset or resync one word edge before the right
+  neighbor transmitter, which then sends an unflagged `IDLE` frame with a
+  valid CRC-7 in place of the forwarded frame in flight (1 of 196 checks in A
+  and B with seed 1, 2 with seed 2, none in B with seed 3). In Verilator each
+  unit applies the delay it drew at the rise before, and the seeds shift all
+  units of a rise together, so the spread between two units hardly changes
+  with the seed (`runs/top-level-reset-skew.md`).
 * **Case probe.** `tb/case_probe.cpp` reads the model's internal state to find
   the slots of a directed case, so a change of the model's internals can move
   a case without failing it.
