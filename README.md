@@ -188,7 +188,7 @@ Each item gives its figure and what limits it.
   forwarder can take a link reset or resync one word edge before the right
   neighbor transmitter, which then sends an unflagged `IDLE` frame with a
   valid CRC-7 in place of the forwarded frame in flight (1 of 196 checks in A
-  and B with seed 1, 2 with seed 2, none in B with seed 3). In Verilator each
+  and B with seed 1, 2 with seed 2, none with seed 3). In Verilator each
   unit applies the delay it drew at the rise before, and the seeds shift all
   units of a rise together, so the spread between two units hardly changes
   with the seed (`runs/top-level-reset-skew.md`).

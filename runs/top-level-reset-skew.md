@@ -17,13 +17,14 @@ The RTL is that of ddf3a9c, and the simulations ran the testbench of 6f6afed. Th
 | B | 1 | 195 of 196 | pause 13 `RESYNC`, neighbor output R | 936 s |
 | A | 2 | 194 of 196 | pauses 2 `RESET_LINK_LEFT` and 13 `RESYNC`, neighbor output R | 878 s |
 | B | 2 | 194 of 196 | pauses 2 `RESET_LINK_LEFT` and 13 `RESYNC`, neighbor output R | 866 s |
+| A | 3 | 196 of 196 | none | 848 s |
 | B | 3 | 196 of 196 | none | 860 s |
 
 Run times are for `make -C tb test-tx_reset_skew` (seed 3 through `run_test.py` with the same arguments), two to four simulations at once on the 15 cores. `tx_reset_in_flight` in B, run at ddf3a9c without the seed, passed 96 of 96 checks in 946 s.
 
 ## What failed
 
-Every failure is the same one. At a reset the right neighbor output sends an unflagged `IDLE` frame with a valid CRC-7 and the label of the send slot where the model forwards a `SEG1` frame. The neighbor takes it as a valid `IDLE` frame, so the segment is lost and no error is counted for it. No frame in flight had a bad CRC. Every label check passed, and so did the sorter and match frames in flight. The other three effects of a late reset that we looked for did not show in these five runs: stale words 1 and 2 in a forwarded frame, a jump in the neighbor `IDLE` labels, and an unflagged idle sorter frame at a resync.
+All failures are of one kind. At a reset the right neighbor output sends an unflagged `IDLE` frame with a valid CRC-7 and the label of the send slot where the model forwards a `SEG1` frame. The neighbor takes it as a valid `IDLE` frame, so the segment is lost and no error is counted for it. No frame in flight had a bad CRC. Every label check passed, and so did the sorter and match frames in flight. The other three effects of a late reset that we looked for did not show in these six runs: stale words 1 and 2 in a forwarded frame, a jump in the neighbor `IDLE` labels, and an unflagged idle sorter frame at a resync.
 
 ```
 FAIL pause 13 RESYNC, neighbor output R frame in flight goes out whole and equals the model: reset 110.0 ns after the write's last bit and 19.2 ns after the last first bit at the pins (word cycle 2), frame in flight +30.8 ns from it; slot 4305 in flight ced99e12d (differs), model 4f3757077; 19 frames compared, 4 equal the model, 14 flagged idle after it; in flight ced99e12d has a valid CRC, model 4f3757077
@@ -39,7 +40,7 @@ FAIL pause 2 RESET_LINK_LEFT, neighbor output R frame in flight goes out whole a
 | B | 2 | 2 `RESET_LINK_LEFT` | 997 | ced99e565 (`IDLE`, label 5) | 5f7cd6468 (`SEG1`, station 2) |
 | B | 2 | 13 `RESYNC` | 4305 | ced99e12d | 4f3757077 |
 
-Both failing pauses have the reset rising 15 ns into a crossing. To see which unit took the reset at which edge, we rebuilt B with a probe module bound into `tb_top` (not committed) that prints the word and core clock edges and the rise of each unit's reset input. That run repeated seed 1 and gave the same frames. At pause 13 the left word edge comes 1.667 ns after the rise. The forwarder (unit 14) took the reset at that edge, and both neighbor transmitters (units 15 and 16) took it at the next one, 8.33 ns later. The transmitter of output R therefore loaded the forwarder's reset output as its frame in flight. On output L the model's frame in flight was an `IDLE` frame, so the same early forwarder did no visible harm there. At pause 2 of seed 1, which passed, transmitter 16 took the reset one edge before the forwarder.
+Both failing pauses have the reset rising 15 ns into a crossing. To see which unit took the reset at which edge, we rebuilt B with a probe module bound into `tb_top` (not committed) that prints the word and core clock edges and the rise of each unit's reset input. That run repeated seed 1 and gave the same frames. At pause 13 the left word edge comes 1.667 ns after the rise. The forwarder (unit 14) took the reset at that edge, and both neighbor transmitters (units 15 and 16) took it at the next one, 8.33 ns later. This fits the transmitter of output R loading the forwarder's output after its reset as the frame in flight. We did not trace the forwarder's registers to confirm it, and the seed-2 failures were not probed. On output L the model's frame in flight was an `IDLE` frame, so the same early forwarder did no visible harm there. At pause 2 of seed 1, which passed, transmitter 16 took the reset one edge before the forwarder.
 
 ```
 DIAG rise left 5292840000 last word_left 5292833333 word_right 5292833633 core 5292837500
@@ -53,7 +54,7 @@ DIAG unit 16 5292842804
 
 Each new check failed once on a bad input:
 
-* Run with the `tx_reset_skew` options on the B capture and log of `tx_reset_in_flight`, which has no `RESETSKEW` lines, the hook checks fail (`units none`, `0 of 10 units` at every pause). The rest of that run, including the strict frame-in-flight checks, the label checks and the write word cycles, passed 176 checks.
+* Run with the `tx_reset_skew` options on the B capture and log of `tx_reset_in_flight`, which has no `RESETSKEW` lines, the hook checks fail (`units none`, `0 of 10 units` at every pause). The rest of that report, including the strict frame-in-flight checks, the label checks and the write word cycles, passed 176 checks.
 * A `RESETSKEW` line with its delay removed fails `reset delays read from the simulator log`.
 * In a copy of the B seed-1 capture, the sorter frame in flight at pause 0 turned into a `BAD` line fails its frame-in-flight check with `(bad CRC)`.
 * A sorter label changed ten frames after that frame fails `sorter labels count on by one per crossing through and after pause 0 RESET_LINK_RIGHT: 11707 frames, 2 jumps, first 11 then 13 1 crossings later`.
@@ -65,8 +66,8 @@ The probe run shows that in Verilator 5.046 each unit applies the delay that it 
 
 The seeds give nearly the same spread. The state of each unit differs from another's by an amount that does not depend on the seed, so two units keep the same difference in delay, modulo 5,001 ps, for every seed. Between units 14 and 16 at pause 2 it is 269 ps for seeds 1, 2 and 3. A new seed moves all units of a rise together, so it does not give independent draws.
 
-The reset rises on a `clk_ctrl` edge, and in simulation those edges fall 0, 5, 10, 15 or 20 ns into the crossing. The next left word edge then comes 3.3, 6.7, 1.7 and 5.0 ns after the rise for the last four, and at the 0 ns rise a left word edge and a core edge coincide with the rise. A skew of at most 5 ns can therefore split the left domain cleanly only at the 5 ns and 15 ns rises. The right word edges lie 0.3 ns after the left ones, and the core clock's next edge is 2.5 ns after the 10 ns rise and 5 ns or more after the others. We did not probe the core units.
+The reset rises on a `clk_ctrl` edge, and in simulation those edges fall 0, 5, 10, 15 or 20 ns into the crossing. The next left word edge then comes 3.3, 6.7, 1.7 and 5.0 ns after the rise for the last four, and at the 0 ns rise a left word edge and a core edge coincide with the rise. A skew of at most 5 ns can therefore split the left domain cleanly only at the 5 ns and 15 ns rises. The right word edges lie 0.3 ns after the left ones, so the right domain splits easily at the 0 ns rise. The core clock's next edge is 2.5 ns after the 10 ns rise and 5 ns or more after the others. We did not probe the core units.
 
 ## Not run
 
-Seed 3 was run in B alone. We ran no seed with a larger `+reset_skew_max_ps`, and nothing on a mended sequencer. The unit numbers of each domain in `tb/compare.py` are copied from the `unit_reset` instances in `rtl/mtf_top.v` and are not read from the design. The seed-1 failures in A and B are listed in `tb/known_misses.txt`.
+We ran no seed with a larger `+reset_skew_max_ps`, and nothing on a mended sequencer. The unit numbers of each domain in `tb/compare.py` are copied from the `unit_reset` instances in `rtl/mtf_top.v` and are not read from the design. The seed-1 failures in A and B are listed in `tb/known_misses.txt`.
