@@ -107,12 +107,12 @@ Refusal and blocking
 
 A register whose logic is held in reset belongs to a domain in the tables
 below (core, link left, link right). From the cycle in which the sequencer
-requests that domain's reset to the cycle in which it releases it, an access
-to the register is refused: a write is dropped, a read returns 0 and
-``STATUS.REFUSED`` is set. The request and the release both lead the domain's
-own reset by its two-flop synchronizer, so an access decided in the first
-``clk_ctrl`` cycle after the release is served, and its transfer reaches the
-domain after the domain has left reset. A write to ``CONTROL`` with
+requests that domain's reset until the release of the domain's own reset has
+passed a two-flop synchronizer into ``clk_ctrl``, an access to the register is
+refused: a write is dropped, a read returns 0 and ``STATUS.REFUSED`` is set.
+The request leads the domain's reset, and an access decided in the first
+``clk_ctrl`` cycle after the refusal ends is served, with its transfer
+reaching the domain after the domain has left reset. A write to ``CONTROL`` with
 ``SPY_ARM`` or ``SPY_STOP`` set belongs to link left and is refused as a whole.
 
 An access that the state of its unit does not allow is blocked: it is dropped

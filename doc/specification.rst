@@ -1422,9 +1422,25 @@ core           event builders, ``LC``, ``CC``,     road tables, fit constants,
                pipeline, cancellation history      configuration
 =============  ==================================  ============================
 
-No port accepts a transfer while the logic behind it is in reset. Each domain
-releases its reset synchronously to its own clock. A register access in the
-first cycle after a reset ends is served normally.
+No port accepts a transfer while the logic behind it is in reset. A register
+access in the first cycle after a reset ends is served normally.
+
+Each domain reset rises and falls at an edge of its own clock, at a fixed place
+in the crossing. The request from the control domain passes two ``clk_core``
+flops and is taken at the start of tick 0. Each link reset is taken from that
+register by the falling word edge in the middle of word phase 2 and registered
+at the start of the next crossing. The core reset follows one crossing after
+the link request, so a core unit clears ``LC`` and its records at the start of
+tick 0, where they change in operation, and at a resync every transmitter and
+the forwarder take their link reset a word cycle before the core stops. Every
+unit takes its reset through a register of its own, so all
+registers of a domain see the rise and the release at one edge, and the net from
+the domain reset to each unit is timed like any other path of its clock. The
+register bus counts a domain as held from the request until its reset is seen
+released through a two-flop synchronizer in ``clk_ctrl``. The domain resets
+are set asynchronously only while their clocks are stopped or can't be trusted:
+from a control reset, a lost machine clock or the link PLL reset, and in the
+link domains while the dividers are held.
 
 A core reset alone leaves the links aligned and the transmitters running, but
 stops the output. The output runs only while no domain is held, ``LC`` is
@@ -1433,7 +1449,10 @@ learned, and after learning the pipeline has had 1,000 ``clk_ctrl`` cycles
 links send flagged idle frames and the forwarder flags its ``IDLE`` frames.
 Each transmitter takes ``OUTPUT_RUNNING`` through a synchronizer of its own,
 so the sorter, match and neighbor links can change their flag up to one
-crossing apart.
+crossing apart. A reset or resync stops the output only once the domain resets
+are seen in ``clk_ctrl``, so no transmitter flags a frame before its link
+reset has fixed the frame in flight. A resync realigns the receivers through
+their link reset alone.
 
 The first ``W+1`` passes after ``LC`` is learned, whose windows reach back
 before the crossing that taught it, are marked incomplete, and an incomplete

@@ -80,7 +80,7 @@ module mtf_top #(
     );
 
     // SEQUENCER AND STROBES
-    wire        ctrl_reset, link_reset_left, link_reset_right, core_reset;
+    wire        ctrl_reset, link_reset_left, link_reset_right, core_reset, core_set, link_set;
     wire [2:0]  reset_held, reset_seen, reset_request;
     wire        resync, force_local, rank_write_pending;
     wire        check_enable, divider_run, release_on_tick1;
@@ -107,6 +107,9 @@ module mtf_top #(
         .clk_core               (clk_core),
         .clk_word_left          (clk_word_left),
         .clk_word_right         (clk_word_right),
+        .tick0                  (tick0),
+        .word_phase_left        (word_phase_left),
+        .word_phase_right       (word_phase_right),
         .link_pll_lock          (link_pll_lock),
         .link_pll_reset         (link_pll_reset),
         .link_pll_standby       (link_pll_standby),
@@ -133,6 +136,8 @@ module mtf_top #(
         .link_reset_left        (link_reset_left),
         .link_reset_right       (link_reset_right),
         .core_reset             (core_reset),
+        .core_set               (core_set),
+        .link_set               (link_set),
         .reset_held             (reset_held),
         .reset_seen             (reset_seen),
         .output_running         (output_running),
@@ -189,31 +194,8 @@ module mtf_top #(
         else
             serializer_hold_right <= {serializer_hold_right[0], 1'b0};
 
-    // A resync restarts alignment on both sides. The register bus gives a one-cycle pulse,
-    // which is stretched here so that a two-flop synchronizer per side sees it.
-    reg [5:0] resync_stretch;
-    reg [1:0] resync_meta, resync_word;
-    wire      resync_hold = |resync_stretch;
-
-    always @(posedge clk_ctrl)
-        if (ctrl_reset)
-            resync_stretch <= 6'd0;
-        else if (resync)
-            resync_stretch <= 6'h3F;
-        else
-            resync_stretch <= {resync_stretch[4:0], 1'b0};
-
-    always @(posedge clk_word_left) begin
-        resync_meta[0] <= resync_hold;
-        resync_word[0] <= resync_meta[0];
-    end
-
-    always @(posedge clk_word_right) begin
-        resync_meta[1] <= resync_hold;
-        resync_word[1] <= resync_meta[1];
-    end
-
     // LINK RECEIVERS
+    // A resync realigns the receivers through their link reset.
     // Links 0..3 are stations 1..4 on the left side, 4 and 5 the left and right neighbors
     // on the right side.
     wire [17:0]  rx_pads_all = {neighbor_rx_p, station_rx_p};
@@ -233,14 +215,14 @@ module mtf_top #(
 
             unit_reset #(.UNIT(1 + k)) link_reset_copy (
                 .clk           (RIGHT ? clk_word_right : clk_word_left),
-                .set           (link_pll_reset),
+                .set           (link_set),
                 .domain_reset  (RIGHT ? link_reset_right : link_reset_left),
                 .reset         (link_reset_unit)
             );
 
             unit_reset #(.UNIT(7 + k)) core_reset_copy (
                 .clk           (clk_core),
-                .set           (link_pll_reset),
+                .set           (core_set),
                 .domain_reset  (core_reset),
                 .reset         (core_reset_unit)
             );
@@ -253,7 +235,7 @@ module mtf_top #(
                 .link_reset       (link_reset_unit),
                 .word_phase       (RIGHT ? word_phase_right : word_phase_left),
                 .pad              (rx_pads_all[3*k +: 3]),
-                .realign          (resync_word[RIGHT]),
+                .realign          (1'b0),
                 .word_data        (word_data[12*k +: 12]),
                 .frame_data       (frame_data[36*k +: 36]),
                 .frame_present    (frame_present[k]),
@@ -300,7 +282,7 @@ module mtf_top #(
 
     unit_reset #(.UNIT(13)) core_reset_copy (
         .clk           (clk_core),
-        .set           (link_pll_reset),
+        .set           (core_set),
         .domain_reset  (core_reset),
         .reset         (core_reset_core)
     );
@@ -388,21 +370,21 @@ module mtf_top #(
 
     unit_reset #(.UNIT(14)) forwarder_reset (
         .clk           (clk_word_left),
-        .set           (link_pll_reset),
+        .set           (link_set),
         .domain_reset  (link_reset_left),
         .reset         (link_reset_forwarder)
     );
 
     unit_reset #(.UNIT(15)) left_transmitter_reset (
         .clk           (clk_word_left),
-        .set           (link_pll_reset),
+        .set           (link_set),
         .domain_reset  (link_reset_left),
         .reset         (link_reset_left_tx)
     );
 
     unit_reset #(.UNIT(16)) right_transmitter_reset (
         .clk           (clk_word_left),
-        .set           (link_pll_reset),
+        .set           (link_set),
         .domain_reset  (link_reset_left),
         .reset         (link_reset_right_tx)
     );
@@ -500,14 +482,14 @@ module mtf_top #(
 
     unit_reset #(.UNIT(17)) sram_a_reset (
         .clk           (clk_word_right),
-        .set           (link_pll_reset),
+        .set           (link_set),
         .domain_reset  (link_reset_right),
         .reset         (link_reset_sram_a)
     );
 
     unit_reset #(.UNIT(18)) sram_b_reset (
         .clk           (clk_word_right),
-        .set           (link_pll_reset),
+        .set           (link_set),
         .domain_reset  (link_reset_right),
         .reset         (link_reset_sram_b)
     );
@@ -596,14 +578,14 @@ module mtf_top #(
 
     unit_reset #(.UNIT(19)) sorter_reset (
         .clk           (clk_word_right),
-        .set           (link_pll_reset),
+        .set           (link_set),
         .domain_reset  (link_reset_right),
         .reset         (link_reset_sorter)
     );
 
     unit_reset #(.UNIT(20)) match_reset (
         .clk           (clk_word_left),
-        .set           (link_pll_reset),
+        .set           (link_set),
         .domain_reset  (link_reset_left),
         .reset         (link_reset_match)
     );
@@ -702,7 +684,7 @@ module mtf_top #(
 
     unit_reset #(.UNIT(21)) counters_core_reset (
         .clk           (clk_core),
-        .set           (link_pll_reset),
+        .set           (core_set),
         .domain_reset  (core_reset),
         .reset         (core_reset_counters)
     );
@@ -748,7 +730,7 @@ module mtf_top #(
 
     unit_reset #(.UNIT(22)) drops_reset (
         .clk           (clk_word_left),
-        .set           (link_pll_reset),
+        .set           (link_set),
         .domain_reset  (link_reset_left),
         .reset         (link_reset_drops)
     );
@@ -808,7 +790,7 @@ module mtf_top #(
 
     unit_reset #(.UNIT(23)) spy_reset (
         .clk           (clk_word_left),
-        .set           (link_pll_reset),
+        .set           (link_set),
         .domain_reset  (link_reset_left),
         .reset         (link_reset_spy)
     );

@@ -23,6 +23,9 @@ module clock_sequencer #(
     input  wire        clk_core,
     input  wire        clk_word_left,
     input  wire        clk_word_right,
+    input  wire        tick0,
+    input  wire [1:0]  word_phase_left,
+    input  wire [1:0]  word_phase_right,
 
     // clock primitives
     input  wire        link_pll_lock,
@@ -57,7 +60,9 @@ module clock_sequencer #(
     output wire        link_reset_left,
     output wire        link_reset_right,
     output wire        core_reset,
-    output reg  [2:0]  reset_held,           // {core, link right, link left}, from request to release
+    output wire        core_set,             // asynchronous set of the core reset registers
+    output wire        link_set,             // asynchronous set of the link reset registers
+    output wire [2:0]  reset_held,           // {core, link right, link left}, from request to seen release
     output wire [2:0]  reset_seen,           // domain resets synchronized back
 
     // status
@@ -98,7 +103,6 @@ module clock_sequencer #(
         check_enable     = 1'b0;
         divider_run      = 1'b0;
         release_on_tick1 = 1'b0;
-        reset_held       = 3'b111;
         output_running   = 1'b0;
     end
 
@@ -399,44 +403,106 @@ module clock_sequencer #(
         end
 
     // DOMAIN RESETS
-    // reset_held leads the domain resets by their synchronizers at both edges, so the
-    // register bus never passes a transfer into a domain that is still held.
+    // reset_held rises with the request, ahead of the domain resets, and falls only once they
+    // are seen released, so the register bus never passes a transfer into a domain that is
+    // still held.
     wire [2:0] hold_next = {3{sequence_hold | resync_hold}} | reset_request;
+    reg  [2:0] domain_request = 3'b111;
 
     always @(posedge clk_ctrl)
         if (ctrl_reset)
-            reset_held <= 3'b111;
+            domain_request <= 3'b111;
         else
-            reset_held <= hold_next;
+            domain_request <= hold_next;
 
-    reg [1:0] left_reset_sync  = 2'b11;
-    reg [1:0] right_reset_sync = 2'b11;
-    reg [1:0] core_reset_sync  = 2'b11;
+    assign reset_held = domain_request | reset_seen;
 
-    always @(posedge clk_word_left or posedge reset_held[0])
-        if (reset_held[0])
-            left_reset_sync <= 2'b11;
+    // Every domain reset rises and falls on a clock edge, at a fixed place in the crossing.
+    // The core takes the request through two flops and changes the link requests only at the
+    // start of tick 0. Each word domain takes its bit by the falling edge in the middle of word
+    // phase 2 and drives it from the start of the next crossing. The core reset follows a
+    // crossing after the link requests, so the units of a core reset clear LC and the records
+    // at the start of tick 0, as they change in operation, and a transmitter or the forwarder
+    // takes its link reset a word cycle before the core stops the frame in flight. A request
+    // shorter than a crossing can be missed, and the sequencer and CONTROL never give one.
+    // They are set asynchronously only while their clocks are stopped or can't be trusted: from
+    // a control reset or a lost machine clock, while the link PLL is held, and in the word
+    // domains while the dividers are held, which stops the word clocks at once. Each set ends
+    // while the request is still high.
+    reg clocks_lost = 1'b1;
+
+    always @(posedge clk_ctrl)
+        if (ctrl_reset || lost_machine)
+            clocks_lost <= 1'b1;
+        else if (sequencer_state == STATE_PLL_RESET && timer == PLL_RESET_CYCLES)
+            clocks_lost <= 1'b0;
+
+    assign core_set = ctrl_reset | clocks_lost | link_pll_reset;
+    assign link_set = core_set | ~divider_run;
+
+    reg [2:0] held_meta    = 3'b111;
+    reg [2:0] held_core    = 3'b111;
+    reg [2:0] domain_held  = 3'b111;    // {core, link right, link left}
+    reg       core_held    = 1'b1;
+
+    always @(posedge clk_core or posedge core_set)
+        if (core_set) begin
+            held_meta   <= 3'b111;
+            held_core   <= 3'b111;
+            domain_held <= 3'b111;
+            core_held   <= 1'b1;
+        end else begin
+            held_meta <= domain_request;
+            held_core <= held_meta;
+            if (!tick0) begin
+                domain_held <= held_core;
+                core_held   <= domain_held[2];
+            end
+        end
+
+    (* keep *) reg left_phase_2  = 1'b0;
+    (* keep *) reg right_phase_2 = 1'b0;
+    reg left_taken   = 1'b1;
+    reg right_taken  = 1'b1;
+    reg left_domain  = 1'b1;
+    reg right_domain = 1'b1;
+
+    always @(posedge clk_word_left)
+        left_phase_2 <= word_phase_left == 2'd1;
+
+    always @(posedge clk_word_right)
+        right_phase_2 <= word_phase_right == 2'd1;
+
+    always @(negedge clk_word_left or posedge link_set)
+        if (link_set)
+            left_taken <= 1'b1;
+        else if (left_phase_2)
+            left_taken <= domain_held[0];
+
+    always @(negedge clk_word_right or posedge link_set)
+        if (link_set)
+            right_taken <= 1'b1;
+        else if (right_phase_2)
+            right_taken <= domain_held[1];
+
+    always @(posedge clk_word_left or posedge link_set)
+        if (link_set)
+            left_domain <= 1'b1;
         else
-            left_reset_sync <= {left_reset_sync[0], 1'b0};
+            left_domain <= left_taken;
 
-    always @(posedge clk_word_right or posedge reset_held[1])
-        if (reset_held[1])
-            right_reset_sync <= 2'b11;
+    always @(posedge clk_word_right or posedge link_set)
+        if (link_set)
+            right_domain <= 1'b1;
         else
-            right_reset_sync <= {right_reset_sync[0], 1'b0};
+            right_domain <= right_taken;
 
-    always @(posedge clk_core or posedge reset_held[2])
-        if (reset_held[2])
-            core_reset_sync <= 2'b11;
-        else
-            core_reset_sync <= {core_reset_sync[0], 1'b0};
+    assign link_reset_left  = left_domain;
+    assign link_reset_right = right_domain;
+    assign core_reset       = core_held;
 
-    assign link_reset_left  = left_reset_sync[1];
-    assign link_reset_right = right_reset_sync[1];
-    assign core_reset       = core_reset_sync[1];
-
-    reg [2:0] seen_meta;
-    reg [2:0] seen_sync;
+    reg [2:0] seen_meta = 3'b111;
+    reg [2:0] seen_sync = 3'b111;
 
     always @(posedge clk_ctrl) begin
         seen_meta <= {core_reset, link_reset_right, link_reset_left};
@@ -447,9 +513,14 @@ module clock_sequencer #(
 
     // OUTPUT RUNNING
     // Output starts only after LC is learned, the pipeline has filled and no rank write
-    // is left over from a reset of the word domain.
+    // is left over from a reset of the word domain. A reset or resync stops it only once
+    // the domain resets are seen, so no transmitter flags a frame before its own link
+    // reset has fixed the frame in flight.
     reg [10:0] fill_count;
-    wire run_ready = sequencer_state == STATE_RUN && !use_local && hold_next == 3'b000;
+    wire run_ready = sequencer_state == STATE_RUN && !use_local && hold_next == 3'b000 &&
+                     reset_seen == 3'b000;
+    wire run_kept  = (sequencer_state == STATE_RUN || sequencer_state == STATE_RESYNC) &&
+                     !use_local && reset_seen == 3'b000;
 
     always @(posedge clk_ctrl)
         if (ctrl_reset) begin
@@ -461,8 +532,8 @@ module clock_sequencer #(
             else if (fill_count != FILL_CYCLES)
                 fill_count <= fill_count + 11'd1;
 
-            output_running <= run_ready && lc_learned_sync[1] &&
-                              (output_running || (fill_count == FILL_CYCLES && !rank_write_pending));
+            output_running <= run_kept && lc_learned_sync[1] &&
+                              (output_running || (run_ready && fill_count == FILL_CYCLES && !rank_write_pending));
         end
 
 endmodule

@@ -1,4 +1,4 @@
-// The reset input of one unit, taken from its domain reset.
+// A unit's own register of its domain reset.
 module unit_reset #(
     parameter UNIT = 0                  // number of the unit, for the testbench's delays
 ) (
@@ -60,6 +60,17 @@ module unit_reset #(
     wire delayed = domain_reset;
 `endif
 
-    assign reset = delayed;
+    // The copy sits at the unit, so the domain reset reaches every register of the unit at one
+    // edge through a net that the unit's clock times. Synthesis must not merge the copies.
+    reg copy = 1'b1;
+
+    (* keep *)
+    always @(posedge clk or posedge set)
+        if (set)
+            copy <= 1'b1;
+        else
+            copy <= delayed;
+
+    assign reset = copy;
 
 endmodule
