@@ -780,6 +780,11 @@ def find_flights(capture, expected, phase):
             item["index"] = index
             item["slot"] = frame_slot(capture, side, frames, index, phase, before)
             item["word"] = int((reached - frames[before][0]) // WORD_CYCLE)
+            written = reset["written"]
+            if written is not None:
+                at_write = bisect.bisect_right([time for time, _, _ in frames], written) - 1
+                if at_write >= 0 and written - frames[at_write][0] < CROSSING + 500:
+                    item["write_word"] = min(2, int((written - frames[at_write][0]) // WORD_CYCLE))
     return results
 
 
@@ -833,7 +838,7 @@ def in_flight_checks(checks, capture, flights, expected, options, phase):
 
     # With "whole" set a frame in flight with a bad CRC fails as well.
     strict = wanted.get("whole", False)
-    words = {}
+    words, write_words = {}, {}
     ranked, cut_sorter = [], 0
     forwarded = {"L": [], "R": []}
     for item in flights:
@@ -855,6 +860,8 @@ def in_flight_checks(checks, capture, flights, expected, options, phase):
         time, frame, good = frames[index]
         model = model_frame(expected, side, slot)
         words.setdefault((reset["kind"], side), set()).add(item["word"])
+        if "write_word" in item:
+            write_words.setdefault((reset["kind"], side), set()).add(item["write_word"])
         head = f"reset {(reached - reset['written']) / 1e3:.1f} ns after the write's last bit and " \
                f"{(reached - frames[item['before']][0]) / 1e3:.1f} ns after the last first bit at the pins " \
                f"(word cycle {item['word']}), frame in flight {(time - reached) / 1e3:+.1f} ns from it"
@@ -903,14 +910,16 @@ def in_flight_checks(checks, capture, flights, expected, options, phase):
             detail += "; " + "; ".join(problems[:3]) + (f" and {len(problems) - 3} more" if len(problems) > 3 else "")
         checks.add(title, not problems, detail)
 
-    for (kind, side), seen in sorted(words.items()):
-        checks.add(f"{IN_FLIGHT[kind][0]} reached {OUTPUT_NAMES[side]} in each word cycle of the frame",
-                   seen == {0, 1, 2}, f"word cycles {' '.join(map(str, sorted(seen)))}")
+    # The writes close in every word cycle of the frame at the pins, and the domain reset, which
+    # rises at the start of a crossing, reaches the output at one word cycle of its frame.
     for kind in wanted["resets"]:
         for side in IN_FLIGHT[kind][1]:
-            if (kind, side) not in words:
-                checks.add(f"{IN_FLIGHT[kind][0]} reached {OUTPUT_NAMES[side]} in each word cycle of the frame",
-                           False, "no frame in flight found")
+            closed = write_words.get((kind, side), set())
+            checks.add(f"{IN_FLIGHT[kind][0]} writes closed in each word cycle of the {OUTPUT_NAMES[side]} frame",
+                       closed == {0, 1, 2}, f"word cycles {' '.join(map(str, sorted(closed))) or 'none'}")
+            seen = words.get((kind, side), set())
+            checks.add(f"{IN_FLIGHT[kind][0]} reached {OUTPUT_NAMES[side]} at one word cycle of the frame",
+                       len(seen) == 1, f"word cycles {' '.join(map(str, sorted(seen))) or 'none'}")
     checks.add("sorter frames in flight whose model frame has nonzero ranks in words 1 and 2",
                len(ranked) >= wanted["ranked"],
                f"{len(ranked)} of {cut_sorter} cut frames, {wanted['ranked']} needed, slots "
@@ -990,24 +999,6 @@ def reset_skew_checks(checks, capture, flights, options, case_path, variant, sim
             detail += f", units {' '.join(map(str, twice))} twice"
         checks.add(f"{name}, every unit of its domains drew a delay", not missing and not extra and not twice,
                    detail)
-
-    # The write's last bit against the frames at the pins, whatever the sequencer then adds.
-    words = {}
-    for item in flights:
-        if "before" not in item or item["reset"]["written"] is None:
-            continue
-        start = item["frames"][item["before"]][0]
-        words.setdefault((item["reset"]["kind"], item["side"]), set()).add(
-            int(((item["reset"]["written"] - start) % CROSSING) // WORD_CYCLE))
-    asked = options.get("in_flight", {}).get("resets", {})
-    if not asked:
-        checks.add("reset writes closed in each word cycle of the frame", False, "no resets in flight asked for")
-    for kind in asked:
-        for side in IN_FLIGHT[kind][1]:
-            seen = words.get((kind, side))
-            checks.add(f"{IN_FLIGHT[kind][0]} writes closed in each word cycle of the {OUTPUT_NAMES[side]} frame",
-                       seen == {0, 1, 2},
-                       f"word cycles {' '.join(map(str, sorted(seen)))}" if seen else "no frame in flight found")
 
     # labels through each reset, on every output
     case = Case(case_path) if case_path else None

@@ -19,17 +19,18 @@ COMMON_PLUSARGS = ["+ecp5_pll_lock_ns=20000", "+verilator+error+limit+100000"]
 BASIC = "--crossings 600 --preamble 32 --muon-rate 0.2"
 
 # RESETS IN FLIGHT
-# Each reset write closes at the edge of the crossing that plays slot n - 9 (the testbench's
+# Each reset write closes at the edge of the crossing that plays slot n - 12 (the testbench's
 # FLIGHT_LEAD), where the case pauses at slot n, plus a shift. Pairs of slot residue modulo 4 and
 # shift put the closing bit 0, 20, 40, 60 and 80 ns into the 100 ns beat of the 50 MHz clk_ctrl
 # against the crossing clock, so the reset leaves from every clk_ctrl edge of the beat, 5 ns apart
-# against the frame, and reaches the word domain in each word cycle of a frame. The sorter frame in
-# flight belongs to a crossing from about n - 14 to n - 11, so each pause is moved on in steps of
-# four slots until the model's frames of those crossings all carry a rank.
-FLIGHT_LEAD = 9
+# against the frame. The domain resets reach their units 125 to 170 ns after the closing bit, in
+# the slot n - 5 to n - 2 that the realized case needs. The sorter frame in flight belongs to a
+# crossing from about six slots before the closing slot to two after it, so each pause is moved
+# on in steps of four slots until the model's frames of those crossings all carry a rank.
+FLIGHT_LEAD = 12
 FLIGHT_PHASES = [(0, 0), (0, 20000), (1, 15000), (2, 10000), (3, 5000), (1, 25000)]
 FLIGHT_KINDS = ("link_right_in_flight", "resync_in_flight", "link_left_in_flight")
-FLIGHT_RANKED = range(-6, 0)           # crossings against the closing slot n - 9
+FLIGHT_RANKED = range(-6, 3)           # crossings against the closing slot n - 12
 FLIGHT_STEPS = 10
 
 # A link reset leaves the core running with LC learned, so the board files segments labelled before

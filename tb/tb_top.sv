@@ -1232,7 +1232,7 @@ module tb_top #(
     // edge of the crossing that plays slot pause.slot - FLIGHT_LEAD and then for pause.shift ps.
     // A link reset is released by a second write at once, or pause.argument crossings after the
     // first when that is longer.
-    localparam int FLIGHT_LEAD = 9;    // slots from the closing bit to the pause
+    localparam int FLIGHT_LEAD = 12;   // slots from the closing bit to the pause
 
     task automatic flight_reset(input pause_t pause, input logic [31:0] bits);
         int anchor;
