@@ -23,7 +23,7 @@ BASIC = "--crossings 600 --preamble 32 --muon-rate 0.2"
 # FLIGHT_LEAD), where the case pauses at slot n, plus a shift. Pairs of slot residue modulo 4 and
 # shift put the closing bit 0, 20, 40, 60 and 80 ns into the 100 ns beat of the 50 MHz clk_ctrl
 # against the crossing clock, so the reset leaves from every clk_ctrl edge of the beat, 5 ns apart
-# against the frame. The domain resets reach their units 125 to 170 ns after the closing bit, in
+# against the frame. The link resets rise 145 to 185 ns after the closing bit, in
 # the slot n - 5 to n - 2 that the realized case needs. The sorter frame in flight belongs to a
 # crossing from about six slots before the closing slot to two after it, so each pause is moved
 # on in steps of four slots until the model's frames of those crossings all carry a rank.
