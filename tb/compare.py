@@ -1020,10 +1020,11 @@ def reset_skew_checks(checks, capture, flights, options, case_path, variant, sim
 RESET_NAMES = {"resync": "RESYNC", "link_right": "RESET_LINK_RIGHT", "link_left": "RESET_LINK_LEFT"}
 OUTPUT_NAMES = {"S": "sorter", "M": "match", "L": "neighbor output L", "R": "neighbor output R"}
 RESYNC_HOLD = 64 * 20000                 # 64 clk_ctrl cycles
-# The reset write acts through the register bus synchronizers, the sequencer and each
-# transmitter's own synchronizer, so the outputs are taken as held from 8 crossings (200 ns)
-# after its last bit, and the one frame that the reset may cut must start before that.
-HELD_MARGIN = 8 * CROSSING
+# The reset write acts through the register bus synchronizers, the sequencer's domain reset
+# path (145 to 185 ns to the rise), the synchronizer that sees the reset and each transmitter's
+# own synchronizer, so the outputs are taken as held from 12 crossings (300 ns) after its last
+# bit, and the one frame that the reset may cut must start before that.
+HELD_MARGIN = 12 * CROSSING
 
 
 def frame_kind(side, frame, variant, edges):

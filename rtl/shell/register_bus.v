@@ -404,12 +404,15 @@ module register_bus (
         frozen_last <= frozen;
     end
 
+    // The first stage opens only with the freeze, because reset_held can fall in the same
+    // cycle as reset_seen, and a count taken a cycle before the freeze ends would be added
+    // as a step from the count before the reset.
     genvar counter;
     generate
         for (counter = 0; counter < 48; counter = counter + 1) begin : counter_sync
             localparam [2:0] DOMAIN = counter_domain(counter);
             always @(posedge clk_ctrl)
-                if (!(|((reset_held | reset_seen) & DOMAIN)))
+                if (!(|((reset_held | frozen) & DOMAIN)))
                     counters_held[8 * counter +: 8] <= link_counters[8 * counter +: 8];
         end
     endgenerate
