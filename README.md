@@ -28,27 +28,28 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Short top-level tests against the model | pass, A and B | every sorter and match frame equal to the model in `make -C tb ci` at commit b1b5b82 |
 | Pin-to-pin latency, A (limit 275 ns) | met | 270.834 ns = 10.83 crossings, identical on every frame and after resets, commit b1b5b82 |
 | Pin-to-pin latency, B (limit 300 ns) | met | 295.834 ns = 11.83 crossings, commit b1b5b82 |
-| Unit tests outside CI | pass, with listed misses | `make -C rtl/core/tests test` passes at commit b1b5b82; at 0415a06 `make -C rtl/shell/tests/link all` gives 56 passed with no known miss and `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround); `rtl/shell/tests/ctrl/run.sh` passes every case at b25540b |
+| Unit tests outside CI | pass, with listed misses | `make -C rtl/core/tests test` passes at commit b1b5b82; at 0415a06 `make -C rtl/shell/tests/link all` gives 56 passed with no known miss and `make -C rtl/shell/tests/output test` passes with its known miss (SRAM turnaround); `rtl/shell/tests/ctrl/run.sh` passes all 29 cases at 29bc0bc and b9c173d |
 | Fits, multipliers and block RAM | one fit per track ahead of the choice | A 8 fits, 80 MULT18X18D, 101 DP16KD; B 12 fits, 120 MULT18X18D, 128 DP16KD (synthesis at commit 396605e; the fits take 4 DP16KD each) |
 | Core units out of context at 107.5 MHz | partly met | filters, selections, fit and A's builder meet it; every extrapolation unit (90.4 to 97.8 MHz, the falling-edge road lookup) and B's builder (100.3 to 106.2 MHz) miss; three seeds each, commit 396605e (`runs/core-units.md`) |
 | Whole track finder out of context at 107.5 MHz | not met | A 91.2, 87.2 and 89.4 MHz (above 80); B did not route with router1 or router2; commit 396605e (`runs/core-units.md`) |
 | Shell units out of context at 160 MHz | met but three | station receiver 192.2, 181.4 and 184.8 MHz and neighbor receiver 192.3, 197.0 and 198.8 MHz (seeds 1 to 3, e43f4e1, `runs/tap-scan.md`), forwarder 241.9 and 233.9 MHz (seeds 1 and 3, 16cabcc) and forward path (`runs/link-units.md`, `runs/frames-in-flight.md`), output units 12 of 12 runs at 3ea34e9 (`runs/frames-in-flight.md`), control units (`runs/ctrl-units.md`); the station path misses at 158.48 and 156.57 MHz (seeds 1 and 3, 52f01e1) and 156.18 and 148.99 MHz (16cabcc), the station edge path unit at 118.96 MHz (seed 1, RTL of 3f8bff0), and the receiver at its pins has no figure (known issues) |
 | Shell size | near the estimates | station receiver 588 LUT4, 80 CCU2C and 447 flip-flops at e43f4e1 (589, 116 and 529 with the fixed-bit scan), neighbor receiver with transmitter 936 LUT sites at 845395e (estimate 950), forwarder 415 LUT4 in B, spy buffer 382 LUTs and 46 block RAMs (`runs/tap-scan.md`, `runs/link-units.md`, `runs/forwarder.md`, `runs/shell-units.md`) |
 | Receiver relock | met | tap scan 0.16 to 0.56 ms in the link unit tests and at most about 1.7 ms, relock budget about 6.7 ms against 50 ms (specification, Clocks and resets; e43f4e1) |
-| Place and route, A | placed, not routed | commit 96eb677, seed 1, not routed: 37 % of the LUT sites, placement estimates core 80.4 MHz, left word 73.4, right word 60.8, ctrl 90.4 (`runs/pnr-A.md`); at b25540b core 72.5 and 78.4 MHz on seeds 1 and 2. At 396605e router1 and router2 stopped unconverged on four seeds. The last routed A (a60d319, three fits) ran its core at 73.9 MHz |
-| Place and route, B | placed, not routed | commit 96eb677, seed 1, not routed: 69 % of the LUT sites, placement estimates core 48.5 MHz, left word 64.6, right word 65.3, ctrl 71.4 (`runs/pnr-B.md`); at b25540b core 49.1 and 49.6 MHz on seeds 1 and 2. At 396605e router1 stopped. The last routed B (96996d8) ran its core at 54.3 MHz |
-| Hold timing | not checked on the current core | no routed design since A at a60d319 and B at 96996d8, which had no violation |
-| Cross-clock paths bounded on the routed design | not checked on the current core | the routed A at 82235b4, on the earlier core, had all 16 pairs inside their windows (`runs/shell-units.md`) |
+| Place and route, A | routed, core met, word clocks not met | commit 29bc0bc, seed 1, router1 with `--timing-allow-fail` (`make -f flow/flow.mk pnr-diagnostic`): core 87.55 MHz (80), left word 117.26 MHz and right word 102.56 MHz (120), ctrl 104.71 MHz (50); 31,354 LUT4, 12,375 flip-flops (`runs/pnr-A.md`, `runs/placement-A-29bc0bc.png`) |
+| Place and route, B | placed, not routed | commit 29bc0bc, seed 1: placement estimates core 57.7 MHz, left word 70.8, right word 78.4, ctrl 53.7; router1 with `--timing-allow-fail` still had about 167,000 overused arcs after 5,760 s of routing and was stopped at the 9,000 s limit of the run (`runs/pnr-B.md`). At 96eb677 the core was estimated at 48.5 MHz |
+| Hold timing | A met, B not checked | no hold violation in the routed A at 29bc0bc (`flow/hold_check.py`); B has no routed design on the current core |
+| Cross-clock paths bounded on the routed design | A met, B not checked | all 18 clock pairs of the routed A at 29bc0bc inside their windows (`flow/xclock_check.py`) |
 | Edge muons reported by exactly one board | not met | model three-sector runs at commit 672698e, unchanged when rerun at 6b6a889 (`runs/model-stats.md`): with no segment held or dropped by a forwarder, A 3.27 % and B 1.65 % of edge muons are reported by no sector and none by two; with one held or dropped (about 95 % of edge muons), 0.62 % (A) and 1.10 % (B) by none, 0.40 % and 0.39 % by two |
 | Shell locked between the variants | placed, not routed | one shell netlist for A and B (15,231 cells, `shell-compare`); 16,663 shell cells held, none moved or changed in the locked placements of A and B; neither locked route finished; RTL of 3f8bff0 (`runs/shell-lock.md`) |
 | Line coverage of the full test set | not rerun | 91.4 % (A) and 92.0 % (B) at commit dec2adf, before the fits, the tap scan and the edge rule |
 | Four-state run (Icarus) | not rerun | passed at 0d74cc0 (A) and 96996d8 (B), but weak (known issues) |
 | Netlist smoke test | not met, not rerun | 2 frames differ at commit dec2adf (known issues) |
-| Full top-level set | passes but for listed misses, one case not run | commit 0415a06: A 34 of 35 cases pass, B 36 of 37; `edge_three_sector` is a listed miss in A and B; `divider_random_parity` (over an hour) was not run (`runs/top-level-full-set.md`) |
+| Full top-level set | passes but for listed misses, one case not run | commit b9c173d: A 35 of 36 cases pass, B 37 of 38; `edge_three_sector` is a listed miss in A and B; `divider_random_parity` (over an hour) was not run (`runs/top-level-full-set.md`) |
 | CI (`make -j4 test` on a clean clone, empty HOME) | passes, within its time aim | passed at commit c51c8c0 in 17 minutes on a host also running two full top-level sets (32 minutes at 24c7cf3 under a like load); the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
 | Release route (`make release`) | not met, not run | at commit 6803647 the release routes A and B on the locked shell on seed 1 and seeds 2 to 4 with no allow-fail option and fails on any clock or hold miss; it was not run, because neither variant routes on the current core (known issues) |
 | Transmitters through link resets | met | whole flagged idle frames with a valid CRC while a link domain is held, and the first frame after the release at a frame boundary; `tx_link_resets` fails 26 of 74 checks at 494740e and passes at b25540b and 64a037f in A and B (`runs/transmitter-resets.md`, `runs/top-level-tx-link-resets.md`) |
 | Frames in flight at a link reset or resync | met in simulation | the frame whose word 0 has left goes out whole on every output: the SRAM ports finish the reads already issued, the forwarder applies the reset at its next decision and the deserializers enter it two word cycles late. `tx_reset_in_flight` (six each of `RESET_LINK_RIGHT`, `RESYNC` and `RESET_LINK_LEFT` against the frame) fails 5 of 96 checks on 52f01e1 and passes 96 of 96 at 0415a06 in A and B; the unit tests `reset-phases` (in CI) find 96 of 144 sorter frames and 20 and 19 forwarded frames in flight wrong with a valid CRC on 52f01e1, and none at 0415a06 (`runs/frames-in-flight.md`, `runs/top-level-reset-in-flight.md`, `runs/transmitter-reset-phases.md`) |
+| Domain resets taken at one edge | met in simulation | the link and core resets rise and fall at a fixed place in the crossing, and every unit takes its reset through a register of its own. `tx_reset_skew` (the resets of `tx_reset_in_flight` with each unit's reset input delayed by its own 0 to 5 ns, every frame in flight whole and labels counting on) fails at ddf3a9c and, with the corrected delay hook, at c38e087 (B, a forwarded frame in flight with a bad CRC-7), and passes 197 of 197 checks at 29bc0bc and b9c173d in A and B, also with skew seeds 2 and 4 (A, seed 2 with up to 7 ns) and 2 and 3 (B) at b9c173d; `tx_reset_in_flight` passes 96 of 96 there (`runs/domain-resets.md`, `runs/top-level-reset-skew.md`) |
 | Counters | met | every count through `board_reset_n` and through core and left link resets, edge late filed under the core, Gray registers of the source domain ahead of the crossing, forwarder drops wrapping; `counters_board_reset`, `counters_core_link_reset` and `forwarder_drops_wrap` fail at 494740e and pass at b25540b and 64a037f in A and B (`runs/counters.md`, `runs/top-level-counters.md`) |
 | Neighbor IDLE label and spy copies of the neighbor outputs | met | `idle_label_core_reset` and `spy_neighbor_outputs` fail at 494740e and pass at b25540b and 64a037f in A and B |
 | Input phase window | met in simulation | `input_phase_window` (4.1 ns early to 13.0 ns late) and `input_phase_spread` (each pair on its own phase across the window) fail at 494740e and pass at b25540b and 64a037f in A and B, latency 274.934 ns (A) and 299.934 ns (B) at the early end (`runs/input-phase-window.md`, `runs/top-level-phase-spread.md`) |
@@ -61,21 +62,13 @@ Figures come from the commit named in each line; `runs/` holds the records.
 
 Each item gives its figure and what limits it.
 
-* **Core clock.** Neither variant has been routed on the current core, so no core
-  figure exists at full size. Placed at 96eb677 (seed 1), A's core is
-  estimated at 80.4 MHz and B's at 48.5 MHz, with the ownership bit of the
-  2-3 pair into the selection as the worst path in both (12.44 ns in A,
-  20.61 ns in B). Placed at b25540b, A's core is estimated at 72.5
-  and 78.4 MHz and B's at 49.1 and 49.6 MHz (seeds 1 and 2). In A the worst
-  placed path of seed 1 runs from a builder record at P4 to the operand of a
-  fit multiplier (12.76 ns); in the other seed and at 396605e the label vote
-  from a receiver's hand-over register through the CRC check into the
-  builders' filing is as long (13.5 ns). In B the worst path is the P4 tick
-  from an ownership bit of the 2-3 ownership pair, placed in the far corner,
-  through the kept set and the selection into `rank_p5` (20.17 ns, a third of
-  it the first net). Out of context the whole A finder reaches 87.2 to
-  91.2 MHz (396605e). The choice stays in one tick: no tick of the
-  window-to-record stages was freed for it.
+* **Core clock.** A routes at 87.55 MHz against 80 MHz (29bc0bc, seed 1, one
+  seed only). B has no routed core; placed at 29bc0bc (seed 1) its core is
+  estimated at 57.7 MHz, and at 96eb677 at 48.5 MHz, with the ownership bit of
+  the 2-3 pair through the kept set and the selection into `rank_p5` as the
+  worst path (20.61 ns at 96eb677, a third of it the first net). Out of
+  context the whole A finder reaches 87.2 to 91.2 MHz (396605e). The choice
+  stays in one tick: no tick of the window-to-record stages was freed for it.
 * **Builder P3 tick.** Out of context the track builder of B misses the
   9.3 ns aim in its P3 tick (9.42 to 9.97 ns on three seeds at 396605e, from
   a partner choice through the partner multiplexer into the P4 record fields,
@@ -94,35 +87,27 @@ Each item gives its figure and what limits it.
   tap-scan load counter (6.40 ns) and from a rotation register into the
   forwarder's held word 0 (6.71 ns), against 6.25 ns; the word clock needs
   8.33 ns (`runs/frames-in-flight.md`).
-* **Link reset assertion.** The reset synchronizers set the link resets
-  asynchronously, and every unit takes them as a synchronous input, so a reset
-  that rises within the routing skew of a word edge can reach two registers in
-  different cycles. The SRAM read pipeline takes no reset, but the forwarder's
-  decision registers and a transmitter's frame kind could then disagree about
-  the frame in flight. The simulations have no such skew, so this was not
-  tried.
-* **Word clocks.** Placed at 96eb677 (seed 1), the right word clock is
-  estimated at 60.8 MHz in A and 65.3 MHz in B and the left at 73.4 and
-  64.6 MHz. The worst placed paths are the falling-edge captures of the core
-  records with half-cycle paths to the SRAM pad registers (8.23 ns against
-  4.17 ns in A) and to the match link serializers (7.74 ns in B), the link
-  reset register into SRAM A's chip-enable and write-enable pad registers
-  (12.45 ns in A), a tap-scan phase flag into a far right-side receiver's
-  rotation enable (15.31 ns in B), the match transmitter's late words into its
-  serializers (10.34 ns in B) and the station path into the forwarder (8.21 ns
-  in A). At b25540b the link reset into SRAM A's DQ release registers (11.98 ns
-  in A), a neighbor deserializer into the far receiver's hand-over CRC register
-  (12.48 ns in B) and the spy trigger were also among them. The capture
-  placement needs the shell regions, and in the locked placement of B the right
-  word clock was estimated at only 41.9 MHz because the widened core leaves
-  four columns for the right shell strip (`runs/shell-lock.md`).
-* **Routing.** On the current core neither router converges. Router1
-  rips up about 40 % of what it routes in A and B; router2 on A bottoms out at
-  4,634 overused wires after 16 iterations and then rises again, with most of
-  the late overuse in the track builder (39 %) and the fits (17 %). The
-  earlier A with three fits routed in 1,292 s. The builder's P3 partner
-  multiplexers and the fits' operand buses into the DSP rows are what must
-  shrink or be registered next to the multipliers.
+* **Word clocks.** Routed at 29bc0bc (seed 1), A's left word clock reaches
+  117.26 MHz and the right 102.56 MHz against 120 MHz. The right is limited by
+  SRAM B's falling-edge record capture into its chip-enable pad register
+  (4.88 ns against the 4.17 ns half cycle), the left by a station deserializer
+  through the forwarder's eligibility compare into its send flag (8.53 ns
+  against 8.33 ns). B, placed at 96eb677, was estimated at 65.3 and 64.6 MHz,
+  with the match transmitter's late words into its serializers (10.34 ns) and
+  a tap-scan phase flag into a far right-side receiver (15.31 ns) among its
+  worst paths. The capture placement needs the shell regions, and in the
+  locked placement of B the right word clock was estimated at only 41.9 MHz
+  because the widened core leaves four columns for the right shell strip
+  (`runs/shell-lock.md`).
+* **Routing.** A routes with router1 in 1,785 s at 29bc0bc (seed 1); at
+  396605e router1 and router2 had stopped unconverged on four seeds; which of
+  the changes since then made the difference was not isolated.
+  B does not route: at 29bc0bc router1 still had about 167,000 overused arcs
+  after 5,760 s and was stopped. At 396605e router2 on A bottomed out at 4,634
+  overused wires, most of the late overuse in the track builder (39 %) and the
+  fits (17 %). The builder's P3 partner multiplexers and the fits' operand
+  buses into the DSP rows are what must shrink or be registered next to the
+  multipliers for B.
 * **Block RAM for the fits.** Each fit keeps its constant sets in four
   DP16KD, so B's twelve fits take 48 against the plan's estimate of about 24.
   B uses 128 of the 208 block RAMs.
@@ -182,16 +167,16 @@ Each item gives its figure and what limits it.
 * **Full top-level set.** `divider_random_parity` takes more than an hour of
   simulation with the sequential tap scan and was not run at b25540b. The
   other cases run only in the full set, 3 to 12 minutes each, except
-  `tx_reset_in_flight`, whose 18 relocks take about 15 minutes per variant.
-* **Domain resets taken at different edges.** With a delay of 0 to 5 ns
-  per unit (`+reset_skew_seed`), `tx_reset_skew` finds at ddf3a9c that the
-  forwarder can take a link reset or resync one word edge before the right
-  neighbor transmitter, which then sends an unflagged `IDLE` frame with a
-  valid CRC-7 in place of the forwarded frame in flight (1 of 196 checks in A
-  and B with seed 1, 2 with seed 2, none with seed 3). In Verilator each
-  unit applies the delay it drew at the rise before, and the seeds shift all
-  units of a rise together, so the spread between two units hardly changes
-  with the seed (`runs/top-level-reset-skew.md`).
+  `tx_reset_in_flight` and `tx_reset_skew`, whose 18 relocks take about 15
+  minutes per variant.
+* **Domain reset test limits.** `tx_reset_skew` delays each unit's reset
+  input by at most 5 ns, and a reset write still leaves only on `clk_ctrl`
+  edges, 5 ns apart against the crossing. The register copies of the units are
+  kept apart in synthesis with `(* keep *)` on their processes, which was
+  checked on a small netlist, not counted in the full one. The asynchronous set
+  of the domain reset registers (control reset, lost machine clock, link PLL
+  reset, divider hold) meets running clocks only when the link restarts, and is
+  bounded only by the `clk_ctrl` rows of `flow/xclock_windows.csv`.
 * **Case probe.** `tb/case_probe.cpp` reads the model's internal state to find
   the slots of a directed case, so a change of the model's internals can move
   a case without failing it.
@@ -218,8 +203,8 @@ Each item gives its figure and what limits it.
   reset (`runs/flow-bringup.md`).
 * **Release route.** `make release` has no allow-fail option and needs every
   clock and hold met on seed 1 and one other seed of each variant. It is not
-  met and was not run at 6803647: neither variant routes on the current core
-  (Routing, above).
+  met and was not run: A misses both word clocks and B does not route
+  (Routing and Word clocks, above).
 * **SRAM B on the right side.** The requirements put both SRAMs on the top and
   bottom sides. A 4M x 18 SRAM port needs 48 pins, and the package's bottom
   side has only bank 4's 14 pins outside the configuration bank, so SRAM B

@@ -1,5 +1,45 @@
 # Variant A place and route
 
+## Routed at 29bc0bc
+
+`make -f flow/flow.mk pnr-diagnostic VARIANT=A` (static placer, seed 1, router1,
+`--timing-allow-fail`) on the RTL of 29bc0bc, with the domain resets taken at
+one edge and a register of its own at every unit, routed in 1,785 s of routing.
+It uses 31,354 LUT4, 12,375 flip-flops, 101 DP16KD, 80 MULT18X18D and 137 I/O.
+`flow/xclock_check.py` finds all 18 clock pairs inside their windows and
+`flow/hold_check.py` no hold violation.
+
+| Clock | Target | Routed |
+|---|---:|---:|
+| clk_core | 80 MHz | 87.55 MHz |
+| clk_word_left | 120 MHz | 117.26 MHz |
+| clk_word_right | 120 MHz | 102.56 MHz |
+| clk_ctrl | 50 MHz | 104.71 MHz |
+
+The worst paths:
+
+```
+clk_word_right (negedge -> posedge)
+  Source sram_b.core_valid_TRELLIS_FF_Q.Q
+  Net sram_b.core_valid_LUT4_B_Z[1] (115,27) -> (123,54)   2.04 ns
+  Source sram_b_ce_n$tr_io$IOL.TXDATA0 setup                4.88 ns total, 4.17 ns allowed
+clk_word_left (posedge -> posedge)
+  Source station_rx_p[6]$tr_io$IOL.RXDATA0
+  Net word_data[24] (17,66) -> (18,50)                       1.60 ns
+  Source forwarder.side[0].sending_TRELLIS_FF_Q.DI           8.53 ns total, 8.33 ns allowed
+```
+
+The right word clock is limited by the falling-edge record capture of SRAM B
+and its half-cycle path into the chip-enable pad register, the left by a
+station deserializer through the forwarder's eligibility compare into its send
+flag. The link reset nets, the worst right word paths of the placements at
+96eb677 and b25540b, are no longer among the worst paths.
+Two routings of earlier forms of the mend on the way, with the same flow and
+seed, gave core 89.56, left 107.23 and right 78.58 MHz, and 86.97, 109.42 and
+99.52 MHz; neither form was kept.
+
+![routed placement of variant A at 29bc0bc, seed 1](placement-A-29bc0bc.png)
+
 ## Placed at 96eb677
 
 The netlist of `make -f flow/flow.mk synth VARIANT=A` at 96eb677 (the frame-in-flight mend

@@ -1,5 +1,29 @@
 # Variant B place and route
 
+## Not routed at 29bc0bc
+
+`make -f flow/flow.mk pnr-diagnostic VARIANT=B` (static placer, seed 1,
+router1, `--timing-allow-fail`) on the RTL of 29bc0bc placed 58,352 LUT sites
+(69 %), 17,498 flip-flops, 128 DP16KD and 120 MULT18X18D. The placement
+estimates:
+
+| Clock | Seed 1 |
+|---|---:|
+| clk_core, 80 MHz | 57.73 |
+| clk_word_left, 120 MHz | 70.81 |
+| clk_word_right, 120 MHz | 78.38 |
+| clk_ctrl, 50 MHz | 53.69 |
+
+Router1 did not converge. After 5,760 s of routing it still had about 167,000
+overused arcs, close to the 186,000 of an hour earlier, and the run was stopped
+at its 9,000 s limit. No routed netlist and so no picture exists; the last
+picture of B is that of 96eb677.
+
+```
+Info:     207000 |    63761     143238 |  311   689 |    186501|      10.23    1858.98|
+Info:     372000 |   115431     256568 |  285   715 |    166998|      31.93    5762.73|
+```
+
 ## Placed at 96eb677
 
 The netlist of `make -f flow/flow.mk synth VARIANT=B` at 96eb677 (the frame-in-flight mend

@@ -1,5 +1,22 @@
 # Full top-level set with the port mends
 
+## Domain resets at one edge, b9c173d
+
+The full set was run at b9c173d, which takes the domain resets at one clock
+edge and adds `tx_reset_skew`, in A and B side by side (four cases at a time
+each, on a host also running a place and route of B and other simulations).
+`divider_random_parity` was left out.
+
+| Variant | Cases | Pass | Listed miss | Not listed | Not run |
+|---|---:|---:|---:|---:|---|
+| A | 36 | 35 | `edge_three_sector` | none | `divider_random_parity` |
+| B | 38 | 37 | `edge_three_sector` | none | `divider_random_parity` |
+
+At 29bc0bc, before the counter freeze and the 300 ns allowance of
+`tx_link_resets`, `counters_core_link_reset` and `tx_link_resets` failed in
+both variants as well (`runs/domain-resets.md`). `tx_reset_in_flight` took
+955 s (A) and 1,005 s (B), `tx_reset_skew` 1,004 s and 1,045 s.
+
 ## Frames in flight mend, 0415a06
 
 The full set was run again at 0415a06, which lets the frame in flight at a link reset go out

@@ -71,3 +71,21 @@ The reset rises on a `clk_ctrl` edge, and in simulation those edges fall 0, 5, 1
 ## Not run
 
 We ran no seed with a larger `+reset_skew_max_ps`, and nothing on a mended sequencer. The unit numbers of each domain in `tb/compare.py` are copied from the `unit_reset` instances in `rtl/mtf_top.v` and are not read from the design. The seed-1 failures in A and B are listed in `tb/known_misses.txt`.
+
+## The hook corrected, and the mended sequencer
+
+The hook now draws each unit's delay from a hash of the seed, the unit and the
+count of rises, and applies the delay of a rise to that rise (c38e087). On the
+RTL of ddf3a9c with that hook, `tx_reset_skew` seed 1 fails 1 of 196 checks in
+B (1,003 s): at pause 2 (`RESET_LINK_LEFT`) neighbor output R sends the
+forwarded frame in flight `5f7cd6eeb` with a bad CRC-7, where the model
+forwards `5f7cd6468`, so its words 1 and 2 were cut. A was not run with it.
+
+```
+FAIL pause 2 RESET_LINK_LEFT, neighbor output R frame in flight goes out whole and equals the model: reset 90.0 ns after the write's last bit and 19.2 ns after the last first bit at the pins (word cycle 2), frame in flight +30.8 ns from it; slot 997 in flight 5f7cd6eeb (bad CRC), model 5f7cd6468
+```
+
+With the domain resets taken at one edge (29bc0bc, `runs/domain-resets.md`)
+the case passes 197 of 197 checks in A and B. Its writes now close 12 slots
+before the pause, and the word-cycle check of the writes is shared with
+`tx_reset_in_flight`.
