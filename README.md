@@ -36,7 +36,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Shell size | near the estimates | station receiver 588 LUT4, 80 CCU2C and 447 flip-flops at e43f4e1 (589, 116 and 529 with the fixed-bit scan), neighbor receiver with transmitter 936 LUT sites at 845395e (estimate 950), forwarder 415 LUT4 in B, spy buffer 382 LUTs and 46 block RAMs (`runs/tap-scan.md`, `runs/link-units.md`, `runs/forwarder.md`, `runs/shell-units.md`) |
 | Receiver relock | met | tap scan 0.16 to 0.56 ms in the link unit tests and at most about 1.7 ms, relock budget about 6.7 ms against 50 ms (specification, Clocks and resets; e43f4e1) |
 | Place and route, A | routed, core met, word clocks not met | commit 29bc0bc, seed 1, router1 with `--timing-allow-fail` (`make -f flow/flow.mk pnr-diagnostic`): core 87.55 MHz (80), left word 117.26 MHz and right word 102.56 MHz (120), ctrl 104.71 MHz (50); 31,354 LUT4, 12,375 flip-flops (`runs/pnr-A.md`, `runs/placement-A-29bc0bc.png`) |
-| Place and route, B | placed, not routed | commit 29bc0bc, seed 1: placement estimates core 57.7 MHz, left word 70.8, right word 78.4, ctrl 53.7; router1 with `--timing-allow-fail` still had about 167,000 overused arcs after 5,760 s of routing and was stopped at the 9,000 s limit of the run (`runs/pnr-B.md`). At 96eb677 the core was estimated at 48.5 MHz |
+| Place and route, B | placed, not routed | commit 29bc0bc, seed 1: placement estimates core 57.7 MHz, left word 70.8, right word 78.4, ctrl 53.7; router1 with `--timing-allow-fail` still had about 160,000 overused arcs after 8,380 s of routing, when the run reached its 9,000 s limit and was stopped (`runs/pnr-B.md`). At 96eb677 the core was estimated at 48.5 MHz |
 | Hold timing | A met, B not checked | no hold violation in the routed A at 29bc0bc (`flow/hold_check.py`); B has no routed design on the current core |
 | Cross-clock paths bounded on the routed design | A met, B not checked | all 18 clock pairs of the routed A at 29bc0bc inside their windows (`flow/xclock_check.py`) |
 | Edge muons reported by exactly one board | not met | model three-sector runs at commit 672698e, unchanged when rerun at 6b6a889 (`runs/model-stats.md`): with no segment held or dropped by a forwarder, A 3.27 % and B 1.65 % of edge muons are reported by no sector and none by two; with one held or dropped (about 95 % of edge muons), 0.62 % (A) and 1.10 % (B) by none, 0.40 % and 0.39 % by two |
@@ -102,8 +102,8 @@ Each item gives its figure and what limits it.
 * **Routing.** A routes with router1 in 1,785 s at 29bc0bc (seed 1); at
   396605e router1 and router2 had stopped unconverged on four seeds; which of
   the changes since then made the difference was not isolated.
-  B does not route: at 29bc0bc router1 still had about 167,000 overused arcs
-  after 5,760 s and was stopped. At 396605e router2 on A bottomed out at 4,634
+  B does not route: at 29bc0bc router1 still had about 160,000 overused arcs
+  after 8,380 s and was stopped. At 396605e router2 on A bottomed out at 4,634
   overused wires, most of the late overuse in the track builder (39 %) and the
   fits (17 %). The builder's P3 partner multiplexers and the fits' operand
   buses into the DSP rows are what must shrink or be registered next to the

@@ -14,14 +14,14 @@ estimates:
 | clk_word_right, 120 MHz | 78.38 |
 | clk_ctrl, 50 MHz | 53.69 |
 
-Router1 did not converge. After 5,760 s of routing it still had about 167,000
-overused arcs, close to the 186,000 of an hour earlier, and the run was stopped
-at its 9,000 s limit. No routed netlist and so no picture exists; the last
+Router1 did not converge. After 8,380 s of routing it still had about 160,000
+overused arcs, against 186,000 after 1,860 s, when the run reached its 9,000 s
+limit and was stopped. No routed netlist and so no picture exists; the last
 picture of B is that of 96eb677.
 
 ```
 Info:     207000 |    63761     143238 |  311   689 |    186501|      10.23    1858.98|
-Info:     372000 |   115431     256568 |  285   715 |    166998|      31.93    5762.73|
+Info:     450000 |   141069     308930 |  253   747 |    159945|      53.79    8382.54|
 ```
 
 ## Placed at 96eb677
