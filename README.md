@@ -45,7 +45,7 @@ Figures come from the commit named in each line; `runs/` holds the records.
 | Four-state run (Icarus) | not rerun | passed at 0d74cc0 (A) and 96996d8 (B), but weak (known issues) |
 | Netlist smoke test | not met, not rerun | 2 frames differ at commit dec2adf (known issues) |
 | Full top-level set | passes but for listed misses, one case not run | commit b9c173d: A 35 of 36 cases pass, B 37 of 38; `edge_three_sector` is a listed miss in A and B; `divider_random_parity` (over an hour) was not run (`runs/top-level-full-set.md`) |
-| CI (`make -j4 test` on a clean clone, empty HOME) | passes, within its time aim | passed at commit c51c8c0 in 17 minutes on a host also running two full top-level sets (32 minutes at 24c7cf3 under a like load); the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed |
+| CI (`make -j4 test` on a clean clone, empty HOME) | passes, near its time aim | passed at commit 9313256 in 22 minutes on a host also routing B, and at d03446e in 19 minutes on a host also running two full top-level sets and two routes (17 minutes at c51c8c0); the planted faults 3, 6, 7 and 8 are caught, 1 is equivalent and 2, 4 and 5 removed; the later commits change only the README and run records |
 | Release route (`make release`) | not met, not run | at commit 6803647 the release routes A and B on the locked shell on seed 1 and seeds 2 to 4 with no allow-fail option and fails on any clock or hold miss; it was not run, because neither variant routes on the current core (known issues) |
 | Transmitters through link resets | met | whole flagged idle frames with a valid CRC while a link domain is held, and the first frame after the release at a frame boundary; `tx_link_resets` fails 26 of 74 checks at 494740e and passes at b25540b and 64a037f in A and B (`runs/transmitter-resets.md`, `runs/top-level-tx-link-resets.md`) |
 | Frames in flight at a link reset or resync | met in simulation | the frame whose word 0 has left goes out whole on every output: the SRAM ports finish the reads already issued, the forwarder applies the reset at its next decision and the deserializers enter it two word cycles late. `tx_reset_in_flight` (six each of `RESET_LINK_RIGHT`, `RESYNC` and `RESET_LINK_LEFT` against the frame) fails 5 of 96 checks on 52f01e1 and passes 96 of 96 at 0415a06 in A and B; the unit tests `reset-phases` (in CI) find 96 of 144 sorter frames and 20 and 19 forwarded frames in flight wrong with a valid CRC on 52f01e1, and none at 0415a06 (`runs/frames-in-flight.md`, `runs/top-level-reset-in-flight.md`, `runs/transmitter-reset-phases.md`) |
@@ -190,9 +190,9 @@ Each item gives its figure and what limits it.
   pseudo dual-port form (`rtl/core/tests/fit/dp16kd_pdp36.v`), but the
   top-level netlist run has none.
 * **Coverage** was last measured at dec2adf (91.4 % A, 92.0 % B).
-* **CI time.** `make -j4 test` took 17 minutes at d496d20 and 32 minutes at
-  24c7cf3 on a host also running two full top-level sets, against the aim of
-  20, so the aim holds only on a host that is not loaded.
+* **CI time.** `make -j4 test` took 17 minutes at d496d20, 32 minutes at
+  24c7cf3 and 19 to 22 minutes at d03446e and 9313256 on loaded hosts, against
+  the aim of 20, so the aim holds only on a host that is not loaded.
 * **Assumed delays.** The latency figures depend on the serializer,
   deserializer and SRAM delays of the simulation models, which are assumptions
   (`doc/simulation_models.rst`). The margin is 4.2 ns in both variants.
